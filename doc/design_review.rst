@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed by reading only, against the specification, before any
+design work. Each finding below was worked through as a concrete case. The
+table gives the failing case, its severity, the fix that the plan now carries
+(or the reason for none), and the test or run in this repository that covers
+it. A run named ``mode_a`` or similar is a run of the top-level testbench
+(``tb/demod_tb.sv``); the state of every run is given in the README.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A radix-2 pair on the one FFT multiplier needs nine stages from read to
+       write (read 0, second product 5, add and subtract 6, scaling 7, write
+       8), one over the butterfly limit of eight.
+     - serious
+     - Add, subtract, scaling, rounding and saturation share one stage. The
+       limit counts periods from the read edge to the write edge, so each word
+       is written seven periods after its read.
+     - Assertion in ``fft_datapath`` on every read-to-write distance and on
+       the bank rule, active in every mode run and in the FFT unit test
+   * - DR-2
+     - Radix 11 in place (mode C): an input word is needed by all eleven
+       outputs, so it can't be overwritten until about 115 cycles after its
+       read. Radix 7 and 3 fail alike, and the cycle table counted radix 3
+       and radix 7 or 11 on different rules.
+     - serious
+     - Radix 3, 7 and 11 run as multiply-accumulate sweeps through a scratch
+       region, each step inside the eight-period pipeline. Mode A works in
+       segments for lack of room. The cycle table uses one rule.
+     - The same assertion; the latency table measured in every mode run
+   * - DR-3
+     - Gain-reference values repeat per frame, not per pilot period, so modes
+       B to E need 520 to 712 stored values beside the twiddles, more than the
+       512 words of the twiddle memory.
+     - serious
+     - The reference phases are computed from the standard's formula and its
+       Z, W and Q tables, and turned into I and Q by the shared CORDIC.
+     - Bit-exact pilot estimates in ``mode_a`` to ``mode_e``
+   * - DR-4
+     - A reg reset in mid-handshake clears the request and the held address
+       and data, and the core then writes 0 to address 0. A core reset after
+       the core acknowledged lets a stale acknowledge reach host_ack. A short
+       reg reset can hide the fall of host_req from the core.
+     - serious
+     - Each reset also clears the other side's handshake synchronizer. The
+       held registers have no reset. A request starts only when the core is
+       out of reset and its acknowledge is low. A cut-off access may or may
+       not take effect, but never with another address or other data.
+     - ``core_reset`` and ``reg_reset`` runs, each with an access in the first
+       cycle after the reset ends; the register port unit test
+   * - DR-5
+     - car_ready held low for a long time in mode A: the next symbol's FFT
+       and extraction overwrite the slot of the symbol still being sent, and
+       wrong values leave with no flag.
+     - serious
+     - The sequencer finds an unfinished readout when the next schedule must
+       start, drops the rest of the symbol, sets a sticky overrun status and
+       an interrupt, and keeps L_mode for later symbols. The stall limit is
+       given per mode.
+     - ``backpressure`` run, with random stalls and one stall past the limit
+   * - DR-6
+     - A mode written while a mode B symbol is in its FFT switches idle units
+       at once, and the twiddle reload overlaps the FFT. A class written
+       between the time and frequency filters mixes two tap sets in one
+       symbol.
+     - serious
+     - A mode change is a flush and restart, taken by every unit in one
+       cycle. Class registers are shadowed and committed at the start of a
+       schedule.
+     - ``workload`` run, with a flush between modes and a class change,
+       bit-exact
+   * - DR-7
+     - At start-up the first time filter reads pilot-history words that were
+       never written, and the SRAM model gives X on the east port.
+     - serious
+     - The pilot history is cleared at every start, and car_valid stays low
+       until every grid carrier has four pilots. The model does the same.
+     - Every mode run checks the first symbol released; the four-state reset
+       simulation
+   * - DR-8
+     - The timing loop moves the window by one sample: every carrier gains a
+       phase ramp of 2 pi k/N, and for several symbols the time filter mixes
+       pilots taken on two timings.
+     - serious
+     - Each carrier is rotated by W_N^(kD) at extraction, D being the window
+       shift since restart, and the timing loop allows for D.
+     - ``mode_c`` run, whose signal has a sample-clock offset that forces
+       window steps, bit-exact
+   * - DR-9
+     - With SRAM clock pins balanced with the flops, the write-data flop at
+       A_DIN has -0.74 ns of hold at the slow corner and -0.29 ns at the fast
+       one, on about 1,000 input pins.
+     - serious
+     - The SRAM clock pins hang on an earlier branch of the tree, about
+       0.8 ns ahead of their registers at the slow corner.
+     - Hold at both corners after the clock tree (first full pass)
+   * - DR-10
+     - Rows and lanes did not add up to the core height, keep-outs were
+       missing, and lane A carried about 66% utilization against 50% in
+       lane B.
+     - minor
+     - The outline is derived from rows, lanes and keep-outs, with unequal
+       lanes. Tie and hold cells are counted in the cell budget.
+     - Floorplan check script and per-lane utilization after placement
+   * - DR-11
+     - One Metal5 strap pitch can't cross the supply-pin band of every SRAM
+       in all four rows at once.
+     - minor
+     - A Metal5 grid for each SRAM over its own supply-pin bands.
+     - Sign-off grid and ir checks
+   * - DR-12
+     - IR drops add across levels, so a block given the whole 3% could leave
+       more at a cell once the SoC grid's drop is added.
+     - minor
+     - None. The block is one level and the 3% is its own budget, measured
+       from its supply pins. The integration notes state the feed points
+       assumed.
+     - Sign-off ir check
+   * - DR-13
+     - scan_out has no delay in functional mode, so the timer's setup check
+       fails there, and a single-valued input delay sets -min equal to -max.
+     - minor
+     - Case analysis on scan_mode and scan_en in func, an output delay on
+       scan_out in func, and explicit -min values on every port.
+     - ``signoff run --early`` in CI
+   * - DR-14
+     - The scan flop's setup is 0.30 to 0.35 ns, not 0.2 ns, so the SRAM
+       read-to-capture stage had 0.85 ns for wire and skew, not 1.0 ns.
+     - minor
+     - Budget corrected. The early SRAM clock restores the margin.
+     - Slow-corner setup on the capture registers after the clock tree
+   * - DR-15
+     - No unit found the frame position, yet pilot positions, pilot phases
+       and car_frame_start depend on it.
+     - minor
+     - frame_sync in the estimator finds it from the time-reference cells.
+     - Every mode run checks car_frame_start
+   * - DR-16
+     - The plan gave mode C a pilot period of 2 symbols. Its gain pilots lie
+       on k = 1 + 2 (l mod 4) + 8p, so a grid carrier gets a pilot once in 4
+       symbols, and a time filter over pilots 2 symbols apart would read
+       carriers that hold data.
+     - serious
+     - P is 4 in mode C. The carrier store holds five slots in mode C, and
+       the fill and latency figures use P = 4.
+     - ``mode_c`` run, bit-exact
