@@ -15,9 +15,8 @@ Two rules of the standard need care in the receiver:
   on it. In mode D the pattern reaches k = 0 in every symbol with
   l mod 3 = 2, so grid carrier k = 0 never carries a pilot.
 
-The standard has no figures for cells that the demodulator does not use (FAC,
-SDC and the AFS references of mode E), and the signal generator fills those
-cells with data.
+Cells that the demodulator does not use (FAC, SDC and the AFS references of
+mode E) are left out, and the signal generator fills them with data.
 """
 
 from common import MODES, MODE_BY_NAME, Mode
