@@ -1,0 +1,427 @@
+Harperbrook-DEMOD interface
+===========================
+
+``demod`` takes complex baseband samples on its west edge and sends equalized
+carriers with channel-state information on its east edge. Firmware sets it up
+and watches it through a register port on the north edge. The south edge
+carries the clocks, the resets and the scan pins. Every port is registered at
+the block edge, and no output depends combinationally on an input.
+
+The block is in one of three states. After reset it is idle: nothing is
+processed and the coefficient memories may be loaded. Setting
+``CONTROL.enable`` restarts it and it runs. Clearing ``CONTROL.enable`` flushes
+it: the schedule in flight ends, then it is idle again.
+
+Ports
+-----
+
+============================ ===== ===== ========= ==========================================
+port                         width dir   clock     meaning
+============================ ===== ===== ========= ==========================================
+smp_valid                    1     in    core_clk  a sample is offered
+smp_i, smp_q                 16    in    core_clk  sample, two's complement
+smp_ready                    1     out   core_clk  samples are taken
+car_valid                    1     out   core_clk  a carrier is offered
+car_i, car_q                 20    out   core_clk  equalized value Y conj(H), two's complement
+car_csi                      16    out   core_clk  channel-state information \|H\|^2, unsigned
+car_index                    9     out   core_clk  carrier index c = k - kmin
+car_symbol_start             1     out   core_clk  first carrier of a symbol
+car_frame_start              1     out   core_clk  first carrier of a symbol with l = 0
+car_ready                    1     in    core_clk  the carrier is taken
+host_req                     1     in    reg_clk   access request
+host_write                   1     in    reg_clk   1 for a write, 0 for a read
+host_addr                    10    in    reg_clk   word address
+host_wdata                   32    in    reg_clk   write data
+host_ack                     1     out   reg_clk   access done
+host_rdata                   32    out   reg_clk   read data, valid while host_ack is high
+host_irq                     1     out   reg_clk   interrupt, active high
+core_clk                     1     in              115 MHz processing clock
+reg_clk                      1     in              50 MHz register port clock
+core_rst_n                   1     in    async     core reset, active low
+reg_rst_n                    1     in    async     register port reset, active low
+scan_mode                    1     in              0 in functional operation
+scan_en                      1     in              0 in functional operation
+scan_in                      8     in              scan chain inputs
+scan_out                     8     out             scan chain outputs
+============================ ===== ===== ========= ==========================================
+
+core_clk and reg_clk are asynchronous to each other. In functional operation
+scan_mode and scan_en are held low and scan_in is ignored. scan_out is held low
+until the scan chains are stitched.
+
+West port
+---------
+
+A sample is transferred at a rising edge of core_clk at which smp_valid and
+smp_ready are both high. smp_ready is high while the core is out of reset and
+the block runs (``STATUS.running``), and it never falls for back-pressure,
+because the radio front end cannot be held off. A sample offered while
+smp_ready is low is dropped. smp_i and smp_q are sampled only with a transfer.
+
+The fixed latency below holds while samples arrive no faster than one every 48
+core_clk cycles. Faster input is outside the specification: when a symbol ends
+before the schedule of the previous one has reached its readout,
+``IRQ_STATUS.rate_error`` is set and the output is undefined until the next
+restart.
+
+East port
+---------
+
+A carrier is transferred at a rising edge of core_clk at which car_valid and
+car_ready are both high. Once car_valid is high, it and every other east output
+stay unchanged until the transfer, with two exceptions: at an overrun the
+carrier on the port may be withdrawn, and a core reset clears car_valid at
+once. car_valid never depends on car_ready within a cycle, and car_ready may
+change in any cycle.
+
+The carriers of one symbol leave in increasing order of car_index, from 0 to
+C - 1 (C is given per mode in the specification, Mode parameters).
+car_symbol_start is high with car_index 0 of every symbol, and
+car_frame_start is high with car_index 0 of every symbol whose index in the
+frame, l, is 0. Carriers of one symbol may be separated by cycles in which
+car_valid is low, and that spacing is the same for every symbol of a mode while
+car_ready is high.
+
+Latency
+-------
+
+L_mode is the number of core_clk cycles from the rising edge that transfers
+the last sample of symbol s + P on the west port to the rising edge at which
+the first carrier of s is first presented on the east port (car_valid high),
+with car_ready high. P is the pilot period of the mode. L_mode is a constant of
+each mode: it is the same for every symbol sent, whatever the data, the stalls
+on earlier symbols or an overrun. A stall of car_ready delays the transfers of
+that symbol only.
+
+==== ======= ===== ========================= =========================
+mode L_mode  C     stall limit at 48 cycles  stall limit at the real
+                   a sample                  sample rate
+==== ======= ===== ========================= =========================
+A    14,000  229   44,700                    3,050,000
+B    7,000   207   52,000                    3,057,000
+C    11,300  139   29,300                    2,095,000
+D    5,700   89    31,600                    1,910,000
+E    6,100   213   14,400                    278,800
+==== ======= ===== ========================= =========================
+
+The L_mode figures are first estimates from the cycle counts of the
+specification (Pipelines and schedule) and are refined once they are measured
+in RTL simulation. The measured table replaces them and is the one the
+testbench checks.
+
+The readout of symbol s must end before the last sample of symbol s + P + 1
+has been taken. The stall limit is the number of cycles for which car_ready
+may be low during one symbol's readout without an overrun. It is Ts times the
+sample spacing, less L_mode and less the readout time with car_ready high
+(taken here as 12 cycles a carrier). The real sample rate is 48 kS/s in modes
+A to D and 192 kS/s in mode E, about 2,396 and 599 core_clk cycles a sample.
+The stall limits are estimates as long as L_mode is.
+
+Overrun
+^^^^^^^
+
+If the readout of s has not ended when symbol s + P + 1 ends, the rest of s is
+dropped: car_valid falls, possibly without a transfer of the carrier on the
+port, and no more carriers of s are sent. ``IRQ_STATUS.overrun`` is set and
+``OVERRUN_COUNT`` counts up. The next symbol is processed as usual and leaves
+at its own L_mode.
+
+Start of output
+^^^^^^^^^^^^^^^
+
+After a restart the block numbers the symbols from 0 and sends nothing until
+every pilot-grid carrier has four pilot estimates, that is, until four pilot
+periods of symbols have been estimated after the frame position was found.
+From then on every symbol s leaves L_mode after the last sample of s + P. The
+first symbol sent is the first one whose time filter has four pilots for every
+grid carrier, and car_valid stays low until then.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on reg_clk. Every input is sampled
+at a rising edge of reg_clk.
+
+1. The host sets host_addr, host_write and, for a write, host_wdata, and raises
+   host_req. It must keep all of them stable while host_req is high.
+2. host_ack rises when the access is done. For a read, host_rdata holds the
+   value and stays valid while host_ack is high.
+3. The host lowers host_req, not before it has seen host_ack high.
+4. host_ack falls. The host may raise host_req for the next access only after
+   it has seen host_ack low.
+
+An access takes about ten reg_clk cycles from host_req to host_ack, with no
+fixed figure, because it crosses into core_clk and back. Accesses are carried
+out one at a time and in the order they are made. host_rdata is undefined
+after a write and while host_ack is low.
+
+host_addr is a word address, and every register is 32 bits wide. A read of an
+address that holds no register returns 0, and a write to it has no effect.
+Bits that a table does not list read as 0 and ignore writes.
+
+Register map
+------------
+
+============= ================= ====== =============================================
+address       name              access contents
+============= ================= ====== =============================================
+0x000         ID                RO     block identification
+0x001         CONTROL           RW     enable and restart
+0x002         MODE              RW     robustness mode for the next restart
+0x003         STATUS            RO     state of the block
+0x004         IRQ_STATUS        RW1C   sticky events
+0x005         IRQ_ENABLE        RW     interrupt enables
+0x006         CLASS             RW     Doppler and delay-spread classes
+0x008         SYMBOL_COUNT      RO     symbols processed since the restart
+0x009         OUTPUT_COUNT      RO     symbols sent since the restart
+0x00A         FRAME_COUNT       RO     frame starts sent since the restart
+0x00B         DISCARD_COUNT     RO     symbols not sent at the last flush
+0x00C         OVERRUN_COUNT     RO     overruns since the restart
+0x010         COEF_ADDR         RW     coefficient memory and word address
+0x011         COEF_DATA         RW     coefficient word
+0x020 - 0x02F                          front end
+0x030 - 0x03F                          estimator and tracking loops
+0x040 - 0x04F                          equalizer
+============= ================= ====== =============================================
+
+RO registers ignore writes. In an RW1C register a 1 written to a bit clears it
+and a 0 leaves it. All reset values are those after a core reset, because
+every register is kept in the core_clk domain. A reg reset changes no
+register.
+
+ID (0x000)
+^^^^^^^^^^
+
+====== ======== ======== ============================================
+bits   field    reset    meaning
+====== ======== ======== ============================================
+31:16  block    0x4842   fixed
+15:0   revision 0x0001   fixed
+====== ======== ======== ============================================
+
+CONTROL (0x001)
+^^^^^^^^^^^^^^^
+
+====== ======== ===== ====== ==================================================
+bits   field    reset access meaning
+====== ======== ===== ====== ==================================================
+0      enable   0     RW     1 runs the block, 0 flushes it and leaves it idle
+1      restart  0     W      writing 1 while enable is 1 flushes and restarts
+====== ======== ===== ====== ==================================================
+
+A write that raises enable while the block is idle restarts it at once. A
+write that clears enable starts a flush. Writing restart as 1 with enable 1
+while the block runs starts a flush that is followed by a restart, as if
+enable had been cleared and set again. restart reads as 0.
+
+A restart returns every unit to the state it has after a core reset, except
+that the registers keep their values: the pilot history is cleared, the symbol
+numbering and the counters SYMBOL_COUNT, OUTPUT_COUNT, FRAME_COUNT and
+OVERRUN_COUNT start from 0, MODE is taken as the active mode and the correlator
+searches for the symbol timing again.
+
+MODE (0x002)
+^^^^^^^^^^^^
+
+====== ======== ===== ==================================================
+bits   field    reset meaning
+====== ======== ===== ==================================================
+2:0    mode     0     0 to 4 for A to E, taken at the next restart
+====== ======== ===== ==================================================
+
+A write of 5, 6 or 7 is ignored and the field keeps its value. A write while
+the block runs is stored and has no effect until the next restart. The active
+mode is in ``STATUS.mode``.
+
+STATUS (0x003)
+^^^^^^^^^^^^^^
+
+====== ============ ===== ========================================================
+bits   field        reset meaning
+====== ============ ===== ========================================================
+0      running      0     samples are taken (smp_ready)
+1      idle         1     no schedule in flight and not running, coefficients may
+                          be accessed
+2      acquired     0     the symbol timing has been found since the restart
+3      frame_locked 0     the frame position is known
+4      output       0     symbols are being sent
+10:8   mode         0     active mode
+13:12  doppler      0     Doppler class in use by the schedule in flight
+15:14  delay        0     delay-spread class in use by the schedule in flight
+====== ============ ===== ========================================================
+
+running and idle are both 0 during a flush and in the cycle of a restart.
+
+IRQ_STATUS (0x004) and IRQ_ENABLE (0x005)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both registers have the same fields. An event sets its IRQ_STATUS bit, which
+stays set until firmware writes 1 to it. host_irq is high while any IRQ_STATUS
+bit is set whose IRQ_ENABLE bit is set. Every field resets to 0.
+
+====== ============ ==============================================================
+bits   field        event
+====== ============ ==============================================================
+0      overrun      the rest of a symbol was dropped (see Overrun)
+1      idle         a flush has ended and the block is idle
+2      acquired     the correlator found the symbol timing
+3      frame_locked the frame position was found
+4      coef_error   COEF_DATA was accessed while the block was not idle
+5      rate_error   a symbol ended before the previous schedule reached its readout
+====== ============ ==============================================================
+
+An event and a write of 1 to the same bit that fall in the same core_clk cycle
+leave the bit set. host_irq follows a change of IRQ_STATUS or IRQ_ENABLE
+within five reg_clk cycles after the core_clk cycle of the change.
+
+CLASS (0x006)
+^^^^^^^^^^^^^
+
+====== ======== ===== ============================================================
+bits   field    reset meaning
+====== ======== ===== ============================================================
+1:0    doppler  0     Doppler class, selects the time filter's tap set
+3:2    delay    0     delay-spread class, selects the frequency filter's tap set
+====== ======== ===== ============================================================
+
+The classes may be written at any time. The values are committed at the start
+of each symbol's schedule (the start of its FFT) and used by that schedule's
+time and frequency filters, so one symbol never mixes two tap sets. A write is
+used from the first schedule that starts after the write has been
+acknowledged. A read returns the written value, and ``STATUS.doppler`` and
+``STATUS.delay`` give the committed ones.
+
+Counters (0x008 to 0x00C)
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each counter is 16 bits wide in bits 15:0 and wraps from 0xFFFF to 0. All
+reset to 0.
+
+============== ===================================================================
+counter        counts
+============== ===================================================================
+SYMBOL_COUNT   symbols whose schedule started since the restart
+OUTPUT_COUNT   symbols whose first carrier was presented since the restart
+FRAME_COUNT    symbols with l = 0 whose first carrier was presented since the
+               restart
+DISCARD_COUNT  at the end of the last flush, SYMBOL_COUNT less OUTPUT_COUNT
+OVERRUN_COUNT  overruns since the restart
+============== ===================================================================
+
+SYMBOL_COUNT, OUTPUT_COUNT, FRAME_COUNT and OVERRUN_COUNT clear at every
+restart. DISCARD_COUNT is loaded when a flush ends and keeps its value over
+the restart that follows, so firmware can read it at any time until the next
+flush. It counts the symbols that were taken in but never sent, including those
+used only to fill the pilot history.
+
+Coefficient memories
+--------------------
+
+The twiddle memory and the tap memory are 512 words of 32 bits each. They are
+written, and may be read back, through COEF_ADDR and COEF_DATA while the block
+is idle (``STATUS.idle``).
+
+COEF_ADDR (0x010)
+^^^^^^^^^^^^^^^^^
+
+====== ======== ===== ======================================================
+bits   field    reset meaning
+====== ======== ===== ======================================================
+8:0    address  0     word address of the next COEF_DATA access
+16     memory   0     0 for the twiddle memory, 1 for the tap memory
+====== ======== ===== ======================================================
+
+COEF_DATA (0x011)
+^^^^^^^^^^^^^^^^^
+
+A write of COEF_DATA writes the data to the selected memory at
+``COEF_ADDR.address``. A read returns the word there. After either, the address
+counts up by one, from 511 to 0, and ``COEF_ADDR.memory`` stays as it is. A
+whole image is loaded with one write of COEF_ADDR followed by 512 writes of
+COEF_DATA.
+
+A COEF_DATA access while the block is not idle is refused: a write changes
+nothing, a read returns 0, the address does not count up and
+``IRQ_STATUS.coef_error`` is set. The access is acknowledged as usual. The
+memories are not cleared by a reset of either kind.
+
+The contents of both memories are given in the specification, for each unit
+that uses them. Twiddle words 0 to 319 belong to the FFT and words 320 to 511
+to the estimator. Tap words 0 to 63 belong to the time filter and words 64 to
+511 to the frequency filter.
+
+Mode change
+-----------
+
+A mode change is a flush and a restart:
+
+1. Clear ``CONTROL.enable``. smp_ready falls at once, and samples offered from
+   then on are dropped.
+2. Wait for ``IRQ_STATUS.idle`` (or ``STATUS.idle``). The schedule in flight
+   first ends, with the readout of its symbol, which waits for car_ready as
+   usual.
+3. Write MODE, load the coefficient memories for the new mode and write
+   CLASS and the unit registers as needed.
+4. Set ``CONTROL.enable``. The block restarts in the new mode.
+
+The symbols still in the pipeline when the flush ends are never sent, and
+DISCARD_COUNT gives their number. No carrier of one mode is sent after the
+first carrier of the next.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+after two edges of its own clock. The two may be asserted in any order and for
+any time.
+
+Core reset alone (core_rst_n low)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* smp_ready and car_valid fall at once and stay low until the block is enabled
+  again. No sample is taken and no carrier is sent.
+* Every register returns to its reset value, so the block is idle with
+  enable at 0. The coefficient memories keep their contents.
+* The interrupt state is cleared, and host_irq falls within four reg_clk
+  cycles.
+* A register access that has not been acknowledged is held until the core is
+  out of reset and is then carried out against the reset values. It may also
+  have taken effect before the reset, on state that the reset then cleared.
+  An access that was already acknowledged ends normally.
+* host_ack, host_rdata and the rest of the register port are not reset.
+
+Register port reset alone (reg_rst_n low)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* host_ack and host_irq fall at once, and host_req is ignored while the reset
+  is held.
+* Processing goes on undisturbed on both data ports, and no register changes
+  value because of the reset.
+* An access cut off by the reset may or may not take effect, but it never
+  writes another address or other data.
+* The host should hold host_req low when the reset ends. A request that is
+  high in the first reg_clk cycle after the reset is taken as a new request
+  and served normally. host_irq returns within five reg_clk cycles if an
+  enabled interrupt is pending.
+
+An access in the first cycle after either reset ends is served normally.
+
+Order of events
+---------------
+
+Where two requests can meet on one register or resource, the outcome is as
+follows.
+
+* Register accesses never overlap, because the port carries one at a time.
+* An IRQ_STATUS event and a clearing write in the same cycle leave the bit set.
+* A CLASS write that lands near the start of a schedule is committed at that
+  schedule or the next. The host cannot tell which, and the order is free. One
+  schedule never mixes two classes.
+* MODE written while the block runs has no effect until the next restart.
+* Clearing enable during a restart, or setting it during a flush, is taken in
+  order: the restart is followed by a flush, and the flush runs to its end and
+  is followed by a restart.
+* Writing restart as 1 during a flush has no further effect.
+* COEF_DATA and the datapath never meet, because COEF_DATA is refused unless
+  the block is idle, and the block stays idle until enable is written.
+* A counter read returns the value of one core_clk cycle.
