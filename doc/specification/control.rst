@@ -1,0 +1,171 @@
+Control
+~~~~~~~
+
+The control units are the register port (``reg_port``), the registers
+(``reg_file``) and the schedule (``sequencer``). They sit at the north end of
+the spine. ``reg_port`` is the only logic on reg_clk besides the host_irq
+register. Everything that firmware sees is given in the interface document.
+
+Register port
+^^^^^^^^^^^^^
+
+The reg_clk side registers host_req at the pin. When host_req is high, the
+request flag is low, the synchronized acknowledge is low and the core is out of
+reset, it loads host_addr, host_write and host_wdata into holding registers and
+raises the request flag. The core side sees the flag through a ``sync_2ff``,
+makes the access and raises its acknowledge flag, which returns through another
+``sync_2ff``. When the acknowledge arrives, host_ack rises with host_rdata
+loaded from the core's read-data holding register, and the request flag falls
+at once. host_ack falls once host_req is low and the synchronized acknowledge
+has fallen, so a new request can never meet the acknowledge of the old one.
+
+================== ========= ===============================================
+register           clock     reset
+================== ========= ===============================================
+host_req register  reg_clk   reg reset
+request flag       reg_clk   reg reset
+host_ack           reg_clk   reg reset
+request holding    reg_clk   none
+host_rdata         reg_clk   none
+request sync       core_clk  core reset, and reg reset through a core_clk
+                             ``reset_sync``
+core handshake     core_clk  core reset, and reg reset through a core_clk
+                             ``reset_sync``
+acknowledge sync   reg_clk   reg reset, and core reset through a reg_clk
+                             ``reset_sync``
+interrupt sync     reg_clk   reg reset, and core reset through a reg_clk
+                             ``reset_sync``
+host_irq           reg_clk   reg reset
+================== ========= ===============================================
+
+The core reset seen on reg_clk also tells the front end whether the core is
+out of reset. Because the holding registers have no reset, an access cut off
+by a reset of either side is made with its own address and data or not at
+all. The held address, data and read data cross with a ``set_max_delay`` of
+one core_clk period. They are stable for at least two cycles of the receiving
+clock before the flag that qualifies them is seen, so the bound is enough.
+
+Register bus
+^^^^^^^^^^^^
+
+``reg_file`` makes every access in a fixed four core_clk cycles and then
+reports it done to ``reg_port``. Units that own registers (0x020 to 0x04F)
+are reached through a register bus on core_clk:
+
+========================== ===== ============ ============================================
+signal                     width from         meaning
+========================== ===== ============ ============================================
+register_request           1     reg_file     pulse: an access in this cycle
+register_write             1     reg_file     the access is a write, held
+register_address           10    reg_file     word address, held
+register_write_data        32    reg_file     write data, held
+<unit>_register_read_data  32    unit         read data, or zeros
+========================== ===== ============ ============================================
+
+A unit writes its register at the end of the cycle in which register_request
+and register_write are high and the address is its own. For a read, it drives
+the value of the addressed register from the cycle after register_request
+until the next register_request, and zeros when the address is not its own.
+The value may come from a register loaded at register_request or straight from
+register_address, which is held. ``reg_file`` samples the OR of every unit's
+read data two cycles after register_request. A unit with several registers
+decodes them itself, and an address in its range that holds no register reads
+as 0.
+
+Every unit clock gate is open while an access is in progress, so a unit's
+registers can be written and read whatever the schedule does.
+
+Coefficient loader
+^^^^^^^^^^^^^^^^^^
+
+``reg_file`` is one more client of the twiddle and tap OR buses
+(``twiddle_loader_*``, ``taps_loader_*``). It drives zeros except in the one
+cycle of a COEF_DATA access while the sequencer reports idle. A read returns
+the word two cycles later, in time for the access to complete in its four
+cycles. No other client of the two memories makes a request while the
+sequencer is idle, so the loader needs no arbitration.
+
+Sequencer
+^^^^^^^^^
+
+The sequencer is idle after reset. When enable is set it pulses ``restart`` for
+one cycle with the new ``mode`` already in place, and raises ``run`` in the
+next cycle. While running it takes each ``symbol_end`` that arrives once
+``acquired`` is high and starts that symbol's schedule (symbol m, in slot m mod
+(P + 1)).
+
+Each schedule runs the phases of the specification (Schedule) in order, each
+started by a ``<phase>_start`` pulse and ended by the unit's ``<phase>_done``
+pulse. The Doppler and delay classes are committed in the cycle of
+``fft_start``. Phases 3 and 4 run only when the schedule is filled: the
+sequencer counts the symbols whose ``pilot_done`` came while ``frame_locked``
+was high, from 0 after each restart and again from 0 whenever ``frame_locked``
+is low at a ``pilot_done``. The schedule of m is filled when that count has
+reached 4P with m.
+
+``readout_start`` is not issued at ``time_done`` but at a fixed count after
+``symbol_end``, so the release does not depend on when the earlier phases
+end:
+
+    release = L_mode - F - R
+
+where F is the number of cycles from the edge that transfers a symbol's last
+sample on the west port to the edge that raises ``symbol_end``, and R is the
+number from the edge that raises ``readout_start`` to the edge that raises
+car_valid for the first carrier. F and R are fixed by the front end and the
+readout units, and the sequencer checks with an assertion that ``time_done``
+came before the release. A second assertion checks that every phase takes,
+from start to done, the same number of cycles as it took the first time after
+the restart, since every phase must be data-independent.
+
+``output_enable`` rises with the first ``readout_start`` after a restart and
+falls at the next restart. ``frame_first`` is high during the readout of s when
+``symbol_in_frame`` was 0 at the ``pilot_done`` of s. The sequencer keeps that
+bit for each slot.
+
+Overrun
+"""""""
+
+If ``readout_done`` of s has not come when the next ``symbol_end`` is taken,
+the sequencer pulses ``readout_abort`` in the cycle before ``fft_start`` of the
+new symbol, because that symbol's extraction overwrites the slot of s. The
+readout units then drop what they hold within two cycles and give no
+``readout_done`` for s. A ``symbol_end`` that comes while phases 1 to 3 of the
+previous schedule are still running breaks the input rate rule: it is not
+taken, and the sequencer reports a rate error.
+
+Flush
+"""""
+
+When enable falls, or restart is written, ``run`` falls in the next cycle and
+the sequencer takes no more symbols. The schedule in flight runs to its end,
+including a readout that car_ready stalls, and then the sequencer goes idle and
+reports the flush done. If enable is high at that point, it restarts.
+
+Clock gates
+^^^^^^^^^^^
+
+There is one ``clock_gate`` for each unit group. The sequencer raises a gate's
+enable one cycle before it starts the group and lowers it in the cycle after
+the group's done, so the unit sees the edge that clears its done pulse. A unit
+must therefore raise done only when nothing of its work is in flight and its
+memory requests are zero, and keep them zero while its gate is closed. Every
+gate is also open around a restart, while a register access is in progress and
+while the block runs, for the groups that take samples.
+
+=========== ======================================== =======================================
+group       units                                    open
+=========== ======================================== =======================================
+frontend    sample_frontend, nco, rotator,           while running, in phase 1 and around
+            gi_correlator, input_ring                a restart
+fft         fft_control, fft_datapath                phase 1
+store       carrier_store                            phases 1 to 4
+estimator   pilot_estimator, frame_sync,             phases 2 to 4
+            time_wiener, channel_stats,
+            tracking_loops, cordic,
+            u_estimator_multiplier
+readout     freq_wiener, equalizer, carrier_out      phase 4
+=========== ======================================== =======================================
+
+The estimator group stays open through phase 4 because the frequency filter
+shares the estimator's multiplier.
