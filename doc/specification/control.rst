@@ -48,9 +48,9 @@ clock before the flag that qualifies them is seen, so the bound is enough.
 Register bus
 ^^^^^^^^^^^^
 
-``reg_file`` makes every access in a fixed four core_clk cycles and then
-reports it done to ``reg_port``. Units that own registers (0x020 to 0x04F)
-are reached through a register bus on core_clk:
+``reg_file`` makes every access in a fixed five core_clk cycles and then
+reports it done to ``reg_port``. Units that own registers are reached through
+a register bus on core_clk:
 
 ========================== ===== ============ ============================================
 signal                     width from         meaning
@@ -68,9 +68,14 @@ the value of the addressed register from the cycle after register_request
 until the next register_request, and zeros when the address is not its own.
 The value may come from a register loaded at register_request or straight from
 register_address, which is held. ``reg_file`` samples the OR of every unit's
-read data two cycles after register_request. A unit with several registers
+read data three cycles after register_request. A unit with several registers
 decodes them itself, and an address in its range that holds no register reads
 as 0.
+
+The front end has no decoder of its own, so its registers (0x020 to 0x026)
+are kept in ``reg_file``, which drives ``window_backoff`` and
+``spacing_error_clear`` and reads the correlator's status straight from its
+outputs.
 
 Every unit clock gate is open while an access is in progress, so a unit's
 registers can be written and read whatever the schedule does.
@@ -81,7 +86,7 @@ Coefficient loader
 ``reg_file`` is one more client of the twiddle and tap OR buses
 (``twiddle_loader_*``, ``taps_loader_*``). It drives zeros except in the one
 cycle of a COEF_DATA access while the sequencer reports idle. A read returns
-the word two cycles later, in time for the access to complete in its four
+the word two cycles later, in time for the access to complete in its five
 cycles. No other client of the two memories makes a request while the
 sequencer is idle, so the loader needs no arbitration.
 
@@ -168,4 +173,5 @@ readout     freq_wiener, equalizer, carrier_out      phase 4
 =========== ======================================== =======================================
 
 The estimator group stays open through phase 4 because the frequency filter
-shares the estimator's multiplier.
+shares the estimator's multiplier. It is also open for 260 cycles after every
+restart, in which ``pilot_estimator`` clears the pilot history.
