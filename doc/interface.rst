@@ -179,8 +179,9 @@ address       name              access contents
 0x00C         OVERRUN_COUNT     RO     overruns since the restart
 0x010         COEF_ADDR         RW     coefficient memory and word address
 0x011         COEF_DATA         RW     coefficient word
-0x020 - 0x02F                          front end
-0x030 - 0x03F                          estimator and tracking loops
+0x020 - 0x02F                          front end (see Front-end registers)
+0x030 - 0x03F                          estimator and tracking loops (see Estimator
+                                       and loop registers)
 0x040 - 0x04F                          equalizer
 ============= ================= ====== =============================================
 
@@ -313,6 +314,77 @@ restart. DISCARD_COUNT is loaded when a flush ends and keeps its value over
 the restart that follows, so firmware can read it at any time until the next
 flush. It counts the symbols that were taken in but never sent, including those
 used only to fill the pilot history.
+
+Front-end registers
+-------------------
+
+========= ================= ===== ================ ====== ===== ================================================
+address   register          bits  field            access reset meaning
+========= ================= ===== ================ ====== ===== ================================================
+0x020     FRONTEND_CONTROL  8:0   backoff          RW     0     samples by which the FFT window is moved into
+                                                                the guard, read at every symbol end, at most Tg
+0x021     FRONTEND_STATUS   0     spacing_error    RW1C   0     a sample came less than 48 cycles after the
+                                                                last sample taken, and was dropped
+                            1     detection_valid  RO     0     the fields below hold a complete status period
+                            6:4   detected_mode    RO     0     mode with the largest correlation coefficient
+0x022     CORRELATION_A     7:0   peak             RO     0     correlation coefficient of mode A
+0x023     CORRELATION_B     7:0   peak             RO     0     correlation coefficient of mode B
+0x024     CORRELATION_C     7:0   peak             RO     0     correlation coefficient of mode C
+0x025     CORRELATION_D     7:0   peak             RO     0     correlation coefficient of mode D
+0x026     CORRELATION_E     7:0   peak             RO     0     correlation coefficient of mode E
+========= ================= ===== ================ ====== ===== ================================================
+
+The correlator measures every mode over status periods of 1,280 samples from
+the restart on. A coefficient of 128 to 143 is a perfect guard correlation,
+and the detected mode is the one with the largest coefficient (the lowest mode
+code on a tie). The status fields are those of the last complete period and
+are cleared by a restart. spacing_error is cleared only by a core reset or by
+writing 1. A sample that is taken in the cycle after a restart or in the first
+cycle after reset is dropped without an error. The rules are given in the
+front-end section of the specification.
+
+Estimator and loop registers
+----------------------------
+
+========= ================= ===== ==================== ====== ===== ==========================================
+address   register          bits  field                access reset meaning
+========= ================= ===== ==================== ====== ===== ==========================================
+0x030     FRAME_CONTROL     9:0   threshold            RW     128   frame test threshold T
+0x031     FRAME_STATUS      0     locked               RO     0     frame position known
+                            13:8  symbol               RO     0     l of the last symbol
+                            23:16 misses               RO     0     failed frame tests at l = 0, saturating
+0x032     FRAME_METRIC      16:0  magnitude            RO     0     M of the last frame step
+                            28:24 shift                RO     0     its normalizing shift
+0x033     FRAME_ENERGY      31:0  energy               RO     0     round_sat(E >> 8, 32), unsigned
+0x034     LOOP_CONTROL      0     frc_enable           RW     0     frequency-reference loop on
+                            1     frequency_enable     RW     0     pilot frequency loop on
+                            2     timing_enable        RW     0     timing loop on
+0x035     LOOP_GAINS        4:0   frc_shift            RW     12    gain shift of the frequency-reference loop
+                            12:8  frequency_shift      RW     16    gain shift of the pilot frequency loop
+                            19:16 timing_filter_shift  RW     3     smoothing of the timing error
+0x036     NCO_INITIAL       31:0  frequency            RW     0     NCO frequency word after a restart
+0x037     NCO_FREQUENCY     31:0  frequency            RO     0     present NCO frequency word
+0x038     FREQUENCY_ERROR   15:0  frc_error            RO     0     last frequency-reference angle
+                            31:16 pilot_error          RO     0     last Doppler-sum angle
+0x039     TIMING_STATUS     15:0  error                RO     0     timing error of the last update, >> 8,
+                                                                    saturated to 16 bits
+                            27:16 window_shift         RO     0     sum of window steps since the restart
+0x03A     DOPPLER_STAT      16:0  magnitude            RO     0     magnitude of the Doppler sum
+                            28:24 shift                RO     0     its normalizing shift
+0x03B     DELAY_STAT        16:0  magnitude            RO     0     magnitude of the delay sum
+                            28:24 shift                RO     0     its normalizing shift
+0x03C     POWER_STAT        31:0  power                RO     0     round_sat(power sum >> 8, 32), unsigned
+0x03D     STAT_COUNT        15:0  count                RO     0     phase-3 runs since the restart, wrapping
+========= ================= ===== ==================== ====== ===== ==========================================
+
+The status fields are updated at the end of the step that computes them, and
+a restart clears them and keeps the control fields. A magnitude field is the
+CORDIC output for its sum shifted right by the shift field, so the magnitude of
+the sum is magnitude 2^shift / 1.6468. Angles are 2^16 per turn. The frame
+lock is kept until the next restart, and firmware decides from the miss count
+whether to restart. Firmware chooses the Doppler class from DOPPLER_STAT and
+the delay class from DELAY_STAT against POWER_STAT. The meaning of each figure
+is given in the estimator section of the specification.
 
 Coefficient memories
 --------------------
