@@ -62,10 +62,10 @@ module sequencer #(
   // s + P to the edge that raises car_valid for the first carrier of s
   function automatic logic [14:0] symbol_latency(input logic [2:0] mode_code);
     case (mode_code)
-      3'd0: symbol_latency = 15'd14000;
-      3'd1: symbol_latency = 15'd7000;
-      3'd2: symbol_latency = 15'd11300;
-      3'd3: symbol_latency = 15'd5700;
+      3'(MODE_A): symbol_latency = 15'd14000;
+      3'(MODE_B): symbol_latency = 15'd7000;
+      3'(MODE_C): symbol_latency = 15'd11300;
+      3'(MODE_D): symbol_latency = 15'd5700;
       default: symbol_latency = 15'd6100;
     endcase
   endfunction

@@ -1,0 +1,533 @@
+// Harperbrook-DEMOD, DRM OFDM demodulator
+module demod #(
+  parameter int WORD_WIDTH = 18
+) (
+  input  logic        core_clk,
+  input  logic        reg_clk,
+  input  logic        core_rst_n,
+  input  logic        reg_rst_n,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out,
+
+  input  logic        smp_valid,
+  input  logic [15:0] smp_i,
+  input  logic [15:0] smp_q,
+  output logic        smp_ready,
+
+  output logic        car_valid,
+  output logic [19:0] car_i,
+  output logic [19:0] car_q,
+  output logic [15:0] car_csi,
+  output logic [8:0]  car_index,
+  output logic        car_symbol_start,
+  output logic        car_frame_start,
+  input  logic        car_ready,
+
+  input  logic        host_req,
+  input  logic        host_write,
+  input  logic [9:0]  host_addr,
+  input  logic [31:0] host_wdata,
+  output logic        host_ack,
+  output logic [31:0] host_rdata,
+  output logic        host_irq
+);
+
+  // Resets
+  logic core_reset_n;
+  logic reg_reset_n;
+
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (reg_reset_n)
+  );
+
+  // Register port and registers
+  logic        access_request;
+  logic        access_write;
+  logic [9:0]  access_address;
+  logic [31:0] access_write_data;
+  logic        access_done;
+  logic [31:0] access_read_data;
+  logic        interrupt_request;
+
+  logic        register_request;
+  logic        register_write;
+  logic [9:0]  register_address;
+  logic [31:0] register_write_data;
+  logic [31:0] register_read_data;
+  logic        register_active;
+
+  reg_port u_reg_port (
+    .reg_clk           (reg_clk),
+    .core_clk          (core_clk),
+    .reg_rst_n         (reg_rst_n),
+    .core_rst_n        (core_rst_n),
+    .reg_reset_n       (reg_reset_n),
+    .core_reset_n      (core_reset_n),
+    .scan_mode         (scan_mode),
+    .host_req          (host_req),
+    .host_write        (host_write),
+    .host_addr         (host_addr),
+    .host_wdata        (host_wdata),
+    .host_ack          (host_ack),
+    .host_rdata        (host_rdata),
+    .host_irq          (host_irq),
+    .access_request    (access_request),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_done       (access_done),
+    .access_read_data  (access_read_data),
+    .interrupt_request (interrupt_request)
+  );
+
+  logic        enable;
+  logic        restart_request;
+  logic [2:0]  mode_setting;
+  logic [1:0]  doppler_setting;
+  logic [1:0]  delay_setting;
+
+  logic        twiddle_loader_enable;
+  logic        twiddle_loader_write;
+  logic [8:0]  twiddle_loader_address;
+  logic [31:0] twiddle_loader_write_data;
+  logic        taps_loader_enable;
+  logic        taps_loader_write;
+  logic [8:0]  taps_loader_address;
+  logic [31:0] taps_loader_write_data;
+  logic [31:0] twiddle_read_data;
+  logic [31:0] taps_read_data;
+
+  logic [8:0]  window_backoff;
+  logic        spacing_error;
+  logic        spacing_error_clear;
+  logic        detection_valid;
+  logic [2:0]  detected_mode;
+  logic [39:0] correlation_peak;
+
+  // Schedule
+  logic        run;
+  logic        restart;
+  logic [2:0]  mode;
+  logic        idle;
+  logic        fft_start;
+  logic        pilot_start;
+  logic        time_start;
+  logic        readout_start;
+  logic        readout_abort;
+  logic [2:0]  slot_new;
+  logic [2:0]  slot_previous;
+  logic [2:0]  slot_out;
+  logic        output_enable;
+  logic        frame_first;
+  logic [1:0]  doppler_class;
+  logic [1:0]  delay_class;
+  logic        symbol_taken;
+  logic        symbol_sent;
+  logic        frame_sent;
+  logic        flush_done;
+  logic        rate_error;
+
+  logic        symbol_end;
+  logic        acquired;
+  logic        frame_locked;
+  logic [5:0]  symbol_in_frame;
+  logic        fft_done;
+  logic        pilot_done;
+  logic        time_done;
+  logic        readout_done;
+
+  reg_file u_reg_file (
+    .clk                       (core_clk),
+    .rst_n                     (core_reset_n),
+    .access_request            (access_request),
+    .access_write              (access_write),
+    .access_address            (access_address),
+    .access_write_data         (access_write_data),
+    .access_done               (access_done),
+    .access_read_data          (access_read_data),
+    .interrupt_request         (interrupt_request),
+    .register_request          (register_request),
+    .register_write            (register_write),
+    .register_address          (register_address),
+    .register_write_data       (register_write_data),
+    .register_read_data        (register_read_data),
+    .register_active           (register_active),
+    .twiddle_loader_enable     (twiddle_loader_enable),
+    .twiddle_loader_write      (twiddle_loader_write),
+    .twiddle_loader_address    (twiddle_loader_address),
+    .twiddle_loader_write_data (twiddle_loader_write_data),
+    .twiddle_read_data         (twiddle_read_data),
+    .taps_loader_enable        (taps_loader_enable),
+    .taps_loader_write         (taps_loader_write),
+    .taps_loader_address       (taps_loader_address),
+    .taps_loader_write_data    (taps_loader_write_data),
+    .taps_read_data            (taps_read_data),
+    .enable                    (enable),
+    .restart_request           (restart_request),
+    .mode_setting              (mode_setting),
+    .doppler_setting           (doppler_setting),
+    .delay_setting             (delay_setting),
+    .running                   (run),
+    .idle                      (idle),
+    .output_enable             (output_enable),
+    .mode                      (mode),
+    .doppler_class             (doppler_class),
+    .delay_class               (delay_class),
+    .restart                   (restart),
+    .symbol_taken              (symbol_taken),
+    .symbol_sent               (symbol_sent),
+    .frame_sent                (frame_sent),
+    .readout_abort             (readout_abort),
+    .flush_done                (flush_done),
+    .rate_error                (rate_error),
+    .acquired                  (acquired),
+    .frame_locked              (frame_locked),
+    .window_backoff            (window_backoff),
+    .spacing_error             (spacing_error),
+    .spacing_error_clear       (spacing_error_clear),
+    .detection_valid           (detection_valid),
+    .detected_mode             (detected_mode),
+    .correlation_peak          (correlation_peak)
+  );
+
+  logic frontend_clock_enable;
+  logic fft_clock_enable;
+  logic store_clock_enable;
+  logic estimator_clock_enable;
+  logic readout_clock_enable;
+
+  sequencer u_sequencer (
+    .clk                    (core_clk),
+    .rst_n                  (core_reset_n),
+    .enable                 (enable),
+    .restart_request        (restart_request),
+    .mode_setting           (mode_setting),
+    .doppler_setting        (doppler_setting),
+    .delay_setting          (delay_setting),
+    .register_active        (register_active),
+    .symbol_end             (symbol_end),
+    .acquired               (acquired),
+    .frame_locked           (frame_locked),
+    .symbol_in_frame        (symbol_in_frame),
+    .fft_done               (fft_done),
+    .pilot_done             (pilot_done),
+    .time_done              (time_done),
+    .readout_done           (readout_done),
+    .run                    (run),
+    .restart                (restart),
+    .mode                   (mode),
+    .idle                   (idle),
+    .fft_start              (fft_start),
+    .pilot_start            (pilot_start),
+    .time_start             (time_start),
+    .readout_start          (readout_start),
+    .readout_abort          (readout_abort),
+    .slot_new               (slot_new),
+    .slot_previous          (slot_previous),
+    .slot_out               (slot_out),
+    .output_enable          (output_enable),
+    .frame_first            (frame_first),
+    .doppler_class          (doppler_class),
+    .delay_class            (delay_class),
+    .symbol_taken           (symbol_taken),
+    .symbol_sent            (symbol_sent),
+    .frame_sent             (frame_sent),
+    .flush_done             (flush_done),
+    .rate_error             (rate_error),
+    .frontend_clock_enable  (frontend_clock_enable),
+    .fft_clock_enable       (fft_clock_enable),
+    .store_clock_enable     (store_clock_enable),
+    .estimator_clock_enable (estimator_clock_enable),
+    .readout_clock_enable   (readout_clock_enable)
+  );
+
+  // Unit clock gates
+  logic frontend_clk;
+  logic fft_clk;
+  logic store_clk;
+  logic estimator_clk;
+  logic readout_clk;
+
+  clock_gate u_frontend_clock_gate (
+    .clk         (core_clk),
+    .enable      (frontend_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frontend_clk)
+  );
+
+  clock_gate u_fft_clock_gate (
+    .clk         (core_clk),
+    .enable      (fft_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (fft_clk)
+  );
+
+  clock_gate u_store_clock_gate (
+    .clk         (core_clk),
+    .enable      (store_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  clock_gate u_estimator_clock_gate (
+    .clk         (core_clk),
+    .enable      (estimator_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (estimator_clk)
+  );
+
+  clock_gate u_readout_clock_gate (
+    .clk         (core_clk),
+    .enable      (readout_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (readout_clk)
+  );
+
+  // Input ring memories
+  logic        ring0_enable;
+  logic        ring0_write;
+  logic [8:0]  ring0_address;
+  logic [63:0] ring0_write_data;
+  logic [1:0]  ring0_write_mask;
+  logic [63:0] ring0_read_data;
+  logic        ring1_enable;
+  logic        ring1_write;
+  logic [8:0]  ring1_address;
+  logic [63:0] ring1_write_data;
+  logic [1:0]  ring1_write_mask;
+  logic [63:0] ring1_read_data;
+
+  sram_512x64 u_ring0 (
+    .clk        (core_clk),
+    .enable     (ring0_enable),
+    .write      (ring0_write),
+    .address    (ring0_address),
+    .write_data (ring0_write_data),
+    .write_mask (ring0_write_mask),
+    .read_data  (ring0_read_data)
+  );
+
+  sram_512x64 u_ring1 (
+    .clk        (core_clk),
+    .enable     (ring1_enable),
+    .write      (ring1_write),
+    .address    (ring1_address),
+    .write_data (ring1_write_data),
+    .write_mask (ring1_write_mask),
+    .read_data  (ring1_read_data)
+  );
+
+  // Carrier store memories
+  logic        cs0_enable;
+  logic        cs0_write;
+  logic [8:0]  cs0_address;
+  logic [63:0] cs0_write_data;
+  logic [1:0]  cs0_write_mask;
+  logic [63:0] cs0_read_data;
+  logic        cs1_enable;
+  logic        cs1_write;
+  logic [8:0]  cs1_address;
+  logic [63:0] cs1_write_data;
+  logic [1:0]  cs1_write_mask;
+  logic [63:0] cs1_read_data;
+  logic        cs2_enable;
+  logic        cs2_write;
+  logic [8:0]  cs2_address;
+  logic [63:0] cs2_write_data;
+  logic [1:0]  cs2_write_mask;
+  logic [63:0] cs2_read_data;
+
+  sram_512x64 u_cs0 (
+    .clk        (core_clk),
+    .enable     (cs0_enable),
+    .write      (cs0_write),
+    .address    (cs0_address),
+    .write_data (cs0_write_data),
+    .write_mask (cs0_write_mask),
+    .read_data  (cs0_read_data)
+  );
+
+  sram_512x64 u_cs1 (
+    .clk        (core_clk),
+    .enable     (cs1_enable),
+    .write      (cs1_write),
+    .address    (cs1_address),
+    .write_data (cs1_write_data),
+    .write_mask (cs1_write_mask),
+    .read_data  (cs1_read_data)
+  );
+
+  sram_512x64 u_cs2 (
+    .clk        (core_clk),
+    .enable     (cs2_enable),
+    .write      (cs2_write),
+    .address    (cs2_address),
+    .write_data (cs2_write_data),
+    .write_mask (cs2_write_mask),
+    .read_data  (cs2_read_data)
+  );
+
+  // Pilot history
+  logic        pilot_enable;
+  logic        pilot_write;
+  logic [7:0]  pilot_address;
+  logic [63:0] pilot_write_data;
+  logic [1:0]  pilot_write_mask;
+  logic [63:0] pilot_read_data;
+
+  sram_256x64 u_pilot (
+    .clk        (core_clk),
+    .enable     (pilot_enable),
+    .write      (pilot_write),
+    .address    (pilot_address),
+    .write_data (pilot_write_data),
+    .write_mask (pilot_write_mask),
+    .read_data  (pilot_read_data)
+  );
+
+  // Twiddle and tap memories
+  logic        twiddle_enable;
+  logic        twiddle_write;
+  logic [8:0]  twiddle_address;
+  logic [31:0] twiddle_write_data;
+  logic        taps_enable;
+  logic        taps_write;
+  logic [8:0]  taps_address;
+  logic [31:0] taps_write_data;
+
+  assign twiddle_enable = twiddle_loader_enable;
+  assign twiddle_write = twiddle_loader_write;
+  assign twiddle_address = twiddle_loader_address;
+  assign twiddle_write_data = twiddle_loader_write_data;
+
+  assign taps_enable = taps_loader_enable;
+  assign taps_write = taps_loader_write;
+  assign taps_address = taps_loader_address;
+  assign taps_write_data = taps_loader_write_data;
+
+  sram_512x32 u_twiddle (
+    .clk        (core_clk),
+    .enable     (twiddle_enable),
+    .write      (twiddle_write),
+    .address    (twiddle_address),
+    .write_data (twiddle_write_data),
+    .read_data  (twiddle_read_data)
+  );
+
+  sram_512x32 u_taps (
+    .clk        (core_clk),
+    .enable     (taps_enable),
+    .write      (taps_write),
+    .address    (taps_address),
+    .write_data (taps_write_data),
+    .read_data  (taps_read_data)
+  );
+
+  // Estimator multiplier
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_a_re;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_a_im;
+  logic [15:0]                  estimator_multiplier_b_re;
+  logic [15:0]                  estimator_multiplier_b_im;
+  logic                         estimator_multiplier_conjugate_b;
+  logic signed [WORD_WIDTH+16:0] estimator_multiplier_p_re;
+  logic signed [WORD_WIDTH+16:0] estimator_multiplier_p_im;
+
+  cmul #(
+    .A_WIDTH (WORD_WIDTH),
+    .B_WIDTH (16)
+  ) u_estimator_multiplier (
+    .clk         (estimator_clk),
+    .a_re        (estimator_multiplier_a_re),
+    .a_im        (estimator_multiplier_a_im),
+    .b_re        (estimator_multiplier_b_re),
+    .b_im        (estimator_multiplier_b_im),
+    .conjugate_b (estimator_multiplier_conjugate_b),
+    .p_re        (estimator_multiplier_p_re),
+    .p_im        (estimator_multiplier_p_im)
+  );
+
+  // Units not yet in place: their outputs are held inactive and their
+  // inputs left open.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+
+  assign unused_inputs = ^{smp_valid, smp_i, smp_q, car_ready, scan_in, register_request, register_write, register_address, register_write_data, window_backoff, spacing_error_clear, fft_start, pilot_start, time_start, readout_start, slot_new, slot_previous, slot_out, output_enable, frame_first, doppler_class, delay_class, frontend_clk, fft_clk, store_clk, readout_clk, ring0_read_data, ring1_read_data, cs0_read_data, cs1_read_data, cs2_read_data, pilot_read_data, estimator_multiplier_p_re, estimator_multiplier_p_im};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign smp_ready = 1'b0;
+  assign car_valid = 1'b0;
+  assign car_i = 20'd0;
+  assign car_q = 20'd0;
+  assign car_csi = 16'd0;
+  assign car_index = 9'd0;
+  assign car_symbol_start = 1'b0;
+  assign car_frame_start = 1'b0;
+  assign scan_out = 8'd0;
+
+  assign register_read_data = 32'd0;
+  assign spacing_error = 1'b0;
+  assign detection_valid = 1'b0;
+  assign detected_mode = 3'd0;
+  assign correlation_peak = 40'd0;
+
+  assign symbol_end = 1'b0;
+  assign acquired = 1'b0;
+  assign frame_locked = 1'b0;
+  assign symbol_in_frame = 6'd0;
+  assign fft_done = 1'b0;
+  assign pilot_done = 1'b0;
+  assign time_done = 1'b0;
+  assign readout_done = 1'b0;
+
+  assign ring0_enable = 1'b0;
+  assign ring0_write = 1'b0;
+  assign ring0_address = 9'd0;
+  assign ring0_write_data = 64'd0;
+  assign ring0_write_mask = 2'd0;
+  assign ring1_enable = 1'b0;
+  assign ring1_write = 1'b0;
+  assign ring1_address = 9'd0;
+  assign ring1_write_data = 64'd0;
+  assign ring1_write_mask = 2'd0;
+
+  assign cs0_enable = 1'b0;
+  assign cs0_write = 1'b0;
+  assign cs0_address = 9'd0;
+  assign cs0_write_data = 64'd0;
+  assign cs0_write_mask = 2'd0;
+  assign cs1_enable = 1'b0;
+  assign cs1_write = 1'b0;
+  assign cs1_address = 9'd0;
+  assign cs1_write_data = 64'd0;
+  assign cs1_write_mask = 2'd0;
+  assign cs2_enable = 1'b0;
+  assign cs2_write = 1'b0;
+  assign cs2_address = 9'd0;
+  assign cs2_write_data = 64'd0;
+  assign cs2_write_mask = 2'd0;
+
+  assign pilot_enable = 1'b0;
+  assign pilot_write = 1'b0;
+  assign pilot_address = 8'd0;
+  assign pilot_write_data = 64'd0;
+  assign pilot_write_mask = 2'd0;
+
+  assign estimator_multiplier_a_re = '0;
+  assign estimator_multiplier_a_im = '0;
+  assign estimator_multiplier_b_re = 16'd0;
+  assign estimator_multiplier_b_im = 16'd0;
+  assign estimator_multiplier_conjugate_b = 1'b0;
+
+endmodule
