@@ -1,0 +1,65 @@
+# Flow settings by stage
+
+# Setup
+set threads 6
+set top demod
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner slow_1p08V_125C
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+
+# Floorplan
+set aspect 1.6
+set utilization 0.54
+set lane_a_share 0.573
+set spine_least 220.0
+set keepout 10.0
+set back_to_back_gap 3.78
+set pin_inset 20.0
+
+# Rows of memories, north to south: west instance, east instance, and
+# where each sits in its slot (edge: flush with the die, spine: against it)
+set memory_rows {
+  R1 {u_cs0 edge R0}      {u_cs1 edge R0}
+  R2 {u_twiddle spine MX} {u_cs2 edge MX}
+  R3 {u_ring0 edge R0}    {u_pilot edge R0}
+  R4 {u_ring1 edge MX}    {u_taps spine MX}
+}
+
+# Routing
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# Power grid
+set rail_width 0.44
+set m5_width 2.2
+# Metal5 straps lie on a rail of their own net, seven rows apart, so the
+# rails next to them keep room for their via stacks to TopMetal1
+set m5_pitch 52.92
+set m5_offset 14.02
+set tm1_width 4.0
+set tm1_pitch 50.4
+set sram_strap_width 4.0
+
+# Scan
+set scan_chains 8
+set scan_flops {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_latch sg13g2_dllrq_1
+
+# Placement
+set place_density 0.62
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
+
+# Clock tree
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster 8
+set cts_distance 100

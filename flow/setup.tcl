@@ -1,0 +1,32 @@
+# Libraries, design and timing set-up shared by every stage
+
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+
+# Views
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+  read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+foreach master $macro_masters {
+  read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+}
+
+# Timing set-up after the design is loaded
+proc read_timing {} {
+  global platform
+  source flow/sdc_guard.tcl
+  read_sdc constraints/func.sdc
+  if {[llength $::unmatched_queries]} {
+    error "constraints match nothing: [join $::unmatched_queries {; }]"
+  }
+  source $platform/setRC.tcl
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
