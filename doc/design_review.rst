@@ -147,12 +147,3 @@ Findings
      - minor
      - frame_sync in the estimator finds it from the time-reference cells.
      - Every mode run checks car_frame_start
-   * - DR-16
-     - The plan gave mode C a pilot period of 2 symbols. Its gain pilots lie
-       on k = 1 + 2 (l mod 4) + 8p, so a grid carrier gets a pilot once in 4
-       symbols, and a time filter over pilots 2 symbols apart would read
-       carriers that hold data.
-     - serious
-     - P is 4 in mode C. The carrier store holds five slots in mode C, and
-       the fill and latency figures use P = 4.
-     - ``mode_c`` run, bit-exact

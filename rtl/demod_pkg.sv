@@ -53,7 +53,7 @@ package demod_pkg;
     case (mode)
       3'd0: pilot_period = 3'd5;
       3'd1: pilot_period = 3'd3;
-      3'd2: pilot_period = 3'd4;
+      3'd2: pilot_period = 3'd2;
       3'd3: pilot_period = 3'd3;
       default: pilot_period = 3'd4;
     endcase
