@@ -1,0 +1,43 @@
+# Front end: west port, NCO, rotator, input ring and guard-interval correlator
+#
+#   make frontend-lint    lint the five units
+#   make frontend-test    unit test against the model, then the same run with a
+#                         model one NCO angle step off, which must fail
+
+FRONTEND_BUILD := build/frontend
+FRONTEND_TEST  := tests/unit/frontend
+FRONTEND_UNITS := nco rotator sample_frontend input_ring gi_correlator
+FRONTEND_RTL   := rtl/demod_pkg.sv rtl/round_sat.sv $(addprefix rtl/,$(addsuffix .sv,$(FRONTEND_UNITS)))
+FRONTEND_BENCH := $(FRONTEND_BUILD)/obj/Vtb_frontend
+FRONTEND_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FRONTEND_MODELS := $(FRONTEND_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                   $(FRONTEND_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v rtl/sram_512x64.sv
+
+.PHONY: frontend-lint frontend-test
+
+frontend-lint:
+	@for unit in $(FRONTEND_UNITS); do \
+	  verilator --lint-only -Wall $(FRONTEND_TEST)/lint.vlt $(FRONTEND_RTL) --top-module $$unit || exit 1; \
+	  echo "$$unit: lint clean"; \
+	done
+
+$(FRONTEND_BENCH): $(FRONTEND_RTL) $(FRONTEND_TEST)/tb_frontend.sv mk/frontend.mk
+	@mkdir -p $(FRONTEND_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps --assert -j 1 -DFUNCTIONAL -Wno-fatal \
+	  --top-module tb_frontend -Mdir $(FRONTEND_BUILD)/obj -o Vtb_frontend \
+	  $(FRONTEND_MODELS) $(FRONTEND_RTL) $(FRONTEND_TEST)/tb_frontend.sv \
+	  > $(FRONTEND_BUILD)/build.log 2>&1 || { tail -40 $(FRONTEND_BUILD)/build.log; exit 1; }
+
+# The clean run must print PASS and exit 0. The faulty run must exit non-zero
+# after reporting a written sample that differs from the model.
+frontend-test: $(FRONTEND_BENCH)
+	$(PYTHON) $(FRONTEND_TEST)/run_test.py --bench $(FRONTEND_BENCH) --out $(FRONTEND_BUILD)/run
+	@if $(PYTHON) $(FRONTEND_TEST)/run_test.py --bench $(FRONTEND_BENCH) --out $(FRONTEND_BUILD)/fault --fault \
+	    > $(FRONTEND_BUILD)/fault.log 2>&1; then \
+	  echo "frontend-test: FAIL, the faulty model was not caught"; exit 1; \
+	fi; \
+	if ! grep -q '^FAIL segment 0 (mode E): sample [0-9]* written as' $(FRONTEND_BUILD)/fault.log; then \
+	  echo "frontend-test: FAIL, the faulty run failed for another reason"; cat $(FRONTEND_BUILD)/fault.log; exit 1; \
+	fi; \
+	grep -m 1 '^FAIL segment 0' $(FRONTEND_BUILD)/fault.log | sed 's/^/faulty model caught: /'
+	@echo "frontend-test: pass"
