@@ -1,0 +1,45 @@
+# Tool commands of the flow; tools/README.rst says which tool runs each step
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTHESIZE = gatesyn $(SYNTH_SCRIPT)
+PLACE_ROUTE = laypnr -exit
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_LIBS := $(foreach m,512x64 256x64 512x32,$(KIT_LIB)/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+CELL_LIB := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+comma := ,
+space := $(subst ,, )
+
+# Equivalence of the placed netlist with the RTL. The checker refuses links
+# and inputs in its working folder, so it runs in the real folder with its
+# inputs one level below. Scan is held off and its outputs are left out.
+EQUIV := $(FLOW)/equiv
+.PHONY: equiv
+equiv: $(EQUIV)/pass
+$(FLOW)/keys/equiv: $(FLOW)/3_place.def FORCE
+	$(call stage_key,$(FLOW)/3_place.def $(FLOW_RTL) tools/equiv_netlist.tcl)
+$(EQUIV)/pass: $(FLOW)/keys/equiv
+	@rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
+	$(call run_logged,gatesyn ref --top demod --lib $(CELL_LIB) $(foreach l,$(MACRO_LIBS),--lib $(l)) --remove-port scan_out --findings $(EQUIV)/in/findings.txt -o $(EQUIV)/in/ref.v $(FLOW_RTL),equiv_reference)
+	$(call run_logged,FLOW_BUILD=$(FLOW) EQUIV_NETLIST=$(EQUIV)/in/net.v $(PLACE_ROUTE) tools/equiv_netlist.tcl,equiv_netlist)
+	@cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: demod" \
+	  "verilog_design2_top: demod" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(CELL_LIB) $(MACRO_LIBS),'$(l)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, reg_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: [in/stages]" \
+	  "threads: 6" \
+	  "budget_wall_s: 900" \
+	  "report_json: report.json" > $(EQUIV)/job.yaml
+	@cd $$(realpath $(EQUIV)) && eqcheck --config job.yaml > $(CURDIR)/$(FLOW)/logs/equiv.log 2>&1 \
+	  || (tail -30 $(CURDIR)/$(FLOW)/logs/equiv.log; false)
+	@tail -3 $(FLOW)/logs/equiv.log
+	@touch $@
