@@ -127,7 +127,11 @@ set free_area [expr {$width * $height - $blocked}]
 puts [format "floorplan: core %.2f x %.2f um, lane A %s, lane B %s, cells %.0f um2, free %.0f um2, utilization %.1f%%" \
   $width $height [dict get $lanes_of A] [dict get $lanes_of B] $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site CoreSite
+# Memories sit flush with the core, a small margin inside the die
+set die_width [expr {$width + 2 * $margin_x}]
+set die_height [expr {$height + 2 * $margin_y}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]] -site CoreSite
 
 # Tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -140,23 +144,26 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 foreach box $boxes {
   lassign $box name x y w h orient
   set inst [macro_of $name]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set location [list [expr {$x + $margin_x}] [expr {$y + $margin_y}]]
+  place_macro -macro_name [$inst getName] -location $location -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
 
 # Keep-outs, cut at the die
 foreach rect [keepout_rects $boxes $width $height] {
-  lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  lassign $rect x0 y0 x1 y1
+  lassign [list [expr {$x0 + $margin_x}] [expr {$y0 + $margin_y}] [expr {$x1 + $margin_x}] [expr {$y1 + $margin_y}]] x0 y0 x1 y1
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
   odb::dbBlockage_create $block $x0 $y0 $x1 $y1
 }
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
 # Pins by edge: samples west in lane B, carriers east in lane A, the
 # register port north and clocks, resets and scan south, both at the spine
-lassign [dict get $lanes_of A] lane_a_bottom lane_a_top
-lassign [dict get $lanes_of B] lane_b_bottom lane_b_top
-set spine_west [expr {$slot_width + $pin_inset}]
-set spine_east [expr {$width - $slot_width - $pin_inset}]
+lassign [lmap y [dict get $lanes_of A] {expr {$y + $margin_y}}] lane_a_bottom lane_a_top
+lassign [lmap y [dict get $lanes_of B] {expr {$y + $margin_y}}] lane_b_bottom lane_b_top
+set spine_west [expr {$margin_x + $slot_width + $pin_inset}]
+set spine_east [expr {$margin_x + $width - $slot_width - $pin_inset}]
 set_io_pin_constraint -pin_names [get_ports {smp_valid smp_i[*] smp_q[*] smp_ready}] \
   -region left:[expr {$lane_b_bottom + $pin_inset}]-[expr {$lane_b_top - $pin_inset}]
 set_io_pin_constraint -pin_names [get_ports {car_*}] \

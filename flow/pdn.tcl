@@ -18,7 +18,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply pins; TopMetal2 is left to the SoC.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset [expr {$tm1_pitch / 4}] -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -27,7 +27,8 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # Memory grids. VDD! reaches only 38.8 um in from the pin edge and
 # VDDARRAY! starts 45.5 um in, so the straps follow those bands: two VDD
 # straps in the first, then VSS and VDD in turn over the array. VSS! runs
-# the full height and meets every VSS strap.
+# the full height and meets every VSS strap. The grid spans the supply pins,
+# not the outline, so straps stop short of the die edge and make no pins.
 proc memory_straps {height orient} {
   global sram_strap_width
   set straps {{VDD 8.0} {VDD 26.0}}
@@ -51,7 +52,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set height [expr {[$master getHeight] / double($dbu)}]
   set grid "memory_[string map {. _} $name]"
-  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $name -halo {0 0 0 0}
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $name -grid_over_pg_pins
   foreach strap [memory_straps $height [$inst getOrient]] {
     lassign $strap net y
     add_pdn_stripe -grid $grid -layer Metal5 -width $sram_strap_width -pitch $height -offset $y -nets $net -number_of_straps 1

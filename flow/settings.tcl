@@ -20,6 +20,10 @@ set spine_least 220.0
 set keepout 10.0
 set back_to_back_gap 3.78
 set pin_inset 20.0
+# Core inset from the die, on the site and row grid, so rails and straps
+# end short of the edge
+set margin_x 3.84
+set margin_y 3.78
 
 # Rows of memories, north to south: west instance, east instance, and
 # where each sits in its slot (edge: flush with the die, spine: against it)

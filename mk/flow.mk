@@ -1,0 +1,69 @@
+# Physical flow through placement, and the checks that CI runs on it.
+# A stage is redone when the content of what it reads changes: each has a
+# key file, a hash of its inputs, that is rewritten only when the hash moves,
+# and the stage depends on its key alone.
+
+FLOW ?= build/flow
+FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/func.sdc
+FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/demod.v
+EARLY_OUT ?= build/signoff/early
+
+.PHONY: synth floorplan pdn place flow-ci early check-floorplan picture FORCE
+
+define stage_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) 2>&1 | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+	@mkdir -p $(FLOW)/logs
+	@echo "flow: $(2)"
+	@$(1) > $(FLOW)/logs/$(2).log 2>&1 || (tail -40 $(FLOW)/logs/$(2).log; false)
+endef
+
+# Synthesis
+synth: $(FLOW)/synth/demod.v
+$(FLOW)/keys/synth: FORCE
+	@test -n "$(FLOW_RTL)" || (echo "flow: no RTL list in design.json"; false)
+	$(call stage_key,$(FLOW_RTL) $(SYNTH_SCRIPT) constraints/func.sdc)
+$(FLOW)/synth/demod.v: $(FLOW)/keys/synth
+	@mkdir -p $(FLOW)/synth
+	$(call run_logged,$(SYNTHESIZE) $(FLOW)/synth $(FLOW_RTL),synth)
+
+# Floorplan with scan flops, then the power grid
+floorplan: $(FLOW)/1_floorplan.odb
+$(FLOW)/keys/floorplan: $(FLOW)/synth/demod.v FORCE
+	$(call stage_key,$(FLOW)/synth/demod.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+$(FLOW)/1_floorplan.odb: $(FLOW)/keys/floorplan
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/floorplan.tcl,floorplan)
+
+pdn: $(FLOW)/2_pdn.odb
+$(FLOW)/keys/pdn: $(FLOW)/1_floorplan.odb FORCE
+	$(call stage_key,$(FLOW)/1_floorplan.odb $(FLOW_COMMON) flow/pdn.tcl)
+$(FLOW)/2_pdn.odb: $(FLOW)/keys/pdn
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/pdn.tcl,pdn)
+
+# Placement with scan chains and repair; the gate in it stops the stage
+place: $(FLOW)/3_place.def
+$(FLOW)/keys/place: $(FLOW)/2_pdn.odb FORCE
+	$(call stage_key,$(FLOW)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl)
+$(FLOW)/3_place.def: $(FLOW)/keys/place
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl,place)
+
+# Constraints and taps of the placed layout, by the sign-off command
+early: $(FLOW)/3_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW)/3_place.def --out $(EARLY_OUT)
+
+# The project's floorplan and scan targets
+check-floorplan: $(FLOW)/3_place.def
+	FLOW_DEF=$(FLOW)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Small picture of the placed layout
+picture: $(FLOW)/3_place.def
+	FLOW_DEF=$(FLOW)/3_place.def FLOW_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
+
+# CI's flow part
+flow-ci: place check-floorplan equiv early
