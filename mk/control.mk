@@ -34,3 +34,52 @@ control-elab:
 	@mkdir -p $(CONTROL_BUILD)
 	TMPDIR=/tmp yosys -q -l $(CONTROL_BUILD)/elab.log -p "read_liberty -lib $(CONTROL_LIBERTY); read_slang $(CONTROL_RTL) --top demod; hierarchy -check -top demod; stat" > /dev/null
 	@grep -q "=== demod ===" $(CONTROL_BUILD)/elab.log || { echo "control-elab: no statistics for demod"; exit 1; }
+
+# Unit tests
+CONTROL_TESTS := tests/unit/control
+CONTROL_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -j 2
+CONTROL_PORT_RTL := rtl/demod_pkg.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sequencer.sv rtl/sync_2ff.sv \
+                    rtl/reset_sync.sv rtl/sram_512x32.sv
+CONTROL_PORT_MODELS := $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                       $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+
+.PHONY: control-test control-fault
+
+# $(1) build folder, $(2) top, $(3) sources
+define control_build
+	@mkdir -p $(1)
+	$(CONTROL_SIM) --top-module $(2) -Mdir $(1)/obj $(3) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+control-test: $(CONTROL_BUILD)/models.vlt
+	$(call control_build,$(CONTROL_BUILD)/reg_port,reg_port_tb,$< $(CONTROL_PORT_MODELS) $(CONTROL_PORT_RTL) $(CONTROL_TESTS)/reg_port_tb.sv)
+	$(CONTROL_BUILD)/reg_port/obj/Vreg_port_tb > $(CONTROL_BUILD)/reg_port/run.log 2>&1 || { tail -20 $(CONTROL_BUILD)/reg_port/run.log; exit 1; }
+	grep -q "reg_port_tb PASSED" $(CONTROL_BUILD)/reg_port/run.log
+	$(call control_build,$(CONTROL_BUILD)/sequencer,sequencer_tb,rtl/demod_pkg.sv rtl/sequencer.sv $(CONTROL_TESTS)/sequencer_tb.sv)
+	$(CONTROL_BUILD)/sequencer/obj/Vsequencer_tb > $(CONTROL_BUILD)/sequencer/run.log 2>&1 || { tail -20 $(CONTROL_BUILD)/sequencer/run.log; exit 1; }
+	grep -q "sequencer_tb PASSED" $(CONTROL_BUILD)/sequencer/run.log
+	@grep -h "checks," $(CONTROL_BUILD)/reg_port/run.log $(CONTROL_BUILD)/sequencer/run.log
+
+# Deliberate faults that the tests must catch. Each is made on a copy in the
+# build folder, and a fault that no longer applies to the source is itself a
+# failure.
+CONTROL_FAULT := $(CONTROL_BUILD)/fault
+
+control-fault: control-test
+	@rm -rf $(CONTROL_FAULT)
+	@mkdir -p $(CONTROL_FAULT)
+	sed 's/assign reg_crossing_reset_n = reg_reset_n & core_reset_on_reg_n;/assign reg_crossing_reset_n = reg_reset_n;/' \
+	  rtl/reg_port.sv > $(CONTROL_FAULT)/reg_port.sv
+	! cmp -s rtl/reg_port.sv $(CONTROL_FAULT)/reg_port.sv
+	$(call control_build,$(CONTROL_FAULT)/port,reg_port_tb,$(CONTROL_BUILD)/models.vlt $(CONTROL_PORT_MODELS) \
+	  $(filter-out rtl/reg_port.sv,$(CONTROL_PORT_RTL)) $(CONTROL_FAULT)/reg_port.sv $(CONTROL_TESTS)/reg_port_tb.sv)
+	! $(CONTROL_FAULT)/port/obj/Vreg_port_tb > $(CONTROL_FAULT)/port.log 2>&1
+	grep -q "host_ack rose while the core was in reset" $(CONTROL_FAULT)/port.log
+	sed "s/READOUT_DELAY + 3);/READOUT_DELAY + 2);/" rtl/sequencer.sv > $(CONTROL_FAULT)/sequencer.sv
+	! cmp -s rtl/sequencer.sv $(CONTROL_FAULT)/sequencer.sv
+	$(call control_build,$(CONTROL_FAULT)/release,sequencer_tb,rtl/demod_pkg.sv $(CONTROL_FAULT)/sequencer.sv $(CONTROL_TESTS)/sequencer_tb.sv)
+	! $(CONTROL_FAULT)/release/obj/Vsequencer_tb > $(CONTROL_FAULT)/release.log 2>&1
+	grep -q "FAIL at cycle .*: readout of symbol" $(CONTROL_FAULT)/release.log
+	! $(CONTROL_BUILD)/sequencer/obj/Vsequencer_tb +stretch_fft=17 > $(CONTROL_FAULT)/stretch.log 2>&1
+	grep -q "sequencer.sv:.*Assertion failed" $(CONTROL_FAULT)/stretch.log
+	@echo "control-fault: all three deliberate faults were caught"

@@ -1,0 +1,572 @@
+// Register port test: handshake rules, registers, coefficient access,
+// interrupt, and each reset alone in the middle of an access
+module reg_port_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [9:0] ADDRESS_ID         = 10'h000;
+  localparam logic [9:0] ADDRESS_CONTROL    = 10'h001;
+  localparam logic [9:0] ADDRESS_MODE       = 10'h002;
+  localparam logic [9:0] ADDRESS_STATUS     = 10'h003;
+  localparam logic [9:0] ADDRESS_IRQ_STATUS = 10'h004;
+  localparam logic [9:0] ADDRESS_IRQ_ENABLE = 10'h005;
+  localparam logic [9:0] ADDRESS_CLASS      = 10'h006;
+  localparam logic [9:0] ADDRESS_COEF_ADDR  = 10'h010;
+  localparam logic [9:0] ADDRESS_COEF_DATA  = 10'h011;
+  localparam logic [9:0] ADDRESS_BACKOFF    = 10'h020;
+  localparam logic [9:0] ADDRESS_UNUSED     = 10'h3A5;
+
+  // Clocks with an odd ratio, so the crossing meets every phase
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    forever #4.3475 core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #10.0 reg_clk = ~reg_clk;
+  end
+
+  logic        core_rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        host_req = 1'b0;
+  logic        host_write = 1'b0;
+  logic [9:0]  host_addr = 10'd0;
+  logic [31:0] host_wdata = 32'd0;
+  logic        host_ack;
+  logic [31:0] host_rdata;
+  logic        host_irq;
+
+  // Control part of the top
+  logic core_reset_n;
+  logic reg_reset_n;
+
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (core_reset_n)
+  );
+
+  reset_sync u_reg_reset (
+    .clk       (reg_clk),
+    .rst_n_in  (reg_rst_n),
+    .scan_mode (1'b0),
+    .rst_n_out (reg_reset_n)
+  );
+
+  logic        access_request;
+  logic        access_write;
+  logic [9:0]  access_address;
+  logic [31:0] access_write_data;
+  logic        access_done;
+  logic [31:0] access_read_data;
+  logic        interrupt_request;
+
+  reg_port u_reg_port (
+    .reg_clk           (reg_clk),
+    .core_clk          (core_clk),
+    .reg_rst_n         (reg_rst_n),
+    .core_rst_n        (core_rst_n),
+    .reg_reset_n       (reg_reset_n),
+    .core_reset_n      (core_reset_n),
+    .scan_mode         (1'b0),
+    .host_req          (host_req),
+    .host_write        (host_write),
+    .host_addr         (host_addr),
+    .host_wdata        (host_wdata),
+    .host_ack          (host_ack),
+    .host_rdata        (host_rdata),
+    .host_irq          (host_irq),
+    .access_request    (access_request),
+    .access_write      (access_write),
+    .access_address    (access_address),
+    .access_write_data (access_write_data),
+    .access_done       (access_done),
+    .access_read_data  (access_read_data),
+    .interrupt_request (interrupt_request)
+  );
+
+  logic        register_request;
+  logic        register_write;
+  logic [9:0]  register_address;
+  logic [31:0] register_write_data;
+  logic        register_active;
+  logic        twiddle_loader_enable;
+  logic        twiddle_loader_write;
+  logic [8:0]  twiddle_loader_address;
+  logic [31:0] twiddle_loader_write_data;
+  logic        taps_loader_enable;
+  logic        taps_loader_write;
+  logic [8:0]  taps_loader_address;
+  logic [31:0] taps_loader_write_data;
+  logic [31:0] twiddle_read_data;
+  logic [31:0] taps_read_data;
+  logic        enable;
+  logic        restart_request;
+  logic [2:0]  mode_setting;
+  logic [1:0]  doppler_setting;
+  logic [1:0]  delay_setting;
+  logic        run;
+  logic        restart;
+  logic [2:0]  mode;
+  logic        idle;
+  logic        output_enable;
+  logic [1:0]  doppler_class;
+  logic [1:0]  delay_class;
+  logic        symbol_taken;
+  logic        symbol_sent;
+  logic        frame_sent;
+  logic        readout_abort;
+  logic        flush_done;
+  logic        rate_error;
+  logic [8:0]  window_backoff;
+  logic        spacing_error_clear;
+
+  // A unit register at 0x030 on the register bus, read straight from the address
+  logic [31:0] unit_register;
+  logic [31:0] unit_read_data;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      unit_register <= 32'h0000_0080;
+    end else if (register_request && register_write && register_address == 10'h030) begin
+      unit_register <= register_write_data;
+    end
+  end
+
+  assign unit_read_data = (register_address == 10'h030) ? unit_register : 32'd0;
+
+  reg_file u_reg_file (
+    .clk                       (core_clk),
+    .rst_n                     (core_reset_n),
+    .access_request            (access_request),
+    .access_write              (access_write),
+    .access_address            (access_address),
+    .access_write_data         (access_write_data),
+    .access_done               (access_done),
+    .access_read_data          (access_read_data),
+    .interrupt_request         (interrupt_request),
+    .register_request          (register_request),
+    .register_write            (register_write),
+    .register_address          (register_address),
+    .register_write_data       (register_write_data),
+    .register_read_data        (unit_read_data),
+    .register_active           (register_active),
+    .twiddle_loader_enable     (twiddle_loader_enable),
+    .twiddle_loader_write      (twiddle_loader_write),
+    .twiddle_loader_address    (twiddle_loader_address),
+    .twiddle_loader_write_data (twiddle_loader_write_data),
+    .twiddle_read_data         (twiddle_read_data),
+    .taps_loader_enable        (taps_loader_enable),
+    .taps_loader_write         (taps_loader_write),
+    .taps_loader_address       (taps_loader_address),
+    .taps_loader_write_data    (taps_loader_write_data),
+    .taps_read_data            (taps_read_data),
+    .enable                    (enable),
+    .restart_request           (restart_request),
+    .mode_setting              (mode_setting),
+    .doppler_setting           (doppler_setting),
+    .delay_setting             (delay_setting),
+    .running                   (run),
+    .idle                      (idle),
+    .output_enable             (output_enable),
+    .mode                      (mode),
+    .doppler_class             (doppler_class),
+    .delay_class               (delay_class),
+    .restart                   (restart),
+    .symbol_taken              (symbol_taken),
+    .symbol_sent               (symbol_sent),
+    .frame_sent                (frame_sent),
+    .readout_abort             (readout_abort),
+    .flush_done                (flush_done),
+    .rate_error                (rate_error),
+    .acquired                  (1'b0),
+    .frame_locked              (1'b0),
+    .window_backoff            (window_backoff),
+    .spacing_error             (1'b0),
+    .spacing_error_clear       (spacing_error_clear),
+    .detection_valid           (1'b1),
+    .detected_mode             (3'd2),
+    .correlation_peak          (40'h8F_0102_0304)
+  );
+
+  logic       fft_start;
+  logic       pilot_start;
+  logic       time_start;
+  logic       readout_start;
+  logic [2:0] slot_new;
+  logic [2:0] slot_previous;
+  logic [2:0] slot_out;
+  logic       frame_first;
+  logic       frontend_clock_enable;
+  logic       fft_clock_enable;
+  logic       store_clock_enable;
+  logic       estimator_clock_enable;
+  logic       readout_clock_enable;
+
+  sequencer u_sequencer (
+    .clk                    (core_clk),
+    .rst_n                  (core_reset_n),
+    .enable                 (enable),
+    .restart_request        (restart_request),
+    .mode_setting           (mode_setting),
+    .doppler_setting        (doppler_setting),
+    .delay_setting          (delay_setting),
+    .register_active        (register_active),
+    .symbol_end             (1'b0),
+    .acquired               (1'b0),
+    .frame_locked           (1'b0),
+    .symbol_in_frame        (6'd0),
+    .fft_done               (1'b0),
+    .pilot_done             (1'b0),
+    .time_done              (1'b0),
+    .readout_done           (1'b0),
+    .run                    (run),
+    .restart                (restart),
+    .mode                   (mode),
+    .idle                   (idle),
+    .fft_start              (fft_start),
+    .pilot_start            (pilot_start),
+    .time_start             (time_start),
+    .readout_start          (readout_start),
+    .readout_abort          (readout_abort),
+    .slot_new               (slot_new),
+    .slot_previous          (slot_previous),
+    .slot_out               (slot_out),
+    .output_enable          (output_enable),
+    .frame_first            (frame_first),
+    .doppler_class          (doppler_class),
+    .delay_class            (delay_class),
+    .symbol_taken           (symbol_taken),
+    .symbol_sent            (symbol_sent),
+    .frame_sent             (frame_sent),
+    .flush_done             (flush_done),
+    .rate_error             (rate_error),
+    .frontend_clock_enable  (frontend_clock_enable),
+    .fft_clock_enable       (fft_clock_enable),
+    .store_clock_enable     (store_clock_enable),
+    .estimator_clock_enable (estimator_clock_enable),
+    .readout_clock_enable   (readout_clock_enable)
+  );
+
+  sram_512x32 u_twiddle (
+    .clk        (core_clk),
+    .enable     (twiddle_loader_enable),
+    .write      (twiddle_loader_write),
+    .address    (twiddle_loader_address),
+    .write_data (twiddle_loader_write_data),
+    .read_data  (twiddle_read_data)
+  );
+
+  sram_512x32 u_taps (
+    .clk        (core_clk),
+    .enable     (taps_loader_enable),
+    .write      (taps_loader_write),
+    .address    (taps_loader_address),
+    .write_data (taps_loader_write_data),
+    .read_data  (taps_read_data)
+  );
+
+  // Checks
+  int checks = 0;
+  int errors = 0;
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL at %0t: %s", $time, what);
+    end
+  endtask
+
+  // Handshake rules, watched at every reg_clk edge
+  logic host_req_seen = 1'b0;
+  logic host_ack_seen = 1'b0;
+  logic core_rst_n_seen = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n && reg_reset_n) begin
+      if (host_ack && !host_ack_seen && !host_req_seen) begin
+        errors++;
+        $display("FAIL at %0t: host_ack rose without a request", $time);
+      end
+      if (!host_ack && host_ack_seen && host_req_seen) begin
+        errors++;
+        $display("FAIL at %0t: host_ack fell while host_req was high", $time);
+      end
+    end
+    if (!reg_rst_n && host_ack) begin
+      errors++;
+      $display("FAIL at %0t: host_ack high in reg reset", $time);
+    end
+    if (!core_rst_n_seen && host_ack && !host_ack_seen) begin
+      errors++;
+      $display("FAIL at %0t: host_ack rose while the core was in reset", $time);
+    end
+    host_req_seen <= host_req;
+    host_ack_seen <= host_ack;
+    core_rst_n_seen <= core_rst_n;
+  end
+
+  // Set once host_ack has been seen in the present access
+  bit completed_once = 1'b0;
+
+  // One access, started at the next reg_clk edge. Returns 0 if a reset ended
+  // it before host_ack came.
+  task automatic access(input logic write, input logic [9:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output bit completed);
+    int cycles;
+    host_write <= write;
+    host_addr <= address;
+    host_wdata <= data;
+    host_req <= 1'b1;
+    completed = 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+      if (!reg_rst_n) begin
+        host_req <= 1'b0;
+        return;
+      end
+    end while (!host_ack && cycles < 2000);
+    check(host_ack == 1'b1, "access acknowledged within 2,000 reg_clk cycles");
+    completed_once = 1'b1;
+    read_data = host_rdata;
+    host_req <= 1'b0;
+    cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      cycles++;
+    end while (host_ack && reg_rst_n && cycles < 2000);
+    completed = 1'b1;
+  endtask
+
+  task automatic write_register(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    access(1'b1, address, data, unused, completed);
+    check(completed, $sformatf("write of 0x%03x completed", address));
+  endtask
+
+  task automatic expect_register(input logic [9:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    bit completed;
+    access(1'b0, address, 32'd0, value, completed);
+    check(completed && value === expected,
+          $sformatf("read of 0x%03x gave 0x%08x, expected 0x%08x", address, value, expected));
+  endtask
+
+  task automatic read_register(input logic [9:0] address, output logic [31:0] value);
+    bit completed;
+    access(1'b0, address, 32'd0, value, completed);
+    check(completed, $sformatf("read of 0x%03x completed", address));
+  endtask
+
+  // Waits for the edge after a reset release, then starts an access there
+  task automatic release_reg_reset();
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b1;
+    @(posedge reg_clk);
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+  endtask
+
+  // Scenarios
+  int          cut_writes_taken = 0;
+  int          acknowledged_before_reset = 0;
+  logic [31:0] value;
+  logic [31:0] read_back;
+  bit          completed;
+
+  initial begin
+    #95;
+    release_core_reset();
+    #60;
+
+    // access in the first reg_clk cycle after the reg reset ends
+    release_reg_reset();
+    expect_register(ADDRESS_ID, 32'h4842_0001);
+
+    // plain registers
+    expect_register(ADDRESS_STATUS, 32'h0000_0002);
+    write_register(ADDRESS_MODE, 32'd3);
+    expect_register(ADDRESS_MODE, 32'd3);
+    write_register(ADDRESS_MODE, 32'd6);
+    expect_register(ADDRESS_MODE, 32'd3);
+    write_register(ADDRESS_CLASS, 32'hFFFF_FFF6);
+    expect_register(ADDRESS_CLASS, 32'h0000_0006);
+    write_register(ADDRESS_BACKOFF, 32'h0000_0123);
+    expect_register(ADDRESS_BACKOFF, 32'h0000_0123);
+    expect_register(10'h021, 32'h0000_0022);
+    expect_register(10'h022, 32'h0000_0004);
+    expect_register(10'h026, 32'h0000_008F);
+    expect_register(ADDRESS_UNUSED, 32'd0);
+    write_register(ADDRESS_UNUSED, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_UNUSED, 32'd0);
+    write_register(ADDRESS_ID, 32'd0);
+    expect_register(ADDRESS_ID, 32'h4842_0001);
+
+    // unit register on the bus
+    expect_register(10'h030, 32'h0000_0080);
+    write_register(10'h030, 32'hCAFE_F00D);
+    expect_register(10'h030, 32'hCAFE_F00D);
+
+    // coefficient memories, with the address wrapping from 511 to 0
+    write_register(ADDRESS_COEF_ADDR, 32'h0000_01FE);
+    write_register(ADDRESS_COEF_DATA, 32'h1111_0001);
+    write_register(ADDRESS_COEF_DATA, 32'h2222_0002);
+    write_register(ADDRESS_COEF_DATA, 32'h3333_0003);
+    expect_register(ADDRESS_COEF_ADDR, 32'h0000_0001);
+    write_register(ADDRESS_COEF_ADDR, 32'h0001_01FF);
+    write_register(ADDRESS_COEF_DATA, 32'h4444_0004);
+    write_register(ADDRESS_COEF_ADDR, 32'h0000_01FE);
+    expect_register(ADDRESS_COEF_DATA, 32'h1111_0001);
+    expect_register(ADDRESS_COEF_DATA, 32'h2222_0002);
+    expect_register(ADDRESS_COEF_DATA, 32'h3333_0003);
+    write_register(ADDRESS_COEF_ADDR, 32'h0001_01FF);
+    expect_register(ADDRESS_COEF_DATA, 32'h4444_0004);
+    expect_register(ADDRESS_COEF_ADDR, 32'h0001_0000);
+
+    // coefficient access refused while running, with its interrupt
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0012);
+    write_register(ADDRESS_CONTROL, 32'd1);
+    expect_register(ADDRESS_STATUS, 32'h0000_0301);
+    write_register(ADDRESS_COEF_ADDR, 32'h0000_0005);
+    write_register(ADDRESS_COEF_DATA, 32'hDEAD_BEEF);
+    expect_register(ADDRESS_COEF_DATA, 32'd0);
+    expect_register(ADDRESS_COEF_ADDR, 32'h0000_0005);
+    repeat (6) @(posedge reg_clk);
+    check(host_irq == 1'b1, "host_irq after a refused coefficient access");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0010);
+    write_register(ADDRESS_IRQ_STATUS, 32'h0000_0010);
+    repeat (6) @(posedge reg_clk);
+    check(host_irq == 1'b0, "host_irq cleared by writing 1");
+
+    // flush to idle, with the idle interrupt
+    write_register(ADDRESS_CONTROL, 32'd0);
+    repeat (6) @(posedge reg_clk);
+    check(host_irq == 1'b1, "host_irq after the flush");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0002);
+    expect_register(ADDRESS_STATUS, 32'h0000_0302);
+    write_register(ADDRESS_IRQ_STATUS, 32'h0000_0002);
+
+    // Reg reset alone, at every point of a write
+    for (int step = 0; step < 64; step++) begin
+      logic [31:0] old_mode;
+      logic [31:0] new_mode;
+      old_mode = 32'(step % 2 == 0 ? 1 : 4);
+      new_mode = 32'(step % 2 == 0 ? 2 : 0);
+      write_register(ADDRESS_MODE, old_mode);
+      write_register(ADDRESS_CLASS, 32'h0000_0009);
+      fork
+        begin
+          access(1'b1, ADDRESS_MODE, new_mode, value, completed);
+        end
+        begin
+          #(3.0 + step * 5.3);
+          reg_rst_n <= 1'b0;
+          #(7.0 + (step % 5) * 11.0);
+          @(posedge reg_clk);
+          check(host_ack == 1'b0 && host_irq == 1'b0, "host_ack and host_irq low in reg reset");
+        end
+      join
+      if (!reg_rst_n) begin
+        host_req <= 1'b0;
+        release_reg_reset();
+      end
+      read_register(ADDRESS_MODE, read_back);
+      if (read_back == new_mode) begin
+        cut_writes_taken++;
+      end
+      check(read_back == old_mode || read_back == new_mode,
+            $sformatf("reg reset at step %0d left MODE %0d, neither %0d nor %0d", step, read_back, old_mode, new_mode));
+      expect_register(ADDRESS_CLASS, 32'h0000_0009);
+      expect_register(10'h030, 32'hCAFE_F00D);
+    end
+
+    // Core reset alone, at every point of a coefficient write: an access not
+    // acknowledged before the reset is made once after it
+    for (int step = 0; step < 64; step++) begin
+      bit acknowledged_before;
+      acknowledged_before = 1'b0;
+      write_register(ADDRESS_COEF_ADDR, 32'h0000_0000);
+      completed_once = 1'b0;
+      fork
+        begin
+          access(1'b1, ADDRESS_COEF_DATA, 32'h5A5A_0000 + 32'(step), value, completed);
+        end
+        begin
+          #(3.0 + step * 5.3);
+          acknowledged_before = host_ack | completed_once;
+          core_rst_n <= 1'b0;
+          #(5.0 + (step % 7) * 13.0);
+          release_core_reset();
+        end
+      join
+      wait (core_rst_n);
+      repeat (4) @(posedge reg_clk);
+      check(completed, "access around a core reset completed");
+      if (acknowledged_before) begin
+        acknowledged_before_reset++;
+        expect_register(ADDRESS_COEF_ADDR, 32'h0000_0000);
+      end else begin
+        expect_register(ADDRESS_COEF_ADDR, 32'h0000_0001);
+        write_register(ADDRESS_COEF_ADDR, 32'h0000_0000);
+        expect_register(ADDRESS_COEF_DATA, 32'h5A5A_0000 + 32'(step));
+      end
+      expect_register(ADDRESS_MODE, 32'd0);
+    end
+
+    // Core reset with an access raised in the first cycle after it ends
+    write_register(ADDRESS_MODE, 32'd2);
+    core_rst_n <= 1'b0;
+    #50;
+    @(negedge core_clk);
+    core_rst_n <= 1'b1;
+    fork
+      begin
+        access(1'b0, ADDRESS_ID, 32'd0, value, completed);
+      end
+    join
+    check(completed && value == 32'h4842_0001, "read of ID in the first cycle after a core reset");
+    expect_register(ADDRESS_MODE, 32'd0);
+
+    // Interrupt cleared by a core reset
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0010);
+    write_register(ADDRESS_CONTROL, 32'd1);
+    write_register(ADDRESS_COEF_DATA, 32'd0);
+    repeat (6) @(posedge reg_clk);
+    check(host_irq == 1'b1, "host_irq raised before the core reset");
+    core_rst_n <= 1'b0;
+    repeat (4) @(posedge reg_clk);
+    check(host_irq == 1'b0, "host_irq cleared within four reg_clk cycles of a core reset");
+    release_core_reset();
+    expect_register(ADDRESS_IRQ_ENABLE, 32'd0);
+
+    // both outcomes of a cut-off access must have been met
+    check(cut_writes_taken > 0 && cut_writes_taken < 64, "reg reset met writes both taken and dropped");
+    check(acknowledged_before_reset > 0 && acknowledged_before_reset < 64, "core reset met accesses before and after their acknowledge");
+    $display("reg_port_tb: %0d of 64 writes cut by a reg reset were taken, %0d of 64 accesses were acknowledged before a core reset",
+             cut_writes_taken, acknowledged_before_reset);
+    $display("reg_port_tb: %0d checks, %0d errors", checks, errors);
+    if (errors != 0) begin
+      $fatal(1, "reg_port_tb FAILED");
+    end
+    $display("reg_port_tb PASSED");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "reg_port_tb timed out");
+  end
+
+endmodule
