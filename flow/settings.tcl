@@ -12,6 +12,15 @@ set macro_masters {
   RM_IHPSG13_1P_512x32_c2_bm_bist
 }
 
+# Layout views as sign-off reads them: the platform's technology and cell
+# LEF, and its memory LEF where it has one
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+foreach master $macro_masters {
+  set view $platform/lef/$master.lef
+  if {![file exists $view]} { set view $kit/sg13g2_sram/lef/$master.lef }
+  lappend lefs $view
+}
+
 # Floorplan
 set aspect 1.6
 set utilization 0.54

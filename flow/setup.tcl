@@ -5,10 +5,8 @@ set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
 # Views
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-  read_lef $kit/sg13g2_sram/lef/$master.lef
+foreach view $lefs {
+  read_lef $view
 }
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach master $macro_masters {

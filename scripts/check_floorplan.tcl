@@ -2,10 +2,7 @@
 # pin sides, memory orientation, chains and routing layers
 
 source flow/settings.tcl
-set kit_lef $kit/sg13g2_stdcell/lef
-read_lef $kit_lef/sg13g2_tech.lef
-read_lef $kit_lef/sg13g2_stdcell.lef
-foreach master $macro_masters { read_lef $kit/sg13g2_sram/lef/$master.lef }
+foreach view $lefs { read_lef $view }
 read_def $::env(FLOW_DEF)
 
 set block [ord::get_db_block]
