@@ -43,3 +43,9 @@ $(EQUIV)/pass: $(FLOW)/keys/equiv
 	  || (tail -30 $(CURDIR)/$(FLOW)/logs/equiv.log; false)
 	@tail -3 $(FLOW)/logs/equiv.log
 	@touch $@
+
+# Cells by unit, from a synthesis that keeps every module
+.PHONY: synth-units
+synth-units: $(FLOW)/synth/demod.v
+	$(call run_logged,gatesyn tools/unit_counts.tcl $(FLOW)/synth $(FLOW_RTL),synth_units)
+	@awk '/^=== /{unit=$$2} /[0-9] +[0-9.]+ cells$$/{printf "%-24s %8d cells %12.1f um2\n", unit, $$1, $$2}' $(FLOW)/synth/units.txt
