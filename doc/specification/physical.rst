@@ -1,0 +1,165 @@
+Physical design
+~~~~~~~~~~~~~~~
+
+The block is hardened flat in IHP SG13G2. The eight memories lie in four
+rows along the west-to-east flow, so that they line two lanes of standard
+cells instead of crossing the data path, and a spine between the west and
+east memories joins the lanes from the north edge to the south edge.
+
+Floorplan
+^^^^^^^^^
+
+Each row holds a west memory and an east memory, each flush with its edge of
+the core or pushed against the spine, and every memory is turned so that its
+pins (all on one long edge) face a lane.
+
+=== ============================ ============================ =========
+row west slot                    east slot                    pins face
+=== ============================ ============================ =========
+R1  u_cs0, flush west, R0        u_cs1, flush east, R0        lane A
+R2  u_twiddle, at the spine, MX  u_cs2, flush east, MX        lane A
+R3  u_ring0, flush west, R0      u_pilot, flush east, R0      lane B
+R4  u_ring1, flush west, MX      u_taps, at the spine, MX     lane B
+=== ============================ ============================ =========
+
+R1 lies on the north edge and R4 on the south edge. Lane A runs between R2
+and R1 and carries the FFT, the bank select, the equalizer and the east port.
+Lane B runs between R4 and R3 and carries the west port, NCO, correlator and
+ring control in its west half and the estimator and tracking loops in its
+east half. R2 and R3 stand back to back, one row pitch (3.78 um) apart. The
+256-word u_pilot is 72.56 um shorter than its row and sits against R2, so the
+space below it widens lane B. The narrow memories u_twiddle and u_taps leave
+a pocket of 367.84 by 191.34 um beside them, which opens onto lane A and lane
+B respectively.
+
+Utilization is standard-cell area over the core less the memories and their
+keep-outs. Every memory has a keep-out of 10 um on each side that faces the
+core, and the flow sizes the outline for 54% at the floorplan, with every
+flop already counted as a scan flop. The core height is the four row heights
+(4 x 191.34 um), the back-to-back gap and the two lanes, and the width is 1.6
+times the height. The keep-outs barely move with the outline, so the flow
+solves height and width in a few rounds and snaps them to the row and site
+grid. Lane A takes 57.3% of the lane height, because it carries more logic.
+
+For the architecture's estimate of 0.56 mm2 of standard cells, this gives:
+
+======================================= ==================
+figure                                  value
+======================================= ==================
+core                                    1,843.20 x 1,152.90 um
+memories                                1,003,132 um2
+keep-outs (outside the memories)        83,042 um2
+free area                               1,038,851 um2
+utilization                             53.9%
+lane A, lane B                          219.24 um, 164.52 um
+spine                                   274.24 um
+======================================= ==================
+
+The outline is solved again from every synthesis, so these figures move with
+the netlist. The core sits 3.84 um (8 sites) inside the die in x and 3.78 um
+(one row) in y, so that rails and Metal5 straps end short of the die edge and
+only the TopMetal1 straps become supply pins.
+
+Pins
+^^^^
+
+============================================= ====== =========================
+pins                                          edge   span
+============================================= ====== =========================
+smp_valid, smp_i, smp_q, smp_ready            west   lane B
+car_*                                         east   lane A
+host_*                                        north  the spine
+core_clk, reg_clk, resets, scan_mode, scan_en south  the spine
+scan_in, scan_out                             south  the spine
+============================================= ====== =========================
+
+Each span keeps 20 um clear of the memory rows and of the spine's corners.
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges.
+
+Power grid
+^^^^^^^^^^
+
+The grid has Metal1 rails on the cell rows, horizontal Metal5 straps of
+2.2 um at a 52.92 um pitch and vertical TopMetal1 straps of 4 um at a 50.4 um
+pitch. The TopMetal1 straps run to the die edge and are the block's VDD and
+VSS pins. TopMetal2 is left to the SoC.
+
+Rails join TopMetal1 through via stacks where the two cross. Rails and Metal5
+straps both run east to west, so each Metal5 strap is laid exactly over a rail
+of its own net and takes vias along its length. The pitch is 14 rows, and
+straps of the two nets alternate every seven rows. A strap placed between two
+rails instead left the rails beside it without room for their via stacks, and
+the grid builder gave up on those rows.
+
+Each memory has a Metal5 grid of its own, over its supply pins, which run
+upright on Metal4. VDD! reaches only 38.8 um in from the pin edge and
+VDDARRAY! starts 45.5 um in, so every memory gets two 4 um VDD straps in the
+pin band (8 um and 26 um in) and then VSS and VDD straps in turn every 20 um
+over the array, starting 52 um in. VSS! runs the full height. VDD! and
+VDDARRAY! both join VDD. The memory grids join TopMetal1 where its straps
+cross them. The grid spans the memory's supply pins rather than its outline,
+so the straps stop 4 um short of a memory that is flush with the core edge.
+
+Static IR drop has not been analysed yet. The feed-point assumption for it
+(an SoC TopMetal2 grid over the TopMetal1 pins) belongs in the integration
+notes.
+
+Clocks and scan
+^^^^^^^^^^^^^^^
+
+Both clocks enter at the south end of the spine. The memory clock pins are to
+hang on an earlier branch of the core_clk tree, about 0.8 ns ahead of their
+capture registers at the slow corner, to meet the memory input hold times.
+The clock tree is not built yet.
+
+Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
+outline is sized, with SCE on scan_en. After global placement the flops are
+cut into eight strips of equal count from west to east, one chain each. A
+chain starts at its scan_in pin, takes the reg_clk flops of its strip first,
+passes an sg13g2_dllrq_1 lockup latch on reg_clk (its reset tied high) and
+then takes the core_clk flops. It runs north through the half of the strip
+away from the spine and back south through the half nearer it, so it ends
+near the scan pins. A chain never ends on the first stage of a synchronizer.
+Repair may put buffers or inverter pairs on a link, and the floorplan check
+follows them. scan_en is buffered by the placement repair like any other net.
+
+Routing
+^^^^^^^
+
+Signals are routed on Metal2 to Metal5, and clocks on Metal3 to Metal5. Metal1
+carries the rails and the cells' own pins.
+
+Simulation models
+^^^^^^^^^^^^^^^^^
+
+The memory wrappers instantiate the kit's SRAM models, which the simulator
+runs as they are with ``FUNCTIONAL`` defined. The kit's model of
+sg13g2_slgcp_1 drives its latch through specify-block delayed nets and a UDP,
+which the simulator leaves undriven, so simulations of the RTL take
+``tb/models/sg13g2_slgcp_1.sv`` in its place: a latch that is open while the
+clock is low, ANDed with the clock. The file must be on the file list of every
+RTL simulation and must never reach synthesis.
+
+Checks
+^^^^^^
+
+The placement stage stops on an unconstrained endpoint, a constraint that
+matches nothing, a memory that is not fixed, not on the manufacturing grid,
+not in its planned orientation or overlapping another, and a supply pin that
+is not on VDD or VSS. ``scripts/check_floorplan.tcl`` then reads the placed
+layout and holds it to these targets:
+
+* the starting utilization setting is 54% and the core is 1.6:1;
+* placed utilization, which repair raises, lies between 50% and 62%;
+* no cell lies inside a memory keep-out;
+* every memory is in its row and slot, flush where planned and in its
+  orientation, with R1 on the north edge and R4 on the south edge;
+* every pin is on its edge and span and on Metal2 to Metal5;
+* routing layers stay within Metal1 to Metal5, supply pins are on TopMetal1
+  and nothing is drawn on TopMetal2;
+* eight chains run from scan_in to scan_out through every scan flop, their
+  lengths differ by no more than the lockup latches, and none ends on a
+  synchronizer's first stage.
+
+It prints utilization overall and per lane, and the chain lengths.
