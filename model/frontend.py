@@ -52,17 +52,32 @@ def narrow(value):
     return round_sat(value, 8, 8)
 
 
+def ones_magnitude(value):
+    """|x| in one's complement: x xor its sign, one below |x| for negative x."""
+    return ~value if value < 0 else value
+
+
 def magnitude(real, imaginary):
-    larger = max(abs(real), abs(imaginary))
-    smaller = min(abs(real), abs(imaginary))
-    return larger + (smaller >> 1)
+    first, second = ones_magnitude(real), ones_magnitude(imaginary)
+    return max(first, second) + (min(first, second) >> 1)
 
 
 def coefficient(metric, energy):
+    amplitude = metric + (energy >> 2)
     if energy == 0:
         return 0
-    amplitude = metric + (energy >> 2)
+    if amplitude >= energy:
+        return 255
     return (amplitude << 8) // energy
+
+
+def product_term(value):
+    """A 17-bit product sum rounded to the 13 bits that the sums take."""
+    return round_sat(value, 4, 13)
+
+
+def energy_term(sample):
+    return round_sat(sample[0] ** 2 + sample[1] ** 2, 4, 12, unsigned=True)
 
 
 @dataclass
@@ -156,7 +171,7 @@ class Frontend:
 
     def _correlate(self, number):
         current = self._sample8(number)
-        current_energy = current[0] ** 2 + current[1] ** 2
+        current_energy = energy_term(current)
         status_active = number >= STATUS_START
         position = (number - STATUS_START) % STATUS_PERIOD
         symbol_length = self.mode.symbol_length
@@ -167,14 +182,14 @@ class Frontend:
             leaving = self._sample8(number - mode.guard)
             leaving_delayed = self._sample8(number - mode.guard - mode.fft_size)
             sums = self.sums[code]
-            sums[0] += current[0] * delayed[0] + current[1] * delayed[1]
-            sums[1] += current[1] * delayed[0] - current[0] * delayed[1]
-            sums[0] -= leaving[0] * leaving_delayed[0] + leaving[1] * leaving_delayed[1]
-            sums[1] -= leaving[1] * leaving_delayed[0] - leaving[0] * leaving_delayed[1]
-            sums[2] += current_energy + delayed[0] ** 2 + delayed[1] ** 2
-            sums[2] -= leaving[0] ** 2 + leaving[1] ** 2 + leaving_delayed[0] ** 2 + leaving_delayed[1] ** 2
-            assert -(1 << 24) <= sums[0] < (1 << 24) and -(1 << 24) <= sums[1] < (1 << 24)
-            assert 0 <= sums[2] < (1 << 25)
+            sums[0] += product_term(current[0] * delayed[0] + current[1] * delayed[1])
+            sums[1] += product_term(current[1] * delayed[0] - current[0] * delayed[1])
+            sums[0] -= product_term(leaving[0] * leaving_delayed[0] + leaving[1] * leaving_delayed[1])
+            sums[1] -= product_term(leaving[1] * leaving_delayed[0] - leaving[0] * leaving_delayed[1])
+            sums[2] += current_energy + energy_term(delayed)
+            sums[2] -= energy_term(leaving) + energy_term(leaving_delayed)
+            assert -(1 << 20) <= sums[0] < (1 << 20) and -(1 << 20) <= sums[1] < (1 << 20)
+            assert 0 <= sums[2] < (1 << 21)
 
             metric = magnitude(sums[0], sums[1]) - (sums[2] >> 2)
             if status_active and (position == 0 or metric > self.peaks[code][0]):

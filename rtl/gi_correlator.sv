@@ -210,22 +210,28 @@ module gi_correlator (
     end
   end
 
-  // Stage 2: products. The squarer also takes the current sample in the cycle after job_begin.
+  // Stage 2: products, rounded to 13 bits, and squares, rounded to 12 bits.
+  // The squarer also takes the current sample in the cycle after job_begin.
   logic               energy_pending;
   logic signed [7:0]  square_i;
   logic signed [7:0]  square_q;
   logic [15:0]        square;
-  logic [15:0]        current_energy;
+  logic [11:0]        square_rounded;
+  logic [11:0]        current_energy;
   logic signed [7:0]  held_i;
   logic signed [7:0]  held_q;
   logic signed [7:0]  factor_i;
   logic signed [7:0]  factor_q;
+  logic signed [16:0] full_real;
+  logic signed [16:0] full_imaginary;
+  logic [12:0]        rounded_real;
+  logic [12:0]        rounded_imaginary;
   logic [1:0]         narrow_role;
   logic               product_valid;
   logic [3:0]         product_read;
-  logic signed [16:0] product_real;
-  logic signed [16:0] product_imaginary;
-  logic [15:0]        product_square;
+  logic signed [12:0] product_real;
+  logic signed [12:0] product_imaginary;
+  logic [11:0]        product_square;
 
   assign energy_pending = job_begin;
   assign square_i = energy_pending ? current_i : narrow_i;
@@ -235,6 +241,23 @@ module gi_correlator (
   assign narrow_role = read_role(narrow_read);
   assign factor_i = narrow_role == ROLE_DELAYED ? current_i : held_i;
   assign factor_q = narrow_role == ROLE_DELAYED ? current_q : held_q;
+  assign full_real = 17'(factor_i * narrow_i) + 17'(factor_q * narrow_q);
+  assign full_imaginary = 17'(factor_q * narrow_i) - 17'(factor_i * narrow_q);
+
+  round_sat #(.IN_WIDTH(17), .SHIFT(4), .OUT_WIDTH(13)) u_round_real (
+    .in_value  (full_real),
+    .out_value (rounded_real)
+  );
+
+  round_sat #(.IN_WIDTH(17), .SHIFT(4), .OUT_WIDTH(13)) u_round_imaginary (
+    .in_value  (full_imaginary),
+    .out_value (rounded_imaginary)
+  );
+
+  round_sat #(.IN_WIDTH(17), .SHIFT(4), .OUT_WIDTH(12), .OUT_UNSIGNED(1'b1)) u_round_square (
+    .in_value  ({1'b0, square}),
+    .out_value (square_rounded)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,7 +269,7 @@ module gi_correlator (
 
   always_ff @(posedge clk) begin
     if (energy_pending) begin
-      current_energy <= square;
+      current_energy <= square_rounded;
     end
     if (narrow_valid && narrow_role == ROLE_LEAVING) begin
       held_i <= narrow_i;
@@ -254,161 +277,135 @@ module gi_correlator (
     end
     if (narrow_valid) begin
       product_read <= narrow_read;
-      product_real <= 17'(factor_i * narrow_i) + 17'(factor_q * narrow_q);
-      product_imaginary <= 17'(factor_q * narrow_i) - 17'(factor_i * narrow_q);
-      product_square <= square;
+      product_real <= rounded_real;
+      product_imaginary <= rounded_imaginary;
+      product_square <= square_rounded;
     end
   end
 
-  // Stage 3: running sums of each mode
-  logic signed [24:0] correlation_real [MODE_COUNT];
-  logic signed [24:0] correlation_imaginary [MODE_COUNT];
-  logic [24:0]        energy [MODE_COUNT];
-  logic [2:0]         product_mode;
+  // Stage 3: running sums. The five modes' sums rotate through a ring of
+  // registers: the head takes the updates of the mode in work, and once its
+  // last term is in, it moves to the tail and the next mode comes to the
+  // head. Modes are worked in the order A to E, so the ring needs no index,
+  // and the first sample after a restart starts every sum from zero.
+  logic signed [20:0] real_sum [MODE_COUNT];
+  logic signed [20:0] imaginary_sum [MODE_COUNT];
+  logic [20:0]        energy_sum [MODE_COUNT];
+  logic               first_sample;
   logic [1:0]         product_role;
-  logic signed [24:0] real_step;
-  logic signed [24:0] imaginary_step;
-  logic [24:0]        energy_step;
+  logic signed [20:0] real_base;
+  logic signed [20:0] imaginary_base;
+  logic [20:0]        energy_base;
+  logic signed [20:0] real_next;
+  logic signed [20:0] imaginary_next;
+  logic [20:0]        energy_next;
   logic               sum_done;
   logic [2:0]         sum_mode;
 
-  assign product_mode = read_mode(product_read);
   assign product_role = read_role(product_read);
+  assign first_sample = !mature && number == 12'd0 && product_role == ROLE_LEAVING;
+  assign real_base = first_sample ? 21'sd0 : real_sum[0];
+  assign imaginary_base = first_sample ? 21'sd0 : imaginary_sum[0];
+  assign energy_base = first_sample ? 21'd0 : energy_sum[0];
 
   always_comb begin
-    real_step = '0;
-    imaginary_step = '0;
-    energy_step = -25'(product_square);
+    real_next = real_base;
+    imaginary_next = imaginary_base;
+    energy_next = energy_base - 21'(product_square);
     if (product_role == ROLE_DELAYED) begin
-      real_step = 25'(product_real);
-      imaginary_step = 25'(product_imaginary);
-      energy_step = 25'(product_square) + 25'(current_energy);
+      real_next = real_base + 21'(product_real);
+      imaginary_next = imaginary_base + 21'(product_imaginary);
+      energy_next = energy_base + 21'(product_square) + 21'(current_energy);
     end else if (product_role == ROLE_LEAVING_DELAYED) begin
-      real_step = -25'(product_real);
-      imaginary_step = -25'(product_imaginary);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int m = 0; m < MODE_COUNT; m++) begin
-        correlation_real[m] <= '0;
-        correlation_imaginary[m] <= '0;
-        energy[m] <= '0;
-      end
-      sum_done <= 1'b0;
-    end else if (restart) begin
-      for (int m = 0; m < MODE_COUNT; m++) begin
-        correlation_real[m] <= '0;
-        correlation_imaginary[m] <= '0;
-        energy[m] <= '0;
-      end
-      sum_done <= 1'b0;
-    end else begin
-      sum_done <= product_valid && product_role == ROLE_DELAYED;
-      if (product_valid) begin
-        correlation_real[product_mode] <= correlation_real[product_mode] + real_step;
-        correlation_imaginary[product_mode] <= correlation_imaginary[product_mode] + imaginary_step;
-        energy[product_mode] <= energy[product_mode] + energy_step;
-      end
+      real_next = real_base - 21'(product_real);
+      imaginary_next = imaginary_base - 21'(product_imaginary);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (product_valid && product_role == ROLE_DELAYED) begin
+      for (int m = 0; m < MODE_COUNT - 1; m++) begin
+        real_sum[m] <= real_sum[m + 1];
+        imaginary_sum[m] <= imaginary_sum[m + 1];
+        energy_sum[m] <= energy_sum[m + 1];
+      end
+      real_sum[MODE_COUNT - 1] <= real_next;
+      imaginary_sum[MODE_COUNT - 1] <= imaginary_next;
+      energy_sum[MODE_COUNT - 1] <= energy_next;
+    end else if (product_valid) begin
+      real_sum[0] <= real_next;
+      imaginary_sum[0] <= imaginary_next;
+      energy_sum[0] <= energy_next;
+    end
     if (product_valid) begin
-      sum_mode <= product_mode;
+      sum_mode <= read_mode(product_read);
     end
   end
 
-  // Stage 4: absolute values
-  logic               absolute_valid;
-  logic [2:0]         absolute_mode;
-  logic [24:0]        absolute_real;
-  logic [24:0]        absolute_imaginary;
-  logic [24:0]        absolute_energy;
-  logic signed [24:0] selected_real;
-  logic signed [24:0] selected_imaginary;
+  // Stage 4: timing metric of the mode that has just moved to the tail. The
+  // magnitudes are one's complement (x xor its sign), which saves a carry
+  // chain and is at most one below |x|. The tail keeps its values for three
+  // cycles after the move, because the next mode's three terms come first,
+  // so the peak stage still reads the energy from there.
+  logic [19:0]        magnitude_real;
+  logic [19:0]        magnitude_imaginary;
+  logic [19:0]        larger;
+  logic [18:0]        smaller_half;
+  logic [20:0]        tail_energy;
+  logic               metric_valid;
+  logic [2:0]         metric_mode;
+  logic signed [21:0] metric;
+  logic [20:0]        metric_energy;
 
-  assign selected_real = correlation_real[sum_mode];
-  assign selected_imaginary = correlation_imaginary[sum_mode];
+  assign magnitude_real = real_sum[MODE_COUNT - 1][19:0] ^ {20{real_sum[MODE_COUNT - 1][20]}};
+  assign magnitude_imaginary = imaginary_sum[MODE_COUNT - 1][19:0] ^ {20{imaginary_sum[MODE_COUNT - 1][20]}};
+  assign larger = (magnitude_real >= magnitude_imaginary) ? magnitude_real : magnitude_imaginary;
+  assign smaller_half = (magnitude_real >= magnitude_imaginary) ? magnitude_imaginary[19:1] : magnitude_real[19:1];
+  assign tail_energy = energy_sum[MODE_COUNT - 1];
+  assign metric_energy = tail_energy;
 
   always_ff @(posedge clk) begin
     if (sum_done) begin
-      absolute_mode <= sum_mode;
-      absolute_real <= selected_real[24] ? 25'(-selected_real) : 25'(selected_real);
-      absolute_imaginary <= selected_imaginary[24] ? 25'(-selected_imaginary) : 25'(selected_imaginary);
-      absolute_energy <= energy[sum_mode];
-    end
-  end
-
-  // Stage 5: larger and smaller part
-  logic        ordered_valid;
-  logic [2:0]  ordered_mode;
-  logic [24:0] larger;
-  logic [23:0] smaller_half;
-  logic [24:0] ordered_energy;
-
-  always_ff @(posedge clk) begin
-    if (absolute_valid) begin
-      ordered_mode <= absolute_mode;
-      ordered_energy <= absolute_energy;
-      if (absolute_real >= absolute_imaginary) begin
-        larger <= absolute_real;
-        smaller_half <= absolute_imaginary[24:1];
-      end else begin
-        larger <= absolute_imaginary;
-        smaller_half <= absolute_real[24:1];
-      end
-    end
-  end
-
-  // Stage 6: timing metric
-  logic               metric_valid;
-  logic [2:0]         metric_mode;
-  logic signed [25:0] metric;
-  logic [24:0]        metric_energy;
-
-  always_ff @(posedge clk) begin
-    if (ordered_valid) begin
-      metric_mode <= ordered_mode;
-      metric_energy <= ordered_energy;
-      metric <= $signed({1'b0, larger}) + $signed({2'b00, smaller_half}) - $signed({3'b000, ordered_energy[24:2]});
+      metric_mode <= sum_mode;
+      metric <= $signed({2'b00, larger}) + $signed({3'b000, smaller_half}) - $signed({3'b000, tail_energy[20:2]});
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      absolute_valid <= 1'b0;
-      ordered_valid <= 1'b0;
+      sum_done <= 1'b0;
       metric_valid <= 1'b0;
     end else if (restart) begin
-      absolute_valid <= 1'b0;
-      ordered_valid <= 1'b0;
+      sum_done <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
-      absolute_valid <= sum_done;
-      ordered_valid <= absolute_valid;
-      metric_valid <= ordered_valid;
+      sum_done <= product_valid && product_role == ROLE_DELAYED;
+      metric_valid <= sum_done;
     end
   end
 
-  // Stage 7: peak of each mode in the status period
-  logic signed [25:0] peak_metric [MODE_COUNT];
-  logic [24:0]        peak_energy [MODE_COUNT];
+  // Stage 5: peak of each mode in the status period, in a ring like the sums
+  logic signed [21:0] peak_metric [MODE_COUNT];
+  logic [20:0]        peak_energy [MODE_COUNT];
   logic               peak_replace;
+  logic [2:0]         peak_turn;
   logic [MODE_COUNT-1:0] period_done;
 
-  assign peak_replace = status_first || metric > peak_metric[metric_mode];
+  assign peak_replace = status_active && (status_first || metric > peak_metric[0]);
 
   always_ff @(posedge clk) begin
-    if (metric_valid && status_active && peak_replace) begin
-      peak_metric[metric_mode] <= metric;
-      peak_energy[metric_mode] <= metric_energy;
+    if (metric_valid) begin
+      for (int m = 0; m < MODE_COUNT - 1; m++) begin
+        peak_metric[m] <= peak_metric[m + 1];
+        peak_energy[m] <= peak_energy[m + 1];
+      end
+      peak_metric[MODE_COUNT - 1] <= peak_replace ? metric : peak_metric[0];
+      peak_energy[MODE_COUNT - 1] <= peak_replace ? metric_energy : peak_energy[0];
     end
   end
 
   // Acquisition for the configured mode
-  logic signed [25:0] acquisition_peak;
+  logic signed [21:0] acquisition_peak;
   logic [10:0]        acquisition_offset;
   logic               acquisition_replace;
   logic               acquisition_update;
@@ -441,27 +438,66 @@ module gi_correlator (
     end
   end
 
-  // Coefficients: floor(256 A / E) by restoring division, one mode at a time
+  // Coefficients: min(255, floor(256 A / E)) by restoring division, one mode
+  // at a time. After peak_turn peaks of a sample have rotated, the peak of
+  // mode M sits at (M - peak_turn) mod 5.
   logic        dividing;
   logic [2:0]  divide_mode;
   logic [3:0]  divide_step;
-  logic [24:0] remainder;
-  logic [24:0] divisor;
+  logic [20:0] remainder;
+  logic [20:0] divisor;
+  logic        saturated;
   logic [7:0]  quotient;
-  logic [25:0] doubled;
+  logic [21:0] doubled;
   logic        divide_fits;
   logic [7:0]  best_peak;
   logic [2:0]  best_mode;
   logic [7:0]  finished_peak;
-  logic [24:0] load_amplitude;
+  logic [2:0]  peak_position;
+  logic [20:0] load_metric;
+  logic [20:0] load_energy;
+  logic [20:0] load_amplitude;
 
-  assign doubled = {remainder[24:0], 1'b0};
+  always_comb begin
+    case (3'((4'(divide_mode) + 4'd5 - 4'(peak_turn)) % 4'd5))
+      3'd0: peak_position = 3'd0;
+      3'd1: peak_position = 3'd1;
+      3'd2: peak_position = 3'd2;
+      3'd3: peak_position = 3'd3;
+      default: peak_position = 3'd4;
+    endcase
+    case (peak_position)
+      3'd0: begin
+        load_metric = peak_metric[0][20:0];
+        load_energy = peak_energy[0];
+      end
+      3'd1: begin
+        load_metric = peak_metric[1][20:0];
+        load_energy = peak_energy[1];
+      end
+      3'd2: begin
+        load_metric = peak_metric[2][20:0];
+        load_energy = peak_energy[2];
+      end
+      3'd3: begin
+        load_metric = peak_metric[3][20:0];
+        load_energy = peak_energy[3];
+      end
+      default: begin
+        load_metric = peak_metric[4][20:0];
+        load_energy = peak_energy[4];
+      end
+    endcase
+  end
+
+  assign load_amplitude = load_metric + 21'(load_energy[20:2]);
+  assign doubled = {remainder, 1'b0};
   assign divide_fits = doubled >= {1'b0, divisor};
-  assign finished_peak = divisor == '0 ? 8'd0 : quotient;
-  assign load_amplitude = 25'(peak_metric[divide_mode]) + 25'(peak_energy[divide_mode][24:2]);
+  assign finished_peak = divisor == '0 ? 8'd0 : saturated ? 8'd255 : quotient;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      peak_turn <= '0;
       period_done <= '0;
       dividing <= 1'b0;
       divide_mode <= '0;
@@ -472,6 +508,7 @@ module gi_correlator (
       detected_mode <= '0;
       correlation_peak <= '0;
     end else if (restart) begin
+      peak_turn <= '0;
       period_done <= '0;
       dividing <= 1'b0;
       divide_mode <= '0;
@@ -482,6 +519,9 @@ module gi_correlator (
       detected_mode <= '0;
       correlation_peak <= '0;
     end else begin
+      if (metric_valid) begin
+        peak_turn <= (peak_turn == 3'(MODE_COUNT - 1)) ? 3'd0 : peak_turn + 3'd1;
+      end
       if (metric_valid && status_active && status_last) begin
         period_done[metric_mode] <= 1'b1;
       end
@@ -515,19 +555,22 @@ module gi_correlator (
   always_ff @(posedge clk) begin
     if (!dividing) begin
       remainder <= load_amplitude;
-      divisor <= peak_energy[divide_mode];
+      divisor <= load_energy;
+      saturated <= load_amplitude >= load_energy;
       quotient <= '0;
     end else if (divide_step != 4'd8) begin
-      remainder <= divide_fits ? 25'(doubled - {1'b0, divisor}) : doubled[24:0];
+      remainder <= divide_fits ? 21'(doubled - {1'b0, divisor}) : doubled[20:0];
       quotient <= {quotient[6:0], divide_fits};
     end
   end
 
-  // The next sample only comes once this one's reads are back, and a
-  // tracker is only overwritten once the divider has taken its peak.
+  // The next sample only comes once this one's reads are back, and a peak
+  // is only replaced once the divider has taken it.
   assert property (@(posedge clk)
     !(ring_sample_valid && (correlator_request || return_read != 4'(READS))));
   assert property (@(posedge clk)
-    !(metric_valid && status_active && peak_replace && period_done[metric_mode]));
+    !(metric_valid && peak_replace && period_done[metric_mode]));
+  assert property (@(posedge clk)
+    !(metric_valid && metric_mode != peak_turn));
 
 endmodule
