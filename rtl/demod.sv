@@ -208,7 +208,11 @@ module demod #(
   logic estimator_clock_enable;
   logic readout_clock_enable;
 
-  sequencer u_sequencer (
+  // The front end raises symbol_end 22 edges after the west transfer of a
+  // symbol's last sample.
+  sequencer #(
+    .FRONTEND_DELAY (22)
+  ) u_sequencer (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
     .enable                 (enable),
@@ -295,7 +299,7 @@ module demod #(
     .gated_clk   (readout_clk)
   );
 
-  // Input ring memories
+  // Front end
   logic        ring0_enable;
   logic        ring0_write;
   logic [8:0]  ring0_address;
@@ -309,6 +313,107 @@ module demod #(
   logic [1:0]  ring1_write_mask;
   logic [63:0] ring1_read_data;
 
+  logic        rotated_valid;
+  logic [31:0] rotated_sample;
+  logic        frequency_load;
+  logic [31:0] nco_frequency;
+  logic        loop_update;
+  logic [1:0]  window_step;
+  logic        timing_start;
+  logic [10:0] timing_offset;
+  logic [10:0] window_start;
+  logic [11:0] timing_shift;
+  logic        window_request;
+  logic [9:0]  window_pair;
+  logic        window_valid;
+  logic [63:0] window_data;
+  logic        ring_sample_valid;
+  logic [31:0] ring_sample;
+  logic        correlator_request;
+  logic [10:0] correlator_index;
+  logic        correlator_grant;
+  logic        correlator_data_valid;
+  logic [31:0] correlator_data;
+
+  sample_frontend u_sample_frontend (
+    .clk                 (frontend_clk),
+    .rst_n               (core_reset_n),
+    .run                 (run),
+    .restart             (restart),
+    .smp_valid           (smp_valid),
+    .smp_i               (smp_i),
+    .smp_q               (smp_q),
+    .smp_ready           (smp_ready),
+    .nco_frequency       (nco_frequency),
+    .frequency_load      (frequency_load),
+    .rotated_valid       (rotated_valid),
+    .rotated_sample      (rotated_sample),
+    .spacing_error       (spacing_error),
+    .spacing_error_clear (spacing_error_clear)
+  );
+
+  input_ring u_input_ring (
+    .clk                   (frontend_clk),
+    .rst_n                 (core_reset_n),
+    .restart               (restart),
+    .mode                  (mode),
+    .window_backoff        (window_backoff),
+    .rotated_valid         (rotated_valid),
+    .rotated_sample        (rotated_sample),
+    .loop_update           (loop_update),
+    .window_step           (window_step),
+    .frequency_load        (frequency_load),
+    .timing_start          (timing_start),
+    .timing_offset         (timing_offset),
+    .symbol_end            (symbol_end),
+    .window_start          (window_start),
+    .timing_shift          (timing_shift),
+    .window_request        (window_request),
+    .window_pair           (window_pair),
+    .window_valid          (window_valid),
+    .window_data           (window_data),
+    .ring_sample_valid     (ring_sample_valid),
+    .ring_sample           (ring_sample),
+    .correlator_request    (correlator_request),
+    .correlator_index      (correlator_index),
+    .correlator_grant      (correlator_grant),
+    .correlator_data_valid (correlator_data_valid),
+    .correlator_data       (correlator_data),
+    .ring0_enable          (ring0_enable),
+    .ring0_write           (ring0_write),
+    .ring0_address         (ring0_address),
+    .ring0_write_data      (ring0_write_data),
+    .ring0_write_mask      (ring0_write_mask),
+    .ring0_read_data       (ring0_read_data),
+    .ring1_enable          (ring1_enable),
+    .ring1_write           (ring1_write),
+    .ring1_address         (ring1_address),
+    .ring1_write_data      (ring1_write_data),
+    .ring1_write_mask      (ring1_write_mask),
+    .ring1_read_data       (ring1_read_data)
+  );
+
+  gi_correlator u_gi_correlator (
+    .clk                   (frontend_clk),
+    .rst_n                 (core_reset_n),
+    .restart               (restart),
+    .mode                  (mode),
+    .ring_sample_valid     (ring_sample_valid),
+    .ring_sample           (ring_sample),
+    .correlator_request    (correlator_request),
+    .correlator_index      (correlator_index),
+    .correlator_grant      (correlator_grant),
+    .correlator_data_valid (correlator_data_valid),
+    .correlator_data       (correlator_data),
+    .timing_start          (timing_start),
+    .timing_offset         (timing_offset),
+    .acquired              (acquired),
+    .detection_valid       (detection_valid),
+    .detected_mode         (detected_mode),
+    .correlation_peak      (correlation_peak)
+  );
+
+  // Input ring memories
   sram_512x64 u_ring0 (
     .clk        (core_clk),
     .enable     (ring0_enable),
@@ -463,10 +568,9 @@ module demod #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
 
-  assign unused_inputs = ^{smp_valid, smp_i, smp_q, car_ready, scan_in, register_request, register_write, register_address, register_write_data, window_backoff, spacing_error_clear, fft_start, pilot_start, time_start, readout_start, slot_new, slot_previous, slot_out, output_enable, frame_first, doppler_class, delay_class, frontend_clk, fft_clk, store_clk, readout_clk, ring0_read_data, ring1_read_data, cs0_read_data, cs1_read_data, cs2_read_data, pilot_read_data, estimator_multiplier_p_re, estimator_multiplier_p_im};
+  assign unused_inputs = ^{car_ready, window_start, timing_shift, window_valid, window_data, scan_in, register_request, register_write, register_address, register_write_data, fft_start, pilot_start, time_start, readout_start, slot_new, slot_previous, slot_out, output_enable, frame_first, doppler_class, delay_class, fft_clk, store_clk, readout_clk, cs0_read_data, cs1_read_data, cs2_read_data, pilot_read_data, estimator_multiplier_p_re, estimator_multiplier_p_im};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign smp_ready = 1'b0;
   assign car_valid = 1'b0;
   assign car_i = 20'd0;
   assign car_q = 20'd0;
@@ -477,30 +581,19 @@ module demod #(
   assign scan_out = 8'd0;
 
   assign register_read_data = 32'd0;
-  assign spacing_error = 1'b0;
-  assign detection_valid = 1'b0;
-  assign detected_mode = 3'd0;
-  assign correlation_peak = 40'd0;
 
-  assign symbol_end = 1'b0;
-  assign acquired = 1'b0;
   assign frame_locked = 1'b0;
+  assign nco_frequency = 32'd0;
+  assign loop_update = 1'b0;
+  assign window_step = 2'd0;
+  assign window_request = 1'b0;
+  assign window_pair = 10'd0;
   assign symbol_in_frame = 6'd0;
   assign fft_done = 1'b0;
   assign pilot_done = 1'b0;
   assign time_done = 1'b0;
   assign readout_done = 1'b0;
 
-  assign ring0_enable = 1'b0;
-  assign ring0_write = 1'b0;
-  assign ring0_address = 9'd0;
-  assign ring0_write_data = 64'd0;
-  assign ring0_write_mask = 2'd0;
-  assign ring1_enable = 1'b0;
-  assign ring1_write = 1'b0;
-  assign ring1_address = 9'd0;
-  assign ring1_write_data = 64'd0;
-  assign ring1_write_mask = 2'd0;
 
   assign cs0_enable = 1'b0;
   assign cs0_write = 1'b0;

@@ -345,7 +345,9 @@ module sequencer #(
       estimator_clock_enable <= 1'b0;
       readout_clock_enable <= 1'b0;
     end else begin
-      frontend_clock_enable <= always_open | (state_next == STATE_RUN) | take | fft_pending | fft_active;
+      // run is the front end's own input, so it keeps its clock for the
+      // cycle in which run falls and smp_ready follows it
+      frontend_clock_enable <= always_open | (state_next == STATE_RUN) | run | take | fft_pending | fft_active;
       fft_clock_enable <= always_open | take | fft_pending | (fft_active & ~fft_done);
       store_clock_enable <= always_open | take | fft_pending | fft_active | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
       estimator_clock_enable <= always_open | restart | (clear_count != 9'd0) | (fft_active & fft_done) | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
