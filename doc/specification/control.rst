@@ -161,8 +161,8 @@ while the block runs, for the groups that take samples.
 =========== ======================================== =======================================
 group       units                                    open
 =========== ======================================== =======================================
-frontend    sample_frontend, nco, rotator,           while running, in phase 1 and around
-            gi_correlator, input_ring                a restart
+frontend    sample_frontend, nco, rotator,           while running and in the cycle after,
+            gi_correlator, input_ring                in phase 1 and around a restart
 fft         fft_control, fft_datapath                phase 1
 store       carrier_store                            phases 1 to 4
 estimator   pilot_estimator, frame_sync,             phases 2 to 4
@@ -172,6 +172,8 @@ estimator   pilot_estimator, frame_sync,             phases 2 to 4
 readout     freq_wiener, equalizer, carrier_out      phase 4
 =========== ======================================== =======================================
 
-The estimator group stays open through phase 4 because the frequency filter
+The front-end group keeps its clock for the cycle after ``run`` falls, so that
+smp_ready, a register that follows ``run``, falls with it. The estimator group
+stays open through phase 4 because the frequency filter
 shares the estimator's multiplier. It is also open for 260 cycles after every
 restart, in which ``pilot_estimator`` clears the pilot history.

@@ -29,7 +29,7 @@ module sequencer_tb;
     case (mode_code)
       0: return 5;
       1: return 3;
-      2: return 4;
+      2: return 2;
       3: return 3;
       default: return 4;
     endcase
