@@ -116,7 +116,9 @@ def ofdm(mode, cells, times):
         chosen = index == s
         useful = times[chosen] - s * mode.symbol_length - mode.guard
         phase = np.exp(2j * np.pi * np.outer(useful, carriers) / mode.fft_size)
-        out[chosen] = phase @ cells[s]
+        # An explicit sum instead of a matrix product, whose rounding would
+        # depend on the linear algebra library and its thread count.
+        out[chosen] = (phase * cells[s]).sum(axis=1)
     return out
 
 
