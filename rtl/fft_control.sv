@@ -145,6 +145,11 @@ module fft_control
   logic [11:0] extract_digits;
   logic [1:0]  store_bank;
   logic [8:0]  store_base;
+  logic [13:0] size_times8;
+  logic [12:0] size_times4;
+  logic [11:0] size_times2;
+  logic [10:0] quarter_times2;
+  logic [10:0] quarter_times3;
 
   // Mode A runs its sweeps in four segments of 16 words per column, for lack of scratch room
   always_ff @(posedge clk) begin
@@ -163,6 +168,11 @@ module fft_control
     extract_digits <= extract_digits_of(mode);
     store_bank <= slot_bank(mode, slot_new);
     store_base <= slot_base(mode, slot_new);
+    size_times8 <= 14'(fft_size(mode)) << 3;
+    size_times4 <= 13'(fft_size(mode)) << 2;
+    size_times2 <= 12'(fft_size(mode)) << 1;
+    quarter_times2 <= 11'(fft_size(mode) >> 1);
+    quarter_times3 <= 11'(fft_size(mode) >> 2) + 11'(fft_size(mode) >> 1);
   end
 
   // Generator
@@ -743,7 +753,7 @@ module fft_control
     logic [9:0]  pair;
   } operation_t;
 
-  localparam int STAGES = 5;
+  localparam int STAGES = 7;
 
   operation_t  operation [1:STAGES];
   logic [4:0]  factor1;
@@ -751,19 +761,13 @@ module fft_control
   logic [3:0]  power1;
   logic [4:0]  factor2;
   logic [10:0] exponent2;
-  logic [15:0] product3;
-  logic [15:0] reduced4;
-  logic [10:0] exponent5;
+  logic [13:0] product3;
+  logic [13:0] reduced4;
+  logic [12:0] reduced5;
+  logic [11:0] reduced6;
+  logic [10:0] exponent7;
 
-  logic [15:0] after_eight;
-  logic [15:0] after_four;
-  logic [15:0] after_two;
-  logic [10:0] after_one;
-
-  assign after_eight = (product3 >= 16'(size) * 16'd8) ? product3 - 16'(size) * 16'd8 : product3;
-  assign after_four = (after_eight >= 16'(size) * 16'd4) ? after_eight - 16'(size) * 16'd4 : after_eight;
-  assign after_two = (reduced4 >= 16'(size) * 16'd2) ? reduced4 - 16'(size) * 16'd2 : reduced4;
-  assign after_one = 11'((after_two >= 16'(size)) ? after_two - 16'(size) : after_two);
+  // One conditional subtraction per stage, since the product is below 10 N
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -802,9 +806,11 @@ module fft_control
     power1 <= issue_power;
     factor2 <= factor1;
     exponent2 <= 11'(exponent_base1 * 11'(power1));
-    product3 <= 16'(factor2) * 16'(exponent2);
-    reduced4 <= after_four;
-    exponent5 <= after_one;
+    product3 <= 14'(factor2) * 14'(exponent2);
+    reduced4 <= (product3 >= size_times8) ? product3 - size_times8 : product3;
+    reduced5 <= 13'((reduced4 >= 14'(size_times4)) ? reduced4 - 14'(size_times4) : reduced4);
+    reduced6 <= 12'((reduced5 >= 13'(size_times2)) ? reduced5 - 13'(size_times2) : reduced5);
+    exponent7 <= 11'((reduced6 >= 12'(size)) ? reduced6 - 12'(size) : reduced6);
   end
 
   // Request cycle: carrier-store read or window request, twiddle read
@@ -828,18 +834,18 @@ module fft_control
   logic        request_op;
 
   always_comb begin
-    if (exponent5 >= 11'(quarter) * 11'd3) begin
+    if (exponent7 >= quarter_times3) begin
       next_quadrant = 2'd3;
-      next_twiddle_address = 9'(exponent5 - 11'(quarter) * 11'd3);
-    end else if (exponent5 >= 11'(quarter) * 11'd2) begin
+      next_twiddle_address = 9'(exponent7 - quarter_times3);
+    end else if (exponent7 >= quarter_times2) begin
       next_quadrant = 2'd2;
-      next_twiddle_address = 9'(exponent5 - 11'(quarter) * 11'd2);
-    end else if (exponent5 >= 11'(quarter)) begin
+      next_twiddle_address = 9'(exponent7 - quarter_times2);
+    end else if (exponent7 >= 11'(quarter)) begin
       next_quadrant = 2'd1;
-      next_twiddle_address = 9'(exponent5 - 11'(quarter));
+      next_twiddle_address = 9'(exponent7 - 11'(quarter));
     end else begin
       next_quadrant = 2'd0;
-      next_twiddle_address = 9'(exponent5);
+      next_twiddle_address = 9'(exponent7);
     end
   end
 
@@ -1090,8 +1096,10 @@ module fft_control
         else $error("fft_control: two writes due in one cycle");
       assert (!(state == STATE_EXTRACT && !setup_done))
         else $error("fft_control: rotation set-up not done before extraction");
-      assert (!operation[STAGES].valid || exponent5 < size)
-        else $error("fft_control: twiddle exponent %0d out of range", exponent5);
+      assert (!operation[STAGES].valid || exponent7 < size)
+        else $error("fft_control: twiddle exponent %0d out of range", exponent7);
+      assert (!fft_done || (queue[1].write == 1'b0 && !request_valid && !cs_fft_read_enable && !cs_fft_write_enable))
+        else $error("fft_control: done with work in flight");
     end
   end
 
