@@ -241,6 +241,21 @@ module freq_wiener
     fetch_index[1] <= fetch_index[0];
   end
 
+  // Window read for the tap in flight
+  logic [15:0] picked_re;
+  logic [15:0] picked_im;
+
+  always_comb begin
+    picked_re = '0;
+    picked_im = '0;
+    for (int j = 0; j < TAPS; j++) begin
+      if (fetch_index[1] == 4'(j)) begin
+        picked_re = window_re[j];
+        picked_im = window_im[j];
+      end
+    end
+  end
+
   // Multiplier operands, zero when idle because they drive an OR bus
   logic       operand_valid;
   logic [3:0] operand_index;
@@ -255,8 +270,8 @@ module freq_wiener
     end else if (fetch_valid[1] && !stop) begin
       operand_valid <= 1'b1;
       operand_index <= fetch_index[1];
-      estimator_multiplier_freq_a_re <= WORD_WIDTH'(window_re[fetch_index[1]]) << (WORD_WIDTH - 16);
-      estimator_multiplier_freq_a_im <= WORD_WIDTH'(window_im[fetch_index[1]]) << (WORD_WIDTH - 16);
+      estimator_multiplier_freq_a_re <= WORD_WIDTH'(picked_re) << (WORD_WIDTH - 16);
+      estimator_multiplier_freq_a_im <= WORD_WIDTH'(picked_im) << (WORD_WIDTH - 16);
       estimator_multiplier_freq_b_re <= fetch_index[1][0] ? taps_read_data[31:16] : taps_read_data[15:0];
     end else begin
       operand_valid <= 1'b0;
