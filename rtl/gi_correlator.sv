@@ -566,11 +566,12 @@ module gi_correlator (
 
   // The next sample only comes once this one's reads are back, and a peak
   // is only replaced once the divider has taken it.
-  assert property (@(posedge clk)
-    !(ring_sample_valid && (correlator_request || return_read != 4'(READS))));
-  assert property (@(posedge clk)
-    !(metric_valid && peak_replace && period_done[metric_mode]));
-  assert property (@(posedge clk)
-    !(metric_valid && metric_mode != peak_turn));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!(ring_sample_valid && (correlator_request || return_read != 4'(READS))));
+      assert (!(metric_valid && peak_replace && period_done[metric_mode]));
+      assert (!(metric_valid && metric_mode != peak_turn));
+    end
+  end
 
 endmodule

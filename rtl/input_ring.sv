@@ -108,18 +108,28 @@ module input_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (window_request) begin
+  // Addresses and mask are reset so that no memory pin is unknown after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring0_address <= '0;
+      ring1_address <= '0;
+      write_mask <= '0;
+    end else if (window_request) begin
       ring0_address <= pair_first[0] ? pair_second[10:2] : pair_first[10:2];
       ring1_address <= pair_first[0] ? pair_first[10:2] : pair_second[10:2];
     end else if (write_grant) begin
       ring0_address <= write_index[10:2];
       ring1_address <= write_index[10:2];
-      write_sample <= rotated_sample;
       write_mask <= write_index[1] ? 2'b10 : 2'b01;
     end else if (correlator_grant) begin
       ring0_address <= correlator_index[10:2];
       ring1_address <= correlator_index[10:2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_grant) begin
+      write_sample <= rotated_sample;
     end
   end
 
@@ -276,9 +286,13 @@ module input_ring (
     end
   end
 
-  assert property (@(posedge clk) !(timing_start && commit));
-  assert property (@(posedge clk) !(loop_update && window_step == 2'b10));
-  assert property (@(posedge clk) !(window_request && window_request_previous));
-  assert property (@(posedge clk) !(rotated_valid && write_waiting));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!(timing_start && commit));
+      assert (!(loop_update && window_step == 2'b10));
+      assert (!(window_request && window_request_previous));
+      assert (!(rotated_valid && write_waiting));
+    end
+  end
 
 endmodule

@@ -168,6 +168,10 @@ module rotator (
 
   // A new sample never arrives while one is in work, because the west port
   // keeps 48 cycles between samples.
-  assert property (@(posedge clk) !(start && (busy || rounding)));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (rst_n) begin
+      assert (!(start && (busy || rounding)));
+    end
+  end
 
 endmodule
