@@ -258,7 +258,9 @@ must reject, and ``make equalizer-lint`` lints each unit. The test runs in
 about 25 seconds, most of it the build.
 
 The bench passes at W = 18 in the make target. It was also run once at
-W = 16 and W = 20, built by hand with the parameter, and passed. Both RTL
+W = 16 and W = 20, built by hand with the parameter, and once in the
+four-state simulator, where every request, car_valid, readout_done and
+carrier must be known, and passed each time. Both RTL
 assertions were seen to fire on a copy of the RTL with the launch credit
 forced high and with the grid read moved two cycles early. Synthesis and the
 timing of these units have not been run yet.

@@ -208,19 +208,23 @@ module tb_readout #(
 
   always @(posedge clk) begin
     if (rst_n) begin
+      if ($isunknown({cs_freq_read_enable, cs_equalizer_read_enable, taps_freq_enable, car_valid,
+                      readout_done, east_credit})) begin
+        fail("a request, car_valid, readout_done or east_credit is unknown");
+      end
       if (cs_freq_read_enable && cs_equalizer_read_enable) begin
         fail("both units read the carrier store in one cycle");
       end
-      if (!cs_freq_read_enable && (cs_freq_bank != 0 || cs_freq_address != 0)) begin
+      if (!cs_freq_read_enable && {cs_freq_bank, cs_freq_address} !== '0) begin
         fail("frequency filter drives the carrier-store bus while idle");
       end
-      if (!cs_equalizer_read_enable && (cs_equalizer_bank != 0 || cs_equalizer_address != 0)) begin
+      if (!cs_equalizer_read_enable && {cs_equalizer_bank, cs_equalizer_address} !== '0) begin
         fail("equalizer drives the carrier-store bus while idle");
       end
-      if (!taps_freq_enable && taps_freq_address != 0) begin
+      if (!taps_freq_enable && taps_freq_address !== '0) begin
         fail("frequency filter drives the tap bus while idle");
       end
-      if (multiplier_b_im != 0 || multiplier_conjugate_b != 0) begin
+      if (multiplier_b_im !== '0 || multiplier_conjugate_b !== 1'b0) begin
         fail("frequency filter drives b_im or conjugate_b");
       end
       if (cs_freq_read_enable) begin
@@ -255,9 +259,9 @@ module tb_readout #(
       held <= 1'b0;
     end else begin
       if (held && !dropping) begin
-        if (!car_valid) begin
+        if (car_valid !== 1'b1) begin
           fail("car_valid fell before the carrier was taken");
-        end else if (port_word != held_word) begin
+        end else if (port_word !== held_word) begin
           fail("carrier changed while it waited");
         end
       end
@@ -268,7 +272,7 @@ module tb_readout #(
         if (timed && taken > 0 && cycle - last_take_cycle != longint'(carrier_cycles)) begin
           fail($sformatf("carrier %0d left %0d cycles after the one before", taken, cycle - last_take_cycle));
         end
-        if (port_word != expected[case_number * MAX_CARRIERS + taken]) begin
+        if (port_word !== expected[case_number * MAX_CARRIERS + taken]) begin
           fail($sformatf("carrier %0d is %017h, the model gives %017h", taken, port_word,
                          expected[case_number * MAX_CARRIERS + taken]));
         end
@@ -333,7 +337,7 @@ module tb_readout #(
     if (cs_freq_read_enable || cs_equalizer_read_enable || taps_freq_enable) begin
       fail("memory request while idle");
     end
-    if (multiplier_a_re != 0 || multiplier_a_im != 0 || multiplier_b_re != 0) begin
+    if ({multiplier_a_re, multiplier_a_im, multiplier_b_re} !== '0) begin
       fail("multiplier operands not zero while idle");
     end
     if (car_valid) begin
