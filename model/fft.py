@@ -280,6 +280,24 @@ def measure(word_width=WORD_WIDTH, windows=8, seed=3, conjugate_twiddles=False):
     return rows
 
 
+def pass_peaks(mode, seed=7):
+    """Largest |I| or |Q| after each pass, over one frame of DRM symbols on three channels."""
+    import drm_signal
+
+    mode = _mode(mode)
+    peaks = None
+    for channel in ("clean", "fading", "plus"):
+        signal = drm_signal.generate(mode.name, mode.frame_length + 1, seed=seed,
+                                     channel=drm_signal.CHANNELS[channel])
+        for symbol in range(mode.frame_length):
+            start = symbol * mode.symbol_length + mode.guard
+            passes = fft_passes(mode, signal.i[start:start + mode.fft_size],
+                                signal.q[start:start + mode.fft_size])
+            largest = [max(np.abs(real).max(), np.abs(imag).max()) for real, imag in passes]
+            peaks = largest if peaks is None else [max(a, b) for a, b in zip(peaks, largest)]
+    return peaks
+
+
 def main():
     import argparse
 
@@ -287,7 +305,14 @@ def main():
     parser.add_argument("--word-width", type=int, default=WORD_WIDTH)
     parser.add_argument("--fault", action="store_true",
                         help="compare with the DFT of the wrong sign, which must fail")
+    parser.add_argument("--peaks", action="store_true",
+                        help="print the largest value after each pass on DRM frames")
     args = parser.parse_args()
+
+    if args.peaks:
+        for mode in MODES:
+            print(mode.name, " ".join(str(int(peak)) for peak in pass_peaks(mode)))
+        return
 
     rows = measure(args.word_width, conjugate_twiddles=args.fault)
     print(f"word width {args.word_width}")
