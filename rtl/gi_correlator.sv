@@ -342,31 +342,47 @@ module gi_correlator (
     end
   end
 
-  // Stage 4: timing metric of the mode that has just moved to the tail. The
-  // magnitudes are one's complement (x xor its sign), which saves a carry
-  // chain and is at most one below |x|. The tail keeps its values for three
-  // cycles after the move, because the next mode's three terms come first,
-  // so the peak stage still reads the energy from there.
+  // Stage 4: larger and smaller part of P for the mode that has just moved
+  // to the tail. The magnitudes are one's complement (x xor its sign), which
+  // saves a carry chain and is at most one below |x|.
   logic [19:0]        magnitude_real;
   logic [19:0]        magnitude_imaginary;
+  logic               ordered_valid;
+  logic [2:0]         ordered_mode;
   logic [19:0]        larger;
   logic [18:0]        smaller_half;
+
+  assign magnitude_real = real_sum[MODE_COUNT - 1][19:0] ^ {20{real_sum[MODE_COUNT - 1][20]}};
+  assign magnitude_imaginary = imaginary_sum[MODE_COUNT - 1][19:0] ^ {20{imaginary_sum[MODE_COUNT - 1][20]}};
+
+  always_ff @(posedge clk) begin
+    if (sum_done) begin
+      ordered_mode <= sum_mode;
+      if (magnitude_real >= magnitude_imaginary) begin
+        larger <= magnitude_real;
+        smaller_half <= magnitude_imaginary[19:1];
+      end else begin
+        larger <= magnitude_imaginary;
+        smaller_half <= magnitude_real[19:1];
+      end
+    end
+  end
+
+  // Stage 5: timing metric. The tail keeps its values for three cycles after
+  // the move, because the next mode's three terms come first, so this stage
+  // and the next read the energy from there.
   logic [20:0]        tail_energy;
   logic               metric_valid;
   logic [2:0]         metric_mode;
   logic signed [21:0] metric;
   logic [20:0]        metric_energy;
 
-  assign magnitude_real = real_sum[MODE_COUNT - 1][19:0] ^ {20{real_sum[MODE_COUNT - 1][20]}};
-  assign magnitude_imaginary = imaginary_sum[MODE_COUNT - 1][19:0] ^ {20{imaginary_sum[MODE_COUNT - 1][20]}};
-  assign larger = (magnitude_real >= magnitude_imaginary) ? magnitude_real : magnitude_imaginary;
-  assign smaller_half = (magnitude_real >= magnitude_imaginary) ? magnitude_imaginary[19:1] : magnitude_real[19:1];
   assign tail_energy = energy_sum[MODE_COUNT - 1];
   assign metric_energy = tail_energy;
 
   always_ff @(posedge clk) begin
-    if (sum_done) begin
-      metric_mode <= sum_mode;
+    if (ordered_valid) begin
+      metric_mode <= ordered_mode;
       metric <= $signed({2'b00, larger}) + $signed({3'b000, smaller_half}) - $signed({3'b000, tail_energy[20:2]});
     end
   end
@@ -374,17 +390,20 @@ module gi_correlator (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_done <= 1'b0;
+      ordered_valid <= 1'b0;
       metric_valid <= 1'b0;
     end else if (restart) begin
       sum_done <= 1'b0;
+      ordered_valid <= 1'b0;
       metric_valid <= 1'b0;
     end else begin
       sum_done <= product_valid && product_role == ROLE_DELAYED;
-      metric_valid <= sum_done;
+      ordered_valid <= sum_done;
+      metric_valid <= ordered_valid;
     end
   end
 
-  // Stage 5: peak of each mode in the status period, in a ring like the sums
+  // Stage 6: peak of each mode in the status period, in a ring like the sums
   logic signed [21:0] peak_metric [MODE_COUNT];
   logic [20:0]        peak_energy [MODE_COUNT];
   logic               peak_replace;
@@ -490,6 +509,18 @@ module gi_correlator (
     endcase
   end
 
+  logic divide_ready;
+
+  always_comb begin
+    case (divide_mode)
+      3'd0: divide_ready = period_done[0];
+      3'd1: divide_ready = period_done[1];
+      3'd2: divide_ready = period_done[2];
+      3'd3: divide_ready = period_done[3];
+      default: divide_ready = period_done[4];
+    endcase
+  end
+
   assign load_amplitude = load_metric + 21'(load_energy[20:2]);
   assign doubled = {remainder, 1'b0};
   assign divide_fits = doubled >= {1'b0, divisor};
@@ -527,7 +558,7 @@ module gi_correlator (
       end
 
       if (!dividing) begin
-        if (period_done[divide_mode]) begin
+        if (divide_ready) begin
           dividing <= 1'b1;
           divide_step <= '0;
           period_done[divide_mode] <= 1'b0;

@@ -218,7 +218,7 @@ The terms come from one complex multiplier and one squarer, which also takes
 \|r(n)\|^2 in the cycle after the sample arrives. The five modes' sums rotate
 through a ring of registers: the head takes the terms of the mode in work, and
 after its last term the sums move to the tail, where the metric is formed in
-the next cycle, and the next mode's sums come to the head. The peaks rotate
+the next two cycles, and the next mode's sums come to the head. The peaks rotate
 the same way. Since every sample works the modes in the same order, neither
 ring needs an index.
 
@@ -368,8 +368,8 @@ in one direction, modes B and D, and a window read in the cycle of a symbol's
 last write, which the schedule excludes.
 
 Synthesis of each unit alone at the slow corner with an 8.695 ns clock gave
-1,784 cells for ``sample_frontend`` with ``nco`` and ``rotator``, 1,159 for
-``input_ring`` and 6,280 for ``gi_correlator``, all meeting the clock by the
+1,784 cells for ``sample_frontend`` with ``nco`` and ``rotator``, 1,156 for
+``input_ring`` and 6,269 for ``gi_correlator``, all meeting the clock by the
 synthesis estimate of the layout. The correlator is about 3,800 cells above
-the first estimate of the architecture, mostly in its 886 registers: the
+the first estimate of the architecture, mostly in its 929 registers: the
 five modes' sums and peaks alone take 530.
