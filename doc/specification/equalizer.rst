@@ -98,7 +98,8 @@ first cycle in which its first tap read is presented to the tap memory:
 ============ ==================================================================
 cycle        step
 ============ ==================================================================
-M to M+11    tap reads, taps 0 and 1 in M and M+1 and so on
+M to M+11    tap reads, tap j in M+j, so each word is read once for each
+             of its two taps
 M+3 to M+14  operands on the estimator's multiplier, tap j in M+3+j
 M+5 to M+16  products added to the 40-bit sums
 M+10         grid read for the next carrier, if that carrier has d = 0
@@ -262,5 +263,12 @@ W = 16 and W = 20, built by hand with the parameter, and once in the
 four-state simulator, where every request, car_valid, readout_done and
 carrier must be known, and passed each time. Both RTL
 assertions were seen to fire on a copy of the RTL with the launch credit
-forced high and with the grid read moved two cycles early. Synthesis and the
-timing of these units have not been run yet.
+forced high and with the grid read moved two cycles early.
+
+A trial synthesis of the three units alone, at the slow corner with the
+core_clk period, was run by hand: freq_wiener came to about 3,100 cells (640
+registers, 1,700 cells of them in the window), equalizer to 4,900 with its
+multiplier and carrier_out to 600. With the estimator's multiplier and 3.9 ns
+on car_ready and the car_ ports, the four together met the clock on the
+synthesis estimate of wires, the latest path running from ``cs_read_data``
+into the equalizer's multiplier. No layout timing has been run.
