@@ -269,6 +269,6 @@ A trial synthesis of the three units alone, at the slow corner with the
 core_clk period, was run by hand: freq_wiener came to about 3,100 cells (640
 registers, 1,700 cells of them in the window), equalizer to 4,900 with its
 multiplier and carrier_out to 600. With the estimator's multiplier and 3.9 ns
-on car_ready and the car_ ports, the four together met the clock on the
+on car_ready and the east outputs, the four together met the clock on the
 synthesis estimate of wires, the latest path running from ``cs_read_data``
 into the equalizer's multiplier. No layout timing has been run.
