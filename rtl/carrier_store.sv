@@ -155,9 +155,9 @@ module carrier_store (
       bank_select <= bank_delayed;
 
       // Bus rules
-      assert ($onehot0(readers))
+      assert ((readers & (readers - 6'd1)) == 6'd0)
         else $error("carrier_store: %b read in one cycle", readers);
-      assert ($onehot0(writers))
+      assert ((writers & (writers - 6'd1)) == 6'd0)
         else $error("carrier_store: %b write in one cycle", writers);
       assert (!(read_enable && write_enable && read_bank == write_bank))
         else $error("carrier_store: read and write to bank %0d in one cycle", read_bank);
