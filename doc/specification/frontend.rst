@@ -363,9 +363,13 @@ ends and 5,008 window pairs, with 110 sample writes and 1,987 correlator read
 cycles held by window reads. The same run with the model's start frequency one
 angle step off fails at the third sample, as ``make frontend-test`` requires.
 
-Not covered by the test: the wrap of D, which needs more than N/2 window steps
-in one direction, modes B and D, and a window read in the cycle of a symbol's
-last write, which the schedule excludes.
+The wrap of D needs more than N/2 window steps in one direction, so a
+directed testbench (``tb_ring_shift``) drives ``input_ring`` alone in mode E
+with a sample every other cycle and a step after every symbol end: 230 steps
+of +1, then 230 of -1. It checks D and the length of each of the 464 symbols
+and sees both wraps, and it fails at symbol 217 when told to expect the wrap
+one step late. Not covered: modes B and D, and a window read in the cycle of a
+symbol's last write, which the schedule excludes.
 
 Synthesis of each unit alone at the slow corner with an 8.695 ns clock gave
 1,784 cells for ``sample_frontend`` with ``nco`` and ``rotator``, 1,156 for
