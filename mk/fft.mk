@@ -6,6 +6,7 @@
 #   make fft-test     unit test against the model in every mode, then the same
 #                     test on a copy of the datapath with one rounding bit moved,
 #                     which must fail
+#   make fft-test-widths   the clean test again at word widths 16 and 20
 
 FFT_BUILD := build/fft
 FFT_TEST  := tests/unit/fft
@@ -20,7 +21,7 @@ FFT_PYTHON := OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 $(PYTHON)
 FFT_VERILATE := verilator --binary --timing --timescale 1ns/1ps --assert -DFUNCTIONAL -Wno-fatal \
                 -Wno-lint -Wno-style -j 2 --top-module tb_fft
 
-.PHONY: fft-lint fft-model fft-test
+.PHONY: fft-lint fft-model fft-test fft-test-widths
 
 fft-lint:
 	verilator --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control
@@ -72,3 +73,25 @@ fft-test: $(FFT_BUILD)/obj/Vtb_fft $(FFT_BUILD)/fault/obj/Vtb_fft $(FFT_BUILD)/v
 	fi; \
 	grep -m 1 '^FAIL case 0' $(FFT_BUILD)/fault.log | sed 's/^/faulty datapath caught: /'
 	@echo "fft-test: pass"
+
+# The same cases at the ends of the word-width range, model and RTL alike
+FFT_WIDTHS := 16 20
+
+$(FFT_BUILD)/w%/obj/Vtb_fft: $(FFT_RTL) $(FFT_TEST)/tb_fft.sv mk/fft.mk
+	@mkdir -p $(FFT_BUILD)/w$*
+	$(FFT_VERILATE) -GWORD_WIDTH=$* -Mdir $(FFT_BUILD)/w$*/obj -o Vtb_fft $(FFT_SRAM) $(FFT_RTL) $(FFT_TEST)/tb_fft.sv \
+	  > $(FFT_BUILD)/w$*/build.log 2>&1 || { tail -40 $(FFT_BUILD)/w$*/build.log; exit 1; }
+
+$(FFT_BUILD)/w%/vectors/cases.txt: $(FFT_MODEL)
+	$(FFT_PYTHON) $(FFT_TEST)/vectors.py $(FFT_BUILD)/w$*/vectors --word-width $*
+
+fft-test-widths: $(foreach w,$(FFT_WIDTHS),$(FFT_BUILD)/w$(w)/obj/Vtb_fft $(FFT_BUILD)/w$(w)/vectors/cases.txt)
+	@for width in $(FFT_WIDTHS); do \
+	  $(FFT_BUILD)/w$$width/obj/Vtb_fft +vectors=$(FFT_BUILD)/w$$width/vectors > $(FFT_BUILD)/w$$width/test.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(FFT_BUILD)/w$$width/test.log || grep -q 'FAIL\|Assertion failed' $(FFT_BUILD)/w$$width/test.log; then \
+	    grep -m 5 'FAIL\|Assertion' $(FFT_BUILD)/w$$width/test.log; echo "fft-test-widths: FAIL at word width $$width"; exit 1; \
+	  fi; \
+	  echo "word width $$width: $$(grep '^PASS' $(FFT_BUILD)/w$$width/test.log)"; \
+	done
+	@echo "fft-test-widths: pass"

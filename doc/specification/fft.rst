@@ -319,7 +319,9 @@ checks that all other words outside the FFT region are unchanged and that
 phase 1 takes one count per mode. It then runs the same cases on a copy of the
 datapath that rounds the real part of each product on bit 13, which must stop
 with a carrier that differs from the model. Both runs take about 16 seconds
-with the build. ``make fft-lint`` lints the units at word widths 16, 18 and 20.
+with the build. ``make fft-test-widths`` runs the clean cases again with the
+model and the RTL at word widths 16 and 20, and both are bit-exact there too.
+``make fft-lint`` lints the units at word widths 16, 18 and 20.
 
 A trial synthesis of ``fft_control`` with its datapath alone, at the slow
 corner, gave 11,602 cells (1,490 registers), above the architecture's

@@ -1,7 +1,9 @@
 // FFT and carrier store against the model: every case of cases.txt, slot contents compared word by word
 `timescale 1ns/1ps
 
-module tb_fft;
+module tb_fft #(
+  parameter int WORD_WIDTH = 18
+);
 
   import demod_pkg::*;
   import carrier_map_pkg::*;
@@ -37,7 +39,9 @@ module tb_fft;
   logic [8:0]  twiddle_fft_address;
   logic [31:0] twiddle_read_data;
 
-  fft_control u_fft (
+  fft_control #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_fft (
     .clk                  (clk),
     .rst_n                (rst_n),
     .restart              (restart),

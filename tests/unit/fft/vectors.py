@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--word-width", type=int, default=18)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     rng = np.random.default_rng(args.seed)
@@ -61,7 +62,7 @@ def main():
             slot = int(rng.integers(0, mode.pilot_period + 1))
             index = len(cases)
             write_hex(os.path.join(args.out, f"window_{index}.hex"), words(real, imag))
-            out_real, out_imag = fft.fft_symbol(mode, real, imag, shift)
+            out_real, out_imag = fft.fft_symbol(mode, real, imag, shift, args.word_width)
             write_hex(os.path.join(args.out, f"expect_{index}.hex"), words(out_real, out_imag))
             cases.append((mode.code, shift & 0xFFF, slot))
 
