@@ -17,8 +17,10 @@ read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # cells with hold repair, and the clock gates only where the RTL places them.
 set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
 
-# Registers stay as the RTL names them, so that the netlist checks pair them
-set_design_rules -same_polarity
+# Registers stay as the RTL names them, so that the netlist checks pair them.
+# Memories stay even while nothing reads them, since the floorplan places
+# all eight by name.
+set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 

@@ -12,6 +12,9 @@ space := $(subst ,, )
 # Equivalence of the placed netlist with the RTL. The checker refuses links
 # and inputs in its working folder, so it runs in the real folder with its
 # inputs one level below. Scan is held off and its outputs are left out.
+# Synthesis keeps memories that nothing reads yet, so the reference keeps
+# every box too. The RTL reads a few arrays past their end, which the
+# reference writes as x, so an x there may take any value.
 EQUIV := $(FLOW)/equiv
 .PHONY: equiv
 equiv: $(EQUIV)/pass
@@ -19,7 +22,7 @@ $(FLOW)/keys/equiv: $(FLOW)/3_place.def FORCE
 	$(call stage_key,$(FLOW)/3_place.def $(FLOW_RTL) tools/equiv_netlist.tcl)
 $(EQUIV)/pass: $(FLOW)/keys/equiv
 	@rm -rf $(EQUIV) && mkdir -p $(EQUIV)/in
-	$(call run_logged,gatesyn ref --top demod --lib $(CELL_LIB) $(foreach l,$(MACRO_LIBS),--lib $(l)) --remove-port scan_out --findings $(EQUIV)/in/findings.txt -o $(EQUIV)/in/ref.v $(FLOW_RTL),equiv_reference)
+	$(call run_logged,gatesyn ref --top demod --lib $(CELL_LIB) $(foreach l,$(MACRO_LIBS),--lib $(l)) --all-boxes --remove-port scan_out --findings $(EQUIV)/in/findings.txt -o $(EQUIV)/in/ref.v $(FLOW_RTL),equiv_reference)
 	$(call run_logged,FLOW_BUILD=$(FLOW) EQUIV_NETLIST=$(EQUIV)/in/net.v $(PLACE_ROUTE) tools/equiv_netlist.tcl,equiv_netlist)
 	@cp -r $(FLOW)/synth/stages $(EQUIV)/in/stages
 	@printf '%s\n' \
@@ -30,7 +33,7 @@ $(EQUIV)/pass: $(FLOW)/keys/equiv
 	  "verilog_design2_top: demod" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach l,$(CELL_LIB) $(MACRO_LIBS),'$(l)'))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [core_clk, reg_clk]" \
 	  "control_rule: off" \

@@ -12,7 +12,7 @@ foreach macro {512x64 256x64 512x32} {
 }
 read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 set_dont_use {sg13g2_sdf* sg13g2_dlygate* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
-set_design_rules -same_polarity
+set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
