@@ -124,8 +124,8 @@ for {set round 0} {$round < 4} {incr round} {
   set blocked [union_area [keepout_rects $boxes $width $height]]
 }
 set free_area [expr {$width * $height - $blocked}]
-puts [format "floorplan: core %.2f x %.2f um, lane A %s, lane B %s, cells %.0f um2, free %.0f um2, utilization %.1f%%" \
-  $width $height [dict get $lanes_of A] [dict get $lanes_of B] $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+puts [format "floorplan: core %.2f x %.2f um, lane A %.2f um, lane B %.2f um, cells %.0f um2, free %.0f um2, utilization %.1f%%" \
+  $width $height [tcl::mathop::- {*}[lreverse [dict get $lanes_of A]]] [tcl::mathop::- {*}[lreverse [dict get $lanes_of B]]] $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
 
 # Memories sit flush with the core, a small margin inside the die
 set die_width [expr {$width + 2 * $margin_x}]
