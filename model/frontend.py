@@ -96,7 +96,7 @@ class Detection:
 
 
 class Frontend:
-    """One restart's worth of front-end state; samples go in one at a time."""
+    """Front-end state from one restart on, fed one sample at a time."""
 
     def __init__(self, mode, nco_frequency_initial=0, window_backoff=0):
         self.ring_i = np.zeros(RING_SIZE, dtype=np.int64)

@@ -128,7 +128,7 @@ module gi_correlator (
     end
   end
 
-  // Flags of the sample in work, valid from the cycle after job_begin until the next sample
+  // Flags of the sample in work
   always_ff @(posedge clk) begin
     if (job_begin) begin
       status_active <= mature || number >= STATUS_START;

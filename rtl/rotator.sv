@@ -1,8 +1,8 @@
 // Iterative CORDIC that rotates one sample by minus the NCO angle.
 // A start loads the sample turned by whole quarter turns, then 18 cycles of
 // micro-rotations drive the residual angle z towards zero, and a last cycle
-// rounds x and y to 16 bits. The gain is K/2 (0.8234), and result_valid is a
-// pulse 20 cycles after start; the result is held until the next start.
+// rounds x and y to 16 bits. The gain is K/2 (0.8234). result_valid pulses
+// 20 cycles after start, and the result is held until the next start.
 module rotator (
   input  logic        clk,
   input  logic        rst_n,

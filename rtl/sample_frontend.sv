@@ -47,8 +47,8 @@ module sample_frontend (
     end
   end
 
-  // The cycle after a restart, and the first after reset, loads the NCO's
-  // start frequency, so no sample is taken in it.
+  // No sample is taken in a restart cycle or the one after it, in which the
+  // NCO loads its start frequency.
   logic restart_delayed;
 
   always_ff @(posedge clk or negedge rst_n) begin
