@@ -209,9 +209,11 @@ module demod #(
   logic readout_clock_enable;
 
   // The front end raises symbol_end 22 edges after the west transfer of a
-  // symbol's last sample.
+  // symbol's last sample, and the readout raises car_valid 37 edges after
+  // readout_start.
   sequencer #(
-    .FRONTEND_DELAY (22)
+    .FRONTEND_DELAY (22),
+    .READOUT_DELAY  (37)
   ) u_sequencer (
     .clk                    (core_clk),
     .rst_n                  (core_reset_n),
@@ -512,14 +514,21 @@ module demod #(
   logic [8:0]  taps_address;
   logic [31:0] taps_write_data;
 
-  assign twiddle_enable = twiddle_loader_enable;
+  logic        twiddle_fft_enable;
+  logic [8:0]  twiddle_fft_address;
+  logic        taps_freq_enable;
+  logic [8:0]  taps_freq_address;
+
+  // Every client drives zeros while it has no request. Only the register
+  // file's loader writes these two memories.
+  assign twiddle_enable = twiddle_loader_enable | twiddle_fft_enable;
   assign twiddle_write = twiddle_loader_write;
-  assign twiddle_address = twiddle_loader_address;
+  assign twiddle_address = twiddle_loader_address | twiddle_fft_address;
   assign twiddle_write_data = twiddle_loader_write_data;
 
-  assign taps_enable = taps_loader_enable;
+  assign taps_enable = taps_loader_enable | taps_freq_enable;
   assign taps_write = taps_loader_write;
-  assign taps_address = taps_loader_address;
+  assign taps_address = taps_loader_address | taps_freq_address;
   assign taps_write_data = taps_loader_write_data;
 
   sram_512x32 u_twiddle (
@@ -549,6 +558,18 @@ module demod #(
   logic signed [WORD_WIDTH+16:0] estimator_multiplier_p_re;
   logic signed [WORD_WIDTH+16:0] estimator_multiplier_p_im;
 
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_freq_a_re;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_freq_a_im;
+  logic [15:0]                  estimator_multiplier_freq_b_re;
+  logic [15:0]                  estimator_multiplier_freq_b_im;
+  logic                         estimator_multiplier_freq_conjugate_b;
+
+  assign estimator_multiplier_a_re = estimator_multiplier_freq_a_re;
+  assign estimator_multiplier_a_im = estimator_multiplier_freq_a_im;
+  assign estimator_multiplier_b_re = estimator_multiplier_freq_b_re;
+  assign estimator_multiplier_b_im = estimator_multiplier_freq_b_im;
+  assign estimator_multiplier_conjugate_b = estimator_multiplier_freq_conjugate_b;
+
   cmul #(
     .A_WIDTH (WORD_WIDTH),
     .B_WIDTH (16)
@@ -563,21 +584,225 @@ module demod #(
     .p_im        (estimator_multiplier_p_im)
   );
 
+  // Phase 1: FFT
+  logic        cs_fft_read_enable;
+  logic [1:0]  cs_fft_bank;
+  logic [8:0]  cs_fft_address;
+  logic        cs_fft_write_enable;
+  logic [1:0]  cs_fft_write_bank;
+  logic [8:0]  cs_fft_write_address;
+  logic [63:0] cs_fft_write_data;
+  logic [1:0]  cs_fft_write_mask;
+  logic [63:0] cs_read_data;
+
+  fft_control #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_fft_control (
+    .clk                  (fft_clk),
+    .rst_n                (core_reset_n),
+    .restart              (restart),
+    .mode                 (mode),
+    .fft_start            (fft_start),
+    .fft_done             (fft_done),
+    .slot_new             (slot_new),
+    .timing_shift         (timing_shift),
+    .window_request       (window_request),
+    .window_pair          (window_pair),
+    .window_valid         (window_valid),
+    .window_data          (window_data),
+    .cs_fft_read_enable   (cs_fft_read_enable),
+    .cs_fft_bank          (cs_fft_bank),
+    .cs_fft_address       (cs_fft_address),
+    .cs_fft_write_enable  (cs_fft_write_enable),
+    .cs_fft_write_bank    (cs_fft_write_bank),
+    .cs_fft_write_address (cs_fft_write_address),
+    .cs_fft_write_data    (cs_fft_write_data),
+    .cs_fft_write_mask    (cs_fft_write_mask),
+    .cs_read_data         (cs_read_data),
+    .twiddle_fft_enable   (twiddle_fft_enable),
+    .twiddle_fft_address  (twiddle_fft_address),
+    .twiddle_read_data    (twiddle_read_data)
+  );
+
+  // Carrier store
+  logic        cs_freq_read_enable;
+  logic [1:0]  cs_freq_bank;
+  logic [8:0]  cs_freq_address;
+  logic        cs_equalizer_read_enable;
+  logic [1:0]  cs_equalizer_bank;
+  logic [8:0]  cs_equalizer_address;
+
+  carrier_store u_carrier_store (
+    .clk                        (store_clk),
+    .rst_n                      (core_reset_n),
+    .cs_fft_read_enable         (cs_fft_read_enable),
+    .cs_fft_bank                (cs_fft_bank),
+    .cs_fft_address             (cs_fft_address),
+    .cs_fft_write_enable        (cs_fft_write_enable),
+    .cs_fft_write_bank          (cs_fft_write_bank),
+    .cs_fft_write_address       (cs_fft_write_address),
+    .cs_fft_write_data          (cs_fft_write_data),
+    .cs_fft_write_mask          (cs_fft_write_mask),
+    .cs_pilot_read_enable       (1'b0),
+    .cs_pilot_bank              (2'd0),
+    .cs_pilot_address           (9'd0),
+    .cs_pilot_write_enable      (1'b0),
+    .cs_pilot_write_bank        (2'd0),
+    .cs_pilot_write_address     (9'd0),
+    .cs_pilot_write_data        (64'd0),
+    .cs_pilot_write_mask        (2'd0),
+    .cs_frame_read_enable       (1'b0),
+    .cs_frame_bank              (2'd0),
+    .cs_frame_address           (9'd0),
+    .cs_frame_write_enable      (1'b0),
+    .cs_frame_write_bank        (2'd0),
+    .cs_frame_write_address     (9'd0),
+    .cs_frame_write_data        (64'd0),
+    .cs_frame_write_mask        (2'd0),
+    .cs_time_read_enable        (1'b0),
+    .cs_time_bank               (2'd0),
+    .cs_time_address            (9'd0),
+    .cs_time_write_enable       (1'b0),
+    .cs_time_write_bank         (2'd0),
+    .cs_time_write_address      (9'd0),
+    .cs_time_write_data         (64'd0),
+    .cs_time_write_mask         (2'd0),
+    .cs_freq_read_enable        (cs_freq_read_enable),
+    .cs_freq_bank               (cs_freq_bank),
+    .cs_freq_address            (cs_freq_address),
+    .cs_freq_write_enable       (1'b0),
+    .cs_freq_write_bank         (2'd0),
+    .cs_freq_write_address      (9'd0),
+    .cs_freq_write_data         (64'd0),
+    .cs_freq_write_mask         (2'd0),
+    .cs_equalizer_read_enable   (cs_equalizer_read_enable),
+    .cs_equalizer_bank          (cs_equalizer_bank),
+    .cs_equalizer_address       (cs_equalizer_address),
+    .cs_equalizer_write_enable  (1'b0),
+    .cs_equalizer_write_bank    (2'd0),
+    .cs_equalizer_write_address (9'd0),
+    .cs_equalizer_write_data    (64'd0),
+    .cs_equalizer_write_mask    (2'd0),
+    .cs_read_data               (cs_read_data),
+    .cs0_enable                 (cs0_enable),
+    .cs0_write                  (cs0_write),
+    .cs0_address                (cs0_address),
+    .cs0_write_data             (cs0_write_data),
+    .cs0_write_mask             (cs0_write_mask),
+    .cs0_read_data              (cs0_read_data),
+    .cs1_enable                 (cs1_enable),
+    .cs1_write                  (cs1_write),
+    .cs1_address                (cs1_address),
+    .cs1_write_data             (cs1_write_data),
+    .cs1_write_mask             (cs1_write_mask),
+    .cs1_read_data              (cs1_read_data),
+    .cs2_enable                 (cs2_enable),
+    .cs2_write                  (cs2_write),
+    .cs2_address                (cs2_address),
+    .cs2_write_data             (cs2_write_data),
+    .cs2_write_mask             (cs2_write_mask),
+    .cs2_read_data              (cs2_read_data)
+  );
+
+  // Phase 4: frequency filter, equalizer and east port
+  logic                carrier_launch;
+  logic                equalize_start;
+  logic signed [15:0]  channel_re;
+  logic signed [15:0]  channel_im;
+  logic                east_credit;
+  logic                equalized_valid;
+  logic [19:0]         equalized_re;
+  logic [19:0]         equalized_im;
+  logic [15:0]         equalized_csi;
+
+  freq_wiener #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_freq_wiener (
+    .clk                                   (readout_clk),
+    .rst_n                                 (core_reset_n),
+    .mode                                  (mode),
+    .restart                               (restart),
+    .readout_start                         (readout_start),
+    .readout_abort                         (readout_abort),
+    .delay_class                           (delay_class),
+    .east_credit                           (east_credit),
+    .cs_freq_read_enable                   (cs_freq_read_enable),
+    .cs_freq_bank                          (cs_freq_bank),
+    .cs_freq_address                       (cs_freq_address),
+    .cs_read_data                          (cs_read_data),
+    .taps_freq_enable                      (taps_freq_enable),
+    .taps_freq_address                     (taps_freq_address),
+    .taps_read_data                        (taps_read_data),
+    .estimator_multiplier_freq_a_re        (estimator_multiplier_freq_a_re),
+    .estimator_multiplier_freq_a_im        (estimator_multiplier_freq_a_im),
+    .estimator_multiplier_freq_b_re        (estimator_multiplier_freq_b_re),
+    .estimator_multiplier_freq_b_im        (estimator_multiplier_freq_b_im),
+    .estimator_multiplier_freq_conjugate_b (estimator_multiplier_freq_conjugate_b),
+    .estimator_multiplier_p_re             (estimator_multiplier_p_re),
+    .estimator_multiplier_p_im             (estimator_multiplier_p_im),
+    .carrier_launch                        (carrier_launch),
+    .equalize_start                        (equalize_start),
+    .channel_re                            (channel_re),
+    .channel_im                            (channel_im)
+  );
+
+  equalizer #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_equalizer (
+    .clk                      (readout_clk),
+    .rst_n                    (core_reset_n),
+    .mode                     (mode),
+    .slot_out                 (slot_out),
+    .restart                  (restart),
+    .readout_start            (readout_start),
+    .readout_abort            (readout_abort),
+    .equalize_start           (equalize_start),
+    .channel_re               (channel_re),
+    .channel_im               (channel_im),
+    .cs_equalizer_read_enable (cs_equalizer_read_enable),
+    .cs_equalizer_bank        (cs_equalizer_bank),
+    .cs_equalizer_address     (cs_equalizer_address),
+    .cs_read_data             (cs_read_data),
+    .equalized_valid          (equalized_valid),
+    .equalized_re             (equalized_re),
+    .equalized_im             (equalized_im),
+    .equalized_csi            (equalized_csi)
+  );
+
+  carrier_out u_carrier_out (
+    .clk              (readout_clk),
+    .rst_n            (core_reset_n),
+    .mode             (mode),
+    .restart          (restart),
+    .readout_start    (readout_start),
+    .readout_abort    (readout_abort),
+    .output_enable    (output_enable),
+    .frame_first      (frame_first),
+    .carrier_launch   (carrier_launch),
+    .equalized_valid  (equalized_valid),
+    .equalized_re     (equalized_re),
+    .equalized_im     (equalized_im),
+    .equalized_csi    (equalized_csi),
+    .car_ready        (car_ready),
+    .car_valid        (car_valid),
+    .car_i            (car_i),
+    .car_q            (car_q),
+    .car_csi          (car_csi),
+    .car_index        (car_index),
+    .car_symbol_start (car_symbol_start),
+    .car_frame_start  (car_frame_start),
+    .east_credit      (east_credit),
+    .readout_done     (readout_done)
+  );
+
   // Units not yet in place: their outputs are held inactive and their
   // inputs left open.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
 
-  assign unused_inputs = ^{car_ready, window_start, timing_shift, window_valid, window_data, scan_in, register_request, register_write, register_address, register_write_data, fft_start, pilot_start, time_start, readout_start, slot_new, slot_previous, slot_out, output_enable, frame_first, doppler_class, delay_class, fft_clk, store_clk, readout_clk, cs0_read_data, cs1_read_data, cs2_read_data, pilot_read_data, estimator_multiplier_p_re, estimator_multiplier_p_im};
+  assign unused_inputs = ^{window_start, scan_in, register_request, register_write, register_address, register_write_data, pilot_start, time_start, slot_previous, doppler_class, pilot_read_data};
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign car_valid = 1'b0;
-  assign car_i = 20'd0;
-  assign car_q = 20'd0;
-  assign car_csi = 16'd0;
-  assign car_index = 9'd0;
-  assign car_symbol_start = 1'b0;
-  assign car_frame_start = 1'b0;
   assign scan_out = 8'd0;
 
   assign register_read_data = 32'd0;
@@ -586,30 +811,12 @@ module demod #(
   assign nco_frequency = 32'd0;
   assign loop_update = 1'b0;
   assign window_step = 2'd0;
-  assign window_request = 1'b0;
-  assign window_pair = 10'd0;
+
   assign symbol_in_frame = 6'd0;
-  assign fft_done = 1'b0;
   assign pilot_done = 1'b0;
   assign time_done = 1'b0;
-  assign readout_done = 1'b0;
 
 
-  assign cs0_enable = 1'b0;
-  assign cs0_write = 1'b0;
-  assign cs0_address = 9'd0;
-  assign cs0_write_data = 64'd0;
-  assign cs0_write_mask = 2'd0;
-  assign cs1_enable = 1'b0;
-  assign cs1_write = 1'b0;
-  assign cs1_address = 9'd0;
-  assign cs1_write_data = 64'd0;
-  assign cs1_write_mask = 2'd0;
-  assign cs2_enable = 1'b0;
-  assign cs2_write = 1'b0;
-  assign cs2_address = 9'd0;
-  assign cs2_write_data = 64'd0;
-  assign cs2_write_mask = 2'd0;
 
   assign pilot_enable = 1'b0;
   assign pilot_write = 1'b0;
@@ -617,10 +824,5 @@ module demod #(
   assign pilot_write_data = 64'd0;
   assign pilot_write_mask = 2'd0;
 
-  assign estimator_multiplier_a_re = '0;
-  assign estimator_multiplier_a_im = '0;
-  assign estimator_multiplier_b_re = 16'd0;
-  assign estimator_multiplier_b_im = 16'd0;
-  assign estimator_multiplier_conjugate_b = 1'b0;
 
 endmodule

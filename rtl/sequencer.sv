@@ -63,10 +63,10 @@ module sequencer #(
   function automatic logic [14:0] symbol_latency(input logic [2:0] mode_code);
     case (mode_code)
       3'(MODE_A): symbol_latency = 15'd14000;
-      3'(MODE_B): symbol_latency = 15'd7000;
-      3'(MODE_C): symbol_latency = 15'd11300;
-      3'(MODE_D): symbol_latency = 15'd5700;
-      default: symbol_latency = 15'd6100;
+      3'(MODE_B): symbol_latency = 15'd8300;
+      3'(MODE_C): symbol_latency = 15'd12400;
+      3'(MODE_D): symbol_latency = 15'd6900;
+      default: symbol_latency = 15'd7000;
     endcase
   endfunction
 

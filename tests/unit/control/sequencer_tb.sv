@@ -18,10 +18,10 @@ module sequencer_tb;
   function automatic int latency(input int mode_code);
     case (mode_code)
       0: return 14000;
-      1: return 7000;
-      2: return 11300;
-      3: return 5700;
-      default: return 6100;
+      1: return 8300;
+      2: return 12400;
+      3: return 6900;
+      default: return 7000;
     endcase
   endfunction
 
