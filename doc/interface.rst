@@ -91,29 +91,34 @@ the first carrier of s is first presented on the east port (car_valid high),
 with car_ready high. P is the pilot period of the mode. L_mode is a constant of
 each mode: it is the same for every symbol sent, whatever the data, the stalls
 on earlier symbols or an overrun. A stall of car_ready delays the transfers of
-that symbol only.
+that symbol only. With car_ready high, the last carrier of s is presented
+L_mode + 12 (C - 1) cycles after the last sample of s + P, at most 16,736
+cycles (mode A) against the specification's 20,000.
 
 ==== ======= ===== ========================= =========================
 mode L_mode  C     stall limit at 48 cycles  stall limit at the real
                    a sample                  sample rate
 ==== ======= ===== ========================= =========================
-A    14,000  229   44,700                    3,050,000
-B    7,000   207   52,000                    3,057,000
-C    11,300  139   29,300                    2,095,000
-D    5,700   89    31,600                    1,910,000
-E    6,100   213   14,400                    278,800
+A    14,000  229   44,700                    3,049,900
+B    8,300   207   50,600                    3,055,800
+C    12,400  139   28,100                    2,094,200
+D    6,900   89    30,400                    1,908,700
+E    7,000   213   13,400                    277,900
 ==== ======= ===== ========================= =========================
 
-The L_mode figures are first estimates from the cycle counts of the
-specification (Pipelines and schedule) and are refined once they are measured
-in RTL simulation. The measured table replaces them and is the one the
-testbench checks.
+The L_mode figures are first estimates: the FFT's phase 1 count of the
+specification (FFT, Phase 1 count), about 600 cycles for phase 2, eight cycles
+a grid carrier for phase 3, the fixed delays of the front end (22 cycles) and
+of the readout (37 cycles), and about 300 cycles of margin. They are refined
+once they are measured in RTL simulation, and the measured table replaces them
+as the one the testbench checks.
 
 The readout of symbol s must end before the last sample of symbol s + P + 1
 has been taken. The stall limit is the number of cycles for which car_ready
 may be low during one symbol's readout without an overrun. It is Ts times the
-sample spacing, less L_mode and less the readout time with car_ready high
-(taken here as 12 cycles a carrier). The real sample rate is 48 kS/s in modes
+sample spacing, less L_mode and less the readout time with car_ready high,
+which is 12 (C - 1) + 1 cycles from the first car_valid to the end of the
+symbol. The real sample rate is 48 kS/s in modes
 A to D and 192 kS/s in mode E, about 2,396 and 599 core_clk cycles a sample.
 The stall limits are estimates as long as L_mode is.
 
@@ -182,7 +187,7 @@ address       name              access contents
 0x020 - 0x02F                          front end (see Front-end registers)
 0x030 - 0x03F                          estimator and tracking loops (see Estimator
                                        and loop registers)
-0x040 - 0x04F                          equalizer
+0x040 - 0x04F                          equalizer, no registers (reads as 0)
 ============= ================= ====== =============================================
 
 RO registers ignore writes. In an RW1C register a 1 written to a bit clears it
