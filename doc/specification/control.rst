@@ -177,3 +177,43 @@ smp_ready, a register that follows ``run``, falls with it. The estimator group
 stays open through phase 4 because the frequency filter
 shares the estimator's multiplier. It is also open for 260 cycles after every
 restart, in which ``pilot_estimator`` clears the pilot history.
+
+Verification and status
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make control-test`` runs two unit tests in the simulator. The register port
+test drives both clocks at an odd ratio and checks the handshake rules at
+every reg_clk edge, the registers, the coefficient memories (the kit's
+behavioural models) and the interrupt. It then cuts a write with a reg reset
+at 64 points across the handshake, and a coefficient write with a core reset
+at 64 points, each followed by an access in the first cycle after the reset.
+A write cut by a reg reset must leave the old or the new value and touch no
+other register, and an access that was not acknowledged before a core reset
+must be made exactly once after it. The last run met both outcomes of each
+(55 of 64 writes taken, 38 of 64 accesses acknowledged before the reset).
+
+The sequencer test gives the phases a scripted timing in modes B and D and
+checks the release count of every readout, the fill, the slots, frame_first,
+the class commit, an overrun, a rate error, a flush in mid-readout, a restart
+in a new mode, a restart request and the clock gate enables. The sequencer's
+own assertions are active in it.
+
+``make control-fault`` shows that the tests catch three deliberate faults,
+each made on a copy in the build folder: a core reset that no longer clears
+the acknowledge synchronizer, a release one cycle early, and one FFT that
+takes one cycle more, which the phase-count assertion stops. Two other faults
+are not seen by the register port test, because the design guards against
+them twice: a reg reset that no longer clears the core side, and a request
+started while the acknowledge is still high. Each is harmless while the other
+guard is in place.
+
+``make control-lint`` lints the top with every warning on, and
+``make control-elab`` reads it into synthesis.
+
+A trial synthesis of each unit alone at the slow corner, for an estimate of
+the layout, gave 286 cells for ``reg_port`` (92 registers), 1,168 for
+``reg_file`` (206 registers) and 356 for ``sequencer`` (84 registers), about
+1,800 in all against the architecture's estimate of 3,100. ``reg_file`` met
+8.695 ns with 2.90 ns to spare and ``sequencer`` with 2.50 ns. The assertion
+registers of the sequencer are not built. These are estimates before
+placement.
