@@ -3,4 +3,4 @@
 source flow/settings.tcl
 foreach view $lefs { read_lef $view }
 read_def $::env(FLOW_DEF)
-save_image -width 800 $::env(FLOW_IMAGE)
+save_image -width 600 $::env(FLOW_IMAGE)
