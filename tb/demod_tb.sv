@@ -1,0 +1,939 @@
+// Self-checking top-level testbench of demod, one run per +test=NAME
+`timescale 1ns / 1ps
+
+module demod_tb;
+
+  import tb_pkg::*;
+
+  // Clocks
+  localparam real REG_PERIOD_NS = 20.0;
+  localparam real REG_PHASE_NS = 3.217;
+
+  real core_period_ns;
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    real high_ns;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 8.695;
+    end
+
+    // Split the period on the 1 ps grid so that both halves are exact.
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    forever begin
+      #(core_period_ns - high_ns) core_clk = 1'b1;
+      #(high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(REG_PHASE_NS);
+    forever begin
+      #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  // Ports
+  logic        core_rst_n = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        smp_valid;
+  logic [15:0] smp_i;
+  logic [15:0] smp_q;
+  logic        smp_ready;
+  logic        car_valid;
+  logic [19:0] car_i;
+  logic [19:0] car_q;
+  logic [15:0] car_csi;
+  logic [8:0]  car_index;
+  logic        car_symbol_start;
+  logic        car_frame_start;
+  logic        car_ready;
+  logic        host_req;
+  logic        host_write;
+  logic [9:0]  host_addr;
+  logic [31:0] host_wdata;
+  logic        host_ack;
+  logic [31:0] host_rdata;
+  logic        host_irq;
+  logic [7:0]  scan_out;
+  int          sample_index;
+
+  demod dut (
+    .core_clk         (core_clk),
+    .reg_clk          (reg_clk),
+    .core_rst_n       (core_rst_n),
+    .reg_rst_n        (reg_rst_n),
+    .smp_valid        (smp_valid),
+    .smp_i            (smp_i),
+    .smp_q            (smp_q),
+    .smp_ready        (smp_ready),
+    .car_valid        (car_valid),
+    .car_i            (car_i),
+    .car_q            (car_q),
+    .car_csi          (car_csi),
+    .car_index        (car_index),
+    .car_symbol_start (car_symbol_start),
+    .car_frame_start  (car_frame_start),
+    .car_ready        (car_ready),
+    .host_req         (host_req),
+    .host_write       (host_write),
+    .host_addr        (host_addr),
+    .host_wdata       (host_wdata),
+    .host_ack         (host_ack),
+    .host_rdata       (host_rdata),
+    .host_irq         (host_irq),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (8'd0),
+    .scan_out         (scan_out)
+  );
+
+  tb_host_driver u_host (
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .host_req   (host_req),
+    .host_write (host_write),
+    .host_addr  (host_addr),
+    .host_wdata (host_wdata),
+    .host_ack   (host_ack),
+    .host_rdata (host_rdata)
+  );
+
+  tb_sample_driver u_west (
+    .core_clk     (core_clk),
+    .smp_valid    (smp_valid),
+    .smp_i        (smp_i),
+    .smp_q        (smp_q),
+    .smp_ready    (smp_ready),
+    .sample_index (sample_index)
+  );
+
+  tb_carrier_checker u_east (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .smp_valid        (smp_valid),
+    .smp_ready        (smp_ready),
+    .sample_index     (sample_index),
+    .car_valid        (car_valid),
+    .car_i            (car_i),
+    .car_q            (car_q),
+    .car_csi          (car_csi),
+    .car_index        (car_index),
+    .car_symbol_start (car_symbol_start),
+    .car_frame_start  (car_frame_start),
+    .car_ready        (car_ready)
+  );
+
+  // Register map
+  localparam logic [9:0] ID            = 10'h000;
+  localparam logic [9:0] CONTROL       = 10'h001;
+  localparam logic [9:0] MODE          = 10'h002;
+  localparam logic [9:0] STATUS        = 10'h003;
+  localparam logic [9:0] IRQ_STATUS    = 10'h004;
+  localparam logic [9:0] IRQ_ENABLE    = 10'h005;
+  localparam logic [9:0] CLASS         = 10'h006;
+  localparam logic [9:0] SYMBOL_COUNT  = 10'h008;
+  localparam logic [9:0] OUTPUT_COUNT  = 10'h009;
+  localparam logic [9:0] FRAME_COUNT   = 10'h00A;
+  localparam logic [9:0] DISCARD_COUNT = 10'h00B;
+  localparam logic [9:0] OVERRUN_COUNT = 10'h00C;
+  localparam logic [9:0] COEF_ADDR     = 10'h010;
+  localparam logic [9:0] COEF_DATA     = 10'h011;
+
+  localparam logic [31:0] ID_VALUE = 32'h4842_0001;
+
+  localparam logic [31:0] ENABLE  = 32'h1;
+  localparam logic [31:0] RESTART = 32'h2;
+
+  localparam logic [31:0] RUNNING      = 32'h01;
+  localparam logic [31:0] IDLE         = 32'h02;
+  localparam logic [31:0] ACQUIRED     = 32'h04;
+  localparam logic [31:0] FRAME_LOCKED = 32'h08;
+  localparam logic [31:0] OUTPUT       = 32'h10;
+
+  localparam logic [31:0] IRQ_OVERRUN      = 32'h01;
+  localparam logic [31:0] IRQ_IDLE         = 32'h02;
+  localparam logic [31:0] IRQ_ACQUIRED     = 32'h04;
+  localparam logic [31:0] IRQ_FRAME_LOCKED = 32'h08;
+  localparam logic [31:0] IRQ_COEF_ERROR   = 32'h10;
+  localparam logic [31:0] IRQ_RATE_ERROR   = 32'h20;
+  localparam logic [31:0] IRQ_ALL          = 32'h3F;
+
+  localparam logic [31:0] TAP_MEMORY = 32'h1_0000;
+
+  // Carriers and pilot period of each mode, from the specification's mode table
+  localparam int CARRIERS [5] = '{229, 207, 139, 89, 213};
+  localparam int PILOT_PERIOD [5] = '{5, 3, 4, 3, 4};
+
+  // Run state
+  string case_root;
+
+  longint cycle = 0;
+  longint watchdog_cycles = 0;
+  bit run_over = 1'b0;
+  int symbol_cycles_max = 0;
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // A run that hangs is cut off here. Each run raises the limit by what its cases need.
+  always @(posedge core_clk) begin
+    if (!run_over && cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: no progress to the end of the run after %0d core_clk cycles",
+                     cycle));
+      finish_run();
+    end
+  end
+
+  task automatic finish_run();
+    run_over = 1'b1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d error(s)", run_name, error_count);
+    end
+    $finish;
+
+    // $finish ends the run at the end of this time step, so the caller must not go on.
+    forever begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A failed check ends the run at once, so that a broken design costs little time.
+  task automatic stop_on_error();
+    if (error_count != 0) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic reg_cycles(input int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  // Case files
+  logic [31:0] info [8];
+  logic [41:0] setup_writes [256];
+  logic [31:0] twiddle_image [512];
+  logic [31:0] tap_image [512];
+  logic [79:0] events [64];
+
+  string case_dir;
+  int case_mode;
+  int case_samples;
+  int case_symbols;
+  int case_events;
+  int case_frames;
+
+  task automatic load_case(input string name);
+    case_dir = {case_root, "/", name};
+    info[2] = 32'hFFFF_FFFF;
+    $readmemh({case_dir, "/info.hex"}, info);
+    if (info[2] > 4) begin
+      fail($sformatf("%s/info.hex is missing or gives no mode", case_dir));
+      finish_run();
+    end
+    case_mode = info[2];
+    case_samples = info[0];
+    case_symbols = info[4];
+    case_events = info[7];
+    if (info[3] > 256 || case_events > 64) begin
+      fail($sformatf("%s: %0d register writes or %0d events are more than the bench holds",
+                     case_dir, info[3], case_events));
+      finish_run();
+    end
+    if (info[6] < 48) begin
+      fail($sformatf("%s: sample spacing %0d is under the specification's 48 cycles",
+                     case_dir, info[6]));
+    end
+    if (info[3] > 0) begin
+      $readmemh({case_dir, "/setup.hex"}, setup_writes, 0, info[3] - 1);
+    end
+    $readmemh({case_dir, "/twiddle.hex"}, twiddle_image);
+    $readmemh({case_dir, "/taps.hex"}, tap_image);
+    if (case_events > 0) begin
+      $readmemh({case_dir, "/events.hex"}, events, 0, case_events - 1);
+    end
+    u_west.load({case_dir, "/samples.hex"}, case_samples, info[6]);
+    u_east.load(case_dir, info[1], case_symbols, CARRIERS[case_mode], info[5]);
+    case_frames = 0;
+    for (int symbol = 0; symbol < case_symbols; symbol++) begin
+      case_frames += u_east.expected[symbol * CARRIERS[case_mode]][0];
+    end
+    watchdog_cycles = cycle + longint'(case_samples) * info[6] + 200_000;
+    note($sformatf("case %s: mode %0d, %0d samples %0d cycles apart, %0d symbols expected",
+                   name, case_mode, case_samples, info[6], case_symbols));
+    stop_on_error();
+  endtask
+
+  // Resets
+  task automatic reset_block();
+    u_east.armed = 1'b0;
+    u_host.armed = 1'b0;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      core_cycles(8);
+      reg_cycles(8);
+    join
+    u_east.armed = 1'b1;
+    u_host.armed = 1'b1;
+    @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b1;
+    @(posedge reg_clk);
+    #(2.0);
+    reg_rst_n = 1'b1;
+    reg_cycles(4);
+  endtask
+
+  // Register helpers
+  task automatic write_register(input logic [9:0] address, input logic [31:0] data);
+    u_host.write(address, data);
+  endtask
+
+  task automatic read_register(input logic [9:0] address, output logic [31:0] data);
+    u_host.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [9:0] address, input logic [31:0] value,
+                                 input logic [31:0] mask, input string what);
+    u_host.expect_read(address, value, mask, what);
+  endtask
+
+  // Set-up as the interface document gives it: registers, then both images, then enable.
+  task automatic load_images();
+    write_register(COEF_ADDR, 32'h0);
+    for (int word = 0; word < 512; word++) begin
+      write_register(COEF_DATA, twiddle_image[word]);
+    end
+    write_register(COEF_ADDR, TAP_MEMORY);
+    for (int word = 0; word < 512; word++) begin
+      write_register(COEF_DATA, tap_image[word]);
+    end
+  endtask
+
+  task automatic set_up(input logic [31:0] irq_enable);
+    for (int index = 0; index < info[3]; index++) begin
+      write_register(setup_writes[index][41:32], setup_writes[index][31:0]);
+    end
+    load_images();
+    write_register(IRQ_ENABLE, irq_enable);
+    stop_on_error();
+  endtask
+
+  task automatic enable_block();
+    int waited = 0;
+    write_register(CONTROL, ENABLE);
+    while (smp_ready !== 1'b1 && waited < 64) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready still low 64 cycles after CONTROL.enable was acknowledged");
+    end
+    expect_register(STATUS, RUNNING | (case_mode << 8), RUNNING | IDLE | 32'h700,
+                    "STATUS after enable");
+    stop_on_error();
+  endtask
+
+  // Polls STATUS until the flush has ended
+  task automatic wait_idle(input int limit_cycles);
+    logic [31:0] status;
+    longint start = cycle;
+    do begin
+      read_register(STATUS, status);
+    end while (!status[1] && cycle - start < limit_cycles && error_count == 0);
+    if (!status[1]) begin
+      fail($sformatf("STATUS.idle not set %0d cycles after the flush started", limit_cycles));
+    end
+  endtask
+
+  // Checks the counters against the case, flushes and checks DISCARD_COUNT.
+  task automatic check_counters_and_flush();
+    logic [31:0] symbols;
+    logic [31:0] outputs;
+    logic [31:0] status;
+    expect_register(OUTPUT_COUNT, case_symbols, 32'hFFFF, "OUTPUT_COUNT at the end of the case");
+    expect_register(FRAME_COUNT, case_frames, 32'hFFFF, "FRAME_COUNT at the end of the case");
+    expect_register(OVERRUN_COUNT, 0, 32'hFFFF, "OVERRUN_COUNT at the end of the case");
+    expect_register(STATUS, RUNNING | ACQUIRED | FRAME_LOCKED | OUTPUT | (case_mode << 8),
+                    32'h71F, "STATUS at the end of the case");
+    read_register(SYMBOL_COUNT, symbols);
+    read_register(OUTPUT_COUNT, outputs);
+    write_register(CONTROL, 32'h0);
+    if (smp_ready !== 1'b0) begin
+      fail("smp_ready still high after CONTROL.enable was cleared");
+    end
+    wait_idle(100_000);
+    expect_register(IRQ_STATUS, IRQ_IDLE, IRQ_IDLE, "IRQ_STATUS.idle after the flush");
+    expect_register(DISCARD_COUNT, symbols[15:0] - outputs[15:0], 32'hFFFF,
+                    "DISCARD_COUNT after the flush");
+    read_register(STATUS, status);
+    if (status[0] || !status[1]) begin
+      fail($sformatf("STATUS 0x%08h after the flush, expected idle and not running", status));
+    end
+    stop_on_error();
+  endtask
+
+  // Samples and events
+  task automatic register_event(input logic [9:0] address, input logic [31:0] data);
+    note($sformatf("event: write 0x%08h to 0x%03h", data, address));
+    write_register(address, data);
+  endtask
+
+  // Sends the whole case, making each event once its sample has been accepted.
+  task automatic stream_case();
+    for (int index = 0; index < case_events; index++) begin
+      int at = int'(events[index][79:48]);
+      u_west.send_until(at);
+      stop_on_error();
+      case (events[index][47:44])
+        4'd1: begin
+          fork
+            automatic logic [79:0] entry = events[index];
+            register_event(entry[41:32], entry[31:0]);
+          join_none
+        end
+        4'd2: core_reset_event(at);
+        default: fail($sformatf("%s: event %0d has unknown kind %0d", case_dir, index,
+                                events[index][47:44]));
+      endcase
+    end
+    u_west.send_all();
+  endtask
+
+  // Waits for every expected symbol, then for a quiet spell with no extra carrier.
+  task automatic finish_case();
+    int latency;
+    u_east.wait_symbols(case_symbols);
+    core_cycles(4 * CARRIERS[case_mode] + 64);
+    stop_on_error();
+    if (u_east.symbols_done != case_symbols) begin
+      fail($sformatf("%0d of %0d symbols left", u_east.symbols_done, case_symbols));
+    end
+    latency = u_east.latency_seen;
+    note($sformatf("L_mode measured %0d cycles, symbol_cycles %0d", latency,
+                   u_east.symbol_cycles_max));
+    if (info[5] == 0) begin
+      note("the case gives no L_mode, so only its constancy was checked");
+    end
+    if (u_east.symbol_cycles_max > symbol_cycles_max) begin
+      symbol_cycles_max = int'(u_east.symbol_cycles_max);
+    end
+    stop_on_error();
+  endtask
+
+  task automatic start_checking();
+    u_east.restart();
+    u_east.comparing = 1'b1;
+    u_east.latency_check = 1'b1;
+  endtask
+
+  // One mode from reset to its last expected symbol
+  task automatic run_mode(input string name);
+    load_case(name);
+    reset_block();
+    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    start_checking();
+    enable_block();
+    stream_case();
+    finish_case();
+    if (host_irq !== 1'b1) begin
+      fail("host_irq low after acquisition and frame lock with both enabled");
+    end
+    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED, IRQ_ALL,
+                    "IRQ_STATUS at the end of the case");
+    check_counters_and_flush();
+    $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
+  endtask
+
+  // Core reset alone, from an event of the core_reset case. The first reset cuts a
+  // write in mid-handshake; the second is short and is followed by a write in the
+  // first reg_clk cycle after it ends.
+  localparam logic [31:0] HELD_ENABLES = IRQ_OVERRUN | IRQ_COEF_ERROR | IRQ_RATE_ERROR;
+  localparam logic [31:0] FIRST_ENABLES = IRQ_ACQUIRED | IRQ_FRAME_LOCKED;
+
+  bit core_reset_seen = 1'b0;
+
+  task automatic check_reset_values(input string what);
+    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, what);
+    expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(MODE, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(STATUS, IDLE, 32'hFFFF_FFFF, what);
+    expect_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(CLASS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(SYMBOL_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(OUTPUT_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(DISCARD_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(COEF_ADDR, 32'h0, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic check_images_kept();
+    write_register(COEF_ADDR, 32'd0);
+    for (int word = 0; word < 4; word++) begin
+      expect_register(COEF_DATA, twiddle_image[word], 32'hFFFF_FFFF,
+                      $sformatf("twiddle word %0d kept over the core reset", word));
+    end
+    write_register(COEF_ADDR, TAP_MEMORY | 32'd508);
+    for (int word = 508; word < 512; word++) begin
+      expect_register(COEF_DATA, tap_image[word], 32'hFFFF_FFFF,
+                      $sformatf("tap word %0d kept over the core reset", word));
+    end
+  endtask
+
+  task automatic core_reset_event(input int at);
+    logic [31:0] data;
+    bit irq_before;
+
+    note($sformatf("core reset after sample %0d, %s", at,
+                   u_east.in_symbol ? "in the middle of a symbol's readout" :
+                                      "between readouts"));
+    core_reset_seen = 1'b1;
+    irq_before = host_irq;
+    u_host.raise(1'b1, IRQ_ENABLE, HELD_ENABLES);
+    @(posedge reg_clk);
+    #(2.0);
+    if (host_ack !== 1'b0) begin
+      fail("host_ack high one cycle after host_req rose");
+    end
+    core_rst_n = 1'b0;
+    #(0.5);
+    if (smp_ready !== 1'b0 || car_valid !== 1'b0) begin
+      fail($sformatf("smp_ready %b and car_valid %b did not fall at once at the core reset",
+                     smp_ready, car_valid));
+    end
+
+    // host_irq falls within four reg_clk cycles, and the access waits
+    for (int count = 1; count <= 40; count++) begin
+      @(posedge reg_clk);
+      #(1.0);
+      if (count >= 4 && host_irq !== 1'b0) begin
+        fail($sformatf("host_irq still high %0d reg_clk cycles into the core reset", count));
+        break;
+      end
+      if (host_ack !== 1'b0) begin
+        fail("host_ack rose while the core was in reset");
+        break;
+      end
+    end
+    if (!irq_before) begin
+      note("host_irq was low before the core reset, so its fall was not seen");
+    end
+    stop_on_error();
+
+    @(posedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b1;
+    u_east.quiet = 1'b1;
+    u_host.complete(1'b1, IRQ_ENABLE, data);
+    expect_register(IRQ_ENABLE, HELD_ENABLES, 32'hFFFF_FFFF,
+                    "write held over the core reset and made after it");
+
+    // short reset, then an access in the first reg_clk cycle after it
+    @(posedge reg_clk);
+    #(2.0);
+    core_rst_n = 1'b0;
+    reg_cycles(3);
+    @(posedge reg_clk);
+    #(2.0);
+    core_rst_n = 1'b1;
+    u_host.access_now(1'b1, IRQ_ENABLE, FIRST_ENABLES, data);
+    expect_register(IRQ_ENABLE, FIRST_ENABLES, 32'hFFFF_FFFF,
+                    "write in the first cycle after the core reset");
+    write_register(IRQ_ENABLE, 32'h0);
+    check_reset_values("register after the core reset");
+    check_images_kept();
+    stop_on_error();
+
+    // the case goes on from a new set-up
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    u_east.quiet = 1'b0;
+    start_checking();
+    enable_block();
+  endtask
+
+  task automatic run_core_reset();
+    load_case("core_reset");
+    reset_block();
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+
+    // the carriers before the reset follow the port rules only
+    u_east.restart();
+    enable_block();
+    stream_case();
+    if (!core_reset_seen) begin
+      fail("the core_reset case has no core reset event");
+    end
+    finish_case();
+    check_counters_and_flush();
+  endtask
+
+  // Register port reset alone, in mid-traffic: once while an access waits for its
+  // acknowledge and once after host_ack has risen. Processing must go on bit-exact.
+  localparam logic [31:0] CUT_ENABLES = IRQ_OVERRUN | IRQ_FRAME_LOCKED | IRQ_RATE_ERROR;
+  localparam logic [31:0] IGNORED_ENABLES = IRQ_COEF_ERROR;
+  localparam logic [31:0] ACKED_ENABLES = IRQ_IDLE | IRQ_ACQUIRED | IRQ_FRAME_LOCKED;
+
+  task automatic wait_mid_symbol();
+    while (!(u_east.in_symbol && u_east.carrier >= CARRIERS[case_mode] / 2) && error_count == 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic irq_returns(input string what);
+    for (int count = 1; count <= 5; count++) begin
+      @(posedge reg_clk);
+      #(1.0);
+      if (host_irq === 1'b1) begin
+        return;
+      end
+    end
+    fail($sformatf("host_irq not back within five reg_clk cycles %s", what));
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] earlier [4];
+    logic [31:0] later [4];
+    logic [9:0] kept [4] = '{CONTROL, MODE, CLASS, COEF_ADDR};
+    logic [31:0] data;
+    bit acked;
+
+    load_case("reg_reset");
+    reset_block();
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    start_checking();
+    enable_block();
+    fork
+      stream_case();
+      begin
+        wait_mid_symbol();
+        for (int index = 0; index < 4; index++) begin
+          read_register(kept[index], earlier[index]);
+        end
+        if (host_irq !== 1'b1) begin
+          fail("host_irq low after acquisition and frame lock with both enabled");
+        end
+
+        // reset while the write waits for its acknowledge
+        wait_mid_symbol();
+        note("reg reset while a write waits for host_ack");
+        u_host.raise(1'b1, IRQ_ENABLE, CUT_ENABLES);
+        @(posedge reg_clk);
+        #(2.0);
+        reg_rst_n = 1'b0;
+        u_host.abandon();
+        #(0.5);
+        if (host_ack !== 1'b0 || host_irq !== 1'b0) begin
+          fail($sformatf("host_ack %b and host_irq %b did not fall at once at the reg reset",
+                         host_ack, host_irq));
+        end
+
+        // a request made during the reset is ignored
+        @(posedge reg_clk);
+        #(2.0);
+        u_host.drive_request(1'b1, IRQ_ENABLE, IGNORED_ENABLES);
+        reg_cycles(6);
+        #(2.0);
+        u_host.abandon();
+        reg_cycles(2);
+
+        // a read in the first cycle after the reset, and host_irq back within five
+        @(posedge reg_clk);
+        #(2.0);
+        reg_rst_n = 1'b1;
+        fork
+          u_host.access_now(1'b0, IRQ_ENABLE, 32'h0, data);
+          irq_returns("after the reg reset");
+        join
+        if (data !== (IRQ_ACQUIRED | IRQ_FRAME_LOCKED) && data !== CUT_ENABLES) begin
+          fail($sformatf("IRQ_ENABLE 0x%08h after a write of 0x%08h was cut, expected it or 0x%08h",
+                         data, CUT_ENABLES, IRQ_ACQUIRED | IRQ_FRAME_LOCKED));
+        end
+        write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+
+        // reset after host_ack has risen
+        wait_mid_symbol();
+        note("reg reset after host_ack rose");
+        u_host.raise(1'b1, IRQ_ENABLE, ACKED_ENABLES);
+        u_host.await_ack(200, acked, data);
+        if (!acked) begin
+          fail("no host_ack for the write before the second reg reset");
+        end
+        #(2.0);
+        reg_rst_n = 1'b0;
+        u_host.abandon();
+        #(0.5);
+        if (host_ack !== 1'b0) begin
+          fail("host_ack did not fall at once at the reg reset");
+        end
+        reg_cycles(3);
+        @(posedge reg_clk);
+        #(2.0);
+        reg_rst_n = 1'b1;
+        expect_register(IRQ_ENABLE, ACKED_ENABLES, 32'hFFFF_FFFF,
+                        "write acknowledged before the reg reset");
+        write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+        for (int index = 0; index < 4; index++) begin
+          read_register(kept[index], later[index]);
+          if (later[index] !== earlier[index]) begin
+            fail($sformatf("register 0x%03h changed from 0x%08h to 0x%08h over the reg resets",
+                           kept[index], earlier[index], later[index]));
+          end
+        end
+      end
+    join
+    stop_on_error();
+
+    // enable set again during the flush: the flush ends, then the block restarts
+    core_cycles(200);
+    write_register(CONTROL, 32'h0);
+    write_register(CONTROL, ENABLE);
+    finish_case();
+    wait_idle_event(100_000);
+    expect_register(STATUS, RUNNING | (case_mode << 8), RUNNING | IDLE | 32'h700,
+                    "STATUS after a flush with enable set again");
+    expect_register(SYMBOL_COUNT, 32'h0, 32'hFFFF, "SYMBOL_COUNT after the restart");
+    expect_register(OUTPUT_COUNT, 32'h0, 32'hFFFF, "OUTPUT_COUNT after the restart");
+    check_discard_at_least(PILOT_PERIOD[case_mode]);
+  endtask
+
+  // Polls IRQ_STATUS until the flush has ended
+  task automatic wait_idle_event(input int limit_cycles);
+    logic [31:0] status;
+    longint start = cycle;
+    do begin
+      read_register(IRQ_STATUS, status);
+    end while (!status[1] && cycle - start < limit_cycles && error_count == 0);
+    if (!status[1]) begin
+      fail($sformatf("IRQ_STATUS.idle not set %0d cycles after the flush started", limit_cycles));
+    end
+  endtask
+
+  task automatic check_discard_at_least(input int least);
+    logic [31:0] discarded;
+    read_register(DISCARD_COUNT, discarded);
+    if (discarded[15:0] < least) begin
+      fail($sformatf("DISCARD_COUNT %0d, under the %0d symbols of one pilot period",
+                     discarded[15:0], least));
+    end
+  endtask
+
+  // Requests that meet on one register or resource, each with the outcome that the
+  // interface document gives
+  task automatic run_host_order();
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] class_value;
+    int other_mode;
+
+    load_case("host_order");
+    reset_block();
+    set_up(IRQ_COEF_ERROR);
+    start_checking();
+    enable_block();
+    read_register(CLASS, class_value);
+    fork
+      stream_case();
+      begin
+        u_east.wait_symbols(1);
+
+        // addresses with no register, read-only registers and unlisted bits
+        expect_register(10'h007, 32'h0, 32'hFFFF_FFFF, "address with no register");
+        write_register(10'h007, 32'hFFFF_FFFF);
+        expect_register(10'h007, 32'h0, 32'hFFFF_FFFF, "address with no register after a write");
+        expect_register(10'h3FF, 32'h0, 32'hFFFF_FFFF, "address with no register");
+        write_register(ID, 32'h0);
+        expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+        read_register(OUTPUT_COUNT, first);
+        write_register(OUTPUT_COUNT, first + 32'h100);
+        read_register(OUTPUT_COUNT, second);
+        if (second[15:0] - first[15:0] > 1) begin
+          fail($sformatf("OUTPUT_COUNT went from %0d to %0d over a write", first, second));
+        end
+        write_register(IRQ_ENABLE, 32'hFFFF_FFC0 | IRQ_COEF_ERROR);
+        expect_register(IRQ_ENABLE, IRQ_COEF_ERROR, 32'hFFFF_FFFF, "IRQ_ENABLE unlisted bits");
+        write_register(CLASS, 32'hFFFF_FFF0 | class_value);
+        expect_register(CLASS, class_value, 32'hFFFF_FFFF, "CLASS unlisted bits");
+        write_register(COEF_ADDR, 32'hFFFF_FFFF);
+        expect_register(COEF_ADDR, 32'h0001_01FF, 32'hFFFF_FFFF, "COEF_ADDR unlisted bits");
+
+        // MODE while running waits for the next restart, and 5 to 7 are ignored
+        other_mode = (case_mode + 1) % 5;
+        write_register(MODE, other_mode);
+        expect_register(MODE, other_mode, 32'hFFFF_FFFF, "MODE written while running");
+        expect_register(STATUS, case_mode << 8, 32'h700, "STATUS.mode after MODE was written");
+        write_register(MODE, 32'd7);
+        expect_register(MODE, other_mode, 32'hFFFF_FFFF, "MODE after a write of 7");
+        write_register(MODE, case_mode);
+
+        // COEF_DATA while running is refused and flagged
+        write_register(COEF_ADDR, TAP_MEMORY | 32'd5);
+        write_register(COEF_DATA, ~tap_image[5]);
+        expect_register(COEF_ADDR, TAP_MEMORY | 32'd5, 32'hFFFF_FFFF,
+                        "COEF_ADDR after a refused COEF_DATA write");
+        expect_register(COEF_DATA, 32'h0, 32'hFFFF_FFFF, "COEF_DATA read while running");
+        expect_register(COEF_ADDR, TAP_MEMORY | 32'd5, 32'hFFFF_FFFF,
+                        "COEF_ADDR after a refused COEF_DATA read");
+        expect_register(IRQ_STATUS, IRQ_COEF_ERROR, IRQ_COEF_ERROR,
+                        "IRQ_STATUS.coef_error after a refused access");
+        reg_cycles(5);
+        if (host_irq !== 1'b1) begin
+          fail("host_irq low with IRQ_STATUS.coef_error set and enabled");
+        end
+
+        // write one to clear, zero to leave
+        write_register(IRQ_STATUS, 32'h0);
+        expect_register(IRQ_STATUS, IRQ_COEF_ERROR | IRQ_ACQUIRED | IRQ_FRAME_LOCKED,
+                        IRQ_ALL, "IRQ_STATUS after a write of 0");
+        write_register(IRQ_STATUS, IRQ_COEF_ERROR);
+        expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED, IRQ_ALL,
+                        "IRQ_STATUS after coef_error was cleared");
+        reg_cycles(5);
+        if (host_irq !== 1'b0) begin
+          fail("host_irq high five reg_clk cycles after the last enabled event was cleared");
+        end
+        write_register(IRQ_STATUS, IRQ_ACQUIRED);
+        expect_register(IRQ_STATUS, IRQ_FRAME_LOCKED, IRQ_ALL,
+                        "IRQ_STATUS after acquired was cleared");
+      end
+    join
+    stop_on_error();
+
+    // restart written during a flush has no further effect
+    core_cycles(200);
+    write_register(CONTROL, 32'h0);
+    write_register(CONTROL, RESTART);
+    expect_register(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after restart during a flush");
+    expect_register(STATUS, 32'h0, RUNNING | IDLE, "STATUS during the flush");
+    finish_case();
+    wait_idle_event(100_000);
+    read_register(SYMBOL_COUNT, first);
+    read_register(OUTPUT_COUNT, second);
+    expect_register(DISCARD_COUNT, first[15:0] - second[15:0], 32'hFFFF, "DISCARD_COUNT");
+    expect_register(OUTPUT_COUNT, case_symbols, 32'hFFFF, "OUTPUT_COUNT after the flush");
+    reg_cycles(100);
+    expect_register(STATUS, IDLE, RUNNING | IDLE, "STATUS after restart during a flush");
+    if (smp_ready !== 1'b0) begin
+      fail("smp_ready high after a flush with no restart");
+    end
+
+    // coefficient memories once idle: the refused write left no trace, and the address wraps
+    write_register(COEF_ADDR, TAP_MEMORY | 32'd5);
+    expect_register(COEF_DATA, tap_image[5], 32'hFFFF_FFFF, "tap word 5 after a refused write");
+    expect_register(COEF_ADDR, TAP_MEMORY | 32'd6, 32'hFFFF_FFFF, "COEF_ADDR after a read");
+    write_register(COEF_ADDR, 32'd511);
+    expect_register(COEF_DATA, twiddle_image[511], 32'hFFFF_FFFF, "twiddle word 511");
+    expect_register(COEF_DATA, twiddle_image[0], 32'hFFFF_FFFF, "twiddle word 0 after 511");
+    expect_register(IRQ_STATUS, 32'h0, IRQ_COEF_ERROR, "IRQ_STATUS.coef_error while idle");
+  endtask
+
+  // Random car_ready stalls inside symbols, then one stall past the limit
+  task automatic run_backpressure();
+    int target;
+    logic [31:0] status;
+
+    load_case("backpressure");
+    reset_block();
+    set_up(IRQ_OVERRUN);
+    start_checking();
+    if (case_symbols < 3) begin
+      fail($sformatf("backpressure needs at least 3 symbols, the case has %0d", case_symbols));
+      finish_run();
+    end
+    target = case_symbols - 2;
+    enable_block();
+    u_east.ready_percent = 60;
+    fork
+      stream_case();
+      begin
+        while (u_east.symbol < target && error_count == 0) begin
+          @(posedge core_clk);
+        end
+        u_east.ready_percent = 100;
+        u_east.ready_forced_low = 1'b1;
+        u_east.cut_allowed = 1'b1;
+        note($sformatf("car_ready held low from carrier %0d of symbol %0d", u_east.carrier, target));
+        if (host_irq !== 1'b0) begin
+          fail("host_irq high before the overrun");
+        end
+
+        // the readout must end before the last sample of s + P + 1
+        u_west.wait_sample(u_east.release_sample[target + 1]);
+        core_cycles(32);
+        u_east.ready_forced_low = 1'b0;
+        while (u_east.symbol == target && error_count == 0) begin
+          @(posedge core_clk);
+        end
+        u_east.cut_allowed = 1'b0;
+        expect_register(IRQ_STATUS, IRQ_OVERRUN, IRQ_OVERRUN, "IRQ_STATUS.overrun");
+        expect_register(OVERRUN_COUNT, 32'd1, 32'hFFFF, "OVERRUN_COUNT");
+        if (host_irq !== 1'b1) begin
+          fail("host_irq low after an overrun with overrun enabled");
+        end
+        write_register(IRQ_STATUS, IRQ_OVERRUN);
+        reg_cycles(5);
+        if (host_irq !== 1'b0) begin
+          fail("host_irq high five reg_clk cycles after overrun was cleared");
+        end
+      end
+    join
+    finish_case();
+    if (u_east.cut_symbols != 1) begin
+      fail($sformatf("%0d symbols were cut, expected the one held past the limit",
+                     u_east.cut_symbols));
+    end
+    expect_register(OUTPUT_COUNT, case_symbols, 32'hFFFF, "OUTPUT_COUNT after the overrun");
+    expect_register(OVERRUN_COUNT, 32'd1, 32'hFFFF, "OVERRUN_COUNT at the end");
+  endtask
+
+  // All five modes in sequence, each after a flush and a coefficient reload
+  task automatic run_workload();
+    string segments [5] = '{"workload_a", "workload_b", "workload_c", "workload_d", "workload_e"};
+    reset_block();
+    foreach (segments[index]) begin
+      load_case(segments[index]);
+      set_up(IRQ_OVERRUN | IRQ_RATE_ERROR | IRQ_COEF_ERROR);
+      start_checking();
+      enable_block();
+      stream_case();
+      finish_case();
+      if (host_irq !== 1'b0) begin
+        fail("host_irq high with only error events enabled");
+      end
+      check_counters_and_flush();
+      write_register(IRQ_STATUS, IRQ_ALL);
+    end
+    $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "mode_a";
+    end
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    watchdog_cycles = 100_000;
+    case (run_name)
+      "mode_a", "mode_b", "mode_c", "mode_d", "mode_e": run_mode(run_name);
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "host_order": run_host_order();
+      "backpressure": run_backpressure();
+      "workload": run_workload();
+      default: fail($sformatf("unknown run %s", run_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+// West port source: one sample every `spacing` core_clk cycles
+`timescale 1ns / 1ps
+
+module tb_sample_driver #(
+  parameter real DRIVE_NS = 1.0,
+  parameter int MAX_SAMPLES = 1 << 17
+) (
+  input  logic        core_clk,
+  output logic        smp_valid,
+  output logic [15:0] smp_i,
+  output logic [15:0] smp_q,
+  input  logic        smp_ready,
+  output int          sample_index
+);
+
+  import tb_pkg::*;
+
+  logic [31:0] samples [MAX_SAMPLES];
+  int sample_count = 0;
+  int spacing = 48;
+
+  // Index of the next sample to send
+  int next_sample = 0;
+  bit sending = 1'b0;
+  bit stop_request = 1'b0;
+
+  initial begin
+    smp_valid = 1'b0;
+    smp_i = '0;
+    smp_q = '0;
+    sample_index = 0;
+  end
+
+  task automatic load(input string path, input int count, input int cycles_apart);
+    if (count > MAX_SAMPLES) begin
+      fail($sformatf("%s holds %0d samples, more than the bench's %0d", path, count, MAX_SAMPLES));
+      return;
+    end
+    $readmemh(path, samples, 0, count - 1);
+    sample_count = count;
+    spacing = cycles_apart;
+    next_sample = 0;
+  endtask
+
+  // Sends samples from next_sample up to and including `last`, unless stopped.
+  // smp_ready is never expected low here, because the radio front end can't wait.
+  task automatic send_until(input int last);
+    sending = 1'b1;
+    while (next_sample <= last && next_sample < sample_count && !stop_request) begin
+      repeat (spacing - 1) @(posedge core_clk);
+      #(DRIVE_NS);
+      if (stop_request) begin
+        break;
+      end
+      sample_index = next_sample;
+      smp_i = samples[next_sample][15:0];
+      smp_q = samples[next_sample][31:16];
+      smp_valid = 1'b1;
+      @(posedge core_clk);
+      if (smp_ready !== 1'b1) begin
+        fail($sformatf("smp_ready low when sample %0d was sent", next_sample));
+      end
+      next_sample++;
+      #(DRIVE_NS);
+      smp_valid = 1'b0;
+    end
+    sending = 1'b0;
+  endtask
+
+  task automatic send_all();
+    send_until(sample_count - 1);
+  endtask
+
+  // Ends a send_until in another process before its next sample.
+  task automatic stop();
+    stop_request = 1'b1;
+    while (sending) begin
+      @(posedge core_clk);
+    end
+    stop_request = 1'b0;
+  endtask
+
+  // Blocks until sample `index` has been accepted.
+  task automatic wait_sample(input int index);
+    while (next_sample <= index) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+endmodule
