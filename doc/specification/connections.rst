@@ -17,15 +17,16 @@ run                1     sequencer        front end, all units  demodulator enab
 restart            1     sequencer        every unit            pulse: clear all symbol state
 mode               3     sequencer        every unit            mode 0 to 4, stable while run is high
 symbol_end         1     input_ring       sequencer             pulse: last sample of a symbol is in the ring
-window_start       11    input_ring       fft_control           ring index of the first window sample, held
-                                                                from symbol_end to the next symbol_end
-timing_shift       12    input_ring       fft_control           D, window shift since restart, signed, held
-                                                                with window_start
+timing_shift       12    input_ring       fft_control           D, window shift since restart, modulo N in
+                                                                -N/2 to N/2 - 1, held from symbol_end to the
+                                                                next symbol_end
 acquired           1     gi_correlator    sequencer, reg_file   symbol timing found since restart
 window_request     1     fft_control      input_ring            read two window samples, at most every
                                                                 other cycle
-window_pair        10    fft_control      input_ring            pair index p, samples 2p and 2p + 1
-window_data        64    input_ring       fft_control           the pair, 3 cycles after the request
+window_pair        10    fft_control      input_ring            pair index p, samples 2p and 2p + 1 of the
+                                                                window, which the ring offsets by its start
+window_data        64    input_ring       fft_control           the pair, 3 cycles after the request, through
+                                                                the ring's element select (not a register)
 window_valid       1     input_ring       fft_control           window_data is valid
 loop_update        1     tracking_loops   nco, input_ring       pulse: new loop outputs
 nco_frequency      32    tracking_loops   nco                   frequency word, 2^32 per turn per sample
@@ -62,3 +63,13 @@ frame_first        1     sequencer        carrier_out           l of s is 0
 doppler_class      2     sequencer        time_wiener           shadow copy, committed at fft_start
 delay_class        2     sequencer        freq_wiener           shadow copy, committed at fft_start
 ================== ===== ================ ===================== ==========================================
+
+Carrier-store clients
+^^^^^^^^^^^^^^^^^^^^^
+
+Each client of the carrier store drives ``cs_<client>_read_enable``,
+``_bank`` and ``_address`` for a read, and ``cs_<client>_write_enable``,
+``_write_bank``, ``_write_address``, ``_write_data`` and ``_write_mask`` for a
+write, all zero while it has no request. The clients are ``fft``, ``pilot``,
+``frame``, ``time``, ``freq`` and ``equalizer``. A client that only reads has
+its write inputs tied to zero at the top level.
