@@ -1,0 +1,347 @@
+// Time Wiener filter of phase 3.
+// Every grid carrier takes an eight-cycle slot: its two pilot-history words
+// and two tap words are read, the four pilots are multiplied by their real
+// taps on the estimator's multiplier, summed in 40 bits and narrowed, and the
+// estimate of symbol s = m - P goes into the grid scratch of the carrier
+// store. The newest two pilots and the estimate are handed to channel_stats.
+module time_wiener
+  import demod_pkg::*;
+  import carrier_map_pkg::*;
+#(
+  parameter int WORD_WIDTH = 18
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic [2:0]                    mode,
+  input  logic                          restart,
+  input  logic                          time_start,
+  input  logic [1:0]                    doppler_class,
+  input  logic [2:0]                    symbol_row,
+  input  logic [1:0]                    history_window,
+  input  logic [2:0]                    history_phase,
+
+  output logic                          pilot_time_enable,
+  output logic [7:0]                    pilot_time_address,
+  input  logic [63:0]                   pilot_read_data,
+
+  output logic                          taps_time_enable,
+  output logic [8:0]                    taps_time_address,
+  input  logic [31:0]                   taps_read_data,
+
+  output logic [WORD_WIDTH-1:0]         estimator_multiplier_time_a_re,
+  output logic [WORD_WIDTH-1:0]         estimator_multiplier_time_a_im,
+  output logic [15:0]                   estimator_multiplier_time_b_re,
+  output logic [15:0]                   estimator_multiplier_time_b_im,
+  output logic                          estimator_multiplier_time_conjugate_b,
+  input  logic signed [WORD_WIDTH+16:0] estimator_multiplier_p_re,
+  input  logic signed [WORD_WIDTH+16:0] estimator_multiplier_p_im,
+
+  output logic                          cs_time_write_enable,
+  output logic [1:0]                    cs_time_write_bank,
+  output logic [8:0]                    cs_time_write_address,
+  output logic [63:0]                   cs_time_write_data,
+  output logic [1:0]                    cs_time_write_mask,
+
+  output logic                          stats_pilots,
+  output logic [31:0]                   pilot_newest,
+  output logic [31:0]                   pilot_older,
+  output logic                          stats_grid,
+  output logic                          grid_first,
+  output logic [31:0]                   grid_estimate,
+  output logic                          sweep_done
+);
+
+  localparam int SLOT_CYCLES = 8;
+
+  // Pilot symbol offset h of each mode: grid carrier g has its pilot when l mod P = (g + h) mod P
+  function automatic logic [2:0] grid_offset(input logic [2:0] value);
+    case (value)
+      3'd1: grid_offset = 3'd2;
+      3'd3: grid_offset = 3'd0;
+      default: grid_offset = 3'd1;
+    endcase
+  endfunction
+
+  // Symbol constants
+  logic [2:0] period;
+  logic [6:0] grid_last;
+  logic [6:0] empty_grid;
+  logic       has_empty;
+  logic [1:0] tap_class;
+  logic [1:0] window;
+  logic [2:0] phase;
+  logic [1:0] grid_bank_held;
+  logic [8:0] grid_base_held;
+
+  always_ff @(posedge clk) begin
+    if (time_start) begin
+      period <= pilot_period(mode);
+      grid_last <= grid_count(mode) - 7'd1;
+      empty_grid <= lowest_carrier(mode);
+      has_empty <= grid_spacing(mode) == 3'd1;
+      tap_class <= doppler_class;
+      window <= history_window;
+      phase <= history_phase;
+      grid_bank_held <= grid_bank(mode);
+      grid_base_held <= grid_base(mode);
+    end
+  end
+
+  // Request side: one carrier every eight cycles
+  logic       issuing;
+  logic [2:0] issue_cycle;
+  logic [6:0] request_grid;
+  logic [2:0] request_position;
+  logic       request_last;
+  logic [2:0] start_position;
+  logic [3:0] row_less_offset;
+
+  assign row_less_offset = {1'b0, symbol_row} + {1'b0, pilot_period(mode)} - {1'b0, grid_offset(mode)};
+  assign start_position = (row_less_offset >= {1'b0, pilot_period(mode)})
+                        ? 3'(row_less_offset - {1'b0, pilot_period(mode)}) : row_less_offset[2:0];
+  assign request_last = request_grid == grid_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      issue_cycle <= '0;
+      request_grid <= '0;
+      request_position <= '0;
+    end else if (restart) begin
+      issuing <= 1'b0;
+      issue_cycle <= '0;
+      request_grid <= '0;
+      request_position <= '0;
+    end else if (time_start) begin
+      issuing <= 1'b1;
+      issue_cycle <= '0;
+      request_grid <= '0;
+      request_position <= start_position;
+    end else if (issuing) begin
+      issue_cycle <= issue_cycle + 3'd1;
+      if (issue_cycle == 3'(SLOT_CYCLES - 1)) begin
+        issuing <= !request_last;
+        request_grid <= request_grid + 7'd1;
+        request_position <= (request_position == 3'd0) ? period - 3'd1 : request_position - 3'd1;
+      end
+    end
+  end
+
+  // Reads in the first two cycles of the slot
+  logic [1:0] request_newest;
+
+  assign request_newest = (request_position > phase) ? window - 2'd1 : window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_time_enable <= 1'b0;
+      pilot_time_address <= '0;
+      taps_time_enable <= 1'b0;
+      taps_time_address <= '0;
+    end else if (issuing && issue_cycle <= 3'd1 && !restart) begin
+      pilot_time_enable <= 1'b1;
+      pilot_time_address <= {request_grid, issue_cycle[0]};
+      taps_time_enable <= 1'b1;
+      taps_time_address <= {3'd0, tap_class, request_position, issue_cycle[0]};
+    end else begin
+      pilot_time_enable <= 1'b0;
+      pilot_time_address <= '0;
+      taps_time_enable <= 1'b0;
+      taps_time_address <= '0;
+    end
+  end
+
+  // Work side: a carrier's read data arrives in slot cycles 3 and 4
+  localparam int LINE = 12;
+
+  logic [LINE-1:0] line_valid;
+  logic [6:0]      line_grid [LINE];
+  logic [1:0]      line_newest [LINE];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_valid <= '0;
+    end else if (restart) begin
+      line_valid <= '0;
+    end else begin
+      line_valid <= {line_valid[LINE-2:0], issuing && issue_cycle == 3'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_grid[0] <= request_grid;
+    line_newest[0] <= request_newest;
+    for (int k = 1; k < LINE; k++) begin
+      line_grid[k] <= line_grid[k-1];
+      line_newest[k] <= line_newest[k-1];
+    end
+  end
+
+  // line[k] is k + 1 cycles after issue cycle 0; the reads go out one and two cycles later
+  logic [63:0] history_low;
+  logic [63:0] history_high;
+  logic [31:0] taps_low;
+  logic [31:0] taps_high;
+
+  always_ff @(posedge clk) begin
+    if (line_valid[2]) begin
+      history_low <= pilot_read_data;
+      taps_low <= taps_read_data;
+    end
+    if (line_valid[3]) begin
+      history_high <= pilot_read_data;
+      taps_high <= taps_read_data;
+    end
+  end
+
+  // Pilot of a given age, from slot (newest - age) mod 4
+  function automatic logic [31:0] pilot_of(input logic [63:0] low, input logic [63:0] high,
+                                           input logic [1:0] slot);
+    case (slot)
+      2'd0: pilot_of = low[31:0];
+      2'd1: pilot_of = low[63:32];
+      2'd2: pilot_of = high[31:0];
+      default: pilot_of = high[63:32];
+    endcase
+  endfunction
+
+  logic [1:0]  operation;
+  logic        operating;
+  logic [31:0] operand_pilot;
+  logic [15:0] operand_tap;
+
+  logic [1:0]  operand_newest;
+
+  assign operating = |line_valid[7:4];
+
+  always_comb begin
+    operation = 2'd0;
+    operand_newest = line_newest[4];
+    for (int k = 4; k < 8; k++) begin
+      if (line_valid[k]) begin
+        operation = 2'(k - 4);
+        operand_newest = line_newest[k];
+      end
+    end
+  end
+
+  always_comb begin
+    operand_pilot = pilot_of(history_low, history_high, operand_newest - 2'd3 + operation);
+    case (operation)
+      2'd0: operand_tap = taps_low[15:0];
+      2'd1: operand_tap = taps_low[31:16];
+      2'd2: operand_tap = taps_high[15:0];
+      default: operand_tap = taps_high[31:16];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimator_multiplier_time_a_re <= '0;
+      estimator_multiplier_time_a_im <= '0;
+      estimator_multiplier_time_b_re <= '0;
+      estimator_multiplier_time_b_im <= '0;
+      estimator_multiplier_time_conjugate_b <= 1'b0;
+    end else if (operating && !restart) begin
+      estimator_multiplier_time_a_re <= WORD_WIDTH'(signed'(operand_pilot[15:0])) <<< (WORD_WIDTH - 16);
+      estimator_multiplier_time_a_im <= WORD_WIDTH'(signed'(operand_pilot[31:16])) <<< (WORD_WIDTH - 16);
+      estimator_multiplier_time_b_re <= operand_tap;
+      estimator_multiplier_time_b_im <= '0;
+      estimator_multiplier_time_conjugate_b <= 1'b0;
+    end else begin
+      estimator_multiplier_time_a_re <= '0;
+      estimator_multiplier_time_a_im <= '0;
+      estimator_multiplier_time_b_re <= '0;
+      estimator_multiplier_time_b_im <= '0;
+      estimator_multiplier_time_conjugate_b <= 1'b0;
+    end
+  end
+
+  // Products arrive in line[7] to line[10]
+  logic signed [39:0]   sum_re;
+  logic signed [39:0]   sum_im;
+  logic [6:0]           sum_grid;
+
+  always_ff @(posedge clk) begin
+    if (line_valid[7]) begin
+      sum_re <= 40'(estimator_multiplier_p_re);
+      sum_im <= 40'(estimator_multiplier_p_im);
+    end else if (|line_valid[10:8]) begin
+      sum_re <= sum_re + 40'(estimator_multiplier_p_re);
+      sum_im <= sum_im + 40'(estimator_multiplier_p_im);
+    end
+    if (line_valid[10]) begin
+      sum_grid <= line_grid[10];
+    end
+  end
+
+  // Narrowing and write; the empty grid carrier repeats its neighbour
+  logic [15:0] narrow_re;
+  logic [15:0] narrow_im;
+  logic        empty;
+  logic [31:0] value;
+
+  round_sat #(.IN_WIDTH(40), .SHIFT(WORD_WIDTH - 1), .OUT_WIDTH(16)) u_round_re (
+    .in_value  (sum_re),
+    .out_value (narrow_re)
+  );
+
+  round_sat #(.IN_WIDTH(40), .SHIFT(WORD_WIDTH - 1), .OUT_WIDTH(16)) u_round_im (
+    .in_value  (sum_im),
+    .out_value (narrow_im)
+  );
+
+  assign empty = has_empty && sum_grid == empty_grid;
+  assign value = empty ? grid_estimate : {narrow_im, narrow_re};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cs_time_write_enable <= 1'b0;
+      cs_time_write_bank <= '0;
+      cs_time_write_address <= '0;
+      cs_time_write_data <= '0;
+      cs_time_write_mask <= '0;
+      stats_grid <= 1'b0;
+      grid_first <= 1'b0;
+      grid_estimate <= '0;
+      sweep_done <= 1'b0;
+    end else if (line_valid[11] && !restart) begin
+      cs_time_write_enable <= 1'b1;
+      cs_time_write_bank <= grid_bank_held;
+      cs_time_write_address <= grid_base_held + 9'(sum_grid[6:1]);
+      cs_time_write_data <= {value, value};
+      cs_time_write_mask <= sum_grid[0] ? 2'b10 : 2'b01;
+      stats_grid <= 1'b1;
+      grid_first <= sum_grid == 7'd0;
+      grid_estimate <= value;
+      sweep_done <= sum_grid == grid_last;
+    end else begin
+      cs_time_write_enable <= 1'b0;
+      cs_time_write_bank <= '0;
+      cs_time_write_address <= '0;
+      cs_time_write_data <= '0;
+      cs_time_write_mask <= '0;
+      stats_grid <= 1'b0;
+      grid_first <= 1'b0;
+      sweep_done <= 1'b0;
+    end
+  end
+
+  // Newest two pilots for the Doppler sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats_pilots <= 1'b0;
+      pilot_newest <= '0;
+      pilot_older <= '0;
+    end else if (line_valid[5] && !restart) begin
+      stats_pilots <= 1'b1;
+      pilot_newest <= pilot_of(history_low, history_high, line_newest[5]);
+      pilot_older <= pilot_of(history_low, history_high, line_newest[5] - 2'd1);
+    end else begin
+      stats_pilots <= 1'b0;
+      pilot_newest <= '0;
+      pilot_older <= '0;
+    end
+  end
+
+endmodule
