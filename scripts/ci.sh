@@ -22,7 +22,18 @@ step() {
   fi
 }
 
-step "lock and bench" make bench
+# Cases and unit tests
+step "cases are current" make check-cases
+for area in frontend fft estimator equalizer control; do
+  step "$area lint" make "$area-lint"
+  step "$area unit test" make "$area-test"
+done
+
+# Sign-off groups on the sources
+step "lock, design and bench" make bench
+
+# Flow through placement, equivalence, early sign-off and the floorplan check
+step "flow" make flow-ci
 
 echo
 for name in "${failures[@]}"; do
