@@ -33,7 +33,7 @@ ATAN = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << ANGLE_BITS))
 CORDIC_GAIN = math.prod(math.sqrt(1 + 4.0 ** -i) for i in range(CORDIC_ITERATIONS))
 
 # Reset values of the control registers
-FRAME_THRESHOLD = 128
+FRAME_THRESHOLD = 112
 FRC_SHIFT = 12
 FREQUENCY_SHIFT = 16
 TIMING_FILTER_SHIFT = 3

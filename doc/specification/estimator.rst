@@ -19,240 +19,297 @@ the frame state, so the phases end on the same cycle for every symbol.
 Pilot grid
 ^^^^^^^^^^
 
-The estimator reads the gain pilots on the project's grid, k = k0 + x (l mod
-P) + x P p, with x, P and k0 from the mode table. In modes A, B, D and E this
-is the standard's pattern. In mode C it is half of it (the specification's
-mode table and the reference model section explain why). A grid carrier g
-(k = kmin + x g) gets one pilot in every P symbols, in the symbols with
+Gain pilots lie on k = k0 + x (l mod P) + x P p, with x, P and k0 from the
+mode table. A grid carrier g (k = kmin + x g) gets one pilot in every P
+symbols, in the symbols with
 
     l mod P = (g + h) mod P,  h = ((kmin - k0) / x) mod P,
 
 which gives h = 1, 2, 1, 0, 1 for modes A to E. In mode D the grid carrier
-k = 0 (g = 44) is an unused carrier and carries no pilot, so its time filter
-output is replaced by that of g = 43.
+k = 0 (g = 44) is an unused carrier and never carries a pilot, so its time
+filter output is replaced by that of g = 43.
 
-Within a symbol, p runs from 0 down to the lowest p that stays at or above
-kmin, then from 1 up to the highest p at or below kmax. The phase of the
-pilot is a quadratic in p,
+Within a symbol, p runs from 0 down to the lowest p at or above kmin, then
+from 1 up to the highest p at or below kmax. The phase of the pilot is a
+quadratic in p,
 
     phase(p) = (a + b p + c p^2) mod 1024,
 
 with a, b and c given for every l in the twiddle memory. Firmware derives them
-from the standard's Z, W and Q tables (``model/estimator.py`` does it for
-every mode, the mode C subset included), and the hardware walks the quadratic
-by first and second differences, so no multiplier is needed. A pilot that
-falls on a frequency or time reference takes that cell's phase, which the
-override list gives.
+from the standard's Z, W and Q tables (mode E: R, Z and Q), as
+``phase_quadratic`` in ``model/estimator.py`` does, and the hardware walks the
+quadratic by first and second differences, so it needs no multiplier. A pilot
+that falls on a frequency or time reference takes that cell's phase, which the
+override list gives. A pilot on one of the four boosted carriers has power 4
+instead of 2.
 
 Phase 2: frame and pilots
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Phase 2 has three steps, each of a fixed length: the frame step, the pilot
-sweep and the frequency-reference step.
+Phase 2 has three steps of fixed length: the frame step in ``frame_sync``, the
+pilot sweep and the frequency-reference step in ``pilot_estimator``, and the
+frequency-reference loop update in ``tracking_loops``, which raises
+``pilot_done``.
 
 Frame step
 """"""""""
 
-``frame_sync`` measures in every symbol how well the time-reference cells of
-symbol m match the pattern of symbol 0. It uses pairs of time-reference cells
-a fixed spacing apart (one or two carriers, chosen per mode). For each pair it
-takes the product of the two cells, one conjugated, with the known phase
-difference removed:
+``frame_sync`` tests in every symbol whether symbol m is the first of a frame.
+It uses every pair of time-reference cells one, two or three carriers apart
+(12 to 43 pairs, depending on the mode). For each pair it multiplies the
+second cell by R = e^(-j (phase_b - phase_a)) and by the conjugate of the
+first cell, with Y_b widened to W bits and R a Q1.9 value shifted into Q1.15:
 
-    D = round_sat((Y_b R) >> 15, W) conj(Y_a) >> (W - 16),  R = e^(-j (phase_b - phase_a))
+    Z = round_sat(Y_b R, 15, W),  D = round_sat(Z conj(Y_a), W - 16, 40)
 
-With a correct frame position every D is |H|^2 turned by the phase slope
-across one pair spacing, which is the same for every pair, so the D add up.
-Over data cells they add with random phases. The metric compares the
-magnitude of the sum with the sum of the magnitudes,
+In the first symbol of a frame every D is |H|^2 turned by the phase slope of
+the channel and the timing across the pair's spacing. The turn is the same for
+every pair of one spacing, so the sum of each spacing adds up coherently,
+while over data cells the D add with random phases. With
+A(z) = max(|Re z|, |Im z|) + min(|Re z|, |Im z|) / 2, which is never below
+|z|, the test is
 
-    S = sum D,  E = sum (max(|D_re|, |D_im|) + min(|D_re|, |D_im|) / 2),
+    128 (A(S_1) + A(S_2) + A(S_3)) >= T sum A(D),
 
-and the test is passed when
+where S_n is the sum of D over the pairs n carriers apart and T is
+FRAME_CONTROL.threshold. The ratio of the two sides is 1 for a perfect frame
+start, so T = 128 rho asks for a ratio of rho. The step runs over 64 pair
+slots whether or not they are in use.
 
-    M 2^(shift + 7) >= frame_threshold E,
+Before lock, a passed test sets ``frame_locked`` and l = 0 for symbol m. Once
+locked, l counts up by one for every symbol and wraps at the frame length.
+The test at the next l = 0 confirms the lock, and a failed test there drops
+it, so that a false start found in a data symbol costs one frame. After
+confirmation a failed test at l = 0 only adds one to FRAME_STATUS.misses. The
+lock is kept until the next restart, so firmware decides from the miss count
+whether to restart.
 
-where M and shift are the magnitude and normalizing shift that the CORDIC
-returns for S. M carries the CORDIC gain of 1.6468, so a threshold of T
-accepts |S| / E above T / 210.8. Pairs in which both cells are reference
-cells in some symbol other than 0 are left out of the list, because such a
-pair would add up in that symbol too. The metric uses only the cells of the
-list and runs over all 32 pair slots whether or not they are in use.
+``tests/unit/estimator/frame_margins.py`` runs the test on the model over
+three signals of each channel below, each a frame and two symbols long and
+starting at a different l. The table gives the smallest ratio in a frame start
+and the largest in any other symbol from that run, and the threshold that the
+unit test uses.
 
-Before the frame is found, a passed test sets ``frame_locked`` and l = 0 for
-symbol m. Once locked, l counts up by one for every symbol and wraps at the
-frame length, and a failed test in a symbol with l = 0 adds one to the
-saturating count FRAME_STATUS.misses. The lock is kept until the next restart,
-so firmware decides from the miss count whether to restart.
+==== ====================== ============= ============= =========
+mode channel                frame start   other symbols threshold
+                            (lowest)      (highest)     T
+==== ====================== ============= ============= =========
+A    flat, echo, fading,    0.98          0.71          109
+     drift
+B    flat, echo, fading,    0.97          0.79          113
+     drift
+C    flat, echo, fading,    0.90          0.77          109
+     drift
+D    flat, echo, fading,    0.81          0.59          90
+     drift
+E    flat, plus             1.00          0.84          118
+==== ====================== ============= ============= =========
+
+The margins are small in fading channels, which is why a lock must be
+confirmed.
 
 Pilot sweep
 """""""""""
 
 When the frame is locked, ``pilot_estimator`` visits every pilot position of
-symbol l. For each one it rotates the amplitude word by -phase with the
-CORDIC, which gives R' = e^(-j phase) / A (A is sqrt 2 for a normal pilot and
-2 for a boosted one), multiplies the received cell by R' and narrows:
+symbol l, one every 17 cycles (the CORDIC's rate). It rotates the amplitude
+word by -phase with the CORDIC, which gives R' = e^(-j phase) / A (A is sqrt 2
+for a normal pilot and 2 for a boosted one), multiplies the received cell by
+R' and narrows:
 
-    H = round_sat(Y R' >> (15 + W - 16), 16)
+    H = round_sat(Y R', 15 + W - 16, 16)
 
-H is written into the pilot history. A boosted pilot is one whose grid index
-is one of the four in the boost word. Before lock the sweep runs in the same
+H is written into the pilot history. Before lock the sweep runs in the same
 cycles and writes nothing.
 
-Pilot ring slots are counted from the restart. Symbol t (t = 0 for the first
-pilot phase after a restart) writes its pilots into slot
+Pilot history slots are counted from the restart. Symbol t (t = 0 for the
+first pilot phase after a restart) writes its pilots into slot
 
     q(t) = floor(t / P) mod 4,
 
-so that every grid carrier has one pilot in each slot, and the slot of its
-newest pilot at symbol m is q(m) less one when that pilot came before the
-start of the current group of P symbols.
+so every grid carrier has one pilot in each slot, and at symbol m = Q P + R the
+newest pilot of a carrier with position d (below) is in slot Q mod 4 if d <= R
+and in slot (Q - 1) mod 4 otherwise.
 
 Frequency-reference step
 """"""""""""""""""""""""
 
 For each frequency reference (none in mode E) ``pilot_estimator`` multiplies
 the cell of symbol m by the conjugate of the same cell of symbol m - 1
-(slot_previous) and adds the products, negated for the mode D carriers whose
-phase turns by half a turn from symbol to symbol:
+(slot_previous) and sums the products, negated for the mode D carriers whose
+phase turns by half a turn from one symbol to the next:
 
-    F = sum (+/-) Y_m conj(Y_m-1) >> (W - 16)
+    F = sum (+/-) Y_m conj(Y_m-1)
 
 ``tracking_loops`` vectors F, which gives the phase advance per symbol, and
 updates the NCO frequency. This loop runs in every symbol from the restart on,
-locked or not, because frame detection needs the frequency error small.
+locked or not, because the frame test needs a small frequency error.
 
 Phase 3: time filter, statistics and loops
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``time_wiener`` visits the grid carriers in order, eight cycles each. For
-grid carrier g it reads the two pilot-history words (four pilots) and the two
-tap words for its position d, the number of symbols from its third-newest
-pilot to s:
+``time_wiener`` visits the grid carriers in order, eight cycles each. For grid
+carrier g it reads the two pilot-history words (four pilots) and the two tap
+words for its position
 
     d = (l - g - h) mod P,
 
-with l the frame index of symbol m. The four pilots, oldest first, are
-multiplied by the real taps w0 to w3 of Doppler class doppler_class and
+the number of symbols from its third-newest pilot to s, where l is the frame
+index of symbol m. The four pilots P_3 (oldest) to P_0 (newest) are
+multiplied by the real taps w0 to w3 of the committed Doppler class and
 position d, and the products are summed in 40 bits:
 
-    H_s(g) = round_sat(sum w_i P_i >> (15 + W - 16), 16)
+    H_s(g) = round_sat(w0 P_3 + w1 P_2 + w2 P_1 + w3 P_0, 15 + W - 16, 16)
 
 H_s(g) goes into element g mod 2 of grid word grid_base + g / 2 in bank
 grid_bank (``carrier_map_pkg``).
 
-``channel_stats`` uses the multiplier in the four free cycles of every
-carrier slot. It sums, over the grid carriers,
+``channel_stats`` uses the multiplier in the four cycles of each carrier slot
+that the time filter leaves free. It sums, over the grid carriers,
 
 * the power, sum |H_s(g)|^2,
-* the Doppler correlation, sum P_0(g) conj(P_1(g)) over the newest two
-  pilots, which are P symbols apart,
+* the Doppler correlation, sum P_0(g) conj(P_1(g)) over the newest two pilots,
+  which are P symbols apart,
 * the delay correlation, sum H_s(g) conj(H_s(g - 1)) for g >= 1.
 
 Each product is taken >> (W - 16), which is exact, and summed in 40 bits.
 
 ``tracking_loops`` then vectors the Doppler and delay sums. Their magnitudes
-are the statistics in DOPPLER_STAT and DELAY_STAT, and their angles drive
-the loops:
-
-* The pilot frequency loop takes the angle of the Doppler sum (the phase
-  advance over P symbols) and adds it, shifted, to the NCO frequency.
-* The timing loop takes the angle of the delay sum, the phase slope across
-  one grid spacing. A delay of one sample turns it by -2^16 x / N. Because
-  every carrier is rotated at extraction by the window shift D since the
-  restart, the slope gives the timing drift since the restart, and the loop
-  subtracts the shift it has already ordered.
+are DOPPLER_STAT and DELAY_STAT, and their angles drive the pilot frequency
+loop (the phase advance over P symbols) and the timing loop (the phase slope
+across one grid spacing, which a delay of one sample turns by -2^16 x / N).
+Because every carrier is rotated at extraction by the window shift D since the
+restart, the slope gives the timing drift since the restart, and the loop
+subtracts the shift it has already ordered.
 
 Loop update
 ^^^^^^^^^^^
 
-The NCO frequency is 32 bits, 2^32 per turn per sample. The rotator turns
-each sample by minus the NCO phase, so a positive frequency word removes a
-positive frequency offset. An angle is 2^16 per turn. Each loop adds its
-angle times 2^16, shifted right by its own gain shift:
+The NCO frequency is 32 bits, 2^32 per turn per sample, and an angle is 2^16
+per turn. Each frequency loop adds its angle times 2^16, shifted right by its
+own gain shift:
 
     nco_frequency += (angle 2^16) >> shift
 
-A phase advance per symbol of angle corresponds to a frequency word of angle
-2^16 / Ts, so a shift of log2(Ts) (about 10.3 for Ts = 1280) is a loop gain
-of one. For the pilot frequency loop the angle spans P symbols, so its shift
-for a gain of one is log2(P Ts).
+A phase advance per symbol of one angle unit is a frequency word of 2^16 / Ts,
+so a shift of log2(Ts) (10.3 for Ts = 1280) is a loop gain of one. For the
+pilot frequency loop the angle spans P symbols, and the shift for a gain of
+one is log2(P Ts). The sign assumes that the rotator turns each sample by
+minus the NCO phase, so that a positive word removes a positive offset.
 
 The timing loop keeps the ordered shift in phase units with 8 fractional bits
-(window_phase, one step per sample of 2^24 x / N) and a filtered error f:
+(window_phase, 2^24 x / N per sample, rounded) and a filtered error f:
 
     e = -angle 2^8 - window_phase
-    f += (e - f) >> timing_filter_shift
+    f = f + ((e - f) >> timing_filter_shift)
 
 When f reaches 3/4 of a step, window_step is +1 (the window starts one sample
-later), window_phase and f move by one step; at -3/4 of a step it is -1.
+later) and f and window_phase move by one step. At -3/4 of a step it is -1.
+All of these are 32-bit values that wrap.
 
-``tracking_loops`` pulses loop_update with nco_frequency and window_step at
-the end of phase 2 (frequency-reference loop, window_step 0) and again at the
-end of phase 3 when it runs (pilot frequency and timing loops). The front end
+``tracking_loops`` pulses loop_update with nco_frequency and window_step at the
+end of phase 2 (frequency-reference loop, window_step 0) and again at the end
+of phase 3 when it runs (pilot frequency and timing loops). The front end
 takes the values of the last pulse before a symbol boundary, and they apply
 from the first sample of symbol m + 2. A restart loads nco_frequency from
 NCO_INITIAL and clears the timing state.
+
+Phase lengths
+^^^^^^^^^^^^^
+
+Each phase ends a fixed number of cycles after its start pulse, from the slot
+counts of the pilot sweep (N, the largest count of pilot positions in a
+symbol of the mode) and the grid carrier count G:
+
+    phase 2 = 156 (frame step) + 28 + 17 N (pilot sweep and frequency
+    references) + 23 (loop update)
+
+    phase 3 = 16 + 8 G (time filter and statistics) + 42 (loop update)
+
+==== ==== ===== ============ ============
+mode N    G     phase 2      phase 3
+==== ==== ===== ============ ============
+A    12   58    411          522
+B    36   104   819          890
+C    36   70    819          618
+D    30   89    717          770
+E    14   54    445          490
+==== ==== ===== ============ ============
+
+The counts are those measured by the unit test (``make estimator-test``),
+which also checks that every symbol of a run takes the same count.
 
 Registers
 ^^^^^^^^^
 
 The registers sit on the register bus at word addresses 0x030 to 0x03F. Each
 is decoded in the unit named in the table, which drives
-``<unit>_register_read_data``. Addresses 0x03E and 0x03F read as 0. The
-status registers are updated at the end of the step that computes them.
+``<unit>_register_read_data`` from the cycle after the request. Addresses
+0x03E and 0x03F read as 0. The status fields are updated at the end of the step
+that computes them, and a restart clears them and keeps the control fields.
 
-======= ============== ====== ===== ==================== ===== ==============================
-address register       unit   bits  field                reset meaning
-======= ============== ====== ===== ==================== ===== ==============================
-0x030   FRAME_CONTROL  frame  9:0   threshold            128   frame test threshold T
+======= ============== ======== ===== =================== ===== ===============================
+address register       unit     bits  field               reset meaning
+======= ============== ======== ===== =================== ===== ===============================
+0x030   FRAME_CONTROL  frame_   9:0   threshold           112   frame test threshold T
                        sync
-0x031   FRAME_STATUS   frame  0     locked               0     frame position known
-                       sync   13:8  symbol               0     l of the last symbol
-                              23:16 misses               0     failed tests at l = 0,
-                                                               saturating
-0x032   FRAME_METRIC   frame  16:0  magnitude            0     M of the last frame step
-                       sync   28:24 shift                0     its normalizing shift
-0x033   FRAME_ENERGY   frame  31:0  energy               0     round_sat(E >> 8, 32),
-                       sync                                    unsigned
-0x034   LOOP_CONTROL   track- 0     frc_enable           0     frequency-reference loop on
-                       ing    1     frequency_enable     0     pilot frequency loop on
-                       loops  2     timing_enable        0     timing loop on
-0x035   LOOP_GAINS     track- 4:0   frc_shift            12    gain shift of the
-                       ing                                     frequency-reference loop
-                       loops  12:8  frequency_shift      16    gain shift of the pilot
-                                                               frequency loop
-                              19:16 timing_filter_shift  3     smoothing of the timing error
-0x036   NCO_INITIAL    track- 31:0  frequency            0     nco_frequency after a restart
-                       ing
-                       loops
-0x037   NCO_FREQUENCY  track- 31:0  frequency            0     present nco_frequency
-                       ing
-                       loops
-0x038   FREQUENCY_     track- 15:0  frc_error            0     last frequency-reference angle
-        ERROR          ing    31:16 pilot_error          0     last Doppler-sum angle
-                       loops
-0x039   TIMING_STATUS  track- 15:0  error                0     e of the last update, >> 8,
-                       ing                                     saturated to 16 bits
-                       loops  27:16 window_shift         0     sum of window steps since
-                                                               the restart
-0x03A   DOPPLER_STAT   track- 16:0  magnitude            0     magnitude of the Doppler sum
-                       ing    28:24 shift                0     its normalizing shift
-                       loops
-0x03B   DELAY_STAT     track- 16:0  magnitude            0     magnitude of the delay sum
-                       ing    28:24 shift                0     its normalizing shift
-                       loops
-0x03C   POWER_STAT     chan-  31:0  power                0     round_sat(power sum >> 8, 32),
-                       nel                                     unsigned
-                       stats
-0x03D   STAT_COUNT     chan-  15:0  count                0     phase-3 runs since the
-                       nel                                     restart, wrapping
-                       stats
-======= ============== ====== ===== ==================== ===== ==============================
+0x031   FRAME_STATUS   frame_   0     locked              0     frame position known
+                       sync     13:8  symbol              0     l of the last symbol
+                                23:16 misses              0     failed tests at l = 0 after
+                                                                confirmation, saturating
+0x032   FRAME_METRIC   frame_   31:0  coherent            0     round_sat(A(S_1) + A(S_2) +
+                       sync                                     A(S_3), 8, 32), unsigned
+0x033   FRAME_ENERGY   frame_   31:0  energy              0     round_sat(sum A(D), 8, 32),
+                       sync                                     unsigned
+0x034   LOOP_CONTROL   tracking 0     frc_enable          0     frequency-reference loop on
+                       _loops   1     frequency_enable    0     pilot frequency loop on
+                                2     timing_enable       0     timing loop on
+0x035   LOOP_GAINS     tracking 4:0   frc_shift           12    gain shift of the
+                       _loops                                   frequency-reference loop
+                                12:8  frequency_shift     16    gain shift of the pilot
+                                                                frequency loop
+                                19:16 timing_filter_shift 3     smoothing of the timing error
+0x036   NCO_INITIAL    tracking 31:0  frequency           0     nco_frequency after a restart
+                       _loops
+0x037   NCO_FREQUENCY  tracking 31:0  frequency           0     present nco_frequency, RO
+                       _loops
+0x038   FREQUENCY_     tracking 15:0  frc_error           0     last frequency-reference
+        ERROR          _loops                                   angle, RO
+                                31:16 pilot_error         0     last Doppler-sum angle, RO
+0x039   TIMING_STATUS  tracking 15:0  error               0     round_sat(e, 8, 16) of the
+                       _loops                                   last update, RO
+                                27:16 window_shift        0     sum of window steps since the
+                                                                restart, RO
+0x03A   DOPPLER_STAT   tracking 16:0  magnitude           0     CORDIC magnitude of the
+                       _loops                                   Doppler sum, RO
+                                28:24 shift               0     its normalizing shift, RO
+0x03B   DELAY_STAT     tracking 16:0  magnitude           0     CORDIC magnitude of the delay
+                       _loops                                   sum, RO
+                                28:24 shift               0     its normalizing shift, RO
+0x03C   POWER_STAT     channel_ 31:0  power               0     round_sat(power sum, 8, 32),
+                       stats                                    unsigned, RO
+0x03D   STAT_COUNT     channel_ 15:0  count               0     phase-3 runs since the
+                       stats                                    restart, wrapping, RO
+======= ============== ======== ===== =================== ===== ===============================
 
-A magnitude field is the CORDIC output for the sum shifted right by the
-shift field, so the sum's magnitude is magnitude 2^shift / 1.6468. A restart
-clears every status field and keeps the control fields.
+Registers 0x031 to 0x033 are read-only. The sum behind a magnitude field is
+magnitude 2^shift / 1.6468, 1.6468 being the CORDIC gain.
+
+CORDIC
+^^^^^^
+
+``cordic`` does one micro-rotation per cycle, sixteen in all, on 21-bit
+values with three fractional bits and a 20-bit angle. A request started in
+cycle t has its result in cycle t + 20, and a new one may start every 17
+cycles.
+
+* Vectoring shifts the 40-bit input right by the least amount (0 to 24) that
+  brings both parts into 16 bits, turns it by half a turn if x < 0, and
+  drives y to 0. It returns the magnitude round_sat(x, 3, 17) (unsigned, with
+  the gain), the angle rounded to 16 bits, and the shift.
+* Rotation turns the 16-bit input by the 16-bit angle, after a half turn when
+  the angle lies between a quarter and three quarters of a turn, and returns
+  round_sat(x, 3, 16) and round_sat(y, 3, 16).
 
 Memory layouts
 ^^^^^^^^^^^^^^
@@ -263,33 +320,99 @@ Twiddle words 320 to 511 hold the pilot tables of the active mode
 ========== ======================= ==========================================
 offset     bits                    contents
 ========== ======================= ==========================================
-0 to 39    9:0, 19:10, 29:20       a, b and c of the phase quadratic for l
-                                   equal to the offset
+0 to 39    9:0, 19:10, 29:20       a, b and c of the phase quadratic of the
+                                   symbol l equal to the offset
 40         1:0                     number of frequency references (0 to 3)
-           13:8                    number of time-reference pairs (0 to 32)
+           14:8                    number of time-reference pairs (0 to 64)
 41         15:0, 31:16             CORDIC start value for a normal and a
-                                   boosted pilot, round(2^15 / (A 1.6468))
-42         7:0, 15:8, 23:16, 31:24 grid indices of the four boosted pilots
+                                   boosted pilot, round(2^15 / (A 1.6468)),
+                                   14070 and 9949
+42         7:0, 15:8, 23:16, 31:24 grid indices of the four boosted carriers
 43 to 45   8:0                     carrier index c of a frequency reference
            9                       1 if its product is negated
-48 to 79   5:0                     override: symbol l
+48 to 79   5:0                     override entry: symbol l
            14:6                    carrier index c
-           24:15                   phase, replacing the quadratic's
-80 to 143  8:0, 24:16              pair i at offset 80 + 2i: carriers c_a and
-                                   c_b
-           15:0, 31:16             at offset 81 + 2i: R, I and Q in Q1.15
+           24:15                   phase that replaces the quadratic's
+           25                      1 for an entry in use
+80 to 143  8:0                     time-reference pair: carrier index of the
+                                   first cell
+           10:9                    spacing to the second cell, 1 to 3
+           20:11, 30:21            R, I and Q in Q1.9
 ========== ======================= ==========================================
 
-Overrides are listed in the order in which the sweep visits the pilots,
-symbol by symbol from l = 0, and a sweep takes them in that order, so no
-search is needed. Unused words are zero.
+Override entries are listed symbol by symbol from l = 0, in the order in
+which the sweep visits the pilots. The sweep keeps its place in the list from
+one symbol to the next and starts again at l = 0, so it never searches. The
+modes need 6, 1, 20, 22 and 0 entries. Unused words are zero.
 
 Tap words 0 to 63 hold the time filter (``time_tap_image``). Word
 16 class + 2 d holds w0 (bits 15:0) and w1 (bits 31:16), and the next word
 holds w2 and w3, for Doppler class ``class`` and position d below P. The taps
-are Q1.15 and w0 weights the oldest pilot.
+are Q1.15 and w0 weights the oldest pilot. The model designs them for a flat
+Doppler spectrum of 0.005, 0.015, 0.035 and 0.07 cycles per symbol (classes 0
+to 3) at 20 dB, scaled to a sum of one.
 
 The pilot history holds, for grid carrier g, the pilots of slots 0 and 1 in
 word 2 g (element 0 and 1) and those of slots 2 and 3 in word 2 g + 1. Mode B
 uses words 0 to 207. ``pilot_estimator`` writes zeros to all 256 words in the
-256 cycles after a restart.
+256 cycles after a reset or restart, while ``history_clearing`` is high.
+
+Connections
+^^^^^^^^^^^
+
+The units reach the shared resources through OR buses at the top level, each
+client driving zeros while idle: ``cs_frame_*`` and ``cs_pilot_*`` (reads),
+``cs_time_write_*``, ``twiddle_frame_*``, ``twiddle_pilot_*``,
+``taps_time_*``, ``pilot_pilot_*`` (writes) and ``pilot_time_*`` (reads) on
+u_pilot, ``estimator_multiplier_<client>_*`` for the clients frame, pilot,
+time and stats, and ``cordic_pilot_*`` and ``cordic_loops_*`` on the CORDIC
+(start, vectoring, x, y, angle). The units never overlap on a bus, and the
+unit test checks it in every cycle. The signals between the units are these.
+
+================== ===== ================ ================== ===================================
+signal             width from             to                 meaning
+================== ===== ================ ================== ===================================
+frame_done         1     frame_sync       pilot_estimator    pulse: frame step done, l valid
+symbol_row         3     frame_sync       pilot_estimator,   l mod P
+                                          time_wiener
+history_window,    2, 3  pilot_estimator  time_wiener        Q mod 4 and R of m = Q P + R
+history_phase
+history_clearing   1     pilot_estimator  sequencer          pilot history being cleared
+frequency_ready    1     pilot_estimator  tracking_loops     pulse: F is complete
+frequency_sum_*    40    pilot_estimator  tracking_loops     F
+stats_pilots,      1, 32 time_wiener      channel_stats      pulse and the newest two pilots
+pilot_newest,
+pilot_older
+stats_grid,        1, 1, time_wiener      channel_stats      pulse, g = 0, and H_s(g)
+grid_first,        32
+grid_estimate
+sweep_done         1     time_wiener      channel_stats      pulse: last grid carrier written
+stats_ready        1     channel_stats    tracking_loops     pulse: the sums are complete
+doppler_sum_*,     40    channel_stats    tracking_loops     Doppler and delay sums
+delay_sum_*
+================== ===== ================ ================== ===================================
+
+``pilot_done`` and ``time_done`` come from ``tracking_loops``. The clear after a
+restart takes 256 cycles, and the estimator's clock gate must stay open while
+``history_clearing`` is high, or the clear stops with the clock and runs into
+the first pilot phase, which an assertion in ``pilot_estimator`` reports.
+
+Unit test
+^^^^^^^^^
+
+``make estimator-test`` runs the six units with the multiplier, behavioural
+memories with the wrappers' timing and a stand-in for the sequencer, in the
+simulator, for every mode. ``tests/unit/estimator/gen_vectors.py`` makes a DRM
+signal through a channel with multipath, frequency offset and, in modes A and
+C, a 200 ppm clock offset, transforms it with the FFT model, and runs the
+estimator model on the carriers. The stream starts three symbols before a
+frame start and runs until five symbols have been filtered. The testbench
+traces every pilot-history write, grid write, loop update, frame state and,
+at the end, every register, and ``check_trace.py`` compares the trace with
+the model's line by line. The test then flips bit 0 of every pilot-history
+read in mode A and must report a difference. It takes about 25 seconds.
+
+Not covered by the test: a restart or reset in the middle of a phase, the
+history clear seen through the real clock gate, a lost lock after
+confirmation, and the loops closed through the front end (the test runs them
+open, on a fixed signal).
