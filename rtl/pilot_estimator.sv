@@ -233,11 +233,21 @@ module pilot_estimator
   logic [7:0]        position_grid;
   logic              position_boosted;
   logic [9:0]        chosen_phase;
-  logic [10:0]       sweep_cycle;
+  logic [4:0]        slot_phase;
 
-  assign sweep_cycle = cycle - 11'(SWEEP_START - 1);
+  // slot_phase is (cycle - SWEEP_START + 1) mod SLOT_CYCLES, so a slot starts when it is 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_phase <= '0;
+    end else if (cycle == 11'(SWEEP_START - 2) || slot_phase == 5'(SLOT_CYCLES - 1)) begin
+      slot_phase <= '0;
+    end else begin
+      slot_phase <= slot_phase + 5'd1;
+    end
+  end
+
   assign prepare = running && cycle >= 11'(SWEEP_START - 1) && cycle < frequency_start - 11'd1
-                   && (sweep_cycle % 11'(SLOT_CYCLES)) == 11'd0;
+                   && slot_phase == 5'd0;
   assign position_valid = locked && position >= 11'sd0
                           && position < signed'(11'(carrier_count(mode)));
   assign position_grid = 8'(position >> spacing_log2(mode));
@@ -362,9 +372,6 @@ module pilot_estimator
   logic        stage_valid;
   logic [6:0]  stage_grid;
   logic [31:0] stage_cell;
-  logic [10:0] slot_cycle;
-
-  assign slot_cycle = (cycle - 11'(SWEEP_START)) % 11'(SLOT_CYCLES);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -441,7 +448,7 @@ module pilot_estimator
       if (prepare) begin
         flight_valid <= position_valid;
       end
-      if (sweep_active && slot_cycle == 11'(SLOT_CYCLES - 1)) begin
+      if (sweep_active && slot_phase == 5'd0) begin
         stage_valid <= flight_valid;
       end
     end
@@ -452,10 +459,10 @@ module pilot_estimator
       flight_grid <= position_grid[6:0];
       flight_element <= position[0];
     end
-    if (sweep_active && slot_cycle == 11'd3) begin
+    if (sweep_active && slot_phase == 5'd4) begin
       flight_cell <= flight_element ? cs_read_data[63:32] : cs_read_data[31:0];
     end
-    if (sweep_active && slot_cycle == 11'(SLOT_CYCLES - 1)) begin
+    if (sweep_active && slot_phase == 5'd0) begin
       stage_grid <= flight_grid;
       stage_cell <= flight_cell;
     end
@@ -476,8 +483,8 @@ module pilot_estimator
   assign frequency_last = 2'(frequency_index - 2'd1);
   assign frequency_previous = frequency_word[frequency_last][0] ? cs_read_data[63:32] : cs_read_data[31:0];
 
-  assign multiply_pilot = sweep_active && stage_valid && slot_cycle == 11'd3 && cycle >= 11'(SWEEP_START + 20);
-  assign narrow_pilot = sweep_active && stage_valid && slot_cycle == 11'd6 && cycle >= 11'(SWEEP_START + 23);
+  assign multiply_pilot = sweep_active && stage_valid && slot_phase == 5'd4 && cycle >= 11'(SWEEP_START + 20);
+  assign narrow_pilot = sweep_active && stage_valid && slot_phase == 5'd7 && cycle >= 11'(SWEEP_START + 23);
   assign multiply_frequency = running && cycle >= frequency_start + 11'd4 && cycle < frequency_start + 11'd16
                               && frequency_cycle[1:0] == 2'd0 && frequency_last < frequency_count;
   assign accumulate_frequency = running && cycle >= frequency_start + 11'd7 && cycle < frequency_start + 11'd19
