@@ -46,6 +46,36 @@ REGISTER_MASKS = {
 }
 
 
+@dataclass(frozen=True)
+class Settings:
+    """What firmware sets before enable, as register writes."""
+
+    mode: int
+    doppler_class: int = 0
+    delay_class: int = 1
+    backoff: int = 0
+    loops: int = 0
+    nco_initial: int = 0
+    frame_threshold: int = 96
+    loop_gains: int = REGISTER_RESETS[LOOP_GAINS]
+
+    def writes(self):
+        return [
+            (MODE, self.mode),
+            (CLASS, self.doppler_class | (self.delay_class << 2)),
+            (FRONTEND_CONTROL, self.backoff),
+            (FRAME_CONTROL, self.frame_threshold),
+            (LOOP_CONTROL, self.loops),
+            (LOOP_GAINS, self.loop_gains),
+            (NCO_INITIAL, self.nco_initial & 0xFFFFFFFF),
+        ]
+
+
+def nco_word(frequency, mode):
+    """The NCO frequency word that removes a frequency offset in Hz."""
+    return int(round(frequency / MODES[mode].sample_rate * 2 ** 32)) & 0xFFFFFFFF
+
+
 @dataclass
 class OutputSymbol:
     symbol: int             # s, counted from the restart
@@ -192,7 +222,7 @@ class Demodulator:
         return [output]
 
 
-def run(mode, samples_i, samples_q, writes=(), events=()):
+def run(samples_i, samples_q, writes=(), events=()):
     """Run a whole stream from reset: register writes, enable, then the samples.
 
     events are (sample index, kind, address, data) as in the test cases. Kind

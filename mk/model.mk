@@ -1,0 +1,16 @@
+# Test cases written by the reference model
+
+CASES_DIR := tests/cases
+CASES_CHECK_DIR := build/model/cases
+
+.PHONY: cases check-cases
+
+cases:
+	$(PYTHON) model/cases.py --out $(CASES_DIR)
+
+# Rewrites every case into the build folder and fails on any difference,
+# including a missing or extra file.
+check-cases:
+	rm -rf $(CASES_CHECK_DIR)
+	$(PYTHON) model/cases.py --out $(CASES_CHECK_DIR)
+	diff -r -x README.rst $(CASES_DIR) $(CASES_CHECK_DIR)
