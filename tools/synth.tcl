@@ -1,8 +1,14 @@
 # Synthesis of demod for the slow corner
-# Words: output folder, then the RTL files in order.
+# Words: output folder, optionally WORD_WIDTH=N to override the top's
+# default, then the RTL files in order.
 
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
+set parameters {}
+if {[regexp {^WORD_WIDTH=\d+$} [lindex $sources 0]]} {
+  set parameters [list -parameter [lindex $sources 0]]
+  set sources [lrange $sources 1 end]
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 6
 
@@ -24,7 +30,7 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top demod {*}$sources
+read_rtl -top demod {*}$parameters {*}$sources
 link_design demod
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 

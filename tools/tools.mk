@@ -52,3 +52,29 @@ $(EQUIV)/pass: $(FLOW)/keys/equiv
 synth-units: $(FLOW)/synth/demod.v
 	$(call run_logged,gatesyn tools/unit_counts.tcl $(FLOW)/synth $(FLOW_RTL),synth_units)
 	@awk '/^=== /{unit=$$2} /[0-9] +[0-9.]+ cells$$/{printf "%-24s %8d cells %12.1f um2\n", unit, $$1, $$2}' $(FLOW)/synth/units.txt
+
+# Trial synthesis at each allowed word width: the flat count, and cells by
+# unit from a run that keeps every module
+SWEEP := $(FLOW)/sweep
+.PHONY: synth-sweep
+synth-sweep:
+	@for width in 16 18 20; do \
+	  mkdir -p $(SWEEP)/w$$width; \
+	  echo "flow: synthesis at WORD_WIDTH $$width"; \
+	  gatesyn $(SYNTH_SCRIPT) $(SWEEP)/w$$width WORD_WIDTH=$$width $(FLOW_RTL) > $(SWEEP)/w$$width/synth.log 2>&1 || exit 1; \
+	  gatesyn tools/unit_counts.tcl $(SWEEP)/w$$width WORD_WIDTH=$$width $(FLOW_RTL) > $(SWEEP)/w$$width/units.log 2>&1 || exit 1; \
+	  grep -E '^(cells|registers|area) ' $(SWEEP)/w$$width/synth.log; \
+	done
+
+# Each unit synthesized alone, for its own size and worst paths
+UNITS := sample_frontend gi_correlator input_ring fft_control carrier_store \
+  pilot_estimator frame_sync time_wiener freq_wiener channel_stats tracking_loops \
+  cordic equalizer carrier_out reg_port reg_file sequencer
+WORD_WIDTH ?= 18
+.PHONY: synth-alone
+synth-alone:
+	@mkdir -p $(FLOW)/alone
+	@for unit in $(UNITS); do \
+	  gatesyn tools/unit_synth.tcl $(FLOW)/alone $$unit $(WORD_WIDTH) $(FLOW_RTL) > $(FLOW)/alone/$$unit.log 2>&1 || exit 1; \
+	  printf '%-18s %s %s\n' $$unit "$$(grep -m1 '^cells' $(FLOW)/alone/$$unit.log)" "$$(grep -m1 '^worst slack' $(FLOW)/alone/$$unit.log)"; \
+	done

@@ -1,8 +1,13 @@
 # Cell counts by unit: the same synthesis with every module kept, for the count alone
-# Words: output folder, then the RTL files in order.
+# Words: output folder, optionally WORD_WIDTH=N, then the RTL files in order.
 
 set out [lindex $argv 0]
 set sources [lrange $argv 1 end]
+set parameters {}
+if {[regexp {^WORD_WIDTH=\d+$} [lindex $sources 0]]} {
+  set parameters [list -parameter [lindex $sources 0]]
+  set sources [lrange $sources 1 end]
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set_thread_count 6
 
@@ -17,7 +22,7 @@ set_register_policy keep
 set_keep_registers
 set_keep_hierarchy -all -across
 
-read_rtl -top demod {*}$sources
+read_rtl -top demod {*}$parameters {*}$sources
 link_design demod
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 synthesize
