@@ -67,3 +67,9 @@ picture: $(FLOW)/3_place.def
 
 # CI's flow part
 flow-ci: place check-floorplan equiv early
+
+# Setup slack of each stage of the butterfly and readout pipelines
+.PHONY: pipeline-slack
+pipeline-slack: $(FLOW)/3_place.def
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/pipeline_slack.tcl,pipeline_slack)
+	@grep '^stage:' $(FLOW)/logs/pipeline_slack.log
