@@ -8,7 +8,10 @@ module demod #(
   input  logic        reg_rst_n,
   input  logic        scan_mode,
   input  logic        scan_en,
+  // read only by the chains that the layout stitches
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [7:0]  scan_out,
 
   input  logic        smp_valid,
@@ -147,6 +150,7 @@ module demod #(
   logic        pilot_done;
   logic        time_done;
   logic        readout_done;
+  logic        history_clearing;
 
   reg_file u_reg_file (
     .clk                       (core_clk),
@@ -231,6 +235,7 @@ module demod #(
     .pilot_done             (pilot_done),
     .time_done              (time_done),
     .readout_done           (readout_done),
+    .history_clearing       (history_clearing),
     .run                    (run),
     .restart                (restart),
     .mode                   (mode),
@@ -323,7 +328,10 @@ module demod #(
   logic [1:0]  window_step;
   logic        timing_start;
   logic [10:0] timing_offset;
+  // The ring resolves window pairs itself, so no unit reads window_start
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] window_start;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0] timing_shift;
   logic        window_request;
   logic [9:0]  window_pair;
@@ -494,6 +502,21 @@ module demod #(
   logic [1:0]  pilot_write_mask;
   logic [63:0] pilot_read_data;
 
+  logic        pilot_pilot_enable;
+  logic        pilot_pilot_write;
+  logic [7:0]  pilot_pilot_address;
+  logic [63:0] pilot_pilot_write_data;
+  logic [1:0]  pilot_pilot_write_mask;
+  logic        pilot_time_enable;
+  logic [7:0]  pilot_time_address;
+
+  // pilot_estimator writes and time_wiener reads
+  assign pilot_enable = pilot_pilot_enable | pilot_time_enable;
+  assign pilot_write = pilot_pilot_write;
+  assign pilot_address = pilot_pilot_address | pilot_time_address;
+  assign pilot_write_data = pilot_pilot_write_data;
+  assign pilot_write_mask = pilot_pilot_write_mask;
+
   sram_256x64 u_pilot (
     .clk        (core_clk),
     .enable     (pilot_enable),
@@ -516,19 +539,25 @@ module demod #(
 
   logic        twiddle_fft_enable;
   logic [8:0]  twiddle_fft_address;
+  logic        twiddle_pilot_enable;
+  logic [8:0]  twiddle_pilot_address;
+  logic        twiddle_frame_enable;
+  logic [8:0]  twiddle_frame_address;
+  logic        taps_time_enable;
+  logic [8:0]  taps_time_address;
   logic        taps_freq_enable;
   logic [8:0]  taps_freq_address;
 
   // Every client drives zeros while it has no request. Only the register
   // file's loader writes these two memories.
-  assign twiddle_enable = twiddle_loader_enable | twiddle_fft_enable;
+  assign twiddle_enable = twiddle_loader_enable | twiddle_fft_enable | twiddle_pilot_enable | twiddle_frame_enable;
   assign twiddle_write = twiddle_loader_write;
-  assign twiddle_address = twiddle_loader_address | twiddle_fft_address;
+  assign twiddle_address = twiddle_loader_address | twiddle_fft_address | twiddle_pilot_address | twiddle_frame_address;
   assign twiddle_write_data = twiddle_loader_write_data;
 
-  assign taps_enable = taps_loader_enable | taps_freq_enable;
+  assign taps_enable = taps_loader_enable | taps_time_enable | taps_freq_enable;
   assign taps_write = taps_loader_write;
-  assign taps_address = taps_loader_address | taps_freq_address;
+  assign taps_address = taps_loader_address | taps_time_address | taps_freq_address;
   assign taps_write_data = taps_loader_write_data;
 
   sram_512x32 u_twiddle (
@@ -564,11 +593,32 @@ module demod #(
   logic [15:0]                  estimator_multiplier_freq_b_im;
   logic                         estimator_multiplier_freq_conjugate_b;
 
-  assign estimator_multiplier_a_re = estimator_multiplier_freq_a_re;
-  assign estimator_multiplier_a_im = estimator_multiplier_freq_a_im;
-  assign estimator_multiplier_b_re = estimator_multiplier_freq_b_re;
-  assign estimator_multiplier_b_im = estimator_multiplier_freq_b_im;
-  assign estimator_multiplier_conjugate_b = estimator_multiplier_freq_conjugate_b;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_frame_a_re;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_frame_a_im;
+  logic [15:0]                  estimator_multiplier_frame_b_re;
+  logic [15:0]                  estimator_multiplier_frame_b_im;
+  logic                         estimator_multiplier_frame_conjugate_b;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_pilot_a_re;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_pilot_a_im;
+  logic [15:0]                  estimator_multiplier_pilot_b_re;
+  logic [15:0]                  estimator_multiplier_pilot_b_im;
+  logic                         estimator_multiplier_pilot_conjugate_b;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_time_a_re;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_time_a_im;
+  logic [15:0]                  estimator_multiplier_time_b_re;
+  logic [15:0]                  estimator_multiplier_time_b_im;
+  logic                         estimator_multiplier_time_conjugate_b;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_stats_a_re;
+  logic [WORD_WIDTH-1:0]        estimator_multiplier_stats_a_im;
+  logic [15:0]                  estimator_multiplier_stats_b_re;
+  logic [15:0]                  estimator_multiplier_stats_b_im;
+  logic                         estimator_multiplier_stats_conjugate_b;
+
+  assign estimator_multiplier_a_re = estimator_multiplier_frame_a_re | estimator_multiplier_pilot_a_re | estimator_multiplier_time_a_re | estimator_multiplier_stats_a_re | estimator_multiplier_freq_a_re;
+  assign estimator_multiplier_a_im = estimator_multiplier_frame_a_im | estimator_multiplier_pilot_a_im | estimator_multiplier_time_a_im | estimator_multiplier_stats_a_im | estimator_multiplier_freq_a_im;
+  assign estimator_multiplier_b_re = estimator_multiplier_frame_b_re | estimator_multiplier_pilot_b_re | estimator_multiplier_time_b_re | estimator_multiplier_stats_b_re | estimator_multiplier_freq_b_re;
+  assign estimator_multiplier_b_im = estimator_multiplier_frame_b_im | estimator_multiplier_pilot_b_im | estimator_multiplier_time_b_im | estimator_multiplier_stats_b_im | estimator_multiplier_freq_b_im;
+  assign estimator_multiplier_conjugate_b = estimator_multiplier_frame_conjugate_b | estimator_multiplier_pilot_conjugate_b | estimator_multiplier_time_conjugate_b | estimator_multiplier_stats_conjugate_b | estimator_multiplier_freq_conjugate_b;
 
   cmul #(
     .A_WIDTH (WORD_WIDTH),
@@ -625,6 +675,18 @@ module demod #(
   );
 
   // Carrier store
+  logic        cs_pilot_read_enable;
+  logic [1:0]  cs_pilot_bank;
+  logic [8:0]  cs_pilot_address;
+  logic        cs_frame_read_enable;
+  logic [1:0]  cs_frame_bank;
+  logic [8:0]  cs_frame_address;
+  logic        cs_time_write_enable;
+  logic [1:0]  cs_time_write_bank;
+  logic [8:0]  cs_time_write_address;
+  logic [63:0] cs_time_write_data;
+  logic [1:0]  cs_time_write_mask;
+
   logic        cs_freq_read_enable;
   logic [1:0]  cs_freq_bank;
   logic [8:0]  cs_freq_address;
@@ -643,17 +705,17 @@ module demod #(
     .cs_fft_write_address       (cs_fft_write_address),
     .cs_fft_write_data          (cs_fft_write_data),
     .cs_fft_write_mask          (cs_fft_write_mask),
-    .cs_pilot_read_enable       (1'b0),
-    .cs_pilot_bank              (2'd0),
-    .cs_pilot_address           (9'd0),
+    .cs_pilot_read_enable       (cs_pilot_read_enable),
+    .cs_pilot_bank              (cs_pilot_bank),
+    .cs_pilot_address           (cs_pilot_address),
     .cs_pilot_write_enable      (1'b0),
     .cs_pilot_write_bank        (2'd0),
     .cs_pilot_write_address     (9'd0),
     .cs_pilot_write_data        (64'd0),
     .cs_pilot_write_mask        (2'd0),
-    .cs_frame_read_enable       (1'b0),
-    .cs_frame_bank              (2'd0),
-    .cs_frame_address           (9'd0),
+    .cs_frame_read_enable       (cs_frame_read_enable),
+    .cs_frame_bank              (cs_frame_bank),
+    .cs_frame_address           (cs_frame_address),
     .cs_frame_write_enable      (1'b0),
     .cs_frame_write_bank        (2'd0),
     .cs_frame_write_address     (9'd0),
@@ -662,11 +724,11 @@ module demod #(
     .cs_time_read_enable        (1'b0),
     .cs_time_bank               (2'd0),
     .cs_time_address            (9'd0),
-    .cs_time_write_enable       (1'b0),
-    .cs_time_write_bank         (2'd0),
-    .cs_time_write_address      (9'd0),
-    .cs_time_write_data         (64'd0),
-    .cs_time_write_mask         (2'd0),
+    .cs_time_write_enable       (cs_time_write_enable),
+    .cs_time_write_bank         (cs_time_write_bank),
+    .cs_time_write_address      (cs_time_write_address),
+    .cs_time_write_data         (cs_time_write_data),
+    .cs_time_write_mask         (cs_time_write_mask),
     .cs_freq_read_enable        (cs_freq_read_enable),
     .cs_freq_bank               (cs_freq_bank),
     .cs_freq_address            (cs_freq_address),
@@ -795,34 +857,254 @@ module demod #(
     .readout_done     (readout_done)
   );
 
-  // Units not yet in place: their outputs are held inactive and their
-  // inputs left open.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
+  // Phases 2 and 3: frame, pilots, time filter, statistics and loops
+  logic                frame_done;
+  logic [2:0]          symbol_row;
+  logic [1:0]          history_window;
+  logic [2:0]          history_phase;
+  logic                frequency_ready;
+  logic signed [39:0]  frequency_sum_re;
+  logic signed [39:0]  frequency_sum_im;
+  logic                stats_pilots;
+  logic [31:0]         pilot_newest;
+  logic [31:0]         pilot_older;
+  logic                stats_grid;
+  logic                grid_first;
+  logic [31:0]         grid_estimate;
+  logic                sweep_done;
+  logic                stats_ready;
+  logic signed [39:0]  doppler_sum_re;
+  logic signed [39:0]  doppler_sum_im;
+  logic signed [39:0]  delay_sum_re;
+  logic signed [39:0]  delay_sum_im;
 
-  assign unused_inputs = ^{window_start, scan_in, register_request, register_write, register_address, register_write_data, pilot_start, time_start, slot_previous, doppler_class, pilot_read_data};
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] frame_sync_register_read_data;
+  logic [31:0] channel_stats_register_read_data;
+  logic [31:0] tracking_loops_register_read_data;
 
+  assign register_read_data = frame_sync_register_read_data | channel_stats_register_read_data | tracking_loops_register_read_data;
+
+  // Shared CORDIC, used by pilot_estimator and tracking_loops in turn
+  logic               cordic_pilot_start;
+  logic               cordic_pilot_vectoring;
+  logic [39:0]        cordic_pilot_x;
+  logic [39:0]        cordic_pilot_y;
+  logic [15:0]        cordic_pilot_angle;
+  logic               cordic_loops_start;
+  logic               cordic_loops_vectoring;
+  logic [39:0]        cordic_loops_x;
+  logic [39:0]        cordic_loops_y;
+  logic [15:0]        cordic_loops_angle;
+  logic               cordic_done;
+  logic signed [15:0] cordic_x_out;
+  logic signed [15:0] cordic_y_out;
+  logic [16:0]        cordic_magnitude;
+  logic [15:0]        cordic_angle_out;
+  logic [4:0]         cordic_shift_out;
+
+  cordic u_cordic (
+    .clk       (estimator_clk),
+    .rst_n     (core_reset_n),
+    .start     (cordic_pilot_start | cordic_loops_start),
+    .vectoring (cordic_pilot_vectoring | cordic_loops_vectoring),
+    .x_in      (cordic_pilot_x | cordic_loops_x),
+    .y_in      (cordic_pilot_y | cordic_loops_y),
+    .angle_in  (cordic_pilot_angle | cordic_loops_angle),
+    .done      (cordic_done),
+    .x_out     (cordic_x_out),
+    .y_out     (cordic_y_out),
+    .magnitude (cordic_magnitude),
+    .angle_out (cordic_angle_out),
+    .shift_out (cordic_shift_out)
+  );
+
+  frame_sync #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_frame_sync (
+    .clk                                    (estimator_clk),
+    .rst_n                                  (core_reset_n),
+    .mode                                   (mode),
+    .restart                                (restart),
+    .pilot_start                            (pilot_start),
+    .slot_new                               (slot_new),
+    .cs_frame_read_enable                   (cs_frame_read_enable),
+    .cs_frame_bank                          (cs_frame_bank),
+    .cs_frame_address                       (cs_frame_address),
+    .cs_read_data                           (cs_read_data),
+    .twiddle_frame_enable                   (twiddle_frame_enable),
+    .twiddle_frame_address                  (twiddle_frame_address),
+    .twiddle_read_data                      (twiddle_read_data),
+    .estimator_multiplier_frame_a_re        (estimator_multiplier_frame_a_re),
+    .estimator_multiplier_frame_a_im        (estimator_multiplier_frame_a_im),
+    .estimator_multiplier_frame_b_re        (estimator_multiplier_frame_b_re),
+    .estimator_multiplier_frame_b_im        (estimator_multiplier_frame_b_im),
+    .estimator_multiplier_frame_conjugate_b (estimator_multiplier_frame_conjugate_b),
+    .estimator_multiplier_p_re              (estimator_multiplier_p_re),
+    .estimator_multiplier_p_im              (estimator_multiplier_p_im),
+    .register_request                       (register_request),
+    .register_write                         (register_write),
+    .register_address                       (register_address),
+    .register_write_data                    (register_write_data),
+    .frame_sync_register_read_data          (frame_sync_register_read_data),
+    .frame_done                             (frame_done),
+    .frame_locked                           (frame_locked),
+    .symbol_in_frame                        (symbol_in_frame),
+    .symbol_row                             (symbol_row)
+  );
+
+  pilot_estimator #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_pilot_estimator (
+    .clk                                    (estimator_clk),
+    .rst_n                                  (core_reset_n),
+    .mode                                   (mode),
+    .restart                                (restart),
+    .frame_done                             (frame_done),
+    .frame_locked                           (frame_locked),
+    .symbol_in_frame                        (symbol_in_frame),
+    .symbol_row                             (symbol_row),
+    .slot_new                               (slot_new),
+    .slot_previous                          (slot_previous),
+    .cs_pilot_read_enable                   (cs_pilot_read_enable),
+    .cs_pilot_bank                          (cs_pilot_bank),
+    .cs_pilot_address                       (cs_pilot_address),
+    .cs_read_data                           (cs_read_data),
+    .twiddle_pilot_enable                   (twiddle_pilot_enable),
+    .twiddle_pilot_address                  (twiddle_pilot_address),
+    .twiddle_read_data                      (twiddle_read_data),
+    .estimator_multiplier_pilot_a_re        (estimator_multiplier_pilot_a_re),
+    .estimator_multiplier_pilot_a_im        (estimator_multiplier_pilot_a_im),
+    .estimator_multiplier_pilot_b_re        (estimator_multiplier_pilot_b_re),
+    .estimator_multiplier_pilot_b_im        (estimator_multiplier_pilot_b_im),
+    .estimator_multiplier_pilot_conjugate_b (estimator_multiplier_pilot_conjugate_b),
+    .estimator_multiplier_p_re              (estimator_multiplier_p_re),
+    .estimator_multiplier_p_im              (estimator_multiplier_p_im),
+    .cordic_pilot_start                     (cordic_pilot_start),
+    .cordic_pilot_vectoring                 (cordic_pilot_vectoring),
+    .cordic_pilot_x                         (cordic_pilot_x),
+    .cordic_pilot_y                         (cordic_pilot_y),
+    .cordic_pilot_angle                     (cordic_pilot_angle),
+    .cordic_x_out                           (cordic_x_out),
+    .cordic_y_out                           (cordic_y_out),
+    .pilot_pilot_enable                     (pilot_pilot_enable),
+    .pilot_pilot_write                      (pilot_pilot_write),
+    .pilot_pilot_address                    (pilot_pilot_address),
+    .pilot_pilot_write_data                 (pilot_pilot_write_data),
+    .pilot_pilot_write_mask                 (pilot_pilot_write_mask),
+    .history_clearing                       (history_clearing),
+    .history_window                         (history_window),
+    .history_phase                          (history_phase),
+    .frequency_ready                        (frequency_ready),
+    .frequency_sum_re                       (frequency_sum_re),
+    .frequency_sum_im                       (frequency_sum_im)
+  );
+
+  time_wiener #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_time_wiener (
+    .clk                                   (estimator_clk),
+    .rst_n                                 (core_reset_n),
+    .mode                                  (mode),
+    .restart                               (restart),
+    .time_start                            (time_start),
+    .doppler_class                         (doppler_class),
+    .symbol_row                            (symbol_row),
+    .history_window                        (history_window),
+    .history_phase                         (history_phase),
+    .pilot_time_enable                     (pilot_time_enable),
+    .pilot_time_address                    (pilot_time_address),
+    .pilot_read_data                       (pilot_read_data),
+    .taps_time_enable                      (taps_time_enable),
+    .taps_time_address                     (taps_time_address),
+    .taps_read_data                        (taps_read_data),
+    .estimator_multiplier_time_a_re        (estimator_multiplier_time_a_re),
+    .estimator_multiplier_time_a_im        (estimator_multiplier_time_a_im),
+    .estimator_multiplier_time_b_re        (estimator_multiplier_time_b_re),
+    .estimator_multiplier_time_b_im        (estimator_multiplier_time_b_im),
+    .estimator_multiplier_time_conjugate_b (estimator_multiplier_time_conjugate_b),
+    .estimator_multiplier_p_re             (estimator_multiplier_p_re),
+    .estimator_multiplier_p_im             (estimator_multiplier_p_im),
+    .cs_time_write_enable                  (cs_time_write_enable),
+    .cs_time_write_bank                    (cs_time_write_bank),
+    .cs_time_write_address                 (cs_time_write_address),
+    .cs_time_write_data                    (cs_time_write_data),
+    .cs_time_write_mask                    (cs_time_write_mask),
+    .stats_pilots                          (stats_pilots),
+    .pilot_newest                          (pilot_newest),
+    .pilot_older                           (pilot_older),
+    .stats_grid                            (stats_grid),
+    .grid_first                            (grid_first),
+    .grid_estimate                         (grid_estimate),
+    .sweep_done                            (sweep_done)
+  );
+
+  channel_stats #(
+    .WORD_WIDTH (WORD_WIDTH)
+  ) u_channel_stats (
+    .clk                                    (estimator_clk),
+    .rst_n                                  (core_reset_n),
+    .restart                                (restart),
+    .time_start                             (time_start),
+    .stats_pilots                           (stats_pilots),
+    .pilot_newest                           (pilot_newest),
+    .pilot_older                            (pilot_older),
+    .stats_grid                             (stats_grid),
+    .grid_first                             (grid_first),
+    .grid_estimate                          (grid_estimate),
+    .sweep_done                             (sweep_done),
+    .estimator_multiplier_stats_a_re        (estimator_multiplier_stats_a_re),
+    .estimator_multiplier_stats_a_im        (estimator_multiplier_stats_a_im),
+    .estimator_multiplier_stats_b_re        (estimator_multiplier_stats_b_re),
+    .estimator_multiplier_stats_b_im        (estimator_multiplier_stats_b_im),
+    .estimator_multiplier_stats_conjugate_b (estimator_multiplier_stats_conjugate_b),
+    .estimator_multiplier_p_re              (estimator_multiplier_p_re),
+    .estimator_multiplier_p_im              (estimator_multiplier_p_im),
+    .register_request                       (register_request),
+    .register_write                         (register_write),
+    .register_address                       (register_address),
+    .channel_stats_register_read_data       (channel_stats_register_read_data),
+    .stats_ready                            (stats_ready),
+    .doppler_sum_re                         (doppler_sum_re),
+    .doppler_sum_im                         (doppler_sum_im),
+    .delay_sum_re                           (delay_sum_re),
+    .delay_sum_im                           (delay_sum_im)
+  );
+
+  tracking_loops u_tracking_loops (
+    .clk                               (estimator_clk),
+    .rst_n                             (core_reset_n),
+    .mode                              (mode),
+    .restart                           (restart),
+    .frequency_ready                   (frequency_ready),
+    .frequency_sum_re                  (frequency_sum_re),
+    .frequency_sum_im                  (frequency_sum_im),
+    .stats_ready                       (stats_ready),
+    .doppler_sum_re                    (doppler_sum_re),
+    .doppler_sum_im                    (doppler_sum_im),
+    .delay_sum_re                      (delay_sum_re),
+    .delay_sum_im                      (delay_sum_im),
+    .cordic_loops_start                (cordic_loops_start),
+    .cordic_loops_vectoring            (cordic_loops_vectoring),
+    .cordic_loops_x                    (cordic_loops_x),
+    .cordic_loops_y                    (cordic_loops_y),
+    .cordic_loops_angle                (cordic_loops_angle),
+    .cordic_done                       (cordic_done),
+    .cordic_magnitude                  (cordic_magnitude),
+    .cordic_angle_out                  (cordic_angle_out),
+    .cordic_shift_out                  (cordic_shift_out),
+    .register_request                  (register_request),
+    .register_write                    (register_write),
+    .register_address                  (register_address),
+    .register_write_data               (register_write_data),
+    .tracking_loops_register_read_data (tracking_loops_register_read_data),
+    .loop_update                       (loop_update),
+    .nco_frequency                     (nco_frequency),
+    .window_step                       (window_step),
+    .pilot_done                        (pilot_done),
+    .time_done                         (time_done)
+  );
+
+  // The scan chains are stitched in the layout, which also drives scan_out
   assign scan_out = 8'd0;
-
-  assign register_read_data = 32'd0;
-
-  assign frame_locked = 1'b0;
-  assign nco_frequency = 32'd0;
-  assign loop_update = 1'b0;
-  assign window_step = 2'd0;
-
-  assign symbol_in_frame = 6'd0;
-  assign pilot_done = 1'b0;
-  assign time_done = 1'b0;
-
-
-
-  assign pilot_enable = 1'b0;
-  assign pilot_write = 1'b0;
-  assign pilot_address = 8'd0;
-  assign pilot_write_data = 64'd0;
-  assign pilot_write_mask = 2'd0;
-
 
 endmodule

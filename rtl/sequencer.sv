@@ -25,6 +25,7 @@ module sequencer #(
   input  logic       pilot_done,
   input  logic       time_done,
   input  logic       readout_done,
+  input  logic       history_clearing,
 
   output logic       run,
   output logic       restart,
@@ -62,11 +63,11 @@ module sequencer #(
   // s + P to the edge that raises car_valid for the first carrier of s
   function automatic logic [14:0] symbol_latency(input logic [2:0] mode_code);
     case (mode_code)
-      3'(MODE_A): symbol_latency = 15'd14000;
-      3'(MODE_B): symbol_latency = 15'd8300;
-      3'(MODE_C): symbol_latency = 15'd12400;
+      3'(MODE_A): symbol_latency = 15'd13800;
+      3'(MODE_B): symbol_latency = 15'd8500;
+      3'(MODE_C): symbol_latency = 15'd12600;
       3'(MODE_D): symbol_latency = 15'd6900;
-      default: symbol_latency = 15'd7000;
+      default: symbol_latency = 15'd6800;
     endcase
   endfunction
 
@@ -320,19 +321,6 @@ module sequencer #(
   // Clock gates
   logic around_restart;
   logic always_open;
-  logic [8:0] clear_count;
-
-  // pilot_estimator clears the pilot history in the 256 cycles after a
-  // restart, so its group stays open that long whatever the schedule does
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      clear_count <= 9'd0;
-    end else if (restart) begin
-      clear_count <= 9'd259;
-    end else if (clear_count != 9'd0) begin
-      clear_count <= clear_count - 9'd1;
-    end
-  end
 
   assign around_restart = (state_next == STATE_PREPARE) | (state_next == STATE_RESTART);
   assign always_open = around_restart | register_active;
@@ -350,7 +338,9 @@ module sequencer #(
       frontend_clock_enable <= always_open | (state_next == STATE_RUN) | run | take | fft_pending | fft_active;
       fft_clock_enable <= always_open | take | fft_pending | (fft_active & ~fft_done);
       store_clock_enable <= always_open | take | fft_pending | fft_active | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
-      estimator_clock_enable <= always_open | restart | (clear_count != 9'd0) | (fft_active & fft_done) | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
+      // pilot_estimator clears the pilot history after every reset and
+      // restart, and its clock must run until the clear is over
+      estimator_clock_enable <= always_open | restart | history_clearing | (fft_active & fft_done) | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
       readout_clock_enable <= always_open | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
     end
   end

@@ -175,8 +175,9 @@ readout     freq_wiener, equalizer, carrier_out      phase 4
 The front-end group keeps its clock for the cycle after ``run`` falls, so that
 smp_ready, a register that follows ``run``, falls with it. The estimator group
 stays open through phase 4 because the frequency filter
-shares the estimator's multiplier. It is also open for 260 cycles after every
-restart, in which ``pilot_estimator`` clears the pilot history.
+shares the estimator's multiplier. It is also open while ``pilot_estimator``
+reports ``history_clearing``, the 256 cycles after every reset and restart in
+which it clears the pilot history.
 
 Verification and status
 ^^^^^^^^^^^^^^^^^^^^^^^

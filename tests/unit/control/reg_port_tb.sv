@@ -225,6 +225,7 @@ module reg_port_tb;
     .pilot_done             (1'b0),
     .time_done              (1'b0),
     .readout_done           (1'b0),
+    .history_clearing       (1'b0),
     .run                    (run),
     .restart                (restart),
     .mode                   (mode),

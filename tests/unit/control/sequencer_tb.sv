@@ -17,11 +17,11 @@ module sequencer_tb;
   // L_mode of the interface document
   function automatic int latency(input int mode_code);
     case (mode_code)
-      0: return 14000;
-      1: return 8300;
-      2: return 12400;
+      0: return 13800;
+      1: return 8500;
+      2: return 12600;
       3: return 6900;
-      default: return 7000;
+      default: return 6800;
     endcase
   endfunction
 
@@ -67,6 +67,7 @@ module sequencer_tb;
   logic       pilot_done = 1'b0;
   logic       time_done = 1'b0;
   logic       readout_done = 1'b0;
+  logic       history_clearing;
 
   logic       run;
   logic       restart;
@@ -115,6 +116,7 @@ module sequencer_tb;
     .pilot_done             (pilot_done),
     .time_done              (time_done),
     .readout_done           (readout_done),
+    .history_clearing       (history_clearing),
     .run                    (run),
     .restart                (restart),
     .mode                   (mode),
@@ -153,6 +155,29 @@ module sequencer_tb;
       $display("FAIL at cycle %0d: %s", cycle, what);
     end
   endtask
+
+  // History clear of 256 cycles after reset and restart, counted on the
+  // estimator's gated clock as the unit counts it
+  logic estimator_clk;
+  logic estimator_gate_open;
+  int   clear_left = 256;
+
+  always_latch begin
+    if (!clk) begin
+      estimator_gate_open = estimator_clock_enable;
+    end
+  end
+
+  assign estimator_clk = clk & estimator_gate_open;
+  assign history_clearing = clear_left != 0;
+
+  always @(posedge estimator_clk) begin
+    if (restart) begin
+      clear_left <= 256;
+    end else if (clear_left != 0) begin
+      clear_left <= clear_left - 1;
+    end
+  end
 
   // Cycle count and scripted units
   int cycle = 0;
@@ -387,6 +412,9 @@ module sequencer_tb;
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
     check(idle && !run && !restart, "idle after reset");
+    wait (!history_clearing);
+    repeat (3) @(posedge clk);
+    check(!history_clearing && clear_left == 0, "history clear after reset ran on the gated clock");
 
     // Register access while idle opens every gate for its span
     @(negedge clk);
@@ -458,6 +486,11 @@ module sequencer_tb;
     wait (restart);
     @(posedge clk);
     check(mode == 3'd3, "mode D taken at the restart");
+    #1;
+    check(history_clearing && clear_left >= 255, "history clear restarted");
+    repeat (258) @(posedge clk);
+    #1;
+    check(!history_clearing, "history clear over 256 cycles after the restart");
     acquired <= 1'b1;
     symbol_ends(18, -1);
     repeat (latency(3) + 100) @(posedge clk);
