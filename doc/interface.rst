@@ -92,26 +92,29 @@ with car_ready high. P is the pilot period of the mode. L_mode is a constant of
 each mode: it is the same for every symbol sent, whatever the data, the stalls
 on earlier symbols or an overrun. A stall of car_ready delays the transfers of
 that symbol only. With car_ready high, the last carrier of s is presented
-L_mode + 12 (C - 1) cycles after the last sample of s + P, at most 16,736
+L_mode + 12 (C - 1) cycles after the last sample of s + P, at most 16,536
 cycles (mode A) against the specification's 20,000.
 
 ==== ======= ===== ========================= =========================
 mode L_mode  C     stall limit at 48 cycles  stall limit at the real
                    a sample                  sample rate
 ==== ======= ===== ========================= =========================
-A    14,000  229   44,700                    3,049,900
-B    8,300   207   50,600                    3,055,800
-C    12,400  139   28,100                    2,094,200
+A    13,800  229   44,900                    3,050,100
+B    8,500   207   50,400                    3,055,600
+C    12,600  139   27,900                    2,094,000
 D    6,900   89    30,400                    1,908,700
-E    7,000   213   13,400                    277,900
+E    6,800   213   13,600                    278,100
 ==== ======= ===== ========================= =========================
 
-The L_mode figures are first estimates: the FFT's phase 1 count of the
-specification (FFT, Phase 1 count), about 600 cycles for phase 2, eight cycles
-a grid carrier for phase 3, the fixed delays of the front end (22 cycles) and
-of the readout (37 cycles), and about 300 cycles of margin. They are refined
-once they are measured in RTL simulation, and the measured table replaces them
-as the one the testbench checks.
+L_mode is the sum of the fixed delays of the front end (22 cycles), of the
+schedule's phases 1 to 3 as the FFT and estimator sections of the
+specification give them, and of the readout (37 cycles), with about 300 cycles
+of margin. In mode B, for example, the phases take 2 + 6,457 + 2 + 819 + 2 +
+890 cycles, and with the fixed delays the readout could start 8,234 cycles
+after the last sample; L_B = 8,500 leaves 266 cycles in hand. The margin lets
+a phase grow a little without a change of L_mode. These figures were measured
+in RTL simulation of modes A, B, C and E (the testbench's runs ``mode_a`` to
+``mode_e``), and the testbench checks them.
 
 The readout of symbol s must end before the last sample of symbol s + P + 1
 has been taken. The stall limit is the number of cycles for which car_ready
