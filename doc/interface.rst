@@ -357,13 +357,14 @@ Estimator and loop registers
 ========= ================= ===== ==================== ====== ===== ==========================================
 address   register          bits  field                access reset meaning
 ========= ================= ===== ==================== ====== ===== ==========================================
-0x030     FRAME_CONTROL     9:0   threshold            RW     128   frame test threshold T
+0x030     FRAME_CONTROL     9:0   threshold            RW     112   frame test threshold T
 0x031     FRAME_STATUS      0     locked               RO     0     frame position known
                             13:8  symbol               RO     0     l of the last symbol
-                            23:16 misses               RO     0     failed frame tests at l = 0, saturating
-0x032     FRAME_METRIC      16:0  magnitude            RO     0     M of the last frame step
-                            28:24 shift                RO     0     its normalizing shift
-0x033     FRAME_ENERGY      31:0  energy               RO     0     round_sat(E >> 8, 32), unsigned
+                            23:16 misses               RO     0     failed frame tests at l = 0 after
+                                                                    confirmation, saturating
+0x032     FRAME_METRIC      31:0  coherent             RO     0     round_sat(A(S_1) + A(S_2) + A(S_3), 8, 32),
+                                                                    unsigned
+0x033     FRAME_ENERGY      31:0  energy               RO     0     round_sat(sum A(D), 8, 32), unsigned
 0x034     LOOP_CONTROL      0     frc_enable           RW     0     frequency-reference loop on
                             1     frequency_enable     RW     0     pilot frequency loop on
                             2     timing_enable        RW     0     timing loop on
@@ -374,14 +375,13 @@ address   register          bits  field                access reset meaning
 0x037     NCO_FREQUENCY     31:0  frequency            RO     0     present NCO frequency word
 0x038     FREQUENCY_ERROR   15:0  frc_error            RO     0     last frequency-reference angle
                             31:16 pilot_error          RO     0     last Doppler-sum angle
-0x039     TIMING_STATUS     15:0  error                RO     0     timing error of the last update, >> 8,
-                                                                    saturated to 16 bits
+0x039     TIMING_STATUS     15:0  error                RO     0     round_sat(e, 8, 16) of the last update
                             27:16 window_shift         RO     0     sum of window steps since the restart
 0x03A     DOPPLER_STAT      16:0  magnitude            RO     0     magnitude of the Doppler sum
                             28:24 shift                RO     0     its normalizing shift
 0x03B     DELAY_STAT        16:0  magnitude            RO     0     magnitude of the delay sum
                             28:24 shift                RO     0     its normalizing shift
-0x03C     POWER_STAT        31:0  power                RO     0     round_sat(power sum >> 8, 32), unsigned
+0x03C     POWER_STAT        31:0  power                RO     0     round_sat(power sum, 8, 32), unsigned
 0x03D     STAT_COUNT        15:0  count                RO     0     phase-3 runs since the restart, wrapping
 ========= ================= ===== ==================== ====== ===== ==========================================
 
