@@ -50,15 +50,15 @@ class Case:
     reset_after: Segment = None
 
 
-def latency_table():
+def latency_table(path=INTERFACE):
     """L_mode of each mode, read from the latency table of the interface document."""
-    with open(INTERFACE) as handle:
+    with open(path) as handle:
         text = handle.read()
     table = {}
     for name, value in re.findall(r"^([A-E])\s+([0-9,]+)\s+[0-9]+\s", text, re.MULTILINE):
         table[name] = int(value.replace(",", ""))
     if sorted(table) != list("ABCDE"):
-        sys.exit(f"no latency table for every mode in {INTERFACE}")
+        sys.exit(f"no latency table for every mode in {path}")
     return table
 
 
@@ -174,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*", help="case names to write")
+    parser.add_argument("--interface", default=INTERFACE,
+                        help="interface document that holds the latency table")
     arguments = parser.parse_args()
 
     chosen = [case for case in CASES if not arguments.only or case.name in arguments.only]
@@ -186,7 +188,7 @@ def main():
             if os.path.isdir(path):
                 shutil.rmtree(path)
 
-    latency = latency_table()
+    latency = latency_table(arguments.interface)
     jobs = [(case, os.path.join(arguments.out, case.name), latency) for case in chosen]
     with Pool(PROCESSES) as pool:
         for name in pool.imap(write_case, jobs):
