@@ -286,7 +286,7 @@ module input_ring (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(timing_start && commit));
       assert (!(loop_update && window_step == 2'b10));

@@ -168,7 +168,7 @@ module rotator (
 
   // A new sample never arrives while one is in work, because the west port
   // keeps 48 cycles between samples.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(start && (busy || rounding)));
     end
