@@ -73,3 +73,18 @@ Each client of the carrier store drives ``cs_<client>_read_enable``,
 write, all zero while it has no request. The clients are ``fft``, ``pilot``,
 ``frame``, ``time``, ``freq`` and ``equalizer``. A client that only reads has
 its write inputs tied to zero at the top level.
+
+Register bus and phase contract
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register file drives a core-side register bus (``register_request``,
+``register_write``, ``register_address``, ``register_write_data``). A unit
+that decodes its own registers returns ``<unit>_register_read_data``, held from
+the cycle after the request and sampled three cycles after it, and zero for an
+address that is not its own. The front end's fields are kept in the register
+file and reach the front end as plain signals.
+
+A unit raises its ``done`` only when nothing of its phase is in flight and
+every bus it drives is back at zero, because the sequencer closes the unit's
+clock gate right after. ``history_clearing`` from ``pilot_estimator`` keeps the
+estimator's gate open while the pilot history is cleared after a restart.
