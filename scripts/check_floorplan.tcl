@@ -167,11 +167,14 @@ set on_chain {}
 set lengths {}
 
 # The next flop or latch on a chain, or the tail pin, searched through the
-# buffers and inverter pairs that repair may have put on a link
+# buffers and inverter pairs that repair may have put on a link. Repair can
+# string six or more buffers on one link, so the search goes as deep as the
+# buffer tree does, and a net is visited once.
 proc next_link {net tail} {
   global scan_masters lockup_latch
   set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+  set seen [dict create $net 1]
+  while {[llength $nets]} {
     set further {}
     foreach net $nets {
       if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $tail] >= 0} { return [list tail $net] }
@@ -181,8 +184,13 @@ proc next_link {net tail} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {($pin eq "SCD" && $master in $scan_masters) || ($pin eq "D" && $master eq $lockup_latch)} { return [list $inst $net] }
-        if {[string match "sg13g2_buf_*" $master]} { lappend further [[$inst findITerm X] getNet] }
-        if {[string match "sg13g2_inv_*" $master]} { lappend further [[$inst findITerm Y] getNet] }
+        set output ""
+        if {[string match "sg13g2_buf_*" $master]} { set output [[$inst findITerm X] getNet] }
+        if {[string match "sg13g2_inv_*" $master]} { set output [[$inst findITerm Y] getNet] }
+        if {$output ne "" && $output ne "NULL" && ![dict exists $seen $output]} {
+          dict set seen $output 1
+          lappend further $output
+        }
       }
     }
     set nets $further
