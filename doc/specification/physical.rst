@@ -41,19 +41,27 @@ times the height. The keep-outs barely move with the outline, so the flow
 solves height and width in a few rounds and snaps them to the row and site
 grid. Lane A takes 57.3% of the lane height, because it carries more logic.
 
-For the architecture's estimate of 0.56 mm2 of standard cells, this gives:
+The first synthesis of the complete top (run place-2, commit de8d633,
+WORD_WIDTH 18) has 1.10 mm2 of standard cells with scan flops, twice the
+architecture's estimate of 0.56 mm2, and gives this outline:
 
 ======================================= ==================
 figure                                  value
 ======================================= ==================
-core                                    1,843.20 x 1,152.90 um
+core                                    2,234.40 x 1,398.60 um
 memories                                1,003,132 um2
-keep-outs (outside the memories)        83,042 um2
-free area                               1,038,851 um2
-utilization                             53.9%
-lane A, lane B                          219.24 um, 164.52 um
-spine                                   274.24 um
+keep-outs (outside the memories)        83,043 um2
+standard cells with scan flops          1,097,848 um2
+free area                               2,038,857 um2
+utilization                             53.8%
+lane A, lane B                          359.10 um, 270.36 um
+spine                                   665.44 um
 ======================================= ==================
+
+After placement and repair the utilization is 56.1% overall, 56.5% in lane A,
+57.9% in lane B and 53.5% in the spine and pockets, so the two lanes fill
+alike with the 57.3% share. The spine is wider than the 260 um of the first
+estimate, because the memory slots keep their width while the core grows.
 
 The outline is solved again from every synthesis, so these figures move with
 the netlist. The core sits 3.84 um (8 sites) inside the die in x and 3.78 um
@@ -130,6 +138,44 @@ Routing
 Signals are routed on Metal2 to Metal5, and clocks on Metal3 to Metal5. Metal1
 carries the rails and the cells' own pins.
 
+Timing at placement
+^^^^^^^^^^^^^^^^^^^
+
+Placement is timed at the slow corner (1.08 V, 125 C) with every flop a scan
+flop, the five clock gates of the RTL, 5% early and late derates on cells and
+nets, 0.26 ns of setup uncertainty, parasitics estimated from the placement
+and ideal clocks. On the full design (run place-2, commit de8d633) setup is
+met with +0.956 ns and no negative slack anywhere. Hold reads -0.701 ns, on
+the data inputs of the memories, which the early memory clock branch is there
+to cover once the tree is built.
+
+The specification keeps 0.3 ns of setup slack on every stage of the butterfly
+and readout pipelines. ``make pipeline-slack`` reports the worst slack into
+each stage's registers, or into the memory pins for the write and the port
+pins for the output register:
+
+=================== ============================ ========= ========
+pipeline            stage                        endpoints slack
+=================== ============================ ========= ========
+butterfly, readout  read and capture             192       +1.010
+butterfly, readout  select (bank select)         64        +4.694
+butterfly           partial products             182       +1.195
+butterfly           multiplier sum               42        +0.956
+butterfly           add, subtract and narrowing  192       +1.392
+butterfly           write                        417       +4.521
+readout             multiplier stage 1           136       +1.146
+readout             multiplier stage 2           46        +1.084
+readout             narrowing                    138       +2.175
+readout             output register              68        +2.648
+=================== ============================ ========= ========
+
+Slacks are in ns. The two pipelines share the capture registers and the bank
+select. The capture and write figures will move by about 0.8 ns once the
+memory clocks lead their registers: the capture stage gains it and the write
+and address paths into the memories lose it. Every stage keeps more than the
+0.3 ns after that shift, but the figures must be taken again on the routed
+layout with propagated clocks.
+
 Simulation models
 ^^^^^^^^^^^^^^^^^
 
@@ -160,6 +206,7 @@ layout and holds it to these targets:
   and nothing is drawn on TopMetal2;
 * eight chains run from scan_in to scan_out through every scan flop, their
   lengths differ by no more than the lockup latches, and none ends on a
-  synchronizer's first stage.
+  synchronizer's first stage. A link is followed through any buffers and
+  inverters that repair put on it, however many.
 
 It prints utilization overall and per lane, and the chain lengths.
