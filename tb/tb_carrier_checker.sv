@@ -166,10 +166,10 @@ module tb_carrier_checker #(
       return;
     end
     if (latency_expected != 0 && latency != latency_expected) begin
-      fail($sformatf("symbol %0d left %0d cycles after sample %0d, L_mode is %0d", symbol,
+      fail($sformatf("symbol %0d presented %0d cycles after sample %0d, L_mode is %0d", symbol,
                      latency, release_sample[symbol], latency_expected));
     end else if (latency_seen != 0 && latency != latency_seen) begin
-      fail($sformatf("symbol %0d left %0d cycles after sample %0d, earlier symbols %0d",
+      fail($sformatf("symbol %0d presented %0d cycles after sample %0d, earlier symbols %0d",
                      symbol, latency, release_sample[symbol], latency_seen));
     end
     if (latency_seen == 0) begin

@@ -1,0 +1,207 @@
+Verification
+~~~~~~~~~~~~
+
+The top-level testbench, ``demod_tb``, checks ``demod`` at its ports against
+the reference model. It was written from this specification and the interface
+document, not from the RTL. Each run sets the block up through the register
+port from one folder of test cases, sends that folder's samples on the west
+port and compares every carrier on the east port with the model's, bit for
+bit. The same bench runs on the RTL and on the netlists, and it never looks
+inside ``dut``.
+
+Bench structure
+^^^^^^^^^^^^^^^
+
+==================== ======================================================
+module               job
+==================== ======================================================
+demod_tb             clocks, resets, case loading, set-up and the runs
+tb_host_driver       host side of the four-phase handshake on reg_clk
+tb_sample_driver     one sample every info[6] core_clk cycles on the west port
+tb_carrier_checker   car_ready, carrier comparison, L_mode and port rules
+tb_pkg               error count and messages shared by the modules
+==================== ======================================================
+
+core_clk takes its period from ``+period_ns`` (8.695 ns unless given), split
+on the 1 ps grid so that both halves are exact. reg_clk has a 20 ns period and
+starts 3.217 ns after time zero, so its edges drift against core_clk's. The
+bench drives every input 1 ns after a core_clk edge or 2 ns after a reg_clk
+edge, inside the port budgets, and samples every output at the rising edge of
+its clock. scan_mode, scan_en and scan_in are held at 0.
+
+A run sets the block up as the interface document gives it (Mode change): the
+register writes of setup.hex in order, the twiddle image and the tap image
+through COEF_ADDR and COEF_DATA, IRQ_ENABLE, then ``CONTROL.enable``. The
+samples are then sent exactly info[6] cycles apart, and events.hex is acted on
+once the sample it names has been accepted. The format of every case file is
+given in the test case document (Files).
+
+Checks in every run
+^^^^^^^^^^^^^^^^^^^
+
+================== ==========================================================
+item               check
+================== ==========================================================
+carriers           every transfer equals the next line of expected.hex in
+                   all 67 bits (car_i, car_q, car_csi, car_index,
+                   car_symbol_start, car_frame_start)
+symbols            each symbol starts with car_symbol_start, has C carriers
+                   and is one that the case expects
+L_mode             from the edge that transfers the sample named in
+                   release.hex to the edge that raises car_valid for the
+                   symbol's first carrier, equal to info[5] on every symbol
+                   (or the same on every symbol where info[5] is 0)
+east handshake     an offered carrier stays on the port unchanged until it is
+                   taken, except at an overrun
+west port          smp_ready is high at every sample sent while the block runs
+core reset         smp_ready and car_valid are low at every edge while
+                   core_rst_n is low
+register port      host_ack rises only while host_req is high, falls only
+                   after host_req has fallen, is low throughout a reg reset,
+                   and comes within 200 reg_clk cycles of every request
+counters           at the end of a case OUTPUT_COUNT and FRAME_COUNT match
+                   expected.hex, OVERRUN_COUNT is 0, and after the flush
+                   DISCARD_COUNT is SYMBOL_COUNT less OUTPUT_COUNT
+watchdog           a run ends with BENCH FAIL once it passes the sample time
+                   of its cases plus 200,000 core_clk cycles
+================== ==========================================================
+
+The first carrier mismatch is reported with the case, the output symbol, the
+carrier, the line of expected.hex and each field that differs, expected and
+seen, for example::
+
+    BENCH FAIL mode_e: first mismatch in tests/cases/mode_e at symbol 0
+    carrier 7 (line 8 of expected.hex): car_i expected 2007 seen 2008
+
+A failed check ends the run at the next step, so that a broken design costs
+little simulation time. The last line is BENCH PASS only when no check failed.
+
+Note that L_mode ends at the edge that raises car_valid, which is one edge
+before the first edge at which the bench sees car_valid high. This follows the
+interface document (Latency). With car_ready high the first carrier is taken
+at that next edge.
+
+Runs
+^^^^
+
+Each run is chosen with ``+test=NAME`` and reads the folder of the same name
+under tests/cases, or under the folder given by ``+cases=DIR``.
+
+============== ===============================================================
+run            what it adds to the checks above
+============== ===============================================================
+mode_a to      acquisition, frame lock and the first symbols released in each
+mode_e         mode. mode_c has a sample-clock offset that forces window
+               steps. STATUS, IRQ_STATUS and host_irq are checked after
+               acquisition and frame lock, then the block is flushed.
+core_reset     a core reset after the sample that the case names, with a
+               register write raised one reg_clk cycle before it. smp_ready
+               and car_valid must fall at once, host_irq within four reg_clk
+               cycles, and host_ack must stay low while the core is in reset.
+               The held write must be made after the reset. A second, short
+               core reset is followed by a write in the first reg_clk cycle
+               after it ends. Then every register must read its reset value,
+               the coefficient memories must have kept their contents, and
+               the block is set up again and must match the model from the
+               restart on.
+reg_reset      two reg resets in mid-traffic, one while a write waits for
+               host_ack and one after host_ack has risen. host_ack and
+               host_irq must fall at once, a request made during the reset
+               must be ignored, a read in the first cycle after the reset
+               must be served, and host_irq must return within five reg_clk
+               cycles. The cut write may take effect or not, the acknowledged
+               one must, and CONTROL, MODE, CLASS and COEF_ADDR must keep
+               their values. The carriers stay bit-exact throughout. At the
+               end enable is cleared and set again during the flush, and the
+               block must restart once the flush has ended.
+host_order     while running: addresses with no register, writes to read-only
+               registers and unlisted bits, MODE written while running
+               (stored, not used, 5 to 7 ignored), COEF_DATA refused with
+               coef_error and host_irq, and IRQ_STATUS cleared by a 1 and
+               kept by a 0. At the end restart is written during a flush and
+               must have no further effect. Once idle, the refused write must
+               have left the tap memory unchanged, and COEF_ADDR must count
+               and wrap from 511 to 0.
+backpressure   random car_ready stalls (60% ready) inside the first symbols,
+               then car_ready held low from the second carrier of the
+               second-last symbol until the last sample of s + P + 1 has been
+               accepted. That symbol may end early, once. IRQ_STATUS.overrun,
+               OVERRUN_COUNT and host_irq must follow, a write of 1 must
+               clear the interrupt within five reg_clk cycles, and the next
+               symbol must keep L_mode.
+workload       the five workload segments, A to E, each after a flush, a
+               coefficient reload and a restart in its mode, with a tap class
+               change inside one segment. host_irq must stay low with only
+               the error events enabled.
+============== ===============================================================
+
+car_ready is random only between the first and the last carrier of a symbol,
+so every first carrier is presented with car_ready high, as L_mode requires.
+The stall pattern comes from the simulator's fixed seed and repeats exactly.
+
+The mode runs and the workload print ``FIGURE symbol_cycles N``, the largest
+count of core_clk cycles from the transfer of the last sample of s + P to the
+transfer of the last carrier of s. The specification's limit is 20,000. The
+runs with deliberate stalls do not print it.
+
+Running the bench
+^^^^^^^^^^^^^^^^^
+
+``make sim RUN=mode_c`` builds the bench with the simulator and runs one run,
+with its log in build/tb/logs. ``make sim-all`` runs all ten in turn and fails
+when any run fails or when their total wall time is over the bench budget of
+40 s. A run passes when the simulator exits normally, no line holds BENCH
+FAIL and the last line of the bench is BENCH PASS. The design files come from
+design.json, or from rtl/ while it does not exist, and the SRAM macros use the
+PDK's behavioural models.
+
+Bring-up
+^^^^^^^^
+
+Before the RTL and the model's cases existed, the bench was brought up against
+a behavioural model of the ports alone, with cases that matched it. Every run
+passed there, and each of these faults, put into that model one at a time,
+made the named run fail with the message shown:
+
+===================================== ============ ==========================================
+fault                                 run          first failure
+===================================== ============ ==========================================
+one car_i off by one                  mode_e       first mismatch at symbol 0 carrier 7,
+                                                   car_i expected 2007 seen 2008
+one symbol released a cycle late      mode_e       symbol 1 presented 340 cycles after
+                                                   sample 3839, L_mode is 339
+no overrun detection                  backpressure IRQ_STATUS.overrun read 0x0000000c
+host_irq not cleared by a reg reset   reg_reset    host_irq did not fall at once
+COEF_DATA taken while running         host_order   COEF_ADDR read 0x00010006 after a
+                                                   refused write
+MODE used at once while running       host_order   STATUS.mode read 0, expected 4
+no acquisition or frame-lock events   mode_e       host_irq low after acquisition and
+                                                   frame lock
+===================================== ============ ==========================================
+
+``make sim-all`` was also seen to fail on time alone, with the budget set to
+3 s.
+
+Results
+^^^^^^^
+
+No run has yet been made on the RTL with the model's cases.
+
+What is not checked
+^^^^^^^^^^^^^^^^^^^
+
+* An IRQ_STATUS event and a clearing write in the same core_clk cycle. The
+  host cannot place a write in a given core_clk cycle.
+* A CLASS write near a schedule start, whose order is free. The workload
+  checks a class change far from any schedule start.
+* Clearing enable during the one cycle of a restart.
+* That a counter read returns the value of one cycle.
+* That car_valid never depends on car_ready within a cycle, because the
+  simulation has no delays.
+* Samples closer than 48 cycles and ``IRQ_STATUS.rate_error``, which the
+  specification leaves undefined.
+* The stall limits of the interface document as figures. Only one stall well
+  past the limit is made.
+* The unit registers (0x020 to 0x04F) beyond the values that setup.hex writes,
+  and the coefficient memories beyond the few words read back.
+* Scan mode and scan shift, which have their own script.
