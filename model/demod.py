@@ -190,15 +190,8 @@ class Demodulator:
             previous = [(0, 0)] * mode.carriers
         self.slots[m % slots] = cells
 
-        # Phase 2: frame step, pilot sweep and frequency-reference loop. The
-        # first symbol after a restart has no valid previous symbol in the
-        # carrier store, so its frequency-reference update is suppressed.
-        loops = self.estimator.loops
-        frc_enable = loops.frc_enable
-        if m == 0:
-            loops.frc_enable = False
+        # Phase 2: frame step, pilot sweep and frequency-reference loop
         locked, l, _, update = self.estimator.pilot_phase(cells, previous)
-        loops.frc_enable = frc_enable
         self.filled = self.filled + 1 if locked else 0
         self.frame_index[m % slots] = l
         self.frontend.apply_loop_update(*update)

@@ -519,11 +519,17 @@ class Loops:
     def _add(self, angle, shift):
         self.nco = (self.nco + (wrap(angle << 16, 32) >> shift)) & 0xFFFFFFFF
 
-    def frequency_reference(self, frc_sum):
-        """End of phase 2: returns (nco_frequency, window_step)."""
+    def frequency_reference(self, frc_sum, first=False):
+        """End of phase 2: returns (nco_frequency, window_step).
+
+        In the first symbol after a restart there is no previous symbol, so
+        the sum is taken as zero and nothing is added.
+        """
+        if first:
+            frc_sum = (0, 0)
         _, angle, _ = cordic_vector(*frc_sum)
         self.frc_error = signed16(angle)
-        if self.frc_enable:
+        if self.frc_enable and not first:
             self._add(self.frc_error, self.frc_shift)
         return self.nco, 0
 
@@ -586,7 +592,7 @@ class Estimator:
             for g, value in estimates:
                 self.history.write(g, slot, value)
         frc = frequency_sum(self.mode, cells, previous, self.image, self.word_width)
-        update = self.loops.frequency_reference(frc)
+        update = self.loops.frequency_reference(frc, first=self.symbol == 0)
         return locked, l, estimates, update
 
     def time_phase(self, doppler_class):

@@ -98,6 +98,25 @@ module tracking_loops (
     end
   end
 
+  // The first symbol after a restart has no previous symbol in the carrier
+  // store (slot_previous still equals slot_new), so its frequency-reference
+  // sum is vectored as zero and never added to the NCO frequency.
+  logic frc_primed;
+  logic frc_first;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frc_primed <= 1'b0;
+      frc_first <= 1'b0;
+    end else if (restart) begin
+      frc_primed <= 1'b0;
+      frc_first <= 1'b0;
+    end else if (frequency_ready) begin
+      frc_primed <= 1'b1;
+      frc_first <= !frc_primed;
+    end
+  end
+
   // CORDIC requests: frequency-reference sum, Doppler sum, delay sum
   logic doppler_result;
   logic delay_result;
@@ -114,8 +133,8 @@ module tracking_loops (
       cordic_loops_y <= '0;
     end else if (frequency_ready && !restart) begin
       cordic_loops_start <= 1'b1;
-      cordic_loops_x <= frequency_sum_re;
-      cordic_loops_y <= frequency_sum_im;
+      cordic_loops_x <= frc_primed ? frequency_sum_re : 40'd0;
+      cordic_loops_y <= frc_primed ? frequency_sum_im : 40'd0;
     end else if (stats_ready && !restart) begin
       cordic_loops_start <= 1'b1;
       cordic_loops_x <= doppler_sum_re;
@@ -161,7 +180,7 @@ module tracking_loops (
       doppler_status <= '0;
       delay_status <= '0;
     end else begin
-      frequency_add <= (frc_result && frc_enable) || (doppler_result && frequency_enable);
+      frequency_add <= (frc_result && frc_enable && !frc_first) || (doppler_result && frequency_enable);
       if (frc_result) begin
         frc_error <= cordic_angle_out;
         frequency_term <= angle_scaled >>> frc_shift;

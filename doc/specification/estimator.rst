@@ -145,6 +145,11 @@ phase turns by half a turn from one symbol to the next:
 updates the NCO frequency. This loop runs in every symbol from the restart on,
 locked or not, because the frame test needs a small frequency error.
 
+The first symbol after a restart has no previous symbol in the carrier store
+(slot_previous still equals slot_new), so ``tracking_loops`` vectors zero in
+place of F and leaves the NCO frequency as it is. Without this, mode D would
+read the sum over its negated carriers, which is then -|Y|^2, as half a turn.
+
 Phase 3: time filter, statistics and loops
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
