@@ -584,9 +584,14 @@ module demod_tb;
   localparam logic [31:0] IGNORED_ENABLES = IRQ_COEF_ERROR;
   localparam logic [31:0] ACKED_ENABLES = IRQ_IDLE | IRQ_ACQUIRED | IRQ_FRAME_LOCKED;
 
+  // Waits for the middle of a readout, or goes on at once when none is left.
   task automatic wait_mid_symbol();
-    while (!(u_east.in_symbol && u_east.carrier >= CARRIERS[case_mode] / 2) && error_count == 0) begin
+    while (!(u_east.in_symbol && u_east.carrier >= CARRIERS[case_mode] / 4) &&
+           u_east.symbols_done < case_symbols && error_count == 0) begin
       @(posedge core_clk);
+    end
+    if (!u_east.in_symbol) begin
+      note("no readout left, so the reset falls between readouts");
     end
   endtask
 
@@ -616,16 +621,15 @@ module demod_tb;
     fork
       stream_case();
       begin
-        wait_mid_symbol();
         for (int index = 0; index < 4; index++) begin
           read_register(kept[index], earlier[index]);
-        end
-        if (host_irq !== 1'b1) begin
-          fail("host_irq low after acquisition and frame lock with both enabled");
         end
 
         // reset while the write waits for its acknowledge
         wait_mid_symbol();
+        if (host_irq !== 1'b1) begin
+          fail("host_irq low after acquisition and frame lock with both enabled");
+        end
         note("reg reset while a write waits for host_ack");
         u_host.raise(1'b1, IRQ_ENABLE, CUT_ENABLES);
         @(posedge reg_clk);
@@ -697,6 +701,7 @@ module demod_tb;
     // enable set again during the flush: the flush ends, then the block restarts
     core_cycles(200);
     write_register(CONTROL, 32'h0);
+    expect_register(STATUS, 32'h0, RUNNING | IDLE, "STATUS during the flush");
     write_register(CONTROL, ENABLE);
     finish_case();
     wait_idle_event(100_000);
