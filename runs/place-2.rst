@@ -85,9 +85,10 @@ on the placed DEF passed sdc, constrained and exceptions (SIGNOFF PARTIAL).
 The whole of ``make flow-ci`` took 3 min 9 s on 6 threads (synthesis about
 35 s, equivalence 30 s, early sign-off 1 min 40 s).
 
-The placed count is 2.3 times the specification's 32,000 and above its
-ceiling of 64,000, so the sign-off size check will fail. The run record
-sizing-1 gives the counts by unit.
+The placed count is 2.3 times the specification's 32,000 and above the
+64,000 that the locked limits name as the ceiling. The sign-off size check
+holds the synthesized count to 1.5 times that setting (96,000), so it does
+not catch this. The run record sizing-1 gives the counts by unit.
 
 Not run: clock tree, routing, hold repair with propagated clocks, IR drop.
 The lock check was not applicable in the export, which has no shared lock
