@@ -24,7 +24,7 @@ foreach source $sources {
   append text [read $handle]
   close $handle
 }
-if {[regexp "module $unit #\\(\[^;\]*WORD_WIDTH" $text]} {
+if {[regexp "module $unit\\M(\\s*import\[^;\]*;)*\\s*#\\(\\s*parameter int WORD_WIDTH\\M" $text]} {
   set parameters [list -parameter WORD_WIDTH=$word_width]
 }
 read_rtl -top $unit {*}$parameters {*}$sources
