@@ -79,6 +79,44 @@ mostly in the multipliers, which is within synthesis's own spread between
 seeds. No width in the allowed range brings the design near 32,000 or under
 the ceiling.
 
+Units alone
+-----------
+
+Before the top was complete, each unit was synthesized as its own top at
+WORD_WIDTH 18 (``make synth-alone``), with every port given a tenth of the
+period outside. The slack is synthesis's own, before any repair, with ideal
+clocks and wires by fan-out. reg_port has two clocks and no port named clk,
+so it was counted but not timed alone.
+
+=============== ====== ===== ======== =============================================
+unit            cells  flops slack    worst endpoint
+=============== ====== ===== ======== =============================================
+sample_frontend 1,933  210   -0.609   NCO phase accumulator
+gi_correlator   6,559  929   -1.129   saturation flag after the mode divide
+input_ring      1,160  137   +3.307   ring address
+fft_control     11,652 1,490 -0.830   write word, from the multiplier sum
+carrier_store   652    68    +4.028   memory address
+pilot_estimator 4,041  700   -0.410   pilot read address, from the mode
+frame_sync      10,348 1,300 -1.061   coherent sum, from the shared multiplier
+time_wiener     2,835  700   -0.855   40-bit sum, from the shared multiplier
+freq_wiener     3,225  662   -0.972   40-bit sum, from the shared multiplier
+channel_stats   2,906  510   -0.846   delay-spread sum, from the shared multiplier
+tracking_loops  3,544  494   -0.710   loop error, from the mode
+cordic          2,440  298   -0.445   vectoring angle
+equalizer       5,014  242   -0.768   partial product, from the bank select
+carrier_out     613    148   +4.150   carrier index
+reg_port        202    92             not timed alone
+reg_file        1,148  206   +2.528   discard counter
+sequencer       324    77    +2.202   release counter
+=============== ====== ===== ======== =============================================
+
+Most counts agree with the top's within 6%. The carrier store and the input
+ring come out larger alone (652 against 297, 1,160 against 847), because
+inputs that the top holds constant are free here. Every negative slack
+here is gone after placement and repair of the whole design (run place-2),
+where the same endpoints meet with +0.96 ns or more, so no unit needed a
+pipeline change.
+
 Choice
 ------
 
