@@ -91,5 +91,6 @@ holds the synthesized count to 1.5 times that setting (96,000), so it does
 not catch this. The run record sizing-1 gives the counts by unit.
 
 Not run: clock tree, routing, hold repair with propagated clocks, IR drop.
-The lock check was not applicable in the export, which has no shared lock
-beside it.
+The lock check had nothing to compare in the export, which stands outside
+the project folder, and it passed when the same targets ran in the working
+tree (2 min 54 s).
