@@ -733,6 +733,14 @@ module demod_tb;
     end
   endtask
 
+  task automatic wait_status(input logic [31:0] bits);
+    logic [31:0] status;
+    do begin
+      reg_cycles(100);
+      read_register(STATUS, status);
+    end while ((status & bits) != bits && error_count == 0);
+  endtask
+
   // Requests that meet on one register or resource, each with the outcome that the
   // interface document gives
   task automatic run_host_order();
@@ -750,7 +758,9 @@ module demod_tb;
     fork
       stream_case();
       begin
-        u_east.wait_symbols(1);
+        // after frame lock, so that every event but coef_error has happened, and
+        // before the last schedule, which the flush below needs in flight
+        wait_status(FRAME_LOCKED);
 
         // addresses with no register, read-only registers and unlisted bits
         expect_register(10'h007, 32'h0, 32'hFFFF_FFFF, "address with no register");
