@@ -72,7 +72,26 @@ set lockup_latch sg13g2_dllrq_1
 set place_density 0.62
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
 
-# Clock tree
+# Clock tree and its repair, timed at both corners
+set stage_corners {
+  slow {cells slow_1p08V_125C memories slow_1p08V_125C}
+  fast {cells fast_1p32V_m40C memories fast_1p32V_m55C}
+}
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+# Liberty's fanout limit of 8 binds clock nets too
 set cts_cluster 8
-set cts_distance 100
+set cts_max_skew 0.2
+# Memory clock pins hang on an earlier branch, so that they lead their
+# registers at the slow corner and the memories' input hold is met
+set memory_clock_lead 0.8
+set memory_clock_buffer sg13g2_buf_8
+set hold_margin 0.1
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# Plain fill only: the decap cells break Metal1 spacing (M1.b)
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

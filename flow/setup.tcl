@@ -8,9 +8,20 @@ set_thread_count $threads
 foreach view $lefs {
   read_lef $view
 }
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
-foreach master $macro_masters {
-  read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+# Stages after placement set two_corners before they source this file
+if {[info exists two_corners] && $two_corners} {
+  define_corners {*}[dict keys $stage_corners]
+  dict for {name views} $stage_corners {
+    read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $views cells].lib
+    foreach master $macro_masters {
+      read_liberty -corner $name $kit/sg13g2_sram/lib/${master}_[dict get $views memories].lib
+    }
+  }
+} else {
+  read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+  foreach master $macro_masters {
+    read_liberty $kit/sg13g2_sram/lib/${master}_$corner.lib
+  }
 }
 
 # Timing set-up after the design is loaded

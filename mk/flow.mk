@@ -9,7 +9,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/f
 FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/demod.v
 EARLY_OUT ?= build/signoff/early
 
-.PHONY: synth floorplan pdn place flow-ci early check-floorplan picture FORCE
+.PHONY: synth floorplan pdn place cts clock-report flow-ci early check-floorplan picture FORCE
 
 define stage_key
 	@mkdir -p $(@D)
@@ -51,6 +51,19 @@ $(FLOW)/keys/place: $(FLOW)/2_pdn.odb FORCE
 	$(call stage_key,$(FLOW)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl)
 $(FLOW)/3_place.def: $(FLOW)/keys/place
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl,place)
+
+# Clock trees, the early memory branch and repair at both corners
+cts: $(FLOW)/4_cts.odb
+$(FLOW)/keys/cts: $(FLOW)/3_place.def FORCE
+	$(call stage_key,$(FLOW)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/timing_summary.tcl)
+$(FLOW)/4_cts.odb: $(FLOW)/keys/cts
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/cts.tcl,cts)
+
+# Insertion delay, skew and memory clock lead of a stage (default the tree)
+CLOCK_STAGE ?= 4_cts
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
+	$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$(CLOCK_STAGE) $(PLACE_ROUTE) flow/clock_report.tcl,clock_report_$(CLOCK_STAGE))
+	@grep -E '^(clock|memory):' $(FLOW)/logs/clock_report_$(CLOCK_STAGE).log
 
 # Constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW)/3_place.def

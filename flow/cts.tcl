@@ -1,0 +1,140 @@
+# Clock trees for core_clk and reg_clk, the early memory branch, and repair at both corners
+
+set two_corners 1
+source flow/setup.tcl
+read_db $build/3_place.odb
+read_timing
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Memory clock pins leave the tree while it is built, so that the builder
+# neither balances them with the registers nor counts them as its sinks
+set memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  lappend memory_clock_pins $pin
+  $pin disconnect
+}
+
+# Trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Mean register clock arrival of core_clk at the slow corner
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# Early memory branch. Each memory clock pin gets a buffer of its own on an
+# ungated tree net whose arrival comes nearest the target, and each choice is
+# timed again, because the wire to the memory is part of the delay.
+set target [expr {[mean_register_arrival core_clk] - $memory_clock_lead}]
+puts [format "memory clock: target arrival %.3f ns at the slow corner" $target]
+
+# A net is ungated when no clock gate lies between it and the clock port
+proc ungated {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set tree_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni [concat $cts_buffers $cts_root_buffer]} continue
+  set output [get_pins [$inst getName]/X]
+  if {"core_clk" ni [lmap clock [get_property $output clocks] {get_name $clock}]} continue
+  set net [[$inst findITerm X] getNet]
+  if {![ungated $net]} continue
+  lappend tree_nets $net [get_property $output arrival_max_rise] $inst
+}
+puts "memory clock: [expr {[llength $tree_nets] / 3}] ungated tree nets to choose from"
+
+proc hang_memory {pin net index} {
+  global memory_clock_buffer
+  $pin connect $net
+  set name [[$pin getInst] getName]
+  insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/A_CLK] \
+    -buffer_name memory_clock_$index -net_name memory_clock_$index
+  estimate_parasitics -placement
+  get_property [get_pins $name/A_CLK] arrival_max_rise
+}
+
+proc unhang_memory {pin} {
+  set net [$pin getNet]
+  set buffer ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  $pin disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set index 0
+foreach pin $memory_clock_pins {
+  lassign [$pin getAvgXY] found pin_x pin_y
+
+  # Candidates by predicted arrival: the driver's own, one buffer and the wire
+  set ranked {}
+  foreach {net arrival driver} $tree_nets {
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set predicted [expr {$arrival + 0.15 + 0.0004 * $distance}]
+    lappend ranked [list [expr {abs($predicted - $target)}] $net]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+
+  set best ""
+  foreach candidate [lrange $ranked 0 23] {
+    set net [lindex $candidate 1]
+    set miss [expr {abs([hang_memory $pin $net $index] - $target)}]
+    unhang_memory $pin
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+    if {$miss < 0.03} break
+  }
+  set net [lindex $best 1]
+  set arrival [hang_memory $pin $net $index]
+  puts [format "memory clock: %s on %s, arrival %.3f ns" [[$pin getInst] getName] [$net getName] $arrival]
+  incr index
+}
+detailed_placement
+
+# Port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair: slew and load on the new nets, then setup and hold at both corners
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+
+estimate_parasitics -placement
+source flow/timing_summary.tcl
+report_checks -path_delay min -group_path_count 5 -format end
