@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, Metal5 and TopMetal1 straps, and a Metal5 grid on each memory
+# Power grid: Metal1 rails, TopMetal1 straps, and a Metal5 grid on each memory
 
 source flow/setup.tcl
 read_db $build/1_floorplan.odb
@@ -15,14 +15,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Block grid. The TopMetal1 straps run to the die edge and are the block's
-# supply pins; TopMetal2 is left to the SoC.
+# supply pins; TopMetal2 is left to the SoC. The rails take via stacks where
+# the straps cross them. Metal5 straps over the rails are left out: joined to
+# a rail along its length, each one was a row of via arrays that closed
+# Metal2 to Metal4 across the die, so no vertical wire could pass.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset [expr {$tm1_pitch / 4}] -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # Memory grids. VDD! reaches only 38.8 um in from the pin edge and
 # VDDARRAY! starts 45.5 um in, so the straps follow those bands: two VDD

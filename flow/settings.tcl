@@ -49,11 +49,6 @@ set clock_layers Metal3-Metal5
 
 # Power grid
 set rail_width 0.44
-set m5_width 2.2
-# Metal5 straps lie on a rail of their own net, seven rows apart, so the
-# rails next to them keep room for their via stacks to TopMetal1
-set m5_pitch 52.92
-set m5_offset 14.02
 set tm1_width 4.0
 set tm1_pitch 50.4
 set sram_strap_width 4.0

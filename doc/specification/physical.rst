@@ -88,17 +88,17 @@ north and south edges.
 Power grid
 ^^^^^^^^^^
 
-The grid has Metal1 rails on the cell rows, horizontal Metal5 straps of
-2.2 um at a 52.92 um pitch and vertical TopMetal1 straps of 4 um at a 50.4 um
-pitch. The TopMetal1 straps run to the die edge and are the block's VDD and
-VSS pins. TopMetal2 is left to the SoC.
+The grid has Metal1 rails on the cell rows and vertical TopMetal1 straps of
+4 um at a 50.4 um pitch. The TopMetal1 straps run to the die edge and are the
+block's VDD and VSS pins. TopMetal2 is left to the SoC. Rails join TopMetal1
+through via stacks where the two cross, so every rail is fed every 50.4 um.
 
-Rails join TopMetal1 through via stacks where the two cross. Rails and Metal5
-straps both run east to west, so each Metal5 strap is laid exactly over a rail
-of its own net and takes vias along its length. The pitch is 14 rows, and
-straps of the two nets alternate every seven rows. A strap placed between two
-rails instead left the rails beside it without room for their via stacks, and
-the grid builder gave up on those rows.
+The standard-cell area has no Metal5 straps. Rails and Metal5 straps both run
+east to west, so a Metal5 strap over a rail can only be joined to it along
+its whole length, and each such join was a via array on Metal2, Metal3 and
+Metal4 across the full width of the core. Every 14 rows this closed the two
+vertical routing layers, and the global router found only 31 tracks for the
+2,012 nets that cross the R2 and R3 rows (run route-1).
 
 Each memory has a Metal5 grid of its own, over its supply pins, which run
 upright on Metal4. VDD! reaches only 38.8 um in from the pin edge and
