@@ -9,7 +9,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/f
 FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/demod.v
 EARLY_OUT ?= build/signoff/early
 
-.PHONY: synth floorplan pdn place cts clock-report flow-ci early check-floorplan picture FORCE
+.PHONY: synth floorplan pdn place cts global-route route gds clock-report flow-ci early check-floorplan picture FORCE
 
 define stage_key
 	@mkdir -p $(@D)
@@ -58,6 +58,26 @@ $(FLOW)/keys/cts: $(FLOW)/3_place.def FORCE
 	$(call stage_key,$(FLOW)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/timing_summary.tcl)
 $(FLOW)/4_cts.odb: $(FLOW)/keys/cts
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/cts.tcl,cts)
+
+# Global route with repair on its wires and antenna repair
+global-route: $(FLOW)/5_1_global_route.odb
+$(FLOW)/keys/global_route: $(FLOW)/4_cts.odb FORCE
+	$(call stage_key,$(FLOW)/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/timing_summary.tcl)
+$(FLOW)/5_1_global_route.odb: $(FLOW)/keys/global_route
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/global_route.tcl,global_route)
+
+# Detailed route, fill, and the final database and DEF
+route: $(FLOW)/final.def
+$(FLOW)/keys/route: $(FLOW)/5_1_global_route.odb FORCE
+	$(call stage_key,$(FLOW)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl flow/timing_summary.tcl)
+$(FLOW)/final.def: $(FLOW)/keys/route
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/route.tcl,route)
+
+# GDS of the routed block, with the kit's cell and memory layouts
+gds: $(FLOW)/final.gds
+$(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
+	$(call run_logged,$(PYTHON) flow/stream_gds.py $(FLOW)/final.def $@,gds)
+	@tail -1 $(FLOW)/logs/gds.log
 
 # Insertion delay, skew and memory clock lead of a stage (default the tree)
 CLOCK_STAGE ?= 4_cts
