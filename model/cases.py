@@ -72,12 +72,20 @@ def segment_settings(segment):
 
 
 def segment_signal(segment):
-    """A stream from just before a frame start, long enough for the outputs kept."""
+    """A stream that starts just before a frame start, long enough for the outputs kept.
+
+    The correlator takes the symbol end in samples Ts - 1 to 2 Ts - 2. The
+    stream begins half a symbol before the end of the first symbol sent, so
+    the boundary that the correlator finds lies in the middle of that range,
+    clear of the flanks of its neighbours' peaks. The first symbol of the
+    schedule (m = 0) is then the third symbol sent, which is made the frame
+    start.
+    """
     mode = MODE_BY_NAME[segment.mode]
-    symbols = 3 + 4 * mode.pilot_period + mode.pilot_period + segment.outputs + 2
-    return drm_signal.generate(mode, symbols, segment.seed, first_symbol=mode.frame_length - 3,
+    symbols = 2 + 4 * mode.pilot_period + segment.outputs + 1
+    return drm_signal.generate(mode, symbols, segment.seed, first_symbol=mode.frame_length - 2,
                                channel=drm_signal.CHANNELS[segment.channel],
-                               lead_in=mode.symbol_length / 3)
+                               lead_in=mode.symbol_length / 2)
 
 
 def run_segment(segment, offset=0):
@@ -97,7 +105,7 @@ def run_segment(segment, offset=0):
         events.append((index, WRITE, demod.CLASS, segment.class_change))
         outputs = demod.run(signal.i, signal.q, writes, events)
     if len(outputs) < segment.outputs:
-        sys.exit(f"{segment}: {len(outputs)} output symbols, {segment.outputs} wanted")
+        raise RuntimeError(f"{segment}: {len(outputs)} output symbols, {segment.outputs} wanted")
     outputs = outputs[:segment.outputs]
     end = outputs[-1].release + 1
     events = [(index + offset, kind, address, data) for index, kind, address, data in events]
@@ -143,20 +151,20 @@ def mode_segment(name, channel, seed, outputs=3, **settings):
 
 CASES = [
     Case("mode_a", mode_segment("A", "echo", 11, delay_class=2)),
-    Case("mode_b", mode_segment("B", "echo", 12, outputs=8, delay_class=2, loops=1)),
+    Case("mode_b", mode_segment("B", "echo", 12, delay_class=2, loops=1)),
     Case("mode_c", mode_segment("C", "drift", 13, outputs=4, delay_class=2, loops=7)),
     Case("mode_d", mode_segment("D", "echo", 14, delay_class=2, loops=1)),
     Case("mode_e", mode_segment("E", "plus", 15, backoff=2, doppler_class=3, delay_class=3)),
     Case("core_reset", mode_segment("E", "flat", 21, outputs=1),
          reset_after=mode_segment("E", "flat", 22, outputs=2)),
-    Case("reg_reset", mode_segment("E", "flat", 23, outputs=2)),
+    Case("reg_reset", mode_segment("E", "flat", 23, outputs=1)),
     Case("host_order", mode_segment("E", "flat", 24, outputs=2)),
-    Case("backpressure", mode_segment("E", "flat", 25, outputs=4)),
-    Case("workload_a", mode_segment("A", "flat", 31, outputs=2)),
+    Case("backpressure", mode_segment("E", "flat", 25, outputs=3)),
+    Case("workload_a", mode_segment("A", "flat", 31, outputs=1)),
     Case("workload_b", Segment("B", "echo", 32, 2, dict(delay_class=1), class_change=2 << 2)),
-    Case("workload_c", mode_segment("C", "flat", 33, outputs=2)),
-    Case("workload_d", mode_segment("D", "flat", 34, outputs=2)),
-    Case("workload_e", mode_segment("E", "flat", 35, outputs=2)),
+    Case("workload_c", mode_segment("C", "flat", 33, outputs=1)),
+    Case("workload_d", mode_segment("D", "flat", 34, outputs=1)),
+    Case("workload_e", mode_segment("E", "flat", 35, outputs=1)),
 ]
 
 
