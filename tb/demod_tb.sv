@@ -588,7 +588,7 @@ module demod_tb;
   task automatic wait_mid_symbol();
     while (!(u_east.in_symbol && u_east.carrier >= CARRIERS[case_mode] / 4) &&
            u_east.symbols_done < case_symbols && error_count == 0) begin
-      @(posedge core_clk);
+      @(u_east.carrier_taken);
     end
     if (!u_east.in_symbol) begin
       note("no readout left, so the reset falls between readouts");
@@ -872,7 +872,7 @@ module demod_tb;
       stream_case();
       begin
         while (u_east.symbol < target && error_count == 0) begin
-          @(posedge core_clk);
+          @(u_east.carrier_taken);
         end
         u_east.ready_percent = 100;
         u_east.ready_forced_low = 1'b1;
@@ -887,7 +887,7 @@ module demod_tb;
         core_cycles(32);
         u_east.ready_forced_low = 1'b0;
         while (u_east.symbol == target && error_count == 0) begin
-          @(posedge core_clk);
+          @(u_east.carrier_taken);
         end
         u_east.cut_allowed = 1'b0;
         expect_register(IRQ_STATUS, IRQ_OVERRUN, IRQ_OVERRUN, "IRQ_STATUS.overrun");

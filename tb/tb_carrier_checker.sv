@@ -59,23 +59,26 @@ module tb_carrier_checker #(
   longint offer_cycle = 0;
 
   // car_ready, random only between the first and the last carrier of a symbol, so
-  // that every first carrier is presented with car_ready high as L_mode requires
+  // that every first carrier is presented with car_ready high as L_mode requires.
+  // It changes at the falling edge, which costs less than a delayed process.
   bit in_symbol = 1'b0;
 
   initial begin
     car_ready = 1'b0;
-    forever begin
-      @(posedge core_clk);
-      #(DRIVE_NS);
-      if (ready_forced_low) begin
-        car_ready = 1'b0;
-      end else if (ready_percent < 100 && in_symbol) begin
-        car_ready = ($urandom_range(99) < ready_percent);
-      end else begin
-        car_ready = 1'b1;
-      end
+  end
+
+  always @(negedge core_clk) begin
+    if (ready_forced_low) begin
+      car_ready <= 1'b0;
+    end else if (ready_percent < 100 && in_symbol) begin
+      car_ready <= ($urandom_range(99) < ready_percent);
+    end else begin
+      car_ready <= 1'b1;
     end
   end
+
+  // Fired at every carrier taken, for processes that wait on the east port
+  event carrier_taken;
 
   task automatic load(input string directory, input int carriers, input int symbols,
                       input int per_symbol, input int latency);
@@ -255,6 +258,7 @@ module tb_carrier_checker #(
         if (car_valid === 1'b1 && car_ready) begin
           take(word);
           held = 1'b0;
+          -> carrier_taken;
         end else if (car_valid === 1'b1) begin
           held = 1'b1;
           held_word = word;
@@ -271,7 +275,7 @@ module tb_carrier_checker #(
   // Blocks until `count` symbols of the case are complete, or a check fails.
   task automatic wait_symbols(input int count);
     while (symbols_done < count && error_count == 0) begin
-      @(posedge core_clk);
+      @(carrier_taken);
     end
   endtask
 

@@ -19,6 +19,8 @@ module tb_sample_driver #(
   int sample_count = 0;
   int spacing = 48;
 
+  event sample_sent;
+
   // Index of the next sample to send
   int next_sample = 0;
   bit sending = 1'b0;
@@ -29,6 +31,17 @@ module tb_sample_driver #(
     smp_i = '0;
     smp_q = '0;
     sample_index = 0;
+  end
+
+  // core_clk period, measured once
+  real period_ns = 0.0;
+
+  initial begin
+    real rise_ns;
+    @(posedge core_clk);
+    rise_ns = $realtime;
+    @(posedge core_clk);
+    period_ns = $realtime - rise_ns;
   end
 
   task automatic load(input string path, input int count, input int cycles_apart);
@@ -47,7 +60,10 @@ module tb_sample_driver #(
   task automatic send_until(input int last);
     sending = 1'b1;
     while (next_sample <= last && next_sample < sample_count && !stop_request) begin
-      repeat (spacing - 1) @(posedge core_clk);
+
+      // One delay to half a period before the edge, instead of a wake-up every cycle
+      #((spacing - 1.5) * period_ns);
+      @(posedge core_clk);
       #(DRIVE_NS);
       if (stop_request) begin
         break;
@@ -61,6 +77,7 @@ module tb_sample_driver #(
         fail($sformatf("smp_ready low when sample %0d was sent", next_sample));
       end
       next_sample++;
+      -> sample_sent;
       #(DRIVE_NS);
       smp_valid = 1'b0;
     end
@@ -83,7 +100,7 @@ module tb_sample_driver #(
   // Blocks until sample `index` has been accepted.
   task automatic wait_sample(input int index);
     while (next_sample <= index) begin
-      @(posedge core_clk);
+      @(sample_sent);
     end
   endtask
 
