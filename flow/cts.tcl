@@ -68,12 +68,15 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock: [expr {[llength $tree_nets] / 3}] ungated tree nets to choose from"
 
+# The new buffer is legalized before it is timed, since the keep-out in
+# front of the memory pins can push it some way off
 proc hang_memory {pin net index} {
   global memory_clock_buffer
   $pin connect $net
   set name [[$pin getInst] getName]
   insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/A_CLK] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
+  detailed_placement
   estimate_parasitics -placement
   get_property [get_pins $name/A_CLK] arrival_max_rise
 }
@@ -89,11 +92,10 @@ proc unhang_memory {pin} {
   odb::dbNet_destroy $net
 }
 
-set index 0
-foreach pin $memory_clock_pins {
+# Candidates by predicted arrival: the driver's own, one buffer and the wire
+proc candidates {pin} {
+  global tree_nets target dbu
   lassign [$pin getAvgXY] found pin_x pin_y
-
-  # Candidates by predicted arrival: the driver's own, one buffer and the wire
   set ranked {}
   foreach {net arrival driver} $tree_nets {
     lassign [$driver getLocation] x y
@@ -101,22 +103,43 @@ foreach pin $memory_clock_pins {
     set predicted [expr {$arrival + 0.15 + 0.0004 * $distance}]
     lappend ranked [list [expr {abs($predicted - $target)}] $net]
   }
-  set ranked [lsort -real -index 0 $ranked]
-
-  set best ""
-  foreach candidate [lrange $ranked 0 23] {
-    set net [lindex $candidate 1]
-    set miss [expr {abs([hang_memory $pin $net $index] - $target)}]
-    unhang_memory $pin
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-    if {$miss < 0.03} break
-  }
-  set net [lindex $best 1]
-  set arrival [hang_memory $pin $net $index]
-  puts [format "memory clock: %s on %s, arrival %.3f ns" [[$pin getInst] getName] [$net getName] $arrival]
-  incr index
+  lmap candidate [lrange [lsort -real -index 0 $ranked] 0 11] { lindex $candidate 1 }
 }
-detailed_placement
+
+# A second round chooses again with every other memory hung, because the
+# branches they share slow down as each one is added
+set index 0
+foreach round {1 2} {
+  foreach pin $memory_clock_pins {
+    if {$round == 2} {
+      set name [[$pin getInst] getName]
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+      if {abs($arrival - $target) < 0.05} continue
+      unhang_memory $pin
+    }
+    set best ""
+    foreach net [candidates $pin] {
+      set miss [expr {abs([hang_memory $pin $net $index] - $target)}]
+      unhang_memory $pin
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
+      if {$miss < 0.03} break
+    }
+    set net [lindex $best 1]
+    set arrival [hang_memory $pin $net $index]
+    puts [format "memory clock: round %d, %s on %s, arrival %.3f ns" $round [[$pin getInst] getName] [$net getName] $arrival]
+    incr index
+  }
+}
+
+# Later repair leaves the branch as chosen
+foreach pin $memory_clock_pins {
+  set net [$pin getNet]
+  set_dont_touch [get_nets [$net getName]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set_dont_touch [get_cells [[$iterm getInst] getName]] }
+  }
+}
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
