@@ -65,8 +65,10 @@ def latency_table(path=INTERFACE):
 def segment_settings(segment):
     mode = MODE_BY_NAME[segment.mode]
     channel = drm_signal.CHANNELS[segment.channel]
-    values = dict(backoff=8, delay_class=1, nco_initial=demod.nco_word(channel.frequency_offset,
-                                                                       mode.code))
+    # The correlator tends to place the symbol end late by a part of the delay
+    # spread, so the window is moved an eighth of the guard into it.
+    values = dict(backoff=mode.guard // 8, delay_class=2,
+                  nco_initial=demod.nco_word(channel.frequency_offset, mode.code))
     values.update(segment.settings)
     return demod.Settings(mode.code, **values)
 
@@ -150,18 +152,18 @@ def mode_segment(name, channel, seed, outputs=3, **settings):
 
 
 CASES = [
-    Case("mode_a", mode_segment("A", "echo", 11, delay_class=2)),
-    Case("mode_b", mode_segment("B", "echo", 12, delay_class=2, loops=1)),
-    Case("mode_c", mode_segment("C", "drift", 13, outputs=4, delay_class=2, loops=7)),
-    Case("mode_d", mode_segment("D", "echo", 14, delay_class=2, loops=1)),
-    Case("mode_e", mode_segment("E", "plus", 15, backoff=2, doppler_class=3, delay_class=3)),
+    Case("mode_a", mode_segment("A", "echo", 11)),
+    Case("mode_b", mode_segment("B", "echo", 12, loops=1)),
+    Case("mode_c", mode_segment("C", "drift", 13, outputs=4, loops=7)),
+    Case("mode_d", mode_segment("D", "echo", 14, loops=1)),
+    Case("mode_e", mode_segment("E", "plus", 15, doppler_class=3, delay_class=3)),
     Case("core_reset", mode_segment("E", "flat", 21, outputs=1),
          reset_after=mode_segment("E", "flat", 22, outputs=2)),
     Case("reg_reset", mode_segment("E", "flat", 23, outputs=1)),
     Case("host_order", mode_segment("E", "flat", 24, outputs=2)),
     Case("backpressure", mode_segment("E", "flat", 25, outputs=3)),
     Case("workload_a", mode_segment("A", "flat", 31, outputs=1)),
-    Case("workload_b", Segment("B", "echo", 32, 2, dict(delay_class=1), class_change=2 << 2)),
+    Case("workload_b", Segment("B", "echo", 32, 2, dict(delay_class=1), class_change=3 << 2)),
     Case("workload_c", mode_segment("C", "flat", 33, outputs=1)),
     Case("workload_d", mode_segment("D", "flat", 34, outputs=1)),
     Case("workload_e", mode_segment("E", "flat", 35, outputs=1)),

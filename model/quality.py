@@ -9,11 +9,11 @@ for variable in ("OMP_NUM_THREADS", "OPENBLAS_NUM_THREADS", "MKL_NUM_THREADS"):
 
 import numpy as np
 
+import cases
 import demod
-import drm_signal
 import drm_tables as tables
 import equalizer
-from common import MODES, MODE_BY_NAME
+from common import MODES
 
 # car / csi is 2^(CSI_SHIFT - EQUALIZED_SHIFT) times Y / H
 OUTPUT_SCALE = 2.0 ** (equalizer.CSI_SHIFT - equalizer.EQUALIZED_SHIFT)
@@ -34,57 +34,60 @@ def equalized(output):
     return values
 
 
-def measure(signal, outputs, skip=0):
-    """MER in dB over the data cells of every output symbol after the first `skip`."""
-    signal_power = 0.0
-    error_power = 0.0
-    cells = 0
-    empty = 0
+def measure(signal, outputs):
+    """MER in dB over the data cells of the output symbols, plain and weighted by car_csi.
+
+    The weighted figure counts each cell's error as the demapper does, which
+    scales it by the CSI, so deep fades weigh less than in the plain figure.
+    """
+    signal_power = error_power = 0.0
+    weighted_signal = weighted_error = 0.0
+    cells = empty = 0
     frames = []
-    for output in outputs[skip:]:
+    for output in outputs:
         sent = transmitted_symbol(signal, output.release) - signal.mode.pilot_period
         frames.append(output.frame_index == signal.symbol_in_frame[sent])
         for c, value in enumerate(equalized(output)):
             if signal.kinds[sent, c] != tables.DATA:
                 continue
             reference = signal.cells[sent, c]
+            weight = output.carriers[c][2]
             if value is None:
                 empty += 1
                 value = 0
+            error = abs(value - reference) ** 2
             signal_power += abs(reference) ** 2
-            error_power += abs(value - reference) ** 2
+            error_power += error
+            weighted_signal += weight * abs(reference) ** 2
+            weighted_error += weight * error
             cells += 1
-    mer = 10 * np.log10(signal_power / error_power) if error_power else float("inf")
-    return mer, cells, empty, all(frames)
+    mer = 10 * np.log10(signal_power / error_power)
+    weighted = 10 * np.log10(weighted_signal / weighted_error)
+    return mer, weighted, cells, empty, all(frames)
 
 
+OUTPUT_SYMBOLS = 8
+
+# Channel and settings of each run, as firmware would set them
 RUNS = [
-    ("A", "flat", 30), ("A", "fading", 30),
-    ("B", "flat", 24), ("B", "echo", 24),
-    ("C", "flat", 26), ("C", "drift", 40),
-    ("D", "flat", 22), ("D", "echo", 22),
-    ("E", "flat", 26), ("E", "plus", 26),
+    ("A", "flat", dict()),
+    ("A", "fading", dict(doppler_class=2, delay_class=3)),
+    ("B", "flat", dict()),
+    ("B", "echo", dict()),
+    ("C", "flat", dict()),
+    ("C", "drift", dict(loops=7)),
+    ("D", "flat", dict()),
+    ("D", "echo", dict(loops=1)),
+    ("E", "flat", dict()),
+    ("E", "plus", dict(doppler_class=3, delay_class=3)),
 ]
 
-# Classes, window backoff and loops for each channel, as firmware would set them
-SETTINGS = {
-    "flat": dict(backoff=8, delay_class=1),
-    "echo": dict(backoff=8, delay_class=2),
-    "fading": dict(backoff=8, doppler_class=2, delay_class=3),
-    "drift": dict(backoff=8, delay_class=2, loops=7),
-    "plus": dict(backoff=2, doppler_class=3, delay_class=3),
-}
 
-
-def quality_run(mode_name, channel_name, symbols, seed=1, skip=0):
-    mode = MODE_BY_NAME[mode_name]
-    channel = drm_signal.CHANNELS[channel_name]
-    signal = drm_signal.generate(mode, symbols, seed, first_symbol=mode.frame_length - 3,
-                                 channel=channel, lead_in=mode.symbol_length / 3)
-    settings = demod.Settings(mode.code, nco_initial=demod.nco_word(channel.frequency_offset, mode.code),
-                              **SETTINGS[channel_name])
-    outputs = demod.run(signal.i, signal.q, settings.writes())
-    return measure(signal, outputs, skip) + (len(outputs),)
+def quality_run(mode_name, channel_name, settings, seed):
+    segment = cases.Segment(mode_name, channel_name, seed, OUTPUT_SYMBOLS, settings)
+    signal = cases.segment_signal(segment)
+    outputs = demod.run(signal.i, signal.q, cases.segment_settings(segment).writes())
+    return measure(signal, outputs[:OUTPUT_SYMBOLS]) + (len(outputs[:OUTPUT_SYMBOLS]),)
 
 
 def main():
@@ -93,14 +96,15 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
-    print(f"{'mode':4} {'channel':8} {'symbols':>7} {'MER dB':>7} {'cells':>6} {'csi 0':>5} frame")
-    for mode_name, channel_name, symbols in RUNS:
+    print(f"{'mode':4} {'channel':8} {'symbols':>7} {'MER dB':>7} {'weighted':>8} {'cells':>6} "
+          f"{'csi 0':>5} frame")
+    for mode_name, channel_name, settings in RUNS:
         if arguments.mode and mode_name != arguments.mode:
             continue
-        mer, cells, empty, frames, sent = quality_run(mode_name, channel_name, symbols,
-                                                      arguments.seed)
-        print(f"{mode_name:4} {channel_name:8} {sent:7} {mer:7.1f} {cells:6} {empty:5} "
-              f"{'ok' if frames else 'wrong'}")
+        mer, weighted, cells, empty, frames, sent = quality_run(mode_name, channel_name, settings,
+                                                                arguments.seed)
+        print(f"{mode_name:4} {channel_name:8} {sent:7} {mer:7.1f} {weighted:8.1f} {cells:6} "
+              f"{empty:5} {'ok' if frames else 'wrong'}")
 
 
 if __name__ == "__main__":
