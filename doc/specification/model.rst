@@ -5,8 +5,9 @@ The reference model in ``model/`` is written in Python with NumPy. Every unit
 has its own model, bit-exact to its RTL and in integers wherever the RTL is,
 and ``model/demod.py`` composes them into the whole block as the schedule
 above describes. A test signal generator (``model/drm_signal.py``) makes DRM
-signals with known cells, and ``model/cases.py`` runs the model on them to
-write the cases of the top-level testbench.
+signals with known cells, ``model/cases.py`` runs the model on them to write
+the cases of the top-level testbench, and ``model/quality.py`` measures how
+well the model recovers the cells that were sent.
 
 Reference cells
 ^^^^^^^^^^^^^^^
@@ -55,11 +56,7 @@ D       1   3   1    -44, -43, 43, 44         21, at k = 5 to 32
 E       4   4   2    -106, -102, 102, 106     21, at k = -80 to 80
 ======= === === ==== ======================== ============================
 
-Note that the standard repeats the gain pattern of mode C every 2 symbols
-(y = 2), while the mode table of this specification uses a pilot period of 4
-for mode C. The cells on k = 1 + 2 (l mod 4) + 8p that the estimator reads
-are a subset of the standard's gain references, so the design demodulates a
-standard signal, but it uses half of the mode C pilots.
+The pilot period P of the mode table is the standard's y in every mode.
 
 The FAC, SDC and the AFS references of mode E are not needed by the block, so
 the tables leave them out and the generator sends data in their cells.
@@ -82,8 +79,8 @@ fixed gain of random phase where the Doppler is 0). The path powers are
 normalized to sum to 1. The signal-to-noise ratio is the mean data-cell power
 over the noise power in one carrier, so it is the best MER that an ideal
 receiver could reach. The result is scaled to 4,000 rms, rounded and clipped
-to 16 bits, which leaves about 18 dB of headroom above the rms (the largest
-peak seen is about 12,400).
+to 16 bits, which leaves about 18 dB of headroom above the rms. The largest
+sample of all the test cases is 13,525, so nothing is clipped there.
 
 A positive sample-clock offset makes the receiver's clock fast: receiver
 sample n is taken at transmitter time t0 + n / (1 + offset). Every run is
@@ -106,3 +103,123 @@ drift     (0, 0, 0), (0.25, -6, 0.2)           2         200     30
 plus      (0, 0, 5), (0.04, -3, 10),           -20       0       25
           (0.12, -9, 5)
 ========= ==================================== ========= ======= =========
+
+Model of the block
+^^^^^^^^^^^^^^^^^^
+
+``demod.Demodulator`` takes what the RTL takes: register writes, the two
+coefficient images, an enable and then one sample at a time. It keeps only
+the registers that steer the datapath (MODE, CLASS, FRONTEND_CONTROL,
+FRAME_CONTROL, LOOP_CONTROL, LOOP_GAINS and NCO_INITIAL) and applies them at
+the points the interface document gives. Enable restarts the units in the
+mode of the MODE register.
+
+Each sample goes through the front-end model. When it reports the end of a
+symbol after acquisition, the whole schedule of that symbol m runs before the
+next sample is taken, which is what the RTL's timing guarantees at one sample
+every 48 cycles or slower:
+
+1. The classes are committed, the window is transformed and the carriers are
+   kept as slot m mod (P + 1).
+2. The estimator runs its frame step, pilot sweep and frequency-reference step
+   with the carriers of slot m - 1 as the previous symbol. Its loop update is
+   handed to the front end, which applies it from the first sample of m + 2.
+3. The schedule counts the locked symbols from 0, back to 0 at any unlocked
+   one. Once the count reaches 4P, the time filter runs for s = m - P, its loop
+   update replaces the one of step 2, and the readout of s gives the east-port
+   carriers.
+
+Each output symbol carries s, the frame index l of s (kept per slot from its
+pilot phase) and the release, the index of the sample that ended m = s + P.
+The model has no back-pressure, so it never overruns. ``demod.run`` wraps the
+block for a whole stream with the register writes and the timed events of a
+test case.
+
+Test cases
+^^^^^^^^^^
+
+``make cases`` writes the cases of the top-level testbench into
+``tests/cases``, and the format of their files is given in the README there.
+Every run starts half a symbol before the end of the first symbol sent, so the
+boundary that the correlator's acquisition looks for lies in the middle of its
+range. The third symbol sent is then symbol m = 0 of the schedule, and it is a
+frame start, so the frame locks at once and the first output symbol is released
+about 4P + 1.5 symbols after the start. Each run stops at the release of the last
+output symbol it checks. The window is moved an eighth of the guard into the
+guard, because the correlator tends to place the symbol end late by part of
+the delay spread, and the second delay class covers that shift and the echoes.
+
+============= ==== ======== ========= ======= =========== ==========
+run           mode channel  loops     outputs samples     cycles
+============= ==== ======== ========= ======= =========== ==========
+mode_a        A    echo     none      3       30,079      1,443,792
+mode_b        B    echo     frc       3       19,852      952,896
+mode_c        C    drift    all three 4       11,003      528,144
+mode_d        D    echo     frc       3       12,395      594,960
+mode_e        E    plus     none      3       9,360       449,280
+core_reset    E    flat     none      1 + 2   17,436      836,928
+reg_reset     E    flat     none      1       8,400       403,200
+host_order    E    flat     none      2       8,880       426,240
+backpressure  E    flat     none      3       9,360       449,280
+workload_a    A    flat     none      1       27,520      1,320,960
+workload_b    B    echo     none      2       18,560      890,880
+workload_c    C    flat     none      1       8,360       401,280
+workload_d    D    flat     none      1       10,797      518,256
+workload_e    E    flat     none      1       8,400       403,200
+============= ==== ======== ========= ======= =========== ==========
+
+In mode_c the sample clock runs 200 ppm fast and, from the second output
+symbol on, the timing loop steps the window by one sample in every symbol,
+which the release indexes show (881 samples apart instead of 880). workload_b changes the delay class from 1
+to 3 in the middle of the symbol after the first release, so its second
+output symbol uses the new tap set. The NCO starts at the channel's frequency
+offset in every run, so runs without loops still see a stable phase.
+
+The frame start flag is set in an output symbol of mode_a only. The first
+output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
+30 output symbols, which the time budget of the testbench does not allow.
+
+All the runs were simulated against the RTL of this repository with the
+testbench's Verilator build (one thread, about 150,000 core_clk cycles a
+second) and every run passed. The ten testbench runs took 62 s in all, the
+workload 23 s of it, against the bench's budget of 40 s. The fill rule alone
+needs about 4P + 1.5 symbols before the first output of every segment, so the
+9.6 million cycles of these cases are close to the least that checks every mode
+twice.
+
+Signal quality
+^^^^^^^^^^^^^^
+
+``python3 model/quality.py`` (seed 1) runs the model on eight output symbols of
+each mode and channel, with the settings of the cases, and compares Y conj(H)
+/ \|H\|^2, taken from car_i, car_q and car_csi, with the data cells that were
+sent. The plain MER weighs every cell alike. The weighted MER scales each
+cell's error by car_csi, as a demapper does, so the few cells in deep fades
+count less. A cell with car_csi = 0 counts as a zero output.
+
+======= ======== ============= ============ ========= ==========
+mode    channel  MER (dB)      weighted     cells     car_csi 0
+                               MER (dB)
+======= ======== ============= ============ ========= ==========
+A       flat     28.8          28.8         1,677     0
+A       fading   8.5           16.0         1,677     0
+B       flat     28.9          28.9         1,331     0
+B       echo     27.2          29.3         1,331     0
+C       flat     29.0          29.0         808       0
+C       drift    21.0          21.7         808       0
+D       flat     27.4          27.5         455       0
+D       echo     26.1          28.0         455       0
+E       flat     28.6          28.6         1,596     0
+E       plus     8.6           17.1         1,596     10
+======= ======== ============= ============ ========= ==========
+
+With 30 dB of SNR per carrier the flat runs reach 27 to 29 dB, which puts the
+estimation and rounding loss near 1 to 2 dB. The static echo costs little. In
+C with drift the timing loop keeps stepping the window after the fill, and
+each step leaves the pilots in the time filter on two timings for a while,
+which costs about 8 dB. The fading channel of mode A (four paths up to 2.2 ms
+with up to 1 Hz Doppler) and the mode E channel (5 to 10 Hz Doppler) bring
+deep, moving fades. There the plain MER is set by the cells in the fades, and
+the weighted MER of 16 to 17 dB is the figure that matters for decoding. Each
+frame index was recovered correctly in every run. Fading with more Doppler or
+a delay spread near the guard, other seeds and SNR sweeps were not run.
