@@ -154,7 +154,7 @@ def mode_segment(name, channel, seed, outputs=3, **settings):
 CASES = [
     Case("mode_a", mode_segment("A", "echo", 11)),
     Case("mode_b", mode_segment("B", "echo", 12, loops=1)),
-    Case("mode_c", mode_segment("C", "drift", 13, outputs=4, loops=7)),
+    Case("mode_c", mode_segment("C", "drift", 13, outputs=4, doppler_class=2, loops=7)),
     Case("mode_d", mode_segment("D", "echo", 14, loops=1)),
     Case("mode_e", mode_segment("E", "plus", 15, doppler_class=3, delay_class=3)),
     Case("core_reset", mode_segment("E", "flat", 21, outputs=1),

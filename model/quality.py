@@ -75,7 +75,7 @@ RUNS = [
     ("B", "flat", dict()),
     ("B", "echo", dict()),
     ("C", "flat", dict()),
-    ("C", "drift", dict(loops=7)),
+    ("C", "drift", dict(doppler_class=2, loops=7)),
     ("D", "flat", dict()),
     ("D", "echo", dict(loops=1)),
     ("E", "flat", dict()),

@@ -168,12 +168,15 @@ workload_d    D    flat     none      1       10,797      518,256
 workload_e    E    flat     none      1       8,400       403,200
 ============= ==== ======== ========= ======= =========== ==========
 
-In mode_c the sample clock runs 200 ppm fast and, from the second output
-symbol on, the timing loop steps the window by one sample in every symbol,
-which the release indexes show (881 samples apart instead of 880). workload_b changes the delay class from 1
-to 3 in the middle of the symbol after the first release, so its second
-output symbol uses the new tap set. The NCO starts at the channel's frequency
-offset in every run, so runs without loops still see a stable phase.
+In mode_c the sample clock runs 200 ppm fast, the Doppler class is 2 and, from
+the second output symbol on, the timing loop steps the window by one sample in
+every symbol, which the release indexes show (881 samples apart instead of
+880). Most of these steps take back the window backoff: on the flat channel
+without a clock offset the loop steps 25 times in a row, which is the backoff
+of 22 samples and about 3 more, and then holds. workload_b changes the delay
+class from 1 to 3 in the middle of the symbol after the first release, so its
+second output symbol uses the new tap set. The NCO starts at the channel's
+frequency offset in every run, so runs without loops still see a stable phase.
 
 The frame start flag is set in an output symbol of mode_a only. The first
 output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
@@ -206,7 +209,7 @@ A       fading   8.5           16.0         1,677     0
 B       flat     28.9          28.9         1,331     0
 B       echo     27.2          29.3         1,331     0
 C       flat     29.0          29.0         808       0
-C       drift    21.0          21.7         808       0
+C       drift    25.9          26.8         808       0
 D       flat     27.4          27.5         455       0
 D       echo     26.1          28.0         455       0
 E       flat     28.6          28.6         1,596     0
@@ -214,12 +217,15 @@ E       plus     8.6           17.1         1,596     10
 ======= ======== ============= ============ ========= ==========
 
 With 30 dB of SNR per carrier the flat runs reach 27 to 29 dB, which puts the
-estimation and rounding loss near 1 to 2 dB. The static echo costs little. In
-C with drift the timing loop keeps stepping the window after the fill, and
-each step leaves the pilots in the time filter on two timings for a while,
-which costs about 8 dB. The fading channel of mode A (four paths up to 2.2 ms
-with up to 1 Hz Doppler) and the mode E channel (5 to 10 Hz Doppler) bring
-deep, moving fades. There the plain MER is set by the cells in the fades, and
-the weighted MER of 16 to 17 dB is the figure that matters for decoding. Each
-frame index was recovered correctly in every run. Fading with more Doppler or
-a delay spread near the guard, other seeds and SNR sweeps were not run.
+estimation and rounding loss near 1 to 2 dB. The static echo costs little. The
+window steps of the drift run cost nothing, because the extraction turns every
+carrier back by W_N^(kD). The sample-clock offset itself does cost about 3 dB:
+between window steps, carrier k drifts in phase like a frequency offset of k
+times 200 ppm of the carrier spacing (0.9 Hz at the band edge of mode C), which
+the time filter follows from Doppler class 1 up (25.3 dB with class 1, 25.9 dB
+with class 2). With class 0 the same run gives 20.2 dB. The fading channel of mode A (four paths up
+to 2.2 ms with up to 1 Hz Doppler) and the mode E channel (5 to 10 Hz Doppler)
+bring deep, moving fades. There the plain MER is set by the cells in the fades,
+and the weighted MER of 16 to 17 dB is the figure that matters for decoding.
+Each frame index was recovered correctly in every run. Fading with more Doppler
+or a delay spread near the guard, other seeds and SNR sweeps were not run.
