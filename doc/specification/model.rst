@@ -88,7 +88,7 @@ seeded and repeats exactly. The generator returns the transmitted cells, their
 kinds and the receiver sample at which each symbol starts, for the quality
 check.
 
-The channels used by the cases are the project's own choice:
+The channels of the cases and of the quality runs are the project's own choice:
 
 ========= ==================================== ========= ======= =========
 channel   paths (delay ms, power dB, Doppler   offset    clock   SNR
