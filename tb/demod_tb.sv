@@ -141,6 +141,16 @@ module demod_tb;
   localparam logic [9:0] COEF_ADDR     = 10'h010;
   localparam logic [9:0] COEF_DATA     = 10'h011;
 
+  localparam logic [9:0] FRONTEND_CONTROL = 10'h020;
+  localparam logic [9:0] FRONTEND_STATUS  = 10'h021;
+  localparam logic [9:0] FRAME_CONTROL    = 10'h030;
+  localparam logic [9:0] FRAME_STATUS     = 10'h031;
+  localparam logic [9:0] LOOP_CONTROL     = 10'h034;
+  localparam logic [9:0] LOOP_GAINS       = 10'h035;
+  localparam logic [9:0] NCO_INITIAL      = 10'h036;
+  localparam logic [9:0] TIMING_STATUS    = 10'h039;
+  localparam logic [9:0] STAT_COUNT       = 10'h03D;
+
   localparam logic [31:0] ID_VALUE = 32'h4842_0001;
 
   localparam logic [31:0] ENABLE  = 32'h1;
@@ -365,6 +375,8 @@ module demod_tb;
     expect_register(OVERRUN_COUNT, 0, 32'hFFFF, "OVERRUN_COUNT at the end of the case");
     expect_register(STATUS, RUNNING | ACQUIRED | FRAME_LOCKED | OUTPUT | (case_mode << 8),
                     32'h71F, "STATUS at the end of the case");
+    expect_register(FRAME_STATUS, 32'h1, 32'h1, "FRAME_STATUS.locked at the end of the case");
+    expect_register(FRONTEND_STATUS, 32'h0, 32'h1, "FRONTEND_STATUS.spacing_error");
     read_register(SYMBOL_COUNT, symbols);
     read_register(OUTPUT_COUNT, outputs);
     write_register(CONTROL, 32'h0);
@@ -436,6 +448,16 @@ module demod_tb;
     u_east.latency_check = 1'b1;
   endtask
 
+  // The sample-clock offset of mode_c must have moved the FFT window.
+  task automatic check_window_steps();
+    logic [31:0] timing;
+    read_register(TIMING_STATUS, timing);
+    note($sformatf("window shift %0d samples since the restart", $signed(timing[27:16])));
+    if (timing[27:16] == 12'd0) begin
+      fail("TIMING_STATUS.window_shift is 0, so no window step was taken");
+    end
+  endtask
+
   // One mode from reset to its last expected symbol
   task automatic run_mode(input string name);
     load_case(name);
@@ -451,6 +473,9 @@ module demod_tb;
     end
     expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED, IRQ_ALL,
                     "IRQ_STATUS at the end of the case");
+    if (name == "mode_c") begin
+      check_window_steps();
+    end
     check_counters_and_flush();
     $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
   endtask
@@ -476,6 +501,15 @@ module demod_tb;
     expect_register(DISCARD_COUNT, 32'h0, 32'hFFFF_FFFF, what);
     expect_register(OVERRUN_COUNT, 32'h0, 32'hFFFF_FFFF, what);
     expect_register(COEF_ADDR, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(FRONTEND_CONTROL, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(FRONTEND_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(FRAME_CONTROL, 32'd112, 32'hFFFF_FFFF, what);
+    expect_register(FRAME_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(LOOP_CONTROL, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(LOOP_GAINS, 32'h0003_100C, 32'hFFFF_FFFF, what);
+    expect_register(NCO_INITIAL, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(TIMING_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+    expect_register(STAT_COUNT, 32'h0, 32'hFFFF_FFFF, what);
   endtask
 
   task automatic check_images_kept();
