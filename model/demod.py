@@ -117,24 +117,24 @@ class Demodulator:
         self.registers = dict(REGISTER_RESETS)
         self.running = False
 
-    def field(self, address, low, bits):
+    def register_field(self, address, low, bits):
         return (self.registers[address] >> low) & ((1 << bits) - 1)
 
     def _apply_live_registers(self):
-        self.frontend.window_backoff = self.field(FRONTEND_CONTROL, 0, 9)
-        self.estimator.threshold = self.field(FRAME_CONTROL, 0, 10)
+        self.frontend.window_backoff = self.register_field(FRONTEND_CONTROL, 0, 9)
+        self.estimator.threshold = self.register_field(FRAME_CONTROL, 0, 10)
         loops = self.estimator.loops
-        loops.frc_enable = bool(self.field(LOOP_CONTROL, 0, 1))
-        loops.frequency_enable = bool(self.field(LOOP_CONTROL, 1, 1))
-        loops.timing_enable = bool(self.field(LOOP_CONTROL, 2, 1))
-        loops.frc_shift = self.field(LOOP_GAINS, 0, 5)
-        loops.frequency_shift = self.field(LOOP_GAINS, 8, 5)
-        loops.timing_filter_shift = self.field(LOOP_GAINS, 16, 4)
+        loops.frc_enable = bool(self.register_field(LOOP_CONTROL, 0, 1))
+        loops.frequency_enable = bool(self.register_field(LOOP_CONTROL, 1, 1))
+        loops.timing_enable = bool(self.register_field(LOOP_CONTROL, 2, 1))
+        loops.frc_shift = self.register_field(LOOP_GAINS, 0, 5)
+        loops.frequency_shift = self.register_field(LOOP_GAINS, 8, 5)
+        loops.timing_filter_shift = self.register_field(LOOP_GAINS, 16, 4)
 
     # restart
     def enable(self):
         """CONTROL.enable from idle: restart in the mode of the MODE register."""
-        self.mode = MODES[self.field(MODE, 0, 3)]
+        self.mode = MODES[self.register_field(MODE, 0, 3)]
         if self.twiddle_image is None:
             twiddle = fft.twiddle_image(self.mode) + estimator.pilot_table_image(self.mode)
         else:
@@ -149,7 +149,7 @@ class Demodulator:
         self.freq_taps = image_words(taps, equalizer.FREQ_TAP_FIRST, equalizer.FREQ_TAP_WORDS)
 
         nco_initial = self.registers[NCO_INITIAL]
-        self.frontend = Frontend(self.mode.code, nco_initial, self.field(FRONTEND_CONTROL, 0, 9))
+        self.frontend = Frontend(self.mode.code, nco_initial, self.register_field(FRONTEND_CONTROL, 0, 9))
         self.estimator = estimator.Estimator(self.mode, self.pilot_table, self.time_taps)
         self.estimator.loops.nco = nco_initial
         self.running = True
@@ -180,7 +180,7 @@ class Demodulator:
         self.symbol += 1
 
         # Phase 1: FFT and extraction, classes committed
-        self.classes = (self.field(CLASS, 0, 2), self.field(CLASS, 2, 2))
+        self.classes = (self.register_field(CLASS, 0, 2), self.register_field(CLASS, 2, 2))
         window_i, window_q = self.frontend.window_samples(event)
         real, imag = fft.fft_symbol(mode, window_i, window_q, event.timing_shift)
         cells = [(int(re), int(im)) for re, im in zip(real, imag)]
