@@ -38,6 +38,26 @@ proc mean_register_arrival {clock} {
   expr {$sum / $count}
 }
 
+# In shift both clocks come from one tester source in phase, so the reg_clk
+# tree is brought up to core_clk's insertion delay with delay cells at its
+# root. Left 1.2 ns early, it made the reg_clk to core_clk paths and the
+# resets, which are budgeted on both clocks there, miss hold and removal.
+set balance_index 0
+while {[mean_register_arrival core_clk] - [mean_register_arrival reg_clk] > $clock_balance_tolerance} {
+  insert_buffer -buffer_cell $clock_delay_cell -net [get_nets reg_clk] \
+    -buffer_name reg_clk_delay_$balance_index -net_name reg_clk_delay_$balance_index
+  detailed_placement
+  estimate_parasitics -placement
+  incr balance_index
+}
+foreach inst [$block getInsts] {
+  if {![string match reg_clk_delay_* [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+}
+puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
+  $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
+
 # Early memory branch. Each memory clock pin gets a buffer of its own on an
 # ungated tree net whose arrival comes nearest the target, and each choice is
 # timed again, because the wire to the memory is part of the delay.
@@ -150,7 +170,7 @@ estimate_parasitics -placement
 # Repair: slew and load on the new nets, then setup and hold at both corners
 set_dont_use $dont_use
 unset_dont_use $hold_cells
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

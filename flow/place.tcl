@@ -13,6 +13,9 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_connect
 
+# A buffer on every port that switches, so that no port meets logic directly
+buffer_ports
+
 # Repair: slew, capacitance and fan-out (scan_en gets its tree here)
 estimate_parasitics -placement
 repair_design

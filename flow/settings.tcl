@@ -82,6 +82,11 @@ set cts_max_skew 0.2
 set memory_clock_lead 0.8
 set memory_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
+# Routed loads came out up to 12% above the placement's estimate
+set cap_margin 15
+# reg_clk is delayed to within this of core_clk's mean insertion delay
+set clock_delay_cell sg13g2_dlygate4sd1_1
+set clock_balance_tolerance 0.15
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Routing
