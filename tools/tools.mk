@@ -78,3 +78,5 @@ synth-alone:
 	  gatesyn tools/unit_synth.tcl $(FLOW)/alone $$unit $(WORD_WIDTH) $(FLOW_RTL) > $(FLOW)/alone/$$unit.log 2>&1 || exit 1; \
 	  printf '%-18s %s %s\n' $$unit "$$(grep -m1 '^cells' $(FLOW)/alone/$$unit.log)" "$$(grep -m1 '^worst slack' $(FLOW)/alone/$$unit.log)"; \
 	done
+
+include tools/checks.mk
