@@ -1,6 +1,8 @@
 # The project's own checks beside the sign-off command
 #
 #   make check-reset          no control output unknown after reset, on the RTL
+#   make check-latency        L_mode of every mode on the RTL and of mode C on
+#                             the synthesized netlist, into doc/latency_table.rst
 #   make checks               all of them
 
 CHECKS := build/checks
@@ -8,6 +10,8 @@ CHECK_CPUS ?= 2,3
 CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAM_DIR := $(CHECK_KIT)/sg13g2_sram/verilog
 CHECK_SRAM_MODELS := $(foreach model,core_behavioral_bm_bist 512x64_c2_bm_bist 256x64_c2_bm_bist 512x32_c2_bm_bist,$(CHECK_SRAM_DIR)/RM_IHPSG13_1P_$(model).v)
+CHECK_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECK_BENCH := tb/tb_pkg.sv tb/tb_host_driver.sv tb/tb_sample_driver.sv tb/tb_carrier_checker.sv tb/demod_tb.sv
 
 # The design files of design.json, read from CHECK_RTL_DIR, so that a scratch
 # copy of rtl/ with a fault in it can be checked the same way
@@ -25,9 +29,9 @@ define check_run
 	@$(call check_sim,$(1),$(2),$(3)) > $(4) 2>&1; echo $$? > $(basename $(4)).status
 endef
 
-.PHONY: checks check-reset
+.PHONY: checks check-reset check-latency
 
-checks: check-reset
+checks: check-reset check-latency
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
@@ -39,3 +43,31 @@ check-reset:
 	@grep -E '^RESET' $(RESET_DIR)/reset.log || true
 	@test "$$(cat $(RESET_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_DIR)/reset.log \
 	  || { echo "check-reset: FAIL (exit $$(cat $(RESET_DIR)/reset.status), log in $(RESET_DIR)/reset.log)"; false; }
+
+# Latency of every symbol of the mode runs, on the RTL and on the synthesized
+# netlist. The probe wraps the top-level testbench, whose runs are unchanged.
+# tests/checks/latency_table.py says how to see it fail.
+LATENCY_DIR := $(CHECKS)/latency
+LATENCY_RUNS := mode_a mode_b mode_c mode_d mode_e
+LATENCY_NETLIST ?= $(FLOW)/synth/demod.v
+LATENCY_NETLIST_RUNS := mode_c
+LATENCY_INTERFACE ?= doc/interface.rst
+LATENCY_TABLE ?= doc/latency_table.rst
+check-latency:
+	@test -f $(LATENCY_NETLIST) || { echo "check-latency: FAIL, no netlist $(LATENCY_NETLIST) (make synth)"; false; }
+	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
+	$(call check_file_list,$(LATENCY_DIR)/netlist/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_NETLIST) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
+	@for run in $(LATENCY_RUNS); do \
+	  echo "latency: $$run on the RTL"; \
+	  $(call check_sim,$(LATENCY_DIR)/rtl/files.f,latency_probe_tb,$(CHECK_SIM_FROM_ZERO) +test=$$run +period_ns=8.695) \
+	    > $(LATENCY_DIR)/rtl/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/rtl/$$run.status; \
+	done
+	@for run in $(LATENCY_NETLIST_RUNS); do \
+	  echo "latency: $$run on $(LATENCY_NETLIST)"; \
+	  $(call check_sim,$(LATENCY_DIR)/netlist/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +period_ns=8.695) \
+	    > $(LATENCY_DIR)/netlist/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/netlist/$$run.status; \
+	done
+	$(PYTHON) tests/checks/latency_table.py --interface $(LATENCY_INTERFACE) --out $(LATENCY_TABLE) \
+	  --command "make check-latency" \
+	  --view RTL $(LATENCY_DIR)/rtl $(LATENCY_RUNS) \
+	  --view netlist $(LATENCY_DIR)/netlist $(LATENCY_NETLIST_RUNS)
