@@ -3,6 +3,7 @@
 #   make check-reset          no control output unknown after reset, on the RTL
 #   make check-latency        L_mode of every mode on the RTL and of mode C on
 #                             the synthesized netlist, into doc/latency_table.rst
+#   make check-scan           shift through every chain of the placed layout
 #   make checks               all of them
 
 CHECKS := build/checks
@@ -29,9 +30,9 @@ define check_run
 	@$(call check_sim,$(1),$(2),$(3)) > $(4) 2>&1; echo $$? > $(basename $(4)).status
 endef
 
-.PHONY: checks check-reset check-latency
+.PHONY: checks check-reset check-latency check-scan scan-netlist
 
-checks: check-reset check-latency
+checks: check-reset check-latency check-scan
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
@@ -71,3 +72,25 @@ check-latency:
 	  --command "make check-latency" \
 	  --view RTL $(LATENCY_DIR)/rtl $(LATENCY_RUNS) \
 	  --view netlist $(LATENCY_DIR)/netlist $(LATENCY_NETLIST_RUNS)
+
+# Netlist of the placed layout, whose chains are stitched, and the chain
+# lengths. The layout is read as it stands, so that no check starts the flow.
+SCAN_DIR := $(CHECKS)/scan
+SCAN_DEF ?= $(FLOW)/3_place.def
+scan-netlist:
+	@test -f $(SCAN_DEF) || { echo "scan-netlist: FAIL, no placed layout $(SCAN_DEF) (make place)"; false; }
+	@mkdir -p $(SCAN_DIR)
+	@SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/demod_scan.v SCAN_CHAINS=$(SCAN_DIR)/chains.txt \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 2 -exit tests/checks/scan_netlist.tcl \
+	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; echo "scan-netlist: FAIL"; false; }
+	@grep '^chain ' $(SCAN_DIR)/netlist.log
+
+# Scan shift in every chain. To see it fail, copy demod_scan.v under build/,
+# empty one SCD connection in the copy and give it as SCAN_NETLIST.
+SCAN_NETLIST ?= $(SCAN_DIR)/demod_scan.v
+check-scan: scan-netlist
+	$(call check_file_list,$(SCAN_DIR)/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(SCAN_NETLIST) tests/checks/scan_shift_tb.sv)
+	$(call check_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(CHECK_SIM_NETLIST) +chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/scan.log)
+	@grep -E '^SCAN' $(SCAN_DIR)/scan.log || true
+	@test "$$(cat $(SCAN_DIR)/scan.status)" = 0 && grep -qx 'SCAN PASS' $(SCAN_DIR)/scan.log \
+	  || { echo "check-scan: FAIL (exit $$(cat $(SCAN_DIR)/scan.status), log in $(SCAN_DIR)/scan.log)"; false; }
