@@ -1,6 +1,7 @@
 # The project's own checks beside the sign-off command
 #
 #   make check-reset          no control output unknown after reset, on the RTL
+#   make check-reset-netlist  the same on the netlist of the placed layout
 #   make check-latency        L_mode of every mode on the RTL and of mode C on
 #                             the synthesized netlist, into doc/latency_table.rst
 #   make check-scan           shift through every chain of the placed layout
@@ -30,9 +31,9 @@ define check_run
 	@$(call check_sim,$(1),$(2),$(3)) > $(4) 2>&1; echo $$? > $(basename $(4)).status
 endef
 
-.PHONY: checks check-reset check-latency check-scan scan-netlist
+.PHONY: checks check-reset check-reset-netlist check-latency check-scan scan-netlist
 
-checks: check-reset check-latency check-scan
+checks: check-reset check-reset-netlist check-latency check-scan
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
@@ -94,3 +95,13 @@ check-scan: scan-netlist
 	@grep -E '^SCAN' $(SCAN_DIR)/scan.log || true
 	@test "$$(cat $(SCAN_DIR)/scan.status)" = 0 && grep -qx 'SCAN PASS' $(SCAN_DIR)/scan.log \
 	  || { echo "check-scan: FAIL (exit $$(cat $(SCAN_DIR)/scan.status), log in $(SCAN_DIR)/scan.log)"; false; }
+
+# Reset in four states on the placed netlist, where scan_out comes from the
+# last flop of each chain
+RESET_NETLIST_DIR := $(CHECKS)/reset_netlist
+check-reset-netlist: scan-netlist
+	$(call check_file_list,$(RESET_NETLIST_DIR)/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(SCAN_NETLIST) tests/checks/reset_x_tb.sv)
+	$(call check_run,$(RESET_NETLIST_DIR)/files.f,reset_x_tb,$(CHECK_SIM_NETLIST),$(RESET_NETLIST_DIR)/reset.log)
+	@grep -E '^RESET' $(RESET_NETLIST_DIR)/reset.log || true
+	@test "$$(cat $(RESET_NETLIST_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_NETLIST_DIR)/reset.log \
+	  || { echo "check-reset-netlist: FAIL (exit $$(cat $(RESET_NETLIST_DIR)/reset.status), log in $(RESET_NETLIST_DIR)/reset.log)"; false; }

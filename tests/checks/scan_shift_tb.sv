@@ -142,9 +142,10 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (first_known[chain] != length[chain] || wrong[chain] != 0 || checked[chain] == 0) begin
         errors++;
-        $display("SCAN FAIL chain %0d: %0d flops, first known after edge %0d, %0d of %0d bits wrong (first after edge %0d)",
-                 chain, length[chain], first_known[chain], wrong[chain], checked[chain],
-                 first_wrong[chain]);
+        $display("SCAN FAIL chain %0d: %0d flops, %s, %0d of %0d bits wrong (first after edge %0d)",
+                 chain, length[chain],
+                 first_known[chain] < 0 ? "never known" : $sformatf("first known after edge %0d", first_known[chain]),
+                 wrong[chain], checked[chain], first_wrong[chain]);
       end else begin
         $display("SCAN chain %0d: %0d flops, first known after edge %0d, %0d bits right", chain,
                  length[chain], first_known[chain], checked[chain]);
