@@ -367,9 +367,11 @@ module demod_tb;
 
   // Checks the counters against the case, flushes and checks DISCARD_COUNT.
   task automatic check_counters_and_flush();
-    logic [31:0] symbols;
-    logic [31:0] outputs;
-    logic [31:0] status;
+    check_counters();
+    flush_and_check();
+  endtask
+
+  task automatic check_counters();
     expect_register(OUTPUT_COUNT, case_symbols, 32'hFFFF, "OUTPUT_COUNT at the end of the case");
     expect_register(FRAME_COUNT, case_frames, 32'hFFFF, "FRAME_COUNT at the end of the case");
     expect_register(OVERRUN_COUNT, 0, 32'hFFFF, "OVERRUN_COUNT at the end of the case");
@@ -377,6 +379,12 @@ module demod_tb;
                     32'h71F, "STATUS at the end of the case");
     expect_register(FRAME_STATUS, 32'h1, 32'h1, "FRAME_STATUS.locked at the end of the case");
     expect_register(FRONTEND_STATUS, 32'h0, 32'h1, "FRONTEND_STATUS.spacing_error");
+  endtask
+
+  task automatic flush_and_check();
+    logic [31:0] symbols;
+    logic [31:0] outputs;
+    logic [31:0] status;
     read_register(SYMBOL_COUNT, symbols);
     read_register(OUTPUT_COUNT, outputs);
     write_register(CONTROL, 32'h0);
@@ -448,6 +456,17 @@ module demod_tb;
     u_east.latency_check = 1'b1;
   endtask
 
+  // A sample closer than 48 cycles to the last one is dropped and flagged.
+  task automatic check_spacing_rule();
+    u_west.send_pair(20);
+    expect_register(FRONTEND_STATUS, 32'h1, 32'h1,
+                    "FRONTEND_STATUS.spacing_error after samples 20 cycles apart");
+    write_register(FRONTEND_STATUS, 32'h0);
+    expect_register(FRONTEND_STATUS, 32'h1, 32'h1, "spacing_error after a write of 0");
+    write_register(FRONTEND_STATUS, 32'h1);
+    expect_register(FRONTEND_STATUS, 32'h0, 32'h1, "spacing_error after a write of 1");
+  endtask
+
   // The sample-clock offset of mode_c must have moved the FFT window.
   task automatic check_window_steps();
     logic [31:0] timing;
@@ -476,7 +495,11 @@ module demod_tb;
     if (name == "mode_c") begin
       check_window_steps();
     end
-    check_counters_and_flush();
+    check_counters();
+    if (name == "mode_e") begin
+      check_spacing_rule();
+    end
+    flush_and_check();
     $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
   endtask
 

@@ -88,6 +88,23 @@ module tb_sample_driver #(
     send_until(sample_count - 1);
   endtask
 
+  // Two zero samples `gap` cycles apart, after the case, for the spacing rule
+  task automatic send_pair(input int gap);
+    for (int count = 0; count < 2; count++) begin
+      #(DRIVE_NS);
+      sample_index = sample_count;
+      smp_i = '0;
+      smp_q = '0;
+      smp_valid = 1'b1;
+      @(posedge core_clk);
+      #(DRIVE_NS);
+      smp_valid = 1'b0;
+      if (count == 0) begin
+        repeat (gap - 1) @(posedge core_clk);
+      end
+    end
+  endtask
+
   // Ends a send_until in another process before its next sample.
   task automatic stop();
     stop_request = 1'b1;
