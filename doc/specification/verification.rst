@@ -62,6 +62,10 @@ register port      host_ack rises only while host_req is high, falls only
 counters           at the end of a case OUTPUT_COUNT and FRAME_COUNT match
                    expected.hex, OVERRUN_COUNT is 0, and after the flush
                    DISCARD_COUNT is SYMBOL_COUNT less OUTPUT_COUNT
+status             at the end of a case STATUS shows running, acquired,
+                   frame_locked, output and the case's mode,
+                   FRAME_STATUS.locked is set and
+                   FRONTEND_STATUS.spacing_error is clear
 watchdog           a run ends with BENCH FAIL once it passes the sample time
                    of its cases plus 200,000 core_clk cycles
 ================== ==========================================================
@@ -91,17 +95,22 @@ under tests/cases, or under the folder given by ``+cases=DIR``.
 run            what it adds to the checks above
 ============== ===============================================================
 mode_a to      acquisition, frame lock and the first symbols released in each
-mode_e         mode. mode_c has a sample-clock offset that forces window
-               steps. STATUS, IRQ_STATUS and host_irq are checked after
-               acquisition and frame lock, then the block is flushed.
+mode_e         mode. IRQ_STATUS and host_irq are checked after acquisition
+               and frame lock, then the block is flushed. mode_c has a
+               sample-clock offset, and ``TIMING_STATUS.window_shift`` must
+               show that the window moved. At the end of mode_e two samples
+               are sent 20 cycles apart, and
+               ``FRONTEND_STATUS.spacing_error`` must be set and then
+               cleared by a write of 1, not of 0.
 core_reset     a core reset after the sample that the case names, with a
                register write raised one reg_clk cycle before it. smp_ready
                and car_valid must fall at once, host_irq within four reg_clk
                cycles, and host_ack must stay low while the core is in reset.
                The held write must be made after the reset. A second, short
                core reset is followed by a write in the first reg_clk cycle
-               after it ends. Then every register must read its reset value,
-               the coefficient memories must have kept their contents, and
+               after it ends. Then every register, the front-end and
+               estimator registers included, must read its reset value, the
+               coefficient memories must have kept their contents, and
                the block is set up again and must match the model from the
                restart on.
 reg_reset      two reg resets in mid-traffic, one while a write waits for
