@@ -155,6 +155,15 @@ module carrier_out
         car_csi <= equalized_csi;
       end
       car_index <= next_index;
+    end
+  end
+
+  // Symbol and frame flags are control outputs, so they leave reset known
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      car_symbol_start <= 1'b0;
+      car_frame_start <= 1'b0;
+    end else if (move && output_enable && !readout_abort) begin
       car_symbol_start <= next_index == 9'd0;
       car_frame_start <= (next_index == 9'd0) & frame_first;
     end
