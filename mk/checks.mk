@@ -70,7 +70,7 @@ check-latency:
 	    > $(LATENCY_DIR)/netlist/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/netlist/$$run.status; \
 	done
 	$(PYTHON) tests/checks/latency_table.py --interface $(LATENCY_INTERFACE) --out $(LATENCY_TABLE) \
-	  --command "make check-latency" \
+	  --command "make check-latency" --netlist $(LATENCY_NETLIST) \
 	  --view RTL $(LATENCY_DIR)/rtl $(LATENCY_RUNS) \
 	  --view netlist $(LATENCY_DIR)/netlist $(LATENCY_NETLIST_RUNS)
 

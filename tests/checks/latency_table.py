@@ -17,6 +17,7 @@ import argparse
 import re
 import subprocess
 import sys
+from datetime import datetime, timezone
 from pathlib import Path
 
 SYMBOL_CYCLE_LIMIT = 20000
@@ -124,11 +125,19 @@ def source_state():
     return f"commit {commit}" + (" with uncommitted changes to the design, bench or cases" if changed else "")
 
 
+def netlist_date(path):
+    if not path or not Path(path).exists():
+        return ""
+    stamp = datetime.fromtimestamp(Path(path).stat().st_mtime, timezone.utc)
+    return f" The netlist was synthesized at {stamp:%Y-%m-%d %H:%M} UTC."
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--interface", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--command", required=True, help="the command that writes the table")
+    parser.add_argument("--netlist", help="the netlist of the netlist view, for its date")
     parser.add_argument("--view", nargs="+", action="append", required=True,
                         metavar=("NAME FOLDER", "RUN"), help="a view, its log folder and its runs")
     arguments = parser.parse_args()
@@ -173,7 +182,7 @@ def main():
         "The RTL runs start with every register at zero, and the netlist view, the",
         "synthesized netlist with the PDK's cell and memory models, from unknown values.",
         "",
-        f"The runs were made on {source_state()}.",
+        f"The runs were made on {source_state()}." + netlist_date(arguments.netlist),
         "",
         rule,
         " ".join(heading.ljust(width) for heading, width in zip(headings, widths)).rstrip(),
