@@ -181,3 +181,4 @@ Units
 .. include:: specification/equalizer.rst
 .. include:: specification/control.rst
 .. include:: specification/physical.rst
+.. include:: specification/checks.rst

@@ -1,0 +1,158 @@
+Project checks
+~~~~~~~~~~~~~~
+
+The sign-off command checks the testbench on the RTL and the netlists,
+equivalence, timing and the layout. Three things it does not check are covered
+by our own simulations: that no control output is unknown after reset, that
+every symbol of every mode leaves at its fixed latency, and that a pattern
+shifts through every scan chain of the layout. Each is a make target, writes
+only into build/checks, and fails when its simulation cannot run, exits with
+an error or does not print its pass line.
+
+======================= ======================================== ========
+target                  runs                                     time
+======================= ======================================== ========
+``check-reset``         the RTL in four states, from power-up    1 s
+``check-reset-netlist`` the same on the placed scan netlist      6 s
+``check-latency``       the five mode runs on the RTL and mode   40 s
+                        C on the synthesized netlist
+``check-scan``          shift through the eight chains of the    8 s
+                        placed scan netlist
+``checks``              all four                                 1 min
+======================= ======================================== ========
+
+The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
+RTL runs take the clock gate model of the simulation models section, and the
+netlist runs take the PDK's cell models with their specify blocks left out, so
+every cell has zero delay.
+
+Reset in four states
+^^^^^^^^^^^^^^^^^^^^
+
+The bench ``reset_x_tb`` starts with every register and memory unknown. Both
+resets are asserted 1 ns after time zero, before the first clock edge, held
+for 16 reg_clk cycles and released together. The block then stays idle for
+200 core_clk cycles, reads ID and STATUS, writes and reads back IRQ_ENABLE,
+is enabled for 200 cycles without samples (smp_ready must be high), reads
+IRQ_STATUS and is flushed, after which STATUS must read idle again.
+
+From the second edge of its clock after the reset is asserted, each output is
+looked at on both edges of its clock:
+
+=============================== ========= =================================
+output                          clock     may be unknown
+=============================== ========= =================================
+smp_ready, car_valid,           core_clk  never
+car_symbol_start,
+car_frame_start, scan_out
+host_ack, host_irq              reg_clk   never
+car_i, car_q, car_csi,          core_clk  while car_valid is low
+car_index
+host_rdata                      reg_clk   while host_ack is low
+=============================== ========= =================================
+
+Each output that was unknown is reported once, with the number of edges and
+the first time, for example::
+
+    RESET FAIL host_ack unknown at 38 edges, first at 43.217 ns (x)
+
+That line came from a scratch copy of rtl/ in which host_ack had been taken
+out of the reset branch of ``reg_port``. This is how the check was seen to
+fail. A copy is checked with ``make check-reset CHECK_RTL_DIR=DIR``.
+
+``check-reset-netlist`` runs the same bench on the netlist of the placed
+layout, where scan_out is driven by the last flop of each chain.
+
+Latency of every symbol
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``check-latency`` runs the testbench's five mode runs with a probe beside it
+(``latency_probe_tb``). The probe watches the ports, counts the samples
+transferred, and times every symbol from the transfer of the sample that the
+case's release.hex names to the edge that raises car_valid for the symbol's
+first carrier, as the interface document defines L_mode (Latency). It also
+times the transfer of the last carrier. The testbench's runs are not changed.
+
+A script then reads the logs. A run fails when the simulation exits with an
+error, the bench does not end with BENCH PASS, a symbol is not timed, the
+probe and the bench disagree, any symbol's latency differs from the interface
+document's L_mode or from another symbol's, or a symbol's last carrier leaves
+more than 20,000 cycles after its sample. The script writes the measured table
+(Measured latency) under doc/, with the commit and the netlist's date.
+
+Mode C also runs on the synthesized netlist, from unknown values. The RTL runs
+start from zero, because the testbench asserts its resets at time zero without
+an edge, and the RTL's assertions then see the first clock edge with unknown
+state. The netlist has no assertions and its flops take the reset at that edge.
+
+The check was seen to fail on two bad inputs. A copy of the interface document
+with L_C set to 12,601 gave::
+
+    latency: mode_c: symbol 0 left 12600 cycles after its sample, L_C is 12601
+
+and a copied mode_d log with one symbol edited to 6,901 gave::
+
+    latency: mode_d: L_mode ranges from 6900 to 6901
+
+Scan shift
+^^^^^^^^^^
+
+``check-scan`` reads the placed layout of the flow (the DEF written after
+placement, with the chains stitched) into OpenROAD, writes it as a Verilog
+netlist and follows each chain from scan_in to scan_out through any buffers
+and inverters, for its length in flops and the parity of its inverters.
+
+The bench ``scan_shift_tb`` holds scan_mode and scan_en high and both resets
+high, and drives core_clk and reg_clk from one 40 ns clock, in phase, as the
+tester does. Every flop starts unknown. Each chain gets its own 31-bit LFSR
+sequence, one bit before every rising edge, for the longest chain plus 256
+edges. A chain passes when its scan_out first becomes known after exactly as
+many edges as it has flops, and every later bit is the bit shifted in that many
+edges earlier. A lockup latch adds no edge, because it is open while reg_clk is
+low and passes the bit in the same cycle.
+
+To see it fail, a copy of the netlist is given as ``SCAN_NETLIST``. With the
+SCD pin of ``u_carrier_out.car_csi[10]`` left open::
+
+    SCAN FAIL chain 7: 1115 flops, never known, 257 of 257 bits wrong (first after edge 1115)
+
+and with that pin joined to the input of the flop before it, so that one flop
+is skipped, chain 7 was first known after edge 1,114.
+
+Results
+^^^^^^^
+
+The latest runs were made on commit c46fa64, with the placed layout and the
+synthesized netlist that the flow had last written (placed at 23:44 and
+synthesized at 23:19 UTC on 2026-12-19).
+
+===================== ====== ==================================================
+target                result figures
+===================== ====== ==================================================
+check-reset           FAIL   car_symbol_start and car_frame_start unknown at all
+                             1,996 core_clk edges
+check-reset-netlist   FAIL   the same, and scan_out[7:0] unknown at all 1,996
+check-latency         pass   every symbol at L_mode in all five modes on the
+                             RTL, and in mode C on the netlist, at most 16,537
+                             cycles a symbol
+check-scan            pass   eight chains of 1,115 flops, chains 3 and 4 with a
+                             lockup latch, 257 bits each after the fill
+===================== ====== ==================================================
+
+The registers of car_symbol_start and car_frame_start in ``carrier_out`` have
+no reset, so both flags are unknown from power-up until the first carrier.
+In a scratch copy that gives the two registers an asynchronous reset to 0,
+``check-reset`` passes. On the netlist, each chain ends on a register without
+reset (for example ``u_ring1.read_data[28]`` on chain 0), so scan_out stays
+unknown in functional operation. Either the stitching ends each chain on a
+flop with a reset, or scan_out is held low outside shift.
+
+What is not checked
+^^^^^^^^^^^^^^^^^^^
+
+* Delays. Every simulation has zero-delay cells, so the gated clocks and the
+  lockup latches are right only in the order of events.
+* The scan capture cycle. Only shift is simulated.
+* The routed netlist, with its clock trees. The scan check reads the placed
+  layout and the latency check the synthesized netlist.
+* A reset of one domain alone, which the testbench's reset runs cover.
