@@ -251,18 +251,33 @@ module frame_sync
     end
   end
 
-  // Sums per spacing and the magnitude sum
+  // Sums per spacing and the magnitude sum. Once the last pair is in, the
+  // three spacing sums go through the same magnitude stages, one a cycle, and
+  // add up into the coherent part.
+  localparam int GROUP_FIRST = ENERGY_DONE - 1;
+
   logic [SUM_WIDTH-1:0] product_re;
   logic [SUM_WIDTH-1:0] product_im;
   logic signed [SUM_WIDTH-1:0] d_re;
   logic signed [SUM_WIDTH-1:0] d_im;
   logic signed [SUM_WIDTH-1:0] sum_re [3];
   logic signed [SUM_WIDTH-1:0] sum_im [3];
+  logic                 group_turn;
+  logic                 group_larger;
+  logic                 group_accumulate;
+  logic [1:0]           group_spacing;
+  logic signed [SUM_WIDTH-1:0] spacing_re;
+  logic signed [SUM_WIDTH-1:0] spacing_im;
+  logic signed [SUM_WIDTH-1:0] magnitude_re;
+  logic signed [SUM_WIDTH-1:0] magnitude_im;
   logic [SUM_WIDTH-1:0] absolute_re;
   logic [SUM_WIDTH-1:0] absolute_im;
   logic [SUM_WIDTH-1:0] larger;
   logic [SUM_WIDTH-1:0] smaller;
+  logic [SUM_WIDTH+1:0] accumulate_base;
+  logic [SUM_WIDTH+1:0] accumulated;
   logic [SUM_WIDTH-1:0] energy;
+  logic [SUM_WIDTH+1:0] coherent;
 
   round_sat #(.IN_WIDTH(WORD_WIDTH + 17), .SHIFT(WORD_WIDTH - 16), .OUT_WIDTH(SUM_WIDTH)) u_round_d_re (
     .in_value  (estimator_multiplier_p_re),
@@ -274,6 +289,54 @@ module frame_sync
     .out_value (product_im)
   );
 
+  // The group flags are decoded a cycle ahead, so that the sum selects start
+  // from registers.
+  logic [1:0] turn_spacing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_turn <= 1'b0;
+      group_larger <= 1'b0;
+      group_accumulate <= 1'b0;
+    end else if (restart || pilot_start) begin
+      group_turn <= 1'b0;
+      group_larger <= 1'b0;
+      group_accumulate <= 1'b0;
+    end else begin
+      group_turn <= running && cycle >= 8'(GROUP_FIRST - 1) && cycle <= 8'(GROUP_FIRST + 1);
+      group_larger <= group_turn;
+      group_accumulate <= group_larger;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    turn_spacing <= 2'(cycle - 8'(GROUP_FIRST - 2));
+  end
+
+  assign group_spacing = group_turn ? turn_spacing : line_spacing[11];
+
+  always_comb begin
+    case (group_spacing)
+      2'd1: begin
+        spacing_re = sum_re[0];
+        spacing_im = sum_im[0];
+      end
+      2'd2: begin
+        spacing_re = sum_re[1];
+        spacing_im = sum_im[1];
+      end
+      default: begin
+        spacing_re = sum_re[2];
+        spacing_im = sum_im[2];
+      end
+    endcase
+  end
+
+  assign magnitude_re = group_turn ? spacing_re : d_re;
+  assign magnitude_im = group_turn ? spacing_im : d_im;
+  assign accumulate_base = group_accumulate ? coherent : (SUM_WIDTH + 2)'(energy);
+  assign accumulated = accumulate_base + (SUM_WIDTH + 2)'(larger) + (SUM_WIDTH + 2)'(smaller >> 1);
+
   always_ff @(posedge clk) begin
     if (pilot_start) begin
       for (int group = 0; group < 3; group++) begin
@@ -281,6 +344,7 @@ module frame_sync
         sum_im[group] <= '0;
       end
       energy <= '0;
+      coherent <= '0;
     end else begin
       if (line_valid[10]) begin
         d_re <= product_re;
@@ -289,64 +353,43 @@ module frame_sync
       if (line_valid[11]) begin
         for (int group = 0; group < 3; group++) begin
           if (line_spacing[11] == 2'(group + 1)) begin
-            sum_re[group] <= sum_re[group] + d_re;
-            sum_im[group] <= sum_im[group] + d_im;
+            sum_re[group] <= spacing_re + d_re;
+            sum_im[group] <= spacing_im + d_im;
           end
         end
-        absolute_re <= d_re[SUM_WIDTH-1] ? -d_re : d_re;
-        absolute_im <= d_im[SUM_WIDTH-1] ? -d_im : d_im;
       end
-      if (line_valid[12]) begin
+      if (line_valid[11] || group_turn) begin
+        absolute_re <= magnitude_re[SUM_WIDTH-1] ? -magnitude_re : magnitude_re;
+        absolute_im <= magnitude_im[SUM_WIDTH-1] ? -magnitude_im : magnitude_im;
+      end
+      if (line_valid[12] || group_larger) begin
         larger <= (absolute_re > absolute_im) ? absolute_re : absolute_im;
         smaller <= (absolute_re > absolute_im) ? absolute_im : absolute_re;
       end
       if (line_valid[13]) begin
-        energy <= energy + larger + (smaller >> 1);
+        energy <= accumulated[SUM_WIDTH-1:0];
+      end
+      if (group_accumulate) begin
+        coherent <= accumulated;
       end
     end
   end
 
-  // Coherent part, sum over spacings of max + min / 2 of each sum
-  logic [SUM_WIDTH-1:0] group_large [3];
-  logic [SUM_WIDTH-1:0] group_small [3];
-  logic [SUM_WIDTH+1:0] coherent;
-
-  always_ff @(posedge clk) begin
-    if (running && cycle == 8'(ENERGY_DONE + 1)) begin
-      for (int group = 0; group < 3; group++) begin
-        group_large[group] <= sum_re[group][SUM_WIDTH-1] ? -sum_re[group] : sum_re[group];
-        group_small[group] <= sum_im[group][SUM_WIDTH-1] ? -sum_im[group] : sum_im[group];
-      end
-    end
-    if (running && cycle == 8'(ENERGY_DONE + 2)) begin
-      for (int group = 0; group < 3; group++) begin
-        if (group_small[group] > group_large[group]) begin
-          group_large[group] <= group_small[group];
-          group_small[group] <= group_large[group];
-        end
-      end
-    end
-    if (running && cycle == 8'(ENERGY_DONE + 3)) begin
-      coherent <= (SUM_WIDTH + 2)'(group_large[0]) + (SUM_WIDTH + 2)'(group_large[1])
-                + (SUM_WIDTH + 2)'(group_large[2]) + (SUM_WIDTH + 2)'(group_small[0] >> 1)
-                + (SUM_WIDTH + 2)'(group_small[1] >> 1) + (SUM_WIDTH + 2)'(group_small[2] >> 1);
-    end
-  end
-
-  // Threshold times energy, one bit a cycle
+  // Threshold times energy, one bit a cycle from the lowest, shifting the
+  // partial product right so that energy is always added at the same place
   logic [9:0]               threshold;
   logic [3:0]               bit_index;
   logic [PRODUCT_WIDTH-1:0] limit;
+  logic [SUM_WIDTH:0]       limit_upper;
 
   assign bit_index = 4'(cycle - 8'(ENERGY_DONE + 1));
+  assign limit_upper = (SUM_WIDTH + 1)'(limit[PRODUCT_WIDTH-1:10]) + (threshold[bit_index] ? (SUM_WIDTH + 1)'(energy) : '0);
 
   always_ff @(posedge clk) begin
     if (running && cycle == 8'(ENERGY_DONE)) begin
       limit <= '0;
     end else if (running && cycle > 8'(ENERGY_DONE) && cycle <= 8'(MULTIPLY_DONE)) begin
-      if (threshold[bit_index]) begin
-        limit <= limit + (PRODUCT_WIDTH'(energy) << bit_index);
-      end
+      limit <= {limit_upper, limit[9:1]};
     end
   end
 
