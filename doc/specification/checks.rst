@@ -122,16 +122,17 @@ is skipped, chain 7 was first known after edge 1,114.
 Results
 ^^^^^^^
 
-The latest runs were made on commit c46fa64, with the placed layout and the
+The latest runs were made on commit 4738813, with the placed layout and the
 synthesized netlist that the flow had last written (placed at 23:44 and
-synthesized at 23:19 UTC on 2026-12-19).
+synthesized at 23:19 UTC on 2026-12-19, both before that commit).
 
 ===================== ====== ==================================================
 target                result figures
 ===================== ====== ==================================================
-check-reset           FAIL   car_symbol_start and car_frame_start unknown at all
-                             1,996 core_clk edges
-check-reset-netlist   FAIL   the same, and scan_out[7:0] unknown at all 1,996
+check-reset           pass   1,996 core_clk and 866 reg_clk edges, no control
+                             output unknown
+check-reset-netlist   FAIL   car_symbol_start, car_frame_start and
+                             scan_out[7:0] unknown at all 1,996 core_clk edges
 check-latency         pass   every symbol at L_mode in all five modes on the
                              RTL, and in mode C on the netlist, at most 16,537
                              cycles a symbol
@@ -139,13 +140,16 @@ check-scan            pass   eight chains of 1,115 flops, chains 3 and 4 with a
                              lockup latch, 257 bits each after the fill
 ===================== ====== ==================================================
 
-The registers of car_symbol_start and car_frame_start in ``carrier_out`` have
-no reset, so both flags are unknown from power-up until the first carrier.
-In a scratch copy that gives the two registers an asynchronous reset to 0,
-``check-reset`` passes. On the netlist, each chain ends on a register without
-reset (for example ``u_ring1.read_data[28]`` on chain 0), so scan_out stays
-unknown in functional operation. Either the stitching ends each chain on a
-flop with a reset, or scan_out is held low outside shift.
+The first run of ``check-reset`` (commit c46fa64) found car_symbol_start and
+car_frame_start unknown from power-up until the first carrier, because their
+registers in ``carrier_out`` shared the data registers' block without reset.
+Both now reset low (commit d9d3bad), and the RTL passes. The netlists in the
+build were made before that fix, so they still show the two flags.
+
+On the netlist, each chain also ends on a register without reset (for example
+``u_ring1.read_data[28]`` on chain 0), so scan_out stays unknown in functional
+operation. This remains open: either the stitching ends each chain on a flop
+with a reset, or scan_out is held low outside shift.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
