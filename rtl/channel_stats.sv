@@ -111,13 +111,41 @@ module channel_stats #(
     end
   end
 
-  // Sums; each product is an exact multiple of 2^(WORD_WIDTH - 16)
+  // Sums; each product is an exact multiple of 2^(WORD_WIDTH - 16). The
+  // Doppler, power and delay products come in different cycles of the time
+  // filter's eight-cycle slot, so one adder serves each part.
   logic signed [WORD_WIDTH+16:0] product_re;
   logic signed [WORD_WIDTH+16:0] product_im;
   logic [39:0]                   power_sum;
+  logic                          doppler_add;
+  logic                          power_add;
+  logic                          delay_add;
+  logic signed [39:0]            base_re;
+  logic signed [39:0]            base_im;
+  logic signed [39:0]            next_re;
+  logic signed [39:0]            next_im;
 
   assign product_re = estimator_multiplier_p_re >>> (WORD_WIDTH - 16);
   assign product_im = estimator_multiplier_p_im >>> (WORD_WIDTH - 16);
+  assign doppler_add = pilots_line[4];
+  assign power_add = grid_line[7];
+  assign delay_add = grid_line[8] && !first_line[8];
+
+  always_comb begin
+    if (doppler_add) begin
+      base_re = doppler_sum_re;
+      base_im = doppler_sum_im;
+    end else if (power_add) begin
+      base_re = signed'(power_sum);
+      base_im = delay_sum_im;
+    end else begin
+      base_re = delay_sum_re;
+      base_im = delay_sum_im;
+    end
+  end
+
+  assign next_re = base_re + 40'(product_re);
+  assign next_im = base_im + 40'(product_im);
 
   always_ff @(posedge clk) begin
     if (time_start) begin
@@ -127,18 +155,22 @@ module channel_stats #(
       delay_sum_im <= '0;
       power_sum <= '0;
     end else begin
-      if (pilots_line[4]) begin
-        doppler_sum_re <= doppler_sum_re + 40'(product_re);
-        doppler_sum_im <= doppler_sum_im + 40'(product_im);
+      if (doppler_add) begin
+        doppler_sum_re <= next_re;
+        doppler_sum_im <= next_im;
       end
-      if (grid_line[7]) begin
-        power_sum <= power_sum + 40'(product_re);
+      if (power_add) begin
+        power_sum <= next_re;
       end
-      if (grid_line[8] && !first_line[8]) begin
-        delay_sum_re <= delay_sum_re + 40'(product_re);
-        delay_sum_im <= delay_sum_im + 40'(product_im);
+      if (delay_add) begin
+        delay_sum_re <= next_re;
+        delay_sum_im <= next_im;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(doppler_add && (power_add || delay_add)) && !(power_add && delay_add));
   end
 
   // Registers
