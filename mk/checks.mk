@@ -3,7 +3,8 @@
 #   make check-reset          no control output unknown after reset, on the RTL
 #   make check-reset-netlist  the same on the netlist of the placed layout
 #   make check-latency        L_mode of every mode on the RTL and of mode C on
-#                             the synthesized netlist, into doc/latency_table.rst
+#                             the synthesized and routed netlists, into
+#                             doc/latency_table.rst
 #   make check-scan           shift through every chain of the placed layout
 #   make checks               all of them
 
@@ -31,6 +32,17 @@ define check_run
 	@$(call check_sim,$(1),$(2),$(3)) > $(4) 2>&1; echo $$? > $(basename $(4)).status
 endef
 
+# Verilog netlist of a layout and the length of each chain, into FOLDER:
+# $(call layout_netlist,DEF,FOLDER). The layout is read as it stands, so that
+# no check starts the flow.
+define layout_netlist
+	@test -f $(1) || { echo "checks: FAIL, no layout $(1)"; false; }
+	@mkdir -p $(2)
+	@SCAN_DEF=$(1) SCAN_NETLIST=$(2)/demod.v SCAN_CHAINS=$(2)/chains.txt \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 2 -exit tests/checks/scan_netlist.tcl \
+	  > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; echo "checks: FAIL, no netlist from $(1)"; false; }
+endef
+
 .PHONY: checks check-reset check-reset-netlist check-latency check-scan scan-netlist
 
 checks: check-reset check-reset-netlist check-latency check-scan
@@ -46,49 +58,51 @@ check-reset:
 	@test "$$(cat $(RESET_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_DIR)/reset.log \
 	  || { echo "check-reset: FAIL (exit $$(cat $(RESET_DIR)/reset.status), log in $(RESET_DIR)/reset.log)"; false; }
 
-# Latency of every symbol of the mode runs, on the RTL and on the synthesized
-# netlist. The probe wraps the top-level testbench, whose runs are unchanged.
-# tests/checks/latency_table.py says how to see it fail.
+# Latency of every symbol of the mode runs, on the RTL, the synthesized netlist
+# and the routed layout. The probe wraps the top-level testbench, whose runs are
+# unchanged. tests/checks/latency_table.py says how to see it fail.
 LATENCY_DIR := $(CHECKS)/latency
 LATENCY_RUNS := mode_a mode_b mode_c mode_d mode_e
 LATENCY_NETLIST ?= $(FLOW)/synth/demod.v
+LATENCY_ROUTED_DEF ?= $(FLOW)/final.def
 LATENCY_NETLIST_RUNS := mode_c
 LATENCY_INTERFACE ?= doc/interface.rst
 LATENCY_TABLE ?= doc/latency_table.rst
 check-latency:
 	@test -f $(LATENCY_NETLIST) || { echo "check-latency: FAIL, no netlist $(LATENCY_NETLIST) (make synth)"; false; }
+	$(call layout_netlist,$(LATENCY_ROUTED_DEF),$(LATENCY_DIR)/routed)
 	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
-	$(call check_file_list,$(LATENCY_DIR)/netlist/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_NETLIST) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
+	$(call check_file_list,$(LATENCY_DIR)/synthesized/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_NETLIST) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
+	$(call check_file_list,$(LATENCY_DIR)/routed/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_DIR)/routed/demod.v $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
 	@for run in $(LATENCY_RUNS); do \
 	  echo "latency: $$run on the RTL"; \
 	  $(call check_sim,$(LATENCY_DIR)/rtl/files.f,latency_probe_tb,$(CHECK_SIM_FROM_ZERO) +test=$$run +period_ns=8.695) \
 	    > $(LATENCY_DIR)/rtl/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/rtl/$$run.status; \
 	done
-	@for run in $(LATENCY_NETLIST_RUNS); do \
-	  echo "latency: $$run on $(LATENCY_NETLIST)"; \
-	  $(call check_sim,$(LATENCY_DIR)/netlist/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +period_ns=8.695) \
-	    > $(LATENCY_DIR)/netlist/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/netlist/$$run.status; \
+	@for view in synthesized routed; do \
+	  for run in $(LATENCY_NETLIST_RUNS); do \
+	    echo "latency: $$run on the $$view netlist"; \
+	    $(call check_sim,$(LATENCY_DIR)/$$view/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +period_ns=8.695) \
+	      > $(LATENCY_DIR)/$$view/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/$$view/$$run.status; \
+	  done; \
 	done
 	$(PYTHON) tests/checks/latency_table.py --interface $(LATENCY_INTERFACE) --out $(LATENCY_TABLE) \
-	  --command "make check-latency" --netlist $(LATENCY_NETLIST) \
+	  --command "make check-latency" \
+	  --dated "synthesized netlist" $(LATENCY_NETLIST) --dated "routed layout" $(LATENCY_ROUTED_DEF) \
 	  --view RTL $(LATENCY_DIR)/rtl $(LATENCY_RUNS) \
-	  --view netlist $(LATENCY_DIR)/netlist $(LATENCY_NETLIST_RUNS)
+	  --view synthesized $(LATENCY_DIR)/synthesized $(LATENCY_NETLIST_RUNS) \
+	  --view routed $(LATENCY_DIR)/routed $(LATENCY_NETLIST_RUNS)
 
-# Netlist of the placed layout, whose chains are stitched, and the chain
-# lengths. The layout is read as it stands, so that no check starts the flow.
+# Netlist of the placed layout, whose chains are stitched
 SCAN_DIR := $(CHECKS)/scan
 SCAN_DEF ?= $(FLOW)/3_place.def
 scan-netlist:
-	@test -f $(SCAN_DEF) || { echo "scan-netlist: FAIL, no placed layout $(SCAN_DEF) (make place)"; false; }
-	@mkdir -p $(SCAN_DIR)
-	@SCAN_DEF=$(SCAN_DEF) SCAN_NETLIST=$(SCAN_DIR)/demod_scan.v SCAN_CHAINS=$(SCAN_DIR)/chains.txt \
-	  taskset -c $(CHECK_CPUS) openroad -no_init -no_splash -threads 2 -exit tests/checks/scan_netlist.tcl \
-	  > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; echo "scan-netlist: FAIL"; false; }
+	$(call layout_netlist,$(SCAN_DEF),$(SCAN_DIR))
 	@grep '^chain ' $(SCAN_DIR)/netlist.log
 
-# Scan shift in every chain. To see it fail, copy demod_scan.v under build/,
-# empty one SCD connection in the copy and give it as SCAN_NETLIST.
-SCAN_NETLIST ?= $(SCAN_DIR)/demod_scan.v
+# Scan shift in every chain. To see it fail, copy demod.v under build/, empty
+# one SCD connection in the copy and give it as SCAN_NETLIST.
+SCAN_NETLIST ?= $(SCAN_DIR)/demod.v
 check-scan: scan-netlist
 	$(call check_file_list,$(SCAN_DIR)/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(SCAN_NETLIST) tests/checks/scan_shift_tb.sv)
 	$(call check_run,$(SCAN_DIR)/files.f,scan_shift_tb,$(CHECK_SIM_NETLIST) +chains=$(SCAN_DIR)/chains.txt,$(SCAN_DIR)/scan.log)

@@ -125,11 +125,18 @@ def source_state():
     return f"commit {commit}" + (" with uncommitted changes to the design, bench or cases" if changed else "")
 
 
-def netlist_date(path):
-    if not path or not Path(path).exists():
+def file_dates(files):
+    """When each named file was written, as a sentence."""
+    dates = []
+    for name, path in files:
+        if Path(path).exists():
+            stamp = datetime.fromtimestamp(Path(path).stat().st_mtime, timezone.utc)
+            dates.append(f"the {name} at {stamp:%Y-%m-%d %H:%M} UTC")
+        else:
+            dates.append(f"the {name} is missing")
+    if not dates:
         return ""
-    stamp = datetime.fromtimestamp(Path(path).stat().st_mtime, timezone.utc)
-    return f" The netlist was synthesized at {stamp:%Y-%m-%d %H:%M} UTC."
+    return " Of the files they read, " + ", ".join(dates) + "."
 
 
 def main():
@@ -137,7 +144,8 @@ def main():
     parser.add_argument("--interface", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--command", required=True, help="the command that writes the table")
-    parser.add_argument("--netlist", help="the netlist of the netlist view, for its date")
+    parser.add_argument("--dated", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
+                        help="a file whose date the table gives")
     parser.add_argument("--view", nargs="+", action="append", required=True,
                         metavar=("NAME FOLDER", "RUN"), help="a view, its log folder and its runs")
     arguments = parser.parse_args()
@@ -179,10 +187,11 @@ def main():
         "the interface document (Latency), and min and max are taken over every symbol",
         "of the run. Symbol cycles is the largest count from that sample to the",
         f"transfer of the last carrier of s, against the specification's {SYMBOL_CYCLE_LIMIT:,}.",
-        "The RTL runs start with every register at zero, and the netlist view, the",
-        "synthesized netlist with the PDK's cell and memory models, from unknown values.",
+        "The RTL runs start with every register at zero. The synthesized netlist and",
+        "the netlist written from the routed layout run with the PDK's cell and memory",
+        "models from unknown values.",
         "",
-        f"The runs were made on {source_state()}." + netlist_date(arguments.netlist),
+        f"The runs were made on {source_state()}." + file_dates(arguments.dated),
         "",
         rule,
         " ".join(heading.ljust(width) for heading, width in zip(headings, widths)).rstrip(),

@@ -9,8 +9,8 @@ set block [ord::get_db_block]
 set scan_masters [dict values $scan_flops]
 
 # The next flop or latch on a chain, or the scan_out pin, searched through
-# any buffers and inverters that repair put on the link. Returns the stage
-# and the number of inverters passed.
+# any buffers, inverters and delay cells that repair put on the link. Returns
+# the stage and the number of inverters passed.
 proc next_stage {net tail} {
   global scan_masters lockup_latch
   set found {}
@@ -28,7 +28,7 @@ proc next_stage {net tail} {
       set pin [[$iterm getMTerm] getName]
       if {($pin eq "SCD" && $master in $scan_masters) || ($pin eq "D" && $master eq $lockup_latch)} {
         lappend found [list $inst $master $inversions]
-      } elseif {[regexp {^sg13g2_(buf|inv)_} $master - kind] && $pin eq "A"} {
+      } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master - kind] && $pin eq "A"} {
         set output [$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [list [$output getNet] [expr {$inversions + ($kind eq "inv")}]]
