@@ -14,11 +14,12 @@ target                  runs                                     time
 ======================= ======================================== ========
 ``check-reset``         the RTL in four states, from power-up    1 s
 ``check-reset-netlist`` the same on the placed scan netlist      6 s
-``check-latency``       the five mode runs on the RTL and mode   40 s
-                        C on the synthesized netlist
+``check-latency``       the five mode runs on the RTL and mode   2 min
+                        C on the synthesized netlist and the
+                        routed layout
 ``check-scan``          shift through the eight chains of the    8 s
                         placed scan netlist
-``checks``              all four                                 1 min
+``checks``              all four                                 2.5 min
 ======================= ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
@@ -80,10 +81,12 @@ document's L_mode or from another symbol's, or a symbol's last carrier leaves
 more than 20,000 cycles after its sample. The script writes the measured table
 (Measured latency) under doc/, with the commit and the netlist's date.
 
-Mode C also runs on the synthesized netlist, from unknown values. The RTL runs
-start from zero, because the testbench asserts its resets at time zero without
-an edge, and the RTL's assertions then see the first clock edge with unknown
-state. The netlist has no assertions and its flops take the reset at that edge.
+Mode C also runs on two netlists, from unknown values: the synthesized netlist
+and a netlist written from the routed layout (with clock trees, hold buffers
+and scan chains, scan_mode and scan_en held low). The RTL runs start from zero,
+because the testbench asserts its resets at time zero without an edge, and the
+RTL's assertions then see the first clock edge with unknown state. The
+netlists have no assertions and their flops take the reset at that edge.
 
 The check was seen to fail on two bad inputs. A copy of the interface document
 with L_C set to 12,601 gave::
@@ -99,8 +102,9 @@ Scan shift
 
 ``check-scan`` reads the placed layout of the flow (the DEF written after
 placement, with the chains stitched) into OpenROAD, writes it as a Verilog
-netlist and follows each chain from scan_in to scan_out through any buffers
-and inverters, for its length in flops and the parity of its inverters.
+netlist and follows each chain from scan_in to scan_out through any buffers,
+inverters and delay cells, for its length in flops and the parity of its
+inverters. ``SCAN_DEF`` can name another layout, such as the routed one.
 
 The bench ``scan_shift_tb`` holds scan_mode and scan_en high and both resets
 high, and drives core_clk and reg_clk from one 40 ns clock, in phase, as the
@@ -122,9 +126,10 @@ is skipped, chain 7 was first known after edge 1,114.
 Results
 ^^^^^^^
 
-The latest runs were made on commit 4738813, with the placed layout and the
-synthesized netlist that the flow had last written (placed at 23:44 and
-synthesized at 23:19 UTC on 2026-12-19, both before that commit).
+The latest runs were made on commit 22dae3a, with the layouts and the
+synthesized netlist that the flow had last written (synthesized at 23:19,
+placed at 23:44 and routed at 23:47 UTC on 2026-12-19, all before that
+commit).
 
 ===================== ====== ==================================================
 target                result figures
@@ -134,10 +139,11 @@ check-reset           pass   1,996 core_clk and 866 reg_clk edges, no control
 check-reset-netlist   FAIL   car_symbol_start, car_frame_start and
                              scan_out[7:0] unknown at all 1,996 core_clk edges
 check-latency         pass   every symbol at L_mode in all five modes on the
-                             RTL, and in mode C on the netlist, at most 16,537
-                             cycles a symbol
+                             RTL, and in mode C on the synthesized and routed
+                             netlists, at most 16,537 cycles a symbol
 check-scan            pass   eight chains of 1,115 flops, chains 3 and 4 with a
-                             lockup latch, 257 bits each after the fill
+                             lockup latch, 257 bits each after the fill, on the
+                             placed and on the routed layout
 ===================== ====== ==================================================
 
 The first run of ``check-reset`` (commit c46fa64) found car_symbol_start and
