@@ -163,6 +163,7 @@ What is not checked
 * Delays. Every simulation has zero-delay cells, so the gated clocks and the
   lockup latches are right only in the order of events.
 * The scan capture cycle. Only shift is simulated.
-* The routed netlist, with its clock trees. The scan check reads the placed
-  layout and the latency check the synthesized netlist.
+* Modes other than C on the netlists, and the other runs of the testbench.
+* The routed layout in ``make checks``. Its scan shift is run by hand with
+  ``SCAN_DEF``, and the reset check reads the placed layout only.
 * A reset of one domain alone, which the testbench's reset runs cover.
