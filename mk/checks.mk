@@ -6,6 +6,7 @@
 #                             the synthesized and routed netlists, into
 #                             doc/latency_table.rst
 #   make check-scan           shift through every chain of the placed layout
+#   make check-scan-routed    the same on the routed layout
 #   make checks               all of them
 
 CHECKS := build/checks
@@ -43,9 +44,9 @@ define layout_netlist
 	  > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; echo "checks: FAIL, no netlist from $(1)"; false; }
 endef
 
-.PHONY: checks check-reset check-reset-netlist check-latency check-scan scan-netlist
+.PHONY: checks check-reset check-reset-netlist check-latency check-scan check-scan-routed scan-netlist
 
-checks: check-reset check-reset-netlist check-latency check-scan
+checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
@@ -109,6 +110,9 @@ check-scan: scan-netlist
 	@grep -E '^SCAN' $(SCAN_DIR)/scan.log || true
 	@test "$$(cat $(SCAN_DIR)/scan.status)" = 0 && grep -qx 'SCAN PASS' $(SCAN_DIR)/scan.log \
 	  || { echo "check-scan: FAIL (exit $$(cat $(SCAN_DIR)/scan.status), log in $(SCAN_DIR)/scan.log)"; false; }
+
+check-scan-routed:
+	@$(MAKE) --no-print-directory check-scan SCAN_DEF=$(FLOW)/final.def SCAN_DIR=$(CHECKS)/scan_routed
 
 # Reset in four states on the placed netlist, where scan_out comes from the
 # last flop of each chain

@@ -19,7 +19,8 @@ target                  runs                                     time
                         routed layout
 ``check-scan``          shift through the eight chains of the    8 s
                         placed scan netlist
-``checks``              all four                                 2.5 min
+``check-scan-routed``   the same on the routed layout            15 s
+``checks``              all five                                 2.5 min
 ======================= ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
@@ -104,7 +105,7 @@ Scan shift
 placement, with the chains stitched) into OpenROAD, writes it as a Verilog
 netlist and follows each chain from scan_in to scan_out through any buffers,
 inverters and delay cells, for its length in flops and the parity of its
-inverters. ``SCAN_DEF`` can name another layout, such as the routed one.
+inverters. ``check-scan-routed`` does the same on the routed layout.
 
 The bench ``scan_shift_tb`` holds scan_mode and scan_en high and both resets
 high, and drives core_clk and reg_clk from one 40 ns clock, in phase, as the
@@ -142,8 +143,9 @@ check-latency         pass   every symbol at L_mode in all five modes on the
                              RTL, and in mode C on the synthesized and routed
                              netlists, at most 16,537 cycles a symbol
 check-scan            pass   eight chains of 1,115 flops, chains 3 and 4 with a
-                             lockup latch, 257 bits each after the fill, on the
-                             placed and on the routed layout
+                             lockup latch, 257 bits each after the fill
+check-scan-routed     pass   the same chains, through the hold buffers of the
+                             routed layout
 ===================== ====== ==================================================
 
 The first run of ``check-reset`` (commit c46fa64) found car_symbol_start and
@@ -164,6 +166,5 @@ What is not checked
   lockup latches are right only in the order of events.
 * The scan capture cycle. Only shift is simulated.
 * Modes other than C on the netlists, and the other runs of the testbench.
-* The routed layout in ``make checks``. Its scan shift is run by hand with
-  ``SCAN_DEF``, and the reset check reads the placed layout only.
+* The reset check on the routed layout. It reads the placed layout only.
 * A reset of one domain alone, which the testbench's reset runs cover.
