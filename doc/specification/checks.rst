@@ -127,8 +127,9 @@ is skipped, chain 7 was first known after edge 1,114.
 Results
 ^^^^^^^
 
-The latest runs were made on commit 22dae3a, with the layouts and the
-synthesized netlist that the flow had last written (synthesized at 23:19,
+The latest runs (``make -k checks``, 136 s) were made on commit d9c0448, with
+no uncommitted change to the design, bench or cases, and with the layouts and
+the synthesized netlist that the flow had last written (synthesized at 23:19,
 placed at 23:44 and routed at 23:47 UTC on 2026-12-19, all before that
 commit).
 
