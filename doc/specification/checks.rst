@@ -128,10 +128,10 @@ Results
 ^^^^^^^
 
 The latest runs (``make -k checks``, 136 s) were made on commit d9c0448, with
-no uncommitted change to the design, bench or cases, and with the layouts and
-the synthesized netlist that the flow had last written (synthesized at 23:19,
-placed at 23:44 and routed at 23:47 UTC on 2026-12-19, all before that
-commit).
+the layouts and the synthesized netlist that the flow had last written
+(synthesized at 23:19, placed at 23:44 and routed at 23:47 UTC on 2026-12-19,
+all before that commit). Uncommitted changes to two estimator files appeared
+in the tree during the runs, so the RTL runs may have read them.
 
 ===================== ====== ==================================================
 target                result figures
