@@ -24,7 +24,7 @@ target                  runs                                     time
 ======================= ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
-RTL runs take the clock gate model of the simulation models section, and the
+RTL runs take the clock gate model given under Simulation models, and the
 netlist runs take the PDK's cell models with their specify blocks left out, so
 every cell has zero delay.
 
