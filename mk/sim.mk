@@ -29,7 +29,11 @@ SIM_MODELS   := $(wildcard tb/models/*.sv tb/models/*.v) \
                 $(SIM_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                 $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
+# Runs as the bench entry of design.json lists them
 SIM_RUNS := mode_a mode_b mode_c mode_d mode_e core_reset reg_reset host_order backpressure workload
+ifneq ($(SIM_DESIGN_JSON),)
+SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+endif
 
 SIM_BINARY := $(SIM_BUILD)/obj/Vdemod_tb
 
@@ -67,7 +71,7 @@ sim-all: $(SIM_BINARY)
 	@failed=0; \
 	start=$$(date +%s.%N); \
 	for run in $(SIM_RUNS); do \
-	  $(MAKE) --no-print-directory sim RUN=$$run || failed=$$((failed + 1)); \
+	  $(MAKE) --no-print-directory -o $(SIM_BINARY) sim RUN=$$run || failed=$$((failed + 1)); \
 	done; \
 	end=$$(date +%s.%N); \
 	total=$$(awk "BEGIN { print $$end - $$start }"); \
