@@ -199,6 +199,7 @@ module demod_tb;
 
   task automatic finish_run();
     run_over = 1'b1;
+    note($sformatf("%0d core_clk cycles", cycle));
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

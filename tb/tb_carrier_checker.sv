@@ -102,6 +102,7 @@ module tb_carrier_checker #(
     expected_symbols = symbols;
     carriers_per_symbol = per_symbol;
     latency_expected = latency;
+    symbol_cycles_max = 0;
     restart();
   endtask
 
