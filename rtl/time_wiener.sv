@@ -155,8 +155,8 @@ module time_wiener
   localparam int LINE = 12;
 
   logic [LINE-1:0] line_valid;
-  logic [6:0]      line_grid [LINE];
-  logic [1:0]      line_newest [LINE];
+  logic [6:0]      issued_grid;
+  logic [1:0]      issued_newest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,12 +168,12 @@ module time_wiener
     end
   end
 
+  // A carrier's grid index and newest slot are held from its issue until the
+  // next issue eight cycles later, which is past their last use in line[7].
   always_ff @(posedge clk) begin
-    line_grid[0] <= request_grid;
-    line_newest[0] <= request_newest;
-    for (int k = 1; k < LINE; k++) begin
-      line_grid[k] <= line_grid[k-1];
-      line_newest[k] <= line_newest[k-1];
+    if (issuing && issue_cycle == 3'd0) begin
+      issued_grid <= request_grid;
+      issued_newest <= request_newest;
     end
   end
 
@@ -210,23 +210,19 @@ module time_wiener
   logic [31:0] operand_pilot;
   logic [15:0] operand_tap;
 
-  logic [1:0]  operand_newest;
-
   assign operating = |line_valid[7:4];
 
   always_comb begin
     operation = 2'd0;
-    operand_newest = line_newest[4];
     for (int k = 4; k < 8; k++) begin
       if (line_valid[k]) begin
         operation = 2'(k - 4);
-        operand_newest = line_newest[k];
       end
     end
   end
 
   always_comb begin
-    operand_pilot = pilot_of(history_low, history_high, operand_newest - 2'd3 + operation);
+    operand_pilot = pilot_of(history_low, history_high, issued_newest - 2'd3 + operation);
     case (operation)
       2'd0: operand_tap = taps_low[15:0];
       2'd1: operand_tap = taps_low[31:16];
@@ -270,8 +266,8 @@ module time_wiener
       sum_re <= sum_re + 40'(estimator_multiplier_p_re);
       sum_im <= sum_im + 40'(estimator_multiplier_p_im);
     end
-    if (line_valid[10]) begin
-      sum_grid <= line_grid[10];
+    if (line_valid[7]) begin
+      sum_grid <= issued_grid;
     end
   end
 
@@ -291,15 +287,18 @@ module time_wiener
     .out_value (narrow_im)
   );
 
+  logic [31:0] write_value;
+
   assign empty = has_empty && sum_grid == empty_grid;
   assign value = empty ? grid_estimate : {narrow_im, narrow_re};
+  assign cs_time_write_data = {write_value, write_value};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cs_time_write_enable <= 1'b0;
       cs_time_write_bank <= '0;
       cs_time_write_address <= '0;
-      cs_time_write_data <= '0;
+      write_value <= '0;
       cs_time_write_mask <= '0;
       stats_grid <= 1'b0;
       grid_first <= 1'b0;
@@ -309,7 +308,7 @@ module time_wiener
       cs_time_write_enable <= 1'b1;
       cs_time_write_bank <= grid_bank_held;
       cs_time_write_address <= grid_base_held + 9'(sum_grid[6:1]);
-      cs_time_write_data <= {value, value};
+      write_value <= value;
       cs_time_write_mask <= sum_grid[0] ? 2'b10 : 2'b01;
       stats_grid <= 1'b1;
       grid_first <= sum_grid == 7'd0;
@@ -319,7 +318,7 @@ module time_wiener
       cs_time_write_enable <= 1'b0;
       cs_time_write_bank <= '0;
       cs_time_write_address <= '0;
-      cs_time_write_data <= '0;
+      write_value <= '0;
       cs_time_write_mask <= '0;
       stats_grid <= 1'b0;
       grid_first <= 1'b0;
@@ -335,8 +334,8 @@ module time_wiener
       pilot_older <= '0;
     end else if (line_valid[5] && !restart) begin
       stats_pilots <= 1'b1;
-      pilot_newest <= pilot_of(history_low, history_high, line_newest[5]);
-      pilot_older <= pilot_of(history_low, history_high, line_newest[5] - 2'd1);
+      pilot_newest <= pilot_of(history_low, history_high, issued_newest);
+      pilot_older <= pilot_of(history_low, history_high, issued_newest - 2'd1);
     end else begin
       stats_pilots <= 1'b0;
       pilot_newest <= '0;
