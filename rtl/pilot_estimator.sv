@@ -538,9 +538,11 @@ module pilot_estimator
     .out_value (estimate_im)
   );
 
-  logic [8:0] clear_count;
+  logic [8:0]  clear_count;
+  logic [31:0] history_value;
 
   assign history_clearing = !clear_count[8];
+  assign pilot_pilot_write_data = {history_value, history_value};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -557,25 +559,25 @@ module pilot_estimator
       pilot_pilot_enable <= 1'b0;
       pilot_pilot_write <= 1'b0;
       pilot_pilot_address <= '0;
-      pilot_pilot_write_data <= '0;
+      history_value <= '0;
       pilot_pilot_write_mask <= '0;
     end else if (history_clearing && !restart) begin
       pilot_pilot_enable <= 1'b1;
       pilot_pilot_write <= 1'b1;
       pilot_pilot_address <= clear_count[7:0];
-      pilot_pilot_write_data <= '0;
+      history_value <= '0;
       pilot_pilot_write_mask <= 2'b11;
     end else if (narrow_pilot) begin
       pilot_pilot_enable <= 1'b1;
       pilot_pilot_write <= 1'b1;
       pilot_pilot_address <= {stage_grid, history_window[1]};
-      pilot_pilot_write_data <= {estimate_im, estimate_re, estimate_im, estimate_re};
+      history_value <= {estimate_im, estimate_re};
       pilot_pilot_write_mask <= history_window[0] ? 2'b10 : 2'b01;
     end else begin
       pilot_pilot_enable <= 1'b0;
       pilot_pilot_write <= 1'b0;
       pilot_pilot_address <= '0;
-      pilot_pilot_write_data <= '0;
+      history_value <= '0;
       pilot_pilot_write_mask <= '0;
     end
   end
