@@ -337,6 +337,17 @@ module frame_sync
   assign accumulate_base = group_accumulate ? coherent : (SUM_WIDTH + 2)'(energy);
   assign accumulated = accumulate_base + (SUM_WIDTH + 2)'(larger) + (SUM_WIDTH + 2)'(smaller >> 1);
 
+  // The stage registers load in every cycle, because each value is only read
+  // in the cycle after the one that makes it valid.
+  always_ff @(posedge clk) begin
+    d_re <= product_re;
+    d_im <= product_im;
+    absolute_re <= magnitude_re[SUM_WIDTH-1] ? -magnitude_re : magnitude_re;
+    absolute_im <= magnitude_im[SUM_WIDTH-1] ? -magnitude_im : magnitude_im;
+    larger <= (absolute_re > absolute_im) ? absolute_re : absolute_im;
+    smaller <= (absolute_re > absolute_im) ? absolute_im : absolute_re;
+  end
+
   always_ff @(posedge clk) begin
     if (pilot_start) begin
       for (int group = 0; group < 3; group++) begin
@@ -346,10 +357,6 @@ module frame_sync
       energy <= '0;
       coherent <= '0;
     end else begin
-      if (line_valid[10]) begin
-        d_re <= product_re;
-        d_im <= product_im;
-      end
       if (line_valid[11]) begin
         for (int group = 0; group < 3; group++) begin
           if (line_spacing[11] == 2'(group + 1)) begin
@@ -357,14 +364,6 @@ module frame_sync
             sum_im[group] <= spacing_im + d_im;
           end
         end
-      end
-      if (line_valid[11] || group_turn) begin
-        absolute_re <= magnitude_re[SUM_WIDTH-1] ? -magnitude_re : magnitude_re;
-        absolute_im <= magnitude_im[SUM_WIDTH-1] ? -magnitude_im : magnitude_im;
-      end
-      if (line_valid[12] || group_larger) begin
-        larger <= (absolute_re > absolute_im) ? absolute_re : absolute_im;
-        smaller <= (absolute_re > absolute_im) ? absolute_im : absolute_re;
       end
       if (line_valid[13]) begin
         energy <= accumulated[SUM_WIDTH-1:0];
