@@ -61,13 +61,13 @@ module cordic (
     end
   end
 
+  // The input and normal registers load in every cycle, because a request
+  // reads each of them only in the cycle after it was loaded.
   always_ff @(posedge clk) begin
-    if (start) begin
-      input_vectoring <= vectoring;
-      input_x <= x_in;
-      input_y <= y_in;
-      input_angle <= angle_in;
-    end
+    input_vectoring <= vectoring;
+    input_x <= x_in;
+    input_y <= y_in;
+    input_angle <= angle_in;
   end
 
   // Normalizing shift: the least that brings both parts into 16 bits
@@ -104,13 +104,11 @@ module cordic (
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
-      normal_vectoring <= input_vectoring;
-      normal_x <= 16'(input_x >>> shift_next);
-      normal_y <= 16'(input_y >>> shift_next);
-      normal_angle <= input_angle;
-      normal_shift <= shift_next;
-    end
+    normal_vectoring <= input_vectoring;
+    normal_x <= 16'(input_x >>> shift_next);
+    normal_y <= 16'(input_y >>> shift_next);
+    normal_angle <= input_angle;
+    normal_shift <= shift_next;
   end
 
   // Fold into the right half plane, or the angle into +-90 degrees
