@@ -202,12 +202,12 @@ module gi_correlator (
     end
   end
 
+  // The stage registers from here to the metric load in every cycle, because
+  // each is read only in the cycle after its valid flag.
   always_ff @(posedge clk) begin
-    if (correlator_data_valid) begin
-      narrow_read <= return_read;
-      narrow_i <= data_zero ? 8'sd0 : rounded_data_i;
-      narrow_q <= data_zero ? 8'sd0 : rounded_data_q;
-    end
+    narrow_read <= return_read;
+    narrow_i <= data_zero ? 8'sd0 : rounded_data_i;
+    narrow_q <= data_zero ? 8'sd0 : rounded_data_q;
   end
 
   // Stage 2: products, rounded to 13 bits, and squares, rounded to 12 bits.
@@ -275,12 +275,10 @@ module gi_correlator (
       held_i <= narrow_i;
       held_q <= narrow_q;
     end
-    if (narrow_valid) begin
-      product_read <= narrow_read;
-      product_real <= rounded_real;
-      product_imaginary <= rounded_imaginary;
-      product_square <= square_rounded;
-    end
+    product_read <= narrow_read;
+    product_real <= rounded_real;
+    product_imaginary <= rounded_imaginary;
+    product_square <= square_rounded;
   end
 
   // Stage 3: running sums. The five modes' sums rotate through a ring of
@@ -337,9 +335,7 @@ module gi_correlator (
       imaginary_sum[0] <= imaginary_next;
       energy_sum[0] <= energy_next;
     end
-    if (product_valid) begin
-      sum_mode <= read_mode(product_read);
-    end
+    sum_mode <= read_mode(product_read);
   end
 
   // Stage 4: larger and smaller part of P for the mode that has just moved
@@ -356,15 +352,13 @@ module gi_correlator (
   assign magnitude_imaginary = imaginary_sum[MODE_COUNT - 1][19:0] ^ {20{imaginary_sum[MODE_COUNT - 1][20]}};
 
   always_ff @(posedge clk) begin
-    if (sum_done) begin
-      ordered_mode <= sum_mode;
-      if (magnitude_real >= magnitude_imaginary) begin
-        larger <= magnitude_real;
-        smaller_half <= magnitude_imaginary[19:1];
-      end else begin
-        larger <= magnitude_imaginary;
-        smaller_half <= magnitude_real[19:1];
-      end
+    ordered_mode <= sum_mode;
+    if (magnitude_real >= magnitude_imaginary) begin
+      larger <= magnitude_real;
+      smaller_half <= magnitude_imaginary[19:1];
+    end else begin
+      larger <= magnitude_imaginary;
+      smaller_half <= magnitude_real[19:1];
     end
   end
 
@@ -381,10 +375,8 @@ module gi_correlator (
   assign metric_energy = tail_energy;
 
   always_ff @(posedge clk) begin
-    if (ordered_valid) begin
-      metric_mode <= ordered_mode;
-      metric <= $signed({2'b00, larger}) + $signed({3'b000, smaller_half}) - $signed({3'b000, tail_energy[20:2]});
-    end
+    metric_mode <= ordered_mode;
+    metric <= $signed({2'b00, larger}) + $signed({3'b000, smaller_half}) - $signed({3'b000, tail_energy[20:2]});
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
