@@ -55,7 +55,9 @@ half (bits 31:16). A 64-bit SRAM word holds two complex values, element 0 in
 bits 31:0 and element 1 in bits 63:32, and a 32-bit word holds one.
 
 Inside a unit, a stored value is widened to WORD_WIDTH bits (W, a parameter
-from 16 to 20, default 18) by a left shift of W - 16 bits. Products of a W-bit
+from 16 to 20) by a left shift of W - 16 bits. The block is built with W = 16,
+the width that places nearest the planned size (the sizing run in ``runs/``),
+and the model's MER is the same at 16 and 18 bits on every test channel. Products of a W-bit
 value by a 16-bit twiddle or tap are exact, and sums of products are kept in
 40-bit accumulators. Every narrowing uses one rule, ``round_sat``:
 
@@ -181,4 +183,6 @@ Units
 .. include:: specification/equalizer.rst
 .. include:: specification/control.rst
 .. include:: specification/physical.rst
+.. include:: specification/model.rst
+.. include:: specification/verification.rst
 .. include:: specification/checks.rst

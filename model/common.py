@@ -47,7 +47,7 @@ MODES = [
 
 MODE_BY_NAME = {mode.name: mode for mode in MODES}
 
-WORD_WIDTH = 18
+WORD_WIDTH = 16
 
 
 def round_sat(value, shift, bits, unsigned=False):

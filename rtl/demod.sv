@@ -1,6 +1,6 @@
 // Harperbrook-DEMOD, DRM OFDM demodulator
 module demod #(
-  parameter int WORD_WIDTH = 18
+  parameter int WORD_WIDTH = 16
 ) (
   input  logic        core_clk,
   input  logic        reg_clk,

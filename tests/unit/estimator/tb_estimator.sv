@@ -5,7 +5,7 @@ module tb_estimator;
   import demod_pkg::*;
   import carrier_map_pkg::*;
 
-  localparam int W = 18;
+  localparam int W = 16;
   localparam int SLOT_CARRIERS = 256;
   localparam int MAX_SYMBOLS = 64;
 
