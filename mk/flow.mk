@@ -93,9 +93,9 @@ early: $(FLOW)/3_place.def
 check-floorplan: $(FLOW)/3_place.def
 	FLOW_DEF=$(FLOW)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Small picture of the placed layout
-picture: $(FLOW)/3_place.def
-	FLOW_DEF=$(FLOW)/3_place.def FLOW_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
+# Small picture of the routed layout
+picture: $(FLOW)/final.def
+	FLOW_DEF=$(FLOW)/final.def FLOW_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # CI's flow part

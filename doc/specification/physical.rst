@@ -65,7 +65,7 @@ estimate, because the memory slots keep their width while the core grows.
 
 The outline is solved again from every synthesis, so these figures move with
 the netlist. The core sits 3.84 um (8 sites) inside the die in x and 3.78 um
-(one row) in y, so that rails and Metal5 straps end short of the die edge and
+(one row) in y, so that rails and memory straps end short of the die edge and
 only the TopMetal1 straps become supply pins.
 
 Pins
@@ -116,10 +116,52 @@ notes.
 Clocks and scan
 ^^^^^^^^^^^^^^^
 
-Both clocks enter at the south end of the spine. The memory clock pins are to
-hang on an earlier branch of the core_clk tree, about 0.8 ns ahead of their
-capture registers at the slow corner, to meet the memory input hold times.
-The clock tree is not built yet.
+Both clocks enter at the south end of the spine. Each gets a buffer tree of
+sg13g2_buf_4 and sg13g2_buf_8 under an sg13g2_buf_16 root, with at most eight
+sinks on a net, because the Liberty fanout limit of 8 holds on clock nets as
+well. The tree builder is held to 0.2 ns of skew. The five clock gates are
+sinks of the core_clk tree and each drives a subtree of its own.
+
+The memory clock pins lead their capture registers. The memory input hold
+times at the slow corner (1.05 ns on A_DIN and A_BM, 0.85 ns on A_ADDR) would
+otherwise take about a thousand delay cells. The pins are disconnected while
+the tree is built, and afterwards each memory gets an sg13g2_buf_8 of its
+own on the ungated core_clk branch whose timed arrival, wire included, comes
+nearest 0.8 ns before the mean register arrival at the slow corner. The
+choice is made twice, the second time with all eight memories hung, because
+they load shared branches. Repair then leaves those buffers alone.
+
+reg_clk is delayed to core_clk's insertion delay by four sg13g2_dlygate4sd1_1
+cells at its root. In shift both clocks come from one tester source in phase.
+With a reg_clk tree 1.2 ns earlier than core_clk's, the paths from reg_clk to
+core_clk missed hold there by up to 0.87 ns, and the resets, which carry an
+input delay on each clock in shift, missed removal by 0.66 ns. In func the
+delay costs nothing, because the crossings are bounded without clock latency
+and the port budgets count from each clock's mean arrival.
+
+After the tree the constraints are read again with the tree marked as built,
+so that every port budget counts from the mean register arrival, and the
+design is repaired for slew and load, then setup, then hold with 0.1 ns in
+hand, at the slow and fast corners together. The memories' fast view is the
+kit's -55 C one, since it has none at -40 C.
+
+On the routed layout (run route-4), with parasitics extracted by the router,
+``make clock-report CLOCK_STAGE=6_final`` gives these figures. Arrival is
+midway between the early and late time, and the lead is the mean register
+arrival less the memory's own.
+
+======== ======= ========= =================== ======= ======= ================
+clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
+======== ======= ========= =================== ======= ======= ================
+core_clk slow    8,357     1.751 to 2.168      1.863   0.417   0.717 to 0.833
+core_clk fast    8,357     0.748 to 0.910      0.801   0.162   0.293 to 0.352
+reg_clk  slow    87        1.664 to 1.686      1.671   0.022
+reg_clk  fast    87        0.708 to 0.720      0.717   0.012
+======== ======= ========= =================== ======= ======= ================
+
+Most of the core_clk spread at the slow corner is skew that timing repair
+put on purpose under the memory capture registers, whose read paths are the
+longest in the design.
 
 Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
 outline is sized, with SCE on scan_en. After global placement the flops are
@@ -136,7 +178,30 @@ Routing
 ^^^^^^^
 
 Signals are routed on Metal2 to Metal5, and clocks on Metal3 to Metal5. Metal1
-carries the rails and the cells' own pins.
+carries the rails and the cells' own pins, and nothing is drawn above Metal5
+but the TopMetal1 straps. Tracks lie on the cells' grid, 0.48 um apart in x
+and 0.42 um in y on Metal1 to Metal5.
+
+The global router keeps 65% of Metal2 back, 50% of Metal3 and 15% of Metal4
+and Metal5, because a crowded Metal2 slows detailed routing most. After
+repair on the global routes, antenna diodes (sg13g2_antennanp) go in wherever
+a net comes within 30% of the antenna ratio, and the detailed router cures
+what is left with bridges and further diodes. The rows are then filled with
+sg13g2_fill cells only, since the decap cells break Metal1 spacing (M1.b).
+The database and DEF are written before extraction, which drops the router's
+patches, and the GDS is streamed from that DEF with the kit's cell and memory
+layouts.
+
+On run route-4 the global route ends with no gcell edge over its real
+capacity (192 edges pass the reduced capacity that the router aims at) and
+the detailed route with no violation. Timing on the extracted layout:
+
+======= =============== ======== =============
+corner  setup WNS (ns)  TNS (ns) hold WNS (ns)
+======= =============== ======== =============
+slow    +0.531          0.000    +0.132
+fast    +2.895          0.000    +0.054
+======= =============== ======== =============
 
 Timing at placement
 ^^^^^^^^^^^^^^^^^^^
