@@ -162,7 +162,10 @@ module tracking_loops (
   logic [21:0]        doppler_status;
   logic [21:0]        delay_status;
 
+  logic [4:0]         gain_shift;
+
   assign angle_scaled = signed'({cordic_angle_out, 16'd0});
+  assign gain_shift = doppler_result ? frequency_shift : frc_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -181,14 +184,14 @@ module tracking_loops (
       delay_status <= '0;
     end else begin
       frequency_add <= (frc_result && frc_enable && !frc_first) || (doppler_result && frequency_enable);
+      // Loaded in every cycle, since nco_frequency adds it only in the cycle after a result
+      frequency_term <= angle_scaled >>> gain_shift;
       if (frc_result) begin
         frc_error <= cordic_angle_out;
-        frequency_term <= angle_scaled >>> frc_shift;
       end
       if (doppler_result) begin
         pilot_error <= cordic_angle_out;
         doppler_status <= {cordic_shift_out, cordic_magnitude};
-        frequency_term <= angle_scaled >>> frequency_shift;
       end
       if (delay_result) begin
         delay_status <= {cordic_shift_out, cordic_magnitude};
@@ -227,32 +230,29 @@ module tracking_loops (
     end
   end
 
+  // slope and filtered_next load in every cycle, because each is read only in
+  // the cycle after the one that makes it.
+  always_ff @(posedge clk) begin
+    slope <= cordic_angle_out;
+    filtered_next <= timing_enable ? filtered + ((error - filtered) >>> timing_filter_shift) : filtered;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slope <= '0;
       error <= '0;
       filtered <= '0;
-      filtered_next <= '0;
       window_phase <= '0;
       window_shift <= '0;
       timing_error <= '0;
     end else if (restart) begin
-      slope <= '0;
       error <= '0;
       filtered <= '0;
-      filtered_next <= '0;
       window_phase <= '0;
       window_shift <= '0;
       timing_error <= '0;
     end else if (pilot_running) begin
-      if (pilot_cycle == 6'd38) begin
-        slope <= cordic_angle_out;
-      end
       if (pilot_cycle == 6'd39) begin
         error <= -(32'(slope) <<< 8) - window_phase;
-      end
-      if (pilot_cycle == 6'd40) begin
-        filtered_next <= timing_enable ? filtered + ((error - filtered) >>> timing_filter_shift) : filtered;
       end
       if (pilot_cycle == 6'd41) begin
         timing_error <= error_rounded;
