@@ -365,6 +365,7 @@ module pilot_estimator
   end
 
   // Slot issue: CORDIC request and cell read in the first cycle of the slot
+  logic [15:0] cordic_amplitude;
   logic        flight_valid;
   logic [6:0]  flight_grid;
   logic        flight_element;
@@ -376,20 +377,21 @@ module pilot_estimator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_pilot_start <= 1'b0;
-      cordic_pilot_x <= '0;
+      cordic_amplitude <= '0;
       cordic_pilot_angle <= '0;
     end else if (prepare && position_valid) begin
       cordic_pilot_start <= 1'b1;
-      cordic_pilot_x <= 40'(position_boosted ? amplitude_boosted : amplitude_normal);
+      cordic_amplitude <= position_boosted ? amplitude_boosted : amplitude_normal;
       cordic_pilot_angle <= -{chosen_phase, 6'd0};
     end else begin
       cordic_pilot_start <= 1'b0;
-      cordic_pilot_x <= '0;
+      cordic_amplitude <= '0;
       cordic_pilot_angle <= '0;
     end
   end
 
   assign cordic_pilot_vectoring = 1'b0;
+  assign cordic_pilot_x = 40'(cordic_amplitude);
   assign cordic_pilot_y = '0;
 
   // Frequency-reference reads: new cell then previous cell, four cycles apart
@@ -479,8 +481,11 @@ module pilot_estimator
   logic        accumulate_frequency;
   logic [1:0]  frequency_last;
   logic [31:0] frequency_previous;
+  logic [31:0] multiplier_cell;
 
   assign frequency_last = 2'(frequency_index - 2'd1);
+  assign estimator_multiplier_pilot_a_re = WORD_WIDTH'(signed'(multiplier_cell[15:0])) <<< (WORD_WIDTH - 16);
+  assign estimator_multiplier_pilot_a_im = WORD_WIDTH'(signed'(multiplier_cell[31:16])) <<< (WORD_WIDTH - 16);
   assign frequency_previous = frequency_word[frequency_last][0] ? cs_read_data[63:32] : cs_read_data[31:0];
 
   assign multiply_pilot = sweep_active && stage_valid && slot_phase == 5'd4 && cycle >= 11'(SWEEP_START + 20);
@@ -490,34 +495,29 @@ module pilot_estimator
   assign accumulate_frequency = running && cycle >= frequency_start + 11'd7 && cycle < frequency_start + 11'd19
                                 && frequency_cycle[1:0] == 2'd3 && frequency_last < frequency_count;
 
+  // Loaded in every cycle, since the multiplier takes it in the cycle after its read returns
   always_ff @(posedge clk) begin
-    if (running && cycle >= frequency_start && frequency_cycle[1:0] == 2'd3) begin
-      frequency_new <= frequency_word[frequency_index][0] ? cs_read_data[63:32] : cs_read_data[31:0];
-    end
+    frequency_new <= frequency_word[frequency_index][0] ? cs_read_data[63:32] : cs_read_data[31:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimator_multiplier_pilot_a_re <= '0;
-      estimator_multiplier_pilot_a_im <= '0;
+      multiplier_cell <= '0;
       estimator_multiplier_pilot_b_re <= '0;
       estimator_multiplier_pilot_b_im <= '0;
       estimator_multiplier_pilot_conjugate_b <= 1'b0;
     end else if (multiply_pilot) begin
-      estimator_multiplier_pilot_a_re <= WORD_WIDTH'(signed'(stage_cell[15:0])) <<< (WORD_WIDTH - 16);
-      estimator_multiplier_pilot_a_im <= WORD_WIDTH'(signed'(stage_cell[31:16])) <<< (WORD_WIDTH - 16);
+      multiplier_cell <= stage_cell;
       estimator_multiplier_pilot_b_re <= cordic_x_out;
       estimator_multiplier_pilot_b_im <= cordic_y_out;
       estimator_multiplier_pilot_conjugate_b <= 1'b0;
     end else if (multiply_frequency) begin
-      estimator_multiplier_pilot_a_re <= WORD_WIDTH'(signed'(frequency_new[15:0])) <<< (WORD_WIDTH - 16);
-      estimator_multiplier_pilot_a_im <= WORD_WIDTH'(signed'(frequency_new[31:16])) <<< (WORD_WIDTH - 16);
+      multiplier_cell <= frequency_new;
       estimator_multiplier_pilot_b_re <= frequency_previous[15:0];
       estimator_multiplier_pilot_b_im <= frequency_previous[31:16];
       estimator_multiplier_pilot_conjugate_b <= 1'b1;
     end else begin
-      estimator_multiplier_pilot_a_re <= '0;
-      estimator_multiplier_pilot_a_im <= '0;
+      multiplier_cell <= '0;
       estimator_multiplier_pilot_b_re <= '0;
       estimator_multiplier_pilot_b_im <= '0;
       estimator_multiplier_pilot_conjugate_b <= 1'b0;
