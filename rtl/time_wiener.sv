@@ -132,22 +132,27 @@ module time_wiener
 
   assign request_newest = (request_position > phase) ? window - 2'd1 : window;
 
+  // The time tap sets fill the first 64 words of the tap memory
+  logic [5:0] taps_time_word;
+
+  assign taps_time_address = {3'd0, taps_time_word};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_time_enable <= 1'b0;
       pilot_time_address <= '0;
       taps_time_enable <= 1'b0;
-      taps_time_address <= '0;
+      taps_time_word <= '0;
     end else if (issuing && issue_cycle <= 3'd1 && !restart) begin
       pilot_time_enable <= 1'b1;
       pilot_time_address <= {request_grid, issue_cycle[0]};
       taps_time_enable <= 1'b1;
-      taps_time_address <= {3'd0, tap_class, request_position, issue_cycle[0]};
+      taps_time_word <= {tap_class, request_position, issue_cycle[0]};
     end else begin
       pilot_time_enable <= 1'b0;
       pilot_time_address <= '0;
       taps_time_enable <= 1'b0;
-      taps_time_address <= '0;
+      taps_time_word <= '0;
     end
   end
 
@@ -231,25 +236,24 @@ module time_wiener
     endcase
   end
 
+  // The taps are real, so only the pilot and the tap are registered
+  logic [31:0] multiplier_pilot;
+
+  assign estimator_multiplier_time_a_re = WORD_WIDTH'(signed'(multiplier_pilot[15:0])) <<< (WORD_WIDTH - 16);
+  assign estimator_multiplier_time_a_im = WORD_WIDTH'(signed'(multiplier_pilot[31:16])) <<< (WORD_WIDTH - 16);
+  assign estimator_multiplier_time_b_im = '0;
+  assign estimator_multiplier_time_conjugate_b = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimator_multiplier_time_a_re <= '0;
-      estimator_multiplier_time_a_im <= '0;
+      multiplier_pilot <= '0;
       estimator_multiplier_time_b_re <= '0;
-      estimator_multiplier_time_b_im <= '0;
-      estimator_multiplier_time_conjugate_b <= 1'b0;
     end else if (operating && !restart) begin
-      estimator_multiplier_time_a_re <= WORD_WIDTH'(signed'(operand_pilot[15:0])) <<< (WORD_WIDTH - 16);
-      estimator_multiplier_time_a_im <= WORD_WIDTH'(signed'(operand_pilot[31:16])) <<< (WORD_WIDTH - 16);
+      multiplier_pilot <= operand_pilot;
       estimator_multiplier_time_b_re <= operand_tap;
-      estimator_multiplier_time_b_im <= '0;
-      estimator_multiplier_time_conjugate_b <= 1'b0;
     end else begin
-      estimator_multiplier_time_a_re <= '0;
-      estimator_multiplier_time_a_im <= '0;
+      multiplier_pilot <= '0;
       estimator_multiplier_time_b_re <= '0;
-      estimator_multiplier_time_b_im <= '0;
-      estimator_multiplier_time_conjugate_b <= 1'b0;
     end
   end
 
