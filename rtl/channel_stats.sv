@@ -79,32 +79,30 @@ module channel_stats #(
     end
   end
 
-  function automatic logic [WORD_WIDTH-1:0] widen(input logic [15:0] value);
-    widen = WORD_WIDTH'(signed'(value)) <<< (WORD_WIDTH - 16);
-  endfunction
+  // Operand a is always a 16-bit pilot or estimate, widened at the port
+  logic [31:0] multiplier_value;
+
+  assign estimator_multiplier_stats_a_re = WORD_WIDTH'(signed'(multiplier_value[15:0])) <<< (WORD_WIDTH - 16);
+  assign estimator_multiplier_stats_a_im = WORD_WIDTH'(signed'(multiplier_value[31:16])) <<< (WORD_WIDTH - 16);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimator_multiplier_stats_a_re <= '0;
-      estimator_multiplier_stats_a_im <= '0;
+      multiplier_value <= '0;
       estimator_multiplier_stats_b_re <= '0;
       estimator_multiplier_stats_b_im <= '0;
       estimator_multiplier_stats_conjugate_b <= 1'b0;
     end else if (pilots_line[1]) begin
-      estimator_multiplier_stats_a_re <= widen(newest[15:0]);
-      estimator_multiplier_stats_a_im <= widen(newest[31:16]);
+      multiplier_value <= newest;
       estimator_multiplier_stats_b_re <= older[15:0];
       estimator_multiplier_stats_b_im <= older[31:16];
       estimator_multiplier_stats_conjugate_b <= 1'b1;
     end else if (grid_line[4] || grid_line[5]) begin
-      estimator_multiplier_stats_a_re <= widen(current[15:0]);
-      estimator_multiplier_stats_a_im <= widen(current[31:16]);
+      multiplier_value <= current;
       estimator_multiplier_stats_b_re <= grid_line[4] ? current[15:0] : previous[15:0];
       estimator_multiplier_stats_b_im <= grid_line[4] ? current[31:16] : previous[31:16];
       estimator_multiplier_stats_conjugate_b <= 1'b1;
     end else begin
-      estimator_multiplier_stats_a_re <= '0;
-      estimator_multiplier_stats_a_im <= '0;
+      multiplier_value <= '0;
       estimator_multiplier_stats_b_re <= '0;
       estimator_multiplier_stats_b_im <= '0;
       estimator_multiplier_stats_conjugate_b <= 1'b0;
