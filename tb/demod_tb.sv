@@ -148,7 +148,13 @@ module demod_tb;
   localparam logic [9:0] LOOP_CONTROL     = 10'h034;
   localparam logic [9:0] LOOP_GAINS       = 10'h035;
   localparam logic [9:0] NCO_INITIAL      = 10'h036;
+  localparam logic [9:0] CORRELATION_A    = 10'h022;
+  localparam logic [9:0] NCO_FREQUENCY    = 10'h037;
+  localparam logic [9:0] FREQUENCY_ERROR  = 10'h038;
   localparam logic [9:0] TIMING_STATUS    = 10'h039;
+  localparam logic [9:0] DOPPLER_STAT     = 10'h03A;
+  localparam logic [9:0] DELAY_STAT       = 10'h03B;
+  localparam logic [9:0] POWER_STAT       = 10'h03C;
   localparam logic [9:0] STAT_COUNT       = 10'h03D;
 
   localparam logic [31:0] ID_VALUE = 32'h4842_0001;
@@ -457,6 +463,48 @@ module demod_tb;
     u_east.latency_check = 1'b1;
   endtask
 
+  // Front-end and estimator status at the end of a case: the fields that the
+  // interface document fixes, and zeros in every bit it does not list
+  task automatic check_unit_status();
+    logic [31:0] frontend;
+    logic [31:0] peak [5];
+    logic [31:0] value;
+    int strongest = 0;
+
+    read_register(FRONTEND_STATUS, frontend);
+    if (frontend & 32'hFFFF_FF8C) begin
+      fail($sformatf("FRONTEND_STATUS 0x%08h has unlisted bits set", frontend));
+    end
+    if (!frontend[1] || frontend[6:4] != case_mode) begin
+      fail($sformatf("FRONTEND_STATUS 0x%08h, expected a valid detection of mode %0d",
+                     frontend, case_mode));
+    end
+    for (int mode = 0; mode < 5; mode++) begin
+      read_register(CORRELATION_A + 10'(mode), peak[mode]);
+      if (peak[mode][31:8] != 0) begin
+        fail($sformatf("CORRELATION_%c 0x%08h has unlisted bits set", 8'("A" + mode), peak[mode]));
+      end
+      if (peak[mode][7:0] > peak[strongest][7:0]) begin
+        strongest = mode;
+      end
+    end
+    if (frontend[6:4] != strongest) begin
+      fail($sformatf("detected mode %0d, but mode %0d has the largest coefficient (%0d, %0d, %0d, %0d, %0d)",
+                     frontend[6:4], strongest, peak[0][7:0], peak[1][7:0], peak[2][7:0],
+                     peak[3][7:0], peak[4][7:0]));
+    end
+
+    expect_register(FRAME_STATUS, 32'h1, 32'hFF00_C0FF, "FRAME_STATUS at the end of the case");
+    read_register(NCO_FREQUENCY, value);
+    read_register(FREQUENCY_ERROR, value);
+    expect_register(TIMING_STATUS, 32'h0, 32'hF000_0000, "TIMING_STATUS unlisted bits");
+    expect_register(DOPPLER_STAT, 32'h0, 32'hE0FE_0000, "DOPPLER_STAT unlisted bits");
+    expect_register(DELAY_STAT, 32'h0, 32'hE0FE_0000, "DELAY_STAT unlisted bits");
+    read_register(POWER_STAT, value);
+    expect_register(STAT_COUNT, case_symbols, 32'hFFFF_FFFF,
+                    "STAT_COUNT, one phase 3 for every symbol sent");
+  endtask
+
   // A sample closer than 48 cycles to the last one is dropped and flagged.
   task automatic check_spacing_rule();
     u_west.send_pair(20);
@@ -496,6 +544,7 @@ module demod_tb;
     if (name == "mode_c") begin
       check_window_steps();
     end
+    check_unit_status();
     check_counters();
     if (name == "mode_e") begin
       check_spacing_rule();
@@ -983,6 +1032,7 @@ module demod_tb;
       if (host_irq !== 1'b0) begin
         fail("host_irq high with only error events enabled");
       end
+      check_unit_status();
       check_counters_and_flush();
       write_register(IRQ_STATUS, IRQ_ALL);
     end

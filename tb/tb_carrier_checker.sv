@@ -67,12 +67,23 @@ module tb_carrier_checker #(
     car_ready = 1'b0;
   end
 
+  // A stall, once started, lasts 1 to 32 cycles, so that both single-cycle gaps
+  // and stalls longer than the readout pipeline occur.
+  int stall_left = 0;
+
   always @(negedge core_clk) begin
     if (ready_forced_low) begin
       car_ready <= 1'b0;
     end else if (ready_percent < 100 && in_symbol) begin
-      car_ready <= ($urandom_range(99) < ready_percent);
+      if (stall_left == 0 && $urandom_range(99) >= ready_percent) begin
+        stall_left = $urandom_range(32, 1);
+      end
+      car_ready <= (stall_left == 0);
+      if (stall_left > 0) begin
+        stall_left--;
+      end
     end else begin
+      stall_left = 0;
       car_ready <= 1'b1;
     end
   end
