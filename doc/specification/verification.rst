@@ -66,6 +66,11 @@ status             at the end of a case STATUS shows running, acquired,
                    frame_locked, output and the case's mode,
                    FRAME_STATUS.locked is set and
                    FRONTEND_STATUS.spacing_error is clear
+unit status        in the mode runs and the workload, FRONTEND_STATUS gives a
+                   valid detection of the case's mode, whose correlation
+                   coefficient is the largest, STAT_COUNT equals the symbols
+                   sent, and the unlisted bits of the front-end and estimator
+                   status registers read 0
 watchdog           a run ends with BENCH FAIL once it passes the sample time
                    of its cases plus 200,000 core_clk cycles
 ================== ==========================================================
@@ -131,8 +136,9 @@ host_order     while running: addresses with no register, writes to read-only
                must have no further effect. Once idle, the refused write must
                have left the tap memory unchanged, and COEF_ADDR must count
                and wrap from 511 to 0.
-backpressure   random car_ready stalls (60% ready) inside the first symbols,
-               then car_ready held low from the second carrier of the
+backpressure   random car_ready stalls of 1 to 32 cycles inside the first
+               symbols, each started in 40% of the cycles in which car_ready
+               would be high, then car_ready held low from the second carrier of the
                second-last symbol until the last sample of s + P + 1 has been
                accepted. That symbol may end early, once. IRQ_STATUS.overrun,
                OVERRUN_COUNT and host_irq must follow, a write of 1 must
