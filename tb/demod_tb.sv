@@ -682,7 +682,30 @@ module demod_tb;
       fail("the core_reset case has no core reset event");
     end
     finish_case();
-    check_counters_and_flush();
+    check_counters();
+    check_restart_while_running();
+    flush_and_check();
+  endtask
+
+  // CONTROL.restart written while running: a flush, then a restart
+  task automatic check_restart_while_running();
+    logic [31:0] symbols;
+    logic [31:0] outputs;
+    read_register(SYMBOL_COUNT, symbols);
+    read_register(OUTPUT_COUNT, outputs);
+    write_register(CONTROL, ENABLE | RESTART);
+    expect_register(CONTROL, ENABLE, 32'hFFFF_FFFF, "CONTROL after restart was written");
+    wait_idle_event(100_000);
+    expect_register(STATUS, RUNNING | (case_mode << 8), RUNNING | IDLE | 32'h700,
+                    "STATUS after the restart that followed the flush");
+    expect_register(SYMBOL_COUNT, 32'h0, 32'hFFFF, "SYMBOL_COUNT after the restart");
+    expect_register(OUTPUT_COUNT, 32'h0, 32'hFFFF, "OUTPUT_COUNT after the restart");
+    expect_register(DISCARD_COUNT, symbols[15:0] - outputs[15:0], 32'hFFFF,
+                    "DISCARD_COUNT kept over the restart");
+    if (smp_ready !== 1'b1) begin
+      fail("smp_ready low after the restart that followed the flush");
+    end
+    stop_on_error();
   endtask
 
   // Register port reset alone, in mid-traffic: once while an access waits for its
