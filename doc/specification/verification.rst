@@ -117,7 +117,9 @@ core_reset     a core reset after the sample that the case names, with a
                estimator registers included, must read its reset value, the
                coefficient memories must have kept their contents, and
                the block is set up again and must match the model from the
-               restart on.
+               restart on. At the end restart is written while the block
+               runs, and the flush that follows must end in a restart with
+               the counters cleared and DISCARD_COUNT loaded.
 reg_reset      two reg resets in mid-traffic, one while a write waits for
                host_ack and one after host_ack has risen. host_ack and
                host_irq must fall at once, a request made during the reset
@@ -195,7 +197,17 @@ no acquisition or frame-lock events   mode_e       host_irq low after acquisitio
 ===================================== ============ ==========================================
 
 ``make sim-all`` was also seen to fail on time alone, with the budget set to
-3 s.
+3 s. Two checks added later were seen to fail on the RTL, each with a copy of
+the bench whose stimulus was made legal:
+
+===================================== ============ ==========================================
+stimulus in the copy                  run          first failure
+===================================== ============ ==========================================
+the sample pair 60 cycles apart       mode_e       FRONTEND_STATUS.spacing_error read
+                                                   0x00000042
+CONTROL written without restart       core_reset   IRQ_STATUS.idle not set, then
+                                                   OUTPUT_COUNT read 2 after the restart
+===================================== ============ ==========================================
 
 Results
 ^^^^^^^
