@@ -206,7 +206,7 @@ stimulus in the copy                  run          first failure
 the sample pair 60 cycles apart       mode_e       FRONTEND_STATUS.spacing_error read
                                                    0x00000042
 CONTROL written without restart       core_reset   IRQ_STATUS.idle not set, then
-                                                   OUTPUT_COUNT read 2 after the restart
+                                                   SYMBOL_COUNT read 17 after the restart
 ===================================== ============ ==========================================
 
 Results
