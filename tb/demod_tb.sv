@@ -505,11 +505,11 @@ module demod_tb;
                     "STAT_COUNT, one phase 3 for every symbol sent");
   endtask
 
-  // A sample closer than 48 cycles to the last one is dropped and flagged.
+  // A sample 47 cycles after the last one is dropped and flagged.
   task automatic check_spacing_rule();
-    u_west.send_pair(20);
+    u_west.send_pair(47);
     expect_register(FRONTEND_STATUS, 32'h1, 32'h1,
-                    "FRONTEND_STATUS.spacing_error after samples 20 cycles apart");
+                    "FRONTEND_STATUS.spacing_error after samples 47 cycles apart");
     write_register(FRONTEND_STATUS, 32'h0);
     expect_register(FRONTEND_STATUS, 32'h1, 32'h1, "spacing_error after a write of 0");
     write_register(FRONTEND_STATUS, 32'h1);
@@ -871,6 +871,45 @@ module demod_tb;
     end while ((status & bits) != bits && error_count == 0);
   endtask
 
+  // Every address that holds no register is written with ones and must read 0,
+  // and the writable registers must keep their values. This catches a decoder
+  // that lets any address bit alias another register.
+  localparam int KEPT_COUNT = 10;
+
+  function automatic bit register_at(input int address);
+    return (address <= 'h006) || (address >= 'h008 && address <= 'h00C) ||
+           (address == 'h010) || (address == 'h011) ||
+           (address >= 'h020 && address <= 'h026) || (address >= 'h030 && address <= 'h03D);
+  endfunction
+
+  task automatic sweep_empty_addresses();
+    logic [9:0] kept [KEPT_COUNT] = '{CONTROL, MODE, IRQ_ENABLE, CLASS, COEF_ADDR, FRONTEND_CONTROL,
+                                     FRAME_CONTROL, LOOP_CONTROL, LOOP_GAINS, NCO_INITIAL};
+    logic [31:0] earlier [KEPT_COUNT];
+    logic [31:0] data;
+    int wrong = 0;
+
+    for (int index = 0; index < KEPT_COUNT; index++) begin
+      read_register(kept[index], earlier[index]);
+    end
+    for (int address = 0; address < 1024; address++) begin
+      if (!register_at(address)) begin
+        write_register(10'(address), 32'hFFFF_FFFF);
+        read_register(10'(address), data);
+        if (data !== 32'h0) begin
+          if (wrong == 0) begin
+            fail($sformatf("address 0x%03h holds no register but read 0x%08h", address, data));
+          end
+          wrong++;
+        end
+      end
+    end
+    for (int index = 0; index < KEPT_COUNT; index++) begin
+      expect_register(kept[index], earlier[index], 32'hFFFF_FFFF,
+                      "register after ones were written to every empty address");
+    end
+  endtask
+
   // Requests that meet on one register or resource, each with the outcome that the
   // interface document gives
   task automatic run_host_order();
@@ -893,10 +932,7 @@ module demod_tb;
         wait_status(FRAME_LOCKED);
 
         // addresses with no register, read-only registers and unlisted bits
-        expect_register(10'h007, 32'h0, 32'hFFFF_FFFF, "address with no register");
-        write_register(10'h007, 32'hFFFF_FFFF);
-        expect_register(10'h007, 32'h0, 32'hFFFF_FFFF, "address with no register after a write");
-        expect_register(10'h3FF, 32'h0, 32'hFFFF_FFFF, "address with no register");
+        sweep_empty_addresses();
         write_register(ID, 32'h0);
         expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
         read_register(OUTPUT_COUNT, first);
