@@ -104,7 +104,7 @@ mode_e         mode. IRQ_STATUS and host_irq are checked after acquisition
                and frame lock, then the block is flushed. mode_c has a
                sample-clock offset, and ``TIMING_STATUS.window_shift`` must
                show that the window moved. At the end of mode_e two samples
-               are sent 20 cycles apart, and
+               are sent 47 cycles apart, and
                ``FRONTEND_STATUS.spacing_error`` must be set and then
                cleared by a write of 1, not of 0.
 core_reset     a core reset after the sample that the case names, with a
@@ -130,8 +130,10 @@ reg_reset      two reg resets in mid-traffic, one while a write waits for
                their values. The carriers stay bit-exact throughout. At the
                end enable is cleared and set again during the flush, and the
                block must restart once the flush has ended.
-host_order     while running: addresses with no register, writes to read-only
-               registers and unlisted bits, MODE written while running
+host_order     while running: ones written to each of the 977 addresses that
+               hold no register, which must read 0 and leave the writable
+               registers unchanged, writes to read-only registers and
+               unlisted bits, MODE written while running
                (stored, not used, 5 to 7 ignored), COEF_DATA refused with
                coef_error and host_irq, and IRQ_STATUS cleared by a 1 and
                kept by a 0. At the end restart is written during a flush and
@@ -254,10 +256,17 @@ What is not checked
 * That a counter read returns the value of one cycle.
 * That car_valid never depends on car_ready within a cycle, because the
   simulation has no delays.
-* Samples closer than 48 cycles and ``IRQ_STATUS.rate_error``, which the
-  specification leaves undefined.
+* A stream faster than one sample every 48 cycles and
+  ``IRQ_STATUS.rate_error``, whose output the interface document leaves
+  undefined. Only one pair of samples closer than 48 cycles is sent.
 * The stall limits of the interface document as figures. Only one stall well
   past the limit is made.
-* The unit registers (0x020 to 0x04F) beyond the values that setup.hex writes,
-  and the coefficient memories beyond the few words read back.
+* The values of the front-end and estimator status registers (correlation
+  coefficients, FRAME_METRIC, FRAME_ENERGY, NCO_FREQUENCY, FREQUENCY_ERROR,
+  TIMING_STATUS, DOPPLER_STAT, DELAY_STAT and POWER_STAT), because the cases
+  don't give the model's values. Only their unlisted bits, the detected mode
+  and STAT_COUNT are checked.
+* Window steps of -1, because the only case with a sample-clock offset
+  (mode_c) moves the window forward.
+* The coefficient memories beyond the few words read back.
 * Scan mode and scan shift, which have their own script.
