@@ -1,5 +1,8 @@
 include = "signoff/demod.limits.toml"
 design = "design.json"
+# At about 75,000 cells and eight memories the decks and extraction need
+# longer than the tools' own time-outs
+patience = 3
 
 [[mode]]
 name = "func"
@@ -30,6 +33,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into eight chains after global placement"
+
+# Crossings between reg_clk and core_clk, as the specification's Register
+# port section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_flag", "u_reg_port.acknowledge_flag", "u_reg_file.interrupt_request"]
+reason = "request, acknowledge and interrupt flags, each through a sync_2ff of the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the reset_sync of each domain that it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_address", "u_reg_port.access_write", "u_reg_port.access_write_data", "u_reg_file.access_read_data"]
+reason = "holding registers, stable for two cycles of the receiving clock before the synchronized flag that selects them is seen"
 
 [[allow]]
 what = "latch"
