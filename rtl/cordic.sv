@@ -219,14 +219,14 @@ module cordic (
     end
   end
 
+  // The result registers load in every cycle, since both clients read them
+  // only in the cycle that done marks.
   always_ff @(posedge clk) begin
-    if (finishing) begin
-      x_out <= rounded_x;
-      y_out <= rounded_y;
-      magnitude <= rounded_magnitude;
-      angle_out <= 16'((vector_angle + 20'd8) >> 4);
-      shift_out <= vector_shift;
-    end
+    x_out <= rounded_x;
+    y_out <= rounded_y;
+    magnitude <= rounded_magnitude;
+    angle_out <= 16'((vector_angle + 20'd8) >> 4);
+    shift_out <= vector_shift;
   end
 
   // A second request while one is in flight would corrupt both
