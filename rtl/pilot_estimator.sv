@@ -372,7 +372,6 @@ module pilot_estimator
   logic [31:0] flight_cell;
   logic        stage_valid;
   logic [6:0]  stage_grid;
-  logic [31:0] stage_cell;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -434,7 +433,9 @@ module pilot_estimator
     end
   end
 
-  // Flight registers hold a slot until the next one starts, the stage registers until its write
+  // Flight registers hold a slot until the next one starts, the stage registers until its write.
+  // The multiplier takes the cell straight from flight_cell, in the cycle before the next cell
+  // replaces it.
   logic        sweep_active;
 
   assign sweep_active = running && cycle >= 11'(SWEEP_START) && cycle < frequency_start + 11'd8;
@@ -466,7 +467,6 @@ module pilot_estimator
     end
     if (sweep_active && slot_phase == 5'd0) begin
       stage_grid <= flight_grid;
-      stage_cell <= flight_cell;
     end
   end
 
@@ -507,7 +507,7 @@ module pilot_estimator
       estimator_multiplier_pilot_b_im <= '0;
       estimator_multiplier_pilot_conjugate_b <= 1'b0;
     end else if (multiply_pilot) begin
-      multiplier_cell <= stage_cell;
+      multiplier_cell <= flight_cell;
       estimator_multiplier_pilot_b_re <= cordic_x_out;
       estimator_multiplier_pilot_b_im <= cordic_y_out;
       estimator_multiplier_pilot_conjugate_b <= 1'b0;
