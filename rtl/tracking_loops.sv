@@ -167,16 +167,20 @@ module tracking_loops (
   assign angle_scaled = signed'({cordic_angle_out, 16'd0});
   assign gain_shift = doppler_result ? frequency_shift : frc_shift;
 
+  // The term loads in every cycle, since nco_frequency adds it only in the
+  // cycle after a result, and frequency_add clears with a restart.
+  always_ff @(posedge clk) begin
+    frequency_term <= angle_scaled >>> gain_shift;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frequency_term <= '0;
       frequency_add <= 1'b0;
       frc_error <= '0;
       pilot_error <= '0;
       doppler_status <= '0;
       delay_status <= '0;
     end else if (restart) begin
-      frequency_term <= '0;
       frequency_add <= 1'b0;
       frc_error <= '0;
       pilot_error <= '0;
@@ -184,8 +188,6 @@ module tracking_loops (
       delay_status <= '0;
     end else begin
       frequency_add <= (frc_result && frc_enable && !frc_first) || (doppler_result && frequency_enable);
-      // Loaded in every cycle, since nco_frequency adds it only in the cycle after a result
-      frequency_term <= angle_scaled >>> gain_shift;
       if (frc_result) begin
         frc_error <= cordic_angle_out;
       end
