@@ -199,8 +199,8 @@ no acquisition or frame-lock events   mode_e       host_irq low after acquisitio
 ===================================== ============ ==========================================
 
 ``make sim-all`` was also seen to fail on time alone, with the budget set to
-3 s. Two checks added later were seen to fail on the RTL, each with a copy of
-the bench whose stimulus was made legal:
+3 s. Three checks added later were seen to fail on the RTL, each with a copy
+of the bench whose stimulus was changed as the table gives:
 
 ===================================== ============ ==========================================
 stimulus in the copy                  run          first failure
@@ -209,6 +209,8 @@ the sample pair 60 cycles apart       mode_e       FRONTEND_STATUS.spacing_error
                                                    0x00000042
 CONTROL written without restart       core_reset   IRQ_STATUS.idle not set, then
                                                    SYMBOL_COUNT read 17 after the restart
+CLASS (0x006) swept as an empty       host_order   address 0x006 holds no register but read
+address                                            0x0000000f
 ===================================== ============ ==========================================
 
 Results
