@@ -62,20 +62,14 @@ module channel_stats #(
     end
   end
 
-  // Operands
-  logic [31:0] newest;
-  logic [31:0] older;
-  logic [31:0] current;
+  // Operands. The pilots and the grid estimate are read from the time
+  // filter's output registers, which hold them until its next carrier eight
+  // cycles later, so only the estimate of the carrier before needs a copy.
   logic [31:0] previous;
 
   always_ff @(posedge clk) begin
-    if (stats_pilots) begin
-      newest <= pilot_newest;
-      older <= pilot_older;
-    end
-    if (stats_grid) begin
-      current <= grid_estimate;
-      previous <= current;
+    if (grid_line[5]) begin
+      previous <= grid_estimate;
     end
   end
 
@@ -92,14 +86,14 @@ module channel_stats #(
       estimator_multiplier_stats_b_im <= '0;
       estimator_multiplier_stats_conjugate_b <= 1'b0;
     end else if (pilots_line[1]) begin
-      multiplier_value <= newest;
-      estimator_multiplier_stats_b_re <= older[15:0];
-      estimator_multiplier_stats_b_im <= older[31:16];
+      multiplier_value <= pilot_newest;
+      estimator_multiplier_stats_b_re <= pilot_older[15:0];
+      estimator_multiplier_stats_b_im <= pilot_older[31:16];
       estimator_multiplier_stats_conjugate_b <= 1'b1;
     end else if (grid_line[4] || grid_line[5]) begin
-      multiplier_value <= current;
-      estimator_multiplier_stats_b_re <= grid_line[4] ? current[15:0] : previous[15:0];
-      estimator_multiplier_stats_b_im <= grid_line[4] ? current[31:16] : previous[31:16];
+      multiplier_value <= grid_estimate;
+      estimator_multiplier_stats_b_re <= grid_line[4] ? grid_estimate[15:0] : previous[15:0];
+      estimator_multiplier_stats_b_im <= grid_line[4] ? grid_estimate[31:16] : previous[31:16];
       estimator_multiplier_stats_conjugate_b <= 1'b1;
     end else begin
       multiplier_value <= '0;

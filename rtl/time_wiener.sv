@@ -330,20 +330,19 @@ module time_wiener
     end
   end
 
-  // Newest two pilots for the Doppler sum
+  // Newest two pilots for the Doppler sum. They are held until the next
+  // carrier's, because channel_stats reads them two cycles after the pulse.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stats_pilots <= 1'b0;
       pilot_newest <= '0;
       pilot_older <= '0;
-    end else if (line_valid[5] && !restart) begin
-      stats_pilots <= 1'b1;
-      pilot_newest <= pilot_of(history_low, history_high, issued_newest);
-      pilot_older <= pilot_of(history_low, history_high, issued_newest - 2'd1);
     end else begin
-      stats_pilots <= 1'b0;
-      pilot_newest <= '0;
-      pilot_older <= '0;
+      stats_pilots <= line_valid[5] && !restart;
+      if (line_valid[5] && !restart) begin
+        pilot_newest <= pilot_of(history_low, history_high, issued_newest);
+        pilot_older <= pilot_of(history_low, history_high, issued_newest - 2'd1);
+      end
     end
   end
 
