@@ -58,6 +58,12 @@ module tb_carrier_checker #(
   bit held = 1'b0;
   longint offer_cycle = 0;
 
+  // With car_ready high throughout, the interface document puts the carriers of a
+  // symbol 12 cycles apart, so the last is presented 12 (C - 1) after the first.
+  localparam int CARRIER_SPACING = 12;
+  longint first_offer_cycle = 0;
+  bit symbol_stalled = 1'b0;
+
   // car_ready, random only between the first and the last carrier of a symbol, so
   // that every first carrier is presented with car_ready high as L_mode requires.
   // It changes at the falling edge, which costs less than a delayed process.
@@ -167,6 +173,8 @@ module tb_carrier_checker #(
     end
     symbol++;
     carrier = 0;
+    first_offer_cycle = offer_cycle;
+    symbol_stalled = 1'b0;
     if (!comparing) begin
       return;
     end
@@ -221,6 +229,12 @@ module tb_carrier_checker #(
     in_symbol = (carrier < carriers_per_symbol);
     if (carrier == carriers_per_symbol) begin
       symbols_done++;
+      if (latency_check && !symbol_stalled &&
+          offer_cycle - first_offer_cycle != CARRIER_SPACING * (carriers_per_symbol - 1)) begin
+        fail($sformatf("symbol %0d: last carrier presented %0d cycles after the first, not %0d",
+                       symbol, offer_cycle - first_offer_cycle,
+                       CARRIER_SPACING * (carriers_per_symbol - 1)));
+      end
       if (comparing && symbol < expected_symbols && latency_check) begin
         if (cycle - accept_cycle[release_sample[symbol]] > symbol_cycles_max) begin
           symbol_cycles_max = cycle - accept_cycle[release_sample[symbol]];
@@ -253,6 +267,9 @@ module tb_carrier_checker #(
         end
         if (smp_valid && smp_ready) begin
           accept_cycle[sample_index] = cycle;
+        end
+        if (in_symbol && !car_ready) begin
+          symbol_stalled = 1'b1;
         end
 
         // an offer stands until it is taken
