@@ -30,7 +30,7 @@ for area in frontend fft estimator equalizer control; do
 done
 
 # Sign-off groups on the sources
-step "lock, design and bench" make bench
+step "lock, design, bench and mutants" make bench
 
 # Flow through placement, equivalence, early sign-off and the floorplan check
 step "flow" make flow-ci
