@@ -126,29 +126,37 @@ module tracking_loops (
   assign doppler_result = pilot_running && pilot_cycle == 6'd21;
   assign delay_result = pilot_running && pilot_cycle == 6'd38;
 
+  // The sums hold still from their ready pulse until the next phase, so the
+  // request drives them straight from their registers and holds only selects.
+  logic frequency_request;
+  logic doppler_request;
+  logic delay_request;
+  logic request_frequency;
+  logic request_doppler;
+  logic request_delay;
+
+  assign frequency_request = frequency_ready && !restart;
+  assign doppler_request = stats_ready && !restart && !frequency_request;
+  assign delay_request = pilot_running && pilot_cycle == 6'd17 && !frequency_request && !(stats_ready && !restart);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_loops_start <= 1'b0;
-      cordic_loops_x <= '0;
-      cordic_loops_y <= '0;
-    end else if (frequency_ready && !restart) begin
-      cordic_loops_start <= 1'b1;
-      cordic_loops_x <= frc_primed ? frequency_sum_re : 40'd0;
-      cordic_loops_y <= frc_primed ? frequency_sum_im : 40'd0;
-    end else if (stats_ready && !restart) begin
-      cordic_loops_start <= 1'b1;
-      cordic_loops_x <= doppler_sum_re;
-      cordic_loops_y <= doppler_sum_im;
-    end else if (pilot_running && pilot_cycle == 6'd17) begin
-      cordic_loops_start <= 1'b1;
-      cordic_loops_x <= delay_sum_re;
-      cordic_loops_y <= delay_sum_im;
+      request_frequency <= 1'b0;
+      request_doppler <= 1'b0;
+      request_delay <= 1'b0;
     end else begin
-      cordic_loops_start <= 1'b0;
-      cordic_loops_x <= '0;
-      cordic_loops_y <= '0;
+      cordic_loops_start <= frequency_request || doppler_request || delay_request;
+      request_frequency <= frequency_request && frc_primed;
+      request_doppler <= doppler_request;
+      request_delay <= delay_request;
     end
   end
+
+  assign cordic_loops_x = ({40{request_frequency}} & frequency_sum_re) | ({40{request_doppler}} & doppler_sum_re)
+                        | ({40{request_delay}} & delay_sum_re);
+  assign cordic_loops_y = ({40{request_frequency}} & frequency_sum_im) | ({40{request_doppler}} & doppler_sum_im)
+                        | ({40{request_delay}} & delay_sum_im);
 
   assign cordic_loops_vectoring = cordic_loops_start;
   assign cordic_loops_angle = '0;
