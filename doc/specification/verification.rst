@@ -51,6 +51,9 @@ L_mode             from the edge that transfers the sample named in
                    release.hex to the edge that raises car_valid for the
                    symbol's first carrier, equal to info[5] on every symbol
                    (or the same on every symbol where info[5] is 0)
+readout            in a symbol with car_ready high throughout, the last carrier
+                   is presented 12 (C - 1) cycles after the first, as the
+                   interface document gives it
 east handshake     an offered carrier stays on the port unchanged until it is
                    taken, except at an overrun
 west port          smp_ready is high at every sample sent while the block runs
@@ -199,8 +202,8 @@ no acquisition or frame-lock events   mode_e       host_irq low after acquisitio
 ===================================== ============ ==========================================
 
 ``make sim-all`` was also seen to fail on time alone, with the budget set to
-3 s. Three checks added later were seen to fail on the RTL, each with a copy
-of the bench whose stimulus was changed as the table gives:
+3 s. Four checks added later were seen to fail on the RTL, each with a copy
+of the bench changed as the table gives:
 
 ===================================== ============ ==========================================
 stimulus in the copy                  run          first failure
@@ -211,6 +214,8 @@ CONTROL written without restart       core_reset   IRQ_STATUS.idle not set, then
                                                    SYMBOL_COUNT read 17 after the restart
 CLASS (0x006) swept as an empty       host_order   address 0x006 holds no register but read
 address                                            0x0000000f
+carrier spacing taken as 11 cycles    mode_e       symbol 0: last carrier presented 2544
+                                                   cycles after the first, not 2332
 ===================================== ============ ==========================================
 
 Results
