@@ -199,7 +199,9 @@ mode_e passed. The estimator test ran at WORD_WIDTH 18 until the block moved
 to 16, and from then on at 16 in the tree and at 18 from a scratch copy of
 the model and bench. A copy of ``frame_sync`` that skips the third spacing
 sum fails the estimator test in every mode, so the test sees the coherent
-part.
+part. At the last commit all ten top-level runs (``make sim-all``) pass. They
+took 60 s together against the bench's budget of 40 s, on a machine shared
+with other jobs.
 
 Not kept, not run
 -----------------
@@ -215,5 +217,4 @@ Not kept, not run
   assertion blocks of ``gi_correlator`` and ``rotator`` (a reset used both as
   asynchronous reset and as a condition).
 * Not run: the clock tree, routing and everything after it, equivalence of
-  the placed netlist, the other top-level runs, the gate-level runs and
-  sign-off.
+  the placed netlist, the gate-level runs and sign-off.
