@@ -145,9 +145,9 @@ host_order     while running: ones written to each of the 977 addresses that
                and wrap from 511 to 0.
 backpressure   random car_ready stalls of 1 to 32 cycles inside the first
                symbols, each started in 40% of the cycles in which car_ready
-               would be high, then car_ready held low from the second carrier of the
-               second-last symbol until the last sample of s + P + 1 has been
-               accepted. That symbol may end early, once. IRQ_STATUS.overrun,
+               would be high, then car_ready held low from the second
+               carrier of the second-last symbol until the last sample of
+               s + P + 1 has been accepted. That symbol may end early, once. IRQ_STATUS.overrun,
                OVERRUN_COUNT and host_irq must follow, a write of 1 must
                clear the interrupt within five reg_clk cycles, and the next
                symbol must keep L_mode.
@@ -222,35 +222,35 @@ Results
 ^^^^^^^
 
 Every run passes on the RTL with the model's cases. The table gives what
-``make sim-all`` printed at bench commit 27b46ba, with the RTL of the working
-tree at that time, on the 15-core machine while other jobs kept it fully
-loaded (load average 12 to 15).
+``make sim-all`` printed for the RTL and cases of commit 12ea3d2, on the
+15-core machine while other jobs loaded it (load average 4 to 7).
 
 ============== ====== ============ ========== =============== ==============
 run            result core_clk     wall time  L_mode measured symbol_cycles
                       cycles
 ============== ====== ============ ========== =============== ==============
-mode_a         pass   1,493,556    8.8 s      13,800          16,537
-mode_b         pass   997,007      6.1 s      8,500           10,973
-mode_c         pass   575,298      3.3 s      12,600          14,257
-mode_d         pass   635,581      3.8 s      6,900           7,957
-mode_e         pass   491,962      2.8 s      6,800           9,345
-core_reset     pass   912,340      5.4 s      6,800           \-
-reg_reset      pass   445,405      2.6 s      6,800           \-
-host_order     pass   468,945      2.9 s      6,800           \-
-backpressure   pass   491,390      2.8 s      6,800           \-
-workload       pass   3,758,431    21.1 s     all five        16,537
-total                 10,269,923   65.7 s
+mode_a         pass   1,493,987    8.2 s      13,800          16,537
+mode_b         pass   997,435      5.3 s      8,500           10,973
+mode_c         pass   575,725      3.3 s      12,600          14,257
+mode_d         pass   636,008      3.6 s      6,900           7,957
+mode_e         pass   492,416      2.8 s      6,800           9,345
+core_reset     pass   912,616      5.2 s      6,800           \-
+reg_reset      pass   445,405      2.1 s      6,800           \-
+host_order     pass   468,945      2.6 s      6,800           \-
+backpressure   pass   491,390      2.9 s      6,800           \-
+workload       pass   3,760,577    19.4 s     all five        16,537
+total                 10,274,504   60.4 s
 ============== ====== ============ ========== =============== ==============
 
-The total is over the bench budget of 40 s on the loaded machine. On a quiet
-machine mode_a took 5.4 s, about 270,000 core_clk cycles a second, which puts
-the total near 38 s, so the budget has almost no margin. Moving the bench's
-own per-cycle processes onto clock edges and events cut the simulator's
-instruction count for mode_e by 6% (7.43 to 7.01 billion), and what is left is
-mostly the simulation of the design. The cycle counts are fixed by the cases,
-because every run must acquire, lock the frame and fill four pilot periods
-before its first output.
+The total is over the bench budget of 40 s. A build of the RTL of four hours
+earlier ran mode_a in 5.4 to 6.8 s at a load average near 2, and in 8.0 s at
+this load, so on a quiet machine the total would still be about 42 to 45 s. Moving the
+bench's own per-cycle processes onto clock edges and events cut the
+simulator's instruction count for mode_e by 6% (7.43 to 7.01 billion), and
+what is left is mostly the simulation of the design. The cycle counts are
+fixed by the cases, because every run must acquire, lock the frame and fill
+four pilot periods before its first output, with samples no closer than 48
+cycles.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
