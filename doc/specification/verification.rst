@@ -242,9 +242,9 @@ workload       pass   3,760,577    19.4 s     all five        16,537
 total                 10,274,504   60.4 s
 ============== ====== ============ ========== =============== ==============
 
-The total is over the bench budget of 40 s. A build of the RTL of four hours
-earlier ran mode_a in 5.4 to 6.8 s at a load average near 2, and in 8.0 s at
-this load, so on a quiet machine the total would still be about 42 to 45 s. Moving the
+The total is over the bench budget of 40 s. An earlier build of the RTL ran
+mode_a in 5.4 to 6.8 s at a load average near 2, and in 8.0 s at this load,
+so on a quiet machine the total would still be about 42 to 45 s. Moving the
 bench's own per-cycle processes onto clock edges and events cut the
 simulator's instruction count for mode_e by 6% (7.43 to 7.01 billion), and
 what is left is mostly the simulation of the design. The cycle counts are
