@@ -310,7 +310,7 @@ module demod_tb;
     reg_cycles(4);
   endtask
 
-  // Register helpers
+  // Register access
   task automatic write_register(input logic [9:0] address, input logic [31:0] data);
     u_host.write(address, data);
   endtask
