@@ -201,7 +201,8 @@ the model and bench. A copy of ``frame_sync`` that skips the third spacing
 sum fails the estimator test in every mode, so the test sees the coherent
 part. At the last commit all ten top-level runs (``make sim-all``) pass. They
 took 60 s together against the bench's budget of 40 s, on a machine shared
-with other jobs.
+with other jobs. The placed netlist of 19bb538 proved equivalent to the RTL
+(``make equiv``).
 
 Not kept, not run
 -----------------
@@ -216,5 +217,5 @@ Not kept, not run
 * ``make frontend-lint`` fails before and after these changes on the
   assertion blocks of ``gi_correlator`` and ``rotator`` (a reset used both as
   asynchronous reset and as a condition).
-* Not run: the clock tree, routing and everything after it, equivalence of
-  the placed netlist, the gate-level runs and sign-off.
+* Not run: the clock tree, routing and everything after it, the gate-level
+  runs and sign-off.
