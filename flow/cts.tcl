@@ -58,6 +58,21 @@ foreach inst [$block getInsts] {
 puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
   $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
 
+# Each reset pin reaches its synchronizers through a delay cell. In shift the
+# pins carry a budget on both clocks, and the core_clk synchronizer, late in
+# its tree, missed removal by 0.36 ns at slow with the pin wired straight to
+# its clear input. In func these paths are bounded without clock latency.
+foreach port {core_rst_n reg_rst_n} {
+  insert_buffer -buffer_cell $reset_delay_cell -net [get_nets $port] \
+    -buffer_name ${port}_delay -net_name ${port}_delayed
+}
+foreach inst [$block getInsts] {
+  if {![string match *_rst_n_delay* [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Early memory branch. Each memory clock pin gets a buffer of its own on an
 # ungated tree net whose arrival comes nearest the target, and each choice is
 # timed again, because the wire to the memory is part of the delay.
@@ -114,10 +129,12 @@ proc unhang_memory {pin} {
 
 # Candidates by predicted arrival: the driver's own, one buffer and the wire
 proc candidates {pin} {
-  global tree_nets target dbu
+  global tree_nets target dbu cts_cluster
   lassign [$pin getAvgXY] found pin_x pin_y
   set ranked {}
   foreach {net arrival driver} $tree_nets {
+    # A net that already drives eight pins has no room under the fanout limit
+    if {[llength [$net getITerms]] > $cts_cluster} continue
     lassign [$driver getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     set predicted [expr {$arrival + 0.15 + 0.0004 * $distance}]

@@ -65,7 +65,10 @@ set lockup_latch sg13g2_dllrq_1
 
 # Placement
 set place_density 0.62
-set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl*}
+# sg13g2_buf_1 is barred from repair and port buffers: its 0.3 pF limit broke
+# on nets that the router led round a memory, up to 0.41 pF against an
+# estimate of 0.05 pF for the straight line
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_dl* sg13g2_buf_1}
 
 # Clock tree and its repair, timed at both corners
 set stage_corners {
@@ -82,11 +85,13 @@ set cts_max_skew 0.2
 set memory_clock_lead 0.8
 set memory_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
-# Routed loads came out up to 12% above the placement's estimate
-set cap_margin 15
+# Routed loads at the slow corner's maximum RC came out up to 45% above
+# what repair had aimed at on the global routes
+set cap_margin 30
 # reg_clk is delayed to within this of core_clk's mean insertion delay
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_balance_tolerance 0.15
+set reset_delay_cell sg13g2_dlygate4sd3_1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Routing
