@@ -4,5 +4,11 @@ place-1,5598f09,place,1.343,0.000,-0.532,0.0987,not routed,10896,191080,partial 
 sizing-1-w16,de8d633,place,0.838,0.000,-0.696,0.1000,not routed,72380,1088850,complete top with WORD_WIDTH 16 in a scratch copy; floorplan check passes
 sizing-1-w20,de8d633,place,0.991,0.000,-0.575,0.0996,not routed,74507,1108544,complete top with WORD_WIDTH 20 in a scratch copy; floorplan check failed on a good chain (link of six buffers); check fixed in e0b06ef
 place-2,de8d633,place,0.956,0.000,-0.701,0.0988,not routed,73251,1097848,complete top at WORD_WIDTH 18; ideal clocks; floorplan check passes; flow-ci 3 min 9 s
+route-1,89b5f03,global route,0.833,0.000,0.100,69560,not routed,,,clock trees and repair at both corners; global route stopped: Metal5 straps joined to rails along their length closed Metal2 to Metal4 across the core; straps removed in c2726c2
+route-2,acc8c82,route,0.842,0.000,0.031,0,0,75999,1186257,first routed layout and GDS; memory clock leads 0.42 to 0.83 ns at slow; sign-off run signoff-1 on it
+route-3,8372e65,route,0.543,0.000,0.038,0,0,76376,,memory clock buffers legalized before timing and chosen in two rounds; leads 0.78 to 1.07 ns after the tree; scratch folder
+route-4,de48e15,route,0.531,0.000,0.054,0,0,68661,1084690,port buffers; 15% capacitance margin; reg_clk delayed to core_clk (flow at d0f6dd9); smaller RTL; leads 0.72 to 0.83 ns at slow
 area-1-before,8372e65,place,0.833,0.000,-0.691,0.0987,not routed,72625,1137794,RTL before the area changes with WORD_WIDTH 16 in a scratch copy; ideal clocks; own flow folder
 area-1,19bb538,place,0.779,0.000,-0.559,0.0991,not routed,63971,1019000,same function in fewer cells at WORD_WIDTH 16; ideal clocks; floorplan check passes; 639905f placed 63917 with WNS 1.032
+signoff-1,acc8c82,sign-off,0.797,0.000,-0.870,0,0,75999,1186257,first whole sign-off on route-2: FAIL; 24 passed; failed crossings (unlisted); slack (shift hold and removal); electrical (2 pins over 300 fF; 98 ports unbuffered); coverage and mutants (case files rewritten during the run); record
+route-5,53c2b65,route,0.746,0.000,0.095,0,0,66285,1051621,reset pin delay cells; sg13g2_buf_1 barred after placement; 30% capacitance margin; memory branch skips full nets; leads 0.96 to 1.36 ns at slow; smaller RTL

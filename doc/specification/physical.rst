@@ -127,17 +127,28 @@ times at the slow corner (1.05 ns on A_DIN and A_BM, 0.85 ns on A_ADDR) would
 otherwise take about a thousand delay cells. The pins are disconnected while
 the tree is built, and afterwards each memory gets an sg13g2_buf_8 of its
 own on the ungated core_clk branch whose timed arrival, wire included, comes
-nearest 0.8 ns before the mean register arrival at the slow corner. The
-choice is made twice, the second time with all eight memories hung, because
-they load shared branches. Repair then leaves those buffers alone.
+nearest 0.8 ns before the mean register arrival at the slow corner, among
+the nets that still have room under the fanout limit. The choice is made
+twice, the second time with all eight memories hung, because they load
+shared branches. Repair then leaves those buffers alone. The lead can only
+take the arrivals that the tree offers: on run route-5 the nets near the
+root arrive about 1.2 ns early and the next level about 0.6 ns early, so
+most memories lead by more than planned, which costs setup on the paths into
+the memories and nothing else.
 
-reg_clk is delayed to core_clk's insertion delay by four sg13g2_dlygate4sd1_1
-cells at its root. In shift both clocks come from one tester source in phase.
-With a reg_clk tree 1.2 ns earlier than core_clk's, the paths from reg_clk to
+reg_clk is delayed towards core_clk's insertion delay by sg13g2_dlygate4sd1_1
+cells at its root, until its mean late arrival is within 0.15 ns of
+core_clk's when the trees are built (three cells on run route-5). Repair
+and the memory branch later move core_clk, so on the routed layout reg_clk
+is 0.38 ns earlier again. In shift both clocks come from one tester source
+in phase. With a reg_clk tree 1.2 ns earlier than core_clk's, the paths from reg_clk to
 core_clk missed hold there by up to 0.87 ns, and the resets, which carry an
 input delay on each clock in shift, missed removal by 0.66 ns. In func the
 delay costs nothing, because the crossings are bounded without clock latency
-and the port budgets count from each clock's mean arrival.
+and the port budgets count from each clock's mean arrival. For the same
+reason each reset pin drives its synchronizers through one
+sg13g2_dlygate4sd3_1, without which the core_clk synchronizer, clocked late
+in its tree, missed removal in shift by 0.36 ns.
 
 After the tree the constraints are read again with the tree marked as built,
 so that every port budget counts from the mean register arrival, and the
@@ -145,7 +156,7 @@ design is repaired for slew and load, then setup, then hold with 0.1 ns in
 hand, at the slow and fast corners together. The memories' fast view is the
 kit's -55 C one, since it has none at -40 C.
 
-On the routed layout (run route-4), with parasitics extracted by the router,
+On the routed layout (run route-5), with parasitics extracted by the router,
 ``make clock-report CLOCK_STAGE=6_final`` gives these figures. Arrival is
 midway between the early and late time, and the lead is the mean register
 arrival less the memory's own.
@@ -153,15 +164,11 @@ arrival less the memory's own.
 ======== ======= ========= =================== ======= ======= ================
 clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
 ======== ======= ========= =================== ======= ======= ================
-core_clk slow    8,357     1.751 to 2.168      1.863   0.417   0.717 to 0.833
-core_clk fast    8,357     0.748 to 0.910      0.801   0.162   0.293 to 0.352
-reg_clk  slow    87        1.664 to 1.686      1.671   0.022
-reg_clk  fast    87        0.708 to 0.720      0.717   0.012
+core_clk slow    8,057     1.726 to 1.852      1.784   0.127   0.960 to 1.356
+core_clk fast    8,057     0.767 to 0.847      0.808   0.080   0.379 to 0.605
+reg_clk  slow    87        1.390 to 1.407      1.402   0.016
+reg_clk  fast    87        0.604 to 0.620      0.608   0.015
 ======== ======= ========= =================== ======= ======= ================
-
-Most of the core_clk spread at the slow corner is skew that timing repair
-put on purpose under the memory capture registers, whose read paths are the
-longest in the design.
 
 Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
 outline is sized, with SCE on scan_en. After global placement the flops are
@@ -192,15 +199,22 @@ The database and DEF are written before extraction, which drops the router's
 patches, and the GDS is streamed from that DEF with the kit's cell and memory
 layouts.
 
-On run route-4 the global route ends with no gcell edge over its real
-capacity (192 edges pass the reduced capacity that the router aims at) and
+After placement sg13g2_buf_1 is barred, and repair keeps 30% of every
+capacitance limit in hand. The global routes, from which repair estimates
+loads, can be far shorter than the wires that the detailed router draws
+round a memory. On one layout a net from the west pins to the pocket beside
+u_twiddle was estimated at 0.05 pF and routed round u_ring0 at 0.41 pF, over
+the 0.3 pF that sg13g2_buf_1 may drive.
+
+On run route-5 the global route ends with no gcell edge over its real
+capacity (46 edges pass the reduced capacity that the router aims at) and
 the detailed route with no violation. Timing on the extracted layout:
 
 ======= =============== ======== =============
 corner  setup WNS (ns)  TNS (ns) hold WNS (ns)
 ======= =============== ======== =============
-slow    +0.531          0.000    +0.132
-fast    +2.895          0.000    +0.054
+slow    +0.746          0.000    +0.304
+fast    +3.245          0.000    +0.095
 ======= =============== ======== =============
 
 Timing at placement
