@@ -589,8 +589,9 @@ module gi_correlator (
 
   // The next sample only comes once this one's reads are back, and a peak
   // is only replaced once the divider has taken it.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(ring_sample_valid && (correlator_request || return_read != 4'(READS))));
       assert (!(metric_valid && peak_replace && period_done[metric_mode]));
       assert (!(metric_valid && metric_mode != peak_turn));

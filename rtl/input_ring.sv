@@ -286,8 +286,9 @@ module input_ring (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(timing_start && commit));
       assert (!(loop_update && window_step == 2'b10));
       assert (!(window_request && window_request_previous));

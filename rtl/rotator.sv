@@ -168,8 +168,9 @@ module rotator (
 
   // A new sample never arrives while one is in work, because the west port
   // keeps 48 cycles between samples.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(start && (busy || rounding)));
     end
   end
