@@ -488,6 +488,9 @@ module demod_tb;
         strongest = mode;
       end
     end
+    note($sformatf("detected mode %0d, correlation coefficients %0d %0d %0d %0d %0d",
+                   frontend[6:4], peak[0][7:0], peak[1][7:0], peak[2][7:0], peak[3][7:0],
+                   peak[4][7:0]));
     if (frontend[6:4] != strongest) begin
       fail($sformatf("detected mode %0d, but mode %0d has the largest coefficient (%0d, %0d, %0d, %0d, %0d)",
                      frontend[6:4], strongest, peak[0][7:0], peak[1][7:0], peak[2][7:0],
