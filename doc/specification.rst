@@ -16,12 +16,10 @@ pilot period older is filtered in time and frequency, equalized and sent out of
 the east edge. The tracking loops steer the NCO and the FFT window from the
 estimates.
 
-This page gives what every unit shares: mode parameters, number formats,
-clocks and resets, the memories and their access rules, the schedule and the
-register map. Each unit's own operation is described in the sections included
-at the end. The reference model in ``model/`` is bit-exact to the RTL, and
-where this text and the model differ, the model is taken as right and the text
-is corrected.
+The ports and registers, as the SoC and firmware see them, are specified in
+the interface document. The reference model in ``model/`` is bit-exact to the
+RTL, and where this text and the model differ, the model is taken as right and
+the text is corrected.
 
 Mode parameters
 ---------------
@@ -55,11 +53,12 @@ half (bits 31:16). A 64-bit SRAM word holds two complex values, element 0 in
 bits 31:0 and element 1 in bits 63:32, and a 32-bit word holds one.
 
 Inside a unit, a stored value is widened to WORD_WIDTH bits (W, a parameter
-from 16 to 20) by a left shift of W - 16 bits. The block is built with W = 16,
-the width that places nearest the planned size (the sizing run in ``runs/``),
-and the model's MER is the same at 16 and 18 bits on every test channel. Products of a W-bit
-value by a 16-bit twiddle or tap are exact, and sums of products are kept in
-40-bit accumulators. Every narrowing uses one rule, ``round_sat``:
+from 16 to 20) by a left shift of W - 16 bits. The block is built with W = 16.
+Run sizing-1 (commit de8d633) placed 871 fewer cells at 16 than at 18, which
+brings the block nearer the planned size, and at commit 9630288 the model's
+MER was the same at 16 and 18 bits on all ten test channels. Products of a
+W-bit value by a 16-bit twiddle or tap are exact, and sums of products are
+kept in 40-bit accumulators. Every narrowing uses one rule, ``round_sat``:
 
 * add 2^(S-1) to the value, where S is the number of bits dropped (nothing is
   added when S is 0), and shift right arithmetically by S, which rounds half
@@ -152,8 +151,9 @@ each started by a one-cycle ``start`` and ended by a one-cycle ``done``:
 4. Readout: frequency Wiener filter and equalizer for s, out of the east port.
 
 Every phase takes a fixed number of cycles for each mode, whatever the data.
-The first carrier of s leaves exactly L_mode cycles after ``symbol_end`` of m,
-with car_ready high. Phases 3 and 4 run only once every grid carrier has four
+The first carrier of s is presented exactly L_mode cycles after the west-port
+transfer of the last sample of m, with car_ready high (the interface document,
+Latency). ``symbol_end`` of m comes 22 cycles after that transfer. Phases 3 and 4 run only once every grid carrier has four
 pilots, that is, from the 4P-th symbol whose pilots were estimated after frame
 lock. Until then car_valid stays low.
 
@@ -169,9 +169,11 @@ car_frame_start the first carrier of a symbol with l = 0.
 Register map
 ------------
 
-The register map is given in full in the interface document. Registers that
-fan out to many units (mode, classes, loop gains) are copied into each unit
-and change only while the datapath is idle or at a schedule start.
+The register map is given in full in the interface document. Each register
+lives in the unit that uses it. The two settings that many units read are
+copied by the sequencer: the active mode, which changes only at a restart,
+and the Doppler and delay classes, which are committed at ``fft_start`` of
+every schedule.
 
 Units
 -----

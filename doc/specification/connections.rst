@@ -13,9 +13,11 @@ Sample path
 ================== ===== ================ ===================== ==========================================
 signal             width from             to                    meaning
 ================== ===== ================ ===================== ==========================================
-run                1     sequencer        front end, all units  demodulator enabled and not flushing
+run                1     sequencer        sample_frontend,      demodulator enabled and not flushing
+                                          reg_file
 restart            1     sequencer        every unit            pulse: clear all symbol state
-mode               3     sequencer        every unit            mode 0 to 4, stable while run is high
+mode               3     sequencer        every unit            mode 0 to 4, changes only in the cycle
+                                                                before restart
 symbol_end         1     input_ring       sequencer             pulse: last sample of a symbol is in the ring
 timing_shift       12    input_ring       fft_control           D, window shift since restart, modulo N in
                                                                 -N/2 to N/2 - 1, held from symbol_end to the
@@ -36,33 +38,69 @@ window_step        2     tracking_loops   input_ring            -1, 0 or +1 samp
 Schedule
 ^^^^^^^^
 
+Each phase is started by a pulse from the sequencer and ended by a pulse
+from the unit named in the ``done`` row.
+
 ================== ===== ================ ===================== ==========================================
 signal             width from             to                    meaning
 ================== ===== ================ ===================== ==========================================
-fft_start, _done   1     sequencer, fft   fft_control           phase 1
-pilot_start, _done 1     sequencer        pilot_estimator,      phase 2
-                                          frame_sync
-time_start, _done  1     sequencer        time_wiener,          phase 3
-                                          channel_stats,
-                                          tracking_loops
-readout_start,     1     sequencer        freq_wiener,          phase 4
-_done                                     equalizer,
+fft_start          1     sequencer        fft_control           pulse: phase 1
+fft_done           1     fft_control      sequencer             pulse: phase 1 over
+pilot_start        1     sequencer        frame_sync            pulse: phase 2, starts the frame step
+pilot_done         1     tracking_loops   sequencer             pulse: phase 2 over, after the
+                                                                frequency-reference loop update
+time_start         1     sequencer        time_wiener,          pulse: phase 3
+                                          channel_stats
+time_done          1     tracking_loops   sequencer             pulse: phase 3 over, after the pilot
+                                                                frequency and timing loop updates
+readout_start      1     sequencer        freq_wiener,          pulse: phase 4
+                                          equalizer,
                                           carrier_out
+readout_done       1     carrier_out      sequencer             pulse: the cycle after the last carrier
+                                                                left the port
 readout_abort      1     sequencer        freq_wiener,          pulse: drop the rest of the symbol
                                           equalizer,            (overrun)
                                           carrier_out
 slot_new           3     sequencer        fft_control,          slot of symbol m
+                                          frame_sync,
                                           pilot_estimator
 slot_previous      3     sequencer        pilot_estimator       slot of symbol m - 1
 slot_out           3     sequencer        equalizer             slot of symbol s = m - P
-frame_locked       1     frame_sync       sequencer             frame position known
-symbol_in_frame    6     frame_sync       sequencer,            l of symbol m, valid from pilot_done
+frame_locked       1     frame_sync       sequencer,            frame position known
+                                          pilot_estimator,
+                                          reg_file
+symbol_in_frame    6     frame_sync       sequencer,            l of symbol m, valid from frame_done
                                           pilot_estimator
-output_enable      1     sequencer        readout units         symbol s is sent
+output_enable      1     sequencer        carrier_out,          symbols are sent; falls at a restart
+                                          reg_file              and when the frame lock is lost
 frame_first        1     sequencer        carrier_out           l of s is 0
-doppler_class      2     sequencer        time_wiener           shadow copy, committed at fft_start
-delay_class        2     sequencer        freq_wiener           shadow copy, committed at fft_start
+doppler_class      2     sequencer        time_wiener,          shadow copy, committed at fft_start
+                                          reg_file
+delay_class        2     sequencer        freq_wiener,          shadow copy, committed at fft_start
+                                          reg_file
 ================== ===== ================ ===================== ==========================================
+
+Held values
+^^^^^^^^^^^
+
+Some units read another unit's output registers directly instead of keeping
+a copy, so the unit that drives them must hold them for a stated time. The
+estimator section gives the cycles in which each is read.
+
+=================================== ================ ================ ==========================================
+values                              from             read by          held
+=================================== ================ ================ ==========================================
+pilot_newest, pilot_older           time_wiener      channel_stats    from stats_pilots until the next
+                                                                      carrier's stats_pilots, 8 cycles later
+grid_estimate                       time_wiener      channel_stats    from stats_grid until the next
+                                                                      carrier's stats_grid, 8 cycles later
+frequency_sum_re, _im               pilot_estimator  tracking_loops   from frequency_ready until the next frame
+                                                                      step clears it (frame_done)
+doppler_sum_re, _im,                channel_stats    tracking_loops   from stats_ready until the next
+delay_sum_re, _im                                                     time_start clears them
+timing_shift                        input_ring       fft_control      from symbol_end to the next symbol_end
+nco_frequency                       tracking_loops   sample_frontend  from loop_update to the next loop_update
+=================================== ================ ================ ==========================================
 
 Carrier-store clients
 ^^^^^^^^^^^^^^^^^^^^^

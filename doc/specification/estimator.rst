@@ -62,12 +62,12 @@ first cell, with Y_b widened to W bits and R a Q1.9 value shifted into Q1.15:
 
     Z = round_sat(Y_b R, 15, W),  D = round_sat(Z conj(Y_a), W - 16, 40)
 
-In the first symbol of a frame every D is |H|^2 turned by the phase slope of
-the channel and the timing across the pair's spacing. The turn is the same for
-every pair of one spacing, so the sum of each spacing adds up coherently,
+In the first symbol of a frame every D is \|H\|^2 turned by the phase slope
+of the channel and the timing across the pair's spacing. The turn is the same
+for every pair of one spacing, so the sum of each spacing adds up coherently,
 while over data cells the D add with random phases. With
-A(z) = max(|Re z|, |Im z|) + min(|Re z|, |Im z|) / 2, which is never below
-|z|, the test is
+A(z) = max(\|Re z\|, \|Im z\|) + min(\|Re z\|, \|Im z\|) / 2, which is never
+below \|z\|, the test is
 
     128 (A(S_1) + A(S_2) + A(S_3)) >= T sum A(D),
 
@@ -87,8 +87,9 @@ whether to restart.
 ``tests/unit/estimator/frame_margins.py`` runs the test on the model over
 three signals of each channel below, each a frame and two symbols long and
 starting at a different l. The table gives the smallest ratio in a frame start
-and the largest in any other symbol from that run, and the threshold that the
-unit test uses.
+and the largest in any other symbol, and the threshold that the unit test
+uses. The figures come from its run at commit e9b3146, when the model was
+built with W = 18.
 
 ==== ====================== ============= ============= =========
 mode channel                frame start   other symbols threshold
@@ -142,13 +143,17 @@ phase turns by half a turn from one symbol to the next:
     F = sum (+/-) Y_m conj(Y_m-1)
 
 ``tracking_loops`` vectors F, which gives the phase advance per symbol, and
-updates the NCO frequency. This loop runs in every symbol from the restart on,
+updates the NCO frequency. F is complete at ``frequency_ready``, and
+``pilot_estimator`` holds it in its sum registers until the frame step of the
+next symbol clears them at ``frame_done``. ``tracking_loops`` keeps no copy:
+it drives the CORDIC input straight from those registers in the cycle after
+``frequency_ready``. This loop runs in every symbol from the restart on,
 locked or not, because the frame test needs a small frequency error.
 
 The first symbol after a restart has no previous symbol in the carrier store
 (slot_previous still equals slot_new), so ``tracking_loops`` vectors zero in
 place of F and leaves the NCO frequency as it is. Without this, mode D would
-read the sum over its negated carriers, which is then -|Y|^2, as half a turn.
+read the sum over its negated carriers, which is then -\|Y\|^2, as half a turn.
 
 Phase 3: time filter, statistics and loops
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -169,15 +174,28 @@ position d, and the products are summed in 40 bits:
 H_s(g) goes into element g mod 2 of grid word grid_base + g / 2 in bank
 grid_bank (``carrier_map_pkg``).
 
-``channel_stats`` uses the multiplier in the four cycles of each carrier slot
-that the time filter leaves free. It sums, over the grid carriers,
+``channel_stats`` uses the multiplier in three of the four cycles of each
+carrier slot that the time filter leaves free. It sums, over the grid
+carriers,
 
-* the power, sum |H_s(g)|^2,
+* the power, sum \|H_s(g)\|^2,
 * the Doppler correlation, sum P_0(g) conj(P_1(g)) over the newest two pilots,
   which are P symbols apart,
 * the delay correlation, sum H_s(g) conj(H_s(g - 1)) for g >= 1.
 
 Each product is taken >> (W - 16), which is exact, and summed in 40 bits.
+
+``channel_stats`` reads its operands from the time filter's output registers
+and keeps only the estimate of the carrier before, for the delay product.
+``time_wiener`` loads the two newest pilots of a carrier with its
+``stats_pilots`` pulse and its estimate H_s(g) with its ``stats_grid`` pulse,
+and holds each until the pulse of the next carrier, 8 cycles later. The
+Doppler product goes onto the multiplier 3 cycles after ``stats_pilots``, and
+the power and delay products 6 and 7 cycles after ``stats_grid``. The sums are
+complete at ``stats_ready`` and stay in the registers of ``channel_stats``
+until the next ``time_start`` clears them. ``tracking_loops`` drives the
+CORDIC from them in the cycle after ``stats_ready`` (Doppler sum) and 18
+cycles after it (delay sum).
 
 ``tracking_loops`` then vectors the Doppler and delay sums. Their magnitudes
 are DOPPLER_STAT and DELAY_STAT, and their angles drive the pilot frequency
@@ -241,72 +259,47 @@ D    30   89    717          770
 E    14   54    445          490
 ==== ==== ===== ============ ============
 
-The counts are those measured by the unit test (``make estimator-test``),
-which also checks that every symbol of a run takes the same count.
+The counts are those that the unit test (``make estimator-test``) printed
+at commit 66a0ab5, and the test also checks that every symbol of a run takes
+the same count.
 
 Registers
 ^^^^^^^^^
 
-The registers sit on the register bus at word addresses 0x030 to 0x03F. Each
-is decoded in the unit named in the table, which drives
-``<unit>_register_read_data`` from the cycle after the request. Addresses
-0x03E and 0x03F read as 0. The status fields are updated at the end of the step
-that computes them, and a restart clears them and keeps the control fields.
+The estimator's registers lie at word addresses 0x030 to 0x03F, and their
+fields, reset values and access are given in the interface document
+(Estimator and loop registers). Each unit decodes its own addresses on the
+register bus and drives ``<unit>_register_read_data`` from the cycle after the
+request:
 
-======= ============== ======== ===== =================== ===== ===============================
-address register       unit     bits  field               reset meaning
-======= ============== ======== ===== =================== ===== ===============================
-0x030   FRAME_CONTROL  frame_   9:0   threshold           112   frame test threshold T
-                       sync
-0x031   FRAME_STATUS   frame_   0     locked              0     frame position known
-                       sync     13:8  symbol              0     l of the last symbol
-                                23:16 misses              0     failed tests at l = 0 after
-                                                                confirmation, saturating
-0x032   FRAME_METRIC   frame_   31:0  coherent            0     round_sat(A(S_1) + A(S_2) +
-                       sync                                     A(S_3), 8, 32), unsigned
-0x033   FRAME_ENERGY   frame_   31:0  energy              0     round_sat(sum A(D), 8, 32),
-                       sync                                     unsigned
-0x034   LOOP_CONTROL   tracking 0     frc_enable          0     frequency-reference loop on
-                       _loops   1     frequency_enable    0     pilot frequency loop on
-                                2     timing_enable       0     timing loop on
-0x035   LOOP_GAINS     tracking 4:0   frc_shift           12    gain shift of the
-                       _loops                                   frequency-reference loop
-                                12:8  frequency_shift     16    gain shift of the pilot
-                                                                frequency loop
-                                19:16 timing_filter_shift 3     smoothing of the timing error
-0x036   NCO_INITIAL    tracking 31:0  frequency           0     nco_frequency after a restart
-                       _loops
-0x037   NCO_FREQUENCY  tracking 31:0  frequency           0     present nco_frequency, RO
-                       _loops
-0x038   FREQUENCY_     tracking 15:0  frc_error           0     last frequency-reference
-        ERROR          _loops                                   angle, RO
-                                31:16 pilot_error         0     last Doppler-sum angle, RO
-0x039   TIMING_STATUS  tracking 15:0  error               0     round_sat(e, 8, 16) of the
-                       _loops                                   last update, RO
-                                27:16 window_shift        0     sum of window steps since the
-                                                                restart, RO
-0x03A   DOPPLER_STAT   tracking 16:0  magnitude           0     CORDIC magnitude of the
-                       _loops                                   Doppler sum, RO
-                                28:24 shift               0     its normalizing shift, RO
-0x03B   DELAY_STAT     tracking 16:0  magnitude           0     CORDIC magnitude of the delay
-                       _loops                                   sum, RO
-                                28:24 shift               0     its normalizing shift, RO
-0x03C   POWER_STAT     channel_ 31:0  power               0     round_sat(power sum, 8, 32),
-                       stats                                    unsigned, RO
-0x03D   STAT_COUNT     channel_ 15:0  count               0     phase-3 runs since the
-                       stats                                    restart, wrapping, RO
-======= ============== ======== ===== =================== ===== ===============================
+============= ================== =========================================
+addresses     unit               registers
+============= ================== =========================================
+0x030 - 0x033 ``frame_sync``     FRAME_CONTROL, FRAME_STATUS, FRAME_METRIC,
+                                 FRAME_ENERGY
+0x034 - 0x03B ``tracking_loops`` LOOP_CONTROL to DELAY_STAT
+0x03C - 0x03D ``channel_stats``  POWER_STAT, STAT_COUNT
+============= ================== =========================================
 
-Registers 0x031 to 0x033 are read-only. The sum behind a magnitude field is
-magnitude 2^shift / 1.6468, 1.6468 being the CORDIC gain.
+Addresses 0x03E and 0x03F read as 0. The status fields are loaded at the end
+of the step that computes them: FRAME_STATUS, FRAME_METRIC and FRAME_ENERGY at
+``frame_done``, POWER_STAT and STAT_COUNT at ``stats_ready``, and the fields of
+``tracking_loops`` when their CORDIC result arrives. The sum behind a
+magnitude field is magnitude 2^shift / 1.6468, 1.6468 being the CORDIC gain.
+
+The frame test multiplies the energy sum by FRAME_CONTROL.threshold one bit a
+cycle. A write of the threshold during a frame step can therefore give that
+step's test a threshold made of bits of the old and the new value, so
+firmware writes it while the block is idle.
 
 CORDIC
 ^^^^^^
 
 ``cordic`` does one micro-rotation per cycle, sixteen in all, on 21-bit
 values with three fractional bits and a 20-bit angle. A request started in
-cycle t has its result in cycle t + 20, and a new one may start every 17
-cycles.
+cycle t has its result in cycle t + 20, when ``done`` is high, and a new one
+may start every 17 cycles. The result registers load in every cycle, so a
+client must take the result in the ``done`` cycle, and both clients do.
 
 * Vectoring shifts the 40-bit input right by the least amount (0 to 24) that
   brings both parts into 16 bits, turns it by half a turn if x < 0, and
@@ -384,17 +377,17 @@ history_window,    2, 3  pilot_estimator  time_wiener        Q mod 4 and R of m 
 history_phase
 history_clearing   1     pilot_estimator  sequencer          pilot history being cleared
 frequency_ready    1     pilot_estimator  tracking_loops     pulse: F is complete
-frequency_sum_*    40    pilot_estimator  tracking_loops     F
-stats_pilots,      1, 32 time_wiener      channel_stats      pulse and the newest two pilots
-pilot_newest,
+frequency_sum_*    40    pilot_estimator  tracking_loops     F, held until the next frame_done
+stats_pilots,      1, 32 time_wiener      channel_stats      pulse and the newest two pilots,
+pilot_newest,                                                held until the next pulse
 pilot_older
-stats_grid,        1, 1, time_wiener      channel_stats      pulse, g = 0, and H_s(g)
-grid_first,        32
+stats_grid,        1, 1, time_wiener      channel_stats      pulse, g = 0, and H_s(g), held
+grid_first,        32                                        until the next pulse
 grid_estimate
 sweep_done         1     time_wiener      channel_stats      pulse: last grid carrier written
 stats_ready        1     channel_stats    tracking_loops     pulse: the sums are complete
-doppler_sum_*,     40    channel_stats    tracking_loops     Doppler and delay sums
-delay_sum_*
+doppler_sum_*,     40    channel_stats    tracking_loops     Doppler and delay sums, held until
+delay_sum_*                                                  the next time_start
 ================== ===== ================ ================== ===================================
 
 ``pilot_done`` and ``time_done`` come from ``tracking_loops``. The clear after a
@@ -415,7 +408,8 @@ frame start and runs until five symbols have been filtered. The testbench
 traces every pilot-history write, grid write, loop update, frame state and,
 at the end, every register, and ``check_trace.py`` compares the trace with
 the model's line by line. The test then flips bit 0 of every pilot-history
-read in mode A and must report a difference. It takes about 25 seconds.
+read in mode A and must report a difference. At commit 66a0ab5 every mode
+matched the model and the flipped bit was reported in mode A.
 
 Not covered by the test: a restart or reset in the middle of a phase, the
 history clear seen through the real clock gate, a lost lock after
