@@ -58,19 +58,21 @@ the block runs (``STATUS.running``), and it never falls for back-pressure,
 because the radio front end cannot be held off. A sample offered while
 smp_ready is low is dropped. smp_i and smp_q are sampled only with a transfer.
 
-The fixed latency below holds while samples arrive no faster than one every 48
-core_clk cycles. Faster input is outside the specification: when a symbol ends
-before the schedule of the previous one has reached its readout,
-``IRQ_STATUS.rate_error`` is set and the output is undefined until the next
-restart.
+Samples must be at least 48 core_clk cycles apart, and the fixed latency
+below holds while they are. A sample transferred fewer than 48 cycles after
+the last sample taken is dropped and sets ``FRONTEND_STATUS.spacing_error``.
+Input that is faster on average is outside the specification: when a symbol
+ends before the schedule of the previous one has reached its readout, that
+symbol is not processed, ``IRQ_STATUS.rate_error`` is set and the output is
+undefined until the next restart.
 
 East port
 ---------
 
 A carrier is transferred at a rising edge of core_clk at which car_valid and
 car_ready are both high. Once car_valid is high, it and every other east output
-stay unchanged until the transfer, with two exceptions: at an overrun the
-carrier on the port may be withdrawn, and a core reset clears car_valid at
+stay unchanged until the transfer, with two exceptions: an overrun withdraws
+the carrier on the port (see Overrun), and a core reset clears car_valid at
 once. car_valid never depends on car_ready within a cycle, and car_ready may
 change in any cycle.
 
@@ -106,33 +108,41 @@ D    6,900   89    30,400                    1,908,700
 E    6,800   213   13,600                    278,100
 ==== ======= ===== ========================= =========================
 
-L_mode is the sum of the fixed delays of the front end (22 cycles), of the
-schedule's phases 1 to 3 as the FFT and estimator sections of the
-specification give them, and of the readout (37 cycles), with about 300 cycles
-of margin. In mode B, for example, the phases take 2 + 6,457 + 2 + 819 + 2 +
-890 cycles, and with the fixed delays the readout could start 8,234 cycles
-after the last sample; L_B = 8,500 leaves 266 cycles in hand. The margin lets
-a phase grow a little without a change of L_mode. These figures were measured
-in RTL simulation of modes A, B, C and E (the testbench's runs ``mode_a`` to
-``mode_e``), and the testbench checks them.
+L_mode is a constant in the sequencer. It covers the 22 cycles from the
+transfer to the internal end of the symbol, phases 1 to 3 of the schedule
+with two cycles of hand-over before each, three cycles of release and the 37
+cycles from the start of the readout to the first car_valid, and leaves a
+margin so that a phase can grow a little without a change of L_mode. In mode
+B, for example, the phases take 6,457, 819 and 890 cycles (the FFT and
+estimator sections of the specification), so the first carrier could leave
+22 + 2 + 6,457 + 2 + 819 + 2 + 890 + 3 + 37 = 8,234 cycles after the last
+sample, and L_B = 8,500 leaves 266 cycles in hand. The margin is 246 to 328
+cycles over the five modes. The latency check (``make check-latency``)
+measures every symbol of the five mode runs of the testbench on the RTL, and
+of mode C on the synthesized and the routed netlist, against this table, and
+writes the table Measured latency with the commit it ran on.
 
-The readout of symbol s must end before the last sample of symbol s + P + 1
-has been taken. The stall limit is the number of cycles for which car_ready
-may be low during one symbol's readout without an overrun. It is Ts times the
-sample spacing, less L_mode and less the readout time with car_ready high,
-which is 12 (C - 1) + 1 cycles from the first car_valid to the end of the
-symbol. The real sample rate is 48 kS/s in modes
-A to D and 192 kS/s in mode E, about 2,396 and 599 core_clk cycles a sample.
-The stall limits are estimates as long as L_mode is.
+The last carrier of s must be transferred at most 21 cycles after the
+transfer of the last sample of symbol s + P + 1. The stall limit is the number of
+cycles for which car_ready may be low during one symbol's readout without an
+overrun. It is Ts times the sample spacing, less L_mode and less the readout
+time with car_ready high, which is 12 (C - 1) + 1 cycles from the first
+car_valid to the end of the symbol, rounded down to 100 cycles. The real
+sample rate is 48 kS/s in modes A to D and 192 kS/s in mode E, about 2,396
+and 599 core_clk cycles a sample.
 
 Overrun
 ^^^^^^^
 
-If the readout of s has not ended when symbol s + P + 1 ends, the rest of s is
-dropped: car_valid falls, possibly without a transfer of the carrier on the
-port, and no more carriers of s are sent. ``IRQ_STATUS.overrun`` is set and
-``OVERRUN_COUNT`` counts up. The next symbol is processed as usual and leaves
-at its own L_mode.
+Edges are counted here from the edge that transfers the last sample of
+symbol s + P + 1. If the last carrier of s has not been transferred by edge
+21, the rest of s is dropped. Carriers are transferred as usual up to edge 24.
+The carrier on the port at edge 24 is transferred there if car_ready is high,
+and is withdrawn without a transfer if car_ready is low. car_valid is low
+after edge 24, and no more carriers of s are sent. Note that a last carrier
+transferred at edge 22, 23 or 24 still counts as an overrun. ``IRQ_STATUS.overrun`` is
+set and ``OVERRUN_COUNT`` counts up. The next symbol is processed as usual and
+leaves at its own L_mode.
 
 Start of output
 ^^^^^^^^^^^^^^^
@@ -253,13 +263,15 @@ bits   field        reset meaning
                           be accessed
 2      acquired     0     the symbol timing has been found since the restart
 3      frame_locked 0     the frame position is known
-4      output       0     symbols are being sent
+4      output       0     set by the first readout after a restart,
+                          cleared by a restart or a lost frame lock
 10:8   mode         0     active mode
 13:12  doppler      0     Doppler class in use by the schedule in flight
 15:14  delay        0     delay-spread class in use by the schedule in flight
 ====== ============ ===== ========================================================
 
-running and idle are both 0 during a flush and in the cycle of a restart.
+running and idle are both 0 during a flush and for the two cycles of a
+restart.
 
 IRQ_STATUS (0x004) and IRQ_ENABLE (0x005)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -310,15 +322,15 @@ reset to 0.
 counter        counts
 ============== ===================================================================
 SYMBOL_COUNT   symbols whose schedule started since the restart
-OUTPUT_COUNT   symbols whose first carrier was presented since the restart
-FRAME_COUNT    symbols with l = 0 whose first carrier was presented since the
-               restart
+OUTPUT_COUNT   symbols whose readout started since the restart
+FRAME_COUNT    symbols with l = 0 whose readout started since the restart
 DISCARD_COUNT  at the end of the last flush, SYMBOL_COUNT less OUTPUT_COUNT
 OVERRUN_COUNT  overruns since the restart
 ============== ===================================================================
 
 SYMBOL_COUNT, OUTPUT_COUNT, FRAME_COUNT and OVERRUN_COUNT clear at every
-restart. DISCARD_COUNT is loaded when a flush ends and keeps its value over
+restart. OUTPUT_COUNT and FRAME_COUNT count up 37 cycles before the first
+carrier of the symbol is presented. DISCARD_COUNT is loaded when a flush ends and keeps its value over
 the restart that follows, so firmware can read it at any time until the next
 flush. It counts the symbols that were taken in but never sent, including those
 used only to fill the pilot history.
@@ -347,9 +359,8 @@ the restart on. A coefficient of 128 to 143 is a perfect guard correlation,
 and the detected mode is the one with the largest coefficient (the lowest mode
 code on a tie). The status fields are those of the last complete period and
 are cleared by a restart. spacing_error is cleared only by a core reset or by
-writing 1. A sample that is taken in the cycle after a restart or in the first
-cycle after reset is dropped without an error. The rules are given in the
-front-end section of the specification.
+writing 1. The rules are given in the front-end section of the
+specification.
 
 Estimator and loop registers
 ----------------------------
@@ -435,8 +446,8 @@ Mode change
 
 A mode change is a flush and a restart:
 
-1. Clear ``CONTROL.enable``. smp_ready falls at once, and samples offered from
-   then on are dropped.
+1. Clear ``CONTROL.enable``. smp_ready falls before the write is
+   acknowledged, and samples offered from then on are dropped.
 2. Wait for ``IRQ_STATUS.idle`` (or ``STATUS.idle``). The schedule in flight
    first ends, with the readout of its symbol, which waits for car_ready as
    usual.
@@ -468,7 +479,7 @@ Core reset alone (core_rst_n low)
   out of reset and is then carried out against the reset values. It may also
   have taken effect before the reset, on state that the reset then cleared.
   An access that was already acknowledged ends normally.
-* host_ack, host_rdata and the rest of the register port are not reset.
+* host_ack and host_rdata are not reset, and a request is not lost.
 
 Register port reset alone (reg_rst_n low)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -493,15 +504,30 @@ Where two requests can meet on one register or resource, the outcome is as
 follows.
 
 * Register accesses never overlap, because the port carries one at a time.
-* An IRQ_STATUS event and a clearing write in the same cycle leave the bit set.
+* An IRQ_STATUS event and a clearing write in the same cycle leave the bit
+  set, and so do a spacing error and a clearing write of
+  FRONTEND_STATUS.spacing_error.
 * A CLASS write that lands near the start of a schedule is committed at that
   schedule or the next. The host cannot tell which, and the order is free. One
   schedule never mixes two classes.
 * MODE written while the block runs has no effect until the next restart.
+  A restart takes MODE and NCO_INITIAL as they are when it begins. A write of
+  either that meets a restart may be used by it or kept for the next one, and
+  the order is free, so firmware writes both before the write that starts the
+  restart.
+* A write of LOOP_CONTROL or LOOP_GAINS is taken by the next loop update. One
+  that lands during an update may be taken by it in part, and the order is
+  free.
+* A write of FRAME_CONTROL.threshold during a frame step can give that step's
+  test a mix of the old and the new bits, so it is written while the block is
+  idle.
+* A write of FRONTEND_CONTROL.backoff is taken at the next symbol end, or at
+  the one after if the two meet in one cycle. The order is free.
 * Clearing enable during a restart, or setting it during a flush, is taken in
   order: the restart is followed by a flush, and the flush runs to its end and
   is followed by a restart.
 * Writing restart as 1 during a flush has no further effect.
 * COEF_DATA and the datapath never meet, because COEF_DATA is refused unless
   the block is idle, and the block stays idle until enable is written.
-* A counter read returns the value of one core_clk cycle.
+* A read of a counter or a status field returns its value in one core_clk
+  cycle, before or after an update in the same cycle.
