@@ -123,8 +123,10 @@ came before the release. A second assertion checks that every phase takes,
 from start to done, the same number of cycles as it took the first time after
 the restart, since every phase must be data-independent.
 
-``output_enable`` rises with the first ``readout_start`` after a restart and
-falls at the next restart. ``frame_first`` is high during the readout of s when
+``output_enable`` rises with the first ``readout_start`` after a restart. It
+falls at the next restart, and at a ``pilot_done`` that finds
+``frame_locked`` low, since no readout follows until the pilot history is
+filled again. ``frame_first`` is high during the readout of s when
 ``symbol_in_frame`` was 0 at the ``pilot_done`` of s. The sequencer keeps that
 bit for each slot.
 
@@ -190,8 +192,10 @@ at 64 points across the handshake, and a coefficient write with a core reset
 at 64 points, each followed by an access in the first cycle after the reset.
 A write cut by a reg reset must leave the old or the new value and touch no
 other register, and an access that was not acknowledged before a core reset
-must be made exactly once after it. The last run met both outcomes of each
-(55 of 64 writes taken, 38 of 64 accesses acknowledged before the reset).
+must be made exactly once after it. At commit 66a0ab5 the run met both
+outcomes of each (55 of 64 writes cut by a reg reset taken, 38 of 64 accesses
+acknowledged before a core reset) and passed its 1,535 checks, and the
+sequencer test passed its 841,485.
 
 The sequencer test gives the phases a scripted timing in modes B and D and
 checks the release count of every readout, the fill, the slots, frame_first,
@@ -211,10 +215,6 @@ guard is in place.
 ``make control-lint`` lints the top with every warning on, and
 ``make control-elab`` reads it into synthesis.
 
-A trial synthesis of each unit alone at the slow corner, for an estimate of
-the layout, gave 286 cells for ``reg_port`` (92 registers), 1,168 for
-``reg_file`` (206 registers) and 356 for ``sequencer`` (84 registers), about
-1,800 in all against the architecture's estimate of 3,100. ``reg_file`` met
-8.695 ns with 2.90 ns to spare and ``sequencer`` with 2.50 ns. The assertion
-registers of the sequencer are not built. These are estimates before
-placement.
+Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
+counts 2,500 cells for the control units and the east port together, against
+the architecture's estimate of 3,500.

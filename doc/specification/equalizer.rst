@@ -148,7 +148,8 @@ readout_start to readout_done               37 + 12 (C - 1) + 1
 =========================================== ===================
 
 This gives 2,774, 2,510, 1,694, 1,094 and 2,582 cycles from readout_start to
-readout_done for modes A to E. The sequencer's release point uses R = 37.
+readout_done for modes A to E, which are also the counts that the unit test
+measured at commit 66a0ab5. The sequencer's release point uses R = 37.
 
 East port
 ^^^^^^^^^
@@ -255,20 +256,17 @@ units never read the carrier store in the same cycle and drive zeros on
 every bus while idle. The RTL asserts that a window shift meets only the last
 window read of a carrier and that no carrier reaches a full skid register. The
 same target then runs the bench on a tap image with one bit flipped, which it
-must reject, and ``make equalizer-lint`` lints each unit. The test runs in
-about 25 seconds, most of it the build.
+must reject, and ``make equalizer-lint`` lints each unit.
 
-The bench passes at W = 18 in the make target. It was also run once at
-W = 16 and W = 20, built by hand with the parameter, and once in the
-four-state simulator, where every request, car_valid, readout_done and
-carrier must be known, and passed each time. Both RTL
-assertions were seen to fire on a copy of the RTL with the launch credit
-forced high and with the grid read moved two cycles early.
+The make target builds the bench at W = 18, its own default, although the
+block is built at 16. At commit 66a0ab5 it passed all 18 readouts, with the
+skid register full in 4,660 cycles and launches held by the east port in
+32,797, and it rejected the flipped tap image. Runs at W = 16 and W = 20 and
+in the four-state simulator, and the two RTL assertions seen to fire on
+copies with the launch credit forced high and with the grid read moved two
+cycles early, were made by hand on an earlier commit and are not recorded.
 
-A trial synthesis of the three units alone, at the slow corner with the
-core_clk period, was run by hand: freq_wiener came to about 3,100 cells (640
-registers, 1,700 cells of them in the window), equalizer to 4,900 with its
-multiplier and carrier_out to 600. With the estimator's multiplier and 3.9 ns
-on car_ready and the east outputs, the four together met the clock on the
-synthesis estimate of wires, the latest path running from ``cs_read_data``
-into the equalizer's multiplier. No layout timing has been run.
+Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
+counts 3,183 cells in ``freq_wiener`` and 4,803 in the equalizer with its
+multiplier. The readout pipeline's stage slacks after placement are given in
+that run's record.

@@ -231,9 +231,10 @@ D    448    1,392    3,144    90         25     5,099
 E    432    896      3,912    214        25     5,479
 ==== ====== ======== ======== ========== ====== ========
 
-The unit test measured the same totals (``make fft-test``, lines
-``FIGURE fft_cycles``). Mode A is the longest phase 1, and with about 3,000
-cycles for phases 2 to 4 it leaves the symbol well inside 20,000 cycles.
+The unit test (``make fft-test``, lines ``FIGURE fft_cycles``) measured the
+same totals at commit 66a0ab5. Mode A has the longest phase 1, and the
+latency check gives its whole symbol time against the 20,000-cycle limit
+(Measured latency).
 
 Scaling
 ^^^^^^^
@@ -243,32 +244,35 @@ pass raises the rms of a noise-like signal by a factor of 1.4 and can double
 a peak, so the passes drop one bit in turn, starting with the first, and the
 values stay between about 2,700 and 4,000 rms. The sweeps then concentrate
 the energy into the C used bins, and their shifts bring the carriers to a few
-thousand rms. The largest value after any pass, over one frame of DRM
-symbols on the clean, fading and plus channels, is 20,321 (mode C, after the
-fourth radix-2 pass), and the largest carrier is 18,655 (mode B), so boosted
-pilots keep headroom (``python3 model/fft.py --peaks``).
+thousand rms. Over one frame of DRM symbols on the clean, fading and plus
+channels, ``python3 model/fft.py --peaks`` at commit 66a0ab5 (W = 16) found
+the largest value after any pass to be 20,322 (mode C, after the fourth
+radix-2 pass) and the largest after the last pass 18,658 (mode B), so boosted
+pilots keep headroom.
 
 Accuracy
 ^^^^^^^^
 
 Against numpy's DFT times the scale and the rotation, over four DRM windows
-and four noise windows at 4,000 rms per mode, with random D
-(``make fft-model``, which runs ``python3 fft.py`` in ``model/``):
+and four noise windows at 4,000 rms per mode, with random D. The table is the
+output of ``python3 fft.py`` in ``model/`` (the first step of ``make
+fft-model``) at commit 66a0ab5, at the block's width of 16:
 
 ==== ============ ================= ================== =========
 mode carrier rms  error rms (LSB)   error peak (LSB)   SNR (dB)
 ==== ============ ================= ================== =========
-A    3,728        2.31              13.27              64.2
-B    3,553        1.56              10.44              67.1
-C    2,895        1.80              7.98               64.1
-D    2,318        1.45              5.43               64.1
-E    3,153        2.23              11.59              63.0
+A    3,728        3.69              15.38              60.1
+B    3,553        2.16              12.24              64.3
+C    2,895        2.18              9.43               62.5
+D    2,318        1.71              5.67               62.6
+E    3,153        3.39              13.17              59.4
 ==== ============ ================= ================== =========
 
-At word width 16 the error rises to 1.7 to 3.7 LSB rms and at 20 it falls to
-1.1 to 1.7 (``python3 fft.py --word-width 16`` and ``20``). The check fails
-above 4 LSB rms or 16 LSB peak, and it was seen to fail when compared with the
-transform of the wrong sign.
+At word width 18 the error falls to 1.45 to 2.31 LSB rms and at 20 to 1.13
+to 1.72 (``python3 fft.py --word-width 18`` and ``20``, same commit). The
+check fails above 4 LSB rms or 16 LSB peak, so mode A at 16 bits is within
+0.62 LSB of its peak limit. ``make fft-model`` also runs the transform of the
+wrong sign, which must fail the check.
 
 Ports
 ^^^^^
@@ -318,16 +322,16 @@ its own D and slot. It compares every word of the new slot with the model,
 checks that all other words outside the FFT region are unchanged and that
 phase 1 takes one count per mode. It then runs the same cases on a copy of the
 datapath that rounds the real part of each product on bit 13, which must stop
-with a carrier that differs from the model. Both runs take about 16 seconds
-with the build. ``make fft-test-widths`` runs the clean cases again with the
-model and the RTL at word widths 16 and 20, and both are bit-exact there too.
-``make fft-lint`` lints the units at word widths 16, 18 and 20.
+with a carrier that differs from the model. The bench and the make target
+build the unit at W = 18, the bench's own default, although the block is
+built at 16. ``make fft-test-widths`` runs the clean cases again with the
+model and the RTL at word widths 16 and 20. At commit 66a0ab5 ``make
+fft-test`` passed all 15 cases and the faulty copy stopped at carrier 0 of
+case 0. ``make fft-lint`` lints the units at word widths 16, 18 and 20.
 
-A trial synthesis of ``fft_control`` with its datapath alone, at the slow
-corner, gave 11,602 cells (1,490 registers), above the architecture's
-estimate of 7,500. It met 8.695 ns with 0.09 ns to spare, and a period of
-8.395 ns (the 0.3 ns pipeline margin) with 0.22 ns to spare, by the synthesis
-estimate of the layout. The deepest stage is the multiplier's partial
-products behind its three-way operand select. ``carrier_store`` alone gave
-656 cells. These are estimates before placement, and the unit has not yet run
-in the top-level testbench.
+Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
+counts 11,565 cells in the FFT and 296 in ``carrier_store``, against the
+architecture's estimates of 7,500 and 1,800. The deepest butterfly stage is
+the multiplier's partial products behind its three-way operand select, and
+the stage slacks after placement are given in that run's record. The unit
+runs in every top-level testbench run.

@@ -311,25 +311,22 @@ address, write_data, write_mask, read_data), with the wrapper timing.
 Registers
 ^^^^^^^^^
 
-The front end's registers lie at word addresses 0x020 to 0x02F. Addresses in
-that range that the table does not list read as 0.
+The front end's registers lie at word addresses 0x020 to 0x02F, and their
+bits, access and reset values are given in the interface document (Front-end
+registers). They are kept in ``reg_file``, which connects them to the units
+as follows. Addresses in the range that hold no register read as 0.
 
-======= ================= ===== ================= ====== ===== ==========================================
-address register          bits  field             access reset port
-======= ================= ===== ================= ====== ===== ==========================================
-0x020   FRONTEND_CONTROL  8:0   backoff           RW     0     ``input_ring.window_backoff`` (in)
-0x021   FRONTEND_STATUS   0     spacing_error     RW1C   0     ``sample_frontend.spacing_error`` (out),
-                                                               cleared by
-                                                               ``sample_frontend.spacing_error_clear``
-                                                               (in)
-0x021   FRONTEND_STATUS   1     detection_valid   RO     0     ``gi_correlator.detection_valid`` (out)
-0x021   FRONTEND_STATUS   6:4   detected_mode     RO     0     ``gi_correlator.detected_mode`` (out)
-0x022   CORRELATION_A     7:0   peak              RO     0     ``gi_correlator.correlation_peak[7:0]``
-0x023   CORRELATION_B     7:0   peak              RO     0     ``gi_correlator.correlation_peak[15:8]``
-0x024   CORRELATION_C     7:0   peak              RO     0     ``gi_correlator.correlation_peak[23:16]``
-0x025   CORRELATION_D     7:0   peak              RO     0     ``gi_correlator.correlation_peak[31:24]``
-0x026   CORRELATION_E     7:0   peak              RO     0     ``gi_correlator.correlation_peak[39:32]``
-======= ================= ===== ================= ====== ===== ==========================================
+======================== ==================================================
+field                    port
+======================== ==================================================
+backoff                  ``input_ring.window_backoff`` (in)
+spacing_error            ``sample_frontend.spacing_error`` (out), cleared by
+                         ``sample_frontend.spacing_error_clear`` (in)
+detection_valid          ``gi_correlator.detection_valid`` (out)
+detected_mode            ``gi_correlator.detected_mode`` (out)
+CORRELATION_A to _E      ``gi_correlator.correlation_peak``, mode M in bits
+                         8M + 7 to 8M
+======================== ==================================================
 
 backoff is the number of samples by which the FFT window is moved into the
 guard. It is read at every ``symbol_end`` and should not exceed Tg of the
@@ -358,22 +355,22 @@ reads. The script checks every written sample, every ``symbol_end`` (its
 cycle, 22 edges after the transfer, its window start and D), every window
 pair, the acquisition, every status period and the spacing error, and that
 the model finds the right mode and a symbol boundary within two samples of
-the true one in the OFDM segments. It passed on 16,870 samples, 14 symbol
-ends and 5,008 window pairs, with 110 sample writes and 1,987 correlator read
-cycles held by window reads. The same run with the model's start frequency one
-angle step off fails at the third sample, as ``make frontend-test`` requires.
+the true one in the OFDM segments. At commit 66a0ab5 it passed on 16,870
+samples, 14 symbol ends and 5,008 window pairs, with 110 sample writes and
+1,987 correlator read cycles held by window reads. The same run with the
+model's start frequency one angle step off fails at sample 3, as ``make
+frontend-test`` requires.
 
 The wrap of D needs more than N/2 window steps in one direction, so a
 directed testbench (``tb_ring_shift``) drives ``input_ring`` alone in mode E
 with a sample every other cycle and a step after every symbol end: 230 steps
 of +1, then 230 of -1. It checks D and the length of each of the 464 symbols
 and sees both wraps, and it fails at symbol 217 when told to expect the wrap
-one step late. Not covered: modes B and D, and a window read in the cycle of a
+one step late (both seen at commit 66a0ab5). Not covered: modes B and D, and a window read in the cycle of a
 symbol's last write, which the schedule excludes.
 
-Synthesis of each unit alone at the slow corner with an 8.695 ns clock gave
-1,784 cells for ``sample_frontend`` with ``nco`` and ``rotator``, 1,156 for
-``input_ring`` and 6,269 for ``gi_correlator``, all meeting the clock by the
-synthesis estimate of the layout. The correlator is about 3,800 cells above
-the first estimate of the architecture, mostly in its 929 registers: the
-five modes' sums and peaks alone take 530.
+Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
+counts 2,053 cells in ``sample_frontend`` with ``nco`` and ``rotator``, 840 in
+``input_ring`` and 6,338 in ``gi_correlator``. The correlator is about 3,800
+cells above the architecture's estimate, mostly in its 929 registers, which
+hold the five modes' sums and peaks and the metric pipeline.

@@ -182,13 +182,12 @@ The frame start flag is set in an output symbol of mode_a only. The first
 output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
 30 output symbols, which the time budget of the testbench does not allow.
 
-All the runs were simulated against the RTL of this repository with the
-testbench's Verilator build (one thread, about 150,000 core_clk cycles a
-second) and every run passed. The ten testbench runs took 62 s in all, the
-workload 23 s of it, against the bench's budget of 40 s. The fill rule alone
+The samples column is word 0 of each case's info.hex, and the cycles column
+is that count times the sample spacing of 48 cycles. The fill rule alone
 needs about 4P + 1.5 symbols before the first output of every segment, so the
-9.6 million cycles of these cases are close to the least that checks every mode
-twice.
+9.6 million cycles of these cases are close to the least that checks every
+mode twice. The results of the testbench on these cases, with the run times,
+are given in the verification section (Results).
 
 Signal quality
 ^^^^^^^^^^^^^^
@@ -198,14 +197,16 @@ each mode and channel, with the settings of the cases, and compares Y conj(H)
 / \|H\|^2, taken from car_i, car_q and car_csi, with the data cells that were
 sent. The plain MER weighs every cell alike. The weighted MER scales each
 cell's error by car_csi, as a demapper does, so the few cells in deep fades
-count less. A cell with car_csi = 0 counts as a zero output.
+count less. A cell with car_csi = 0 counts as a zero output. The table is
+the output of that command at commit 66a0ab5, with the model at the block's
+width of 16.
 
 ======= ======== ============= ============ ========= ==========
 mode    channel  MER (dB)      weighted     cells     car_csi 0
                                MER (dB)
 ======= ======== ============= ============ ========= ==========
 A       flat     28.8          28.8         1,677     0
-A       fading   8.5           16.0         1,677     0
+A       fading   8.5           16.0         1,677     1
 B       flat     28.9          28.9         1,331     0
 B       echo     27.2          29.3         1,331     0
 C       flat     29.0          29.0         808       0
@@ -222,8 +223,9 @@ window steps of the drift run cost nothing, because the extraction turns every
 carrier back by W_N^(kD). The sample-clock offset itself does cost about 3 dB:
 between window steps, carrier k drifts in phase like a frequency offset of k
 times 200 ppm of the carrier spacing (0.9 Hz at the band edge of mode C), which
-the time filter follows from Doppler class 1 up (25.3 dB with class 1, 25.9 dB
-with class 2). With class 0 the same run gives 20.2 dB. The fading channel of mode A (four paths up
+the time filter follows from Doppler class 1 up. The table's 25.9 dB is with
+class 2, and an earlier run by hand, which is not recorded, gave 25.3 dB with
+class 1 and 20.2 dB with class 0. The fading channel of mode A (four paths up
 to 2.2 ms with up to 1 Hz Doppler) and the mode E channel (5 to 10 Hz Doppler)
 bring deep, moving fades. There the plain MER is set by the cells in the fades,
 and the weighted MER of 16 to 17 dB is the figure that matters for decoding.
