@@ -6,7 +6,9 @@ design work. Each finding below was worked through as a concrete case. The
 table gives the failing case, its severity, the fix that the plan now carries
 (or the reason for none), and the test or run in this repository that covers
 it. A run named ``mode_a`` or similar is a run of the top-level testbench
-(``tb/demod_tb.sv``); the state of every run is given in the README.
+(``tb/demod_tb.sv``), and the results of those runs are given in the
+verification section of the specification. A run named ``route-2`` or
+similar is recorded in ``runs/``.
 
 Findings
 --------
@@ -28,8 +30,8 @@ Findings
      - Add, subtract, scaling, rounding and saturation share one stage. The
        limit counts periods from the read edge to the write edge, so each word
        is written seven periods after its read.
-     - Assertion in ``fft_datapath`` on every read-to-write distance and on
-       the bank rule, active in every mode run and in the FFT unit test
+     - Assertions in ``fft_control`` on every read-to-write distance and on
+       the bank rule, active in ``make fft-test`` and in every top-level run
    * - DR-2
      - Radix 11 in place (mode C): an input word is needed by all eleven
        outputs, so it can't be overwritten until about 115 cycles after its
@@ -39,7 +41,8 @@ Findings
      - Radix 3, 7 and 11 run as multiply-accumulate sweeps through a scratch
        region, each step inside the eight-period pipeline. Mode A works in
        segments for lack of room. The cycle table uses one rule.
-     - The same assertion; the latency table measured in every mode run
+     - The same assertions; ``make check-latency`` (table Measured latency)
+       and the ``FIGURE symbol_cycles`` line of ``mode_a`` to ``mode_e``
    * - DR-3
      - Gain-reference values repeat per frame, not per pilot period, so modes
        B to E need 520 to 712 stored values beside the twiddles, more than the
@@ -59,7 +62,8 @@ Findings
        out of reset and its acknowledge is low. A cut-off access may or may
        not take effect, but never with another address or other data.
      - ``core_reset`` and ``reg_reset`` runs, each with an access in the first
-       cycle after the reset ends; the register port unit test
+       cycle after the reset ends; the register port test of
+       ``make control-test``
    * - DR-5
      - car_ready held low for a long time in mode A: the next symbol's FFT
        and extraction overwrite the slot of the symbol still being sent, and
@@ -87,8 +91,8 @@ Findings
      - serious
      - The pilot history is cleared at every start, and car_valid stays low
        until every grid carrier has four pilots. The model does the same.
-     - Every mode run checks the first symbol released; the four-state reset
-       simulation
+     - ``mode_a`` to ``mode_e`` check the first symbol released;
+       ``make check-reset``
    * - DR-8
      - The timing loop moves the window by one sample: every carrier gains a
        phase ramp of 2 pi k/N, and for several symbols the time filter mixes
@@ -105,7 +109,8 @@ Findings
      - serious
      - The SRAM clock pins hang on an earlier branch of the tree, about
        0.8 ns ahead of their registers at the slow corner.
-     - Hold at both corners after the clock tree (first full pass)
+     - Hold at the slow and fast corners after the clock tree in runs
+       ``route-2`` to ``route-5`` and in the sign-off run ``signoff-1``
    * - DR-10
      - Rows and lanes did not add up to the core height, keep-outs were
        missing, and lane A carried about 66% utilization against 50% in
@@ -113,13 +118,14 @@ Findings
      - minor
      - The outline is derived from rows, lanes and keep-outs, with unequal
        lanes. Tie and hold cells are counted in the cell budget.
-     - Floorplan check script and per-lane utilization after placement
+     - ``make check-floorplan``, which also reports the utilization of
+       each lane after placement
    * - DR-11
      - One Metal5 strap pitch can't cross the supply-pin band of every SRAM
        in all four rows at once.
      - minor
      - A Metal5 grid for each SRAM over its own supply-pin bands.
-     - Sign-off grid and ir checks
+     - Sign-off grid and IR-drop checks, run ``signoff-1``
    * - DR-12
      - IR drops add across levels, so a block given the whole 3% could leave
        more at a cell once the SoC grid's drop is added.
@@ -127,23 +133,26 @@ Findings
      - None. The block is one level and the 3% is its own budget, measured
        from its supply pins. The integration notes state the feed points
        assumed.
-     - Sign-off ir check
+     - Sign-off IR-drop check, run ``signoff-1``
    * - DR-13
      - scan_out has no delay in functional mode, so the timer's setup check
        fails there, and a single-valued input delay sets -min equal to -max.
      - minor
      - Case analysis on scan_mode and scan_en in func, an output delay on
        scan_out in func, and explicit -min values on every port.
-     - ``signoff run --early`` in CI
+     - ``signoff run --early`` in CI (``make early``)
    * - DR-14
      - The scan flop's setup is 0.30 to 0.35 ns, not 0.2 ns, so the SRAM
        read-to-capture stage had 0.85 ns for wire and skew, not 1.0 ns.
      - minor
      - Budget corrected. The early SRAM clock restores the margin.
-     - Slow-corner setup on the capture registers after the clock tree
+     - Slow-corner setup of the read and capture stage,
+       ``make pipeline-slack`` (run ``area-1``), and the sign-off timing of
+       run ``signoff-1``
    * - DR-15
      - No unit found the frame position, yet pilot positions, pilot phases
        and car_frame_start depend on it.
      - minor
      - frame_sync in the estimator finds it from the time-reference cells.
-     - Every mode run checks car_frame_start
+     - Every top-level run checks car_frame_start on every carrier against
+       the model, and ``mode_a`` sends a frame start
