@@ -46,8 +46,9 @@ scan_out                     8     out             scan chain outputs
 ============================ ===== ===== ========= ==========================================
 
 core_clk and reg_clk are asynchronous to each other. In functional operation
-scan_mode and scan_en are held low and scan_in is ignored. scan_out is held low
-until the scan chains are stitched.
+scan_mode and scan_en are held low and scan_in is ignored. The RTL ties
+scan_out low. In the stitched layout each scan_out bit is the last flop of its
+chain, and its value in functional operation is not specified.
 
 West port
 ---------
@@ -80,9 +81,8 @@ The carriers of one symbol leave in increasing order of car_index, from 0 to
 C - 1 (C is given per mode in the specification, Mode parameters).
 car_symbol_start is high with car_index 0 of every symbol, and
 car_frame_start is high with car_index 0 of every symbol whose index in the
-frame, l, is 0. Carriers of one symbol may be separated by cycles in which
-car_valid is low, and that spacing is the same for every symbol of a mode while
-car_ready is high.
+frame, l, is 0. While car_ready is high, each carrier of a symbol is presented
+exactly 12 cycles after the one before, and car_valid is low in between.
 
 Latency
 -------
