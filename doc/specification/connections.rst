@@ -16,8 +16,8 @@ signal             width from             to                    meaning
 run                1     sequencer        sample_frontend,      demodulator enabled and not flushing
                                           reg_file
 restart            1     sequencer        every unit            pulse: clear all symbol state
-mode               3     sequencer        every unit            mode 0 to 4, changes only in the cycle
-                                                                before restart
+mode               3     sequencer        every unit            mode 0 to 4, takes a new value only one
+                                                                cycle before a restart pulse
 symbol_end         1     input_ring       sequencer             pulse: last sample of a symbol is in the ring
 timing_shift       12    input_ring       fft_control           D, window shift since restart, modulo N in
                                                                 -N/2 to N/2 - 1, held from symbol_end to the
@@ -30,8 +30,9 @@ window_pair        10    fft_control      input_ring            pair index p, sa
 window_data        64    input_ring       fft_control           the pair, 3 cycles after the request, through
                                                                 the ring's element select (not a register)
 window_valid       1     input_ring       fft_control           window_data is valid
-loop_update        1     tracking_loops   nco, input_ring       pulse: new loop outputs
-nco_frequency      32    tracking_loops   nco                   frequency word, 2^32 per turn per sample
+loop_update        1     tracking_loops   input_ring            pulse: new loop outputs
+nco_frequency      32    tracking_loops   sample_frontend       frequency word, 2^32 per turn per sample,
+                                                                loaded into the NCO at frequency_load
 window_step        2     tracking_loops   input_ring            -1, 0 or +1 sample
 ================== ===== ================ ===================== ==========================================
 
