@@ -7,7 +7,8 @@ by our own simulations: that no control output is unknown after reset, that
 every symbol of every mode leaves at its fixed latency, and that a pattern
 shifts through every scan chain of the layout. Each is a make target, writes
 only into build/checks, and fails when its simulation cannot run, exits with
-an error or does not print its pass line.
+an error or does not print its pass line. The times are those of the run at
+commit d9c0448 (Results).
 
 ======================= ======================================== ========
 target                  runs                                     time
@@ -148,6 +149,9 @@ check-scan            pass   eight chains of 1,115 flops, chains 3 and 4 with a
 check-scan-routed     pass   the same chains, through the hold buffers of the
                              routed layout
 ===================== ====== ==================================================
+
+``make check-reset`` was run again on the RTL of commit 93dfc94 and passed
+with the same edge counts.
 
 The first run of ``check-reset`` (commit c46fa64) found car_symbol_start and
 car_frame_start unknown from power-up until the first carrier, because their
