@@ -97,8 +97,8 @@ test enable on scan_en. The sequencer opens the gate of a unit one cycle before
 the unit is started and closes it once the unit is done, so a unit never sees
 a clock edge while it is idle and nothing is in flight. scan_mode selects the
 reset bypass, and scan_en opens every gate. The RTL declares scan_in[7:0] and
-scan_out[7:0]; scan_out is tied low until the chains are stitched after
-placement.
+scan_out[7:0] and ties scan_out low. The chains are stitched after placement,
+and scan_out then comes from the last flop of each chain.
 
 Memories and access rules
 -------------------------
