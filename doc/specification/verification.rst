@@ -252,6 +252,18 @@ fixed by the cases, because every run must acquire, lock the frame and fill
 four pilot periods before its first output, with samples no closer than 48
 cycles.
 
+One failure is open. The sign-off's mutant check simulates the RTL as Yosys
+reads it, and there mode_b fails the detection check of the unit status,
+which came in after the table above::
+
+    BENCH FAIL mode_b: detected mode 1, but mode 0 has the largest
+    coefficient (46, 0, 0, 0, 0)
+
+The simulator reading the same RTL (commit 12ea3d2) gives 46 125 63 25 90 and
+passes. CORRELATION_B to CORRELATION_E read 0 in the first reading only, so
+the two tools don't agree on how the correlator stores its peaks. The netlists
+have not yet been run with this check.
+
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
 
