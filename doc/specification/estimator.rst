@@ -88,8 +88,8 @@ whether to restart.
 three signals of each channel below, each a frame and two symbols long and
 starting at a different l. The table gives the smallest ratio in a frame start
 and the largest in any other symbol, and the threshold that the unit test
-uses. The figures come from its run at commit e9b3146, when the model was
-built with W = 18.
+uses. The ratios are those of its run at commit 6574011, with the model at
+W = 16, and match its first run at 18 bits (commit e9b3146).
 
 ==== ====================== ============= ============= =========
 mode channel                frame start   other symbols threshold
