@@ -41,7 +41,7 @@ Findings
      - Radix 3, 7 and 11 run as multiply-accumulate sweeps through a scratch
        region, each step inside the eight-period pipeline. Mode A works in
        segments for lack of room. The cycle table uses one rule.
-     - The same assertions; ``make check-latency`` (table Measured latency)
+     - The same assertions, ``make check-latency`` (table Measured latency)
        and the ``FIGURE symbol_cycles`` line of ``mode_a`` to ``mode_e``
    * - DR-3
      - Gain-reference values repeat per frame, not per pilot period, so modes
@@ -62,7 +62,7 @@ Findings
        out of reset and its acknowledge is low. A cut-off access may or may
        not take effect, but never with another address or other data.
      - ``core_reset`` and ``reg_reset`` runs, each with an access in the first
-       cycle after the reset ends; the register port test of
+       cycle after the reset ends, and the register port test of
        ``make control-test``
    * - DR-5
      - car_ready held low for a long time in mode A: the next symbol's FFT
@@ -91,8 +91,8 @@ Findings
      - serious
      - The pilot history is cleared at every start, and car_valid stays low
        until every grid carrier has four pilots. The model does the same.
-     - ``mode_a`` to ``mode_e`` check the first symbol released;
-       ``make check-reset``
+     - ``mode_a`` to ``mode_e`` check the first symbol released, and
+       ``make check-reset`` the outputs after reset
    * - DR-8
      - The timing loop moves the window by one sample: every carrier gains a
        phase ramp of 2 pi k/N, and for several symbols the time filter mixes

@@ -72,7 +72,7 @@ frame_locked       1     frame_sync       sequencer,            frame position k
                                           reg_file
 symbol_in_frame    6     frame_sync       sequencer,            l of symbol m, valid from frame_done
                                           pilot_estimator
-output_enable      1     sequencer        carrier_out,          symbols are sent; falls at a restart
+output_enable      1     sequencer        carrier_out,          symbols are sent, falls at a restart
                                           reg_file              and when the frame lock is lost
 frame_first        1     sequencer        carrier_out           l of s is 0
 doppler_class      2     sequencer        time_wiener,          shadow copy, committed at fft_start
