@@ -204,7 +204,7 @@ in a new mode, a restart request and the clock gate enables. The sequencer's
 own assertions are active in it.
 
 ``make control-fault`` shows that the tests catch three deliberate faults,
-each made on a copy in the build folder: a core reset that no longer clears
+each made on a copy in the build folder, and it did so at commit 18d79d9: a core reset that no longer clears
 the acknowledge synchronizer, a release one cycle early, and one FFT that
 takes one cycle more, which the phase-count assertion stops. Two other faults
 are not seen by the register port test, because the design guards against
