@@ -327,7 +327,8 @@ build the unit at W = 18, the bench's own default, although the block is
 built at 16. ``make fft-test-widths`` runs the clean cases again with the
 model and the RTL at word widths 16 and 20. At commit 66a0ab5 ``make
 fft-test`` passed all 15 cases and the faulty copy stopped at carrier 0 of
-case 0. ``make fft-lint`` lints the units at word widths 16, 18 and 20.
+case 0, and at commit 5965fd6 ``make fft-test-widths`` passed all 15 cases at
+both widths. ``make fft-lint`` lints the units at word widths 16, 18 and 20.
 
 Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
 counts 11,565 cells in the FFT and 296 in ``carrier_store``, against the
