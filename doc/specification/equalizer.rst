@@ -258,8 +258,11 @@ window read of a carrier and that no carrier reaches a full skid register. The
 same target then runs the bench on a tap image with one bit flipped, which it
 must reject, and ``make equalizer-lint`` lints each unit.
 
-The make target builds the bench at W = 18, its own default, although the
-block is built at 16. At commit 66a0ab5 it passed all 18 readouts, with the
+The make target builds the bench at W = 18, its own default, while the model
+that writes the vectors runs at the block's width of 16. The readout's
+results do not depend on W, because every value is widened by a left shift,
+every product is exact and each narrowing shifts the widening back out, so
+the two widths give the same carriers. At commit 66a0ab5 it passed all 18 readouts, with the
 skid register full in 4,660 cycles and launches held by the east port in
 32,797, and it rejected the flipped tap image. Runs at W = 16 and W = 20 and
 in the four-state simulator, and the two RTL assertions seen to fire on
