@@ -526,7 +526,9 @@ follows.
 * Clearing enable during a restart, or setting it during a flush, is taken in
   order: the restart is followed by a flush, and the flush runs to its end and
   is followed by a restart.
-* Writing restart as 1 during a flush has no further effect.
+* A restart bit written as 1 during a flush has no further effect. The enable
+  bit of the same write is taken as usual, so a write of enable 1 and restart
+  1 during a flush ends in exactly one restart, after the flush.
 * COEF_DATA and the datapath never meet, because COEF_DATA is refused unless
   the block is idle, and the block stays idle until enable is written.
 * A read of a counter or a status field returns its value in one core_clk
