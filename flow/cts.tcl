@@ -38,26 +38,6 @@ proc mean_register_arrival {clock} {
   expr {$sum / $count}
 }
 
-# In shift both clocks come from one tester source in phase, so the reg_clk
-# tree is brought up to core_clk's insertion delay with delay cells at its
-# root. Left 1.2 ns early, it made the reg_clk to core_clk paths and the
-# resets, which are budgeted on both clocks there, miss hold and removal.
-set balance_index 0
-while {[mean_register_arrival core_clk] - [mean_register_arrival reg_clk] > $clock_balance_tolerance} {
-  insert_buffer -buffer_cell $clock_delay_cell -net [get_nets reg_clk] \
-    -buffer_name reg_clk_delay_$balance_index -net_name reg_clk_delay_$balance_index
-  detailed_placement
-  estimate_parasitics -placement
-  incr balance_index
-}
-foreach inst [$block getInsts] {
-  if {![string match reg_clk_delay_* [$inst getName]]} continue
-  set_dont_touch [get_cells [$inst getName]]
-  set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
-}
-puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
-  $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
-
 # Each reset pin reaches its synchronizers through a delay cell. In shift the
 # pins carry a budget on both clocks, and the core_clk synchronizer, late in
 # its tree, missed removal by 0.36 ns at slow with the pin wired straight to
@@ -190,6 +170,28 @@ unset_dont_use $hold_cells
 repair_design -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
+# In shift both clocks come from one tester source in phase, so the reg_clk
+# tree is brought up to core_clk's insertion delay with delay cells at its
+# root. Left 1.2 ns early, it made the reg_clk to core_clk paths and the
+# resets, which are budgeted on both clocks there, miss hold and removal.
+# It is done after repair, which moves core_clk with the memory branch and
+# its own skew.
+set balance_index 0
+while {[mean_register_arrival core_clk] - [mean_register_arrival reg_clk] > $clock_balance_tolerance} {
+  insert_buffer -buffer_cell $clock_delay_cell -net [get_nets reg_clk] \
+    -buffer_name reg_clk_delay_$balance_index -net_name reg_clk_delay_$balance_index
+  detailed_placement
+  estimate_parasitics -placement
+  incr balance_index
+}
+foreach inst [$block getInsts] {
+  if {![string match reg_clk_delay_* [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+}
+puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
+  $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
 detailed_placement
 check_placement -verbose
 

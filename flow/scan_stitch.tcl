@@ -72,13 +72,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       if {[lindex $flop 1] ne $clock} continue
       if {([lindex $flop 2] < $middle) != $east_first} { lappend up $flop } else { lappend down $flop }
     }
-    lappend order {*}[lsort -integer -index 3 $up] {*}[lsort -integer -decreasing -index 3 $down]
-  }
+    set run [concat [lsort -integer -index 3 $up] [lsort -integer -decreasing -index 3 $down]]
 
-  # Keep a first stage off the end
-  if {[first_stage [lindex $order end 0]]} {
-    set last [lindex $order end]
-    set order [linsert [lrange $order 0 end-1] end-1 $last]
+    # A clock's run ends at the lockup latch or at scan_out, and a first
+    # stage there would feed a second load, so the last flop that is not a
+    # first stage moves to the end
+    for {set last [expr {[llength $run] - 1}]} {$last >= 0} {incr last -1} {
+      if {![first_stage [lindex $run $last 0]]} break
+    }
+    if {$last >= 0} {
+      set run [concat [lreplace $run $last $last] [list [lindex $run $last]]]
+    }
+    lappend order {*}$run
   }
 
   # Head on scan_in

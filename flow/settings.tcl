@@ -90,7 +90,7 @@ set hold_margin 0.1
 set cap_margin 30
 # reg_clk is delayed to within this of core_clk's mean insertion delay
 set clock_delay_cell sg13g2_dlygate4sd1_1
-set clock_balance_tolerance 0.15
+set clock_balance_tolerance 0.1
 set reset_delay_cell sg13g2_dlygate4sd3_1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

@@ -23,10 +23,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The flow's build folder; -D flow=FOLDER judges a layout built elsewhere
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/demod.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/synth/demod.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
