@@ -131,16 +131,18 @@ nearest 0.8 ns before the mean register arrival at the slow corner, among
 the nets that still have room under the fanout limit. The choice is made
 twice, the second time with all eight memories hung, because they load
 shared branches. Repair then leaves those buffers alone. The lead can only
-take the arrivals that the tree offers: on run route-5 the nets near the
-root arrive about 1.2 ns early and the next level about 0.6 ns early, so
-most memories lead by more than planned, which costs setup on the paths into
-the memories and nothing else.
+take the arrivals that the tree offers. On run route-5 the nets near the
+root arrived about 1.2 ns early and the next level about 0.6 ns early, so
+the leads came out between 0.96 and 1.36 ns, which costs setup on the paths
+into the memories and nothing else. On run route-6 they lie between 0.83
+and 0.95 ns.
 
-reg_clk is delayed towards core_clk's insertion delay by sg13g2_dlygate4sd1_1
-cells at its root, until its mean late arrival is within 0.15 ns of
-core_clk's when the trees are built (three cells on run route-5). Repair
-and the memory branch later move core_clk, so on the routed layout reg_clk
-is 0.38 ns earlier again. In shift both clocks come from one tester source
+After repair, reg_clk is delayed towards core_clk's insertion delay by
+sg13g2_dlygate4sd1_1 cells at its root, until its mean late arrival is
+within 0.1 ns of core_clk's (three cells on run route-6). Done before
+repair, the balance was lost again to the memory branch and the skew that
+repair spends, and shift hold from reg_clk to core_clk missed by 0.087 ns
+at fast. In shift both clocks come from one tester source
 in phase. With a reg_clk tree 1.2 ns earlier than core_clk's, the paths from reg_clk to
 core_clk missed hold there by up to 0.87 ns, and the resets, which carry an
 input delay on each clock in shift, missed removal by 0.66 ns. In func the
@@ -156,7 +158,7 @@ design is repaired for slew and load, then setup, then hold with 0.1 ns in
 hand, at the slow and fast corners together. The memories' fast view is the
 kit's -55 C one, since it has none at -40 C.
 
-On the routed layout (run route-5), with parasitics extracted by the router,
+On the routed layout (run route-6), with parasitics extracted by the router,
 ``make clock-report CLOCK_STAGE=6_final`` gives these figures. Arrival is
 midway between the early and late time, and the lead is the mean register
 arrival less the memory's own.
@@ -164,10 +166,10 @@ arrival less the memory's own.
 ======== ======= ========= =================== ======= ======= ================
 clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
 ======== ======= ========= =================== ======= ======= ================
-core_clk slow    8,057     1.726 to 1.852      1.784   0.127   0.960 to 1.356
-core_clk fast    8,057     0.767 to 0.847      0.808   0.080   0.379 to 0.605
-reg_clk  slow    87        1.390 to 1.407      1.402   0.016
-reg_clk  fast    87        0.604 to 0.620      0.608   0.015
+core_clk slow    8,057     1.608 to 1.872      1.728   0.265   0.826 to 0.946
+core_clk fast    8,057     0.684 to 0.790      0.731   0.105   0.306 to 0.362
+reg_clk  slow    87        1.565 to 1.580      1.571   0.015
+reg_clk  fast    87        0.716 to 0.723      0.719   0.007
 ======== ======= ========= =================== ======= ======= ================
 
 Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
@@ -206,16 +208,20 @@ round a memory. On one layout a net from the west pins to the pocket beside
 u_twiddle was estimated at 0.05 pF and routed round u_ring0 at 0.41 pF, over
 the 0.3 pF that sg13g2_buf_1 may drive.
 
-On run route-5 the global route ends with no gcell edge over its real
-capacity (46 edges pass the reduced capacity that the router aims at) and
+On run route-6 the global route ends with no gcell edge over its real
+capacity (42 edges pass the reduced capacity that the router aims at) and
 the detailed route with no violation. Timing on the extracted layout:
 
 ======= =============== ======== =============
 corner  setup WNS (ns)  TNS (ns) hold WNS (ns)
 ======= =============== ======== =============
-slow    +0.746          0.000    +0.304
-fast    +3.245          0.000    +0.095
+slow    +0.776          0.000    +0.252
+fast    +3.222          0.000    +0.080
 ======= =============== ======== =============
+
+The sign-off's own timing on that layout, with its extraction and 5% derates,
+passes in func and shift at the slow, typical and fast corners, with
++0.952 ns of setup and +0.082 ns of hold at worst.
 
 Timing at placement
 ^^^^^^^^^^^^^^^^^^^
