@@ -1025,6 +1025,7 @@ module demod_tb;
   task automatic run_backpressure();
     int target;
     logic [31:0] status;
+    longint edge_zero;
 
     load_case("backpressure");
     reset_block();
@@ -1051,12 +1052,26 @@ module demod_tb;
           fail("host_irq high before the overrun");
         end
 
-        // the readout must end before the last sample of s + P + 1
+        // The readout must end before the last sample of s + P + 1. Edges count
+        // from the one that transfers that sample, and from edge 25 on the cut
+        // symbol must be off the port for good.
         u_west.wait_sample(u_east.release_sample[target + 1]);
-        core_cycles(32);
+        @(posedge core_clk);
+        edge_zero = u_east.accept_cycle[u_east.release_sample[target + 1]];
+        while (u_east.cycle - edge_zero < 32) begin
+          if (u_east.cycle - edge_zero > 24 && car_valid !== 1'b0) begin
+            fail($sformatf("car_valid high at edge %0d after the last sample of s + P + 1",
+                           u_east.cycle - edge_zero));
+          end
+          @(posedge core_clk);
+        end
         u_east.ready_forced_low = 1'b0;
         while (u_east.symbol == target && error_count == 0) begin
           @(u_east.carrier_taken);
+          if (u_east.symbol == target) begin
+            fail($sformatf("carrier %0d of the cut symbol %0d sent after edge 24",
+                           u_east.carrier - 1, target));
+          end
         end
         u_east.cut_allowed = 1'b0;
         expect_register(IRQ_STATUS, IRQ_OVERRUN, IRQ_OVERRUN, "IRQ_STATUS.overrun");
