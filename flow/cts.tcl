@@ -26,7 +26,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean register clock arrival of core_clk at the slow corner
+# Mean late register clock arrival of a clock, the slow corner being the later
 proc mean_register_arrival {clock} {
   set sum 0.0
   set count 0
