@@ -146,11 +146,14 @@ host_order     while running: ones written to each of the 977 addresses that
 backpressure   random car_ready stalls of 1 to 32 cycles inside the first
                symbols, each started in 40% of the cycles in which car_ready
                would be high, then car_ready held low from the second
-               carrier of the second-last symbol until the last sample of
-               s + P + 1 has been accepted. That symbol may end early, once. IRQ_STATUS.overrun,
-               OVERRUN_COUNT and host_irq must follow, a write of 1 must
-               clear the interrupt within five reg_clk cycles, and the next
-               symbol must keep L_mode.
+               carrier of the second-last symbol to edge 32 after the
+               transfer of the last sample of s + P + 1. That symbol may end
+               early, once, but car_valid must be low from edge 25 on and no
+               later carrier of it may be sent, as the interface document
+               (Overrun) gives. IRQ_STATUS.overrun, OVERRUN_COUNT and
+               host_irq must follow, a write of 1 must clear the interrupt
+               within five reg_clk cycles, and the next symbol must keep
+               L_mode.
 workload       the five workload segments, A to E, each after a flush, a
                coefficient reload and a restart in its mode, with a tap class
                change inside one segment. host_irq must stay low with only
@@ -202,7 +205,7 @@ no acquisition or frame-lock events   mode_e       host_irq low after acquisitio
 ===================================== ============ ==========================================
 
 ``make sim-all`` was also seen to fail on time alone, with the budget set to
-3 s. Four checks added later were seen to fail on the RTL, each with a copy
+3 s. Five checks added later were seen to fail on the RTL, each with a copy
 of the bench changed as the table gives:
 
 ===================================== ============ ==========================================
@@ -216,6 +219,8 @@ CLASS (0x006) swept as an empty       host_order   address 0x006 holds no regist
 address                                            0x0000000f
 carrier spacing taken as 11 cycles    mode_e       symbol 0: last carrier presented 2544
                                                    cycles after the first, not 2332
+overrun window closed at edge 20      backpressure car_valid high at edge 21 after the last
+                                                   sample of s + P + 1
 ===================================== ============ ==========================================
 
 Results
