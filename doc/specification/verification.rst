@@ -257,6 +257,9 @@ fixed by the cases, because every run must acquire, lock the frame and fill
 four pilot periods before its first output, with samples no closer than 48
 cycles.
 
+With the checks added since, every run passes again in the simulator on the
+RTL and cases of commit 0eb8ee6, 63.6 s in all at a load average of 15 to 20.
+
 One failure is open. The sign-off's mutant check simulates the RTL as Yosys
 reads it, and there mode_b fails the detection check of the unit status,
 which came in after the table above::
