@@ -5,9 +5,8 @@ The second whole run, ``signoff run signoff/demod.toml -j 10 --record``, on
 run route-5 (flow at commit 53c2b65, with the fixes that followed
 signoff-1). It started with an empty pending list.
 
-Results of the checks that had ended when this record was written, about
-half an hour into the run, with the decks, power, IR drop and the RTL check still
-running:
+Results of the checks that had ended when this record was written, 40
+minutes into the run, with only DRC still running:
 
 =========== ============ ====================================================
 check       result       figure
@@ -29,7 +28,8 @@ coverage    PASS 3/3     the case files stayed put this time
 other       PASS         lock, design, size, structure, equiv, placement,
                          grid, antenna, bench, parasitics, corners,
                          exceptions, clocks, constrained, sdc, macros,
-                         routing (no marker), gatesim
+                         routing (no marker), gatesim, power, LVS (12 of
+                         12), IR drop, rtl
 =========== ============ ====================================================
 
 From the shift hold report::
@@ -57,4 +57,4 @@ The mutant failure is in the RTL's reading, not in the layout, and stands as
 a pending row for the RTL owners.
 
 Not run on route-6: DRC, LVS, power and IR drop, which passed on route-2 and
-take over an hour together.
+route-5 (DRC on route-2 only) and take over an hour together.
