@@ -559,7 +559,12 @@ module gi_correlator (
         divide_step <= divide_step + 4'd1;
       end else begin
         dividing <= 1'b0;
-        correlation_peak[8 * divide_mode +: 8] <= finished_peak;
+        // Constant slices, because synthesis mishandled the variable one
+        for (int index = 0; index < MODE_COUNT; index++) begin
+          if (divide_mode == 3'(index)) begin
+            correlation_peak[8 * index +: 8] <= finished_peak;
+          end
+        end
         if (divide_mode == 3'd0 || finished_peak > best_peak) begin
           best_peak <= finished_peak;
           best_mode <= divide_mode;
