@@ -180,7 +180,7 @@ module demod_tb;
 
   // Carriers and pilot period of each mode, from the specification's mode table
   localparam int CARRIERS [5] = '{229, 207, 139, 89, 213};
-  localparam int PILOT_PERIOD [5] = '{5, 3, 4, 3, 4};
+  localparam int PILOT_PERIOD [5] = '{5, 3, 2, 3, 4};
 
   // Run state
   string case_root;
