@@ -28,6 +28,7 @@ for area in frontend fft estimator equalizer control; do
   step "$area lint" make "$area-lint"
   step "$area unit test" make "$area-test"
 done
+step "fft unit test at word widths 16 and 20" make fft-test-widths
 
 # Sign-off groups on the sources
 step "lock, design, bench and mutants" make bench
