@@ -121,13 +121,13 @@ Choice
 ------
 
 The specification sets WORD_WIDTH to the width whose placed count is nearest
-32,000, which is 16. The gain over 18 is 871 placed cells. The RTL, the model
-and the generated test cases are still at 18, and the flow figures in the
-other run records are at 18 until they change together. Setting 16 needs the
-default of WORD_WIDTH changed in ``demod``, in the specification's number
-formats and in the model's common module, the test cases generated again,
-and the estimator and equalizer unit tests run at 16 (the FFT test already
-runs there). The model's MER at 16 has not been measured.
+32,000, which is 16. The gain over 18 is 871 placed cells.
+
+Commit 9630288 set 16 in ``demod``, the specification's number formats and
+the model, and generated the test cases again. Every unit test and all ten
+testbench runs passed at 16, and ``model/quality.py`` gave the same MER at 16
+and 18 on all ten test channels (28.8 dB flat and 16.0 dB CSI-weighted
+fading in mode A, for example). Run records from area-1 on are at 16.
 
 Scan check
 ----------
