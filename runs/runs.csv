@@ -13,4 +13,4 @@ area-1,19bb538,place,0.779,0.000,-0.559,0.0991,not routed,63971,1019000,same fun
 signoff-1,acc8c82,sign-off,0.797,0.000,-0.870,0,0,75999,1186257,first whole sign-off on route-2: FAIL; 24 passed; failed crossings (unlisted); slack (shift hold and removal); electrical (2 pins over 300 fF; 98 ports unbuffered); coverage and mutants (case files rewritten during the run); record
 route-5,53c2b65,route,0.746,0.000,0.095,0,0,66285,1051621,reset pin delay cells; sg13g2_buf_1 barred after placement; 30% capacitance margin; memory branch skips full nets; leads 0.96 to 1.36 ns at slow; smaller RTL
 route-6,54749fe,route,0.776,0.000,0.080,0,0,66386,1053317,reg_clk balanced after repair to 0.1 ns; synchronizer first stages off the end of each clock's run; sign-off slack; crossings and electrical pass (setup +0.952 hold +0.082); leads 0.83 to 0.95 ns at slow; scratch folder
-signoff-2,53c2b65,sign-off,1.011,0.000,-0.087,0,0,66285,1051621,second whole sign-off on route-5 (partial record); electrical; coverage; routing pass; slack fails shift hold reg_clk to core_clk by 0.087 ns; crossings fails on a synchronizer stage before a lockup latch; mutants error from the RTL; both layout faults mended in 54749fe
+signoff-2,53c2b65,sign-off,1.011,0.000,-0.087,0,0,66285,1051621,second whole sign-off on route-5: FAIL; 26 passed incl. DRC and LVS; slack fails shift hold reg_clk to core_clk by 0.087 ns; crossings fails on a synchronizer stage before a lockup latch; mutants error from the RTL; both layout faults mended in 54749fe

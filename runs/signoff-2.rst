@@ -5,8 +5,14 @@ The second whole run, ``signoff run signoff/demod.toml -j 10 --record``, on
 run route-5 (flow at commit 53c2b65, with the fixes that followed
 signoff-1). It started with an empty pending list.
 
-Results of the checks that had ended when this record was written, 40
-minutes into the run, with only DRC still running:
+It took 78 minutes, of which the DRC decks took about 60. Verdict::
+
+  SIGNOFF FAIL demod (not signed off): 26 passed; failed: mutants, crossings,
+  slack; not applicable: frozen, rebuilt, levels, faults, record
+
+DRC passed with the extra rules and no marker, LVS 12 of 12, power 24.7 mW
+in the workload and IR drop 0.041%. The run wrote its 14 main figures to
+runs/signoff.csv, which the record check compares from now on.
 
 =========== ============ ====================================================
 check       result       figure
@@ -29,7 +35,7 @@ other       PASS         lock, design, size, structure, equiv, placement,
                          grid, antenna, bench, parasitics, corners,
                          exceptions, clocks, constrained, sdc, macros,
                          routing (no marker), gatesim, power, LVS (12 of
-                         12), IR drop, rtl
+                         12), IR drop, rtl, DRC (no marker)
 =========== ============ ====================================================
 
 From the shift hold report::
