@@ -21,5 +21,13 @@ bench:
 ci:
 	bash scripts/ci.sh
 
+# Whole sign-off: the layout to GDS, every check of the sign-off command with
+# its figures recorded, then the project's own checks
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/demod || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf build/*
