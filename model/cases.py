@@ -30,6 +30,20 @@ INTERFACE = os.path.join(os.path.dirname(__file__), "..", "doc", "interface.rst"
 WRITE = 1
 CORE_RESET = 2
 
+# Status registers that the model keeps, in the order of status.hex
+FRONTEND_STATUS = 0x021
+CORRELATION_A = 0x022
+FRAME_STATUS = 0x031
+FRAME_METRIC = 0x032
+FRAME_ENERGY = 0x033
+NCO_FREQUENCY = 0x037
+FREQUENCY_ERROR = 0x038
+TIMING_STATUS = 0x039
+DOPPLER_STAT = 0x03A
+DELAY_STAT = 0x03B
+POWER_STAT = 0x03C
+STAT_COUNT = 0x03D
+
 
 @dataclass(frozen=True)
 class Segment:
@@ -90,43 +104,97 @@ def segment_signal(segment):
                                lead_in=mode.symbol_length / 2)
 
 
+def status_registers(block):
+    """(address, value) of each status register that the model keeps."""
+    detection = block.frontend.detection
+    frame = block.estimator.frame
+    loops = block.estimator.loops
+    peaks = detection.peaks if detection else [0] * 5
+    frontend = (detection.detected_mode << 4) | 0x2 if detection else 0
+    values = [(FRONTEND_STATUS, frontend)]
+    values += [(CORRELATION_A + code, peak & 0xFF) for code, peak in enumerate(peaks)]
+    values += [
+        (FRAME_STATUS, int(frame.locked) | (frame.symbol << 8) | (frame.misses << 16)),
+        (FRAME_METRIC, frame.coherent),
+        (FRAME_ENERGY, frame.energy),
+        (NCO_FREQUENCY, loops.nco),
+        (FREQUENCY_ERROR, (loops.frc_error & 0xFFFF) | ((loops.pilot_error & 0xFFFF) << 16)),
+        (TIMING_STATUS, (loops.timing_error & 0xFFFF) | ((loops.window_shift & 0xFFF) << 16)),
+        (DOPPLER_STAT, loops.doppler_stat[0] | (loops.doppler_stat[1] << 24)),
+        (DELAY_STAT, loops.delay_stat[0] | (loops.delay_stat[1] << 24)),
+        (POWER_STAT, block.estimator.power_stat),
+        (STAT_COUNT, block.estimator.stat_count),
+    ]
+    return [(address, value & 0xFFFFFFFF) for address, value in values]
+
+
+def run_model(samples_i, samples_q, writes, events=()):
+    """demod.run, with the status registers taken after every release sample.
+
+    A case ends on a release sample, so the status at the release of its last
+    symbol is what the block holds at the end of the case.
+    """
+    block = demod.Demodulator()
+    for address, data in writes:
+        block.write(address, data)
+    block.enable()
+    pending = sorted((index + (1 if kind == WRITE else 0), kind, address, data)
+                     for index, kind, address, data in events)
+    status = []
+    for index, (sample_i, sample_q) in enumerate(zip(samples_i, samples_q)):
+        for _ in block.push(sample_i, sample_q):
+            status.append(status_registers(block))
+        while pending and pending[0][0] == index:
+            _, kind, address, data = pending.pop(0)
+            if kind == WRITE:
+                block.write(address, data)
+            elif kind == CORE_RESET:
+                block.core_reset()
+                for write_address, write_data in writes:
+                    block.write(write_address, write_data)
+                block.enable()
+    return block.outputs, status
+
+
 def run_segment(segment, offset=0):
     """Samples, events and outputs of one segment whose first sample has index offset.
 
-    The samples end with the release of the last output symbol kept, and the
-    whole generated stream is returned beside them.
+    The samples end with the release of the last output symbol kept. The whole
+    generated stream is returned beside them, with the status registers at
+    that release.
     """
     mode = MODE_BY_NAME[segment.mode]
     signal = segment_signal(segment)
     writes = segment_settings(segment).writes()
-    outputs = demod.run(signal.i, signal.q, writes)
+    outputs, status = run_model(signal.i, signal.q, writes)
     events = []
     if segment.class_change is not None:
         # Mid-symbol, after the first output symbol's release
         index = outputs[0].release + mode.symbol_length // 2
         events.append((index, WRITE, demod.CLASS, segment.class_change))
-        outputs = demod.run(signal.i, signal.q, writes, events)
+        outputs, status = run_model(signal.i, signal.q, writes, events)
     if len(outputs) < segment.outputs:
         raise RuntimeError(f"{segment}: {len(outputs)} output symbols, {segment.outputs} wanted")
     outputs = outputs[:segment.outputs]
+    status = status[segment.outputs - 1]
     end = outputs[-1].release + 1
     events = [(index + offset, kind, address, data) for index, kind, address, data in events]
     for output in outputs:
         output.release += offset
-    return signal.words[:end], signal.words, writes, events, outputs
+    return signal.words[:end], signal.words, writes, events, outputs, status
 
 
 def build(case, latency):
     """Every file of a case as a dict of name to lines."""
     segment = case.segment
     mode = MODE_BY_NAME[segment.mode]
-    samples, stream, writes, events, outputs = run_segment(segment)
+    samples, stream, writes, events, outputs, status = run_segment(segment)
     if case.reset_after is not None:
         # The reset lands in the readout of the first output symbol
         index = outputs[0].release + -(-latency[mode.name] // SPACING) + 20
         samples = stream[:index + 1]
         events.append((index, CORE_RESET, 0, 0))
-        more, _, writes, _, outputs = run_segment(case.reset_after, offset=len(samples))
+        more, _, writes, _, outputs, status = run_segment(case.reset_after, offset=len(samples))
         samples = np.concatenate([samples, more])
 
     twiddle = fft.twiddle_image(mode) + estimator.pilot_table_image(mode)
@@ -144,6 +212,7 @@ def build(case, latency):
         "release.hex": [f"{output.release:08x}" for output in outputs],
         "events.hex": [f"{(index << 48) | (kind << 44) | (address << 32) | data:020x}"
                        for index, kind, address, data in events],
+        "status.hex": [f"{(address << 32) | value:011x}" for address, value in status],
     }
 
 

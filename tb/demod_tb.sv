@@ -178,6 +178,9 @@ module demod_tb;
 
   localparam logic [31:0] TAP_MEMORY = 32'h1_0000;
 
+  // Lines of status.hex, one for each status register that the model keeps
+  localparam int STATUS_WORDS = 16;
+
   // Carriers and pilot period of each mode, from the specification's mode table
   localparam int CARRIERS [5] = '{229, 207, 139, 89, 213};
   localparam int PILOT_PERIOD [5] = '{5, 3, 2, 3, 4};
@@ -240,6 +243,7 @@ module demod_tb;
   logic [31:0] twiddle_image [512];
   logic [31:0] tap_image [512];
   logic [79:0] events [64];
+  logic [41:0] status_words [STATUS_WORDS];
 
   string case_dir;
   int case_mode;
@@ -276,6 +280,17 @@ module demod_tb;
     $readmemh({case_dir, "/taps.hex"}, tap_image);
     if (case_events > 0) begin
       $readmemh({case_dir, "/events.hex"}, events, 0, case_events - 1);
+    end
+    foreach (status_words[index]) begin
+      status_words[index] = '0;
+    end
+    $readmemh({case_dir, "/status.hex"}, status_words);
+    foreach (status_words[index]) begin
+      if (!(status_words[index][41:32] inside {[FRONTEND_STATUS:STAT_COUNT]})) begin
+        fail($sformatf("%s/status.hex is missing, short or names a register out of range",
+                       case_dir));
+        break;
+      end
     end
     u_west.load({case_dir, "/samples.hex"}, case_samples, info[6]);
     u_east.load(case_dir, info[1], case_symbols, CARRIERS[case_mode], info[5]);
@@ -508,6 +523,15 @@ module demod_tb;
                     "STAT_COUNT, one phase 3 for every symbol sent");
   endtask
 
+  // Every status register that the model keeps, against its value at the end of the case
+  task automatic check_model_status();
+    foreach (status_words[index]) begin
+      expect_register(status_words[index][41:32], status_words[index][31:0], 32'hFFFF_FFFF,
+                      "status register at the end of the case, against the model");
+    end
+    stop_on_error();
+  endtask
+
   // A sample 47 cycles after the last one is dropped and flagged.
   task automatic check_spacing_rule();
     u_west.send_pair(47);
@@ -548,6 +572,7 @@ module demod_tb;
       check_window_steps();
     end
     check_unit_status();
+    check_model_status();
     check_counters();
     if (name == "mode_e") begin
       check_spacing_rule();
@@ -685,6 +710,7 @@ module demod_tb;
       fail("the core_reset case has no core reset event");
     end
     finish_case();
+    check_model_status();
     check_counters();
     check_restart_while_running();
     flush_and_check();
@@ -1110,6 +1136,7 @@ module demod_tb;
         fail("host_irq high with only error events enabled");
       end
       check_unit_status();
+      check_model_status();
       check_counters_and_flush();
       write_register(IRQ_STATUS, IRQ_ALL);
     end

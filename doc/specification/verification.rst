@@ -74,6 +74,12 @@ unit status        in the mode runs and the workload, FRONTEND_STATUS gives a
                    coefficient is the largest, STAT_COUNT equals the symbols
                    sent, and the unlisted bits of the front-end and estimator
                    status registers read 0
+model status       in the mode runs, core_reset and the workload, each
+                   register of status.hex (FRONTEND_STATUS, the correlation
+                   coefficients, FRAME_STATUS, FRAME_METRIC, FRAME_ENERGY,
+                   NCO_FREQUENCY, FREQUENCY_ERROR, TIMING_STATUS,
+                   DOPPLER_STAT, DELAY_STAT, POWER_STAT and STAT_COUNT)
+                   reads exactly the model's value at the end of the case
 watchdog           a run ends with BENCH FAIL once it passes the sample time
                    of its cases plus 200,000 core_clk cycles
 ================== ==========================================================
@@ -205,8 +211,8 @@ no acquisition or frame-lock events   mode_e       host_irq low after acquisitio
 ===================================== ============ ==========================================
 
 ``make sim-all`` was also seen to fail on time alone, with the budget set to
-3 s. Five checks added later were seen to fail on the RTL, each with a copy
-of the bench changed as the table gives:
+3 s. The checks added later were seen to fail on the RTL, each with a copy
+of the bench or of the cases changed as the table gives:
 
 ===================================== ============ ==========================================
 stimulus in the copy                  run          first failure
@@ -221,6 +227,10 @@ carrier spacing taken as 11 cycles    mode_e       symbol 0: last carrier presen
                                                    cycles after the first, not 2332
 overrun window closed at edge 20      backpressure car_valid high at edge 21 after the last
                                                    sample of s + P + 1
+bit 16 of FRAME_METRIC set in         mode_e       register 0x032 read 0x00020353, expected
+status.hex                                         0x00030353
+status.hex removed                    mode_c       status.hex is missing, short or names a
+                                                   register out of range
 ===================================== ============ ==========================================
 
 Results
@@ -288,11 +298,9 @@ What is not checked
   undefined. Only one pair of samples closer than 48 cycles is sent.
 * The stall limits of the interface document as figures. Only one stall well
   past the limit is made.
-* The values of the front-end and estimator status registers (correlation
-  coefficients, FRAME_METRIC, FRAME_ENERGY, NCO_FREQUENCY, FREQUENCY_ERROR,
-  TIMING_STATUS, DOPPLER_STAT, DELAY_STAT and POWER_STAT), because the cases
-  don't give the model's values. Only their unlisted bits, the detected mode
-  and STAT_COUNT are checked.
+* The front-end and estimator status registers in the middle of a case, and
+  in reg_reset, host_order and backpressure. They are compared with the model
+  only at the end of the cases named above.
 * Window steps of -1, because the only case with a sample-clock offset
   (mode_c) moves the window forward.
 * The coefficient memories beyond the few words read back.
