@@ -1,6 +1,7 @@
 """Writes the cases of the top-level testbench into tests/cases."""
 
 import argparse
+import dataclasses
 import os
 import re
 import shutil
@@ -24,6 +25,11 @@ from common import MODE_BY_NAME
 COMMAND = "make cases (model/cases.py)"
 SPACING = 48
 PROCESSES = 2
+
+# The drift channel with a slow sample clock, so that the timing loop steps the
+# window back. The offset is large to bring the first step well inside a short case.
+CHANNELS = dict(drm_signal.CHANNELS,
+                lag=dataclasses.replace(drm_signal.CHANNELS["drift"], clock_offset_ppm=-500.0))
 
 INTERFACE = os.path.join(os.path.dirname(__file__), "..", "doc", "interface.rst")
 
@@ -78,7 +84,7 @@ def latency_table(path=INTERFACE):
 
 def segment_settings(segment):
     mode = MODE_BY_NAME[segment.mode]
-    channel = drm_signal.CHANNELS[segment.channel]
+    channel = CHANNELS[segment.channel]
     # The correlator tends to place the symbol end late by a part of the delay
     # spread, so the window is moved an eighth of the guard into it.
     values = dict(backoff=mode.guard // 8, delay_class=2,
@@ -100,7 +106,7 @@ def segment_signal(segment):
     mode = MODE_BY_NAME[segment.mode]
     symbols = 2 + 4 * mode.pilot_period + segment.outputs + 1
     return drm_signal.generate(mode, symbols, segment.seed, first_symbol=mode.frame_length - 2,
-                               channel=drm_signal.CHANNELS[segment.channel],
+                               channel=CHANNELS[segment.channel],
                                lead_in=mode.symbol_length / 2)
 
 
@@ -233,7 +239,7 @@ CASES = [
     Case("backpressure", mode_segment("E", "flat", 25, outputs=3)),
     Case("workload_a", mode_segment("A", "flat", 31, outputs=1)),
     Case("workload_b", Segment("B", "echo", 32, 2, dict(delay_class=1), class_change=3 << 2)),
-    Case("workload_c", mode_segment("C", "flat", 33, outputs=1)),
+    Case("workload_c", mode_segment("C", "lag", 33, outputs=5, loops=4, backoff=0)),
     Case("workload_d", mode_segment("D", "flat", 34, outputs=1)),
     Case("workload_e", mode_segment("E", "flat", 35, outputs=1)),
 ]

@@ -163,7 +163,9 @@ backpressure   random car_ready stalls of 1 to 32 cycles inside the first
 workload       the five workload segments, A to E, each after a flush, a
                coefficient reload and a restart in its mode, with a tap class
                change inside one segment. host_irq must stay low with only
-               the error events enabled.
+               the error events enabled. workload_c has a slow sample clock
+               and the timing loop on, so the window steps back, and the
+               carriers and TIMING_STATUS show whether each step was taken.
 ============== ===============================================================
 
 car_ready is random only between the first and the last carrier of a symbol,
@@ -233,6 +235,13 @@ status.hex removed                    mode_c       status.hex is missing, short 
                                                    register out of range
 ===================================== ============ ==========================================
 
+The backward window step was seen to matter the same way. In a copy of the
+RTL with bit 0 of the window shift held at 1 after a step of -1, workload
+passed with the earlier workload_c and failed with the present one::
+
+    BENCH FAIL workload: first mismatch in tests/cases/workload_c at symbol 3
+    carrier 0 (line 418 of expected.hex): car_i expected -721 seen -691
+
 Results
 ^^^^^^^
 
@@ -301,7 +310,5 @@ What is not checked
 * The front-end and estimator status registers in the middle of a case, and
   in reg_reset, host_order and backpressure. They are compared with the model
   only at the end of the cases named above.
-* Window steps of -1, because the only case with a sample-clock offset
-  (mode_c) moves the window forward.
 * The coefficient memories beyond the few words read back.
 * Scan mode and scan shift, which have their own script.
