@@ -28,8 +28,9 @@ Findings
        8), one over the butterfly limit of eight.
      - serious
      - Add, subtract, scaling, rounding and saturation share one stage. The
-       limit counts periods from the read edge to the write edge, so each word
-       is written seven periods after its read.
+       limit counts periods from the read edge to the write edge. Measured
+       from the first read of the pair, as DR-18 requires, the second word
+       is written eight periods later, exactly at the limit.
      - Assertions in ``fft_control`` on every read-to-write distance and on
        the bank rule, active in ``make fft-test`` and in every top-level run
    * - DR-2
@@ -171,3 +172,15 @@ Findings
      - ``make control-test``, whose register port test checks in every cycle
        that the core side moves only at core_clk edges and was seen to fail
        on the old reset wiring (``make control-fault``)
+   * - DR-18
+     - Both written words of a radix-2 pair depend on both reads, so the
+       second write comes eight periods after the first read, not seven.
+       The plan's spare transport period does not exist, and adding that
+       stage would break the limit and the bank rule, while an assertion
+       that measures each word from its own read would still pass.
+     - serious
+     - Eight periods budgeted with none spare and no transport stage. The
+       assertion in ``fft_control`` measures each write-back from the first
+       read that it depends on.
+     - ``make fft-test`` and every top-level run. A copy with the limit set
+       to 7 passed the old assertion and stops at the new one.

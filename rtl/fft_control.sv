@@ -1049,10 +1049,13 @@ module fft_control
 
   // Checks
 
-  // Every word written back was read by the FFT at most 8 periods earlier
+  // Every word written back depends on both reads of its pair or sweep step,
+  // so the limit of 8 periods counts from the earlier of the two. That is the
+  // read of operation 0, one cycle before the read of operation 1.
   localparam int DISTANCE = 8;
 
   logic       read_history_valid [1:DISTANCE];
+  logic       read_history_op [1:DISTANCE];
   logic [1:0] read_history_bank [1:DISTANCE];
   logic [8:0] read_history_address [1:DISTANCE];
   logic       writeback_found;
@@ -1061,7 +1064,8 @@ module fft_control
   always_comb begin
     writeback_found = 1'b0;
     for (int i = 1; i <= DISTANCE; i++) begin
-      if (read_history_valid[i] && read_history_bank[i] == cs_fft_write_bank && read_history_address[i] == cs_fft_write_address) begin
+      if (read_history_valid[i] && read_history_bank[i] == cs_fft_write_bank && read_history_address[i] == cs_fft_write_address
+          && (!read_history_op[i] || (i < DISTANCE && read_history_valid[i + 1] && !read_history_op[i + 1]))) begin
         writeback_found = 1'b1;
       end
     end
@@ -1071,23 +1075,26 @@ module fft_control
     if (!rst_n) begin
       for (int i = 1; i <= DISTANCE; i++) begin
         read_history_valid[i] <= 1'b0;
+        read_history_op[i] <= 1'b0;
         read_history_bank[i] <= '0;
         read_history_address[i] <= '0;
       end
       window_history <= '0;
     end else begin
       read_history_valid[1] <= cs_fft_read_enable;
+      read_history_op[1] <= request_op;
       read_history_bank[1] <= cs_fft_bank;
       read_history_address[1] <= cs_fft_address;
       for (int i = 2; i <= DISTANCE; i++) begin
         read_history_valid[i] <= read_history_valid[i - 1];
+        read_history_op[i] <= read_history_op[i - 1];
         read_history_bank[i] <= read_history_bank[i - 1];
         read_history_address[i] <= read_history_address[i - 1];
       end
       window_history <= {window_history[1:0], window_request};
 
       assert (!(cs_fft_writeback && cs_fft_write_enable) || writeback_found)
-        else $error("fft_control: write-back to bank %0d word %0d more than %0d periods after its read", cs_fft_write_bank, cs_fft_write_address, DISTANCE);
+        else $error("fft_control: write-back to bank %0d word %0d more than %0d periods after the first read it depends on", cs_fft_write_bank, cs_fft_write_address, DISTANCE);
       assert (!(cs_fft_read_enable && cs_fft_write_enable && cs_fft_bank == cs_fft_write_bank))
         else $error("fft_control: read and write to bank %0d in one cycle", cs_fft_bank);
       assert (window_valid == window_history[2])

@@ -139,11 +139,15 @@ cycle work
 ===== ======================================================================
 
 A word is read at the edge that ends its request cycle and written at the
-edge that ends its write cycle, so the distance is the write cycle minus the
-request cycle: 7 for both words of a pair, against the limit of 8. A sweep
-step reads its input word at 0 and its partial-sum word at 1, multiplies
-elements 0 and 1 of the input word at 3 and 4, and writes the partial sum at
-7, a distance of 6. The rounded product enters the add stage as its upper
+edge that ends its write cycle. Each written word holds one result of each
+butterfly, so both writes depend on both reads, and the distance counts from
+the first read of the pair. The first word is written 7 periods after that
+read and the second word 8, which is exactly the limit. No period is spare,
+so a transport stage can't be added to this pipeline; the floorplan keeps the
+carrier store and the datapath close enough for the stages as they are. A
+sweep step reads its input word at 0 and its partial-sum word at 1,
+multiplies elements 0 and 1 of the input word at 3 and 4, and writes the
+partial sum at 7, a distance of 7 from the input read. The rounded product enters the add stage as its upper
 bits with bit 14 as a carry in, and the rounding half of the narrowing is
 added to the top value a cycle earlier, so the add stage holds one carry
 chain.
@@ -160,13 +164,17 @@ whole column later. Extraction reads at even and writes at odd cycles, and the
 copy only writes. Eight idle cycles separate the passes, so a pass never reads
 a word that the previous one has still to write.
 
-``fft_control`` asserts in every cycle that each write-back follows a read of
-the same word at most 8 cycles earlier, that the unit never reads and writes
-one bank in the same cycle, that window data comes 3 cycles after its request,
-that no two writes fall due in one cycle and that nothing is in flight at
-``fft_done``. A copy with the limit set to 6 and a copy that always reads the
-lower word first were each run once through the unit test, and the first two
-assertions stopped them.
+``fft_control`` asserts in every cycle that each write-back comes at most 8
+cycles after the first read it depends on (the read of operation 0 of its
+pair or sweep step), that the unit never reads and writes one bank in the
+same cycle, that window data comes 3 cycles after its request, that no two
+writes fall due in one cycle and that nothing is in flight at ``fft_done``. A
+copy with the limit set to 6 and a copy that always reads the lower word
+first were each run once through the unit test, and the first two assertions
+stopped them. An earlier form of the first assertion measured each word from
+its own read only, so a copy with the limit set to 7 passed the unit test. With
+the present form that copy stops at the first pass (bank 1, word 0), while the
+limit of 8 passes every mode.
 
 Twiddles and exponents
 ^^^^^^^^^^^^^^^^^^^^^^
