@@ -4,6 +4,8 @@
 #   make estimator-test    unit test of every mode against the model, then the
 #                          same test with one pilot-history bit flipped, which
 #                          must fail
+#   make estimator-drift   MER of the model late in a long mode E run whose
+#                          window has drifted far from the restart
 
 ESTIMATOR_BUILD := build/estimator
 ESTIMATOR_TEST  := tests/unit/estimator
@@ -15,7 +17,7 @@ ESTIMATOR_MODEL := model/common.py model/carrier_map.py model/drm_tables.py mode
                    model/fft.py model/estimator.py $(ESTIMATOR_TEST)/gen_vectors.py
 ESTIMATOR_MODES := A B C D E
 
-.PHONY: estimator-lint estimator-test
+.PHONY: estimator-lint estimator-test estimator-drift
 
 estimator-lint:
 	@for unit in $(ESTIMATOR_UNITS); do \
@@ -49,3 +51,6 @@ estimator-test: $(ESTIMATOR_BENCH) $(ESTIMATOR_BUILD)/vectors/E/expected.txt
 	grep -m 1 '^FAIL mode A' $(ESTIMATOR_BUILD)/fault_check.log | sed 's/^/flipped pilot-history bit caught: /' \
 	  || { echo "estimator-test: FAIL, no mismatch reported for the flipped bit"; exit 1; }
 	@echo "estimator-test: pass"
+
+estimator-drift:
+	$(PYTHON) $(ESTIMATOR_TEST)/window_drift.py
