@@ -99,6 +99,7 @@ class Demodulator:
         self.samples = 0
         self.restart_sample = 0
         self.slots = {}
+        self.shifts = {}
         self.outputs = []
 
     # registers
@@ -156,6 +157,7 @@ class Demodulator:
         self._apply_live_registers()
 
         self.restart_sample = self.samples
+        self.shifts = {}
         self.symbol = 0
         self.filled = 0
         self.frame_index = {}
@@ -182,16 +184,18 @@ class Demodulator:
         # Phase 1: FFT and extraction, classes committed
         self.classes = (self.register_field(CLASS, 0, 2), self.register_field(CLASS, 2, 2))
         window_i, window_q = self.frontend.window_samples(event)
-        real, imag = fft.fft_symbol(mode, window_i, window_q, event.timing_shift)
+        real, imag = fft.fft_symbol(mode, window_i, window_q)
         cells = [(int(re), int(im)) for re, im in zip(real, imag)]
         slots = period + 1
         previous = self.slots.get((m - 1) % slots, [(0, 0)] * mode.carriers)
         if len(previous) != mode.carriers:
             previous = [(0, 0)] * mode.carriers
         self.slots[m % slots] = cells
+        moved = m > 0 and self.shifts.get((m - 1) % slots) != event.timing_shift
+        self.shifts[m % slots] = event.timing_shift
 
         # Phase 2: frame step, pilot sweep and frequency-reference loop
-        locked, l, _, update = self.estimator.pilot_phase(cells, previous)
+        locked, l, _, update = self.estimator.pilot_phase(cells, previous, event.timing_shift, moved)
         self.filled = self.filled + 1 if locked else 0
         self.frame_index[m % slots] = l
         self.frontend.apply_loop_update(*update)
@@ -200,11 +204,11 @@ class Demodulator:
             return []
 
         # Phase 3: time filter of s = m - P and the loops
-        grid, update = self.estimator.time_phase(self.classes[0])
+        s = m - period
+        grid, update = self.estimator.time_phase(self.classes[0], self.shifts[s % slots])
         self.frontend.apply_loop_update(*update)
 
         # Phase 4: frequency filter, equalizer and east port
-        s = m - period
         frame_index = self.frame_index[s % slots]
         carriers = equalizer.readout(mode, grid, self.slots[s % slots], self.classes[1],
                                      self.freq_taps, frame_index == 0)

@@ -379,11 +379,21 @@ def frame_metric(cells, image, threshold=FRAME_THRESHOLD, word_width=WORD_WIDTH)
     return coherent, energy, passed
 
 
-def pilot_sweep(mode, l, cells, image, overrides, word_width=WORD_WIDTH):
+def window_phase(mode, k, timing_shift):
+    """round(2^16 ((k D) mod N) / N) mod 2^16, the turn of W_N^(k D) as an angle."""
+    mode = mode_of(mode)
+    size = mode.fft_size
+    exponent = (k * timing_shift) % size
+    return (((exponent << 17) + size) // (2 * size)) & 0xFFFF
+
+
+def pilot_sweep(mode, l, cells, image, overrides, timing_shift=0, word_width=WORD_WIDTH):
     """(g, H) of every pilot of symbol l, in sweep order.
 
     overrides is the sweep's position in the override list, a one-element list
-    that the sweep advances; it is set to 0 at l = 0.
+    that the sweep advances; it is set to 0 at l = 0. The cells are as the FFT
+    left them, and each pilot is turned by W_N^(k D) into the common reference
+    of the restart.
     """
     mode = mode_of(mode)
     x = mode.grid_spacing
@@ -406,7 +416,8 @@ def pilot_sweep(mode, l, cells, image, overrides, word_width=WORD_WIDTH):
             phase = word_field(entry, 15, 10)
             overrides[0] += 1
         start = boosted if g in boost else normal
-        reference = cordic_rotate(start, 0, (-phase * 64) & 0xFFFF)
+        angle = phase * 64 + window_phase(mode, k, timing_shift)
+        reference = cordic_rotate(start, 0, -angle & 0xFFFF)
         product = cmul(widened(cells[carrier], word_width), reference)
         shift = 15 + word_width - 16
         estimates.append((g, (round_sat(product[0], shift, 16), round_sat(product[1], shift, 16))))
@@ -448,11 +459,27 @@ class PilotHistory:
 
 # Phase 3
 
+def grid_rotation(mode, grid, timing_shift, word_width=WORD_WIDTH):
+    """Grid estimates turned back by conj(W_N^(k D)) from the common reference to the window of s."""
+    import fft
+
+    mode = mode_of(mode)
+    shift = 15 + word_width - 16
+    out = []
+    for g, value in enumerate(grid):
+        k = mode.kmin + mode.grid_spacing * g
+        twiddle_re, twiddle_im = fft.twiddle(mode, (k * timing_shift) % mode.fft_size)
+        re, im = cmul(widened(value, word_width), (int(twiddle_re), int(twiddle_im)), conjugate=True)
+        out.append((round_sat(re, shift, 16), round_sat(im, shift, 16)))
+    return out
+
+
 def time_filter(mode, l, symbol, history, taps, doppler_class, word_width=WORD_WIDTH):
     """Grid estimates of s = m - P and the statistics sums.
 
     symbol is m, counted from the restart. Returns (grid, power, doppler, delay),
-    grid as 16-bit (re, im) per grid carrier and the sums as 40-bit values.
+    grid as 16-bit (re, im) per grid carrier in the common reference and the
+    sums as 40-bit values.
     """
     mode = mode_of(mode)
     period = mode.pilot_period
@@ -519,17 +546,18 @@ class Loops:
     def _add(self, angle, shift):
         self.nco = (self.nco + (wrap(angle << 16, 32) >> shift)) & 0xFFFFFFFF
 
-    def frequency_reference(self, frc_sum, first=False):
+    def frequency_reference(self, frc_sum, skip=False):
         """End of phase 2: returns (nco_frequency, window_step).
 
-        In the first symbol after a restart there is no previous symbol, so
-        the sum is taken as zero and nothing is added.
+        In the first symbol after a restart there is no previous symbol, and
+        after a window step the two symbols were cut at different places, so
+        in both cases the sum is taken as zero and nothing is added.
         """
-        if first:
+        if skip:
             frc_sum = (0, 0)
         _, angle, _ = cordic_vector(*frc_sum)
         self.frc_error = signed16(angle)
-        if self.frc_enable and not first:
+        if self.frc_enable and not skip:
             self._add(self.frc_error, self.frc_shift)
         return self.nco, 0
 
@@ -580,26 +608,35 @@ class Estimator:
         self.power_stat = 0
         self.stat_count = 0
 
-    def pilot_phase(self, cells, previous):
-        """Phase 2 of symbol m. Returns (locked, l, estimates, loop update)."""
+    def pilot_phase(self, cells, previous, timing_shift=0, window_moved=False):
+        """Phase 2 of symbol m. Returns (locked, l, estimates, loop update).
+
+        timing_shift is D of m, and window_moved tells whether it differs from
+        D of m - 1.
+        """
         self.symbol += 1
         locked, l = self.frame.step(cells, self.image, self.threshold, self.word_width)
         estimates = []
         if locked:
             estimates = pilot_sweep(self.mode, l, cells, self.image, self.overrides,
-                                    self.word_width)
+                                    timing_shift, self.word_width)
             slot = (self.symbol // self.mode.pilot_period) % 4
             for g, value in estimates:
                 self.history.write(g, slot, value)
         frc = frequency_sum(self.mode, cells, previous, self.image, self.word_width)
-        update = self.loops.frequency_reference(frc, first=self.symbol == 0)
+        update = self.loops.frequency_reference(frc, skip=self.symbol == 0 or window_moved)
         return locked, l, estimates, update
 
-    def time_phase(self, doppler_class):
-        """Phase 3 of symbol m: grid estimates of s = m - P and the loop update."""
-        grid, power, doppler, delay = time_filter(
+    def time_phase(self, doppler_class, timing_shift=0):
+        """Phase 3 of symbol m: grid estimates of s = m - P in the window of s, and the loop update.
+
+        timing_shift is D of s. The statistics take the estimates before they
+        are turned back.
+        """
+        common, power, doppler, delay = time_filter(
             self.mode, self.frame.symbol, self.symbol, self.history, self.taps, doppler_class,
             self.word_width)
+        grid = grid_rotation(self.mode, common, timing_shift, self.word_width)
         self.power_stat = round_sat(power, 8, 32, unsigned=True)
         self.stat_count = (self.stat_count + 1) & 0xFFFF
         update = self.loops.pilot_update(doppler, delay)

@@ -213,21 +213,14 @@ def bin_position(mode, k):
     return k % fft_plan.rows, digit_reverse(k // fft_plan.rows, fft_plan.radix, fft_plan.sweeps)
 
 
-def rotation_exponents(mode, timing_shift):
-    """(k D) mod N for k = kmin..kmax."""
-    mode = _mode(mode)
-    carriers = np.arange(mode.kmin, mode.kmax + 1)
-    return (carriers * int(timing_shift)) % mode.fft_size
-
-
-def fft_symbol(mode, window_i, window_q, timing_shift, word_width=WORD_WIDTH):
-    """The C used carriers of one window as 16-bit I and Q, rotated by W_N^(k D)."""
+def fft_symbol(mode, window_i, window_q, word_width=WORD_WIDTH):
+    """The C used carriers of one window as 16-bit I and Q, each multiplied by W_N^0."""
     mode = _mode(mode)
     real, imag = fft_passes(mode, window_i, window_q, word_width)[-1]
     positions = [bin_position(mode, k) for k in range(mode.kmin, mode.kmax + 1)]
     rows = np.array([p[0] for p in positions])
     columns = np.array([p[1] for p in positions])
-    w_real, w_imag = twiddle(mode, rotation_exponents(mode, timing_shift))
+    w_real, w_imag = twiddle(mode, np.zeros(mode.carriers, dtype=np.int64))
     zero = np.zeros(mode.carriers, dtype=np.int64)
     out = accumulate((zero, zero), (real[rows, columns], imag[rows, columns]), (w_real, w_imag),
                      0, word_width)
@@ -263,13 +256,11 @@ def measure(word_width=WORD_WIDTH, windows=8, seed=3, conjugate_twiddles=False):
                 sigma = 4000.0 / np.sqrt(2)
                 real = np.clip(np.round(rng.standard_normal(mode.fft_size) * sigma), -32768, 32767).astype(np.int64)
                 imag = np.clip(np.round(rng.standard_normal(mode.fft_size) * sigma), -32768, 32767).astype(np.int64)
-            shift = int(rng.integers(-2048, 2048))
-            out_real, out_imag = fft_symbol(mode, real, imag, shift, word_width)
+            out_real, out_imag = fft_symbol(mode, real, imag, word_width)
             spectrum = np.fft.fft(real + 1j * imag)
             if conjugate_twiddles:
                 spectrum = np.conj(np.fft.fft(real - 1j * imag))[::-1]
             reference = spectrum[carriers % mode.fft_size] * fft_scale(mode)
-            reference = reference * np.exp(-2j * np.pi * carriers * shift / mode.fft_size)
             errors.append(out_real + 1j * out_imag - reference)
             references.append(reference)
         error = np.concatenate(errors)
