@@ -132,6 +132,10 @@ module demod #(
   logic [2:0]  slot_new;
   logic [2:0]  slot_previous;
   logic [2:0]  slot_out;
+  logic [11:0] timing_shift;
+  logic [11:0] shift_new;
+  logic [11:0] shift_out;
+  logic        window_moved;
   logic        output_enable;
   logic        frame_first;
   logic [1:0]  doppler_class;
@@ -236,6 +240,7 @@ module demod #(
     .time_done              (time_done),
     .readout_done           (readout_done),
     .history_clearing       (history_clearing),
+    .timing_shift           (timing_shift),
     .run                    (run),
     .restart                (restart),
     .mode                   (mode),
@@ -248,6 +253,9 @@ module demod #(
     .slot_new               (slot_new),
     .slot_previous          (slot_previous),
     .slot_out               (slot_out),
+    .shift_new              (shift_new),
+    .shift_out              (shift_out),
+    .window_moved           (window_moved),
     .output_enable          (output_enable),
     .frame_first            (frame_first),
     .doppler_class          (doppler_class),
@@ -332,7 +340,6 @@ module demod #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] window_start;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [11:0] timing_shift;
   logic        window_request;
   logic [9:0]  window_pair;
   logic        window_valid;
@@ -543,6 +550,8 @@ module demod #(
   logic [8:0]  twiddle_pilot_address;
   logic        twiddle_frame_enable;
   logic [8:0]  twiddle_frame_address;
+  logic        twiddle_time_enable;
+  logic [8:0]  twiddle_time_address;
   logic        taps_time_enable;
   logic [8:0]  taps_time_address;
   logic        taps_freq_enable;
@@ -550,9 +559,9 @@ module demod #(
 
   // Every client drives zeros while it has no request. Only the register
   // file's loader writes these two memories.
-  assign twiddle_enable = twiddle_loader_enable | twiddle_fft_enable | twiddle_pilot_enable | twiddle_frame_enable;
+  assign twiddle_enable = twiddle_loader_enable | twiddle_fft_enable | twiddle_pilot_enable | twiddle_frame_enable | twiddle_time_enable;
   assign twiddle_write = twiddle_loader_write;
-  assign twiddle_address = twiddle_loader_address | twiddle_fft_address | twiddle_pilot_address | twiddle_frame_address;
+  assign twiddle_address = twiddle_loader_address | twiddle_fft_address | twiddle_pilot_address | twiddle_frame_address | twiddle_time_address;
   assign twiddle_write_data = twiddle_loader_write_data;
 
   assign taps_enable = taps_loader_enable | taps_time_enable | taps_freq_enable;
@@ -655,7 +664,6 @@ module demod #(
     .fft_start            (fft_start),
     .fft_done             (fft_done),
     .slot_new             (slot_new),
-    .timing_shift         (timing_shift),
     .window_request       (window_request),
     .window_pair          (window_pair),
     .window_valid         (window_valid),
@@ -959,6 +967,8 @@ module demod #(
     .rst_n                                  (core_reset_n),
     .mode                                   (mode),
     .restart                                (restart),
+    .pilot_start                            (pilot_start),
+    .timing_shift                           (shift_new),
     .frame_done                             (frame_done),
     .frame_locked                           (frame_locked),
     .symbol_in_frame                        (symbol_in_frame),
@@ -1011,12 +1021,16 @@ module demod #(
     .symbol_row                            (symbol_row),
     .history_window                        (history_window),
     .history_phase                         (history_phase),
+    .timing_shift                          (shift_out),
     .pilot_time_enable                     (pilot_time_enable),
     .pilot_time_address                    (pilot_time_address),
     .pilot_read_data                       (pilot_read_data),
     .taps_time_enable                      (taps_time_enable),
     .taps_time_address                     (taps_time_address),
     .taps_read_data                        (taps_read_data),
+    .twiddle_time_enable                   (twiddle_time_enable),
+    .twiddle_time_address                  (twiddle_time_address),
+    .twiddle_read_data                     (twiddle_read_data),
     .estimator_multiplier_time_a_re        (estimator_multiplier_time_a_re),
     .estimator_multiplier_time_a_im        (estimator_multiplier_time_a_im),
     .estimator_multiplier_time_b_re        (estimator_multiplier_time_b_re),
@@ -1075,6 +1089,7 @@ module demod #(
     .rst_n                             (core_reset_n),
     .mode                              (mode),
     .restart                           (restart),
+    .window_moved                      (window_moved),
     .frequency_ready                   (frequency_ready),
     .frequency_sum_re                  (frequency_sum_re),
     .frequency_sum_im                  (frequency_sum_im),

@@ -17,7 +17,6 @@ module fft_control
   input  logic        fft_start,
   output logic        fft_done,
   input  logic [2:0]  slot_new,
-  input  logic [11:0] timing_shift,
 
   output logic        window_request,
   output logic [9:0]  window_pair,
@@ -217,15 +216,6 @@ module fft_control
   logic [3:0]  bin_digit0;
   logic [3:0]  bin_digit1;
   logic [3:0]  bin_digit2;
-  logic [10:0] rotation;
-
-  // Rotation set-up: D mod N, then (kmin - odd) D mod N
-  logic [12:0] shift_value;
-  logic [10:0] shift_step;
-  logic [10:0] rotation_start;
-  logic [7:0]  setup_count;
-  logic [1:0]  setup_state;
-  logic        setup_done;
 
   // Loop ends
   logic        copy_last_column;
@@ -442,65 +432,6 @@ module fft_control
           state <= STATE_IDLE;
         end
       endcase
-    end
-  end
-
-  // Rotation set-up, run during the copy
-  localparam logic [1:0] SETUP_REDUCE = 2'd0;
-  localparam logic [1:0] SETUP_STEP = 2'd1;
-  localparam logic [1:0] SETUP_DONE = 2'd2;
-
-  assign setup_done = setup_state == SETUP_DONE;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      setup_state <= SETUP_DONE;
-      shift_value <= '0;
-      shift_step <= '0;
-      rotation_start <= '0;
-      setup_count <= '0;
-      rotation <= '0;
-    end else if (state == STATE_IDLE && fft_start) begin
-      setup_state <= SETUP_REDUCE;
-      shift_value <= 13'(signed'(timing_shift));
-      rotation_start <= '0;
-      setup_count <= 8'(lowest) + 8'(lowest_odd);
-    end else begin
-      case (setup_state)
-        SETUP_REDUCE: begin
-          if (shift_value[12]) begin
-            shift_value <= shift_value + 13'(size);
-          end else if (shift_value >= 13'(size)) begin
-            shift_value <= shift_value - 13'(size);
-          end else begin
-            shift_step <= 11'(shift_value);
-            setup_state <= SETUP_STEP;
-          end
-        end
-        SETUP_STEP: begin
-          if (setup_count == 8'd0) begin
-            setup_state <= SETUP_DONE;
-          end else begin
-            setup_count <= setup_count - 8'd1;
-            if (rotation_start >= shift_step) begin
-              rotation_start <= rotation_start - shift_step;
-            end else begin
-              rotation_start <= rotation_start + size - shift_step;
-            end
-          end
-        end
-        default: begin
-        end
-      endcase
-      if (state == STATE_GAP && resume == STATE_EXTRACT) begin
-        rotation <= rotation_start;
-      end else if (state == STATE_EXTRACT) begin
-        if (rotation + shift_step >= size) begin
-          rotation <= rotation + shift_step - size;
-        end else begin
-          rotation <= rotation + shift_step;
-        end
-      end
     end
   end
 
@@ -725,7 +656,6 @@ module fft_control
         issue_source = lowest_odd ? WRITE_SECOND_SWAPPED : WRITE_FIRST;
         issue_multiplier_select = op ? HELD_ELEMENT1 : READ_ELEMENT0;
         issue_factor = 5'd1;
-        issue_exponent_base = rotation;
       end
 
       default: begin
@@ -1094,8 +1024,6 @@ module fft_control
         else $error("fft_control: window data not three cycles after its request");
       assert (!(request_valid && request_write && queue_slot != 3'(QUEUE) && queue[queue_slot + 3'd1].write))
         else $error("fft_control: two writes due in one cycle");
-      assert (!(state == STATE_EXTRACT && !setup_done))
-        else $error("fft_control: rotation set-up not done before extraction");
       assert (!operation[STAGES].valid || exponent7 < size)
         else $error("fft_control: twiddle exponent %0d out of range", exponent7);
       assert (!fft_done || (queue[1].write == 1'b0 && !request_valid && !cs_fft_read_enable && !cs_fft_write_enable))

@@ -2,10 +2,12 @@
 // After the frame step, the sweep visits every pilot position of symbol l,
 // one every 17 cycles (the CORDIC's rate): p = 0, -1, ... then p = 1, 2, ...
 // The phase comes from the quadratic in the pilot table, walked by first and
-// second differences, or from the override list. The CORDIC turns the
-// amplitude word into e^(-j phase) / A, and the product with the cell is
-// written into the pilot history. The sweep then sums Y_m conj(Y_m-1) over the
-// frequency references for the tracking loops.
+// second differences, or from the override list. We add the window's turn
+// W_N^(k D) of each pilot, which brings the unrotated cells into the common
+// reference of the restart. The CORDIC turns the amplitude word into
+// e^(-j phase) W_N^(k D) / A, and the product with the cell is written into
+// the pilot history. The sweep then sums Y_m conj(Y_m-1) over the frequency
+// references for the tracking loops.
 module pilot_estimator
   import demod_pkg::*;
   import carrier_map_pkg::*;
@@ -16,6 +18,8 @@ module pilot_estimator
   input  logic                          rst_n,
   input  logic [2:0]                    mode,
   input  logic                          restart,
+  input  logic                          pilot_start,
+  input  logic [11:0]                   timing_shift,
   input  logic                          frame_done,
   input  logic                          frame_locked,
   input  logic [5:0]                    symbol_in_frame,
@@ -364,6 +368,106 @@ module pilot_estimator
     end
   end
 
+  // Window turn, once per symbol: (q, r) = divmod((D mod N) 2^16, N) by
+  // restoring division during the frame step
+  logic [10:0] size;
+  logic [10:0] shift_reduced;
+  logic [4:0]  divide_count;
+  logic [11:0] divide_doubled;
+  logic [15:0] turn_quotient;
+  logic [10:0] turn_remainder;
+
+  assign size = fft_size(mode);
+  assign shift_reduced = 11'(timing_shift[11] ? timing_shift + 12'(size) : timing_shift);
+  assign divide_doubled = {turn_remainder, 1'b0};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_count <= '0;
+      turn_quotient <= '0;
+      turn_remainder <= '0;
+    end else if (restart) begin
+      divide_count <= '0;
+      turn_quotient <= '0;
+      turn_remainder <= '0;
+    end else if (pilot_start) begin
+      divide_count <= 5'd16;
+      turn_quotient <= '0;
+      turn_remainder <= shift_reduced;
+    end else if (divide_count != 5'd0) begin
+      divide_count <= divide_count - 5'd1;
+      if (divide_doubled >= 12'(size)) begin
+        turn_remainder <= 11'(divide_doubled - 12'(size));
+        turn_quotient <= {turn_quotient[14:0], 1'b1};
+      end else begin
+        turn_remainder <= 11'(divide_doubled);
+        turn_quotient <= {turn_quotient[14:0], 1'b0};
+      end
+    end
+  end
+
+  // Per pilot, Horner over the bits of k mod N, most significant first, keeps
+  // k' D 2^16 = Q N + R for the bits k' taken so far, and the turn is Q
+  // rounded by R. The first position is below 64, so its run takes 6 steps
+  // and the turn is registered before the first slot.
+  logic        horner_load;
+  logic        prepare_held;
+  logic [10:0] horner_bits;
+  logic [3:0]  horner_count;
+  logic [15:0] horner_quotient;
+  logic [10:0] horner_remainder;
+  logic [11:0] first_frequency;
+  logic [11:0] position_frequency;
+  logic [12:0] horner_sum;
+  logic [15:0] horner_step;
+  logic [15:0] window_turn;
+
+  assign first_frequency = 12'(first_carrier) - 12'(lowest_carrier(mode));
+  assign position_frequency = 12'(position) - 12'(lowest_carrier(mode));
+  assign horner_load = running && (cycle == 11'd3 || (cycle > 11'd3 && prepare_held));
+  assign horner_sum = {horner_remainder, 1'b0} + (horner_bits[10] ? 13'(turn_remainder) : 13'd0);
+  assign horner_step = {horner_quotient[14:0], 1'b0} + (horner_bits[10] ? turn_quotient : 16'd0);
+
+  logic turn_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prepare_held <= 1'b0;
+      turn_ready <= 1'b0;
+    end else begin
+      prepare_held <= prepare;
+      turn_ready <= horner_count == 4'd0 && !horner_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_turn <= horner_quotient + 16'({horner_remainder, 1'b0} >= 12'(size));
+    if (horner_load) begin
+      horner_quotient <= '0;
+      horner_remainder <= '0;
+      if (cycle == 11'd3) begin
+        horner_bits <= {first_frequency[5:0], 5'd0};
+        horner_count <= 4'd6;
+      end else begin
+        horner_bits <= position_frequency[11] ? 11'(position_frequency + 12'(size)) : position_frequency[10:0];
+        horner_count <= 4'd11;
+      end
+    end else if (horner_count != 4'd0) begin
+      horner_count <= horner_count - 4'd1;
+      horner_bits <= {horner_bits[9:0], 1'b0};
+      if (horner_sum >= 13'({size, 1'b0})) begin
+        horner_remainder <= 11'(horner_sum - 13'({size, 1'b0}));
+        horner_quotient <= horner_step + 16'd2;
+      end else if (horner_sum >= 13'(size)) begin
+        horner_remainder <= 11'(horner_sum - 13'(size));
+        horner_quotient <= horner_step + 16'd1;
+      end else begin
+        horner_remainder <= 11'(horner_sum);
+        horner_quotient <= horner_step;
+      end
+    end
+  end
+
   // Slot issue: CORDIC request and cell read in the first cycle of the slot
   logic [15:0] cordic_amplitude;
   logic        flight_valid;
@@ -381,7 +485,7 @@ module pilot_estimator
     end else if (prepare && position_valid) begin
       cordic_pilot_start <= 1'b1;
       cordic_amplitude <= position_boosted ? amplitude_boosted : amplitude_normal;
-      cordic_pilot_angle <= -{chosen_phase, 6'd0};
+      cordic_pilot_angle <= -({chosen_phase, 6'd0} + window_turn);
     end else begin
       cordic_pilot_start <= 1'b0;
       cordic_amplitude <= '0;
@@ -615,6 +719,13 @@ module pilot_estimator
 
   // The clear must end before the first pilot phase, and a pilot phase must end before the next
   always_ff @(posedge clk) begin
+    if (prepare) begin
+      assert (turn_ready && divide_count == 5'd0)
+        else $error("pilot_estimator: window turn not ready for its slot");
+    end
+    if (running && cycle == 11'd3) begin
+      assert (first_frequency < 12'd64) else $error("pilot_estimator: first pilot above 63");
+    end
     if (frame_done) begin
       assert (!history_clearing) else $error("pilot_estimator: pilot phase during the history clear");
       assert (!running) else $error("pilot_estimator: pilot phase while busy");

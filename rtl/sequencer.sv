@@ -26,6 +26,7 @@ module sequencer #(
   input  logic       time_done,
   input  logic       readout_done,
   input  logic       history_clearing,
+  input  logic [11:0] timing_shift,
 
   output logic       run,
   output logic       restart,
@@ -39,6 +40,9 @@ module sequencer #(
   output logic [2:0] slot_new,
   output logic [2:0] slot_previous,
   output logic [2:0] slot_out,
+  output logic [11:0] shift_new,
+  output logic [11:0] shift_out,
+  output logic       window_moved,
   output logic       output_enable,
   output logic       frame_first,
   output logic [1:0] doppler_class,
@@ -274,6 +278,36 @@ module sequencer #(
       slot_new <= slot_out;
       slot_previous <= slot_new;
       slot_out <= (slot_out == pilot_period_value) ? 3'd0 : slot_out + 3'd1;
+    end
+  end
+
+  // Window shift D of each slot, taken at fft_start as the FFT window is
+  // cut. Pilots of m are turned by D of m and the grid of s by D of s, and a
+  // change between m - 1 and m stops the frequency-reference loop for m.
+  logic [11:0] slot_shifts [6];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 6; i++) begin
+        slot_shifts[i] <= '0;
+      end
+      shift_new <= '0;
+      shift_out <= '0;
+      window_moved <= 1'b0;
+    end else if (restart) begin
+      for (int i = 0; i < 6; i++) begin
+        slot_shifts[i] <= '0;
+      end
+      shift_new <= '0;
+      shift_out <= '0;
+      window_moved <= 1'b0;
+    end else begin
+      if (fft_start) begin
+        slot_shifts[slot_new] <= timing_shift;
+      end
+      shift_new <= slot_shifts[slot_new];
+      shift_out <= slot_shifts[slot_out];
+      window_moved <= slot_shifts[slot_new] != slot_shifts[slot_previous];
     end
   end
 

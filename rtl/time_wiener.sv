@@ -2,8 +2,10 @@
 // Every grid carrier takes an eight-cycle slot: its two pilot-history words
 // and two tap words are read, the four pilots are multiplied by their real
 // taps on the estimator's multiplier, summed in 40 bits and narrowed, and the
-// estimate of symbol s = m - P goes into the grid scratch of the carrier
-// store. The newest two pilots and the estimate are handed to channel_stats.
+// estimate of symbol s = m - P is handed to channel_stats with the newest two
+// pilots. The estimate is in the common reference of the restart, so we turn
+// it back by conj(W_N^(k D)) with D of s, in the multiplier's free cycle of
+// the slot, before it goes into the grid scratch of the carrier store.
 module time_wiener
   import demod_pkg::*;
   import carrier_map_pkg::*;
@@ -19,6 +21,7 @@ module time_wiener
   input  logic [2:0]                    symbol_row,
   input  logic [1:0]                    history_window,
   input  logic [2:0]                    history_phase,
+  input  logic [11:0]                   timing_shift,
 
   output logic                          pilot_time_enable,
   output logic [7:0]                    pilot_time_address,
@@ -27,6 +30,10 @@ module time_wiener
   output logic                          taps_time_enable,
   output logic [8:0]                    taps_time_address,
   input  logic [31:0]                   taps_read_data,
+
+  output logic                          twiddle_time_enable,
+  output logic [8:0]                    twiddle_time_address,
+  input  logic [31:0]                   twiddle_read_data,
 
   output logic [WORD_WIDTH-1:0]         estimator_multiplier_time_a_re,
   output logic [WORD_WIDTH-1:0]         estimator_multiplier_time_a_im,
@@ -157,7 +164,7 @@ module time_wiener
   end
 
   // Work side: a carrier's read data arrives in slot cycles 3 and 4
-  localparam int LINE = 12;
+  localparam int LINE = 15;
 
   logic [LINE-1:0] line_valid;
   logic [6:0]      issued_grid;
@@ -236,24 +243,147 @@ module time_wiener
     endcase
   end
 
-  // The taps are real, so only the pilot and the tap are registered
-  logic [31:0] multiplier_pilot;
+  // Window turn: exponent (kmin D) mod N for g = 0, then a step of (x D)
+  // mod N per carrier. Both are reduced by seven conditional subtractions of
+  // N 2^6 down to N while the first carrier is read.
+  logic [10:0] size;
+  logic [10:0] shift_reduced;
+  logic [17:0] turn_product;
+  logic [12:0] turn_step;
+  logic [16:0] turn_modulus;
+  logic [3:0]  setup_count;
+  logic [10:0] turn_exponent;
+  logic [11:0] next_exponent;
+  logic [1:0]  turn_quadrant;
+  logic [8:0]  turn_address;
+  logic [1:0]  quadrant_held;
+  logic [8:0]  quarter;
 
+  assign size = fft_size(mode);
+  assign quarter = 9'(size >> 2);
+  assign shift_reduced = 11'(timing_shift[11] ? timing_shift + 12'(size) : timing_shift);
+  assign next_exponent = 12'(turn_exponent) + 12'(turn_step);
+
+  always_comb begin
+    if (turn_exponent >= 11'(3 * quarter)) begin
+      turn_quadrant = 2'd3;
+      turn_address = 9'(turn_exponent - 11'(3 * quarter));
+    end else if (turn_exponent >= 11'(2 * quarter)) begin
+      turn_quadrant = 2'd2;
+      turn_address = 9'(turn_exponent - 11'(2 * quarter));
+    end else if (turn_exponent >= 11'(quarter)) begin
+      turn_quadrant = 2'd1;
+      turn_address = 9'(turn_exponent - 11'(quarter));
+    end else begin
+      turn_quadrant = 2'd0;
+      turn_address = 9'(turn_exponent);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_count <= '0;
+      turn_product <= '0;
+      turn_step <= '0;
+      turn_modulus <= '0;
+      turn_exponent <= '0;
+      twiddle_time_enable <= 1'b0;
+      twiddle_time_address <= '0;
+      quadrant_held <= '0;
+    end else if (restart) begin
+      setup_count <= '0;
+      twiddle_time_enable <= 1'b0;
+      twiddle_time_address <= '0;
+    end else begin
+      twiddle_time_enable <= 1'b0;
+      twiddle_time_address <= '0;
+      if (time_start) begin
+        setup_count <= 4'd8;
+        turn_product <= 18'(lowest_carrier(mode)) * 18'(shift_reduced);
+        turn_step <= 13'(shift_reduced) * 13'(grid_spacing(mode));
+        turn_modulus <= {size, 6'd0};
+      end else if (setup_count > 4'd1) begin
+        setup_count <= setup_count - 4'd1;
+        if (turn_product >= 18'(turn_modulus)) begin
+          turn_product <= turn_product - 18'(turn_modulus);
+        end
+        if (17'(turn_step) >= turn_modulus) begin
+          turn_step <= 13'(17'(turn_step) - turn_modulus);
+        end
+        turn_modulus <= turn_modulus >> 1;
+      end else if (setup_count == 4'd1) begin
+        setup_count <= '0;
+        turn_exponent <= (turn_product == 18'd0) ? 11'd0 : 11'(18'(size) - turn_product);
+      end else if (line_valid[8]) begin
+        twiddle_time_enable <= 1'b1;
+        twiddle_time_address <= turn_address;
+        quadrant_held <= turn_quadrant;
+        turn_exponent <= (next_exponent >= 12'(size)) ? 11'(next_exponent - 12'(size)) : 11'(next_exponent);
+      end
+    end
+  end
+
+  // The twiddle arrives with line[11] and is unfolded from the quarter wave
+  logic [15:0] stored_re;
+  logic [15:0] stored_im;
+  logic [15:0] twiddle_re;
+  logic [15:0] twiddle_im;
+
+  assign stored_re = twiddle_read_data[15:0];
+  assign stored_im = twiddle_read_data[31:16];
+
+  always_comb begin
+    case (quadrant_held)
+      2'd0: begin
+        twiddle_re = stored_re;
+        twiddle_im = stored_im;
+      end
+      2'd1: begin
+        twiddle_re = stored_im;
+        twiddle_im = -stored_re;
+      end
+      2'd2: begin
+        twiddle_re = -stored_re;
+        twiddle_im = -stored_im;
+      end
+      default: begin
+        twiddle_re = -stored_im;
+        twiddle_im = stored_re;
+      end
+    endcase
+  end
+
+  // The taps are real. The turn of the estimate takes slot cycle 4, which
+  // neither the taps nor channel_stats use.
+  logic [31:0] multiplier_pilot;
+  logic [31:0] value;
+  logic        turning;
+
+  assign turning = line_valid[11];
   assign estimator_multiplier_time_a_re = WORD_WIDTH'(signed'(multiplier_pilot[15:0])) <<< (WORD_WIDTH - 16);
   assign estimator_multiplier_time_a_im = WORD_WIDTH'(signed'(multiplier_pilot[31:16])) <<< (WORD_WIDTH - 16);
-  assign estimator_multiplier_time_b_im = '0;
-  assign estimator_multiplier_time_conjugate_b = 1'b0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       multiplier_pilot <= '0;
       estimator_multiplier_time_b_re <= '0;
+      estimator_multiplier_time_b_im <= '0;
+      estimator_multiplier_time_conjugate_b <= 1'b0;
     end else if (operating && !restart) begin
       multiplier_pilot <= operand_pilot;
       estimator_multiplier_time_b_re <= operand_tap;
+      estimator_multiplier_time_b_im <= '0;
+      estimator_multiplier_time_conjugate_b <= 1'b0;
+    end else if (turning && !restart) begin
+      multiplier_pilot <= value;
+      estimator_multiplier_time_b_re <= twiddle_re;
+      estimator_multiplier_time_b_im <= twiddle_im;
+      estimator_multiplier_time_conjugate_b <= 1'b1;
     end else begin
       multiplier_pilot <= '0;
       estimator_multiplier_time_b_re <= '0;
+      estimator_multiplier_time_b_im <= '0;
+      estimator_multiplier_time_conjugate_b <= 1'b0;
     end
   end
 
@@ -275,11 +405,10 @@ module time_wiener
     end
   end
 
-  // Narrowing and write; the empty grid carrier repeats its neighbour
+  // Narrowing; the empty grid carrier repeats its neighbour
   logic [15:0] narrow_re;
   logic [15:0] narrow_im;
   logic        empty;
-  logic [31:0] value;
 
   round_sat #(.IN_WIDTH(40), .SHIFT(WORD_WIDTH - 1), .OUT_WIDTH(16)) u_round_re (
     .in_value  (sum_re),
@@ -291,10 +420,42 @@ module time_wiener
     .out_value (narrow_im)
   );
 
-  logic [31:0] write_value;
-
   assign empty = has_empty && sum_grid == empty_grid;
   assign value = empty ? grid_estimate : {narrow_im, narrow_re};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stats_grid <= 1'b0;
+      grid_first <= 1'b0;
+      grid_estimate <= '0;
+      sweep_done <= 1'b0;
+    end else if (line_valid[11] && !restart) begin
+      stats_grid <= 1'b1;
+      grid_first <= sum_grid == 7'd0;
+      grid_estimate <= value;
+      sweep_done <= sum_grid == grid_last;
+    end else begin
+      stats_grid <= 1'b0;
+      grid_first <= 1'b0;
+      sweep_done <= 1'b0;
+    end
+  end
+
+  // The turned estimate arrives in line[14] and is written to the grid
+  logic [15:0] turned_re;
+  logic [15:0] turned_im;
+  logic [31:0] write_value;
+
+  round_sat #(.IN_WIDTH(WORD_WIDTH + 17), .SHIFT(WORD_WIDTH - 1), .OUT_WIDTH(16)) u_round_turned_re (
+    .in_value  (estimator_multiplier_p_re),
+    .out_value (turned_re)
+  );
+
+  round_sat #(.IN_WIDTH(WORD_WIDTH + 17), .SHIFT(WORD_WIDTH - 1), .OUT_WIDTH(16)) u_round_turned_im (
+    .in_value  (estimator_multiplier_p_im),
+    .out_value (turned_im)
+  );
+
   assign cs_time_write_data = {write_value, write_value};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,29 +465,25 @@ module time_wiener
       cs_time_write_address <= '0;
       write_value <= '0;
       cs_time_write_mask <= '0;
-      stats_grid <= 1'b0;
-      grid_first <= 1'b0;
-      grid_estimate <= '0;
-      sweep_done <= 1'b0;
-    end else if (line_valid[11] && !restart) begin
+    end else if (line_valid[14] && !restart) begin
       cs_time_write_enable <= 1'b1;
       cs_time_write_bank <= grid_bank_held;
       cs_time_write_address <= grid_base_held + 9'(sum_grid[6:1]);
-      write_value <= value;
+      write_value <= {turned_im, turned_re};
       cs_time_write_mask <= sum_grid[0] ? 2'b10 : 2'b01;
-      stats_grid <= 1'b1;
-      grid_first <= sum_grid == 7'd0;
-      grid_estimate <= value;
-      sweep_done <= sum_grid == grid_last;
     end else begin
       cs_time_write_enable <= 1'b0;
       cs_time_write_bank <= '0;
       cs_time_write_address <= '0;
       write_value <= '0;
       cs_time_write_mask <= '0;
-      stats_grid <= 1'b0;
-      grid_first <= 1'b0;
-      sweep_done <= 1'b0;
+    end
+  end
+
+  // The first turn must be set up before the first twiddle request
+  always_ff @(posedge clk) begin
+    if (line_valid[8]) begin
+      assert (setup_count == 4'd0) else $error("time_wiener: window turn not set up");
     end
   end
 

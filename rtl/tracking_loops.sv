@@ -11,6 +11,7 @@ module tracking_loops (
   input  logic [2:0]         mode,
   input  logic               restart,
 
+  input  logic               window_moved,
   input  logic               frequency_ready,
   input  logic signed [39:0] frequency_sum_re,
   input  logic signed [39:0] frequency_sum_im,
@@ -99,21 +100,23 @@ module tracking_loops (
   end
 
   // The first symbol after a restart has no previous symbol in the carrier
-  // store (slot_previous still equals slot_new), so its frequency-reference
-  // sum is vectored as zero and never added to the NCO frequency.
+  // store (slot_previous still equals slot_new), and after a window step the
+  // two unrotated symbols differ by the step's phase slope. In both cases the
+  // frequency-reference sum is vectored as zero and never added to the NCO
+  // frequency.
   logic frc_primed;
-  logic frc_first;
+  logic frc_skip;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frc_primed <= 1'b0;
-      frc_first <= 1'b0;
+      frc_skip <= 1'b0;
     end else if (restart) begin
       frc_primed <= 1'b0;
-      frc_first <= 1'b0;
+      frc_skip <= 1'b0;
     end else if (frequency_ready) begin
       frc_primed <= 1'b1;
-      frc_first <= !frc_primed;
+      frc_skip <= !frc_primed || window_moved;
     end
   end
 
@@ -147,7 +150,7 @@ module tracking_loops (
       request_delay <= 1'b0;
     end else begin
       cordic_loops_start <= frequency_request || doppler_request || delay_request;
-      request_frequency <= frequency_request && frc_primed;
+      request_frequency <= frequency_request && frc_primed && !window_moved;
       request_doppler <= doppler_request;
       request_delay <= delay_request;
     end
@@ -195,7 +198,7 @@ module tracking_loops (
       doppler_status <= '0;
       delay_status <= '0;
     end else begin
-      frequency_add <= (frc_result && frc_enable && !frc_first) || (doppler_result && frequency_enable);
+      frequency_add <= (frc_result && frc_enable && !frc_skip) || (doppler_result && frequency_enable);
       if (frc_result) begin
         frc_error <= cordic_angle_out;
       end

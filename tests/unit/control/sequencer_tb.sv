@@ -68,6 +68,10 @@ module sequencer_tb;
   logic       time_done = 1'b0;
   logic       readout_done = 1'b0;
   logic       history_clearing;
+  logic [11:0] timing_shift = 12'd0;
+  logic [11:0] shift_new;
+  logic [11:0] shift_out;
+  logic       window_moved;
 
   logic       run;
   logic       restart;
@@ -117,6 +121,7 @@ module sequencer_tb;
     .time_done              (time_done),
     .readout_done           (readout_done),
     .history_clearing       (history_clearing),
+    .timing_shift           (timing_shift),
     .run                    (run),
     .restart                (restart),
     .mode                   (mode),
@@ -129,6 +134,9 @@ module sequencer_tb;
     .slot_new               (slot_new),
     .slot_previous          (slot_previous),
     .slot_out               (slot_out),
+    .shift_new              (shift_new),
+    .shift_out              (shift_out),
+    .window_moved           (window_moved),
     .output_enable          (output_enable),
     .frame_first            (frame_first),
     .doppler_class          (doppler_class),
@@ -208,6 +216,8 @@ module sequencer_tb;
   int  rate_error_count = 0;
   logic [1:0] class_at_start = 2'd0;
   int  fft_symbol = -1;
+  int  shift_steps = 0;
+  int  shift_of [0:63];
 
   // Enables seen in the previous cycle
   logic fft_enable_before = 1'b0;
@@ -274,11 +284,18 @@ module sequencer_tb;
     if (symbol_end && run && acquired) begin
       pending_symbol_end <= cycle;
     end
+
+    // The window shift steps at every other symbol end, back and forth
+    if (symbol_end) begin
+      shift_steps <= shift_steps + 1;
+      timing_shift <= 12'((shift_steps / 2) % 5 * 3 - 6);
+    end
     if (fft_start) begin
       symbol_index = symbol_index + 1;
       start_count++;
       m = symbol_index;
       symbol_end_cycle[m % 64] = pending_symbol_end;
+      shift_of[m % 64] = int'(signed'(timing_shift));
       check(cycle == pending_symbol_end + 2, "fft_start two cycles after symbol_end");
       check(int'(slot_new) == m % (p + 1), $sformatf("slot_new %0d for symbol %0d", slot_new, m));
       check(int'(slot_out) == (m + 1) % (p + 1), $sformatf("slot_out %0d for symbol %0d", slot_out, m));
@@ -300,7 +317,15 @@ module sequencer_tb;
       end
       time_expected = filled_symbols >= 4 * p;
     end
+    if (pilot_start) begin
+      m = symbol_index;
+      check(int'(signed'(shift_new)) == shift_of[m % 64], $sformatf("shift_new %0d for symbol %0d", signed'(shift_new), m));
+      check(window_moved == (m > 0 && shift_of[m % 64] != shift_of[(m + 63) % 64]),
+            $sformatf("window_moved %b for symbol %0d", window_moved, m));
+    end
     if (time_start) begin
+      check(int'(signed'(shift_out)) == shift_of[(symbol_index - p) % 64],
+            $sformatf("shift_out %0d for symbol %0d", signed'(shift_out), symbol_index - p));
       check(time_expected, $sformatf("time phase only once the history is full (symbol %0d)", symbol_index));
       expected_release = symbol_end_cycle[symbol_index % 64] + latency(int'(mode)) - FRONTEND_DELAY - READOUT_DELAY;
     end

@@ -34,7 +34,7 @@ def ratios(mode, channel, seed, first):
     for s in range(symbols):
         start = int(round(sig.symbol_start[s])) + mode.guard - mode.guard // 4
         re, im = fft.fft_symbol(mode, sig.i[start:start + mode.fft_size],
-                                sig.q[start:start + mode.fft_size], 0)
+                                sig.q[start:start + mode.fft_size])
         cells = list(zip((int(v) for v in re), (int(v) for v in im)))
         coherent, energy, _ = estimator.frame_metric(cells, image)
         out.append((sig.symbol_in_frame[s] == 0, coherent / max(energy, 1)))

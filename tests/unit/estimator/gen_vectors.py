@@ -6,7 +6,8 @@ Usage: gen_vectors.py OUT_DIR
 For every mode, a DRM signal through a multipath channel with clock and
 frequency offsets is transformed by the FFT model, and the carriers of each
 symbol are the stimulus of phases 2 and 3. The stream starts three symbols
-before a frame start, so the frame search runs first.
+before a frame start, so the frame search runs first. Each symbol is given a
+window shift D that changes every other symbol and sweeps the whole range.
 """
 
 import os
@@ -29,6 +30,13 @@ LOOP_CONTROL = 0x7
 LOOP_GAINS = 12 | (16 << 8) | (2 << 16)
 NCO_INITIAL = 0x00012345
 SLOT_CARRIERS = 256
+SHIFT_STRIDE = 97
+
+
+def timing_shift(mode, m):
+    """D of symbol m, in -N/2 to N/2 - 1."""
+    size = mode.fft_size
+    return (m // 2) * SHIFT_STRIDE % size - size // 2
 
 
 def carriers(mode, symbols):
@@ -38,7 +46,7 @@ def carriers(mode, symbols):
     for s in range(symbols):
         start = int(round(sig.symbol_start[s])) + mode.guard - mode.guard // 4
         re, im = fft.fft_symbol(mode, sig.i[start:start + mode.fft_size],
-                                sig.q[start:start + mode.fft_size], 0)
+                                sig.q[start:start + mode.fft_size])
         out.append(list(zip((int(v) for v in re), (int(v) for v in im))))
     return out
 
@@ -69,7 +77,9 @@ def write_mode(directory, mode):
     for m in range(symbols):
         doppler_class = m % 4
         classes.append(doppler_class)
-        locked, l, estimates, update = model.pilot_phase(cells[m], previous)
+        shift = timing_shift(mode, m)
+        moved = m > 0 and shift != timing_shift(mode, m - 1)
+        locked, l, estimates, update = model.pilot_phase(cells[m], previous, shift, moved)
         slot = (m // period) % 4
         for g, value in estimates:
             expected.append(f"H {2 * g + (slot >> 1):02x} {1 << (slot & 1)} {pack(value):08x}")
@@ -77,7 +87,7 @@ def write_mode(directory, mode):
         expected.append(f"L {update[0]:08x} 0")
         filled = filled + 1 if locked else 0
         if filled >= 4 * period:
-            grid, update = model.time_phase(doppler_class)
+            grid, update = model.time_phase(doppler_class, timing_shift(mode, m - period))
             for g, value in enumerate(grid):
                 _, word, element = carrier_map.grid_location(mode, g)
                 expected.append(f"G {word:03x} {1 << element} {pack(value):08x}")
@@ -111,7 +121,7 @@ def write_mode(directory, mode):
     with open(os.path.join(directory, "expected.txt"), "w") as out:
         out.write("\n".join(expected) + "\n")
     with open(os.path.join(directory, "twiddle.hex"), "w") as out:
-        words = [0] * 320 + image
+        words = fft.twiddle_image(mode) + image
         out.write("\n".join(f"{w:08x}" for w in words) + "\n")
     with open(os.path.join(directory, "taps.hex"), "w") as out:
         words = taps + [0] * (512 - len(taps))
@@ -123,7 +133,7 @@ def write_mode(directory, mode):
     with open(os.path.join(directory, "control.hex"), "w") as out:
         lines = [f"{mode.code:x}", f"{symbols:x}", f"{THRESHOLD[mode.name]:x}", f"{LOOP_CONTROL:x}",
                  f"{LOOP_GAINS:x}", f"{NCO_INITIAL:x}"]
-        lines += [f"{c:x}" for c in classes]
+        lines += [f"{c | ((timing_shift(mode, m) & 0xFFF) << 16):x}" for m, c in enumerate(classes)]
         out.write("\n".join(lines) + "\n")
 
 

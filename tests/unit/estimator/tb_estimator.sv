@@ -22,6 +22,9 @@ module tb_estimator;
   logic [2:0] slot_new = '0;
   logic [2:0] slot_previous = '0;
   logic [1:0] doppler_class = '0;
+  logic [11:0] shift_new = '0;
+  logic [11:0] shift_out = '0;
+  logic        window_moved = 1'b0;
 
   logic        register_request = 1'b0;
   logic        register_write = 1'b0;
@@ -79,6 +82,8 @@ module tb_estimator;
   logic [8:0]  twiddle_frame_address;
   logic        twiddle_pilot_enable;
   logic [8:0]  twiddle_pilot_address;
+  logic        twiddle_time_enable;
+  logic [8:0]  twiddle_time_address;
   logic [31:0] twiddle_read_data;
   logic        taps_time_enable;
   logic [8:0]  taps_time_address;
@@ -127,7 +132,8 @@ module tb_estimator;
   );
 
   pilot_estimator #(.WORD_WIDTH(W)) u_pilot_estimator (
-    .clk, .rst_n, .mode, .restart, .frame_done, .frame_locked, .symbol_in_frame, .symbol_row,
+    .clk, .rst_n, .mode, .restart, .pilot_start, .timing_shift (shift_new),
+    .frame_done, .frame_locked, .symbol_in_frame, .symbol_row,
     .slot_new, .slot_previous,
     .cs_pilot_read_enable, .cs_pilot_bank, .cs_pilot_address, .cs_read_data,
     .twiddle_pilot_enable, .twiddle_pilot_address, .twiddle_read_data,
@@ -148,9 +154,10 @@ module tb_estimator;
 
   time_wiener #(.WORD_WIDTH(W)) u_time_wiener (
     .clk, .rst_n, .mode, .restart, .time_start, .doppler_class, .symbol_row,
-    .history_window, .history_phase,
+    .history_window, .history_phase, .timing_shift (shift_out),
     .pilot_time_enable, .pilot_time_address, .pilot_read_data,
     .taps_time_enable, .taps_time_address, .taps_read_data,
+    .twiddle_time_enable, .twiddle_time_address, .twiddle_read_data,
     .estimator_multiplier_time_a_re (time_a_re),
     .estimator_multiplier_time_a_im (time_a_im),
     .estimator_multiplier_time_b_re (time_b_re),
@@ -180,7 +187,7 @@ module tb_estimator;
 
   tracking_loops u_tracking_loops (
     .clk, .rst_n, .mode, .restart,
-    .frequency_ready, .frequency_sum_re, .frequency_sum_im,
+    .window_moved, .frequency_ready, .frequency_sum_re, .frequency_sum_im,
     .stats_ready, .doppler_sum_re, .doppler_sum_im, .delay_sum_re, .delay_sum_im,
     .cordic_loops_start, .cordic_loops_vectoring, .cordic_loops_x, .cordic_loops_y, .cordic_loops_angle,
     .cordic_done, .cordic_magnitude, .cordic_angle_out, .cordic_shift_out,
@@ -242,7 +249,7 @@ module tb_estimator;
       if (cs_time_write_mask[0]) store[cs_time_write_bank][cs_time_write_address][31:0] <= cs_time_write_data[31:0];
       if (cs_time_write_mask[1]) store[cs_time_write_bank][cs_time_write_address][63:32] <= cs_time_write_data[63:32];
     end
-    twiddle_line[0] <= twiddle[twiddle_frame_address | twiddle_pilot_address];
+    twiddle_line[0] <= twiddle[twiddle_frame_address | twiddle_pilot_address | twiddle_time_address];
     twiddle_line[1] <= twiddle_line[0];
     taps_line[0] <= taps[taps_time_address];
     taps_line[1] <= taps_line[0];
@@ -263,7 +270,9 @@ module tb_estimator;
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(cs_frame_read_enable && cs_pilot_read_enable)) else $error("carrier store read collision");
-      assert (!(twiddle_frame_enable && twiddle_pilot_enable)) else $error("twiddle read collision");
+      assert ($onehot0({twiddle_frame_enable, twiddle_pilot_enable, twiddle_time_enable}))
+        else $error("twiddle read collision");
+      assert (twiddle_time_enable || twiddle_time_address == '0) else $error("idle twiddle bus not zero");
       assert (!(pilot_pilot_enable && pilot_time_enable)) else $error("pilot history collision");
       assert ($onehot0({|{frame_a_re, frame_a_im, frame_b_re, frame_b_im, frame_conjugate},
                         |{pilot_a_re, pilot_a_im, pilot_b_re, pilot_b_im, pilot_conjugate},
@@ -354,6 +363,11 @@ module tb_estimator;
       slot_new = 3'(m % (int'(pilot_period(mode)) + 1));
       slot_previous = 3'((m + int'(pilot_period(mode))) % (int'(pilot_period(mode)) + 1));
       doppler_class = control[6 + m][1:0];
+      window_moved = m > 0 && control[6 + m][27:16] != shift_new;
+      shift_new = control[6 + m][27:16];
+      if (m >= int'(pilot_period(mode))) begin
+        shift_out = control[6 + m - int'(pilot_period(mode))][27:16];
+      end
       for (int c = 0; c < int'(carrier_count(mode)); c++) begin
         if (c % 2 == 0) begin
           store[slot_bank(mode, slot_new)][slot_base(mode, slot_new) + 9'(c / 2)][31:0] = cells[m * SLOT_CARRIERS + c];

@@ -19,7 +19,6 @@ module tb_fft #(
   logic        fft_start = 1'b0;
   logic        fft_done;
   logic [2:0]  slot_new = '0;
-  logic [11:0] timing_shift = '0;
   logic        window_request;
   logic [9:0]  window_pair;
   logic        window_valid;
@@ -49,7 +48,6 @@ module tb_fft #(
     .fft_start            (fft_start),
     .fft_done             (fft_done),
     .slot_new             (slot_new),
-    .timing_shift         (timing_shift),
     .window_request       (window_request),
     .window_pair          (window_pair),
     .window_valid         (window_valid),
@@ -277,7 +275,6 @@ module tb_fft #(
     int          cases;
     int          case_index;
     int          run_mode;
-    int          run_shift;
     int          run_slot;
     int          cycles;
     int          carriers;
@@ -300,9 +297,8 @@ module tb_fft #(
     rst_n = 1'b1;
 
     case_index = 0;
-    while ($fscanf(cases, "%d %d %d", run_mode, run_shift, run_slot) == 3) begin
+    while ($fscanf(cases, "%d %d", run_mode, run_slot) == 2) begin
       mode = 3'(run_mode);
-      timing_shift = 12'(run_shift);
       slot_new = 3'(run_slot);
       $readmemh($sformatf("%s/twiddle_%0d.hex", directory, run_mode), twiddle_image);
       $readmemh($sformatf("%s/window_%0d.hex", directory, case_index), window);
@@ -389,7 +385,7 @@ module tb_fft #(
         end
       end
 
-      $display("case %0d: mode %0d slot %0d D %0d, %0d cycles, %0d errors so far", case_index, run_mode, run_slot, run_shift, cycles, errors);
+      $display("case %0d: mode %0d slot %0d, %0d cycles, %0d errors so far", case_index, run_mode, run_slot, cycles, errors);
       case_index++;
     end
     $fclose(cases);

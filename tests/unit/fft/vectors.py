@@ -56,19 +56,17 @@ def main():
             gaussian_window(rng, mode.fft_size, 4000.0),
             gaussian_window(rng, mode.fft_size, 16000.0),
         ]
-        shifts = [int(rng.integers(0, mode.fft_size)), int(rng.integers(-2048, 2048)),
-                  int(rng.integers(-2048, 2048))]
-        for (real, imag), shift in zip(windows, shifts):
+        for real, imag in windows:
             slot = int(rng.integers(0, mode.pilot_period + 1))
             index = len(cases)
             write_hex(os.path.join(args.out, f"window_{index}.hex"), words(real, imag))
-            out_real, out_imag = fft.fft_symbol(mode, real, imag, shift, args.word_width)
+            out_real, out_imag = fft.fft_symbol(mode, real, imag, args.word_width)
             write_hex(os.path.join(args.out, f"expect_{index}.hex"), words(out_real, out_imag))
-            cases.append((mode.code, shift & 0xFFF, slot))
+            cases.append((mode.code, slot))
 
     with open(os.path.join(args.out, "cases.txt"), "w") as out:
-        for mode_code, shift, slot in cases:
-            out.write(f"{mode_code} {shift} {slot}\n")
+        for mode_code, slot in cases:
+            out.write(f"{mode_code} {slot}\n")
 
 
 if __name__ == "__main__":
