@@ -99,7 +99,8 @@ Findings
        pilots taken on two timings.
      - serious
      - Each carrier is rotated by W_N^(kD) at extraction, D being the window
-       shift since restart, and the timing loop allows for D.
+       shift since restart, and the timing loop allows for D. Replaced by the
+       fix of DR-16.
      - ``mode_c`` run, whose signal has a sample-clock offset that forces
        window steps, bit-exact
    * - DR-9
@@ -156,3 +157,21 @@ Findings
      - frame_sync in the estimator finds it from the time-reference cells.
      - Every top-level run checks car_frame_start on every carrier against
        the model, and ``mode_a`` sends a frame start
+   * - DR-16
+     - The fix of DR-8 refers every stored carrier, pilot and grid estimate to
+       the window of the restart, so each carrier carries an extra delay of D
+       samples. After a long run with a sample-clock offset D passes the half
+       width of the frequency filter's delay profile (mode A at 20 ppm:
+       D = 288 after five minutes, against 12 to 256), and carriers between
+       grid carriers are interpolated wrongly, some with inverted sign. Short
+       test vectors with a few window steps pass.
+     - serious
+     - Carriers are stored unrotated. The pilot estimator turns each pilot by
+       W_N^(kD) of its symbol into the common reference, the time filter
+       turns each grid estimate back by conj(W_N^(kD)) of s before the grid
+       write, and the frequency-reference loop skips a symbol after a window
+       step. The frequency filter and the equalizer then see a delay near
+       zero whatever D is. No phase length changes.
+     - ``make estimator-drift``, which failed before the fix at -19.6 dB and
+       passes after it at 16.6 dB, ``make estimator-test`` with a D per
+       symbol, and the ``mode_c`` and ``workload_c`` runs, bit-exact

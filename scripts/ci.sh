@@ -29,6 +29,7 @@ for area in frontend fft estimator equalizer control; do
   step "$area unit test" make "$area-test"
 done
 step "fft unit test at word widths 16 and 20" make fft-test-widths
+step "estimator window drift" make estimator-drift
 
 # Sign-off groups on the sources
 step "lock, design, bench and mutants" make bench

@@ -19,7 +19,7 @@ restart            1     sequencer        every unit            pulse: clear all
 mode               3     sequencer        every unit            mode 0 to 4, takes a new value only one
                                                                 cycle before a restart pulse
 symbol_end         1     input_ring       sequencer             pulse: last sample of a symbol is in the ring
-timing_shift       12    input_ring       fft_control           D, window shift since restart, modulo N in
+timing_shift       12    input_ring       sequencer             D, window shift since restart, modulo N in
                                                                 -N/2 to N/2 - 1, held from symbol_end to the
                                                                 next symbol_end
 acquired           1     gi_correlator    sequencer, reg_file   symbol timing found since restart
@@ -67,6 +67,10 @@ slot_new           3     sequencer        fft_control,          slot of symbol m
                                           pilot_estimator
 slot_previous      3     sequencer        pilot_estimator       slot of symbol m - 1
 slot_out           3     sequencer        equalizer             slot of symbol s = m - P
+shift_new          12    sequencer        pilot_estimator       D of symbol m, held through phases 2 and 3
+shift_out          12    sequencer        time_wiener           D of symbol s, held through phases 2 and 3
+window_moved       1     sequencer        tracking_loops        D of m differs from D of m - 1, held
+                                                                through phases 2 and 3
 frame_locked       1     frame_sync       sequencer,            frame position known
                                           pilot_estimator,
                                           reg_file
@@ -99,7 +103,7 @@ frequency_sum_re, _im               pilot_estimator  tracking_loops   from frequ
                                                                       step clears it (frame_done)
 doppler_sum_re, _im,                channel_stats    tracking_loops   from stats_ready until the next
 delay_sum_re, _im                                                     time_start clears them
-timing_shift                        input_ring       fft_control      from symbol_end to the next symbol_end
+timing_shift                        input_ring       sequencer        from symbol_end to the next symbol_end
 nco_frequency                       tracking_loops   sample_frontend  from loop_update to the next loop_update
 =================================== ================ ================ ==========================================
 

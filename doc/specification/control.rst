@@ -130,6 +130,14 @@ filled again. ``frame_first`` is high during the readout of s when
 ``symbol_in_frame`` was 0 at the ``pilot_done`` of s. The sequencer keeps that
 bit for each slot.
 
+Beside it, the sequencer keeps the window shift D of each slot, taken from
+``timing_shift`` in the cycle of ``fft_start``, since the carriers are stored
+unrotated and the estimator needs the D of the symbol that each slot holds.
+From registers, it gives ``shift_new`` (D of m) to ``pilot_estimator``,
+``shift_out`` (D of s) to ``time_wiener`` and ``window_moved`` (D of m
+differs from D of m - 1) to ``tracking_loops``. All three are cleared at a
+restart, so the first symbol after a restart never shows a move.
+
 Overrun
 """""""
 
@@ -195,11 +203,14 @@ other register, and an access that was not acknowledged before a core reset
 must be made exactly once after it. At commit 66a0ab5 the run met both
 outcomes of each (55 of 64 writes cut by a reg reset taken, 38 of 64 accesses
 acknowledged before a core reset) and passed its 1,535 checks, and the
-sequencer test passed its 841,485.
+sequencer test passed its 841,485. At commit 5e225ce the two passed 1,535 and
+841,600 checks.
 
 The sequencer test gives the phases a scripted timing in modes B and D and
 checks the release count of every readout, the fill, the slots, frame_first,
-the class commit, an overrun, a rate error, a flush in mid-readout, a restart
+the window shift of each slot (``shift_new`` and ``window_moved`` at every
+``pilot_start``, ``shift_out`` at every ``time_start``, with a shift that
+steps at every other symbol end), the class commit, an overrun, a rate error, a flush in mid-readout, a restart
 in a new mode, a restart request and the clock gate enables. The sequencer's
 own assertions are active in it.
 

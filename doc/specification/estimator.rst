@@ -5,7 +5,8 @@ The estimator turns the reference cells of each symbol into channel
 estimates, and the tracking loops turn those estimates into corrections for
 the NCO and the FFT window. In phase 2 ``frame_sync`` finds or counts the
 frame position and ``pilot_estimator`` divides each gain pilot of symbol m by
-its known value and stores the result in the pilot history. In phase 3
+its known value, turns it into the common reference of the restart and stores
+the result in the pilot history. In phase 3
 ``time_wiener`` filters the four stored pilots of every grid carrier into an
 estimate for symbol s = m - P, ``channel_stats`` sums the statistics that
 firmware uses to choose the tap classes, and ``tracking_loops`` updates the
@@ -42,6 +43,27 @@ quadratic by first and second differences, so it needs no multiplier. A pilot
 that falls on a frequency or time reference takes that cell's phase, which the
 override list gives. A pilot on one of the four boosted carriers has power 4
 instead of 2.
+
+Common reference
+^^^^^^^^^^^^^^^^
+
+The FFT stores every carrier as its window gave it. Each step of the timing
+loop moves the window by one sample, which turns carrier k by W_N^k, so
+pilots of symbols cut at different places can't be filtered in time
+together. D (``timing_shift``) is the sum of the window steps since the
+restart, kept in -N/2 to N/2 - 1, and the sequencer keeps the D of each slot.
+We turn each pilot of symbol m by W_N^(k D_m) into the common reference of the
+restart, where its phase changes only with the channel and the drift of the
+sample clock. The time filter works in that reference, and its estimate for s
+is turned back by conj(W_N^(k D_s)) before it is written to the grid.
+
+The frequency filter and the equalizer therefore see the carriers and the
+grid estimates of s in the window of s, with a delay near zero however large
+D has grown. This matters because the frequency filter's taps assume a delay
+profile of half width 12 to 256 samples around the window origin. In the
+common reference every carrier carries an extra delay of D samples, and a
+long run with a sample-clock offset takes D far past that (mode A at 20 ppm
+reaches D = 288 after five minutes).
 
 Phase 2: frame and pilots
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -114,14 +136,31 @@ Pilot sweep
 
 When the frame is locked, ``pilot_estimator`` visits every pilot position of
 symbol l, one every 17 cycles (the CORDIC's rate). It rotates the amplitude
-word by -phase with the CORDIC, which gives R' = e^(-j phase) / A (A is sqrt 2
-for a normal pilot and 2 for a boosted one), multiplies the received cell by
-R' and narrows:
+word by -(phase + theta) with the CORDIC, which gives
+R' = e^(-j phase) W_N^(k D) / A (A is sqrt 2 for a normal pilot and 2 for a
+boosted one), multiplies the received cell by R' and narrows:
 
     H = round_sat(Y R', 15 + W - 16, 16)
 
 H is written into the pilot history. Before lock the sweep runs in the same
-cycles and writes nothing.
+cycles and writes nothing. The phase is in units of 2^-10 turn and enters the
+angle as phase 2^6. The window's turn theta is
+
+    theta = round(2^16 ((k D) mod N) / N) mod 2^16,
+
+rounded half up, with k = kmin + c the pilot's carrier and D that of symbol m
+(``window_phase`` in ``model/estimator.py``). No divider is needed per pilot.
+During the frame step a 16-step restoring division gives
+(q, r) = divmod((D mod N) 2^16, N). For each pilot, a Horner run over the 11
+bits of k mod N, most significant first, keeps a quotient Q and a remainder R
+below N:
+
+    Q = 2 Q + b q,  R = 2 R + b r,  then R - N or R - 2N with Q + 1 or Q + 2
+
+and theta is Q, plus 1 when 2 R >= N. A run starts in the cycle after the
+slot's position is set and ends 11 cycles later, inside the 17-cycle slot.
+The first position of a symbol, k = k0 + x (l mod P), is below 64, so its run
+takes 6 steps, from cycle 3 to the first slot at cycle 11.
 
 Pilot history slots are counted from the restart. Symbol t (t = 0 for the
 first pilot phase after a restart) writes its pilots into slot
@@ -155,6 +194,13 @@ The first symbol after a restart has no previous symbol in the carrier store
 place of F and leaves the NCO frequency as it is. Without this, mode D would
 read the sum over its negated carriers, which is then -\|Y\|^2, as half a turn.
 
+The carriers are stored unrotated, so when the window moved between m - 1 and
+m, F carries the step's turn 2 pi k / N on each reference carrier besides the
+frequency error. ``tracking_loops`` treats that symbol the same way, vectoring
+zero and leaving the NCO frequency, when the sequencer's ``window_moved``
+(D of m differs from D of m - 1) is high. The loop therefore skips one symbol
+for each window step.
+
 Phase 3: time filter, statistics and loops
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -171,12 +217,31 @@ position d, and the products are summed in 40 bits:
 
     H_s(g) = round_sat(w0 P_3 + w1 P_2 + w2 P_1 + w3 P_0, 15 + W - 16, 16)
 
-H_s(g) goes into element g mod 2 of grid word grid_base + g / 2 in bank
+H_s(g) is in the common reference, and ``channel_stats`` takes it as it is.
+Before the grid write it is turned back into the window of s with D_s, the D
+of s (``shift_out`` from the sequencer), and k_g = kmin + x g:
+
+    G_s(g) = round_sat(H_s(g) conj(W_N^(k_g D_s)), 15 + W - 16, 16)
+
+G_s(g) goes into element g mod 2 of grid word grid_base + g / 2 in bank
 grid_bank (``carrier_map_pkg``).
 
+The exponent (k_g D_s) mod N starts at (kmin D_s) mod N and steps by
+(x D_s) mod N from carrier to carrier. ``time_wiener`` forms both in the nine
+cycles after ``time_start``, from the products lowest (D_s mod N) and
+x (D_s mod N) and seven conditional subtractions of N 2^6 down to N, while
+the first carrier's pilots are read. It reads the twiddle from the quarter wave
+in words 0 to N/4 of the twiddle memory (``twiddle_time_*``) and unfolds it by
+quadrant as ``fft_datapath`` does (FFT, Twiddles and exponents). Counted from
+the first cycle of a carrier's slot, in which its pilot reads are formed, the
+twiddle is requested at cycle 10, H_s(g) and the unfolded twiddle enter the multiplier at
+cycle 13 with ``conjugate_b`` set, and the write of G_s(g) follows at cycle 16,
+three cycles after ``stats_grid``. The last write comes long before the loop
+update ends the phase, so the phase length is unchanged.
+
 ``channel_stats`` uses the multiplier in three of the four cycles of each
-carrier slot that the time filter leaves free. It sums, over the grid
-carriers,
+carrier slot that the time filter leaves free, and the turn of the estimate
+takes the fourth. It sums, over the grid carriers,
 
 * the power, sum \|H_s(g)\|^2,
 * the Doppler correlation, sum P_0(g) conj(P_1(g)) over the newest two pilots,
@@ -201,9 +266,9 @@ cycles after it (delay sum).
 are DOPPLER_STAT and DELAY_STAT, and their angles drive the pilot frequency
 loop (the phase advance over P symbols) and the timing loop (the phase slope
 across one grid spacing, which a delay of one sample turns by -2^16 x / N).
-Because every carrier is rotated at extraction by the window shift D since the
-restart, the slope gives the timing drift since the restart, and the loop
-subtracts the shift it has already ordered.
+Because the estimates that ``channel_stats`` takes are in the common reference
+of the restart, the slope gives the timing drift since the restart, and the
+loop subtracts the shift it has already ordered.
 
 Loop update
 ^^^^^^^^^^^
@@ -260,7 +325,7 @@ E    14   54    445          490
 ==== ==== ===== ============ ============
 
 The counts are those that the unit test (``make estimator-test``) printed
-at commit 66a0ab5, and the test also checks that every symbol of a run takes
+at commits 66a0ab5 and 5e225ce, and the test also checks that every symbol of a run takes
 the same count.
 
 Registers
@@ -314,6 +379,7 @@ Memory layouts
 
 Twiddle words 320 to 511 hold the pilot tables of the active mode
 (``pilot_table_image`` in ``model/estimator.py``). Offsets are from word 320.
+``time_wiener`` also reads the FFT's quarter wave in words 0 to N/4.
 
 ========== ======================= ==========================================
 offset     bits                    contents
@@ -361,7 +427,7 @@ Connections
 The units reach the shared resources through OR buses at the top level, each
 client driving zeros while idle: ``cs_frame_*`` and ``cs_pilot_*`` (reads),
 ``cs_time_write_*``, ``twiddle_frame_*``, ``twiddle_pilot_*``,
-``taps_time_*``, ``pilot_pilot_*`` (writes) and ``pilot_time_*`` (reads) on
+``twiddle_time_*``, ``taps_time_*``, ``pilot_pilot_*`` (writes) and ``pilot_time_*`` (reads) on
 u_pilot, ``estimator_multiplier_<client>_*`` for the clients frame, pilot,
 time and stats, and ``cordic_pilot_*`` and ``cordic_loops_*`` on the CORDIC
 (start, vectoring, x, y, angle). The units never overlap on a bus, and the
@@ -403,13 +469,48 @@ memories with the wrappers' timing and a stand-in for the sequencer, in the
 simulator, for every mode. ``tests/unit/estimator/gen_vectors.py`` makes a DRM
 signal through a channel with multipath, frequency offset and, in modes A and
 C, a 200 ppm clock offset, transforms it with the FFT model, and runs the
-estimator model on the carriers. The stream starts three symbols before a
-frame start and runs until five symbols have been filtered. The testbench
+estimator model on the carriers. Each symbol is given its own D, which
+changes every other symbol in steps of 97 and sweeps the whole range, so the
+pilot and grid turns and the skipped frequency-reference updates are all
+exercised. The stream starts three symbols before a frame start and runs
+until five symbols have been filtered. The testbench
 traces every pilot-history write, grid write, loop update, frame state and,
 at the end, every register, and ``check_trace.py`` compares the trace with
 the model's line by line. The test then flips bit 0 of every pilot-history
-read in mode A and must report a difference. At commit 66a0ab5 every mode
-matched the model and the flipped bit was reported in mode A.
+read in mode A and must report a difference. At commit 5e225ce every mode
+matched the model and the flipped bit was reported in mode A. The bench also
+asserts that at most one of the three estimator clients reads the twiddle
+memory in a cycle and that an idle ``twiddle_time_*`` bus is zero.
+
+The two timing assumptions of the window turn are checked by assertions:
+``pilot_estimator`` reports a turn that is not ready at its slot, and
+``time_wiener`` a first twiddle request before its set-up is over. Each was
+seen to stop the unit test once, on a copy in the build folder whose first
+Horner run took 8 steps and on a copy whose set-up took 11 cycles.
+
+Window drift test
+^^^^^^^^^^^^^^^^^
+
+``make estimator-drift`` (``tests/unit/estimator/window_drift.py``) runs the
+whole model for 160 output symbols of mode E on the flat channel with the
+sample clock 500 ppm slow and the timing loop on. The window steps back about
+once in four symbols, so D runs from -30 to -39 over the last 40 symbols, far
+past the 12-sample half width of delay class 0. Doppler class 3 is used
+because the drift since the restart turns the edge pilots by about 0.06
+cycles per symbol. The test measures the MER of the equalized data cells
+against the cells sent, over the first and the last 40 symbols, and fails
+when the late figure is below 12 dB or a frame index is wrong.
+
+============== ======= ================================ ========= ========
+run            commit  model                            first 40  last 40
+============== ======= ================================ ========= ========
+window-drift-1 e2d9e4c carriers rotated at extraction   16.6 dB   -19.6 dB
+window-drift-2 c72a81c carriers unrotated, pilots and   17.0 dB   16.6 dB
+                       grid estimates turned
+============== ======= ================================ ========= ========
+
+Run window-drift-1 failed, and run window-drift-2 passed with 4.6 dB of
+margin. A run takes about 35 s.
 
 Not covered by the test: a restart or reset in the middle of a phase, the
 history clear seen through the real clock gate, a lost lock after

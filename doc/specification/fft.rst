@@ -4,7 +4,7 @@ FFT and carrier store
 Phase 1 turns the window of symbol m into its C used carriers in slot
 slot_new of the carrier store. ``fft_control`` copies the window from the
 input ring into the FFT workspace, runs the radix-2 passes and the odd-radix
-sweeps there, and extracts and rotates the used carriers into the slot.
+sweeps there, and extracts the used carriers into the slot.
 ``fft_datapath`` holds the unit's multiplier (a ``cmul``) and does all the
 arithmetic. ``carrier_store`` merges the requests of its six clients onto the
 three banks and returns read data. The sequence is fixed for each mode, so
@@ -64,7 +64,9 @@ with a shift of W - 16 plus the pass shift:
   and the twiddle;
 * sweep step: round_sat(y 2^s + p, W - 16 + s), with y the widened partial sum
   (0 on the first digit);
-* extraction: round_sat(p, W - 16).
+* extraction: round_sat(p, W - 16), with p the rounded product of the bin
+  and W^0 (32767 + 0j). A carrier up to 16,384 in magnitude keeps its value,
+  and a larger one can lose one LSB.
 
 The model (``model/fft.py``, ``fft_passes`` and ``fft_symbol``) does exactly
 this and is the reference for every figure here.
@@ -191,7 +193,7 @@ product always fits in W + 1 bits.
 
 An exponent is formed as f x m x c mod N: f = N2 and c = (w mod 2^s)
 2^(a-1-s) for a butterfly, f = e, m = r^(b-j) and c = q + N1 D_j for a sweep
-step, and f = m = 1 with c the rotation exponent for extraction. The product
+step, and f = 1 with c = 0 for extraction. The product
 is below 10 N, and four stages subtract 8N, 4N, 2N and N where they fit.
 
 Copy and extraction
@@ -199,13 +201,15 @@ Copy and extraction
 
 The copy requests pair p (samples 2p and 2p + 1 of the window) in every
 other cycle and writes each sample with its own write mask into its word of
-the workspace. Meanwhile D = timing_shift is reduced modulo N and the rotation
-exponent of the first extraction operation is formed by repeated subtraction.
+the workspace.
 
 Extraction reads the words of bins kmin mod N to kmax in order (lowest + 1
 words, as bins 2i and 2i + 1 share a word) and multiplies both elements of
-each word in consecutive cycles, with the exponent (k D) mod N stepping by D
-mod N. When lowest is even, each pair of results fills a slot word. When it
+each word by W^0 in consecutive cycles. The carriers are stored as the window
+gave them. The window shift D since the restart is not applied here, because
+the estimator turns only the pilots into the common reference of the restart
+and the grid estimates back out of it (Estimator, Pilot sweep and Phase 3).
+When lowest is even, each pair of results fills a slot word. When it
 is odd (modes B and C), a slot word takes element 1 of one bin word and
 element 0 of the next, and is written two cycles later. The last slot word
 is written with mask 01, so its element 1 is never touched.
@@ -232,7 +236,7 @@ E    432    896      3,912    214        25     5,479
 ==== ====== ======== ======== ========== ====== ========
 
 The unit test (``make fft-test``, lines ``FIGURE fft_cycles``) measured the
-same totals at commit 66a0ab5. Mode A has the longest phase 1, and the
+same totals at commits 66a0ab5 and 5e225ce. Mode A has the longest phase 1, and the
 latency check gives its whole symbol time against the 20,000-cycle limit
 (Measured latency).
 
@@ -253,23 +257,23 @@ pilots keep headroom.
 Accuracy
 ^^^^^^^^
 
-Against numpy's DFT times the scale and the rotation, over four DRM windows
-and four noise windows at 4,000 rms per mode, with random D. The table is the
-output of ``python3 fft.py`` in ``model/`` (the first step of ``make
-fft-model``) at commit 66a0ab5, at the block's width of 16:
+Against numpy's DFT times the scale, over four DRM windows and four noise
+windows at 4,000 rms per mode. The table is the output of ``python3 fft.py``
+in ``model/`` (the first step of ``make fft-model``) at commit 5e225ce, at
+the block's width of 16:
 
 ==== ============ ================= ================== =========
 mode carrier rms  error rms (LSB)   error peak (LSB)   SNR (dB)
 ==== ============ ================= ================== =========
-A    3,728        3.69              15.38              60.1
-B    3,553        2.16              12.24              64.3
-C    2,895        2.18              9.43               62.5
-D    2,318        1.71              5.67               62.6
-E    3,153        3.39              13.17              59.4
+A    3,729        3.69              15.38              60.1
+B    3,553        2.11              12.24              64.5
+C    2,895        2.15              9.43               62.6
+D    2,319        1.70              6.08               62.7
+E    3,155        3.40              13.40              59.4
 ==== ============ ================= ================== =========
 
-At word width 18 the error falls to 1.45 to 2.31 LSB rms and at 20 to 1.13
-to 1.72 (``python3 fft.py --word-width 18`` and ``20``, same commit). The
+At word width 18 the error falls to 1.42 to 2.25 LSB rms and at 20 to 1.05
+to 1.68 (``python3 fft.py --word-width 18`` and ``20``, same commit). The
 check fails above 4 LSB rms or 16 LSB peak, so mode A at 16 bits is within
 0.62 LSB of its peak limit. ``make fft-model`` also runs the transform of the
 wrong sign, which must fail the check.
@@ -287,7 +291,6 @@ port                                                            width     dir   
 mode, slot_new                                                  3, 3      in    stable through phase 1
 fft_start, fft_done                                             1, 1      in,   phase 1, pulses
                                                                           out
-timing_shift                                                    12        in    D, signed or modulo N
 window_request, window_pair                                     1, 10     out   pair p, every other cycle at most
 window_valid, window_data                                       1, 64     in    3 cycles after the request
 cs_fft_read_enable, cs_fft_bank, cs_fft_address                 1, 2, 9   out   carrier-store read
@@ -318,17 +321,16 @@ Verification and status
 (the kit's behavioural models) and a model of the ring's window port, on 15
 cases: in every mode a DRM symbol on the fading channel, a noise window at
 4,000 rms and one at 16,000 rms that saturates inside the transform, each with
-its own D and slot. It compares every word of the new slot with the model,
+its own slot. It compares every word of the new slot with the model,
 checks that all other words outside the FFT region are unchanged and that
 phase 1 takes one count per mode. It then runs the same cases on a copy of the
 datapath that rounds the real part of each product on bit 13, which must stop
 with a carrier that differs from the model. The bench and the make target
 build the unit at W = 18, the bench's own default, although the block is
 built at 16. ``make fft-test-widths`` runs the clean cases again with the
-model and the RTL at word widths 16 and 20. At commit 66a0ab5 ``make
+model and the RTL at word widths 16 and 20. At commit 5e225ce ``make
 fft-test`` passed all 15 cases and the faulty copy stopped at carrier 0 of
-case 0, and at commit 5965fd6 ``make fft-test-widths`` passed all 15 cases at
-both widths. ``make fft-lint`` lints the units at word widths 16, 18 and 20.
+case 0, and ``make fft-test-widths`` passed all 15 cases at both widths. ``make fft-lint`` lints the units at word widths 16, 18 and 20.
 
 Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
 counts 11,565 cells in the FFT and 296 in ``carrier_store``, against the

@@ -144,10 +144,11 @@ until the next ``symbol_end``. The window stays in the ring for
 mode A with the largest backoff, while ``fft_control`` copies it within a few of
 them.
 
-D is kept in -N/2 to N/2 - 1 and wraps within that range, because every unit
-uses it only in the rotation W_N^(kD), which has period N in D. A plain 12-bit
-sum would wrap at 2,048 steps, which a 20 ppm sample-clock offset reaches in
-about ten minutes of mode E, and the rotation would then jump.
+D is kept in -N/2 to N/2 - 1 and wraps within that range, because the
+estimator uses it only in the turns W_N^(kD) of the pilots and grid
+estimates, which have period N in D. A plain 12-bit sum would wrap at 2,048
+steps, which a 20 ppm sample-clock offset reaches in about ten minutes of
+mode E, and the turns would then jump.
 
 ``symbol_end`` rises at the 22nd rising edge after the edge that transfers
 the symbol's last sample on the west port, so F = 22 in the release count of

@@ -198,8 +198,10 @@ each mode and channel, with the settings of the cases, and compares Y conj(H)
 sent. The plain MER weighs every cell alike. The weighted MER scales each
 cell's error by car_csi, as a demapper does, so the few cells in deep fades
 count less. A cell with car_csi = 0 counts as a zero output. The table is
-the output of that command at commit 66a0ab5, with the model at the block's
-width of 16.
+the output of that command at commit c72a81c, with the model at the block's
+width of 16. It matches the output at commit 66a0ab5, before the carriers were
+stored unrotated, except for the weighted MER of the drift run, 26.9 dB
+instead of 26.8.
 
 ======= ======== ============= ============ ========= ==========
 mode    channel  MER (dB)      weighted     cells     car_csi 0
@@ -210,7 +212,7 @@ A       fading   8.5           16.0         1,677     1
 B       flat     28.9          28.9         1,331     0
 B       echo     27.2          29.3         1,331     0
 C       flat     29.0          29.0         808       0
-C       drift    25.9          26.8         808       0
+C       drift    25.9          26.9         808       0
 D       flat     27.4          27.5         455       0
 D       echo     26.1          28.0         455       0
 E       flat     28.6          28.6         1,596     0
@@ -219,8 +221,9 @@ E       plus     8.6           17.1         1,596     10
 
 With 30 dB of SNR per carrier the flat runs reach 27 to 29 dB, which puts the
 estimation and rounding loss near 1 to 2 dB. The static echo costs little. The
-window steps of the drift run cost nothing, because the extraction turns every
-carrier back by W_N^(kD). The sample-clock offset itself does cost about 3 dB:
+window steps of the drift run cost nothing, because the time filter works on
+pilots turned by W_N^(kD) into the common reference of the restart. The
+sample-clock offset itself does cost about 3 dB:
 between window steps, carrier k drifts in phase like a frequency offset of k
 times 200 ppm of the carrier spacing (0.9 Hz at the band edge of mode C), which
 the time filter follows from Doppler class 1 up. The table's 25.9 dB is with
