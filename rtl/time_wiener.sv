@@ -245,9 +245,11 @@ module time_wiener
 
   // Window turn: exponent (kmin D) mod N for g = 0, then a step of (x D)
   // mod N per carrier. Both are reduced by seven conditional subtractions of
-  // N 2^6 down to N while the first carrier is read.
+  // N 2^6 down to N while the first carrier is read. D mod N is registered
+  // ahead of the products to keep the multiply to one cycle.
   logic [10:0] size;
   logic [10:0] shift_reduced;
+  logic [10:0] turn_shift;
   logic [17:0] turn_product;
   logic [12:0] turn_step;
   logic [16:0] turn_modulus;
@@ -283,6 +285,7 @@ module time_wiener
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_count <= '0;
+      turn_shift <= '0;
       turn_product <= '0;
       turn_step <= '0;
       turn_modulus <= '0;
@@ -298,9 +301,12 @@ module time_wiener
       twiddle_time_enable <= 1'b0;
       twiddle_time_address <= '0;
       if (time_start) begin
+        setup_count <= 4'd9;
+        turn_shift <= shift_reduced;
+      end else if (setup_count == 4'd9) begin
         setup_count <= 4'd8;
-        turn_product <= 18'(lowest_carrier(mode)) * 18'(shift_reduced);
-        turn_step <= 13'(shift_reduced) * 13'(grid_spacing(mode));
+        turn_product <= 18'(lowest_carrier(mode)) * 18'(turn_shift);
+        turn_step <= 13'(turn_shift) * 13'(grid_spacing(mode));
         turn_modulus <= {size, 6'd0};
       end else if (setup_count > 4'd1) begin
         setup_count <= setup_count - 4'd1;

@@ -227,10 +227,11 @@ G_s(g) goes into element g mod 2 of grid word grid_base + g / 2 in bank
 grid_bank (``carrier_map_pkg``).
 
 The exponent (k_g D_s) mod N starts at (kmin D_s) mod N and steps by
-(x D_s) mod N from carrier to carrier. ``time_wiener`` forms both in the nine
-cycles after ``time_start``, from the products lowest (D_s mod N) and
+(x D_s) mod N from carrier to carrier. ``time_wiener`` forms both in the ten
+cycles from ``time_start``, from the products lowest (D_s mod N) and
 x (D_s mod N) and seven conditional subtractions of N 2^6 down to N, while
-the first carrier's pilots are read. It reads the twiddle from the quarter wave
+the first carrier's pilots are read. The first twiddle request follows at
+once, so the set-up has no spare cycle. It reads the twiddle from the quarter wave
 in words 0 to N/4 of the twiddle memory (``twiddle_time_*``) and unfolds it by
 quadrant as ``fft_datapath`` does (FFT, Twiddles and exponents). Counted from
 the first cycle of a carrier's slot, in which its pilot reads are formed, the
@@ -486,7 +487,7 @@ The two timing assumptions of the window turn are checked by assertions:
 ``pilot_estimator`` reports a turn that is not ready at its slot, and
 ``time_wiener`` a first twiddle request before its set-up is over. Each was
 seen to stop the unit test once, on a copy in the build folder whose first
-Horner run took 8 steps and on a copy whose set-up took 11 cycles.
+Horner run took 8 steps and on a copy whose set-up took two cycles more.
 
 Window drift test
 ^^^^^^^^^^^^^^^^^
