@@ -280,7 +280,7 @@ With the checks added since, every run passes again in the simulator on the
 RTL and cases of commit 0eb8ee6, 63.6 s in all at a load average of 15 to 20.
 With the carriers stored unrotated (commit 5e225ce), only the mode_c and
 workload_c cases changed, and every run passes again, 69.5 s in all, still
-over the budget.
+over the budget. They pass again at commit 7c7edb5, 65.2 s in all.
 
 One failure is open. The sign-off's mutant check simulates the RTL as Yosys
 reads it, and there mode_b fails the detection check of the unit status,
