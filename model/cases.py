@@ -61,6 +61,7 @@ class Segment:
     outputs: int
     settings: dict = field(default_factory=dict)
     class_change: int = None
+    first_index: int = 0
 
 
 @dataclass(frozen=True)
@@ -94,18 +95,21 @@ def segment_settings(segment):
 
 
 def segment_signal(segment):
-    """A stream that starts just before a frame start, long enough for the outputs kept.
+    """A stream long enough for the outputs kept, whose symbol m = 0 has frame index first_index.
 
     The correlator takes the symbol end in samples Ts - 1 to 2 Ts - 2. The
     stream begins half a symbol before the end of the first symbol sent, so
     the boundary that the correlator finds lies in the middle of that range,
     clear of the flanks of its neighbours' peaks. The first symbol of the
-    schedule (m = 0) is then the third symbol sent, which is made the frame
-    start.
+    schedule (m = 0) is then the third symbol sent. With first_index 0 it is a
+    frame start and the frame locks at once. Otherwise the stream runs on to
+    the next frame start, where the fill count begins.
     """
     mode = MODE_BY_NAME[segment.mode]
-    symbols = 2 + 4 * mode.pilot_period + segment.outputs + 1
-    return drm_signal.generate(mode, symbols, segment.seed, first_symbol=mode.frame_length - 2,
+    before_lock = -segment.first_index % mode.frame_length
+    symbols = 2 + before_lock + 4 * mode.pilot_period + segment.outputs + 1
+    return drm_signal.generate(mode, symbols, segment.seed,
+                               first_symbol=(segment.first_index - 2) % mode.frame_length,
                                channel=CHANNELS[segment.channel],
                                lead_in=mode.symbol_length / 2)
 
@@ -222,8 +226,8 @@ def build(case, latency):
     }
 
 
-def mode_segment(name, channel, seed, outputs=3, **settings):
-    return Segment(name, channel, seed, outputs, settings)
+def mode_segment(name, channel, seed, outputs=3, first_index=0, **settings):
+    return Segment(name, channel, seed, outputs, settings, first_index=first_index)
 
 
 CASES = [
@@ -231,7 +235,7 @@ CASES = [
     Case("mode_b", mode_segment("B", "echo", 12, loops=1)),
     Case("mode_c", mode_segment("C", "drift", 13, outputs=4, doppler_class=2, loops=7)),
     Case("mode_d", mode_segment("D", "echo", 14, loops=1)),
-    Case("mode_e", mode_segment("E", "plus", 15, doppler_class=3, delay_class=3)),
+    Case("mode_e", mode_segment("E", "plus", 15, first_index=1, doppler_class=3, delay_class=3)),
     Case("core_reset", mode_segment("E", "flat", 21, outputs=1),
          reset_after=mode_segment("E", "flat", 22, outputs=2)),
     Case("reg_reset", mode_segment("E", "flat", 23, outputs=1)),

@@ -45,6 +45,7 @@ module tb_carrier_checker #(
   // Progress
   longint cycle = 0;
   longint accept_cycle [MAX_SAMPLES];
+  int accepted_last = -1;
   int symbol = -1;
   int carrier = 0;
   int symbols_done = 0;
@@ -131,6 +132,7 @@ module tb_carrier_checker #(
     carriers_seen = 0;
     cut_symbols = 0;
     latency_seen = 0;
+    accepted_last = -1;
     held = 1'b0;
     in_symbol = 1'b0;
   endtask
@@ -181,6 +183,11 @@ module tb_carrier_checker #(
     if (symbol >= expected_symbols) begin
       fail($sformatf("symbol %0d left, but %s expects %0d symbols", symbol, case_name,
                      expected_symbols));
+      return;
+    end
+    if (int'(release_sample[symbol]) > accepted_last) begin
+      fail($sformatf("symbol %0d presented before its release sample %0d was taken (last taken %0d)",
+                     symbol, release_sample[symbol], accepted_last));
       return;
     end
     // L_mode ends at the edge that raises car_valid, one before the first edge that sees it.
@@ -267,6 +274,7 @@ module tb_carrier_checker #(
         end
         if (smp_valid && smp_ready) begin
           accept_cycle[sample_index] = cycle;
+          accepted_last = sample_index;
         end
         if (in_symbol && !car_ready) begin
           symbol_stalled = 1'b1;

@@ -142,12 +142,18 @@ Test cases
 ``tests/cases``, and the format of their files is given in the README there.
 Every run starts half a symbol before the end of the first symbol sent, so the
 boundary that the correlator's acquisition looks for lies in the middle of its
-range. The third symbol sent is then symbol m = 0 of the schedule, and it is a
-frame start, so the frame locks at once and the first output symbol is released
-about 4P + 1.5 symbols after the start. Each run stops at the release of the last
-output symbol it checks. The window is moved an eighth of the guard into the
-guard, because the correlator tends to place the symbol end late by part of
-the delay spread, and the second delay class covers that shift and the echoes.
+range. The third symbol sent is then symbol m = 0 of the schedule. In every
+run but mode_e it is a frame start, so the frame locks at once and the first
+output symbol is released about 4P + 1.5 symbols after the start. In mode_e
+symbol m = 0 has l = 1, so the time reference cells come 39 symbols later. The
+frame locks at m = 39, the fill count starts there, and the first output
+symbol (s = 50) is released at the end of m = 54, about 4P + 40.5 symbols
+after the start. The testbench thus sees car_valid held low through 39 symbols
+whose pilots would fill the history if they were counted before the lock. Each
+run stops at the release of the last output symbol it checks. The window is
+moved an eighth of the guard into the guard, because the correlator tends to
+place the symbol end late by part of the delay spread, and the second delay
+class covers that shift and the echoes.
 
 ============= ==== ======== ========= ======= =========== ==========
 run           mode channel  loops     outputs samples     cycles
@@ -156,14 +162,14 @@ mode_a        A    echo     none      3       30,079      1,443,792
 mode_b        B    echo     frc       3       19,852      952,896
 mode_c        C    drift    all three 4       11,003      528,144
 mode_d        D    echo     frc       3       12,395      594,960
-mode_e        E    plus     none      3       9,360       449,280
+mode_e        E    plus     none      3       28,080      1,347,840
 core_reset    E    flat     none      1 + 2   17,436      836,928
 reg_reset     E    flat     none      1       8,400       403,200
 host_order    E    flat     none      2       8,880       426,240
 backpressure  E    flat     none      3       9,360       449,280
 workload_a    A    flat     none      1       27,520      1,320,960
 workload_b    B    echo     none      2       18,560      890,880
-workload_c    C    flat     none      1       8,360       401,280
+workload_c    C    lag      timing    5       11,887      570,576
 workload_d    D    flat     none      1       10,797      518,256
 workload_e    E    flat     none      1       8,400       403,200
 ============= ==== ======== ========= ======= =========== ==========
@@ -173,21 +179,25 @@ the second output symbol on, the timing loop steps the window by one sample in
 every symbol, which the release indexes show (881 samples apart instead of
 880). Most of these steps take back the window backoff: on the flat channel
 without a clock offset the loop steps 25 times in a row, which is the backoff
-of 22 samples and about 3 more, and then holds. workload_b changes the delay
-class from 1 to 3 in the middle of the symbol after the first release, so its
-second output symbol uses the new tap set. The NCO starts at the channel's
-frequency offset in every run, so runs without loops still see a stable phase.
+of 22 samples and about 3 more, and then holds. workload_c runs the drift
+channel with the sample clock 500 ppm slow (lag in the table) and the timing
+loop alone, without backoff, so the window steps back. workload_b changes the
+delay class from 1 to 3 in the middle of the symbol after the first release,
+so its second output symbol uses the new tap set. The NCO starts at the
+channel's frequency offset in every run, so runs without loops still see a
+stable phase.
 
 The frame start flag is set in an output symbol of mode_a only. The first
 output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
 30 output symbols, which the time budget of the testbench does not allow.
 
-The samples column is word 0 of each case's info.hex, and the cycles column
-is that count times the sample spacing of 48 cycles. The fill rule alone
-needs about 4P + 1.5 symbols before the first output of every segment, so the
-9.6 million cycles of these cases are close to the least that checks every
-mode twice. The results of the testbench on these cases, with the run times,
-are given in the verification section (Results).
+The samples column is word 0 of each case's info.hex, and the cycles column is
+that count times the sample spacing of 48 cycles. The fill rule alone needs
+about 4P + 1.5 symbols before the first output of every segment, so the 10.7
+million cycles of these cases are close to the least that checks every mode
+twice, with the 0.9 million that the late frame lock of mode_e adds. The
+results of the testbench on these cases, with the run times, are given in the
+verification section (Results).
 
 Signal quality
 ^^^^^^^^^^^^^^

@@ -57,6 +57,8 @@ readout            in a symbol with car_ready high throughout, the last carrier
 east handshake     an offered carrier stays on the port unchanged until it is
                    taken, except at an overrun
 west port          smp_ready is high at every sample sent while the block runs
+release            no symbol is presented before its release sample has been
+                   taken, so car_valid stays low until the fill allows it
 core reset         smp_ready and car_valid are low at every edge while
                    core_rst_n is low
 register port      host_ack rises only while host_req is high, falls only
@@ -112,8 +114,10 @@ mode_a to      acquisition, frame lock and the first symbols released in each
 mode_e         mode. IRQ_STATUS and host_irq are checked after acquisition
                and frame lock, then the block is flushed. mode_c has a
                sample-clock offset, and ``TIMING_STATUS.window_shift`` must
-               show that the window moved. At the end of mode_e two samples
-               are sent 47 cycles apart, and
+               show that the window moved. mode_e starts just after a frame
+               start, so car_valid must stay low through the 39 symbols
+               before the frame lock and the 16 after it. At the end of
+               mode_e two samples are sent 47 cycles apart, and
                ``FRONTEND_STATUS.spacing_error`` must be set and then
                cleared by a write of 1, not of 0.
 core_reset     a core reset after the sample that the case names, with a
