@@ -84,6 +84,7 @@
       "+test=reg_reset",
       "+test=host_order",
       "+test=backpressure",
+      "+test=pacing",
       "+test=workload"
     ]
   },

@@ -1121,6 +1121,31 @@ module demod_tb;
     expect_register(OVERRUN_COUNT, 32'd1, 32'hFFFF, "OVERRUN_COUNT at the end");
   endtask
 
+  // mode_c again, with every sample gap drawn from 48 to PACING_MOST cycles and with
+  // car_ready stalls. Loop updates follow symbols, not cycles, so the carriers and
+  // the status must still match the case exactly.
+  localparam int PACING_MOST = 160;
+  localparam logic [31:0] PACING_SEED = 32'h2545_F491;
+
+  task automatic run_pacing();
+    load_case("mode_c");
+    u_west.pace(PACING_MOST, PACING_SEED);
+    watchdog_cycles = cycle + longint'(case_samples) * PACING_MOST + 200_000;
+    reset_block();
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    start_checking();
+    enable_block();
+    u_east.ready_percent = 60;
+    stream_case();
+    finish_case();
+    u_east.ready_percent = 100;
+    check_window_steps();
+    check_unit_status();
+    check_model_status();
+    check_counters();
+    flush_and_check();
+  endtask
+
   // All five modes in sequence, each after a flush and a coefficient reload
   task automatic run_workload();
     string segments [5] = '{"workload_a", "workload_b", "workload_c", "workload_d", "workload_e"};
@@ -1157,6 +1182,7 @@ module demod_tb;
       "reg_reset": run_reg_reset();
       "host_order": run_host_order();
       "backpressure": run_backpressure();
+      "pacing": run_pacing();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", run_name));
     endcase

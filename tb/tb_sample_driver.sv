@@ -1,4 +1,4 @@
-// West port source: one sample every `spacing` core_clk cycles
+// West port source: samples at a fixed or a random spacing
 `timescale 1ns / 1ps
 
 module tb_sample_driver #(
@@ -18,6 +18,11 @@ module tb_sample_driver #(
   logic [31:0] samples [MAX_SAMPLES];
   int sample_count = 0;
   int spacing = 48;
+
+  // Random pacing: each gap drawn from spacing to spacing_max by a xorshift
+  // generator of our own, so that the pattern is the same in every simulator
+  int spacing_max = 0;
+  logic [31:0] pacing_state = 32'd1;
 
   event sample_sent;
 
@@ -52,8 +57,24 @@ module tb_sample_driver #(
     $readmemh(path, samples, 0, count - 1);
     sample_count = count;
     spacing = cycles_apart;
+    spacing_max = 0;
     next_sample = 0;
   endtask
+
+  task automatic pace(input int most, input logic [31:0] seed);
+    spacing_max = most;
+    pacing_state = (seed == 0) ? 32'd1 : seed;
+  endtask
+
+  function automatic int next_gap();
+    if (spacing_max <= spacing) begin
+      return spacing;
+    end
+    pacing_state ^= pacing_state << 13;
+    pacing_state ^= pacing_state >> 17;
+    pacing_state ^= pacing_state << 5;
+    return spacing + int'(pacing_state % 32'(spacing_max - spacing + 1));
+  endfunction
 
   // Sends samples from next_sample up to and including `last`, unless stopped.
   // smp_ready is never expected low here, because the radio front end can't wait.
@@ -62,7 +83,7 @@ module tb_sample_driver #(
     while (next_sample <= last && next_sample < sample_count && !stop_request) begin
 
       // One delay to half a period before the edge, instead of a wake-up every cycle
-      #((spacing - 1.5) * period_ns);
+      #((next_gap() - 1.5) * period_ns);
       @(posedge core_clk);
       #(DRIVE_NS);
       if (stop_request) begin

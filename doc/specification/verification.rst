@@ -17,7 +17,8 @@ module               job
 ==================== ======================================================
 demod_tb             clocks, resets, case loading, set-up and the runs
 tb_host_driver       host side of the four-phase handshake on reg_clk
-tb_sample_driver     one sample every info[6] core_clk cycles on the west port
+tb_sample_driver     samples on the west port, info[6] core_clk cycles apart
+                     or at random gaps
 tb_carrier_checker   car_ready, carrier comparison, L_mode and port rules
 tb_pkg               error count and messages shared by the modules
 ==================== ======================================================
@@ -164,6 +165,11 @@ backpressure   random car_ready stalls of 1 to 32 cycles inside the first
                host_irq must follow, a write of 1 must clear the interrupt
                within five reg_clk cycles, and the next symbol must keep
                L_mode.
+pacing         the mode_c case again, with each sample gap drawn from 48 to
+               160 cycles by the bench's own seeded generator and with the
+               car_ready stalls of backpressure. A loop update applies from
+               the first sample of symbol m + 2 whatever the pacing, so the
+               carriers, L_mode and status must match the case exactly.
 workload       the five workload segments, A to E, each after a flush, a
                coefficient reload and a restart in its mode, with a tap class
                change inside one segment. host_irq must stay low with only
@@ -185,12 +191,12 @@ Running the bench
 ^^^^^^^^^^^^^^^^^
 
 ``make sim RUN=mode_c`` builds the bench with the simulator and runs one run,
-with its log in build/tb/logs. ``make sim-all`` runs all ten in turn and fails
-when any run fails or when their total wall time is over the bench budget of
-40 s. A run passes when the simulator exits normally, no line holds BENCH
-FAIL and the last line of the bench is BENCH PASS. The design files come from
-design.json, or from rtl/ while it does not exist, and the SRAM macros use the
-PDK's behavioural models.
+with its log in build/tb/logs. ``make sim-all`` runs all eleven in turn and
+fails when any run fails or when their total wall time is over the bench
+budget of 40 s. A run passes when the simulator exits normally, no line holds
+BENCH FAIL and the last line of the bench is BENCH PASS. The design files come
+from design.json, or from rtl/ while it does not exist, and the SRAM macros
+use the PDK's behavioural models.
 
 Bring-up
 ^^^^^^^^
