@@ -72,7 +72,7 @@ LATENCY_TABLE ?= doc/latency_table.rst
 check-latency:
 	@test -f $(LATENCY_NETLIST) || { echo "check-latency: FAIL, no netlist $(LATENCY_NETLIST) (make synth)"; false; }
 	$(call layout_netlist,$(LATENCY_ROUTED_DEF),$(LATENCY_DIR)/routed)
-	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
+	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tb/tb_port_crossing.sv tests/checks/latency_probe_tb.sv)
 	$(call check_file_list,$(LATENCY_DIR)/synthesized/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_NETLIST) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
 	$(call check_file_list,$(LATENCY_DIR)/routed/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_DIR)/routed/demod.v $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
 	@for run in $(LATENCY_RUNS); do \
@@ -83,7 +83,7 @@ check-latency:
 	@for view in synthesized routed; do \
 	  for run in $(LATENCY_NETLIST_RUNS); do \
 	    echo "latency: $$run on the $$view netlist"; \
-	    $(call check_sim,$(LATENCY_DIR)/$$view/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +period_ns=8.695) \
+	    $(call check_sim,$(LATENCY_DIR)/$$view/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +netlist +period_ns=8.695) \
 	      > $(LATENCY_DIR)/$$view/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/$$view/$$run.status; \
 	  done; \
 	done

@@ -19,7 +19,7 @@ SIM_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
 SIM_BENCH := tb/tb_pkg.sv tb/tb_host_driver.sv tb/tb_sample_driver.sv tb/tb_carrier_checker.sv \
-             tb/demod_tb.sv
+             tb/tb_port_crossing.sv tb/demod_tb.sv
 
 # The kit's behavioural SRAM models, read in place
 SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

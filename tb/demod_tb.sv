@@ -208,6 +208,11 @@ module demod_tb;
 
   task automatic finish_run();
     run_over = 1'b1;
+
+    // The netlists have no reg_port to bind the crossing check to.
+    if (crossing_checkers == 0 && !$test$plusargs("netlist")) begin
+      fail("the register port crossing check (tb/tb_port_crossing.sv) is not in the build");
+    end
     note($sformatf("%0d core_clk cycles", cycle));
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -626,6 +631,50 @@ module demod_tb;
     end
   endtask
 
+  // A write is timed first. The next one is cut by a core reset 0.5 ns before the
+  // reg_clk edge two before the one at which its host_ack would be seen, where the
+  // acknowledge is in the reg_clk synchronizer. It may complete before the reset
+  // or be made again after it.
+  localparam logic [31:0] LATE_ENABLES = IRQ_OVERRUN | IRQ_IDLE;
+
+  task automatic cut_acknowledge();
+    logic [31:0] data;
+    bit idle;
+    int edges = 0;
+
+    u_host.raise(1'b1, IRQ_ENABLE, FIRST_ENABLES);
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (host_ack !== 1'b1 && edges < 200);
+    u_host.lower();
+    u_host.await_idle(200, idle);
+    if (edges < 4 || edges >= 200 || !idle) begin
+      fail($sformatf("the timed write took %0d reg_clk edges to host_ack", edges));
+      return;
+    end
+
+    note($sformatf("core reset while the acknowledge crosses, %0d edges after host_req", edges - 2));
+    u_host.raise(1'b1, IRQ_ENABLE, LATE_ENABLES);
+    reg_cycles(edges - 3);
+    #(REG_PERIOD_NS - 0.5);
+    core_rst_n = 1'b0;
+    fork
+      u_host.complete(1'b1, IRQ_ENABLE, data);
+      begin
+        reg_cycles(6);
+        @(posedge core_clk);
+        #(1.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    read_register(IRQ_ENABLE, data);
+    if (data !== 32'h0 && data !== LATE_ENABLES) begin
+      fail($sformatf("IRQ_ENABLE 0x%08h after a write cut in its acknowledge, expected 0 or 0x%08h",
+                     data, LATE_ENABLES));
+    end
+  endtask
+
   task automatic core_reset_event(input int at);
     logic [31:0] data;
     bit irq_before;
@@ -685,6 +734,7 @@ module demod_tb;
     u_host.access_now(1'b1, IRQ_ENABLE, FIRST_ENABLES, data);
     expect_register(IRQ_ENABLE, FIRST_ENABLES, 32'hFFFF_FFFF,
                     "write in the first cycle after the core reset");
+    cut_acknowledge();
     write_register(IRQ_ENABLE, 32'h0);
     check_reset_values("register after the core reset");
     check_images_kept();
@@ -742,6 +792,7 @@ module demod_tb;
   localparam logic [31:0] CUT_ENABLES = IRQ_OVERRUN | IRQ_FRAME_LOCKED | IRQ_RATE_ERROR;
   localparam logic [31:0] IGNORED_ENABLES = IRQ_COEF_ERROR;
   localparam logic [31:0] ACKED_ENABLES = IRQ_IDLE | IRQ_ACQUIRED | IRQ_FRAME_LOCKED;
+  localparam logic [31:0] CORE_CUT_ENABLES = IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_COEF_ERROR;
 
   // Waits for the middle of a readout, or goes on at once when none is left.
   task automatic wait_mid_symbol();
@@ -845,6 +896,28 @@ module demod_tb;
         reg_rst_n = 1'b1;
         expect_register(IRQ_ENABLE, ACKED_ENABLES, 32'hFFFF_FFFF,
                         "write acknowledged before the reg reset");
+        write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+
+        // reset 0.5 ns before a core_clk edge while the core makes the write. Four
+        // reg_clk edges after host_req the request has crossed, and the access
+        // itself takes five core_clk cycles.
+        wait_mid_symbol();
+        note("reg reset just before a core_clk edge while the core makes a write");
+        u_host.raise(1'b1, IRQ_ENABLE, CORE_CUT_ENABLES);
+        reg_cycles(4);
+        @(posedge core_clk);
+        #(core_period_ns - 0.5);
+        reg_rst_n = 1'b0;
+        u_host.abandon();
+        reg_cycles(4);
+        @(posedge reg_clk);
+        #(2.0);
+        reg_rst_n = 1'b1;
+        read_register(IRQ_ENABLE, data);
+        if (data !== (IRQ_ACQUIRED | IRQ_FRAME_LOCKED) && data !== CORE_CUT_ENABLES) begin
+          fail($sformatf("IRQ_ENABLE 0x%08h after a write of 0x%08h was cut in the core, expected it or 0x%08h",
+                         data, CORE_CUT_ENABLES, IRQ_ACQUIRED | IRQ_FRAME_LOCKED));
+        end
         write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
         for (int index = 0; index < 4; index++) begin
           read_register(kept[index], later[index]);

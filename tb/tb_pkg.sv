@@ -3,6 +3,7 @@ package tb_pkg;
 
   string run_name = "";
   int error_count = 0;
+  int crossing_checkers = 0;
 
   function automatic void fail(input string message);
     error_count++;

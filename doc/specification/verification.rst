@@ -7,7 +7,8 @@ document, not from the RTL. Each run sets the block up through the register
 port from one folder of test cases, sends that folder's samples on the west
 port and compares every carrier on the east port with the model's, bit for
 bit. The same bench runs on the RTL and on the netlists, and it never looks
-inside ``dut``.
+inside ``dut`` except for the register port crossing check, which is bound
+into ``reg_port`` on the RTL.
 
 Bench structure
 ^^^^^^^^^^^^^^^
@@ -20,6 +21,7 @@ tb_host_driver       host side of the four-phase handshake on reg_clk
 tb_sample_driver     samples on the west port, info[6] core_clk cycles apart
                      or at random gaps
 tb_carrier_checker   car_ready, carrier comparison, L_mode and port rules
+tb_port_crossing     bound into ``reg_port``: when each of its flops changes
 tb_pkg               error count and messages shared by the modules
 ==================== ======================================================
 
@@ -65,6 +67,15 @@ core reset         smp_ready and car_valid are low at every edge while
 register port      host_ack rises only while host_req is high, falls only
                    after host_req has fallen, is low throughout a reg reset,
                    and comes within 200 reg_clk cycles of every request
+crossing           every flop of the core_clk side of ``reg_port`` (both
+                   stages of the request synchronizer, access_request,
+                   core_busy and acknowledge_flag) changes only in the time
+                   step of a rising core_clk edge or while core_rst_n is
+                   low, and every flop of its reg_clk side (the host_req
+                   register, the request flag, host_ack, the holding
+                   registers, host_rdata, both stages of the acknowledge and
+                   interrupt synchronizers and host_irq) only at a rising
+                   reg_clk edge or while reg_rst_n is low
 counters           at the end of a case OUTPUT_COUNT and FRAME_COUNT match
                    expected.hex, OVERRUN_COUNT is 0, and after the flush
                    DISCARD_COUNT is SYMBOL_COUNT less OUTPUT_COUNT
@@ -102,6 +113,15 @@ before the first edge at which the bench sees car_valid high. This follows the
 interface document (Latency). With car_ready high the first carrier is taken
 at that next edge.
 
+The crossing check is there because a reset of one domain that clears the
+other side's handshake state between that side's clock edges can cut a write
+that the other side is still carrying out. A reset must therefore reach the
+other domain as a synchronous clear. The reset synchronizers themselves are
+left out, since their assertion is asynchronous by design. The check is bound
+into ``reg_port`` from tb/tb_port_crossing.sv, and a run whose build lacks it
+fails, unless ``+netlist`` is given. The latency check gives it for the
+netlists, where ``reg_port`` is not kept as a module.
+
 Runs
 ^^^^
 
@@ -127,23 +147,29 @@ core_reset     a core reset after the sample that the case names, with a
                cycles, and host_ack must stay low while the core is in reset.
                The held write must be made after the reset. A second, short
                core reset is followed by a write in the first reg_clk cycle
-               after it ends. Then every register, the front-end and
-               estimator registers included, must read its reset value, the
-               coefficient memories must have kept their contents, and
-               the block is set up again and must match the model from the
-               restart on. At the end restart is written while the block
-               runs, and the flush that follows must end in a restart with
-               the counters cleared and DISCARD_COUNT loaded.
-reg_reset      two reg resets in mid-traffic, one while a write waits for
-               host_ack and one after host_ack has risen. host_ack and
-               host_irq must fall at once, a request made during the reset
-               must be ignored, a read in the first cycle after the reset
-               must be served, and host_irq must return within five reg_clk
-               cycles. The cut write may take effect or not, the acknowledged
-               one must, and CONTROL, MODE, CLASS and COEF_ADDR must keep
-               their values. The carriers stay bit-exact throughout. At the
-               end enable is cleared and set again during the flush, and the
-               block must restart once the flush has ended.
+               after it ends. A third falls 0.5 ns before a reg_clk edge while
+               the acknowledge of a write is in the reg_clk synchronizer, two
+               edges before host_ack would be seen (timed by a write just
+               before), and that write must have been made before the reset or
+               after it. Then every register, the front-end and estimator
+               registers included, must read its reset value, the coefficient
+               memories must have kept their contents, and the block is set up
+               again and must match the model from the restart on. At the end
+               restart is written while the block runs, and the flush that
+               follows must end in a restart with the counters cleared and
+               DISCARD_COUNT loaded.
+reg_reset      reg resets in mid-traffic, one while a write waits for
+               host_ack, one after host_ack has risen and one 0.5 ns before a
+               core_clk edge while the core makes a write, four reg_clk edges
+               after host_req. host_ack and host_irq must fall at once, a
+               request made during the reset must be ignored, a read in the
+               first cycle after the reset must be served, and host_irq must
+               return within five reg_clk cycles. The cut writes may take
+               effect or not, the acknowledged one must, and CONTROL, MODE,
+               CLASS and COEF_ADDR must keep their values. The carriers stay
+               bit-exact throughout. At the end enable is cleared and set
+               again during the flush, and the block must restart once the
+               flush has ended.
 host_order     while running: ones written to each of the 977 addresses that
                hold no register, which must read 0 and leave the writable
                registers unchanged, writes to read-only registers and
@@ -321,4 +347,5 @@ What is not checked
   in reg_reset, host_order and backpressure. They are compared with the model
   only at the end of the cases named above.
 * The coefficient memories beyond the few words read back.
+* The register port crossing check on the netlists.
 * Scan mode and scan shift, which have their own script.
