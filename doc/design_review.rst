@@ -156,3 +156,18 @@ Findings
      - frame_sync in the estimator finds it from the time-reference cells.
      - Every top-level run checks car_frame_start on every carrier against
        the model, and ``mode_a`` sends a frame start
+   * - DR-17
+     - A register port reset cleared the core side of the handshake
+       asynchronously while core_clk kept running, so a flop of the core
+       (the write enable of a register, say) could see the change inside its
+       setup window. A core reset did the same to the acknowledge
+       synchronizer on the running reg_clk side.
+     - serious
+     - Each side is reset only by its own domain's reset. The released
+       port reset crosses through a core_clk ``sync_2ff`` and clears the
+       core handshake at an edge, and the released core reset holds back new
+       requests on reg_clk. An acknowledge already crossing when the core is
+       reset completes that access.
+     - ``make control-test``, whose register port test checks in every cycle
+       that the core side moves only at core_clk edges and was seen to fail
+       on the old reset wiring (``make control-fault``)

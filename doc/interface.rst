@@ -475,10 +475,12 @@ Core reset alone (core_rst_n low)
   enable at 0. The coefficient memories keep their contents.
 * The interrupt state is cleared, and host_irq falls within four reg_clk
   cycles.
-* A register access that has not been acknowledged is held until the core is
-  out of reset and is then carried out against the reset values. It may also
-  have taken effect before the reset, on state that the reset then cleared.
-  An access that was already acknowledged ends normally.
+* A register access that the core had not finished before the reset is held
+  until the core is out of reset and is then carried out against the reset
+  values. It may also have taken effect before the reset, on state that the
+  reset then cleared. An access that the core had finished is acknowledged
+  normally, at the latest in the third reg_clk cycle of the reset, and is not
+  made again.
 * host_ack and host_rdata are not reset, and a request is not lost.
 
 Register port reset alone (reg_rst_n low)

@@ -88,9 +88,11 @@ data) and the interrupt, which is synchronized into reg_clk before host_irq.
 Each domain has its own reset, core_rst_n and reg_rst_n. Each is asserted
 asynchronously and released through a ``reset_sync`` of its own clock. In
 shift mode ``reset_sync`` passes the port straight through, so the tester
-controls the resets. The reset of each domain also clears the other side's
-handshake synchronizer through a ``reset_sync`` on the other clock. The
-behaviour at the ports is given in the interface document.
+controls the resets. A reset never acts asynchronously on the other domain.
+The released reset of each domain crosses to the other clock through a
+``sync_2ff``. On the core side it clears the handshake state at a core_clk
+edge, and on the port side it holds back new requests while the core is in
+reset. The behaviour at the ports is given in the interface document.
 
 Every clock gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` with its
 test enable on scan_en. The sequencer opens the gate of a unit one cycle before

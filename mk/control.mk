@@ -68,13 +68,13 @@ CONTROL_FAULT := $(CONTROL_BUILD)/fault
 control-fault: control-test
 	@rm -rf $(CONTROL_FAULT)
 	@mkdir -p $(CONTROL_FAULT)
-	sed 's/assign reg_crossing_reset_n = reg_reset_n & core_reset_on_reg_n;/assign reg_crossing_reset_n = reg_reset_n;/' \
+	sed '/u_request_sync/,/);/s/\.rst_n (core_reset_n)/.rst_n (core_reset_n \& reg_reset_n)/' \
 	  rtl/reg_port.sv > $(CONTROL_FAULT)/reg_port.sv
 	! cmp -s rtl/reg_port.sv $(CONTROL_FAULT)/reg_port.sv
 	$(call control_build,$(CONTROL_FAULT)/port,reg_port_tb,$(CONTROL_BUILD)/models.vlt $(CONTROL_PORT_MODELS) \
 	  $(filter-out rtl/reg_port.sv,$(CONTROL_PORT_RTL)) $(CONTROL_FAULT)/reg_port.sv $(CONTROL_TESTS)/reg_port_tb.sv)
 	! $(CONTROL_FAULT)/port/obj/Vreg_port_tb > $(CONTROL_FAULT)/port.log 2>&1
-	grep -q "host_ack rose while the core was in reset" $(CONTROL_FAULT)/port.log
+	grep -q "core side of the register port changed between core_clk edges" $(CONTROL_FAULT)/port.log
 	sed "s/READOUT_DELAY + 3);/READOUT_DELAY + 2);/" rtl/sequencer.sv > $(CONTROL_FAULT)/sequencer.sv
 	! cmp -s rtl/sequencer.sv $(CONTROL_FAULT)/sequencer.sv
 	$(call control_build,$(CONTROL_FAULT)/release,sequencer_tb,rtl/demod_pkg.sv $(CONTROL_FAULT)/sequencer.sv $(CONTROL_TESTS)/sequencer_tb.sv)

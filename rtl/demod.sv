@@ -40,19 +40,23 @@ module demod #(
   // Resets
   logic core_reset_n;
   logic reg_reset_n;
+  logic core_released;
+  logic reg_released;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_reset_n)
+    .rst_n_out (core_reset_n),
+    .released  (core_released)
   );
 
   reset_sync u_reg_reset (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (reg_reset_n)
+    .rst_n_out (reg_reset_n),
+    .released  (reg_released)
   );
 
   // Register port and registers
@@ -74,11 +78,10 @@ module demod #(
   reg_port u_reg_port (
     .reg_clk           (reg_clk),
     .core_clk          (core_clk),
-    .reg_rst_n         (reg_rst_n),
-    .core_rst_n        (core_rst_n),
     .reg_reset_n       (reg_reset_n),
     .core_reset_n      (core_reset_n),
-    .scan_mode         (scan_mode),
+    .reg_released      (reg_released),
+    .core_released     (core_released),
     .host_req          (host_req),
     .host_write        (host_write),
     .host_addr         (host_addr),

@@ -1,16 +1,16 @@
 // Register port: host handshake on reg_clk, crossed into core_clk and back.
 // A request is held in registers without reset and qualified by a level flag
 // that passes a sync_2ff. The core answers with its own flag through another
-// sync_2ff, and each reset also clears the other side's synchronizer, so a
-// reset on one side can never let a stale flag complete an access.
+// sync_2ff. Each side is reset only by its own domain's reset. The core side
+// also sees the port's reset through a sync_2ff and is cleared by it at a
+// core_clk edge, so an access cut off by that reset can't answer a new one.
 module reg_port (
   input  logic        reg_clk,
   input  logic        core_clk,
-  input  logic        reg_rst_n,
-  input  logic        core_rst_n,
   input  logic        reg_reset_n,
   input  logic        core_reset_n,
-  input  logic        scan_mode,
+  input  logic        reg_released,
+  input  logic        core_released,
 
   input  logic        host_req,
   input  logic        host_write,
@@ -29,29 +29,23 @@ module reg_port (
   input  logic        interrupt_request
 );
 
-  // Each reset seen on the other clock
-  logic core_reset_on_reg_n;
-  logic reg_reset_on_core_n;
+  // Each domain's reset seen on the other clock
+  logic core_running_on_reg;
+  logic reg_running_on_core;
 
-  reset_sync u_core_reset_on_reg (
-    .clk       (reg_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_reset_on_reg_n)
+  sync_2ff u_core_reset_on_reg (
+    .clk   (reg_clk),
+    .rst_n (reg_reset_n),
+    .d     (core_released),
+    .q     (core_running_on_reg)
   );
 
-  reset_sync u_reg_reset_on_core (
-    .clk       (core_clk),
-    .rst_n_in  (reg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (reg_reset_on_core_n)
+  sync_2ff u_reg_reset_on_core (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (reg_released),
+    .q     (reg_running_on_core)
   );
-
-  logic reg_crossing_reset_n;
-  logic core_crossing_reset_n;
-
-  assign reg_crossing_reset_n = reg_reset_n & core_reset_on_reg_n;
-  assign core_crossing_reset_n = core_reset_n & reg_reset_on_core_n;
 
   // Host side
   logic host_req_held;
@@ -61,7 +55,7 @@ module reg_port (
   logic request_start;
   logic acknowledge_arrived;
 
-  assign request_start = host_req_held & ~request_flag & ~host_ack & ~acknowledge_synced & core_reset_on_reg_n;
+  assign request_start = host_req_held & ~request_flag & ~host_ack & ~acknowledge_synced & core_running_on_reg;
   assign acknowledge_arrived = request_flag & acknowledge_synced;
 
   always_ff @(posedge reg_clk or negedge reg_reset_n) begin
@@ -99,7 +93,7 @@ module reg_port (
 
   sync_2ff u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (reg_crossing_reset_n),
+    .rst_n (reg_reset_n),
     .d     (acknowledge_flag),
     .q     (acknowledge_synced)
   );
@@ -109,7 +103,7 @@ module reg_port (
 
   sync_2ff u_interrupt_sync (
     .clk   (reg_clk),
-    .rst_n (reg_crossing_reset_n),
+    .rst_n (reg_reset_n),
     .d     (interrupt_request),
     .q     (interrupt_synced)
   );
@@ -128,13 +122,21 @@ module reg_port (
 
   sync_2ff u_request_sync (
     .clk   (core_clk),
-    .rst_n (core_crossing_reset_n),
+    .rst_n (core_reset_n),
     .d     (request_flag),
     .q     (request_synced)
   );
 
-  always_ff @(posedge core_clk or negedge core_crossing_reset_n) begin
-    if (!core_crossing_reset_n) begin
+  // A register port reset clears this side at a core_clk edge, a few cycles
+  // after the reset, and holds it clear until the port side is released. The
+  // port side needs two reg_clk edges to leave its reset, so by then the old
+  // access can no longer acknowledge a new request.
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      access_request <= 1'b0;
+      core_busy <= 1'b0;
+      acknowledge_flag <= 1'b0;
+    end else if (!reg_running_on_core) begin
       access_request <= 1'b0;
       core_busy <= 1'b0;
       acknowledge_flag <= 1'b0;

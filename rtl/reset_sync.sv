@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic released
 );
 
   logic meta;
@@ -21,5 +22,8 @@ module reset_sync (
 
   // scan mode hands the reset to the tester
   assign rst_n_out = scan_mode ? rst_n_in : held;
+
+  // the other clock domain samples the flop itself
+  assign released = held;
 
 endmodule

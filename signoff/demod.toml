@@ -49,7 +49,12 @@ reason = "request, acknowledge and interrupt flags, each through a sync_2ff of t
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only the reset_sync of each domain that it clears"
+reason = "each reset pin reaches only the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.held", "u_reg_reset.held"]
+reason = "the released state of each domain's reset, through a sync_2ff of the other clock, used there as a synchronous clear and a request hold-off"
 
 [[crossing]]
 scheme = "qualified"

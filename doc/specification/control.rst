@@ -27,19 +27,29 @@ request flag       reg_clk   reg reset
 host_ack           reg_clk   reg reset
 request holding    reg_clk   none
 host_rdata         reg_clk   none
-request sync       core_clk  core reset, and reg reset through a core_clk
-                             ``reset_sync``
-core handshake     core_clk  core reset, and reg reset through a core_clk
-                             ``reset_sync``
-acknowledge sync   reg_clk   reg reset, and core reset through a reg_clk
-                             ``reset_sync``
-interrupt sync     reg_clk   reg reset, and core reset through a reg_clk
-                             ``reset_sync``
+request sync       core_clk  core reset
+core handshake     core_clk  core reset, and the reg reset seen through a
+                             core_clk ``sync_2ff`` as a synchronous clear
+acknowledge sync   reg_clk   reg reset
+interrupt sync     reg_clk   reg reset
 host_irq           reg_clk   reg reset
 ================== ========= ===============================================
 
 The core reset seen on reg_clk also tells the front end whether the core is
-out of reset. Because the holding registers have no reset, an access cut off
+out of reset.
+
+A reset of one side changes the other side's flops only at that side's own
+clock edges. The port reset reaches the core side as the released state of
+its ``reset_sync`` through a core_clk ``sync_2ff``, two or three core_clk
+cycles later, and then clears the core handshake at an edge. That clear holds
+until the port side is out of reset, which takes it at least two reg_clk
+cycles, so an access that the reset cut off has ended before a new request can
+reach the core. A core reset clears the core side at once, and an acknowledge
+that was already crossing still completes the access at the port in the first
+two reg_clk cycles of the reset. That access was made before the reset, which
+then cleared its effect along with every other register. ``reg_port_tb``
+checks in every cycle that the core side moves only at a core_clk edge or in
+its own reset. Because the holding registers have no reset, an access cut off
 by a reset of either side is made with its own address and data or not at
 all. The held address, data and read data cross with a ``set_max_delay`` of
 one core_clk period. They are stable for at least two cycles of the receiving

@@ -43,19 +43,23 @@ module reg_port_tb;
   // Control part of the top
   logic core_reset_n;
   logic reg_reset_n;
+  logic core_released;
+  logic reg_released;
 
   reset_sync u_core_reset (
     .clk       (core_clk),
     .rst_n_in  (core_rst_n),
     .scan_mode (1'b0),
-    .rst_n_out (core_reset_n)
+    .rst_n_out (core_reset_n),
+    .released  (core_released)
   );
 
   reset_sync u_reg_reset (
     .clk       (reg_clk),
     .rst_n_in  (reg_rst_n),
     .scan_mode (1'b0),
-    .rst_n_out (reg_reset_n)
+    .rst_n_out (reg_reset_n),
+    .released  (reg_released)
   );
 
   logic        access_request;
@@ -69,11 +73,10 @@ module reg_port_tb;
   reg_port u_reg_port (
     .reg_clk           (reg_clk),
     .core_clk          (core_clk),
-    .reg_rst_n         (reg_rst_n),
-    .core_rst_n        (core_rst_n),
     .reg_reset_n       (reg_reset_n),
     .core_reset_n      (core_reset_n),
-    .scan_mode         (1'b0),
+    .reg_released      (reg_released),
+    .core_released     (core_released),
     .host_req          (host_req),
     .host_write        (host_write),
     .host_addr         (host_addr),
@@ -287,7 +290,7 @@ module reg_port_tb;
   // Handshake rules, watched at every reg_clk edge
   logic host_req_seen = 1'b0;
   logic host_ack_seen = 1'b0;
-  logic core_rst_n_seen = 1'b0;
+  int core_reset_cycles = 0;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n && reg_reset_n) begin
@@ -304,13 +307,29 @@ module reg_port_tb;
       errors++;
       $display("FAIL at %0t: host_ack high in reg reset", $time);
     end
-    if (!core_rst_n_seen && host_ack && !host_ack_seen) begin
+    if (core_reset_cycles > 3 && host_ack && !host_ack_seen) begin
       errors++;
-      $display("FAIL at %0t: host_ack rose while the core was in reset", $time);
+      $display("FAIL at %0t: host_ack rose later than three reg_clk cycles into a core reset", $time);
     end
     host_req_seen <= host_req;
     host_ack_seen <= host_ack;
-    core_rst_n_seen <= core_rst_n;
+    core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
+  end
+
+  // The core side of the port moves only at a core_clk edge or in its own
+  // reset, never when the port side is reset
+  realtime core_edge_time = 0;
+
+  always @(posedge core_clk) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(u_reg_port.access_request or u_reg_port.core_busy or u_reg_port.acknowledge_flag
+           or u_reg_port.request_synced) begin
+    if (core_reset_n && $realtime != core_edge_time) begin
+      errors++;
+      $display("FAIL at %0t: core side of the register port changed between core_clk edges", $time);
+    end
   end
 
   // Set once host_ack has been seen in the present access
@@ -494,7 +513,9 @@ module reg_port_tb;
     end
 
     // Core reset alone, at every point of a coefficient write: an access not
-    // acknowledged before the reset is made once after it
+    // acknowledged in the first three reg_clk cycles of the reset is made once
+    // after it. One that the core finished just before the reset may still be
+    // acknowledged in those cycles.
     for (int step = 0; step < 64; step++) begin
       bit acknowledged_before;
       acknowledged_before = 1'b0;
@@ -506,10 +527,18 @@ module reg_port_tb;
         end
         begin
           #(3.0 + step * 5.3);
-          acknowledged_before = host_ack | completed_once;
           core_rst_n <= 1'b0;
-          #(5.0 + (step % 7) * 13.0);
-          release_core_reset();
+          fork
+            begin
+              repeat (3) @(posedge reg_clk);
+              #1;
+              acknowledged_before = host_ack | completed_once;
+            end
+            begin
+              #(5.0 + (step % 7) * 13.0);
+              release_core_reset();
+            end
+          join
         end
       join
       wait (core_rst_n);
