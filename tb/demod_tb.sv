@@ -633,12 +633,14 @@ module demod_tb;
 
   // A write is timed first. The next one is cut by a core reset 0.5 ns before the
   // reg_clk edge two before the one at which its host_ack would be seen, where the
-  // acknowledge is in the reg_clk synchronizer. It may complete before the reset
-  // or be made again after it.
+  // acknowledge is in the reg_clk synchronizer. Acknowledged during the reset, it
+  // was made before it and is not made again. Otherwise it is made after it.
   localparam logic [31:0] LATE_ENABLES = IRQ_OVERRUN | IRQ_IDLE;
 
   task automatic cut_acknowledge();
     logic [31:0] data;
+    bit acked;
+    bit acked_in_reset;
     bit idle;
     int edges = 0;
 
@@ -660,7 +662,15 @@ module demod_tb;
     #(REG_PERIOD_NS - 0.5);
     core_rst_n = 1'b0;
     fork
-      u_host.complete(1'b1, IRQ_ENABLE, data);
+      begin
+        u_host.await_ack(200, acked, data);
+        acked_in_reset = (core_rst_n === 1'b0);
+        u_host.lower();
+        u_host.await_idle(200, idle);
+        if (!acked || !idle) begin
+          fail("the write cut in its acknowledge did not complete");
+        end
+      end
       begin
         reg_cycles(6);
         @(posedge core_clk);
@@ -668,11 +678,11 @@ module demod_tb;
         core_rst_n = 1'b1;
       end
     join
-    read_register(IRQ_ENABLE, data);
-    if (data !== 32'h0 && data !== LATE_ENABLES) begin
-      fail($sformatf("IRQ_ENABLE 0x%08h after a write cut in its acknowledge, expected 0 or 0x%08h",
-                     data, LATE_ENABLES));
-    end
+    note($sformatf("the cut write was acknowledged %s the core reset",
+                   acked_in_reset ? "during" : "after"));
+    expect_register(IRQ_ENABLE, acked_in_reset ? 32'h0 : LATE_ENABLES, 32'hFFFF_FFFF,
+                    acked_in_reset ? "write acknowledged during the core reset, not made again" :
+                                     "write acknowledged after the core reset, made then");
   endtask
 
   task automatic core_reset_event(input int at);

@@ -68,14 +68,16 @@ register port      host_ack rises only while host_req is high, falls only
                    after host_req has fallen, is low throughout a reg reset,
                    and comes within 200 reg_clk cycles of every request
 crossing           every flop of the core_clk side of ``reg_port`` (both
-                   stages of the request synchronizer, access_request,
-                   core_busy and acknowledge_flag) changes only in the time
-                   step of a rising core_clk edge or while core_rst_n is
-                   low, and every flop of its reg_clk side (the host_req
-                   register, the request flag, host_ack, the holding
-                   registers, host_rdata, both stages of the acknowledge and
-                   interrupt synchronizers and host_irq) only at a rising
-                   reg_clk edge or while reg_rst_n is low
+                   stages of the synchronizers of the request and of the
+                   released reg reset, access_request, core_busy and
+                   acknowledge_flag) changes only in the time step of a
+                   rising core_clk edge or while the core reset is asserted,
+                   and every flop of its reg_clk side (both stages of the
+                   synchronizers of the released core reset, the acknowledge
+                   and the interrupt, the host_req register, the request
+                   flag, host_ack, the holding registers, host_rdata and
+                   host_irq) only at a rising reg_clk edge or while the reg
+                   reset is asserted
 counters           at the end of a case OUTPUT_COUNT and FRAME_COUNT match
                    expected.hex, OVERRUN_COUNT is 0, and after the flush
                    DISCARD_COUNT is SYMBOL_COUNT less OUTPUT_COUNT
@@ -116,11 +118,13 @@ at that next edge.
 The crossing check is there because a reset of one domain that clears the
 other side's handshake state between that side's clock edges can cut a write
 that the other side is still carrying out. A reset must therefore reach the
-other domain as a synchronous clear. The reset synchronizers themselves are
-left out, since their assertion is asynchronous by design. The check is bound
-into ``reg_port`` from tb/tb_port_crossing.sv, and a run whose build lacks it
-fails, unless ``+netlist`` is given. The latency check gives it for the
-netlists, where ``reg_port`` is not kept as a module.
+other domain as a synchronous clear. Each reset is taken as ``reg_port``
+receives it from the ``reset_sync`` of its own domain, which asserts with the
+pin and releases at a clock edge. The check is bound into ``reg_port`` from
+tb/tb_port_crossing.sv with implicit nets off, so a renamed flop stops the
+build. A run whose build lacks the check fails, unless ``+netlist`` is given.
+The latency check gives it for the netlists, where ``reg_port`` is not kept as
+a module.
 
 Runs
 ^^^^
@@ -150,14 +154,15 @@ core_reset     a core reset after the sample that the case names, with a
                after it ends. A third falls 0.5 ns before a reg_clk edge while
                the acknowledge of a write is in the reg_clk synchronizer, two
                edges before host_ack would be seen (timed by a write just
-               before), and that write must have been made before the reset or
-               after it. Then every register, the front-end and estimator
-               registers included, must read its reset value, the coefficient
-               memories must have kept their contents, and the block is set up
-               again and must match the model from the restart on. At the end
-               restart is written while the block runs, and the flush that
-               follows must end in a restart with the counters cleared and
-               DISCARD_COUNT loaded.
+               before). If host_ack comes during the reset, the write was made
+               before it and must not be made again, so IRQ_ENABLE reads 0.
+               Otherwise it must be made after the reset. Then every register,
+               the front-end and estimator registers included, must read its
+               reset value, the coefficient memories must have kept their
+               contents, and the block is set up again and must match the
+               model from the restart on. At the end restart is written while
+               the block runs, and the flush that follows must end in a
+               restart with the counters cleared and DISCARD_COUNT loaded.
 reg_reset      reg resets in mid-traffic, one while a write waits for
                host_ack, one after host_ack has risen and one 0.5 ns before a
                core_clk edge while the core makes a write, four reg_clk edges
