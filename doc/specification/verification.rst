@@ -283,6 +283,41 @@ passed with the earlier workload_c and failed with the present one::
     BENCH FAIL workload: first mismatch in tests/cases/workload_c at symbol 3
     carrier 0 (line 418 of expected.hex): car_i expected -721 seen -691
 
+The late frame lock of mode_e, the pacing run and the register port check
+were each seen to fail with the bench and cases of commit a4481d1, on a copy
+of the RTL changed as the table gives or on the RTL of that commit as it
+stood:
+
+===================================== ============ ==========================================
+RTL                                   run          first failure
+===================================== ============ ==========================================
+fill count kept counting while        mode_e       symbol 0 presented before its release
+frame_locked was low                               sample 27119 was taken (last taken 23900)
+NCO frequency loaded at the loop      pacing       first mismatch at symbol 0 carrier 0,
+update, not at the next symbol end                 car_i expected 10791 seen 10776
+as it stood, the reg reset clearing   reg_reset    register port core_clk flops went from 1a
+the core side through a reset_sync                 to 00 between core_clk edges
+as it stood, the core reset clearing  core_reset   register port reg_clk flops went from
+the reg_clk synchronizers                          ...8027 to ...8021 between reg_clk edges
+===================================== ============ ==========================================
+
+With the fill fault, the mode_e case of commit a1885e9, which starts just
+before a frame start, still passed, since there the frame locks at m = 0 and
+the count is the same. With the NCO fault, mode_c failed too, but with car_i
+seen 10773 where pacing saw 10776, so the fault's effect followed the pacing.
+In reg_reset the core side (1a is both stages of the request synchronizer and
+core_busy) was cleared 0.5 ns before a core_clk edge by the third reg reset,
+and in core_reset the first core reset cleared the interrupt synchronizer
+between reg_clk edges. The register port failures were the same, to the
+picosecond, in Verilator through ``make sim`` and in the team's simulator
+(tools/README.rst), where the two faults were run.
+
+The register port was then cleared synchronously (commit 709dbaf on this
+branch, 7688781 on main). The new reg_port no longer receives the reset pins,
+so the check takes the resets that reg_port receives (commit 07fd8d2). Both
+runs pass there, and the write cut by the third core reset is acknowledged
+during the reset and not made again.
+
 Results
 ^^^^^^^
 
@@ -319,6 +354,33 @@ cycles.
 
 With the checks added since, every run passes again in the simulator on the
 RTL and cases of commit 0eb8ee6, 63.6 s in all at a load average of 15 to 20.
+
+With mode_e started after a frame start, the pacing run, the register port
+check and the register port cleared synchronously, ``make sim-all`` printed
+the following for the RTL and cases of commit 07fd8d2, in Verilator at a load
+average of 17:
+
+============== ====== ============ ========== =============== ==============
+run            result core_clk     wall time  L_mode measured symbol_cycles
+                      cycles
+============== ====== ============ ========== =============== ==============
+mode_a         pass   1,494,477    7.8 s      13,800          16,537
+mode_b         pass   997,924      5.7 s      8,500           10,973
+mode_c         pass   576,215      3.6 s      12,600          14,257
+mode_d         pass   636,501      3.1 s      6,900           7,957
+mode_e         pass   1,391,466    7.2 s      6,800           9,345
+core_reset     pass   913,198      5.2 s      6,800           \-
+reg_reset      pass   445,405      3.5 s      6,800           \-
+host_order     pass   468,945      2.9 s      6,800           \-
+backpressure   pass   491,390      3.8 s      6,800           \-
+pacing         pass   1,193,849    6.8 s      12,600          \-
+workload       pass   3,932,324    23.2 s     all five        16,537
+total                 12,541,694   79.1 s
+============== ====== ============ ========== =============== ==============
+
+``make sim-all`` therefore fails on its time budget of 40 s, which the total
+already passed before. mode_e now takes 0.9 million cycles more and pacing
+adds 1.2 million.
 
 One failure is open. The sign-off's mutant check simulates the RTL as Yosys
 reads it, and there mode_b fails the detection check of the unit status,
