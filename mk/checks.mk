@@ -83,7 +83,7 @@ check-latency:
 	@for view in synthesized routed; do \
 	  for run in $(LATENCY_NETLIST_RUNS); do \
 	    echo "latency: $$run on the $$view netlist"; \
-	    $(call check_sim,$(LATENCY_DIR)/$$view/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +netlist +period_ns=8.695) \
+	    $(call check_sim,$(LATENCY_DIR)/$$view/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +period_ns=8.695) \
 	      > $(LATENCY_DIR)/$$view/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/$$view/$$run.status; \
 	  done; \
 	done

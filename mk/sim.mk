@@ -49,8 +49,9 @@ $(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
 	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
 	@touch $@
 
-# A run passes when the bench exits cleanly, prints no BENCH FAIL, and its last line
-# (after the simulator's own "- " trailer) is BENCH PASS.
+# A run passes when the bench exits cleanly, prints no BENCH FAIL, reports the register
+# port crossing check bound, and its last line (after the simulator's own "- " trailer)
+# is BENCH PASS.
 sim: $(SIM_BINARY)
 	@mkdir -p $(SIM_BUILD)/logs
 	@start=$$(date +%s.%N); \
@@ -59,11 +60,13 @@ sim: $(SIM_BINARY)
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(SIM_BUILD)/logs/$(RUN).log | tail -1); \
 	seconds=$$(awk "BEGIN { print $$end - $$start }"); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/logs/$(RUN).log; then \
+	bound=$$(grep -c 'register port crossing check bound to' $(SIM_BUILD)/logs/$(RUN).log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$bound -gt 0 ] \
+	   && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/logs/$(RUN).log; then \
 	  printf '%-14s pass %6.1f s\n' $(RUN) $$seconds; \
 	else \
 	  printf '%-14s FAIL %6.1f s (exit %s)\n' $(RUN) $$seconds $$status; \
-	  grep -m 5 'BENCH FAIL' $(SIM_BUILD)/logs/$(RUN).log; \
+	  grep -m 5 'BENCH FAIL\|crossing check not bound' $(SIM_BUILD)/logs/$(RUN).log; \
 	  exit 1; \
 	fi
 

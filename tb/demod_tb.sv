@@ -209,9 +209,12 @@ module demod_tb;
   task automatic finish_run();
     run_over = 1'b1;
 
-    // The netlists have no reg_port to bind the crossing check to.
-    if (crossing_checkers == 0 && !$test$plusargs("netlist")) begin
-      fail("the register port crossing check (tb/tb_port_crossing.sv) is not in the build");
+    // A netlist keeps no reg_port to bind the crossing check to, so its absence is
+    // only reported here. make sim fails an RTL run that lacks the bound line.
+    if (crossing_checkers == 0) begin
+      note("register port crossing check not bound");
+    end else begin
+      note($sformatf("register port crossing check bound to %0d reg_port", crossing_checkers));
     end
     note($sformatf("%0d core_clk cycles", cycle));
     if (error_count == 0) begin
