@@ -122,9 +122,10 @@ other domain as a synchronous clear. Each reset is taken as ``reg_port``
 receives it from the ``reset_sync`` of its own domain, which asserts with the
 pin and releases at a clock edge. The check is bound into ``reg_port`` from
 tb/tb_port_crossing.sv with implicit nets off, so a renamed flop stops the
-build. A run whose build lacks the check fails, unless ``+netlist`` is given.
-The latency check gives it for the netlists, where ``reg_port`` is not kept as
-a module.
+build. At the end of a run the bench reports whether the check was bound, and
+``make sim`` fails a run without it. A netlist keeps no ``reg_port``, so in
+the gate-level runs of the sign-off and the latency check the check is not
+bound and the run goes on without it.
 
 Runs
 ^^^^
@@ -225,9 +226,9 @@ Running the bench
 with its log in build/tb/logs. ``make sim-all`` runs all eleven in turn and
 fails when any run fails or when their total wall time is over the bench
 budget of 40 s. A run passes when the simulator exits normally, no line holds
-BENCH FAIL and the last line of the bench is BENCH PASS. The design files come
-from design.json, or from rtl/ while it does not exist, and the SRAM macros
-use the PDK's behavioural models.
+BENCH FAIL, the crossing check reports itself bound and the last line of the
+bench is BENCH PASS. The design files come from design.json, or from rtl/
+while it does not exist, and the SRAM macros use the PDK's behavioural models.
 
 Bring-up
 ^^^^^^^^
@@ -357,30 +358,31 @@ RTL and cases of commit 0eb8ee6, 63.6 s in all at a load average of 15 to 20.
 
 With mode_e started after a frame start, the pacing run, the register port
 check and the register port cleared synchronously, ``make sim-all`` printed
-the following for the RTL and cases of commit 07fd8d2, in Verilator at a load
-average of 17:
+the following at commit c79f66b, in Verilator at a load average of 6 to 13:
 
 ============== ====== ============ ========== =============== ==============
 run            result core_clk     wall time  L_mode measured symbol_cycles
                       cycles
 ============== ====== ============ ========== =============== ==============
-mode_a         pass   1,494,477    7.8 s      13,800          16,537
-mode_b         pass   997,924      5.7 s      8,500           10,973
-mode_c         pass   576,215      3.6 s      12,600          14,257
-mode_d         pass   636,501      3.1 s      6,900           7,957
-mode_e         pass   1,391,466    7.2 s      6,800           9,345
-core_reset     pass   913,198      5.2 s      6,800           \-
-reg_reset      pass   445,405      3.5 s      6,800           \-
-host_order     pass   468,945      2.9 s      6,800           \-
-backpressure   pass   491,390      3.8 s      6,800           \-
-pacing         pass   1,193,849    6.8 s      12,600          \-
-workload       pass   3,932,324    23.2 s     all five        16,537
-total                 12,541,694   79.1 s
+mode_a         pass   1,494,477    6.1 s      13,800          16,537
+mode_b         pass   997,924      3.7 s      8,500           10,973
+mode_c         pass   576,215      4.1 s      12,600          14,257
+mode_d         pass   636,501      2.4 s      6,900           7,957
+mode_e         pass   1,391,466    5.9 s      6,800           9,345
+core_reset     pass   913,198      5.4 s      6,800           \-
+reg_reset      pass   445,405      1.7 s      6,800           \-
+host_order     pass   468,945      2.2 s      6,800           \-
+backpressure   pass   491,390      1.9 s      6,800           \-
+pacing         pass   1,193,849    4.5 s      12,600          \-
+workload       pass   3,932,324    14.7 s     all five        16,537
+total                 12,541,694   57.8 s
 ============== ====== ============ ========== =============== ==============
 
 ``make sim-all`` therefore fails on its time budget of 40 s, which the total
 already passed before. mode_e now takes 0.9 million cycles more and pacing
-adds 1.2 million.
+adds 1.2 million. At commit 07fd8d2, with the machine more loaded (load
+average 17), the same runs took 79.1 s. The sign-off's bench group passed its
+15 items there as well, noting 57 s for the runs.
 
 One failure is open. The sign-off's mutant check simulates the RTL as Yosys
 reads it, and there mode_b fails the detection check of the unit status,
