@@ -19,7 +19,7 @@ SIM_RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 
 SIM_BENCH := tb/tb_pkg.sv tb/tb_host_driver.sv tb/tb_sample_driver.sv tb/tb_carrier_checker.sv \
-             tb/demod_tb.sv
+             tb/tb_port_crossing.sv tb/demod_tb.sv
 
 # The kit's behavioural SRAM models, read in place
 SIM_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -30,7 +30,7 @@ SIM_MODELS   := $(wildcard tb/models/*.sv tb/models/*.v) \
                 $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
 # Runs as the bench entry of design.json lists them
-SIM_RUNS := mode_a mode_b mode_c mode_d mode_e core_reset reg_reset host_order backpressure workload
+SIM_RUNS := mode_a mode_b mode_c mode_d mode_e core_reset reg_reset host_order backpressure pacing workload
 ifneq ($(SIM_DESIGN_JSON),)
 SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 endif
@@ -49,8 +49,9 @@ $(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
 	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
 	@touch $@
 
-# A run passes when the bench exits cleanly, prints no BENCH FAIL, and its last line
-# (after the simulator's own "- " trailer) is BENCH PASS.
+# A run passes when the bench exits cleanly, prints no BENCH FAIL, reports the register
+# port crossing check bound, and its last line (after the simulator's own "- " trailer)
+# is BENCH PASS.
 sim: $(SIM_BINARY)
 	@mkdir -p $(SIM_BUILD)/logs
 	@start=$$(date +%s.%N); \
@@ -59,11 +60,13 @@ sim: $(SIM_BINARY)
 	end=$$(date +%s.%N); \
 	last=$$(grep -v '^- ' $(SIM_BUILD)/logs/$(RUN).log | tail -1); \
 	seconds=$$(awk "BEGIN { print $$end - $$start }"); \
-	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/logs/$(RUN).log; then \
+	bound=$$(grep -c 'register port crossing check bound to' $(SIM_BUILD)/logs/$(RUN).log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ $$bound -gt 0 ] \
+	   && ! grep -q 'BENCH FAIL' $(SIM_BUILD)/logs/$(RUN).log; then \
 	  printf '%-14s pass %6.1f s\n' $(RUN) $$seconds; \
 	else \
 	  printf '%-14s FAIL %6.1f s (exit %s)\n' $(RUN) $$seconds $$status; \
-	  grep -m 5 'BENCH FAIL' $(SIM_BUILD)/logs/$(RUN).log; \
+	  grep -m 5 'BENCH FAIL\|crossing check not bound' $(SIM_BUILD)/logs/$(RUN).log; \
 	  exit 1; \
 	fi
 

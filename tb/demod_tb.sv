@@ -208,6 +208,14 @@ module demod_tb;
 
   task automatic finish_run();
     run_over = 1'b1;
+
+    // A netlist keeps no reg_port to bind the crossing check to, so its absence is
+    // only reported here. make sim fails an RTL run that lacks the bound line.
+    if (crossing_checkers == 0) begin
+      note("register port crossing check not bound");
+    end else begin
+      note($sformatf("register port crossing check bound to %0d reg_port", crossing_checkers));
+    end
     note($sformatf("%0d core_clk cycles", cycle));
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -626,6 +634,60 @@ module demod_tb;
     end
   endtask
 
+  // A write is timed first. The next one is cut by a core reset 0.5 ns before the
+  // reg_clk edge two before the one at which its host_ack would be seen, where the
+  // acknowledge is in the reg_clk synchronizer. Acknowledged during the reset, it
+  // was made before it and is not made again. Otherwise it is made after it.
+  localparam logic [31:0] LATE_ENABLES = IRQ_OVERRUN | IRQ_IDLE;
+
+  task automatic cut_acknowledge();
+    logic [31:0] data;
+    bit acked;
+    bit acked_in_reset;
+    bit idle;
+    int edges = 0;
+
+    u_host.raise(1'b1, IRQ_ENABLE, FIRST_ENABLES);
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (host_ack !== 1'b1 && edges < 200);
+    u_host.lower();
+    u_host.await_idle(200, idle);
+    if (edges < 4 || edges >= 200 || !idle) begin
+      fail($sformatf("the timed write took %0d reg_clk edges to host_ack", edges));
+      return;
+    end
+
+    note($sformatf("core reset while the acknowledge crosses, %0d edges after host_req", edges - 2));
+    u_host.raise(1'b1, IRQ_ENABLE, LATE_ENABLES);
+    reg_cycles(edges - 3);
+    #(REG_PERIOD_NS - 0.5);
+    core_rst_n = 1'b0;
+    fork
+      begin
+        u_host.await_ack(200, acked, data);
+        acked_in_reset = (core_rst_n === 1'b0);
+        u_host.lower();
+        u_host.await_idle(200, idle);
+        if (!acked || !idle) begin
+          fail("the write cut in its acknowledge did not complete");
+        end
+      end
+      begin
+        reg_cycles(6);
+        @(posedge core_clk);
+        #(1.0);
+        core_rst_n = 1'b1;
+      end
+    join
+    note($sformatf("the cut write was acknowledged %s the core reset",
+                   acked_in_reset ? "during" : "after"));
+    expect_register(IRQ_ENABLE, acked_in_reset ? 32'h0 : LATE_ENABLES, 32'hFFFF_FFFF,
+                    acked_in_reset ? "write acknowledged during the core reset, not made again" :
+                                     "write acknowledged after the core reset, made then");
+  endtask
+
   task automatic core_reset_event(input int at);
     logic [31:0] data;
     bit irq_before;
@@ -685,6 +747,7 @@ module demod_tb;
     u_host.access_now(1'b1, IRQ_ENABLE, FIRST_ENABLES, data);
     expect_register(IRQ_ENABLE, FIRST_ENABLES, 32'hFFFF_FFFF,
                     "write in the first cycle after the core reset");
+    cut_acknowledge();
     write_register(IRQ_ENABLE, 32'h0);
     check_reset_values("register after the core reset");
     check_images_kept();
@@ -742,6 +805,7 @@ module demod_tb;
   localparam logic [31:0] CUT_ENABLES = IRQ_OVERRUN | IRQ_FRAME_LOCKED | IRQ_RATE_ERROR;
   localparam logic [31:0] IGNORED_ENABLES = IRQ_COEF_ERROR;
   localparam logic [31:0] ACKED_ENABLES = IRQ_IDLE | IRQ_ACQUIRED | IRQ_FRAME_LOCKED;
+  localparam logic [31:0] CORE_CUT_ENABLES = IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_COEF_ERROR;
 
   // Waits for the middle of a readout, or goes on at once when none is left.
   task automatic wait_mid_symbol();
@@ -845,6 +909,28 @@ module demod_tb;
         reg_rst_n = 1'b1;
         expect_register(IRQ_ENABLE, ACKED_ENABLES, 32'hFFFF_FFFF,
                         "write acknowledged before the reg reset");
+        write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+
+        // reset 0.5 ns before a core_clk edge while the core makes the write. Four
+        // reg_clk edges after host_req the request has crossed, and the access
+        // itself takes five core_clk cycles.
+        wait_mid_symbol();
+        note("reg reset just before a core_clk edge while the core makes a write");
+        u_host.raise(1'b1, IRQ_ENABLE, CORE_CUT_ENABLES);
+        reg_cycles(4);
+        @(posedge core_clk);
+        #(core_period_ns - 0.5);
+        reg_rst_n = 1'b0;
+        u_host.abandon();
+        reg_cycles(4);
+        @(posedge reg_clk);
+        #(2.0);
+        reg_rst_n = 1'b1;
+        read_register(IRQ_ENABLE, data);
+        if (data !== (IRQ_ACQUIRED | IRQ_FRAME_LOCKED) && data !== CORE_CUT_ENABLES) begin
+          fail($sformatf("IRQ_ENABLE 0x%08h after a write of 0x%08h was cut in the core, expected it or 0x%08h",
+                         data, CORE_CUT_ENABLES, IRQ_ACQUIRED | IRQ_FRAME_LOCKED));
+        end
         write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
         for (int index = 0; index < 4; index++) begin
           read_register(kept[index], later[index]);
@@ -1121,6 +1207,31 @@ module demod_tb;
     expect_register(OVERRUN_COUNT, 32'd1, 32'hFFFF, "OVERRUN_COUNT at the end");
   endtask
 
+  // mode_c again, with every sample gap drawn from 48 to PACING_MOST cycles and with
+  // car_ready stalls. Loop updates follow symbols, not cycles, so the carriers and
+  // the status must still match the case exactly.
+  localparam int PACING_MOST = 160;
+  localparam logic [31:0] PACING_SEED = 32'h2545_F491;
+
+  task automatic run_pacing();
+    load_case("mode_c");
+    u_west.pace(PACING_MOST, PACING_SEED);
+    watchdog_cycles = cycle + longint'(case_samples) * PACING_MOST + 200_000;
+    reset_block();
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    start_checking();
+    enable_block();
+    u_east.ready_percent = 60;
+    stream_case();
+    finish_case();
+    u_east.ready_percent = 100;
+    check_window_steps();
+    check_unit_status();
+    check_model_status();
+    check_counters();
+    flush_and_check();
+  endtask
+
   // All five modes in sequence, each after a flush and a coefficient reload
   task automatic run_workload();
     string segments [5] = '{"workload_a", "workload_b", "workload_c", "workload_d", "workload_e"};
@@ -1157,6 +1268,7 @@ module demod_tb;
       "reg_reset": run_reg_reset();
       "host_order": run_host_order();
       "backpressure": run_backpressure();
+      "pacing": run_pacing();
       "workload": run_workload();
       default: fail($sformatf("unknown run %s", run_name));
     endcase

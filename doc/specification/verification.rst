@@ -7,7 +7,8 @@ document, not from the RTL. Each run sets the block up through the register
 port from one folder of test cases, sends that folder's samples on the west
 port and compares every carrier on the east port with the model's, bit for
 bit. The same bench runs on the RTL and on the netlists, and it never looks
-inside ``dut``.
+inside ``dut`` except for the register port crossing check, which is bound
+into ``reg_port`` on the RTL.
 
 Bench structure
 ^^^^^^^^^^^^^^^
@@ -17,8 +18,10 @@ module               job
 ==================== ======================================================
 demod_tb             clocks, resets, case loading, set-up and the runs
 tb_host_driver       host side of the four-phase handshake on reg_clk
-tb_sample_driver     one sample every info[6] core_clk cycles on the west port
+tb_sample_driver     samples on the west port, info[6] core_clk cycles apart
+                     or at random gaps
 tb_carrier_checker   car_ready, carrier comparison, L_mode and port rules
+tb_port_crossing     bound into ``reg_port``: when each of its flops changes
 tb_pkg               error count and messages shared by the modules
 ==================== ======================================================
 
@@ -57,11 +60,24 @@ readout            in a symbol with car_ready high throughout, the last carrier
 east handshake     an offered carrier stays on the port unchanged until it is
                    taken, except at an overrun
 west port          smp_ready is high at every sample sent while the block runs
+release            no symbol is presented before its release sample has been
+                   taken, so car_valid stays low until the fill allows it
 core reset         smp_ready and car_valid are low at every edge while
                    core_rst_n is low
 register port      host_ack rises only while host_req is high, falls only
                    after host_req has fallen, is low throughout a reg reset,
                    and comes within 200 reg_clk cycles of every request
+crossing           every flop of the core_clk side of ``reg_port`` (both
+                   stages of the synchronizers of the request and of the
+                   released reg reset, access_request, core_busy and
+                   acknowledge_flag) changes only in the time step of a
+                   rising core_clk edge or while the core reset is asserted,
+                   and every flop of its reg_clk side (both stages of the
+                   synchronizers of the released core reset, the acknowledge
+                   and the interrupt, the host_req register, the request
+                   flag, host_ack, the holding registers, host_rdata and
+                   host_irq) only at a rising reg_clk edge or while the reg
+                   reset is asserted
 counters           at the end of a case OUTPUT_COUNT and FRAME_COUNT match
                    expected.hex, OVERRUN_COUNT is 0, and after the flush
                    DISCARD_COUNT is SYMBOL_COUNT less OUTPUT_COUNT
@@ -99,6 +115,18 @@ before the first edge at which the bench sees car_valid high. This follows the
 interface document (Latency). With car_ready high the first carrier is taken
 at that next edge.
 
+The crossing check is there because a reset of one domain that clears the
+other side's handshake state between that side's clock edges can cut a write
+that the other side is still carrying out. A reset must therefore reach the
+other domain as a synchronous clear. Each reset is taken as ``reg_port``
+receives it from the ``reset_sync`` of its own domain, which asserts with the
+pin and releases at a clock edge. The check is bound into ``reg_port`` from
+tb/tb_port_crossing.sv with implicit nets off, so a renamed flop stops the
+build. At the end of a run the bench reports whether the check was bound, and
+``make sim`` fails a run without it. A netlist keeps no ``reg_port``, so in
+the gate-level runs of the sign-off and the latency check the check is not
+bound and the run goes on without it.
+
 Runs
 ^^^^
 
@@ -112,8 +140,10 @@ mode_a to      acquisition, frame lock and the first symbols released in each
 mode_e         mode. IRQ_STATUS and host_irq are checked after acquisition
                and frame lock, then the block is flushed. mode_c has a
                sample-clock offset, and ``TIMING_STATUS.window_shift`` must
-               show that the window moved. At the end of mode_e two samples
-               are sent 47 cycles apart, and
+               show that the window moved. mode_e starts just after a frame
+               start, so car_valid must stay low through the 39 symbols
+               before the frame lock and the 16 after it. At the end of
+               mode_e two samples are sent 47 cycles apart, and
                ``FRONTEND_STATUS.spacing_error`` must be set and then
                cleared by a write of 1, not of 0.
 core_reset     a core reset after the sample that the case names, with a
@@ -122,23 +152,30 @@ core_reset     a core reset after the sample that the case names, with a
                cycles, and host_ack must stay low while the core is in reset.
                The held write must be made after the reset. A second, short
                core reset is followed by a write in the first reg_clk cycle
-               after it ends. Then every register, the front-end and
-               estimator registers included, must read its reset value, the
-               coefficient memories must have kept their contents, and
-               the block is set up again and must match the model from the
-               restart on. At the end restart is written while the block
-               runs, and the flush that follows must end in a restart with
-               the counters cleared and DISCARD_COUNT loaded.
-reg_reset      two reg resets in mid-traffic, one while a write waits for
-               host_ack and one after host_ack has risen. host_ack and
-               host_irq must fall at once, a request made during the reset
-               must be ignored, a read in the first cycle after the reset
-               must be served, and host_irq must return within five reg_clk
-               cycles. The cut write may take effect or not, the acknowledged
-               one must, and CONTROL, MODE, CLASS and COEF_ADDR must keep
-               their values. The carriers stay bit-exact throughout. At the
-               end enable is cleared and set again during the flush, and the
-               block must restart once the flush has ended.
+               after it ends. A third falls 0.5 ns before a reg_clk edge while
+               the acknowledge of a write is in the reg_clk synchronizer, two
+               edges before host_ack would be seen (timed by a write just
+               before). If host_ack comes during the reset, the write was made
+               before it and must not be made again, so IRQ_ENABLE reads 0.
+               Otherwise it must be made after the reset. Then every register,
+               the front-end and estimator registers included, must read its
+               reset value, the coefficient memories must have kept their
+               contents, and the block is set up again and must match the
+               model from the restart on. At the end restart is written while
+               the block runs, and the flush that follows must end in a
+               restart with the counters cleared and DISCARD_COUNT loaded.
+reg_reset      reg resets in mid-traffic, one while a write waits for
+               host_ack, one after host_ack has risen and one 0.5 ns before a
+               core_clk edge while the core makes a write, four reg_clk edges
+               after host_req. host_ack and host_irq must fall at once, a
+               request made during the reset must be ignored, a read in the
+               first cycle after the reset must be served, and host_irq must
+               return within five reg_clk cycles. The cut writes may take
+               effect or not, the acknowledged one must, and CONTROL, MODE,
+               CLASS and COEF_ADDR must keep their values. The carriers stay
+               bit-exact throughout. At the end enable is cleared and set
+               again during the flush, and the block must restart once the
+               flush has ended.
 host_order     while running: ones written to each of the 977 addresses that
                hold no register, which must read 0 and leave the writable
                registers unchanged, writes to read-only registers and
@@ -160,6 +197,11 @@ backpressure   random car_ready stalls of 1 to 32 cycles inside the first
                host_irq must follow, a write of 1 must clear the interrupt
                within five reg_clk cycles, and the next symbol must keep
                L_mode.
+pacing         the mode_c case again, with each sample gap drawn from 48 to
+               160 cycles by the bench's own seeded generator and with the
+               car_ready stalls of backpressure. A loop update applies from
+               the first sample of symbol m + 2 whatever the pacing, so the
+               carriers, L_mode and status must match the case exactly.
 workload       the five workload segments, A to E, each after a flush, a
                coefficient reload and a restart in its mode, with a tap class
                change inside one segment. host_irq must stay low with only
@@ -181,12 +223,12 @@ Running the bench
 ^^^^^^^^^^^^^^^^^
 
 ``make sim RUN=mode_c`` builds the bench with the simulator and runs one run,
-with its log in build/tb/logs. ``make sim-all`` runs all ten in turn and fails
-when any run fails or when their total wall time is over the bench budget of
-40 s. A run passes when the simulator exits normally, no line holds BENCH
-FAIL and the last line of the bench is BENCH PASS. The design files come from
-design.json, or from rtl/ while it does not exist, and the SRAM macros use the
-PDK's behavioural models.
+with its log in build/tb/logs. ``make sim-all`` runs all eleven in turn and
+fails when any run fails or when their total wall time is over the bench
+budget of 40 s. A run passes when the simulator exits normally, no line holds
+BENCH FAIL, the crossing check reports itself bound and the last line of the
+bench is BENCH PASS. The design files come from design.json, or from rtl/
+while it does not exist, and the SRAM macros use the PDK's behavioural models.
 
 Bring-up
 ^^^^^^^^
@@ -242,6 +284,41 @@ passed with the earlier workload_c and failed with the present one::
     BENCH FAIL workload: first mismatch in tests/cases/workload_c at symbol 3
     carrier 0 (line 418 of expected.hex): car_i expected -721 seen -691
 
+The late frame lock of mode_e, the pacing run and the register port check
+were each seen to fail with the bench and cases of commit a4481d1, on a copy
+of the RTL changed as the table gives or on the RTL of that commit as it
+stood:
+
+===================================== ============ ==========================================
+RTL                                   run          first failure
+===================================== ============ ==========================================
+fill count kept counting while        mode_e       symbol 0 presented before its release
+frame_locked was low                               sample 27119 was taken (last taken 23900)
+NCO frequency loaded at the loop      pacing       first mismatch at symbol 0 carrier 0,
+update, not at the next symbol end                 car_i expected 10791 seen 10776
+as it stood, the reg reset clearing   reg_reset    register port core_clk flops went from 1a
+the core side through a reset_sync                 to 00 between core_clk edges
+as it stood, the core reset clearing  core_reset   register port reg_clk flops went from
+the reg_clk synchronizers                          ...8027 to ...8021 between reg_clk edges
+===================================== ============ ==========================================
+
+With the fill fault, the mode_e case of commit a1885e9, which starts just
+before a frame start, still passed, since there the frame locks at m = 0 and
+the count is the same. With the NCO fault, mode_c failed too, but with car_i
+seen 10773 where pacing saw 10776, so the fault's effect followed the pacing.
+In reg_reset the core side (1a is both stages of the request synchronizer and
+core_busy) was cleared 0.5 ns before a core_clk edge by the third reg reset,
+and in core_reset the first core reset cleared the interrupt synchronizer
+between reg_clk edges. The register port failures were the same, to the
+picosecond, in Verilator through ``make sim`` and in the team's simulator
+(tools/README.rst), where the two faults were run.
+
+The register port was then cleared synchronously (commit 709dbaf on this
+branch, 7688781 on main). The new reg_port no longer receives the reset pins,
+so the check takes the resets that reg_port receives (commit 07fd8d2). Both
+runs pass there, and the write cut by the third core reset is acknowledged
+during the reset and not made again.
+
 Results
 ^^^^^^^
 
@@ -282,6 +359,34 @@ With the carriers stored unrotated (commit 5e225ce), only the mode_c and
 workload_c cases changed, and every run passes again, 69.5 s in all, still
 over the budget. They pass again at commit 7c7edb5, 65.2 s in all.
 
+With mode_e started after a frame start, the pacing run, the register port
+check and the register port cleared synchronously, ``make sim-all`` printed
+the following at commit c79f66b, in Verilator at a load average of 6 to 13:
+
+============== ====== ============ ========== =============== ==============
+run            result core_clk     wall time  L_mode measured symbol_cycles
+                      cycles
+============== ====== ============ ========== =============== ==============
+mode_a         pass   1,494,477    6.1 s      13,800          16,537
+mode_b         pass   997,924      3.7 s      8,500           10,973
+mode_c         pass   576,215      4.1 s      12,600          14,257
+mode_d         pass   636,501      2.4 s      6,900           7,957
+mode_e         pass   1,391,466    5.9 s      6,800           9,345
+core_reset     pass   913,198      5.4 s      6,800           \-
+reg_reset      pass   445,405      1.7 s      6,800           \-
+host_order     pass   468,945      2.2 s      6,800           \-
+backpressure   pass   491,390      1.9 s      6,800           \-
+pacing         pass   1,193,849    4.5 s      12,600          \-
+workload       pass   3,932,324    14.7 s     all five        16,537
+total                 12,541,694   57.8 s
+============== ====== ============ ========== =============== ==============
+
+``make sim-all`` therefore fails on its time budget of 40 s, which the total
+already passed before. mode_e now takes 0.9 million cycles more and pacing
+adds 1.2 million. At commit 07fd8d2, with the machine more loaded (load
+average 17), the same runs took 79.1 s. The sign-off's bench group passed its
+15 items there as well, noting 57 s for the runs.
+
 One failure is open. The sign-off's mutant check simulates the RTL as Yosys
 reads it, and there mode_b fails the detection check of the unit status,
 which came in after the table above::
@@ -314,4 +419,5 @@ What is not checked
   in reg_reset, host_order and backpressure. They are compared with the model
   only at the end of the cases named above.
 * The coefficient memories beyond the few words read back.
+* The register port crossing check on the netlists.
 * Scan mode and scan shift, which have their own script.
