@@ -38,6 +38,28 @@ proc output_net {inst} {
 # Synchronizer first stages may sit inside a chain, never at its end
 proc first_stage {inst} { string match "*.meta*" [$inst getName] }
 
+# A flop whose reset pin is driven by a reset, not by a constant. Repair may
+# have put buffers or inverters behind a tie cell, so those are followed.
+proc has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL"} { return 0 }
+  set net [$pin getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return 0 }
+    set master [[$driver getMaster] getName]
+    if {[string match "*tie*" $master]} { return 0 }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} { return 1 }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return 0
+}
+
 # Flops with their clock and place
 set flops {}
 foreach inst [$block getInsts] {
@@ -76,10 +98,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # A clock's run ends at the lockup latch or at scan_out, and a first
     # stage there would feed a second load, so the last flop that is not a
-    # first stage moves to the end
+    # first stage moves to the end. At scan_out it must also have a reset,
+    # so that scan_out is known once the block is reset.
+    set at_scan_out [expr {$clock eq "core_clk"}]
     for {set last [expr {[llength $run] - 1}]} {$last >= 0} {incr last -1} {
-      if {![first_stage [lindex $run $last 0]]} break
+      set candidate [lindex $run $last 0]
+      if {![first_stage $candidate] && (!$at_scan_out || [has_reset $candidate])} break
     }
+    if {$at_scan_out && $last < 0 && [llength $run] > 0} { error "scan: chain $chain has no core_clk flop with a reset to end on" }
     if {$last >= 0} {
       set run [concat [lreplace $run $last $last] [list [lindex $run $last]]]
     }
@@ -139,5 +165,5 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   $scan_out connect $net
-  puts "scan: chain $chain, [llength $order] flops, ends on [[lindex $order end 0] getName]"
+  puts "scan: chain $chain, [llength $order] flops, ends on [[lindex $order end 0] getName] (reset [has_reset [lindex $order end 0]])"
 }
