@@ -167,7 +167,7 @@ estimate_parasitics -placement
 # Repair: slew and load on the new nets, then setup and hold at both corners
 set_dont_use $dont_use
 unset_dont_use $hold_cells
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 

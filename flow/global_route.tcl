@@ -21,7 +21,7 @@ source flow/timing_summary.tcl
 
 # Repair on the global routes, at both corners
 global_route -start_incremental
-repair_design -cap_margin $cap_margin
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -86,8 +86,10 @@ set memory_clock_lead 0.8
 set memory_clock_buffer sg13g2_buf_8
 set hold_margin 0.1
 # Routed loads at the slow corner's maximum RC came out up to 45% above
-# what repair had aimed at on the global routes
-set cap_margin 30
+# what repair had aimed at on the global routes, and one memory address pin
+# 11% over its slew limit with no slew margin (run route-7)
+set cap_margin 40
+set slew_margin 20
 # reg_clk is delayed to within this of core_clk's mean insertion delay
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_balance_tolerance 0.1
