@@ -1,9 +1,18 @@
-# Setup slack of each stage of the two fixed pipelines, on the placed layout
+# Setup slack of each stage of the two fixed pipelines, on the placed or the
+# routed layout
 
 source flow/setup.tcl
-read_db $build/3_place.odb
-read_timing
-estimate_parasitics -placement
+read_db $build/$::env(FLOW_STAGE).odb
+if {$::env(FLOW_STAGE) eq "3_place"} {
+  read_timing
+  estimate_parasitics -placement
+} else {
+  set ::clock_tree_built 1
+  read_timing
+  set_propagated_clock [all_clocks]
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing
+}
 
 # Worst setup slack over the data pins of registers, or over memory and port pins
 proc register_pins {patterns} {

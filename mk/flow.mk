@@ -72,6 +72,7 @@ $(FLOW)/keys/route: $(FLOW)/5_1_global_route.odb FORCE
 	$(call stage_key,$(FLOW)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl flow/timing_summary.tcl)
 $(FLOW)/final.def: $(FLOW)/keys/route
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/route.tcl,route)
+$(FLOW)/6_final.odb: $(FLOW)/final.def ;
 
 # GDS of the routed block, with the kit's cell and memory layouts
 gds: $(FLOW)/final.gds
@@ -103,6 +104,7 @@ flow-ci: place check-floorplan equiv early
 
 # Setup slack of each stage of the butterfly and readout pipelines
 .PHONY: pipeline-slack
-pipeline-slack: $(FLOW)/3_place.def
-	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/pipeline_slack.tcl,pipeline_slack)
-	@grep '^stage:' $(FLOW)/logs/pipeline_slack.log
+PIPELINE_STAGE ?= 6_final
+pipeline-slack: $(FLOW)/$(PIPELINE_STAGE).odb
+	$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$(PIPELINE_STAGE) $(PLACE_ROUTE) flow/pipeline_slack.tcl,pipeline_slack_$(PIPELINE_STAGE))
+	@grep '^stage:' $(FLOW)/logs/pipeline_slack_$(PIPELINE_STAGE).log
