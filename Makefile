@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/demod.toml
 
-.PHONY: all ci lock bench signoff clean
+.PHONY: all ci lock bench signoff feed-points clean
 
 all: ci
 
@@ -16,7 +16,7 @@ lock:
 	$(SIGNOFF) lock
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 ci:
 	bash scripts/ci.sh

@@ -32,7 +32,7 @@ step "fft unit test at word widths 16 and 20" make fft-test-widths
 step "estimator window drift" make estimator-drift
 
 # Sign-off groups on the sources
-step "lock, design, bench and mutants" make bench
+step "lock, design, bench, mutants and coverage" make bench
 
 # Flow through placement, equivalence, early sign-off and the floorplan check
 step "flow" make flow-ci
