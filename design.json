@@ -66,7 +66,6 @@
       "tb/tb_host_driver.sv",
       "tb/tb_sample_driver.sv",
       "tb/tb_carrier_checker.sv",
-      "tb/tb_port_crossing.sv",
       "tb/demod_tb.sv"
     ],
     "inc": [],

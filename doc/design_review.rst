@@ -203,3 +203,28 @@ Findings
        read that it depends on.
      - ``make fft-test`` and every top-level run. A copy with the limit set
        to 7 passed the old assertion and stops at the new one.
+   * - DR-19
+     - Counting symbols only until every grid carrier has four pilots lets
+       car_valid rise before the frame position is known. After a restart
+       just past a frame start in mode E, the time-reference cells come 39
+       symbols later, so H would be built from wrong cells and references,
+       and cases that begin at a frame start hide it.
+     - serious
+     - The sequencer counts only symbols whose pilots were estimated while
+       the frame was locked, restarts the count at any unlocked symbol, and
+       keeps car_valid low until the count reaches 4P. The pilot sweep
+       writes nothing before lock.
+     - The ``mode_e`` run, which starts one symbol after a frame start and
+       fails on a copy of the sequencer that counts before lock
+   * - DR-20
+     - The plan gives no point at which the NCO and window take a loop
+       correction, so the sample where it acts could follow the pacing of
+       the samples or car_ready, and a symbol cut short by an overrun would
+       feed a partial phase slope to the loops.
+     - minor
+     - A loop update from the schedule of m acts from the first sample of
+       m + 2 whatever the pacing. The loops read the time filter's sums in
+       phase 3, before the readout, so back-pressure and an overrun don't
+       reach them.
+     - The ``pacing`` run, with random sample gaps and car_ready stalls,
+       which fails on a copy that loads the NCO at the update itself

@@ -7,8 +7,11 @@ document, not from the RTL. Each run sets the block up through the register
 port from one folder of test cases, sends that folder's samples on the west
 port and compares every carrier on the east port with the model's, bit for
 bit. The same bench runs on the RTL and on the netlists, and it never looks
-inside ``dut`` except for the register port crossing check, which is bound
-into ``reg_port`` on the RTL.
+inside ``dut``. The one exception is the register port crossing check, which
+is bound into ``reg_port``, and it is built only into the project's own runs
+(``make sim``). The sign-off bench, which design.json lists, leaves that file
+out, because the sign-off's design check fails a bench that reaches inside
+the design.
 
 Bench structure
 ^^^^^^^^^^^^^^^
@@ -123,9 +126,9 @@ receives it from the ``reset_sync`` of its own domain, which asserts with the
 pin and releases at a clock edge. The check is bound into ``reg_port`` from
 tb/tb_port_crossing.sv with implicit nets off, so a renamed flop stops the
 build. At the end of a run the bench reports whether the check was bound, and
-``make sim`` fails a run without it. A netlist keeps no ``reg_port``, so in
-the gate-level runs of the sign-off and the latency check the check is not
-bound and the run goes on without it.
+``make sim`` fails a run without it. The sign-off's runs, on the RTL and on
+the netlists, and the gate-level runs of the latency check are built without
+it and go on without it.
 
 Runs
 ^^^^
