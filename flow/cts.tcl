@@ -167,8 +167,8 @@ estimate_parasitics -placement
 # Repair: slew and load on the new nets, then setup and hold at both corners
 set_dont_use $dont_use
 unset_dont_use $hold_cells
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -skip_pin_swap
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # In shift both clocks come from one tester source in phase, so the reg_clk

@@ -21,8 +21,8 @@ source flow/timing_summary.tcl
 
 # Repair on the global routes, at both corners
 global_route -start_incremental
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin
-repair_timing -setup -skip_pin_swap
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt

@@ -1,4 +1,4 @@
-# Detailed route, fill, and the final database and DEF
+# Detailed route
 
 set two_corners 1
 source flow/setup.tcl
@@ -19,18 +19,11 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
-# Fill after routing; the fill cells carry only rails
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# Database and DEF go out before extraction, which drops the router's patches
-save_stage 6_final
-write_def $build/final.def
+# The database goes out before extraction, which drops the router's patches
+save_stage 6_route
 
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
 source flow/timing_summary.tcl
 report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -90,6 +90,11 @@ set hold_margin 0.1
 # 11% over its slew limit with no slew margin (run route-7)
 set cap_margin 40
 set slew_margin 20
+# A net of about 1 mm between the statistics unit and the estimator's
+# multiplier took 2.7 ns of wire delay, and one just over 300 fF was never
+# buffered, on run route-8
+set max_wire_length 600
+set setup_margin 0.2
 # reg_clk is delayed to within this of core_clk's mean insertion delay
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_balance_tolerance 0.1

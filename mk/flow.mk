@@ -9,7 +9,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/f
 FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/demod.v
 EARLY_OUT ?= build/signoff/early
 
-.PHONY: synth floorplan pdn place cts global-route route gds clock-report flow-ci early check-floorplan picture FORCE
+.PHONY: synth floorplan pdn place cts global-route route eco gds clock-report flow-ci early check-floorplan picture FORCE
 
 define stage_key
 	@mkdir -p $(@D)
@@ -66,12 +66,19 @@ $(FLOW)/keys/global_route: $(FLOW)/4_cts.odb FORCE
 $(FLOW)/5_1_global_route.odb: $(FLOW)/keys/global_route
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/global_route.tcl,global_route)
 
-# Detailed route, fill, and the final database and DEF
-route: $(FLOW)/final.def
+# Detailed route
+route: $(FLOW)/6_route.odb
 $(FLOW)/keys/route: $(FLOW)/5_1_global_route.odb FORCE
 	$(call stage_key,$(FLOW)/5_1_global_route.odb $(FLOW_COMMON) flow/route.tcl flow/timing_summary.tcl)
-$(FLOW)/final.def: $(FLOW)/keys/route
+$(FLOW)/6_route.odb: $(FLOW)/keys/route
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/route.tcl,route)
+
+# Repair on the routed layout, fill, and the final database and DEF
+eco: $(FLOW)/final.def
+$(FLOW)/keys/eco: $(FLOW)/6_route.odb FORCE
+	$(call stage_key,$(FLOW)/6_route.odb $(FLOW_COMMON) flow/eco.tcl flow/timing_summary.tcl)
+$(FLOW)/final.def: $(FLOW)/keys/eco
+	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/eco.tcl,eco)
 $(FLOW)/6_final.odb: $(FLOW)/final.def ;
 
 # GDS of the routed block, with the kit's cell and memory layouts

@@ -1,0 +1,71 @@
+# Repair on the routed layout with extracted parasitics, then fill, and the
+# final database and DEF. The global routes underestimate the long nets that
+# cross the memory rows between the lanes, so drivers sized on them can come
+# out slow or overloaded once routed.
+
+set two_corners 1
+source flow/setup.tcl
+read_db $build/6_route.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+
+# Each signal net's pins and the place of their cells, to find what the
+# repair changed
+set block [ord::get_db_block]
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+global_route -start_incremental
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+# Rip up the wires of every net whose pins or cells changed
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/reports/eco_drc.rpt \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+
+# Fill after routing; the fill cells carry only rails
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Database and DEF go out before extraction, which drops the router's patches
+save_stage 6_final
+write_def $build/final.def
+
+extract_parasitics -for_timing
+source flow/timing_summary.tcl
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
