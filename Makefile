@@ -29,5 +29,10 @@ signoff: gds
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
+# Feed points of the IR-drop check where the assumed SoC TopMetal2 grid
+# crosses the routed layout's TopMetal1 straps; the file is committed
+feed-points: $(FLOW)/final.def
+	$(PYTHON) scripts/feed_points.py $(FLOW)/final.def signoff/feed_points.toml
+
 clean:
 	rm -rf build/*

@@ -14,3 +14,7 @@ signoff-1,acc8c82,sign-off,0.797,0.000,-0.870,0,0,75999,1186257,first whole sign
 route-5,53c2b65,route,0.746,0.000,0.095,0,0,66285,1051621,reset pin delay cells; sg13g2_buf_1 barred after placement; 30% capacitance margin; memory branch skips full nets; leads 0.96 to 1.36 ns at slow; smaller RTL
 route-6,54749fe,route,0.776,0.000,0.080,0,0,66386,1053317,reg_clk balanced after repair to 0.1 ns; synchronizer first stages off the end of each clock's run; sign-off slack; crossings and electrical pass (setup +0.952 hold +0.082); leads 0.83 to 0.95 ns at slow; scratch folder
 signoff-2,53c2b65,sign-off,1.011,0.000,-0.087,0,0,66285,1051621,second whole sign-off on route-5: FAIL; 26 passed incl. DRC and LVS; slack fails shift hold reg_clk to core_clk by 0.087 ns; crossings fails on a synchronizer stage before a lockup latch; mutants error from the RTL; both layout faults mended in 54749fe
+route-7,7ede99f,route,0.498,0.000,0.080,0,0,66989,1058349,chains end on flops with a reset (scan fix not yet committed); synchronous register port clears; sign-off slack passes but electrical fails on a memory address slew (0.661 ns for 0.595) and two nets of 308 and 332 fF; scratch folder
+route-8,fa57667,route,0.353,0.000,0.082,0,0,69107,1094374,unrotated carriers (window shift fix); 40% capacitance and 20% slew margins; sign-off setup +0.191 hold +0.041; one net at 301.6 fF fails electrical
+route-9,174c804,route,0.110,0.000,0.082,0,0,70752,1113488,the settings of 174c804 without its repair stage: max wire length 600 um and a 0.2 ns setup margin in repair; sign-off setup +0.047 hold +0.018 with electrical met; worst paths are long nets between the lanes; scratch folder
+route-10,174c804,route,0.725,0.000,0.121,0,0,70752,1113488,repair on the routed layout with extracted parasitics and the changed nets routed again; sign-off setup +0.781 hold +0.018 (shift) and +0.129 (func); electrical antenna placement crossings pass; scratch folder

@@ -1,4 +1,4 @@
-include = "signoff/demod.limits.toml"
+include = ["signoff/demod.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 # At about 75,000 cells and eight memories the decks and extraction need
 # longer than the tools' own time-outs
