@@ -23,7 +23,7 @@ ci:
 
 # Whole sign-off: the layout to GDS, every check of the sign-off command with
 # its figures recorded, then the project's own checks
-signoff: gds
+signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/demod || status=1; \
 	$(MAKE) -k checks || status=1; \

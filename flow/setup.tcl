@@ -2,6 +2,11 @@
 
 source flow/settings.tcl
 set build $::env(FLOW_BUILD)
+
+# A stage may ask for one corner alone
+if {[info exists ::env(FLOW_CORNER)]} {
+  set stage_corners [dict filter $stage_corners key $::env(FLOW_CORNER)]
+}
 set_thread_count $threads
 
 # Views

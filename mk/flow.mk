@@ -87,6 +87,18 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 	$(call run_logged,$(PYTHON) flow/stream_gds.py $(FLOW)/final.def $@,gds)
 	@tail -1 $(FLOW)/logs/gds.log
 
+# Views for the SoC: LEF, a Liberty model at each corner, netlists, SPEF,
+# SDC and the GDS
+HANDOFF := $(FLOW)/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/demod.gds
+$(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl
+	@rm -rf $(HANDOFF)
+	$(call run_logged,$(FLOW_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl,handoff_slow)
+	$(call run_logged,$(FLOW_ENV) FLOW_CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl,handoff_fast)
+	cp $(FLOW)/final.gds $@
+	@ls $(HANDOFF)
+
 # Insertion delay, skew and memory clock lead of a stage (default the tree)
 CLOCK_STAGE ?= 4_cts
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
