@@ -330,7 +330,16 @@ module demod_tb;
     @(posedge reg_clk);
     #(2.0);
     reg_rst_n = 1'b1;
-    reg_cycles(4);
+
+    // nothing is pending, so host_irq stays low
+    for (int count = 1; count <= 4; count++) begin
+      @(posedge reg_clk);
+      #(1.0);
+      if (host_irq !== 1'b0) begin
+        fail($sformatf("host_irq %b in reg_clk cycle %0d after reset, with no event pending",
+                       host_irq, count));
+      end
+    end
   endtask
 
   // Register access
@@ -688,6 +697,29 @@ module demod_tb;
                                      "write acknowledged after the core reset, made then");
   endtask
 
+  // Writes held over core resets of four lengths, one reg_clk cycle apart. The core
+  // then takes each request at a different count of reg_clk edges after it was
+  // raised, so the port must hold host_write as it came, not just at one phase.
+  localparam logic [31:0] HOLD_ENABLES [4] = '{IRQ_OVERRUN, IRQ_IDLE | IRQ_RATE_ERROR,
+                                               IRQ_COEF_ERROR, IRQ_IDLE};
+
+  task automatic hold_over_resets();
+    logic [31:0] data;
+    for (int index = 0; index < 4; index++) begin
+      u_host.raise(1'b1, IRQ_ENABLE, HOLD_ENABLES[index]);
+      @(posedge reg_clk);
+      #(2.0);
+      core_rst_n = 1'b0;
+      reg_cycles(6 + index);
+      @(posedge core_clk);
+      #(1.0);
+      core_rst_n = 1'b1;
+      u_host.complete(1'b1, IRQ_ENABLE, data);
+      expect_register(IRQ_ENABLE, HOLD_ENABLES[index], 32'hFFFF_FFFF,
+                      $sformatf("write held over a core reset of %0d reg_clk cycles", 6 + index));
+    end
+  endtask
+
   task automatic core_reset_event(input int at);
     logic [31:0] data;
     bit irq_before;
@@ -735,8 +767,10 @@ module demod_tb;
     u_host.complete(1'b1, IRQ_ENABLE, data);
     expect_register(IRQ_ENABLE, HELD_ENABLES, 32'hFFFF_FFFF,
                     "write held over the core reset and made after it");
+    hold_over_resets();
 
     // short reset, then an access in the first reg_clk cycle after it
+    write_register(COEF_ADDR, TAP_MEMORY | 32'h0A5);
     @(posedge reg_clk);
     #(2.0);
     core_rst_n = 1'b0;
@@ -818,15 +852,23 @@ module demod_tb;
     end
   endtask
 
+  // Once back, host_irq must stay high, because the interrupt is still pending.
   task automatic irq_returns(input string what);
-    for (int count = 1; count <= 5; count++) begin
+    int back = 0;
+    for (int count = 1; count <= 8; count++) begin
       @(posedge reg_clk);
       #(1.0);
-      if (host_irq === 1'b1) begin
+      if (back == 0 && host_irq === 1'b1) begin
+        back = count;
+      end else if (back != 0 && host_irq !== 1'b1) begin
+        fail($sformatf("host_irq back in reg_clk cycle %0d %s, low again in cycle %0d",
+                       back, what, count));
         return;
       end
     end
-    fail($sformatf("host_irq not back within five reg_clk cycles %s", what));
+    if (back == 0 || back > 5) begin
+      fail($sformatf("host_irq not back within five reg_clk cycles %s", what));
+    end
   endtask
 
   task automatic run_reg_reset();
