@@ -402,6 +402,67 @@ passes. CORRELATION_B to CORRELATION_E read 0 in the first reading only, so
 the two tools don't agree on how the correlator stores its peaks. The netlists
 have not yet been run with this check.
 
+Mutant survivors
+^^^^^^^^^^^^^^^^
+
+The sign-off's last mutant run left eight survivors. Three of them change what
+the host sees, and commit ccfd56d added a check that fails on each:
+
+=================================== ================================== ===================================
+mutant                              seen at the ports as               check
+=================================== ================================== ===================================
+reg_file.sv:184, coef_address       COEF_ADDR keeps its value over a   core_reset writes 0x100A5 to
+not reset                           core reset                         COEF_ADDR before its short core
+                                                                       reset, and the reset values that
+                                                                       follow expect 0
+sync_2ff.sv:11, the interrupt       host_irq high for one cycle after  host_irq low for four reg_clk
+synchronizer's q not reset          a reg reset, then low, then high   cycles after every reset_block,
+                                                                       and in reg_reset it must stay high
+                                                                       once it is back
+reg_port.sv:83, access_write        the held direction toggles on      core_reset holds four writes over
+inverted                            every reg_clk edge, so a request   core resets of 6 to 9 reg_clk
+                                    that the core takes after an even  cycles, and each must be made
+                                    count of edges changes direction
+=================================== ================================== ===================================
+
+The last one needs the four lengths. Without a reset in the way, the core
+takes the request exactly one reg_clk edge after request_flag rises, and the
+single held write of the core_reset case happened to land on an odd count
+too. Each extra reg_clk cycle of reset moves the core's sample by two or three
+core_clk periods, so among four consecutive lengths at least one lands on an
+even count.
+
+Three survivors change nothing that a host keeping to the interface document
+can see, and they are left:
+
+* sequencer.sv:180, readout_start not reset. Every flop that reads it runs on
+  readout_clk, whose gate enable is reset and registered, so that clock gives
+  no edge during a core reset or at the first core_clk edge after it. At that
+  edge readout_start takes readout_pending, which is reset.
+* fft_control.sv:247, word_index[8] stuck at 0. word_index counts the words
+  of one sweep segment and is cleared at 2^segment_log - 1. segment_log is at
+  most 5 in the modes that sweep (mode B has no sweep), so the bit is never 1.
+* reg_port.sv:90, host_rdata loaded in every cycle except the one in which the
+  acknowledge arrives. access_read_data only changes in the fourth stage of an
+  access, at least two reg_clk edges before that access's acknowledge, and no
+  access reaches that stage while host_ack is high. host_rdata therefore only
+  differs while host_ack is low or after a write, where the interface document
+  (Register port) leaves it undefined.
+
+Two more are left unanswered, though they may be visible:
+
+* equalizer.sv:68, stop stuck at 0 in the carrier store read enable. When a
+  readout_abort falls in the cycle in which the equalizer starts a carrier,
+  the mutant still issues the read, and its token should reach carrier_out
+  after the abort. The backpressure run's overrun never meets this, because
+  car_ready is held low at the cut and no carrier starts. A check needs
+  car_ready high shortly before edge 21 of the overrun, timed so that a
+  carrier start (one every 12 cycles) lands on the abort.
+* reg_file.sv:124, register_active stuck at 1. This opens all five clock
+  gates in every cycle. The gates save power only, and no run shows a
+  difference, but we have not shown that no unit on a gated clock depends on
+  its clock being stopped.
+
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
 
