@@ -93,12 +93,18 @@ The grid has Metal1 rails on the cell rows and vertical TopMetal1 straps of
 block's VDD and VSS pins. TopMetal2 is left to the SoC. Rails join TopMetal1
 through via stacks where the two cross, so every rail is fed every 50.4 um.
 
-The standard-cell area has no Metal5 straps. Rails and Metal5 straps both run
-east to west, so a Metal5 strap over a rail can only be joined to it along
-its whole length, and each such join was a via array on Metal2, Metal3 and
-Metal4 across the full width of the core. Every 14 rows this closed the two
+The standard-cell area has no Metal5 straps, which departs from the plan's
+block grid of Metal5 and TopMetal1. Rails and Metal5 straps both run east to
+west. A Metal5 strap over a rail can only be joined to it along its whole
+length, and each such join was a via array on Metal2, Metal3 and Metal4
+across the full width of the core. Every 14 rows this closed the two
 vertical routing layers, and the global router found only 31 tracks for the
-2,012 nets that cross the R2 and R3 rows (run route-1).
+2,012 nets that cross the R2 and R3 rows (run route-1). Straps placed
+between rails and joined only to TopMetal1 stop the grid builder instead,
+because it then leaves out the via stacks of the rails of the strap's own net
+beside each strap and can't repair those channels (PDN-0179, run grid-1). The
+same stop came again with 1.6 um straps in the middle of a row at commit
+b1d57bd. The rails therefore reach TopMetal1 directly.
 
 Each memory has a Metal5 grid of its own, over its supply pins, which run
 upright on Metal4. VDD! reaches only 38.8 um in from the pin edge and
@@ -109,9 +115,13 @@ VDDARRAY! both join VDD. The memory grids join TopMetal1 where its straps
 cross them. The grid spans the memory's supply pins rather than its outline,
 so the straps stop 4 um short of a memory that is flush with the core edge.
 
-Static IR drop has not been analysed yet. The feed-point assumption for it
-(an SoC TopMetal2 grid over the TopMetal1 pins) belongs in the integration
-notes.
+Static IR drop is judged at feed points where an assumed SoC TopMetal2 grid
+crosses the TopMetal1 straps, as the integration notes give it, and not over
+the whole of the straps. On run route-10, at the workload's 25.5 mW and with
+602 VDD and 559 VSS feed points, the worst static drop was 0.040% of the
+supply (0.49 mV), against the limit of 3%. The current is small for the
+width of the TopMetal1 straps, so the drop hardly depends on where along a
+strap the feed points lie.
 
 Clocks and scan
 ^^^^^^^^^^^^^^^
