@@ -20,7 +20,8 @@ passed it. The run wrote its 14 main figures to runs/signoff.csv.
 figure              value
 =================== ================================================
 setup slack         +0.781 ns (func, slow corner)
-hold slack          +0.018 ns (shift, fast corner); +0.129 ns in func
+hold slack          +0.018 ns (shift, fast corner); in func +0.129 ns
+                    fast and +0.320 ns slow
 power               25.5 mW on the workload
 IR drop             0.040% (0.49 mV), from 602 VDD and 559 VSS feed
                     points of the assumed SoC grid

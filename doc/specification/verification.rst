@@ -425,7 +425,13 @@ inverted                            every reg_clk edge, so a request   core rese
                                     count of edges changes direction
 =================================== ================================== ===================================
 
-The last one needs the four lengths. Without a reset in the way, the core
+The sign-off's mutant runs of commits cf77658 and 24ae82a caught the first
+and the last of these, but still listed the interrupt synchronizer's mutant
+as a survivor. Its check fails only when the design starts from all ones,
+which those runs did not reach, so that survivor stays open with the two
+below.
+
+The access_write check needs the four lengths. Without a reset in the way, the core
 takes the request exactly one reg_clk edge after request_flag rises, and the
 single held write of the core_reset case happened to land on an odd count
 too. Each extra reg_clk cycle of reset moves the core's sample by two or three
