@@ -54,3 +54,27 @@ The cell count went from 66,989 (route-7) to 69,107 with the new RTL and to
 70,752 with the wire-length buffers and the hold buffers of the repair.
 Not judged on these runs: DRC, LVS, power and IR drop, which the whole
 sign-off run covers.
+
+Each stage of the two fixed pipelines on route-10, routed and extracted, at
+the slow corner (``make pipeline-slack``):
+
+========================================== ========== =============
+stage                                      endpoints  worst slack
+========================================== ========== =============
+butterfly read and capture                 192        +1.747 ns
+butterfly select                           64         +4.024 ns
+butterfly partial products                 141        +0.857 ns
+butterfly multiplier sum                   38         +1.257 ns
+butterfly add, subtract, narrowing         192        +1.317 ns
+butterfly write                            417        +3.243 ns
+readout read and capture                   192        +1.747 ns
+readout bank select                        64         +4.024 ns
+readout multiplier stage 1                 99         +0.754 ns
+readout multiplier stage 2                 46         +0.907 ns
+readout narrowing                          138        +1.610 ns
+readout output register                    68         +2.938 ns
+========================================== ========== =============
+
+The memory clock pins lead their capture registers by 0.727 to 0.836 ns at
+the slow corner and 0.276 to 0.330 ns at the fast one (``make clock-report
+CLOCK_STAGE=6_final``).
