@@ -1,5 +1,5 @@
 route-7 to route-10: thin margins after the RTL changes, and repair after routing
-===============================================================================
+=================================================================================
 
 Four layouts were built after the register port, the FFT assertion and the
 window-shift reference changed the RTL, and after the scan chains were made
