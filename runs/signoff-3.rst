@@ -2,8 +2,9 @@ signoff-3: whole sign-off of route-6 from a clean checkout
 ==========================================================
 
 ``make signoff`` in a fresh clone of commit a1885e9, with an empty HOME and
-no ../shared beside it: synthesis to GDS (the layout of run route-6), the
-whole sign-off with --record, then the project's own checks. The decks took
+without the locked reference files beside it: synthesis to GDS (the layout
+of run route-6), the whole sign-off with --record, then the project's own
+checks. The decks took
 about 80 minutes of the run on a machine shared with other runs.
 
 Verdict::
@@ -13,7 +14,7 @@ Verdict::
 
 Every check that can judge a block passed except mutants, which stood under
 its pending row at 25 of 30. The lock was not applicable because the clone
-had no ../shared beside it; CI compares it on every landing.
+had no locked reference files beside it; CI compares it on every landing.
 
 =================== ==============================================
 figure              value

@@ -2,8 +2,8 @@ signoff-4: whole sign-off of route-10 from a clean checkout
 ===========================================================
 
 ``make signoff`` in a fresh clone of commit acbf745, with an empty HOME and
-no ../shared beside it. It built the layout from synthesis to GDS, and its
-final DEF is byte for byte that of run route-10. Then came the whole
+without the locked reference files beside it. It built the layout from
+synthesis to GDS, and its final DEF is byte for byte that of run route-10. Then came the whole
 sign-off with --record and the project's own checks. The decks took 83
 minutes of the run on a machine shared with other runs.
 
@@ -12,9 +12,9 @@ Verdict::
   SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, rebuilt,
   levels, faults, record
 
-The lock was not applicable because the clone had no ../shared beside it.
-CI compares it on every landing, and the landing check at commit 24ae82a
-passed it. The run wrote its 14 main figures to runs/signoff.csv.
+The lock was not applicable because the clone had no locked reference
+files beside it. CI compares it on every landing, and the landing check at
+commit 24ae82a passed it. The run wrote its 14 main figures to runs/signoff.csv.
 
 =================== ================================================
 figure              value
