@@ -108,4 +108,34 @@ package demod_pkg;
     endcase
   endfunction
 
+  // Twiddle W_N^n from the quarter-wave table: {quadrant, table address} of
+  // the exponent n, given N/4, N/2 and 3N/4
+  function automatic logic [10:0] twiddle_place(input logic [10:0] exponent, input logic [8:0] quarter,
+                                                input logic [10:0] half, input logic [10:0] three_quarters);
+    if (exponent >= three_quarters) begin
+      twiddle_place = {2'd3, 9'(exponent - three_quarters)};
+    end else if (exponent >= half) begin
+      twiddle_place = {2'd2, 9'(exponent - half)};
+    end else if (exponent >= 11'(quarter)) begin
+      twiddle_place = {2'd1, 9'(exponent - 11'(quarter))};
+    end else begin
+      twiddle_place = {2'd0, 9'(exponent)};
+    end
+  endfunction
+
+  // W^(n + k N/4) = (-j)^k W^n, on words with the real part in bits 15:0
+  function automatic logic [31:0] twiddle_turn(input logic [31:0] stored, input logic [1:0] quadrant);
+    case (quadrant)
+      2'd0: twiddle_turn = {stored[31:16], stored[15:0]};
+      2'd1: twiddle_turn = {-stored[15:0], stored[31:16]};
+      2'd2: twiddle_turn = {-stored[31:16], -stored[15:0]};
+      default: twiddle_turn = {stored[15:0], -stored[31:16]};
+    endcase
+  endfunction
+
+  // D mod N for a window shift kept in -N/2 to N/2 - 1
+  function automatic logic [10:0] shift_modulo(input logic [11:0] shift, input logic [10:0] size);
+    shift_modulo = 11'(shift[11] ? shift + 12'(size) : shift);
+  endfunction
+
 endpackage

@@ -763,21 +763,7 @@ module fft_control
   logic [1:0]  request_shift;
   logic        request_op;
 
-  always_comb begin
-    if (exponent7 >= quarter_times3) begin
-      next_quadrant = 2'd3;
-      next_twiddle_address = 9'(exponent7 - quarter_times3);
-    end else if (exponent7 >= quarter_times2) begin
-      next_quadrant = 2'd2;
-      next_twiddle_address = 9'(exponent7 - quarter_times2);
-    end else if (exponent7 >= 11'(quarter)) begin
-      next_quadrant = 2'd1;
-      next_twiddle_address = 9'(exponent7 - 11'(quarter));
-    end else begin
-      next_quadrant = 2'd0;
-      next_twiddle_address = 9'(exponent7);
-    end
-  end
+  assign {next_quadrant, next_twiddle_address} = twiddle_place(exponent7, quarter, quarter_times2, quarter_times3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,33 +52,11 @@ module fft_datapath #(
   end
 
   // Twiddle by quadrant, W^(n + k N/4) = (-j)^k W^n
-  logic signed [15:0] stored_re;
-  logic signed [15:0] stored_im;
   logic signed [15:0] twiddle_re;
   logic signed [15:0] twiddle_im;
 
-  assign stored_re = signed'(twiddle_read_data[15:0]);
-  assign stored_im = signed'(twiddle_read_data[31:16]);
-
   always_ff @(posedge clk) begin
-    case (twiddle_quadrant)
-      2'd0: begin
-        twiddle_re <= stored_re;
-        twiddle_im <= stored_im;
-      end
-      2'd1: begin
-        twiddle_re <= stored_im;
-        twiddle_im <= -stored_re;
-      end
-      2'd2: begin
-        twiddle_re <= -stored_re;
-        twiddle_im <= -stored_im;
-      end
-      default: begin
-        twiddle_re <= -stored_im;
-        twiddle_im <= stored_re;
-      end
-    endcase
+    {twiddle_im, twiddle_re} <= demod_pkg::twiddle_turn(twiddle_read_data, twiddle_quadrant);
   end
 
   // Multiplier

@@ -378,7 +378,7 @@ module pilot_estimator
   logic [10:0] turn_remainder;
 
   assign size = fft_size(mode);
-  assign shift_reduced = 11'(timing_shift[11] ? timing_shift + 12'(size) : timing_shift);
+  assign shift_reduced = shift_modulo(timing_shift, size);
   assign divide_doubled = {turn_remainder, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -263,24 +263,10 @@ module time_wiener
 
   assign size = fft_size(mode);
   assign quarter = 9'(size >> 2);
-  assign shift_reduced = 11'(timing_shift[11] ? timing_shift + 12'(size) : timing_shift);
+  assign shift_reduced = shift_modulo(timing_shift, size);
   assign next_exponent = 12'(turn_exponent) + 12'(turn_step);
 
-  always_comb begin
-    if (turn_exponent >= 11'(3 * quarter)) begin
-      turn_quadrant = 2'd3;
-      turn_address = 9'(turn_exponent - 11'(3 * quarter));
-    end else if (turn_exponent >= 11'(2 * quarter)) begin
-      turn_quadrant = 2'd2;
-      turn_address = 9'(turn_exponent - 11'(2 * quarter));
-    end else if (turn_exponent >= 11'(quarter)) begin
-      turn_quadrant = 2'd1;
-      turn_address = 9'(turn_exponent - 11'(quarter));
-    end else begin
-      turn_quadrant = 2'd0;
-      turn_address = 9'(turn_exponent);
-    end
-  end
+  assign {turn_quadrant, turn_address} = twiddle_place(turn_exponent, quarter, 11'(2 * quarter), 11'(3 * quarter));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -330,34 +316,10 @@ module time_wiener
   end
 
   // The twiddle arrives with line[11] and is unfolded from the quarter wave
-  logic [15:0] stored_re;
-  logic [15:0] stored_im;
   logic [15:0] twiddle_re;
   logic [15:0] twiddle_im;
 
-  assign stored_re = twiddle_read_data[15:0];
-  assign stored_im = twiddle_read_data[31:16];
-
-  always_comb begin
-    case (quadrant_held)
-      2'd0: begin
-        twiddle_re = stored_re;
-        twiddle_im = stored_im;
-      end
-      2'd1: begin
-        twiddle_re = stored_im;
-        twiddle_im = -stored_re;
-      end
-      2'd2: begin
-        twiddle_re = -stored_re;
-        twiddle_im = -stored_im;
-      end
-      default: begin
-        twiddle_re = -stored_im;
-        twiddle_im = stored_re;
-      end
-    endcase
-  end
+  assign {twiddle_im, twiddle_re} = twiddle_turn(twiddle_read_data, quadrant_held);
 
   // The taps are real. The turn of the estimate takes slot cycle 4, which
   // neither the taps nor channel_stats use.
