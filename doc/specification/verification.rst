@@ -455,6 +455,16 @@ can see, and they are left:
   differs while host_ack is low or after a write, where the interface document
   (Register port) leaves it undefined.
 
+The draw moved once more with commit 2f1ab8c, which changed the text of
+fft_datapath.sv. The sign-off's mutant run of commit 90f5af6 no longer drew
+the interrupt synchronizer's mutant and drew this one in its place, also left:
+
+* fft_datapath.sv:171, write_source[2] stuck at 1 in the compare with
+  WRITE_WINDOW_FIRST. window_second then also loads in WRITE_FIRST cycles,
+  but it is read only by the WRITE_WINDOW_SECOND write, which always follows
+  its own WRITE_WINDOW_FIRST within the window copy, where no butterfly write
+  comes between them.
+
 Two more are left unanswered, though they may be visible:
 
 * equalizer.sv:68, stop stuck at 0 in the carrier store read enable. When a
