@@ -1,7 +1,7 @@
 # Harperbrook-DEMOD limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                    # ceiling: twice the planned 32,000
+cells = 64000                    # planned synthesized cells, with headroom
 
 [limits]
 ir_drop_pct = 3                  # static drop per rail
@@ -66,3 +66,7 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_max_symbol_cycles"   # FIGURE symbol_cycles, worst run
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"              # outline frozen with the RTL: 2,180.64 x 1,368.36 um
+max = 2984000
