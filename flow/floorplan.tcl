@@ -108,24 +108,15 @@ proc keepout_rects {boxes width height} {
   }
 }
 
-# Outline: cells at the target utilization plus memories and keep-outs. The
-# keep-outs barely move with the outline, so a few rounds settle it.
-set blocked 0.0
-for {set round 0} {$round < 4} {incr round} {
-  set height [expr {sqrt(($cell_area / $utilization + $blocked) / $aspect)}]
-  set width [expr {$aspect * $height}]
-  if {$width < 2 * $slot_width + $spine_least} {
-    set width [expr {2 * $slot_width + $spine_least}]
-    set height [expr {$width / $aspect}]
-  }
-  set height [expr {ceil($height / $row_pitch) * $row_pitch}]
-  set width [expr {ceil($width / $site_width) * $site_width}]
-  set boxes [memory_boxes $width $height]
-  set blocked [union_area [keepout_rects $boxes $width $height]]
-}
+# Outline, fixed since the RTL freeze. The utilization that it gives this
+# netlist is reported against the target.
+set width $core_width
+set height $core_height
+set boxes [memory_boxes $width $height]
+set blocked [union_area [keepout_rects $boxes $width $height]]
 set free_area [expr {$width * $height - $blocked}]
-puts [format "floorplan: core %.2f x %.2f um, lane A %.2f um, lane B %.2f um, cells %.0f um2, free %.0f um2, utilization %.1f%%" \
-  $width $height [tcl::mathop::- {*}[lreverse [dict get $lanes_of A]]] [tcl::mathop::- {*}[lreverse [dict get $lanes_of B]]] $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+puts [format "floorplan: core %.2f x %.2f um, lane A %.2f um, lane B %.2f um, cells %.0f um2, free %.0f um2, utilization %.1f%% against %.0f%%" \
+  $width $height [tcl::mathop::- {*}[lreverse [dict get $lanes_of A]]] [tcl::mathop::- {*}[lreverse [dict get $lanes_of B]]] $cell_area $free_area [expr {100 * $cell_area / $free_area}] [expr {100 * $utilization}]]
 
 # Memories sit flush with the core, a small margin inside the die
 set die_width [expr {$width + 2 * $margin_x}]
@@ -174,3 +165,4 @@ set_io_pin_constraint -pin_names [get_ports {core_clk reg_clk core_rst_n reg_rst
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0 -min_distance_in_tracks
 
 save_stage 1_floorplan
+write_def $build/1_floorplan.def

@@ -22,8 +22,13 @@ foreach master $macro_masters {
 }
 
 # Floorplan
+# The outline was solved from the frozen netlist (run route-10): cells at 54%
+# of the core less the memories and their keep-outs, 1.6:1, on the row and
+# site grid. It is a setting from then on, so that later netlists keep it.
 set aspect 1.6
 set utilization 0.54
+set core_width 2172.96
+set core_height 1360.80
 set lane_a_share 0.573
 set spine_least 220.0
 set keepout 10.0

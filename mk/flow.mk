@@ -9,7 +9,7 @@ FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/f
 FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/demod.v
 EARLY_OUT ?= build/signoff/early
 
-.PHONY: synth floorplan pdn place cts global-route route eco gds clock-report flow-ci early check-floorplan picture FORCE
+.PHONY: synth floorplan pdn place cts global-route route eco gds clock-report flow-ci early check-floorplan check-floorplan-layout picture FORCE
 
 define stage_key
 	@mkdir -p $(@D)
@@ -111,7 +111,12 @@ early: $(FLOW)/3_place.def
 
 # The project's floorplan and scan targets
 check-floorplan: $(FLOW)/3_place.def
-	FLOW_DEF=$(FLOW)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-floorplan-layout
+
+# The same on the layouts as they stand, without remaking them
+check-floorplan-layout:
+	FLOW_DEF=$(FLOW)/1_floorplan.def FLOW_CHECK_STAGE=floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	FLOW_DEF=$(FLOW)/3_place.def FLOW_CHECK_STAGE=place openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Small picture of the routed layout
 picture: $(FLOW)/final.def

@@ -18,6 +18,20 @@ if {$utilization != 0.54} { fault "starting utilization is set to $utilization, 
 if {$aspect != 1.6} { fault "aspect is set to $aspect, not 1.6" }
 if {abs(double([$core dx]) / [$core dy] - $aspect) > 0.01} { fault "core is [um [$core dx]] x [um [$core dy]] um, not $aspect:1" }
 
+# The frozen outline: die and core exactly as the settings give them
+set want_die [list 0 0 [expr {round(($core_width + 2 * $margin_x) * $dbu)}] [expr {round(($core_height + 2 * $margin_y) * $dbu)}]]
+set want_core [list [expr {round($margin_x * $dbu)}] [expr {round($margin_y * $dbu)}] \
+  [expr {round(($margin_x + $core_width) * $dbu)}] [expr {round(($margin_y + $core_height) * $dbu)}]]
+set have_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set have_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+if {$have_die ne $want_die} {
+  fault "die is [join [lmap v $have_die {um $v}] {, }] um, the setting gives [join [lmap v $want_die {um $v}] {, }] um"
+}
+if {$have_core ne $want_core} {
+  fault "core is [join [lmap v $have_core {um $v}] {, }] um, the setting gives [join [lmap v $want_core {um $v}] {, }] um"
+}
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um" [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+
 # Memories: each in its row and slot, turned so its pins face a lane
 set memories {}
 foreach inst [$block getInsts] {
@@ -82,7 +96,7 @@ foreach inst [$block getInsts] {
     dict set lane_area spine [expr {[dict get $lane_area spine] + $area}]
   }
 }
-if {$intruders} { fault "$intruders cells lie inside memory keep-outs" }
+if {$intruders && $::env(FLOW_CHECK_STAGE) ne "floorplan"} { fault "$intruders cells lie inside memory keep-outs" }
 
 # Utilization: cell area over the core less memories and keep-outs, with
 # the free area split into lane A, lane B and the rest (spine and pockets)
@@ -111,10 +125,32 @@ set free_total [free_area [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set free_a [free_area [$core xMin] [lindex $lane_a 0] [$core xMax] [lindex $lane_a 1]]
 set free_b [free_area [$core xMin] [lindex $lane_b 0] [$core xMax] [lindex $lane_b 1]]
 set used [expr {$cell_area / $free_total}]
+# At the floorplan the cells are the scan netlist alone, and their share
+# of the free area is what the outline was solved for. After placement the
+# taps, tie cells, trees and repair buffers come on top.
+# The floorplan has no grid, placement or chains yet, so its check ends here.
+proc verdict {} {
+  if {[llength $::faults]} {
+    foreach text $::faults { puts "FAIL: $text" }
+    puts "check_floorplan: [llength $::faults] faults"
+    exit 1
+  }
+  puts "check_floorplan: passed"
+  exit 0
+}
+if {$::env(FLOW_CHECK_STAGE) eq "floorplan"} {
+  puts [format "utilization at the floorplan: %.1f%% against %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+  if {abs($used - $utilization) > 0.02} {
+    fault [format "utilization at the floorplan is %.1f%%, more than 2 points from %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+  }
+  verdict
+}
 puts [format "utilization: %.1f%% overall, lane A %.1f%%, lane B %.1f%%, spine and pockets %.1f%%" \
   [expr {100 * $used}] [expr {100 * [dict get $lane_area A] / $free_a}] [expr {100 * [dict get $lane_area B] / $free_b}] \
   [expr {100 * [dict get $lane_area spine] / ($free_total - $free_a - $free_b)}]]
-if {$used < 0.50 || $used > 0.62} { fault [format "placed utilization %.1f%% is outside 50%% to 62%%" [expr {100 * $used}]] }
+if {$used < 0.50 || $used > 0.62} {
+  fault [format "placed utilization %.1f%% is outside 50%% to 62%%" [expr {100 * $used}]]
+}
 
 # Pins by edge
 proc pin_box {bterm} {
@@ -151,14 +187,40 @@ foreach net [$block getNets] {
     }
   }
 }
+# Block grid: Metal1 rails and TopMetal1 straps, each strap a pin from the
+# south edge to the north edge, and a Metal5 grid over every memory
 foreach supply {VDD VSS} {
   set bterm [$block findBTerm $supply]
   if {$bterm eq "NULL"} { fault "no $supply pin"; continue }
+  set pin_straps 0
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getName] ne "TopMetal1"} { fault "$supply has a pin on [[$box getTechLayer] getName]"; break }
+      if {[$box yMin] == [$die yMin] && [$box yMax] == [$die yMax]} { incr pin_straps }
     }
   }
+  set straps 0
+  set memory_straps {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] eq "NULL"} continue
+      set layer [[$wire getTechLayer] getName]
+      if {$layer eq "TopMetal1" && [$wire getDY] > [$wire getDX]} { incr straps }
+      if {$layer ne "Metal5"} continue
+      dict for {name inst} $memories {
+        set box [$inst getBBox]
+        if {[$wire xMin] < [$box xMax] && [$wire xMax] > [$box xMin] && [$wire yMin] < [$box yMax] && [$wire yMax] > [$box yMin]} {
+          dict incr memory_straps $name
+        }
+      }
+    }
+  }
+  if {$straps == 0} { fault "$supply has no TopMetal1 straps" }
+  if {$pin_straps != $straps} { fault "$supply has $straps TopMetal1 straps but $pin_straps pins from edge to edge" }
+  dict for {name inst} $memories {
+    if {![dict exists $memory_straps $name]} { fault "$name has no $supply strap on Metal5" }
+  }
+  puts "grid: $supply has $straps TopMetal1 straps, each a pin from edge to edge, and Metal5 straps over [dict size $memory_straps] memories"
 }
 
 # Chains: from each scan_in through scan inputs to its scan_out
@@ -236,9 +298,4 @@ if {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tc
 }
 puts "chains: $lengths"
 
-if {[llength $faults]} {
-  foreach text $faults { puts "FAIL: $text" }
-  puts "check_floorplan: [llength $faults] faults"
-  exit 1
-}
-puts "check_floorplan: passed"
+verdict

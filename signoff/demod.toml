@@ -96,3 +96,15 @@ driver = "sg13g2_buf_4"
 name = "reg_rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+# Faults that the project's own checks must catch
+[[fault]]
+patch = "tests/faults/moved_outline.patch"
+command = "make check-floorplan-layout"
+says = "the setting gives"
+
+[[fault]]
+name = "memory_turned_from_lane"
+build = "sed -i -e '/^ *- u_cs0.u_macro /s/) N ;/) FS ;/' build/flow/3_place.def"
+command = "make check-floorplan-layout"
+says = "u_cs0.u_macro is MX, planned R0"
