@@ -1,6 +1,7 @@
 # Clock trees for core_clk and reg_clk, the early memory branch, and repair at both corners
 
 set two_corners 1
+set both_modes 1
 source flow/setup.tcl
 read_db $build/3_place.odb
 read_timing
@@ -23,7 +24,7 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster -max_skew $cts_max_skew
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
 
 # Mean late register clock arrival of a clock, the slow corner being the later
@@ -83,14 +84,24 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock: [expr {[llength $tree_nets] / 3}] ungated tree nets to choose from"
 
-# The new buffer is legalized before it is timed, since the keep-out in
-# front of the memory pins can push it some way off
+# The new buffer goes beside the tap's driver, so that the tree net gains
+# only its input and the long wire to the memory hangs on the branch alone.
+# Placed at the memory, its wire slowed the shared tree nets, and with them
+# the fft, front-end and carrier-store gates, by up to 0.24 ns (run route-10).
+# It is legalized before it is timed.
 proc hang_memory {pin net index} {
   global memory_clock_buffer
+  set tap ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set tap [$iterm getInst] }
+  }
   $pin connect $net
   set name [[$pin getInst] getName]
   insert_buffer -buffer_cell $memory_clock_buffer -load_pins [get_pins $name/A_CLK] \
     -buffer_name memory_clock_$index -net_name memory_clock_$index
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { [$iterm getInst] setLocation {*}[$tap getLocation] }
+  }
   detailed_placement
   estimate_parasitics -placement
   get_property [get_pins $name/A_CLK] arrival_max_rise
@@ -161,22 +172,15 @@ foreach pin $memory_clock_pins {
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1
 read_timing
-set_propagated_clock [all_clocks]
+propagate_clocks
 estimate_parasitics -placement
-
-# Repair: slew and load on the new nets, then setup and hold at both corners
-set_dont_use $dont_use
-unset_dont_use $hold_cells
-repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $max_wire_length
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # In shift both clocks come from one tester source in phase, so the reg_clk
 # tree is brought up to core_clk's insertion delay with delay cells at its
 # root. Left 1.2 ns early, it made the reg_clk to core_clk paths and the
 # resets, which are budgeted on both clocks there, miss hold and removal.
-# It is done after repair, which moves core_clk with the memory branch and
-# its own skew.
+# It is done before hold repair, so that shift hold is repaired on the
+# balanced trees.
 set balance_index 0
 while {[mean_register_arrival core_clk] - [mean_register_arrival reg_clk] > $clock_balance_tolerance} {
   insert_buffer -buffer_cell $clock_delay_cell -net [get_nets reg_clk] \
@@ -192,6 +196,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
   $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
+
+# Timing on the finished trees, before repair
+source flow/timing_summary.tcl
+
+# Repair: slew and load on the new nets, then setup and hold in both modes
+# at both corners
+set_dont_use $dont_use
+unset_dont_use $hold_cells
+repair_design -cap_margin $cap_margin -slew_margin $slew_margin -max_wire_length $max_wire_length
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 check_placement -verbose
 

@@ -4,14 +4,16 @@
 # out slow or overloaded once routed.
 
 set two_corners 1
+set both_modes 1
 source flow/setup.tcl
 read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_timing
-set_propagated_clock [all_clocks]
+propagate_clocks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+source flow/timing_summary.tcl
 
 # Each signal net's pins and the place of their cells, to find what the
 # repair changed

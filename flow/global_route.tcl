@@ -1,11 +1,12 @@
 # Global route, timing repair on its wires, and antenna repair
 
 set two_corners 1
+set both_modes 1
 source flow/setup.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_timing
-set_propagated_clock [all_clocks]
+propagate_clocks
 set_dont_use $dont_use
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

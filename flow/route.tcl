@@ -1,11 +1,12 @@
 # Detailed route
 
 set two_corners 1
+set both_modes 1
 source flow/setup.tcl
 read_db $build/5_1_global_route.odb
 set ::clock_tree_built 1
 read_timing
-set_propagated_clock [all_clocks]
+propagate_clocks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 file mkdir $build/reports
 

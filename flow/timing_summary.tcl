@@ -1,6 +1,6 @@
-# Worst setup and hold at each corner, and total negative slack over both
+# Worst setup and hold in each scene, and total negative slack over all
 
-foreach scene [dict keys $stage_corners] {
+foreach scene $timing_scenes {
   puts "timing: $scene setup"
   report_checks -scenes $scene -path_delay max -format slack_only -digits 3
   puts "timing: $scene hold"
