@@ -31,6 +31,11 @@ PROCESSES = 2
 CHANNELS = dict(drm_signal.CHANNELS,
                 lag=dataclasses.replace(drm_signal.CHANNELS["drift"], clock_offset_ppm=-500.0))
 
+# The same slow sample clock on the echo and plus channels, for the latency
+# runs, whose window must step while whole frames are timed
+CHANNELS.update({f"{name}_lag": dataclasses.replace(drm_signal.CHANNELS[name], clock_offset_ppm=-500.0)
+                 for name in ("echo", "plus")})
+
 INTERFACE = os.path.join(os.path.dirname(__file__), "..", "doc", "interface.rst")
 
 WRITE = 1
@@ -69,6 +74,7 @@ class Case:
     name: str
     segment: Segment
     reset_after: Segment = None
+    crossings: bool = False
 
 
 def latency_table(path=INTERFACE):
@@ -194,11 +200,24 @@ def run_segment(segment, offset=0):
     return signal.words[:end], signal.words, writes, events, outputs, status
 
 
+def check_crossings(case, mode, outputs):
+    """Stops unless the outputs span a frame and one more, with a frame start and a window step between two of them."""
+    spacings = {later.release - earlier.release for earlier, later in zip(outputs, outputs[1:])}
+    if len(outputs) <= mode.frame_length:
+        raise RuntimeError(f"{case.name}: {len(outputs)} outputs, not a whole frame and one more")
+    if not any(output.frame_index == 0 for output in outputs[1:]):
+        raise RuntimeError(f"{case.name}: no frame start after the first output")
+    if spacings == {mode.symbol_length}:
+        raise RuntimeError(f"{case.name}: no window step between two outputs")
+
+
 def build(case, latency):
     """Every file of a case as a dict of name to lines."""
     segment = case.segment
     mode = MODE_BY_NAME[segment.mode]
     samples, stream, writes, events, outputs, status = run_segment(segment)
+    if case.crossings:
+        check_crossings(case, mode, outputs)
     if case.reset_after is not None:
         # The reset lands in the readout of the first output symbol
         index = outputs[0].release + -(-latency[mode.name] // SPACING) + 20
@@ -246,6 +265,21 @@ CASES = [
     Case("workload_c", mode_segment("C", "lag", 33, outputs=5, loops=4, backoff=0)),
     Case("workload_d", mode_segment("D", "flat", 34, outputs=1)),
     Case("workload_e", mode_segment("E", "flat", 35, outputs=1)),
+]
+
+# Latency runs of a whole frame and one more symbol each, so that a frame start
+# falls between two timed symbols wherever the first output lies in the frame.
+# They are read with +cases=tests/cases/latency.
+CASES += [
+    Case("latency/mode_a", mode_segment("A", "echo_lag", 41, outputs=16, loops=5), crossings=True),
+    Case("latency/mode_b", mode_segment("B", "echo_lag", 42, outputs=16, loops=5, backoff=0),
+         crossings=True),
+    Case("latency/mode_c", mode_segment("C", "lag", 43, outputs=21, doppler_class=2, loops=7,
+                                        backoff=0), crossings=True),
+    Case("latency/mode_d", mode_segment("D", "echo_lag", 44, outputs=25, loops=5, backoff=0),
+         crossings=True),
+    Case("latency/mode_e", mode_segment("E", "plus_lag", 45, outputs=41, doppler_class=3,
+                                        delay_class=3, loops=4), crossings=True),
 ]
 
 
