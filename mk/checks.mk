@@ -5,6 +5,7 @@
 #   make check-latency        L_mode of every mode on the RTL and of mode C on
 #                             the synthesized and routed netlists, into
 #                             doc/latency_table.rst
+#   make check-latency-rtl    the RTL runs alone, judged without the table
 #   make check-scan           shift through every chain of the placed layout
 #   make check-scan-routed    the same on the routed layout
 #   make checks               all of them
@@ -44,7 +45,7 @@ define layout_netlist
 	  > $(2)/netlist.log 2>&1 || { tail -20 $(2)/netlist.log; echo "checks: FAIL, no netlist from $(1)"; false; }
 endef
 
-.PHONY: checks check-reset check-reset-netlist check-latency check-scan check-scan-routed scan-netlist
+.PHONY: checks check-reset check-reset-netlist check-latency check-latency-rtl check-scan check-scan-routed scan-netlist
 
 checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed
 
@@ -59,40 +60,57 @@ check-reset:
 	@test "$$(cat $(RESET_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_DIR)/reset.log \
 	  || { echo "check-reset: FAIL (exit $$(cat $(RESET_DIR)/reset.status), log in $(RESET_DIR)/reset.log)"; false; }
 
-# Latency of every symbol of the mode runs, on the RTL, the synthesized netlist
-# and the routed layout. The probe wraps the top-level testbench, whose runs are
-# unchanged. tests/checks/latency_table.py says how to see it fail.
+# Latency of every symbol of the latency cases, on the RTL, the synthesized
+# netlist and the routed layout. Each case holds a whole frame and one more
+# symbol, with window steps. The probe wraps the top-level testbench, which
+# reads them with +cases, so its own runs are unchanged.
+# tests/checks/latency_table.py says how to see it fail.
 LATENCY_DIR := $(CHECKS)/latency
+LATENCY_CASES := tests/cases/latency
 LATENCY_RUNS := mode_a mode_b mode_c mode_d mode_e
 LATENCY_NETLIST ?= $(FLOW)/synth/demod.v
 LATENCY_ROUTED_DEF ?= $(FLOW)/final.def
 LATENCY_NETLIST_RUNS := mode_c
 LATENCY_INTERFACE ?= doc/interface.rst
 LATENCY_TABLE ?= doc/latency_table.rst
+LATENCY_JUDGE = $(PYTHON) tests/checks/latency_table.py --interface $(LATENCY_INTERFACE) \
+  --cases $(LATENCY_CASES) --command "make check-latency"
+
+# Runs of one view into its folder, each with its wall time:
+# $(call latency_runs,FOLDER,NAME,RUNS,OPTIONS)
+define latency_runs
+	@for run in $(3); do \
+	  start=$$(date +%s); \
+	  $(call check_sim,$(LATENCY_DIR)/$(1)/files.f,latency_probe_tb,$(4) +cases=$(LATENCY_CASES) +test=$$run +period_ns=8.695) \
+	    > $(LATENCY_DIR)/$(1)/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/$(1)/$$run.status; \
+	  echo "latency: $$run on the $(2), $$(($$(date +%s) - start)) s"; \
+	done
+endef
+
+define latency_rtl
+	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tb/tb_port_crossing.sv tests/checks/latency_probe_tb.sv)
+	$(call latency_runs,rtl,RTL,$(LATENCY_RUNS),$(CHECK_SIM_FROM_ZERO))
+endef
+
 check-latency:
 	@test -f $(LATENCY_NETLIST) || { echo "check-latency: FAIL, no netlist $(LATENCY_NETLIST) (make synth)"; false; }
 	$(call layout_netlist,$(LATENCY_ROUTED_DEF),$(LATENCY_DIR)/routed)
-	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tb/tb_port_crossing.sv tests/checks/latency_probe_tb.sv)
 	$(call check_file_list,$(LATENCY_DIR)/synthesized/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_NETLIST) $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
 	$(call check_file_list,$(LATENCY_DIR)/routed/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(LATENCY_DIR)/routed/demod.v $(CHECK_BENCH) tests/checks/latency_probe_tb.sv)
-	@for run in $(LATENCY_RUNS); do \
-	  echo "latency: $$run on the RTL"; \
-	  $(call check_sim,$(LATENCY_DIR)/rtl/files.f,latency_probe_tb,$(CHECK_SIM_FROM_ZERO) +test=$$run +period_ns=8.695) \
-	    > $(LATENCY_DIR)/rtl/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/rtl/$$run.status; \
-	done
-	@for view in synthesized routed; do \
-	  for run in $(LATENCY_NETLIST_RUNS); do \
-	    echo "latency: $$run on the $$view netlist"; \
-	    $(call check_sim,$(LATENCY_DIR)/$$view/files.f,latency_probe_tb,$(CHECK_SIM_NETLIST) +test=$$run +period_ns=8.695) \
-	      > $(LATENCY_DIR)/$$view/$$run.log 2>&1; echo $$? > $(LATENCY_DIR)/$$view/$$run.status; \
-	  done; \
-	done
-	$(PYTHON) tests/checks/latency_table.py --interface $(LATENCY_INTERFACE) --out $(LATENCY_TABLE) \
-	  --command "make check-latency" \
+	$(latency_rtl)
+	$(call latency_runs,synthesized,synthesized netlist,$(LATENCY_NETLIST_RUNS),$(CHECK_SIM_NETLIST))
+	$(call latency_runs,routed,routed netlist,$(LATENCY_NETLIST_RUNS),$(CHECK_SIM_NETLIST))
+	$(LATENCY_JUDGE) --out $(LATENCY_TABLE) \
 	  --dated "synthesized netlist" $(LATENCY_NETLIST) --dated "routed layout" $(LATENCY_ROUTED_DEF) \
 	  --view RTL $(LATENCY_DIR)/rtl $(LATENCY_RUNS) \
 	  --view synthesized $(LATENCY_DIR)/synthesized $(LATENCY_NETLIST_RUNS) \
 	  --view routed $(LATENCY_DIR)/routed $(LATENCY_NETLIST_RUNS)
+
+# The RTL runs alone, for a quick look or a planted fault: make
+# check-latency-rtl LATENCY_RUNS=mode_e
+check-latency-rtl:
+	$(latency_rtl)
+	$(LATENCY_JUDGE) --view RTL $(LATENCY_DIR)/rtl $(LATENCY_RUNS)
 
 # Netlist of the placed layout, whose chains are stitched
 SCAN_DIR := $(CHECKS)/scan

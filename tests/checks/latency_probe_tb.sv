@@ -5,13 +5,17 @@ module latency_probe_tb;
 
   demod_tb bench ();
 
-  // Carriers of each mode, from the specification's mode table
+  // Carriers, symbol samples and frame symbols of each mode, from the
+  // specification's mode table
   localparam int CARRIERS [5] = '{229, 207, 139, 89, 213};
+  localparam int SYMBOL_SAMPLES [5] = '{1280, 1280, 880, 800, 480};
+  localparam int FRAME_SYMBOLS [5] = '{15, 15, 20, 24, 40};
 
   logic [31:0] info [8];
   logic [31:0] release_sample [256];
   int symbols_expected = 0;
   int carriers = 0;
+  int symbol_samples = 0;
 
   initial begin
     string root;
@@ -29,9 +33,10 @@ module latency_probe_tb;
     end else begin
       symbols_expected = info[4];
       carriers = CARRIERS[info[2]];
+      symbol_samples = SYMBOL_SAMPLES[info[2]];
       $readmemh({root, "/", run, "/release.hex"}, release_sample, 0, symbols_expected - 1);
-      $display("LATENCY case %s mode %0d symbols %0d carriers %0d expected %0d", run, info[2],
-               symbols_expected, carriers, info[5]);
+      $display("LATENCY case %s mode %0d symbols %0d carriers %0d expected %0d frame %0d", run,
+               info[2], symbols_expected, carriers, info[5], FRAME_SYMBOLS[info[2]]);
     end
   end
 
@@ -49,6 +54,8 @@ module latency_probe_tb;
   longint latency_max = 0;
   longint symbol_cycles_max = 0;
   int symbols_timed = 0;
+  int frame_starts = 0;
+  int window_steps = 0;
   int faults = 0;
 
   function automatic void close_symbol();
@@ -70,6 +77,7 @@ module latency_probe_tb;
 
   always @(posedge bench.core_clk) begin
     longint latency;
+    int step;
     logic valid;
     logic ready;
     valid = bench.car_valid;
@@ -107,6 +115,19 @@ module latency_probe_tb;
           if (symbols_timed == 0 || latency < latency_min) latency_min = latency;
           if (symbols_timed == 0 || latency > latency_max) latency_max = latency;
           symbols_timed++;
+
+          // Events between this symbol and the one before
+          if (bench.car_frame_start === 1'b1) begin
+            $display("LATENCY symbol %0d starts a frame", symbol);
+            if (symbol > 0) frame_starts++;
+          end
+          if (symbol > 0) begin
+            step = int'(release_sample[symbol] - release_sample[symbol - 1]) - symbol_samples;
+            if (step != 0) begin
+              $display("LATENCY symbol %0d released after a window step of %0d", symbol, step);
+              window_steps++;
+            end
+          end
         end
       end
     end
@@ -125,8 +146,9 @@ module latency_probe_tb;
       $display("LATENCY FAIL %0d of %0d symbols timed", symbols_timed, symbols_expected);
       faults++;
     end
-    $display("LATENCY summary symbols %0d min %0d max %0d symbol_cycles %0d faults %0d",
-             symbols_timed, latency_min, latency_max, symbol_cycles_max, faults);
+    $display("LATENCY summary symbols %0d min %0d max %0d symbol_cycles %0d frame_starts %0d window_steps %0d faults %0d",
+             symbols_timed, latency_min, latency_max, symbol_cycles_max, frame_starts,
+             window_steps, faults);
   end
 
 endmodule

@@ -1,16 +1,20 @@
 #!/usr/bin/env python3
-"""Per-mode latency table from the mode runs, held to the interface document.
+"""Per-mode latency table from the latency runs, held to the interface document.
 
 Each run's folder holds RUN.log, the simulation's output with the probe's
 LATENCY lines, and RUN.status, the simulator's exit code. A run fails when its
 status is not 0, the bench did not end with BENCH PASS, a symbol was not timed,
 the probe and the bench disagree, any symbol's L_mode differs from the table in
 the interface document (Latency) or from another symbol's, or a symbol's last
-carrier leaves more than 20,000 cycles after the last sample of s + P.
+carrier leaves more than 20,000 cycles after the last sample of s + P. It also
+fails when the timed symbols do not span a whole frame and one more, with a
+frame start and a window step between two of them.
 
 To see it fail, give it a copy of the interface document with one L_mode
 changed (make check-latency LATENCY_INTERFACE=copy.rst), or edit one
-"LATENCY symbol" line of a copied log and point --view at the copy.
+"LATENCY symbol" line of a copied log and point --view at the copy. The short
+cases of the testbench's own mode runs fail the frame and window-step rules
+(make check-latency-rtl LATENCY_CASES=tests/cases).
 """
 
 import argparse
@@ -21,6 +25,7 @@ from datetime import datetime, timezone
 from pathlib import Path
 
 SYMBOL_CYCLE_LIMIT = 20000
+FAIL_LINES_SHOWN = 4
 MODES = "ABCDE"
 
 
@@ -52,21 +57,31 @@ def read_run(folder, run):
         faults.append(f"{run}: the simulation exited with {status}")
     lines = log_path.read_text(errors="replace").splitlines()
 
-    result = {"symbols": [], "spans": []}
+    result = {"symbols": [], "spans": [], "frame_starts": [], "window_steps": []}
+    failures = [line for line in lines if line.startswith(("LATENCY FAIL", "BENCH FAIL"))]
+    faults += [f"{run}: {line}" for line in failures[:FAIL_LINES_SHOWN]]
+    if len(failures) > FAIL_LINES_SHOWN:
+        faults.append(f"{run}: {len(failures) - FAIL_LINES_SHOWN} more FAIL lines in {log_path}")
     for line in lines:
-        if line.startswith("LATENCY FAIL") or line.startswith("BENCH FAIL"):
-            faults.append(f"{run}: {line}")
-        case = re.match(r"LATENCY case \S+ mode (\d) symbols (\d+) carriers (\d+) expected (\d+)", line)
+        case = re.match(r"LATENCY case \S+ mode (\d) symbols (\d+) carriers (\d+) expected (\d+) frame (\d+)", line)
         if case:
             result.update(mode=MODES[int(case.group(1))], expected_symbols=int(case.group(2)),
-                          carriers=int(case.group(3)), case_latency=int(case.group(4)))
+                          carriers=int(case.group(3)), case_latency=int(case.group(4)),
+                          frame=int(case.group(5)))
         first = re.match(r"LATENCY symbol (\d+) first carrier (\d+) cycles after sample (\d+)", line)
         if first:
             result["symbols"].append(int(first.group(2)))
         last = re.match(r"LATENCY symbol (\d+) last carrier (\d+) cycles", line)
         if last:
             result["spans"].append(int(last.group(2)))
-        summary = re.match(r"LATENCY summary symbols (\d+) min (\d+) max (\d+) symbol_cycles (\d+) faults (\d+)", line)
+        frame = re.match(r"LATENCY symbol (\d+) starts a frame", line)
+        if frame:
+            result["frame_starts"].append(int(frame.group(1)))
+        step = re.match(r"LATENCY symbol (\d+) released after a window step of (-?\d+)", line)
+        if step:
+            result["window_steps"].append((int(step.group(1)), int(step.group(2))))
+        summary = re.match(r"LATENCY summary symbols (\d+) min (\d+) max (\d+) symbol_cycles (\d+) "
+                           r"frame_starts (\d+) window_steps (\d+) faults (\d+)", line)
         if summary:
             result["summary"] = tuple(int(value) for value in summary.groups())
         bench = re.match(r"\S+: L_mode measured (\d+) cycles, symbol_cycles (\d+)", line)
@@ -87,29 +102,56 @@ def judge(run, result, table):
     mode = result["mode"]
     latency_table, carriers_table = table[mode]
     symbols = result["symbols"]
+
+    # Each symbol timed, even in a run that stopped early
+    off = [index for index, latency in enumerate(symbols) if latency != latency_table]
+    if off:
+        faults.append(f"{run}: symbol {off[0]} left {symbols[off[0]]} cycles after its sample, L_{mode} is {latency_table}")
+    if len(off) > 1:
+        faults.append(f"{run}: {len(off)} of {len(symbols)} timed symbols are off L_{mode}")
+    if symbols and min(symbols) != max(symbols):
+        faults.append(f"{run}: L_mode ranges from {min(symbols)} to {max(symbols)}")
     if len(symbols) != result["expected_symbols"] or not symbols:
         faults.append(f"{run}: {len(symbols)} of {result['expected_symbols']} symbols timed")
         return faults
     if result["carriers"] != carriers_table:
         faults.append(f"{run}: {result['carriers']} carriers a symbol, the table gives {carriers_table}")
-    for index, latency in enumerate(symbols):
-        if latency != latency_table:
-            faults.append(f"{run}: symbol {index} left {latency} cycles after its sample, L_{mode} is {latency_table}")
-    if min(symbols) != max(symbols):
-        faults.append(f"{run}: L_mode ranges from {min(symbols)} to {max(symbols)}")
+
+    # What the timed symbols cross
+    inside_starts = [symbol for symbol in result["frame_starts"] if symbol > 0]
+    steps = result["window_steps"]
+    if len(symbols) <= result["frame"]:
+        faults.append(f"{run}: {len(symbols)} symbols timed, not a whole frame of {result['frame']} and one more")
+    if not inside_starts:
+        faults.append(f"{run}: no frame start between two timed symbols")
+    if not steps:
+        faults.append(f"{run}: no window step between two timed symbols")
+
     spans = result["spans"]
     if len(spans) != len(symbols):
         faults.append(f"{run}: {len(spans)} last carriers for {len(symbols)} symbols")
     elif max(spans) > SYMBOL_CYCLE_LIMIT:
         faults.append(f"{run}: a symbol took {max(spans)} cycles, over the specification's {SYMBOL_CYCLE_LIMIT}")
-    count, low, high, span, probe_faults = result["summary"]
-    if (count, low, high, probe_faults) != (len(symbols), min(symbols), max(symbols), 0) or (spans and span != max(spans)):
-        faults.append(f"{run}: the probe's summary {result['summary']} does not match its symbol lines")
-    if result["bench"] != (symbols[0], max(spans or [0])):
+    # A missing summary or bench line is already a fault of read_run
+    if "summary" in result:
+        count, low, high, span, starts, step_count, probe_faults = result["summary"]
+        if ((count, low, high, starts, step_count, probe_faults)
+                != (len(symbols), min(symbols), max(symbols), len(inside_starts), len(steps), 0)
+                or (spans and span != max(spans))):
+            faults.append(f"{run}: the probe's summary {result['summary']} does not match its symbol lines")
+    if "bench" in result and result["bench"] != (symbols[0], max(spans or [0])):
         faults.append(f"{run}: the bench measured {result['bench']}, the probe {symbols[0]} and {max(spans or [0])}")
     if result["case_latency"] not in (0, latency_table):
         faults.append(f"{run}: the case expects {result['case_latency']}, the table {latency_table}")
     return faults
+
+
+def step_counts(steps):
+    """Window steps as the number forward and back, such as +6 -1."""
+    forward = sum(1 for _, step in steps if step > 0)
+    back = sum(1 for _, step in steps if step < 0)
+    words = ([f"+{forward}"] if forward else []) + ([f"-{back}"] if back else [])
+    return " ".join(words) or "none"
 
 
 def source_state():
@@ -142,7 +184,8 @@ def file_dates(files):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--interface", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="the table to write; without it the runs are only judged")
+    parser.add_argument("--cases", required=True, help="the folder of the cases that the runs read")
     parser.add_argument("--command", required=True, help="the command that writes the table")
     parser.add_argument("--dated", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
                         help="a file whose date the table gives")
@@ -160,19 +203,23 @@ def main():
         for run in runs:
             result, read_faults = read_run(folder, run)
             faults += read_faults
-            if read_faults:
-                rows.append((run, name, "-", "-", "-", "-", "-", "-", "FAIL"))
+            if result is None or "mode" not in result:
+                rows.append((run, name) + ("-",) * 8 + ("FAIL",))
                 continue
-            run_faults = judge(run, result, table)
-            faults += run_faults
+            run_faults = read_faults + judge(run, result, table)
+            faults += run_faults[len(read_faults):]
             symbols = result["symbols"]
+            starts = [str(symbol) for symbol in result["frame_starts"] if symbol > 0]
             rows.append((run, name, result["mode"], f"{table[result['mode']][0]:,}",
-                         str(len(symbols)), f"{min(symbols):,}" if symbols else "-",
+                         str(len(symbols)), ", ".join(starts) or "none",
+                         step_counts(result["window_steps"]),
+                         f"{min(symbols):,}" if symbols else "-",
                          f"{max(symbols):,}" if symbols else "-",
                          f"{max(result['spans']):,}" if result["spans"] else "-",
                          "FAIL" if run_faults else "pass"))
 
-    headings = ("run", "view", "mode", "L_mode", "symbols", "min", "max", "symbol cycles", "result")
+    headings = ("run", "view", "mode", "L_mode", "symbols", "frame start", "window steps",
+                "min", "max", "symbol cycles", "result")
     widths = [max(len(str(cell)) for cell in column) for column in zip(headings, *rows)]
     rule = " ".join("=" * width for width in widths)
     lines = [
@@ -181,12 +228,20 @@ def main():
         "Measured latency",
         "================",
         "",
-        "Every symbol of each mode run is timed twice, by the top-level testbench and by",
-        "a probe at the ports, from the transfer of the last sample of s + P to the edge",
-        "that raises car_valid for the first carrier of s. L_mode is the table value of",
-        "the interface document (Latency), and min and max are taken over every symbol",
-        "of the run. Symbol cycles is the largest count from that sample to the",
-        f"transfer of the last carrier of s, against the specification's {SYMBOL_CYCLE_LIMIT:,}.",
+        "Every symbol of each run is timed twice, by the top-level testbench and by a",
+        "probe at the ports, from the transfer of the last sample of s + P to the edge",
+        "that raises car_valid for the first carrier of s. Each run reads the case of",
+        f"its mode under {arguments.cases}, which holds a whole frame and one more",
+        "symbol. L_mode is the table value of the interface document (Latency), and",
+        "min and max are taken over every symbol of the run.",
+        "",
+        "Frame start gives the timed symbols after the first that were sent with",
+        "car_frame_start. Window steps counts the timed symbols whose release sample",
+        "lies one sample later (+) or earlier (-) than a whole symbol after the one",
+        "before, because the timing loop moved the FFT window. Symbol cycles is the",
+        "largest count from the release sample to the transfer of the last carrier of",
+        f"s, against the specification's {SYMBOL_CYCLE_LIMIT:,}.",
+        "",
         "The RTL runs start with every register at zero. The synthesized netlist and",
         "the netlist written from the routed layout run with the PDK's cell and memory",
         "models from unknown values.",
@@ -200,8 +255,9 @@ def main():
     for row in rows:
         lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append(rule)
-    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
-    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    if arguments.out:
+        Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(arguments.out).write_text("\n".join(lines) + "\n")
 
     print("\n".join(lines[lines.index(rule):]))
     for fault in faults:
@@ -209,7 +265,7 @@ def main():
     if faults:
         print(f"latency: FAIL, {len(faults)} fault(s)")
         return 1
-    print(f"latency: pass, table written to {arguments.out}")
+    print(f"latency: pass, table written to {arguments.out}" if arguments.out else "latency: pass")
     return 0
 
 
