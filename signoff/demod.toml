@@ -96,3 +96,11 @@ driver = "sg13g2_buf_4"
 name = "reg_rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+# A readout stage added without a change of the sequencer's readout delay, so
+# every symbol leaves one cycle late. The RTL run of mode E shows it.
+[[fault]]
+name = "readout_stage"
+patch = "tests/faults/readout_stage.patch"
+command = "make check-latency-rtl LATENCY_RUNS=mode_e"
+says = "symbol 0 left 6801 cycles after its sample, L_E is 6800"

@@ -14,7 +14,9 @@ To see it fail, give it a copy of the interface document with one L_mode
 changed (make check-latency LATENCY_INTERFACE=copy.rst), or edit one
 "LATENCY symbol" line of a copied log and point --view at the copy. The short
 cases of the testbench's own mode runs fail the frame and window-step rules
-(make check-latency-rtl LATENCY_CASES=tests/cases).
+(make check-latency-rtl LATENCY_CASES=tests/cases). The sign-off's fault
+readout_stage plants one more readout stage with tests/faults/readout_stage.patch
+and runs make check-latency-rtl LATENCY_RUNS=mode_e.
 """
 
 import argparse
