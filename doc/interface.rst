@@ -118,9 +118,9 @@ estimator sections of the specification), so the first carrier could leave
 22 + 2 + 6,457 + 2 + 819 + 2 + 890 + 3 + 37 = 8,234 cycles after the last
 sample, and L_B = 8,500 leaves 266 cycles in hand. The margin is 246 to 328
 cycles over the five modes. The latency check (``make check-latency``)
-measures every symbol of the five mode runs of the testbench on the RTL, and
-of mode C on the synthesized and the routed netlist, against this table, and
-writes the table Measured latency with the commit it ran on.
+measures every symbol of a whole frame and one more in each mode on the RTL,
+and in mode C on the synthesized and the routed netlist, against this table,
+and writes the table Measured latency with the commit it ran on.
 
 The last carrier of s must be transferred at most 21 cycles after the
 transfer of the last sample of symbol s + P + 1. The stall limit is the number of

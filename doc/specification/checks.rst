@@ -69,35 +69,84 @@ layout, where scan_out is driven by the last flop of each chain.
 Latency of every symbol
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``check-latency`` runs the testbench's five mode runs with a probe beside it
+``check-latency`` runs the testbench once in each mode with a probe beside it
 (``latency_probe_tb``). The probe watches the ports, counts the samples
 transferred, and times every symbol from the transfer of the sample that the
 case's release.hex names to the edge that raises car_valid for the symbol's
 first carrier, as the interface document defines L_mode (Latency). It also
-times the transfer of the last carrier. The testbench's runs are not changed.
+times the transfer of the last carrier.
+
+The runs read the latency cases (Test cases), which hold a whole frame and
+one more output symbol of each mode with the sample clock 500 ppm slow. The
+testbench takes them with ``+cases=tests/cases/latency``, so its own runs and
+their cases are not changed. Every symbol of the case is timed, so each run
+crosses a frame start and several window steps. The probe finds both as it
+goes:
+
+* A frame start is a first carrier sent with car_frame_start high.
+* A window step is a symbol whose release sample lies one sample more or less
+  than a whole symbol after the one before (879 samples instead of 880 in
+  mode C, for example), because the timing loop moved the FFT window between
+  the two.
+
+The window steps are read from the case, that is from the model. Because each
+count starts at the model's release sample, a design whose window did not
+step with the model's would show a count 48 cycles off, one sample spacing,
+besides the carrier mismatches that the testbench reports.
 
 A script then reads the logs. A run fails when the simulation exits with an
 error, the bench does not end with BENCH PASS, a symbol is not timed, the
 probe and the bench disagree, any symbol's latency differs from the interface
 document's L_mode or from another symbol's, or a symbol's last carrier leaves
-more than 20,000 cycles after its sample. The script writes the measured table
-(Measured latency) under doc/, with the commit and the netlist's date.
+more than 20,000 cycles after its sample. It also fails when fewer than a
+frame and one more symbols were timed, or when no frame start or no window
+step falls between two timed symbols. The script writes the measured table
+(Measured latency) under doc/, with the commit, the netlist's date, and for
+each run the symbols timed, the frame start and the window steps forward and
+back.
 
-Mode C also runs on two netlists, from unknown values: the synthesized netlist
-and a netlist written from the routed layout (with clock trees, hold buffers
-and scan chains, scan_mode and scan_en held low). The RTL runs start from zero,
-because the testbench asserts its resets at time zero without an edge, and the
-RTL's assertions then see the first clock edge with unknown state. The
-netlists have no assertions and their flops take the reset at that edge.
+Mode C also runs on two netlists, from unknown values, with the same case: the
+synthesized netlist and a netlist written from the routed layout (with clock
+trees, hold buffers and scan chains, scan_mode and scan_en held low). The RTL
+runs start from zero, because the testbench asserts its resets at time zero
+without an edge, and the RTL's assertions then see the first clock edge with
+unknown state. The netlists have no assertions and their flops take the reset
+at that edge.
 
-The check was seen to fail on two bad inputs. A copy of the interface document
-with L_C set to 12,601 gave::
+``check-latency-rtl`` makes the RTL runs alone and judges them without
+writing the table. ``LATENCY_RUNS`` picks some of them, for example
+``make check-latency-rtl LATENCY_RUNS=mode_e``, and each run prints its wall
+time.
+
+The check was seen to fail on these bad inputs. A copy of the interface
+document with L_C set to 12,601 gave::
 
     latency: mode_c: symbol 0 left 12600 cycles after its sample, L_C is 12601
 
 and a copied mode_d log with one symbol edited to 6,901 gave::
 
     latency: mode_d: L_mode ranges from 6900 to 6901
+
+The short cases of the testbench's own mode runs, given with
+``LATENCY_CASES=tests/cases``, fail the new rules. mode_a crosses a frame
+start at its second symbol but no window step, and mode_c has two window
+steps but no frame start::
+
+    latency: mode_c: 4 symbols timed, not a whole frame of 20 and one more
+    latency: mode_c: no frame start between two timed symbols
+    latency: mode_a: 3 symbols timed, not a whole frame of 15 and one more
+    latency: mode_a: no window step between two timed symbols
+
+The sign-off's fault ``readout_stage`` (tests/faults/readout_stage.patch)
+registers the narrowed Y conj(H) once more in the equalizer and leaves the
+sequencer's readout delay at 37 cycles, so every symbol leaves one cycle late.
+In a patched copy, ``make check-latency-rtl LATENCY_RUNS=mode_e`` failed in
+2 s with::
+
+    latency: mode_e: symbol 0 left 6801 cycles after its sample, L_E is 6800
+    latency: mode_e: 40 of 40 timed symbols are off L_E
+
+and the same command passed on the clean tree.
 
 Scan shift
 ^^^^^^^^^^
@@ -171,5 +220,7 @@ What is not checked
   lockup latches are right only in the order of events.
 * The scan capture cycle. Only shift is simulated.
 * Modes other than C on the netlists, and the other runs of the testbench.
+* Latency under car_ready stalls or with samples more than 48 cycles apart.
+  The latency runs keep car_ready high and the sample spacing at 48 cycles.
 * The reset check on the routed layout. It reads the placed layout only.
 * A reset of one domain alone, which the testbench's reset runs cover.

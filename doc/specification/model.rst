@@ -199,6 +199,27 @@ twice, with the 0.9 million that the late frame lock of mode_e adds. The
 results of the testbench on these cases, with the run times, are given in the
 verification section (Results).
 
+The latency check (Project checks) reads five more cases, under
+``tests/cases/latency``, which the testbench's own runs never load. Each holds
+a whole frame and one more output symbol, so that a frame start falls between
+two of them wherever the first output lies in the frame. The sample clock runs
+500 ppm slow with the timing loop on, so that the window steps between output
+symbols too. echo_lag and plus_lag are the echo and plus channels with that
+clock, as lag is the drift channel with it. Modes B to D start without the
+window backoff, as workload_c does, so most of their steps go back. In modes A
+and E the loop first steps forward to take back the backoff. The generator
+stops if a case has no frame start or no window step after its first output.
+
+============== ==== ======== =========== ======= =========== ==========
+run            mode channel  loops       outputs samples     cycles
+============== ==== ======== =========== ======= =========== ==========
+latency/mode_a A    echo_lag frc, timing 16      46,725      2,242,800
+latency/mode_b B    echo_lag frc, timing 16      36,475      1,750,800
+latency/mode_c C    lag      all three   21      25,953      1,245,744
+latency/mode_d D    echo_lag frc, timing 25      29,995      1,439,760
+latency/mode_e E    plus_lag timing      41      27,600      1,324,800
+============== ==== ======== =========== ======= =========== ==========
+
 Signal quality
 ^^^^^^^^^^^^^^
 
