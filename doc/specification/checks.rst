@@ -8,20 +8,22 @@ every symbol of every mode leaves at its fixed latency, and that a pattern
 shifts through every scan chain of the layout. Each is a make target, writes
 only into build/checks, and fails when its simulation cannot run, exits with
 an error or does not print its pass line. The times are those of the run at
-commit d9c0448 (Results).
+commit d9c0448 (Results), but for the two latency targets, which were timed
+alone at commit 58cb4de. ``checks`` has not been timed again since.
 
 ======================= ======================================== ========
 target                  runs                                     time
 ======================= ======================================== ========
 ``check-reset``         the RTL in four states, from power-up    1 s
 ``check-reset-netlist`` the same on the placed scan netlist      6 s
-``check-latency``       the five mode runs on the RTL and mode   2 min
-                        C on the synthesized netlist and the
-                        routed layout
+``check-latency``       the five latency runs on the RTL and     1.6 min
+                        mode C on the synthesized netlist and
+                        the routed layout
+``check-latency-rtl``   the five latency runs on the RTL alone   9 s
 ``check-scan``          shift through the eight chains of the    8 s
                         placed scan netlist
 ``check-scan-routed``   the same on the routed layout            15 s
-``checks``              all five                                 2.5 min
+``checks``              all but ``check-latency-rtl``            2.5 min
 ======================= ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
@@ -201,6 +203,14 @@ check-scan-routed     pass   the same chains, through the hold buffers of the
 
 ``make check-reset`` was run again on the RTL of commit 93dfc94 and passed
 with the same edge counts.
+
+``make check-latency`` was run again alone at commit 58cb4de, after it moved
+to the latency cases, on the synthesized netlist and routed layout that the
+flow had written at 08:50 and 08:52 UTC on 2026-12-20. It passed with every
+symbol at L_mode: 16 to 41 symbols a run, each crossing a frame start and 4 to
+9 window steps. The RTL runs took 1 to 2 s each, and mode C took 32 s on the
+synthesized netlist and 49 s on the routed one. The table Measured latency
+holds its figures.
 
 The first run of ``check-reset`` (commit c46fa64) found car_symbol_start and
 car_frame_start unknown from power-up until the first carrier, because their
