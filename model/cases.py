@@ -33,8 +33,8 @@ CHANNELS = dict(drm_signal.CHANNELS,
 
 # The same slow sample clock on the echo and plus channels, for the latency
 # runs, whose window must step while whole frames are timed
-CHANNELS.update({f"{name}_lag": dataclasses.replace(drm_signal.CHANNELS[name], clock_offset_ppm=-500.0)
-                 for name in ("echo", "plus")})
+for name in ("echo", "plus"):
+    CHANNELS[f"{name}_lag"] = dataclasses.replace(CHANNELS[name], clock_offset_ppm=-500.0)
 
 INTERFACE = os.path.join(os.path.dirname(__file__), "..", "doc", "interface.rst")
 
@@ -201,7 +201,7 @@ def run_segment(segment, offset=0):
 
 
 def check_crossings(case, mode, outputs):
-    """Stops unless the outputs span a frame and one more, with a frame start and a window step between two of them."""
+    """Stops unless a frame and one more are kept, with a frame start and a window step inside."""
     spacings = {later.release - earlier.release for earlier, later in zip(outputs, outputs[1:])}
     if len(outputs) <= mode.frame_length:
         raise RuntimeError(f"{case.name}: {len(outputs)} outputs, not a whole frame and one more")
