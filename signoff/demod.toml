@@ -97,7 +97,9 @@ name = "reg_rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 
-# Faults that the project's own checks must catch
+# Faults that the project's own checks must catch. The outline setting
+# moved while the layout keeps the frozen outline, and a memory turned away
+# from its lane, must both fail the floorplan check.
 [[fault]]
 patch = "tests/faults/moved_outline.patch"
 command = "make check-floorplan-layout"
@@ -108,3 +110,11 @@ name = "memory_turned_from_lane"
 build = "sed -i -e '/^ *- u_cs0.u_macro /s/) N ;/) FS ;/' build/flow/3_place.def"
 command = "make check-floorplan-layout"
 says = "u_cs0.u_macro is MX, planned R0"
+
+# A readout stage added without a change of the sequencer's readout delay, so
+# every symbol leaves one cycle late. The RTL run of mode E shows it.
+[[fault]]
+name = "readout_stage"
+patch = "tests/faults/readout_stage.patch"
+command = "make check-latency-rtl LATENCY_RUNS=mode_e"
+says = "symbol 0 left 6801 cycles after its sample, L_E is 6800"
