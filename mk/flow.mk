@@ -107,6 +107,23 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/
 	cp $(FLOW)/final.gds $@
 	@ls $(HANDOFF)
 
+# Port timing of the Liberty models against the flat block with its SPEF,
+# at each corner under the port constraints. Fails where the two differ by
+# more than the tolerance that the integration notes give.
+LAYOUT_RUN ?= route-10
+COMPARE := $(FLOW)/compare
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF)/demod.gds
+	@rm -rf $(COMPARE) && mkdir -p $(COMPARE)
+	@for corner in slow fast; do \
+	  for view in flat model; do \
+	    echo "flow: compare $$view $$corner"; \
+	    $(HANDOFF_ENV) FLOW_CORNER=$$corner COMPARE_VIEW=$$view $(PLACE_ROUTE) flow/handoff_compare.tcl \
+	      > $(FLOW)/logs/compare_$${view}_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/compare_$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing.rst
+
 # Insertion delay, skew and memory clock lead of a stage (default the tree)
 CLOCK_STAGE ?= 4_cts
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
