@@ -124,6 +124,17 @@ handoff-compare: $(HANDOFF)/demod.gds
 	done
 	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing.rst
 
+# Tables of the integration notes from the final layout and its views:
+# outline and pins, scan chains and the scan_en tree, antenna figures, and
+# the clocks of the routed layout at both corners
+.PHONY: integration-tables
+integration-tables: $(HANDOFF)/demod.gds
+	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow LAYOUT_RUN=$(LAYOUT_RUN) TABLES_DIR=doc $(PLACE_ROUTE) flow/integration_tables.tcl,integration_tables)
+	@grep '^scan:' $(FLOW)/logs/integration_tables.log
+	$(PYTHON) scripts/integration_tables.py antenna $(HANDOFF)/antenna.csv doc/integration_antenna.rst --run $(LAYOUT_RUN)
+	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
+	$(PYTHON) scripts/integration_tables.py clocks $(FLOW)/logs/clock_report_6_final.log doc/integration_clocks.rst --run $(LAYOUT_RUN)
+
 # Insertion delay, skew and memory clock lead of a stage (default the tree)
 CLOCK_STAGE ?= 4_cts
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
