@@ -47,6 +47,9 @@ foreach mode {func shift} {
 # Views that don't depend on the corner, written once
 if {$scene eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/demod.lef
+  set lef $out/demod.lef
+  set table $out/antenna.csv
+  source flow/lef_antenna.tcl
   write_verilog $out/demod.v
   write_verilog -include_pwr_gnd $out/demod_power.v
   write_spef $out/demod.spef

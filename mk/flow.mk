@@ -89,19 +89,20 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 
 # Views for the SoC: LEF, a Liberty model at each corner, netlists, SPEF,
 # SDC and the GDS. The LEF's antenna figures are checked against the routed
-# layout, and the pins that lack them are given them. The port constraints
+# layout, the pins that lack them are given them, and the LEF is read back. The port constraints
 # of each mode and corner are read on the netlist.
 HANDOFF := $(FLOW)/handoff
 HANDOFF_ENV = $(FLOW_ENV) $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS))
 .PHONY: handoff
 handoff: $(HANDOFF)/demod.gds
-$(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/handoff_check.tcl flow/lef_antenna.py
+$(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/handoff_check.tcl flow/lef_antenna.tcl flow/lef_check.py
 	@rm -rf $(HANDOFF)
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl,handoff_slow)
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl,handoff_fast)
-	$(call run_logged,ANTENNA_DEF=$(FLOW)/final.def ANTENNA_LEF=$(HANDOFF)/demod.lef ANTENNA_TABLE=$(HANDOFF)/antenna.csv \
-	  openroad -python -no_init -no_splash -exit flow/lef_antenna.py,handoff_antenna)
-	@grep '^antenna:' $(FLOW)/logs/handoff_antenna.log
+	@grep '^antenna:' $(FLOW)/logs/handoff_slow.log
+	$(call run_logged,ANTENNA_LEF=$(HANDOFF)/demod.lef ANTENNA_TABLE=$(HANDOFF)/antenna.csv \
+	  openroad -python -no_init -no_splash -exit flow/lef_check.py,handoff_lef)
+	@grep '^lef:' $(FLOW)/logs/handoff_lef.log
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff_check.tcl,handoff_check)
 	@grep '^sdc:' $(FLOW)/logs/handoff_check.log
 	cp $(FLOW)/final.gds $@
