@@ -1,98 +1,319 @@
 Integration notes
 =================
 
-``demod`` is one flat hard block in IHP SG13G2. This note gives what the SoC
-has to provide around it and what the block's own sign-off assumed. Ports,
-registers and reset behaviour are in the interface document, and the
-floorplan, pins and grid in the specification (Physical design).
+``demod`` is one flat hard block in IHP SG13G2 with eight single-port SRAM
+macros and about 70,000 placed cells. It takes samples on its west edge,
+sends carriers on its east edge, is set up through a register port on its
+north edge, and has its clocks, resets and scan pins on the south edge. This
+note gives what the SoC must provide around it and what the block's own
+sign-off assumed. Every figure here comes from the routed layout of run
+route-10, and the tables marked as generated are written again from a new
+layout by the make target that each names (``LAYOUT_RUN`` gives the run's
+name to them).
 
-Outline and layers
-------------------
+Views
+-----
 
-The outline is a rectangle of 2,180.64 by 1,368.36 um (run route-10). Signal pins are on Metal3 on the
-west and east edges and on Metal2 on the north and south edges, each group on
-the span given in the specification (Physical design, Pins). Inside the block
-signals use Metal2 to Metal5 and nothing is drawn on TopMetal2, which is left
-to the SoC. The block's GDS has its pins on datatype 16, as the flow writes
-them.
+``make handoff`` writes the views into ``build/flow/handoff`` from the final
+layout. Each Liberty model is written in a session that loads its corner
+alone, because with both corners loaded the fast model took the slow
+clock-to-output.
+
+==================== ==================== =============================================
+file                 make target          contents
+==================== ==================== =============================================
+demod.gds            ``handoff``          the routed layout with the kit's cell and
+                                          memory layouts, pins on datatype 16
+demod.lef            ``handoff``          abstract with every used layer blocked over
+                                          the die and antenna figures on every signal
+                                          pin
+demod_slow.lib       ``handoff``,         timing model at 1.08 V and 125 C
+                     ``handoff-compare``
+demod_fast.lib       ``handoff``,         timing model at 1.32 V and -40 C (memories
+                     ``handoff-compare``  at -55 C)
+demod.v              ``handoff``          netlist
+demod_power.v        ``handoff``          netlist with supply connections
+demod.spef           ``handoff``          parasitics from the kit's nominal extraction
+                                          rules
+demod_func_slow.sdc  ``handoff``          functional constraints on the ports, slow
+                                          corner
+demod_func_fast.sdc  ``handoff``          the same at the fast corner
+demod_shift_slow.sdc ``handoff``          scan shift constraints on the ports, slow
+                                          corner
+demod_shift_fast.sdc ``handoff``          the same at the fast corner
+demod.sdc            ``handoff``          the block's own functional constraints as the
+                                          timer holds them, with internal pins, for
+                                          timing the block alone
+antenna.csv          ``handoff``          gate and diffusion area of each signal pin
+==================== ==================== =============================================
+
+The views of this note were made from run route-10. The block passed the
+whole sign-off on that layout (run signoff-4), but it is not declared signed
+off while its size stays open (Harperbrook-DEMOD, What is closed and what is open),
+so the views are for trial integration.
+
+Outline and pins
+----------------
+
+Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges. Inside the block signals use Metal2 to Metal5, and
+nothing is drawn on TopMetal2, which is left to the SoC.
+
+.. include:: integration_pins.rst
 
 Power
 -----
 
-VDD and VSS are the block's vertical TopMetal1 straps, 4 um wide at a 50.4 um
+The block has one supply, VDD at 1.2 V nominal, and VSS, with no power
+switch. Its pins are the vertical TopMetal1 straps, 4 um wide at a 50.4 um
 pitch, which run to the die edge on the north and south sides. The SoC joins
 them from a TopMetal2 grid with TopVia2 arrays where its straps cross them.
-The block has a single supply and no power switch.
 
-The block's static IR drop was judged at feed points, not over the whole of
-its TopMetal1 straps. We assumed an SoC TopMetal2 grid of horizontal strap
-pairs, one pair every 100.8 um, with VDD 25.2 um above the block's south edge
-and VSS 50.4 um above each VDD strap. Each block strap of a net is fed where
-a SoC strap of the same net crosses it. ``make feed-points`` writes these
-points from the routed layout into ``signoff/feed_points.toml``, which the
-sign-off configuration includes. The specification's limit of 3% per rail
-belongs to the block alone, from those points (design review, DR-12), so the
-SoC grid must keep its own drop to the feed points out of that budget. A
-coarser SoC grid than the one assumed needs the block's analysis to be run
-again with its real crossings.
+The static IR drop was judged at feed points, not over the whole of the
+TopMetal1 straps. We assumed an SoC TopMetal2 grid of horizontal strap pairs,
+one pair every 100.8 um, with VDD 25.2 um above the block's south edge and
+VSS 50.4 um above each VDD strap. Each block strap is fed where an SoC strap
+of the same net crosses it. ``make feed-points`` writes these points from
+the routed layout into the sign-off configuration.
 
-On run route-10 the workload drew 25.5 mW, and the worst static drop from
-those feed points was 0.040% of the supply (0.49 mV) on either rail.
+=============================== ==============================================
+figure (run signoff-4)          value
+=============================== ==============================================
+power on the workload           25.5 mW
+feed points                     602 VDD, 559 VSS
+worst static drop, either rail  0.040% of the supply (0.49 mV)
+limit of the block alone        3% per rail, from the feed points
+=============================== ==============================================
+
+The 3% belongs to the block alone (design review, DR-12), so the SoC grid
+must keep its own drop to the feed points out of that budget. A coarser SoC
+grid than the one assumed needs the block's analysis again with its real
+crossings.
 
 Clocks
 ------
 
-core_clk and reg_clk are asynchronous to each other and enter at the south
-end of the spine.
+core_clk (115 MHz, 8.695 ns) and reg_clk (50 MHz, 20 ns) are asynchronous to
+each other and enter at the south end of the spine. Every crossing between
+them ends on a two-flop synchronizer or on a register whose source is held
+stable for the whole handshake, so the SoC needs no relation between the
+two. In scan shift both run at 25 MHz from one source, in phase. The clock
+report of the routed layout (``make clock-report CLOCK_STAGE=6_final``, run
+route-10) gives:
 
-========= ============= ============= ===========================================
-clock     func          shift         insertion delay, slow corner (route-10)
-========= ============= ============= ===========================================
-core_clk  8.695 ns      40 ns         1.513 to 1.960 ns, mean 1.631 ns
-reg_clk   20 ns         40 ns         1.621 to 1.643 ns, mean 1.630 ns
-========= ============= ============= ===========================================
+.. include:: integration_clocks.rst
 
-The port budgets in ``constraints/func.sdc`` count from the mean clock
-arrival at the block's registers: an input must arrive, and an output is
-taken, within the budget after that arrival. The SoC therefore balances the
-flops on its side of each port to the block's insertion delay above, not to
-the block's clock pin. Inputs are driven by an ``sg13g2_buf_4`` and outputs
-see 10 fF (register port) or 25 fF (east port).
+Arrival is midway between the early and the late time, with 5% derates. The
+memory clock pins hang on an earlier branch of core_clk so that they lead
+their registers, and the lead is the mean register arrival less the
+memory's own.
 
-Resets and scan
----------------
+Port budgets
+------------
 
-core_rst_n and reg_rst_n are asserted asynchronously and released inside the
-block through a synchronizer of their own clock, so the SoC may release them
-at any time. Each may be asserted alone.
+The block's constraints give each port a budget outside the block, which
+counts from the mean clock arrival at the block's registers. An input must
+arrive within the budget after that arrival, and an output is taken within
+the budget after it. The SoC therefore balances the flops on its side of
+each port to the block's insertion delay, not to the block's clock pin.
 
-Scan has eight chains between scan_in[7:0] and scan_out[7:0], shifted at
-25 MHz with scan_en high and scan_mode high. Each chain has about 1,020 flops
-and at most one lockup latch, where it passes from reg_clk to core_clk. Every
-chain ends on a flop with a reset, so scan_out is known once both resets have
-been asserted. In func, scan_mode and scan_en must be held low.
+================ ========= ============== ============== ======
+ports            clock     func budget    shift budget   load
+                           (max, min)     (max, min)
+================ ========= ============== ============== ======
+west (smp_*)     core_clk  3.5 ns, 0      10 ns, 0       10 fF
+east (car_*)     core_clk  3.9 ns, 0      10 ns, 0       25 fF
+north (host_*)   reg_clk   10 ns, 0       10 ns, 0       10 fF
+south (scan_*)   core_clk  2.0 ns, 0      10 ns, 0       10 fF
+resets           async     none           10 ns, 0 on
+                                          each clock
+================ ========= ============== ============== ======
 
-Hand-off
+The east outputs see 25 fF in func and 10 fF in shift. Inputs are driven by
+an ``sg13g2_buf_4``, and the clock uncertainty is 0.26 ns for setup and
+0.05 ns for hold. The min budget of 0 means that an
+input must not change before the block's mean clock arrival.
+
+The SoC reads the port constraints in ``demod_func_<corner>.sdc`` and
+``demod_shift_<corner>.sdc``. They name ports and clocks only, and were read
+on ``demod.v`` with no unmatched object. Because the SoC can't name the
+block's registers, the budgets there count from the clock port: the
+corner's mean insertion delay is added to each input delay and taken off
+each output delay, which is why each corner has its own file. The header of
+each file gives the insertion it used. Six exceptions of func stay inside
+the block and are listed at the end of the func files as comments:
+
+* core_rst_n and reg_rst_n reach only the clear pins of the reset
+  synchronizers. The path from them is bounded to one core_clk period
+  without clock latency, and their hold is not checked.
+* Paths between core_clk and reg_clk are bounded to one core_clk period
+  without clock latency in either direction, and their hold is not checked.
+
+Timing models
+-------------
+
+The models hold the port checks and clock-to-output arcs of func (scan_mode
+and scan_en low) and no internal paths. Their setup and hold checks carry
+the block's 5% derates already, and the clock-to-output arcs are nominal.
+The SoC should therefore give the demod instance a cell delay derate of
+0.95 early and 1.05 late, as the block has, and no check derate.
+
+``make handoff-compare`` reads each model into a wrapper and times a few
+ports of each edge under the port constraints of its corner, against the
+flat netlist with its SPEF under the same constraints. For an output the
+difference in slack is that of the clock-to-output. On run route-10 the
+model and the flat block agree within a few picoseconds:
+
+.. include:: integration_timing.rst
+
+Only the driver and loads of the port constraints were tried. Other input
+slews and loads were not compared.
+
+Resets
+------
+
+core_rst_n resets the core_clk domain, which holds every register, and
+reg_rst_n resets the register port on reg_clk. Each is asserted
+asynchronously and released inside the block after two edges of its own
+clock, so the SoC may release it at any time. The two may be asserted in any
+order and for any time.
+
+================ ============================================================
+reset alone      effect
+================ ============================================================
+core_rst_n       smp_ready and car_valid fall at once and stay low until the
+                 block is enabled again. Every register returns to its reset
+                 value, so the block is idle, and the coefficient memories
+                 keep their contents. host_irq falls within four reg_clk
+                 cycles. An access that the core had not finished is held and
+                 made after the reset, and one it had finished is
+                 acknowledged as usual.
+reg_rst_n        host_ack and host_irq fall at once and host_req is ignored.
+                 Processing goes on and no register changes. An access cut
+                 off by the reset may or may not take effect, but never with
+                 another address or other data.
+================ ============================================================
+
+An access in the first reg_clk cycle after either reset ends is served
+normally. The host should hold host_req low when reg_rst_n is released,
+because a request that is high in the first cycle is taken as a new one.
+The interface document gives the details (Resets).
+
+Interrupts
+----------
+
+host_irq is a level output on reg_clk, active high, and is reset by
+reg_rst_n. It is high while any ``IRQ_STATUS`` bit is set whose
+``IRQ_ENABLE`` bit is set, and follows a change of either register within
+five reg_clk cycles. The bits are sticky and are cleared by writing 1.
+
+============ ====================================================
+bit          event
+============ ====================================================
+overrun      the rest of a symbol was dropped at the east port
+idle         a flush has ended and the block is idle
+acquired     the correlator found the symbol timing
+frame_locked the frame position was found
+coef_error   COEF_DATA was accessed while the block was not idle
+rate_error   samples came faster than the schedule can follow
+============ ====================================================
+
+Coefficient load
+----------------
+
+The twiddle memory and the tap memory, 512 words of 32 bits each, are not
+cleared by either reset and power up unknown, so firmware loads both before
+the block is first enabled. Each is loaded with one write of ``COEF_ADDR``
+(bit 16 selects the memory) followed by 512 writes of ``COEF_DATA``. An
+access takes about ten reg_clk cycles, so the two images take about 10,000
+reg_clk cycles, or 0.2 ms at 50 MHz. COEF_DATA is refused unless the block
+is idle (``STATUS.idle``).
+
+At boot, after both resets:
+
+1. Load the twiddle and tap memories for the mode.
+2. Write ``MODE``, ``CLASS`` and the unit registers as needed.
+3. Set ``CONTROL.enable``.
+
+A mode change is a flush and a restart:
+
+1. Clear ``CONTROL.enable`` and wait for ``IRQ_STATUS.idle`` (or
+   ``STATUS.idle``). The symbol in flight is first read out, which waits for
+   car_ready as usual.
+2. Write ``MODE``, load both memories for the new mode, and write ``CLASS``
+   and the unit registers as needed.
+3. Set ``CONTROL.enable``.
+
+No carrier of one mode is sent after the first carrier of the next, and
+``DISCARD_COUNT`` gives the symbols that the flush dropped.
+
+Scan
+----
+
+The block has eight chains from scan_in[7:0] to scan_out[7:0]. Every flop
+is a mux-scan flop with SCE on scan_en, and each chain ends on a flop with a
+reset, so scan_out is known once both resets have been asserted. The chains
+and the scan_en tree of run route-10 (``make integration-tables``) are:
+
+.. include:: integration_scan.rst
+
+The shift procedure is:
+
+1. Hold scan_mode high for the whole test. The resets then come straight
+   from their pins and every clock gate is open, so core_rst_n and reg_rst_n
+   are held high while shifting.
+2. Set scan_en high and clock core_clk and reg_clk together from one source,
+   in phase, at 25 MHz. A load takes as many cycles as the longest chain.
+3. Set scan_en low for the capture cycles, then high again to unload.
+
+In func, scan_mode and scan_en must be held low. scan_en is held constant in
+both modes' constraints, so its changes between shift and capture are not
+timed. With the insertion above, the tester should change it well clear of
+the clock edges, for example at the falling edge of the shift clock.
+
+The Liberty models are written in func and hold no shift paths. The SoC
+times scan shift flat, with ``demod.v`` and ``demod.spef`` under
+``demod_shift_<corner>.sdc`` merged into its own test constraints. The
+block's own sign-off found +0.018 ns of hold in shift at the fast corner, on
+the path from scan_in[3] to the first flop of its chain (run signoff-4), so
+the SoC must not bring scan_in earlier than its budget allows.
+
+Antennas
 --------
 
-``make handoff`` writes the views for the SoC into build/flow/handoff from
-the final layout:
+Every signal pin of the abstract carries the antenna figures of its net
+inside the block: ``ANTENNAGATEAREA`` on inputs and ``ANTENNADIFFAREA`` on
+outputs, beside the partial metal areas that the layout tool writes. We gave
+figures rather than a diode on each input, because they leave the routed
+layout as it was signed off, while 92 new diodes would have needed the
+layout repaired, routed and signed off again.
 
-================== ===========================================================
-file               contents
-================== ===========================================================
-demod.gds          the routed layout with the kit's cell and memory layouts
-demod.lef          abstract, with every used layer blocked over the die
-demod_slow.lib,    timing models at the slow and fast corners, each written
-demod_fast.lib     in a session of its own
-demod.v,           netlist, without and with supply connections
-demod_power.v
-demod.spef         parasitics from the kit's nominal extraction rules
-demod.sdc          the functional constraints as the timer holds them
-================== ===========================================================
+The layout tool's abstract already had both figures on every pin. ``make
+handoff`` sums each pin's figures again in the layout session, from the
+kit's LEF antenna data of every cell and memory pin that the pin's net
+reaches, with any ``sg13g2_antennanp`` diode on it. It fails where a figure
+disagrees with the abstract's by more than 0.5% or where an input reaches no
+gate, and writes any figure that the abstract lacks. OpenROAD then reads the
+LEF back, and every signal pin must carry its figure.
 
-The timing models are written from the functional constraints without the
-input driver, so the driver of the SoC is counted once, at the top. They
-leave out the exceptions that name internal pins, so they may be tighter
-than the block. The layout has not passed the whole sign-off (the README
-says what is open), so these views are for trial integration.
+No port net of run route-10 has a diode, so the inputs carry no diffusion
+area. The SoC must keep the wire that it joins to an input within the
+antenna ratio of the gate area given, or protect that wire itself.
+
+.. include:: integration_antenna.rst
+
+Not checked
+-----------
+
+* Antennas at the SoC. The block's figures were checked against its own
+  layout, not in an SoC antenna run. The partial metal areas and maximum
+  ratios that the layout tool writes were not checked on their own.
+* IR drop at the SoC. The drop was judged from assumed feed points, with no
+  SoC grid, no drop of that grid to the feed points and no dynamic drop.
+* Timing at the SoC. The models were compared on 24 ports at each corner,
+  with the driver and loads of the port constraints, and not at the typical
+  corner. The crossings and resets are timed inside the block only.
+* Scan at the SoC. Shift was timed in the block's sign-off, not with the
+  SoC's scan routing, and scan_en changes are not timed in either mode.
+* LVS and DRC of the SoC with the block's GDS, and crosstalk on the SoC
+  wires that pass over the block, which has TopMetal2 free.
