@@ -2,9 +2,9 @@
 
 # The mode's SDC is run in an interpreter of its own, whose commands write
 # each constraint out again instead of applying it. Port budgets that count
-# from the mean register arrival become delays from the clock port, with the
-# mean insertion delay of this corner added, since the SoC can't name the
-# block's registers. Exceptions stay inside the block and are listed as
+# from a register's clock arrival become delays from the clock port, with
+# that arrival at this corner added, since the SoC can't name the block's
+# registers. insertion gives the early and late arrival of each clock. Exceptions stay inside the block and are listed as
 # comments. A command that is not known here stops the hand-off.
 proc write_port_sdc {source target insertion header} {
   set reader [interp create]
@@ -41,10 +41,10 @@ proc write_port_sdc {source target insertion header} {
 
     proc port_delay {command args} {
       set words {}
-      set offset 0.0
+      set clock ""
       foreach word $args {
         if {[info exists pending]} {
-          set offset [insertion $word]
+          set clock $word
           unset pending
         } elseif {$word eq "-mean_arrival"} {
           set pending 1
@@ -54,10 +54,11 @@ proc write_port_sdc {source target insertion header} {
       }
       set at [lsearch -regexp $words {^-?[0-9.]+$}]
       set value [lindex $words $at]
-      if {$command eq "set_input_delay"} {
-        set value [expr {$value + $offset}]
-      } else {
-        set value [expr {$value - $offset}]
+      if {$clock ne ""} {
+        set late [expr {("-max" in $words) == ($command eq "set_input_delay")}]
+        if {!("-max" in $words || "-min" in $words)} { error "port SDC: $command without -max or -min" }
+        set offset [lindex [insertion $clock] $late]
+        set value [expr {$command eq "set_input_delay" ? $value + $offset : $value - $offset}]
       }
       emit [join [list $command [format %.3f $value] {*}[lreplace $words $at $at]]]
     }
