@@ -136,12 +136,20 @@ input must not change before the block's mean clock arrival.
 
 The SoC reads the port constraints in ``demod_func_<corner>.sdc`` and
 ``demod_shift_<corner>.sdc``. They name ports and clocks only, and were read
-on ``demod.v`` with no unmatched object. Because the SoC can't name the
-block's registers, the budgets there count from the clock port: the
-corner's mean insertion delay is added to each input delay and taken off
-each output delay, which is why each corner has its own file. The header of
-each file gives the insertion it used. Six exceptions of func stay inside
-the block and are listed at the end of the func files as comments:
+on ``demod.v`` with no unmatched object. The block's own constraints count
+each budget from the clock pin of one register whose arrival lies nearest
+the mean. Because the SoC can't name that register, the port files count
+from the clock port and add its arrival at the corner as a fixed delay,
+early for the hold of inputs and the setup of outputs and late otherwise.
+Each corner therefore has its own file, and the header of each gives the
+arrivals it used. The timer can't treat a fixed delay as it treats a clock
+path, so the port files and the block's own constraints differ by up to a
+few tenths of a nanosecond (end of Timing models). Where the difference is
+negative the port files promise more slack than the block's constraints, so
+the SoC should keep that much in hand at those ports.
+
+Six exceptions of func stay inside the block and are listed at the end of
+the func files as comments:
 
 * core_rst_n and reg_rst_n reach only the clear pins of the reset
   synchronizers. The path from them is bounded to one core_clk period

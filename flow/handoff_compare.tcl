@@ -1,5 +1,6 @@
 # Port timing of the block at one corner, either flat (netlist and SPEF) or
-# from the Liberty model in a wrapper, both under the port constraints
+# from the Liberty model in a wrapper, both under the port constraints, or
+# flat under the block's own constraints to see what the port files give up
 
 set two_corners 1
 source flow/setup.tcl
@@ -9,7 +10,7 @@ set view $::env(COMPARE_VIEW)
 set handoff $build/handoff
 
 # Design
-if {$view eq "flat"} {
+if {$view in {flat own}} {
   read_verilog $handoff/demod.v
   link_design demod
   read_spef $handoff/demod.spef
@@ -39,7 +40,13 @@ if {$view eq "flat"} {
 }
 
 source flow/sdc_guard.tcl
-read_sdc $handoff/demod_func_$scene.sdc
+if {$view eq "own"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $handoff/demod_func_$scene.sdc
+}
 if {[llength $::unmatched_queries]} {
   error "constraints match nothing: [join $::unmatched_queries {; }]"
 }

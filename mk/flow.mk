@@ -110,14 +110,15 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/
 
 # Port timing of the Liberty models against the flat block with its SPEF,
 # at each corner under the port constraints. Fails where the two differ by
-# more than the tolerance that the integration notes give.
+# more than the tolerance that the integration notes give. The flat block is
+# also timed under its own constraints, for what the port files give up.
 LAYOUT_RUN ?= route-10
 COMPARE := $(FLOW)/compare
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF)/demod.gds
 	@rm -rf $(COMPARE) && mkdir -p $(COMPARE)
 	@for corner in slow fast; do \
-	  for view in flat model; do \
+	  for view in flat model own; do \
 	    echo "flow: compare $$view $$corner"; \
 	    $(HANDOFF_ENV) FLOW_CORNER=$$corner COMPARE_VIEW=$$view $(PLACE_ROUTE) flow/handoff_compare.tcl \
 	      > $(FLOW)/logs/compare_$${view}_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/compare_$${view}_$$corner.log; exit 1; }; \

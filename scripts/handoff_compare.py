@@ -77,6 +77,23 @@ if options.rst:
                   + ", ".join(f"{value * 1000:.0f} ps at the {corner} corner" for corner, value in worst.items())
                   + f", against a tolerance of {TOLERANCE_NS * 1000:.0f} ps.\n")
 
+# The port files against the block's own constraints, for the notes only:
+# a negative difference is slack that the port files promise and the block's
+# own constraints don't
+own_lines = []
+for corner in options.corners:
+    flat = read("flat", corner)
+    own = read("own", corner)
+    for key, check in (("setup_slack_ns", "setup"), ("hold_slack_ns", "hold")):
+        differences = [float(own[port][key]) - float(flat[port][key]) for port in flat if port in own]
+        own_lines.append(f"{check} at the {corner} corner {min(differences) * 1000:+.0f} to "
+                         f"{max(differences) * 1000:+.0f} ps")
+print("compare: block's own constraints less port files, " + "; ".join(own_lines))
+if options.rst:
+    with open(options.rst, "a") as rst:
+        rst.write("\nTimed flat under the block's own constraints, the same ports have a slack that, less their "
+                  "slack under the port files, is " + ", ".join(own_lines) + ".\n")
+
 for failure in failures:
     print(f"compare: FAIL {failure}")
 if failures:
