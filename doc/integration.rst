@@ -7,9 +7,9 @@ sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
 sign-off assumed. Every figure here comes from the routed layout of run
-route-10, and the tables marked as generated are written again from a new
-layout by the make target that each names (``LAYOUT_RUN`` gives the run's
-name to them).
+route-10, or from its whole sign-off run signoff-4 where that is named. The
+generated tables are written again from a new layout by the make target
+that each names, and ``LAYOUT_RUN`` gives them the run's name.
 
 Views
 -----
@@ -49,8 +49,8 @@ antenna.csv          ``handoff``          gate and diffusion area of each signal
 
 The views of this note were made from run route-10. The block passed the
 whole sign-off on that layout (run signoff-4), but it is not declared signed
-off while its size stays open (Harperbrook-DEMOD, What is closed and what is open),
-so the views are for trial integration.
+off while its size stays open (Harperbrook-DEMOD, What is closed and what
+is open), so the views are for trial integration.
 
 Outline and pins
 ----------------
