@@ -88,16 +88,54 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 	@tail -1 $(FLOW)/logs/gds.log
 
 # Views for the SoC: LEF, a Liberty model at each corner, netlists, SPEF,
-# SDC and the GDS
+# SDC and the GDS. The LEF's antenna figures are checked against the routed
+# layout, the pins that lack them are given them, and the LEF is read back. The port constraints
+# of each mode and corner are read on the netlist.
 HANDOFF := $(FLOW)/handoff
+HANDOFF_ENV = $(FLOW_ENV) $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS))
 .PHONY: handoff
 handoff: $(HANDOFF)/demod.gds
-$(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl
+$(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/handoff_check.tcl flow/lef_antenna.tcl flow/lef_check.py
 	@rm -rf $(HANDOFF)
-	$(call run_logged,$(FLOW_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl,handoff_slow)
-	$(call run_logged,$(FLOW_ENV) FLOW_CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl,handoff_fast)
+	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl,handoff_slow)
+	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl,handoff_fast)
+	@grep '^antenna:' $(FLOW)/logs/handoff_slow.log
+	$(call run_logged,ANTENNA_LEF=$(HANDOFF)/demod.lef ANTENNA_TABLE=$(HANDOFF)/antenna.csv \
+	  openroad -python -no_init -no_splash -exit flow/lef_check.py,handoff_lef)
+	@grep '^lef:' $(FLOW)/logs/handoff_lef.log
+	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff_check.tcl,handoff_check)
+	@grep '^sdc:' $(FLOW)/logs/handoff_check.log
 	cp $(FLOW)/final.gds $@
 	@ls $(HANDOFF)
+
+# Port timing of the Liberty models against the flat block with its SPEF,
+# at each corner under the port constraints. Fails where the two differ by
+# more than the tolerance that the integration notes give. The flat block is
+# also timed under its own constraints, for what the port files give up.
+LAYOUT_RUN ?= route-10
+COMPARE := $(FLOW)/compare
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF)/demod.gds
+	@rm -rf $(COMPARE) && mkdir -p $(COMPARE)
+	@for corner in slow fast; do \
+	  for view in flat model own; do \
+	    echo "flow: compare $$view $$corner"; \
+	    $(HANDOFF_ENV) FLOW_CORNER=$$corner COMPARE_VIEW=$$view $(PLACE_ROUTE) flow/handoff_compare.tcl \
+	      > $(FLOW)/logs/compare_$${view}_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/compare_$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing.rst
+
+# Tables of the integration notes from the final layout and its views:
+# outline and pins, scan chains and the scan_en tree, antenna figures, and
+# the clocks of the routed layout at both corners
+.PHONY: integration-tables
+integration-tables: $(HANDOFF)/demod.gds
+	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow LAYOUT_RUN=$(LAYOUT_RUN) TABLES_DIR=doc $(PLACE_ROUTE) flow/integration_tables.tcl,integration_tables)
+	@grep '^scan:' $(FLOW)/logs/integration_tables.log
+	$(PYTHON) scripts/integration_tables.py antenna $(HANDOFF)/antenna.csv doc/integration_antenna.rst --run $(LAYOUT_RUN)
+	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
+	$(PYTHON) scripts/integration_tables.py clocks $(FLOW)/logs/clock_report_6_final.log doc/integration_clocks.rst --run $(LAYOUT_RUN)
 
 # Insertion delay, skew and memory clock lead of a stage (default the tree)
 CLOCK_STAGE ?= 4_cts
