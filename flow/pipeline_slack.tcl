@@ -74,8 +74,16 @@ set readout [list \
   "narrowing" [register_pins {u_carrier_out.skid_* u_carrier_out.car_i* u_carrier_out.car_q* u_carrier_out.car_csi* u_equalizer.equalized_csi*}] \
   "output register" [get_ports {car_i[*] car_q[*] car_csi[*] car_valid car_index[*] car_symbol_start car_frame_start}]]
 
+set short 0
 foreach {pipeline stages} [list butterfly $butterfly readout $readout] {
   foreach {stage pins} $stages {
-    puts [format "stage: %-9s %-26s %4d endpoints %8.3f ns" $pipeline $stage [llength $pins] [worst_slack $stage $pins]]
+    set slack [worst_slack $stage $pins]
+    puts [format "stage: %-9s %-26s %4d endpoints %8.3f ns" $pipeline $stage [llength $pins] $slack]
+    if {$slack < $pipeline_margin} { incr short }
   }
 }
+if {$short} {
+  puts "pipeline slack: FAIL, $short stages keep less than $pipeline_margin ns"
+  exit 1
+}
+puts "pipeline slack: every stage keeps $pipeline_margin ns"

@@ -99,7 +99,11 @@ set slew_margin 20
 # multiplier took 2.7 ns of wire delay, and one just over 300 fF was never
 # buffered, on run route-8
 set max_wire_length 600
-set setup_margin 0.2
+# Repair aims at the 0.3 ns that every stage of the two fixed pipelines must
+# keep. With 0.2 the routed layout kept +0.41 ns on the readout multiplier's
+# first stage, and the sign-off +0.44 ns (run route-11).
+set pipeline_margin 0.3
+set setup_margin $pipeline_margin
 # reg_clk is delayed to within this of core_clk's mean insertion delay
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_balance_tolerance 0.1

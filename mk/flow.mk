@@ -169,4 +169,4 @@ flow-ci: place check-floorplan equiv early
 PIPELINE_STAGE ?= 6_final
 pipeline-slack: $(FLOW)/$(PIPELINE_STAGE).odb
 	$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$(PIPELINE_STAGE) $(PLACE_ROUTE) flow/pipeline_slack.tcl,pipeline_slack_$(PIPELINE_STAGE))
-	@grep '^stage:' $(FLOW)/logs/pipeline_slack_$(PIPELINE_STAGE).log
+	@grep '^stage:\|^pipeline slack:' $(FLOW)/logs/pipeline_slack_$(PIPELINE_STAGE).log
