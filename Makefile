@@ -23,9 +23,11 @@ ci:
 
 # Whole sign-off: the layout to GDS, every check of the sign-off command with
 # its figures recorded, then the project's own checks
+# (make signoff SIGNOFF_FLAGS=--release applies the release bars)
+SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --record --out build/signoff/demod || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
