@@ -34,39 +34,91 @@ B respectively.
 
 Utilization is standard-cell area over the core less the memories and their
 keep-outs. Every memory has a keep-out of 10 um on each side that faces the
-core, and the flow sizes the outline for 54% at the floorplan, with every
-flop already counted as a scan flop. The core height is the four row heights
+core. The outline was solved for 54% at the floorplan, with every flop
+already counted as a scan flop. The core height is the four row heights
 (4 x 191.34 um), the back-to-back gap and the two lanes, and the width is 1.6
-times the height. The keep-outs barely move with the outline, so the flow
-solves height and width in a few rounds and snaps them to the row and site
-grid. Lane A takes 57.3% of the lane height, because it carries more logic.
+times the height, both snapped up to the row and site grid. The keep-outs
+barely move with the outline, so a few rounds of that solve settle it. Lane
+A takes 57.3% of the lane height, because it carries more logic.
 
-The first synthesis of the complete top (run place-2, commit de8d633,
-WORD_WIDTH 18) has 1.10 mm2 of standard cells with scan flops, twice the
-architecture's estimate of 0.56 mm2, and gives this outline:
+On the netlist of the frozen RTL (run route-10, commit acbf745) this gives
+the outline below, which has been a setting of the flow (core_width and
+core_height) since the freeze. A later netlist keeps it, and the floorplan
+check fails if a layout's die or core differs from the setting.
 
 ======================================= ==================
-figure                                  value
+figure                                  route-10
 ======================================= ==================
-core                                    2,234.40 x 1,398.60 um
+die                                     2,180.64 x 1,368.36 um
+core                                    2,172.96 x 1,360.80 um
 memories                                1,003,132 um2
-keep-outs (outside the memories)        83,043 um2
-standard cells with scan flops          1,097,848 um2
-free area                               2,038,857 um2
-utilization                             53.8%
-lane A, lane B                          359.10 um, 270.36 um
-spine                                   665.44 um
+keep-outs (outside the memories)        83,042 um2
+standard cells with scan flops          1,006,792 um2
+free area                               1,870,790 um2
+utilization at the floorplan            53.8%
+lane A, lane B                          340.20 um, 251.46 um
 ======================================= ==================
 
-After placement and repair the utilization is 56.1% overall, 56.5% in lane A,
-57.9% in lane B and 53.5% in the spine and pockets, so the two lanes fill
-alike with the 57.3% share. The spine is wider than the 260 um of the first
-estimate, because the memory slots keep their width while the core grows.
+The core sits 3.84 um (8 sites) inside the die in x and 3.78 um (one row) in
+y, so that rails and memory straps end short of the die edge and only the
+TopMetal1 straps become supply pins. The spine is wider than the 260 um of
+the first estimate, because the memory slots keep their width while the core
+grows with the cell area.
 
-The outline is solved again from every synthesis, so these figures move with
-the netlist. The core sits 3.84 um (8 sites) inside the die in x and 3.78 um
-(one row) in y, so that rails and memory straps end short of the die edge and
-only the TopMetal1 straps become supply pins.
+Size
+^^^^
+
+The architecture's first estimate was about 32,000 placed cells (4,500 scan
+flops and 27,500 other cells). It was low by about half. The complete top
+synthesized to 65,652 cells at WORD_WIDTH 16, the smallest allowed width,
+and the rework of run area-1 took that to 57,134 without changing any
+result, phase or pipeline length. The causes found there were these:
+
+* each 18 x 16 real product costs about 1,100 cells in this library, which
+  has no full-adder cell, so the three complex multipliers came to about
+  15,000 cells with four products each (three since area-1);
+* the estimator came to 22,600 cells after area-1 against 7,300 estimated.
+  Its frame detector alone takes 5,700 and its multiplier 4,800, and each of
+  its filters and statistics keeps 40-bit accumulators;
+* registers that are read in the cycle after they are loaded had load
+  enables, which synthesis builds as a select in front of every flop;
+* every flop has a reset pin here, so a flop without a reset gets a tie cell,
+  and scan makes each flop a scan flop of 49 to 64 um2.
+
+The plan is corrected to about 60,000 synthesized and 71,000 placed cells at
+WORD_WIDTH 16. Placement, the trees and repair add 11,000 to 13,000 cells to
+the synthesized count, mostly buffers, about 1,090 tie cells and the hold
+cells. The sign-off size check holds synthesized cells to 1.5 times the
+locked figure of 64,000.
+
+Cells by unit, from the synthesis that keeps every module (``make
+synth-units``), with each multiplier counted with the unit that uses it.
+The estimate column is the architecture's, the area-1 column is at
+WORD_WIDTH 18 after that rework (commit 19bb538), and the last column is the
+RTL of this commit at WORD_WIDTH 16.
+
+======================== ======== ======= ==========
+unit                     estimate area-1  this RTL
+======================== ======== ======= ==========
+front end                2,000    2,053   2,090
+correlator               2,500    6,338   6,342
+input ring               800      840     830
+FFT                      7,500    11,565  10,873
+carrier store            1,800    296     294
+estimator                7,300    22,599  23,955
+equalizer                4,500    4,803   4,710
+tracking loops, CORDIC   2,500    5,645   5,610
+control, east port       3,500    2,500   3,011
+memory capture                    801     809
+top                               1,014   1,248
+total                    32,400   58,466  59,772
+======================== ======== ======= ==========
+
+The estimator grew by about 1,400 cells after area-1, when the window-shift
+fix (design review DR-16) added the turn of the pilots and grid estimates by
+W^(kD). Control grew with the reset handshake of the register port (DR-17).
+The flat synthesis of the flow comes out within a few hundred cells of the
+total above.
 
 Pins
 ^^^^
@@ -88,23 +140,24 @@ north and south edges.
 Power grid
 ^^^^^^^^^^
 
-The grid has Metal1 rails on the cell rows and vertical TopMetal1 straps of
-4 um at a 50.4 um pitch. The TopMetal1 straps run to the die edge and are the
-block's VDD and VSS pins. TopMetal2 is left to the SoC. Rails join TopMetal1
-through via stacks where the two cross, so every rail is fed every 50.4 um.
+The block grid is the Metal1 rails on the cell rows and vertical TopMetal1
+straps of 4 um at a 50.4 um pitch, joined by via stacks wherever a strap
+crosses a rail, so every rail is fed every 50.4 um. The TopMetal1 straps run
+from the south edge of the die to the north edge and are the block's VDD and
+VSS pins. Metal5 carries the grid of each memory. Nothing is drawn on
+TopMetal2, which belongs to the SoC.
 
-The standard-cell area has no Metal5 straps, which departs from the plan's
-block grid of Metal5 and TopMetal1. Rails and Metal5 straps both run east to
-west. A Metal5 strap over a rail can only be joined to it along its whole
-length, and each such join was a via array on Metal2, Metal3 and Metal4
-across the full width of the core. Every 14 rows this closed the two
-vertical routing layers, and the global router found only 31 tracks for the
-2,012 nets that cross the R2 and R3 rows (run route-1). Straps placed
-between rails and joined only to TopMetal1 stop the grid builder instead,
-because it then leaves out the via stacks of the rails of the strap's own net
-beside each strap and can't repair those channels (PDN-0179, run grid-1). The
-same stop came again with 1.6 um straps in the middle of a row at commit
-b1d57bd. The rails therefore reach TopMetal1 directly.
+Metal5 straps over the cell rows are left out. Metal5 runs east to west, like
+the rails, so a Metal5 strap over a rail joins it along its whole length, and
+each such join is a via array on Metal2, Metal3 and Metal4 across the full
+width of the core. Every 14 rows this closed both vertical routing layers,
+and the global router found only 31 tracks for the 2,012 nets that cross rows
+R2 and R3 (run route-1). Straps placed between the rails and joined only to
+TopMetal1 stop the grid builder instead, because it then leaves out the via
+stacks of the rails of the strap's own net beside each strap (PDN-0179, run
+grid-1, and again with 1.6 um straps in the middle of a row at commit
+b1d57bd). Without them the static drop is far inside its limit, as given
+below.
 
 Each memory has a Metal5 grid of its own, over its supply pins, which run
 upright on Metal4. VDD! reaches only 38.8 um in from the pin edge and
@@ -292,16 +345,33 @@ is not on VDD or VSS. ``scripts/check_floorplan.tcl`` then reads the placed
 layout and holds it to these targets:
 
 * the starting utilization setting is 54% and the core is 1.6:1;
-* placed utilization, which repair raises, lies between 50% and 62%;
+* the die and core are exactly the frozen outline of the settings;
+* utilization at the floorplan lies within 2 points of 54%, and placed
+  utilization, which repair raises, between 50% and 62%;
 * no cell lies inside a memory keep-out;
 * every memory is in its row and slot, flush where planned and in its
   orientation, with R1 on the north edge and R4 on the south edge;
 * every pin is on its edge and span and on Metal2 to Metal5;
 * routing layers stay within Metal1 to Metal5, supply pins are on TopMetal1
   and nothing is drawn on TopMetal2;
+* every TopMetal1 strap of VDD and VSS is a pin from the south edge to the
+  north edge, and every memory has VDD and VSS straps on Metal5;
 * eight chains run from scan_in to scan_out through every scan flop, their
   lengths differ by no more than the lockup latches, and none ends on a
   synchronizer's first stage. A link is followed through any buffers and
   inverters that repair put on it, however many.
 
-It prints utilization overall and per lane, and the chain lengths.
+The check reads the floorplan's DEF for the outline and the utilization at
+the floorplan, and the placed DEF for all of the list. It prints the
+outline, utilization overall and per lane, the straps and the chain lengths.
+
+It was seen to fail on a moved outline. The layout that the flow built for
+commit cd95df5 before the outline was fixed, which solved its outline from
+its own netlist, is 0.48 um narrower, and the check gives::
+
+  FAIL: die is 0.0, 0.0, 2180.16, 1368.36 um, the setting gives 0.0, 0.0, 2180.64, 1368.36 um
+  FAIL: core is 3.84, 3.78, 2176.32, 1364.58 um, the setting gives 3.84, 3.78, 2176.8, 1364.58 um
+
+The sign-off's faults check plants a moved outline setting and a memory
+turned away from its lane (u_cs0 flipped to MX) in a copy and expects this
+check to fail on each.
