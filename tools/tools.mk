@@ -9,6 +9,10 @@ CELL_LIB := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 comma := ,
 space := $(subst ,, )
 
+# Lints, unit tests and the top-level testbench build, with Verilator's
+# options
+VERILATE = poppy verilate
+
 # Equivalence of the placed netlist with the RTL. The checker refuses links
 # and inputs in its working folder, so it runs in the real folder with its
 # inputs one level below. Scan is held off and its outputs are left out.
