@@ -28,7 +28,7 @@ $(CONTROL_BUILD)/models.vlt:
 	printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -file "*/tb/models/*"\n' $(CONTROL_SRAM_DIR) > $@
 
 control-lint: $(CONTROL_BUILD)/models.vlt
-	verilator --lint-only -Wall -DFUNCTIONAL --top-module demod $< $(CONTROL_MODELS) $(CONTROL_RTL)
+	$(VERILATE) --lint-only -Wall -DFUNCTIONAL --top-module demod $< $(CONTROL_MODELS) $(CONTROL_RTL)
 
 control-elab:
 	@mkdir -p $(CONTROL_BUILD)
@@ -37,7 +37,7 @@ control-elab:
 
 # Unit tests
 CONTROL_TESTS := tests/unit/control
-CONTROL_SIM := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -j 2
+CONTROL_SIM = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -j 2
 CONTROL_PORT_RTL := rtl/demod_pkg.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sequencer.sv rtl/sync_2ff.sv \
                     rtl/reset_sync.sv rtl/sram_512x32.sv
 CONTROL_PORT_MODELS := $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -16,13 +16,13 @@ EQUALIZER_MODEL := model/common.py model/carrier_map.py model/equalizer.py $(EQU
 
 equalizer-lint:
 	@for unit in $(EQUALIZER_UNITS); do \
-	  verilator --lint-only -Wall $(EQUALIZER_TEST)/lint.vlt $(EQUALIZER_RTL) --top-module $$unit || exit 1; \
+	  $(VERILATE) --lint-only -Wall $(EQUALIZER_TEST)/lint.vlt $(EQUALIZER_RTL) --top-module $$unit || exit 1; \
 	  echo "$$unit: lint clean"; \
 	done
 
 $(EQUALIZER_BENCH): $(EQUALIZER_RTL) $(EQUALIZER_TEST)/tb_readout.sv mk/equalizer.mk
 	@mkdir -p $(EQUALIZER_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_readout \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_readout \
 	  -Mdir $(EQUALIZER_BUILD)/obj -o Vtb_readout $(EQUALIZER_RTL) $(EQUALIZER_TEST)/tb_readout.sv \
 	  > $(EQUALIZER_BUILD)/build.log 2>&1 || { tail -40 $(EQUALIZER_BUILD)/build.log; exit 1; }
 

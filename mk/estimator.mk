@@ -21,13 +21,13 @@ ESTIMATOR_MODES := A B C D E
 
 estimator-lint:
 	@for unit in $(ESTIMATOR_UNITS); do \
-	  verilator --lint-only -Wall $(ESTIMATOR_TEST)/lint.vlt $(ESTIMATOR_RTL) --top-module $$unit || exit 1; \
+	  $(VERILATE) --lint-only -Wall $(ESTIMATOR_TEST)/lint.vlt $(ESTIMATOR_RTL) --top-module $$unit || exit 1; \
 	  echo "$$unit: lint clean"; \
 	done
 
 $(ESTIMATOR_BENCH): $(ESTIMATOR_RTL) $(ESTIMATOR_TEST)/tb_estimator.sv mk/estimator.mk
 	@mkdir -p $(ESTIMATOR_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_estimator \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_estimator \
 	  -Mdir $(ESTIMATOR_BUILD)/obj -o Vtb_estimator $(ESTIMATOR_RTL) $(ESTIMATOR_TEST)/tb_estimator.sv \
 	  > $(ESTIMATOR_BUILD)/build.log 2>&1 || { tail -40 $(ESTIMATOR_BUILD)/build.log; exit 1; }
 

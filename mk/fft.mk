@@ -18,19 +18,19 @@ FFT_SRAM  := rtl/sram_512x64.sv rtl/sram_512x32.sv \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 FFT_MODEL := model/common.py model/carrier_map.py model/fft.py model/drm_signal.py $(FFT_TEST)/vectors.py
 FFT_PYTHON := OMP_NUM_THREADS=2 OPENBLAS_NUM_THREADS=2 $(PYTHON)
-FFT_VERILATE := verilator --binary --timing --timescale 1ns/1ps --assert -DFUNCTIONAL -Wno-fatal \
+FFT_VERILATE = $(VERILATE) --binary --timing --timescale 1ns/1ps --assert -DFUNCTIONAL -Wno-fatal \
                 -Wno-lint -Wno-style -j 2 --top-module tb_fft
 
 .PHONY: fft-lint fft-model fft-test fft-test-widths
 
 fft-lint:
-	verilator --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control
-	verilator --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module carrier_store
-	verilator --lint-only -Wall rtl/cmul.sv --top-module cmul
-	verilator --lint-only -Wall rtl/round_sat.sv --top-module round_sat -GSHIFT=-2 -GOUT_UNSIGNED=1
-	verilator --lint-only -Wall rtl/round_sat.sv --top-module round_sat -GIN_WIDTH=35 -GSHIFT=17
-	verilator --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control -GWORD_WIDTH=16
-	verilator --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control -GWORD_WIDTH=20
+	$(VERILATE) --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control
+	$(VERILATE) --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module carrier_store
+	$(VERILATE) --lint-only -Wall rtl/cmul.sv --top-module cmul
+	$(VERILATE) --lint-only -Wall rtl/round_sat.sv --top-module round_sat -GSHIFT=-2 -GOUT_UNSIGNED=1
+	$(VERILATE) --lint-only -Wall rtl/round_sat.sv --top-module round_sat -GIN_WIDTH=35 -GSHIFT=17
+	$(VERILATE) --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control -GWORD_WIDTH=16
+	$(VERILATE) --lint-only -Wall $(FFT_TEST)/lint.vlt $(FFT_RTL) --top-module fft_control -GWORD_WIDTH=20
 	@echo "fft-lint: clean"
 
 # The second run compares with the transform of the wrong sign and must fail

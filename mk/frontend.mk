@@ -19,20 +19,20 @@ FRONTEND_MODELS := $(FRONTEND_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 
 frontend-lint:
 	@for unit in $(FRONTEND_UNITS); do \
-	  verilator --lint-only -Wall $(FRONTEND_TEST)/lint.vlt $(FRONTEND_RTL) --top-module $$unit || exit 1; \
+	  $(VERILATE) --lint-only -Wall $(FRONTEND_TEST)/lint.vlt $(FRONTEND_RTL) --top-module $$unit || exit 1; \
 	  echo "$$unit: lint clean"; \
 	done
 
 $(FRONTEND_BENCH): $(FRONTEND_RTL) $(FRONTEND_TEST)/tb_frontend.sv mk/frontend.mk
 	@mkdir -p $(FRONTEND_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --assert -j 1 -DFUNCTIONAL -Wno-fatal \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps --assert -j 1 -DFUNCTIONAL -Wno-fatal \
 	  --top-module tb_frontend -Mdir $(FRONTEND_BUILD)/obj -o Vtb_frontend \
 	  $(FRONTEND_MODELS) $(FRONTEND_RTL) $(FRONTEND_TEST)/tb_frontend.sv \
 	  > $(FRONTEND_BUILD)/build.log 2>&1 || { tail -40 $(FRONTEND_BUILD)/build.log; exit 1; }
 
 $(FRONTEND_SHIFT): rtl/demod_pkg.sv rtl/input_ring.sv $(FRONTEND_TEST)/tb_ring_shift.sv mk/frontend.mk
 	@mkdir -p $(FRONTEND_BUILD)/shift
-	verilator --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_ring_shift \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_ring_shift \
 	  -Mdir $(FRONTEND_BUILD)/shift -o Vtb_ring_shift rtl/demod_pkg.sv rtl/input_ring.sv \
 	  $(FRONTEND_TEST)/tb_ring_shift.sv > $(FRONTEND_BUILD)/shift/build.log 2>&1 \
 	  || { tail -40 $(FRONTEND_BUILD)/shift/build.log; exit 1; }

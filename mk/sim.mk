@@ -43,7 +43,7 @@ sim-build: $(SIM_BINARY)
 
 $(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
 	@mkdir -p $(SIM_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -DFUNCTIONAL --top-module demod_tb -Mdir $(SIM_BUILD)/obj -j $(SIM_JOBS) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
