@@ -35,7 +35,8 @@ $(ESTIMATOR_BUILD)/vectors/E/expected.txt: $(ESTIMATOR_MODEL)
 	$(PYTHON) $(ESTIMATOR_TEST)/gen_vectors.py $(ESTIMATOR_BUILD)/vectors
 
 # The clean run must pass. The faulty run flips bit 0 of every pilot-history
-# read, and must fail in the checker, so a bench that stops tracing fails too.
+# read, and must fail the comparison with the model, so a bench that stops
+# tracing fails too.
 estimator-test: $(ESTIMATOR_BENCH) $(ESTIMATOR_BUILD)/vectors/E/expected.txt
 	@for mode in $(ESTIMATOR_MODES); do \
 	  $(ESTIMATOR_BENCH) +vectors=$(ESTIMATOR_BUILD)/vectors/$$mode > $(ESTIMATOR_BUILD)/$$mode.log 2>&1 \

@@ -1,4 +1,4 @@
-// Estimator unit test: phases 2 and 3 of one mode, traced for the model checker
+// Estimator unit test: phases 2 and 3 of one mode, traced for comparison with the reference model
 `timescale 1ns / 1ps
 
 module tb_estimator;
