@@ -96,3 +96,17 @@ driver = "sg13g2_buf_4"
 name = "reg_rst_n"
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+# Faults that the project's own checks must catch
+[[fault]]
+name = "car_valid_reset"
+patch = "tests/faults/car_valid_reset.patch"
+command = "make check-reset"
+says = "RESET FAIL car_valid unknown"
+
+[[fault]]
+name = "cut_scan_enable"
+build = "python3 tests/faults/cut_scan_enable.py"
+needs = ["build/flow/final.def"]
+command = "make check-scan-routed"
+says = "SCAN FAIL chain"

@@ -63,6 +63,15 @@ That line came from a scratch copy of rtl/ in which host_ack had been taken
 out of the reset branch of ``reg_port``. This is how the check was seen to
 fail. A copy is checked with ``make check-reset CHECK_RTL_DIR=DIR``.
 
+The sign-off plants a fault of the same kind in a copy of the project
+(``car_valid_reset``). The patch ``tests/faults/car_valid_reset.patch``
+takes car_valid out of the reset branch of the output register in
+``carrier_out``, and ``make check-reset`` must then print::
+
+    RESET FAIL car_valid unknown at 752 edges, first at 17.392 ns (x)
+
+That line came from a scratch copy of commit 9a31315 with the patch applied.
+
 ``check-reset-netlist`` runs the same bench on the netlist of the placed
 layout, where scan_out is driven by the last flop of each chain.
 
@@ -124,6 +133,18 @@ SCD pin of ``u_carrier_out.car_csi[10]`` left open::
 
 and with that pin joined to the input of the flop before it, so that one flop
 is skipped, chain 7 was first known after edge 1,114.
+
+The sign-off's fault ``cut_scan_enable`` breaks the routed layout instead.
+``tests/faults/cut_scan_enable.py`` takes the SCE pin of ``u_sequencer.run``
+off its net in the copy's ``final.def``, which leaves the scan multiplexer of
+that flop without its select. ``make check-scan-routed`` must then report a
+failing chain. On the layout routed at 08:52 UTC on 2026-12-20, with the check
+of commit 9a31315, it gave::
+
+    SCAN FAIL chain 2: 1048 flops, never known, 257 of 257 bits wrong (first after edge 1048)
+
+The chain tracing does not look at SCE, so only the shift simulation finds
+this fault. The clean layout passed with eight chains of 1,046 to 1,048 flops.
 
 Results
 ^^^^^^^
