@@ -21,13 +21,13 @@ ESTIMATOR_MODES := A B C D E
 
 estimator-lint:
 	@for unit in $(ESTIMATOR_UNITS); do \
-	  verilator --lint-only -Wall $(ESTIMATOR_TEST)/lint.vlt $(ESTIMATOR_RTL) --top-module $$unit || exit 1; \
+	  $(VERILATE) --lint-only -Wall $(ESTIMATOR_TEST)/lint.vlt $(ESTIMATOR_RTL) --top-module $$unit || exit 1; \
 	  echo "$$unit: lint clean"; \
 	done
 
 $(ESTIMATOR_BENCH): $(ESTIMATOR_RTL) $(ESTIMATOR_TEST)/tb_estimator.sv mk/estimator.mk
 	@mkdir -p $(ESTIMATOR_BUILD)
-	verilator --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_estimator \
+	$(VERILATE) --binary --timing --timescale 1ns/1ps --assert -j 1 --top-module tb_estimator \
 	  -Mdir $(ESTIMATOR_BUILD)/obj -o Vtb_estimator $(ESTIMATOR_RTL) $(ESTIMATOR_TEST)/tb_estimator.sv \
 	  > $(ESTIMATOR_BUILD)/build.log 2>&1 || { tail -40 $(ESTIMATOR_BUILD)/build.log; exit 1; }
 
@@ -35,7 +35,8 @@ $(ESTIMATOR_BUILD)/vectors/E/expected.txt: $(ESTIMATOR_MODEL)
 	$(PYTHON) $(ESTIMATOR_TEST)/gen_vectors.py $(ESTIMATOR_BUILD)/vectors
 
 # The clean run must pass. The faulty run flips bit 0 of every pilot-history
-# read, and must fail in the checker, so a bench that stops tracing fails too.
+# read, and must fail the comparison with the model, so a bench that stops
+# tracing fails too.
 estimator-test: $(ESTIMATOR_BENCH) $(ESTIMATOR_BUILD)/vectors/E/expected.txt
 	@for mode in $(ESTIMATOR_MODES); do \
 	  $(ESTIMATOR_BENCH) +vectors=$(ESTIMATOR_BUILD)/vectors/$$mode > $(ESTIMATOR_BUILD)/$$mode.log 2>&1 \

@@ -102,12 +102,14 @@ driver = "sg13g2_buf_4"
 # from its lane, must both fail the floorplan check.
 [[fault]]
 patch = "tests/faults/moved_outline.patch"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_place.def"]
 command = "make check-floorplan-layout"
 says = "the setting gives"
 
 [[fault]]
 name = "memory_turned_from_lane"
 build = "sed -i -e '/^ *- u_cs0.u_macro /s/) N ;/) FS ;/' build/flow/3_place.def"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_place.def"]
 command = "make check-floorplan-layout"
 says = "u_cs0.u_macro is MX, planned R0"
 
@@ -118,3 +120,18 @@ name = "readout_stage"
 patch = "tests/faults/readout_stage.patch"
 command = "make check-latency-rtl LATENCY_RUNS=mode_e"
 says = "symbol 0 left 6801 cycles after its sample, L_E is 6800"
+
+# A control output left out of its reset, and a scan flop whose scan enable
+# is cut in the routed layout, must fail the reset and scan shift checks.
+[[fault]]
+name = "car_valid_reset"
+patch = "tests/faults/car_valid_reset.patch"
+command = "make check-reset"
+says = "RESET FAIL car_valid unknown"
+
+[[fault]]
+name = "cut_scan_enable"
+build = "python3 tests/faults/cut_scan_enable.py"
+needs = ["build/flow/final.def"]
+command = "make check-scan-routed"
+says = "SCAN FAIL chain"
