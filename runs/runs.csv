@@ -18,5 +18,7 @@ route-7,7ede99f,route,0.498,0.000,0.080,0,0,66989,1058349,chains end on flops wi
 route-8,fa57667,route,0.353,0.000,0.082,0,0,69107,1094374,unrotated carriers (window shift fix); 40% capacitance and 20% slew margins; sign-off setup +0.191 hold +0.041; one net at 301.6 fF fails electrical
 route-9,174c804,route,0.110,0.000,0.082,0,0,70752,1113488,the settings of 174c804 without its repair stage: max wire length 600 um and a 0.2 ns setup margin in repair; sign-off setup +0.047 hold +0.018 with electrical met; worst paths are long nets between the lanes; scratch folder
 route-10,174c804,route,0.725,0.000,0.121,0,0,70752,1113488,repair on the routed layout with extracted parasitics and the changed nets routed again; sign-off setup +0.781 hold +0.018 (shift) and +0.129 (func); electrical antenna placement crossings pass; scratch folder
+route-11,0d9b639,route,0.407,0.000,0.102,0,0,71163,1113452,frozen outline; func and shift repaired at both corners in every repair stage; memory clock buffers at their taps (core_clk spread after the tree 0.164 ns); sign-off setup +0.443 hold +0.107 (func and shift fast); scratch folder
+route-12,1604df8,route,0.661,0.000,0.085,0,0,70493,1109656,route-11 with repair aiming at the pipelines' 0.3 ns; sign-off setup +0.798 hold +0.101 (func and shift fast); port register skew 0.173 ns slow; scratch folder
 signoff-3,a1885e9,sign-off,0.952,0.000,0.082,0,0,66386,1053317,whole sign-off of route-6 rebuilt by make signoff from a clean checkout: OPEN with 27 passed; mutants open under their pending row; own reset check on the placed netlist failed (scan_out unknown)
 signoff-4,acbf745,sign-off,0.781,0.000,0.018,0,0,70752,1113488,whole sign-off of route-10 rebuilt by make signoff from a clean checkout (same DEF): SIGNOFF PASS with 28 passed; every own check passes; IR 0.040% from the assumed SoC feed points; power 25.5 mW
