@@ -189,51 +189,55 @@ The memory clock pins lead their capture registers. The memory input hold
 times at the slow corner (1.05 ns on A_DIN and A_BM, 0.85 ns on A_ADDR) would
 otherwise take about a thousand delay cells. The pins are disconnected while
 the tree is built, and afterwards each memory gets an sg13g2_buf_8 of its
-own on the ungated core_clk branch whose timed arrival, wire included, comes
+own on the ungated core_clk net whose timed arrival, wire included, comes
 nearest 0.8 ns before the mean register arrival at the slow corner, among
-the nets that still have room under the fanout limit. The choice is made
-twice, the second time with all eight memories hung, because they load
-shared branches. Repair then leaves those buffers alone. The lead can only
-take the arrivals that the tree offers. On run route-5 the nets near the
-root arrived about 1.2 ns early and the next level about 0.6 ns early, so
-the leads came out between 0.96 and 1.36 ns, which costs setup on the paths
-into the memories and nothing else. On run route-6 they lie between 0.83
-and 0.95 ns.
+the nets that still have room under the fanout limit. The buffer is placed
+beside the driver of the net that it taps, so that the tree net gains only
+the buffer's input and the long wire to the memory belongs to the memory's
+own branch. With the buffer at the memory instead, those wires slowed the
+shared tree nets above the fft, front-end and carrier-store gates by up to
+0.24 ns and doubled the spread of the register arrivals (run route-11). The
+choice is made twice, the second time with all eight memories hung, and
+repair then leaves those buffers alone.
 
-After repair, reg_clk is delayed towards core_clk's insertion delay by
+reg_clk is then delayed towards core_clk's insertion delay by
 sg13g2_dlygate4sd1_1 cells at its root, until its mean late arrival is
-within 0.1 ns of core_clk's (three cells on run route-6). Done before
-repair, the balance was lost again to the memory branch and the skew that
-repair spends, and shift hold from reg_clk to core_clk missed by 0.087 ns
-at fast. In shift both clocks come from one tester source
-in phase. With a reg_clk tree 1.2 ns earlier than core_clk's, the paths from reg_clk to
-core_clk missed hold there by up to 0.87 ns, and the resets, which carry an
-input delay on each clock in shift, missed removal by 0.66 ns. In func the
-delay costs nothing, because the crossings are bounded without clock latency
-and the port budgets count from each clock's mean arrival. For the same
-reason each reset pin drives its synchronizers through one
-sg13g2_dlygate4sd3_1, without which the core_clk synchronizer, clocked late
-in its tree, missed removal in shift by 0.36 ns.
+within 0.1 ns of core_clk's (four cells on run route-12). In shift both
+clocks come from one tester source in phase. With a reg_clk tree 1.2 ns
+earlier than core_clk's, the paths from reg_clk to core_clk missed hold
+there by up to 0.87 ns, and the resets, which carry an input delay on each
+clock in shift, missed removal by 0.66 ns. In func the delay costs nothing,
+because the crossings are bounded without clock latency and the port budgets
+count from each clock's mean arrival. For the same reason each reset pin
+drives its synchronizers through one sg13g2_dlygate4sd3_1, without which the
+core_clk synchronizer, clocked late in its tree, missed removal in shift by
+0.36 ns.
 
-After the tree the constraints are read again with the tree marked as built,
-so that every port budget counts from the mean register arrival, and the
-design is repaired for slew and load, then setup, then hold with 0.1 ns in
-hand, at the slow and fast corners together. The memories' fast view is the
-kit's -55 C one, since it has none at -40 C.
+The constraints are then read again with the tree marked as built, so that
+every port budget counts from the mean register arrival, and the design is
+repaired for slew and load, then setup with 0.3 ns in hand, then hold with
+0.1 ns in hand. Every repair stage (after the tree, on the global routes and
+on the routed layout) times four scenes, func and shift each at the slow and
+fast corner, and repairs them together with the same margins. The memories'
+fast view is the kit's -55 C one, since it has none at -40 C.
 
-On the routed layout (run route-6), with parasitics extracted by the router,
-``make clock-report CLOCK_STAGE=6_final`` gives these figures. Arrival is
-midway between the early and late time, and the lead is the mean register
-arrival less the memory's own.
+On the routed layout of run route-12, ``make clock-report CLOCK_STAGE=6_final``
+gives these figures. Arrival is midway between the early and late time, and
+the lead is the mean register arrival less the memory's own.
 
 ======== ======= ========= =================== ======= ======= ================
 clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
 ======== ======= ========= =================== ======= ======= ================
-core_clk slow    8,057     1.608 to 1.872      1.728   0.265   0.826 to 0.946
-core_clk fast    8,057     0.684 to 0.790      0.731   0.105   0.306 to 0.362
-reg_clk  slow    87        1.565 to 1.580      1.571   0.015
-reg_clk  fast    87        0.716 to 0.723      0.719   0.007
+core_clk slow    8,295     1.483 to 1.748      1.540   0.265   0.780 to 0.953
+core_clk fast    8,295     0.633 to 0.783      0.658   0.149   0.328 to 0.412
+reg_clk  slow    87        1.496 to 1.513      1.507   0.016
+reg_clk  fast    87        0.643 to 0.651      0.648   0.009
 ======== ======= ========= =================== ======= ======= ================
+
+Most of the core_clk skew is routing's. After the tree stage the spread is
+0.16 ns, and the routed wire of one distribution net puts the 64 capture
+registers of u_cs2 about 0.13 ns later, which only adds to their
+read-to-capture setup.
 
 Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
 outline is sized, with SCE on scan_en. After global placement the flops are
@@ -264,27 +268,33 @@ The database and DEF are written before extraction, which drops the router's
 patches, and the GDS is streamed from that DEF with the kit's cell and memory
 layouts.
 
-After placement sg13g2_buf_1 is barred, and repair keeps 30% of every
-capacitance limit in hand. The global routes, from which repair estimates
-loads, can be far shorter than the wires that the detailed router draws
-round a memory. On one layout a net from the west pins to the pocket beside
+After placement sg13g2_buf_1 is barred, and repair keeps 40% of every
+capacitance limit and 20% of every slew limit in hand, and buffers wires
+longer than 600 um. The global routes, from which repair estimates loads,
+can be far shorter than the wires that the detailed router draws round a
+memory. On one layout a net from the west pins to the pocket beside
 u_twiddle was estimated at 0.05 pF and routed round u_ring0 at 0.41 pF, over
-the 0.3 pF that sg13g2_buf_1 may drive.
+the 0.3 pF that sg13g2_buf_1 may drive, and routed loads came out up to 45%
+above the estimate (run route-7). A last repair therefore runs on the routed
+layout with extracted parasitics, and the nets that it changes are routed
+again before the fill (run route-10).
 
-On run route-6 the global route ends with no gcell edge over its real
-capacity (42 edges pass the reduced capacity that the router aims at) and
-the detailed route with no violation. Timing on the extracted layout:
+On run route-12 the global route ends with no gcell edge short of tracks,
+and the detailed route with no violation. The flow's timing on the extracted
+layout, in ns:
 
-======= =============== ======== =============
-corner  setup WNS (ns)  TNS (ns) hold WNS (ns)
-======= =============== ======== =============
-slow    +0.776          0.000    +0.252
-fast    +3.222          0.000    +0.080
-======= =============== ======== =============
+===================== =============== ======== =============
+scene                 setup WNS       TNS      hold WNS
+===================== =============== ======== =============
+func, slow            +0.661          0.000    +0.283
+func, fast            +3.153          0.000    +0.085
+shift, slow           +18.015         0.000    +0.283
+shift, fast           +19.025         0.000    +0.085
+===================== =============== ======== =============
 
 The sign-off's own timing on that layout, with its extraction and 5% derates,
 passes in func and shift at the slow, typical and fast corners, with
-+0.952 ns of setup and +0.082 ns of hold at worst.
++0.798 ns of setup and +0.101 ns of hold at worst (run route-12).
 
 Timing at placement
 ^^^^^^^^^^^^^^^^^^^
@@ -318,11 +328,30 @@ readout             output register              68        +2.648
 =================== ============================ ========= ========
 
 Slacks are in ns. The two pipelines share the capture registers and the bank
-select. The capture and write figures will move by about 0.8 ns once the
-memory clocks lead their registers: the capture stage gains it and the write
-and address paths into the memories lose it. Every stage keeps more than the
-0.3 ns after that shift, but the figures must be taken again on the routed
-layout with propagated clocks.
+select. Once the memory clocks lead their registers, the capture stage gains
+that lead and the write and address paths into the memories lose it. On the
+routed layout of run route-12, with propagated clocks and extracted
+parasitics, ``make pipeline-slack`` gives:
+
+=================== ============================ ========= ========
+pipeline            stage                        endpoints slack
+=================== ============================ ========= ========
+butterfly, readout  read and capture             192       +1.808
+butterfly, readout  select (bank select)         64        +4.633
+butterfly           partial products             141       +0.963
+butterfly           multiplier sum               38        +1.309
+butterfly           add, subtract and narrowing  192       +1.369
+butterfly           write                        417       +4.262
+readout             multiplier stage 1           99        +0.946
+readout             multiplier stage 2           46        +1.086
+readout             narrowing                    138       +1.797
+readout             output register              68        +2.977
+=================== ============================ ========= ========
+
+The report fails when a stage keeps less than 0.3 ns, and it is one of the
+own checks of ``make checks``. Repair aims at the same 0.3 ns, because with
+0.2 ns the readout's first multiplier stage kept only +0.41 ns (run
+route-11).
 
 Simulation models
 ^^^^^^^^^^^^^^^^^
