@@ -82,4 +82,10 @@ control-fault: control-test
 	grep -q "FAIL at cycle .*: readout of symbol" $(CONTROL_FAULT)/release.log
 	! $(CONTROL_BUILD)/sequencer/obj/Vsequencer_tb +stretch_fft=17 > $(CONTROL_FAULT)/stretch.log 2>&1
 	grep -q "sequencer.sv:.*Assertion failed" $(CONTROL_FAULT)/stretch.log
-	@echo "control-fault: all three deliberate faults were caught"
+	sed 's/^  assign register_active = .*;$$/  assign register_active = 1'"'"'b1;/' rtl/reg_file.sv > $(CONTROL_FAULT)/reg_file.sv
+	! cmp -s rtl/reg_file.sv $(CONTROL_FAULT)/reg_file.sv
+	$(call control_build,$(CONTROL_FAULT)/gates,reg_port_tb,$(CONTROL_BUILD)/models.vlt $(CONTROL_PORT_MODELS) \
+	  $(filter-out rtl/reg_file.sv,$(CONTROL_PORT_RTL)) $(CONTROL_FAULT)/reg_file.sv $(CONTROL_TESTS)/reg_port_tb.sv)
+	! $(CONTROL_FAULT)/gates/obj/Vreg_port_tb > $(CONTROL_FAULT)/gates.log 2>&1
+	grep -q "FAIL at .*: every unit clock gate closed after the first accesses (11111)" $(CONTROL_FAULT)/gates.log
+	@echo "control-fault: all four deliberate faults were caught"

@@ -210,7 +210,10 @@ at 64 points across the handshake, and a coefficient write with a core reset
 at 64 points, each followed by an access in the first cycle after the reset.
 A write cut by a reg reset must leave the old or the new value and touch no
 other register, and an access that was not acknowledged before a core reset
-must be made exactly once after it. At commit 66a0ab5 the run met both
+must be made exactly once after it. Twice while the block is idle, once
+before it is first enabled and once after a flush, it checks that
+register_active is low and that every unit clock gate is closed eight core_clk
+cycles after the last access. At commit 66a0ab5 the run met both
 outcomes of each (55 of 64 writes cut by a reg reset taken, 38 of 64 accesses
 acknowledged before a core reset) and passed its 1,535 checks, and the
 sequencer test passed its 841,485. At commit 5e225ce the two passed 1,535 and
@@ -224,10 +227,14 @@ steps at every other symbol end), the class commit, an overrun, a rate error, a 
 in a new mode, a restart request and the clock gate enables. The sequencer's
 own assertions are active in it.
 
-``make control-fault`` shows that the tests catch three deliberate faults,
-each made on a copy in the build folder, and it did so at commit 18d79d9: a core reset that no longer clears
-the acknowledge synchronizer, a release one cycle early, and one FFT that
-takes one cycle more, which the phase-count assertion stops. Two other faults
+``make control-fault`` shows that the tests catch four deliberate faults,
+each made on a copy in the build folder. Three were caught at commit 18d79d9:
+a core reset that no longer clears the acknowledge synchronizer, a release one
+cycle early, and one FFT that takes one cycle more, which the phase-count
+assertion stops. The fourth holds register_active at 1, so that all five
+gates stay open, and the register port test stops on it with
+``FAIL at 4518000: every unit clock gate closed after the first accesses
+(11111)``. Two other faults
 are not seen by the register port test, because the design guards against
 them twice: a reg reset that no longer clears the core side, and a request
 started while the acknowledge is still high. Each is harmless while the other

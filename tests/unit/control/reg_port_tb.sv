@@ -391,6 +391,17 @@ module reg_port_tb;
     check(completed, $sformatf("read of 0x%03x completed", address));
   endtask
 
+  // Between accesses an idle block gives its units no clock. The register file
+  // opens every gate only while an access is in the core.
+  task automatic check_clocks_stopped(input string what);
+    repeat (8) @(posedge core_clk);
+    check(!register_active, $sformatf("register_active low %s", what));
+    check(!(frontend_clock_enable || fft_clock_enable || store_clock_enable || estimator_clock_enable
+            || readout_clock_enable),
+          $sformatf("every unit clock gate closed %s (%b%b%b%b%b)", what, frontend_clock_enable,
+                    fft_clock_enable, store_clock_enable, estimator_clock_enable, readout_clock_enable));
+  endtask
+
   // Waits for the edge after a reset release, then starts an access there
   task automatic release_reg_reset();
     @(negedge reg_clk);
@@ -437,6 +448,7 @@ module reg_port_tb;
     expect_register(ADDRESS_UNUSED, 32'd0);
     write_register(ADDRESS_ID, 32'd0);
     expect_register(ADDRESS_ID, 32'h4842_0001);
+    check_clocks_stopped("after the first accesses");
 
     // unit register on the bus
     expect_register(10'h030, 32'h0000_0080);
@@ -481,6 +493,7 @@ module reg_port_tb;
     expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0002);
     expect_register(ADDRESS_STATUS, 32'h0000_0302);
     write_register(ADDRESS_IRQ_STATUS, 32'h0000_0002);
+    check_clocks_stopped("once the flush has ended");
 
     // Reg reset alone, at every point of a write
     for (int step = 0; step < 64; step++) begin
