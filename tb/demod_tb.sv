@@ -1176,6 +1176,8 @@ module demod_tb;
   endtask
 
   // Random car_ready stalls inside symbols, then one stall past the limit
+  localparam int OVERRUN_READY_EDGE = 7;
+
   task automatic run_backpressure();
     int target;
     logic [31:0] status;
@@ -1208,7 +1210,10 @@ module demod_tb;
 
         // The readout must end before the last sample of s + P + 1. Edges count
         // from the one that transfers that sample, and from edge 25 on the cut
-        // symbol must be off the port for good.
+        // symbol must be off the port for good. car_ready is high at edge 7 alone.
+        // The carrier taken there frees a place, and the carrier launched into it
+        // starts its equalizer read in the very cycle of the overrun, which must
+        // drop it. The carrier behind the taken one waits on the port to the cut.
         u_west.wait_sample(u_east.release_sample[target + 1]);
         @(posedge core_clk);
         edge_zero = u_east.accept_cycle[u_east.release_sample[target + 1]];
@@ -1217,6 +1222,7 @@ module demod_tb;
             fail($sformatf("car_valid high at edge %0d after the last sample of s + P + 1",
                            u_east.cycle - edge_zero));
           end
+          u_east.ready_forced_low = (u_east.cycle - edge_zero != OVERRUN_READY_EDGE - 1);
           @(posedge core_clk);
         end
         u_east.ready_forced_low = 1'b0;
