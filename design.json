@@ -75,11 +75,6 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=mode_a",
-      "+test=mode_b",
-      "+test=mode_c",
-      "+test=mode_d",
-      "+test=mode_e",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=host_order",

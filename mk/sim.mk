@@ -30,7 +30,7 @@ SIM_MODELS   := $(wildcard tb/models/*.sv tb/models/*.v) \
                 $(SIM_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
 # Runs as the bench entry of design.json lists them
-SIM_RUNS := mode_a mode_b mode_c mode_d mode_e core_reset reg_reset host_order backpressure pacing workload
+SIM_RUNS := core_reset reg_reset host_order backpressure pacing workload
 ifneq ($(SIM_DESIGN_JSON),)
 SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 endif

@@ -232,7 +232,7 @@ def mode_segment(name, channel, seed, outputs=3, first_index=0, **settings):
 
 CASES = [
     Case("mode_a", mode_segment("A", "echo", 11)),
-    Case("mode_b", mode_segment("B", "echo", 12, loops=1)),
+    Case("mode_b", Segment("B", "echo", 12, 3, dict(loops=1, delay_class=1), class_change=3 << 2)),
     Case("mode_c", mode_segment("C", "drift", 13, outputs=4, doppler_class=2, loops=7)),
     Case("mode_d", mode_segment("D", "echo", 14, loops=1)),
     Case("mode_e", mode_segment("E", "plus", 15, first_index=1, doppler_class=3, delay_class=3)),
@@ -241,11 +241,7 @@ CASES = [
     Case("reg_reset", mode_segment("E", "flat", 23, outputs=1)),
     Case("host_order", mode_segment("E", "flat", 24, outputs=2)),
     Case("backpressure", mode_segment("E", "flat", 25, outputs=3)),
-    Case("workload_a", mode_segment("A", "flat", 31, outputs=1)),
-    Case("workload_b", Segment("B", "echo", 32, 2, dict(delay_class=1), class_change=3 << 2)),
     Case("workload_c", mode_segment("C", "lag", 33, outputs=5, loops=4, backoff=0)),
-    Case("workload_d", mode_segment("D", "flat", 34, outputs=1)),
-    Case("workload_e", mode_segment("E", "flat", 35, outputs=1)),
 ]
 
 

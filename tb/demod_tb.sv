@@ -570,21 +570,35 @@ module demod_tb;
     end
   endtask
 
-  // One mode from reset to its last expected symbol
-  task automatic run_mode(input string name);
-    load_case(name);
-    reset_block();
-    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
-    start_checking();
-    enable_block();
-    stream_case();
-    finish_case();
+  // Acquisition and frame lock, both enabled, and no other event
+  task automatic check_lock_events();
     if (host_irq !== 1'b1) begin
       fail("host_irq low after acquisition and frame lock with both enabled");
     end
     expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED, IRQ_ALL,
                     "IRQ_STATUS at the end of the case");
+  endtask
+
+  // One mode from reset to its last expected symbol
+  task automatic run_mode(input string name);
+    mode_case(name, 1'b1);
+    $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
+  endtask
+
+  // A mode case from reset, or from the idle state after an earlier case's flush,
+  // in which case enable restarts the block in the new mode.
+  task automatic mode_case(input string name, input bit from_reset);
+    load_case(name);
+    if (from_reset) begin
+      reset_block();
+      expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    end
+    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    start_checking();
+    enable_block();
+    stream_case();
+    finish_case();
+    check_lock_events();
     if (name == "mode_c") begin
       check_window_steps();
     end
@@ -595,7 +609,6 @@ module demod_tb;
       check_spacing_rule();
     end
     flush_and_check();
-    $display("FIGURE symbol_cycles %0d", symbol_cycles_max);
   endtask
 
   // Core reset alone, from an event of the core_reset case. The first reset cuts a
@@ -1255,9 +1268,10 @@ module demod_tb;
     expect_register(OVERRUN_COUNT, 32'd1, 32'hFFFF, "OVERRUN_COUNT at the end");
   endtask
 
-  // mode_c again, with every sample gap drawn from 48 to PACING_MOST cycles and with
-  // car_ready stalls. Loop updates follow symbols, not cycles, so the carriers and
-  // the status must still match the case exactly.
+  // The mode_c case, with every sample gap drawn from 48 to PACING_MOST cycles and
+  // with car_ready stalls. Loop updates follow symbols, not cycles, so the carriers
+  // and the status must still match the case exactly. The case runs nowhere else
+  // in the list, so this run also takes the interrupt checks of a mode run.
   localparam int PACING_MOST = 160;
   localparam logic [31:0] PACING_SEED = 32'h2545_F491;
 
@@ -1273,6 +1287,7 @@ module demod_tb;
     stream_case();
     finish_case();
     u_east.ready_percent = 100;
+    check_lock_events();
     check_window_steps();
     check_unit_status();
     check_model_status();
@@ -1280,23 +1295,30 @@ module demod_tb;
     flush_and_check();
   endtask
 
-  // All five modes in sequence, each after a flush and a coefficient reload
+  // All five modes in sequence, the first from reset and each later one after a
+  // flush, a coefficient reload and a restart. The mode cases run here with the
+  // checks of a mode run, so that each mode's acquisition and fill is simulated
+  // once. workload_c, with the slow sample clock, runs with only the error events
+  // enabled.
   task automatic run_workload();
-    string segments [5] = '{"workload_a", "workload_b", "workload_c", "workload_d", "workload_e"};
-    reset_block();
+    string segments [5] = '{"mode_a", "mode_b", "workload_c", "mode_d", "mode_e"};
     foreach (segments[index]) begin
-      load_case(segments[index]);
-      set_up(IRQ_OVERRUN | IRQ_RATE_ERROR | IRQ_COEF_ERROR);
-      start_checking();
-      enable_block();
-      stream_case();
-      finish_case();
-      if (host_irq !== 1'b0) begin
-        fail("host_irq high with only error events enabled");
+      if (segments[index] != "workload_c") begin
+        mode_case(segments[index], index == 0);
+      end else begin
+        load_case(segments[index]);
+        set_up(IRQ_OVERRUN | IRQ_RATE_ERROR | IRQ_COEF_ERROR);
+        start_checking();
+        enable_block();
+        stream_case();
+        finish_case();
+        if (host_irq !== 1'b0) begin
+          fail("host_irq high with only error events enabled");
+        end
+        check_unit_status();
+        check_model_status();
+        check_counters_and_flush();
       end
-      check_unit_status();
-      check_model_status();
-      check_counters_and_flush();
       write_register(IRQ_STATUS, IRQ_ALL);
     end
     $display("FIGURE symbol_cycles %0d", symbol_cycles_max);

@@ -156,7 +156,7 @@ place the symbol end late by part of the delay spread, and the second delay
 class covers that shift and the echoes.
 
 ============= ==== ======== ========= ======= =========== ==========
-run           mode channel  loops     outputs samples     cycles
+case          mode channel  loops     outputs samples     cycles
 ============= ==== ======== ========= ======= =========== ==========
 mode_a        A    echo     none      3       30,079      1,443,792
 mode_b        B    echo     frc       3       19,852      952,896
@@ -167,11 +167,7 @@ core_reset    E    flat     none      1 + 2   17,436      836,928
 reg_reset     E    flat     none      1       8,400       403,200
 host_order    E    flat     none      2       8,880       426,240
 backpressure  E    flat     none      3       9,360       449,280
-workload_a    A    flat     none      1       27,520      1,320,960
-workload_b    B    echo     none      2       18,560      890,880
 workload_c    C    lag      timing    5       11,887      570,576
-workload_d    D    flat     none      1       10,797      518,256
-workload_e    E    flat     none      1       8,400       403,200
 ============= ==== ======== ========= ======= =========== ==========
 
 In mode_c the sample clock runs 200 ppm fast, the Doppler class is 2 and, from
@@ -181,11 +177,11 @@ every symbol, which the release indexes show (881 samples apart instead of
 without a clock offset the loop steps 25 times in a row, which is the backoff
 of 22 samples and about 3 more, and then holds. workload_c runs the drift
 channel with the sample clock 500 ppm slow (lag in the table) and the timing
-loop alone, without backoff, so the window steps back. workload_b changes the
-delay class from 1 to 3 in the middle of the symbol after the first release,
-so its second output symbol uses the new tap set. The NCO starts at the
-channel's frequency offset in every run, so runs without loops still see a
-stable phase.
+loop alone, without backoff, so the window steps back. mode_b starts in delay
+class 1 and changes to class 3 in the middle of the symbol after the first
+release, so its later output symbols use the new tap set. The NCO starts at
+the channel's frequency offset in every case, so cases without loops still
+see a stable phase.
 
 The frame start flag is set in an output symbol of mode_a only. The first
 output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
@@ -193,9 +189,11 @@ output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
 
 The samples column is word 0 of each case's info.hex, and the cycles column is
 that count times the sample spacing of 48 cycles. The fill rule alone needs
-about 4P + 1.5 symbols before the first output of every segment, so the 10.7
-million cycles of these cases are close to the least that checks every mode
-twice, with the 0.9 million that the late frame lock of mode_e adds. The
+about 4P + 1.5 symbols before the first output of every case, so every case
+costs at least that start. The cases add up to 7.6 million cycles, of which
+the late frame lock of mode_e takes 0.9 million. Each mode has one case of
+its own and mode C a second for the slow clock. The mode E cases that carry
+resets, register traffic or stalls keep one to three output symbols. The
 results of the testbench on these cases, with the run times, are given in the
 verification section (Results).
 

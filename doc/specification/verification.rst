@@ -133,22 +133,26 @@ it and go on without it.
 Runs
 ^^^^
 
-Each run is chosen with ``+test=NAME`` and reads the folder of the same name
-under tests/cases, or under the folder given by ``+cases=DIR``.
+Each run is chosen with ``+test=NAME`` and reads its cases from tests/cases,
+or from the folder given by ``+cases=DIR``. design.json lists six runs:
+core_reset, reg_reset, host_order, backpressure, pacing and workload. The
+mode runs mode_a to mode_e can still be run alone (``make sim RUN=mode_b``),
+and the latency check runs them, but in the list their cases run inside the
+workload, so that each mode's acquisition and fill is simulated once.
 
 ============== ===============================================================
 run            what it adds to the checks above
 ============== ===============================================================
 mode_a to      acquisition, frame lock and the first symbols released in each
 mode_e         mode. IRQ_STATUS and host_irq are checked after acquisition
-               and frame lock, then the block is flushed. mode_c has a
-               sample-clock offset, and ``TIMING_STATUS.window_shift`` must
-               show that the window moved. mode_e starts just after a frame
-               start, so car_valid must stay low through the 39 symbols
-               before the frame lock and the 16 after it. At the end of
-               mode_e two samples are sent 47 cycles apart, and
-               ``FRONTEND_STATUS.spacing_error`` must be set and then
-               cleared by a write of 1, not of 0.
+               and frame lock, then the block is flushed. mode_b changes the
+               tap class in mid-symbol. mode_c has a sample-clock offset, and
+               ``TIMING_STATUS.window_shift`` must show that the window
+               moved. mode_e starts just after a frame start, so car_valid
+               must stay low through the 39 symbols before the frame lock and
+               the 16 after it. At the end of mode_e two samples are sent 47
+               cycles apart, and ``FRONTEND_STATUS.spacing_error`` must be set
+               and then cleared by a write of 1, not of 0.
 core_reset     a core reset after the sample that the case names, with a
                register write raised one reg_clk cycle before it. smp_ready
                and car_valid must fall at once, host_irq within four reg_clk
@@ -193,24 +197,30 @@ backpressure   random car_ready stalls of 1 to 32 cycles inside the first
                symbols, each started in 40% of the cycles in which car_ready
                would be high, then car_ready held low from the second
                carrier of the second-last symbol to edge 32 after the
-               transfer of the last sample of s + P + 1. That symbol may end
-               early, once, but car_valid must be low from edge 25 on and no
+               transfer of the last sample of s + P + 1, except at edge 7.
+               The carrier taken there lets one more carrier start, and its
+               carrier-store read falls in the cycle of the overrun, while the
+               carrier behind the taken one waits on the port until the cut.
+               That symbol may end early, once, but car_valid must be low from
+               edge 25 on and no
                later carrier of it may be sent, as the interface document
                (Overrun) gives. IRQ_STATUS.overrun, OVERRUN_COUNT and
                host_irq must follow, a write of 1 must clear the interrupt
                within five reg_clk cycles, and the next symbol must keep
                L_mode.
-pacing         the mode_c case again, with each sample gap drawn from 48 to
-               160 cycles by the bench's own seeded generator and with the
+pacing         the mode_c case, with each sample gap drawn from 48 to 160
+               cycles by the bench's own seeded generator and with the
                car_ready stalls of backpressure. A loop update applies from
                the first sample of symbol m + 2 whatever the pacing, so the
                carriers, L_mode and status must match the case exactly.
-workload       the five workload segments, A to E, each after a flush, a
-               coefficient reload and a restart in its mode, with a tap class
-               change inside one segment. host_irq must stay low with only
-               the error events enabled. workload_c has a slow sample clock
-               and the timing loop on, so the window steps back, and the
-               carriers and TIMING_STATUS show whether each step was taken.
+               IRQ_STATUS and host_irq are checked as in a mode run.
+workload       mode_a from reset, then mode_b, workload_c, mode_d and mode_e,
+               each after a flush, a coefficient reload and a restart in its
+               mode. The mode cases carry the checks of their mode runs.
+               workload_c has a slow sample clock and the timing loop on, so
+               the window steps back, and the carriers and TIMING_STATUS show
+               whether each step was taken. It runs with only the error
+               events enabled, and host_irq must stay low.
 ============== ===============================================================
 
 car_ready is random only between the first and the last carrier of a symbol,
@@ -226,9 +236,9 @@ Running the bench
 ^^^^^^^^^^^^^^^^^
 
 ``make sim RUN=mode_c`` builds the bench with the simulator and runs one run,
-with its log in build/tb/logs. ``make sim-all`` runs all eleven in turn and
-fails when any run fails or when their total wall time is over the bench
-budget of 40 s. A run passes when the simulator exits normally, no line holds
+with its log in build/tb/logs. ``make sim-all`` runs the six runs of
+design.json in turn and fails when any run fails or when their total wall
+time is over the bench budget of 40 s. A run passes when the simulator exits normally, no line holds
 BENCH FAIL, the crossing check reports itself bound and the last line of the
 bench is BENCH PASS. The design files come from design.json, or from rtl/
 while it does not exist, and the SRAM macros use the PDK's behavioural models.
