@@ -400,6 +400,49 @@ adds 1.2 million. At commit 07fd8d2, with the machine more loaded (load
 average 17), the same runs took 79.1 s. The sign-off's bench group passed its
 15 items there as well, noting 57 s for the runs.
 
+These runs repeated their start-ups. Every mode was acquired and filled
+twice, once in its mode run and once in the workload, whose first segment
+even started from reset like mode_a, and pacing sent the mode_c case a third
+time. Each start costs the acquisition and the four-pilot fill of its mode,
+0.4 to 1.3 million cycles, and the repeats made up 3.9 of the 12.5 million
+cycles. Commit 24b722c runs the mode cases inside the workload with the checks
+of their mode runs, moves the tap class change of workload_b into mode_b,
+drops the flat workload_a, workload_b, workload_d and workload_e cases, and
+gives pacing the interrupt checks of mode_c, whose case it sends. Every check
+stays, and so do the resets, the frame start of mode_a, the window steps of
+mode_c and workload_c and the overrun of backpressure. ``make sim-all``
+printed the following before (commit 145f12c) and after (commit 24b722c),
+each pinned to three cores of the 15-core machine with other jobs on the
+rest (load average 4 to 7):
+
+============== ============== =========== ============== ==========
+run            cycles before  before      cycles after   after
+============== ============== =========== ============== ==========
+mode_a         1,494,477      6.2 s       in workload
+mode_b         997,924        4.0 s       in workload
+mode_c         576,215        2.3 s       in pacing
+mode_d         636,501        2.5 s       in workload
+mode_e         1,391,466      5.2 s       in workload
+core_reset     913,556        4.0 s       913,556        3.1 s
+reg_reset      445,405        2.0 s       445,405        1.8 s
+host_order     468,945        2.3 s       468,945        1.9 s
+backpressure   491,390        2.0 s       491,390        2.0 s
+pacing         1,193,849      4.4 s       1,193,878      4.5 s
+workload       3,932,324      16.6 s      5,138,861      20.2 s
+total          12,542,052     54.5 s      8,652,035      35.1 s
+============== ============== =========== ============== ==========
+
+Every run passes after the change, and the workload prints symbol_cycles
+16,537 as before. pacing takes 29 cycles more than before, because it reads
+IRQ_STATUS once more. The sign-off's bench check builds the bench its own way
+and adds up the wall time of each run (rtl_simulation_s). On the same three
+cores it gave 34.3 s for the eleven runs of commit 145f12c, with its coverage
+build running beside them, and 22.0 s for the six runs of commit 24b722c,
+alone. The runs that took 57 to 64 s in the sign-off before were made on a
+machine more loaded than these. The sign-off's coverage check gives the same
+figures before and after, 2,918 of 2,928 lines (99.7%) and 1,238 of 1,251
+branches (99.0%), with the same list of what is not reached.
+
 One failure is open. The sign-off's mutant check simulates the RTL as Yosys
 reads it, and there mode_b fails the detection check of the unit status,
 which came in after the table above::
