@@ -443,23 +443,27 @@ machine more loaded than these. The sign-off's coverage check gives the same
 figures before and after, 2,918 of 2,928 lines (99.7%) and 1,238 of 1,251
 branches (99.0%), with the same list of what is not reached.
 
-One failure is open. The sign-off's mutant check simulates the RTL as Yosys
-reads it, and there mode_b fails the detection check of the unit status,
-which came in after the table above::
+One failure was open for a time. The sign-off's mutant check simulates the
+RTL as Yosys reads it, and there mode_b failed the detection check of the unit
+status, which came in after the first table above::
 
     BENCH FAIL mode_b: detected mode 1, but mode 0 has the largest
     coefficient (46, 0, 0, 0, 0)
 
 The simulator reading the same RTL (commit 12ea3d2) gives 46 125 63 25 90 and
 passes. CORRELATION_B to CORRELATION_E read 0 in the first reading only, so
-the two tools don't agree on how the correlator stores its peaks. The netlists
-have not yet been run with this check.
+the two tools didn't agree on how the correlator stores its peaks. In the
+sign-off's mutant run of commit 24b722c every run passes with no mutant on,
+and the mode_b case inside the workload reads 46 125 63 25 90 there too, so
+the failure no longer shows. The netlists have not yet been run with this
+check.
 
 Mutant survivors
 ^^^^^^^^^^^^^^^^
 
-The sign-off's last mutant run left eight survivors. Three of them change what
-the host sees, and commit ccfd56d added a check that fails on each:
+An earlier mutant run of the sign-off left eight survivors. Three of them
+change what the host sees, and commit ccfd56d added a check that fails on
+each:
 
 =================================== ================================== ===================================
 mutant                              seen at the ports as               check
@@ -468,21 +472,15 @@ reg_file.sv:184, coef_address       COEF_ADDR keeps its value over a   core_rese
 not reset                           core reset                         COEF_ADDR before its short core
                                                                        reset, and the reset values that
                                                                        follow expect 0
-sync_2ff.sv:11, the interrupt       host_irq high for one cycle after  host_irq low for four reg_clk
-synchronizer's q not reset          a reg reset, then low, then high   cycles after every reset_block,
-                                                                       and in reg_reset it must stay high
-                                                                       once it is back
+sync_2ff.sv:11, the interrupt       with q held over a reg reset,      host_irq low for four reg_clk
+synchronizer's q not reset          host_irq high for one cycle after  cycles after every reset_block,
+                                    it, then low, then high (but see   and in reg_reset it must stay high
+                                    below)                             once it is back
 reg_port.sv:83, access_write        the held direction toggles on      core_reset holds four writes over
 inverted                            every reg_clk edge, so a request   core resets of 6 to 9 reg_clk
                                     that the core takes after an even  cycles, and each must be made
                                     count of edges changes direction
 =================================== ================================== ===================================
-
-The sign-off's mutant runs of commits cf77658 and 24ae82a caught the first
-and the last of these, but still listed the interrupt synchronizer's mutant
-as a survivor. Its check fails only when the design starts from all ones,
-which those runs did not reach, so that survivor stays open with the two
-below.
 
 The access_write check needs the four lengths. Without a reset in the way, the core
 takes the request exactly one reg_clk edge after request_flag rises, and the
@@ -491,8 +489,30 @@ too. Each extra reg_clk cycle of reset moves the core's sample by two or three
 core_clk periods, so among four consecutive lengths at least one lands on an
 even count.
 
-Three survivors change nothing that a host keeping to the interface document
-can see, and they are left:
+The sign-off's mutant runs of commits cf77658 and 24ae82a caught the first
+and the last of these, but still listed the interrupt synchronizer's mutant.
+Two copies of the RTL were made under the build folder, each with the mutant
+in u_interrupt_sync alone. With q held through the reg reset, as the table
+reads it, reg_reset fails::
+
+    BENCH FAIL reg_reset: host_irq back in reg_clk cycle 3 after the reg reset, low again in cycle 4
+
+With q only losing its asynchronous clear, so that it still loads meta at
+every reg_clk edge, reg_reset, core_reset and host_order pass. The sign-off's
+runs had the check, so its mutant must be of the second kind, and that one
+changes nothing a host keeping to the interface document can see. The reg
+reset reaches the synchronizer through reset_sync, which holds reg_reset_n
+low until the second reg_clk edge after the pin rises. q therefore loads the
+cleared meta at least once before the release, whatever it started from, and
+host_irq is held low by its own reset until then. A start from all ones makes
+no difference, because reset_block holds the reset for eight reg_clk edges.
+Only with scan_mode high, where the pin reaches the flops directly, can a reg
+reset that falls between two reg_clk edges leave q set, and the interface
+document holds scan_mode low in functional operation. The survivor is left
+with the ones below.
+
+Three more survivors change nothing that a host keeping to the interface
+document can see, and they are left:
 
 * sequencer.sv:180, readout_start not reset. Every flop that reads it runs on
   readout_clk, whose gate enable is reset and registered, so that clock gives
@@ -518,19 +538,60 @@ the interrupt synchronizer's mutant and drew this one in its place, also left:
   its own WRITE_WINDOW_FIRST within the window copy, where no butterfly write
   comes between them.
 
-Two more are left unanswered, though they may be visible:
+The equalizer's read stop at an overrun (equalizer.sv:68, stop stuck at 0 in
+the carrier store read enable) is caught by backpressure since commit
+6eb6295. When readout_abort comes in the cycle in which the equalizer starts a
+carrier, the mutant still issues the read, and its token reaches carrier_out
+after the abort. The old overrun held car_ready low to the cut, so no carrier
+started near the abort. car_ready is now high at edge 7 alone. The carrier
+taken there frees one place in the port, the carrier launched into it starts
+its read in the cycle of the abort, and the carrier behind the taken one waits
+on the port until the cut. The edge was found with a copy of the bench that
+printed readout_abort and equalize_start inside the equalizer. Of the edges
+tried between 2 and 19, only edge 7 put the two in one cycle. On a copy of
+the RTL with the mutant, the run fails with::
 
-* equalizer.sv:68, stop stuck at 0 in the carrier store read enable. When a
-  readout_abort falls in the cycle in which the equalizer starts a carrier,
-  the mutant still issues the read, and its token should reach carrier_out
-  after the abort. The backpressure run's overrun never meets this, because
-  car_ready is held low at the cut and no carrier starts. A check needs
-  car_ready high shortly before edge 21 of the overrun, timed so that a
-  carrier start (one every 12 cycles) lands on the abort.
-* reg_file.sv:124, register_active stuck at 1. This opens all five clock
-  gates in every cycle. The gates save power only, and no run shows a
-  difference, but we have not shown that no unit on a gated clock depends on
-  its clock being stopped.
+    BENCH FAIL backpressure: symbol 2 presented 6765 cycles after sample 9359, L_mode is 6800
+
+and the first carrier of that symbol is wrong. Note that edge 7 follows the
+readout pipeline's own timing, so a change of that pipeline needs the search
+again.
+
+reg_file.sv:124, register_active stuck at 1, opens all five clock gates in
+every cycle. No run shows a difference at the ports, since all eleven runs
+passed on it in the sign-off's mutant run of commit 90f5af6. The gate enables
+stay registered and reset, so no unit gets an edge during a core reset or at
+the first edge after it, but we have not shown that no unit depends on its
+clock being stopped. The register port unit test now checks that
+register_active and every gate enable are low while the block is idle between
+accesses, and it stops on the mutant (Control, Verification and status). That
+test is not a bench of design.json, so the sign-off's own mutant score does
+not count it.
+
+The sign-off's mutant check was run on commit 145f12c, before these
+changes, and on commit 24b722c. The RTL is the same in both, and its text
+sets the draw:
+
+=============== ============= ============= ========================================
+commit          all modules   control logic survivors
+=============== ============= ============= ========================================
+145f12c         27 of 30      17 of 20      sequencer.sv:180, fft_datapath.sv:171,
+                                            equalizer.sv:68, reg_file.sv:124,
+                                            fft_control.sv:247, reg_port.sv:90
+24b722c         28 of 30      17 of 20      sequencer.sv:180, sync_2ff.sv:11,
+                                            reg_file.sv:124, fft_control.sv:247,
+                                            reg_port.sv:90
+=============== ============= ============= ========================================
+
+Every mutant caught on 145f12c is caught on 24b722c, and the equalizer's
+mutant is now caught by backpressure with the line above. In the second run
+the proof settled fft_datapath.sv:171 as equivalent, and its place in the draw
+went to the interrupt synchronizer's mutant, which survives all six runs from
+the all-ones start of the mutant runs, as the reasoning above expects. Both
+runs drew the register_active mutant as access_request stuck at 1 in the OR
+that forms register_active, which holds it at 1 like the fault of the unit
+test. Of the five survivors, four change nothing that a host can see in
+functional operation, and the fifth is caught only by the unit test.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
