@@ -435,11 +435,11 @@ total          12,542,052     54.5 s      8,652,035      35.1 s
 Every run passes after the change, and the workload prints symbol_cycles
 16,537 as before. pacing takes 29 cycles more than before, because it reads
 IRQ_STATUS once more. The sign-off's bench check builds the bench its own way
-and adds up the wall time of each run (rtl_simulation_s). On the same three
-cores it gave 34.3 s for the eleven runs of commit 145f12c, with its coverage
-build running beside them, and 22.0 s for the six runs of commit 24b722c,
-alone. The runs that took 57 to 64 s in the sign-off before were made on a
-machine more loaded than these. The sign-off's coverage check gives the same
+and adds up the wall time of each run (rtl_simulation_s). Run on the same
+three cores with its coverage check beside it, it gave 34.3 s for the eleven
+runs of commit 145f12c and 25.8 s for the six runs of commit 24b722c, and
+22.0 s for the six alone. The runs that took 57 to 64 s in the sign-off before
+were made on a machine more loaded than these. The sign-off's coverage check gives the same
 figures before and after, 2,918 of 2,928 lines (99.7%) and 1,238 of 1,251
 branches (99.0%), with the same list of what is not reached.
 
