@@ -441,7 +441,10 @@ runs of commit 145f12c and 25.8 s for the six runs of commit 24b722c, and
 22.0 s for the six alone. The runs that took 57 to 64 s in the sign-off before
 were made on a machine more loaded than these. The sign-off's coverage check gives the same
 figures before and after, 2,918 of 2,928 lines (99.7%) and 1,238 of 1,251
-branches (99.0%), with the same list of what is not reached.
+branches (99.0%), with the same list of what is not reached. The sign-off's
+gate-level runs and its power check, which takes its activity from the
+workload, have not been run on the new runs, and neither has the latency
+check on the netlists.
 
 One failure was open for a time. The sign-off's mutant check simulates the
 RTL as Yosys reads it, and there mode_b failed the detection check of the unit
