@@ -133,22 +133,26 @@ it and go on without it.
 Runs
 ^^^^
 
-Each run is chosen with ``+test=NAME`` and reads the folder of the same name
-under tests/cases, or under the folder given by ``+cases=DIR``.
+Each run is chosen with ``+test=NAME`` and reads its cases from tests/cases,
+or from the folder given by ``+cases=DIR``. design.json lists six runs:
+core_reset, reg_reset, host_order, backpressure, pacing and workload. The
+mode runs mode_a to mode_e can still be run alone (``make sim RUN=mode_b``),
+and the latency check runs them, but in the list their cases run inside the
+workload, so that each mode's acquisition and fill is simulated once.
 
 ============== ===============================================================
 run            what it adds to the checks above
 ============== ===============================================================
 mode_a to      acquisition, frame lock and the first symbols released in each
 mode_e         mode. IRQ_STATUS and host_irq are checked after acquisition
-               and frame lock, then the block is flushed. mode_c has a
-               sample-clock offset, and ``TIMING_STATUS.window_shift`` must
-               show that the window moved. mode_e starts just after a frame
-               start, so car_valid must stay low through the 39 symbols
-               before the frame lock and the 16 after it. At the end of
-               mode_e two samples are sent 47 cycles apart, and
-               ``FRONTEND_STATUS.spacing_error`` must be set and then
-               cleared by a write of 1, not of 0.
+               and frame lock, then the block is flushed. mode_b changes the
+               tap class in mid-symbol. mode_c has a sample-clock offset, and
+               ``TIMING_STATUS.window_shift`` must show that the window
+               moved. mode_e starts just after a frame start, so car_valid
+               must stay low through the 39 symbols before the frame lock and
+               the 16 after it. At the end of mode_e two samples are sent 47
+               cycles apart, and ``FRONTEND_STATUS.spacing_error`` must be set
+               and then cleared by a write of 1, not of 0.
 core_reset     a core reset after the sample that the case names, with a
                register write raised one reg_clk cycle before it. smp_ready
                and car_valid must fall at once, host_irq within four reg_clk
@@ -193,24 +197,30 @@ backpressure   random car_ready stalls of 1 to 32 cycles inside the first
                symbols, each started in 40% of the cycles in which car_ready
                would be high, then car_ready held low from the second
                carrier of the second-last symbol to edge 32 after the
-               transfer of the last sample of s + P + 1. That symbol may end
-               early, once, but car_valid must be low from edge 25 on and no
+               transfer of the last sample of s + P + 1, except at edge 7.
+               The carrier taken there lets one more carrier start, and its
+               carrier-store read falls in the cycle of the overrun, while the
+               carrier behind the taken one waits on the port until the cut.
+               That symbol may end early, once, but car_valid must be low from
+               edge 25 on and no
                later carrier of it may be sent, as the interface document
                (Overrun) gives. IRQ_STATUS.overrun, OVERRUN_COUNT and
                host_irq must follow, a write of 1 must clear the interrupt
                within five reg_clk cycles, and the next symbol must keep
                L_mode.
-pacing         the mode_c case again, with each sample gap drawn from 48 to
-               160 cycles by the bench's own seeded generator and with the
+pacing         the mode_c case, with each sample gap drawn from 48 to 160
+               cycles by the bench's own seeded generator and with the
                car_ready stalls of backpressure. A loop update applies from
                the first sample of symbol m + 2 whatever the pacing, so the
                carriers, L_mode and status must match the case exactly.
-workload       the five workload segments, A to E, each after a flush, a
-               coefficient reload and a restart in its mode, with a tap class
-               change inside one segment. host_irq must stay low with only
-               the error events enabled. workload_c has a slow sample clock
-               and the timing loop on, so the window steps back, and the
-               carriers and TIMING_STATUS show whether each step was taken.
+               IRQ_STATUS and host_irq are checked as in a mode run.
+workload       mode_a from reset, then mode_b, workload_c, mode_d and mode_e,
+               each after a flush, a coefficient reload and a restart in its
+               mode. The mode cases carry the checks of their mode runs.
+               workload_c has a slow sample clock and the timing loop on, so
+               the window steps back, and the carriers and TIMING_STATUS show
+               whether each step was taken. It runs with only the error
+               events enabled, and host_irq must stay low.
 ============== ===============================================================
 
 car_ready is random only between the first and the last carrier of a symbol,
@@ -226,9 +236,9 @@ Running the bench
 ^^^^^^^^^^^^^^^^^
 
 ``make sim RUN=mode_c`` builds the bench with the simulator and runs one run,
-with its log in build/tb/logs. ``make sim-all`` runs all eleven in turn and
-fails when any run fails or when their total wall time is over the bench
-budget of 40 s. A run passes when the simulator exits normally, no line holds
+with its log in build/tb/logs. ``make sim-all`` runs the six runs of
+design.json in turn and fails when any run fails or when their total wall
+time is over the bench budget of 40 s. A run passes when the simulator exits normally, no line holds
 BENCH FAIL, the crossing check reports itself bound and the last line of the
 bench is BENCH PASS. The design files come from design.json, or from rtl/
 while it does not exist, and the SRAM macros use the PDK's behavioural models.
@@ -390,23 +400,73 @@ adds 1.2 million. At commit 07fd8d2, with the machine more loaded (load
 average 17), the same runs took 79.1 s. The sign-off's bench group passed its
 15 items there as well, noting 57 s for the runs.
 
-One failure is open. The sign-off's mutant check simulates the RTL as Yosys
-reads it, and there mode_b fails the detection check of the unit status,
-which came in after the table above::
+These runs repeated their start-ups. Every mode was acquired and filled
+twice, once in its mode run and once in the workload, whose first segment
+even started from reset like mode_a, and pacing sent the mode_c case a third
+time. Each start costs the acquisition and the four-pilot fill of its mode,
+0.4 to 1.3 million cycles, and the repeats made up 3.9 of the 12.5 million
+cycles. Commit 24b722c runs the mode cases inside the workload with the checks
+of their mode runs, moves the tap class change of workload_b into mode_b,
+drops the flat workload_a, workload_b, workload_d and workload_e cases, and
+gives pacing the interrupt checks of mode_c, whose case it sends. Every check
+stays, and so do the resets, the frame start of mode_a, the window steps of
+mode_c and workload_c and the overrun of backpressure. ``make sim-all``
+printed the following before (commit 145f12c) and after (commit 24b722c),
+each pinned to three cores of the 15-core machine with other jobs on the
+rest (load average 4 to 7):
+
+============== ============== =========== ============== ==========
+run            cycles before  before      cycles after   after
+============== ============== =========== ============== ==========
+mode_a         1,494,477      6.2 s       in workload
+mode_b         997,924        4.0 s       in workload
+mode_c         576,215        2.3 s       in pacing
+mode_d         636,501        2.5 s       in workload
+mode_e         1,391,466      5.2 s       in workload
+core_reset     913,556        4.0 s       913,556        3.1 s
+reg_reset      445,405        2.0 s       445,405        1.8 s
+host_order     468,945        2.3 s       468,945        1.9 s
+backpressure   491,390        2.0 s       491,390        2.0 s
+pacing         1,193,849      4.4 s       1,193,878      4.5 s
+workload       3,932,324      16.6 s      5,138,861      20.2 s
+total          12,542,052     54.5 s      8,652,035      35.1 s
+============== ============== =========== ============== ==========
+
+Every run passes after the change, and the workload prints symbol_cycles
+16,537 as before. pacing takes 29 cycles more than before, because it reads
+IRQ_STATUS once more. The sign-off's bench check builds the bench its own way
+and adds up the wall time of each run (rtl_simulation_s). Run on the same
+three cores with its coverage check beside it, it gave 34.3 s for the eleven
+runs of commit 145f12c and 25.8 s for the six runs of commit 24b722c, and
+22.0 s for the six alone. The runs that took 57 to 64 s in the sign-off before
+were made on a machine more loaded than these. The sign-off's coverage check gives the same
+figures before and after, 2,918 of 2,928 lines (99.7%) and 1,238 of 1,251
+branches (99.0%), with the same list of what is not reached. The sign-off's
+gate-level runs and its power check, which takes its activity from the
+workload, have not been run on the new runs, and neither has the latency
+check on the netlists.
+
+One failure was open for a time. The sign-off's mutant check simulates the
+RTL as Yosys reads it, and there mode_b failed the detection check of the unit
+status, which came in after the first table above::
 
     BENCH FAIL mode_b: detected mode 1, but mode 0 has the largest
     coefficient (46, 0, 0, 0, 0)
 
 The simulator reading the same RTL (commit 12ea3d2) gives 46 125 63 25 90 and
 passes. CORRELATION_B to CORRELATION_E read 0 in the first reading only, so
-the two tools don't agree on how the correlator stores its peaks. The netlists
-have not yet been run with this check.
+the two tools didn't agree on how the correlator stores its peaks. In the
+sign-off's mutant run of commit 24b722c every run passes with no mutant on,
+and the mode_b case inside the workload reads 46 125 63 25 90 there too, so
+the failure no longer shows. The netlists have not yet been run with this
+check.
 
 Mutant survivors
 ^^^^^^^^^^^^^^^^
 
-The sign-off's last mutant run left eight survivors. Three of them change what
-the host sees, and commit ccfd56d added a check that fails on each:
+An earlier mutant run of the sign-off left eight survivors. Three of them
+change what the host sees, and commit ccfd56d added a check that fails on
+each:
 
 =================================== ================================== ===================================
 mutant                              seen at the ports as               check
@@ -415,21 +475,15 @@ reg_file.sv:184, coef_address       COEF_ADDR keeps its value over a   core_rese
 not reset                           core reset                         COEF_ADDR before its short core
                                                                        reset, and the reset values that
                                                                        follow expect 0
-sync_2ff.sv:11, the interrupt       host_irq high for one cycle after  host_irq low for four reg_clk
-synchronizer's q not reset          a reg reset, then low, then high   cycles after every reset_block,
-                                                                       and in reg_reset it must stay high
-                                                                       once it is back
+sync_2ff.sv:11, the interrupt       with q held over a reg reset,      host_irq low for four reg_clk
+synchronizer's q not reset          host_irq high for one cycle after  cycles after every reset_block,
+                                    it, then low, then high (but see   and in reg_reset it must stay high
+                                    below)                             once it is back
 reg_port.sv:83, access_write        the held direction toggles on      core_reset holds four writes over
 inverted                            every reg_clk edge, so a request   core resets of 6 to 9 reg_clk
                                     that the core takes after an even  cycles, and each must be made
                                     count of edges changes direction
 =================================== ================================== ===================================
-
-The sign-off's mutant runs of commits cf77658 and 24ae82a caught the first
-and the last of these, but still listed the interrupt synchronizer's mutant
-as a survivor. Its check fails only when the design starts from all ones,
-which those runs did not reach, so that survivor stays open with the two
-below.
 
 The access_write check needs the four lengths. Without a reset in the way, the core
 takes the request exactly one reg_clk edge after request_flag rises, and the
@@ -438,8 +492,30 @@ too. Each extra reg_clk cycle of reset moves the core's sample by two or three
 core_clk periods, so among four consecutive lengths at least one lands on an
 even count.
 
-Three survivors change nothing that a host keeping to the interface document
-can see, and they are left:
+The sign-off's mutant runs of commits cf77658 and 24ae82a caught the first
+and the last of these, but still listed the interrupt synchronizer's mutant.
+Two copies of the RTL were made under the build folder, each with the mutant
+in u_interrupt_sync alone. With q held through the reg reset, as the table
+reads it, reg_reset fails::
+
+    BENCH FAIL reg_reset: host_irq back in reg_clk cycle 3 after the reg reset, low again in cycle 4
+
+With q only losing its asynchronous clear, so that it still loads meta at
+every reg_clk edge, reg_reset, core_reset and host_order pass. The sign-off's
+runs had the check, so its mutant must be of the second kind, and that one
+changes nothing a host keeping to the interface document can see. The reg
+reset reaches the synchronizer through reset_sync, which holds reg_reset_n
+low until the second reg_clk edge after the pin rises. q therefore loads the
+cleared meta at least once before the release, whatever it started from, and
+host_irq is held low by its own reset until then. A start from all ones makes
+no difference, because reset_block holds the reset for eight reg_clk edges.
+Only with scan_mode high, where the pin reaches the flops directly, can a reg
+reset that falls between two reg_clk edges leave q set, and the interface
+document holds scan_mode low in functional operation. The survivor is left
+with the ones below.
+
+Three more survivors change nothing that a host keeping to the interface
+document can see, and they are left:
 
 * sequencer.sv:180, readout_start not reset. Every flop that reads it runs on
   readout_clk, whose gate enable is reset and registered, so that clock gives
@@ -465,19 +541,60 @@ the interrupt synchronizer's mutant and drew this one in its place, also left:
   its own WRITE_WINDOW_FIRST within the window copy, where no butterfly write
   comes between them.
 
-Two more are left unanswered, though they may be visible:
+The equalizer's read stop at an overrun (equalizer.sv:68, stop stuck at 0 in
+the carrier store read enable) is caught by backpressure since commit
+6eb6295. When readout_abort comes in the cycle in which the equalizer starts a
+carrier, the mutant still issues the read, and its token reaches carrier_out
+after the abort. The old overrun held car_ready low to the cut, so no carrier
+started near the abort. car_ready is now high at edge 7 alone. The carrier
+taken there frees one place in the port, the carrier launched into it starts
+its read in the cycle of the abort, and the carrier behind the taken one waits
+on the port until the cut. The edge was found with a copy of the bench that
+printed readout_abort and equalize_start inside the equalizer. Of the edges
+tried between 2 and 19, only edge 7 put the two in one cycle. On a copy of
+the RTL with the mutant, the run fails with::
 
-* equalizer.sv:68, stop stuck at 0 in the carrier store read enable. When a
-  readout_abort falls in the cycle in which the equalizer starts a carrier,
-  the mutant still issues the read, and its token should reach carrier_out
-  after the abort. The backpressure run's overrun never meets this, because
-  car_ready is held low at the cut and no carrier starts. A check needs
-  car_ready high shortly before edge 21 of the overrun, timed so that a
-  carrier start (one every 12 cycles) lands on the abort.
-* reg_file.sv:124, register_active stuck at 1. This opens all five clock
-  gates in every cycle. The gates save power only, and no run shows a
-  difference, but we have not shown that no unit on a gated clock depends on
-  its clock being stopped.
+    BENCH FAIL backpressure: symbol 2 presented 6765 cycles after sample 9359, L_mode is 6800
+
+and the first carrier of that symbol is wrong. Note that edge 7 follows the
+readout pipeline's own timing, so a change of that pipeline needs the search
+again.
+
+reg_file.sv:124, register_active stuck at 1, opens all five clock gates in
+every cycle. No run shows a difference at the ports, since all eleven runs
+passed on it in the sign-off's mutant run of commit 90f5af6. The gate enables
+stay registered and reset, so no unit gets an edge during a core reset or at
+the first edge after it, but we have not shown that no unit depends on its
+clock being stopped. The register port unit test now checks that
+register_active and every gate enable are low while the block is idle between
+accesses, and it stops on the mutant (Control, Verification and status). That
+test is not a bench of design.json, so the sign-off's own mutant score does
+not count it.
+
+The sign-off's mutant check was run on commit 145f12c, before these
+changes, and on commit 24b722c. The RTL is the same in both, and its text
+sets the draw:
+
+=============== ============= ============= ========================================
+commit          all modules   control logic survivors
+=============== ============= ============= ========================================
+145f12c         27 of 30      17 of 20      sequencer.sv:180, fft_datapath.sv:171,
+                                            equalizer.sv:68, reg_file.sv:124,
+                                            fft_control.sv:247, reg_port.sv:90
+24b722c         28 of 30      17 of 20      sequencer.sv:180, sync_2ff.sv:11,
+                                            reg_file.sv:124, fft_control.sv:247,
+                                            reg_port.sv:90
+=============== ============= ============= ========================================
+
+Every mutant caught on 145f12c is caught on 24b722c, and the equalizer's
+mutant is now caught by backpressure with the line above. In the second run
+the proof settled fft_datapath.sv:171 as equivalent, and its place in the draw
+went to the interrupt synchronizer's mutant, which survives all six runs from
+the all-ones start of the mutant runs, as the reasoning above expects. Both
+runs drew the register_active mutant as access_request stuck at 1 in the OR
+that forms register_active, which holds it at 1 like the fault of the unit
+test. Of the five survivors, four change nothing that a host can see in
+functional operation, and the fifth is caught only by the unit test.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
