@@ -1,11 +1,10 @@
 # Top-level testbench: build with the simulator, run one run or all of them
 #
 #   make sim RUN=mode_c        one run, log in build/tb/logs/
-#   make sim-all               every run, with the total wall time against the bench budget
+#   make sim-all               every run, and their total wall time
 
 SIM_BUILD    := build/tb
 SIM_JOBS     := 3
-SIM_BUDGET_S := 40
 SIM_PERIOD   ?= 8.695
 RUN          ?= mode_a
 SIM_PLUSARGS ?=
@@ -70,6 +69,8 @@ sim: $(SIM_BINARY)
 	  exit 1; \
 	fi
 
+# The total is printed, not judged. The 40 s that the sign-off advises for
+# the runs is measured by its own bench check, with another simulator.
 sim-all: $(SIM_BINARY)
 	@failed=0; \
 	start=$$(date +%s.%N); \
@@ -78,5 +79,5 @@ sim-all: $(SIM_BINARY)
 	done; \
 	end=$$(date +%s.%N); \
 	total=$$(awk "BEGIN { print $$end - $$start }"); \
-	printf 'total %.1f s against %s s, %s run(s) failed\n' $$total $(SIM_BUDGET_S) $$failed; \
-	[ $$failed -eq 0 ] && awk "BEGIN { exit !($$total <= $(SIM_BUDGET_S)) }"
+	printf 'total %.1f s, %s run(s) failed\n' $$total $$failed; \
+	[ $$failed -eq 0 ]
