@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/demod.toml
 
-.PHONY: all ci lock bench signoff feed-points clean
+.PHONY: all ci lock bench signoff release feed-points clean
 
 all: ci
 
@@ -22,12 +22,12 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off: the layout to GDS, every check of the sign-off command with
-# its figures recorded, then the project's own checks
-# (make signoff SIGNOFF_FLAGS=--release applies the release bars)
-SIGNOFF_FLAGS ?=
+# its figures recorded, then the project's own checks. make release applies
+# the release bars instead, which compare the figures with the record.
+SIGNOFF_FLAGS ?= --record
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --record $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
@@ -35,6 +35,9 @@ signoff: gds handoff
 # crosses the routed layout's TopMetal1 straps; the file is committed
 feed-points: $(FLOW)/final.def
 	$(PYTHON) scripts/feed_points.py $(FLOW)/final.def signoff/feed_points.toml
+
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 clean:
 	rm -rf build/*
