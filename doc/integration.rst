@@ -7,7 +7,7 @@ sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
 sign-off assumed. Every figure here comes from the routed layout of run
-route-10, or from its whole sign-off run signoff-4 where that is named. The
+route-12, or from its whole sign-off run signoff-5 where that is named. The
 generated tables are written again from a new layout by the make target
 that each names, and ``LAYOUT_RUN`` gives them the run's name.
 
@@ -99,7 +99,7 @@ them ends on a two-flop synchronizer or on a register whose source is held
 stable for the whole handshake, so the SoC needs no relation between the
 two. In scan shift both run at 25 MHz from one source, in phase. The clock
 report of the routed layout (``make clock-report CLOCK_STAGE=6_final``, run
-route-10) gives:
+route-12) gives:
 
 .. include:: integration_clocks.rst
 
@@ -169,8 +169,12 @@ The SoC should therefore give the demod instance a cell delay derate of
 ``make handoff-compare`` reads each model into a wrapper and times a few
 ports of each edge under the port constraints of its corner, against the
 flat netlist with its SPEF under the same constraints. For an output the
-difference in slack is that of the clock-to-output. On run route-10 the
-model and the flat block agree within a few picoseconds:
+difference in slack is that of the clock-to-output. On run route-12 the
+model and the flat block agree within 15 ps, the tolerance that
+``make handoff-compare`` holds them to. Every core_clk port differs by 6 to
+12 ps in the same direction and the reg_clk ports by 1 ps at most, so the
+difference lies in the core_clk clock path of the model, which we have not
+traced further:
 
 .. include:: integration_timing.rst
 
@@ -261,7 +265,7 @@ Scan
 The block has eight chains from scan_in[7:0] to scan_out[7:0]. Every flop
 is a mux-scan flop with SCE on scan_en, and each chain ends on a flop with a
 reset, so scan_out is known once both resets have been asserted. The chains
-and the scan_en tree of run route-10 (``make integration-tables``) are:
+and the scan_en tree of run route-12 (``make integration-tables``) are:
 
 .. include:: integration_scan.rst
 
@@ -304,8 +308,9 @@ disagrees with the abstract's by more than 0.5% or where an input reaches no
 gate, and writes any figure that the abstract lacks. OpenROAD then reads the
 LEF back, and every signal pin must carry its figure.
 
-No port net of run route-10 has a diode, so the inputs carry no diffusion
-area. The SoC must keep the wire that it joins to an input within the
+One port net of run route-12 has a diode, scan_in[1], whose input then
+carries 2.02 um2 of diffusion area beside its gate area. The other inputs
+carry no diffusion area. The SoC must keep the wire that it joins to an input within the
 antenna ratio of the gate area given, or protect that wire itself.
 
 .. include:: integration_antenna.rst
