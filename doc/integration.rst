@@ -47,10 +47,9 @@ demod.sdc            ``handoff``          the block's own functional constraints
 antenna.csv          ``handoff``          gate and diffusion area of each signal pin
 ==================== ==================== =============================================
 
-The views of this note were made from run route-10. The block passed the
-whole sign-off on that layout (run signoff-4), but it is not declared signed
-off while its size stays open (Harperbrook-DEMOD, What is closed and what
-is open), so the views are for trial integration.
+The views of this note were made from run route-12, the layout of release
+1.0. The whole sign-off passed on it with nothing pending (run signoff-5),
+and the release run signoff-6 applied the release bars to it.
 
 Outline and pins
 ----------------
@@ -77,11 +76,11 @@ of the same net crosses it. ``make feed-points`` writes these points from
 the routed layout into the sign-off configuration.
 
 =============================== ==============================================
-figure (run signoff-4)          value
+figure (run signoff-5)          value
 =============================== ==============================================
-power on the workload           25.5 mW
+power on the workload           26.1 mW
 feed points                     602 VDD, 559 VSS
-worst static drop, either rail  0.040% of the supply (0.49 mV)
+worst static drop, either rail  0.036% of the supply (0.44 mV, on VSS)
 limit of the block alone        3% per rail, from the feed points
 =============================== ==============================================
 
@@ -286,9 +285,10 @@ the clock edges, for example at the falling edge of the shift clock.
 The Liberty models are written in func and hold no shift paths. The SoC
 times scan shift flat, with ``demod.v`` and ``demod.spef`` under
 ``demod_shift_<corner>.sdc`` merged into its own test constraints. The
-block's own sign-off found +0.018 ns of hold in shift at the fast corner, on
-the path from scan_in[3] to the first flop of its chain (run signoff-4), so
-the SoC must not bring scan_in earlier than its budget allows.
+block's own sign-off found +0.101 ns of hold in shift at the fast corner,
+on the west input smp_i[3] into its port register, and more than 0.14 ns on
+every scan_in path (run signoff-5). Hold is repaired to 0.1 ns at the ports,
+so the SoC must not bring any input earlier than its budget allows.
 
 Antennas
 --------
