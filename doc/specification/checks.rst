@@ -5,26 +5,33 @@ The sign-off command checks the testbench on the RTL and the netlists,
 equivalence, timing and the layout. Three things it does not check are covered
 by our own simulations: that no control output is unknown after reset, that
 every symbol of every mode leaves at its fixed latency, and that a pattern
-shifts through every scan chain of the layout. Each is a make target, writes
-only into build/checks, and fails when its simulation cannot run, exits with
-an error or does not print its pass line. The times are those of the run at
-commit d9c0448 (Results), but for the two latency targets, which were timed
-alone at commit 58cb4de. ``checks`` has not been timed again since.
+shifts through every scan chain of the layout. Two more scripts hold the
+layout to targets that the command does not measure: the floorplan check
+(Physical design, Checks) and the setup slack of every stage of the two fixed
+pipelines (Physical design, Timing at placement). Each is a make target, and
+fails when its tool cannot run, exits with an error or does not print its
+pass line. The times are those of ``make checks`` in the closing run
+signoff-5 (commit 92e776c), but for ``check-latency-rtl``, which was timed
+alone at commit 58cb4de.
 
-======================= ======================================== ========
-target                  runs                                     time
-======================= ======================================== ========
-``check-reset``         the RTL in four states, from power-up    1 s
-``check-reset-netlist`` the same on the placed scan netlist      6 s
-``check-latency``       the five latency runs on the RTL and     1.6 min
-                        mode C on the synthesized netlist and
-                        the routed layout
-``check-latency-rtl``   the five latency runs on the RTL alone   9 s
-``check-scan``          shift through the eight chains of the    8 s
-                        placed scan netlist
-``check-scan-routed``   the same on the routed layout            15 s
-``checks``              all but ``check-latency-rtl``            2.5 min
-======================= ======================================== ========
+========================== ======================================== ========
+target                     runs                                     time
+========================== ======================================== ========
+``check-reset``            the RTL in four states, from power-up    1 s
+``check-reset-netlist``    the same on the placed scan netlist      6 s
+``check-latency``          the five latency runs on the RTL and     1.6 min
+                           mode C on the synthesized netlist and
+                           the routed layout
+``check-latency-rtl``      the five latency runs on the RTL alone   9 s
+``check-scan``             shift through the eight chains of the    8 s
+                           placed scan netlist
+``check-scan-routed``      the same on the routed layout            15 s
+``check-floorplan-layout`` the floorplan check on the floorplan     1 min
+                           and the placed layout
+``pipeline-slack``         the setup slack of each pipeline stage   1 min
+                           on the routed layout
+``checks``                 all but ``check-latency-rtl``            5 min
+========================== ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
 RTL runs take the clock gate model given under Simulation models, and the
@@ -200,49 +207,33 @@ this fault. The clean layout passed with eight chains of 1,046 to 1,048 flops.
 Results
 ^^^^^^^
 
-The latest runs (``make -k checks``, 136 s) were made on commit d9c0448, with
-the layouts and the synthesized netlist that the flow had last written
-(synthesized at 23:19, placed at 23:44 and routed at 23:47 UTC on 2026-12-19,
-all before that commit). Uncommitted changes to two estimator files appeared
-in the tree during the runs, so the RTL runs may have read them.
+The closing run signoff-5 ran ``make -k checks`` after the sign-off, on the
+layout and netlists that it had just built from a clean checkout of commit
+92e776c (run route-12). Every target passed:
 
-===================== ====== ==================================================
-target                result figures
-===================== ====== ==================================================
-check-reset           pass   1,996 core_clk and 866 reg_clk edges, no control
-                             output unknown
-check-reset-netlist   FAIL   car_symbol_start, car_frame_start and
-                             scan_out[7:0] unknown at all 1,996 core_clk edges
-check-latency         pass   every symbol at L_mode in all five modes on the
-                             RTL, and in mode C on the synthesized and routed
-                             netlists, at most 16,537 cycles a symbol
-check-scan            pass   eight chains of 1,115 flops, chains 3 and 4 with a
-                             lockup latch, 257 bits each after the fill
-check-scan-routed     pass   the same chains, through the hold buffers of the
-                             routed layout
-===================== ====== ==================================================
+========================== ====== ==============================================
+target                     result figures
+========================== ====== ==============================================
+check-reset                pass   no control output unknown
+check-reset-netlist        pass   the same on the placed netlist, scan_out
+                                  included
+check-latency              pass   every symbol at L_mode in all five modes on
+                                  the RTL, 16 to 41 symbols a run with a frame
+                                  start and window steps, and in mode C on the
+                                  synthesized and routed netlists, at most
+                                  16,537 cycles a symbol
+check-scan                 pass   eight chains of 1,046 to 1,048 flops, chains 2
+                                  and 3 with a lockup latch
+check-scan-routed          pass   the same chains, through the hold cells of
+                                  the routed layout
+check-floorplan-layout     pass   53.8% at the floorplan, 56.5% placed
+pipeline-slack             pass   +0.946 ns at worst, on the readout's first
+                                  multiplier stage
+========================== ====== ==============================================
 
-``make check-reset`` was run again on the RTL of commit 93dfc94 and passed
-with the same edge counts.
-
-``make check-latency`` was run again alone at commit 58cb4de, after it moved
-to the latency cases, on the synthesized netlist and routed layout that the
-flow had written at 08:50 and 08:52 UTC on 2026-12-20. It passed with every
-symbol at L_mode: 16 to 41 symbols a run, each crossing a frame start and 4 to
-9 window steps. The RTL runs took 1 to 2 s each, and mode C took 32 s on the
-synthesized netlist and 49 s on the routed one. The table Measured latency
-holds its figures.
-
-The first run of ``check-reset`` (commit c46fa64) found car_symbol_start and
-car_frame_start unknown from power-up until the first carrier, because their
-registers in ``carrier_out`` shared the data registers' block without reset.
-Both now reset low (commit d9d3bad), and the RTL passes. The netlists in the
-build were made before that fix, so they still show the two flags.
-
-On the netlist, each chain also ends on a register without reset (for example
-``u_ring1.read_data[28]`` on chain 0), so scan_out stays unknown in functional
-operation. This remains open: either the stitching ends each chain on a flop
-with a reset, or scan_out is held low outside shift.
+The sign-off's faults check planted the five faults of this section and of
+Physical design, Checks, in copies of the project, and each made its own
+check fail.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
@@ -254,4 +245,5 @@ What is not checked
 * Latency under car_ready stalls or with samples more than 48 cycles apart.
   The latency runs keep car_ready high and the sample spacing at 48 cycles.
 * The reset check on the routed layout. It reads the placed layout only.
+* The pipeline slacks at the fast corner, where setup has 3 ns to spare.
 * A reset of one domain alone, which the testbench's reset runs cover.
