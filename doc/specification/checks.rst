@@ -10,9 +10,9 @@ layout to targets that the command does not measure: the floorplan check
 (Physical design, Checks) and the setup slack of every stage of the two fixed
 pipelines (Physical design, Timing at placement). Each is a make target, and
 fails when its tool cannot run, exits with an error or does not print its
-pass line. The times are those of ``make checks`` in the closing run
-signoff-5 (commit 92e776c), but for ``check-latency-rtl``, which was timed
-alone at commit 58cb4de.
+pass line. The times were taken alone: the first six at commits d9c0448 and
+58cb4de, the floorplan check and the pipeline slacks at commit 15b5496 on
+the layout of run route-12. ``checks`` has not been timed as a whole.
 
 ========================== ======================================== ========
 target                     runs                                     time
@@ -26,11 +26,11 @@ target                     runs                                     time
 ``check-scan``             shift through the eight chains of the    8 s
                            placed scan netlist
 ``check-scan-routed``      the same on the routed layout            15 s
-``check-floorplan-layout`` the floorplan check on the floorplan     1 min
+``check-floorplan-layout`` the floorplan check on the floorplan     8 s
                            and the placed layout
-``pipeline-slack``         the setup slack of each pipeline stage   1 min
+``pipeline-slack``         the setup slack of each pipeline stage   4 s
                            on the routed layout
-``checks``                 all but ``check-latency-rtl``            5 min
+``checks``                 all but ``check-latency-rtl``
 ========================== ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
