@@ -44,7 +44,6 @@ foreach {row west east} $memory_rows {
   lappend row_heights $tallest
 }
 lassign $row_heights r1 r2 r3 r4
-set site_width 0.48
 set row_pitch 3.78
 
 # Memory boxes {name x y w h orient} and lane spans for an outline. Pins

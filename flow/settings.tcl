@@ -30,7 +30,6 @@ set utilization 0.54
 set core_width 2172.96
 set core_height 1360.80
 set lane_a_share 0.573
-set spine_least 220.0
 set keepout 10.0
 set back_to_back_gap 3.78
 set pin_inset 20.0

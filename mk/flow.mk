@@ -112,7 +112,7 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/
 # at each corner under the port constraints. Fails where the two differ by
 # more than the tolerance that the integration notes give. The flat block is
 # also timed under its own constraints, for what the port files give up.
-LAYOUT_RUN ?= route-10
+LAYOUT_RUN ?= route-12
 COMPARE := $(FLOW)/compare
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF)/demod.gds

@@ -223,71 +223,25 @@ foreach supply {VDD VSS} {
   puts "grid: $supply has $straps TopMetal1 straps, each a pin from edge to edge, and Metal5 straps over [dict size $memory_straps] memories"
 }
 
-# Chains: from each scan_in through scan inputs to its scan_out
-set scan_masters [dict values $scan_flops]
+# Chains: from each scan_in through scan inputs to its scan_out, followed
+# through the buffers, inverters and delay cells that repair put on a link
+source tests/checks/scan_chains.tcl
 set on_chain {}
 set lengths {}
-
-# The next flop or latch on a chain, or the tail pin, searched through the
-# buffers and inverter pairs that repair may have put on a link. Repair can
-# string six or more buffers on one link, so the search goes as deep as the
-# buffer tree does, and a net is visited once.
-proc next_link {net tail} {
-  global scan_masters lockup_latch
-  set nets [list $net]
-  set seen [dict create $net 1]
-  while {[llength $nets]} {
-    set further {}
-    foreach net $nets {
-      if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $tail] >= 0} { return [list tail $net] }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {($pin eq "SCD" && $master in $scan_masters) || ($pin eq "D" && $master eq $lockup_latch)} { return [list $inst $net] }
-        set output ""
-        if {[string match "sg13g2_buf_*" $master]} { set output [[$inst findITerm X] getNet] }
-        if {[string match "sg13g2_inv_*" $master]} { set output [[$inst findITerm Y] getNet] }
-        if {$output ne "" && $output ne "NULL" && ![dict exists $seen $output]} {
-          dict set seen $output 1
-          lappend further $output
-        }
-      }
-    }
-    set nets $further
-  }
-  return [list "" ""]
-}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set head [$block findBTerm "scan_in\[$chain\]"]
-  set tail "scan_out\[$chain\]"
-  if {$head eq "NULL" || [$head getNet] eq "NULL"} { fault "chain $chain has no scan_in"; continue }
-  set net [$head getNet]
-  set length 0
-  set last ""
-  set clock ""
-  set ended 0
-  while {!$ended} {
-    lassign [next_link $net $tail] next net
-    if {$next eq "tail"} { set ended 1; break }
-    if {$next eq ""} { fault "chain $chain breaks after [expr {$last eq "" ? "its pin" : [$last getName]}]"; break }
-    if {[dict exists $on_chain [$next getName]]} { fault "chain $chain loops at [$next getName]"; break }
-    dict set on_chain [$next getName] $chain
-    if {[[$next getMaster] getName] eq $lockup_latch} {
-      set clock ""
-    } else {
-      set flop_clock [[[$next findITerm CLK] getNet] getName]
-      incr length
-      set last $next
-    }
-    set net [[$next findITerm Q] getNet]
-    if {$net eq "NULL"} { fault "chain $chain ends open at [$next getName]"; break }
+  if {[catch {walk_chain $block $chain} walked]} {
+    fault $walked
+    continue
   }
-  if {$ended} {
-    lappend lengths $length
-    if {[string match "*.meta*" [$last getName]]} { fault "chain $chain ends on the synchronizer stage [$last getName]" }
+  set flops {}
+  foreach stage [lindex $walked 0] {
+    if {[dict exists $on_chain [$stage getName]]} { fault "chain $chain meets [$stage getName] a second time" }
+    dict set on_chain [$stage getName] $chain
+    if {[[$stage getMaster] getName] ne $lockup_latch} { lappend flops $stage }
   }
+  lappend lengths [llength $flops]
+  set last [[lindex $flops end] getName]
+  if {[string match "*.meta*" $last]} { fault "chain $chain ends on the synchronizer stage $last" }
 }
 set flops 0
 foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { incr flops } }
