@@ -387,8 +387,9 @@ layout and holds it to these targets:
   north edge, and every memory has VDD and VSS straps on Metal5;
 * eight chains run from scan_in to scan_out through every scan flop, their
   lengths differ by no more than the lockup latches, and none ends on a
-  synchronizer's first stage. A link is followed through any buffers and
-  inverters that repair put on it, however many.
+  synchronizer's first stage. A link is followed through any buffers,
+  inverters and delay cells that repair put on it, however many, with the
+  same chain walk as the scan checks.
 
 The check reads the floorplan's DEF for the outline and the utilization at
 the floorplan, and the placed DEF for all of the list. It prints the
