@@ -21,14 +21,16 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the layout to GDS, every check of the sign-off command with
-# its figures recorded, then the project's own checks. make release applies
-# the release bars instead, which compare the figures with the record.
+# Whole sign-off: the layout to GDS and the hand-off views, every check of
+# the sign-off command with its figures recorded, then the project's own
+# checks and the hand-off's port timing. make release applies the release
+# bars instead, which compare the figures with the record.
 SIGNOFF_FLAGS ?= --record
 signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) handoff-compare || status=1; \
 	exit $$status
 
 # Feed points of the IR-drop check where the assumed SoC TopMetal2 grid

@@ -15,9 +15,24 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/flow/handoff`` from the final
-layout. Each Liberty model is written in a session that loads its corner
-alone, because with both corners loaded the fast model took the slow
-clock-to-output.
+layout. Every view of a corner is made on the parasitics and the libraries
+with which the sign-off times that corner:
+
+* The layout is extracted again from its DEF with the kit's extraction rules
+  and the cut resistances of the technology LEF, as the sign-off extracts it.
+  The sign-off times the slow corner with every capacitance 1.12 times the
+  extracted one and the fast corner with 0.88 times it (the capacitance unit
+  of its parasitics files), and the SPEF of each corner is the extracted one
+  with that unit. Both files equal the sign-off's on the same
+  layout byte for byte, apart from the date line (compared for release
+  1.0.1, run signoff-7).
+* The standard-cell Liberty files are the platform's, which the sign-off
+  reads; they differ from the kit's copy in eleven cells by up to 15 ps.
+* Each Liberty model is written in a session that loads its corner alone,
+  because with both corners loaded the fast model took the slow
+  clock-to-output.
+* The port constraint files are written by OpenROAD, whose timer is the
+  sign-off's (Port budgets).
 
 ==================== ==================== =============================================
 file                 make target          contents
@@ -33,10 +48,11 @@ demod_fast.lib       ``handoff``,         timing model at 1.32 V and -40 C (memo
                      ``handoff-compare``  at -55 C)
 demod.v              ``handoff``          netlist
 demod_power.v        ``handoff``          netlist with supply connections
-demod.spef           ``handoff``          parasitics from the kit's nominal extraction
-                                          rules
-demod_func_slow.sdc  ``handoff``          functional constraints on the ports, slow
-                                          corner
+demod_slow.spef      ``handoff``          parasitics of the slow corner (capacitance
+                                          1.12 times the extracted)
+demod_fast.spef      ``handoff``          parasitics of the fast corner (0.88 times)
+demod_func_slow.sdc  ``handoff``,         functional constraints on the ports, slow
+                     ``handoff-compare``  corner
 demod_func_fast.sdc  ``handoff``          the same at the fast corner
 demod_shift_slow.sdc ``handoff``          scan shift constraints on the ports, slow
                                           corner
@@ -47,9 +63,13 @@ demod.sdc            ``handoff``          the block's own functional constraints
 antenna.csv          ``handoff``          gate and diffusion area of each signal pin
 ==================== ==================== =============================================
 
-The views of this note were made from run route-12, the layout of release
-1.0. The whole sign-off passed on it with nothing pending (run signoff-5),
-and the release run signoff-6 applied the release bars to it.
+The views of this note were made from run route-12, the layout of releases
+1.0 and 1.0.1. The whole sign-off passed on it with nothing pending (run
+signoff-5), and the release runs signoff-6 (1.0) and signoff-7 (1.0.1)
+applied the release bars to it. Release 1.0.1 changed the SPEF, the timing
+models and the port constraint files alone; their figures below come from
+the release run signoff-7 on route-12, and the experiments named with them
+from run handoff-101 on the same layout.
 
 Outline and pins
 ----------------
@@ -136,49 +156,128 @@ input must not change before the block's mean clock arrival.
 The SoC reads the port constraints in ``demod_func_<corner>.sdc`` and
 ``demod_shift_<corner>.sdc``. They name ports and clocks only, and were read
 on ``demod.v`` with no unmatched object. The block's own constraints count
-each budget from the clock pin of one register whose arrival lies nearest
-the mean. Because the SoC can't name that register, the port files count
-from the clock port and add its arrival at the corner as a fixed delay,
-early for the hold of inputs and the setup of outputs and late otherwise.
-Each corner therefore has its own file, and the header of each gives the
-arrivals it used. The timer can't treat a fixed delay as it treats a clock
-path, so the port files and the block's own constraints differ by up to a
-few tenths of a nanosecond (end of Timing models). Where the difference is
-negative the port files promise more slack than the block's constraints, so
-the SoC should keep that much in hand at those ports.
+each budget from the clock pin of one register, the reference register that
+lies nearest the mean arrival when they are read. Because the SoC can't name
+that register, the port files count from the clock port and add the
+reference register's arrival at the corner as a fixed delay. Each corner
+therefore has its own file, and the head of each names the reference
+registers and the arrivals it used.
 
-Six exceptions of func stay inside the block and are listed at the end of
-the func files as comments:
+The files are written in OpenROAD, which times the block as the sign-off
+does: the corner's parasitics and libraries, the mode's constraints as
+committed, the driver of the port constraints on the clock ports too, and
+clocks propagated. Its reference registers are the sign-off's (run
+signoff-7: u_gi_correlator.imaginary_sum[0][5] and
+u_reg_port.access_write_data[27] at the slow corner,
+u_sequencer.slot_out[0] and u_reg_port.host_rdata[11] at the fast one, in
+both modes). The sign-off's timer takes the late arrival at the reference
+register for every -max delay and the early one for every -min delay, inputs
+and outputs alike, and credits no clock path that the reference register
+shares with the register at the port. The files do the same, so they are
+exact: ``make handoff-compare`` times every port but the two clock ports in
+both modes at both corners, under the port files and under the block's own
+constraints, and fails where a port file gives more slack or leaves a
+timed port unconstrained. Every port agrees within 0.1 ps, the files'
+resolution, and each value is rounded towards the pessimistic side:
+
+.. include:: integration_timing_ports.rst
+
+The exceptions of each mode name ports and clocks only, and are written into
+the files as they are.
+
+Timed in the same way, release 1.0's files were up to 0.26 ns easier than
+the block's own constraints in the setup of core_clk inputs, 0.09 ns in the
+hold of core_clk outputs and 0.06 ns in the setup of reg_clk inputs, all at
+the slow corner, and left the resets unconstrained in func; they were also
+up to 0.44 ns harder elsewhere (run handoff-101, which gives every edge,
+mode and corner). The causes, each removed in 1.0.1:
+
+* The arrivals were taken in the session that wrote the timing models, whose
+  constraints leave out the input driver. Without the driver on core_clk
+  the reference register's late arrival was 1.465 ns at the slow corner,
+  against 1.639 ns in the block's own constraints on the same parasitics.
+* That session was the router's, whose timer picks another reference
+  register than the sign-off's, and times an output delay with the early
+  arrival at the reference register and the credit of a shared clock path
+  (0.04 ns on core_clk and 0.15 ns on reg_clk at the slow corner), where the
+  sign-off's takes the late arrival and no credit.
+* The files took the early arrival for the setup of outputs and the late one
+  for their hold, the reverse of the sign-off's timer.
+* Every view came from the router's extraction at nominal capacitance. The
+  sign-off times the slow corner with 12% more and the fast one with 12%
+  less, on an extraction that differs from the router's by 3% in total and
+  by up to half of a net's capacitance. At smp_valid this alone took 0.17 ns
+  of setup slack at the slow corner.
+* The exceptions were kept inside the block as comments, so the resets had
+  no bound in the func files.
+
+The six exceptions of func are in the func files as in the block's own
+constraints:
 
 * core_rst_n and reg_rst_n reach only the clear pins of the reset
   synchronizers. The path from them is bounded to one core_clk period
   without clock latency, and their hold is not checked.
 * Paths between core_clk and reg_clk are bounded to one core_clk period
   without clock latency in either direction, and their hold is not checked.
+  scan_in[2] and scan_in[3] are among them in func: their chains start on
+  reg_clk flops, and their budget counts from core_clk.
 
 Timing models
 -------------
 
 The models hold the port checks and clock-to-output arcs of func (scan_mode
-and scan_en low) and no internal paths. Their setup and hold checks carry
-the block's 5% derates already, and the clock-to-output arcs are nominal.
-The SoC should therefore give the demod instance a cell delay derate of
-0.95 early and 1.05 late, as the block has, and no check derate.
+and scan_en low) and no internal paths. They are written by the router's
+timer from the corner's parasitics and the sign-off's libraries, without the
+input driver, which the model would otherwise count into every arc. Their
+setup and hold checks carry the block's 5% derates already, and the
+clock-to-output arcs are nominal. The SoC should therefore give the demod
+instance a cell delay derate of 0.95 early and 1.05 late, as the block has,
+and no check derate.
 
-``make handoff-compare`` reads each model into a wrapper and times a few
-ports of each edge under the port constraints of its corner, against the
-flat netlist with its SPEF under the same constraints. For an output the
-difference in slack is that of the clock-to-output. On run route-12 the
-model and the flat block agree within 15 ps, the tolerance that
-``make handoff-compare`` holds them to. Every core_clk port differs by 6 to
-12 ps in the same direction and the reg_clk ports by 1 ps at most, so the
-difference lies in the core_clk clock path of the model, which we have not
-traced further:
+``make handoff-compare`` reads each model into a wrapper and times every
+port but the clock ports in OpenROAD under the func port file of its
+corner, against the flat block with the corner's SPEF under the same file:
+once with the port constraints' driver and loads, and once with a 0.5 ns
+slew on every data input and a 0.1 pF load on every output, both inside the
+models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
+differ by more than 15 ps. On run signoff-7 the models do not meet that
+at every port:
 
-.. include:: integration_timing.rst
+.. include:: integration_timing_models.rst
 
-Only the driver and loads of the port constraints were tried. Other input
-slews and loads were not compared.
+Three causes are known; none is removed in 1.0.1:
+
+* core_rst_n, reg_rst_n, scan_in[2] and scan_in[3] carry a bound without
+  clock latency in the block (Port budgets). A Liberty model has no such
+  bound: it gives these pins recovery or setup arcs from which the internal
+  clock latency is taken off, so the model gives them 0.61 to 0.63 ns more
+  setup slack at the fast corner and 1.47 to 1.50 ns at the slow one. The
+  SoC takes these four pins' timing from the port files on the netlist,
+  not from the model.
+* The west inputs' hold is 15 to 45 ps pessimistic in the slow model, worst
+  at smp_valid. The model's arcs come from the router's timer, which gives
+  the smp_valid path 34 ps less hold slack than the sign-off's timer on the
+  same parasitics and libraries; on one sg13g2_a22oi_1 stage alone the two
+  differ by 26 ps. Against the router's own flat timing the models are
+  within 15 ps at every other port (run handoff-101, port constraints'
+  driver and loads).
+* Every core_clk port sees the model's clock 7 to 15 ps later than the flat
+  block's, in the sign-off's timer and in the router's alike: the model
+  gives inputs up to 12 ps more setup and up to 13 ps less hold slack, and
+  outputs up to 15.4 ps less setup and up to 12 ps more hold slack. The
+  reg_clk outputs agree within 1.4 ps, and the reg_clk inputs within 3 ps
+  in setup and 9.3 ps in hold. The cause is not traced. It is not the
+  clock slew at which the model is written (a model written with a 0.157 ns
+  slew on the clock ports is the same), nor the lumped capacitance that the
+  model gives the core_clk pin for its 72 fF port net (giving the flat block
+  that lumped capacitance moves it 11 to 12 ps the other way). OpenROAD's own
+  model writer was also tried, and its models were 40 to 70 ps off at the
+  core_clk ports even with the derates left out of both views.
+
+The models are therefore up to 12.2 ps easier than the block in the setup
+of core_clk inputs and 11.7 ps in the hold of core_clk outputs. Where that
+matters, and at the four pins above, the port files on the netlist with its
+SPEF give the block's own timing exactly.
 
 Resets
 ------
@@ -323,9 +422,11 @@ Not checked
   ratios that the layout tool writes were not checked on their own.
 * IR drop at the SoC. The drop was judged from assumed feed points, with no
   SoC grid, no drop of that grid to the feed points and no dynamic drop.
-* Timing at the SoC. The models were compared on 24 ports at each corner,
-  with the driver and loads of the port constraints, and not at the typical
-  corner. The crossings and resets are timed inside the block only.
+* Timing at the SoC. The models and port files were compared with the flat
+  block at every port, at the slow and fast corners, not at the typical
+  one, and the models at one slower slew and one heavier load besides the
+  port constraints' own. The crossings and resets are timed inside the
+  block only.
 * Scan at the SoC. Shift was timed in the block's sign-off, not with the
   SoC's scan routing, and scan_en changes are not timed in either mode.
 * LVS and DRC of the SoC with the block's GDS, and crosstalk on the SoC

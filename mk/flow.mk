@@ -87,19 +87,34 @@ $(FLOW)/final.gds: $(FLOW)/final.def flow/stream_gds.py
 	$(call run_logged,$(PYTHON) flow/stream_gds.py $(FLOW)/final.def $@,gds)
 	@tail -1 $(FLOW)/logs/gds.log
 
-# Views for the SoC: LEF, a Liberty model at each corner, netlists, SPEF,
-# SDC and the GDS. The LEF's antenna figures are checked against the routed
-# layout, the pins that lack them are given them, and the LEF is read back. The port constraints
-# of each mode and corner are read on the netlist.
+# Views for the SoC: LEF, a Liberty model at each corner, netlists, SPEF
+# and port constraints of each corner, and the GDS. The parasitics are
+# extracted as the sign-off extracts them, and every timed view of a corner
+# is made on that corner's. The LEF's antenna figures are checked against the
+# routed layout, the pins that lack them are given them, and the LEF is read
+# back. The port constraints of each mode and corner are written in OpenROAD,
+# whose timer is the sign-off's, and read back on the netlist.
 HANDOFF := $(FLOW)/handoff
-HANDOFF_ENV = $(FLOW_ENV) $(if $(FLOW_THREADS),FLOW_THREADS=$(FLOW_THREADS))
+HANDOFF_THREADS = $(or $(FLOW_THREADS),4)
+HANDOFF_ENV = $(FLOW_ENV) FLOW_THREADS=$(HANDOFF_THREADS)
+OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_session.tcl flow/handoff_extract.tcl flow/port_sdc.tcl \
+  flow/handoff_check.tcl flow/lef_antenna.tcl flow/lef_check.py constraints/func.sdc constraints/shift.sdc
 .PHONY: handoff
 handoff: $(HANDOFF)/demod.gds
-$(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/handoff_check.tcl flow/lef_antenna.tcl flow/lef_check.py
+$(HANDOFF)/demod.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_SCRIPTS)
 	@rm -rf $(HANDOFF)
+	$(call run_logged,$(HANDOFF_ENV) $(OPENROAD) flow/handoff_extract.tcl,handoff_extract)
+	@grep '^extract:' $(FLOW)/logs/handoff_extract.log
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl,handoff_slow)
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl,handoff_fast)
 	@grep '^antenna:' $(FLOW)/logs/handoff_slow.log
+	@for mode in func shift; do for corner in slow fast; do \
+	  echo "flow: port constraints $$mode $$corner"; \
+	  $(HANDOFF_ENV) FLOW_CORNER=$$corner PORT_MODE=$$mode $(OPENROAD) flow/port_sdc.tcl \
+	    > $(FLOW)/logs/port_sdc_$${mode}_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/port_sdc_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^port sdc:' $(FLOW)/logs/port_sdc_$${mode}_$$corner.log; \
+	done; done
 	$(call run_logged,ANTENNA_LEF=$(HANDOFF)/demod.lef ANTENNA_TABLE=$(HANDOFF)/antenna.csv \
 	  openroad -python -no_init -no_splash -exit flow/lef_check.py,handoff_lef)
 	@grep '^lef:' $(FLOW)/logs/handoff_lef.log
@@ -108,23 +123,34 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds flow/handoff.tcl flow/port_sdc.tcl flow/
 	cp $(FLOW)/final.gds $@
 	@ls $(HANDOFF)
 
-# Port timing of the Liberty models against the flat block with its SPEF,
-# at each corner under the port constraints. Fails where the two differ by
-# more than the tolerance that the integration notes give. The flat block is
-# also timed under its own constraints, for what the port files give up.
+# Port timing of the hand-off, every port but the clock ports, at each
+# corner, in OpenROAD as the sign-off times it: the flat block under the port
+# files and under its own constraints in both modes, and the timing models
+# against the flat block under the func port files, with the port
+# constraints' driver and loads and with a slower slew and heavier load.
+# Fails where a port file is easier than the block's own constraints, or a
+# model differs from the flat block by more than the tolerance. Four sessions
+# run side by side.
 LAYOUT_RUN ?= route-12
 COMPARE := $(FLOW)/compare
+COMPARE_JOBS := $(foreach corner,slow fast,\
+  $(foreach mode,func shift,$(foreach view,port own,$(view)-$(mode)-$(corner)-)) \
+  model-func-$(corner)- port-func-$(corner)-stress model-func-$(corner)-stress)
 .PHONY: handoff-compare
 handoff-compare: $(HANDOFF)/demod.gds
 	@rm -rf $(COMPARE) && mkdir -p $(COMPARE)
-	@for corner in slow fast; do \
-	  for view in flat model own; do \
-	    echo "flow: compare $$view $$corner"; \
-	    $(HANDOFF_ENV) FLOW_CORNER=$$corner COMPARE_VIEW=$$view $(PLACE_ROUTE) flow/handoff_compare.tcl \
-	      > $(FLOW)/logs/compare_$${view}_$$corner.log 2>&1 || { tail -20 $(FLOW)/logs/compare_$${view}_$$corner.log; exit 1; }; \
-	  done; \
-	done
-	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing.rst
+	@echo $(COMPARE_JOBS) | tr ' ' '\n' | xargs -P 4 -I JOB sh -c '\
+	  set -- $$(echo JOB | tr - " "); \
+	  $(HANDOFF_ENV) FLOW_THREADS=2 COMPARE_VIEW=$$1 COMPARE_MODE=$$2 FLOW_CORNER=$$3 COMPARE_STRESS=$$4 \
+	    openroad -no_init -no_splash -threads 2 -exit flow/handoff_compare.tcl > $(FLOW)/logs/compare_JOB.log 2>&1 \
+	    && grep "^compare:" $(FLOW)/logs/compare_JOB.log || { echo "compare JOB failed"; tail -5 $(FLOW)/logs/compare_JOB.log; exit 255; }'
+	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing
+
+# Cases for the judge of handoff-compare: eased port files, models off by
+# more than the tolerance, and tables that are missing, empty or unparsed
+.PHONY: check-handoff-judge
+check-handoff-judge:
+	$(PYTHON) tests/checks/handoff_compare_test.py
 
 # Tables of the integration notes from the final layout and its views:
 # outline and pins, scan chains and the scan_en tree, antenna figures, and

@@ -9,8 +9,9 @@ cases:
 	$(PYTHON) model/cases.py --out $(CASES_DIR)
 
 # Rewrites every case into the build folder and fails on any difference,
-# including a missing or extra file.
+# including a missing or extra file. The hand-off judge's table
+# (handoff_compare) is written by hand, not by the model.
 check-cases:
 	rm -rf $(CASES_CHECK_DIR)
 	$(PYTHON) model/cases.py --out $(CASES_CHECK_DIR)
-	diff -r -x README.rst $(CASES_DIR) $(CASES_CHECK_DIR)
+	diff -r -x README.rst -x handoff_compare $(CASES_DIR) $(CASES_CHECK_DIR)
