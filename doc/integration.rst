@@ -270,9 +270,12 @@ Three causes are known; none is removed in 1.0.1:
   clock slew at which the model is written (a model written with a 0.157 ns
   slew on the clock ports is the same), nor the lumped capacitance that the
   model gives the core_clk pin for its 72 fF port net (giving the flat block
-  that lumped capacitance moves it 11 to 12 ps the other way). OpenROAD's own
-  model writer was also tried, and its models were 40 to 70 ps off at the
-  core_clk ports even with the derates left out of both views.
+  that lumped capacitance moves it 11 to 12 ps the other way). What sets
+  core_clk apart is the 72 fF of wire between its pin and its root buffer,
+  where reg_clk's pin net has 2.7 fF in all; a root buffer at the pin, in a
+  later layout, would take that wire out of the model's clock path. OpenROAD's own model
+  writer was also tried, and its models were 40 to 70 ps off at the core_clk
+  ports even with the derates left out of both views.
 
 The models are therefore up to 12.2 ps easier than the block in the setup
 of core_clk inputs and 11.7 ps in the hold of core_clk outputs. Where that

@@ -24,3 +24,5 @@ signoff-3,a1885e9,sign-off,0.952,0.000,0.082,0,0,66386,1053317,whole sign-off of
 signoff-4,acbf745,sign-off,0.781,0.000,0.018,0,0,70752,1113488,whole sign-off of route-10 rebuilt by make signoff from a clean checkout (same DEF): SIGNOFF PASS with 28 passed; every own check passes; IR 0.040% from the assumed SoC feed points; power 25.5 mW
 signoff-5,92e776c,sign-off,0.798,0.000,0.101,0,0,70493,1109656,closing run: make signoff of route-12 from a clean checkout (same DEF): SIGNOFF PASS with 30 passed and nothing pending; goals judge die_area_um2; five faults caught; every own check passes; IR 0.036%; power 26.1 mW
 signoff-6,15b5496,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0: make release of route-12 from a clean checkout (same DEF): SIGNOFF PASS with 31 passed under the release bars; record check equal to signoff-5; every own check passes
+handoff-101,571a59c,hand-off,,,,,,70493,1109656,hand-off views of route-12 on the sign-off's parasitics and timer: port files exact within 0.1 ps at every port (1.0's up to 0.26 ns easier); models outside 15 ps at four pins bounded without clock latency and at west input hold; eased budget seen failing; experiments on the model's core_clk offset
+signoff-7,1a1f003,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0.1: make release of route-12 from a clean checkout (same DEF): SIGNOFF PASS with 31 passed under the release bars; own checks pass; hand-off SPEF equal to the sign-off's; handoff-compare fails on the models only (99 port checks beyond 15 ps)
