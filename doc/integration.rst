@@ -266,16 +266,23 @@ Three causes are known; none is removed in 1.0.1:
   gives inputs up to 12 ps more setup and up to 13 ps less hold slack, and
   outputs up to 15.4 ps less setup and up to 12 ps more hold slack. The
   reg_clk outputs agree within 1.4 ps, and the reg_clk inputs within 3 ps
-  in setup and 9.3 ps in hold. The cause is not traced. It is not the
-  clock slew at which the model is written (a model written with a 0.157 ns
-  slew on the clock ports is the same), nor the lumped capacitance that the
-  model gives the core_clk pin for its 72 fF port net (giving the flat block
-  that lumped capacitance moves it 11 to 12 ps the other way). What sets
-  core_clk apart is the 72 fF of wire between its pin and its root buffer,
-  where reg_clk's pin net has 2.7 fF in all; a root buffer at the pin, in a
-  later layout, would take that wire out of the model's clock path. OpenROAD's own model
-  writer was also tried, and its models were 40 to 70 ps off at the core_clk
-  ports even with the derates left out of both views.
+  in setup and 9.3 ps in hold. The cause is the 72 fF of resistive wire
+  between the core_clk pin and its root buffer (reg_clk's pin net has
+  2.7 fF in all). A Liberty model takes the waveform at its pin as a ramp,
+  and the SoC's timer drives the pin's capacitance as if it were lumped. In
+  the block, the driver's waveform at the pin of that wire reaches the root
+  buffer sooner than a ramp of the same slew does. Run handoff-101 shows it
+  at the slow corner: the flat block with an ideal 0.157 ns ramp at the
+  core_clk pin, the slew that the port constraints' driver gives it, times
+  the path to smp_ready at 2.4406 ns after the pin, exactly the model's
+  arc. With the driver, the flat block's clock reaches the same point
+  19.4 ps sooner after the pin, and the driver's own delay is 8.2 ps more
+  into the wire than into the model's lumped pin: 11.2 ps in all. Neither
+  the clock slew at which the model is written (a model written with a
+  0.157 ns slew on the clock ports is the same) nor the models of OpenROAD's
+  own writer, which were 40 to 70 ps off at the core_clk ports, change
+  this. A root buffer at the core_clk pin, which needs a new layout, would
+  remove it; release 1.0.1 keeps the layout of 1.0.
 
 The models are therefore up to 12.2 ps easier than the block in the setup
 of core_clk inputs and 11.7 ps in the hold of core_clk outputs. Where that

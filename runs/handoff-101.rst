@@ -106,8 +106,17 @@ Release 1.0's models, timed by this run's compare against the flat block on
 the sign-off's parasitics, were up to 241 ps off. The 1.0.1 models are given
 in the integration notes (Timing models), from signoff-7. Experiments on the
 core_clk offset, each on the slow corner with the port constraints' driver
-and loads:
+and loads unless named:
 
+* The flat block with an ideal 0.157 ns ramp at the core_clk pin in place of
+  the driver: the hold path to smp_ready arrives at 2.4406 ns, the model's
+  clock-to-output arc to the digit, and smp_valid's setup slack is 2.0399 ns,
+  the model's 2.1446 ns less the driver's delay into the model's lumped pin
+  (0.1064 ns). With the driver, the flat block's clock reaches smp_ready's
+  register 19.4 ps sooner after the pin than with the ramp, and the driver's
+  delay into the pin's RC wire is 0.1146 ns, 8.2 ps more than into the
+  lumped pin: the model is 11.2 ps late on that path. This traces the
+  core_clk offset to the 72 fF of wire between the pin and the root buffer.
 * A model written with a 0.157 ns slew set on the clock ports, the slew that
   the port constraints' driver gives core_clk, equals the one written
   without it at every port.
