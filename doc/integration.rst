@@ -392,7 +392,7 @@ timed. With the insertion above, the tester should change it well clear of
 the clock edges, for example at the falling edge of the shift clock.
 
 The Liberty models are written in func and hold no shift paths. The SoC
-times scan shift flat, with ``demod.v`` and ``demod.spef`` under
+times scan shift flat, with ``demod.v`` and ``demod_<corner>.spef`` under
 ``demod_shift_<corner>.sdc`` merged into its own test constraints. The
 block's own sign-off found +0.101 ns of hold in shift at the fast corner,
 on the west input smp_i[3] into its port register, and more than 0.14 ns on
