@@ -41,7 +41,8 @@ if {$view in {port own}} {
 } elseif {$view eq "model"} {
   read_lef $handoff/demod.lef
   read_liberty $handoff/demod_$scene.lib
-  set wrapper $folder/demod_wrapper.v
+  # One wrapper a session, since sessions run side by side
+  set wrapper $folder/demod_wrapper_$scene[expr {$stress ? "_stress" : ""}].v
   set text [open $wrapper w]
   puts $text "module demod_wrapper ([join [lmap port $declarations { lindex $port 2 }] {, }]);"
   foreach port $declarations { puts $text "  [lindex $port 0] [lindex $port 1] [lindex $port 2];" }
