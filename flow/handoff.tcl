@@ -34,6 +34,32 @@ read_parasitics
 
 write_timing_model -library_name demod_$scene -cell_name demod $out/demod_$scene.lib
 
+# Inputs that the block bounds only by a set_max_delay, which ignores clock
+# latency in the func constraints: every path from them that the timer
+# reports ends under that bound. flow/model_merge.py takes their setup and
+# recovery arcs from a model written with ideal clocks, which adds no clock
+# latency either; make runs it on the two files written here.
+set bounded {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports -quiet *] {
+  if {[get_property $port direction] ne "input" || [get_full_name $port] in $clock_ports} continue
+  with_output_to_variable text {
+    report_checks -path_delay max -through $port -group_path_count 10000 -endpoint_path_count 1 -format full
+  }
+  set paths [regexp -all {Startpoint:} $text]
+  set bound [regexp -all -line {^\s+\S+\s+\S+\s+max_delay\s*$} $text]
+  if {$paths > 0 && $bound == $paths} { lappend bounded [get_full_name $port] }
+}
+set channel [open $build/handoff_bounded_$scene.txt w]
+puts $channel [join $bounded \n]
+close $channel
+puts "model: [llength $bounded] inputs bounded without clock latency: [join $bounded {, }]"
+unset_propagated_clock [all_clocks]
+write_timing_model -library_name demod_$scene -cell_name demod $build/handoff_ideal_$scene.lib
+
 # Views that don't depend on the corner, written once
 if {$scene eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/demod.lef

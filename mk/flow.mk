@@ -98,7 +98,7 @@ HANDOFF := $(FLOW)/handoff
 HANDOFF_THREADS = $(or $(FLOW_THREADS),4)
 HANDOFF_ENV = $(FLOW_ENV) FLOW_THREADS=$(HANDOFF_THREADS)
 OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
-HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_session.tcl flow/handoff_extract.tcl flow/port_sdc.tcl \
+HANDOFF_SCRIPTS = flow/handoff.tcl flow/handoff_session.tcl flow/handoff_extract.tcl flow/port_sdc.tcl flow/model_merge.py \
   flow/handoff_check.tcl flow/lef_antenna.tcl flow/lef_check.py constraints/func.sdc constraints/shift.sdc
 .PHONY: handoff
 handoff: $(HANDOFF)/demod.gds
@@ -109,6 +109,11 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_SCRIPTS)
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=slow $(PLACE_ROUTE) flow/handoff.tcl,handoff_slow)
 	$(call run_logged,$(HANDOFF_ENV) FLOW_CORNER=fast $(PLACE_ROUTE) flow/handoff.tcl,handoff_fast)
 	@grep '^antenna:' $(FLOW)/logs/handoff_slow.log
+	@grep -h '^model:' $(FLOW)/logs/handoff_slow.log $(FLOW)/logs/handoff_fast.log
+	@for corner in slow fast; do \
+	  $(PYTHON) flow/model_merge.py $(HANDOFF)/demod_$$corner.lib $(FLOW)/handoff_ideal_$$corner.lib \
+	    $$(cat $(FLOW)/handoff_bounded_$$corner.txt) || exit 1; \
+	done
 	@for mode in func shift; do for corner in slow fast; do \
 	  echo "flow: port constraints $$mode $$corner"; \
 	  $(HANDOFF_ENV) FLOW_CORNER=$$corner PORT_MODE=$$mode $(OPENROAD) flow/port_sdc.tcl \
