@@ -25,7 +25,7 @@ with which the sign-off times that corner:
   of its parasitics files), and the SPEF of each corner is the extracted one
   with that unit. Both files equal the sign-off's on the same
   layout byte for byte, apart from the date line (compared for release
-  1.0.1, run signoff-7).
+  1.0.1, run signoff-8).
 * The standard-cell Liberty files are the platform's, which the sign-off
   reads; they differ from the kit's copy in eleven cells by up to 15 ps.
 * Each Liberty model is written in a session that loads its corner alone,
@@ -65,10 +65,10 @@ antenna.csv          ``handoff``          gate and diffusion area of each signal
 
 The views of this note were made from run route-12, the layout of releases
 1.0 and 1.0.1. The whole sign-off passed on it with nothing pending (run
-signoff-5), and the release runs signoff-6 (1.0) and signoff-7 (1.0.1)
+signoff-5), and the release runs signoff-6 (1.0) and signoff-8 (1.0.1)
 applied the release bars to it. Release 1.0.1 changed the SPEF, the timing
 models and the port constraint files alone; their figures below come from
-the release run signoff-7 on route-12, and the experiments named with them
+the release run signoff-8 on route-12, and the experiments named with them
 from run handoff-101 on the same layout.
 
 Outline and pins
@@ -167,7 +167,7 @@ The files are written in OpenROAD, which times the block as the sign-off
 does: the corner's parasitics and libraries, the mode's constraints as
 committed, the driver of the port constraints on the clock ports too, and
 clocks propagated. Its reference registers are the sign-off's (run
-signoff-7: u_gi_correlator.imaginary_sum[0][5] and
+signoff-8: u_gi_correlator.imaginary_sum[0][5] and
 u_reg_port.access_write_data[27] at the slow corner,
 u_sequencer.slot_out[0] and u_reg_port.host_rdata[11] at the fast one, in
 both modes). The sign-off's timer takes the late arrival at the reference
@@ -234,26 +234,34 @@ clock-to-output arcs are nominal. The SoC should therefore give the demod
 instance a cell delay derate of 0.95 early and 1.05 late, as the block has,
 and no check derate.
 
+core_rst_n, reg_rst_n, scan_in[2] and scan_in[3] are bounded in the block
+only by a set_max_delay without clock latency (Port budgets). A model
+written with propagated clocks gives such a pin setup or recovery arcs from
+which the internal clock latency is taken off, and was 0.61 to 0.63 ns
+easier than the block at the fast corner and 1.47 to 1.50 ns at the slow
+one (run handoff-101). The hand-off therefore finds these pins from the
+timer's paths (every path from them ends under such a bound), writes a
+second model with ideal clocks, and gives these four pins that model's setup
+and recovery arcs; their hold and removal arcs stay the propagated model's.
+Under the port files' bounds they are then 2 to 17 ps harder than the
+block. Timed against the clock instead, without the bound, they are harder
+by the insertion delay.
+
 ``make handoff-compare`` reads each model into a wrapper and times every
 port but the clock ports in OpenROAD under the func port file of its
 corner, against the flat block with the corner's SPEF under the same file:
 once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
-differ by more than 15 ps. On run signoff-7 the models do not meet that
+differ by more than 15 ps. On run signoff-8 the models do not meet that
 at every port:
 
 .. include:: integration_timing_models.rst
 
-Three causes are known; none is removed in 1.0.1:
+Beyond the tolerance the model is harder than the block at every port: at
+scan_in[2]'s setup at the slow corner, by up to 16.5 ps, from its ideal-clock
+arcs, and elsewhere for two causes that 1.0.1 doesn't remove:
 
-* core_rst_n, reg_rst_n, scan_in[2] and scan_in[3] carry a bound without
-  clock latency in the block (Port budgets). A Liberty model has no such
-  bound: it gives these pins recovery or setup arcs from which the internal
-  clock latency is taken off, so the model gives them 0.61 to 0.63 ns more
-  setup slack at the fast corner and 1.47 to 1.50 ns at the slow one. The
-  SoC takes these four pins' timing from the port files on the netlist,
-  not from the model.
 * The west inputs' hold is 15 to 45 ps pessimistic in the slow model, worst
   at smp_valid. The model's arcs come from the router's timer, which gives
   the smp_valid path 34 ps less hold slack than the sign-off's timer on the
@@ -285,9 +293,9 @@ Three causes are known; none is removed in 1.0.1:
   remove it; release 1.0.1 keeps the layout of 1.0.
 
 The models are therefore up to 12.2 ps easier than the block in the setup
-of core_clk inputs and 11.7 ps in the hold of core_clk outputs. Where that
-matters, and at the four pins above, the port files on the netlist with its
-SPEF give the block's own timing exactly.
+of core_clk inputs and 11.7 ps in the hold of core_clk outputs, inside the
+tolerance, and nowhere easier by more. Where that matters, the port files on
+the netlist with its SPEF give the block's own timing exactly.
 
 Resets
 ------

@@ -136,3 +136,10 @@ and loads unless named:
 * OpenROAD's write_timing_model: 40 to 70 ps off at the core_clk ports even
   with the derates left out of the model and of the flat timing, so the
   models stay with the router.
+
+The four inputs that the block bounds only by a set_max_delay without clock
+latency (core_rst_n, reg_rst_n, scan_in[2], scan_in[3]) were 0.61 to 0.63 ns
+easier in the models than in the flat block at the fast corner and 1.47 to
+1.50 ns at the slow one. A model written with ideal clocks put them 2.3 to
+16.5 ps on the harder side, over both corners and both cases; commit a8e1737
+gives these pins that model's setup and recovery arcs.

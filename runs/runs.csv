@@ -26,3 +26,4 @@ signoff-5,92e776c,sign-off,0.798,0.000,0.101,0,0,70493,1109656,closing run: make
 signoff-6,15b5496,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0: make release of route-12 from a clean checkout (same DEF): SIGNOFF PASS with 31 passed under the release bars; record check equal to signoff-5; every own check passes
 handoff-101,571a59c,hand-off,,,,,,70493,1109656,hand-off views of route-12 on the sign-off's parasitics and timer: port files exact within 0.1 ps at every port (1.0's up to 0.26 ns easier); models outside 15 ps at four pins bounded without clock latency and at west input hold; eased budget seen failing; experiments on the model's core_clk offset
 signoff-7,1a1f003,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0.1: make release of route-12 from a clean checkout (same DEF): SIGNOFF PASS with 31 passed under the release bars; own checks pass; hand-off SPEF equal to the sign-off's; handoff-compare fails on the models only (99 port checks beyond 15 ps)
+signoff-8,a8e1737,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0.1 after signoff-7: the four inputs bounded without clock latency take ideal-clock setup arcs in the models; SIGNOFF PASS with 31 passed under the release bars; own checks pass; port files exact; models at most 12.2 ps easier and beyond 15 ps only on the harder side (85 port checks)

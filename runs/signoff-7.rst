@@ -1,6 +1,9 @@
 signoff-7: release run of 1.0.1
 ===============================
 
+Superseded by signoff-8, the release run of commit a8e1737, which mends the
+models at the four inputs bounded without clock latency (below).
+
 ``make release`` in a fresh clone of commit 1a1f003, with an empty HOME and
 the locked reference files beside it. Release 1.0.1 changes the hand-off
 views of release 1.0 alone: the SPEF of each corner, the timing models and
