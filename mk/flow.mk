@@ -146,7 +146,7 @@ handoff-compare: $(HANDOFF)/demod.gds
 	@rm -rf $(COMPARE) && mkdir -p $(COMPARE)
 	@echo $(COMPARE_JOBS) | tr ' ' '\n' | xargs -P 4 -I JOB sh -c '\
 	  set -- $$(echo JOB | tr - " "); \
-	  $(HANDOFF_ENV) FLOW_THREADS=2 COMPARE_VIEW=$$1 COMPARE_MODE=$$2 FLOW_CORNER=$$3 COMPARE_STRESS=$$4 \
+	  $(FLOW_ENV) FLOW_THREADS=2 COMPARE_VIEW=$$1 COMPARE_MODE=$$2 FLOW_CORNER=$$3 COMPARE_STRESS=$$4 \
 	    openroad -no_init -no_splash -threads 2 -exit flow/handoff_compare.tcl > $(FLOW)/logs/compare_JOB.log 2>&1 \
 	    && grep "^compare:" $(FLOW)/logs/compare_JOB.log || { echo "compare JOB failed"; tail -5 $(FLOW)/logs/compare_JOB.log; exit 255; }'
 	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing

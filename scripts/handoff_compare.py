@@ -16,6 +16,8 @@ import csv
 import math
 import sys
 
+from integration_tables import table
+
 # Largest difference in slack between a timing model and the flat block
 TOLERANCE_NS = 0.015
 # Rounding of the timer's slack; a port file is easier only beyond it
@@ -65,37 +67,43 @@ def read(folder, name, failures):
     return rows
 
 
+def pairs(folder, left_name, right_name, label, failures):
+    """(port, direction, check, left slack, right slack) of two tables that time the same ports."""
+    left = read(folder, left_name, failures)
+    right = read(folder, right_name, failures)
+    if not left or not right:
+        return
+    if set(left) != set(right):
+        failures.append(f"{label}: the two tables name different ports")
+    for name in sorted(set(left) & set(right)):
+        for index, check in ((1, "setup"), (2, "hold")):
+            yield name, left[name][0], check, left[name][index], right[name][index]
+
+
 def port_files(folder, modes, corners, failures, summary):
     """Port files against the block's own constraints: never easier."""
     for mode in modes:
         for corner in corners:
-            port = read(folder, f"port_{mode}_{corner}", failures)
-            own = read(folder, f"own_{mode}_{corner}", failures)
-            if not port or not own:
-                continue
-            if set(port) != set(own):
-                failures.append(f"port files {mode} {corner}: the two tables name different ports")
-            for name in sorted(set(port) & set(own)):
-                for index, check in ((1, "setup"), (2, "hold")):
-                    mine, theirs = port[name][index], own[name][index]
-                    key = (mode, corner, edge(name), port[name][0], check)
-                    entry = summary.setdefault(key, {"ports": 0, "exact": 0, "pessimism": -math.inf, "least": math.inf,
-                                                     "untimed": 0})
-                    if theirs is None:
-                        entry["untimed"] += 1
-                        continue
-                    if mine is None:
-                        failures.append(f"port file {mode} {corner}: {name} {check} is unconstrained, "
-                                        f"the block's own constraints give {theirs:.4f} ns")
-                        continue
-                    entry["ports"] += 1
-                    if mine > theirs + EPSILON_NS:
-                        failures.append(f"port file {mode} {corner}: {name} {check} slack {mine:.4f} ns, "
-                                        f"the block's own constraints give {theirs:.4f} ns")
-                    entry["pessimism"] = max(entry["pessimism"], theirs - mine)
-                    entry["least"] = min(entry["least"], theirs - mine)
-                    if abs(theirs - mine) <= 1e-4 + EPSILON_NS:
-                        entry["exact"] += 1
+            for name, direction, check, mine, theirs in pairs(
+                    folder, f"port_{mode}_{corner}", f"own_{mode}_{corner}", f"port files {mode} {corner}", failures):
+                key = (mode, corner, edge(name), direction, check)
+                entry = summary.setdefault(key, {"ports": 0, "exact": 0, "pessimism": -math.inf, "least": math.inf,
+                                                 "untimed": 0})
+                if theirs is None:
+                    entry["untimed"] += 1
+                    continue
+                if mine is None:
+                    failures.append(f"port file {mode} {corner}: {name} {check} is unconstrained, "
+                                    f"the block's own constraints give {theirs:.4f} ns")
+                    continue
+                entry["ports"] += 1
+                if mine > theirs + EPSILON_NS:
+                    failures.append(f"port file {mode} {corner}: {name} {check} slack {mine:.4f} ns, "
+                                    f"the block's own constraints give {theirs:.4f} ns")
+                entry["pessimism"] = max(entry["pessimism"], theirs - mine)
+                entry["least"] = min(entry["least"], theirs - mine)
+                if abs(theirs - mine) <= 1e-4 + EPSILON_NS:
+                    entry["exact"] += 1
 
 
 def models(folder, corners, cases, failures, summary):
@@ -103,37 +111,23 @@ def models(folder, corners, cases, failures, summary):
     for case in cases:
         suffix = "" if case == "ports" else "_stress"
         for corner in corners:
-            flat = read(folder, f"port_func_{corner}{suffix}", failures)
-            model = read(folder, f"model_func_{corner}{suffix}", failures)
-            if not flat or not model:
-                continue
-            if set(flat) != set(model):
-                failures.append(f"model {corner} {case}: the two tables name different ports")
-            for name in sorted(set(flat) & set(model)):
-                for index, check in ((1, "setup"), (2, "hold")):
-                    ours, its = flat[name][index], model[name][index]
-                    key = (case, corner, edge(name), flat[name][0], check)
-                    entry = summary.setdefault(key, {"ports": 0, "low": 0.0, "high": 0.0})
-                    if ours is None and its is None:
-                        continue
-                    if ours is None or its is None:
-                        failures.append(f"model {corner} {case}: {name} {check} is timed in one view only")
-                        continue
-                    difference = its - ours
-                    entry["ports"] += 1
-                    entry["low"] = min(entry["low"], difference)
-                    entry["high"] = max(entry["high"], difference)
-                    if abs(difference) > TOLERANCE_NS:
-                        failures.append(f"model {corner} {case}: {name} {check} differs by "
-                                        f"{difference * 1000:+.1f} ps")
-
-
-def table(heading, rows):
-    widths = [max(len(str(row[column])) for row in [heading] + rows) for column in range(len(heading))]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(f"{word:<{width}}" for word, width in zip(heading, widths)).rstrip(), rule]
-    lines += [" ".join(f"{str(word):<{width}}" for word, width in zip(row, widths)).rstrip() for row in rows]
-    return "\n".join(lines + [rule]) + "\n"
+            for name, direction, check, ours, its in pairs(
+                    folder, f"port_func_{corner}{suffix}", f"model_func_{corner}{suffix}",
+                    f"model {corner} {case}", failures):
+                key = (case, corner, edge(name), direction, check)
+                entry = summary.setdefault(key, {"ports": 0, "low": 0.0, "high": 0.0})
+                if ours is None and its is None:
+                    continue
+                if ours is None or its is None:
+                    failures.append(f"model {corner} {case}: {name} {check} is timed in one view only")
+                    continue
+                difference = its - ours
+                entry["ports"] += 1
+                entry["low"] = min(entry["low"], difference)
+                entry["high"] = max(entry["high"], difference)
+                if abs(difference) > TOLERANCE_NS:
+                    failures.append(f"model {corner} {case}: {name} {check} differs by "
+                                    f"{difference * 1000:+.1f} ps")
 
 
 def main():

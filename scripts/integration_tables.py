@@ -1,4 +1,7 @@
-"""Antenna and clock tables of the integration notes, from the hand-off and clock report outputs."""
+"""Antenna and clock tables of the integration notes, from the hand-off and clock report outputs.
+
+table() also writes the tables of scripts/handoff_compare.py.
+"""
 
 import argparse
 import csv
@@ -71,10 +74,11 @@ def clocks(options):
                          "memory lead (ns)"], rows))
 
 
-parser = argparse.ArgumentParser()
-parser.add_argument("kind", choices=["antenna", "clocks"])
-parser.add_argument("source")
-parser.add_argument("out")
-parser.add_argument("--run", required=True)
-options = parser.parse_args()
-{"antenna": antenna, "clocks": clocks}[options.kind](options)
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["antenna", "clocks"])
+    parser.add_argument("source")
+    parser.add_argument("out")
+    parser.add_argument("--run", required=True)
+    options = parser.parse_args()
+    {"antenna": antenna, "clocks": clocks}[options.kind](options)
