@@ -17,6 +17,43 @@ Verdict::
 
   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
 
+The check lines of the report, with their times left out::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed
+  PASS  design       14 of 14 items passed
+  PASS  size         2 of 2 items passed
+  PASS  placement    3 of 3 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  antenna      1 of 1 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  corners      12 of 12 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  bench        10 of 10 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  gatesim      12 of 12 items passed
+  PASS  lvs          12 of 12 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed
+  PASS  faults       5 of 5 items passed
+  PASS  record       16 of 16 items passed
+
 The record check compared the run's figures with runs/signoff.csv and passed
 all 16: setup +0.798 ns, hold +0.101 ns, 26.1 mW, 0.036% IR drop and a die
 of 2,983,901 um2, as in signoff-5 and signoff-6. The goals and the five
