@@ -54,9 +54,10 @@ checks: check-reset check-reset-netlist check-latency check-scan check-scan-rout
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
 # CHECK_RTL_DIR.
 RESET_DIR := $(CHECKS)/reset
+RESET_OPTIONS ?=
 check-reset:
 	$(call check_file_list,$(RESET_DIR)/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) tests/checks/reset_x_tb.sv)
-	$(call check_run,$(RESET_DIR)/files.f,reset_x_tb,,$(RESET_DIR)/reset.log)
+	$(call check_run,$(RESET_DIR)/files.f,reset_x_tb,$(RESET_OPTIONS),$(RESET_DIR)/reset.log)
 	@grep -E '^RESET' $(RESET_DIR)/reset.log || true
 	@test "$$(cat $(RESET_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_DIR)/reset.log \
 	  || { echo "check-reset: FAIL (exit $$(cat $(RESET_DIR)/reset.status), log in $(RESET_DIR)/reset.log)"; false; }
@@ -138,7 +139,7 @@ check-scan-routed:
 RESET_NETLIST_DIR := $(CHECKS)/reset_netlist
 check-reset-netlist: scan-netlist
 	$(call check_file_list,$(RESET_NETLIST_DIR)/files.f,$(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(SCAN_NETLIST) tests/checks/reset_x_tb.sv)
-	$(call check_run,$(RESET_NETLIST_DIR)/files.f,reset_x_tb,$(CHECK_SIM_NETLIST),$(RESET_NETLIST_DIR)/reset.log)
+	$(call check_run,$(RESET_NETLIST_DIR)/files.f,reset_x_tb,$(CHECK_SIM_NETLIST) $(RESET_OPTIONS),$(RESET_NETLIST_DIR)/reset.log)
 	@grep -E '^RESET' $(RESET_NETLIST_DIR)/reset.log || true
 	@test "$$(cat $(RESET_NETLIST_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_NETLIST_DIR)/reset.log \
 	  || { echo "check-reset-netlist: FAIL (exit $$(cat $(RESET_NETLIST_DIR)/reset.status), log in $(RESET_NETLIST_DIR)/reset.log)"; false; }

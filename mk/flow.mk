@@ -137,6 +137,7 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_SCRIPTS)
 # model differs from the flat block by more than the tolerance. Four sessions
 # run side by side.
 LAYOUT_RUN ?= route-12
+COMPARE_RST ?= doc/integration_timing
 COMPARE := $(FLOW)/compare
 COMPARE_JOBS := $(foreach corner,slow fast,\
   $(foreach mode,func shift,$(foreach view,port own,$(view)-$(mode)-$(corner)-)) \
@@ -149,7 +150,7 @@ handoff-compare: $(HANDOFF)/demod.gds
 	  $(FLOW_ENV) FLOW_THREADS=2 COMPARE_VIEW=$$1 COMPARE_MODE=$$2 FLOW_CORNER=$$3 COMPARE_STRESS=$$4 \
 	    openroad -no_init -no_splash -threads 2 -exit flow/handoff_compare.tcl > $(FLOW)/logs/compare_JOB.log 2>&1 \
 	    && grep "^compare:" $(FLOW)/logs/compare_JOB.log || { echo "compare JOB failed"; tail -5 $(FLOW)/logs/compare_JOB.log; exit 255; }'
-	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst doc/integration_timing
+	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst $(COMPARE_RST)
 
 # Cases for the judge of handoff-compare: eased port files, models off by
 # more than the tolerance, and tables that are missing, empty or unparsed

@@ -80,6 +80,8 @@ set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  # Fill of a routed layout carries only rails
+  if {[$master getName] in $fill_cells} continue
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
   set cell_area [expr {$cell_area + $area}]

@@ -189,12 +189,14 @@ module reset_x_tb;
   localparam logic [9:0] IRQ_STATUS = 10'h004;
   localparam logic [9:0] IRQ_ENABLE = 10'h005;
 
-  localparam logic [31:0] ID_VALUE = 32'h4842_0001;
+  // Revision 1 unless +id= names another
+  logic [31:0] id_value = 32'h4842_0001;
 
   initial begin
     logic [31:0] unused;
 
     $timeformat(-9, 3, " ns", 0);
+    void'($value$plusargs("id=%h", id_value));
 
     // Both resets, asserted before the first clock edge so that the
     // assertions of the RTL see no clock with unknown state
@@ -220,7 +222,7 @@ module reset_x_tb;
     repeat (200) @(posedge core_clk);
 
     // A short register access, then a run with no samples and a flush
-    expect_read(ID, ID_VALUE, "ID");
+    expect_read(ID, id_value, "ID");
     expect_read(STATUS, 32'h2, "STATUS while idle");
     access(1'b1, IRQ_ENABLE, 32'h3F, unused);
     expect_read(IRQ_ENABLE, 32'h3F, "IRQ_ENABLE");
