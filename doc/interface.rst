@@ -215,8 +215,12 @@ ID (0x000)
 bits   field    reset    meaning
 ====== ======== ======== ============================================
 31:16  block    0x4842   fixed
-15:0   revision 0x0001   fixed
+15:0   revision 0x0002   fixed
 ====== ======== ======== ============================================
+
+Revision 0x0001 is release 1.0. Revision 0x0002 (release 1.1) adds the
+frame_start interrupt, bit 6 of IRQ_STATUS and IRQ_ENABLE, and changes
+nothing else.
 
 CONTROL (0x001)
 ^^^^^^^^^^^^^^^
@@ -289,7 +293,13 @@ bits   field        event
 3      frame_locked the frame position was found
 4      coef_error   COEF_DATA was accessed while the block was not idle
 5      rate_error   a symbol ended before the previous schedule reached its readout
+6      frame_start  FRAME_COUNT counted up (revision 0x0002 on; 0 in revision 0x0001)
 ====== ============ ==============================================================
+
+frame_start is set in the core_clk cycle in which FRAME_COUNT counts up, which
+is when the readout of a symbol with l = 0 starts, 37 cycles before
+car_frame_start. Firmware can use it to align work to frame starts without
+polling FRAME_COUNT.
 
 An event and a write of 1 to the same bit that fall in the same core_clk cycle
 leave the bit set. host_irq follows a change of IRQ_STATUS or IRQ_ENABLE

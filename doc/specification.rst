@@ -188,5 +188,6 @@ Units
 .. include:: specification/control.rst
 .. include:: specification/physical.rst
 .. include:: specification/model.rst
+.. include:: specification/revisions.rst
 .. include:: specification/verification.rst
 .. include:: specification/checks.rst

@@ -1,0 +1,73 @@
+Revisions
+~~~~~~~~~
+
+Revision 2: frame-start interrupt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Firmware aligns alternative-frequency switching to frame starts, and with
+revision 1 it has to poll FRAME_COUNT to find them. Revision 2 (release 1.1)
+adds ``frame_start``, bit 6 of IRQ_STATUS and IRQ_ENABLE, and reads 0x0002 as
+the ID's revision. The register file sets the bit in the cycle in which
+FRAME_COUNT counts up, that is on ``frame_sent`` when no restart clears the
+counters in the same cycle. It is sticky, cleared by writing 1, cleared by a
+core reset, and kept when an event and a clearing write meet, as every other
+bit is. Ports, carriers, latencies, the other registers and the resets are
+unchanged. The interface document gives the register fields.
+
+The change is made as an ECO on the routed database of release 1.0, so that
+the layout, the timing and the views of 1.0 are kept wherever the change does
+not reach. The RTL and testbench change is a patch in ``eco/`` that make
+applies to a copy under ``build/eco1/src``. The copy is synthesized with 1.0's
+script, and a netlist patch copies the cones of the registers whose next state
+moved into 1.0's database. The frozen RTL, testbench and flow are not
+touched, so ``make gds`` still rebuilds 1.0 byte for byte.
+
+We estimated the change's size from the RTL before it was laid out:
+
+================================= ======= ===========================================
+logic                             cells   from
+================================= ======= ===========================================
+irq_status[6], irq_enable[6]      2       two scan flops, reset by the core reset
+their next state                  8       the event, the write decodes being shared
+interrupt_request                 2       one more term into its OR
+read data bits 0, 1 and 6         42      the ID bits and the two new read terms,
+                                          about 14 gates a bit where the read OR
+                                          tree is rebuilt
+repair on the new nets            6       buffers and hold cells
+total                             60
+================================= ======= ===========================================
+
+The ECO's sign-off configuration holds the layout to twice this estimate, at
+most 120 added cells, and to no cell of 1.0 moved. Cells that the change
+leaves without loads are removed, and are listed with the two new registers
+as the exceptions of its frozen check.
+
+How the netlist patch works
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Synthesis restructures logic far from the change, so the new netlist cannot be
+compared with the old one gate by gate: on this change about 6,500 register
+inputs came out with another structure but the same function. The patch
+therefore compares functions. It simulates both netlists on 16,384 random
+patterns given by name to every port and register output, a quarter of them
+with ones 12.5% likely and a quarter 87.5% likely so that wide address
+decodes are hit, and takes as changed every register, memory or port input
+whose values moved, and every new register. On this change those are the
+two new registers, interrupt_request and read data bits 0, 1 and 6.
+
+Each changed input gets its cone from the new netlist. The copy stops at any
+net whose values equal those of a net of 1.0's netlist whose driver is still
+in the layout, and connects to that driver's output pin, which carries the same
+function behind any buffer that the flow added. A net that is constant under
+the patterns is never matched this way. Random patterns can take two different
+functions as one, so the patched layout is proved equal to the new netlist by
+the sign-off's equivalence check. The gates that lose their last load are
+swept, with the antenna diodes on their nets. A new register takes the clock,
+reset and scan enable of the register with the next lower index of the same
+name, enters its scan chain just ahead of it, and moves to another leaf of the
+same clock branch when its leaf already drives eight sinks.
+
+Only the new cells are placed, with every cell of 1.0 locked, and only the
+nets whose pins changed are routed again. The repair that follows may change
+only the patch's cells and nets: 1.0's own paths keep their cells, sizes and
+wires.
