@@ -61,7 +61,7 @@
      expect_register(OVERRUN_COUNT, 0, 32'hFFFF, "OVERRUN_COUNT at the end of the case");
      expect_register(STATUS, RUNNING | ACQUIRED | FRAME_LOCKED | OUTPUT | (case_mode << 8),
                      32'h71F, "STATUS at the end of the case");
-@@ -575,28 +582,164 @@
+@@ -575,28 +582,166 @@
      if (host_irq !== 1'b1) begin
        fail("host_irq low after acquisition and frame lock with both enabled");
      end
@@ -95,6 +95,7 @@
 +    if (host_irq !== 1'b0) begin
 +      fail("host_irq high before the frame start, with frame_start enabled alone");
 +    end
++    stop_on_error();
 +
 +    while (u_east.frame_starts == seen && error_count == 0) begin
 +      @(u_east.carrier_taken);
@@ -115,7 +116,7 @@
 +                    "IRQ_STATUS after the frame start");
 +    frame_start_set = 1'b1;
 +
-+    // a write of 0 leaves it, and it alone does not raise host_irq
++    // a write of 0 leaves it, and without its enable it raises no interrupt
 +    write_register(IRQ_STATUS, 32'h0);
 +    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_FRAME_START, 32'hFFFF_FFFF,
 +                    "IRQ_STATUS.frame_start after a write of 0");
@@ -186,7 +187,8 @@
 +    #(1.0);
 +    core_rst_n = 1'b1;
 +    frame_start_set = 1'b0;
-+    expect_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after a core reset with frame_start set");
++    expect_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF,
++                    "IRQ_STATUS after a core reset with frame_start set");
 +    expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a core reset");
 +    reg_cycles(5);
 +    if (host_irq !== 1'b0) begin
@@ -231,7 +233,7 @@
      finish_case();
      check_lock_events();
      if (name == "mode_c") begin
-@@ -608,6 +751,9 @@
+@@ -608,6 +753,9 @@
      if (name == "mode_e") begin
        check_spacing_rule();
      end
@@ -241,7 +243,7 @@
      flush_and_check();
    endtask
  
-@@ -851,7 +997,8 @@
+@@ -851,7 +999,8 @@
    // acknowledge and once after host_ack has risen. Processing must go on bit-exact.
    localparam logic [31:0] CUT_ENABLES = IRQ_OVERRUN | IRQ_FRAME_LOCKED | IRQ_RATE_ERROR;
    localparam logic [31:0] IGNORED_ENABLES = IRQ_COEF_ERROR;
@@ -251,7 +253,7 @@
    localparam logic [31:0] CORE_CUT_ENABLES = IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_COEF_ERROR;
  
    // Waits for the middle of a readout, or goes on at once when none is left.
-@@ -1111,8 +1258,9 @@
+@@ -1111,8 +1260,9 @@
          if (second[15:0] - first[15:0] > 1) begin
            fail($sformatf("OUTPUT_COUNT went from %0d to %0d over a write", first, second));
          end
@@ -263,7 +265,7 @@
          write_register(CLASS, 32'hFFFF_FFF0 | class_value);
          expect_register(CLASS, class_value, 32'hFFFF_FFFF, "CLASS unlisted bits");
          write_register(COEF_ADDR, 32'hFFFF_FFFF);
-@@ -1299,17 +1447,21 @@
+@@ -1299,17 +1449,21 @@
    // flush, a coefficient reload and a restart. The mode cases run here with the
    // checks of a mode run, so that each mode's acquisition and fill is simulated
    // once. workload_c, with the slow sample clock, runs with only the error events
@@ -288,7 +290,7 @@
          stream_case();
          finish_case();
          if (host_irq !== 1'b0) begin
-@@ -1317,10 +1469,19 @@
+@@ -1317,10 +1471,19 @@
          end
          check_unit_status();
          check_model_status();
