@@ -71,3 +71,52 @@ Only the new cells are placed, with every cell of 1.0 locked, and only the
 nets whose pins changed are routed again. The repair that follows may change
 only the patch's cells and nets: 1.0's own paths keep their cells, sizes and
 wires.
+
+Tests of revision 2
+^^^^^^^^^^^^^^^^^^^
+
+The testbench patch (``eco/eco1_tb.patch``) was written from the interface
+document. In the existing cases FRAME_COUNT counts up only in mode A, so in
+the workload run every case after mode A goes on with zero samples until its
+next frame start. The frame lock holds to the next restart, so the schedule
+carries on without a signal, and those carriers are checked against the port
+rules but not against the model. This adds about 2.0 million core_clk cycles
+to the workload run, and the bench takes 29 s in the sign-off against the
+40 s advised.
+
+At each frame start, in modes A to E, the bench checks the following.
+
+* Before it, with frame_start enabled alone, IRQ_STATUS holds only acquired
+  and frame_locked, and host_irq is low.
+* host_irq is high when car_frame_start is presented. It rose within five
+  reg_clk cycles of the cycle in which FRAME_COUNT counted up, 38 core_clk
+  edges before the first edge that sees car_valid, with one core_clk cycle
+  allowed either side.
+* FRAME_COUNT has counted one up and IRQ_STATUS reads exactly 0x4C.
+* A write of 0 leaves bit 6 set. With every enable but bit 6 (and the two
+  lock bits) host_irq stays low.
+* After the next restart bit 6 is still set, and a write of 1 clears it.
+
+At the end of every case the other bits are cleared and IRQ_STATUS must read
+0x40 or 0 exactly, as the bench expects. At the end of the workload run, with
+bit 6 set and enabled, a core reset must drop host_irq within four reg_clk
+cycles and clear IRQ_STATUS and IRQ_ENABLE. The ID must read 0x4842_0002, and
+in host_order the unlisted bits of IRQ_ENABLE now read back with bit 6.
+
+With the testbench patch alone on release 1.0's RTL, four of the six runs
+fail: on the ID (workload, core_reset, host_order), on IRQ_ENABLE bit 6
+(host_order, reg_reset), and, with the ID check set back, on bit 6 at the
+frame start (workload: ``IRQ_STATUS after the frame start: register 0x004 read
+0x0000000c, expected 0x0000004c``). Three faults planted by hand in copies of
+the patched RTL were caught: bit 6 set at every readout, bit 6 cleared by a
+restart, and bit 6 always enabled into host_irq.
+
+Not checked by the bench:
+
+* An event and a write of 1 in the same core_clk cycle. The host cannot aim
+  at a chosen core_clk cycle.
+* Frame starts in the reg_reset, host_order, backpressure and pacing runs,
+  which end before one. A core reset is checked to clear a set bit 6 only at
+  the end of the workload run.
+* The runs that are not in the bench (``+test=mode_a`` and the others) do not
+  go on to a frame start, so only mode A checks one there.
