@@ -71,6 +71,21 @@ models and the port constraint files alone; their figures below come from
 the release run signoff-8 on route-12, and the experiments named with them
 from run handoff-101 on the same layout.
 
+Release 1.1
+^^^^^^^^^^^
+
+Release 1.1 adds the frame_start interrupt as an ECO on the same layout
+(Interrupts, and the specification's Revisions). ``make eco1-handoff`` writes
+its views into ``build/eco1/handoff``, with the same files, commands and
+checks as above. The outline, the pins and their order, the clock tree of
+1.0 and the place of every cell of 1.0 are unchanged; 37 gates are removed
+and 55 cells added. Scan chain 2 holds 1,050 flops instead of 1,048 (both new
+registers are on core_clk, ahead of their siblings ``irq_status[5]`` and
+``irq_enable[5]``), and every other chain is as in the Scan tables. The port
+constraint files, the timing models and the latency table
+(``doc/latency_table_eco1.rst``) of 1.1 were checked as 1.0.1's were, in run
+eco-1.
+
 Outline and pins
 ----------------
 
@@ -344,7 +359,13 @@ acquired     the correlator found the symbol timing
 frame_locked the frame position was found
 coef_error   COEF_DATA was accessed while the block was not idle
 rate_error   samples came faster than the schedule can follow
+frame_start  FRAME_COUNT counted up (release 1.1 on)
 ============ ====================================================
+
+frame_start is bit 6 and comes with release 1.1 (ID revision 0x0002). It is
+set when the readout of a symbol with l = 0 starts, 37 core_clk cycles before
+car_frame_start, so firmware that aligns alternative-frequency switching to
+frame starts can wait for it instead of polling FRAME_COUNT.
 
 Coefficient load
 ----------------

@@ -27,3 +27,5 @@ signoff-6,15b5496,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.
 handoff-101,571a59c,hand-off,,,,,,70493,1109656,hand-off views of route-12 on the sign-off's parasitics and timer: port files exact within 0.1 ps at every port (1.0's up to 0.26 ns easier); models outside 15 ps at four pins bounded without clock latency and at west input hold; eased budget seen failing; experiments on the model's core_clk offset
 signoff-7,1a1f003,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0.1: make release of route-12 from a clean checkout (same DEF): SIGNOFF PASS with 31 passed under the release bars; own checks pass; hand-off SPEF equal to the sign-off's; handoff-compare fails on the models only (99 port checks beyond 15 ps)
 signoff-8,a8e1737,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.0.1 after signoff-7: the four inputs bounded without clock latency take ideal-clock setup arcs in the models; SIGNOFF PASS with 31 passed under the release bars; own checks pass; port files exact; models at most 12.2 ps easier and beyond 15 ps only on the harder side (85 port checks)
+eco-1,19d7295,eco,0.796,0.000,0.101,0,0,70511,1109900,release 1.1 on route-12: frame-start interrupt patched into 1.0's final database; 10 changed endpoints from a functional compare of the two synthesized netlists; 55 cells added, 37 removed, none moved or resized; repair held to the patch; own checks pass; port files exact; models miss 15 ps at 84 port checks (harder side)
+signoff-9,19d7295,sign-off,0.796,0.000,0.101,0,0,70511,1109900,first whole sign-off of release 1.1 on eco-1 in the working folder: SIGNOFF PASS demod_eco1 with 30 passed; frozen passes with its exceptions; goals cells_added 55 (at most 120) and cells_moved 0; figures recorded
