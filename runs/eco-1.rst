@@ -118,6 +118,17 @@ west input hold up to 45.1 ps, east output setup up to 15.3 ps and 16.5 ps
 under the heavier load, at the slow corner, and smp_valid hold 21.8 ps at the
 fast one. That stays a listed miss under the pending row ``handoff:models``.
 
+Checks seen failing
+-------------------
+
+* ``make eco1-frozen-check`` on a copy of the frozen table with one removed
+  gate left out: ``eco: signoff/demod_eco1_frozen.toml is not current (make
+  eco1-frozen)``, exit 1.
+* The reset check on the patched RTL with revision 1's ID expected (before
+  the ECO's checks passed ``+id=48420002``): ``RESET FAIL ID read 48420002,
+  expected 48420001``, on the RTL and on the routed netlist.
+* The testbench patch on 1.0's RTL (the specification, Revisions).
+
 Not checked
 -----------
 
