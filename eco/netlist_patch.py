@@ -17,7 +17,7 @@ two different functions, so the patched netlist must be proved equal to the
 new one afterwards. New registers take the clock, reset and scan enable nets
 of their sibling register (same name, next lower index) in the layout.
 
-The result is a list of commands for eco/patch.tcl: new nets, new instances,
+The result is a list of commands for eco/apply_patch.tcl: new nets, new instances,
 pins to rewire, and new registers with their sibling.
 """
 
