@@ -135,3 +135,9 @@ eco1-handoff: $(ECO)/final.gds $(ECO)/6_final.odb
 
 eco1-handoff-compare: eco1-handoff
 	@$(MAKE) --no-print-directory FLOW=$(ECO) $(ECO_OLD) handoff-compare LAYOUT_RUN=eco-1 COMPARE_RST=$(ECO)/integration_timing
+
+# Picture of the patch's cells in the routed ECO
+.PHONY: eco1-picture
+eco1-picture: $(ECO)/final.def
+	FLOW_DEF=$(ECO)/final.def ECO_CELLS=$(ECO)/patch_cells.txt FLOW_IMAGE=doc/eco1_cells.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit eco/picture.tcl

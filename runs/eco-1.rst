@@ -34,7 +34,11 @@ left and were removed: 15 a22oi, 4 nand3, 4 nand4 and 14 others.
 Layout
 ------
 
-Every cell of 1.0 was locked while the new ones were legalized. The only cell
+Every cell of 1.0 was locked while the new ones were legalized. Each new
+gate starts at the mean place of the pins that it connects to, so the gates
+of the read multiplexer settle between the register file and the registers
+that they read, over 440 by 700 um (``doc/eco1_cells.png``, made by ``make
+eco1-picture``, with the patch's 53 cells outlined and the wires hidden). The only cell
 that landed far from the mean place of its pins was ``irq_enable[6]``, 46.1 um
 away, because no site was free nearer in the register file's rows. Both new
 flops entered scan chain 2 just ahead of their siblings, so that chain now
