@@ -28,7 +28,7 @@ set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
 # Wires would hide the cells, so only cells are drawn
-save_image -area $area -width 640 \
+save_image -area $area -width 480 \
   -display_option [list {Nets/Power} false] \
   -display_option [list {Nets/Ground} false] \
   -display_option [list {Nets/Signal} false] \
