@@ -30,3 +30,4 @@ signoff-8,a8e1737,sign-off,0.798,0.000,0.101,0,0,70493,1109656,release run of 1.
 eco-1,19d7295,eco,0.796,0.000,0.101,0,0,70511,1109900,release 1.1 on route-12: frame-start interrupt patched into 1.0's final database; 10 changed endpoints from a functional compare of the two synthesized netlists; 55 cells added, 37 removed, none moved or resized; repair held to the patch; own checks pass; port files exact; models miss 15 ps at 84 port checks (harder side)
 signoff-9,19d7295,sign-off,0.796,0.000,0.101,0,0,70511,1109900,first whole sign-off of release 1.1 on eco-1 in the working folder: SIGNOFF PASS demod_eco1 with 30 passed; frozen passes with its exceptions; goals cells_added 55 (at most 120) and cells_moved 0; figures recorded
 signoff-10,c517bdb,sign-off,0.796,0.000,0.101,0,0,70511,1109900,release run of 1.1: make release from a clean checkout rebuilt 1.0 (route-12's DEF) and the ECO (eco-1's DEF); SIGNOFF PASS demod and demod_eco1 with 31 passed each under the release bars; own checks of both pass; handoff-compare fails on the models only (85 and 84 port checks, harder side)
+signoff-11,81c4c70,sign-off,0.796,0.000,0.101,0,0,70511,1109900,make signoff from a clean checkout: rebuilt 1.0 and the ECO of 1.1 with the same DEFs as route-12 and eco-1; SIGNOFF PASS demod and demod_eco1 with 30 passed each; recorded figures unchanged; own checks of both pass; handoff-compare fails on the models only
