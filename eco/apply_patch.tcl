@@ -58,7 +58,6 @@ proc patch_lookup {reference} {
       }
       return $net
     }
-    new { return "" }
   }
   error "eco: reference $reference not understood"
 }
@@ -194,8 +193,8 @@ proc sweep_dead {} {
 }
 
 # A new register on a leaf of the clock tree that is full moves to the
-# nearest leaf of the same branch that has room, or else of the same clock,
-# because Liberty's fanout limit of 8 binds clock nets too
+# nearest leaf of the same branch that has room, because Liberty's fanout
+# limit of 8 binds clock nets too. With no such leaf the stage stops.
 proc clock_sinks {net} {
   llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 }
@@ -203,6 +202,13 @@ proc clock_sinks {net} {
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc driven_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
   return ""
 }
@@ -226,7 +232,7 @@ proc spread_clock_loads {limit} {
     set best_distance 0
     lassign [$leaf getLocation] x y
     foreach other $candidates {
-      set output [[lindex [lmap i [$other getITerms] { if {[$i isOutputSignal]} { set i } else continue }] 0] getNet]
+      set output [driven_net $other]
       if {[clock_sinks $output] >= $limit} continue
       lassign [$other getLocation] ox oy
       set distance [expr {abs($ox - $x) + abs($oy - $y)}]

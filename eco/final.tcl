@@ -72,30 +72,23 @@ foreach net $held_nets {
 }
 
 # Legalise the new and resized cells alone
-set locked {}
 set added 0
 set resized 0
+set movable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     incr added
+    lappend movable $name
     puts "eco: repair added $name [[$inst getMaster] getName]"
-    continue
-  }
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
     incr resized
+    lappend movable $name
     puts "eco: repair resized $name [dict get $masters_before $name] to [[$inst getMaster] getName]"
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+source eco/legalize.tcl
+legalize_only $movable
 puts "eco: repair added $added cells and resized $resized"
 
 # Rip up the wires of every net whose pins or cells changed

@@ -74,18 +74,8 @@ if {[llength $unplaced]} {
   error "eco: no place found for $unplaced"
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $new_cells [$inst getName]] >= 0} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+source eco/legalize.tcl
+legalize_only $new_cells
 check_placement -verbose
 foreach name $new_cells {
   set inst [$block findInst $name]

@@ -1,5 +1,4 @@
-# Picture of the register file's corner of the ECO, with the patch's cells
-# highlighted
+# Picture of the ECO around the patch's cells, with those cells highlighted
 
 source flow/settings.tcl
 foreach view $lefs { read_lef $view }

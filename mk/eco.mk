@@ -66,7 +66,7 @@ $(ECO)/patch.tcl: $(ECO)/keys/patch
 # incremental routing
 eco1-layout: $(ECO)/3_route.odb
 $(ECO)/keys/layout: $(ECO)/patch.tcl $(FLOW)/6_final.odb FORCE
-	$(call stage_key,$(ECO)/patch.tcl $(FLOW)/6_final.odb $(FLOW_COMMON) eco/layout.tcl eco/apply_patch.tcl flow/timing_summary.tcl)
+	$(call stage_key,$(ECO)/patch.tcl $(FLOW)/6_final.odb $(FLOW_COMMON) eco/layout.tcl eco/apply_patch.tcl eco/legalize.tcl flow/timing_summary.tcl)
 $(ECO)/3_route.odb: $(ECO)/keys/layout
 	$(call eco_logged,$(ECO_ENV) $(PLACE_ROUTE) eco/layout.tcl,layout)
 	@grep '^eco:' $(ECO)/logs/layout.log | grep -v 'removed \|placed '
@@ -75,7 +75,7 @@ $(ECO)/3_route.odb: $(ECO)/keys/layout
 .PHONY: eco1-final eco1-gds
 eco1-final: $(ECO)/final.def
 $(ECO)/keys/final: $(ECO)/3_route.odb FORCE
-	$(call stage_key,$(ECO)/3_route.odb $(FLOW_COMMON) eco/final.tcl flow/timing_summary.tcl)
+	$(call stage_key,$(ECO)/3_route.odb $(FLOW_COMMON) eco/final.tcl eco/legalize.tcl flow/timing_summary.tcl)
 $(ECO)/final.def: $(ECO)/keys/final
 	$(call eco_logged,$(ECO_ENV) $(PLACE_ROUTE) eco/final.tcl,final)
 	@grep '^eco:' $(ECO)/logs/final.log | grep -v 'repair added \|repair resized ' || true
