@@ -58,6 +58,11 @@ module tb_carrier_checker #(
   logic [66:0] held_word;
   bit held = 1'b0;
   longint offer_cycle = 0;
+  realtime offer_ns = 0.0;
+
+  // Frame starts taken, and the time at which the last one was first presented
+  int frame_starts = 0;
+  realtime frame_start_ns = 0.0;
 
   // With car_ready high throughout, the interface document puts the carriers of a
   // symbol 12 cycles apart, so the last is presented 12 (C - 1) after the first.
@@ -131,6 +136,7 @@ module tb_carrier_checker #(
     symbols_done = 0;
     carriers_seen = 0;
     cut_symbols = 0;
+    frame_starts = 0;
     latency_seen = 0;
     accepted_last = -1;
     held = 1'b0;
@@ -216,6 +222,10 @@ module tb_carrier_checker #(
       fail("first carrier without car_symbol_start");
       symbol = 0;
     end
+    if (seen[0]) begin
+      frame_starts++;
+      frame_start_ns = offer_ns;
+    end
     if (carrier >= carriers_per_symbol && carriers_per_symbol != 0) begin
       fail($sformatf("symbol %0d has more than %0d carriers", symbol, carriers_per_symbol));
     end
@@ -291,6 +301,7 @@ module tb_carrier_checker #(
         end
         if (car_valid === 1'b1 && !held) begin
           offer_cycle = cycle;
+          offer_ns = $realtime;
         end
         if (car_valid === 1'b1 && car_ready) begin
           take(word);

@@ -61,6 +61,15 @@ module tb_sample_driver #(
     next_sample = 0;
   endtask
 
+  // Zero samples after the case, for runs that go on past its end
+  task automatic append_zeros(input int count);
+    while (count > 0 && sample_count < MAX_SAMPLES) begin
+      samples[sample_count] = '0;
+      sample_count++;
+      count--;
+    end
+  endtask
+
   task automatic pace(input int most, input logic [31:0] seed);
     spacing_max = most;
     pacing_state = (seed == 0) ? 32'd1 : seed;

@@ -189,8 +189,8 @@ module reset_x_tb;
   localparam logic [9:0] IRQ_STATUS = 10'h004;
   localparam logic [9:0] IRQ_ENABLE = 10'h005;
 
-  // Revision 1 unless +id= names another
-  logic [31:0] id_value = 32'h4842_0001;
+  // Revision 2 unless +id= names another
+  logic [31:0] id_value = 32'h4842_0002;
 
   initial begin
     logic [31:0] unused;
@@ -224,8 +224,8 @@ module reset_x_tb;
     // A short register access, then a run with no samples and a flush
     expect_read(ID, id_value, "ID");
     expect_read(STATUS, 32'h2, "STATUS while idle");
-    access(1'b1, IRQ_ENABLE, 32'h3F, unused);
-    expect_read(IRQ_ENABLE, 32'h3F, "IRQ_ENABLE");
+    access(1'b1, IRQ_ENABLE, 32'h7F, unused);
+    expect_read(IRQ_ENABLE, 32'h7F, "IRQ_ENABLE");
     access(1'b1, CONTROL, 32'h1, unused);
     repeat (200) @(posedge core_clk);
     if (smp_ready !== 1'b1) fault($sformatf("smp_ready is %b while running", smp_ready));

@@ -17,6 +17,9 @@ module reg_port_tb;
   localparam logic [9:0] ADDRESS_BACKOFF    = 10'h020;
   localparam logic [9:0] ADDRESS_UNUSED     = 10'h3A5;
 
+  // Revision 2
+  localparam logic [31:0] ID_VALUE = 32'h4842_0002;
+
   // Clocks with an odd ratio, so the crossing meets every phase
   logic core_clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -428,7 +431,7 @@ module reg_port_tb;
 
     // access in the first reg_clk cycle after the reg reset ends
     release_reg_reset();
-    expect_register(ADDRESS_ID, 32'h4842_0001);
+    expect_register(ADDRESS_ID, ID_VALUE);
 
     // plain registers
     expect_register(ADDRESS_STATUS, 32'h0000_0002);
@@ -447,7 +450,10 @@ module reg_port_tb;
     write_register(ADDRESS_UNUSED, 32'hFFFF_FFFF);
     expect_register(ADDRESS_UNUSED, 32'd0);
     write_register(ADDRESS_ID, 32'd0);
-    expect_register(ADDRESS_ID, 32'h4842_0001);
+    expect_register(ADDRESS_ID, ID_VALUE);
+    write_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0000_007F);
+    write_register(ADDRESS_IRQ_ENABLE, 32'd0);
     check_clocks_stopped("after the first accesses");
 
     // unit register on the bus
@@ -583,7 +589,7 @@ module reg_port_tb;
         access(1'b0, ADDRESS_ID, 32'd0, value, completed);
       end
     join
-    check(completed && value == 32'h4842_0001, "read of ID in the first cycle after a core reset");
+    check(completed && value == ID_VALUE, "read of ID in the first cycle after a core reset");
     expect_register(ADDRESS_MODE, 32'd0);
 
     // Interrupt cleared by a core reset
