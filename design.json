@@ -22,6 +22,7 @@
     "rtl/reg_file.sv",
     "rtl/reg_port.sv",
     "rtl/reset_sync.sv",
+    "rtl/revision_code.sv",
     "rtl/rotator.sv",
     "rtl/round_sat.sv",
     "rtl/sample_frontend.sv",
@@ -62,6 +63,8 @@
     "top": "demod_tb",
     "files": [
       "tb/models/sg13g2_slgcp_1.sv",
+      "tb/models/sg13g2_tiehi.sv",
+      "tb/models/sg13g2_tielo.sv",
       "tb/tb_pkg.sv",
       "tb/tb_host_driver.sv",
       "tb/tb_sample_driver.sv",

@@ -17,6 +17,8 @@ CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_SRAM_DIR := $(CHECK_KIT)/sg13g2_sram/verilog
 CHECK_SRAM_MODELS := $(foreach model,core_behavioral_bm_bist 512x64_c2_bm_bist 256x64_c2_bm_bist 512x32_c2_bm_bist,$(CHECK_SRAM_DIR)/RM_IHPSG13_1P_$(model).v)
 CHECK_CELL_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+# Our own models of the clock gate and tie cells, for the RTL runs
+CHECK_RTL_MODELS := tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_tiehi.sv tb/models/sg13g2_tielo.sv
 CHECK_BENCH := tb/tb_pkg.sv tb/tb_host_driver.sv tb/tb_sample_driver.sv tb/tb_carrier_checker.sv tb/demod_tb.sv
 
 # The design files of design.json, read from CHECK_RTL_DIR, so that a scratch
@@ -56,7 +58,7 @@ checks: check-reset check-reset-netlist check-latency check-scan check-scan-rout
 RESET_DIR := $(CHECKS)/reset
 RESET_OPTIONS ?=
 check-reset:
-	$(call check_file_list,$(RESET_DIR)/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) tests/checks/reset_x_tb.sv)
+	$(call check_file_list,$(RESET_DIR)/files.f,$(CHECK_RTL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_RTL) tests/checks/reset_x_tb.sv)
 	$(call check_run,$(RESET_DIR)/files.f,reset_x_tb,$(RESET_OPTIONS),$(RESET_DIR)/reset.log)
 	@grep -E '^RESET' $(RESET_DIR)/reset.log || true
 	@test "$$(cat $(RESET_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_DIR)/reset.log \
@@ -90,7 +92,7 @@ define latency_runs
 endef
 
 define latency_rtl
-	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,tb/models/sg13g2_slgcp_1.sv $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tb/tb_port_crossing.sv tests/checks/latency_probe_tb.sv)
+	$(call check_file_list,$(LATENCY_DIR)/rtl/files.f,$(CHECK_RTL_MODELS) $(CHECK_SRAM_MODELS) $(CHECK_RTL) $(CHECK_BENCH) tb/tb_port_crossing.sv tests/checks/latency_probe_tb.sv)
 	$(call latency_runs,rtl,RTL,$(LATENCY_RUNS),$(CHECK_SIM_FROM_ZERO))
 endef
 

@@ -6,7 +6,7 @@
 
 CONTROL_BUILD := build/control
 CONTROL_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CONTROL_MODELS := tb/models/sg13g2_slgcp_1.sv \
+CONTROL_MODELS := tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_tiehi.sv tb/models/sg13g2_tielo.sv \
                   $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                   $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -38,9 +38,10 @@ control-elab:
 # Unit tests
 CONTROL_TESTS := tests/unit/control
 CONTROL_SIM = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -j 2
-CONTROL_PORT_RTL := rtl/demod_pkg.sv rtl/reg_port.sv rtl/reg_file.sv rtl/sequencer.sv rtl/sync_2ff.sv \
+CONTROL_PORT_RTL := rtl/demod_pkg.sv rtl/reg_port.sv rtl/reg_file.sv rtl/revision_code.sv rtl/sequencer.sv rtl/sync_2ff.sv \
                     rtl/reset_sync.sv rtl/sram_512x32.sv
-CONTROL_PORT_MODELS := $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+CONTROL_PORT_MODELS := tb/models/sg13g2_tiehi.sv tb/models/sg13g2_tielo.sv \
+                       $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                        $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
 .PHONY: control-test control-fault

@@ -88,7 +88,8 @@ module reg_file (
   localparam logic [9:0] ADDRESS_CORRELATION_D    = 10'h025;
   localparam logic [9:0] ADDRESS_CORRELATION_E    = 10'h026;
 
-  localparam logic [31:0] IDENTIFICATION = 32'h4842_0002;
+  localparam logic [15:0] BLOCK_CODE = 16'h4842;
+  localparam logic [15:0] REVISION = 16'h0002;
 
   localparam int IRQ_OVERRUN      = 0;
   localparam int IRQ_IDLE         = 1;
@@ -292,11 +293,18 @@ module reg_file (
   // Read data
   logic [31:0] own_read_data;
   logic [31:0] coef_read_data;
+  logic [15:0] revision;
+
+  revision_code #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     own_read_data = 32'd0;
     case (register_address)
-      ADDRESS_ID:            own_read_data = IDENTIFICATION;
+      ADDRESS_ID:            own_read_data = {BLOCK_CODE, revision};
       ADDRESS_CONTROL:       own_read_data[0] = enable;
       ADDRESS_MODE:          own_read_data[2:0] = mode_setting;
       ADDRESS_STATUS:        own_read_data[15:0] = {delay_class, doppler_class, 1'b0, mode, 3'd0, output_enable, frame_locked, acquired, idle, running};
