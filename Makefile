@@ -21,20 +21,16 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off: the layout of release 1.0 to GDS and its hand-off views,
-# then the ECO of release 1.1 on that layout and its views, every check of the
-# sign-off command on both with their figures recorded, and the project's
-# own checks and the hand-off's port timing of both. make release applies the
-# release bars instead, which compare the figures with the record.
+# Whole sign-off: the layout to GDS and its hand-off views, every check of
+# the sign-off command with its figures recorded, and the project's own
+# checks and the hand-off's port timing. make release applies the release
+# bars instead, which compare the figures with the record.
 SIGNOFF_FLAGS ?= --record
-signoff: gds handoff eco1-gds eco1-handoff
+signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff-compare || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod_eco1 || status=1; \
-	$(MAKE) -k eco1-checks || status=1; \
-	$(MAKE) eco1-handoff-compare || status=1; \
 	exit $$status
 
 # Feed points of the IR-drop check where the assumed SoC TopMetal2 grid

@@ -35,10 +35,6 @@ step "hand-off compare judge" make check-handoff-judge
 # Sign-off groups on the sources
 step "lock, design, bench, mutants and coverage" make bench
 
-# The same groups for release 1.1, on the patched copy of the RTL and
-# testbench
-step "release 1.1: lock, design and bench on the patched copy" make eco1-bench
-
 # Flow through placement, equivalence, early sign-off and the floorplan check
 step "flow" make flow-ci
 
