@@ -10,10 +10,10 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Test pins
-# Shift holds scan_mode and scan_en high: resets come straight from the
-# pins, every flop takes its scan input and every clock gate is open.
+# scan_mode is high for the whole test, so resets come straight from the
+# pins. scan_en is left free, so that its edges into the scan flops and
+# clock gates and the capture cycle between them are timed.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -49,6 +49,15 @@ set_input_delay {*}$core_outside -max 10.0 $resets
 set_input_delay {*}$core_outside -min 0.0 $resets
 set_input_delay {*}$reg_outside -max 10.0 -add_delay $resets
 set_input_delay {*}$reg_outside -min 0.0 -add_delay $resets
+
+# Scan enable
+# The tester changes scan_en between capture pulses of both clocks, so like
+# the resets it carries a delay for each.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 10.0 $scan_enable
+set_input_delay {*}$core_outside -min 0.0 $scan_enable
+set_input_delay {*}$reg_outside -max 10.0 -add_delay $scan_enable
+set_input_delay {*}$reg_outside -min 0.0 -add_delay $scan_enable
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -10,6 +10,48 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Instance that drives a net, and the root buffer that insert_buffer named
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  error "[$net getName] has no driver"
+}
+proc root_buffer {port} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${port}_root* [$inst getName]]} { return $inst }
+  }
+  error "no root buffer on $port"
+}
+
+# Clock entry. Each clock pin drives one root buffer, placed and fixed
+# beside it before the trees are built, so that the pin's own net is a few
+# fF. Left to the tree builder, the root buffer sat at the tree's centre and
+# the pin saw 72 fF of wire, which a timing model can only lump at the pin.
+set root_buffers {}
+foreach port {core_clk reg_clk} {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict set pin_centres $port [list $pin_x $pin_y]
+  insert_buffer -buffer_cell $cts_root_buffer -net [get_nets $port] \
+    -buffer_name ${port}_root -net_name ${port}_root
+  set root [root_buffer $port]
+  set width [[$root getMaster] getWidth]
+  $root setLocation [expr {$pin_x - $width / 2}] [[$block getCoreArea] yMin]
+  dict set root_buffers $port $root
+}
+detailed_placement
+dict for {port root} $root_buffers {
+  $root setPlacementStatus FIRM
+  set centre [$root getBBox]
+  lassign [dict get $pin_centres $port] pin_x pin_y
+  set distance [expr {(abs([$centre xCenter] - $pin_x) + abs([$centre yCenter] - $pin_y)) / double($dbu)}]
+  puts [format "clock entry: %s drives %s, %.1f um from the pin" $port [$root getName] $distance]
+  if {$distance > $clock_entry_reach} { error "clock entry: $port's root buffer lies $distance um from its pin" }
+}
+estimate_parasitics -placement
+
 # Memory clock pins leave the tree while it is built, so that the builder
 # neither balances them with the registers nor counts them as its sinks
 set memory_clock_pins {}
@@ -24,6 +66,25 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster -max_skew $cts_max_skew
+
+# The builder also gives the pin's net a tree of its own, one buffer for the
+# one sink. That buffer goes, so the pin drives the root buffer alone.
+dict for {port root} $root_buffers {
+  set pin_net [$block findNet $port]
+  set input [$root findITerm A]
+  set stray_net [$input getNet]
+  if {$stray_net ne $pin_net} {
+    set stray [driver_of $stray_net]
+    $input disconnect
+    foreach term [$stray getITerms] { $term disconnect }
+    odb::dbInst_destroy $stray
+    odb::dbNet_destroy $stray_net
+    $input connect $pin_net
+  }
+  set loads [lmap iterm [$pin_net getITerms] {[$iterm getInst] getName}]
+  if {$loads ne [list [$root getName]]} { error "clock entry: $port drives $loads" }
+}
+detailed_placement
 propagate_clocks
 estimate_parasitics -placement
 
@@ -183,11 +244,14 @@ estimate_parasitics -placement
 # balanced trees.
 set balance_index 0
 while {[mean_register_arrival core_clk] - [mean_register_arrival reg_clk] > $clock_balance_tolerance} {
-  insert_buffer -buffer_cell $clock_delay_cell -net [get_nets reg_clk] \
+  insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [[[[dict get $root_buffers reg_clk] findITerm X] getNet] getName]] \
     -buffer_name reg_clk_delay_$balance_index -net_name reg_clk_delay_$balance_index
   detailed_placement
   estimate_parasitics -placement
   incr balance_index
+}
+dict for {port root} $root_buffers {
+  set_dont_touch [get_cells [$root getName]]
 }
 foreach inst [$block getInsts] {
   if {![string match reg_clk_delay_* [$inst getName]]} continue
@@ -196,6 +260,10 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
   $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
+
+# Delay at the scan_en root, measured at the fast corner
+source flow/scan_enable.tcl
+scan_enable_root_delay
 
 # Timing on the finished trees, before repair
 source flow/timing_summary.tcl

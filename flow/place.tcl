@@ -9,6 +9,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global placement with the clock ideal
 global_placement -timing_driven -density $place_density
 
+# Revision ties. Each bit's unused tie goes beside the one that drives the
+# read mux, so that a metal-only change of the bit is a short wire, and
+# repair leaves all of them as they are.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match u_reg_file.u_revision.* [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  set output [lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+  regsub {u_(high|low)$} [$inst getName] {} bit
+  foreach partner {u_high u_low} {
+    set other [$block findInst $bit$partner]
+    if {$other ne $inst} { $other setLocation {*}[$inst getLocation] }
+  }
+}
+
+# Spare clusters go in before the chains, so that their flops are stitched
+source flow/spares.tcl
+
 # Chains need the places, so they are stitched now
 source flow/scan_stitch.tcl
 global_connect
@@ -16,7 +36,11 @@ global_connect
 # A buffer on every port that switches, so that no port meets logic directly
 buffer_ports
 
-# Repair: slew, capacitance and fan-out (scan_en gets its tree here)
+# scan_en tree, planned by location before repair
+source flow/scan_enable.tcl
+scan_enable_tree
+
+# Repair: slew, capacitance and fan-out
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

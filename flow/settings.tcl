@@ -69,6 +69,30 @@ set lockup_latch sg13g2_dllrq_1
 
 # Placement
 set place_density 0.62
+
+# Spare clusters for metal-only changes: kind, master, count and the level
+# that ties their inputs. A tie cell takes at most spare_tie_loads inputs,
+# one under the fanout limit, so that an input freed by a change can be
+# parked on it. Clusters are at most spare_pitch apart in rows and columns,
+# and every register lies within spare_reach of a whole cluster.
+set spare_gates {
+  nand sg13g2_nand2_1 2 low
+  nor  sg13g2_nor2_1  2 high
+  inv  sg13g2_inv_1   2 low
+  mux  sg13g2_mux2_1  1 low
+  xor  sg13g2_xor2_1  1 low
+  aoi  sg13g2_a21oi_1 1 high
+  oai  sg13g2_o21ai_1 1 high
+  buf  sg13g2_buf_4   1 low
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_tie_loads 7
+set spare_pitch 150.0
+set spare_reach 150.0
+# scan_en tree: loads a net, one under the fanout limit so that a spare
+# flop can join, and each buffer size with the largest load it drives (pF)
+set scan_enable_fanout 7
+set scan_enable_buffers {sg13g2_buf_2 0.05 sg13g2_buf_4 0.12 sg13g2_buf_8 10}
 # sg13g2_buf_1 is barred from repair and port buffers: its 0.3 pF limit broke
 # on nets that the router led round a memory, up to 0.41 pF against an
 # estimate of 0.05 pF for the straight line
@@ -81,13 +105,15 @@ set stage_corners {
 }
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
+# Each clock pin's root buffer lies within this of the pin (um, centres)
+set clock_entry_reach 10.0
 # Liberty's fanout limit of 8 binds clock nets too
 set cts_cluster 8
 set cts_max_skew 0.2
 # Memory clock pins hang on an earlier branch, so that they lead their
 # registers at the slow corner and the memories' input hold is met
 set memory_clock_lead 0.8
-set memory_clock_buffer sg13g2_buf_8
+set memory_clock_buffer sg13g2_buf_16
 set hold_margin 0.1
 # Routed loads at the slow corner's maximum RC came out up to 45% above
 # what repair had aimed at on the global routes, and one memory address pin
@@ -107,6 +133,12 @@ set setup_margin $pipeline_margin
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_balance_tolerance 0.1
 set reset_delay_cell sg13g2_dlygate4sd3_1
+# Delay at the scan_en root, so that its shortest insertion at the fast
+# corner clears the latest register clock, the worst scan-enable hold of the
+# fast Liberty (slgcp_1 24 ps) and the 50 ps uncertainty by this margin
+set scan_enable_delay_cell sg13g2_dlygate4sd3_1
+set scan_enable_hold 0.03
+set scan_enable_margin 0.2
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Routing

@@ -50,7 +50,7 @@ endef
 
 .PHONY: checks check-reset check-reset-netlist check-latency check-latency-rtl check-scan check-scan-routed scan-netlist
 
-checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed check-floorplan-layout pipeline-slack
+checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed check-floorplan-layout check-floorplan-routed pipeline-slack
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as

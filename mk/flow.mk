@@ -5,7 +5,7 @@
 
 FLOW ?= build/flow
 FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/sdc_guard.tcl constraints/func.sdc constraints/shift.sdc
 FLOW_ENV = FLOW_BUILD=$(FLOW) FLOW_NETLIST=$(FLOW)/synth/demod.v
 EARLY_OUT ?= build/signoff/early
 
@@ -48,14 +48,14 @@ $(FLOW)/2_pdn.odb: $(FLOW)/keys/pdn
 # Placement with scan chains and repair; the gate in it stops the stage
 place: $(FLOW)/3_place.def
 $(FLOW)/keys/place: $(FLOW)/2_pdn.odb FORCE
-	$(call stage_key,$(FLOW)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl)
+	$(call stage_key,$(FLOW)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/checks.tcl)
 $(FLOW)/3_place.def: $(FLOW)/keys/place
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl,place)
 
 # Clock trees, the early memory branch and repair at both corners
 cts: $(FLOW)/4_cts.odb
 $(FLOW)/keys/cts: $(FLOW)/3_place.def FORCE
-	$(call stage_key,$(FLOW)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/timing_summary.tcl)
+	$(call stage_key,$(FLOW)/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/scan_enable.tcl flow/timing_summary.tcl)
 $(FLOW)/4_cts.odb: $(FLOW)/keys/cts
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/cts.tcl,cts)
 
@@ -187,6 +187,11 @@ check-floorplan: $(FLOW)/3_place.def
 check-floorplan-layout:
 	FLOW_DEF=$(FLOW)/1_floorplan.def FLOW_CHECK_STAGE=floorplan openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	FLOW_DEF=$(FLOW)/3_place.def FLOW_CHECK_STAGE=place openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The same on the routed layout, where spare reach and chains are final
+.PHONY: check-floorplan-routed
+check-floorplan-routed: $(FLOW)/final.def
+	FLOW_DEF=$(FLOW)/final.def FLOW_CHECK_STAGE=place openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Small picture of the routed layout
 picture: $(FLOW)/final.def

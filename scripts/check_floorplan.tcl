@@ -75,6 +75,8 @@ dict for {name inst} $memories {
   lappend keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set lane_area [dict create A 0.0 B 0.0 spine 0.0]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -84,11 +86,18 @@ foreach inst [$block getInsts] {
   if {[$master getName] in $fill_cells} continue
   set box [$inst getBBox]
   set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
-  set cell_area [expr {$cell_area + $area}]
   foreach k $keepouts {
     lassign $k x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { incr intruders; break }
   }
+  # Spares are counted apart, so that utilization compares with the
+  # layouts that had none
+  if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$y >= [lindex $lane_a 0] && $y < [lindex $lane_a 1]} {
     dict set lane_area A [expr {[dict get $lane_area A] + $area}]
@@ -153,6 +162,8 @@ puts [format "utilization: %.1f%% overall, lane A %.1f%%, lane B %.1f%%, spine a
 if {$used < 0.50 || $used > 0.62} {
   fault [format "placed utilization %.1f%% is outside 50%% to 62%%" [expr {100 * $used}]]
 }
+puts [format "spares: %d cells, %.0f um2, %.2f%% of the core less memories and keep-outs" \
+  $spare_cells $spare_area [expr {100 * $spare_area / $free_total}]]
 
 # Pins by edge
 proc pin_box {bterm} {
@@ -244,6 +255,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend lengths [llength $flops]
   set last [[lindex $flops end] getName]
   if {[string match "*.meta*" $last]} { fault "chain $chain ends on the synchronizer stage $last" }
+  if {[string match "spare_*" $last]} { fault "chain $chain ends on the spare flop $last" }
 }
 set flops 0
 foreach inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { incr flops } }
@@ -253,5 +265,196 @@ if {[llength $lengths] == $scan_chains && [tcl::mathfunc::max {*}$lengths] - [tc
   fault "chains are unbalanced: $lengths"
 }
 puts "chains: $lengths"
+
+# Spare clusters: contents, ties, open outputs and the flop, each by the
+# names that the insertion gives (spare_ROW_COLUMN_KIND<n>)
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_([a-z]+)(\d+)$} [$inst getName] - prefix kind]} {
+    dict lappend clusters $prefix $inst
+  }
+}
+if {[dict size $clusters] == 0} { fault "no spare clusters" }
+
+# Inputs of each tie level in a cluster, and so the tie cells it needs
+set tie_inputs {low 1 high 1}
+foreach {kind master_name count level} $spare_gates {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { fault "spare master $master_name is not in the libraries"; continue }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { dict incr tie_inputs $level [expr {$count}] }
+  }
+}
+set wanted [dict create $spare_flop 1]
+foreach {kind master_name count level} $spare_gates { dict incr wanted $master_name $count }
+
+# Port behind a pin's net, through buffers, inverters, delay cells and clock
+# gates, or empty where a tie or nothing drives it
+proc source_port {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+proc tie_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return [$other getInst] }
+  }
+  return ""
+}
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+set whole {}
+set spare_faults [llength $faults]
+dict for {prefix insts} $clusters {
+  set have {}
+  set ties {sg13g2_tiehi 0 sg13g2_tielo 0}
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $ties $master]} { dict incr ties $master; continue }
+    dict incr have $master
+  }
+  set complete 1
+  dict for {master count} $wanted {
+    set found [expr {[dict exists $have $master] ? [dict get $have $master] : 0}]
+    if {$found != $count} { fault "$prefix has $found $master, planned $count"; set complete 0 }
+  }
+  foreach master [dict keys $have] {
+    if {![dict exists $wanted $master]} { fault "$prefix holds a $master, which is not a spare kind"; set complete 0 }
+  }
+  foreach {master level} {sg13g2_tielo low sg13g2_tiehi high} {
+    set need [expr {int(ceil([dict get $tie_inputs $level] / double($spare_tie_loads)))}]
+    if {[dict get $ties $master] < $need} { fault "$prefix has [dict get $ties $master] $master, needs $need"; set complete 0 }
+  }
+
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    # Ties: loads within the limit, and each one in the cluster
+    if {[string match sg13g2_tie* $master]} {
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+      if {$loads > $spare_tie_loads} { fault "[$inst getName] drives $loads loads, more than $spare_tie_loads" }
+      continue
+    }
+    if {$master eq $spare_flop} {
+      set clock [source_port [[$inst findITerm CLK] getNet]]
+      if {$clock ni {core_clk reg_clk}} { fault "[$inst getName]/CLK is not on a clock net" }
+      if {[source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} { fault "[$inst getName]/SCE does not reach scan_en" }
+      if {![dict exists $on_chain [$inst getName]]} { fault "[$inst getName] is on no chain" }
+      foreach pin {D RESET_B} level {sg13g2_tielo sg13g2_tiehi} {
+        set tie [tie_of [$inst findITerm $pin]]
+        if {$tie eq "" || [[$tie getMaster] getName] ne $level || ![string match ${prefix}_* [$tie getName]]} {
+          fault "[$inst getName]/$pin is not tied by a $level of its cluster"
+          set complete 0
+        }
+      }
+      continue
+    }
+    # Gates: inputs on the cluster's ties, outputs open
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set tie [tie_of $iterm]
+        if {$tie eq "" || ![string match ${prefix}_* [$tie getName]]} {
+          fault "[pin_name $iterm] is not tied by its own cluster"
+          set complete 0
+        }
+      } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { fault "[pin_name $iterm] is not open" }
+      }
+    }
+  }
+  if {$complete} { dict set whole $prefix $insts }
+}
+
+# Reach: every register but the spares within spare_reach of every cell of
+# some whole cluster. The farthest cell of a cluster is found from the
+# largest of x + y, x - y, -x + y and -x - y over its cell centres.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set reaches {}
+set buckets {}
+dict for {prefix insts} $whole {
+  set extremes {-1e9 -1e9 -1e9 -1e9}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set index 0
+    foreach sx {1 1 -1 -1} sy {1 -1 1 -1} {
+      lset extremes $index [expr {max([lindex $extremes $index], -$sx * $x - $sy * $y)}]
+      incr index
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  dict set reaches $prefix $extremes
+  set key "[expr {int($sum_x / [llength $insts] / $spare_reach)}],[expr {int($sum_y / [llength $insts] / $spare_reach)}]"
+  dict lappend buckets $key $prefix
+}
+proc cluster_distance {extremes x y} {
+  lassign $extremes a b c d
+  expr {max($x + $y + $a, $x - $y + $b, -$x + $y + $c, -$x - $y + $d)}
+}
+set registers 0
+set farthest 0.0
+set far {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni $scan_masters && $master ne $lockup_latch} continue
+  if {[string match spare_* [$inst getName]]} continue
+  incr registers
+  lassign [centre $inst] x y
+  set bx [expr {int($x / $spare_reach)}]
+  set by [expr {int($y / $spare_reach)}]
+  set best ""
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      if {![dict exists $buckets [expr {$bx + $dx}],[expr {$by + $dy}]]} continue
+      foreach prefix [dict get $buckets [expr {$bx + $dx}],[expr {$by + $dy}]] {
+        set distance [cluster_distance [dict get $reaches $prefix] $x $y]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $prefix] }
+      }
+    }
+  }
+  if {$best ne "" && [lindex $best 0] <= $spare_reach} {
+    set farthest [expr {max($farthest, [lindex $best 0])}]
+    continue
+  }
+  # Beyond the neighbouring buckets every whole cluster is measured
+  dict for {prefix extremes} $reaches {
+    set distance [cluster_distance $extremes $x $y]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $prefix] }
+  }
+  if {$best eq ""} { set best {Inf {}} }
+  lappend far [list [$inst getName] {*}$best]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $far] 0 9] {
+  lassign $entry name distance prefix
+  if {$prefix eq ""} {
+    fault "register $name has no whole spare cluster"
+  } else {
+    fault [format "register %s lies %.1f um from the nearest whole spare cluster %s, more than %.0f um" $name $distance $prefix $spare_reach]
+  }
+}
+if {[llength $far] > 10} { fault "[llength $far] registers in all lie more than $spare_reach um from a whole spare cluster" }
+puts [format "spares: %d clusters, %d whole, %d registers, farthest within reach %.1f um, %d beyond %.0f um, %d faults" \
+  [dict size $clusters] [dict size $whole] $registers $farthest [llength $far] $spare_reach [expr {[llength $faults] - $spare_faults}]]
 
 verdict

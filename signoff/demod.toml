@@ -113,6 +113,16 @@ needs = ["build/flow/1_floorplan.def", "build/flow/3_place.def"]
 command = "make check-floorplan-layout"
 says = "u_cs0.u_macro is MX, planned R0"
 
+# A spare cluster taken out of the placed layout leaves registers in the
+# pocket above lane B beside u_pilot more than 150 um from a whole cluster,
+# which the floorplan check must catch
+[[fault]]
+name = "spare_cluster_removed"
+build = "sed -i -e '/^ *- spare_5_3_[a-z]*[0-9]* /d' -e 's/ ( spare_5_3_[a-z]*[0-9]* [A-Z_0-9]* )//g' build/flow/3_place.def"
+needs = ["build/flow/1_floorplan.def", "build/flow/3_place.def"]
+command = "make check-floorplan-layout"
+says = "from the nearest whole spare cluster"
+
 # A readout stage added without a change of the sequencer's readout delay, so
 # every symbol leaves one cycle late. The RTL run of mode E shows it.
 [[fault]]

@@ -1,0 +1,102 @@
+Scan enable
+^^^^^^^^^^^
+
+scan_en reaches the SCE pin of every scan flop (8,384 in the first 2.0
+netlist) and of the five clock gates (sg13g2_slgcp_1), 8,389 sinks in all. In
+mode shift it is no longer held by case analysis. The tester changes it
+between capture pulses, with a budget of 10 ns on both clocks counted from the
+mean clock arrival, so its edges into every sink are timed for setup and hold
+at both corners, as are the capture cycle's functional paths at 25 MHz.
+
+The tree is planned by location after the chains are stitched and before
+repair, and repair leaves it as built (its cells and nets are dont_touch).
+Timing-driven placement leaves buffers and inverters of its own on scan_en,
+and these are removed first.
+
+Levels
+""""""
+
+The Liberty fanout limit is 8, and every net of the tree takes at most 7
+loads, so that one load stays free for a spare cell. Sinks are grouped by
+recursive bisection across the longer side of their bounding box into groups
+of at most 7, and a buffer is placed at the centre of each group. The buffers
+are grouped in the same way, level by level, until at most 7 remain, and these
+hang on the port buffer at the scan_en pin.
+
+===== ===================== ============
+level nodes below           groups
+===== ===================== ============
+1     8,389 sinks           1,199
+2     1,199 buffers         172
+3     172 buffers           25
+4     25 buffers            4
+root  4 buffers             port buffer
+===== ===================== ============
+
+By fanout alone this is five levels, port buffer included. A net must not be
+longer than the repair's maximum wire length (600 um), which repair reads as
+the longest path between two pins of the net. A member more than 0.4 of that
+(240 um) from its driver therefore gets a chain of repeaters, no link longer
+than 0.8 of it (480 um). The upper levels span the die (2,180 by 1,368 um)
+from a pin at the south end of the spine, so their members need such chains,
+and the deepest path gains several levels.
+
+Buffers are sized by the load that the pins (6 fF each) and a star of wires
+to them (0.17 fF/um) would give: sg13g2_buf_2 up to 50 fF, sg13g2_buf_4 up to
+120 fF and sg13g2_buf_8 above. sg13g2_buf_1 is not used.
+
+Hold at the fast corner
+"""""""""""""""""""""""
+
+A scan_en edge must not reach a flop before the clock edge that it follows has
+been captured there. We require, at the fast corner, that
+
+   shortest insertion > latest register clock arrival + SCE hold + 0.05 ns + margin
+
+where insertion is the delay from the scan_en pin to a sink and 0.05 ns is the
+hold uncertainty. The rule counts the scan_en edge from the clock pin's time,
+not from the mean arrival that the constraints use, so the tester may move the
+edge by the mean clock latency without a hold miss.
+
+The SCE hold time is taken from the fast Liberty for clock transitions up to
+0.52 ns. The worst value is 24 ps for sg13g2_slgcp_1 and -15 ps for
+sg13g2_sdfrbp and sg13g2_sdfrbpq, so 0.03 ns is used. The margin is 0.2 ns.
+
+A five-level tree is faster than the clock tree at the fast corner, so the
+rule is met with delay cells (sg13g2_dlygate4sd3_1) in series after the port
+buffer, added one at a time and timed again after each, before hold repair
+runs. Hold repair at about a thousand leaf nets would do the same job with
+far more cells. Setup is not at risk, since the budget leaves about 30 ns of
+the 40 ns period for the tree.
+
+Figures
+"""""""
+
+The figures below are measured on the development run on the first 2.0
+placement, after the clock trees and the reg_clk balancing, with placement
+parasitics.
+
+================================================ ====================
+figure                                           value
+================================================ ====================
+sinks                                            8,389
+cells (port buffer, tree, repeaters, delay)      1,460
+repeaters for long wires                         56
+levels, port to deepest sink                     13
+latest register clock arrival, fast              0.95 ns
+shortest insertion before the root delay, fast   0.54 ns
+required shortest insertion, fast                1.23 ns
+delay cells at the root                          3 (0.78 ns)
+insertion, fast                                  1.32 to 2.40 ns
+insertion, slow                                  3.05 to 4.91 ns
+worst slew on the tree                           0.64 ns
+worst scan_en hold slack, shift, fast            1.23 ns
+worst scan_en setup slack, shift, slow           22.83 ns
+================================================ ====================
+
+The tree does not yet meet the aim that repair would leave it alone. In the
+same run, with dont_touch lifted, repair at the clock tree stage's margins and
+wire length still rebuffered 253 of the 1,460 tree nets (82 at level 1, 148 at
+level 2, 22 at level 3 and one at level 4). Tightening the repeater spacing to
+0.25 and 0.5 of the wire length did not help (269 nets), so the cause is not
+yet known.
