@@ -31,7 +31,7 @@ proc scan_enable_buffer {name x y loads wire} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm X] connect $net
   return $inst
 }

@@ -128,7 +128,12 @@ set max_wire_length 600
 # keep. With 0.2 the routed layout kept +0.41 ns on the readout multiplier's
 # first stage, and the sign-off +0.44 ns (run route-11).
 set pipeline_margin 0.3
-set setup_margin $pipeline_margin
+# Repair itself aims higher, because routing takes back part of what it
+# wins on the global routes. Aiming at the pipeline margin, run route-13
+# ended at +0.35 ns by the flow's extraction and +0.37 ns at the sign-off;
+# aiming at 0.5 ns, run route-16 ended at +0.67 and +0.76 ns for 28 more
+# cells.
+set setup_margin 0.5
 # reg_clk is delayed to within this of core_clk's mean insertion delay
 set clock_delay_cell sg13g2_dlygate4sd1_1
 set clock_balance_tolerance 0.1

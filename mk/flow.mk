@@ -168,6 +168,15 @@ integration-tables: $(HANDOFF)/demod.gds
 	$(PYTHON) scripts/integration_tables.py antenna $(HANDOFF)/antenna.csv doc/integration_antenna.rst --run $(LAYOUT_RUN)
 	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=6_final
 	$(PYTHON) scripts/integration_tables.py clocks $(FLOW)/logs/clock_report_6_final.log doc/integration_clocks.rst --run $(LAYOUT_RUN)
+	@$(MAKE) --no-print-directory integration-spares
+
+# Spare clusters of the routed layout: their table and a picture with each
+# cluster marked
+.PHONY: integration-spares
+integration-spares: $(FLOW)/final.def
+	$(PYTHON) scripts/spare_table.py $(FLOW)/final.def doc/integration_spares.rst --run $(LAYOUT_RUN)
+	FLOW_DEF=$(FLOW)/final.def SPARES_IMAGE=doc/spares.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/spares_picture.tcl
 
 # Insertion delay, skew and memory clock lead of a stage (default the tree)
 CLOCK_STAGE ?= 4_cts
