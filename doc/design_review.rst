@@ -228,3 +228,72 @@ Findings
        reach them.
      - The ``pacing`` run, with random sample gaps and car_ready stalls,
        which fails on a copy that loads the NCO at the update itself
+
+Release 2.0
+-----------
+
+The plan for release 2.0 (spare cells, a revision field on tie cells, a root
+buffer at each clock pin and scan_en timed in shift) was reviewed in the same
+way, by reading only, against the specification and the rest of the plan.
+The plan carries the fixes below. The review could not show either way
+whether hold holds on the capture cycle's paths between core_clk and reg_clk
+at the fast corner, which rests on the two trees staying balanced there.
+That figure is read from the sign-off's paths and given in the
+specification, section Scan enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 2.0-1
+     - A spare cluster has 27 inputs to tie. One tie-high and one tie-low
+       cell would each drive at least 14 of them, against the Liberty fanout
+       limit of 8, with about 140 fanout violations that repair cannot split
+       because the clusters are dont_touch, and no load left to park an
+       input that a change frees.
+     - serious
+     - A tie cell drives at most seven inputs, so every cluster has at
+       least four tie cells and each has one load free.
+     - The sign-off's fanout check on the 2.0 layout, and the floorplan
+       check, which counts the loads on every spare tie
+   * - 2.0-2
+     - With scan_en free in shift and a minimum budget of 0, a five-level
+       tree has 0.45 to 0.6 ns of insertion at the fast corner while the
+       registers clock at 0.55 to 0.95 ns, so hold at the scan enable of most
+       scan flops lies near -0.5 to 0 ns. Hold repair would then add delay
+       cells at about a thousand leaf nets and undo the planned tree.
+     - serious
+     - The tree's shortest insertion at the fast corner exceeds the latest
+       register clock arrival plus the scan-enable hold and 50 ps, with
+       margin, by delay cells at its root.
+     - The sign-off's hold in shift at the fast corner, and the tree's
+       insertion against the register arrivals in the integration notes
+       (section Scan)
+   * - 2.0-3
+     - The spare grid was sized for a spine of about 260 um. The frozen
+       spine is about 580 um wide, so with one column down its middle a
+       register at its edge lies about 366 um from a cluster, in the area of
+       the register file and sequencer where fixes are likeliest.
+     - serious
+     - The grid is laid out from the frozen outline, with rows and columns
+       at most 150 um apart and within 75 um of each edge of the lanes and
+       the spine, and clusters in the pockets beside the narrow memories.
+     - The floorplan check, which holds every standard-cell register
+       within 150 um of a whole cluster and fails on a layout with one
+       cluster removed (the sign-off's fault ``spare_cluster_removed``)
+   * - 2.0-4
+     - A spare flop that a change brings into use with only its clock and
+       reset joined is not scanned, which breaks full scan, and a ninth sink
+       on a full clock or scan_en leaf breaks the fanout limit and cannot be
+       buffered in metal.
+     - minor
+     - Each spare flop is clocked by its region's tree and stitched into
+       the nearest chain, with its data and reset tied. The sign-off's
+       equivalence takes it so. The scan_en nets keep one load free.
+     - The scan shift through every chain of the routed 2.0 layout, with
+       the spare flops counted in the chain lengths

@@ -220,7 +220,13 @@ bits   field    reset    meaning
 
 Revision 0x0001 is release 1.0. Revision 0x0002 (release 1.1) adds the
 frame_start interrupt, bit 6 of IRQ_STATUS and IRQ_ENABLE, and changes
-nothing else.
+nothing else. Release 2.0 has the function of 1.1 and still reads 0x0002.
+
+From release 2.0 each revision bit is wired in metal to a tie-high or a
+tie-low cell of its own, and both cells of every bit are in the layout. A
+fix made later by a metal-only change moves the connections of the bits it
+needs, so that firmware can tell the fixed silicon from the base layers by
+this field. The block code in bits 31:16 cannot change.
 
 CONTROL (0x001)
 ^^^^^^^^^^^^^^^

@@ -13,17 +13,3 @@ demod,setup_slack_ns,0.79797
 demod,synth_cells,59509
 demod,timed_endpoints,41374
 demod,wire_length_um,4.08557e+06
-demod_eco1,bench_symbol_cycles,16537
-demod_eco1,cell_area_um2,1.1099e+06
-demod_eco1,core_area_um2,2.95696e+06
-demod_eco1,die_area_um2,2.9839e+06
-demod_eco1,excepted_endpoints,180
-demod_eco1,exceptions,10
-demod_eco1,hold_slack_ns,0.100659
-demod_eco1,max_delays_ns,8.695
-demod_eco1,period_ns,8.695
-demod_eco1,power_mw,26.4181
-demod_eco1,setup_slack_ns,0.796323
-demod_eco1,synth_cells,59485
-demod_eco1,timed_endpoints,41386
-demod_eco1,wire_length_um,4.09306e+06

@@ -14,13 +14,16 @@ core reset, and kept when an event and a clearing write meet, as every other
 bit is. Ports, carriers, latencies, the other registers and the resets are
 unchanged. The interface document gives the register fields.
 
-The change is made as an ECO on the routed database of release 1.0, so that
-the layout, the timing and the views of 1.0 are kept wherever the change does
-not reach. The RTL and testbench change is a patch in ``eco/`` that make
-applies to a copy under ``build/eco1/src``. The copy is synthesized with 1.0's
-script, and a netlist patch copies the cones of the registers whose next state
-moved into 1.0's database. The frozen RTL, testbench and flow are not
-touched, so ``make gds`` still rebuilds 1.0 byte for byte.
+In release 1.1 the change was made as an ECO on the routed database of
+release 1.0, so that the layout, the timing and the views of 1.0 were kept
+wherever the change did not reach. The RTL and testbench change was a patch
+that make applied to a copy, which was synthesized with 1.0's script, and a
+netlist patch copied the cones of the registers whose next state moved into
+1.0's database. From release 2.0 the change is part of the RTL and the
+testbench themselves, and the layout is built again from synthesis. The
+netlist patch, legalisation and frozen-table scripts stay in ``eco/`` for the
+next metal-only change, and the release notes say how 1.1 is rebuilt from
+its own commit.
 
 We estimated the change's size from the RTL before it was laid out:
 
@@ -75,7 +78,7 @@ wires.
 Tests of revision 2
 ^^^^^^^^^^^^^^^^^^^
 
-The testbench patch (``eco/eco1_tb.patch``) was written from the interface
+The testbench change of revision 2 was written from the interface
 document. In the existing cases FRAME_COUNT counts up only in mode A, so in
 the workload run every case after mode A goes on with zero samples until its
 next frame start. The frame lock holds to the next restart, so the schedule
@@ -103,12 +106,12 @@ bit 6 set and enabled, a core reset must drop host_irq within four reg_clk
 cycles and clear IRQ_STATUS and IRQ_ENABLE. The ID must read 0x4842_0002, and
 in host_order the unlisted bits of IRQ_ENABLE now read back with bit 6.
 
-With the testbench patch alone on release 1.0's RTL, four of the six runs
+With the testbench change alone on release 1.0's RTL, four of the six runs
 fail: on the ID (workload, core_reset, host_order), on IRQ_ENABLE bit 6
 (host_order, reg_reset), and, with the ID check set back, on bit 6 at the
 frame start (workload: ``IRQ_STATUS after the frame start: register 0x004 read
 0x0000000c, expected 0x0000004c``). Three faults planted by hand in copies of
-the patched RTL were caught: bit 6 set at every readout, bit 6 cleared by a
+revision 2's RTL were caught: bit 6 set at every readout, bit 6 cleared by a
 restart, and bit 6 always enabled into host_irq.
 
 Not checked by the bench:
@@ -120,3 +123,18 @@ Not checked by the bench:
   the end of the workload run.
 * The runs that are not in the bench (``+test=mode_a`` and the others) do not
   go on to a frame start, so only mode A checks one there.
+
+Release 2.0: revision field on tie cells
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 keeps revision 2's function and changes only how the ID's
+revision field is built. With the field a constant in the read mux,
+synthesis folded its bits into the mux gates, so no metal-only change could
+alter it. The register file now takes ID[15:0] from ``revision_code``, which
+instantiates a tie-high and a tie-low cell for every bit and wires the bit to
+the one its value needs. Synthesis keeps instantiated cells, the unused tie of
+each bit included, and the flow places all 32 next to the read mux. A later
+metal-only fix moves the wire of each bit it changes from one tie to the
+other, which adds and moves no cell, and the ID then tells the fixed parts
+from the base layers. The revision still reads 0x0002, and the testbench and
+the sign-off's equivalence check show that the function is unchanged.
