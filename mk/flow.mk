@@ -152,6 +152,16 @@ handoff-compare: $(HANDOFF)/demod.gds
 	    && grep "^compare:" $(FLOW)/logs/compare_JOB.log || { echo "compare JOB failed"; tail -5 $(FLOW)/logs/compare_JOB.log; exit 255; }'
 	$(PYTHON) scripts/handoff_compare.py --folder $(COMPARE) --run $(LAYOUT_RUN) --rst $(COMPARE_RST)
 
+# Hold in shift between core_clk and reg_clk and on scan_en, at both corners,
+# on the hand-off's parasitics
+.PHONY: capture-hold
+capture-hold: $(HANDOFF)/demod.gds
+	@for corner in slow fast; do \
+	  $(FLOW_ENV) FLOW_THREADS=4 FLOW_CORNER=$$corner $(OPENROAD) flow/capture_hold.tcl > $(FLOW)/logs/capture_hold_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW)/logs/capture_hold_$$corner.log; exit 1; }; \
+	  echo "corner $$corner"; grep '^capture hold:' $(FLOW)/logs/capture_hold_$$corner.log; \
+	done
+
 # Cases for the judge of handoff-compare: eased port files, models off by
 # more than the tolerance, and tables that are missing, empty or unparsed
 .PHONY: check-handoff-judge

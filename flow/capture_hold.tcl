@@ -1,0 +1,35 @@
+# Hold in shift at one corner on the paths between core_clk and reg_clk, and
+# on the scan_en paths, in OpenROAD as the sign-off times them
+# (flow/handoff_session.tcl). Both clocks pulse in phase in test, so the
+# capture cycle's crossings are timed paths there, and their hold rests on
+# the two trees staying balanced.
+
+source flow/handoff_session.tcl
+set scene $::env(FLOW_CORNER)
+read_libraries $scene
+read_block
+set ::clock_tree_built 1
+source flow/sdc_guard.tcl
+read_sdc constraints/shift.sdc
+if {[llength $::unmatched_queries]} {
+  error "constraints match nothing: [join $::unmatched_queries {; }]"
+}
+set_propagated_clock [all_clocks]
+read_parasitics
+
+# Worst hold slack of one group of paths, and its path
+proc worst_hold {name from to} {
+  set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1]
+  if {![llength $paths]} { error "capture hold: no path for $name" }
+  set path [lindex $paths 0]
+  puts [format "capture hold: %-22s %+.3f ns, %s to %s" $name [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set core_registers [all_registers -clock core_clk]
+set reg_registers [all_registers -clock reg_clk]
+worst_hold "core_clk to reg_clk" $core_registers $reg_registers
+worst_hold "reg_clk to core_clk" $reg_registers $core_registers
+worst_hold "core_clk to core_clk" $core_registers $core_registers
+worst_hold "reg_clk to reg_clk" $reg_registers $reg_registers
+worst_hold "scan_en" [get_ports scan_en] [all_registers]
