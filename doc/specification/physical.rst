@@ -179,8 +179,16 @@ strap the feed points lie.
 Clocks and scan
 ^^^^^^^^^^^^^^^
 
-Both clocks enter at the south end of the spine. Each gets a buffer tree of
-sg13g2_buf_4 and sg13g2_buf_8 under an sg13g2_buf_16 root, with at most eight
+Both clocks enter at the south end of the spine. From release 2.0 each pin
+drives one sg13g2_buf_16, placed and fixed within 10 um of the pin before
+the trees are built (6.5 um for core_clk and 5.5 um for reg_clk, centre to
+centre), and each tree grows from that buffer's output. The tree builder
+also puts a buffer of its own on the pin's net, for its one sink, and the
+flow takes it out again, so the pin drives the root buffer alone. In 1.0 the
+builder placed its root buffer near the tree's centre and core_clk's pin
+drove 64 fF of wire to it, which a timing model can show only as a lumped
+pin; the pin's net is now about 1.2 fF of wire and the buffer's input. Each
+tree is sg13g2_buf_4 and sg13g2_buf_8 under that root, with at most eight
 sinks on a net, because the Liberty fanout limit of 8 holds on clock nets as
 well. The tree builder is held to 0.2 ns of skew. The five clock gates are
 sinks of the core_clk tree and each drives a subtree of its own.
@@ -201,8 +209,9 @@ choice is made twice, the second time with all eight memories hung, and
 repair then leaves those buffers alone.
 
 reg_clk is then delayed towards core_clk's insertion delay by
-sg13g2_dlygate4sd1_1 cells at its root, until its mean late arrival is
-within 0.1 ns of core_clk's (four cells on run route-12). In shift both
+sg13g2_dlygate4sd1_1 cells after its root buffer, until its mean late arrival
+is within 0.1 ns of core_clk's on placement parasitics (four cells on run
+route-12, one on route-17). In shift both
 clocks come from one tester source in phase. With a reg_clk tree 1.2 ns
 earlier than core_clk's, the paths from reg_clk to core_clk missed hold
 there by up to 0.87 ns, and the resets, which carry an input delay on each
@@ -221,18 +230,27 @@ on the routed layout) times four scenes, func and shift each at the slow and
 fast corner, and repairs them together with the same margins. The memories'
 fast view is the kit's -55 C one, since it has none at -40 C.
 
-On the routed layout of run route-12, ``make clock-report CLOCK_STAGE=6_final``
-gives these figures. Arrival is midway between the early and late time, and
-the lead is the mean register arrival less the memory's own.
+On the routed layout of run route-17, ``make clock-report CLOCK_STAGE=6_final``
+gives these figures, with route-12's (release 1.0) for comparison. Arrival is
+midway between the early and late time, and the lead is the mean register
+arrival less the memory's own. The registers include the 124 spare flops.
 
 ======== ======= ========= =================== ======= ======= ================
 clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
 ======== ======= ========= =================== ======= ======= ================
-core_clk slow    8,295     1.483 to 1.748      1.540   0.265   0.780 to 0.953
-core_clk fast    8,295     0.633 to 0.783      0.658   0.149   0.328 to 0.412
-reg_clk  slow    87        1.496 to 1.513      1.507   0.016
-reg_clk  fast    87        0.643 to 0.651      0.648   0.009
+core_clk slow    8,420     1.515 to 1.780      1.581   0.265   0.755 to 1.166
+core_clk fast    8,420     0.658 to 0.834      0.703   0.176   0.332 to 0.506
+reg_clk  slow    88        1.807 to 1.838      1.821   0.031
+reg_clk  fast    88        0.746 to 0.763      0.758   0.017
+route-12 slow    8,295     1.483 to 1.748      1.540   0.265   0.780 to 0.953
+route-12 fast    8,295     0.633 to 0.783      0.658   0.149   0.328 to 0.412
 ======== ======= ========= =================== ======= ======= ================
+
+u_cs0 and u_cs1 hang on the root buffer's own net, the earliest tap there
+is, and lead by 1.17 ns. reg_clk ends 0.24 ns after core_clk at the slow
+corner and 0.055 ns after it at the fast corner, because its one delay cell
+was chosen on placement parasitics and routing added the rest. Shift hold,
+which the balance serves, passes at both corners.
 
 Most of the core_clk skew is routing's. After the tree stage the spread is
 0.16 ns, and the routed wire of one distribution net puts the 64 capture
@@ -248,7 +266,86 @@ then takes the core_clk flops. It runs north through the half of the strip
 away from the spine and back south through the half nearer it, so it ends
 near the scan pins. A chain never ends on the first stage of a synchronizer.
 Repair may put buffers or inverter pairs on a link, and the floorplan check
-follows them. scan_en is buffered by the placement repair like any other net.
+follows them. The spare flops join the chains like any other flop, so from
+release 2.0 seven chains hold 1,064 flops and one 1,060. scan_en gets a
+planned tree of its own before repair (section Scan enable).
+
+Spare cells
+^^^^^^^^^^^
+
+From release 2.0 the layout carries spare cells, so that a fault found after
+tape-out can be mended by a change of the metal and via masks alone. They
+are inserted as clusters after global placement, at the points of a fixed
+grid, and legalized with the rest of the design. Each cluster holds:
+
+=============== ===== ==================================================
+cell            count inputs tied
+=============== ===== ==================================================
+sg13g2_nand2_1  2     low
+sg13g2_nor2_1   2     high
+sg13g2_inv_1    2     low
+sg13g2_mux2_1   1     low
+sg13g2_xor2_1   1     low
+sg13g2_a21oi_1  1     high
+sg13g2_o21ai_1  1     high
+sg13g2_buf_4    1     low
+sg13g2_sdfrbp_1 1     data low, reset high, scan input and enable in a chain
+sg13g2_tielo    2     drives at most seven of the inputs above
+sg13g2_tiehi    2     drives at most seven of the inputs above
+=============== ===== ==================================================
+
+A cluster has 24 inputs to tie (the flop takes its clock, scan input and
+enable from the tree and the chain), and the Liberty fanout limit is 8. Each tie
+cell drives at most seven of them, so that one load stays free for parking
+an input that a change frees, which gives four tie cells a cluster. The gate
+outputs are left open. Gates, ties and tie nets are dont_touch, so repair
+leaves them alone.
+
+The spare flop is clocked by the tree of its region: the clock of most of
+its eight nearest registers, which is reg_clk in the register port's area
+and core_clk elsewhere (123 flops on core_clk and one on reg_clk). It is
+connected before the chains are stitched, so it joins the nearest chain like
+any other flop and the tree builder takes it as a sink. A change that uses it
+rewires only its data, output and reset, and neither a clock tree nor a
+chain changes. The chain stitcher never ends a chain on a spare flop, because
+a flop with a tied reset could leave scan_out unknown after reset. The
+sign-off's equivalence check takes the spare flops as they are: with scan_en
+at 0 nothing reads them, and every register of the RTL is still matched.
+
+The grid is laid out from the frozen outline. The lanes run across the whole
+core (lane A 340.20 um and lane B 251.46 um tall), the spine between them is
+about 580 um wide, and the narrow and short memories leave three pockets
+beside them (west of u_twiddle, above lane B at u_pilot and east of
+u_taps). Each region gets as few rows and columns as keep every point of it
+within reach of a cluster. Rows and columns are at most 150 um apart, and
+half the row pitch plus half the column pitch, plus the spread of a
+cluster's cells about its point (about 12 um) and two rows for legalization,
+must stay within 150 um, so that every standard-cell register lies within
+150 um (Manhattan) of every cell of a whole cluster. With one row allowed
+for legalization, one register of the routed layout lay 150.1 um from its
+nearest cluster. The pockets hold 763 flops, and need clusters of their own.
+
+========================================== ==========================
+figure (route-17)                          value
+========================================== ==========================
+clusters                                   124
+cells                                      1,984 (16 a cluster)
+area                                       25,198 um2
+share of the core less memories, keep-outs 1.35%
+farthest register from a whole cluster     142.6 um
+========================================== ==========================
+
+Spares are not counted in the size figures. They are not in the synthesized
+netlist, whose size the sign-off holds to the locked cell count, and they do
+no work until a change uses them, so counting them would make the design
+look larger than its logic. Utilization leaves them out as it leaves out the
+fill: on route-17 it is 57.2% placed and 60.3% routed without them, and the
+spares add 1.35 points.
+
+The revision field's 32 tie cells (section Revisions) are placed where
+placement put the one tie of each bit that drives the read mux, with the
+other tie of that bit moved next to it, so that a metal-only change of a
+bit is a short wire. They are dont_touch too.
 
 Routing
 ^^^^^^^
@@ -279,22 +376,25 @@ above the estimate (run route-7). A last repair therefore runs on the routed
 layout with extracted parasitics, and the nets that it changes are routed
 again before the fill (run route-10).
 
-On run route-12 the global route ends with no gcell edge short of tracks,
+On run route-17 the global route ends with no gcell edge short of tracks,
 and the detailed route with no violation. The flow's timing on the extracted
-layout, in ns:
+layout, in ns, with route-12's (release 1.0) beside it:
 
-===================== =============== ======== =============
-scene                 setup WNS       TNS      hold WNS
-===================== =============== ======== =============
-func, slow            +0.661          0.000    +0.283
-func, fast            +3.153          0.000    +0.085
-shift, slow           +18.015         0.000    +0.283
-shift, fast           +19.025         0.000    +0.085
-===================== =============== ======== =============
+===================== ================ ================ =========== ===========
+scene                 setup, route-17  setup, route-12  hold, 17    hold, 12
+===================== ================ ================ =========== ===========
+func, slow            +0.669           +0.661           +0.376      +0.283
+func, fast            +3.236           +3.153           +0.125      +0.085
+shift, slow           +17.946          +18.015          +0.375      +0.283
+shift, fast           +19.067          +19.025          +0.125      +0.085
+===================== ================ ================ =========== ===========
 
-The sign-off's own timing on that layout, with its extraction and 5% derates,
-passes in func and shift at the slow, typical and fast corners, with
-+0.798 ns of setup and +0.101 ns of hold at worst (run route-12).
+TNS is 0 in every scene. The sign-off's own timing on route-17, with its
+extraction and 5% derates, passes in func and shift at the slow, typical and
+fast corners, with +0.760 ns of setup and +0.126 ns of hold at worst. Repair
+aims at 0.5 ns of setup, above the pipelines' 0.3 ns, because routing takes
+back part of what repair wins on the global routes: aiming at 0.3 ns, run
+route-13 ended at +0.37 ns at the sign-off.
 
 Timing at placement
 ^^^^^^^^^^^^^^^^^^^
@@ -330,28 +430,29 @@ readout             output register              68        +2.648
 Slacks are in ns. The two pipelines share the capture registers and the bank
 select. Once the memory clocks lead their registers, the capture stage gains
 that lead and the write and address paths into the memories lose it. On the
-routed layout of run route-12, with propagated clocks and extracted
-parasitics, ``make pipeline-slack`` gives:
+routed layout of run route-17, with propagated clocks and extracted
+parasitics, ``make pipeline-slack`` gives (route-12's for release 1.0):
 
-=================== ============================ ========= ========
-pipeline            stage                        endpoints slack
-=================== ============================ ========= ========
-butterfly, readout  read and capture             192       +1.808
-butterfly, readout  select (bank select)         64        +4.633
-butterfly           partial products             141       +0.963
-butterfly           multiplier sum               38        +1.309
-butterfly           add, subtract and narrowing  192       +1.369
-butterfly           write                        417       +4.262
-readout             multiplier stage 1           99        +0.946
-readout             multiplier stage 2           46        +1.086
-readout             narrowing                    138       +1.797
-readout             output register              68        +2.977
-=================== ============================ ========= ========
+=================== ============================ ========= ========= =========
+pipeline            stage                        endpoints route-17  route-12
+=================== ============================ ========= ========= =========
+butterfly, readout  read and capture             192       +1.771    +1.808
+butterfly, readout  select (bank select)         64        +4.568    +4.633
+butterfly           partial products             141       +1.056    +0.963
+butterfly           multiplier sum               38        +1.384    +1.309
+butterfly           add, subtract and narrowing  192       +1.299    +1.369
+butterfly           write                        417       +1.547    +4.262
+readout             multiplier stage 1           99        +0.782    +0.946
+readout             multiplier stage 2           46        +1.002    +1.086
+readout             narrowing                    138       +1.985    +1.797
+readout             output register              68        +3.078    +2.977
+=================== ============================ ========= ========= =========
 
-The report fails when a stage keeps less than 0.3 ns, and it is one of the
-own checks of ``make checks``. Repair aims at the same 0.3 ns, because with
-0.2 ns the readout's first multiplier stage kept only +0.41 ns (run
-route-11).
+The write stage keeps +1.547 ns in 2.0 against +4.262 ns in 1.0. Its worst
+path, into u_cs0's A_ADDR[6], passes three hold delay cells (2.35 ns in all)
+and meets a memory clock that leads its registers by 1.17 ns. The report fails when a stage keeps less than 0.3 ns, and
+it is one of the own checks of ``make checks``. With a repair aim of 0.2 ns
+the readout's first multiplier stage kept only +0.41 ns (run route-11).
 
 Simulation models
 ^^^^^^^^^^^^^^^^^
@@ -361,8 +462,10 @@ runs as they are with ``FUNCTIONAL`` defined. The kit's model of
 sg13g2_slgcp_1 drives its latch through specify-block delayed nets and a UDP,
 which the simulator leaves undriven, so simulations of the RTL take
 ``tb/models/sg13g2_slgcp_1.sv`` in its place: a latch that is open while the
-clock is low, ANDed with the clock. The file must be on the file list of every
-RTL simulation and must never reach synthesis.
+clock is low, ANDed with the clock. The revision field's tie cells get the
+one-line models ``tb/models/sg13g2_tiehi.sv`` and ``sg13g2_tielo.sv`` in the
+same way. These files must be on the file list of every RTL simulation and
+must never reach synthesis.
 
 Checks
 ^^^^^^
@@ -391,8 +494,18 @@ layout and holds it to these targets:
   inverters and delay cells that repair put on it, however many, with the
   same chain walk as the scan checks.
 
+* every standard-cell register lies within 150 um (Manhattan) of every
+  cell of at least one whole spare cluster; every cluster holds its twelve
+  gates and flop and at least one tie-high and one tie-low cell; every spare
+  tie drives at most seven inputs of its own cluster; every spare gate input
+  is tied and every spare gate output is open; every spare flop has its
+  clock on a tree, its data and reset tied and its scan input and enable in
+  a chain, and no chain ends on one.
+
 The check reads the floorplan's DEF for the outline and the utilization at
-the floorplan, and the placed DEF for all of the list. It prints the
+the floorplan, and the placed DEF for all of the list. ``make checks`` runs
+it on the routed DEF as well. Utilization leaves the spares and the fill out,
+and the spares' count, area and share are printed apart. It prints the
 outline, utilization overall and per lane, the straps and the chain lengths.
 
 It was seen to fail on a moved outline. The layout that the flow built for
@@ -402,6 +515,10 @@ its own netlist, is 0.48 um narrower, and the check gives::
   FAIL: die is 0.0, 0.0, 2180.16, 1368.36 um, the setting gives 0.0, 0.0, 2180.64, 1368.36 um
   FAIL: core is 3.84, 3.78, 2176.32, 1364.58 um, the setting gives 3.84, 3.78, 2176.8, 1364.58 um
 
-The sign-off's faults check plants a moved outline setting and a memory
-turned away from its lane (u_cs0 flipped to MX) in a copy and expects this
-check to fail on each.
+The sign-off's faults check plants a moved outline setting, a memory
+turned away from its lane (u_cs0 flipped to MX) and a placed layout with the
+spare cluster spare_5_3 removed in a copy, and expects this check to fail on
+each. Without spare_5_3 seven registers of the pocket above lane B beside
+u_pilot lie 151 to 168 um from a whole cluster, for example::
+
+  FAIL: register u_pilot_estimator.history_value\[29\]$_DFF_PP0_ lies 167.8 um from the nearest whole spare cluster spare_5_4, more than 150 um

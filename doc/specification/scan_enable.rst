@@ -1,8 +1,9 @@
 Scan enable
 ^^^^^^^^^^^
 
-scan_en reaches the SCE pin of every scan flop (8,384 in the first 2.0
-netlist) and of the five clock gates (sg13g2_slgcp_1), 8,389 sinks in all. In
+scan_en reaches the SCE pin of every scan flop (8,384 of the netlist and
+124 spare flops) and of the five clock gates (sg13g2_slgcp_1), 8,513 sinks
+in all. In
 mode shift it is no longer held by case analysis. The tester changes it
 between capture pulses, with a budget of 10 ns on both clocks counted from the
 mean clock arrival, so its edges into every sink are timed for setup and hold
@@ -26,9 +27,9 @@ hang on the port buffer at the scan_en pin.
 ===== ===================== ============
 level nodes below           groups
 ===== ===================== ============
-1     8,389 sinks           1,199
-2     1,199 buffers         172
-3     172 buffers           25
+1     8,513 sinks           1,217
+2     1,217 buffers         174
+3     174 buffers           25
 4     25 buffers            4
 root  4 buffers             port buffer
 ===== ===================== ============
@@ -72,31 +73,32 @@ the 40 ns period for the tree.
 Figures
 """""""
 
-The figures below are measured on the development run on the first 2.0
-placement, after the clock trees and the reg_clk balancing, with placement
-parasitics.
+The figures below are the flow's, on run route-17 after the clock trees and
+the reg_clk balancing, with placement parasitics. The routed figures and the
+sign-off's are in the integration notes, section Scan.
 
 ================================================ ====================
 figure                                           value
 ================================================ ====================
-sinks                                            8,389
-cells (port buffer, tree, repeaters, delay)      1,460
+sinks                                            8,513
+cells (port buffer, tree, repeaters, delay)      1,480
 repeaters for long wires                         56
 levels, port to deepest sink                     13
-latest register clock arrival, fast              0.95 ns
-shortest insertion before the root delay, fast   0.54 ns
-required shortest insertion, fast                1.23 ns
+latest register clock arrival, fast              0.94 ns
 delay cells at the root                          3 (0.78 ns)
-insertion, fast                                  1.32 to 2.40 ns
-insertion, slow                                  3.05 to 4.91 ns
-worst slew on the tree                           0.64 ns
-worst scan_en hold slack, shift, fast            1.23 ns
-worst scan_en setup slack, shift, slow           22.83 ns
+insertion, fast                                  1.31 to 1.99 ns
+insertion, slow                                  3.04 to 4.35 ns
+worst slew on the tree                           0.49 ns
 ================================================ ====================
 
-The tree does not yet meet the aim that repair would leave it alone. In the
-same run, with dont_touch lifted, repair at the clock tree stage's margins and
-wire length still rebuffered 253 of the 1,460 tree nets (82 at level 1, 148 at
-level 2, 22 at level 3 and one at level 4). Tightening the repeater spacing to
-0.25 and 0.5 of the wire length did not help (269 nets), so the cause is not
-yet known.
+Repair leaves the tree alone, since its cells and nets are dont_touch. In a
+development run on the first 2.0 placement, with dont_touch lifted, repair
+at its own margins (20% on slew, 40% on capacitance) still rebuffered 253 of
+the 1,460 tree nets, which lie within the Liberty limits but not within
+those margins. The sign-off's slew, capacitance and fanout checks pass on the
+routed tree.
+
+The capture cycle's functional paths between core_clk and reg_clk were
+already timed in shift before 2.0, because the data checks do not depend on
+SCE. Freeing scan_en brings in only its own paths into the SCE pins, and
+every one of them can occur in test, so they carry no exception.
