@@ -33,3 +33,27 @@ worst_hold "reg_clk to core_clk" $reg_registers $core_registers
 worst_hold "core_clk to core_clk" $core_registers $core_registers
 worst_hold "reg_clk to reg_clk" $reg_registers $reg_registers
 worst_hold "scan_en" [get_ports scan_en] [all_registers]
+
+# scan_en insertion against the latest register clock, for the rule that
+# its shortest insertion clears the latest register clock with the
+# scan-enable hold and the hold uncertainty
+set port [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]
+if {[llength $port] != 1} { error "capture hold: scan_en drives [llength $port] pins, not its port buffer alone" }
+set port_early [expr {min([get_property $port arrival_min_rise], [get_property $port arrival_min_fall])}]
+set port_late [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall])}]
+set enables [get_pins -hierarchical */SCE]
+set shortest ""
+set longest ""
+foreach pin $enables {
+  set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $port_early}]
+  set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall]) - $port_late}]
+  if {$shortest eq "" || $early < $shortest} { set shortest $early }
+  if {$longest eq "" || $late > $longest} { set longest $late }
+}
+set latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+}
+puts [format "capture hold: scan_en insertion from its port buffer %.3f to %.3f ns at %d pins, latest register clock %.3f ns" \
+  $shortest $longest [llength $enables] $latest]

@@ -171,6 +171,7 @@ set net [[$block findBTerm scan_en] getNet]
 set sink_names {}
 set pending [list [list $net 0]]
 set buffers 0
+set delays 0
 set depth 0
 set fanout 0
 set sinks {}
@@ -184,8 +185,8 @@ while {[llength $pending]} {
     incr loads
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^sg13g2_(buf|inv)_} $master - kind]} {
-      incr buffers
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master - kind]} {
+      if {$kind eq "dlygate"} { incr delays } else { incr buffers }
       lappend pending [list [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet] [expr {$level + 1}]]
     } else {
       dict incr sinks "$master/[[$iterm getMTerm] getName]"
@@ -218,11 +219,12 @@ if {[llength $latch_rows]} {
 puts $channel "\nscan_en tree, timed at the slow corner from the port driven by sg13g2_buf_4, with 5% derates:\n"
 set tree_rows [list \
   [list "buffers and inverters" $buffers] \
-  [list "levels of buffering" $depth] \
+  [list "delay cells" $delays] \
+  [list "levels, port to sink" $depth] \
   [list "largest fanout of a net" $fanout] \
   [list "sinks" [join [lmap {kind count} $sinks { format "%d %s" $count $kind }] {, }]] \
   [list "insertion, port to sink" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$arrivals]]] \
   [list "worst slew at a sink" [format "%.3f ns" [tcl::mathfunc::max {*}$slews]]]]
 puts -nonewline $channel [rst_table {figure value} $tree_rows]
 close $channel
-puts "scan: scan_en, $buffers buffers, $depth levels, fanout $fanout, [llength $sink_pins] sinks"
+puts "scan: scan_en, $buffers buffers, $delays delay cells, $depth levels, fanout $fanout, [llength $sink_pins] sinks"
