@@ -6,10 +6,11 @@ macros and about 70,000 placed cells. It takes samples on its west edge,
 sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
-sign-off assumed. Every figure here comes from the routed layout of run
-route-12, or from its whole sign-off run signoff-5 where that is named. The
-generated tables are written again from a new layout by the make target
-that each names, and ``LAYOUT_RUN`` gives them the run's name.
+sign-off assumed. It describes release 2.0. Every figure here comes from the
+routed layout of run route-17, or from its whole sign-off run signoff-13
+where that is named, and the release notes keep the figures of releases 1.0
+to 1.1. The generated tables are written again from a new layout by the make
+target that each names, and ``LAYOUT_RUN`` gives them the run's name.
 
 Views
 -----
@@ -63,28 +64,12 @@ demod.sdc            ``handoff``          the block's own functional constraints
 antenna.csv          ``handoff``          gate and diffusion area of each signal pin
 ==================== ==================== =============================================
 
-The views of this note were made from run route-12, the layout of releases
-1.0 and 1.0.1. The whole sign-off passed on it with nothing pending (run
-signoff-5), and the release runs signoff-6 (1.0) and signoff-8 (1.0.1)
-applied the release bars to it. Release 1.0.1 changed the SPEF, the timing
-models and the port constraint files alone; their figures below come from
-the release run signoff-8 on route-12, and the experiments named with them
-from run handoff-101 on the same layout.
-
-Release 1.1
-^^^^^^^^^^^
-
-Release 1.1 adds the frame_start interrupt as an ECO on the same layout
-(Interrupts, and the specification's Revisions). ``make eco1-handoff`` writes
-its views into ``build/eco1/handoff``, with the same files, commands and
-checks as above. The outline, the pins and their order, the clock tree of
-1.0 and the place of every cell of 1.0 are unchanged; 37 gates are removed
-and 55 cells added. Scan chain 2 holds 1,050 flops instead of 1,048 (both new
-registers are on core_clk, ahead of their siblings ``irq_status[5]`` and
-``irq_enable[5]``), and every other chain is as in the Scan tables. The port
-constraint files, the timing models and the latency table
-(``doc/latency_table_eco1.rst``) of 1.1 were checked as 1.0.1's were, in run
-eco-1.
+The views of this note were made from run route-17, the layout of release
+2.0, which the whole sign-off run signoff-13 rebuilt byte for byte from a
+clean checkout. They carry the same files, made by the same commands and
+checks, as the views of release 1.0.1, so an SoC that took those takes these
+in their place. What changes at the SoC's side is in Clocks, Timing models,
+Scan and Spare cells below.
 
 Outline and pins
 ----------------
@@ -131,9 +116,26 @@ core_clk (115 MHz, 8.695 ns) and reg_clk (50 MHz, 20 ns) are asynchronous to
 each other and enter at the south end of the spine. Every crossing between
 them ends on a two-flop synchronizer or on a register whose source is held
 stable for the whole handshake, so the SoC needs no relation between the
-two. In scan shift both run at 25 MHz from one source, in phase. The clock
-report of the routed layout (``make clock-report CLOCK_STAGE=6_final``, run
-route-12) gives:
+two. In scan shift both run at 25 MHz from one source, in phase.
+
+Each clock pin drives one sg13g2_buf_16, placed within 10 um of the pin, and
+the whole tree hangs on that buffer. The SoC's driver therefore sees a small
+lumped load at each pin, which the timing models describe exactly (Timing
+models). The pin loads as the sign-off times them at the slow corner:
+
+========= ================================== ============================
+pin       release 2.0 (run signoff-13)       releases 1.0 to 1.1
+========= ================================== ============================
+core_clk  17.6 fF: 1.2 fF of wire and the    88.2 fF: 64 fF of wire (72 fF
+          root buffer's input                at the corner's scale) to the
+                                             root buffer near the tree's
+                                             centre, and its input
+reg_clk   17.5 fF: 1.1 fF of wire and the    2.7 fF: a delay cell's input
+          root buffer's input                and 1.2 fF of wire
+========= ================================== ============================
+
+The clock report of the routed layout (``make clock-report
+CLOCK_STAGE=6_final``, run route-17) gives:
 
 .. include:: integration_clocks.rst
 
@@ -181,11 +183,10 @@ registers and the arrivals it used.
 The files are written in OpenROAD, which times the block as the sign-off
 does: the corner's parasitics and libraries, the mode's constraints as
 committed, the driver of the port constraints on the clock ports too, and
-clocks propagated. Its reference registers are the sign-off's (run
-signoff-8: u_gi_correlator.imaginary_sum[0][5] and
-u_reg_port.access_write_data[27] at the slow corner,
-u_sequencer.slot_out[0] and u_reg_port.host_rdata[11] at the fast one, in
-both modes). The sign-off's timer takes the late arrival at the reference
+clocks propagated. Its reference registers are the sign-off's, and the head
+of each file names them with their arrivals (run route-17:
+u_fft_control.exponent7[8] and u_reg_port.access_write_data[18] at the slow
+corner in func). The sign-off's timer takes the late arrival at the reference
 register for every -max delay and the early one for every -min delay, inputs
 and outputs alike, and credits no clock path that the reference register
 shares with the register at the port. The files do the same, so they are
@@ -268,49 +269,33 @@ corner, against the flat block with the corner's SPEF under the same file:
 once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
-differ by more than 15 ps. On run signoff-8 the models do not meet that
-at every port:
+differ by more than 15 ps. On run route-17 the models meet that at every
+port but two:
 
 .. include:: integration_timing_models.rst
 
-Beyond the tolerance the model is harder than the block at every port: at
-scan_in[2]'s setup at the slow corner, by up to 16.5 ps, from its ideal-clock
-arcs, and elsewhere for two causes that 1.0.1 doesn't remove:
+Beyond the tolerance the model is harder than the block at both, and it is
+nowhere easier than the block by more than the tolerance:
 
-* The west inputs' hold is 15 to 45 ps pessimistic in the slow model, worst
-  at smp_valid. The model's arcs come from the router's timer, which gives
-  the smp_valid path 34 ps less hold slack than the sign-off's timer on the
-  same parasitics and libraries; on one sg13g2_a22oi_1 stage alone the two
-  differ by 26 ps. Against the router's own flat timing the models are
-  within 15 ps at every other port (run handoff-101, port constraints'
-  driver and loads).
-* Every core_clk port sees the model's clock 7 to 15 ps later than the flat
-  block's, in the sign-off's timer and in the router's alike: the model
-  gives inputs up to 12 ps more setup and up to 13 ps less hold slack, and
-  outputs up to 15.4 ps less setup and up to 12 ps more hold slack. The
-  reg_clk outputs agree within 1.4 ps, and the reg_clk inputs within 3 ps
-  in setup and 9.3 ps in hold. The cause is the 72 fF of resistive wire
-  between the core_clk pin and its root buffer (reg_clk's pin net has
-  2.7 fF in all). A Liberty model takes the waveform at its pin as a ramp,
-  and the SoC's timer drives the pin's capacitance as if it were lumped. In
-  the block, the driver's waveform at the pin of that wire reaches the root
-  buffer sooner than a ramp of the same slew does. Run handoff-101 shows it
-  at the slow corner: the flat block with an ideal 0.157 ns ramp at the
-  core_clk pin, the slew that the port constraints' driver gives it, times
-  the path to smp_ready at 2.4406 ns after the pin, exactly the model's
-  arc. With the driver, the flat block's clock reaches the same point
-  19.4 ps sooner after the pin, and the driver's own delay is 8.2 ps more
-  into the wire than into the model's lumped pin: 11.2 ps in all. Neither
-  the clock slew at which the model is written (a model written with a
-  0.157 ns slew on the clock ports is the same) nor the models of OpenROAD's
-  own writer, which were 40 to 70 ps off at the core_clk ports, change
-  this. A root buffer at the core_clk pin, which needs a new layout, would
-  remove it; release 1.0.1 keeps the layout of 1.0.
+* smp_valid's hold is 31.9 ps harder in the slow model. The model's arcs
+  come from the router's timer, and on the shortest path from smp_valid,
+  into ``u_sample_frontend.port_q[11]``, that timer gives the falling output
+  of one sg13g2_a22oi_1 (``_058816_``) 29 ps less delay than the sign-off's
+  timer, with the same input slew, load and parasitics (0.113 ns against
+  0.142 ns). The rest of the path agrees within 1 ps.
+* scan_in[4]'s setup is 15.4 ps harder in the slow model. Its chain starts
+  on reg_clk flops while its budget counts from core_clk, so the block
+  bounds it without clock latency and the model takes its setup arcs from
+  the ideal-clock model, whose arc is the longer.
 
-The models are therefore up to 12.2 ps easier than the block in the setup
-of core_clk inputs and 11.7 ps in the hold of core_clk outputs, inside the
-tolerance, and nowhere easier by more. Where that matters, the port files on
-the netlist with its SPEF give the block's own timing exactly.
+The core_clk offset of releases 1.0 to 1.1, where every core_clk port saw
+the model's clock 7 to 15 ps later than the flat block's, is gone. It came
+from the 64 fF of resistive wire between the core_clk pin and its root
+buffer, which a Liberty model can only show as a lumped pin (run
+handoff-101), and the root buffer now sits at the pin. The item stays open
+under the project's own pending row ``handoff:models``. Where it matters,
+the port files on the netlist with its SPEF give the block's own timing
+exactly.
 
 Resets
 ------
@@ -362,7 +347,8 @@ rate_error   samples came faster than the schedule can follow
 frame_start  FRAME_COUNT counted up (release 1.1 on)
 ============ ====================================================
 
-frame_start is bit 6 and comes with release 1.1 (ID revision 0x0002). It is
+frame_start is bit 6 and comes with release 1.1 (ID revision 0x0002, which
+release 2.0 keeps). It is
 set when the readout of a symbol with l = 0 starts, 37 core_clk cycles before
 car_frame_start, so firmware that aligns alternative-frequency switching to
 frame starts can wait for it instead of polling FRAME_COUNT.
@@ -400,9 +386,10 @@ Scan
 ----
 
 The block has eight chains from scan_in[7:0] to scan_out[7:0]. Every flop
-is a mux-scan flop with SCE on scan_en, and each chain ends on a flop with a
-reset, so scan_out is known once both resets have been asserted. The chains
-and the scan_en tree of run route-12 (``make integration-tables``) are:
+is a mux-scan flop with SCE on scan_en, the 124 spare flops included, and
+each chain ends on a flop with a reset, so scan_out is known once both
+resets have been asserted. The chains and the scan_en tree of run route-17
+(``make integration-tables``) are:
 
 .. include:: integration_scan.rst
 
@@ -412,21 +399,76 @@ The shift procedure is:
    from their pins and every clock gate is open, so core_rst_n and reg_rst_n
    are held high while shifting.
 2. Set scan_en high and clock core_clk and reg_clk together from one source,
-   in phase, at 25 MHz. A load takes as many cycles as the longest chain.
+   in phase, at 25 MHz. A load takes as many cycles as the longest chain
+   (1,064).
 3. Set scan_en low for the capture cycles, then high again to unload.
 
-In func, scan_mode and scan_en must be held low. scan_en is held constant in
-both modes' constraints, so its changes between shift and capture are not
-timed. With the insertion above, the tester should change it well clear of
-the clock edges, for example at the falling edge of the shift clock.
+In func, scan_mode and scan_en must be held low. In shift, scan_en is timed
+like the resets: it carries a budget of 10 ns on both clocks, counted from
+the mean clock arrival, so the tester may change it up to 10 ns after a
+shift or capture edge at the block's registers and not before that edge.
+Its tree is planned by location, and delay cells at its root make its
+shortest insertion at the fast corner clear the latest register clock
+arrival, the scan-enable hold (30 ps) and the 50 ps hold uncertainty with
+margin (the specification, Scan enable):
+
+============================================ ================ ==============
+scan_en tree                                 release 2.0      release 1.0
+============================================ ================ ==============
+built by                                     the flow, by     placement
+                                             location, before repair
+                                             repair
+levels, port to sink                         13               22
+insertion, slow corner                       2.95 to 4.47 ns  1.2 to 7.5 ns
+insertion, fast corner                       1.21 to 1.87 ns
+worst slew at a sink, slow corner            0.47 ns          1.42 ns
+latest register clock arrival, fast corner   0.91 ns
+shortest insertion less that arrival, fast   0.30 ns
+worst scan_en hold slack, shift, fast        +1.132 ns        not timed
+============================================ ================ ==============
+
+The insertion and slack figures are from ``make capture-hold`` on route-17,
+with the sign-off's parasitics, and the levels and slew from the table
+above. The 13 levels are four levels of groups of at most seven, the port
+buffer, three delay cells and repeaters on the long upper branches, which
+keep every net under the 600 um wire limit.
+
+In the capture cycle both clocks pulse together, so the paths between them
+are timed in shift. ``make capture-hold`` on route-17 gives their hold at the
+fast corner: +0.345 ns from core_clk to reg_clk and +0.140 ns from reg_clk to
+core_clk (+0.625 and +0.638 ns at the slow corner), against +0.127 ns within
+core_clk and +0.126 ns within reg_clk. reg_clk's mean arrival is 0.055 ns
+after core_clk's at the fast corner and 0.24 ns after it at the slow one.
 
 The Liberty models are written in func and hold no shift paths. The SoC
 times scan shift flat, with ``demod.v`` and ``demod_<corner>.spef`` under
-``demod_shift_<corner>.sdc`` merged into its own test constraints. The
-block's own sign-off found +0.101 ns of hold in shift at the fast corner,
-on the west input smp_i[3] into its port register, and more than 0.14 ns on
-every scan_in path (run signoff-5). Hold is repaired to 0.1 ns at the ports,
-so the SoC must not bring any input earlier than its budget allows.
+``demod_shift_<corner>.sdc`` merged into its own test constraints. Hold is
+repaired to 0.1 ns at the ports, so the SoC must not bring any input earlier
+than its budget allows.
+
+Spare cells
+-----------
+
+The layout carries 124 clusters of spare cells for fixes in the metal and
+via masks alone. Each holds 2 nand2, 2 nor2, 2 inv, mux2, xor2, a21oi,
+o21ai, buf_4 and an sg13g2_sdfrbp_1, with two tie-high and two tie-low cells
+of its own that drive at most seven inputs each. Every standard-cell
+register lies within 150 um (Manhattan) of every cell of a whole cluster.
+Gate outputs are open. The spare flop is clocked by its region's tree, sits
+in the nearest chain, and has its data tied low and its reset tied high, so
+a fix that uses it rewires only its data, output and reset. The picture
+marks each cluster on the routed layout of run route-17:
+
+.. image:: spares.png
+   :width: 560
+   :alt: routed layout with each spare cluster marked by a square
+
+.. include:: integration_spares.rst
+
+The ID register's revision field (bits 15:0) is wired to one of two tie
+cells for each bit, both in the layout beside the register file's read mux,
+so that a metal-only fix can also move the revision, which firmware reads
+to tell the fixed parts (the interface document, ID).
 
 Antennas
 --------
@@ -446,9 +488,9 @@ disagrees with the abstract's by more than 0.5% or where an input reaches no
 gate, and writes any figure that the abstract lacks. OpenROAD then reads the
 LEF back, and every signal pin must carry its figure.
 
-One port net of run route-12 has a diode, scan_in[1], whose input then
-carries 2.02 um2 of diffusion area beside its gate area. The other inputs
-carry no diffusion area. The SoC must keep the wire that it joins to an input within the
+Two port nets of run route-17 have a diode, host_wdata[0] and
+host_wdata[24], whose inputs then carry 2.02 um2 of diffusion area beside
+their gate area. The other inputs carry no diffusion area. The SoC must keep the wire that it joins to an input within the
 antenna ratio of the gate area given, or protect that wire itself.
 
 .. include:: integration_antenna.rst
@@ -466,7 +508,9 @@ Not checked
   one, and the models at one slower slew and one heavier load besides the
   port constraints' own. The crossings and resets are timed inside the
   block only.
-* Scan at the SoC. Shift was timed in the block's sign-off, not with the
-  SoC's scan routing, and scan_en changes are not timed in either mode.
+* Scan at the SoC. Shift and the capture cycle were timed in the block's
+  sign-off, not with the SoC's scan routing or the tester's timing.
+* A metal-only fix with the spares. The clusters, their ties and their
+  reach are checked, but no fix was made with them on this layout.
 * LVS and DRC of the SoC with the block's GDS, and crosstalk on the SoC
   wires that pass over the block, which has TopMetal2 free.
