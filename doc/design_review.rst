@@ -238,8 +238,10 @@ way, by reading only, against the specification and the rest of the plan.
 The plan carries the fixes below. The review could not show either way
 whether hold holds on the capture cycle's paths between core_clk and reg_clk
 at the fast corner, which rests on the two trees staying balanced there.
-That figure is read from the sign-off's paths and given in the
-specification, section Scan enable.
+That figure is read with the sign-off's parasitics and timer by ``make
+capture-hold``: on route-17 it is +0.345 ns from core_clk to reg_clk and
++0.140 ns from reg_clk to core_clk at the fast corner (integration notes,
+Scan).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +262,8 @@ specification, section Scan enable.
      - A tie cell drives at most seven inputs, so every cluster has at
        least four tie cells and each has one load free.
      - The sign-off's fanout check on the 2.0 layout, and the floorplan
-       check, which counts the loads on every spare tie
+       check, which counts the loads on every spare tie (both passed in run
+       signoff-13)
    * - 2.0-2
      - With scan_en free in shift and a minimum budget of 0, a five-level
        tree has 0.45 to 0.6 ns of insertion at the fast corner while the
@@ -271,9 +274,10 @@ specification, section Scan enable.
      - The tree's shortest insertion at the fast corner exceeds the latest
        register clock arrival plus the scan-enable hold and 50 ps, with
        margin, by delay cells at its root.
-     - The sign-off's hold in shift at the fast corner, and the tree's
-       insertion against the register arrivals in the integration notes
-       (section Scan)
+     - The sign-off's hold in shift at the fast corner (passed in run
+       signoff-13), and the tree's insertion against the register arrivals
+       in the integration notes, section Scan (``make capture-hold`` on
+       route-17: 1.214 ns against 0.910 ns)
    * - 2.0-3
      - The spare grid was sized for a spine of about 260 um. The frozen
        spine is about 580 um wide, so with one column down its middle a
@@ -285,7 +289,8 @@ specification, section Scan enable.
        the spine, and clusters in the pockets beside the narrow memories.
      - The floorplan check, which holds every standard-cell register
        within 150 um of a whole cluster and fails on a layout with one
-       cluster removed (the sign-off's fault ``spare_cluster_removed``)
+       cluster removed (the sign-off's fault ``spare_cluster_removed``,
+       caught in run signoff-13)
    * - 2.0-4
      - A spare flop that a change brings into use with only its clock and
        reset joined is not scanned, which breaks full scan, and a ninth sink
@@ -296,4 +301,5 @@ specification, section Scan enable.
        the nearest chain, with its data and reset tied. The sign-off's
        equivalence takes it so. The scan_en nets keep one load free.
      - The scan shift through every chain of the routed 2.0 layout, with
-       the spare flops counted in the chain lengths
+       the spare flops counted in the chain lengths (passed in run
+       signoff-13), and the sign-off's equivalence check on that layout

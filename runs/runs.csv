@@ -31,3 +31,10 @@ eco-1,19d7295,eco,0.796,0.000,0.101,0,0,70511,1109900,release 1.1 on route-12: f
 signoff-9,19d7295,sign-off,0.796,0.000,0.101,0,0,70511,1109900,first whole sign-off of release 1.1 on eco-1 in the working folder: SIGNOFF PASS demod_eco1 with 30 passed; frozen passes with its exceptions; goals cells_added 55 (at most 120) and cells_moved 0; figures recorded
 signoff-10,c517bdb,sign-off,0.796,0.000,0.101,0,0,70511,1109900,release run of 1.1: make release from a clean checkout rebuilt 1.0 (route-12's DEF) and the ECO (eco-1's DEF); SIGNOFF PASS demod and demod_eco1 with 31 passed each under the release bars; own checks of both pass; handoff-compare fails on the models only (85 and 84 port checks, harder side)
 signoff-11,81c4c70,sign-off,0.796,0.000,0.101,0,0,70511,1109900,make signoff from a clean checkout: rebuilt 1.0 and the ECO of 1.1 with the same DEFs as route-12 and eco-1; SIGNOFF PASS demod and demod_eco1 with 30 passed each; recorded figures unchanged; own checks of both pass; handoff-compare fails on the models only
+route-13,ebd139a,route,0.367,0.000,0.120,0,0,71122,1127305,first release 2.0 layout from synthesis: 124 spare clusters, root buffer at each clock pin, planned scan_en tree, memory branch on buf_16 (with buf_8 u_cs1 A_CLK slew 0.3824 ns over 0.38); sign-off slack and electrical pass
+signoff-12,ebd139a,sign-off,0.367,0.000,0.120,0,,71122,1127305,whole sign-off of route-13 stopped in DRC: parasitics fail on 1465 scan_en tree nets named like their buffers; every other finished group passes
+route-14,ebd139a,route,0.233,0.000,0.122,0,0,72791,1145547,scratch: sg13g2_buf_2 barred from repair; worst path moves to the statistics-to-estimator net; rejected
+route-15,ebd139a,route,0.324,0.000,0.120,0,0,71963,1129943,scratch: maximum wire length 450 um; rejected
+route-16,ebd139a,route,0.760,0.000,0.126,0,0,71150,1128384,scratch: repair aims at 0.5 ns of setup; kept
+route-17,49689c0,route,0.760,0.000,0.126,0,0,71150,1128384,route-16 with the scan_en nets renamed; parasitics pass; final layout of release 2.0 (final DEF md5 c3b23d30)
+signoff-13,49e7025,sign-off,0.760,0.000,0.126,0,0,71150,1128384,make signoff from a clean checkout rebuilt route-17 byte for byte; SIGNOFF PASS with 30 passed; figures recorded; own checks pass; port files exact; models beyond 15 ps at 3 port checks (smp_valid hold 31.9 ps, scan_in[4] setup 15.4 ps)
