@@ -12,7 +12,9 @@ pipelines (Physical design, Timing at placement). Each is a make target, and
 fails when its tool cannot run, exits with an error or does not print its
 pass line. The times were taken alone: the first six at commits d9c0448 and
 58cb4de, the floorplan check and the pipeline slacks at commit 15b5496 on
-the layout of run route-12. ``checks`` has not been timed as a whole.
+the layout of run route-12. The routed floorplan check was timed at commit
+3cd82d2 on route-17, beside a sign-off run. ``checks`` has not been timed as
+a whole.
 
 ========================== ======================================== ========
 target                     runs                                     time
@@ -28,6 +30,8 @@ target                     runs                                     time
 ``check-scan-routed``      the same on the routed layout            15 s
 ``check-floorplan-layout`` the floorplan check on the floorplan     8 s
                            and the placed layout
+``check-floorplan-routed`` the floorplan check on the routed        13 s
+                           layout, with the spare clusters
 ``pipeline-slack``         the setup slack of each pipeline stage   4 s
                            on the routed layout
 ``checks``                 all but ``check-latency-rtl``
@@ -207,9 +211,9 @@ this fault. The clean layout passed with eight chains of 1,046 to 1,048 flops.
 Results
 ^^^^^^^
 
-The closing run signoff-5 ran ``make -k checks`` after the sign-off, on the
-layout and netlists that it had just built from a clean checkout of commit
-92e776c (run route-12). Every target passed:
+The closing run of release 2.0, signoff-13, ran ``make -k checks`` after the
+sign-off, on the layout and netlists that it had just built from a clean
+checkout of commit 49e7025 (run route-17). Every target passed:
 
 ========================== ====== ==============================================
 target                     result figures
@@ -218,22 +222,28 @@ check-reset                pass   no control output unknown
 check-reset-netlist        pass   the same on the placed netlist, scan_out
                                   included
 check-latency              pass   every symbol at L_mode in all five modes on
-                                  the RTL, 16 to 41 symbols a run with a frame
-                                  start and window steps, and in mode C on the
-                                  synthesized and routed netlists, at most
-                                  16,537 cycles a symbol
-check-scan                 pass   eight chains of 1,046 to 1,048 flops, chains 2
-                                  and 3 with a lockup latch
+                                  the RTL, and in mode C on the synthesized and
+                                  routed netlists, at most 16,537 cycles a
+                                  symbol
+check-scan                 pass   eight chains, seven of 1,064 flops and one
+                                  of 1,060, the 124 spare flops among them,
+                                  chains 3 and 4 with a lockup latch
 check-scan-routed          pass   the same chains, through the hold cells of
                                   the routed layout
-check-floorplan-layout     pass   53.8% at the floorplan, 56.5% placed
-pipeline-slack             pass   +0.946 ns at worst, on the readout's first
+check-floorplan-layout     pass   53.8% at the floorplan, 57.2% placed, every
+                                  register within 142.6 um of a whole spare
+                                  cluster
+check-floorplan-routed     pass   the same on the routed layout, 60.3%
+pipeline-slack             pass   +0.782 ns at worst, on the readout's first
                                   multiplier stage
 ========================== ====== ==============================================
 
-The sign-off's faults check planted the five faults of this section and of
+Release 1.0's closing run signoff-5 passed the same targets on route-12,
+with chains of 1,046 to 1,048 flops and +0.946 ns at the worst stage.
+
+The sign-off's faults check planted the six faults of this section and of
 Physical design, Checks, in copies of the project, and each made its own
-check fail.
+check fail (run signoff-13).
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
