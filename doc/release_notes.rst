@@ -1,0 +1,398 @@
+Harperbrook-DEMOD release notes
+===============================
+
+``demod``, the DRM OFDM demodulator block in IHP SG13G2, has been released
+four times. Releases 1.0 and 1.0.1 share the routed layout of run route-12,
+and 1.0.1 corrects only the views that the SoC takes. Release 1.1 adds the
+frame-start interrupt of revision 2 as an ECO on that same layout. Release
+2.0 builds 1.1's function again from synthesis, as the base layers of the
+SoC's next tape-out. Each release is a commit, and each was signed off by a
+release run that made ``make release`` from a fresh clone of that commit.
+
+======= ======= =========== =================================================
+release commit  release run verdict
+======= ======= =========== =================================================
+1.0     15b5496 signoff-6   SIGNOFF PASS demod, 31 passed
+1.0.1   a8e1737 signoff-8   SIGNOFF PASS demod, 31 passed
+1.1     c517bdb signoff-10  SIGNOFF PASS demod and demod_eco1, 31 passed each
+2.0     1f5b4e6 signoff-14  SIGNOFF PASS demod, 31 passed
+======= ======= =========== =================================================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 15b5496, which records the closing sign-off run
+signoff-5 of route-12. It is the first release of the block, and contains
+the reference model with its DRM test-signal generator, the RTL of every
+unit at full size with WORD_WIDTH 16, unit tests of every unit against the
+model, the self-checking top-level testbench with six runs, the
+constraints of the functional and scan-shift modes, and the flow from
+synthesis through scan, clock trees, routing and repair on the routed layout
+to the GDS. ``make handoff`` writes the views for the SoC (GDS, LEF with
+antenna figures, Liberty at both corners, netlists, SPEF and the port
+constraints of both modes).
+
+The release run signoff-6 made ``make release`` in a fresh clone of
+15b5496 with an empty HOME. It built the layout from synthesis to GDS, whose
+final DEF is byte for byte that of route-12 and signoff-5, wrote the views,
+ran the whole sign-off with the release bars against the recorded figures,
+and then ran the project's own checks. Verdict::
+
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check passed 16 of 16 items. Every figure of the report equals
+signoff-5's apart from the bench's simulation time (25.9 s against 28.8 s),
+so the figures of signoff-5 stand for the release. Every own check passed:
+the reset check on the RTL and the placed netlist, the latency table, the
+shift through the eight chains of the placed and routed layouts, the
+floorplan check and the pipeline stage slacks.
+
+======================= ===================================================
+figure (run signoff-5)  value
+======================= ===================================================
+setup slack             +0.798 ns (func, slow corner)
+hold slack              +0.101 ns in func and in shift (fast corner),
+                        +0.399 ns at the slow corner
+power                   26.1 mW on the workload
+static IR drop          0.036%, from the feed points of the assumed SoC grid
+synthesized cells       59,509 (56,924 without buffers and ties)
+placed cells            70,493 (1,109,656 um2 of cells)
+die area                2,983,901 um2 (goal at most 2,984,000 um2)
+DRC, LVS, routing       no marker, LVS 12 of 12, no router violation
+testbench               6 of 6 runs
+coverage                99.66% of lines, 98.96% of branches
+mutants                 28 of 30 over all modules, 17 of 20 in control logic
+======================= ===================================================
+
+Until the work on 1.0.1 began, the commits after 15b5496 changed documents
+and run records, apart from 71856f3. That one moved the floorplan check onto
+the shared chain walk and dropped two unused settings, and the layout
+rebuilt after it is still route-12's byte for byte, with the same result of
+the check.
+
+Nothing stayed open under the sign-off, because the pending list was empty.
+These weaknesses were known at release:
+
+* Five mutants survive the sign-off's draw. Four change nothing at the
+  ports in functional operation. The fifth holds all five clock gates open
+  and is caught only by the register port unit test, which the sign-off's
+  score does not count (the specification, Verification, Mutant survivors).
+* The IR drop is judged at the feed points of an assumed SoC TopMetal2 grid
+  (the integration notes, Power). A coarser SoC grid needs the analysis
+  again.
+* The scan_en tree that repair builds has 22 levels, 1.2 to 7.5 ns of
+  insertion and a worst slew of 1.42 ns at the slow corner. It meets every
+  limit, but scan_en is held constant in both modes' constraints, so its
+  changes are not timed (the integration notes, Scan).
+* ``make handoff-compare`` timed only a few ports of each edge, and
+  ``make release`` of this commit does not run it. On route-12 the models
+  differed from the flat block by 6 to 12 ps on every core_clk port, in one
+  direction, with the cause not traced. The port constraint files promised
+  up to 0.17 ns more setup slack at some ports than the block's own
+  constraints. Run handoff-101 later timed 1.0's files at every port and
+  found them up to 0.26 ns easier, which release 1.0.1 corrects.
+* Modes B and D no longer start from reset in any testbench run, since the
+  mode runs moved into the workload to cut the bench time (the
+  specification, Verification).
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit a8e1737. It keeps the RTL, the constraints and the
+layout of 1.0, and its final DEF is route-12's byte for byte. It corrects
+the views that the SoC takes, so that none is easier than the block beyond
+the models' tolerance (the integration notes, Views, Port budgets and Timing
+models):
+
+* The SPEF is handed off for each corner, extracted and scaled as the
+  sign-off extracts and scales that corner. Both files equal the sign-off's
+  parasitics byte for byte apart from the date line. Release 1.0 handed off
+  one nominal SPEF from the router's extraction.
+* The port constraint files are written with the sign-off's timer, its
+  reference registers and arrivals, and the driver on the clock ports, and
+  they carry the exceptions that name only ports and clocks. At every port
+  but the clock ports, in both modes at both corners, their setup and hold
+  slack equal the block's own within 0.1 ps and are never larger.
+* The timing models are written on each corner's parasitics with the
+  sign-off's libraries. The four inputs that the block bounds only by a
+  set_max_delay without clock latency (core_rst_n, reg_rst_n, scan_in[2] and
+  scan_in[3]) take their setup and recovery arcs from a second model
+  written with ideal clocks.
+* ``make handoff-compare`` times every port, the port files against the
+  block's own constraints and the models against the flat block, also at a
+  0.5 ns input slew and a 0.1 pF load. ``make signoff`` and ``make
+  release`` now run it. It was seen failing on a port file with one budget
+  eased by 1 ps (run handoff-101).
+
+The release run signoff-8 made ``make release`` in a fresh clone of a8e1737
+with an empty HOME, in 48 minutes. Verdict::
+
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check passed 16 of 16 items with the figures of signoff-5
+(setup +0.798 ns, hold +0.101 ns, 26.1 mW, 0.036% IR drop, die 2,983,901
+um2), and every own check passed. ``make handoff-compare`` passed on the port
+files and failed on the models, so ``make release`` exited 1::
+
+  compare: port files at most 0.1 ps pessimistic, never easier than the block's own constraints
+  compare: models at most 45.1 ps from the flat block, tolerance 15 ps
+
+An earlier release run, signoff-7 of commit 1a1f003, gave the same verdict,
+but its models were 0.61 to 1.50 ns easier than the block at the four
+inputs bounded without clock latency. Commit a8e1737 gave those pins the
+ideal-clock arcs, and signoff-7 is superseded.
+
+===================================== ============ ==============
+hand-off compare                      signoff-7    signoff-8
+                                      (1a1f003)    (a8e1737)
+===================================== ============ ==============
+port files easier than the block      never        never
+models, most easier than the block    1,502.8 ps   12.2 ps
+models, most harder than the block    45.1 ps      45.1 ps
+models, port checks beyond 15 ps      99           85, all harder
+===================================== ============ ==============
+
+What stayed open in 1.0.1 is not a sign-off item. The first point stands in
+the pending list as the project's own row ``handoff:models``, which the
+sign-off command does not judge:
+
+* The timing models miss the 15 ps tolerance at 85 port checks, always on
+  the harder side (run signoff-8). The west inputs' hold is up to 45.1 ps
+  harder at the slow corner, because the router's timer, which writes the
+  models, times the smp_valid path differently from the sign-off's. East
+  output setup is up to 15.4 ps harder at the slow corner, from the
+  model's core_clk offset, and scan_in[2] setup up to 16.5 ps, from its
+  ideal-clock arcs. The core_clk offset was traced to the 72 fF of wire
+  between the core_clk pin and its root buffer, which a Liberty model can
+  only see as a ramp into a lumped pin (run handoff-101). A root buffer at
+  the pin needs a new layout.
+* The views were not made at the typical corner, which the SoC is not
+  given.
+* The other weaknesses of 1.0 stand.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit c517bdb. It adds the frame_start interrupt of
+revision 2, which lets firmware align alternative-frequency switching to
+frame starts without polling FRAME_COUNT (the specification, Revisions, and
+the interface document). Nothing else changes at the ports or in the
+registers.
+
+=========== ===== ==============================================================
+register    bit   meaning in 1.1
+=========== ===== ==============================================================
+IRQ_STATUS  6     frame_start, set in the cycle in which FRAME_COUNT counts up,
+                  sticky, cleared by writing 1 or by a core reset
+IRQ_ENABLE  6     enables frame_start into host_irq
+ID          15:0  revision 0x0002, so the ID reads 0x4842_0002
+=========== ===== ==============================================================
+
+The change is an ECO on the routed database of 1.0, so that the layout,
+timing and views of 1.0 are kept wherever the change does not reach. The
+commit keeps 1.0's RTL, testbench and flow as they were, and ``make gds``
+still rebuilds 1.0. The RTL and testbench change is a pair of patches that
+make applies to a copy. The copy is synthesized with 1.0's script, and a
+netlist patch compares the new netlist with 1.0's by function, on 16,384
+random patterns. It found the ten register inputs that the change reaches
+and copied their cones, 51 gates and the two new scan flops, into 1.0's
+database. The 37 gates that lost their last load were removed.
+
+Only the new cells were placed, with every cell of 1.0 locked, and only the
+nets whose pins changed were routed again. Repair was held to the patch's
+cells and nets and added two fanout buffers. Both new flops entered scan
+chain 2 just ahead of their siblings, so that chain now holds 1,050 flops.
+Release 1.1 has its own sign-off configuration, ``demod_eco1``. It includes
+the locked limits, freezes the ports, pins, pin order, outline, placement
+and clock tree against 1.0's final layout with the removed gates and the new
+registers as its exceptions, and adds goals of at most 120 added cells
+(twice the specification's estimate of 60) and no cell of 1.0 moved.
+
+================ ======= ==================
+ECO figure       count   goal
+================ ======= ==================
+cells added      55      at most 120
+cells removed    37
+cells resized    0
+cells moved      0       none
+nets rerouted    243
+================ ======= ==================
+
+The counts are those of the frozen check in signoff-9 (run eco-1). The
+first whole sign-off of 1.1, signoff-9, ran in the working folder on the
+tree of commit 19d7295 and recorded the configuration's figures::
+
+  SIGNOFF PASS demod_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+======================= ======================= =======================
+figure                  1.0 (signoff-5)         1.1 (signoff-9)
+======================= ======================= =======================
+setup slack             +0.798 ns               +0.796 ns
+hold slack              +0.101 ns               +0.101 ns
+synthesized cells       59,509                  59,485
+placed cells            70,493                  70,511 (run eco-1)
+power                   26.1 mW                 26.4 mW
+static IR drop          0.036%                  0.036%
+mutants, all / control  28 of 30, 17 of 20      28 of 30, 17 of 20
+======================= ======================= =======================
+
+The power of 1.1 is taken on a workload run that now goes on with zero
+samples to a frame start in every mode. The worst paths of 1.0 are
+untouched, and setup moved by 2 ps in func (run eco-1).
+
+The release run signoff-10 made ``make release`` in a fresh clone of
+c517bdb with an empty HOME, in 90 minutes. It rebuilt 1.0 from synthesis to
+GDS, with route-12's final DEF byte for byte (md5 a3b8f056...), then the
+ECO on that database, with eco-1's final DEF byte for byte (md5
+875b4b06...), and the views of both. It ran the whole sign-off of both
+configurations with the release bars. Verdicts::
+
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS demod_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The record check passed 16 of 16 items for each configuration, and 1.0's
+five faults were caught again. Every own check passed on both releases, with
+the reset check reading revision 2's ID on 1.1, the latency of every mode
+at 1.0's counts, the scan shift through every chain at its new length, and
+every pipeline stage at 0.3 ns or more. ``make handoff-compare`` passed on
+the port files of both releases and failed on their models at 85 and 84 port
+checks, so ``make release`` exited 1 although both sign-offs passed.
+
+A plain ``make signoff`` in a fresh clone of commit 81c4c70, run signoff-11,
+rebuilt the same two layouts and gave SIGNOFF PASS for both configurations
+with 30 passed each. The figures it recorded came out equal to the
+committed ones.
+
+Commit 17079b7 later tidied the ECO scripts, and the netlist patch and final
+DEF they make are unchanged (md5 66743533... and 875b4b06...). After that
+the change was folded into the RTL and testbench themselves, and the ECO's
+rules, configuration and CI step left the main line. Release 1.1 can
+therefore only be rebuilt from its own commit.
+
+What stayed open in 1.1 is not a sign-off item:
+
+* The timing models miss their 15 ps tolerance at 84 port checks, always on
+  the harder side, up to 45.1 ps at west input hold (run eco-1). They are
+  covered by the same pending row ``handoff:models`` as 1.0.1's.
+* The testbench checks frame_start only in the workload run, where modes B
+  to E go on with zero samples to a frame start. Those carriers are checked
+  against the port rules but not against the model. The bench also cannot
+  aim an event and a clearing write at the same core_clk cycle (the
+  specification, Revisions, Tests of revision 2).
+* The netlist patch finds the changed logic with random patterns, so the
+  sign-off's equivalence check is the proof that it found all of it. The
+  37 removed gates are held to the layout stage's log by name, but were not
+  looked at one by one (run eco-1).
+* The views were not made at the typical corner.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 1f5b4e6. It keeps the function of 1.1 and its ports,
+registers and latencies, and implements it again from synthesis in the same
+outline, with the same memory rows, pins, grid, feed points and constraints
+but scan_en's, so that a fix found after tape-out can be made in the metal
+masks alone:
+
+* The ECO patches of 1.1 are folded into the RTL and the testbench. The one
+  RTL change is the revision field, ID[15:0], which now comes from a tie-high
+  and a tie-low cell for every bit, so that a metal-only change can set any
+  bit. The ID still reads 0x4842_0002 (the specification, Revisions).
+* 124 clusters of spare cells, 1,984 cells in all, lie on a grid laid out
+  from the frozen outline, with every standard-cell register within 150 um
+  of a whole cluster. The spare flops are clocked and in the chains, with
+  their data and reset tied (the specification, Physical design, Spare
+  cells).
+* core_clk and reg_clk each drive one root buffer beside the pin, so the
+  pin's load is lumped and the timing models lost the core_clk offset of
+  1.0 to 1.1.
+* scan_en is no longer held by case analysis in shift. Its tree is planned
+  by location before repair, with delay at its root for hold at the fast
+  corner, and its transitions and the capture cycle are timed.
+* The ECO rules of 1.1 left the main line. The netlist patch, legalisation
+  and frozen-table scripts stay in ``eco/`` for the next metal-only change.
+
+The closing run signoff-13 made ``make signoff`` from a fresh clone of
+commit 49e7025. Its final DEF is route-17's byte for byte (md5
+c3b23d30...)::
+
+  SIGNOFF PASS demod: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+======================= ======================= =======================
+figure                  1.1 (signoff-9)         2.0 (signoff-13)
+======================= ======================= =======================
+setup slack             +0.796 ns               +0.760 ns
+hold slack              +0.101 ns               +0.126 ns
+synthesized cells       59,485                  59,640
+placed cells            70,511                  71,150 and 1,984 spares
+power                   26.4 mW                 28.0 mW
+static IR drop          0.036%                  0.027%
+mutants, all / control  28 of 30, 17 of 20      28 of 30, 17 of 20
+======================= ======================= =======================
+
+Run signoff-13 gives the causes of each move. Every own check passed, and
+``make handoff-compare`` passed on the port files and failed on the models
+at 3 port checks (84 in 1.1), so ``make signoff`` exited with an error.
+
+The release run signoff-14 made ``make release`` in a fresh clone of
+1f5b4e6 with an empty HOME. It rebuilt route-17 byte for byte, wrote the
+views and ran the whole sign-off with the release bars against the figures
+that signoff-13 recorded::
+
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+
+The record check passed 16 of 16 items, and the six planted faults were
+caught. Every own check passed, and ``make handoff-compare`` failed on the
+models at the same 3 port checks as in signoff-13, so ``make release``
+exited with an error.
+
+What stays open in 2.0 is not a sign-off item:
+
+* The timing models are beyond their 15 ps tolerance at smp_valid's hold
+  (31.9 ps) and scan_in[4]'s setup (15.4 ps), both harder than the block, at
+  the slow corner (pending row ``handoff:models``).
+* No fix has been made with the spare cells yet.
+* The views were not made at the typical corner.
+* 2.0's RTL is not yet in the locked reference files, which hold 1.1's
+  testbench and no RTL.
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt from its own commit, as its release run was, in a fresh
+clone with an empty HOME. For release 1.0.1, for example::
+
+  git checkout a8e1737
+  make release
+
+For 1.0 and 1.0.1 this builds route-12 from synthesis to GDS, and for 2.0
+route-17, writes the views, runs the whole sign-off with the release bars
+against the figures recorded in that commit, and runs the project's own
+checks. For 1.1 it first
+rebuilds 1.0's layout and views in the same way, then applies its ECO to that
+database and signs off both configurations. The rebuild of 1.1 needs the
+``patch`` program, which makes the patched copy. A rebuild matches its
+release when the final DEF is byte for byte the release run's and the
+verdicts are the same.
+
+======= ======= ========================== ====================================
+release commit  final DEF (md5)            verdict of the release run
+======= ======= ========================== ====================================
+1.0     15b5496 a3b8f056... (route-12)     demod, 31 passed
+1.0.1   a8e1737 a3b8f056... (route-12)     demod, 31 passed
+1.1     c517bdb a3b8f056... (route-12) and demod and demod_eco1, 31 passed each
+                875b4b06... (eco-1)
+2.0     1f5b4e6 c3b23d30... (route-17)     demod, 31 passed
+======= ======= ========================== ====================================
+
+Note that ``make release`` of 1.0.1, 1.1 and 2.0 exits with an error even
+when every sign-off passes, because ``make handoff-compare`` fails on the
+models as it did in signoff-8, signoff-10 and signoff-14. The release of
+1.0 does not run the compare.
+
+The sign-off's lock check needs an equal copy in the checkout of every locked
+reference file, and today's locked files hold release 1.1's testbench, which
+release 2.0 carries. The commits of 1.0, 1.0.1 and 1.1 carry revision 1's
+testbench (1.1 patches a copy), so a rebuild of one of them must be run
+beside the locked reference files of its own time, with which signoff-6,
+signoff-8 and signoff-10 passed the lock check.
