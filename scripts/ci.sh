@@ -32,11 +32,16 @@ step "fft unit test at word widths 16 and 20" make fft-test-widths
 step "estimator window drift" make estimator-drift
 step "hand-off compare judge" make check-handoff-judge
 
-# Sign-off groups on the sources
+# The flow through placement, equivalence, early sign-off and the floorplan
+# check runs beside the sign-off groups on the sources, which leave most
+# cores idle; alone one after the other they took 21 minutes
+mkdir -p build
+make flow-ci > build/ci-flow.log 2>&1 &
+flow_pid=$!
 step "lock, design, bench, mutants and coverage" make bench
-
-# Flow through placement, equivalence, early sign-off and the floorplan check
-step "flow" make flow-ci
+flow_status=0
+wait $flow_pid || flow_status=$?
+step "flow (run beside the sign-off groups)" sh -c 'cat build/ci-flow.log; exit $0' "$flow_status"
 
 echo
 for name in "${failures[@]}"; do
