@@ -69,8 +69,9 @@ wire length                      4.09 m            4.03 m
   nothing, and a new synthesis of the whole RTL.
 * Cell area rose 3.9%: the spare cells are 25,198 um2 of it, and the scan_en
   tree, the higher repair aim and the larger buffers the rest.
-* The timed endpoints rose by 8,761: in shift, scan_en now reaches the SCE
-  pin of every scan flop and clock gate as a timed path.
+* The timed endpoints rose by 8,761, mostly because in shift scan_en now
+  reaches the SCE pin of every scan flop and clock gate (8,513 pins) as a
+  timed path. The spare flops' scan inputs are among the rest.
 
 Not checked in this run: the typical corner's timing views, and a fix made
 with the spare cells.
