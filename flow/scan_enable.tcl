@@ -228,7 +228,7 @@ proc scan_enable_insertion {scene} {
 # latest register clock edge by the SCE hold time, the hold uncertainty and a
 # margin, even with the edge leaving the tester at the clock port's time.
 proc scan_enable_root_delay {} {
-  global scan_enable_delay_cell scan_enable_hold scan_enable_margin
+  global scan_enable_delay_cell scan_enable_hold scan_enable_margin scan_enable_delay_limit
   set block [ord::get_db_block]
 
   set latest 0.0
@@ -249,6 +249,9 @@ proc scan_enable_root_delay {} {
   lassign [scan_enable_insertion shift_fast] shortest
   set root_delay $shortest
   while {$shortest <= $needed} {
+    if {$added >= $scan_enable_delay_limit} {
+      error [format "scan enable: %d delay cells at the root leave %.3f ns at fast, %.3f ns needed" $added $shortest $needed]
+    }
     insert_buffer -buffer_cell $scan_enable_delay_cell -net [get_nets [$root getName]] \
       -buffer_name scan_enable_delay_$added -net_name scan_enable_delay_$added
     foreach iterm [$root getITerms] {

@@ -144,6 +144,8 @@ set reset_delay_cell sg13g2_dlygate4sd3_1
 set scan_enable_delay_cell sg13g2_dlygate4sd3_1
 set scan_enable_hold 0.03
 set scan_enable_margin 0.2
+# More delay cells than this at the root means the tree is wrong, not short
+set scan_enable_delay_limit 8
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # Routing

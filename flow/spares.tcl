@@ -180,24 +180,7 @@ foreach y [lsort -real -unique [lmap point $points {lindex $point 1}]] {
   }
 }
 
-# Clock port behind a clock pin, through buffers, inverters and clock gates
-proc spare_clock_port {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} { set input [$inst findITerm A] }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-}
+source flow/clock_root.tcl
 
 # Registers with their clock port, from the scan flops placed so far
 set scan_masters [dict values $scan_flops]
@@ -207,7 +190,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} continue
-  if {![dict exists $ports_of_nets $net]} { dict set ports_of_nets $net [spare_clock_port $net] }
+  # A clock pin that no clock port drives, or one behind a cell that the
+  # walk does not know, gives the flop no region
+  if {![dict exists $ports_of_nets $net]} {
+    if {[catch {clock_root $net} port]} { set port "" }
+    dict set ports_of_nets $net $port
+  }
   set port [dict get $ports_of_nets $net]
   if {$port eq ""} continue
   set enable [[$inst findITerm SCE] getNet]
@@ -269,11 +257,9 @@ foreach point $grid {
   }
 
   # The flop takes the clock port of most of its eight nearest registers,
-  # and the scan_en leaf of the nearest. Global placement has already built
-  # the scan_en tree, and repair leaves the port's own net alone (it is
-  # under case analysis), so a flop put there would stay unbuffered. The
-  # flop is not dont_touch, because the clock tree builder passes over
-  # dont_touch sinks.
+  # and the scan_en net of the nearest, which the scan_en tree gathers again
+  # later with every other enable pin. The flop is not dont_touch, because
+  # the clock tree builder passes over dont_touch sinks.
   set nearest [lrange [lsort -real -index 0 [lmap register $registers {
     list [expr {abs([lindex $register 0] - $px) + abs([lindex $register 1] - $py)}] {*}[lrange $register 2 3]
   }]] 0 7]

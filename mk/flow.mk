@@ -48,7 +48,7 @@ $(FLOW)/2_pdn.odb: $(FLOW)/keys/pdn
 # Placement with scan chains and repair; the gate in it stops the stage
 place: $(FLOW)/3_place.def
 $(FLOW)/keys/place: $(FLOW)/2_pdn.odb FORCE
-	$(call stage_key,$(FLOW)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/checks.tcl)
+	$(call stage_key,$(FLOW)/2_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/clock_root.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/checks.tcl)
 $(FLOW)/3_place.def: $(FLOW)/keys/place
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/place.tcl,place)
 
