@@ -32,6 +32,20 @@ core_clk offset that caused most of them is gone with the root buffer at the
 pin, and the two that are left have their causes in the integration notes
 (Timing models). They stay under the pending row ``handoff:models``.
 
+Lines of the sign-off's report (items of ``build/signoff/demod/report.json``
+in the run's clone)::
+
+  slack        42 of 42 items passed; setup_slack_ns=0.76018 hold_slack_ns=0.1264
+  drc          ran 862 KLayout rules; drc_violations 0
+  lvs          compared 150869 instances, 73798 nets and 205 ports; 0 opens, 0 shorts
+  ir           drop/VDD 0.026583 % (at most 3), 0.319 mV at clkbuf_leaf_0_core_clk_root13556
+  ir           drop/VSS 0.024333 % (at most 3), 0.292 mV at core_clk_root13564
+  power        27.98 mW on the run test=workload, mode func, corner typ_1p20V_25C
+  coverage     lines 99.66 %, branches 99.04 %
+  mutants      all: 93.333 % (at least 85), 28 of 30 caught
+  mutants      control: 85 % (at least 70), 17 of 20 caught
+  faults       6 of 6 items passed
+
 What moved against release 1.1
 ------------------------------
 
