@@ -276,6 +276,24 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $clusters] == 0} { fault "no spare clusters" }
 
+# Spare cells that a metal-only change has used, from its edit list
+# (SPARES_USED): each must have left its ties, and its cluster is no longer
+# whole, so it counts for no register's reach. Registers around a used
+# cluster then reach the next whole one, about a grid step further, so such
+# a layout is held to one and a half times the reach.
+set used {}
+set reach_limit $spare_reach
+if {[info exists ::env(SPARES_USED)]} {
+  set source [open $::env(SPARES_USED)]
+  foreach line [split [read $source] \n] {
+    set name [lindex [string trim $line] 0]
+    if {[regexp {^spare_\d+_\d+_[a-z]+\d+$} $name]} { dict set used $name 1 }
+  }
+  close $source
+  if {[dict size $used] == 0} { fault "no spare cell in $::env(SPARES_USED)" }
+  set reach_limit [expr {1.5 * $spare_reach}]
+}
+
 # Inputs of each tie level in a cluster, and so the tie cells it needs
 set tie_inputs {low 1 high 1}
 foreach {kind master_name count level} $spare_gates {
@@ -340,8 +358,19 @@ dict for {prefix insts} $clusters {
     if {[dict get $ties $master] < $need} { fault "$prefix has [dict get $ties $master] $master, needs $need"; set complete 0 }
   }
 
+  set cluster_used {}
   foreach inst $insts {
     set master [[$inst getMaster] getName]
+    if {[dict exists $used [$inst getName]]} {
+      lappend cluster_used [$inst getName]
+      set complete 0
+      set tied 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SCD SCE} && [tie_of $iterm] eq ""} { set tied 0 }
+      }
+      if {$tied} { fault "[$inst getName] is listed as used but all its inputs are still tied" }
+      continue
+    }
     # Ties: loads within the limit, and each one in the cluster
     if {[string match sg13g2_tie* $master]} {
       set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
@@ -379,6 +408,10 @@ dict for {prefix insts} $clusters {
     }
   }
   if {$complete} { dict set whole $prefix $insts }
+  if {[llength $cluster_used]} { puts "spares: $prefix used: [join [lsort $cluster_used] {, }]" }
+}
+foreach name [dict keys $used] {
+  if {[$block findInst $name] eq "NULL"} { fault "used spare $name is not in the layout" }
 }
 
 # Reach: every register but the spares within spare_reach of every cell of
@@ -415,6 +448,7 @@ proc cluster_distance {extremes x y} {
 set registers 0
 set farthest 0.0
 set far {}
+set beyond_reach 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $scan_masters && $master ne $lockup_latch} continue
@@ -443,6 +477,11 @@ foreach inst [$block getInsts] {
     if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $prefix] }
   }
   if {$best eq ""} { set best {Inf {}} }
+  if {[lindex $best 0] <= $reach_limit} {
+    set farthest [expr {max($farthest, [lindex $best 0])}]
+    incr beyond_reach
+    continue
+  }
   lappend far [list [$inst getName] {*}$best]
 }
 foreach entry [lrange [lsort -real -decreasing -index 1 $far] 0 9] {
@@ -450,11 +489,15 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $far] 0 9] {
   if {$prefix eq ""} {
     fault "register $name has no whole spare cluster"
   } else {
-    fault [format "register %s lies %.1f um from the nearest whole spare cluster %s, more than %.0f um" $name $distance $prefix $spare_reach]
+    fault [format "register %s lies %.1f um from the nearest whole spare cluster %s, more than %.0f um" $name $distance $prefix $reach_limit]
   }
 }
-if {[llength $far] > 10} { fault "[llength $far] registers in all lie more than $spare_reach um from a whole spare cluster" }
+if {[llength $far] > 10} { fault "[llength $far] registers in all lie more than $reach_limit um from a whole spare cluster" }
+if {[dict size $used]} {
+  puts [format "spares: %d cells used, %d registers beyond %.0f um and within %.0f um of a whole cluster" \
+    [dict size $used] $beyond_reach $spare_reach $reach_limit]
+}
 puts [format "spares: %d clusters, %d whole, %d registers, farthest within reach %.1f um, %d beyond %.0f um, %d faults" \
-  [dict size $clusters] [dict size $whole] $registers $farthest [llength $far] $spare_reach [expr {[llength $faults] - $spare_faults}]]
+  [dict size $clusters] [dict size $whole] $registers $farthest [llength $far] $reach_limit [expr {[llength $faults] - $spare_faults}]]
 
 verdict
