@@ -11,6 +11,12 @@ set out $handoff
 read_libraries $scene
 foreach view $lefs { read_lef $view }
 read_db $build/6_final.odb
+
+# The router's timer takes the inputs of a gate that carry one signal as
+# switching together, and the sign-off's timer takes each alone. On
+# smp_valid's hold path that made one a22oi arc 29 ps faster in the model, so
+# the model is timed with the tool's setting that turns it off.
+source tools/model_timing.tcl
 read_parasitics
 set ::clock_tree_built 1
 
@@ -40,6 +46,7 @@ write_timing_model -library_name demod_$scene -cell_name demod $out/demod_$scene
 # recovery arcs from a model written with ideal clocks, which adds no clock
 # latency either; make runs it on the two files written here.
 set bounded {}
+set edge_slews {}
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -51,14 +58,36 @@ foreach port [get_ports -quiet *] {
   }
   set paths [regexp -all {Startpoint:} $text]
   set bound [regexp -all -line {^\s+\S+\s+\S+\s+max_delay\s*$} $text]
-  if {$paths > 0 && $bound == $paths} { lappend bounded [get_full_name $port] }
+  if {$paths == 0 || $bound != $paths} continue
+  lappend bounded [get_full_name $port]
+
+  # Sharpest clock edge at the registers these inputs reach
+  foreach path [find_timing_paths -path_delay max -through $port -group_path_count 10000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint_clock_pin]
+    if {$pin eq ""} continue
+    set clock [get_name [get_property $path endpoint_clock]]
+    foreach slew [list [get_property $pin slew_min_rise] [get_property $pin slew_min_fall]] {
+      if {![dict exists $edge_slews $clock] || $slew < [dict get $edge_slews $clock]} { dict set edge_slews $clock $slew }
+    }
+  }
 }
 set channel [open $build/handoff_bounded_$scene.txt w]
 puts $channel [join $bounded \n]
 close $channel
 puts "model: [llength $bounded] inputs bounded without clock latency: [join $bounded {, }]"
 unset_propagated_clock [all_clocks]
+
+# An ideal clock edge has no slew, and on it the registers' setup and
+# recovery times come out 8 to 10 ps longer at the slow corner than on the
+# tree's edge, which the flat block keeps under a bound without clock latency.
+# Each ideal clock takes the sharpest edge that the tree gives those
+# registers, so the arcs stay on the harder side.
+dict for {clock slew} $edge_slews {
+  set_clock_transition $slew [get_clocks $clock]
+  puts "model: ideal $clock with a slew of [format %.4f $slew] ns"
+}
 write_timing_model -library_name demod_$scene -cell_name demod $build/handoff_ideal_$scene.lib
+dict for {clock slew} $edge_slews { unset_clock_transition [get_clocks $clock] }
 
 # Views that don't depend on the corner, written once
 if {$scene eq "slow"} {
