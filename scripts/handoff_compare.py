@@ -20,8 +20,11 @@ from integration_tables import table
 
 # Largest difference in slack between a timing model and the flat block
 TOLERANCE_NS = 0.015
-# Rounding of the timer's slack; a port file is easier only beyond it
-EPSILON_NS = 1e-6
+# Rounding of the timer's slack; a port file is easier only beyond it. The
+# timer keeps times in single precision, whose step is about 2 fs at the
+# 30 ns slacks of shift, and a port file's setup slack there came out 2 fs
+# above the block's own (run eco2-1), so the margin is 10 fs.
+EPSILON_NS = 1e-5
 
 EDGES = [("west", "smp_"), ("east", "car_"), ("north", "host_"), ("south", "scan_in"), ("south", "scan_out"),
          ("resets", "core_rst_n"), ("resets", "reg_rst_n"), ("test", "scan_mode"), ("test", "scan_en")]
