@@ -270,32 +270,34 @@ once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
 differ by more than 15 ps. On run route-17 the models meet that at every
-port but two:
+port and both corners, within 8.1 ps, and are nowhere easier than the block
+by more than 3.3 ps:
 
 .. include:: integration_timing_models.rst
 
-Beyond the tolerance the model is harder than the block at both, and it is
-nowhere easier than the block by more than the tolerance:
+Two settings of the model sessions bring them there (``flow/handoff.tcl``):
 
-* smp_valid's hold is 31.9 ps harder in the slow model. The model's arcs
-  come from the router's timer, and on the shortest path from smp_valid,
-  into ``u_sample_frontend.port_q[11]``, that timer gives the falling output
-  of one sg13g2_a22oi_1 (``_058816_``) 29 ps less delay than the sign-off's
-  timer, with the same input slew, load and parasitics (0.113 ns against
-  0.142 ns). The rest of the path agrees within 1 ps.
-* scan_in[4]'s setup is 15.4 ps harder in the slow model. Its chain starts
-  on reg_clk flops while its budget counts from core_clk, so the block
-  bounds it without clock latency and the model takes its setup arcs from
-  the ideal-clock model, whose arc is the longer.
+* Each input of a gate is timed alone. The router's timer, which writes the
+  models, took a gate's inputs that carry one signal as switching together
+  and lowered the early delay. On the shortest path from smp_valid, into
+  ``u_sample_frontend.port_q[11]``, inputs A1 and B2 of one sg13g2_a22oi_1
+  both carry smp_valid, and that took 30.6 ps off the arc (0.113 ns
+  against the sign-off timer's 0.142 ns), so smp_valid's hold was 31.9 ps
+  harder in the slow model than in the block. The setting moves hold arcs
+  only, each toward the block, and smp_valid's hold is now 2.9 ps harder.
+* The ideal-clock model, from which the four bounded pins take their setup
+  and recovery arcs, has clocks with the sharpest slew that the tree gives
+  the registers that those pins reach (core_clk 0.034 ns and reg_clk
+  0.039 ns at the slow corner). With a clock edge of no slew their setup
+  came out 8 to 10 ps longer, and scan_in[4]'s setup was 15.4 ps harder
+  than the block. It is now 8.1 ps harder.
 
 The core_clk offset of releases 1.0 to 1.1, where every core_clk port saw
-the model's clock 7 to 15 ps later than the flat block's, is gone. It came
+the model's clock 7 to 15 ps later than the flat block's, is gone too. It came
 from the 64 fF of resistive wire between the core_clk pin and its root
 buffer, which a Liberty model can only show as a lumped pin (run
-handoff-101), and the root buffer now sits at the pin. The item stays open
-under the project's own pending row ``handoff:models``. Where it matters,
-the port files on the netlist with its SPEF give the block's own timing
-exactly.
+handoff-101), and the root buffer now sits at the pin. The views of release
+2.0.1 (Release 2.0.1 below) meet the same tolerance, within 8.1 ps.
 
 Resets
 ------
