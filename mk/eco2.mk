@@ -43,6 +43,11 @@ $(ECO2_DESIGN): $(ECO2)/keys/source
 eco2-bench: $(ECO2_DESIGN)
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/eco2-bench
 
+# The patched bench alone, for CI
+.PHONY: eco2-bench-case
+eco2-bench-case: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench --out build/signoff/eco2-bench-case
+
 # Synthesis of the patched copy, with 2.0's script: the reference of the
 # sign-off's equivalence and of the netlist latency check
 eco2-synth: $(ECO2)/synth/demod.v
