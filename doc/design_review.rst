@@ -303,3 +303,87 @@ Scan).
      - The scan shift through every chain of the routed 2.0 layout, with
        the spare flops counted in the chain lengths (passed in run
        signoff-13), and the sign-off's equivalence check on that layout
+
+Release 2.0.1
+-------------
+
+The plan for release 2.0.1 (the statistics interrupt and revision 3 as a
+metal-only change with the spare cells) was reviewed by reading only,
+against the specification, 2.0's RTL and documents and the rest of the plan.
+2.0's netlist and layout were not read in that review, so rows 2.0.1-1 and
+2.0.1-2 rest on how synthesis maps load enables and how repair splits
+fanout; the gate list in the specification was then made from 2.0's final
+netlist. The plan carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 2.0.1-1
+     - tracking_loops loads delay_status with 0 in the restart cycle, so the
+       registers' select in the netlist is ``restart OR delay_result``.
+       Taken as the event, it sets bit 7 at every enable from idle, CONTROL
+       restart and mode change while every statistic reads 0, and host_irq
+       rises if bit 7 is enabled. Equivalence also fails if RTL and netlist
+       differ on the restart term.
+     - serious
+     - The event is ``delay_result AND NOT restart`` in the RTL patch, as
+       bit 6's is ``frame_sent AND NOT restart``. The netlist taps
+       delay_result itself (``net6900``, its inverse) and the register
+       file's restart.
+     - The top bench's restart checks with bit 7 enabled before
+       CONTROL.enable and the register port unit test's load in the restart
+       cycle (``make eco2-bench``, ``make eco2-control-test``); the
+       sign-off's equivalence and rtl checks on the 2.0.1 layout (run
+       eco2-dev2)
+   * - 2.0.1-2
+     - The change adds loads to the reset, write data bit 7, the IRQ write
+       and read decodes, the event and restart nets. Repair split such nets
+       to the fanout limit of 8, so many leaves carry exactly eight, and a
+       ninth load fails the fanout check with no repair stage to split it.
+     - serious
+     - The gate list gives each tapped net's loads in 2.0's final DEF. New
+       loads go on leaves with room, and the full read decode of 0x005
+       moves one load with the new one onto a spare buf_4. Recovery and
+       removal of the two new reset pins are reported.
+     - The layout stage, which stops on a net over eight loads; the
+       specification's table of tapped nets; the sign-off's fanout, slew
+       and capacitance checks and timing of the 2.0.1 layout (run
+       eco2-dev2); recovery +5.399 ns and removal +0.759 ns (``make
+       eco2-paths``)
+   * - 2.0.1-3
+     - An OR of status 7 and enable 7 raises host_irq whenever enable 7 is
+       set, and rewiring the spare flop's Q, which is also its scan output,
+       breaks the chain after it.
+     - minor
+     - The AND of status 7 and enable 7 joins the interrupt request's next
+       state, and the functional loads join the existing Q net.
+     - The bench case with bit 7 set but not enabled and the unit test with
+       bit 7 enabled but clear; the scan shift through the eight chains of
+       the 2.0.1 layout (``make eco2-checks``)
+   * - 2.0.1-4
+     - A read term ORed at the holding register's D pin follows
+       irq_status[7] while the address stays at 0x004, so the held read data
+       can change while the acknowledge crosses to reg_clk.
+     - minor
+     - The term joins the data input of the load select on access_stage4.
+     - The sign-off's crossing check on the 2.0.1 layout (run eco2-dev2);
+       the unit test's reads with the event placed 0 to 7 cycles into the
+       access
+   * - 2.0.1-5
+     - Release 1.1's ECO scripts sweep unloaded cells (the revision's bit 0
+       tie-low after the change), remove and re-place fillers, legalize and
+       repair, each a base-layer change, and the spare cells and nets are
+       dont_touch, so connection edits are refused.
+     - minor
+     - 2.0.1 has its own layout script without sweep, fill, legalization or
+       repair. It lifts dont_touch only on what it edits and sets it back,
+       and tie nets that lose a load are routed again.
+     - The sign-off's frozen check (base layers, no exceptions) and the
+       goals of no cell added, removed, moved or resized (run eco2-dev2 and
+       eco2-dev); the mask compare, with every layer below Metal1 the same

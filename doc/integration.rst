@@ -6,10 +6,11 @@ macros and about 70,000 placed cells. It takes samples on its west edge,
 sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
-sign-off assumed. It describes release 2.0. Every figure here comes from the
-routed layout of run route-17, or from its whole sign-off run signoff-13
-where that is named, and the release notes keep the figures of releases 1.0
-to 1.1. The generated tables are written again from a new layout by the make
+sign-off assumed. It describes release 2.0 and release 2.0.1, which
+changes 2.0 in metal alone (Release 2.0.1 below). Every figure here comes
+from the routed layout of run route-17, or from its whole sign-off run
+signoff-13 where that is named, and for 2.0.1 from run eco2-1; the release
+notes keep the figures of releases 1.0 to 1.1. The generated tables are written again from a new layout by the make
 target that each names, and ``LAYOUT_RUN`` gives them the run's name.
 
 Views
@@ -347,6 +348,7 @@ frame_locked the frame position was found
 coef_error   COEF_DATA was accessed while the block was not idle
 rate_error   samples came faster than the schedule can follow
 frame_start  FRAME_COUNT counted up (release 1.1 on)
+statistics   DELAY_STAT took its result (release 2.0.1 on)
 ============ ====================================================
 
 frame_start is bit 6 and comes with release 1.1 (ID revision 0x0002, which
@@ -354,6 +356,10 @@ release 2.0 keeps). It is
 set when the readout of a symbol with l = 0 starts, 37 core_clk cycles before
 car_frame_start, so firmware that aligns alternative-frequency switching to
 frame starts can wait for it instead of polling FRAME_COUNT.
+
+statistics is bit 7 and comes with release 2.0.1 (ID revision 0x0003). It
+is set when the last of a run's three statistics is in place, so firmware
+reads POWER_STAT, DOPPLER_STAT and DELAY_STAT of one run after it.
 
 Coefficient load
 ----------------
@@ -472,6 +478,37 @@ cells for each bit, both in the layout beside the register file's read mux,
 so that a metal-only fix can also move the revision, which firmware reads
 to tell the fixed parts (the interface document, ID).
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is 2.0 with revision 3, the statistics interrupt, made with
+the spare cells in metal alone (run eco2-1). For the SoC:
+
+* Function. IRQ_STATUS and IRQ_ENABLE gain bit 7, ``statistics``, set when
+  DELAY_STAT takes its result, the last of a run's three statistics. The ID
+  reads 0x4842_0003. host_irq follows bit 7 as it follows the others, and
+  nothing else changes (the interface document, IRQ_STATUS).
+* Masks. Only Metal2, Metal3 and Metal4 and the vias between Metal1 and
+  Metal4 differ from 2.0. Every layer below Metal1, the contacts included,
+  Metal1 itself, Metal5, the top metals and their vias are identical, so
+  2.0's base layers serve (the specification, Release 2.0.1: metal-only
+  change, Layers that change).
+* Views. ``make eco2-handoff`` writes the same files into
+  ``build/eco2/handoff`` as ``make handoff`` does for 2.0. The LEF and the
+  antenna table are identical to 2.0's, so the SoC's floorplan and its
+  antenna run are unchanged. The GDS, netlists and SPEF carry the change.
+  The port files differ from 2.0's by at most 0.1 ps, where a reference
+  register's clock arrival moved, and the timing models by the new paths
+  and by the coupling of the rerouted wires. ``make eco2-handoff-compare``
+  passes with the models within 8.1 ps of the flat block at every port and
+  both corners.
+* Spare cells. Clusters spare_9_2, spare_7_3 and spare_7_2, next to the
+  register file, gave two flops and 13 gates and are no longer whole. The
+  other 121 are, and every register lies within 225 um of one (198.4 um at
+  most, against 142.6 um in 2.0).
+
+.. include:: eco2_clusters.rst
+
 Antennas
 --------
 
@@ -512,7 +549,8 @@ Not checked
   block only.
 * Scan at the SoC. Shift and the capture cycle were timed in the block's
   sign-off, not with the SoC's scan routing or the tester's timing.
-* A metal-only fix with the spares. The clusters, their ties and their
-  reach are checked, but no fix was made with them on this layout.
+* A second metal-only fix. Release 2.0.1 used three clusters, and the
+  reach of the others was measured, but no fix has been made on 2.0.1's
+  layout.
 * LVS and DRC of the SoC with the block's GDS, and crosstalk on the SoC
   wires that pass over the block, which has TopMetal2 free.

@@ -215,12 +215,14 @@ ID (0x000)
 bits   field    reset    meaning
 ====== ======== ======== ============================================
 31:16  block    0x4842   fixed
-15:0   revision 0x0002   fixed
+15:0   revision 0x0003   fixed
 ====== ======== ======== ============================================
 
 Revision 0x0001 is release 1.0. Revision 0x0002 (release 1.1) adds the
 frame_start interrupt, bit 6 of IRQ_STATUS and IRQ_ENABLE, and changes
 nothing else. Release 2.0 has the function of 1.1 and still reads 0x0002.
+Revision 0x0003 (release 2.0.1, a metal-only change of 2.0) adds the
+statistics interrupt, bit 7, and changes nothing else.
 
 From release 2.0 each revision bit is wired in metal to a tie-high or a
 tie-low cell of its own, and both cells of every bit are in the layout. A
@@ -300,12 +302,20 @@ bits   field        event
 4      coef_error   COEF_DATA was accessed while the block was not idle
 5      rate_error   a symbol ended before the previous schedule reached its readout
 6      frame_start  FRAME_COUNT counted up (revision 0x0002 on; 0 in revision 0x0001)
+7      statistics   DELAY_STAT took its result, so all three statistics of a run
+                    are in place (revision 0x0003 on; 0 before)
 ====== ============ ==============================================================
 
 frame_start is set in the core_clk cycle in which FRAME_COUNT counts up, which
 is when the readout of a symbol with l = 0 starts, 37 cycles before
 car_frame_start. Firmware can use it to align work to frame starts without
 polling FRAME_COUNT.
+
+statistics is set in the core_clk cycle in which DELAY_STAT is loaded with
+the CORDIC's result for the delay sum. That is the last of the three
+statistics of a phase-3 run: POWER_STAT and STAT_COUNT change when the run
+starts, and DOPPLER_STAT and DELAY_STAT about 20 and 37 cycles later. The
+restart also loads DELAY_STAT, with 0, and that load does not set the bit.
 
 An event and a write of 1 to the same bit that fall in the same core_clk cycle
 leave the bit set. host_irq follows a change of IRQ_STATUS or IRQ_ENABLE
@@ -420,6 +430,16 @@ lock is kept until the next restart, and firmware decides from the miss count
 whether to restart. Firmware chooses the Doppler class from DOPPLER_STAT and
 the delay class from DELAY_STAT against POWER_STAT. The meaning of each figure
 is given in the estimator section of the specification.
+
+The three statistics of one phase-3 run are not loaded together. STAT_COUNT
+counts up when POWER_STAT is loaded, and DOPPLER_STAT and DELAY_STAT follow
+about 20 and 37 core_clk cycles later from the CORDIC. Firmware that reads them as
+soon as STAT_COUNT moves can therefore see the new POWER_STAT beside the
+previous run's DOPPLER_STAT and DELAY_STAT. From revision 0x0003 the three
+belong to one run once ``IRQ_STATUS.statistics`` is set. Firmware clears the
+bit, waits for it (by host_irq with bit 7 enabled, or by polling), and then
+reads the three registers and STAT_COUNT, well before the next run, which
+starts at the earliest one symbol later.
 
 Coefficient memories
 --------------------

@@ -190,5 +190,6 @@ Units
 .. include:: specification/scan_enable.rst
 .. include:: specification/model.rst
 .. include:: specification/revisions.rst
+.. include:: specification/metal_change.rst
 .. include:: specification/verification.rst
 .. include:: specification/checks.rst

@@ -72,6 +72,6 @@ set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
   [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
-save_image -area $area -width 800 {*}$hidden \
+save_image -area $area -width 640 {*}$hidden \
   -display_option [list {Instances/Physical/Fill cell} false] \
   [string map {.png _area.png} $::env(FLOW_IMAGE)]

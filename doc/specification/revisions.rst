@@ -138,3 +138,31 @@ metal-only fix moves the wire of each bit it changes from one tie to the
 other, which adds and moves no cell, and the ID then tells the fixed parts
 from the base layers. The revision still reads 0x0002, and the testbench and
 the sign-off's equivalence check show that the function is unchanged.
+
+Revision 3: statistics interrupt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Firmware chooses the time filter's tap sets from POWER_STAT, DOPPLER_STAT and
+DELAY_STAT. STAT_COUNT counts up when POWER_STAT is loaded, but the CORDIC
+loads DOPPLER_STAT and DELAY_STAT later in the same run (``doppler_result`` at
+pilot_cycle 21, ``delay_result`` at pilot_cycle 38). Firmware that polls
+STAT_COUNT can therefore read one run's POWER_STAT beside the previous run's
+other two, and before revision 3 it had no point at which all three of one
+run were known to be in place.
+
+Revision 3 (release 2.0.1) adds ``statistics``, bit 7 of IRQ_STATUS and
+IRQ_ENABLE, and reads 0x0003 as the ID's revision. The bit is set in the
+core_clk cycle in which DELAY_STAT takes a CORDIC result, the last of the
+three. The event is ``delay_result AND NOT restart``, as bit 6's is
+``frame_sent AND NOT restart``: the delay_status registers are also loaded,
+with 0, in the restart cycle, and that load must not set the bit. The bit
+behaves as bits 0 to 6 do: it is cleared by writing 1, an event wins over a
+clearing write in the same cycle, it resets to 0, and host_irq is high while
+it is set and enabled. Nothing else changes. tracking_loops gives the event
+to the register file as ``delay_loaded``.
+
+Release 2.0.1 is made in metal alone on 2.0's layout (section Release 2.0.1:
+metal-only change). Main's rtl/ and tb/ stay 2.0's, and revision 3 is the
+patch ``eco/eco2_rtl.patch`` with its testbench patch, until the next
+base-layer release folds them in.
+
