@@ -238,6 +238,18 @@ pipeline-slack             pass   +0.782 ns at worst, on the readout's first
                                   multiplier stage
 ========================== ====== ==============================================
 
+Release 2.0.1's own checks are ``make eco2-checks``, the same targets on
+its patched copy and its layout: reset with ID 0x4842_0003 on the patched
+RTL and on the routed netlist (which for 2.0.1 is the scan netlist), scan
+shift through the eight chains of the routed layout, latency of every mode
+on the patched RTL and of mode C on its synthesized and routed netlists,
+run by the patched testbench (``doc/latency_table_eco2.rst``), the floorplan
+check with the used spares (SPARES_USED), the pipeline stage slacks, hold in
+the capture cycle and the new paths' slack (``make eco2-paths``). On run
+eco2-1 at commit 8153fd7 every one passed, with the chains, latencies and
+stage slacks of 2.0, 121 whole clusters and the farthest register 198.4 um
+from one.
+
 Release 1.0's closing run signoff-5 passed the same targets on route-12,
 with chains of 1,046 to 1,048 flops and +0.946 ns at the worst stage.
 
