@@ -13,3 +13,17 @@ demod,setup_slack_ns,0.760184
 demod,synth_cells,59640
 demod,timed_endpoints,50147
 demod,wire_length_um,4.03047e+06
+demod_eco2,bench_symbol_cycles,16537
+demod_eco2,cell_area_um2,1.15358e+06
+demod_eco2,core_area_um2,2.95696e+06
+demod_eco2,die_area_um2,2.9839e+06
+demod_eco2,excepted_endpoints,180
+demod_eco2,exceptions,9
+demod_eco2,hold_slack_ns,0.126304
+demod_eco2,max_delays_ns,8.695
+demod_eco2,period_ns,8.695
+demod_eco2,power_mw,30.5983
+demod_eco2,setup_slack_ns,0.760184
+demod_eco2,synth_cells,59512
+demod_eco2,timed_endpoints,50155
+demod_eco2,wire_length_um,4.03239e+06

@@ -162,6 +162,9 @@ and a half times the reach, 225 um, and the check reports how many registers
 lie beyond 150 um. On run eco2-1, 121 of the 124 clusters are whole, 76
 registers lie between 150 and 225 um of a whole cluster, and the farthest
 lies 198.4 um from one. Without the edit list the check fails on the used
-cells and on those 76 registers.
+cells and on those 76 registers, and with an unused spare added to the list
+it fails on that cell::
+
+  FAIL: spare_5_3_nand0 is listed as used but all its inputs are still tied
 
 .. include:: ../eco2_clusters.rst
