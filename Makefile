@@ -27,7 +27,7 @@ ci:
 # port timing. make release applies the release bars instead, which compare
 # the figures with the record.
 SIGNOFF_FLAGS ?= --record
-signoff: gds handoff eco2-gds eco2-handoff
+signoff: gds handoff eco2-synth eco2-gds eco2-handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
 	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod_eco2 || status=1; \
