@@ -25,6 +25,7 @@ nets rerouted (sign-off figure)             40, the 39 and ``_001934_``
 cells added, removed, moved or resized      0
 layers that differ from route-17's GDS      Metal2, Metal3, Metal4, Via1, Via2,
                                             Via3
+final DEF, md5                              7e3800c0...
 =========================================== ======================================
 
 Metal5

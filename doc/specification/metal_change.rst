@@ -141,6 +141,28 @@ the change in the second gives the scale.
    :width: 640
    :alt: the area of the change with the used spare cells and the new routes
 
+Timing of the new paths
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``make eco2-paths`` times the new paths at both corners in OpenROAD on the
+hand-off's parasitics, as the sign-off times the block (run eco2-1, slack in
+ns). The sign-off's own worst figures did not move: setup +0.760 ns and hold
++0.126 ns, as in 2.0.
+
+=========================== ========== ========== ========== ==========
+path                        slow setup slow hold  fast setup fast hold
+=========================== ========== ========== ========== ==========
+statistics event            +5.173     +1.551     +7.185     +0.559
+irq_status[7] next state    +3.254     +0.990     +6.518     +0.340
+irq_enable[7] next state    +2.773     +0.788     +6.318     +0.283
+read data bit 7             +2.893     +1.479     +6.413     +0.513
+interrupt request           +6.321     +1.122     +7.680     +0.386
+reset, recovery and removal +5.399     +1.960     +7.202     +0.759
+=========================== ========== ========== ========== ==========
+
+No timing fix was needed, so no spare buffer or inverter pair went into a
+path, and no antenna fix was needed either.
+
 Layers that change
 ^^^^^^^^^^^^^^^^^^
 
