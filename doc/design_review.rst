@@ -339,8 +339,8 @@ netlist. The plan carries the fixes below.
      - The top bench's restart checks with bit 7 enabled before
        CONTROL.enable and the register port unit test's load in the restart
        cycle (``make eco2-bench``, ``make eco2-control-test``); the
-       sign-off's equivalence and rtl checks on the 2.0.1 layout (run
-       eco2-dev2)
+       sign-off's equivalence and rtl checks on the 2.0.1 layout (runs eco2-dev2
+       and signoff-16)
    * - 2.0.1-2
      - The change adds loads to the reset, write data bit 7, the IRQ write
        and read decodes, the event and restart nets. Repair split such nets
@@ -353,8 +353,8 @@ netlist. The plan carries the fixes below.
        removal of the two new reset pins are reported.
      - The layout stage, which stops on a net over eight loads; the
        specification's table of tapped nets; the sign-off's fanout, slew
-       and capacitance checks and timing of the 2.0.1 layout (run
-       eco2-dev2); recovery +5.399 ns and removal +0.759 ns (``make
+       and capacitance checks and timing of the 2.0.1 layout (runs eco2-dev2
+       and signoff-16); recovery +5.399 ns and removal +0.759 ns (``make
        eco2-paths``)
    * - 2.0.1-3
      - An OR of status 7 and enable 7 raises host_irq whenever enable 7 is
@@ -365,14 +365,14 @@ netlist. The plan carries the fixes below.
        state, and the functional loads join the existing Q net.
      - The bench case with bit 7 set but not enabled and the unit test with
        bit 7 enabled but clear; the scan shift through the eight chains of
-       the 2.0.1 layout (``make eco2-checks``)
+       the 2.0.1 layout (``make eco2-checks``, passed in run signoff-16)
    * - 2.0.1-4
      - A read term ORed at the holding register's D pin follows
        irq_status[7] while the address stays at 0x004, so the held read data
        can change while the acknowledge crosses to reg_clk.
      - minor
      - The term joins the data input of the load select on access_stage4.
-     - The sign-off's crossing check on the 2.0.1 layout (run eco2-dev2);
+     - The sign-off's crossing check on the 2.0.1 layout (runs eco2-dev2 and signoff-16);
        the unit test's reads with the event placed 0 to 7 cycles into the
        access
    * - 2.0.1-5
@@ -385,5 +385,5 @@ netlist. The plan carries the fixes below.
        repair. It lifts dont_touch only on what it edits and sets it back,
        and tie nets that lose a load are routed again.
      - The sign-off's frozen check (base layers, no exceptions) and the
-       goals of no cell added, removed, moved or resized (run eco2-dev2 and
-       eco2-dev); the mask compare, with every layer below Metal1 the same
+       goals of no cell added, removed, moved or resized (runs eco2-dev,
+       eco2-dev2 and signoff-16); the mask compare, with every layer below Metal1 the same

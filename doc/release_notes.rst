@@ -2,11 +2,12 @@ Harperbrook-DEMOD release notes
 ===============================
 
 ``demod``, the DRM OFDM demodulator block in IHP SG13G2, has been released
-four times. Releases 1.0 and 1.0.1 share the routed layout of run route-12,
+five times. Releases 1.0 and 1.0.1 share the routed layout of run route-12,
 and 1.0.1 corrects only the views that the SoC takes. Release 1.1 adds the
 frame-start interrupt of revision 2 as an ECO on that same layout. Release
 2.0 builds 1.1's function again from synthesis, as the base layers of the
-SoC's next tape-out. Each release is a commit, and each was signed off by a
+SoC's next tape-out, and release 2.0.1 adds revision 3 to 2.0 in metal
+alone. Each release is a commit, and each was signed off by a
 release run that made ``make release`` from a fresh clone of that commit.
 
 ======= ======= =========== =================================================
@@ -16,6 +17,7 @@ release commit  release run verdict
 1.0.1   a8e1737 signoff-8   SIGNOFF PASS demod, 31 passed
 1.1     c517bdb signoff-10  SIGNOFF PASS demod and demod_eco1, 31 passed each
 2.0     1f5b4e6 signoff-14  SIGNOFF PASS demod, 31 passed
+2.0.1   b9d30b3 signoff-16  SIGNOFF PASS demod and demod_eco2, 31 passed each
 ======= ======= =========== =================================================
 
 Release 1.0
@@ -356,6 +358,82 @@ What stays open in 2.0 is not a sign-off item:
 * 2.0's RTL is not yet in the locked reference files, which hold 1.1's
   testbench and no RTL.
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is commit b9d30b3. It adds revision 3, the statistics
+interrupt, to release 2.0 with wires and vias alone, on 2.0's routed layout
+route-17:
+
+* IRQ_STATUS and IRQ_ENABLE bit 7, ``statistics``, is set in the core_clk
+  cycle in which DELAY_STAT takes its CORDIC result, the last of a run's
+  three statistics, and not by its load with 0 at a restart. Firmware reads
+  POWER_STAT, DOPPLER_STAT and DELAY_STAT of one run after it. The ID reads
+  0x4842_0003 (the interface document, IRQ_STATUS and ID).
+* The RTL and testbench change is ``eco/eco2_rtl.patch`` and
+  ``eco/eco2_tb.patch`` on 2.0's rtl/ and tb/, which stay as they are.
+* The layout is 2.0's final database with the 46 pin moves of
+  ``eco/eco2_edits.txt``: two spare flops and 13 spare gates in clusters
+  spare_9_2, spare_7_3 and spare_7_2, and the revision's bit 0 moved onto
+  its tie-high. No cell was added, removed, moved or resized, 40 nets were
+  routed again, and the masks that differ are Metal2, Metal3, Metal4, Via1,
+  Via2 and Via3 (run eco2-1).
+* Its sign-off configuration ``signoff/demod_eco2.toml`` has 2.0's limits,
+  feed points, modes and crossings, a frozen table against 2.0's final DEF
+  that keeps ports, pins, pin order, outline, base layers and clock trees,
+  and goals of no cell added, removed, moved or resized and at most 80
+  rerouted nets.
+* Also in this release, for 2.0 as well: the timing models are written
+  with each gate input timed alone and the ideal-clock model with the tree's
+  sharpest edge, and are within 8.1 ps of the flat block at every port, so
+  the pending row ``handoff:models`` is gone.
+
+Run signoff-15 signed off 2.0.1's layout under its configuration and
+recorded its figures::
+
+  SIGNOFF PASS demod_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release run signoff-16 made ``make release`` in a fresh clone of
+b9d30b3 with an empty HOME. It rebuilt route-17 and eco2-1 byte for byte (final DEF
+md5 c3b23d30... and 7e3800c0...), wrote both layouts' views and signed off
+both configurations with the release bars against the recorded figures::
+
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+Both record checks passed 16 of 16 items. Every own check passed on both
+layouts, the hand-off compare passed on both with the models within 8.1 ps,
+and the mask compare found every layer below Metal1 the same, so ``make
+release`` exited without an error, in 48 minutes.
+
+================================ ================ ================
+figure                           2.0 (signoff-13) 2.0.1 (signoff-15)
+================================ ================ ================
+setup slack                      +0.760 ns        +0.760 ns
+hold slack                       +0.126 ns        +0.126 ns
+cells added, removed, moved,     (none)           0, 0, 0, 0
+resized
+nets rerouted                    (none)           40
+power on the workload (typ)      27.98 mW         30.60 mW
+static IR drop                   0.027%           0.027%
+mutants, all / control           28 of 30, 17/20  28 of 30, 17/20
+================================ ================ ================
+
+Power is that of the patched testbench's workload, which polls the
+statistics and the interrupt; run signoff-15 gives the cause.
+
+What stays open in 2.0.1 is not a sign-off item:
+
+* The views were not made at the typical corner.
+* A statistics event given in the wrong core_clk cycle by tracking_loops
+  passes both the top bench and the register port unit test, and the
+  missing NOT restart, the clear race and a bit set one cycle late are
+  caught by the unit test only.
+* Three of the 124 spare clusters are no longer whole, and 76 registers
+  now lie between 150 and 225 um from a whole one.
+* The revision 3 patch is not in the locked reference files, which hold
+  2.0's RTL and testbench.
+
 Rebuilding a release
 --------------------
 
@@ -366,11 +444,12 @@ clone with an empty HOME. For release 1.0.1, for example::
   make release
 
 For 1.0 and 1.0.1 this builds route-12 from synthesis to GDS, and for 2.0
-route-17, writes the views, runs the whole sign-off with the release bars
+and 2.0.1 route-17, writes the views, runs the whole sign-off with the release bars
 against the figures recorded in that commit, and runs the project's own
 checks. For 1.1 it first
 rebuilds 1.0's layout and views in the same way, then applies its ECO to that
-database and signs off both configurations. The rebuild of 1.1 needs the
+database and signs off both configurations, and 2.0.1 applies its edits to
+route-17 in the same way. The rebuild of 1.1 needs the
 ``patch`` program, which makes the patched copy. A rebuild matches its
 release when the final DEF is byte for byte the release run's and the
 verdicts are the same.
@@ -383,12 +462,14 @@ release commit  final DEF (md5)            verdict of the release run
 1.1     c517bdb a3b8f056... (route-12) and demod and demod_eco1, 31 passed each
                 875b4b06... (eco-1)
 2.0     1f5b4e6 c3b23d30... (route-17)     demod, 31 passed
+2.0.1   b9d30b3 c3b23d30... (route-17) and demod and demod_eco2, 31 passed each
+                7e3800c0... (eco2-1)
 ======= ======= ========================== ====================================
 
 Note that ``make release`` of 1.0.1, 1.1 and 2.0 exits with an error even
 when every sign-off passes, because ``make handoff-compare`` fails on the
 models as it did in signoff-8, signoff-10 and signoff-14. The release of
-1.0 does not run the compare.
+1.0 does not run the compare, and that of 2.0.1 exits without an error.
 
 The sign-off's lock check needs an equal copy in the checkout of every locked
 reference file, and today's locked files hold release 1.1's testbench, which
