@@ -24,17 +24,8 @@ global_route -start_incremental
 
 # Connection edits. dont_touch is lifted on each cell and net only while its
 # pin is moved, and set back after.
-set edits {}
-set source [open $::env(ECO_EDITS)]
-foreach line [split [read $source] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  if {[llength $line] != 3} {
-    error "eco: edit line not understood: $line"
-  }
-  lappend edits $line
-}
-close $source
+source eco/edit_list.tcl
+set edits [read_edit_list $::env(ECO_EDITS)]
 
 set touched {}
 set created {}

@@ -8,12 +8,7 @@ set scene $::env(FLOW_CORNER)
 read_libraries $scene
 read_block
 set ::clock_tree_built 1
-source flow/sdc_guard.tcl
-read_sdc constraints/func.sdc
-if {[llength $::unmatched_queries]} {
-  error "constraints match nothing: [join $::unmatched_queries {; }]"
-}
-set_propagated_clock [all_clocks]
+read_constraints constraints/func.sdc
 read_parasitics
 
 proc path_slack {name delay checks args} {

@@ -9,19 +9,16 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Cells and nets of the edit list
+source eco/edit_list.tcl
 set cells {}
 set nets {}
-set source [open $::env(ECO_EDITS)]
-foreach line [split [read $source] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [string index $line 0] eq "#"} continue
-  lassign $line cell pin net
+foreach edit [read_edit_list $::env(ECO_EDITS)] {
+  lassign $edit cell pin net
   if {[$block findInst $cell] eq "NULL"} { error "picture: no cell $cell" }
   if {[$block findNet $net] eq "NULL"} { error "picture: no net $net" }
   lappend cells $cell
   lappend nets $net
 }
-close $source
 set cells [lsort -unique $cells]
 set nets [lsort -unique $nets]
 

@@ -9,12 +9,7 @@ set scene $::env(FLOW_CORNER)
 read_libraries $scene
 read_block
 set ::clock_tree_built 1
-source flow/sdc_guard.tcl
-read_sdc constraints/shift.sdc
-if {[llength $::unmatched_queries]} {
-  error "constraints match nothing: [join $::unmatched_queries {; }]"
-}
-set_propagated_clock [all_clocks]
+read_constraints constraints/shift.sdc
 read_parasitics
 
 # Worst hold slack of one group of paths, and its path

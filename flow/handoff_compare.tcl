@@ -91,12 +91,7 @@ if {$stress} {
   puts $channel [join $changed \n]
   close $channel
 }
-source flow/sdc_guard.tcl
-read_sdc $sdc
-if {[llength $::unmatched_queries]} {
-  error "constraints match nothing: [join $::unmatched_queries {; }]"
-}
-set_propagated_clock [all_clocks]
+read_constraints $sdc
 if {$view ne "model"} { read_parasitics }
 
 # Worst slack of the paths through a port, in ns, or none

@@ -32,3 +32,16 @@ proc read_block {} {
   read_def $build/final.def
   read_parasitics
 }
+
+# A mode's constraints on the block, with the clocks behind the tree. A query
+# in them that matches nothing stops the session. The caller sets
+# ::clock_tree_built and reads the parasitics after, once the constraints
+# have set the port loads.
+proc read_constraints {sdc} {
+  source flow/sdc_guard.tcl
+  read_sdc $sdc
+  if {[llength $::unmatched_queries]} {
+    error "constraints match nothing: [join $::unmatched_queries {; }]"
+  }
+  set_propagated_clock [all_clocks]
+}

@@ -29,13 +29,8 @@ set scene $::env(FLOW_CORNER)
 set mode $::env(PORT_MODE)
 read_libraries $scene
 read_block
-source flow/sdc_guard.tcl
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-if {[llength $::unmatched_queries]} {
-  error "constraints match nothing: [join $::unmatched_queries {; }]"
-}
-set_propagated_clock [all_clocks]
+read_constraints constraints/$mode.sdc
 read_parasitics
 
 # What a report prints, as a string

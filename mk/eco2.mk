@@ -66,7 +66,7 @@ ifneq ($(FLOW),$(ECO2))
 eco2-layout: $(ECO2)/final.def
 ECO2_LEFS = $(shell echo 'source flow/settings.tcl; puts $$lefs' | FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) tclsh)
 $(ECO2)/keys/layout: $(FLOW)/6_final.odb FORCE
-	$(call stage_key,$(FLOW)/6_final.odb $(FLOW)/final.def eco/eco2_edits.txt eco/eco2_layout.tcl eco/eco2_keepout.py $(FLOW_COMMON) flow/timing_summary.tcl)
+	$(call stage_key,$(FLOW)/6_final.odb $(FLOW)/final.def eco/eco2_edits.txt eco/eco2_layout.tcl eco/edit_list.tcl eco/eco2_keepout.py eco/def_reader.py $(FLOW_COMMON) flow/timing_summary.tcl)
 $(ECO2)/final.def: $(ECO2)/keys/layout
 	@mkdir -p $(ECO2)/logs
 	$(PYTHON) eco/eco2_keepout.py --def $(FLOW)/final.def $(foreach lef,$(ECO2_LEFS),--lef $(lef)) \
