@@ -12,6 +12,20 @@ configurations with the release bars against the recorded figures. It took
   SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
   SIGNOFF PASS demod_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
+Lines of the two reports::
+
+  demod       PASS  slack        42 of 42 items passed, 64 s
+  demod       PASS  drc          3 of 3 items passed, 570 s
+  demod       PASS  faults       6 of 6 items passed, 17 s
+  demod       PASS  record       16 of 16 items passed, 0 s
+  demod_eco2  PASS  frozen       6 of 6 items passed, 179 s
+  demod_eco2  PASS  equiv        6 of 6 items passed, 256 s
+  demod_eco2  PASS  drc          3 of 3 items passed, 712 s
+  demod_eco2  PASS  goals        7 of 7 items passed, 0 s
+  demod_eco2  PASS  record       16 of 16 items passed, 0 s
+  masks: 6 layers differ: Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0,
+         Metal3.drawing 30/0, Via3.drawing 49/0, Metal4.drawing 50/0
+
 Each record check passed 16 of 16 items, and demod's six planted faults were
 caught. The project's own checks then passed on both layouts:
 
