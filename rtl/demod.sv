@@ -157,6 +157,7 @@ module demod #(
   logic        pilot_done;
   logic        time_done;
   logic        readout_done;
+  logic        delay_loaded;
   logic        history_clearing;
 
   reg_file u_reg_file (
@@ -200,6 +201,7 @@ module demod #(
     .symbol_taken              (symbol_taken),
     .symbol_sent               (symbol_sent),
     .frame_sent                (frame_sent),
+    .delay_loaded              (delay_loaded),
     .readout_abort             (readout_abort),
     .flush_done                (flush_done),
     .rate_error                (rate_error),
@@ -1119,7 +1121,8 @@ module demod #(
     .nco_frequency                     (nco_frequency),
     .window_step                       (window_step),
     .pilot_done                        (pilot_done),
-    .time_done                         (time_done)
+    .time_done                         (time_done),
+    .delay_loaded                      (delay_loaded)
   );
 
   // The scan chains are stitched in the layout, which also drives scan_out

@@ -49,6 +49,7 @@ module reg_file (
   input  logic        symbol_taken,
   input  logic        symbol_sent,
   input  logic        frame_sent,
+  input  logic        delay_loaded,
   input  logic        readout_abort,
   input  logic        flush_done,
   input  logic        rate_error,
@@ -89,7 +90,7 @@ module reg_file (
   localparam logic [9:0] ADDRESS_CORRELATION_E    = 10'h026;
 
   localparam logic [15:0] BLOCK_CODE = 16'h4842;
-  localparam logic [15:0] REVISION = 16'h0002;
+  localparam logic [15:0] REVISION = 16'h0004;
 
   localparam int IRQ_OVERRUN      = 0;
   localparam int IRQ_IDLE         = 1;
@@ -98,6 +99,7 @@ module reg_file (
   localparam int IRQ_COEF_ERROR   = 4;
   localparam int IRQ_RATE_ERROR   = 5;
   localparam int IRQ_FRAME_START  = 6;
+  localparam int IRQ_STATISTICS   = 7;
 
   // Access pipeline
   logic access_stage2;
@@ -255,10 +257,10 @@ module reg_file (
   end
 
   // Interrupts
-  logic [6:0] irq_status;
-  logic [6:0] irq_enable;
-  logic [6:0] irq_event;
-  logic [6:0] irq_clear;
+  logic [7:0] irq_status;
+  logic [7:0] irq_enable;
+  logic [7:0] irq_event;
+  logic [7:0] irq_clear;
   logic       acquired_previous;
   logic       frame_locked_previous;
 
@@ -269,20 +271,23 @@ module reg_file (
   assign irq_event[IRQ_COEF_ERROR] = coef_access & ~idle;
   assign irq_event[IRQ_RATE_ERROR] = rate_error;
   assign irq_event[IRQ_FRAME_START] = frame_sent & ~restart;
+  // DELAY_STAT, the last of a run's three statistics, takes its CORDIC
+  // result; its load with 0 at a restart is no event
+  assign irq_event[IRQ_STATISTICS] = delay_loaded & ~restart;
 
-  assign irq_clear = (own_write && register_address == ADDRESS_IRQ_STATUS) ? register_write_data[6:0] : 7'd0;
+  assign irq_clear = (own_write && register_address == ADDRESS_IRQ_STATUS) ? register_write_data[7:0] : 8'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 7'd0;
-      irq_enable <= 7'd0;
+      irq_status <= 8'd0;
+      irq_enable <= 8'd0;
       acquired_previous <= 1'b0;
       frame_locked_previous <= 1'b0;
       interrupt_request <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | irq_event;
       if (own_write && register_address == ADDRESS_IRQ_ENABLE) begin
-        irq_enable <= register_write_data[6:0];
+        irq_enable <= register_write_data[7:0];
       end
       acquired_previous <= acquired;
       frame_locked_previous <= frame_locked;
@@ -308,8 +313,8 @@ module reg_file (
       ADDRESS_CONTROL:       own_read_data[0] = enable;
       ADDRESS_MODE:          own_read_data[2:0] = mode_setting;
       ADDRESS_STATUS:        own_read_data[15:0] = {delay_class, doppler_class, 1'b0, mode, 3'd0, output_enable, frame_locked, acquired, idle, running};
-      ADDRESS_IRQ_STATUS:    own_read_data[6:0] = irq_status;
-      ADDRESS_IRQ_ENABLE:    own_read_data[6:0] = irq_enable;
+      ADDRESS_IRQ_STATUS:    own_read_data[7:0] = irq_status;
+      ADDRESS_IRQ_ENABLE:    own_read_data[7:0] = irq_enable;
       ADDRESS_CLASS:         own_read_data[3:0] = {delay_setting, doppler_setting};
       ADDRESS_SYMBOL_COUNT:  own_read_data[15:0] = symbol_count;
       ADDRESS_OUTPUT_COUNT:  own_read_data[15:0] = output_count;

@@ -41,7 +41,8 @@ module tracking_loops (
   output logic [31:0]        nco_frequency,
   output logic [1:0]         window_step,
   output logic               pilot_done,
-  output logic               time_done
+  output logic               time_done,
+  output logic               delay_loaded
 );
 
   // One sample of delay turns the slope by 2^16 x / N; in phase units with 8 fractional bits
@@ -128,6 +129,8 @@ module tracking_loops (
   assign frc_result = frc_running && frc_cycle == 6'd21;
   assign doppler_result = pilot_running && pilot_cycle == 6'd21;
   assign delay_result = pilot_running && pilot_cycle == 6'd38;
+  // The register file's statistics interrupt: delay_status takes its result
+  assign delay_loaded = delay_result;
 
   // The sums hold still from their ready pulse until the next phase, so the
   // request drives them straight from their registers and holds only selects.

@@ -157,7 +157,7 @@ module demod_tb;
   localparam logic [9:0] POWER_STAT       = 10'h03C;
   localparam logic [9:0] STAT_COUNT       = 10'h03D;
 
-  localparam logic [31:0] ID_VALUE = 32'h4842_0002;
+  localparam logic [31:0] ID_VALUE = 32'h4842_0004;
 
   localparam logic [31:0] ENABLE  = 32'h1;
   localparam logic [31:0] RESTART = 32'h2;
@@ -175,9 +175,13 @@ module demod_tb;
   localparam logic [31:0] IRQ_COEF_ERROR   = 32'h10;
   localparam logic [31:0] IRQ_RATE_ERROR   = 32'h20;
   localparam logic [31:0] IRQ_FRAME_START  = 32'h40;
-  localparam logic [31:0] IRQ_ALL          = 32'h7F;
+  localparam logic [31:0] IRQ_STATISTICS   = 32'h80;
+  localparam logic [31:0] IRQ_ALL          = 32'hFF;
 
   localparam logic [31:0] TAP_MEMORY = 32'h1_0000;
+
+  // The three statistics of a run, DELAY_STAT last
+  localparam logic [9:0] STATISTICS [3] = '{POWER_STAT, DOPPLER_STAT, DELAY_STAT};
 
   // Lines of status.hex, one for each status register that the model keeps
   localparam int STATUS_WORDS = 16;
@@ -577,12 +581,13 @@ module demod_tb;
     end
   endtask
 
-  // Acquisition and frame lock, both enabled, and no other event
+  // Acquisition and frame lock, both enabled, and no other event but the
+  // statistics of the symbols taken
   task automatic check_lock_events();
     if (host_irq !== 1'b1) begin
       fail("host_irq low after acquisition and frame lock with both enabled");
     end
-    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED |
+    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_STATISTICS |
                     (frame_start_set ? IRQ_FRAME_START : 32'h0), IRQ_ALL,
                     "IRQ_STATUS at the end of the case");
   endtask
@@ -605,7 +610,7 @@ module demod_tb;
     realtime count_ns;
 
     write_register(IRQ_ENABLE, IRQ_FRAME_START);
-    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED, 32'hFFFF_FFFF,
+    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_STATISTICS, 32'hFFFF_FFFF,
                     "IRQ_STATUS before the frame start");
     expect_register(FRAME_COUNT, frames_before, 32'hFFFF, "FRAME_COUNT before the frame start");
     if (host_irq !== 1'b0) begin
@@ -628,15 +633,16 @@ module demod_tb;
     note($sformatf("frame start: host_irq rose %0.1f ns after FRAME_COUNT counted up",
                    irq_rise_ns - count_ns));
     expect_register(FRAME_COUNT, frames_before + 1, 32'hFFFF, "FRAME_COUNT after the frame start");
-    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_FRAME_START, 32'hFFFF_FFFF,
-                    "IRQ_STATUS after the frame start");
+    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_FRAME_START | IRQ_STATISTICS,
+                    32'hFFFF_FFFF, "IRQ_STATUS after the frame start");
     frame_start_set = 1'b1;
 
     // a write of 0 leaves it, and without its enable it raises no interrupt
     write_register(IRQ_STATUS, 32'h0);
-    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_FRAME_START, 32'hFFFF_FFFF,
-                    "IRQ_STATUS.frame_start after a write of 0");
-    write_register(IRQ_ENABLE, IRQ_ALL & ~(IRQ_FRAME_START | IRQ_ACQUIRED | IRQ_FRAME_LOCKED));
+    expect_register(IRQ_STATUS, IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_FRAME_START | IRQ_STATISTICS,
+                    32'hFFFF_FFFF, "IRQ_STATUS.frame_start after a write of 0");
+    write_register(IRQ_ENABLE, IRQ_ALL & ~(IRQ_FRAME_START | IRQ_ACQUIRED | IRQ_FRAME_LOCKED |
+                                           IRQ_STATISTICS));
     reg_cycles(5);
     if (host_irq !== 1'b0) begin
       fail("host_irq high with IRQ_STATUS.frame_start set but not enabled");
@@ -681,12 +687,12 @@ module demod_tb;
     frame_start_set = 1'b0;
   endtask
 
-  // A core reset clears frame_start and its enable, and host_irq falls.
+  // A core reset clears frame_start, statistics and their enables, and host_irq falls.
   task automatic check_frame_start_reset();
-    write_register(IRQ_ENABLE, IRQ_FRAME_START);
+    write_register(IRQ_ENABLE, IRQ_FRAME_START | IRQ_STATISTICS);
     reg_cycles(5);
     if (host_irq !== 1'b1) begin
-      fail("host_irq low with IRQ_STATUS.frame_start set and enabled");
+      fail("host_irq low with IRQ_STATUS.frame_start and statistics set and enabled");
     end
     @(posedge reg_clk);
     #(2.0);
@@ -704,12 +710,100 @@ module demod_tb;
     core_rst_n = 1'b1;
     frame_start_set = 1'b0;
     expect_register(IRQ_STATUS, 32'h0, 32'hFFFF_FFFF,
-                    "IRQ_STATUS after a core reset with frame_start set");
+                    "IRQ_STATUS after a core reset with frame_start and statistics set");
     expect_register(IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE after a core reset");
     reg_cycles(5);
     if (host_irq !== 1'b0) begin
       fail("host_irq high after the core reset");
     end
+  endtask
+
+  // The first statistics interrupt after a restart, with statistics enabled alone
+  // from before CONTROL.enable. The restart loads DELAY_STAT with 0, which is no
+  // event. STAT_COUNT counts up about 40 cycles before DELAY_STAT is loaded, so a
+  // poll may find the count up and DELAY_STAT still 0. Neither the bit nor host_irq
+  // may come ahead of the load, and a loaded DELAY_STAT must be followed by the bit.
+  task automatic statistics_after_restart(input logic [31:0] enables);
+    logic [31:0] count;
+    logic [31:0] delay = 0;
+    logic [31:0] status = 0;
+    logic [31:0] value;
+    realtime start_ns;
+    realtime before_ns = 0.0;
+    realtime after_ns = 0.0;
+    int polls = 0;
+    bit irq;
+    bit window_seen = 1'b0;
+
+    expect_register(IRQ_ENABLE, IRQ_STATISTICS, 32'hFFFF_FFFF, "IRQ_ENABLE over the restart");
+    if (host_irq !== 1'b0) begin
+      fail("host_irq high after the restart, with statistics enabled alone and clear");
+    end
+
+    // slow polls until frame lock, since no symbol reaches the statistics before it
+    while (!status[7] && error_count == 0) begin
+      if (!status[3]) begin
+        reg_cycles(100);
+      end
+      polls++;
+      read_register(STAT_COUNT, count);
+
+      start_ns = $realtime;
+      irq = host_irq;
+      read_register(DELAY_STAT, delay);
+      if (delay == 0) begin
+        if (irq) begin
+          fail("host_irq high before DELAY_STAT was loaded");
+        end
+        before_ns = start_ns;
+        if (count != 0 && !window_seen) begin
+          note($sformatf("STAT_COUNT %0d with DELAY_STAT still 0", count));
+          window_seen = 1'b1;
+        end
+      end else if (after_ns == 0.0) begin
+        after_ns = $realtime;
+      end
+
+      irq = host_irq;
+      read_register(IRQ_STATUS, status);
+      if ((status & ~(IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_STATISTICS)) != 0) begin
+        fail($sformatf("IRQ_STATUS 0x%08h in the first run after the restart", status));
+      end
+      if (irq && !status[7]) begin
+        fail("host_irq high with IRQ_STATUS.statistics clear");
+      end
+      if (delay != 0 && !status[7]) begin
+        fail("IRQ_STATUS.statistics clear after DELAY_STAT was read loaded");
+      end
+      if (status[7] && after_ns == 0.0) begin
+        after_ns = $realtime;
+      end
+    end
+    stop_on_error();
+
+    // host_irq within five reg_clk cycles of the load, which lies between the
+    // last poll that found DELAY_STAT at 0 and the first read that saw the load
+    while (host_irq !== 1'b1 && $realtime < after_ns + 5 * REG_PERIOD_NS) begin
+      @(posedge reg_clk);
+    end
+    if (host_irq !== 1'b1) begin
+      fail("host_irq low five reg_clk cycles after the DELAY_STAT load was seen");
+    end
+    note($sformatf("statistics: DELAY_STAT loaded %0.1f to %0.1f ns, host_irq rose at %0.1f ns, %0d polls",
+                   before_ns, after_ns, irq_rise_ns, polls));
+
+    // all three statistics of the run are in place
+    expect_register(IRQ_STATUS, IRQ_STATISTICS, IRQ_STATISTICS, "IRQ_STATUS.statistics on the next read");
+    expect_register(STAT_COUNT, 32'd1, 32'hFFFF_FFFF, "STAT_COUNT at the first statistics interrupt");
+    foreach (STATISTICS[index]) begin
+      read_register(STATISTICS[index], value);
+      if (value == 0) begin
+        fail($sformatf("statistics register 0x%03h still 0 at the first statistics interrupt",
+                       STATISTICS[index]));
+      end
+    end
+    write_register(IRQ_ENABLE, enables);
+    stop_on_error();
   endtask
 
   // One mode from reset to its last expected symbol
@@ -728,20 +822,21 @@ module demod_tb;
       frame_start_set = 1'b0;
       expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     end
-    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    set_up(IRQ_STATISTICS);
     start_checking();
     enable_block();
     if (!from_reset && (run_on || case_frames > 0)) begin
       clear_frame_start();
     end
-    if (case_frames > 0) begin
-      fork
-        stream_case();
-        frame_start_in_case();
-      join
-    end else begin
+    fork
       stream_case();
-    end
+      begin
+        statistics_after_restart(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+        if (case_frames > 0) begin
+          frame_start_in_case();
+        end
+      end
+    join
     finish_case();
     check_lock_events();
     if (name == "mode_c") begin
@@ -1260,9 +1355,10 @@ module demod_tb;
         if (second[15:0] - first[15:0] > 1) begin
           fail($sformatf("OUTPUT_COUNT went from %0d to %0d over a write", first, second));
         end
-        write_register(IRQ_ENABLE, 32'hFFFF_FF80 | IRQ_FRAME_START | IRQ_COEF_ERROR);
-        expect_register(IRQ_ENABLE, IRQ_FRAME_START | IRQ_COEF_ERROR, 32'hFFFF_FFFF,
+        write_register(IRQ_ENABLE, 32'hFFFF_FF00 | IRQ_STATISTICS | IRQ_FRAME_START | IRQ_COEF_ERROR);
+        expect_register(IRQ_ENABLE, IRQ_STATISTICS | IRQ_FRAME_START | IRQ_COEF_ERROR, 32'hFFFF_FFFF,
                         "IRQ_ENABLE unlisted bits");
+        write_register(IRQ_ENABLE, IRQ_FRAME_START | IRQ_COEF_ERROR);
         write_register(CLASS, 32'hFFFF_FFF0 | class_value);
         expect_register(CLASS, class_value, 32'hFFFF_FFFF, "CLASS unlisted bits");
         write_register(COEF_ADDR, 32'hFFFF_FFFF);
@@ -1306,6 +1402,10 @@ module demod_tb;
         write_register(IRQ_STATUS, IRQ_ACQUIRED);
         expect_register(IRQ_STATUS, IRQ_FRAME_LOCKED, IRQ_ALL,
                         "IRQ_STATUS after acquired was cleared");
+
+        // Statistics are taken only once the pilot history is full after frame
+        // lock, so none has been loaded yet and IRQ_STATUS.statistics is clear.
+        expect_register(STAT_COUNT, 32'h0, 32'hFFFF_FFFF, "STAT_COUNT before the pilot history is full");
       end
     join
     stop_on_error();
@@ -1455,6 +1555,7 @@ module demod_tb;
 
   task automatic run_workload();
     string segments [5] = '{"mode_a", "mode_b", "workload_c", "mode_d", "mode_e"};
+    logic [31:0] kept;
     foreach (segments[index]) begin
       if (segments[index] != "workload_c") begin
         mode_case(segments[index], index == 0, index > 0);
@@ -1466,6 +1567,8 @@ module demod_tb;
         clear_frame_start();
         stream_case();
         finish_case();
+        expect_register(IRQ_STATUS, IRQ_STATISTICS, IRQ_STATISTICS,
+                        "IRQ_STATUS.statistics with only error events enabled");
         if (host_irq !== 1'b0) begin
           fail("host_irq high with only error events enabled");
         end
@@ -1475,12 +1578,17 @@ module demod_tb;
         frame_start_after_case(ERROR_ENABLES);
         flush_and_check();
       end
-      write_register(IRQ_STATUS, IRQ_ALL & ~IRQ_FRAME_START);
-      expect_register(IRQ_STATUS, frame_start_set ? IRQ_FRAME_START : 32'h0, 32'hFFFF_FFFF,
-                      "IRQ_STATUS after the other bits were cleared");
+      // statistics is cleared for the next restart, and kept after the last
+      // case for the core reset
+      kept = (index == $size(segments) - 1) ? IRQ_STATISTICS : 32'h0;
+      if (frame_start_set) begin
+        kept |= IRQ_FRAME_START;
+      end
+      write_register(IRQ_STATUS, IRQ_ALL & ~(kept | IRQ_FRAME_START));
+      expect_register(IRQ_STATUS, kept, 32'hFFFF_FFFF, "IRQ_STATUS after the other bits were cleared");
       reg_cycles(5);
       if (host_irq !== 1'b0) begin
-        fail("host_irq high with frame_start alone set and not enabled");
+        fail("host_irq high with only frame_start or statistics set, neither enabled");
       end
     end
     check_frame_start_reset();

@@ -17,8 +17,8 @@ module reg_port_tb;
   localparam logic [9:0] ADDRESS_BACKOFF    = 10'h020;
   localparam logic [9:0] ADDRESS_UNUSED     = 10'h3A5;
 
-  // Revision 2
-  localparam logic [31:0] ID_VALUE = 32'h4842_0002;
+  // Revision 3
+  localparam logic [31:0] ID_VALUE = 32'h4842_0004;
 
   // Clocks with an odd ratio, so the crossing meets every phase
   logic core_clk = 1'b0;
@@ -131,6 +131,7 @@ module reg_port_tb;
   logic        rate_error;
   logic [8:0]  window_backoff;
   logic        spacing_error_clear;
+  logic        delay_loaded;
 
   // A unit register at 0x030 on the register bus, read straight from the address
   logic [31:0] unit_register;
@@ -187,6 +188,7 @@ module reg_port_tb;
     .symbol_taken              (symbol_taken),
     .symbol_sent               (symbol_sent),
     .frame_sent                (frame_sent),
+    .delay_loaded              (delay_loaded),
     .readout_abort             (readout_abort),
     .flush_done                (flush_done),
     .rate_error                (rate_error),
@@ -281,6 +283,37 @@ module reg_port_tb;
     .write_data (taps_loader_write_data),
     .read_data  (taps_read_data)
   );
+
+  // DELAY_STAT loads: a pulse of the bench's own, one in the restart cycle, or
+  // one placed a number of core_clk cycles after the access_request of an
+  // access to delay_address. Offset 1 is the cycle of register_request, in
+  // which a write takes effect and a read's pipeline starts.
+  logic       delay_pulse = 1'b0;
+  bit         delay_on_restart = 1'b0;
+  int         delay_offset = -1;
+  logic [9:0] delay_address = ADDRESS_IRQ_STATUS;
+  logic       access_placed;
+  logic [7:1] access_later = '0;
+  int         delay_loads = 0;
+  int         restart_loads = 0;
+
+  assign access_placed = access_request && access_address == delay_address;
+  assign delay_loaded = delay_pulse | (delay_on_restart & restart) | (delay_offset == 0 && access_placed)
+                      | (delay_offset > 0 && delay_offset < 8 && access_later[delay_offset]);
+
+  always @(posedge core_clk) begin
+    access_later <= {access_later[6:1], access_placed};
+    if (core_reset_n && delay_loaded) begin
+      delay_loads++;
+      restart_loads += int'(restart);
+    end
+  end
+
+  realtime irq_rise_time = 0;
+
+  always @(posedge host_irq) begin
+    irq_rise_time = $realtime;
+  end
 
   // Checks
   int checks = 0;
@@ -405,6 +438,14 @@ module reg_port_tb;
                     fft_clock_enable, store_clock_enable, estimator_clock_enable, readout_clock_enable));
   endtask
 
+  // One DELAY_STAT load, sampled at the next core_clk edge
+  task automatic load_delay();
+    @(negedge core_clk);
+    delay_pulse <= 1'b1;
+    @(negedge core_clk);
+    delay_pulse <= 1'b0;
+  endtask
+
   // Waits for the edge after a reset release, then starts an access there
   task automatic release_reg_reset();
     @(negedge reg_clk);
@@ -423,6 +464,8 @@ module reg_port_tb;
   logic [31:0] value;
   logic [31:0] read_back;
   bit          completed;
+  realtime     rise_least;
+  realtime     rise_most;
 
   initial begin
     #95;
@@ -432,6 +475,8 @@ module reg_port_tb;
     // access in the first reg_clk cycle after the reg reset ends
     release_reg_reset();
     expect_register(ADDRESS_ID, ID_VALUE);
+    expect_register(ADDRESS_IRQ_STATUS, 32'd0);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'd0);
 
     // plain registers
     expect_register(ADDRESS_STATUS, 32'h0000_0002);
@@ -452,7 +497,7 @@ module reg_port_tb;
     write_register(ADDRESS_ID, 32'd0);
     expect_register(ADDRESS_ID, ID_VALUE);
     write_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF);
-    expect_register(ADDRESS_IRQ_ENABLE, 32'h0000_007F);
+    expect_register(ADDRESS_IRQ_ENABLE, 32'h0000_00FF);
     write_register(ADDRESS_IRQ_ENABLE, 32'd0);
     check_clocks_stopped("after the first accesses");
 
@@ -500,6 +545,110 @@ module reg_port_tb;
     expect_register(ADDRESS_STATUS, 32'h0000_0302);
     write_register(ADDRESS_IRQ_STATUS, 32'h0000_0002);
     check_clocks_stopped("once the flush has ended");
+
+    // Statistics interrupt: enabled but clear leaves host_irq low
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0080);
+    repeat (6) @(posedge reg_clk);
+    check(!interrupt_request && !host_irq, "host_irq low with statistics enabled and clear");
+
+    // set at the edge that samples the load, so the request follows one edge
+    // later, and host_irq within five reg_clk cycles, at eight phases
+    for (int phase = 0; phase < 8; phase++) begin
+      realtime load_time;
+      realtime rise;
+      #(phase * 2.9);
+      @(negedge core_clk);
+      delay_pulse <= 1'b1;
+      check(!interrupt_request, "no interrupt request before the load");
+      @(posedge core_clk);
+      load_time = $realtime;
+      @(negedge core_clk);
+      delay_pulse <= 1'b0;
+      check(!interrupt_request, "no interrupt request in the cycle of the load");
+      @(negedge core_clk);
+      check(interrupt_request, "interrupt request one core_clk edge after the load");
+      repeat (6) @(posedge reg_clk);
+      rise = irq_rise_time - load_time;
+      check(host_irq, "host_irq after the load");
+      check(rise > 0 && rise <= 5 * 20.0, $sformatf("host_irq rose %0.3f ns after the load, at most five reg_clk cycles", rise));
+      rise_least = (phase == 0 || rise < rise_least) ? rise : rise_least;
+      rise_most = (phase == 0 || rise > rise_most) ? rise : rise_most;
+      write_register(ADDRESS_IRQ_STATUS, 32'h0000_007F);
+      expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+      write_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+      expect_register(ADDRESS_IRQ_STATUS, 32'd0);
+      repeat (6) @(posedge reg_clk);
+      check(!host_irq, "host_irq low after statistics was cleared");
+    end
+    $display("reg_port_tb: host_irq rose %0.3f to %0.3f ns after a statistics load", rise_least, rise_most);
+
+    // A load in the cycle of a clearing write wins. One cycle earlier the
+    // write clears what the load set.
+    for (int set_before = 0; set_before < 2; set_before++) begin
+      for (int offset = 0; offset < 3; offset++) begin
+        int loads;
+        if (set_before == 1) begin
+          load_delay();
+        end
+        loads = delay_loads;
+        delay_address = ADDRESS_IRQ_STATUS;
+        delay_offset = offset;
+        write_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+        delay_offset = -1;
+        check(delay_loads == loads + 1, "one load placed against the clearing write");
+        read_register(ADDRESS_IRQ_STATUS, value);
+        check(value == (offset == 0 ? 32'd0 : 32'h0000_0080),
+              $sformatf("IRQ_STATUS 0x%08x after a load %0d cycles after access_request of a clearing write (bit %s before)",
+                        value, offset, set_before == 1 ? "set" : "clear"));
+        write_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+      end
+    end
+
+    // A read whose access meets the load gives the bit either before or after
+    // it, and the next read has it
+    begin
+      int newer = 0;
+      int older = 0;
+      for (int offset = 0; offset < 8; offset++) begin
+        delay_address = ADDRESS_IRQ_STATUS;
+        delay_offset = offset;
+        read_register(ADDRESS_IRQ_STATUS, value);
+        delay_offset = -1;
+        check(value == 32'd0 || value == 32'h0000_0080,
+              $sformatf("IRQ_STATUS read 0x%08x with a load %0d cycles after its access_request", value, offset));
+        if (value == 32'h0000_0080) begin
+          check(older == 0, $sformatf("a read with the load %0d cycles in saw it, one with it earlier did not", offset));
+          newer++;
+        end else begin
+          older++;
+        end
+        expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+        write_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+      end
+      check(newer > 0 && older > 0, "reads met the load both before and after they took their data");
+      $display("reg_port_tb: %0d of 8 reads with a load in their access saw it", newer);
+    end
+
+    // The restart loads the delay statistics with 0, which is no event
+    restart_loads = 0;
+    delay_on_restart = 1'b1;
+    write_register(ADDRESS_CONTROL, 32'd1);
+    delay_on_restart = 1'b0;
+    check(restart_loads == 1, "one load placed in the restart cycle");
+    repeat (6) @(posedge reg_clk);
+    check(!host_irq, "host_irq low after a restart with statistics enabled");
+    expect_register(ADDRESS_IRQ_STATUS, 32'd0);
+    load_delay();
+    repeat (6) @(posedge reg_clk);
+    check(host_irq, "host_irq after the first load that follows the restart");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0080);
+    write_register(ADDRESS_IRQ_ENABLE, 32'd0);
+    write_register(ADDRESS_CONTROL, 32'd0);
+    repeat (6) @(posedge reg_clk);
+    check(!host_irq, "host_irq low with statistics set and not enabled");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0082);
+    write_register(ADDRESS_IRQ_STATUS, 32'h0000_0082);
+    check_clocks_stopped("after the statistics checks");
 
     // Reg reset alone, at every point of a write
     for (int step = 0; step < 64; step++) begin
@@ -592,17 +741,20 @@ module reg_port_tb;
     check(completed && value == ID_VALUE, "read of ID in the first cycle after a core reset");
     expect_register(ADDRESS_MODE, 32'd0);
 
-    // Interrupt cleared by a core reset
-    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0010);
+    // Interrupts and their enables cleared by a core reset
+    write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0090);
     write_register(ADDRESS_CONTROL, 32'd1);
     write_register(ADDRESS_COEF_DATA, 32'd0);
+    load_delay();
     repeat (6) @(posedge reg_clk);
     check(host_irq == 1'b1, "host_irq raised before the core reset");
+    expect_register(ADDRESS_IRQ_STATUS, 32'h0000_0090);
     core_rst_n <= 1'b0;
     repeat (4) @(posedge reg_clk);
     check(host_irq == 1'b0, "host_irq cleared within four reg_clk cycles of a core reset");
     release_core_reset();
     expect_register(ADDRESS_IRQ_ENABLE, 32'd0);
+    expect_register(ADDRESS_IRQ_STATUS, 32'd0);
 
     // both outcomes of a cut-off access must have been met
     check(cut_writes_taken > 0 && cut_writes_taken < 64, "reg reset met writes both taken and dropped");
