@@ -21,21 +21,16 @@ bench:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of release 2.0 and of its metal-only change 2.0.1: each
-# layout to GDS with its hand-off views, every check of the sign-off command
-# with its figures recorded, and the project's own checks and the hand-off's
-# port timing. make release applies the release bars instead, which compare
-# the figures with the record.
+# Whole sign-off: the layout to GDS and its hand-off views, every check of
+# the sign-off command with its figures recorded, and the project's own
+# checks and the hand-off's port timing. make release applies the release
+# bars instead, which compare the figures with the record.
 SIGNOFF_FLAGS ?= --record
-signoff: gds handoff eco2-synth eco2-gds eco2-handoff
+signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
-	$(SIGNOFF) run $(ECO2_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod_eco2 || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k eco2-checks || status=1; \
 	$(MAKE) handoff-compare || status=1; \
-	$(MAKE) eco2-handoff-compare || status=1; \
-	$(MAKE) mask-compare || status=1; \
 	exit $$status
 
 # Feed points of the IR-drop check where the assumed SoC TopMetal2 grid

@@ -313,7 +313,9 @@ against the specification, 2.0's RTL and documents and the rest of the plan.
 2.0's netlist and layout were not read in that review, so rows 2.0.1-1 and
 2.0.1-2 rest on how synthesis maps load enables and how repair splits
 fanout; the gate list in the specification was then made from 2.0's final
-netlist. The plan carries the fixes below.
+netlist. The plan carries the fixes below. The make targets that the rows
+name (``make eco2-bench`` and the others) are those of commit b9d30b3, in
+which release 2.0.1 is built.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +389,71 @@ netlist. The plan carries the fixes below.
      - The sign-off's frozen check (base layers, no exceptions) and the
        goals of no cell added, removed, moved or resized (runs eco2-dev,
        eco2-dev2 and signoff-16); the mask compare, with every layer below Metal1 the same
+
+Release 3.0
+-----------
+
+The plan for release 3.0 (revision 4 on new base layers, and less power in
+reception) was reviewed in the same way, by reading only and in one round,
+against the requirements and 2.0.1's RTL, documents and run records. No 3.0
+netlist or activity existed yet, so the power figures below are those of
+run signoff-15, and rows marked (3.0) are covered by work that 3.0 will
+carry. The plan carries the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 3.0-1
+     - The estimator multiplier takes its operands from a plain OR of the
+       registers of five clients (frame_sync, pilot_estimator, time_wiener,
+       channel_stats and freq_wiener). The OR is right only because an idle
+       client loads zero. If those registers were loaded only with valid
+       data they would keep their last value, and the bus would mix them:
+       DOPPLER_STAT would come out wrong in channel_stats' pilots_line[1]
+       cycle, and H, car_i, car_q and car_csi wrong in every mode.
+     - serious
+     - Operand registers that drive an OR bus, those of the estimator
+       multiplier's clients and of the carrier store's clients, go on
+       loading zero while idle. Only a register that feeds one multiplier
+       alone holds its value between valid loads.
+     - Every mode run of the frozen testbench on the RTL and on the mode C
+       netlist; the specification's list of the operand registers that hold
+       and those that load zero (3.0)
+   * - 3.0-2
+     - 2.0 and 2.0.1 have the same cells and places, yet power rose from
+       27.98 to 30.60 mW, 0.79 mW of it in the clock network and 1.81 mW
+       in the flops (run signoff-15). The 2.0.1 testbench polls STAT_COUNT,
+       DELAY_STAT and IRQ_STATUS back to back after frame lock, and every
+       register access opens all five unit clock gates
+       (``register_active``). One power figure over the whole run cannot
+       tell less polling power from less reception power.
+     - serious
+     - Power is judged twice with the sign-off's own figure, over the whole
+       workload and over a stated stretch of steady reception with no
+       register access, which is the sign-off's power window in a second
+       configuration. Each is compared with the same figure of the base.
+     - The sign-off power of this base and of 3.0 under both
+       configurations, in one table (3.0)
+   * - 3.0-3
+     - With the ID left at 0x4842_0003 on new base layers, firmware could
+       not tell a 3.0 part from a 2.0.1 part, and metal-only fixes on the
+       two bases would both step to revision 4.
+     - minor
+     - 3.0 is revision 4 (0x4842_0004) with the register map unchanged,
+       folded into rtl/ and tb/ before the testbench is frozen.
+     - The ID read of the testbench's ``core_reset`` run, and the reset
+       check (``make check-reset``)
+   * - 3.0-4
+     - An idle power figure measured by a script of the project on a short
+       simulation would be a second power check beside the sign-off's, on
+       a stimulus that the frozen testbench does not hold.
+     - minor
+     - No such script. The figure of steady reception comes from the
+       sign-off's own power window.
+     - The sign-off power under the window configuration (3.0)

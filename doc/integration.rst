@@ -6,12 +6,12 @@ macros and about 70,000 placed cells. It takes samples on its west edge,
 sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
-sign-off assumed. It describes release 2.0 and release 2.0.1, which
-changes 2.0 in metal alone (Release 2.0.1 below). Every figure here comes
-from the routed layout of run route-17, or from its whole sign-off run
-signoff-13 where that is named, and for 2.0.1 from run eco2-1; the release
-notes keep the figures of releases 1.0 to 1.1. The generated tables are written again from a new layout by the make
-target that each names, and ``LAYOUT_RUN`` gives them the run's name.
+sign-off assumed. Every figure here comes from the routed layout of
+release 2.0, run route-17, or from its whole sign-off run signoff-13 where
+that is named. The release notes keep the figures of releases 1.0 to 1.1
+and of 2.0.1. The generated tables are written again from a new layout by
+the make target that each names, and ``LAYOUT_RUN`` gives them the run's
+name.
 
 Views
 -----
@@ -298,7 +298,7 @@ the model's clock 7 to 15 ps later than the flat block's, is gone too. It came
 from the 64 fF of resistive wire between the core_clk pin and its root
 buffer, which a Liberty model can only show as a lumped pin (run
 handoff-101), and the root buffer now sits at the pin. The views of release
-2.0.1 (Release 2.0.1 below) meet the same tolerance, within 8.1 ps.
+2.0.1 met the same tolerance, within 8.1 ps (run eco2-1).
 
 Resets
 ------
@@ -357,9 +357,10 @@ set when the readout of a symbol with l = 0 starts, 37 core_clk cycles before
 car_frame_start, so firmware that aligns alternative-frequency switching to
 frame starts can wait for it instead of polling FRAME_COUNT.
 
-statistics is bit 7 and comes with release 2.0.1 (ID revision 0x0003). It
-is set when the last of a run's three statistics is in place, so firmware
-reads POWER_STAT, DOPPLER_STAT and DELAY_STAT of one run after it.
+statistics is bit 7 and comes with release 2.0.1 (ID revision 0x0003),
+and revision 0x0004 keeps it. It is set when the last of a run's three
+statistics is in place, so firmware reads POWER_STAT, DOPPLER_STAT and
+DELAY_STAT of one run after it.
 
 Coefficient load
 ----------------
@@ -478,36 +479,10 @@ cells for each bit, both in the layout beside the register file's read mux,
 so that a metal-only fix can also move the revision, which firmware reads
 to tell the fixed parts (the interface document, ID).
 
-Release 2.0.1
--------------
-
-Release 2.0.1 is 2.0 with revision 3, the statistics interrupt, made with
-the spare cells in metal alone (run eco2-1). For the SoC:
-
-* Function. IRQ_STATUS and IRQ_ENABLE gain bit 7, ``statistics``, set when
-  DELAY_STAT takes its result, the last of a run's three statistics. The ID
-  reads 0x4842_0003. host_irq follows bit 7 as it follows the others, and
-  nothing else changes (the interface document, IRQ_STATUS).
-* Masks. Only Metal2, Metal3 and Metal4 and the vias between Metal1 and
-  Metal4 differ from 2.0. Every layer below Metal1, the contacts included,
-  Metal1 itself, Metal5, the top metals and their vias are identical, so
-  2.0's base layers serve (the specification, Release 2.0.1: metal-only
-  change, Layers that change).
-* Views. ``make eco2-handoff`` writes the same files into
-  ``build/eco2/handoff`` as ``make handoff`` does for 2.0. The LEF and the
-  antenna table are identical to 2.0's, so the SoC's floorplan and its
-  antenna run are unchanged. The GDS, netlists and SPEF carry the change.
-  The port files differ from 2.0's by at most 0.1 ps, where a reference
-  register's clock arrival moved, and the timing models by the new paths
-  and by the coupling of the rerouted wires. ``make eco2-handoff-compare``
-  passes with the models within 8.1 ps of the flat block at every port and
-  both corners.
-* Spare cells. Clusters spare_9_2, spare_7_3 and spare_7_2, next to the
-  register file, gave two flops and 13 gates and are no longer whole. The
-  other 121 are, and every register lies within 225 um of one (198.4 um at
-  most, against 142.6 um in 2.0).
-
-.. include:: eco2_clusters.rst
+Release 2.0.1 made revision 3 in this way, with two flops and 13 gates of
+clusters spare_9_2, spare_7_3 and spare_7_2, and its masks differ from
+2.0's in Metal2 to Metal4 and Via1 to Via3 alone. Its integration notes,
+with its views and the clusters it used, are in commit b9d30b3.
 
 Antennas
 --------

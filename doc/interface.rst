@@ -215,14 +215,25 @@ ID (0x000)
 bits   field    reset    meaning
 ====== ======== ======== ============================================
 31:16  block    0x4842   fixed
-15:0   revision 0x0003   fixed
+15:0   revision 0x0004   fixed
 ====== ======== ======== ============================================
 
-Revision 0x0001 is release 1.0. Revision 0x0002 (release 1.1) adds the
-frame_start interrupt, bit 6 of IRQ_STATUS and IRQ_ENABLE, and changes
-nothing else. Release 2.0 has the function of 1.1 and still reads 0x0002.
-Revision 0x0003 (release 2.0.1, a metal-only change of 2.0) adds the
-statistics interrupt, bit 7, and changes nothing else.
+A revision changes only what its row in this table names.
+
+======== ============ =========================================================
+revision releases     change
+======== ============ =========================================================
+0x0001   1.0, 1.0.1   first register map
+0x0002   1.1, 2.0     frame_start interrupt, bit 6 of IRQ_STATUS and IRQ_ENABLE
+0x0003   2.0.1        statistics interrupt, bit 7, made in metal on 2.0
+0x0004   3.0          register map of revision 3 on new base layers
+======== ============ =========================================================
+
+Revision 0x0004 looks the same as 0x0003 to firmware. It is a new revision
+because 3.0 is new silicon. Firmware must be able to tell a 3.0 part from a
+2.0.1 part in case a fault found only in 3.0 needs a workaround on those
+parts alone, and a later metal-only fix on either base then steps from its
+own revision.
 
 From release 2.0 each revision bit is wired in metal to a tie-high or a
 tie-low cell of its own, and both cells of every bit are in the layout. A

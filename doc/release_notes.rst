@@ -9,6 +9,8 @@ frame-start interrupt of revision 2 as an ECO on that same layout. Release
 SoC's next tape-out, and release 2.0.1 adds revision 3 to 2.0 in metal
 alone. Each release is a commit, and each was signed off by a
 release run that made ``make release`` from a fresh clone of that commit.
+Main now holds the base of release 3.0, revision 4, which is not a release
+(Base of release 3.0 below).
 
 ======= ======= =========== =================================================
 release commit  release run verdict
@@ -314,6 +316,12 @@ masks alone:
 * The ECO rules of 1.1 left the main line. The netlist patch, legalisation
   and frozen-table scripts stay in ``eco/`` for the next metal-only change.
 
+The RTL of 2.0 was frozen from commit 528614f, which adds the revision field
+on tie cells to 1.1's function. After it an RTL change needed a reason from
+a report, a review or a failing test, named in its commit, and was made as a
+metal-only change with the spare cells wherever the layout was to be kept.
+Revision 3 was made that way (commit 319072b, release 2.0.1).
+
 The closing run signoff-13 made ``make signoff`` from a fresh clone of
 commit 49e7025. Its final DEF is route-17's byte for byte (md5
 c3b23d30...)::
@@ -361,17 +369,18 @@ What stays open in 2.0 is not a sign-off item:
 Release 2.0.1
 -------------
 
-Release 2.0.1 is commit b9d30b3. It adds revision 3, the statistics
-interrupt, to release 2.0 with wires and vias alone, on 2.0's routed layout
-route-17:
+Release 2.0.1 is commit b9d30b3, and the files that this section names are
+those of that commit. It adds revision 3, the statistics interrupt, to
+release 2.0 with wires and vias alone, on 2.0's routed layout route-17:
 
 * IRQ_STATUS and IRQ_ENABLE bit 7, ``statistics``, is set in the core_clk
   cycle in which DELAY_STAT takes its CORDIC result, the last of a run's
   three statistics, and not by its load with 0 at a restart. Firmware reads
   POWER_STAT, DOPPLER_STAT and DELAY_STAT of one run after it. The ID reads
   0x4842_0003 (the interface document, IRQ_STATUS and ID).
-* The RTL and testbench change is ``eco/eco2_rtl.patch`` and
-  ``eco/eco2_tb.patch`` on 2.0's rtl/ and tb/, which stay as they are.
+* The RTL and testbench change is a pair of patches on 2.0's rtl/ and tb/
+  (``eco/eco2_rtl.patch`` and ``eco/eco2_tb.patch``), which make applies to
+  a copy, as it did for 1.1.
 * The layout is 2.0's final database with the 46 pin moves of
   ``eco/eco2_edits.txt``: two spare flops and 13 spare gates in clusters
   spare_9_2, spare_7_3 and spare_7_2, and the revision's bit 0 moved onto
@@ -411,15 +420,33 @@ figure                           2.0 (signoff-13) 2.0.1 (signoff-15)
 ================================ ================ ================
 setup slack                      +0.760 ns        +0.760 ns
 hold slack                       +0.126 ns        +0.126 ns
+hold in the capture cycle        +0.140 ns        +0.141 ns
+(shift, fast corner)
+new paths, worst slack           (none)           setup +2.773 ns,
+                                                  hold +0.283 ns,
+                                                  removal +0.759 ns
 cells added, removed, moved,     (none)           0, 0, 0, 0
 resized
+spare cells used                 (none)           15
+whole spare clusters, farthest   124, 142.6 um    121, 198.4 um
+register from one
 nets rerouted                    (none)           40
+every pipeline stage             +0.782 ns        +0.782 ns
 power on the workload (typ)      27.98 mW         30.60 mW
 static IR drop                   0.027%           0.027%
+line and branch coverage         99.66%, 99.04%   99.66%, 99.04%
 mutants, all / control           28 of 30, 17/20  28 of 30, 17/20
+timing models, worst difference  31.9 ps          8.1 ps
+from the flat block
 ================================ ================ ================
 
-Power is that of the patched testbench's workload, which polls the
+The rows of capture hold, new paths, spare clusters and pipeline stages come
+from the project's own checks and ``make capture-hold``, on route-17 for 2.0
+and on run eco2-1 for 2.0.1. The timing models of 2.0 are those of its
+release run signoff-14, and those of 2.0.1 those of eco2-1, written the new
+way, which also brings route-17's models within 8.1 ps (run model-study).
+The latencies of every mode are 2.0's, with mode C measured on both of
+2.0.1's netlists. Power is that of the patched testbench's workload, which polls the
 statistics and the interrupt; run signoff-15 gives the cause.
 
 What stays open in 2.0.1 is not a sign-off item:
@@ -431,28 +458,76 @@ What stays open in 2.0.1 is not a sign-off item:
   caught by the unit test only.
 * Three of the 124 spare clusters are no longer whole, and 76 registers
   now lie between 150 and 225 um from a whole one.
+* The Metal5 keep-out of the route leaves a ring round each old Metal5 wire
+  in which a new wire could fit. None did on this layout, as the mask
+  compare shows.
+* In both layouts reg_clk ends 0.24 ns after core_clk at the slow corner,
+  where the plan balances them within 0.1 ns. Hold in shift passes at both
+  corners (the specification, Physical design, Clocks and scan).
+* Five mutants survive the sign-off's draw, as in 1.0, and none lies in
+  2.0.1's logic.
 * The revision 3 patch is not in the locked reference files, which hold
   2.0's RTL and testbench.
+
+The commits after b9d30b3 changed documents and run records, with two
+exceptions from the review of 2.0.1. Commit be0cc30 corrected the
+description of the Metal5 keep-out script, and commit 01c5c4f gave 2.0.1's
+scripts one DEF and edit-list reader and the hand-off sessions one guarded
+constraint read. After both, eco2-1's keep-out, final DEF (md5
+7e3800c0...), hand-off views, tables and path slacks came out the same. CI
+on a fresh clone of be0cc30 passed all 20 steps in 11 minutes, 2.0.1's
+lint, unit tests and bench among them.
+
+Commit 0148093 then folded revision 3 into rtl/ and tb/ as revision 4 (Base
+of release 3.0 below), and 2.0.1's patches, edit list, sign-off
+configuration, make targets and CI steps left the main line. Releases 2.0
+and 2.0.1 can therefore only be rebuilt from their own commits. 2.0.1's
+layout scripts stay in ``eco/`` as the start of the next metal-only change,
+as 1.1's did, and no make rule calls them. The mask compare
+(``scripts/mask_compare.py``) stays as the check of any later metal-only
+change, and CI runs its test.
+
+Base of release 3.0
+-------------------
+
+Release 3.0 is new silicon, built again from synthesis on new base layers.
+Its base in main has the register map of revision 3 and reads 0x4842_0004,
+revision 4, with nothing else that firmware can see (the interface document,
+ID). Firmware must be able to tell a 3.0 part from a 2.0.1 part, because a
+fault found only in 3.0 could need a workaround on 3.0 parts alone, and a
+later metal-only fix on either base then steps from its own revision.
+
+Main builds this base alone, with 2.0's flow. ``make signoff`` builds the
+layout and its views, signs off ``signoff/demod.toml``, and runs the own
+checks and ``make handoff-compare``, and ``make release`` does the same
+with the release bars. The reset check expects revision 4. The sign-off's
+record (``runs/signoff.csv``) keeps the rows of ``demod_eco2`` from run
+signoff-15, which main no longer signs off. The findings of the review of
+3.0's plan are in the design review, section Release 3.0.
 
 Rebuilding a release
 --------------------
 
 A release is rebuilt from its own commit, as its release run was, in a fresh
-clone with an empty HOME. For release 1.0.1, for example::
+clone with an empty HOME. Release 2.0, for example, is rebuilt with::
 
-  git checkout a8e1737
-  make release
+  git checkout 1f5b4e6 && make release
+
+and release 2.0.1 with::
+
+  git checkout b9d30b3 && make release
 
 For 1.0 and 1.0.1 this builds route-12 from synthesis to GDS, and for 2.0
-and 2.0.1 route-17, writes the views, runs the whole sign-off with the release bars
+route-17, writes the views, runs the whole sign-off with the release bars
 against the figures recorded in that commit, and runs the project's own
-checks. For 1.1 it first
-rebuilds 1.0's layout and views in the same way, then applies its ECO to that
-database and signs off both configurations, and 2.0.1 applies its edits to
-route-17 in the same way. The rebuild of 1.1 needs the
-``patch`` program, which makes the patched copy. A rebuild matches its
-release when the final DEF is byte for byte the release run's and the
-verdicts are the same.
+checks. For 1.1 it first rebuilds 1.0's layout and views in the same way,
+then applies its ECO to that database and signs off both configurations.
+2.0.1 builds route-17 and its views as 2.0 does, makes its connection edits
+on that database, and signs off both configurations, with the own checks
+and the hand-off compare of each and the mask compare of the two. The rebuilds of 1.1 and 2.0.1 need the ``patch``
+program, which makes the patched copy. A rebuild matches its release when
+the final DEF is byte for byte the release run's and the verdicts are the
+same.
 
 ======= ======= ========================== ====================================
 release commit  final DEF (md5)            verdict of the release run
@@ -472,8 +547,10 @@ models as it did in signoff-8, signoff-10 and signoff-14. The release of
 1.0 does not run the compare, and that of 2.0.1 exits without an error.
 
 The sign-off's lock check needs an equal copy in the checkout of every locked
-reference file, and today's locked files hold release 1.1's testbench, which
-release 2.0 carries. The commits of 1.0, 1.0.1 and 1.1 carry revision 1's
-testbench (1.1 patches a copy), so a rebuild of one of them must be run
-beside the locked reference files of its own time, with which signoff-6,
-signoff-8 and signoff-10 passed the lock check.
+reference file, so each rebuild must be run beside the locked reference
+files of its own time. The commits of 1.0, 1.0.1 and 1.1 carry revision 1's
+testbench (1.1 patches a copy), with which signoff-6, signoff-8 and
+signoff-10 passed the lock check. Release 2.0 was signed off (signoff-14)
+with locked files that held 1.1's testbench and no RTL, and release 2.0.1
+(signoff-16) with locked files that held 2.0's RTL and testbench. Main's
+rtl/ and tb/ now hold revision 4, which neither release carries.

@@ -190,6 +190,5 @@ Units
 .. include:: specification/scan_enable.rst
 .. include:: specification/model.rst
 .. include:: specification/revisions.rst
-.. include:: specification/metal_change.rst
 .. include:: specification/verification.rst
 .. include:: specification/checks.rst

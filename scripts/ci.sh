@@ -33,10 +33,6 @@ step "estimator window drift" make estimator-drift
 step "hand-off compare judge" make check-handoff-judge
 step "mask compare judge" make check-mask-compare
 
-# Release 2.0.1's patch on a copy of 2.0's RTL and testbench
-step "2.0.1 lint" make eco2-lint
-step "2.0.1 register port and sequencer tests" make eco2-control-test
-
 # The flow through placement, equivalence, early sign-off and the floorplan
 # check runs beside the sign-off groups on the sources, which leave most
 # cores idle; alone one after the other they took 21 minutes
@@ -44,7 +40,6 @@ mkdir -p build
 make flow-ci > build/ci-flow.log 2>&1 &
 flow_pid=$!
 step "lock, design, bench, mutants and coverage" make bench
-step "2.0.1 bench" make eco2-bench-case
 flow_status=0
 wait $flow_pid || flow_status=$?
 step "flow (run beside the sign-off groups)" sh -c 'cat build/ci-flow.log; exit $0' "$flow_status"

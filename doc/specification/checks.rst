@@ -238,17 +238,19 @@ pipeline-slack             pass   +0.782 ns at worst, on the readout's first
                                   multiplier stage
 ========================== ====== ==============================================
 
-Release 2.0.1's own checks are ``make eco2-checks``, the same targets on
-its patched copy and its layout: reset with ID 0x4842_0003 on the patched
-RTL and on the routed netlist (which for 2.0.1 is the scan netlist), scan
-shift through the eight chains of the routed layout, latency of every mode
-on the patched RTL and of mode C on its synthesized and routed netlists,
-run by the patched testbench (``doc/latency_table_eco2.rst``), the floorplan
-check with the used spares (SPARES_USED), the pipeline stage slacks, hold in
-the capture cycle and the new paths' slack (``make eco2-paths``). On run
-eco2-1 at commit 8153fd7 every one passed, with the chains, latencies and
-stage slacks of 2.0, 121 whole clusters and the farthest register 198.4 um
-from one.
+After a metal-only change the floorplan check takes the used spare cells
+from the change's edit list (SPARES_USED). Each must have left its ties, its
+cluster no longer counts as whole, and every register is held to one and a
+half times the reach, 225 um, because registers round a used cluster reach
+the next whole one about a grid step further. Release 2.0.1 ran these
+targets on its patched copy and its layout, with this rule, and on run
+eco2-1 at commit 8153fd7 every one passed (121 whole clusters, the farthest
+register 198.4 um from one). Its make targets are in commit b9d30b3. On
+that layout the check failed without the edit list, on the used cells and
+on 76 registers, and with an unused spare added to the list it failed on
+that cell::
+
+  FAIL: spare_5_3_nand0 is listed as used but all its inputs are still tied
 
 Release 1.0's closing run signoff-5 passed the same targets on route-12,
 with chains of 1,046 to 1,048 flops and +0.946 ns at the worst stage.

@@ -161,8 +161,24 @@ clearing write in the same cycle, it resets to 0, and host_irq is high while
 it is set and enabled. Nothing else changes. tracking_loops gives the event
 to the register file as ``delay_loaded``.
 
-Release 2.0.1 is made in metal alone on 2.0's layout (section Release 2.0.1:
-metal-only change). Main's rtl/ and tb/ stay 2.0's, and revision 3 is the
-patch ``eco/eco2_rtl.patch`` with its testbench patch, until the next
-base-layer release folds them in.
+Revision 3 was made as a metal-only change in release 2.0.1, with two spare
+flops and 13 spare gates on 2.0's routed layout. Its gate list, rerouted
+nets and changed layers are in the specification of commit b9d30b3, section
+Release 2.0.1: metal-only change.
+
+Revision 4: new base layers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision 4 is the base of release 3.0, which is built from synthesis on new
+base layers. It has exactly the register map of revision 3 and reads 0x0004
+as the ID's revision, and nothing else changes that firmware can see. The
+new revision lets firmware tell a 3.0 part from a 2.0.1 part, so that a
+fault found only in 3.0 can get a workaround on 3.0 parts alone, and a later
+metal-only fix on either base then steps from its own revision.
+
+Revision 3's statistics interrupt is now part of rtl/ and tb/ themselves
+(commit 0148093), and the ID's revision field is still built from tie cells
+as in release 2.0, so a metal-only fix on 3.0 can move its bits. The top
+testbench and the reset check read the ID as 0x4842_0004, and the register
+port unit test expects the same.
 
