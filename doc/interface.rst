@@ -324,9 +324,12 @@ polling FRAME_COUNT.
 
 statistics is set in the core_clk cycle in which DELAY_STAT is loaded with
 the CORDIC's result for the delay sum. That is the last of the three
-statistics of a phase-3 run: POWER_STAT and STAT_COUNT change when the run
-starts, and DOPPLER_STAT and DELAY_STAT about 20 and 37 cycles later. The
-restart also loads DELAY_STAT, with 0, and that load does not set the bit.
+statistics of a phase-3 run: POWER_STAT and STAT_COUNT change when the run's
+sums are complete, and DOPPLER_STAT and DELAY_STAT 22 and 39 core_clk cycles
+later. The cycle of the DELAY_STAT load begins 372, 310, 358, 290 or 362
+cycles (modes A to E) before the edge that raises car_valid for the first
+carrier of the symbol. The restart also loads DELAY_STAT, with 0, and that
+load does not set the bit.
 
 An event and a write of 1 to the same bit that fall in the same core_clk cycle
 leave the bit set. host_irq follows a change of IRQ_STATUS or IRQ_ENABLE
@@ -444,7 +447,7 @@ is given in the estimator section of the specification.
 
 The three statistics of one phase-3 run are not loaded together. STAT_COUNT
 counts up when POWER_STAT is loaded, and DOPPLER_STAT and DELAY_STAT follow
-about 20 and 37 core_clk cycles later from the CORDIC. Firmware that reads them as
+22 and 39 core_clk cycles later from the CORDIC. Firmware that reads them as
 soon as STAT_COUNT moves can therefore see the new POWER_STAT beside the
 previous run's DOPPLER_STAT and DELAY_STAT. From revision 0x0003 the three
 belong to one run once ``IRQ_STATUS.statistics`` is set. Firmware clears the

@@ -212,6 +212,18 @@ module demod_tb;
     irq_rise_ns = $realtime;
   end
 
+  // Last rise and fall of host_req, for the steady window of workload_c
+  realtime request_rise_ns = 0.0;
+  realtime request_fall_ns = 0.0;
+
+  always @(posedge host_req) begin
+    request_rise_ns = $realtime;
+  end
+
+  always @(negedge host_req) begin
+    request_fall_ns = $realtime;
+  end
+
   // A run that hangs is cut off here. Each run raises the limit by what its cases need.
   always @(posedge core_clk) begin
     if (!run_over && cycle > watchdog_cycles) begin
@@ -718,82 +730,195 @@ module demod_tb;
     end
   endtask
 
+  // DELAY_STAT takes its result, and IRQ_STATUS.statistics its event, in the
+  // core_clk cycle that begins this many edges after the transfer of the last
+  // sample of s + P (the specification's Statistics event). The interrupt
+  // request rises two edges after that cycle begins, and host_irq at the third
+  // reg_clk edge after the request (the specification's Interrupt timing).
+  localparam int STATISTICS_CYCLES [5] = '{13428, 8190, 12242, 6610, 6438};
+
+  // A write is aimed only where its request flag's reg_clk edge falls at least
+  // this far from every core_clk edge.
+  localparam real AIM_MARGIN_NS = 0.1;
+
+  function automatic realtime reg_edge_after(input realtime time_ns);
+    realtime first_ns = REG_PHASE_NS + REG_PERIOD_NS / 2.0;
+    real edges = $floor((time_ns - first_ns) / REG_PERIOD_NS) + 1.0;
+    return first_ns + (edges < 0.0 ? 0.0 : edges) * REG_PERIOD_NS;
+  endfunction
+
+  // Start of the event cycle of output symbol s, once its release sample is sent
+  function automatic realtime statistics_event_ns(input int symbol);
+    return u_west.sent_ns[u_east.release_sample[symbol]] + STATISTICS_CYCLES[case_mode] * u_west.period_ns;
+  endfunction
+
+  function automatic realtime statistics_rise_ns(input realtime event_ns);
+    return reg_edge_after(event_ns + 2 * u_west.period_ns) + 2 * REG_PERIOD_NS;
+  endfunction
+
+  // The reg_clk edge after which host_req must rise for a write to be made in
+  // the core_clk cycle that begins at landing_ns. The request flag rises two
+  // reg_clk edges later, and the write is made in the cycle that begins at the
+  // fourth core_clk edge after the flag (the specification's Interrupt timing).
+  // 0 when no reg_clk edge lies clear of the core_clk edges around it.
+  function automatic realtime aim_edge_ns(input realtime landing_ns);
+    realtime period = u_west.period_ns;
+    realtime flag_ns = reg_edge_after(landing_ns - 4 * period);
+    if (flag_ns < landing_ns - 4 * period + AIM_MARGIN_NS ||
+        flag_ns > landing_ns - 3 * period - AIM_MARGIN_NS) begin
+      return 0.0;
+    end
+    return flag_ns - 2 * REG_PERIOD_NS;
+  endfunction
+
+  function automatic bit same_time(input realtime first_ns, input realtime second_ns);
+    return first_ns - second_ns < 0.001 && second_ns - first_ns < 0.001;
+  endfunction
+
+  int statistics_timed = 0;
+  int clears_in_event = 0;
+  int clears_after_event = 0;
+
+  // One statistics event, with statistics enabled alone and clear before it. A
+  // clearing write goes into the event's own cycle, where the event must win,
+  // or, if the bit may be left clear, into the cycle after, where it must clear
+  // the bit. Each is tried in turn, the cycle after first when asked, and is
+  // placed where a reg_clk edge allows it. host_irq must rise exactly at the
+  // predicted reg_clk edge, and after a clear in the cycle after only if a
+  // reg_clk edge sees the one-cycle request.
+  task automatic check_statistics_event(input int symbol, input bit may_clear, input bit after_first,
+                                        output bit set);
+    realtime event_ns = statistics_event_ns(symbol);
+    realtime rise_ns = statistics_rise_ns(event_ns);
+    realtime rise_before = irq_rise_ns;
+    realtime period = u_west.period_ns;
+    realtime aim_ns = 0.0;
+    int aim = -1;
+    bit placed = 1'b0;
+    bit rises;
+    string what;
+
+    for (int choice = 0; choice <= int'(may_clear) && aim < 0; choice++) begin
+      int offset = (may_clear && after_first) ? 1 - choice : choice;
+      aim_ns = aim_edge_ns(event_ns + offset * period);
+      if (aim_ns != 0.0) begin
+        aim = offset;
+      end
+    end
+    if (aim >= 0) begin
+      u_host.write_at(aim_ns, IRQ_STATUS, IRQ_STATISTICS, placed);
+      if (!placed) begin
+        note($sformatf("statistics of symbol %0d: the port was busy, so no clearing write was placed",
+                       symbol));
+        aim = -1;
+      end
+    end
+    if ($realtime < rise_ns + 1.0) begin
+      #(rise_ns + 1.0 - $realtime);
+    end
+
+    rises = aim != 1 || reg_edge_after(event_ns + 2 * period) < event_ns + 3 * period;
+    what = "";
+    if (aim == 0) begin
+      what = " with a clearing write in the event's cycle";
+    end else if (aim == 1) begin
+      what = " with a clearing write in the cycle after";
+    end
+    if (rises && same_time(irq_rise_ns, rise_before)) begin
+      fail($sformatf("statistics of symbol %0d%s: host_irq still low at %0.3f ns, where it must rise (event cycle from %0.3f ns)",
+                     symbol, what, rise_ns, event_ns));
+    end else if (rises && !same_time(irq_rise_ns, rise_ns)) begin
+      fail($sformatf("statistics of symbol %0d%s: host_irq rose at %0.3f ns, expected at %0.3f ns (event cycle from %0.3f ns)",
+                     symbol, what, irq_rise_ns, rise_ns, event_ns));
+    end else if (!rises && !same_time(irq_rise_ns, rise_before)) begin
+      fail($sformatf("statistics of symbol %0d%s: host_irq rose at %0.3f ns, though no reg_clk edge sees the request",
+                     symbol, what, irq_rise_ns));
+    end
+    note($sformatf("statistics of symbol %0d: event cycle from %0.3f ns, host_irq %s%s", symbol, event_ns,
+                   rises ? $sformatf("rose at %0.3f ns", rise_ns) : string'("stayed low"), what));
+    statistics_timed++;
+    clears_in_event += int'(aim == 0);
+    clears_after_event += int'(aim == 1);
+    set = aim != 1;
+  endtask
+
+  // Each output symbol's statistics event in turn, cleared after each but the
+  // last. Odd symbols try the clearing write in the cycle after the event first.
+  task automatic time_statistics(input int symbol, input bit last);
+    logic [31:0] status;
+    bit set;
+
+    u_west.wait_sample(int'(u_east.release_sample[symbol]));
+    if (host_irq !== 1'b0) begin
+      fail($sformatf("host_irq high ahead of the statistics of symbol %0d, with statistics enabled alone",
+                     symbol));
+    end
+    check_statistics_event(symbol, !last, symbol % 2 == 1, set);
+    read_register(IRQ_STATUS, status);
+    if (status[7] !== set) begin
+      fail($sformatf("IRQ_STATUS 0x%08h after the statistics of symbol %0d, statistics expected %0d",
+                     status, symbol, set));
+    end
+    if (!last) begin
+      if (status[7]) begin
+        write_register(IRQ_STATUS, IRQ_STATISTICS);
+      end
+      reg_cycles(5);
+      if (host_irq !== 1'b0) begin
+        fail($sformatf("host_irq high after the statistics of symbol %0d were cleared", symbol));
+      end
+    end
+  endtask
+
   // The first statistics interrupt after a restart, with statistics enabled alone
   // from before CONTROL.enable. The restart loads DELAY_STAT with 0, which is no
-  // event. STAT_COUNT counts up about 40 cycles before DELAY_STAT is loaded, so a
-  // poll may find the count up and DELAY_STAT still 0. Neither the bit nor host_irq
-  // may come ahead of the load, and a loaded DELAY_STAT must be followed by the bit.
+  // event. Until its predicted cycle no statistic may be loaded and neither the
+  // bit nor host_irq may be seen. Then host_irq must rise at its reg_clk edge, and
+  // all three statistics of the run must be in place.
+  localparam realtime STATISTICS_POLL_GAP_NS = 5000.0;
+
   task automatic statistics_after_restart(input logic [31:0] enables);
     logic [31:0] count;
-    logic [31:0] delay = 0;
-    logic [31:0] status = 0;
+    logic [31:0] delay;
+    logic [31:0] status;
     logic [31:0] value;
-    realtime start_ns;
-    realtime before_ns = 0.0;
-    realtime after_ns = 0.0;
+    realtime stop_ns = 0.0;
+    int first_release = int'(u_east.release_sample[0]);
     int polls = 0;
     bit irq;
-    bit window_seen = 1'b0;
+    bit set;
 
     expect_register(IRQ_ENABLE, IRQ_STATISTICS, 32'hFFFF_FFFF, "IRQ_ENABLE over the restart");
     if (host_irq !== 1'b0) begin
       fail("host_irq high after the restart, with statistics enabled alone and clear");
     end
 
-    // slow polls until frame lock, since no symbol reaches the statistics before it
-    while (!status[7] && error_count == 0) begin
-      if (!status[3]) begin
-        reg_cycles(100);
+    // The event's cycle is known once the first release sample has been sent, and
+    // the polls end early enough to leave the port free for the aimed write.
+    while ((stop_ns == 0.0 || $realtime < stop_ns) && error_count == 0) begin
+      if (stop_ns == 0.0 && u_west.next_sample > first_release) begin
+        stop_ns = statistics_event_ns(0) - STATISTICS_POLL_GAP_NS;
       end
+      reg_cycles(100);
       polls++;
+      irq = host_irq;
       read_register(STAT_COUNT, count);
-
-      start_ns = $realtime;
-      irq = host_irq;
       read_register(DELAY_STAT, delay);
-      if (delay == 0) begin
-        if (irq) begin
-          fail("host_irq high before DELAY_STAT was loaded");
-        end
-        before_ns = start_ns;
-        if (count != 0 && !window_seen) begin
-          note($sformatf("STAT_COUNT %0d with DELAY_STAT still 0", count));
-          window_seen = 1'b1;
-        end
-      end else if (after_ns == 0.0) begin
-        after_ns = $realtime;
-      end
-
-      irq = host_irq;
       read_register(IRQ_STATUS, status);
-      if ((status & ~(IRQ_ACQUIRED | IRQ_FRAME_LOCKED | IRQ_STATISTICS)) != 0) begin
-        fail($sformatf("IRQ_STATUS 0x%08h in the first run after the restart", status));
+      if (count != 0 || delay != 0) begin
+        fail($sformatf("STAT_COUNT %0d and DELAY_STAT 0x%08h before the first statistics event", count, delay));
       end
-      if (irq && !status[7]) begin
-        fail("host_irq high with IRQ_STATUS.statistics clear");
-      end
-      if (delay != 0 && !status[7]) begin
-        fail("IRQ_STATUS.statistics clear after DELAY_STAT was read loaded");
-      end
-      if (status[7] && after_ns == 0.0) begin
-        after_ns = $realtime;
+      if ((status & ~(IRQ_ACQUIRED | IRQ_FRAME_LOCKED)) != 0 || irq) begin
+        fail($sformatf("IRQ_STATUS 0x%08h and host_irq %b before the first statistics event", status, irq));
       end
     end
     stop_on_error();
 
-    // host_irq within five reg_clk cycles of the load, which lies between the
-    // last poll that found DELAY_STAT at 0 and the first read that saw the load
-    while (host_irq !== 1'b1 && $realtime < after_ns + 5 * REG_PERIOD_NS) begin
-      @(posedge reg_clk);
-    end
-    if (host_irq !== 1'b1) begin
-      fail("host_irq low five reg_clk cycles after the DELAY_STAT load was seen");
-    end
-    note($sformatf("statistics: DELAY_STAT loaded %0.1f to %0.1f ns, host_irq rose at %0.1f ns, %0d polls",
-                   before_ns, after_ns, irq_rise_ns, polls));
+    check_statistics_event(0, 1'b0, 1'b0, set);
+    note($sformatf("statistics: first event after the restart timed after %0d polls", polls));
 
     // all three statistics of the run are in place
-    expect_register(IRQ_STATUS, IRQ_STATISTICS, IRQ_STATISTICS, "IRQ_STATUS.statistics on the next read");
+    expect_register(IRQ_STATUS, IRQ_STATISTICS, IRQ_STATISTICS, "IRQ_STATUS.statistics after the first event");
     expect_register(STAT_COUNT, 32'd1, 32'hFFFF_FFFF, "STAT_COUNT at the first statistics interrupt");
     foreach (STATISTICS[index]) begin
       read_register(STATISTICS[index], value);
@@ -1521,7 +1646,8 @@ module demod_tb;
   // The mode_c case, with every sample gap drawn from 48 to PACING_MOST cycles and
   // with car_ready stalls. Loop updates follow symbols, not cycles, so the carriers
   // and the status must still match the case exactly. The case runs nowhere else
-  // in the list, so this run also takes the interrupt checks of a mode run.
+  // in the list, so this run also takes the interrupt checks of a mode run. While
+  // it streams, statistics is enabled alone and every symbol's event is timed.
   localparam int PACING_MOST = 160;
   localparam logic [31:0] PACING_SEED = 32'h2545_F491;
 
@@ -1530,19 +1656,42 @@ module demod_tb;
     u_west.pace(PACING_MOST, PACING_SEED);
     watchdog_cycles = cycle + longint'(case_samples) * PACING_MOST + 200_000;
     reset_block();
-    set_up(IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    set_up(IRQ_STATISTICS);
     start_checking();
     enable_block();
     u_east.ready_percent = 60;
-    stream_case();
+    fork
+      stream_case();
+      for (int symbol = 0; symbol < case_symbols; symbol++) begin
+        time_statistics(symbol, symbol == case_symbols - 1);
+      end
+    join
     finish_case();
     u_east.ready_percent = 100;
+    note($sformatf("%0d statistics events timed, %0d with a clearing write in the event's cycle and %0d in the cycle after",
+                   statistics_timed, clears_in_event, clears_after_event));
+    write_register(IRQ_ENABLE, IRQ_ACQUIRED | IRQ_FRAME_LOCKED);
+    reg_cycles(5);
     check_lock_events();
     check_window_steps();
     check_unit_status();
     check_model_status();
     check_counters();
     flush_and_check();
+  endtask
+
+  // The stretch of workload_c from the first carrier of its first symbol to the
+  // last carrier of its last, in which the block receives steadily in mode C and
+  // the port is quiet. Its ends are printed in whole ns inside the stretch.
+  task automatic check_steady_window();
+    realtime from_ns = u_east.first_symbol_ns;
+    realtime to_ns = u_east.last_transfer_ns;
+    if (request_rise_ns > from_ns || request_fall_ns > from_ns || host_req !== 1'b0) begin
+      fail($sformatf("register access in the steady window of %s, %0.3f to %0.3f ns (host_req last rose at %0.3f ns)",
+                     case_dir, from_ns, to_ns, request_rise_ns));
+    end
+    $display("FIGURE steady_from_ns %0d", longint'($ceil(from_ns)));
+    $display("FIGURE steady_to_ns %0d", longint'($floor(to_ns)));
   endtask
 
   // All five modes in sequence, the first from reset and each later one after a
@@ -1567,6 +1716,7 @@ module demod_tb;
         clear_frame_start();
         stream_case();
         finish_case();
+        check_steady_window();
         expect_register(IRQ_STATUS, IRQ_STATISTICS, IRQ_STATISTICS,
                         "IRQ_STATUS.statistics with only error events enabled");
         if (host_irq !== 1'b0) begin

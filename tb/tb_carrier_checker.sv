@@ -64,6 +64,11 @@ module tb_carrier_checker #(
   int frame_starts = 0;
   realtime frame_start_ns = 0.0;
 
+  // When the first carrier of the case's first symbol was presented, and when
+  // the last carrier so far was taken
+  realtime first_symbol_ns = 0.0;
+  realtime last_transfer_ns = 0.0;
+
   // With car_ready high throughout, the interface document puts the carriers of a
   // symbol 12 cycles apart, so the last is presented 12 (C - 1) after the first.
   localparam int CARRIER_SPACING = 12;
@@ -182,6 +187,9 @@ module tb_carrier_checker #(
     symbol++;
     carrier = 0;
     first_offer_cycle = offer_cycle;
+    if (symbol == 0) begin
+      first_symbol_ns = offer_ns;
+    end
     symbol_stalled = 1'b0;
     if (!comparing) begin
       return;
@@ -231,6 +239,7 @@ module tb_carrier_checker #(
     end
     carriers_seen++;
     last_transfer_cycle = cycle;
+    last_transfer_ns = $realtime;
     if (comparing && symbol < expected_symbols) begin
       position = symbol * carriers_per_symbol + carrier;
       want = expected[position];

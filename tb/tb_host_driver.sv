@@ -129,6 +129,31 @@ module tb_host_driver #(
     busy = 1'b0;
   endtask
 
+  // A write whose request rises just after the reg_clk edge at edge_ns, so that
+  // a check can place it in a chosen core_clk cycle. placed is 0, and nothing is
+  // written, when that edge is too near or another access holds the port then.
+  task automatic write_at(input realtime edge_ns, input logic [9:0] address,
+                          input logic [31:0] data, output bit placed);
+    logic [31:0] ignored;
+    placed = 1'b0;
+    if (edge_ns - $realtime < 1.0) begin
+      return;
+    end
+    #(edge_ns - 1.0 - $realtime);
+    if (busy) begin
+      return;
+    end
+    busy = 1'b1;
+    raise(1'b1, address, data);
+    placed = 1'b1;
+    if ($realtime - DRIVE_NS - edge_ns > 0.001 || $realtime - DRIVE_NS - edge_ns < -0.001) begin
+      fail($sformatf("write to 0x%03h meant for the reg_clk edge at %0.3f ns came after the one at %0.3f ns",
+                     address, edge_ns, $realtime - DRIVE_NS));
+    end
+    complete(1'b1, address, ignored);
+    busy = 1'b0;
+  endtask
+
   // An access whose request rises now, not at the next edge
   task automatic access_now(input bit write, input logic [9:0] address, input logic [31:0] data,
                             output logic [31:0] read_data);

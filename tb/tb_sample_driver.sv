@@ -26,6 +26,9 @@ module tb_sample_driver #(
 
   event sample_sent;
 
+  // Time of the edge that transferred each sample, for checks timed from it
+  realtime sent_ns [MAX_SAMPLES];
+
   // Index of the next sample to send
   int next_sample = 0;
   bit sending = 1'b0;
@@ -106,6 +109,7 @@ module tb_sample_driver #(
       if (smp_ready !== 1'b1) begin
         fail($sformatf("smp_ready low when sample %0d was sent", next_sample));
       end
+      sent_ns[next_sample] = $realtime;
       next_sample++;
       -> sample_sent;
       #(DRIVE_NS);

@@ -90,6 +90,26 @@ outputs.
 Every unit clock gate is open while an access is in progress, so a unit's
 registers can be written and read whatever the schedule does.
 
+Interrupt timing
+^^^^^^^^^^^^^^^^
+
+``reg_file`` sets an IRQ_STATUS bit at the end of the core_clk cycle of its
+event. The interrupt request, the OR of IRQ_STATUS AND IRQ_ENABLE, is a
+register loaded at the next edge, and host_irq rises at the third reg_clk
+edge after the edge that raised the request (the two flops of the interrupt
+sync, then the host_irq register). For the statistics event, whose cycle
+begins at core_clk edge D (Estimator and tracking loops, Statistics event),
+the request rises at edge D + 2.
+
+A write reaches IRQ_STATUS through the register port. With the port idle,
+the host_req register takes a new request at the first reg_clk edge after
+host_req rises and the request flag rises at the second. The request sync
+adds two core_clk edges, and access_request and register_request one each,
+so register_request is high in the cycle that begins at the fourth core_clk
+edge after the reg_clk edge that raised the request flag. The write takes
+effect at the end of that cycle. The testbench uses this to place a clearing
+write in the cycle of an event.
+
 Coefficient loader
 ^^^^^^^^^^^^^^^^^^
 

@@ -329,6 +329,44 @@ The counts are those that the unit test (``make estimator-test``) printed
 at commits 66a0ab5 and 5e225ce, and the test also checks that every symbol of a run takes
 the same count.
 
+Statistics event
+^^^^^^^^^^^^^^^^
+
+DELAY_STAT is the last of the three statistics to be loaded. The delay
+request starts 18 cycles after ``stats_ready`` and the CORDIC answers 20
+cycles later, so DELAY_STAT takes its result at the end of cycle
+stats_ready + 38, four cycles before ``time_done``. ``tracking_loops`` marks
+that cycle with ``delay_loaded``, from which the register file sets
+IRQ_STATUS.statistics. delay_loaded follows the delay result alone. A restart
+in the same cycle loads DELAY_STAT with 0 and leaves delay_loaded high, so
+the register file takes delay_loaded AND NOT restart as the event. In the
+block the two never meet, because the sequencer restarts only after the
+schedule has ended.
+
+Since every phase has a fixed length, the cycle is also fixed at the ports.
+Counted from the edge that transfers the last sample of symbol m on the west
+port, it begins at edge
+
+    24 + phase 1 + phase 2 + phase 3
+
+that is 22 cycles to ``symbol_end``, two cycles before each phase, and the
+end of phase 3 less four. The edge that raises car_valid for the first
+carrier of s = m - P follows L_mode less that count later.
+
+==== ======== ======== ======== =========== ==================
+mode phase 1  phase 2  phase 3  event cycle L_mode less event
+==== ======== ======== ======== =========== ==================
+A    12,471   411      522      13,428      372
+B    6,457    819      890      8,190       310
+C    10,781   819      618      12,242      358
+D    5,099    717      770      6,610       290
+E    5,479    445      490      6,438       362
+==== ======== ======== ======== =========== ==================
+
+``make loops-test`` checks the cycle against ``stats_ready`` and the CORDIC,
+and the top-level testbench checks the whole count in every mode through
+host_irq (Verification, Statistics interrupt).
+
 Registers
 ^^^^^^^^^
 

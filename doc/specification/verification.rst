@@ -232,6 +232,17 @@ count of core_clk cycles from the transfer of the last sample of s + P to the
 transfer of the last carrier of s. The specification's limit is 20,000. The
 runs with deliberate stalls do not print it.
 
+The workload also prints ``FIGURE steady_from_ns`` and ``FIGURE
+steady_to_ns``, a stretch of steady reception in workload_c. It runs from
+the first whole ns after the first carrier of the case's first symbol is
+presented to the last whole ns before the last carrier of its last symbol
+is taken. In between, samples of mode C arrive every 48 cycles, every
+schedule is filled, and the five symbols leave back to back with car_ready
+high while the timing loop steps the window back. The bench makes no
+register access there and fails the run if host_req is high in the stretch.
+``make sim RUN=workload`` printed 28,319,063 and 29,801,316 ns, that is
+1.48 ms or about 170,000 core_clk cycles.
+
 Running the bench
 ^^^^^^^^^^^^^^^^^
 
@@ -598,11 +609,103 @@ that forms register_active, which holds it at 1 like the fault of the unit
 test. Of the five survivors, four change nothing that a host can see in
 functional operation, and the fifth is caught only by the unit test.
 
+Statistics interrupt
+^^^^^^^^^^^^^^^^^^^^
+
+IRQ_STATUS.statistics is checked to the reg_clk edge. The bench takes the
+cycle in which DELAY_STAT is loaded from the table of the Statistics event
+(Estimator and tracking loops), counted from the edge that transferred the
+release sample of s, and host_irq must then rise at the third reg_clk edge
+after core_clk edge D + 2 (Control, Interrupt timing), with statistics
+enabled alone and clear before the event. In the pacing run every symbol's
+event is timed so, and the bit is cleared after each. In the workload the
+first event after the restart of modes A, B, D and E is timed the same way,
+after polls that find no statistic loaded and neither the bit nor host_irq
+set ahead of it. Pacing puts the four events of mode C at other phases of
+the two clocks through its random gaps.
+
+Because the bench drives both clocks, it can also place a write in a chosen
+core_clk cycle. Around each timed event it writes 1 to the bit, in the
+event's own cycle where a reg_clk edge lies clear of the core_clk edges for
+it, and the event must win: host_irq rises as predicted and the bit reads
+set. Where only the cycle after can be reached, and the bit need not stay
+set for later checks, the write goes there and must clear the bit. host_irq
+then shows the one-cycle request only if a reg_clk edge falls in it, and the
+bench expects exactly that. Which cycle can be reached follows from the
+phase of the clocks at each event, so the mix is a property of the runs.
+With the present cases, all four events of pacing and the first of mode A
+take the write in the event's cycle. None takes it in the cycle after, and
+the first events of modes B, D and E take none.
+
+``make loops-fault`` makes four faults on copies in the build folder and
+runs the tests that must stop on each:
+
+* early, delay_loaded taken from the Doppler result, 17 cycles before
+  DELAY_STAT is loaded;
+* restart, the event without AND NOT restart;
+* race, a clearing write that wins over an event in the same cycle;
+* late, the event registered once more on its way to IRQ_STATUS.
+
+The first failures were these:
+
+======== =========== ===================================================
+fault    stopped by  first failure
+======== =========== ===================================================
+early    loops test  cycle 63: delay_loaded 1, expected 0 (cycle 21 of
+                     the run from stats_ready)
+early    pacing      statistics of symbol 0 with a clearing write in the
+                     event's cycle: host_irq rose at 7921633.217 ns,
+                     expected at 7921793.217 ns
+restart  reg_port    host_irq low after a restart with statistics enabled
+         test
+race     reg_port    IRQ_STATUS 0x00000000 after a load 1 cycles after
+         test        access_request of a clearing write (bit clear before)
+race     pacing      statistics of symbol 0 with a clearing write in the
+                     event's cycle: host_irq still low at 7921793.217 ns,
+                     where it must rise
+late     reg_port    interrupt request one core_clk edge after the load
+         test
+late     workload    statistics of symbol 0: host_irq still low at
+                     20560573.217 ns, where it must rise (mode B)
+======== =========== ===================================================
+
+A late event moves host_irq by one reg_clk edge only where a reg_clk edge
+falls between the edge that raises the request and the next core_clk edge.
+That holds for the first
+events of modes B, D and E in the workload and for none of the four events
+of pacing. A clearing write in the cycle after the event would stop the fault
+at any phase, since the late event then meets the write and wins.
+
+The restart fault cannot show at the ports. delay_loaded is high in a
+restart cycle only if the restart meets cycle 38 of a delay run, and the
+sequencer restarts the block only from idle, once the schedule in flight has
+ended with its phase 3. No input brings the two together, and the six runs
+pass on the faulty copy. The loops test shows that delay_loaded does rise in
+such a cycle when the unit is driven alone, which is why the register file
+keeps the mask, and the register port test, which raises delay_loaded in a
+restart cycle itself, stops on the fault. That test is not a bench of
+design.json, so the sign-off's mutant score does not count it.
+
+The sign-off's bench, coverage and mutant checks were run on these checks
+and the RTL of commit 0148093 (run bench-tb). Every run passed, in 34.2 s of
+simulation. Coverage was 2,919 of 2,929 lines (99.66%) and 1,241 of 1,253
+branches (99.04%), and 28 of 30 mutants over all modules and 17 of 20 in
+control logic were caught. The survivors are those of the table above,
+sequencer.sv:180, sync_2ff.sv:11, reg_file.sv:128 (the register_active
+mutant, which revision 4 moved down from line 124), fft_control.sv:247 and
+reg_port.sv:90. The draw held no mutant of the statistics event. ``make
+sim-all`` took 157.5 s at a load average of 17, against 165.2 s for the
+bench of commit 0148093 run just after it. The gate-level runs, the power
+check and the latency check on the netlists were not run on these checks.
+The bench was run on the latency cases of the RTL in every mode, through
+``+cases=tests/cases/latency``, and passed.
+
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
 
-* An IRQ_STATUS event and a clearing write in the same core_clk cycle. The
-  host cannot place a write in a given core_clk cycle.
+* An IRQ_STATUS event and a clearing write in the same core_clk cycle for
+  bits 0 to 6. The bench places such a write only around the statistics
+  event, whose cycle the specification fixes.
 * A CLASS write near a schedule start, whose order is free. The workload
   checks a class change far from any schedule start.
 * Clearing enable during the one cycle of a restart.
