@@ -22,15 +22,21 @@ ci:
 	bash scripts/ci.sh
 
 # Whole sign-off: the layout to GDS and its hand-off views, every check of
-# the sign-off command with its figures recorded, and the project's own
-# checks and the hand-off's port timing. make release applies the release
-# bars instead, which compare the figures with the record.
+# the sign-off command with its figures recorded, under the main
+# configuration and under the one whose power is taken over steady
+# reception alone, then the project's own checks, the hand-off's port timing
+# and the capture-cycle hold. make release applies the release bars instead,
+# which compare the figures with the record. The two sign-offs run one after
+# the other.
 SIGNOFF_FLAGS ?= --record
+STEADY_CONFIG := signoff/demod_steady.toml
 signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
+	$(SIGNOFF) run $(STEADY_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/steady || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff-compare || status=1; \
+	$(MAKE) capture-hold || status=1; \
 	exit $$status
 
 # Feed points of the IR-drop check where the assumed SoC TopMetal2 grid

@@ -8,8 +8,9 @@
 #   make check-latency-rtl    the RTL runs alone, judged without the table
 #   make check-scan           shift through every chain of the placed layout
 #   make check-scan-routed    the same on the routed layout
-#   make checks               all of them, with the floorplan check and the
-#                             pipeline stage slacks of the routed layout
+#   make checks               all of them, with the floorplan check, the
+#                             pipeline stage slacks of the routed layout and
+#                             the statistics interrupt's faults (loops-fault)
 
 CHECKS := build/checks
 CHECK_CPUS ?= 2,3
@@ -50,7 +51,7 @@ endef
 
 .PHONY: checks check-reset check-reset-netlist check-latency check-latency-rtl check-scan check-scan-routed scan-netlist
 
-checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed check-floorplan-layout check-floorplan-routed pipeline-slack
+checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed check-floorplan-layout check-floorplan-routed pipeline-slack loops-fault
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
