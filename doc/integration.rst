@@ -6,12 +6,13 @@ macros and about 70,000 placed cells. It takes samples on its west edge,
 sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
-sign-off assumed. Every figure here comes from the routed layout of
-release 2.0, run route-17, or from its whole sign-off run signoff-13 where
-that is named. The release notes keep the figures of releases 1.0 to 1.1
-and of 2.0.1. The generated tables are written again from a new layout by
-the make target that each names, and ``LAYOUT_RUN`` gives them the run's
-name.
+sign-off assumed. It describes main, the base of release 3.0 (revision 4),
+which is not a release. Every figure here comes from its routed layout, run
+route-18, or from that layout's whole sign-off run signoff-17 where that is
+named. Where a table compares, release 2.0's layout, run route-17, stands
+beside it. The release notes keep the figures of releases 1.0 to 2.0.1. The
+generated tables are written again from a new layout by the make target
+that each names, and ``LAYOUT_RUN`` gives them the run's name.
 
 Views
 -----
@@ -65,12 +66,16 @@ demod.sdc            ``handoff``          the block's own functional constraints
 antenna.csv          ``handoff``          gate and diffusion area of each signal pin
 ==================== ==================== =============================================
 
-The views of this note were made from run route-17, the layout of release
-2.0, which the whole sign-off run signoff-13 rebuilt byte for byte from a
-clean checkout. They carry the same files, made by the same commands and
-checks, as the views of release 1.0.1, so an SoC that took those takes these
-in their place. What changes at the SoC's side is in Clocks, Timing models,
-Scan and Spare cells below.
+The views that main writes are those of the base of release 3.0, run
+route-18 (final DEF md5 128440f4...), which release 2.0's flow laid out
+unchanged from the synthesis of revision 4 at commit 0148093. The base is
+not a release. Its first whole sign-off, run signoff-17, passed every check
+but the record, which still held release 2.0's power. The views carry the
+same files, made by the same commands and checks, as those of releases 2.0
+and 2.0.1, but the layout is new, so the pins lie elsewhere along their
+edges (Outline and pins). The views of the last release, 2.0.1, are not
+made by main. They are rebuilt from its commit b9d30b3, as the release
+notes describe (Rebuilding a release).
 
 Outline and pins
 ----------------
@@ -122,21 +127,23 @@ two. In scan shift both run at 25 MHz from one source, in phase.
 Each clock pin drives one sg13g2_buf_16, placed within 10 um of the pin, and
 the whole tree hangs on that buffer. The SoC's driver therefore sees a small
 lumped load at each pin, which the timing models describe exactly (Timing
-models). The pin loads as the sign-off times them at the slow corner:
+models). The pin loads at the slow corner, on the sign-off's parasitics:
 
-========= ================================== ============================
-pin       release 2.0 (run signoff-13)       releases 1.0 to 1.1
-========= ================================== ============================
-core_clk  17.6 fF: 1.2 fF of wire and the    88.2 fF: 64 fF of wire (72 fF
-          root buffer's input                at the corner's scale) to the
-                                             root buffer near the tree's
-                                             centre, and its input
-reg_clk   17.5 fF: 1.1 fF of wire and the    2.7 fF: a delay cell's input
-          root buffer's input                and 1.2 fF of wire
-========= ================================== ============================
+========= ================== ================== ============================
+pin       base of 3.0 (run   release 2.0 (run   releases 1.0 to 1.1
+          route-18)          signoff-13)
+========= ================== ================== ============================
+core_clk  17.3 fF: 0.9 fF of 17.6 fF: 1.2 fF of 88.2 fF: 64 fF of wire (72 fF
+          wire and the root  wire and the root  at the corner's scale) to the
+          buffer's input     buffer's input     root buffer near the tree's
+                                                centre, and its input
+reg_clk   17.3 fF: 0.9 fF of 17.5 fF: 1.1 fF of 2.7 fF: a delay cell's input
+          wire and the root  wire and the root  and 1.2 fF of wire
+          buffer's input     buffer's input
+========= ================== ================== ============================
 
 The clock report of the routed layout (``make clock-report
-CLOCK_STAGE=6_final``, run route-17) gives:
+CLOCK_STAGE=6_final``, run route-18) gives:
 
 .. include:: integration_clocks.rst
 
@@ -185,17 +192,18 @@ The files are written in OpenROAD, which times the block as the sign-off
 does: the corner's parasitics and libraries, the mode's constraints as
 committed, the driver of the port constraints on the clock ports too, and
 clocks propagated. Its reference registers are the sign-off's, and the head
-of each file names them with their arrivals (run route-17:
-u_fft_control.exponent7[8] and u_reg_port.access_write_data[18] at the slow
-corner in func). The sign-off's timer takes the late arrival at the reference
-register for every -max delay and the early one for every -min delay, inputs
-and outputs alike, and credits no clock path that the reference register
-shares with the register at the port. The files do the same, so they are
-exact: ``make handoff-compare`` times every port but the two clock ports in
-both modes at both corners, under the port files and under the block's own
-constraints, and fails where a port file gives more slack or leaves a
-timed port unconstrained. Every port agrees within 0.1 ps, the files'
-resolution, and each value is rounded towards the pessimistic side:
+of each file names them with their arrivals (run route-18:
+u_gi_correlator.period_done[3] and, on reg_clk, the lockup latch
+scan_lockup3 at the slow corner in func). The sign-off's timer takes the
+late arrival at the reference register for every -max delay and the early
+one for every -min delay, inputs and outputs alike, and credits no clock
+path that the reference register shares with the register at the port.
+The files do the same, so they are exact: ``make handoff-compare`` times
+every port but the two clock ports in both modes at both corners, under the
+port files and under the block's own constraints, and fails where a port
+file gives more slack or leaves a timed port unconstrained. Every port
+agrees within 0.1 ps, the files' resolution, and each value is rounded
+towards the pessimistic side:
 
 .. include:: integration_timing_ports.rst
 
@@ -260,7 +268,7 @@ one (run handoff-101). The hand-off therefore finds these pins from the
 timer's paths (every path from them ends under such a bound), writes a
 second model with ideal clocks, and gives these four pins that model's setup
 and recovery arcs; their hold and removal arcs stay the propagated model's.
-Under the port files' bounds they are then 2 to 17 ps harder than the
+Under the port files' bounds they are then 0.5 to 5.1 ps harder than the
 block. Timed against the clock instead, without the bound, they are harder
 by the insertion delay.
 
@@ -270,9 +278,9 @@ corner, against the flat block with the corner's SPEF under the same file:
 once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
-differ by more than 15 ps. On run route-17 the models meet that at every
-port and both corners, within 8.1 ps, and are nowhere easier than the block
-by more than 3.3 ps:
+differ by more than 15 ps. On run route-18 the models meet that at every
+port and both corners, within 5.8 ps, and are nowhere easier than the block
+by more than 3.5 ps (within 8.1 ps and 3.3 ps on route-17):
 
 .. include:: integration_timing_models.rst
 
@@ -280,18 +288,20 @@ Two settings of the model sessions bring them there (``flow/handoff.tcl``):
 
 * Each input of a gate is timed alone. The router's timer, which writes the
   models, took a gate's inputs that carry one signal as switching together
-  and lowered the early delay. On the shortest path from smp_valid, into
-  ``u_sample_frontend.port_q[11]``, inputs A1 and B2 of one sg13g2_a22oi_1
-  both carry smp_valid, and that took 30.6 ps off the arc (0.113 ns
-  against the sign-off timer's 0.142 ns), so smp_valid's hold was 31.9 ps
-  harder in the slow model than in the block. The setting moves hold arcs
-  only, each toward the block, and smp_valid's hold is now 2.9 ps harder.
+  and lowered the early delay. On route-17 the shortest path from
+  smp_valid, into ``u_sample_frontend.port_q[11]``, passed one
+  sg13g2_a22oi_1 whose inputs A1 and B2 both carry smp_valid, and that took
+  30.6 ps off the arc (0.113 ns against the sign-off timer's 0.142 ns), so
+  smp_valid's hold was 31.9 ps harder in the slow model than in the block.
+  The setting moves hold arcs only, each toward the block, and smp_valid's
+  hold is now at most 3.1 ps harder (2.9 ps on route-17).
 * The ideal-clock model, from which the four bounded pins take their setup
   and recovery arcs, has clocks with the sharpest slew that the tree gives
-  the registers that those pins reach (core_clk 0.034 ns and reg_clk
-  0.039 ns at the slow corner). With a clock edge of no slew their setup
-  came out 8 to 10 ps longer, and scan_in[4]'s setup was 15.4 ps harder
-  than the block. It is now 8.1 ps harder.
+  the registers that those pins reach (core_clk 0.0515 ns and reg_clk
+  0.0354 ns at the slow corner). On route-17, with a clock edge of no slew,
+  their setup came out 8 to 10 ps longer, and scan_in[4], then one of the
+  four, was 15.4 ps harder than the block, against 8.1 ps with the setting.
+  The worst of the four is now scan_in[3], 5.1 ps harder.
 
 The core_clk offset of releases 1.0 to 1.1, where every core_clk port saw
 the model's clock 7 to 15 ps later than the flat block's, is gone too. It came
@@ -397,7 +407,7 @@ Scan
 The block has eight chains from scan_in[7:0] to scan_out[7:0]. Every flop
 is a mux-scan flop with SCE on scan_en, the 124 spare flops included, and
 each chain ends on a flop with a reset, so scan_out is known once both
-resets have been asserted. The chains and the scan_en tree of run route-17
+resets have been asserted. The chains and the scan_en tree of run route-18
 (``make integration-tables``) are:
 
 .. include:: integration_scan.rst
@@ -421,39 +431,45 @@ shortest insertion at the fast corner clear the latest register clock
 arrival, the scan-enable hold (30 ps) and the 50 ps hold uncertainty with
 margin (the specification, Scan enable):
 
-============================================ ================ ==============
-scan_en tree                                 release 2.0      release 1.0
-============================================ ================ ==============
-built by                                     the flow, by     placement
-                                             location, before repair
-                                             repair
-levels, port to sink                         13               22
-insertion, slow corner                       2.95 to 4.47 ns  1.2 to 7.5 ns
-insertion, fast corner                       1.21 to 1.87 ns
-worst slew at a sink, slow corner            0.47 ns          1.42 ns
-latest register clock arrival, fast corner   0.91 ns
-shortest insertion less that arrival, fast   0.30 ns
-worst scan_en hold slack, shift, fast        +1.132 ns        not timed
-============================================ ================ ==============
+========================================== =============== =============== =============
+scan_en tree                               base of 3.0     release 2.0     release 1.0
+                                           (route-18)      (route-17)
+========================================== =============== =============== =============
+built by                                   the flow, by    the flow, by    placement
+                                           location,       location,       repair
+                                           before repair   before repair
+levels, port to sink                       13              13              22
+insertion, slow corner                     2.98 to 5.00 ns 2.95 to 4.47 ns 1.2 to 7.5 ns
+insertion, fast corner                     1.23 to 2.32 ns 1.21 to 1.87 ns
+worst slew at a sink, slow corner          0.53 ns         0.47 ns         1.42 ns
+latest register clock arrival, fast corner 0.98 ns         0.91 ns
+shortest insertion less that arrival, fast 0.25 ns         0.30 ns
+worst scan_en hold slack, shift, fast      +1.094 ns       +1.132 ns       not timed
+========================================== =============== =============== =============
 
-The insertion and slack figures are from ``make capture-hold`` on route-17,
-with the sign-off's parasitics, and the levels and slew from the table
-above. The 13 levels are four levels of groups of at most seven, the port
-buffer, three delay cells and repeaters on the long upper branches, which
-keep every net under the 600 um wire limit.
+The insertion and slack figures are from ``make capture-hold``, with the
+sign-off's parasitics, and the levels and slew from the table above. On
+route-18 the routed tree's 0.25 ns clears the scan-enable hold and the hold
+uncertainty by 0.17 ns, less than the 0.2 ns margin that the flow plans
+with on placement parasitics, where the tree had 0.36 ns (the
+specification, Scan enable). The 13 levels are four levels of groups of at
+most seven, the port buffer, three delay cells and repeaters on the long
+upper branches, which keep every net under the 600 um wire limit.
 
 In the capture cycle both clocks pulse together, so the paths between them
-are timed in shift. ``make capture-hold`` on route-17 gives their hold at the
-fast corner: +0.345 ns from core_clk to reg_clk and +0.140 ns from reg_clk to
-core_clk (+0.625 and +0.638 ns at the slow corner), against +0.127 ns within
-core_clk and +0.126 ns within reg_clk. reg_clk's mean arrival is 0.055 ns
-after core_clk's at the fast corner and 0.24 ns after it at the slow one.
+are timed in shift. ``make capture-hold`` on route-18 gives their hold at the
+fast corner: +0.405 ns from core_clk to reg_clk and +0.149 ns from reg_clk to
+core_clk (+0.674 and +0.824 ns at the slow corner), against +0.120 ns within
+core_clk and +0.137 ns within reg_clk. reg_clk's mean arrival is 0.057 ns
+after core_clk's at the fast corner and 0.28 ns after it at the slow one
+(0.055 ns and 0.24 ns on route-17).
 
 The Liberty models are written in func and hold no shift paths. The SoC
 times scan shift flat, with ``demod.v`` and ``demod_<corner>.spef`` under
 ``demod_shift_<corner>.sdc`` merged into its own test constraints. Hold is
-repaired to 0.1 ns at the ports, so the SoC must not bring any input earlier
-than its budget allows.
+repaired to 0.1 ns at the ports (the sign-off finds +0.095 ns at worst on
+route-18, at smp_i[11] at the fast corner), so the SoC must not bring any
+input earlier than its budget allows.
 
 Spare cells
 -----------
@@ -466,7 +482,7 @@ register lies within 150 um (Manhattan) of every cell of a whole cluster.
 Gate outputs are open. The spare flop is clocked by its region's tree, sits
 in the nearest chain, and has its data tied low and its reset tied high, so
 a fix that uses it rewires only its data, output and reset. The picture
-marks each cluster on the routed layout of run route-17:
+marks each cluster on the routed layout of run route-18:
 
 .. image:: spares.png
    :width: 560
@@ -502,9 +518,10 @@ disagrees with the abstract's by more than 0.5% or where an input reaches no
 gate, and writes any figure that the abstract lacks. OpenROAD then reads the
 LEF back, and every signal pin must carry its figure.
 
-Two port nets of run route-17 have a diode, host_wdata[0] and
-host_wdata[24], whose inputs then carry 2.02 um2 of diffusion area beside
-their gate area. The other inputs carry no diffusion area. The SoC must keep the wire that it joins to an input within the
+Three port nets of run route-18 have a diode, host_wdata[7],
+host_wdata[30] and scan_in[1], whose inputs then carry 2.02 um2 of
+diffusion area beside their gate area. The other inputs carry no diffusion
+area. The SoC must keep the wire that it joins to an input within the
 antenna ratio of the gate area given, or protect that wire itself.
 
 .. include:: integration_antenna.rst

@@ -181,17 +181,18 @@ Clocks and scan
 
 Both clocks enter at the south end of the spine. From release 2.0 each pin
 drives one sg13g2_buf_16, placed and fixed within 10 um of the pin before
-the trees are built (6.5 um for core_clk and 5.5 um for reg_clk, centre to
+the trees are built (5.5 um for each clock on run route-18, centre to
 centre), and each tree grows from that buffer's output. The tree builder
 also puts a buffer of its own on the pin's net, for its one sink, and the
 flow takes it out again, so the pin drives the root buffer alone. In 1.0 the
 builder placed its root buffer near the tree's centre and core_clk's pin
 drove 64 fF of wire to it, which a timing model can show only as a lumped
-pin; the pin's net is now about 1.2 fF of wire and the buffer's input. Each
-tree is sg13g2_buf_4 and sg13g2_buf_8 under that root, with at most eight
-sinks on a net, because the Liberty fanout limit of 8 holds on clock nets as
-well. The tree builder is held to 0.2 ns of skew. The five clock gates are
-sinks of the core_clk tree and each drives a subtree of its own.
+pin; the pin's net is now about 0.9 fF of wire and the buffer's input (run
+route-18). Each tree is sg13g2_buf_4 and sg13g2_buf_8 under that root, with
+at most eight sinks on a net, because the Liberty fanout limit of 8 holds on
+clock nets as well. The tree builder is held to 0.2 ns of skew. The five
+clock gates are sinks of the core_clk tree and each drives a subtree of its
+own.
 
 The memory clock pins lead their capture registers. The memory input hold
 times at the slow corner (1.05 ns on A_DIN and A_BM, 0.85 ns on A_ADDR) would
@@ -211,11 +212,11 @@ repair then leaves those buffers alone.
 reg_clk is then delayed towards core_clk's insertion delay by
 sg13g2_dlygate4sd1_1 cells after its root buffer, until its mean late arrival
 is within 0.1 ns of core_clk's on placement parasitics (four cells on run
-route-12, one on route-17). In shift both
-clocks come from one tester source in phase. With a reg_clk tree 1.2 ns
-earlier than core_clk's, the paths from reg_clk to core_clk missed hold
-there by up to 0.87 ns, and the resets, which carry an input delay on each
-clock in shift, missed removal by 0.66 ns. In func the delay costs nothing,
+route-12, one on route-17 and on route-18). In shift both clocks come from
+one tester source in phase. With a reg_clk tree 1.2 ns earlier than
+core_clk's, the paths from reg_clk to core_clk missed hold there by up to
+0.87 ns, and the resets, which carry an input delay on each clock in shift,
+missed removal by 0.66 ns. In func the delay costs nothing,
 because the crossings are bounded without clock latency and the port budgets
 count from each clock's mean arrival. For the same reason each reset pin
 drives its synchronizers through one sg13g2_dlygate4sd3_1, without which the
@@ -230,32 +231,40 @@ on the routed layout) times four scenes, func and shift each at the slow and
 fast corner, and repairs them together with the same margins. The memories'
 fast view is the kit's -55 C one, since it has none at -40 C.
 
-On the routed layout of run route-17, ``make clock-report CLOCK_STAGE=6_final``
-gives these figures, with route-12's (release 1.0) for comparison. Arrival is
-midway between the early and late time, and the lead is the mean register
-arrival less the memory's own. The registers include the 124 spare flops.
+On the routed layout of run route-18, ``make clock-report CLOCK_STAGE=6_final``
+gives these figures, with core_clk's of route-17 (release 2.0) and route-12
+(release 1.0) for comparison. Arrival is midway between the early and late
+time, and the lead is the mean register arrival less the memory's own. The
+registers include the 124 spare flops.
 
 ======== ======= ========= =================== ======= ======= ================
 clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
 ======== ======= ========= =================== ======= ======= ================
-core_clk slow    8,420     1.515 to 1.780      1.581   0.265   0.755 to 1.166
-core_clk fast    8,420     0.658 to 0.834      0.703   0.176   0.332 to 0.506
-reg_clk  slow    88        1.807 to 1.838      1.821   0.031
-reg_clk  fast    88        0.746 to 0.763      0.758   0.017
+core_clk slow    8,422     1.482 to 1.850      1.587   0.367   0.689 to 1.131
+core_clk fast    8,422     0.626 to 0.888      0.720   0.262   0.248 to 0.510
+reg_clk  slow    88        1.856 to 1.906      1.870   0.051
+reg_clk  fast    88        0.771 to 0.779      0.777   0.008
+route-17 slow    8,420     1.515 to 1.780      1.581   0.265   0.755 to 1.166
+route-17 fast    8,420     0.658 to 0.834      0.703   0.176   0.332 to 0.506
 route-12 slow    8,295     1.483 to 1.748      1.540   0.265   0.780 to 0.953
 route-12 fast    8,295     0.633 to 0.783      0.658   0.149   0.328 to 0.412
 ======== ======= ========= =================== ======= ======= ================
 
-u_cs0 and u_cs1 hang on the root buffer's own net, the earliest tap there
-is, and lead by 1.17 ns. reg_clk ends 0.24 ns after core_clk at the slow
-corner and 0.055 ns after it at the fast corner, because its one delay cell
-was chosen on placement parasitics and routing added the rest. Shift hold,
-which the balance serves, passes at both corners.
+u_cs0 hangs on the root buffer's own net, the earliest tap there is, and
+leads by 1.13 ns (u_cs0 and u_cs1 by 1.17 ns on route-17). reg_clk ends
+0.28 ns after core_clk at the slow corner and 0.057 ns after it at the fast
+corner (0.24 ns and 0.055 ns on route-17). Its one delay cell is a coarse
+step: on placement parasitics it already took reg_clk's mean late arrival
+from more than 0.1 ns before core_clk's to 0.50 ns after it (2.206 against
+1.706 ns). Shift hold, which the balance serves, passes at both corners.
 
-Most of the core_clk skew is routing's. After the tree stage the spread is
-0.16 ns, and the routed wire of one distribution net puts the 64 capture
-registers of u_cs2 about 0.13 ns later, which only adds to their
-read-to-capture setup.
+On route-17 most of the core_clk skew was routing's. After the tree stage
+the spread was 0.16 ns, and the routed wire of one distribution net put the
+64 capture registers of u_cs2 about 0.13 ns later, which only adds to their
+read-to-capture setup. The skew of route-18 (0.367 ns at the slow corner)
+has not been broken down in this way. Its latest register in the sign-off
+is a spare flop, spare_8_2_flop0, 0.357 ns after the mean arrival (run
+signoff-17).
 
 Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
 outline is sized, with SCE on scan_en. After global placement the flops are
@@ -266,9 +275,10 @@ then takes the core_clk flops. It runs north through the half of the strip
 away from the spine and back south through the half nearer it, so it ends
 near the scan pins. A chain never ends on the first stage of a synchronizer.
 Repair may put buffers or inverter pairs on a link, and the floorplan check
-follows them. The spare flops join the chains like any other flop, so from
-release 2.0 seven chains hold 1,064 flops and one 1,060. scan_en gets a
-planned tree of its own before repair (section Scan enable).
+follows them. The spare flops join the chains like any other flop, so on
+run route-18 seven chains hold 1,064 flops and one 1,062 (1,060 on
+route-17). scan_en gets a planned tree of its own before repair (section
+Scan enable).
 
 Spare cells
 ^^^^^^^^^^^
@@ -326,21 +336,21 @@ for legalization, one register of the routed layout lay 150.1 um from its
 nearest cluster. The pockets hold 763 flops, and need clusters of their own.
 
 ========================================== ==========================
-figure (route-17)                          value
+figure (route-18)                          value
 ========================================== ==========================
 clusters                                   124
 cells                                      1,984 (16 a cluster)
 area                                       25,198 um2
 share of the core less memories, keep-outs 1.35%
-farthest register from a whole cluster     142.6 um
+farthest register from a whole cluster     142.4 um
 ========================================== ==========================
 
 Spares are not counted in the size figures. They are not in the synthesized
 netlist, whose size the sign-off holds to the locked cell count, and they do
 no work until a change uses them, so counting them would make the design
 look larger than its logic. Utilization leaves them out as it leaves out the
-fill: on route-17 it is 57.2% placed and 60.3% routed without them, and the
-spares add 1.35 points.
+fill: on route-18 it is 57.2% placed and 60.2% routed without them
+(57.2% and 60.3% on route-17), and the spares add 1.35 points.
 
 The revision field's 32 tie cells (section Revisions) are placed where
 placement put the one tie of each bit that drives the read mux, with the
@@ -376,25 +386,31 @@ above the estimate (run route-7). A last repair therefore runs on the routed
 layout with extracted parasitics, and the nets that it changes are routed
 again before the fill (run route-10).
 
-On run route-17 the global route ends with no gcell edge short of tracks,
-and the detailed route with no violation. The flow's timing on the extracted
-layout, in ns, with route-12's (release 1.0) beside it:
+On run route-18 the global route ends with no gcell edge short of tracks
+(312 edges exceed the adjusted capacity by 390 tracks, every one with free
+tracks left), and the detailed route with no violation. The flow's timing on
+the extracted layout, in ns, with route-17's (release 2.0) and route-12's
+(release 1.0) beside it:
 
-===================== ================ ================ =========== ===========
-scene                 setup, route-17  setup, route-12  hold, 17    hold, 12
-===================== ================ ================ =========== ===========
-func, slow            +0.669           +0.661           +0.376      +0.283
-func, fast            +3.236           +3.153           +0.125      +0.085
-shift, slow           +17.946          +18.015          +0.375      +0.283
-shift, fast           +19.067          +19.025          +0.125      +0.085
-===================== ================ ================ =========== ===========
+===================== ======== ======== ======== ======== ======== ========
+scene                 setup,   setup,   setup,   hold,    hold,    hold,
+                      route-18 route-17 route-12 route-18 route-17 route-12
+===================== ======== ======== ======== ======== ======== ========
+func, slow            +0.906   +0.669   +0.661   +0.302   +0.376   +0.283
+func, fast            +3.153   +3.236   +3.153   +0.080   +0.125   +0.085
+shift, slow           +17.551  +17.946  +18.015  +0.302   +0.375   +0.283
+shift, fast           +18.889  +19.067  +19.025  +0.080   +0.125   +0.085
+===================== ======== ======== ======== ======== ======== ========
 
-TNS is 0 in every scene. The sign-off's own timing on route-17, with its
-extraction and 5% derates, passes in func and shift at the slow, typical and
-fast corners, with +0.760 ns of setup and +0.126 ns of hold at worst. Repair
-aims at 0.5 ns of setup, above the pipelines' 0.3 ns, because routing takes
-back part of what repair wins on the global routes: aiming at 0.3 ns, run
-route-13 ended at +0.37 ns at the sign-off.
+TNS is 0 in every scene. On route-18 hold ends below the 0.1 ns that repair
+keeps in hand, because the last repair left +0.121 ns and routing the 1,772
+nets that it changed took part of that back. The sign-off's own timing on
+route-18 (run signoff-17), with its extraction and 5% derates, passes in
+func and shift at the slow, typical and fast corners, with +0.804 ns of
+setup and +0.095 ns of hold at worst (+0.760 ns and +0.126 ns on route-17).
+Repair aims at 0.5 ns of setup, above the pipelines' 0.3 ns, because routing
+takes back part of what repair wins on the global routes: aiming at 0.3 ns,
+run route-13 ended at +0.37 ns at the sign-off.
 
 Timing at placement
 ^^^^^^^^^^^^^^^^^^^
@@ -430,29 +446,35 @@ readout             output register              68        +2.648
 Slacks are in ns. The two pipelines share the capture registers and the bank
 select. Once the memory clocks lead their registers, the capture stage gains
 that lead and the write and address paths into the memories lose it. On the
-routed layout of run route-17, with propagated clocks and extracted
-parasitics, ``make pipeline-slack`` gives (route-12's for release 1.0):
+routed layout of run route-18, with propagated clocks and extracted
+parasitics, ``make pipeline-slack`` gives (route-17's for release 2.0 and
+route-12's for release 1.0):
 
-=================== ============================ ========= ========= =========
-pipeline            stage                        endpoints route-17  route-12
-=================== ============================ ========= ========= =========
-butterfly, readout  read and capture             192       +1.771    +1.808
-butterfly, readout  select (bank select)         64        +4.568    +4.633
-butterfly           partial products             141       +1.056    +0.963
-butterfly           multiplier sum               38        +1.384    +1.309
-butterfly           add, subtract and narrowing  192       +1.299    +1.369
-butterfly           write                        417       +1.547    +4.262
-readout             multiplier stage 1           99        +0.782    +0.946
-readout             multiplier stage 2           46        +1.002    +1.086
-readout             narrowing                    138       +1.985    +1.797
-readout             output register              68        +3.078    +2.977
-=================== ============================ ========= ========= =========
+=================== ============================ ========= ======== ======== ========
+pipeline            stage                        endpoints route-18 route-17 route-12
+=================== ============================ ========= ======== ======== ========
+butterfly, readout  read and capture             192       +1.875   +1.771   +1.808
+butterfly, readout  select (bank select)         64        +4.221   +4.568   +4.633
+butterfly           partial products             141       +1.013   +1.056   +0.963
+butterfly           multiplier sum               38        +1.154   +1.384   +1.309
+butterfly           add, subtract and narrowing  192       +1.323   +1.299   +1.369
+butterfly           write                        417       +0.905   +1.547   +4.262
+readout             multiplier stage 1           99        +1.002   +0.782   +0.946
+readout             multiplier stage 2           46        +1.088   +1.002   +1.086
+readout             narrowing                    138       +1.793   +1.985   +1.797
+readout             output register              68        +2.952   +3.078   +2.977
+=================== ============================ ========= ======== ======== ========
 
-The write stage keeps +1.547 ns in 2.0 against +4.262 ns in 1.0. Its worst
-path, into u_cs0's A_ADDR[6], passes three hold delay cells (2.35 ns in all)
-and meets a memory clock that leads its registers by 1.17 ns. The report fails when a stage keeps less than 0.3 ns, and
-it is one of the own checks of ``make checks``. With a repair aim of 0.2 ns
-the readout's first multiplier stage kept only +0.41 ns (run route-11).
+On route-18 the write stage keeps the least of any stage, +0.905 ns,
+against +1.547 ns on route-17 and +4.262 ns in 1.0. The sign-off's worst
+setup path of route-18 (+0.804 ns, run signoff-17) ends in it, from
+u_fft_control.cs_fft_write_bank[0] into u_cs0's A_MEN, where the memory
+clock leads its registers by 1.13 ns. On route-17 the stage's worst path
+went into u_cs0's A_ADDR[6] through three hold delay cells (2.35 ns in all)
+and met a lead of 1.17 ns. The report fails when a stage keeps less than
+0.3 ns, and it is one of the own checks of ``make checks``. With a repair
+aim of 0.2 ns the readout's first multiplier stage kept only +0.41 ns (run
+route-11).
 
 Simulation models
 ^^^^^^^^^^^^^^^^^

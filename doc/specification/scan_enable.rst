@@ -1,13 +1,13 @@
 Scan enable
 ^^^^^^^^^^^
 
-scan_en reaches the SCE pin of every scan flop (8,384 of the netlist and
-124 spare flops) and of the five clock gates (sg13g2_slgcp_1), 8,513 sinks
-in all. In
-mode shift it is no longer held by case analysis. The tester changes it
-between capture pulses, with a budget of 10 ns on both clocks counted from the
-mean clock arrival, so its edges into every sink are timed for setup and hold
-at both corners, as are the capture cycle's functional paths at 25 MHz.
+scan_en reaches the SCE pin of every scan flop (8,386 of the netlist and
+124 spare flops) and of the five clock gates (sg13g2_slgcp_1), 8,515 sinks
+in all. In mode shift it is no longer held by case analysis. The tester
+changes it between capture pulses, with a budget of 10 ns on both clocks
+counted from the mean clock arrival, so its edges into every sink are timed
+for setup and hold at both corners, as are the capture cycle's functional
+paths at 25 MHz.
 
 The tree is planned by location after the chains are stitched and before
 repair, and repair leaves it as built (its cells and nets are dont_touch).
@@ -27,7 +27,7 @@ hang on the port buffer at the scan_en pin.
 ===== ===================== ============
 level nodes below           groups
 ===== ===================== ============
-1     8,513 sinks           1,217
+1     8,515 sinks           1,217
 2     1,217 buffers         174
 3     174 buffers           25
 4     25 buffers            4
@@ -73,22 +73,22 @@ the 40 ns period for the tree.
 Figures
 """""""
 
-The figures below are the flow's, on run route-17 after the clock trees and
+The figures below are the flow's, on run route-18 after the clock trees and
 the reg_clk balancing, with placement parasitics. The routed figures and the
 sign-off's are in the integration notes, section Scan.
 
 ================================================ ====================
 figure                                           value
 ================================================ ====================
-sinks                                            8,513
-cells (port buffer, tree, repeaters, delay)      1,480
-repeaters for long wires                         56
+sinks                                            8,515
+cells (port buffer, tree, repeaters, delay)      1,475
+repeaters for long wires                         51
 levels, port to deepest sink                     13
 latest register clock arrival, fast              0.94 ns
-delay cells at the root                          3 (0.78 ns)
-insertion, fast                                  1.31 to 1.99 ns
-insertion, slow                                  3.04 to 4.35 ns
-worst slew on the tree                           0.49 ns
+delay cells at the root                          3 (0.77 ns)
+insertion, fast                                  1.30 to 2.34 ns
+insertion, slow                                  3.03 to 4.89 ns
+worst slew on the tree                           0.64 ns
 ================================================ ====================
 
 Repair leaves the tree alone, since its cells and nets are dont_touch. In a
