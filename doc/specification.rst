@@ -187,6 +187,7 @@ Units
 .. include:: specification/equalizer.rst
 .. include:: specification/control.rst
 .. include:: specification/physical.rst
+.. include:: specification/power.rst
 .. include:: specification/scan_enable.rst
 .. include:: specification/model.rst
 .. include:: specification/revisions.rst
