@@ -102,13 +102,17 @@ of the same net crosses it. ``make feed-points`` writes these points from
 the routed layout into the sign-off configuration.
 
 =============================== ==============================================
-figure (run signoff-5)          value
+figure (run signoff-18)         value
 =============================== ==============================================
-power on the workload           26.1 mW
+power on the workload           28.74 mW
 feed points                     602 VDD, 559 VSS
-worst static drop, either rail  0.036% of the supply (0.44 mV, on VSS)
+worst static drop, either rail  0.043% of the supply (0.52 mV, on VDD)
 limit of the block alone        3% per rail, from the feed points
 =============================== ==============================================
+
+The drop is judged at the workload's average power. Over its stretch of
+steady reception the block draws 33.76 mW (the specification, Power), 17%
+more, and the drop scales with it.
 
 The 3% belongs to the block alone (design review, DR-12), so the SoC grid
 must keep its own drop to the feed points out of that budget. A coarser SoC

@@ -698,7 +698,9 @@ sim-all`` took 157.5 s at a load average of 17, against 165.2 s for the
 bench of commit 0148093 run just after it. The gate-level runs, the power
 check and the latency check on the netlists were not run on these checks.
 The bench was run on the latency cases of the RTL in every mode, through
-``+cases=tests/cases/latency``, and passed.
+``+cases=tests/cases/latency``, and passed. The whole sign-off run
+signoff-18, at commit 4ee9cc4, then gave the same coverage, mutant scores and
+survivors, with its gate-level runs and power check on the same bench.
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
