@@ -111,8 +111,9 @@ limit of the block alone        3% per rail, from the feed points
 =============================== ==============================================
 
 The drop is judged at the workload's average power. Over its stretch of
-steady reception the block draws 33.76 mW (the specification, Power), 17%
-more, and the drop scales with it.
+steady reception the block draws 33.76 mW (the specification, Power), and
+the sign-off of that stretch gives the same worst drop, 0.043% (0.52 mV at
+the core_clk root buffer, run signoff-18).
 
 The 3% belongs to the block alone (design review, DR-12), so the SoC grid
 must keep its own drop to the feed points out of that budget. A coarser SoC

@@ -498,9 +498,14 @@ fault found only in 3.0 could need a workaround on 3.0 parts alone, and a
 later metal-only fix on either base then steps from its own revision.
 
 Main builds this base alone, with 2.0's flow. ``make signoff`` builds the
-layout and its views, signs off ``signoff/demod.toml``, and runs the own
-checks and ``make handoff-compare``, and ``make release`` does the same
-with the release bars. The reset check expects revision 4. The sign-off's
+layout and its views, signs off ``signoff/demod.toml`` and
+``signoff/demod_steady.toml`` (the same with the power taken over a stretch
+of steady reception), and runs the own checks, ``make handoff-compare`` and
+``make capture-hold``, and ``make release`` does the same with the release
+bars. Run signoff-18, ``make signoff`` in a clean checkout of commit 4ee9cc4,
+gave SIGNOFF PASS under both configurations with 30 passed each, 28.74 mW
+on the whole workload and 33.76 mW in steady reception, and every own check
+passed (runs/signoff-18.rst). The reset check expects revision 4. The sign-off's
 record (``runs/signoff.csv``) keeps the rows of ``demod_eco2`` from run
 signoff-15, which main no longer signs off. The findings of the review of
 3.0's plan are in the design review, section Release 3.0.

@@ -211,14 +211,15 @@ this fault. The clean layout passed with eight chains of 1,046 to 1,048 flops.
 Results
 ^^^^^^^
 
-The closing run of release 2.0, signoff-13, ran ``make -k checks`` after the
-sign-off, on the layout and netlists that it had just built from a clean
-checkout of commit 49e7025 (run route-17). Every target passed:
+The sign-off run of the base of release 3.0, signoff-18, ran ``make -k
+checks`` after the sign-off, on the layout and netlists that it had just
+built from a clean checkout of commit 4ee9cc4 (run route-18). Every target
+passed:
 
 ========================== ====== ==============================================
 target                     result figures
 ========================== ====== ==============================================
-check-reset                pass   no control output unknown
+check-reset                pass   no control output unknown, ID 0x4842_0004
 check-reset-netlist        pass   the same on the placed netlist, scan_out
                                   included
 check-latency              pass   every symbol at L_mode in all five modes on
@@ -226,17 +227,22 @@ check-latency              pass   every symbol at L_mode in all five modes on
                                   routed netlists, at most 16,537 cycles a
                                   symbol
 check-scan                 pass   eight chains, seven of 1,064 flops and one
-                                  of 1,060, the 124 spare flops among them,
-                                  chains 3 and 4 with a lockup latch
+                                  of 1,062, the 124 spare flops among them,
+                                  chains 2 and 3 with a lockup latch
 check-scan-routed          pass   the same chains, through the hold cells of
                                   the routed layout
 check-floorplan-layout     pass   53.8% at the floorplan, 57.2% placed, every
-                                  register within 142.6 um of a whole spare
+                                  register within 142.4 um of a whole spare
                                   cluster
-check-floorplan-routed     pass   the same on the routed layout, 60.3%
-pipeline-slack             pass   +0.782 ns at worst, on the readout's first
-                                  multiplier stage
+check-floorplan-routed     pass   the same on the routed layout, 60.2%
+pipeline-slack             pass   +0.905 ns at worst, on the butterfly's write
+loops-fault                pass   the four faults of the statistics interrupt
+                                  caught (Verification, Statistics interrupt)
 ========================== ====== ==============================================
+
+Release 2.0's closing run signoff-13 passed the same targets but
+loops-fault on route-17, with chains of 1,064 and 1,060 flops and +0.782 ns
+at the worst stage, on the readout's first multiplier stage.
 
 After a metal-only change the floorplan check takes the used spare cells
 from the change's edit list (SPARES_USED). Each must have left its ties, its
@@ -257,7 +263,7 @@ with chains of 1,046 to 1,048 flops and +0.946 ns at the worst stage.
 
 The sign-off's faults check planted the six faults of this section and of
 Physical design, Checks, in copies of the project, and each made its own
-check fail (run signoff-13).
+check fail (runs signoff-13 and signoff-18).
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
