@@ -56,8 +56,7 @@ endef
 
 # $(1) fault, $(2) file under rtl/, $(3) run; the top-level testbench on the copy
 define loops_fault_bench
-	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module demod_tb -Mdir $(LOOPS_FAULT)/$(1)/bench -j 2 \
+	$(SIM_COMPILE) -Mdir $(LOOPS_FAULT)/$(1)/bench -j 2 \
 	  $(SIM_MODELS) $(filter-out rtl/$(2),$(SIM_RTL)) $(LOOPS_FAULT)/$(1)/$(2) $(SIM_BENCH) \
 	  > $(LOOPS_FAULT)/$(1)/bench.log 2>&1 || { tail -20 $(LOOPS_FAULT)/$(1)/bench.log; exit 1; }
 	$(LOOPS_FAULT)/$(1)/bench/Vdemod_tb +test=$(3) +period_ns=$(SIM_PERIOD) > $(LOOPS_FAULT)/$(1)/$(3).log 2>&1

@@ -40,10 +40,13 @@ SIM_BINARY := $(SIM_BUILD)/obj/Vdemod_tb
 
 sim-build: $(SIM_BINARY)
 
+# The bench build, also used on faulty copies of the RTL
+SIM_COMPILE = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -DFUNCTIONAL --top-module demod_tb
+
 $(SIM_BINARY): $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk
 	@mkdir -p $(SIM_BUILD)
-	$(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  -DFUNCTIONAL --top-module demod_tb -Mdir $(SIM_BUILD)/obj -j $(SIM_JOBS) \
+	$(SIM_COMPILE) -Mdir $(SIM_BUILD)/obj -j $(SIM_JOBS) \
 	  $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(SIM_BUILD)/build.log; exit 1; }
 	@touch $@

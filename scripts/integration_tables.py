@@ -1,6 +1,6 @@
 """Antenna and clock tables of the integration notes, from the hand-off and clock report outputs.
 
-table() also writes the tables of scripts/handoff_compare.py.
+table() also writes the tables of scripts/handoff_compare.py and scripts/power_tables.py.
 """
 
 import argparse

@@ -8,6 +8,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from integration_tables import table
+
 
 class Failure(Exception):
     pass
@@ -1431,14 +1433,6 @@ def steady_total(classes, gates, steady_open):
 
 
 # Tables
-
-def table(heading, rows):
-    widths = [max(len(str(row[column])) for row in [heading] + rows) for column in range(len(heading))]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(f"{word:<{width}}" for word, width in zip(heading, widths)).rstrip(), rule]
-    lines += [" ".join(f"{str(word):<{width}}" for word, width in zip(row, widths)).rstrip() for row in rows]
-    return "\n".join(lines + [rule]) + "\n"
-
 
 def mw(watts, digits=3):
     return f"{watts * 1e3:.{digits}f}"
