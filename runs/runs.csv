@@ -44,4 +44,5 @@ signoff-15,1ffa0fc,sign-off,0.760,0.000,0.126,0,0,71150,1128384,release 2.0.1: s
 signoff-16,b9d30b3,sign-off,0.760,0.000,0.126,0,0,71150,1128384,release run of 2.0.1: make release from a clean checkout rebuilt route-17 and eco2-1 byte for byte; SIGNOFF PASS for demod and demod_eco2 with 31 passed each under the release bars; own checks pass on both; hand-off compare PASS on both; mask compare Metal2 to Metal4 and Via1 to Via3
 route-18,0148093,route,0.804,0.000,0.095,0,0,70760,1126826,base of release 3.0: revision 4 (2.0.1's function) laid out by 2.0's flow unchanged; no fix needed; final DEF md5 128440f4; sign-off slack from signoff-17
 signoff-17,0148093,sign-off,0.804,0.000,0.095,0,0,70760,1126826,first whole sign-off of route-18 in a scratch checkout: every check passes but record (power 30.34 mW against 2.0's recorded 27.98 mW); hand-off compare PASS with models within 5.8 ps
+bench-tb,abaa9f5,bench,,,,,,,,"the new statistics interrupt checks under the sign-off bench groups: 6 runs pass in 34.2 s; lines 99.66% and branches 99.04%; mutants 28 of 30 and 17 of 20, as 2.0.1"
 signoff-18,4ee9cc4,sign-off,0.804,0.000,0.095,0,0,70760,1126826,make signoff from a clean checkout: route-18 rebuilt byte for byte; SIGNOFF PASS demod (28.74 mW on the workload) and demod_steady (33.76 mW over the steady mode C stretch) with 30 passed each; figures recorded; every own check passes; hand-off compare PASS
