@@ -625,24 +625,23 @@ def clock_pin_watts(terms, slew):
 # Units
 
 UNITS = [
-    ("sample input, NCO and rotator", ["u_sample_frontend"], "frontend"),
-    ("guard-interval correlator", ["u_gi_correlator"], "frontend"),
-    ("input ring", ["u_input_ring", "u_ring0", "u_ring1"], "frontend"),
-    ("FFT", ["u_fft_control"], "fft"),
-    ("carrier store", ["u_carrier_store", "u_cs0", "u_cs1", "u_cs2"], "store"),
+    ("sample input, NCO and rotator", ["u_sample_frontend"]),
+    ("guard-interval correlator", ["u_gi_correlator"]),
+    ("input ring", ["u_input_ring", "u_ring0", "u_ring1"]),
+    ("FFT", ["u_fft_control"]),
+    ("carrier store", ["u_carrier_store", "u_cs0", "u_cs1", "u_cs2"]),
     ("estimator", ["u_frame_sync", "u_pilot_estimator", "u_time_wiener", "u_channel_stats", "u_cordic",
-                   "u_estimator_multiplier", "u_pilot"], "estimator"),
-    ("twiddle and tap memories", ["u_twiddle", "u_taps"], "fft"),
-    ("tracking loops", ["u_tracking_loops"], "estimator"),
-    ("frequency filter and equalizer", ["u_freq_wiener", "u_equalizer"], "readout"),
-    ("east port", ["u_carrier_out"], "readout"),
-    ("register port and registers", ["u_reg_port", "u_reg_file"], None),
-    ("sequencer", ["u_sequencer"], None),
-    ("resets and scan lockups", ["u_core_reset", "u_reg_reset", "scan_lockup"], None),
-    ("spare cells", ["spare"], None),
+                   "u_estimator_multiplier", "u_pilot"]),
+    ("twiddle and tap memories", ["u_twiddle", "u_taps"]),
+    ("tracking loops", ["u_tracking_loops"]),
+    ("frequency filter and equalizer", ["u_freq_wiener", "u_equalizer"]),
+    ("east port", ["u_carrier_out"]),
+    ("register port and registers", ["u_reg_port", "u_reg_file"]),
+    ("sequencer", ["u_sequencer"]),
+    ("resets and scan lockups", ["u_core_reset", "u_reg_reset", "scan_lockup"]),
+    ("spare cells", ["spare"]),
 ]
-UNIT_OF_TOP = {top: unit for unit, tops, _ in UNITS for top in tops}
-WORK_GATE = {unit: gate for unit, _, gate in UNITS}
+UNIT_OF_TOP = {top: unit for unit, tops in UNITS for top in tops}
 GATES = ["frontend", "fft", "store", "estimator", "readout"]
 PORT_UNITS = [("smp_", "sample input, NCO and rotator"), ("car_", "east port"),
               ("host_", "register port and registers"), ("scan_", "resets and scan lockups"),
@@ -1324,31 +1323,13 @@ def read_enable_saving(run):
 
 # Changes and their savings
 
-def steady_scales(gates, steady_open):
-    """Factors from the workload to a stretch of steady reception: clock by open cycles, work by busy cycles."""
-    clock, work = {None: 1.0}, {None: 1.0}
-    for row in gates:
-        opened = steady_open[row["gate"]]
-        clock[row["gate"]] = opened / row["open"]
-        work[row["gate"]] = opened / row["busy_estimate"]
-    return clock, work
-
-
-def changes(classes, groups, captures, gates, plain, memories, steady_open=None):
-    """Savings of each change with the changes above it made, on the run and, estimated, on steady reception."""
+def changes(classes, groups, captures, gates, plain, memories):
+    """Savings of each change with the changes above it made."""
     gate_watts = max(row["power"] for row in gates)
     share = {row["gate"]: row["register_share"] for row in gates}
-    clock, work = steady_scales(gates, steady_open) if steady_open else ({}, {})
 
-    def holding_steady(row, load):
-        if row["domain"] is None:
-            load_steady = 0.0 if row["unit"] == "register port and registers" else load
-            return row["pins"] * max(0.0, 1.0 - load_steady / row["clocked"])
-        opened = steady_open[row["domain"]]
-        return row["pins"] * clock[row["domain"]] * max(0.0, 1.0 - load * work[row["domain"]] / opened)
-
-    def gate_cost(row, steady=False):
-        return gate_watts * row["rate"] * (clock[row["domain"]] if steady and "domain" in row else 1.0)
+    def gate_cost(row):
+        return gate_watts * row["rate"]
 
     result = []
 
@@ -1361,9 +1342,7 @@ def changes(classes, groups, captures, gates, plain, memories, steady_open=None)
     result.append({
         "key": "groups", "count": len(chosen), "flops": sum(row["flops"] for row in chosen),
         "waste": sum(row["holding"] for row in chosen),
-        "saving": sum(max(0.0, row["holding"] - gate_cost(row)) for row in chosen),
-        "steady": sum(max(0.0, holding_steady(row, row["load"]) - gate_cost(row, True)) for row in chosen)
-        if steady_open else None})
+        "saving": sum(max(0.0, row["holding"] - gate_cost(row)) for row in chosen)})
 
     # Register accesses open only the estimator's gate
     low = high = 0.0
@@ -1374,18 +1353,13 @@ def changes(classes, groups, captures, gates, plain, memories, steady_open=None)
             low += saved
     result.append({"key": "register_active",
                    "waste": sum(share[row["gate"]] * classes["gated"][row["gate"]] for row in gates),
-                   "saving": low, "saving_high": high, "steady": 0.0 if steady_open else None})
+                   "saving": low, "saving_high": high})
 
     # Capture registers clocked in read cycles
-    def capture_steady(row):
-        read = row["read"] * work[WORK_GATE[row["unit"]]]
-        return row["pins"] * max(0.0, 1.0 - read / row["clocked"]) - gate_cost(row)
-
     result.append({
         "key": "captures", "count": len(captures), "flops": sum(row["flops"] for row in captures),
         "waste": sum(row["idle"] for row in captures),
-        "saving": sum(max(0.0, row["idle"] - gate_cost(row)) for row in captures),
-        "steady": sum(max(0.0, capture_steady(row)) for row in captures) if steady_open else None})
+        "saving": sum(max(0.0, row["idle"] - gate_cost(row)) for row in captures)})
 
     # Load enables for plain registers that seldom change, clocked less once change 2 is made
     chosen = [row for row in plain if row["flops"] >= 8 and not row["or_bus"] and row["clocked"] > 0
@@ -1397,39 +1371,17 @@ def changes(classes, groups, captures, gates, plain, memories, steady_open=None)
         saving += max(0.0, idle - gate_cost(row) * kept)
     result.append({
         "key": "plain", "count": len(chosen), "flops": sum(row["flops"] for row in chosen),
-        "waste": sum(row["idle"] for row in chosen), "saving": saving,
-        "steady": sum(max(0.0, holding_steady(row, row["change"]) - gate_cost(row, True)) for row in chosen)
-        if steady_open else None})
+        "waste": sum(row["idle"] for row in chosen), "saving": saving})
 
     # Spare flops off the clock
     spares = [instance for instance in classes["flops"] if classes["units"][instance.name] == "spare cells"]
     pins = sum(classes["clock_pins"][instance.name] for instance in spares)
-    result.append({"key": "spares", "count": len(spares), "waste": pins, "saving": pins,
-                   "steady": pins if steady_open else None})
+    result.append({"key": "spares", "count": len(spares), "waste": pins, "saving": pins})
 
     # Memory read enable
-    def memory_steady(row):
-        scale = work[WORK_GATE[classes["units"][row["memory"]]]]
-        return row["write"] * scale * row["written"] + (1.0 - min(1.0, row["enable"] * scale)) * row["idle"]
-
     saving = sum(row["saving"] for row in memories)
-    result.append({"key": "read_enable", "count": len(memories), "waste": saving, "saving": saving,
-                   "steady": sum(memory_steady(row) for row in memories) if steady_open else None})
+    result.append({"key": "read_enable", "count": len(memories), "waste": saving, "saving": saving})
     return result
-
-
-def steady_total(classes, gates, steady_open):
-    """The run's power with gated clocks scaled by the open cycles and the units' work by the busy cycles."""
-    clock, work = steady_scales(gates, steady_open)
-    total = 0.0
-    for unit, row in classes["rows"].items():
-        domain = WORK_GATE[unit]
-        total += row["clock tree above the gates"]
-        total += row["flop data"] * work[domain] + row["combinational"] * work[domain] + row["memories"] * work[domain]
-    for gate in GATES:
-        total += classes["gated"][gate] * clock[gate]
-    ungated_pins = sum(watts for name, watts in classes["clock_pins"].items() if classes["domains"][name] is None)
-    return total + ungated_pins
 
 
 # Tables
@@ -1455,13 +1407,10 @@ CHANGE_TITLES = {
 }
 
 
-def write_tables(run, classes, groups, alone, plain, captures, gates, found, steady, path, heading, name,
-                 steady_open, prefix=""):
+def write_tables(run, classes, groups, alone, plain, captures, gates, found, path, heading, name, prefix=""):
     total = run.figures["power_mw"] * 1e-3
     parts = [heading, ""]
     values = {"run_name": name}
-    for gate, share in (steady_open or {}).items():
-        values[f"steady_open_{gate}"] = percent(share)
 
     def part(name, text):
         parts.append(f".. {name}-start\n\n{text}\n.. {name}-end\n")
@@ -1469,7 +1418,7 @@ def write_tables(run, classes, groups, alone, plain, captures, gates, found, ste
     # Power by unit and class
     rows = []
     sums = Counter()
-    for unit, _, _ in UNITS:
+    for unit, _ in UNITS:
         row = classes["rows"].get(unit, {})
         whole = sum(row.get(kind, 0.0) for kind in CLASSES)
         sums.update({kind: row.get(kind, 0.0) for kind in CLASSES})
@@ -1487,7 +1436,7 @@ def write_tables(run, classes, groups, alone, plain, captures, gates, found, ste
     clock_all = sum(sums[kind] for kind in CLASSES[:4])
     values["clock_all_mw"] = mw(clock_all, 2)
     values["clock_all_share"] = percent(clock_all / total)
-    for unit, _, _ in UNITS:
+    for unit, _ in UNITS:
         row = classes["rows"].get(unit, {})
         key = re.sub(r"\W+", "_", unit.split(",")[0]).strip("_")
         values[f"unit_{key}_mw"] = mw(sum(row.get(kind, 0.0) for kind in CLASSES), 2)
@@ -1579,8 +1528,7 @@ def write_tables(run, classes, groups, alone, plain, captures, gates, found, ste
 
     # Changes
     rows = []
-    steady_power = steady
-    low_total = steady_sum = 0.0
+    low_total = 0.0
     for number, change in enumerate(found, 1):
         saving = change["saving"]
         low_total += saving
@@ -1588,19 +1536,12 @@ def write_tables(run, classes, groups, alone, plain, captures, gates, found, ste
         if "saving_high" in change:
             cell = f"{mw(saving, 2)} to {mw(change['saving_high'], 2)} ({percent(saving / total)} to " \
                    f"{percent(change['saving_high'] / total)})"
-        row = [number, CHANGE_TITLES[change["key"]], mw(change["waste"], 2), cell]
-        if steady_power:
-            steady_sum += change["steady"]
-            row.append(f"{mw(change['steady'], 2)} ({percent(change['steady'] / steady_power)})")
-        rows.append(row)
+        rows.append([number, CHANGE_TITLES[change["key"]], mw(change["waste"], 2), cell])
         values[f"change_{change['key']}_mw"] = mw(saving, 2)
         values[f"change_{change['key']}_pct"] = percent(saving / total)
         if "saving_high" in change:
             values[f"change_{change['key']}_high_mw"] = mw(change["saving_high"], 2)
             values[f"change_{change['key']}_high_pct"] = percent(change["saving_high"] / total)
-        if steady_power:
-            values[f"change_{change['key']}_steady_mw"] = mw(change["steady"], 2)
-            values[f"change_{change['key']}_steady_pct"] = percent(change["steady"] / steady_power)
         if "count" in change:
             values[f"change_{change['key']}_count"] = str(change["count"])
         if "flops" in change:
@@ -1608,19 +1549,10 @@ def write_tables(run, classes, groups, alone, plain, captures, gates, found, ste
     core = [change for change in found if change["key"] in ("groups", "captures", "plain")]
     values["core_mw"] = mw(sum(change["saving"] for change in core), 2)
     values["core_pct"] = percent(sum(change["saving"] for change in core) / total)
-    if steady_power:
-        values["core_steady_mw"] = mw(sum(change["steady"] for change in core), 2)
-        values["core_steady_pct"] = percent(sum(change["steady"] for change in core) / steady_power)
     total_row = ["", "all together", "", f"{mw(low_total, 2)} ({percent(low_total / total)})"]
     values["changes_mw"] = mw(low_total, 2)
     values["changes_pct"] = percent(low_total / total)
     heading_row = ["", "change", "waste (mW)", f"saving on the run (mW, of {run.figures['power_mw']:.2f})"]
-    if steady_power:
-        total_row.append(f"{mw(steady_sum, 2)} ({percent(steady_sum / steady_power)})")
-        heading_row.append(f"steady reception, estimate (mW, of {mw(steady_power, 2)})")
-        values["changes_steady_mw"] = mw(steady_sum, 2)
-        values["changes_steady_pct"] = percent(steady_sum / steady_power)
-        values["steady_mw"] = mw(steady_power, 2)
     rows.append(total_row)
     part("power-changes", table(heading_row, rows))
 
@@ -1643,24 +1575,10 @@ def main():
     parser.add_argument("run", help="a sign-off output folder, such as build/signoff/demod")
     parser.add_argument("out", help="the reStructuredText file to write")
     parser.add_argument("--name", help="the run that the folder holds, by default the folder")
-    parser.add_argument("--steady-open", default="",
-                        help="share of open cycles of each unit gate in steady reception, as gate=share,...")
     parser.add_argument("--prefix", default="",
                         help="put before every substitution name, so that two runs' tables can stand in one document")
     options = parser.parse_args()
     try:
-        steady_open = {}
-        if options.steady_open:
-            for item in options.steady_open.split(","):
-                gate, _, share = item.partition("=")
-                if gate not in GATES:
-                    fail(f"--steady-open names {gate!r}, which is not a unit gate")
-                try:
-                    steady_open[gate] = float(share)
-                except ValueError:
-                    fail(f"--steady-open gives {share!r} for {gate}")
-            if set(steady_open) != set(GATES):
-                fail(f"--steady-open must give every unit gate: {', '.join(GATES)}")
         run = Run(options.run)
         classes = classify(run)
         groups, alone = register_groups(run, classes)
@@ -1668,16 +1586,15 @@ def main():
         captures = capture_registers(run, classes)
         gates = unit_gates(run)
         memories = read_enable_saving(run)
-        found = changes(classes, groups, captures, gates, plain, memories, steady_open or None)
-        steady = steady_total(classes, gates, steady_open) if steady_open else None
+        found = changes(classes, groups, captures, gates, plain, memories)
         command = " ".join(["python3", "scripts/power_tables.py"] + [
             f"'{word}'" if re.search(r"[^\w/.,=+-]", word) else word for word in sys.argv[1:]])
         heading = f".. Generated by {command} (make power-tables) from {options.name or options.run}, " \
                   f"sign-off {run.name}; do not edit."
         if options.prefix and not re.fullmatch(r"[a-z]+_", options.prefix):
             fail(f"--prefix {options.prefix!r} is not lower-case letters and an underscore")
-        write_tables(run, classes, groups, alone, plain, captures, gates, found, steady, options.out, heading,
-                     options.name or options.run, steady_open, options.prefix)
+        write_tables(run, classes, groups, alone, plain, captures, gates, found, options.out, heading,
+                     options.name or options.run, options.prefix)
     except Failure as error:
         sys.exit(f"power tables: FAIL, {error}")
     print(f"power tables: {options.out} from {options.run}, {run.figures['power_mw']:.2f} mW, "
