@@ -46,4 +46,13 @@ foreach corner [dict keys $stage_corners] {
   }
 }
 
+# Late arrivals alone, as the clock tree stage counts its skew
+set late {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] isBlock]} continue
+  lappend late [get_property $pin arrival_max_rise]
+}
+puts [format "clock skew: %s, core_clk %.3f ns at the slow corner" $::env(FLOW_STAGE) \
+  [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]]
+
 report_clock_skew -digits 3

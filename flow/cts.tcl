@@ -100,6 +100,16 @@ proc mean_register_arrival {clock} {
   expr {$sum / $count}
 }
 
+# Spread of the late register clock arrivals of a clock, for the skew by stage
+proc register_skew {clock} {
+  set times {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[[[ord::get_db_block] findInst [get_full_name [$pin instance]]] isBlock]} continue
+    lappend times [get_property $pin arrival_max_rise]
+  }
+  expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}
+}
+
 # Each reset pin reaches its synchronizers through a delay cell. In shift the
 # pins carry a budget on both clocks, and the core_clk synchronizer, late in
 # its tree, missed removal by 0.36 ns at slow with the pin wired straight to
@@ -260,6 +270,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
   $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
+puts [format "clock skew: tree, core_clk %.3f ns at the slow corner" [register_skew core_clk]]
 
 # Delay at the scan_en root, measured at the fast corner
 source flow/scan_enable.tcl
@@ -278,6 +289,8 @@ repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+puts [format "clock skew: repair, core_clk %.3f ns at the slow corner" [register_skew core_clk]]
 
 save_stage 4_cts
 

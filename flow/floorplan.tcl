@@ -148,20 +148,10 @@ foreach rect [keepout_rects $boxes $width $height] {
 }
 cut_rows -halo_width_x $keepout -halo_width_y $keepout
 
-# Pins by edge: samples west in lane B, carriers east in lane A, the
-# register port north and clocks, resets and scan south, both at the spine
-lassign [lmap y [dict get $lanes_of A] {expr {$y + $margin_y}}] lane_a_bottom lane_a_top
-lassign [lmap y [dict get $lanes_of B] {expr {$y + $margin_y}}] lane_b_bottom lane_b_top
-set spine_west [expr {$margin_x + $slot_width + $pin_inset}]
-set spine_east [expr {$margin_x + $width - $slot_width - $pin_inset}]
-set_io_pin_constraint -pin_names [get_ports {smp_valid smp_i[*] smp_q[*] smp_ready}] \
-  -region left:[expr {$lane_b_bottom + $pin_inset}]-[expr {$lane_b_top - $pin_inset}]
-set_io_pin_constraint -pin_names [get_ports {car_*}] \
-  -region right:[expr {$lane_a_bottom + $pin_inset}]-[expr {$lane_a_top - $pin_inset}]
-set_io_pin_constraint -pin_names [get_ports {host_*}] -region top:$spine_west-$spine_east
-set_io_pin_constraint -pin_names [get_ports {core_clk reg_clk core_rst_n reg_rst_n scan_mode scan_en scan_in[*] scan_out[*]}] \
-  -region bottom:$spine_west-$spine_east
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2.0 -min_distance_in_tracks
+# Pins where release 2.0.1 has them, so that its LEF and 3.0's are the same:
+# samples west in lane B, carriers east in lane A, the register port north
+# and clocks, resets and scan south, both at the spine
+source flow/pin_plan.tcl
 
 save_stage 1_floorplan
 write_def $build/1_floorplan.def

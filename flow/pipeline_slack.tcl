@@ -14,14 +14,39 @@ if {$::env(FLOW_STAGE) eq "3_place"} {
   extract_parasitics -for_timing
 }
 
-# Worst setup slack over the data pins of registers, or over memory and port pins
+# Clock gate nearest above a register, through the tree's buffers
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} { return $driver }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Worst setup slack over the data pins of registers and the enables of the
+# gates that clock them, or over memory and port pins
 proc register_pins {patterns} {
+  set block [ord::get_db_block]
   set pins {}
+  set gates {}
   foreach pattern $patterns {
     set cells [get_cells -quiet $pattern]
     if {![llength $cells]} { error "stage pattern $pattern matches no register" }
     foreach cell $cells {
       lappend pins [get_pins "[get_full_name $cell]/D"]
+      set gate [clock_gate_of [$block findInst [get_full_name $cell]]]
+      if {$gate ne "" && [lsearch -exact $gates [$gate getName]] < 0} {
+        lappend gates [$gate getName]
+        lappend pins [get_pins "[$gate getName]/GATE"]
+      }
     }
   }
   return $pins

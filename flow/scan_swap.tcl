@@ -30,3 +30,15 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan: $swapped flops swapped"
+
+# Register clock gates of synthesis come with the test enable tied off
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set test_enable [$inst findITerm SCE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "scan: $gates clock gates moved onto scan_en"

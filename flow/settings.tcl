@@ -32,7 +32,6 @@ set core_height 1360.80
 set lane_a_share 0.573
 set keepout 10.0
 set back_to_back_gap 3.78
-set pin_inset 20.0
 # Core inset from the die, on the site and row grid, so rails and straps
 # end short of the edge
 set margin_x 3.84

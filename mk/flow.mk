@@ -35,7 +35,7 @@ $(FLOW)/synth/demod.v: $(FLOW)/keys/synth
 # Floorplan with scan flops, then the power grid
 floorplan: $(FLOW)/1_floorplan.odb
 $(FLOW)/keys/floorplan: $(FLOW)/synth/demod.v FORCE
-	$(call stage_key,$(FLOW)/synth/demod.v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl)
+	$(call stage_key,$(FLOW)/synth/demod.v $(FLOW_COMMON) flow/floorplan.tcl flow/pin_plan.tcl flow/scan_swap.tcl)
 $(FLOW)/1_floorplan.odb: $(FLOW)/keys/floorplan
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/floorplan.tcl,floorplan)
 
@@ -192,7 +192,7 @@ integration-spares: $(FLOW)/final.def
 CLOCK_STAGE ?= 4_cts
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
 	$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$(CLOCK_STAGE) $(PLACE_ROUTE) flow/clock_report.tcl,clock_report_$(CLOCK_STAGE))
-	@grep -E '^(clock|memory):' $(FLOW)/logs/clock_report_$(CLOCK_STAGE).log
+	@grep -E '^(clock|memory|clock skew):' $(FLOW)/logs/clock_report_$(CLOCK_STAGE).log
 
 # Constraints and taps of the placed layout, by the sign-off command
 early: $(FLOW)/3_place.def
@@ -226,3 +226,11 @@ PIPELINE_STAGE ?= 6_final
 pipeline-slack: $(FLOW)/$(PIPELINE_STAGE).odb
 	$(call run_logged,$(FLOW_ENV) FLOW_STAGE=$(PIPELINE_STAGE) $(PLACE_ROUTE) flow/pipeline_slack.tcl,pipeline_slack_$(PIPELINE_STAGE))
 	@grep '^stage:\|^pipeline slack:' $(FLOW)/logs/pipeline_slack_$(PIPELINE_STAGE).log
+
+# Pin plan from the LEF of release 2.0.1, which release 3.0 keeps: build 2.0.1
+# from its commit (the release notes give the command) and pass its LEF
+PIN_PLAN_LEF ?=
+.PHONY: pin-plan
+pin-plan:
+	@test -n "$(PIN_PLAN_LEF)" || { echo "pin-plan: give PIN_PLAN_LEF=path of release 2.0.1's hand-off LEF"; false; }
+	$(PYTHON) scripts/pin_plan.py $(PIN_PLAN_LEF) flow/pin_plan.tcl --source "release 2.0.1's hand-off LEF (commit b9d30b3)"
