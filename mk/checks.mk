@@ -8,6 +8,8 @@
 #   make check-latency-rtl    the RTL runs alone, judged without the table
 #   make check-scan           shift through every chain of the placed layout
 #   make check-scan-routed    the same on the routed layout
+#   make check-lef            the hand-off LEF against release 2.0.1's
+#   make check-lef-fault      the same on a copy with one pin moved
 #   make checks               all of them, with the floorplan check, the
 #                             pipeline stage slacks of the routed layout and
 #                             the statistics interrupt's faults (loops-fault)
@@ -50,8 +52,9 @@ define layout_netlist
 endef
 
 .PHONY: checks check-reset check-reset-netlist check-latency check-latency-rtl check-scan check-scan-routed scan-netlist
+.PHONY: check-lef check-lef-fault lef-reference
 
-checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed check-floorplan-layout check-floorplan-routed pipeline-slack loops-fault
+checks: check-reset check-reset-netlist check-latency check-scan check-scan-routed check-floorplan-layout check-floorplan-routed pipeline-slack loops-fault check-lef
 
 # Reset from power-up in four states. To see it fail, copy rtl/ under build/,
 # take host_ack out of the reset branch in reg_port.sv and give the copy as
@@ -146,3 +149,43 @@ check-reset-netlist: scan-netlist
 	@grep -E '^RESET' $(RESET_NETLIST_DIR)/reset.log || true
 	@test "$$(cat $(RESET_NETLIST_DIR)/reset.status)" = 0 && grep -qx 'RESET PASS' $(RESET_NETLIST_DIR)/reset.log \
 	  || { echo "check-reset-netlist: FAIL (exit $$(cat $(RESET_NETLIST_DIR)/reset.status), log in $(RESET_NETLIST_DIR)/reset.log)"; false; }
+
+# The hand-off LEF against release 2.0.1's, so that the SoC can take one for
+# the other. 2.0.1's LEF may not be committed, so the compare reads a summary
+# of it, which make lef-reference LEF_REFERENCE=LEF writes from a LEF built
+# at commit b9d30b3. The LEF is read as it stands, so that no check starts
+# the flow.
+LEF_DIR := $(CHECKS)/lef
+LEF_CHECKED ?= $(FLOW)/handoff/demod.lef
+LEF_SUMMARY := tests/cases/lef_reference/demod_2.0.1.txt
+LEF_COMPARE = $(PYTHON) scripts/lef_summary.py
+
+check-lef:
+	@test -f $(LEF_CHECKED) || { echo "check-lef: FAIL, no LEF $(LEF_CHECKED) (make handoff)"; false; }
+	@$(LEF_COMPARE) $(LEF_CHECKED) --reference $(LEF_SUMMARY) \
+	  || { echo "check-lef: FAIL, $(LEF_CHECKED) can't stand in for release 2.0.1's LEF"; false; }
+
+lef-reference:
+	@test -f "$(LEF_REFERENCE)" || { echo "lef-reference: FAIL, give the LEF of b9d30b3 as LEF_REFERENCE"; false; }
+	@mkdir -p $(dir $(LEF_SUMMARY))
+	$(LEF_COMPARE) $(LEF_REFERENCE) --out $(LEF_SUMMARY) --command "make lef-reference LEF_REFERENCE=$(LEF_REFERENCE)"
+
+# smp_valid moved 10 um north along the west edge in a copy of a LEF that
+# passes, which must then fail on that pin's shape alone
+LEF_FAULT_PIN := smp_valid
+check-lef-fault:
+	@test -f $(LEF_CHECKED) || { echo "check-lef-fault: FAIL, no LEF $(LEF_CHECKED)"; false; }
+	@mkdir -p $(LEF_DIR)
+	@$(LEF_COMPARE) $(LEF_CHECKED) --reference $(LEF_SUMMARY) > $(LEF_DIR)/clean.log \
+	  || { tail -3 $(LEF_DIR)/clean.log; echo "check-lef-fault: FAIL, $(LEF_CHECKED) fails without the fault"; false; }
+	@awk -v pin=$(LEF_FAULT_PIN) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" { $$3 += 10; $$5 += 10; moved++ } \
+	  $$1 == "END" && $$2 == pin { inside = 0 } { print } END { exit moved != 1 }' \
+	  $(LEF_CHECKED) > $(LEF_DIR)/moved_pin.lef \
+	  || { echo "check-lef-fault: FAIL, $(LEF_FAULT_PIN) has not exactly one RECT"; false; }
+	@if $(LEF_COMPARE) $(LEF_DIR)/moved_pin.lef --reference $(LEF_SUMMARY) > $(LEF_DIR)/fault.log; then \
+	  echo "check-lef-fault: FAIL, the LEF with $(LEF_FAULT_PIN) moved passed"; false; fi
+	@grep '^lef compare: FAIL' $(LEF_DIR)/fault.log
+	@grep -q '^lef compare: FAIL pin $(LEF_FAULT_PIN) shape 1: ' $(LEF_DIR)/fault.log && grep -q ': 1 difference$$' $(LEF_DIR)/fault.log \
+	  || { echo "check-lef-fault: FAIL, the moved pin was not the one difference found"; false; }
+	@echo "check-lef-fault: the moved pin $(LEF_FAULT_PIN) was caught"

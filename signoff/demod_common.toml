@@ -1,3 +1,5 @@
+# The block's sign-off settings, which signoff/demod.toml and
+# signoff/demod_steady.toml share. Each of the two adds its own power goal.
 include = ["signoff/demod.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 # At about 75,000 cells and eight memories the decks and extraction need
@@ -145,3 +147,13 @@ build = "python3 tests/faults/cut_scan_enable.py"
 needs = ["build/flow/final.def"]
 command = "make check-scan-routed"
 says = "SCAN FAIL chain"
+
+# channel_stats' operand b registers keep their last value while the unit is
+# idle, so the estimator multiplier's OR bus mixes them into every other
+# client's product (design review of release 3.0, row 3.0-1). Every mode run
+# then misses the model from its first carrier, mode C soonest.
+[[fault]]
+name = "stats_operand_hold"
+patch = "tests/faults/stats_operand_hold.patch"
+command = "make sim RUN=mode_c"
+says = "BENCH FAIL mode_c: first mismatch in tests/cases/mode_c at symbol 0 carrier 0"

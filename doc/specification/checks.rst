@@ -8,13 +8,15 @@ every symbol of every mode leaves at its fixed latency, and that a pattern
 shifts through every scan chain of the layout. Two more scripts hold the
 layout to targets that the command does not measure: the floorplan check
 (Physical design, Checks) and the setup slack of every stage of the two fixed
-pipelines (Physical design, Timing at placement). Each is a make target, and
-fails when its tool cannot run, exits with an error or does not print its
-pass line. The times were taken alone: the first six at commits d9c0448 and
-58cb4de, the floorplan check and the pipeline slacks at commit 15b5496 on
-the layout of run route-12. The routed floorplan check was timed at commit
-3cd82d2 on route-17, beside a sign-off run. ``checks`` has not been timed as
-a whole.
+pipelines (Physical design, Timing at placement). One more compares the
+hand-off LEF with release 2.0.1's, so that the SoC can take a new layout's
+LEF in place of the one it has. Each is a make target, and fails when its
+tool cannot run, exits with an error or does not print its pass line. The
+times were taken alone: the first six at commits d9c0448 and 58cb4de, the
+floorplan check and the pipeline slacks at commit 15b5496 on the layout of
+run route-12. The routed floorplan check was timed at commit
+3cd82d2 on route-17, beside a sign-off run. The LEF compare was timed on
+release 2.0.1's own LEF. ``checks`` has not been timed as a whole.
 
 ========================== ======================================== ========
 target                     runs                                     time
@@ -34,7 +36,11 @@ target                     runs                                     time
                            layout, with the spare clusters
 ``pipeline-slack``         the setup slack of each pipeline stage   4 s
                            on the routed layout
-``checks``                 all but ``check-latency-rtl``
+``check-lef``              the hand-off LEF against release         0.4 s
+                           2.0.1's
+``check-lef-fault``        the same on a copy with one pin moved    1 s
+``checks``                 all but ``check-latency-rtl`` and
+                           ``check-lef-fault``
 ========================== ======================================== ========
 
 The simulations use the PDK's memory models with ``FUNCTIONAL`` defined. The
@@ -208,6 +214,70 @@ of commit 9a31315, it gave::
 The chain tracing does not look at SCE, so only the shift simulation finds
 this fault. The clean layout passed with eight chains of 1,046 to 1,048 flops.
 
+LEF against release 2.0.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 is laid out again from synthesis in 2.0.1's outline, and the SoC
+must be able to drop its LEF in where 2.0.1's stands. ``check-lef`` reads the
+hand-off's ``demod.lef`` as it stands, without starting the flow, and
+compares these fields of macro ``demod`` with 2.0.1's:
+
+* CLASS, FOREIGN, ORIGIN and SIZE
+* the list of pins, with each pin's DIRECTION and USE
+* every shape of every pin, its layer and rectangle, in the LEF's order
+  (the VDD and VSS straps included)
+* the layers of the obstructions
+
+The antenna figures are left out, because they follow the routing and the
+hand-off already checks them against the routed layout. Any other statement
+in a macro, pin or port (a SHAPE or a VIA, for example) fails the check as
+unread, and so does a LEF that ends early or lacks the macro. Coordinates are
+compared as decimal numbers, so 2180.640 and 2180.64 are the same.
+
+2.0.1's LEF may not be committed, so the check reads a summary of it,
+``tests/cases/lef_reference/demod_2.0.1.txt``, which holds only the compared
+fields, one a line. It is written by ``make lef-reference
+LEF_REFERENCE=LEF``, and its first two lines name that command and the
+LEF's SHA-256. The LEF was the one that release 2.0.1's commit b9d30b3 builds
+with ``make eco2-handoff``, the flow's hand-off run on the layout of run
+eco2-1. It is byte for byte the LEF that the release run signoff-16 wrote
+for 2.0.1, and also its LEF of 2.0 (route-17), since a metal-only change
+leaves the pins alone. The summary holds 205 pins with 461 shapes, the
+outline of 2180.64 by 1368.36 um and obstructions on Metal1 to Metal5 and
+TopMetal1.
+
+Each difference is printed on a line of its own, by pin and field, and the
+last line gives the count::
+
+    lef compare: FAIL pin smp_valid shape 1: port 1 Metal3 0 408.06 0.72 408.26, reference port 1 Metal3 0 398.06 0.72 398.26
+    lef compare: FAIL, build/checks/lef/moved_pin.lef against tests/cases/lef_reference/demod_2.0.1.txt: 1 difference
+
+Those lines came from ``make check-lef-fault``, which moves smp_valid 10 um
+north along the west edge in a copy of a LEF that passes and must then find
+that one difference alone. It was run on 2.0.1's LEF with
+``LEF_CHECKED=LEF``, which also gives ``check-lef`` another LEF. A missing
+pin is reported as ``pin scan_en: missing``, and a changed field as, for
+example, ``pin smp_valid direction: OUTPUT, reference INPUT``.
+
+The LEF of route-18, the base of release 3.0, fails the check with 202
+differences. Its size, outline, pin list, directions, uses, layers, supply
+straps and obstructions are 2.0.1's, but every signal pin except smp_q[15]
+lies elsewhere along its own edge, because the floorplan places the pins
+within their spans anew from each synthesized netlist. The pins keep their
+widths:
+
+===== ====== ======================== ======================== ============
+edge  pins   2.0.1, centres (um)      route-18, centres (um)   largest move
+===== ====== ======================== ======================== ============
+west  34     y 398.16 to 425.88       y 338.52 to 415.80       78.12 um
+north 78     x 1077.12 to 1186.56     x 809.28 to 884.16       342.72 um
+east  69     y 864.36 to 1119.72      y 853.44 to 1105.44      206.64 um
+south 22     x 808.32 to 1368.00      x 808.32 to 1370.88      555.84 um
+===== ====== ======================== ======================== ============
+
+Release 3.0 therefore needs its pins placed where 2.0.1 has them, not by the
+floorplan's own pin placement.
+
 Results
 ^^^^^^^
 
@@ -263,7 +333,15 @@ with chains of 1,046 to 1,048 flops and +0.946 ns at the worst stage.
 
 The sign-off's faults check planted the six faults of this section and of
 Physical design, Checks, in copies of the project, and each made its own
-check fail (runs signoff-13 and signoff-18).
+check fail (runs signoff-13 and signoff-18). A seventh, ``stats_operand_hold``
+(tests/faults/stats_operand_hold.patch), came after those runs. It makes
+channel_stats' estimator_multiplier_stats_b_re and _b_im keep their value
+while the unit is idle, against the rule of Power, Operand registers on OR
+buses, and ``make sim RUN=mode_c`` then fails at the first carrier. The
+faults check, run alone, caught it and passed the clean copy. In a patched
+copy of this tree the run stopped after 5.8 s with::
+
+    BENCH FAIL mode_c: first mismatch in tests/cases/mode_c at symbol 0 carrier 0 (line 1 of expected.hex): car_i expected 10791 seen -497 car_q expected 796 seen -538 car_csi expected 0x014b seen 0x0002 (at 3875765818)
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^
@@ -277,3 +355,5 @@ What is not checked
 * The reset check on the routed layout. It reads the placed layout only.
 * The pipeline slacks at the fast corner, where setup has 3 ns to spare.
 * A reset of one domain alone, which the testbench's reset runs cover.
+* The LEF's antenna figures and any view of the hand-off but the LEF against
+  release 2.0.1's.
