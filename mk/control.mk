@@ -39,8 +39,8 @@ control-elab:
 CONTROL_TESTS := tests/unit/control
 CONTROL_SIM = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL -j 2
 CONTROL_PORT_RTL := rtl/demod_pkg.sv rtl/reg_port.sv rtl/reg_file.sv rtl/revision_code.sv rtl/sequencer.sv rtl/sync_2ff.sv \
-                    rtl/reset_sync.sv rtl/sram_512x32.sv
-CONTROL_PORT_MODELS := tb/models/sg13g2_tiehi.sv tb/models/sg13g2_tielo.sv \
+                    rtl/reset_sync.sv rtl/sram_512x32.sv rtl/clock_gate.sv
+CONTROL_PORT_MODELS := tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_tiehi.sv tb/models/sg13g2_tielo.sv \
                        $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                        $(CONTROL_SRAM_DIR)/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 
@@ -83,10 +83,10 @@ control-fault: control-test
 	grep -q "FAIL at cycle .*: readout of symbol" $(CONTROL_FAULT)/release.log
 	! $(CONTROL_BUILD)/sequencer/obj/Vsequencer_tb +stretch_fft=17 > $(CONTROL_FAULT)/stretch.log 2>&1
 	grep -q "sequencer.sv:.*Assertion failed" $(CONTROL_FAULT)/stretch.log
-	sed 's/^  assign register_active = .*;$$/  assign register_active = 1'"'"'b1;/' rtl/reg_file.sv > $(CONTROL_FAULT)/reg_file.sv
+	sed 's/^  assign estimator_register_active = .*;$$/  assign estimator_register_active = 1'"'"'b1;/' rtl/reg_file.sv > $(CONTROL_FAULT)/reg_file.sv
 	! cmp -s rtl/reg_file.sv $(CONTROL_FAULT)/reg_file.sv
 	$(call control_build,$(CONTROL_FAULT)/gates,reg_port_tb,$(CONTROL_BUILD)/models.vlt $(CONTROL_PORT_MODELS) \
 	  $(filter-out rtl/reg_file.sv,$(CONTROL_PORT_RTL)) $(CONTROL_FAULT)/reg_file.sv $(CONTROL_TESTS)/reg_port_tb.sv)
 	! $(CONTROL_FAULT)/gates/obj/Vreg_port_tb > $(CONTROL_FAULT)/gates.log 2>&1
-	grep -q "FAIL at .*: every unit clock gate closed after the first accesses (11111)" $(CONTROL_FAULT)/gates.log
+	grep -q "FAIL at .*: every unit clock gate closed after the first accesses (00010)" $(CONTROL_FAULT)/gates.log
 	@echo "control-fault: all four deliberate faults were caught"

@@ -12,7 +12,7 @@ FFT_BUILD := build/fft
 FFT_TEST  := tests/unit/fft
 FFT_RTL   := rtl/demod_pkg.sv rtl/carrier_map_pkg.sv rtl/cmul.sv rtl/fft_datapath.sv \
              rtl/fft_control.sv rtl/carrier_store.sv
-FFT_SRAM  := rtl/sram_512x64.sv rtl/sram_512x32.sv \
+FFT_SRAM  := rtl/sram_512x64.sv rtl/sram_512x32.sv rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.sv \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v

@@ -13,7 +13,8 @@ FRONTEND_BENCH := $(FRONTEND_BUILD)/obj/Vtb_frontend
 FRONTEND_SHIFT := $(FRONTEND_BUILD)/shift/Vtb_ring_shift
 FRONTEND_SRAM  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FRONTEND_MODELS := $(FRONTEND_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                   $(FRONTEND_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v rtl/sram_512x64.sv
+                   $(FRONTEND_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v rtl/sram_512x64.sv \
+                   rtl/clock_gate.sv tb/models/sg13g2_slgcp_1.sv
 
 .PHONY: frontend-lint frontend-test
 

@@ -73,7 +73,8 @@ module demod #(
   logic [9:0]  register_address;
   logic [31:0] register_write_data;
   logic [31:0] register_read_data;
-  logic        register_active;
+  logic        estimator_register_active;
+  logic        frontend_register_active;
 
   reg_port u_reg_port (
     .reg_clk           (reg_clk),
@@ -175,7 +176,8 @@ module demod #(
     .register_address          (register_address),
     .register_write_data       (register_write_data),
     .register_read_data        (register_read_data),
-    .register_active           (register_active),
+    .estimator_register_active (estimator_register_active),
+    .frontend_register_active  (frontend_register_active),
     .twiddle_loader_enable     (twiddle_loader_enable),
     .twiddle_loader_write      (twiddle_loader_write),
     .twiddle_loader_address    (twiddle_loader_address),
@@ -228,53 +230,54 @@ module demod #(
     .FRONTEND_DELAY (22),
     .READOUT_DELAY  (37)
   ) u_sequencer (
-    .clk                    (core_clk),
-    .rst_n                  (core_reset_n),
-    .enable                 (enable),
-    .restart_request        (restart_request),
-    .mode_setting           (mode_setting),
-    .doppler_setting        (doppler_setting),
-    .delay_setting          (delay_setting),
-    .register_active        (register_active),
-    .symbol_end             (symbol_end),
-    .acquired               (acquired),
-    .frame_locked           (frame_locked),
-    .symbol_in_frame        (symbol_in_frame),
-    .fft_done               (fft_done),
-    .pilot_done             (pilot_done),
-    .time_done              (time_done),
-    .readout_done           (readout_done),
-    .history_clearing       (history_clearing),
-    .timing_shift           (timing_shift),
-    .run                    (run),
-    .restart                (restart),
-    .mode                   (mode),
-    .idle                   (idle),
-    .fft_start              (fft_start),
-    .pilot_start            (pilot_start),
-    .time_start             (time_start),
-    .readout_start          (readout_start),
-    .readout_abort          (readout_abort),
-    .slot_new               (slot_new),
-    .slot_previous          (slot_previous),
-    .slot_out               (slot_out),
-    .shift_new              (shift_new),
-    .shift_out              (shift_out),
-    .window_moved           (window_moved),
-    .output_enable          (output_enable),
-    .frame_first            (frame_first),
-    .doppler_class          (doppler_class),
-    .delay_class            (delay_class),
-    .symbol_taken           (symbol_taken),
-    .symbol_sent            (symbol_sent),
-    .frame_sent             (frame_sent),
-    .flush_done             (flush_done),
-    .rate_error             (rate_error),
-    .frontend_clock_enable  (frontend_clock_enable),
-    .fft_clock_enable       (fft_clock_enable),
-    .store_clock_enable     (store_clock_enable),
-    .estimator_clock_enable (estimator_clock_enable),
-    .readout_clock_enable   (readout_clock_enable)
+    .clk                       (core_clk),
+    .rst_n                     (core_reset_n),
+    .enable                    (enable),
+    .restart_request           (restart_request),
+    .mode_setting              (mode_setting),
+    .doppler_setting           (doppler_setting),
+    .delay_setting             (delay_setting),
+    .estimator_register_active (estimator_register_active),
+    .frontend_register_active  (frontend_register_active),
+    .symbol_end                (symbol_end),
+    .acquired                  (acquired),
+    .frame_locked              (frame_locked),
+    .symbol_in_frame           (symbol_in_frame),
+    .fft_done                  (fft_done),
+    .pilot_done                (pilot_done),
+    .time_done                 (time_done),
+    .readout_done              (readout_done),
+    .history_clearing          (history_clearing),
+    .timing_shift              (timing_shift),
+    .run                       (run),
+    .restart                   (restart),
+    .mode                      (mode),
+    .idle                      (idle),
+    .fft_start                 (fft_start),
+    .pilot_start               (pilot_start),
+    .time_start                (time_start),
+    .readout_start             (readout_start),
+    .readout_abort             (readout_abort),
+    .slot_new                  (slot_new),
+    .slot_previous             (slot_previous),
+    .slot_out                  (slot_out),
+    .shift_new                 (shift_new),
+    .shift_out                 (shift_out),
+    .window_moved              (window_moved),
+    .output_enable             (output_enable),
+    .frame_first               (frame_first),
+    .doppler_class             (doppler_class),
+    .delay_class               (delay_class),
+    .symbol_taken              (symbol_taken),
+    .symbol_sent               (symbol_sent),
+    .frame_sent                (frame_sent),
+    .flush_done                (flush_done),
+    .rate_error                (rate_error),
+    .frontend_clock_enable     (frontend_clock_enable),
+    .fft_clock_enable          (fft_clock_enable),
+    .store_clock_enable        (store_clock_enable),
+    .estimator_clock_enable    (estimator_clock_enable),
+    .readout_clock_enable      (readout_clock_enable)
   );
 
   // Unit clock gates
@@ -437,23 +440,25 @@ module demod #(
 
   // Input ring memories
   sram_512x64 u_ring0 (
-    .clk        (core_clk),
-    .enable     (ring0_enable),
-    .write      (ring0_write),
-    .address    (ring0_address),
-    .write_data (ring0_write_data),
-    .write_mask (ring0_write_mask),
-    .read_data  (ring0_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ring0_enable),
+    .write       (ring0_write),
+    .address     (ring0_address),
+    .write_data  (ring0_write_data),
+    .write_mask  (ring0_write_mask),
+    .read_data   (ring0_read_data)
   );
 
   sram_512x64 u_ring1 (
-    .clk        (core_clk),
-    .enable     (ring1_enable),
-    .write      (ring1_write),
-    .address    (ring1_address),
-    .write_data (ring1_write_data),
-    .write_mask (ring1_write_mask),
-    .read_data  (ring1_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (ring1_enable),
+    .write       (ring1_write),
+    .address     (ring1_address),
+    .write_data  (ring1_write_data),
+    .write_mask  (ring1_write_mask),
+    .read_data   (ring1_read_data)
   );
 
   // Carrier store memories
@@ -477,33 +482,36 @@ module demod #(
   logic [63:0] cs2_read_data;
 
   sram_512x64 u_cs0 (
-    .clk        (core_clk),
-    .enable     (cs0_enable),
-    .write      (cs0_write),
-    .address    (cs0_address),
-    .write_data (cs0_write_data),
-    .write_mask (cs0_write_mask),
-    .read_data  (cs0_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (cs0_enable),
+    .write       (cs0_write),
+    .address     (cs0_address),
+    .write_data  (cs0_write_data),
+    .write_mask  (cs0_write_mask),
+    .read_data   (cs0_read_data)
   );
 
   sram_512x64 u_cs1 (
-    .clk        (core_clk),
-    .enable     (cs1_enable),
-    .write      (cs1_write),
-    .address    (cs1_address),
-    .write_data (cs1_write_data),
-    .write_mask (cs1_write_mask),
-    .read_data  (cs1_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (cs1_enable),
+    .write       (cs1_write),
+    .address     (cs1_address),
+    .write_data  (cs1_write_data),
+    .write_mask  (cs1_write_mask),
+    .read_data   (cs1_read_data)
   );
 
   sram_512x64 u_cs2 (
-    .clk        (core_clk),
-    .enable     (cs2_enable),
-    .write      (cs2_write),
-    .address    (cs2_address),
-    .write_data (cs2_write_data),
-    .write_mask (cs2_write_mask),
-    .read_data  (cs2_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (cs2_enable),
+    .write       (cs2_write),
+    .address     (cs2_address),
+    .write_data  (cs2_write_data),
+    .write_mask  (cs2_write_mask),
+    .read_data   (cs2_read_data)
   );
 
   // Pilot history
@@ -530,13 +538,14 @@ module demod #(
   assign pilot_write_mask = pilot_pilot_write_mask;
 
   sram_256x64 u_pilot (
-    .clk        (core_clk),
-    .enable     (pilot_enable),
-    .write      (pilot_write),
-    .address    (pilot_address),
-    .write_data (pilot_write_data),
-    .write_mask (pilot_write_mask),
-    .read_data  (pilot_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (pilot_enable),
+    .write       (pilot_write),
+    .address     (pilot_address),
+    .write_data  (pilot_write_data),
+    .write_mask  (pilot_write_mask),
+    .read_data   (pilot_read_data)
   );
 
   // Twiddle and tap memories
@@ -575,21 +584,23 @@ module demod #(
   assign taps_write_data = taps_loader_write_data;
 
   sram_512x32 u_twiddle (
-    .clk        (core_clk),
-    .enable     (twiddle_enable),
-    .write      (twiddle_write),
-    .address    (twiddle_address),
-    .write_data (twiddle_write_data),
-    .read_data  (twiddle_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (twiddle_enable),
+    .write       (twiddle_write),
+    .address     (twiddle_address),
+    .write_data  (twiddle_write_data),
+    .read_data   (twiddle_read_data)
   );
 
   sram_512x32 u_taps (
-    .clk        (core_clk),
-    .enable     (taps_enable),
-    .write      (taps_write),
-    .address    (taps_address),
-    .write_data (taps_write_data),
-    .read_data  (taps_read_data)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .enable      (taps_enable),
+    .write       (taps_write),
+    .address     (taps_address),
+    .write_data  (taps_write_data),
+    .read_data   (taps_read_data)
   );
 
   // Estimator multiplier

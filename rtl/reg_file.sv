@@ -20,7 +20,8 @@ module reg_file (
   output logic [9:0]  register_address,
   output logic [31:0] register_write_data,
   input  logic [31:0] register_read_data,
-  output logic        register_active,
+  output logic        estimator_register_active,
+  output logic        frontend_register_active,
 
   output logic        twiddle_loader_enable,
   output logic        twiddle_loader_write,
@@ -89,6 +90,9 @@ module reg_file (
   localparam logic [9:0] ADDRESS_CORRELATION_D    = 10'h025;
   localparam logic [9:0] ADDRESS_CORRELATION_E    = 10'h026;
 
+  // 0x030 to 0x03F, the estimator's registers
+  localparam logic [5:0] ESTIMATOR_BLOCK = 6'h03;
+
   localparam logic [15:0] BLOCK_CODE = 16'h4842;
   localparam logic [15:0] REVISION = 16'h0004;
 
@@ -125,7 +129,27 @@ module reg_file (
     end
   end
 
-  assign register_active = access_request | register_request | access_stage2 | access_stage3 | access_stage4;
+  // Unit clock gates, each opened only by an access to its own unit. In the
+  // cycle of access_request the address is still only in the port's holding
+  // register, which stays stable through the handshake as for the load of
+  // register_address below, so that cycle decodes access_address.
+  logic access_held;
+  logic estimator_address;
+  logic estimator_request;
+  logic estimator_held;
+  logic frontend_request;
+  logic frontend_held;
+
+  assign access_held = register_request | access_stage2 | access_stage3 | access_stage4;
+  assign estimator_address = register_address[9:4] == ESTIMATOR_BLOCK;
+
+  assign estimator_request = access_request & (access_address[9:4] == ESTIMATOR_BLOCK);
+  assign estimator_held = access_held & estimator_address;
+  assign estimator_register_active = estimator_request | estimator_held;
+
+  assign frontend_request = access_request & access_write & (access_address == ADDRESS_FRONTEND_STATUS);
+  assign frontend_held = access_held & register_write & (register_address == ADDRESS_FRONTEND_STATUS);
+  assign frontend_register_active = frontend_request | frontend_held;
 
   // Core copy of the request, held until the next access
   always_ff @(posedge clk) begin
@@ -335,9 +359,16 @@ module reg_file (
 
   assign coef_read_data = coef_memory ? taps_read_data : twiddle_read_data;
 
+  // Every unit on the register bus is in the estimator, whose clock stops for
+  // other addresses. Its read registers then still hold the word of an
+  // earlier read, so the bus is taken only for the estimator's own block.
+  logic [31:0] unit_read_data;
+
+  assign unit_read_data = estimator_address ? register_read_data : 32'd0;
+
   always_ff @(posedge clk) begin
     if (access_stage4) begin
-      access_read_data <= own_read_data | register_read_data | (loader_read ? coef_read_data : 32'd0);
+      access_read_data <= own_read_data | unit_read_data | (loader_read ? coef_read_data : 32'd0);
     end
   end
 

@@ -15,7 +15,8 @@ module sequencer #(
   input  logic [2:0] mode_setting,
   input  logic [1:0] doppler_setting,
   input  logic [1:0] delay_setting,
-  input  logic       register_active,
+  input  logic       estimator_register_active,
+  input  logic       frontend_register_active,
 
   input  logic       symbol_end,
   input  logic       acquired,
@@ -354,10 +355,8 @@ module sequencer #(
 
   // Clock gates
   logic around_restart;
-  logic always_open;
 
   assign around_restart = (state_next == STATE_PREPARE) | (state_next == STATE_RESTART);
-  assign always_open = around_restart | register_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,13 +368,13 @@ module sequencer #(
     end else begin
       // run is the front end's own input, so it keeps its clock for the
       // cycle in which run falls and smp_ready follows it
-      frontend_clock_enable <= always_open | (state_next == STATE_RUN) | run | take | fft_pending | fft_active;
-      fft_clock_enable <= always_open | take | fft_pending | (fft_active & ~fft_done);
-      store_clock_enable <= always_open | take | fft_pending | fft_active | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
+      frontend_clock_enable <= around_restart | frontend_register_active | (state_next == STATE_RUN) | run | take | fft_pending | fft_active;
+      fft_clock_enable <= around_restart | take | fft_pending | (fft_active & ~fft_done);
+      store_clock_enable <= around_restart | take | fft_pending | fft_active | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
       // pilot_estimator clears the pilot history after every reset and
       // restart, and its clock must run until the clear is over
-      estimator_clock_enable <= always_open | restart | history_clearing | (fft_active & fft_done) | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
-      readout_clock_enable <= always_open | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
+      estimator_clock_enable <= around_restart | estimator_register_active | restart | history_clearing | (fft_active & fft_done) | pilot_pending | pilot_active | time_pending | time_active | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
+      readout_clock_enable <= around_restart | (release_now & readout_waiting) | readout_pending | (readout_active & ~readout_done) | (abort_drain != 2'd0) | (take & readout_active);
     end
   end
 

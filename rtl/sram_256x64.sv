@@ -1,6 +1,7 @@
 // 256 x 64 single-port memory with half-word write mask
 module sram_256x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -11,7 +12,7 @@ module sram_256x64 (
 
   logic [63:0] macro_read_data;
 
-  // A_REN is tied high, so a write also returns the written word two cycles later
+  // A_REN is tied high, so a write also drives the written word on A_DOUT
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -32,8 +33,24 @@ module sram_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
-  // capture at the macro pins
+  // Capture at the macro pins, clocked only at the edge after a read. The
+  // word that a write drives is never taken, so read_data keeps the last word
+  // read until the next read.
+  logic read_due;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_due <= enable & ~write;
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_due),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_read_data;
   end
 

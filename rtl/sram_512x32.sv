@@ -1,6 +1,7 @@
 // 512 x 32 single-port memory, full-word writes
 module sram_512x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [8:0]  address,
@@ -10,7 +11,7 @@ module sram_512x32 (
 
   logic [31:0] macro_read_data;
 
-  // A_REN is tied high, so a write also returns the written word two cycles later
+  // A_REN is tied high, so a write also drives the written word on A_DOUT
   RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -31,8 +32,24 @@ module sram_512x32 (
     .A_BIST_BM   (32'd0)
   );
 
-  // capture at the macro pins
+  // Capture at the macro pins, clocked only at the edge after a read. The
+  // word that a write drives is never taken, so read_data keeps the last word
+  // read until the next read.
+  logic read_due;
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_due <= enable & ~write;
+  end
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_due),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= macro_read_data;
   end
 

@@ -100,7 +100,8 @@ module reg_port_tb;
   logic        register_write;
   logic [9:0]  register_address;
   logic [31:0] register_write_data;
-  logic        register_active;
+  logic        estimator_register_active;
+  logic        frontend_register_active;
   logic        twiddle_loader_enable;
   logic        twiddle_loader_write;
   logic [8:0]  twiddle_loader_address;
@@ -136,6 +137,7 @@ module reg_port_tb;
   // A unit register at 0x030 on the register bus, read straight from the address
   logic [31:0] unit_register;
   logic [31:0] unit_read_data;
+  logic [31:0] estimator_read_data;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -145,7 +147,7 @@ module reg_port_tb;
     end
   end
 
-  assign unit_read_data = (register_address == 10'h030) ? unit_register : 32'd0;
+  assign unit_read_data = ((register_address == 10'h030) ? unit_register : 32'd0) | estimator_read_data;
 
   reg_file u_reg_file (
     .clk                       (core_clk),
@@ -162,7 +164,8 @@ module reg_port_tb;
     .register_address          (register_address),
     .register_write_data       (register_write_data),
     .register_read_data        (unit_read_data),
-    .register_active           (register_active),
+    .estimator_register_active (estimator_register_active),
+    .frontend_register_active  (frontend_register_active),
     .twiddle_loader_enable     (twiddle_loader_enable),
     .twiddle_loader_write      (twiddle_loader_write),
     .twiddle_loader_address    (twiddle_loader_address),
@@ -217,71 +220,94 @@ module reg_port_tb;
   logic       readout_clock_enable;
 
   sequencer u_sequencer (
-    .clk                    (core_clk),
-    .rst_n                  (core_reset_n),
-    .enable                 (enable),
-    .restart_request        (restart_request),
-    .mode_setting           (mode_setting),
-    .doppler_setting        (doppler_setting),
-    .delay_setting          (delay_setting),
-    .register_active        (register_active),
-    .symbol_end             (1'b0),
-    .acquired               (1'b0),
-    .frame_locked           (1'b0),
-    .symbol_in_frame        (6'd0),
-    .fft_done               (1'b0),
-    .pilot_done             (1'b0),
-    .time_done              (1'b0),
-    .readout_done           (1'b0),
-    .history_clearing       (1'b0),
-    .timing_shift           (12'd0),
-    .run                    (run),
-    .restart                (restart),
-    .mode                   (mode),
-    .idle                   (idle),
-    .fft_start              (fft_start),
-    .pilot_start            (pilot_start),
-    .time_start             (time_start),
-    .readout_start          (readout_start),
-    .readout_abort          (readout_abort),
-    .slot_new               (slot_new),
-    .slot_previous          (slot_previous),
-    .slot_out               (slot_out),
-    .shift_new              (),
-    .shift_out              (),
-    .window_moved           (),
-    .output_enable          (output_enable),
-    .frame_first            (frame_first),
-    .doppler_class          (doppler_class),
-    .delay_class            (delay_class),
-    .symbol_taken           (symbol_taken),
-    .symbol_sent            (symbol_sent),
-    .frame_sent             (frame_sent),
-    .flush_done             (flush_done),
-    .rate_error             (rate_error),
-    .frontend_clock_enable  (frontend_clock_enable),
-    .fft_clock_enable       (fft_clock_enable),
-    .store_clock_enable     (store_clock_enable),
-    .estimator_clock_enable (estimator_clock_enable),
-    .readout_clock_enable   (readout_clock_enable)
+    .clk                       (core_clk),
+    .rst_n                     (core_reset_n),
+    .enable                    (enable),
+    .restart_request           (restart_request),
+    .mode_setting              (mode_setting),
+    .doppler_setting           (doppler_setting),
+    .delay_setting             (delay_setting),
+    .estimator_register_active (estimator_register_active),
+    .frontend_register_active  (frontend_register_active),
+    .symbol_end                (1'b0),
+    .acquired                  (1'b0),
+    .frame_locked              (1'b0),
+    .symbol_in_frame           (6'd0),
+    .fft_done                  (1'b0),
+    .pilot_done                (1'b0),
+    .time_done                 (1'b0),
+    .readout_done              (1'b0),
+    .history_clearing          (1'b0),
+    .timing_shift              (12'd0),
+    .run                       (run),
+    .restart                   (restart),
+    .mode                      (mode),
+    .idle                      (idle),
+    .fft_start                 (fft_start),
+    .pilot_start               (pilot_start),
+    .time_start                (time_start),
+    .readout_start             (readout_start),
+    .readout_abort             (readout_abort),
+    .slot_new                  (slot_new),
+    .slot_previous             (slot_previous),
+    .slot_out                  (slot_out),
+    .shift_new                 (),
+    .shift_out                 (),
+    .window_moved              (),
+    .output_enable             (output_enable),
+    .frame_first               (frame_first),
+    .doppler_class             (doppler_class),
+    .delay_class               (delay_class),
+    .symbol_taken              (symbol_taken),
+    .symbol_sent               (symbol_sent),
+    .frame_sent                (frame_sent),
+    .flush_done                (flush_done),
+    .rate_error                (rate_error),
+    .frontend_clock_enable     (frontend_clock_enable),
+    .fft_clock_enable          (fft_clock_enable),
+    .store_clock_enable        (store_clock_enable),
+    .estimator_clock_enable    (estimator_clock_enable),
+    .readout_clock_enable      (readout_clock_enable)
   );
 
+  // A read register at 0x03D that loads at register_request on the
+  // estimator's gated clock, as the estimator's units do. It keeps its word
+  // while other addresses are accessed with the gate closed.
+  logic estimator_clk;
+
+  clock_gate u_estimator_clock_gate (
+    .clk         (core_clk),
+    .enable      (estimator_clock_enable),
+    .test_enable (1'b0),
+    .gated_clk   (estimator_clk)
+  );
+
+  always_ff @(posedge estimator_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      estimator_read_data <= 32'd0;
+    end else if (register_request) begin
+      estimator_read_data <= (!register_write && register_address == 10'h03D) ? 32'h0000_1234 : 32'd0;
+    end
+  end
+
   sram_512x32 u_twiddle (
-    .clk        (core_clk),
-    .enable     (twiddle_loader_enable),
-    .write      (twiddle_loader_write),
-    .address    (twiddle_loader_address),
-    .write_data (twiddle_loader_write_data),
-    .read_data  (twiddle_read_data)
+    .clk         (core_clk),
+    .test_enable (1'b0),
+    .enable      (twiddle_loader_enable),
+    .write       (twiddle_loader_write),
+    .address     (twiddle_loader_address),
+    .write_data  (twiddle_loader_write_data),
+    .read_data   (twiddle_read_data)
   );
 
   sram_512x32 u_taps (
-    .clk        (core_clk),
-    .enable     (taps_loader_enable),
-    .write      (taps_loader_write),
-    .address    (taps_loader_address),
-    .write_data (taps_loader_write_data),
-    .read_data  (taps_read_data)
+    .clk         (core_clk),
+    .test_enable (1'b0),
+    .enable      (taps_loader_enable),
+    .write       (taps_loader_write),
+    .address     (taps_loader_address),
+    .write_data  (taps_loader_write_data),
+    .read_data   (taps_read_data)
   );
 
   // DELAY_STAT loads: a pulse of the bench's own, one in the restart cycle, or
@@ -372,6 +398,24 @@ module reg_port_tb;
     end
   end
 
+  // Gates opened by register accesses. The estimator's must pass the edge
+  // that ends register_request for its own block, and the front end's the
+  // edge that ends spacing_error_clear.
+  logic [4:0] gates_seen = '0;
+
+  always @(posedge core_clk) begin
+    if (core_reset_n && register_request && register_address[9:4] == 6'h03 && !estimator_clock_enable) begin
+      errors++;
+      $display("FAIL at %0t: estimator gate closed at register_request of 0x%03x", $time, register_address);
+    end
+    if (core_reset_n && spacing_error_clear && !frontend_clock_enable) begin
+      errors++;
+      $display("FAIL at %0t: front-end gate closed in the cycle of spacing_error_clear", $time);
+    end
+    gates_seen = gates_seen | {frontend_clock_enable, fft_clock_enable, store_clock_enable, estimator_clock_enable,
+                               readout_clock_enable};
+  end
+
   // Set once host_ack has been seen in the present access
   bit completed_once = 1'b0;
 
@@ -427,15 +471,28 @@ module reg_port_tb;
     check(completed, $sformatf("read of 0x%03x completed", address));
   endtask
 
-  // Between accesses an idle block gives its units no clock. The register file
-  // opens every gate only while an access is in the core.
+  // Between accesses an idle block gives its units no clock. An access opens
+  // only the gate of the unit that it reaches, while it is in the core.
   task automatic check_clocks_stopped(input string what);
     repeat (8) @(posedge core_clk);
-    check(!register_active, $sformatf("register_active low %s", what));
+    check(!estimator_register_active && !frontend_register_active, $sformatf("register accesses inactive %s", what));
     check(!(frontend_clock_enable || fft_clock_enable || store_clock_enable || estimator_clock_enable
             || readout_clock_enable),
           $sformatf("every unit clock gate closed %s (%b%b%b%b%b)", what, frontend_clock_enable,
                     fft_clock_enable, store_clock_enable, estimator_clock_enable, readout_clock_enable));
+  endtask
+
+  // The gates that one access opens while the block is idle
+  task automatic expect_gates(input logic write, input logic [9:0] address, input logic [31:0] data,
+                              input logic [4:0] expected);
+    logic [31:0] unused;
+    bit completed;
+    repeat (8) @(posedge core_clk);
+    gates_seen = '0;
+    access(write, address, data, unused, completed);
+    repeat (8) @(posedge core_clk);
+    check(completed && gates_seen == expected,
+          $sformatf("%s of 0x%03x opened gates %b, expected %b", write ? "write" : "read", address, gates_seen, expected));
   endtask
 
   // One DELAY_STAT load, sampled at the next core_clk edge
@@ -504,6 +561,22 @@ module reg_port_tb;
     // unit register on the bus
     expect_register(10'h030, 32'h0000_0080);
     write_register(10'h030, 32'hCAFE_F00D);
+    expect_register(10'h030, 32'hCAFE_F00D);
+
+    // Each access opens only the gate of its own unit. The estimator's read
+    // register keeps its word after a read of 0x03D, which other reads must
+    // not return.
+    expect_gates(1'b0, 10'h03D, 32'd0, 5'b00010);
+    expect_gates(1'b1, 10'h030, 32'hCAFE_F00D, 5'b00010);
+    expect_gates(1'b1, 10'h021, 32'd1, 5'b10000);
+    expect_gates(1'b0, 10'h021, 32'd0, 5'b00000);
+    expect_gates(1'b1, ADDRESS_BACKOFF, 32'h0000_0123, 5'b00000);
+    expect_gates(1'b0, ADDRESS_STATUS, 32'd0, 5'b00000);
+    expect_gates(1'b0, ADDRESS_COEF_DATA, 32'd0, 5'b00000);
+    expect_register(10'h03D, 32'h0000_1234);
+    expect_register(ADDRESS_STATUS, 32'h0000_0002);
+    expect_register(ADDRESS_MODE, 32'd3);
+    expect_register(10'h03D, 32'h0000_1234);
     expect_register(10'h030, 32'hCAFE_F00D);
 
     // coefficient memories, with the address wrapping from 511 to 0

@@ -58,7 +58,8 @@ module sequencer_tb;
   logic [2:0] mode_setting = 3'd1;
   logic [1:0] doppler_setting = 2'd0;
   logic [1:0] delay_setting = 2'd0;
-  logic       register_active = 1'b0;
+  logic       estimator_register_active = 1'b0;
+  logic       frontend_register_active = 1'b0;
   logic       symbol_end = 1'b0;
   logic       acquired = 1'b0;
   logic       frame_locked = 1'b0;
@@ -104,53 +105,54 @@ module sequencer_tb;
     .FRONTEND_DELAY (FRONTEND_DELAY),
     .READOUT_DELAY  (READOUT_DELAY)
   ) u_sequencer (
-    .clk                    (clk),
-    .rst_n                  (rst_n),
-    .enable                 (enable),
-    .restart_request        (restart_request),
-    .mode_setting           (mode_setting),
-    .doppler_setting        (doppler_setting),
-    .delay_setting          (delay_setting),
-    .register_active        (register_active),
-    .symbol_end             (symbol_end),
-    .acquired               (acquired),
-    .frame_locked           (frame_locked),
-    .symbol_in_frame        (symbol_in_frame),
-    .fft_done               (fft_done),
-    .pilot_done             (pilot_done),
-    .time_done              (time_done),
-    .readout_done           (readout_done),
-    .history_clearing       (history_clearing),
-    .timing_shift           (timing_shift),
-    .run                    (run),
-    .restart                (restart),
-    .mode                   (mode),
-    .idle                   (idle),
-    .fft_start              (fft_start),
-    .pilot_start            (pilot_start),
-    .time_start             (time_start),
-    .readout_start          (readout_start),
-    .readout_abort          (readout_abort),
-    .slot_new               (slot_new),
-    .slot_previous          (slot_previous),
-    .slot_out               (slot_out),
-    .shift_new              (shift_new),
-    .shift_out              (shift_out),
-    .window_moved           (window_moved),
-    .output_enable          (output_enable),
-    .frame_first            (frame_first),
-    .doppler_class          (doppler_class),
-    .delay_class            (delay_class),
-    .symbol_taken           (symbol_taken),
-    .symbol_sent            (symbol_sent),
-    .frame_sent             (frame_sent),
-    .flush_done             (flush_done),
-    .rate_error             (rate_error),
-    .frontend_clock_enable  (frontend_clock_enable),
-    .fft_clock_enable       (fft_clock_enable),
-    .store_clock_enable     (store_clock_enable),
-    .estimator_clock_enable (estimator_clock_enable),
-    .readout_clock_enable   (readout_clock_enable)
+    .clk                       (clk),
+    .rst_n                     (rst_n),
+    .enable                    (enable),
+    .restart_request           (restart_request),
+    .mode_setting              (mode_setting),
+    .doppler_setting           (doppler_setting),
+    .delay_setting             (delay_setting),
+    .estimator_register_active (estimator_register_active),
+    .frontend_register_active  (frontend_register_active),
+    .symbol_end                (symbol_end),
+    .acquired                  (acquired),
+    .frame_locked              (frame_locked),
+    .symbol_in_frame           (symbol_in_frame),
+    .fft_done                  (fft_done),
+    .pilot_done                (pilot_done),
+    .time_done                 (time_done),
+    .readout_done              (readout_done),
+    .history_clearing          (history_clearing),
+    .timing_shift              (timing_shift),
+    .run                       (run),
+    .restart                   (restart),
+    .mode                      (mode),
+    .idle                      (idle),
+    .fft_start                 (fft_start),
+    .pilot_start               (pilot_start),
+    .time_start                (time_start),
+    .readout_start             (readout_start),
+    .readout_abort             (readout_abort),
+    .slot_new                  (slot_new),
+    .slot_previous             (slot_previous),
+    .slot_out                  (slot_out),
+    .shift_new                 (shift_new),
+    .shift_out                 (shift_out),
+    .window_moved              (window_moved),
+    .output_enable             (output_enable),
+    .frame_first               (frame_first),
+    .doppler_class             (doppler_class),
+    .delay_class               (delay_class),
+    .symbol_taken              (symbol_taken),
+    .symbol_sent               (symbol_sent),
+    .frame_sent                (frame_sent),
+    .flush_done                (flush_done),
+    .rate_error                (rate_error),
+    .frontend_clock_enable     (frontend_clock_enable),
+    .fft_clock_enable          (fft_clock_enable),
+    .store_clock_enable        (store_clock_enable),
+    .estimator_clock_enable    (estimator_clock_enable),
+    .readout_clock_enable      (readout_clock_enable)
   );
 
   int checks = 0;
@@ -441,14 +443,23 @@ module sequencer_tb;
     repeat (3) @(posedge clk);
     check(!history_clearing && clear_left == 0, "history clear after reset ran on the gated clock");
 
-    // Register access while idle opens every gate for its span
+    // A register access while idle opens only the gate of its own unit, in
+    // the cycle after it is reported
     @(negedge clk);
-    register_active <= 1'b1;
+    estimator_register_active <= 1'b1;
     @(negedge clk);
-    register_active <= 1'b0;
-    check(fft_clock_enable && estimator_clock_enable && readout_clock_enable && store_clock_enable && frontend_clock_enable,
-          $sformatf("every gate open during a register access (%b%b%b%b%b)", fft_clock_enable, estimator_clock_enable,
-                    readout_clock_enable, store_clock_enable, frontend_clock_enable));
+    estimator_register_active <= 1'b0;
+    check(estimator_clock_enable && !(fft_clock_enable || readout_clock_enable || store_clock_enable || frontend_clock_enable),
+          $sformatf("only the estimator gate open during an estimator access (%b%b%b%b%b)", fft_clock_enable,
+                    estimator_clock_enable, readout_clock_enable, store_clock_enable, frontend_clock_enable));
+    @(negedge clk);
+    frontend_register_active <= 1'b1;
+    check(!estimator_clock_enable, "estimator gate closed in the cycle after its access");
+    @(negedge clk);
+    frontend_register_active <= 1'b0;
+    check(frontend_clock_enable && !(fft_clock_enable || readout_clock_enable || store_clock_enable || estimator_clock_enable),
+          $sformatf("only the front-end gate open during a front-end access (%b%b%b%b%b)", fft_clock_enable,
+                    estimator_clock_enable, readout_clock_enable, store_clock_enable, frontend_clock_enable));
     repeat (3) @(posedge clk);
 
     // Start in mode B

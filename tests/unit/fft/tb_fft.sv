@@ -168,33 +168,36 @@ module tb_fft #(
   );
 
   sram_512x64 u_cs0 (
-    .clk        (clk),
-    .enable     (cs0_enable),
-    .write      (cs0_write),
-    .address    (cs0_address),
-    .write_data (cs0_write_data),
-    .write_mask (cs0_write_mask),
-    .read_data  (cs0_read_data)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .enable      (cs0_enable),
+    .write       (cs0_write),
+    .address     (cs0_address),
+    .write_data  (cs0_write_data),
+    .write_mask  (cs0_write_mask),
+    .read_data   (cs0_read_data)
   );
 
   sram_512x64 u_cs1 (
-    .clk        (clk),
-    .enable     (cs1_enable),
-    .write      (cs1_write),
-    .address    (cs1_address),
-    .write_data (cs1_write_data),
-    .write_mask (cs1_write_mask),
-    .read_data  (cs1_read_data)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .enable      (cs1_enable),
+    .write       (cs1_write),
+    .address     (cs1_address),
+    .write_data  (cs1_write_data),
+    .write_mask  (cs1_write_mask),
+    .read_data   (cs1_read_data)
   );
 
   sram_512x64 u_cs2 (
-    .clk        (clk),
-    .enable     (cs2_enable),
-    .write      (cs2_write),
-    .address    (cs2_address),
-    .write_data (cs2_write_data),
-    .write_mask (cs2_write_mask),
-    .read_data  (cs2_read_data)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .enable      (cs2_enable),
+    .write       (cs2_write),
+    .address     (cs2_address),
+    .write_data  (cs2_write_data),
+    .write_mask  (cs2_write_mask),
+    .read_data   (cs2_read_data)
   );
 
   // Twiddle memory, loaded by the bench while the unit is idle
@@ -203,12 +206,13 @@ module tb_fft #(
   logic [31:0] loader_data = '0;
 
   sram_512x32 u_twiddle (
-    .clk        (clk),
-    .enable     (twiddle_fft_enable | loader_enable),
-    .write      (loader_enable),
-    .address    (twiddle_fft_address | loader_address),
-    .write_data (loader_data),
-    .read_data  (twiddle_read_data)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .enable      (twiddle_fft_enable | loader_enable),
+    .write       (loader_enable),
+    .address     (twiddle_fft_address | loader_address),
+    .write_data  (loader_data),
+    .read_data   (twiddle_read_data)
   );
 
   // Input ring: the pair three cycles after its request

@@ -151,23 +151,25 @@ module tb_frontend;
   );
 
   sram_512x64 u_ring0 (
-    .clk        (clk),
-    .enable     (ring0_enable),
-    .write      (ring0_write),
-    .address    (ring0_address),
-    .write_data (ring0_write_data),
-    .write_mask (ring0_write_mask),
-    .read_data  (ring0_read_data)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .enable      (ring0_enable),
+    .write       (ring0_write),
+    .address     (ring0_address),
+    .write_data  (ring0_write_data),
+    .write_mask  (ring0_write_mask),
+    .read_data   (ring0_read_data)
   );
 
   sram_512x64 u_ring1 (
-    .clk        (clk),
-    .enable     (ring1_enable),
-    .write      (ring1_write),
-    .address    (ring1_address),
-    .write_data (ring1_write_data),
-    .write_mask (ring1_write_mask),
-    .read_data  (ring1_read_data)
+    .clk         (clk),
+    .test_enable (1'b0),
+    .enable      (ring1_enable),
+    .write       (ring1_write),
+    .address     (ring1_address),
+    .write_data  (ring1_write_data),
+    .write_mask  (ring1_write_mask),
+    .read_data   (ring1_read_data)
   );
 
   // Log
