@@ -56,9 +56,13 @@ module channel_stats #(
       first_line <= '0;
     end else begin
       pilots_line <= {pilots_line[3:0], stats_pilots};
-      grid_line <= {grid_line[7:0], stats_grid};
-      done_line <= {done_line[7:0], sweep_done};
-      first_line <= {first_line[7:0], stats_grid && grid_first};
+      if (stats_grid || grid_line != '0) begin
+        grid_line <= {grid_line[7:0], stats_grid};
+        first_line <= {first_line[7:0], stats_grid && grid_first};
+      end
+      if (sweep_done || done_line != '0) begin
+        done_line <= {done_line[7:0], sweep_done};
+      end
     end
   end
 

@@ -13,6 +13,7 @@ module cmul #(
   input  logic signed [B_WIDTH-1:0]       b_re,
   input  logic signed [B_WIDTH-1:0]       b_im,
   input  logic                            conjugate_b,
+  input  logic                            result_load = 1'b1,
   output logic signed [A_WIDTH+B_WIDTH:0] p_re,
   output logic signed [A_WIDTH+B_WIDTH:0] p_im
 );
@@ -42,13 +43,16 @@ module cmul #(
   end
 
   // Sums. Each result fits in SUM_WIDTH bits, so a wrap of the terms on the way cancels.
+  // An instance that leaves result_load open loads them in every cycle.
   always_ff @(posedge clk) begin
-    if (conjugate_held) begin
-      p_re <= product_k1 + product_k2;
-    end else begin
-      p_re <= product_k1 - product_k2;
+    if (result_load) begin
+      if (conjugate_held) begin
+        p_re <= product_k1 + product_k2;
+      end else begin
+        p_re <= product_k1 - product_k2;
+      end
+      p_im <= product_k1 + product_k3;
     end
-    p_im <= product_k1 + product_k3;
   end
 
 endmodule

@@ -61,13 +61,13 @@ module cordic (
     end
   end
 
-  // The input and normal registers load in every cycle, because a request
-  // reads each of them only in the cycle after it was loaded.
   always_ff @(posedge clk) begin
-    input_vectoring <= vectoring;
-    input_x <= x_in;
-    input_y <= y_in;
-    input_angle <= angle_in;
+    if (start) begin
+      input_vectoring <= vectoring;
+      input_x <= x_in;
+      input_y <= y_in;
+      input_angle <= angle_in;
+    end
   end
 
   // Normalizing shift: the least that brings both parts into 16 bits
@@ -104,11 +104,13 @@ module cordic (
   end
 
   always_ff @(posedge clk) begin
-    normal_vectoring <= input_vectoring;
-    normal_x <= 16'(input_x >>> shift_next);
-    normal_y <= 16'(input_y >>> shift_next);
-    normal_angle <= input_angle;
-    normal_shift <= shift_next;
+    if (input_valid) begin
+      normal_vectoring <= input_vectoring;
+      normal_x <= 16'(input_x >>> shift_next);
+      normal_y <= 16'(input_y >>> shift_next);
+      normal_angle <= input_angle;
+      normal_shift <= shift_next;
+    end
   end
 
   // Fold into the right half plane, or the angle into +-90 degrees
@@ -219,14 +221,15 @@ module cordic (
     end
   end
 
-  // The result registers load in every cycle, since both clients read them
-  // only in the cycle that done marks.
+  // Both clients read the results only in the cycle that done marks
   always_ff @(posedge clk) begin
-    x_out <= rounded_x;
-    y_out <= rounded_y;
-    magnitude <= rounded_magnitude;
-    angle_out <= 16'((vector_angle + 20'd8) >> 4);
-    shift_out <= vector_shift;
+    if (finishing) begin
+      x_out <= rounded_x;
+      y_out <= rounded_y;
+      magnitude <= rounded_magnitude;
+      angle_out <= 16'((vector_angle + 20'd8) >> 4);
+      shift_out <= vector_shift;
+    end
   end
 
   // A second request while one is in flight would corrupt both

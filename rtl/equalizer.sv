@@ -132,6 +132,7 @@ module equalizer
     .b_re        (channel_re),
     .b_im        (channel_im),
     .conjugate_b (1'b1),
+    .result_load (stage[2] | stage[3]),
     .p_re        (product_re),
     .p_im        (product_im)
   );

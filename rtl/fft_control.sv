@@ -150,28 +150,31 @@ module fft_control
   logic [10:0] quarter_times2;
   logic [10:0] quarter_times3;
 
-  // Mode A runs its sweeps in four segments of 16 words per column, for lack of scratch room
+  // Taken at fft_start, because the mode and slot_new hold until fft_done. Mode A runs its
+  // sweeps in four segments of 16 words per column, for lack of scratch room.
   always_ff @(posedge clk) begin
-    size <= fft_size(mode);
-    quarter <= 9'(fft_size(mode) >> 2);
-    rows_log <= rows_log_of(mode);
-    columns <= columns_of(mode);
-    radix <= radix_of(mode);
-    sweeps <= sweeps_of(mode);
-    lowest <= lowest_carrier(mode);
-    lowest_odd <= 1'(lowest_carrier(mode) & 7'd1);
-    segment_log <= (mode == 3'd0) ? 4'd4 : rows_log_of(mode) - 4'd1;
-    last_segment <= (mode == 3'd0) ? 2'd3 : 2'd0;
-    scratch_stride_log <= (mode == 3'd0) ? 4'd3 : rows_log_of(mode) - 4'd2;
-    sweep_shift <= sweep_shift_of(mode);
-    extract_digits <= extract_digits_of(mode);
-    store_bank <= slot_bank(mode, slot_new);
-    store_base <= slot_base(mode, slot_new);
-    size_times8 <= 14'(fft_size(mode)) << 3;
-    size_times4 <= 13'(fft_size(mode)) << 2;
-    size_times2 <= 12'(fft_size(mode)) << 1;
-    quarter_times2 <= 11'(fft_size(mode) >> 1);
-    quarter_times3 <= 11'(fft_size(mode) >> 2) + 11'(fft_size(mode) >> 1);
+    if (fft_start) begin
+      size <= fft_size(mode);
+      quarter <= 9'(fft_size(mode) >> 2);
+      rows_log <= rows_log_of(mode);
+      columns <= columns_of(mode);
+      radix <= radix_of(mode);
+      sweeps <= sweeps_of(mode);
+      lowest <= lowest_carrier(mode);
+      lowest_odd <= 1'(lowest_carrier(mode) & 7'd1);
+      segment_log <= (mode == 3'd0) ? 4'd4 : rows_log_of(mode) - 4'd1;
+      last_segment <= (mode == 3'd0) ? 2'd3 : 2'd0;
+      scratch_stride_log <= (mode == 3'd0) ? 4'd3 : rows_log_of(mode) - 4'd2;
+      sweep_shift <= sweep_shift_of(mode);
+      extract_digits <= extract_digits_of(mode);
+      store_bank <= slot_bank(mode, slot_new);
+      store_base <= slot_base(mode, slot_new);
+      size_times8 <= 14'(fft_size(mode)) << 3;
+      size_times4 <= 13'(fft_size(mode)) << 2;
+      size_times2 <= 12'(fft_size(mode)) << 1;
+      quarter_times2 <= 11'(fft_size(mode) >> 1);
+      quarter_times3 <= 11'(fft_size(mode) >> 2) + 11'(fft_size(mode) >> 1);
+    end
   end
 
   // Generator
@@ -806,14 +809,15 @@ module fft_control
       cs_fft_bank <= '0;
       cs_fft_address <= '0;
       window_request <= 1'b0;
-      window_pair <= '0;
       twiddle_fft_enable <= 1'b0;
       twiddle_fft_address <= '0;
       quadrant <= '0;
       if (operation[STAGES].valid && !restart) begin
         if (operation[STAGES].kind == KIND_COPY) begin
           window_request <= operation[STAGES].read;
-          window_pair <= operation[STAGES].read ? operation[STAGES].pair : 10'd0;
+          if (operation[STAGES].read) begin
+            window_pair <= operation[STAGES].pair;
+          end
         end else begin
           cs_fft_read_enable <= operation[STAGES].read;
           cs_fft_bank <= operation[STAGES].read ? operation[STAGES].bank : 2'd0;

@@ -117,13 +117,14 @@ module frame_sync
       end else if (read_pair_word) begin
         twiddle_frame_address <= PAIR_WORD + 9'(pair_index);
         pair_index <= pair_index + 7'd1;
-      end else begin
+      end else if (twiddle_frame_enable) begin
         twiddle_frame_address <= '0;
       end
     end
   end
 
-  // Pair pipeline, one pair every other cycle; line[k] holds a pair k + 1 cycles after its word arrived
+  // Pair pipeline, one pair every other cycle; line[k] holds a pair k + 1 cycles after its word arrived.
+  // The last pair leaves the line before DECISION, so the line shifts only while running.
   logic       arrive;
   logic [6:0] arrive_index;
   logic [LINE-1:0]  line_valid;
@@ -150,23 +151,25 @@ module frame_sync
       line_valid <= '0;
     end else if (restart) begin
       line_valid <= '0;
-    end else begin
+    end else if (running) begin
       line_valid <= {line_valid[LINE-2:0], arrive && arrive_index < pair_count};
     end
   end
 
   always_ff @(posedge clk) begin
-    line_spacing[0] <= arrive_spacing;
-    line_carrier[0] <= arrive_carrier;
-    line_reference[0] <= twiddle_read_data[30:11];
-    line_element_a <= {line_element_a[4:0], arrive_carrier[0]};
-    line_element_b <= {line_element_b[3:0], partner_element};
-    for (int k = 1; k < LINE; k++) begin
-      line_spacing[k] <= line_spacing[k-1];
-    end
-    line_carrier[1] <= line_carrier[0];
-    for (int k = 1; k < 5; k++) begin
-      line_reference[k] <= line_reference[k-1];
+    if (running) begin
+      line_spacing[0] <= arrive_spacing;
+      line_carrier[0] <= arrive_carrier;
+      line_reference[0] <= twiddle_read_data[30:11];
+      line_element_a <= {line_element_a[4:0], arrive_carrier[0]};
+      line_element_b <= {line_element_b[3:0], partner_element};
+      for (int k = 1; k < LINE; k++) begin
+        line_spacing[k] <= line_spacing[k-1];
+      end
+      line_carrier[1] <= line_carrier[0];
+      for (int k = 1; k < 5; k++) begin
+        line_reference[k] <= line_reference[k-1];
+      end
     end
   end
 

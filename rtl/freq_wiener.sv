@@ -146,7 +146,7 @@ module freq_wiener
       end else if (taps_freq_enable && issue_index != 4'(LAST_TAP)) begin
         taps_freq_address <= TAP_FIRST_WORD + 9'({tap_class, issue_offset, 3'((issue_index + 4'd1) >> 1)});
         issue_index <= issue_index + 4'd1;
-      end else begin
+      end else if (taps_freq_enable) begin
         taps_freq_enable <= 1'b0;
         taps_freq_address <= '0;
         issue_index <= '0;

@@ -202,7 +202,7 @@ module gi_correlator (
     end
   end
 
-  // The stage registers from here to the metric load in every cycle, because
+  // The narrowing, product and metric registers load in every cycle, because
   // each is read only in the cycle after its valid flag.
   always_ff @(posedge clk) begin
     narrow_read <= return_read;
@@ -352,13 +352,15 @@ module gi_correlator (
   assign magnitude_imaginary = imaginary_sum[MODE_COUNT - 1][19:0] ^ {20{imaginary_sum[MODE_COUNT - 1][20]}};
 
   always_ff @(posedge clk) begin
-    ordered_mode <= sum_mode;
-    if (magnitude_real >= magnitude_imaginary) begin
-      larger <= magnitude_real;
-      smaller_half <= magnitude_imaginary[19:1];
-    end else begin
-      larger <= magnitude_imaginary;
-      smaller_half <= magnitude_real[19:1];
+    if (sum_done) begin
+      ordered_mode <= sum_mode;
+      if (magnitude_real >= magnitude_imaginary) begin
+        larger <= magnitude_real;
+        smaller_half <= magnitude_imaginary[19:1];
+      end else begin
+        larger <= magnitude_imaginary;
+        smaller_half <= magnitude_real[19:1];
+      end
     end
   end
 

@@ -238,6 +238,7 @@ module pilot_estimator
   logic              position_boosted;
   logic [9:0]        chosen_phase;
   logic [4:0]        slot_phase;
+  logic              slot_start;
 
   // slot_phase is (cycle - SWEEP_START + 1) mod SLOT_CYCLES, so a slot starts when it is 1
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,8 +251,8 @@ module pilot_estimator
     end
   end
 
-  assign prepare = running && cycle >= 11'(SWEEP_START - 1) && cycle < frequency_start - 11'd1
-                   && slot_phase == 5'd0;
+  assign slot_start = running && slot_phase == 5'd0;
+  assign prepare = slot_start && cycle >= 11'(SWEEP_START - 1) && cycle < frequency_start - 11'd1;
   assign position_valid = locked && position >= 11'sd0
                           && position < signed'(11'(carrier_count(mode)));
   assign position_grid = 8'(position >> spacing_log2(mode));
@@ -349,22 +350,26 @@ module pilot_estimator
     endcase
   end
 
+  // The enable takes every slot start in place of read_head, which keeps the
+  // position compares off the clock gate. Outside it the registers are zero.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_pilot_enable <= 1'b0;
       twiddle_pilot_address <= '0;
-    end else if (frame_done) begin
-      twiddle_pilot_enable <= 1'b1;
-      twiddle_pilot_address <= SYMBOL_WORD + 9'(symbol_in_frame);
-    end else if (setup_read) begin
-      twiddle_pilot_enable <= 1'b1;
-      twiddle_pilot_address <= setup_address;
-    end else if (read_head) begin
-      twiddle_pilot_enable <= 1'b1;
-      twiddle_pilot_address <= OVERRIDE_WORD + 9'(head_index);
-    end else begin
-      twiddle_pilot_enable <= 1'b0;
-      twiddle_pilot_address <= '0;
+    end else if (frame_done || (running && cycle <= 11'd7) || slot_start || twiddle_pilot_enable) begin
+      if (frame_done) begin
+        twiddle_pilot_enable <= 1'b1;
+        twiddle_pilot_address <= SYMBOL_WORD + 9'(symbol_in_frame);
+      end else if (setup_read) begin
+        twiddle_pilot_enable <= 1'b1;
+        twiddle_pilot_address <= setup_address;
+      end else if (read_head) begin
+        twiddle_pilot_enable <= 1'b1;
+        twiddle_pilot_address <= OVERRIDE_WORD + 9'(head_index);
+      end else begin
+        twiddle_pilot_enable <= 1'b0;
+        twiddle_pilot_address <= '0;
+      end
     end
   end
 
@@ -440,8 +445,11 @@ module pilot_estimator
     end
   end
 
+  // The turn follows the Horner registers, which hold while turn_ready is high
   always_ff @(posedge clk) begin
-    window_turn <= horner_quotient + 16'({horner_remainder, 1'b0} >= 12'(size));
+    if (!turn_ready) begin
+      window_turn <= horner_quotient + 16'({horner_remainder, 1'b0} >= 12'(size));
+    end
     if (horner_load) begin
       horner_quotient <= '0;
       horner_remainder <= '0;
@@ -477,19 +485,22 @@ module pilot_estimator
   logic        stage_valid;
   logic [6:0]  stage_grid;
 
+  // Enabled at every slot start in place of prepare, as the table requests are
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cordic_pilot_start <= 1'b0;
       cordic_amplitude <= '0;
       cordic_pilot_angle <= '0;
-    end else if (prepare && position_valid) begin
-      cordic_pilot_start <= 1'b1;
-      cordic_amplitude <= position_boosted ? amplitude_boosted : amplitude_normal;
-      cordic_pilot_angle <= -({chosen_phase, 6'd0} + window_turn);
-    end else begin
-      cordic_pilot_start <= 1'b0;
-      cordic_amplitude <= '0;
-      cordic_pilot_angle <= '0;
+    end else if (slot_start || cordic_pilot_start) begin
+      if (prepare && position_valid) begin
+        cordic_pilot_start <= 1'b1;
+        cordic_amplitude <= position_boosted ? amplitude_boosted : amplitude_normal;
+        cordic_pilot_angle <= -({chosen_phase, 6'd0} + window_turn);
+      end else begin
+        cordic_pilot_start <= 1'b0;
+        cordic_amplitude <= '0;
+        cordic_pilot_angle <= '0;
+      end
     end
   end
 
@@ -658,6 +669,7 @@ module pilot_estimator
     end
   end
 
+  // Enabled in slot phase 7 of a valid stage in place of narrow_pilot
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_pilot_enable <= 1'b0;
@@ -665,24 +677,26 @@ module pilot_estimator
       pilot_pilot_address <= '0;
       history_value <= '0;
       pilot_pilot_write_mask <= '0;
-    end else if (history_clearing && !restart) begin
-      pilot_pilot_enable <= 1'b1;
-      pilot_pilot_write <= 1'b1;
-      pilot_pilot_address <= clear_count[7:0];
-      history_value <= '0;
-      pilot_pilot_write_mask <= 2'b11;
-    end else if (narrow_pilot) begin
-      pilot_pilot_enable <= 1'b1;
-      pilot_pilot_write <= 1'b1;
-      pilot_pilot_address <= {stage_grid, history_window[1]};
-      history_value <= {estimate_im, estimate_re};
-      pilot_pilot_write_mask <= history_window[0] ? 2'b10 : 2'b01;
-    end else begin
-      pilot_pilot_enable <= 1'b0;
-      pilot_pilot_write <= 1'b0;
-      pilot_pilot_address <= '0;
-      history_value <= '0;
-      pilot_pilot_write_mask <= '0;
+    end else if (history_clearing || (running && stage_valid && slot_phase == 5'd7) || pilot_pilot_enable) begin
+      if (history_clearing && !restart) begin
+        pilot_pilot_enable <= 1'b1;
+        pilot_pilot_write <= 1'b1;
+        pilot_pilot_address <= clear_count[7:0];
+        history_value <= '0;
+        pilot_pilot_write_mask <= 2'b11;
+      end else if (narrow_pilot) begin
+        pilot_pilot_enable <= 1'b1;
+        pilot_pilot_write <= 1'b1;
+        pilot_pilot_address <= {stage_grid, history_window[1]};
+        history_value <= {estimate_im, estimate_re};
+        pilot_pilot_write_mask <= history_window[0] ? 2'b10 : 2'b01;
+      end else begin
+        pilot_pilot_enable <= 1'b0;
+        pilot_pilot_write <= 1'b0;
+        pilot_pilot_address <= '0;
+        history_value <= '0;
+        pilot_pilot_write_mask <= '0;
+      end
     end
   end
 

@@ -306,8 +306,13 @@ module sequencer #(
       if (fft_start) begin
         slot_shifts[slot_new] <= timing_shift;
       end
-      shift_new <= slot_shifts[slot_new];
-      shift_out <= slot_shifts[slot_out];
+      // read only at pilot_start and time_start, a cycle later
+      if (pilot_pending) begin
+        shift_new <= slot_shifts[slot_new];
+      end
+      if (time_pending) begin
+        shift_out <= slot_shifts[slot_out];
+      end
       window_moved <= slot_shifts[slot_new] != slot_shifts[slot_previous];
     end
   end

@@ -155,7 +155,7 @@ module time_wiener
       pilot_time_address <= {request_grid, issue_cycle[0]};
       taps_time_enable <= 1'b1;
       taps_time_word <= {tap_class, request_position, issue_cycle[0]};
-    end else begin
+    end else if (pilot_time_enable) begin
       pilot_time_enable <= 1'b0;
       pilot_time_address <= '0;
       taps_time_enable <= 1'b0;
@@ -175,7 +175,7 @@ module time_wiener
       line_valid <= '0;
     end else if (restart) begin
       line_valid <= '0;
-    end else begin
+    end else if (issuing || line_valid != '0) begin
       line_valid <= {line_valid[LINE-2:0], issuing && issue_cycle == 3'd0};
     end
   end
@@ -285,7 +285,9 @@ module time_wiener
       twiddle_time_address <= '0;
     end else begin
       twiddle_time_enable <= 1'b0;
-      twiddle_time_address <= '0;
+      if (twiddle_time_enable) begin
+        twiddle_time_address <= '0;
+      end
       if (time_start) begin
         setup_count <= 4'd9;
         turn_shift <= shift_reduced;

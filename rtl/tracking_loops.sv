@@ -246,11 +246,13 @@ module tracking_loops (
     end
   end
 
-  // slope and filtered_next load in every cycle, because each is read only in
-  // the cycle after the one that makes it.
+  // slope loads in every cycle, because it is read only in the cycle after
+  // the one that makes it. filtered_next is read only in pilot cycle 41.
   always_ff @(posedge clk) begin
     slope <= cordic_angle_out;
-    filtered_next <= timing_enable ? filtered + ((error - filtered) >>> timing_filter_shift) : filtered;
+    if (pilot_running && pilot_cycle == 6'd40) begin
+      filtered_next <= timing_enable ? filtered + ((error - filtered) >>> timing_filter_shift) : filtered;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -402,8 +402,9 @@ CORDIC
 ``cordic`` does one micro-rotation per cycle, sixteen in all, on 21-bit
 values with three fractional bits and a 20-bit angle. A request started in
 cycle t has its result in cycle t + 20, when ``done`` is high, and a new one
-may start every 17 cycles. The result registers load in every cycle, so a
-client must take the result in the ``done`` cycle, and both clients do.
+may start every 17 cycles. The result registers load only in the cycle
+before ``done`` and hold until the next result. A client takes the result in
+the ``done`` cycle, and both clients do.
 
 * Vectoring shifts the 40-bit input right by the least amount (0 to 24) that
   brings both parts into 16 bits, turns it by half a turn if x < 0, and
