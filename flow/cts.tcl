@@ -251,13 +251,47 @@ estimate_parasitics -placement
 # root. Left 1.2 ns early, it made the reg_clk to core_clk paths and the
 # resets, which are budgeted on both clocks there, miss hold and removal.
 # It is done before hold repair, so that shift hold is repaired on the
-# balanced trees.
+# balanced trees. Each step takes the largest cell of the ladder that does
+# not pass the window: one delay cell alone is a step of about 0.5 ns, which
+# left reg_clk 0.28 ns late in run route-18. The aim lies above zero because
+# routing brings core_clk's larger tree later than reg_clk's.
+proc undo_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+proc reg_clk_offset {} {
+  expr {[mean_register_arrival reg_clk] - [mean_register_arrival core_clk]}
+}
 set balance_index 0
-while {[mean_register_arrival core_clk] - [mean_register_arrival reg_clk] > $clock_balance_tolerance} {
-  insert_buffer -buffer_cell $clock_delay_cell -net [get_nets [[[[dict get $root_buffers reg_clk] findITerm X] getNet] getName]] \
-    -buffer_name reg_clk_delay_$balance_index -net_name reg_clk_delay_$balance_index
-  detailed_placement
-  estimate_parasitics -placement
+set balance_cells {}
+while {[reg_clk_offset] < $clock_balance_aim - $clock_balance_tolerance / 2} {
+  set placed ""
+  foreach cell $clock_balance_ladder {
+    set name reg_clk_delay_$balance_index
+    insert_buffer -buffer_cell $cell -net [get_nets [[[[dict get $root_buffers reg_clk] findITerm X] getNet] getName]] \
+      -buffer_name $name -net_name $name
+    detailed_placement
+    estimate_parasitics -placement
+    if {[reg_clk_offset] <= $clock_balance_aim + $clock_balance_tolerance / 2} {
+      set placed $cell
+      break
+    }
+    set root_net [[[dict get $root_buffers reg_clk] findITerm X] getNet]
+    foreach iterm [$root_net getITerms] {
+      if {[$iterm isInputSignal]} { undo_buffer [$iterm getInst] ; break }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  if {$placed eq ""} break
+  lappend balance_cells $placed
   incr balance_index
 }
 dict for {port root} $root_buffers {
@@ -268,8 +302,8 @@ foreach inst [$block getInsts] {
   set_dont_touch [get_cells [$inst getName]]
   set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
 }
-puts [format "clock balance: %d delay cells on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
-  $balance_index [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
+puts [format "clock balance: %s on reg_clk, core_clk %.3f ns, reg_clk %.3f ns" \
+  [expr {[llength $balance_cells] ? [join $balance_cells {, }] : "no cell"}] [mean_register_arrival core_clk] [mean_register_arrival reg_clk]]
 puts [format "clock skew: tree, core_clk %.3f ns at the slow corner" [register_skew core_clk]]
 
 # Delay at the scan_en root, measured at the fast corner

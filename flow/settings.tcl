@@ -133,8 +133,10 @@ set pipeline_margin 0.3
 # aiming at 0.5 ns, run route-16 ended at +0.67 and +0.76 ns for 28 more
 # cells.
 set setup_margin 0.5
-# reg_clk is delayed to within this of core_clk's mean insertion delay
-set clock_delay_cell sg13g2_dlygate4sd1_1
+# Cells that delay reg_clk, largest first, and the window around the aim
+# for its mean insertion delay above core_clk's at the tree stage
+set clock_balance_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_2}
+set clock_balance_aim 0.15
 set clock_balance_tolerance 0.1
 set reset_delay_cell sg13g2_dlygate4sd3_1
 # Delay at the scan_en root, so that its shortest insertion at the fast
