@@ -38,12 +38,20 @@ foreach port {core_clk reg_clk} {
     -buffer_name ${port}_root -net_name ${port}_root
   set root [root_buffer $port]
   set width [[$root getMaster] getWidth]
-  $root setLocation [expr {$pin_x - $width / 2}] [[$block getCoreArea] yMin]
+  set row [lindex [$block getRows] 0]
+  set site [[$row getSite] getWidth]
+  set origin [lindex [$row getOrigin] 0]
+  set x [expr {$origin + $site * round(($pin_x - $width / 2 - $origin) / double($site))}]
+  $root setLocation $x [[$block getCoreArea] yMin]
+  $root setPlacementStatus FIRM
   dict set root_buffers $port $root
 }
+
+# The root buffers hold their sites and the cells there move aside. Left to
+# the legalizer, a root buffer was moved 11.3 um away from a cell on its
+# site, past the 10 um that the entry allows.
 detailed_placement
 dict for {port root} $root_buffers {
-  $root setPlacementStatus FIRM
   set centre [$root getBBox]
   lassign [dict get $pin_centres $port] pin_x pin_y
   set distance [expr {(abs([$centre xCenter] - $pin_x) + abs([$centre yCenter] - $pin_y)) / double($dbu)}]

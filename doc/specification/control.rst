@@ -195,8 +195,20 @@ enable one cycle before it starts the group and lowers it in the cycle after
 the group's done, so the unit sees the edge that clears its done pulse. A unit
 must therefore raise done only when nothing of its work is in flight and its
 memory requests are zero, and keep them zero while its gate is closed. Every
-gate is also open around a restart, while a register access is in progress and
-while the block runs, for the groups that take samples.
+gate is also open around a restart, and while the block runs for the groups
+that take samples.
+
+A register access opens only the gate of the unit that it reaches, for the
+five cycles of the access. Accesses to 0x030 to 0x03F open the estimator's
+gate, because ``frame_sync``, ``channel_stats`` and ``tracking_loops`` keep
+their registers on that clock, and a write of FRONTEND_STATUS opens the front
+end's, whose clear pulse the front end must see. No other gated unit holds a
+register, and the coefficient loader writes the ungated memories. In the
+cycle of ``access_request`` the register address is still only in the port's
+holding register, so that cycle decodes ``access_address``, which is stable
+through the handshake. The estimator's read registers still hold the word of
+an earlier read while its gate is shut, so ``reg_file`` takes the register
+bus's read data only for the estimator's block.
 
 =========== ======================================== =======================================
 group       units                                    open
@@ -232,12 +244,14 @@ A write cut by a reg reset must leave the old or the new value and touch no
 other register, and an access that was not acknowledged before a core reset
 must be made exactly once after it. Twice while the block is idle, once
 before it is first enabled and once after a flush, it checks that
-register_active is low and that every unit clock gate is closed eight core_clk
-cycles after the last access. At commit 66a0ab5 the run met both
+every unit clock gate is closed eight core_clk cycles after the last access.
+It also checks which gates each kind of access opens, with a read register on
+the gated estimator clock at 0x03D. At commit 66a0ab5 the run met both
 outcomes of each (55 of 64 writes cut by a reg reset taken, 38 of 64 accesses
 acknowledged before a core reset) and passed its 1,535 checks, and the
 sequencer test passed its 841,485. At commit 5e225ce the two passed 1,535 and
-841,600 checks.
+841,600 checks, and with the register access gates of release 3.0 at commit
+688b81d they passed 1,805 and 841,602.
 
 The sequencer test gives the phases a scripted timing in modes B and D and
 checks the release count of every readout, the fill, the slots, frame_first,
@@ -251,10 +265,9 @@ own assertions are active in it.
 each made on a copy in the build folder. Three were caught at commit 18d79d9:
 a core reset that no longer clears the acknowledge synchronizer, a release one
 cycle early, and one FFT that takes one cycle more, which the phase-count
-assertion stops. The fourth holds register_active at 1, so that all five
-gates stay open, and the register port test stops on it with
-``FAIL at 4518000: every unit clock gate closed after the first accesses
-(11111)``. Two other faults
+assertion stops. The fourth holds the estimator's access term at 1, so that
+its gate stays open, and the register port test stops on it with the gates
+seen as ``(00010)`` instead of all closed. Two other faults
 are not seen by the register port test, because the design guards against
 them twice: a reg reset that no longer clears the core side, and a request
 started while the acknowledge is still high. Each is harmless while the other
