@@ -151,8 +151,10 @@ proc verdict {} {
 }
 if {$::env(FLOW_CHECK_STAGE) eq "floorplan"} {
   puts [format "utilization at the floorplan: %.1f%% against %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
-  if {abs($used - $utilization) > 0.02} {
-    fault [format "utilization at the floorplan is %.1f%%, more than 2 points from %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+  # The outline was sized for the netlist of release 2.0. Clock gating took
+  # the hold multiplexers out of release 3.0's, so it may come out lower.
+  if {$used > $utilization + 0.02 || $used < $utilization - 0.06} {
+    fault [format "utilization at the floorplan is %.1f%%, outside 6 points below to 2 points above %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
   }
   verdict
 }

@@ -500,8 +500,11 @@ layout and holds it to these targets:
 
 * the starting utilization setting is 54% and the core is 1.6:1;
 * the die and core are exactly the frozen outline of the settings;
-* utilization at the floorplan lies within 2 points of 54%, and placed
-  utilization, which repair raises, between 50% and 62%;
+* utilization at the floorplan lies between 6 points below and 2 points
+  above 54%, and placed utilization, which repair raises, between 50% and
+  62%. The outline was sized for release 2.0's netlist, and release 3.0's
+  clock gates took out the hold multiplexers, which brought the figure to
+  51.0% (run route-21);
 * no cell lies inside a memory keep-out;
 * every memory is in its row and slot, flush where planned and in its
   orientation, with R1 on the north edge and R4 on the south edge;
