@@ -89,4 +89,13 @@ control-fault: control-test
 	  $(filter-out rtl/reg_file.sv,$(CONTROL_PORT_RTL)) $(CONTROL_FAULT)/reg_file.sv $(CONTROL_TESTS)/reg_port_tb.sv)
 	! $(CONTROL_FAULT)/gates/obj/Vreg_port_tb > $(CONTROL_FAULT)/gates.log 2>&1
 	grep -q "FAIL at .*: every unit clock gate closed after the first accesses (00010)" $(CONTROL_FAULT)/gates.log
-	@echo "control-fault: all four deliberate faults were caught"
+	@# the front end's access term inverted, a mutant that the top testbench misses
+	@mkdir -p $(CONTROL_FAULT)/frontend
+	sed 's/^  assign frontend_register_active = frontend_request | frontend_held;$$/  assign frontend_register_active = ~frontend_request | frontend_held;/' \
+	  rtl/reg_file.sv > $(CONTROL_FAULT)/frontend/reg_file.sv
+	! cmp -s rtl/reg_file.sv $(CONTROL_FAULT)/frontend/reg_file.sv
+	$(call control_build,$(CONTROL_FAULT)/frontend,reg_port_tb,$(CONTROL_BUILD)/models.vlt $(CONTROL_PORT_MODELS) \
+	  $(filter-out rtl/reg_file.sv,$(CONTROL_PORT_RTL)) $(CONTROL_FAULT)/frontend/reg_file.sv $(CONTROL_TESTS)/reg_port_tb.sv)
+	! $(CONTROL_FAULT)/frontend/obj/Vreg_port_tb > $(CONTROL_FAULT)/frontend.log 2>&1
+	grep -q "FAIL at .*: every unit clock gate closed after the first accesses (10000)" $(CONTROL_FAULT)/frontend.log
+	@echo "control-fault: all five deliberate faults were caught"
