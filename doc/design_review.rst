@@ -424,7 +424,9 @@ carry. The plan carries the fixes below.
        alone holds its value between valid loads.
      - Every mode run of the frozen testbench on the RTL and on the mode C
        netlist; the specification's list of the operand registers that hold
-       and those that load zero (3.0)
+       and those that load zero; the sign-off's fault ``stats_operand_hold``,
+       channel_stats' operands held while idle, which the mode C run
+       catches at its first carrier (release 3.0, run signoff-19)
    * - 3.0-2
      - 2.0 and 2.0.1 have the same cells and places, yet power rose from
        27.98 to 30.60 mW, 0.79 mW of it in the clock network and 1.81 mW
@@ -438,8 +440,9 @@ carry. The plan carries the fixes below.
        workload and over a stated stretch of steady reception with no
        register access, which is the sign-off's power window in a second
        configuration. Each is compared with the same figure of the base.
-     - The sign-off power of this base and of 3.0 under both
-       configurations, in one table (3.0)
+     - The sign-off power of the base and of 3.0 under both
+       configurations, in one table (the specification, Clock gating of
+       release 3.0, Results; runs signoff-18 and signoff-19)
    * - 3.0-3
      - With the ID left at 0x4842_0003 on new base layers, firmware could
        not tell a 3.0 part from a 2.0.1 part, and metal-only fixes on the

@@ -188,6 +188,7 @@ Units
 .. include:: specification/control.rst
 .. include:: specification/physical.rst
 .. include:: specification/power.rst
+.. include:: specification/gating.rst
 .. include:: specification/scan_enable.rst
 .. include:: specification/model.rst
 .. include:: specification/revisions.rst

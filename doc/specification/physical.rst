@@ -135,7 +135,14 @@ scan_in, scan_out                             south  the spine
 
 Each span keeps 20 um clear of the memory rows and of the spine's corners.
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
-north and south edges.
+north and south edges. Up to the base of release 3.0 the floorplan placed
+the pins in their spans afresh for each netlist, and the base's LEF had 202
+of its 205 pins elsewhere than release 2.0.1's, so the SoC could not have
+taken it in 2.0.1's place. From release 3.0 the floorplan places every
+signal pin exactly where release 2.0.1's LEF has it, from
+``flow/pin_plan.tcl``, which ``make pin-plan`` writes from that LEF, and
+``make check-lef`` compares the hand-off LEF with 2.0.1's pin by pin (the
+specification, Checks).
 
 Power grid
 ^^^^^^^^^^
@@ -182,7 +189,10 @@ Clocks and scan
 Both clocks enter at the south end of the spine. From release 2.0 each pin
 drives one sg13g2_buf_16, placed and fixed within 10 um of the pin before
 the trees are built (5.5 um for each clock on run route-18, centre to
-centre), and each tree grows from that buffer's output. The tree builder
+centre), and each tree grows from that buffer's output. The buffer takes
+the site beside its pin and holds it while the legalizer moves the cells
+there aside, since the legalizer otherwise moved one 11.3 um away on a trial
+layout of release 3.0. The tree builder
 also puts a buffer of its own on the pin's net, for its one sink, and the
 flow takes it out again, so the pin drives the root buffer alone. In 1.0 the
 builder placed its root buffer near the tree's centre and core_clk's pin
@@ -190,9 +200,12 @@ drove 64 fF of wire to it, which a timing model can show only as a lumped
 pin; the pin's net is now about 0.9 fF of wire and the buffer's input (run
 route-18). Each tree is sg13g2_buf_4 and sg13g2_buf_8 under that root, with
 at most eight sinks on a net, because the Liberty fanout limit of 8 holds on
-clock nets as well. The tree builder is held to 0.2 ns of skew. The five
-clock gates are sinks of the core_clk tree and each drives a subtree of its
-own.
+clock nets as well. The tree builder is held to 0.2 ns of skew. Every
+clock gate, the five unit gates, the eight wrapper gates of release 3.0 and
+its register gates, is a sink of the tree above it and the root of a
+subtree of its own, and the builder balances the subtrees behind the gates
+against the rest of the tree. Placement puts each register gate among its
+flops, so the leaf below it is short.
 
 The memory clock pins lead their capture registers. The memory input hold
 times at the slow corner (1.05 ns on A_DIN and A_BM, 0.85 ns on A_ADDR) would
@@ -209,10 +222,18 @@ shared tree nets above the fft, front-end and carrier-store gates by up to
 choice is made twice, the second time with all eight memories hung, and
 repair then leaves those buffers alone.
 
-reg_clk is then delayed towards core_clk's insertion delay by
-sg13g2_dlygate4sd1_1 cells after its root buffer, until its mean late arrival
-is within 0.1 ns of core_clk's on placement parasitics (four cells on run
-route-12, one on route-17 and on route-18). In shift both clocks come from
+reg_clk is then delayed towards core_clk's insertion delay by cells after
+its root buffer. Each step takes the largest of sg13g2_dlygate4sd3_1,
+sg13g2_dlygate4sd1_1, sg13g2_buf_4 and sg13g2_buf_2 that keeps reg_clk's
+mean late arrival within 0.05 ns of 0.15 ns after core_clk's on placement
+parasitics. Up to the base of release 3.0 the flow used whole
+sg13g2_dlygate4sd1_1 cells, a step of about 0.5 ns, and reg_clk ended 0.28
+ns late on route-18. The aim lies above zero because routing brings
+core_clk's larger tree 0.14 to 0.22 ns later than reg_clk's (runs route-20
+and route-22). On route-22 the ladder took two sg13g2_dlygate4sd1_1 and one
+sg13g2_buf_4 (reg_clk 0.138 ns after core_clk at the tree stage), and on the
+routed layout reg_clk ends 0.017 ns before core_clk at the slow corner.
+In shift both clocks come from
 one tester source in phase. With a reg_clk tree 1.2 ns earlier than
 core_clk's, the paths from reg_clk to core_clk missed hold there by up to
 0.87 ns, and the resets, which carry an input delay on each clock in shift,
@@ -231,40 +252,53 @@ on the routed layout) times four scenes, func and shift each at the slow and
 fast corner, and repairs them together with the same margins. The memories'
 fast view is the kit's -55 C one, since it has none at -40 C.
 
-On the routed layout of run route-18, ``make clock-report CLOCK_STAGE=6_final``
-gives these figures, with core_clk's of route-17 (release 2.0) and route-12
-(release 1.0) for comparison. Arrival is midway between the early and late
-time, and the lead is the mean register arrival less the memory's own. The
-registers include the 124 spare flops.
+On the routed layout of run route-22 (release 3.0),
+``make clock-report CLOCK_STAGE=6_final`` gives these figures, with
+core_clk's of route-18 (the base) and route-17 (release 2.0) for
+comparison. Arrival is midway between the early and late time, and the lead
+is the mean register arrival less the memory's own. The registers include
+the 124 spare flops.
 
 ======== ======= ========= =================== ======= ======= ================
 clock    corner  registers insertion (ns)      mean    skew    memory lead (ns)
 ======== ======= ========= =================== ======= ======= ================
-core_clk slow    8,422     1.482 to 1.850      1.587   0.367   0.689 to 1.131
-core_clk fast    8,422     0.626 to 0.888      0.720   0.262   0.248 to 0.510
-reg_clk  slow    88        1.856 to 1.906      1.870   0.051
-reg_clk  fast    88        0.771 to 0.779      0.777   0.008
+core_clk slow    8,431     1.751 to 2.058      1.878   0.307   0.791 to 1.095
+core_clk fast    8,431     0.735 to 0.917      0.809   0.182   0.329 to 0.440
+reg_clk  slow    89        1.859 to 1.871      1.861   0.012
+reg_clk  fast    89        0.771 to 0.782      0.780   0.011
+route-18 slow    8,422     1.482 to 1.850      1.587   0.367   0.689 to 1.131
+route-18 fast    8,422     0.626 to 0.888      0.720   0.262   0.248 to 0.510
 route-17 slow    8,420     1.515 to 1.780      1.581   0.265   0.755 to 1.166
 route-17 fast    8,420     0.658 to 0.834      0.703   0.176   0.332 to 0.506
-route-12 slow    8,295     1.483 to 1.748      1.540   0.265   0.780 to 0.953
-route-12 fast    8,295     0.633 to 0.783      0.658   0.149   0.328 to 0.412
 ======== ======= ========= =================== ======= ======= ================
 
-u_cs0 hangs on the root buffer's own net, the earliest tap there is, and
-leads by 1.13 ns (u_cs0 and u_cs1 by 1.17 ns on route-17). reg_clk ends
-0.28 ns after core_clk at the slow corner and 0.057 ns after it at the fast
-corner (0.24 ns and 0.055 ns on route-17). Its one delay cell is a coarse
-step: on placement parasitics it already took reg_clk's mean late arrival
-from more than 0.1 ns before core_clk's to 0.50 ns after it (2.206 against
-1.706 ns). Shift hold, which the balance serves, passes at both corners.
+The trees are about 0.3 ns deeper than the base's, because most registers
+now sit behind a register gate as well as a unit gate. reg_clk ends 0.017
+ns before core_clk at the slow corner and 0.029 ns before it at the fast
+corner, within the 0.1 ns that the plan sets.
 
-On route-17 most of the core_clk skew was routing's. After the tree stage
-the spread was 0.16 ns, and the routed wire of one distribution net put the
-64 capture registers of u_cs2 about 0.13 ns later, which only adds to their
-read-to-capture setup. The skew of route-18 (0.367 ns at the slow corner)
-has not been broken down in this way. Its latest register in the sign-off
-is a spare flop, spare_8_2_flop0, 0.357 ns after the mean arrival (run
-signoff-17).
+core_clk's skew is still above the tree builder's 0.2 ns. The clock tree
+stage and the clock report measure it at each stage, as the spread of the
+late register arrivals at the slow corner:
+
+================================ ========= ================================
+stage                            skew (ns) measured by
+================================ ========= ================================
+tree, by the builder's own count 0.156     the builder, without derates
+tree, by the timer               0.226     the clock tree stage, placement
+                                           parasitics, 5% late derate
+after repair                     0.226     the clock tree stage
+routed                           0.324     the clock report, extracted
+================================ ========= ================================
+
+The builder balances its tree on placement estimates and without the
+timing derates. The 5% late derate on a tree of about 2 ns then spreads the
+arrivals of its longest and shortest branches by another 0.07 ns, and the
+routed clock wires, which stray from the estimate where the lanes are
+crowded, add 0.10 ns more. Repair touches no clock net. The skew of the
+base (0.367 ns) was not broken down in the same way. Skew between
+registers costs no setup here (+0.687 ns at the slow corner on route-22)
+and no hold, and the port budgets count from each clock's mean arrival.
 
 Every flop becomes a scan flop (sg13g2_sdfrbpq or sg13g2_sdfrbp) before the
 outline is sized, with SCE on scan_en. After global placement the flops are
@@ -504,7 +538,7 @@ layout and holds it to these targets:
   above 54%, and placed utilization, which repair raises, between 50% and
   62%. The outline was sized for release 2.0's netlist, and release 3.0's
   clock gates took out the hold multiplexers, which brought the figure to
-  51.0% (run route-21);
+  51.0% (run route-22);
 * no cell lies inside a memory keep-out;
 * every memory is in its row and slot, flush where planned and in its
   orientation, with R1 on the north edge and R4 on the south edge;

@@ -14,9 +14,15 @@ netlist and its extracted wires, with the activity of every pin taken from a
 simulation of that netlist on the testbench's workload run. The run takes
 |workload_ms| ms of core_clk at 115 MHz through the five modes, with the
 register polls of the bench, so the figure is an average over acquisition,
-reception, gaps and register traffic. Release 3.0 is to keep the function of
-2.0.1 and draw 20% less, both on that figure and on a stretch of steady mode C
-reception.
+reception, gaps and register traffic. Release 3.0 keeps the function of
+2.0.1 and draws at least 20% less, both on that figure and on a stretch of
+steady mode C reception.
+
+This section measures the base of release 3.0 and chooses the changes. The
+next section, Clock gating of release 3.0, gives what was built and its
+results. The base's tables describe the base's netlist, and
+``make power-tables`` reads only a netlist with the base's five gates and
+its ``register_active`` net, so it is not run on 3.0.
 
 Every figure of this section comes from ``doc/power_tables.rst`` and
 ``doc/power_tables_steady.rst``, which ``make power-tables`` writes from the

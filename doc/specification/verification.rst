@@ -609,6 +609,25 @@ that forms register_active, which holds it at 1 like the fault of the unit
 test. Of the five survivors, four change nothing that a host can see in
 functional operation, and the fifth is caught only by the unit test.
 
+The RTL of release 3.0 moves the draw again. Its sign-off mutant run (run
+signoff-19, commit 4c76ead) caught 27 of 30 with 2 more proved equivalent,
+one fewer than the base, and 18 of 20 in the control logic, one more. The
+survivors are the base's readout_start, interrupt synchronizer, word_index
+and host_rdata mutants (sequencer.sv:181, sync_2ff.sv:11, fft_control.sv:250
+and reg_port.sv:90 in the new text), and one new one:
+
+* reg_file.sv:152, frontend_request inverted in the term that opens the
+  front end's gate for a write of FRONTEND_STATUS. The front end's gate then
+  stays open outside register accesses, which costs power and changes
+  nothing at the ports, so all six runs pass. The register port unit test
+  checks which gates each access opens and stops on it with the gates seen
+  as ``(10000)``, and ``make control-fault`` plants it as its fifth fault.
+  The sign-off's mutant score does not count that test, so the miss stands
+  in the score.
+
+The base's register_active mutant is gone with the signal. Each access term
+of release 3.0 opens one gate, and the unit test checks both.
+
 Statistics interrupt
 ^^^^^^^^^^^^^^^^^^^^
 
