@@ -276,39 +276,69 @@ south 22     x 808.32 to 1368.00      x 808.32 to 1370.88      555.84 um
 ===== ====== ======================== ======================== ============
 
 Release 3.0 therefore needs its pins placed where 2.0.1 has them, not by the
-floorplan's own pin placement.
+floorplan's own pin placement. With the pin plan (Physical design, Pins)
+the LEF of route-22 passes::
+
+    lef compare: build/flow/handoff/demod.lef matches tests/cases/lef_reference/demod_2.0.1.txt: size 2180.64 1368.36, 205 pins with 461 shapes, obstructions on 6 layers
 
 Results
 ^^^^^^^
 
-The sign-off run of the base of release 3.0, signoff-18, ran ``make -k
-checks`` after the sign-off, on the layout and netlists that it had just
-built from a clean checkout of commit 4ee9cc4 (run route-18). Every target
-passed:
+The own checks of release 3.0 ran on route-22, the layout built at commit
+4c76ead, with ``make -k checks`` on its layout and netlists. The hand-off
+compare and the capture hold, which ``make signoff`` runs after the checks
+(Integration notes, Timing models and Scan), ran on the same build. Every
+target passed, check-floorplan-layout on a second run:
 
 ========================== ====== ==============================================
 target                     result figures
 ========================== ====== ==============================================
-check-reset                pass   no control output unknown, ID 0x4842_0004
+check-reset                pass   no control output unknown, ID 0x4842_0004,
+                                  1,996 core_clk and 866 reg_clk edges checked
 check-reset-netlist        pass   the same on the placed netlist, scan_out
                                   included
 check-latency              pass   every symbol at L_mode in all five modes on
                                   the RTL, and in mode C on the synthesized and
                                   routed netlists, at most 16,537 cycles a
                                   symbol
-check-scan                 pass   eight chains, seven of 1,064 flops and one
-                                  of 1,062, the 124 spare flops among them,
-                                  chains 2 and 3 with a lockup latch
+check-scan                 pass   eight chains of 1,065 flops, the 124 spare
+                                  flops among them, chains 3 and 4 with a
+                                  lockup latch
 check-scan-routed          pass   the same chains, through the hold cells of
                                   the routed layout
-check-floorplan-layout     pass   53.8% at the floorplan, 57.2% placed, every
-                                  register within 142.4 um of a whole spare
-                                  cluster
-check-floorplan-routed     pass   the same on the routed layout, 60.2%
-pipeline-slack             pass   +0.905 ns at worst, on the butterfly's write
+check-floorplan-layout     pass   51.0% at the floorplan, 54.6% placed, all 124
+                                  spare clusters whole, every register within
+                                  142.3 um of one
+check-floorplan-routed     pass   the same on the routed layout, 59.6%, every
+                                  register within 142.8 um of a whole cluster
+pipeline-slack             pass   +0.744 ns at worst, on the readout's first
+                                  multiplier stage
 loops-fault                pass   the four faults of the statistics interrupt
                                   caught (Verification, Statistics interrupt)
+check-lef                  pass   the hand-off LEF matches 2.0.1's summary, 205
+                                  pins with 461 shapes
+handoff-compare            pass   port files at most 0.1 ps pessimistic, models
+                                  within 8.6 ps of the flat block (tolerance
+                                  15 ps)
+capture-hold               pass   at the fast corner +0.135 ns within core_clk,
+                                  +0.159 ns within reg_clk, +0.240 ns from
+                                  core_clk to reg_clk, +0.126 ns from reg_clk
+                                  to core_clk and +1.256 ns on scan_en
 ========================== ====== ==============================================
+
+In the run of ``make -k checks`` the floorplan check stopped at the
+floorplan, because its band there was still 2 points either side of 54%, so
+the placed layout went unchecked. Run again with the band of Physical
+design, Checks, ``check-floorplan-layout`` passed on the floorplan and on
+the placed layout, with the figures above.
+
+The sign-off run of the base, signoff-18, ran ``make -k checks`` after the
+sign-off on route-18, which it had just built from a clean checkout of
+commit 4ee9cc4, before check-lef existed. Every target passed, with chains
+of 1,064 and 1,062 flops, 53.8% at the floorplan, 57.2% placed and 60.2%
+routed, every register within 142.4 um of a whole spare cluster and a
+worst stage slack of +0.905 ns, on the butterfly's write. Its LEF fails
+check-lef, as given above.
 
 Release 2.0's closing run signoff-13 passed the same targets but
 loops-fault on route-17, with chains of 1,064 and 1,060 flops and +0.782 ns

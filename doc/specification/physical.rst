@@ -310,9 +310,9 @@ away from the spine and back south through the half nearer it, so it ends
 near the scan pins. A chain never ends on the first stage of a synchronizer.
 Repair may put buffers or inverter pairs on a link, and the floorplan check
 follows them. The spare flops join the chains like any other flop, so on
-run route-18 seven chains hold 1,064 flops and one 1,062 (1,060 on
-route-17). scan_en gets a planned tree of its own before repair (section
-Scan enable).
+run route-22 all eight chains hold 1,065 flops (seven of 1,064 and one of
+1,062 on route-18). scan_en gets a planned tree of its own before repair
+(section Scan enable).
 
 Spare cells
 ^^^^^^^^^^^
@@ -347,7 +347,8 @@ leaves them alone.
 
 The spare flop is clocked by the tree of its region: the clock of most of
 its eight nearest registers, which is reg_clk in the register port's area
-and core_clk elsewhere (123 flops on core_clk and one on reg_clk). It is
+and core_clk elsewhere (122 flops on core_clk and two on reg_clk on run
+route-22). It is
 connected before the chains are stitched, so it joins the nearest chain like
 any other flop and the tree builder takes it as a sink. A change that uses it
 rewires only its data, output and reset, and neither a clock tree nor a
@@ -370,21 +371,22 @@ for legalization, one register of the routed layout lay 150.1 um from its
 nearest cluster. The pockets hold 763 flops, and need clusters of their own.
 
 ========================================== ==========================
-figure (route-18)                          value
+figure (route-22)                          value
 ========================================== ==========================
 clusters                                   124
 cells                                      1,984 (16 a cluster)
 area                                       25,198 um2
 share of the core less memories, keep-outs 1.35%
-farthest register from a whole cluster     142.4 um
+farthest register from a whole cluster     142.3 um placed, 142.8 um
+                                           routed
 ========================================== ==========================
 
 Spares are not counted in the size figures. They are not in the synthesized
 netlist, whose size the sign-off holds to the locked cell count, and they do
 no work until a change uses them, so counting them would make the design
 look larger than its logic. Utilization leaves them out as it leaves out the
-fill: on route-18 it is 57.2% placed and 60.2% routed without them
-(57.2% and 60.3% on route-17), and the spares add 1.35 points.
+fill. On route-22 it is 54.6% placed and 59.6% routed without them (57.2%
+and 60.2% on route-18), and the spares add 1.35 points.
 
 The revision field's 32 tie cells (section Revisions) are placed where
 placement put the one tie of each bit that drives the read mux, with the
@@ -420,28 +422,32 @@ above the estimate (run route-7). A last repair therefore runs on the routed
 layout with extracted parasitics, and the nets that it changes are routed
 again before the fill (run route-10).
 
-On run route-18 the global route ends with no gcell edge short of tracks
-(312 edges exceed the adjusted capacity by 390 tracks, every one with free
-tracks left), and the detailed route with no violation. The flow's timing on
-the extracted layout, in ns, with route-17's (release 2.0) and route-12's
-(release 1.0) beside it:
+On run route-22 the global route ends with no gcell edge short of tracks
+(69 edges exceed the adjusted capacity by 79 tracks, every one with free
+tracks left, against 312 edges and 390 tracks on route-18), and the
+detailed route with no violation. The flow's timing on the extracted
+layout, in ns, with route-18's (the base) and route-17's (release 2.0)
+beside it:
 
 ===================== ======== ======== ======== ======== ======== ========
 scene                 setup,   setup,   setup,   hold,    hold,    hold,
-                      route-18 route-17 route-12 route-18 route-17 route-12
+                      route-22 route-18 route-17 route-22 route-18 route-17
 ===================== ======== ======== ======== ======== ======== ========
-func, slow            +0.906   +0.669   +0.661   +0.302   +0.376   +0.283
-func, fast            +3.153   +3.236   +3.153   +0.080   +0.125   +0.085
-shift, slow           +17.551  +17.946  +18.015  +0.302   +0.375   +0.283
-shift, fast           +18.889  +19.067  +19.025  +0.080   +0.125   +0.085
+func, slow            +0.724   +0.906   +0.669   +0.362   +0.302   +0.376
+func, fast            +3.294   +3.153   +3.236   +0.129   +0.080   +0.125
+shift, slow           +17.853  +17.551  +17.946  +0.362   +0.302   +0.375
+shift, fast           +18.983  +18.889  +19.067  +0.129   +0.080   +0.125
 ===================== ======== ======== ======== ======== ======== ========
 
-TNS is 0 in every scene. On route-18 hold ends below the 0.1 ns that repair
-keeps in hand, because the last repair left +0.121 ns and routing the 1,772
-nets that it changed took part of that back. The sign-off's own timing on
-route-18 (run signoff-17), with its extraction and 5% derates, passes in
-func and shift at the slow, typical and fast corners, with +0.804 ns of
-setup and +0.095 ns of hold at worst (+0.760 ns and +0.126 ns on route-17).
+TNS is 0 in every scene. On route-22 the last repair put in 1,281 hold
+buffers and left +0.129 ns, and routing the 3,096 nets that it changed gave
+none of that back. On route-18 hold ended below the 0.1 ns that repair
+keeps in hand, because routing the 1,772 nets of its last repair took back
+part of the +0.121 ns that the repair had left. The sign-off's own timing
+on route-22 (run signoff-19), with its extraction and 5% derates, passes in
+func and shift at the slow, typical and fast corners, with +0.687 ns of
+setup and +0.126 ns of hold at worst (+0.804 ns and +0.095 ns on route-18,
+run signoff-17).
 Repair aims at 0.5 ns of setup, above the pipelines' 0.3 ns, because routing
 takes back part of what repair wins on the global routes: aiming at 0.3 ns,
 run route-13 ended at +0.37 ns at the sign-off.
@@ -480,35 +486,40 @@ readout             output register              68        +2.648
 Slacks are in ns. The two pipelines share the capture registers and the bank
 select. Once the memory clocks lead their registers, the capture stage gains
 that lead and the write and address paths into the memories lose it. On the
-routed layout of run route-18, with propagated clocks and extracted
-parasitics, ``make pipeline-slack`` gives (route-17's for release 2.0 and
-route-12's for release 1.0):
+routed layout of run route-22, with propagated clocks and extracted
+parasitics, ``make pipeline-slack`` gives the slacks below, with route-18's
+for the base, route-17's for release 2.0 and route-12's for release 1.0.
+Since release 3.0 a stage's endpoints include the enable of every clock
+gate that clocks its registers, and the counts are route-22's.
 
-=================== ============================ ========= ======== ======== ========
-pipeline            stage                        endpoints route-18 route-17 route-12
-=================== ============================ ========= ======== ======== ========
-butterfly, readout  read and capture             192       +1.875   +1.771   +1.808
-butterfly, readout  select (bank select)         64        +4.221   +4.568   +4.633
-butterfly           partial products             141       +1.013   +1.056   +0.963
-butterfly           multiplier sum               38        +1.154   +1.384   +1.309
-butterfly           add, subtract and narrowing  192       +1.323   +1.299   +1.369
-butterfly           write                        417       +0.905   +1.547   +4.262
-readout             multiplier stage 1           99        +1.002   +0.782   +0.946
-readout             multiplier stage 2           46        +1.088   +1.002   +1.086
-readout             narrowing                    138       +1.793   +1.985   +1.797
-readout             output register              68        +2.952   +3.078   +2.977
-=================== ============================ ========= ======== ======== ========
+=================== ============================ ========= ======== ======== ======== ========
+pipeline            stage                        endpoints route-22 route-18 route-17 route-12
+=================== ============================ ========= ======== ======== ======== ========
+butterfly, readout  read and capture             195       +1.666   +1.875   +1.771   +1.808
+butterfly, readout  select (bank select)         65        +4.346   +4.221   +4.568   +4.633
+butterfly           partial products             142       +0.897   +1.013   +1.056   +0.963
+butterfly           multiplier sum               39        +1.375   +1.154   +1.384   +1.309
+butterfly           add, subtract and narrowing  209       +1.276   +1.323   +1.299   +1.369
+butterfly           write                        417       +2.017   +0.905   +1.547   +4.262
+readout             multiplier stage 1           100       +0.744   +1.002   +0.782   +0.946
+readout             multiplier stage 2           52        +0.970   +1.088   +1.002   +1.086
+readout             narrowing                    157       +1.643   +1.793   +1.985   +1.797
+readout             output register              68        +3.095   +2.952   +3.078   +2.977
+=================== ============================ ========= ======== ======== ======== ========
 
-On route-18 the write stage keeps the least of any stage, +0.905 ns,
-against +1.547 ns on route-17 and +4.262 ns in 1.0. The sign-off's worst
-setup path of route-18 (+0.804 ns, run signoff-17) ends in it, from
+On route-22 the readout's first multiplier stage keeps the least of any
+stage, +0.744 ns, as it did on route-17 (+0.782 ns). The sign-off's worst
+setup path of route-22 (+0.687 ns, run signoff-19) ends in that stage, from
+u_freq_wiener.channel_im[12] into u_equalizer.u_multiplier.product_k2[31].
+On route-18 the write stage kept the least, +0.905 ns, and the sign-off's
+worst setup path (+0.804 ns, run signoff-17) went from
 u_fft_control.cs_fft_write_bank[0] into u_cs0's A_MEN, where the memory
-clock leads its registers by 1.13 ns. On route-17 the stage's worst path
-went into u_cs0's A_ADDR[6] through three hold delay cells (2.35 ns in all)
-and met a lead of 1.17 ns. The report fails when a stage keeps less than
-0.3 ns, and it is one of the own checks of ``make checks``. With a repair
-aim of 0.2 ns the readout's first multiplier stage kept only +0.41 ns (run
-route-11).
+clock led its registers by 1.13 ns. On route-17 the write stage's worst
+path went into u_cs0's A_ADDR[6] through three hold delay cells (2.35 ns in
+all) and met a lead of 1.17 ns. The report fails when a stage keeps less
+than 0.3 ns, and it is one of the own checks of ``make checks``. With a
+repair aim of 0.2 ns the readout's first multiplier stage kept only +0.41
+ns (run route-11).
 
 Simulation models
 ^^^^^^^^^^^^^^^^^

@@ -1,9 +1,25 @@
 Scan enable
 ^^^^^^^^^^^
 
-scan_en reaches the SCE pin of every scan flop (8,386 of the netlist and
-124 spare flops) and of the five clock gates (sg13g2_slgcp_1), 8,515 sinks
-in all. In mode shift it is no longer held by case analysis. The tester
+scan_en reaches the SCE pin of every scan flop and the test enable (SCE)
+of every clock gate (sg13g2_slgcp_1). On run route-22 these are 9,255
+sinks:
+
+=============================================== =====
+sink                                            count
+=============================================== =====
+scan flops of the netlist                       8,396
+spare flops                                     124
+unit clock gates                                5
+capture gates of the memory wrappers            8
+register clock gates inferred by synthesis      722
+=============================================== =====
+
+Synthesis ties off the SCE pin of every register gate that it infers, and
+the floorplan moves those pins onto scan_en when it turns the flops into
+scan flops.
+
+In mode shift scan_en is no longer held by case analysis. The tester
 changes it between capture pulses, with a budget of 10 ns on both clocks
 counted from the mean clock arrival, so its edges into every sink are timed
 for setup and hold at both corners, as are the capture cycle's functional
@@ -24,13 +40,15 @@ of at most 7, and a buffer is placed at the centre of each group. The buffers
 are grouped in the same way, level by level, until at most 7 remain, and these
 hang on the port buffer at the scan_en pin.
 
+On run route-22 the levels come out as follows:
+
 ===== ===================== ============
 level nodes below           groups
 ===== ===================== ============
-1     8,515 sinks           1,217
-2     1,217 buffers         174
-3     174 buffers           25
-4     25 buffers            4
+1     9,255 sinks           1,323
+2     1,323 buffers         189
+3     189 buffers           27
+4     27 buffers            4
 root  4 buffers             port buffer
 ===== ===================== ============
 
@@ -66,30 +84,37 @@ sg13g2_sdfrbp and sg13g2_sdfrbpq, so 0.03 ns is used. The margin is 0.2 ns.
 A five-level tree is faster than the clock tree at the fast corner, so the
 rule is met with delay cells (sg13g2_dlygate4sd3_1) in series after the port
 buffer, added one at a time and timed again after each, before hold repair
-runs. Hold repair at about a thousand leaf nets would do the same job with
-far more cells. Setup is not at risk, since the budget leaves about 30 ns of
+runs. Hold repair at some 1,300 leaf nets would do the same job with far
+more cells. Setup is not at risk, since the budget leaves about 30 ns of
 the 40 ns period for the tree.
 
 Figures
 """""""
 
-The figures below are the flow's, on run route-18 after the clock trees and
+The figures below are the flow's, on run route-22 after the clock trees and
 the reg_clk balancing, with placement parasitics. The routed figures and the
 sign-off's are in the integration notes, section Scan.
 
 ================================================ ====================
 figure                                           value
 ================================================ ====================
-sinks                                            8,515
-cells (port buffer, tree, repeaters, delay)      1,475
-repeaters for long wires                         51
-levels, port to deepest sink                     13
-latest register clock arrival, fast              0.94 ns
-delay cells at the root                          3 (0.77 ns)
-insertion, fast                                  1.30 to 2.34 ns
-insertion, slow                                  3.03 to 4.89 ns
-worst slew on the tree                           0.64 ns
+sinks                                            9,255
+cells (port buffer, tree, repeaters, delay)      1,590
+repeaters for long wires                         42
+levels, port to deepest sink                     14
+latest register clock arrival, fast              1.02 ns
+delay cells at the root                          4 (1.01 ns)
+insertion, fast                                  1.53 to 3.03 ns
+insertion, slow                                  3.59 to 6.26 ns
+worst slew on the tree                           0.67 ns
 ================================================ ====================
+
+On the routed layout of route-22, ``make capture-hold`` finds scan_en 1.450
+to 3.031 ns after its port buffer at the 9,255 pins at the fast corner
+(3.515 to 7.040 ns at the slow corner), with the latest register clock at
+1.036 ns. The shortest insertion thus clears the SCE hold and the hold
+uncertainty by 0.33 ns, above the 0.2 ns margin, and scan_en keeps +1.256
+ns of hold slack.
 
 Repair leaves the tree alone, since its cells and nets are dont_touch. In a
 development run on the first 2.0 placement, with dont_touch lifted, repair
