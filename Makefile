@@ -26,17 +26,15 @@ ci:
 # configuration and under the one whose power is taken over steady
 # reception alone, then the project's own checks, the hand-off's port timing
 # and the capture-cycle hold. make release applies the release bars instead,
-# which compare the figures with the record. The two sign-offs run side by
-# side, each into its own log, which is printed when both have ended.
+# which compare the figures with the record. The two sign-offs run one after
+# the other. Side by side (run signoff-19) the load left one mutant's
+# equivalence proof unsettled, which left the mutant score one above the bar.
 SIGNOFF_FLAGS ?= --record
 STEADY_CONFIG := signoff/demod_steady.toml
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod > build/signoff-demod.log 2>&1 & main=$$!; \
-	$(SIGNOFF) run $(STEADY_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/steady > build/signoff-steady.log 2>&1 & steady=$$!; \
-	wait $$main || status=1; \
-	wait $$steady || status=1; \
-	cat build/signoff-demod.log build/signoff-steady.log; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/demod || status=1; \
+	$(SIGNOFF) run $(STEADY_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/steady || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff-compare || status=1; \
 	$(MAKE) capture-hold || status=1; \

@@ -2,15 +2,15 @@ Harperbrook-DEMOD release notes
 ===============================
 
 ``demod``, the DRM OFDM demodulator block in IHP SG13G2, has been released
-five times. Releases 1.0 and 1.0.1 share the routed layout of run route-12,
+six times. Releases 1.0 and 1.0.1 share the routed layout of run route-12,
 and 1.0.1 corrects only the views that the SoC takes. Release 1.1 adds the
 frame-start interrupt of revision 2 as an ECO on that same layout. Release
 2.0 builds 1.1's function again from synthesis, as the base layers of the
 SoC's next tape-out, and release 2.0.1 adds revision 3 to 2.0 in metal
-alone. Each release is a commit, and each was signed off by a
-release run that made ``make release`` from a fresh clone of that commit.
-Main now holds the base of release 3.0, revision 4, which is not a release
-(Base of release 3.0 below).
+alone. Release 3.0 is revision 4 on new base layers, 2.0.1's function with
+register clock gating. Each release is a commit, and each is signed off by
+a release run that makes ``make release`` from a fresh clone of that
+commit.
 
 ======= ======= =========== =================================================
 release commit  release run verdict
@@ -20,6 +20,7 @@ release commit  release run verdict
 1.1     c517bdb signoff-10  SIGNOFF PASS demod and demod_eco1, 31 passed each
 2.0     1f5b4e6 signoff-14  SIGNOFF PASS demod, 31 passed
 2.0.1   b9d30b3 signoff-16  SIGNOFF PASS demod and demod_eco2, 31 passed each
+3.0     (below) signoff-20  (below)
 ======= ======= =========== =================================================
 
 Release 1.0
@@ -487,28 +488,50 @@ as 1.1's did, and no make rule calls them. The mask compare
 (``scripts/mask_compare.py``) stays as the check of any later metal-only
 change, and CI runs its test.
 
-Base of release 3.0
--------------------
+Release 3.0
+-----------
 
-Release 3.0 is new silicon, built again from synthesis on new base layers.
-Its base in main has the register map of revision 3 and reads 0x4842_0004,
-revision 4, with nothing else that firmware can see (the interface document,
-ID). Firmware must be able to tell a 3.0 part from a 2.0.1 part, because a
-fault found only in 3.0 could need a workaround on 3.0 parts alone, and a
-later metal-only fix on either base then steps from its own revision.
+Release 3.0 is new silicon on new base layers: release 2.0.1's function as
+revision 4, built again from synthesis in the same outline with register
+clock gating, and a third less power than its base. It is the commit that
+records the sign-off run signoff-19 of layout route-22, given with its
+release run in the table above.
 
-Main builds this base alone, with 2.0's flow. ``make signoff`` builds the
-layout and its views, signs off ``signoff/demod.toml`` and
-``signoff/demod_steady.toml`` (the same with the power taken over a stretch
-of steady reception), and runs the own checks, ``make handoff-compare`` and
-``make capture-hold``, and ``make release`` does the same with the release
-bars. Run signoff-18, ``make signoff`` in a clean checkout of commit 4ee9cc4,
-gave SIGNOFF PASS under both configurations with 30 passed each, 28.74 mW
-on the whole workload and 33.76 mW in steady reception, and every own check
-passed (runs/signoff-18.rst). The reset check expects revision 4. The sign-off's
-record (``runs/signoff.csv``) keeps the rows of ``demod_eco2`` from run
-signoff-15, which main no longer signs off. The findings of the review of
-3.0's plan are in the design review, section Release 3.0.
+For the SoC:
+
+* The ports, the pins and their order, the outline and the LEF are those of
+  release 2.0.1. ``make check-lef`` compares the hand-off LEF with 2.0.1's
+  pin by pin, and the SoC can take 3.0's views in place of 2.0.1's.
+* ID reads 0x4842_0004, revision 4, with the register map of revision 3
+  and nothing else that firmware can see, so firmware can tell a 3.0 part
+  from a 2.0.1 part (the interface document, ID).
+* The block draws 18.97 mW over the testbench's whole workload and 23.99
+  mW in steady mode C reception, against the base's 28.74 and 33.76 mW
+  (the specification, Clock gating of release 3.0, Results).
+* Every port budget, latency and timing model holds as in 2.0.1. The
+  hand-off views are the GDS, the LEF, Liberty at both corners, the scan
+  netlist, the SPEF and the port constraints of both modes
+  (``make handoff``), and ``make handoff-compare`` keeps the models within
+  8.6 ps of the flat block.
+
+Inside the block, synthesis infers a clock gate for every enable of eight
+or more flops (722 gates over 5,344 flops), a register access opens only
+the gate of the unit that it reaches, each memory wrapper clocks its
+capture register only after a read, and registers that seldom change got
+load enables. The clock tree takes the gates as sub-roots, and reg_clk now
+ends within 0.02 ns of core_clk at the slow corner. The base's own layout
+had moved 202 of its 205 pins from 2.0.1's places, which 3.0 puts back.
+
+Run signoff-19, ``make signoff`` in a clean clone of commit 4c76ead with an
+empty HOME, rebuilt route-22 byte for byte (final DEF md5 85144bda...) and
+gave::
+
+  SIGNOFF PASS demod: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+  SIGNOFF PASS demod_steady: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+The lock check had nothing to compare in a clone outside the folder of the
+locked files, and ``signoff lock`` in the working folder passed. Its figures are recorded in ``runs/signoff.csv``, and every own check
+passed (runs/signoff-19.rst).
 
 Rebuilding a release
 --------------------

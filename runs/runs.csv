@@ -46,3 +46,8 @@ route-18,0148093,route,0.804,0.000,0.095,0,0,70760,1126826,base of release 3.0: 
 signoff-17,0148093,sign-off,0.804,0.000,0.095,0,0,70760,1126826,first whole sign-off of route-18 in a scratch checkout: every check passes but record (power 30.34 mW against 2.0's recorded 27.98 mW); hand-off compare PASS with models within 5.8 ps
 bench-tb,abaa9f5,bench,,,,,,,,"the new statistics interrupt checks under the sign-off bench groups: 6 runs pass in 34.2 s; lines 99.66% and branches 99.04%; mutants 28 of 30 and 17 of 20, as 2.0.1"
 signoff-18,4ee9cc4,sign-off,0.804,0.000,0.095,0,0,70760,1126826,make signoff from a clean checkout: route-18 rebuilt byte for byte; SIGNOFF PASS demod (28.74 mW on the workload) and demod_steady (33.76 mW over the steady mode C stretch) with 30 passed each; figures recorded; every own check passes; hand-off compare PASS
+route-19,feac580,route,0.876,0.000,0.020,0,0,,,"change 1 alone: synthesis infers 602 register gates; pins from release 2.0.1's LEF after the base was found to have moved 202 of 205; power-19 22.55 mW whole and 27.45 mW steady; slack from a sign-off run of slack alone"
+route-20,d1740ee,route,0.872,0.000,0.120,0,0,,,"changes 1 to 4 and the reg_clk ladder: 722 register gates; power-20 19.00 mW whole and 24.00 mW steady; reg_clk 0.028 ns early; coverage 99.66% and 99.07%; mutants 27 of 30 and 18 of 20"
+route-21,3624d1c,route,,,,,,,,"changes 1 to 3 with the flow of b31c473, to measure change 4: power-21 19.44 mW whole and 24.64 mW steady; first try stopped at the clock entry (root buffer 11.3 um from its pin), mended in b31c473"
+route-22,b31c473,route,0.687,0.000,0.126,0,0,64229,1115312,"release 3.0: changes 1 to 4; final DEF md5 85144bda; floorplan check band widened below for the gated netlist (4c76ead); sign-off slack from signoff-19"
+signoff-19,4c76ead,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"make signoff from a clean clone, the two configurations side by side: route-22 rebuilt byte for byte; SIGNOFF PASS demod (18.97 mW) and demod_steady (23.99 mW) with 29 passed each, lock not applicable outside the folder of the locked files; mutants 26 of 30 and 18 of 20; every own check passes; hand-off compare PASS with models within 8.6 ps"

@@ -105,11 +105,11 @@ def main():
 
     # Both figures with their parts
     rows = []
-    for index, label in ((0, "whole workload"), (1, "steady reception")):
+    for index, label in ((0, "workload"), (1, "steady")):
         base = runs["base"][index]
         release = runs["release"][index]
-        rows.append([f"base, {label} ({base_name})"] + [f"{base[key]:.2f}" for key, _ in PARTS])
-        rows.append([f"3.0, {label} ({release_name})"] + [f"{release[key]:.2f}" for key, _ in PARTS])
+        rows.append([f"base, {label}"] + [f"{base[key]:.2f}" for key, _ in PARTS])
+        rows.append([f"3.0, {label}"] + [f"{release[key]:.2f}" for key, _ in PARTS])
         savings = []
         for key, _ in PARTS:
             saving = round(base[key] - release[key], 2) + 0.0
@@ -129,8 +129,7 @@ def main():
     # Changes 2 and 3 were laid out together, so they are measured together
     for values in estimated:
         values[1:3] = [values[1] + values[2]]
-    names = ["1, register gates", "2 and 3, gates of register accesses and capture registers",
-             "4, load enables"]
+    names = ["1, register gates", "2 and 3, access and capture gates", "4, load enables"]
     rows = []
     for number, name in enumerate(names):
         cells = [name]
@@ -147,8 +146,8 @@ def main():
         totals += [f"{total_estimate:.2f} ({100 * total_estimate / base:.1f}%)",
                    f"{total_measured:.2f} ({100 * total_measured / base:.1f}%)"]
     rows.append(totals)
-    changes_table = table(["change", "workload, estimated", "workload, measured", "steady, estimated",
-                           "steady, measured"], rows)
+    changes_table = table(["change (mW)", "workload, estimate", "measured", "steady, estimate",
+                           "measured"], rows)
 
     values = {
         "release_mw": runs["release"][0]["power_mw"], "release_steady_mw": runs["release"][1]["power_mw"],

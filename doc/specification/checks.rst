@@ -284,11 +284,10 @@ the LEF of route-22 passes::
 Results
 ^^^^^^^
 
-The own checks of release 3.0 ran on route-22, the layout built at commit
-4c76ead, with ``make -k checks`` on its layout and netlists. The hand-off
-compare and the capture hold, which ``make signoff`` runs after the checks
-(Integration notes, Timing models and Scan), ran on the same build. Every
-target passed, check-floorplan-layout on a second run:
+The sign-off run of release 3.0, signoff-19, ran ``make -k checks``, the
+hand-off compare and the capture hold after the sign-off, on route-22,
+which it had just built from a clean clone of commit 4c76ead. Every target
+passed:
 
 ========================== ====== ==============================================
 target                     result figures
@@ -326,11 +325,9 @@ capture-hold               pass   at the fast corner +0.135 ns within core_clk,
                                   to core_clk and +1.256 ns on scan_en
 ========================== ====== ==============================================
 
-In the run of ``make -k checks`` the floorplan check stopped at the
-floorplan, because its band there was still 2 points either side of 54%, so
-the placed layout went unchecked. Run again with the band of Physical
-design, Checks, ``check-floorplan-layout`` passed on the floorplan and on
-the placed layout, with the figures above.
+An earlier run of ``make -k checks`` on the same layout, before commit
+4c76ead, stopped at the floorplan, because the check's band there was still
+2 points either side of 54%.
 
 The sign-off run of the base, signoff-18, ran ``make -k checks`` after the
 sign-off on route-18, which it had just built from a clean checkout of

@@ -234,5 +234,5 @@ gates now stop their own leaves. The capture flops, their gates and the
 workload and |captures_steady_mw| mW less in steady reception, about what
 change 3 was estimated to save. In steady reception no register access is
 made, so change 2 does nothing there. Change 4 saved what it was estimated
-to save. Each step is a new layout from synthesis, so each figure also
+to save on the whole workload and a little more in steady reception. Each step is a new layout from synthesis, so each figure also
 carries the small differences of placement and tree between two layouts.

@@ -609,12 +609,18 @@ that forms register_active, which holds it at 1 like the fault of the unit
 test. Of the five survivors, four change nothing that a host can see in
 functional operation, and the fifth is caught only by the unit test.
 
-The RTL of release 3.0 moves the draw again. Its sign-off mutant run (run
-signoff-19, commit 4c76ead) caught 27 of 30 with 2 more proved equivalent,
-one fewer than the base, and 18 of 20 in the control logic, one more. The
-survivors are the base's readout_start, interrupt synchronizer, word_index
-and host_rdata mutants (sequencer.sv:181, sync_2ff.sv:11, fft_control.sv:250
-and reg_port.sv:90 in the new text), and one new one:
+The RTL of release 3.0 moves the draw again. Its mutant run on the RTL of
+commit 688b81d (run route-20) caught 27 of 30 with 2 more proved
+equivalent, one fewer than the base, and 18 of 20 in the control logic, one
+more. The whole sign-off of the release, run signoff-19, ran its two
+configurations side by side, and under that load the proof did not settle
+fft_datapath.sv:171 (above, equivalent since 24b722c), so both reports give
+26 of 30 and 18 of 20. The bar is 85%, and 26 of 30 clears it by one
+mutant, so the release run signs off one configuration after the other.
+The survivors are the base's readout_start, interrupt synchronizer,
+word_index and host_rdata mutants (sequencer.sv:181, sync_2ff.sv:11,
+fft_control.sv:250 and reg_port.sv:90 in the new text), fft_datapath.sv:171
+in signoff-19, and one new one:
 
 * reg_file.sv:152, frontend_request inverted in the term that opens the
   front end's gate for a write of FRONTEND_STATUS. The front end's gate then
