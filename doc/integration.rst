@@ -2,17 +2,18 @@ Integration notes
 =================
 
 ``demod`` is one flat hard block in IHP SG13G2 with eight single-port SRAM
-macros and about 70,000 placed cells. It takes samples on its west edge,
+macros and about 66,000 placed cells. It takes samples on its west edge,
 sends carriers on its east edge, is set up through a register port on its
 north edge, and has its clocks, resets and scan pins on the south edge. This
 note gives what the SoC must provide around it and what the block's own
-sign-off assumed. It describes main, the base of release 3.0 (revision 4),
-which is not a release. Every figure here comes from its routed layout, run
-route-18, or from that layout's whole sign-off run signoff-17 where that is
-named. Where a table compares, release 2.0's layout, run route-17, stands
-beside it. The release notes keep the figures of releases 1.0 to 2.0.1. The
-generated tables are written again from a new layout by the make target
-that each names, and ``LAYOUT_RUN`` gives them the run's name.
+sign-off assumed. It describes release 3.0, which carries revision 4 of the
+function (ID 0x4842_0004) and gates its clocks inside the block. Every
+figure here comes from its routed layout, run route-22, or from that
+layout's whole sign-off run signoff-19 where that is named. Where a table
+compares, the layout of the base of release 3.0, run route-18, stands beside
+it. The release notes keep the figures of releases 1.0 to 2.0.1. The
+generated tables are written again from a new layout by the make target that
+each names, and ``LAYOUT_RUN`` gives them the run's name.
 
 Views
 -----
@@ -66,14 +67,16 @@ demod.sdc            ``handoff``          the block's own functional constraints
 antenna.csv          ``handoff``          gate and diffusion area of each signal pin
 ==================== ==================== =============================================
 
-The views that main writes are those of the base of release 3.0, run
-route-18 (final DEF md5 128440f4...), which release 2.0's flow laid out
-unchanged from the synthesis of revision 4 at commit 0148093. The base is
-not a release. Its first whole sign-off, run signoff-17, passed every check
-but the record, which still held release 2.0's power. The views carry the
-same files, made by the same commands and checks, as those of releases 2.0
-and 2.0.1, but the layout is new, so the pins lie elsewhere along their
-edges (Outline and pins). The views of the last release, 2.0.1, are not
+The views that main writes are those of release 3.0, run route-22 (final
+DEF md5 85144bda...). The flow laid it out from a synthesis that infers
+register clock gates, and run signoff-19 built it again byte for byte in a
+clean clone of commit 4c76ead and signed it off. The views carry the same
+files, made by the same commands and checks, as those of releases 2.0 and
+2.0.1. The layout is new, but its outline, its pins and their order are
+exactly those of 2.0.1, so the LEF of 3.0 can replace 2.0.1's in the SoC.
+``make check-lef`` compares the two pin by pin, and on route-22 all 205
+pins with their 461 shapes match (run signoff-19). The base, route-18, had
+202 of its 205 pins elsewhere along their edges. The views of 2.0.1 are not
 made by main. They are rebuilt from its commit b9d30b3, as the release
 notes describe (Rebuilding a release).
 
@@ -82,7 +85,8 @@ Outline and pins
 
 Signal pins are on Metal3 on the west and east edges and on Metal2 on the
 north and south edges. Inside the block signals use Metal2 to Metal5, and
-nothing is drawn on TopMetal2, which is left to the SoC.
+nothing is drawn on TopMetal2, which is left to the SoC. The pins lie at
+release 2.0.1's places (Views).
 
 .. include:: integration_pins.rst
 
@@ -102,18 +106,20 @@ of the same net crosses it. ``make feed-points`` writes these points from
 the routed layout into the sign-off configuration.
 
 =============================== ==============================================
-figure (run signoff-18)         value
+figure (run signoff-19)         value
 =============================== ==============================================
-power on the workload           28.74 mW
+power on the workload           18.97 mW
 feed points                     602 VDD, 559 VSS
-worst static drop, either rail  0.043% of the supply (0.52 mV, on VDD)
+worst static drop, either rail  0.060% of the supply (0.72 mV, on VSS)
 limit of the block alone        3% per rail, from the feed points
 =============================== ==============================================
 
 The drop is judged at the workload's average power. Over its stretch of
-steady reception the block draws 33.76 mW (the specification, Power), and
-the sign-off of that stretch gives the same worst drop, 0.043% (0.52 mV at
-the core_clk root buffer, run signoff-18).
+steady reception the block draws 23.99 mW (the specification, Clock gating
+of release 3.0, Results), and the sign-off of that stretch gives a worst
+drop of 0.061% (0.74 mV on VSS, at a core_clk tree buffer in the spine, run
+signoff-19). The base drew 28.74 and 33.76 mW, with a worst drop of 0.043%
+on both (run signoff-18).
 
 The 3% belongs to the block alone (design review, DR-12), so the SoC grid
 must keep its own drop to the feed points out of that budget. A coarser SoC
@@ -135,20 +141,34 @@ lumped load at each pin, which the timing models describe exactly (Timing
 models). The pin loads at the slow corner, on the sign-off's parasitics:
 
 ========= ================== ================== ============================
-pin       base of 3.0 (run   release 2.0 (run   releases 1.0 to 1.1
-          route-18)          signoff-13)
+pin       release 3.0 (run   base of 3.0 (run   releases 1.0 to 1.1
+          signoff-19)        route-18)
 ========= ================== ================== ============================
-core_clk  17.3 fF: 0.9 fF of 17.6 fF: 1.2 fF of 88.2 fF: 64 fF of wire (72 fF
+core_clk  17.5 fF: 1.1 fF of 17.3 fF: 0.9 fF of 88.2 fF: 64 fF of wire (72 fF
           wire and the root  wire and the root  at the corner's scale) to the
           buffer's input     buffer's input     root buffer near the tree's
                                                 centre, and its input
-reg_clk   17.3 fF: 0.9 fF of 17.5 fF: 1.1 fF of 2.7 fF: a delay cell's input
+reg_clk   17.4 fF: 1.1 fF of 17.3 fF: 0.9 fF of 2.7 fF: a delay cell's input
           wire and the root  wire and the root  and 1.2 fF of wire
           buffer's input     buffer's input
 ========= ================== ================== ============================
 
+From release 3.0 the clocks are gated inside the block. Below the five unit
+gates that the block already had, synthesis puts a register clock gate
+(sg13g2_slgcp_1) in front of each group of eight or more flops that share a
+load enable, 722 of them on route-22, and each of the eight memory wrappers
+clocks its capture register through a gate of its own (the specification,
+Clock gating of release 3.0). Nothing of this reaches the ports. Each clock
+pin still drives its one root buffer, the gates are sinks of the tree that
+hangs on it, and the pin loads above and the port budgets already count
+them. The scan_en tree reaches the test enable of every gate as well as the
+SCE pin of every flop, so every gate is open in shift, and in the capture
+cycle each follows its functional enable. The SoC needs no gating signal of
+its own. With the gates the block draws 34.0% less than the base on the
+workload and 29.0% less in steady reception (Power).
+
 The clock report of the routed layout (``make clock-report
-CLOCK_STAGE=6_final``, run route-18) gives:
+CLOCK_STAGE=6_final``, run route-22) gives:
 
 .. include:: integration_clocks.rst
 
@@ -197,9 +217,9 @@ The files are written in OpenROAD, which times the block as the sign-off
 does: the corner's parasitics and libraries, the mode's constraints as
 committed, the driver of the port constraints on the clock ports too, and
 clocks propagated. Its reference registers are the sign-off's, and the head
-of each file names them with their arrivals (run route-18:
-u_gi_correlator.period_done[3] and, on reg_clk, the lockup latch
-scan_lockup3 at the slow corner in func). The sign-off's timer takes the
+of each file names them with their arrivals (run route-22:
+u_freq_wiener.spacing_mask[1] and, on reg_clk, the spare flop
+spare_13_8_flop0 at the slow corner in func). The sign-off's timer takes the
 late arrival at the reference register for every -max delay and the early
 one for every -min delay, inputs and outputs alike, and credits no clock
 path that the reference register shares with the register at the port.
@@ -249,7 +269,7 @@ constraints:
   without clock latency, and their hold is not checked.
 * Paths between core_clk and reg_clk are bounded to one core_clk period
   without clock latency in either direction, and their hold is not checked.
-  scan_in[2] and scan_in[3] are among them in func: their chains start on
+  scan_in[3] and scan_in[4] are among them in func: their chains start on
   reg_clk flops, and their budget counts from core_clk.
 
 Timing models
@@ -264,7 +284,7 @@ clock-to-output arcs are nominal. The SoC should therefore give the demod
 instance a cell delay derate of 0.95 early and 1.05 late, as the block has,
 and no check derate.
 
-core_rst_n, reg_rst_n, scan_in[2] and scan_in[3] are bounded in the block
+core_rst_n, reg_rst_n, scan_in[3] and scan_in[4] are bounded in the block
 only by a set_max_delay without clock latency (Port budgets). A model
 written with propagated clocks gives such a pin setup or recovery arcs from
 which the internal clock latency is taken off, and was 0.61 to 0.63 ns
@@ -273,7 +293,7 @@ one (run handoff-101). The hand-off therefore finds these pins from the
 timer's paths (every path from them ends under such a bound), writes a
 second model with ideal clocks, and gives these four pins that model's setup
 and recovery arcs; their hold and removal arcs stay the propagated model's.
-Under the port files' bounds they are then 0.5 to 5.1 ps harder than the
+Under the port files' bounds they are then 0.2 to 8.6 ps harder than the
 block. Timed against the clock instead, without the bound, they are harder
 by the insertion delay.
 
@@ -283,9 +303,9 @@ corner, against the flat block with the corner's SPEF under the same file:
 once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
-differ by more than 15 ps. On run route-18 the models meet that at every
-port and both corners, within 5.8 ps, and are nowhere easier than the block
-by more than 3.5 ps (within 8.1 ps and 3.3 ps on route-17):
+differ by more than 15 ps. On run route-22 the models meet that at every
+port and both corners, within 8.6 ps, and are nowhere easier than the block
+by more than 3.2 ps (within 5.8 ps and 3.5 ps on route-18):
 
 .. include:: integration_timing_models.rst
 
@@ -299,14 +319,15 @@ Two settings of the model sessions bring them there (``flow/handoff.tcl``):
   30.6 ps off the arc (0.113 ns against the sign-off timer's 0.142 ns), so
   smp_valid's hold was 31.9 ps harder in the slow model than in the block.
   The setting moves hold arcs only, each toward the block, and smp_valid's
-  hold is now at most 3.1 ps harder (2.9 ps on route-17).
+  hold is now at most 1.1 ps harder (3.1 ps on route-18).
 * The ideal-clock model, from which the four bounded pins take their setup
   and recovery arcs, has clocks with the sharpest slew that the tree gives
-  the registers that those pins reach (core_clk 0.0515 ns and reg_clk
-  0.0354 ns at the slow corner). On route-17, with a clock edge of no slew,
-  their setup came out 8 to 10 ps longer, and scan_in[4], then one of the
-  four, was 15.4 ps harder than the block, against 8.1 ps with the setting.
-  The worst of the four is now scan_in[3], 5.1 ps harder.
+  the registers that those pins reach (core_clk 0.0534 ns and reg_clk
+  0.0264 ns at the slow corner on route-22). On route-17, with a clock edge
+  of no slew, their setup came out 8 to 10 ps longer, and scan_in[4], one of
+  the four then as now, was 15.4 ps harder than the block, against 8.1 ps
+  with the setting. The worst of the four is now scan_in[4] again, 8.6 ps
+  harder (scan_in[3], 5.1 ps, on route-18).
 
 The core_clk offset of releases 1.0 to 1.1, where every core_clk port saw
 the model's clock 7 to 15 ps later than the flat block's, is gone too. It came
@@ -372,9 +393,9 @@ set when the readout of a symbol with l = 0 starts, 37 core_clk cycles before
 car_frame_start, so firmware that aligns alternative-frequency switching to
 frame starts can wait for it instead of polling FRAME_COUNT.
 
-statistics is bit 7 and comes with release 2.0.1 (ID revision 0x0003),
-and revision 0x0004 keeps it. It is set when the last of a run's three
-statistics is in place, so firmware reads POWER_STAT, DOPPLER_STAT and
+statistics is bit 7 and comes with release 2.0.1 (ID revision 0x0003), and
+release 3.0 (revision 0x0004) keeps it. It is set when the last of a run's
+three statistics is in place, so firmware reads POWER_STAT, DOPPLER_STAT and
 DELAY_STAT of one run after it.
 
 Coefficient load
@@ -412,19 +433,20 @@ Scan
 The block has eight chains from scan_in[7:0] to scan_out[7:0]. Every flop
 is a mux-scan flop with SCE on scan_en, the 124 spare flops included, and
 each chain ends on a flop with a reset, so scan_out is known once both
-resets have been asserted. The chains and the scan_en tree of run route-18
-(``make integration-tables``) are:
+resets have been asserted. scan_en also drives the test enable of all 735
+clock gates, which are in no chain. The chains and the scan_en tree of run
+route-22 (``make integration-tables``) are:
 
 .. include:: integration_scan.rst
 
 The shift procedure is:
 
 1. Hold scan_mode high for the whole test. The resets then come straight
-   from their pins and every clock gate is open, so core_rst_n and reg_rst_n
-   are held high while shifting.
-2. Set scan_en high and clock core_clk and reg_clk together from one source,
-   in phase, at 25 MHz. A load takes as many cycles as the longest chain
-   (1,064).
+   from their pins, so core_rst_n and reg_rst_n are held high while
+   shifting.
+2. Set scan_en high, which also opens every clock gate, and clock core_clk
+   and reg_clk together from one source, in phase, at 25 MHz. A load takes
+   as many cycles as the longest chain (1,065).
 3. Set scan_en low for the capture cycles, then high again to unload.
 
 In func, scan_mode and scan_en must be held low. In shift, scan_en is timed
@@ -437,44 +459,52 @@ arrival, the scan-enable hold (30 ps) and the 50 ps hold uncertainty with
 margin (the specification, Scan enable):
 
 ========================================== =============== =============== =============
-scan_en tree                               base of 3.0     release 2.0     release 1.0
-                                           (route-18)      (route-17)
+scan_en tree                               release 3.0     base of 3.0     release 1.0
+                                           (route-22)      (route-18)
 ========================================== =============== =============== =============
 built by                                   the flow, by    the flow, by    placement
                                            location,       location,       repair
                                            before repair   before repair
-levels, port to sink                       13              13              22
-insertion, slow corner                     2.98 to 5.00 ns 2.95 to 4.47 ns 1.2 to 7.5 ns
-insertion, fast corner                     1.23 to 2.32 ns 1.21 to 1.87 ns
-worst slew at a sink, slow corner          0.53 ns         0.47 ns         1.42 ns
-latest register clock arrival, fast corner 0.98 ns         0.91 ns
-shortest insertion less that arrival, fast 0.25 ns         0.30 ns
-worst scan_en hold slack, shift, fast      +1.094 ns       +1.132 ns       not timed
+sinks                                      9,255           8,515
+levels, port to sink                       14              13              22
+insertion, slow corner                     3.52 to 7.04 ns 2.98 to 5.00 ns 1.2 to 7.5 ns
+insertion, fast corner                     1.45 to 3.03 ns 1.23 to 2.32 ns
+worst slew at a sink, slow corner          0.73 ns         0.53 ns         1.42 ns
+latest register clock arrival, fast corner 1.04 ns         0.98 ns
+shortest insertion less that arrival, fast 0.41 ns         0.25 ns
+worst scan_en hold slack, shift, fast      +1.256 ns       +1.094 ns       not timed
 ========================================== =============== =============== =============
 
-The insertion and slack figures are from ``make capture-hold``, with the
-sign-off's parasitics, and the levels and slew from the table above. On
-route-18 the routed tree's 0.25 ns clears the scan-enable hold and the hold
-uncertainty by 0.17 ns, less than the 0.2 ns margin that the flow plans
-with on placement parasitics, where the tree had 0.36 ns (the
-specification, Scan enable). The 13 levels are four levels of groups of at
-most seven, the port buffer, three delay cells and repeaters on the long
-upper branches, which keep every net under the 600 um wire limit.
+The sinks, insertion and slack figures are from ``make capture-hold``, with
+the sign-off's parasitics, and the levels and slew from the table above. Of
+the 740 sinks that route-22 adds, 730 are the new clock gates and ten are
+flops. On route-22 the routed tree's 0.41 ns clears the scan-enable hold and
+the hold uncertainty by 0.33 ns, more than the 0.2 ns margin that the flow
+plans with on placement parasitics, where the tree had 0.51 ns (the
+specification, Scan enable). On route-18 it cleared them by only 0.17 ns.
+The 14 levels are four levels of groups of at most seven, the port buffer,
+four delay cells and repeaters on the long upper branches, which keep every
+net under the 600 um wire limit.
 
 In the capture cycle both clocks pulse together, so the paths between them
-are timed in shift. ``make capture-hold`` on route-18 gives their hold at the
-fast corner: +0.405 ns from core_clk to reg_clk and +0.149 ns from reg_clk to
-core_clk (+0.674 and +0.824 ns at the slow corner), against +0.120 ns within
-core_clk and +0.137 ns within reg_clk. reg_clk's mean arrival is 0.057 ns
-after core_clk's at the fast corner and 0.28 ns after it at the slow one
-(0.055 ns and 0.24 ns on route-17).
+are timed in shift. ``make capture-hold`` on route-22 (run signoff-19) gives
+their hold at the fast corner: +0.240 ns from core_clk to reg_clk and +0.126
+ns from reg_clk to core_clk (+0.508 and +0.536 ns at the slow corner),
+against +0.135 ns within core_clk and +0.159 ns within reg_clk. On route-18
+the figures were +0.405 and +0.149 ns across the clocks at the fast corner.
+reg_clk now ends close to core_clk. By the clock report its mean arrival is
+0.017 ns before core_clk's at the slow corner and 0.029 ns before it at the
+fast one, where route-18 had it 0.28 ns and 0.057 ns after. The sign-off's
+own arrivals, taken at the reference registers of Port budgets, put reg_clk
+at 1.990 ns and core_clk at 1.981 ns at the slow corner in func (run
+signoff-19).
 
 The Liberty models are written in func and hold no shift paths. The SoC
 times scan shift flat, with ``demod.v`` and ``demod_<corner>.spef`` under
 ``demod_shift_<corner>.sdc`` merged into its own test constraints. Hold is
-repaired to 0.1 ns at the ports (the sign-off finds +0.095 ns at worst on
-route-18, at smp_i[11] at the fast corner), so the SoC must not bring any
-input earlier than its budget allows.
+repaired to 0.1 ns at the ports (the sign-off finds +0.147 ns at worst on
+route-22, at host_wdata[19] at the fast corner, run signoff-19), so the SoC
+must not bring any input earlier than its budget allows.
 
 Spare cells
 -----------
@@ -487,7 +517,7 @@ register lies within 150 um (Manhattan) of every cell of a whole cluster.
 Gate outputs are open. The spare flop is clocked by its region's tree, sits
 in the nearest chain, and has its data tied low and its reset tied high, so
 a fix that uses it rewires only its data, output and reset. The picture
-marks each cluster on the routed layout of run route-18:
+marks each cluster on the routed layout of run route-22:
 
 .. image:: spares.png
    :width: 560
@@ -523,11 +553,11 @@ disagrees with the abstract's by more than 0.5% or where an input reaches no
 gate, and writes any figure that the abstract lacks. OpenROAD then reads the
 LEF back, and every signal pin must carry its figure.
 
-Three port nets of run route-18 have a diode, host_wdata[7],
-host_wdata[30] and scan_in[1], whose inputs then carry 2.02 um2 of
-diffusion area beside their gate area. The other inputs carry no diffusion
-area. The SoC must keep the wire that it joins to an input within the
-antenna ratio of the gate area given, or protect that wire itself.
+Two port nets of run route-22 have a diode, car_ready and scan_in[4], whose
+inputs then carry 2.02 um2 of diffusion area beside their gate area. The
+other inputs carry no diffusion area. The SoC must keep the wire that it
+joins to an input within the antenna ratio of the gate area given, or
+protect that wire itself.
 
 .. include:: integration_antenna.rst
 
@@ -546,8 +576,8 @@ Not checked
   block only.
 * Scan at the SoC. Shift and the capture cycle were timed in the block's
   sign-off, not with the SoC's scan routing or the tester's timing.
-* A second metal-only fix. Release 2.0.1 used three clusters, and the
-  reach of the others was measured, but no fix has been made on 2.0.1's
-  layout.
+* A metal-only fix on route-22. The reach of its clusters was measured,
+  but no fix has been made on this layout. Release 2.0.1's fix used three
+  clusters of route-17.
 * LVS and DRC of the SoC with the block's GDS, and crosstalk on the SoC
   wires that pass over the block, which has TopMetal2 free.

@@ -8,9 +8,9 @@ Clock gating of release 3.0
 Release 3.0 makes changes 1 to 4 of the list above and keeps the function,
 the pipelines and the outline of the base. Changes 5 and 6 were not made,
 because the first four already leave far more than 2% of margin on both
-power figures (Results below). Every flop still takes core_clk or reg_clk
-through at most three clock gates: a unit gate, a register gate and, for
-the memory capture registers, a wrapper gate on the ungated clock.
+power figures (Results below). Every flop takes core_clk or reg_clk
+through at most two clock gates: its unit's gate and a register gate, or,
+for a memory capture register, its wrapper's gate on the ungated clock.
 
 Register gates
 ^^^^^^^^^^^^^^
