@@ -20,7 +20,7 @@ release commit  release run verdict
 1.1     c517bdb signoff-10  SIGNOFF PASS demod and demod_eco1, 31 passed each
 2.0     1f5b4e6 signoff-14  SIGNOFF PASS demod, 31 passed
 2.0.1   b9d30b3 signoff-16  SIGNOFF PASS demod and demod_eco2, 31 passed each
-3.0     (below) signoff-20  (below)
+3.0     966696b signoff-20  SIGNOFF PASS demod and demod_steady, 31 passed each
 ======= ======= =========== =================================================
 
 Release 1.0
@@ -493,9 +493,8 @@ Release 3.0
 
 Release 3.0 is new silicon on new base layers: release 2.0.1's function as
 revision 4, built again from synthesis in the same outline with register
-clock gating, and a third less power than its base. It is the commit that
-records the sign-off run signoff-19 of layout route-22, given with its
-release run in the table above.
+clock gating, and a third less power than its base. It is commit
+966696b, which records the sign-off run signoff-19 of layout route-22.
 
 For the SoC:
 
@@ -533,6 +532,18 @@ The lock check had nothing to compare in a clone outside the folder of the
 locked files, and ``signoff lock`` in the working folder passed. Its figures are recorded in ``runs/signoff.csv``, and every own check
 passed (runs/signoff-19.rst).
 
+The release run signoff-20 made ``make release`` in a fresh clone of
+966696b with an empty HOME, beside the locked reference files. It rebuilt
+route-22 byte for byte, signed off both configurations one after the other
+with the release bars against signoff-19's record, and ran the own checks,
+the hand-off compare and the capture hold, in 72 minutes without an error::
+
+  SIGNOFF PASS demod: 31 passed; not applicable: frozen, rebuilt, levels
+  SIGNOFF PASS demod_steady: 31 passed; not applicable: frozen, rebuilt, levels
+
+The lock and record checks passed, so signoff-19's figures stand for the
+release (runs/signoff-20.rst).
+
 Rebuilding a release
 --------------------
 
@@ -541,9 +552,13 @@ clone with an empty HOME. Release 2.0, for example, is rebuilt with::
 
   git checkout 1f5b4e6 && make release
 
-and release 2.0.1 with::
+release 2.0.1 with::
 
   git checkout b9d30b3 && make release
+
+and release 3.0 with::
+
+  git checkout 966696b && make release
 
 For 1.0 and 1.0.1 this builds route-12 from synthesis to GDS, and for 2.0
 route-17, writes the views, runs the whole sign-off with the release bars
@@ -567,12 +582,15 @@ release commit  final DEF (md5)            verdict of the release run
 2.0     1f5b4e6 c3b23d30... (route-17)     demod, 31 passed
 2.0.1   b9d30b3 c3b23d30... (route-17) and demod and demod_eco2, 31 passed each
                 7e3800c0... (eco2-1)
+3.0     966696b 85144bda... (route-22)     demod and demod_steady, 31 passed
+                                           each
 ======= ======= ========================== ====================================
 
 Note that ``make release`` of 1.0.1, 1.1 and 2.0 exits with an error even
 when every sign-off passes, because ``make handoff-compare`` fails on the
 models as it did in signoff-8, signoff-10 and signoff-14. The release of
-1.0 does not run the compare, and that of 2.0.1 exits without an error.
+1.0 does not run the compare, and those of 2.0.1 and 3.0 exit without an
+error.
 
 The sign-off's lock check needs an equal copy in the checkout of every locked
 reference file, so each rebuild must be run beside the locked reference
@@ -580,5 +598,6 @@ files of its own time. The commits of 1.0, 1.0.1 and 1.1 carry revision 1's
 testbench (1.1 patches a copy), with which signoff-6, signoff-8 and
 signoff-10 passed the lock check. Release 2.0 was signed off (signoff-14)
 with locked files that held 1.1's testbench and no RTL, and release 2.0.1
-(signoff-16) with locked files that held 2.0's RTL and testbench. Main's
-rtl/ and tb/ now hold revision 4, which neither release carries.
+(signoff-16) with locked files that held 2.0's RTL and testbench, and
+release 3.0 (signoff-20) with locked files that held the testbench of its
+base. Main's rtl/ and tb/ hold revision 4, which only release 3.0 carries.

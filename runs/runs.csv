@@ -51,3 +51,4 @@ route-20,d1740ee,route,0.872,0.000,0.120,0,0,,,"changes 1 to 4 and the reg_clk l
 route-21,3624d1c,route,,,,,,,,"changes 1 to 3 with the flow of b31c473, to measure change 4: power-21 19.44 mW whole and 24.64 mW steady; first try stopped at the clock entry (root buffer 11.3 um from its pin), mended in b31c473"
 route-22,b31c473,route,0.687,0.000,0.126,0,0,64229,1115312,"release 3.0: changes 1 to 4; final DEF md5 85144bda; floorplan check band widened below for the gated netlist (4c76ead); sign-off slack from signoff-19"
 signoff-19,4c76ead,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"make signoff from a clean clone, the two configurations side by side: route-22 rebuilt byte for byte; SIGNOFF PASS demod (18.97 mW) and demod_steady (23.99 mW) with 29 passed each, lock not applicable outside the folder of the locked files; mutants 26 of 30 and 18 of 20; every own check passes; hand-off compare PASS with models within 8.6 ps"
+signoff-20,966696b,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"release run of 3.0: make release from a clean clone rebuilt route-22 byte for byte; SIGNOFF PASS demod and demod_steady with 31 passed each under the release bars, lock and record included; mutants 27 of 30 and 18 of 20; own checks pass; hand-off compare PASS with models within 8.6 ps"

@@ -616,7 +616,9 @@ more. The whole sign-off of the release, run signoff-19, ran its two
 configurations side by side, and under that load the proof did not settle
 fft_datapath.sv:171 (above, equivalent since 24b722c), so both reports give
 26 of 30 and 18 of 20. The bar is 85%, and 26 of 30 clears it by one
-mutant, so the release run signs off one configuration after the other.
+mutant, so the release run signed off one configuration after the other,
+and there the proof settled it again: 27 of 30 and 18 of 20 in both
+configurations (run signoff-20).
 The survivors are the base's readout_start, interrupt synchronizer,
 word_index and host_rdata mutants (sequencer.sv:181, sync_2ff.sv:11,
 fft_control.sv:250 and reg_port.sv:90 in the new text), fft_datapath.sv:171
