@@ -28,6 +28,8 @@ import re
 import sys
 from collections import defaultdict, deque
 
+from integration_tables import table
+
 
 class Failure(Exception):
     pass
@@ -855,14 +857,6 @@ class Design:
 
 
 # Tables
-
-def table(heading, rows):
-    widths = [max(len(str(row[column])) for row in [heading] + rows) for column in range(len(heading))]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(f"{word:<{width}}" for word, width in zip(heading, widths)).rstrip(), rule]
-    lines += [" ".join(f"{str(word):<{width}}" for word, width in zip(row, widths)).rstrip() for row in rows]
-    return "\n".join(lines + [rule]) + "\n"
-
 
 def part(name, text):
     return f".. gates-{name}-start\n\n{text}\n.. gates-{name}-end\n"

@@ -1,6 +1,7 @@
 """Antenna and clock tables of the integration notes, from the hand-off and clock report outputs.
 
-table() also writes the tables of scripts/handoff_compare.py and scripts/power_tables.py.
+table() also writes the tables of scripts/handoff_compare.py, scripts/power_tables.py,
+scripts/power_results.py and scripts/clock_gate_tables.py.
 """
 
 import argparse

@@ -2,29 +2,28 @@
 """Pin plan of the block from a hand-off LEF, as place_pin commands."""
 
 import argparse
-import re
 import sys
+
+from lef_summary import LefError, read_lef
 
 
 def read_pins(path):
-    text = open(path).read()
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
-    if not size:
-        sys.exit(f"pin plan: no SIZE in {path}")
+    try:
+        summary = read_lef(path, "demod")
+    except LefError as error:
+        sys.exit(f"pin plan: {error}")
     pins = []
-    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
-        name, body = match.groups()
-        if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", body, re.M):
+    for name, pin in summary["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
             continue
-        ports = re.findall(r"^\s*LAYER\s+(\S+)\s*;\s*RECT\s+([-\d. ]+);", body, re.M)
-        if len(ports) != 1:
-            sys.exit(f"pin plan: {name} has {len(ports)} shapes, one expected")
-        layer, rect = ports[0]
-        x0, y0, x1, y1 = (float(value) for value in rect.split())
-        pins.append((name, layer, x0, y0, x1, y1))
-    if not pins:
-        sys.exit(f"pin plan: no pins in {path}")
-    return size.groups(), pins
+        if len(pin["shapes"]) != 1:
+            sys.exit(f"pin plan: {name} has {len(pin['shapes'])} shapes, one expected")
+        words = pin["shapes"][0].split()
+        if len(words) != 7 or words[:2] != ["port", "1"]:
+            sys.exit(f"pin plan: {name} has the shape {pin['shapes'][0]}, one rectangle expected")
+        x0, y0, x1, y1 = (float(value) for value in words[3:])
+        pins.append((name, words[2], x0, y0, x1, y1))
+    return summary["fields"]["size"].split(), pins
 
 
 def main():

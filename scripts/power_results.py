@@ -15,6 +15,8 @@ import re
 import sys
 from pathlib import Path
 
+from integration_tables import table
+
 PARTS = [("power_mw", "total"), ("clock_power_mw", "clock"), ("sequential_power_mw", "sequential"),
          ("combinational_power_mw", "combinational"), ("macro_power_mw", "memories")]
 CAPTURE = re.compile(r"^u_(ring0|ring1|cs0|cs1|cs2|pilot|twiddle|taps)\.(read_data|read_due|u_capture_gate)")
@@ -74,16 +76,6 @@ def estimates(path):
     return out
 
 
-def table(head, rows):
-    widths = [max(len(str(row[i])) for row in [head] + rows) for i in range(len(head))]
-    line = " ".join("=" * width for width in widths)
-    text = [line, " ".join(str(cell).ljust(width) for cell, width in zip(head, widths)).rstrip(), line]
-    for row in rows:
-        text.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    text.append(line)
-    return "\n".join(text)
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("out")
@@ -115,7 +107,7 @@ def main():
             saving = round(base[key] - release[key], 2) + 0.0
             savings.append(f"{saving:.2f} ({100 * saving / base[key]:.1f}%)")
         rows.append([f"saving, {label}"] + savings)
-    figures_table = table(["figure (mW)"] + [label for _, label in PARTS], rows)
+    figures_table = table(["figure (mW)"] + [label for _, label in PARTS], rows).rstrip("\n")
 
     # Each change, estimated against measured
     estimated = [estimates(path) for path in options.estimates]
@@ -147,7 +139,7 @@ def main():
                    f"{total_measured:.2f} ({100 * total_measured / base:.1f}%)"]
     rows.append(totals)
     changes_table = table(["change (mW)", "workload, estimate", "measured", "steady, estimate",
-                           "measured"], rows)
+                           "measured"], rows).rstrip("\n")
 
     values = {
         "release_mw": runs["release"][0]["power_mw"], "release_steady_mw": runs["release"][1]["power_mw"],
