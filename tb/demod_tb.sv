@@ -190,7 +190,7 @@ module demod_tb;
   localparam int CARRIERS [5] = '{229, 207, 139, 89, 213};
   localparam int PILOT_PERIOD [5] = '{5, 3, 2, 3, 4};
   localparam int FRAME_SYMBOLS [5] = '{15, 15, 20, 24, 40};
-  localparam int SYMBOL_SAMPLES [5] = '{1280, 1280, 880, 800, 480};
+  localparam int SYMBOL_SAMPLES [5] = '{1280, 1280, 960, 800, 480};
 
   // Run state
   string case_root;

@@ -56,6 +56,7 @@ module loops_tb;
     .rst_n                             (rst_n),
     .mode                              (mode),
     .restart                           (restart),
+    .window_backoff                    (9'd0),
     .window_moved                      (1'b0),
     .frequency_ready                   (frequency_ready),
     .frequency_sum_re                  (frequency_sum_re),
