@@ -267,9 +267,12 @@ cycles after it (delay sum).
 are DOPPLER_STAT and DELAY_STAT, and their angles drive the pilot frequency
 loop (the phase advance over P symbols) and the timing loop (the phase slope
 across one grid spacing, which a delay of one sample turns by -2^16 x / N).
-Because the estimates that ``channel_stats`` takes are in the common reference
-of the restart, the slope gives the timing drift since the restart, and the
-loop subtracts the shift it has already ordered.
+The estimates that ``channel_stats`` takes are in the common reference of the
+restart, so the slope gives the delay as the window of the restart sees it:
+the acquisition's timing error, the backoff and the drift since the restart.
+The loop takes off the shift it has already ordered and the backoff, which
+moves the window on purpose, and steers what is left to zero. It therefore
+removes the acquisition's error and follows the drift.
 
 Loop update
 ^^^^^^^^^^^
@@ -287,10 +290,19 @@ one is log2(P Ts). The sign assumes that the rotator turns each sample by
 minus the NCO phase, so that a positive word removes a positive offset.
 
 The timing loop keeps the ordered shift in phase units with 8 fractional bits
-(window_phase, 2^24 x / N per sample, rounded) and a filtered error f:
+(window_phase, step = 2^24 x / N per sample, rounded) and a filtered error f.
+The slope gives a delay only modulo N/x samples, so the error is the delay
+left after the ordered shift and the backoff b (FRONTEND_CONTROL.backoff),
+wrapped into half a turn either way:
 
-    e = -angle 2^8 - window_phase
+    e = wrap24(-angle 2^8 - window_phase - b step)
     f = f + ((e - f) >> timing_filter_shift)
+
+wrap24 keeps the low 24 bits as a signed value. While the loop follows, the
+delay left is a few samples, far inside the N/(2x) at which it would wrap (54
+samples in mode E and 144 to 256 in modes A to D), however far D has gone.
+The register file's backoff is taken as it stands at the update, so firmware
+changes it while the timing loop is off.
 
 When f reaches 3/4 of a step, window_step is +1 (the window starts one sample
 later) and f and window_phase move by one step. At -3/4 of a step it is -1.
