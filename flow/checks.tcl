@@ -5,10 +5,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set faults {}
 
-# Every endpoint constrained
+# Every endpoint constrained. The timer words a count of one and of several
+# differently, and any other report is taken as a fault.
 with_output_to_variable report {check_setup -unconstrained_endpoints}
-if {[regexp {(\d+) unconstrained endpoints} $report -> count] && $count > 0} {
-  lappend faults "$count unconstrained endpoints"
+set report [string trim $report]
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.} $report -> count]} {
+  if {$count > 0} { lappend faults "unconstrained endpoints: $count" }
+} elseif {$report ne ""} {
+  lappend faults "endpoint report not understood: $report"
 }
 
 # Macros: placed and fixed, inside the die, on the grid, in the planned orientation, apart

@@ -217,8 +217,21 @@ picture: $(FLOW)/final.def
 	FLOW_DEF=$(FLOW)/final.def FLOW_IMAGE=doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl
 
+# The placement gate on the placed layout, with smp_ready's output delays
+# taken out of a copy of func.sdc, which leaves exactly one unconstrained
+# endpoint. The gate must stop on it.
+GATE_FAULT := $(FLOW)/gate_fault
+.PHONY: placement-gate-fault
+placement-gate-fault: $(FLOW)/3_place.def
+	@mkdir -p $(GATE_FAULT)
+	sed '/\[get_ports smp_ready\]$$/d' constraints/func.sdc > $(GATE_FAULT)/one_endpoint.sdc
+	test $$(diff constraints/func.sdc $(GATE_FAULT)/one_endpoint.sdc | grep -c '^<') -eq 2
+	! $(FLOW_ENV) GATE_SDC=$(GATE_FAULT)/one_endpoint.sdc $(PLACE_ROUTE) tests/checks/placement_gate.tcl > $(GATE_FAULT)/gate.log 2>&1
+	grep -q '^check: unconstrained endpoints: 1$$' $(GATE_FAULT)/gate.log
+	@echo "placement-gate-fault: the gate stopped on one unconstrained endpoint"
+
 # CI's flow part
-flow-ci: place check-floorplan equiv early
+flow-ci: place check-floorplan equiv early placement-gate-fault
 
 # Setup slack of each stage of the butterfly and readout pipelines
 .PHONY: pipeline-slack
