@@ -103,7 +103,7 @@ mode L_mode  C     stall limit at 48 cycles  stall limit at the real
 ==== ======= ===== ========================= =========================
 A    13,800  229   44,900                    3,050,100
 B    8,500   207   50,400                    3,055,600
-C    12,600  139   27,900                    2,094,000
+C    12,600  139   31,800                    2,285,700
 D    6,900   89    30,400                    1,908,700
 E    6,800   213   13,600                    278,100
 ==== ======= ===== ========================= =========================

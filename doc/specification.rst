@@ -35,10 +35,13 @@ mode N       Tg    Ts    rate   frame P   x   k0   k range  carriers C grid carr
 ==== ======= ===== ===== ====== ===== === === ==== ======== ========== =============
 A    1152    128   1280  48k    15    5   4   2    -114:114 229        58
 B    1024    256   1280  48k    15    3   2   1    -103:103 207        104
-C    704     176   880   48k    20    2   2   1    -69:69   139        70
+C    704     256   960   48k    20    2   2   1    -69:69   139        70
 D    448     352   800   48k    24    3   1   1    -44:44   89         89
 E    432     48    480   192k   40    4   4   2    -106:106 213        54
 ==== ======= ===== ===== ====== ===== === === ==== ======== ========== =============
+
+A frame of Ts times the frame length lasts 400 ms in modes A to D and 100 ms in
+mode E, as the standard gives it, which is a quick check on the table.
 
 The mode is coded 0 to 4 for A to E in every register and port. The carrier
 index on the east port is c = k - kmin (0 to C - 1). The grid carriers are

@@ -22,7 +22,7 @@ package demod_pkg;
     case (mode)
       3'd0: guard_length = 10'd128;
       3'd1: guard_length = 10'd256;
-      3'd2: guard_length = 10'd176;
+      3'd2: guard_length = 10'd256;
       3'd3: guard_length = 10'd352;
       default: guard_length = 10'd48;
     endcase
@@ -32,7 +32,7 @@ package demod_pkg;
     case (mode)
       3'd0: symbol_length = 11'd1280;
       3'd1: symbol_length = 11'd1280;
-      3'd2: symbol_length = 11'd880;
+      3'd2: symbol_length = 11'd960;
       3'd3: symbol_length = 11'd800;
       default: symbol_length = 11'd480;
     endcase

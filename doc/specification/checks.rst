@@ -113,7 +113,7 @@ goes:
 
 * A frame start is a first carrier sent with car_frame_start high.
 * A window step is a symbol whose release sample lies one sample more or less
-  than a whole symbol after the one before (879 samples instead of 880 in
+  than a whole symbol after the one before (959 samples instead of 960 in
   mode C, for example), because the timing loop moved the FFT window between
   the two.
 
@@ -157,8 +157,8 @@ and a copied mode_d log with one symbol edited to 6,901 gave::
 
 The short cases of the testbench's own mode runs, given with
 ``LATENCY_CASES=tests/cases``, fail the new rules. mode_a crosses a frame
-start at its second symbol but no window step, and mode_c has two window
-steps but no frame start::
+start at its second symbol but no window step, and mode_c has one window
+step but no frame start::
 
     latency: mode_c: 4 symbols timed, not a whole frame of 20 and one more
     latency: mode_c: no frame start between two timed symbols
@@ -366,9 +366,9 @@ channel_stats' estimator_multiplier_stats_b_re and _b_im keep their value
 while the unit is idle, against the rule of Power, Operand registers on OR
 buses, and ``make sim RUN=mode_c`` then fails at the first carrier. The
 faults check, run alone, caught it and passed the clean copy. In a patched
-copy of this tree the run stopped after 5.8 s with::
+copy of commit COMMIT-TBD the run stopped after 8.7 s with::
 
-    BENCH FAIL mode_c: first mismatch in tests/cases/mode_c at symbol 0 carrier 0 (line 1 of expected.hex): car_i expected 10791 seen -497 car_q expected 796 seen -538 car_csi expected 0x014b seen 0x0002 (at 3875765818)
+    BENCH FAIL mode_c: first mismatch in tests/cases/mode_c at symbol 0 carrier 0 (line 1 of expected.hex): car_i expected 10504 seen 10469 car_q expected 896 seen -567 car_csi expected 0x0142 seen 0x013e (at 4192542058)
 
 What is not checked
 ^^^^^^^^^^^^^^^^^^^

@@ -59,15 +59,16 @@ mode half width of class 3 (t)  classes 0 to 2
 ==== ========================== ===========================
 A    128 samples (Tg)           32, 64, 96
 B    256 (Tg)                   64, 128, 192
-C    176 (Tg)                   44, 88, 132
+C    176 (N / 2x, below Tg)     44, 88, 132
 D    224 (N / 2x, below Tg)     56, 112, 168
 E    48 (Tg)                    12, 24, 36
 ==== ========================== ===========================
 
 Because the pass band is symmetric, an echo anywhere from -t to +t of the
 window origin is followed, so a causal profile of echoes up to t after the
-first path needs the class whose t covers the last echo. In mode D echoes
-later than 224 samples fall outside every class.
+first path needs the class whose t covers the last echo. In modes C and D,
+where N / (2x) is below Tg, echoes later than 176 and 224 samples fall outside
+every class.
 
 Equalizer
 ^^^^^^^^^

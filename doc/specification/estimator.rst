@@ -110,8 +110,8 @@ whether to restart.
 three signals of each channel below, each a frame and two symbols long and
 starting at a different l. The table gives the smallest ratio in a frame start
 and the largest in any other symbol, and the threshold that the unit test
-uses. The ratios are those of its run at commit 6574011, with the model at
-W = 16, and match its first run at 18 bits (commit e9b3146).
+uses. The ratios are those of its run at commit COMMIT-TBD, with the model at
+W = 16.
 
 ==== ====================== ============= ============= =========
 mode channel                frame start   other symbols threshold
@@ -121,7 +121,7 @@ A    flat, echo, fading,    0.98          0.71          109
      drift
 B    flat, echo, fading,    0.97          0.79          113
      drift
-C    flat, echo, fading,    0.90          0.77          109
+C    flat, echo, fading,    0.87          0.79          109
      drift
 D    flat, echo, fading,    0.81          0.59          90
      drift
@@ -314,6 +314,12 @@ of phase 3 when it runs (pilot frequency and timing loops). The front end
 takes the values of the last pulse before a symbol boundary, and they apply
 from the first sample of symbol m + 2. A restart loads nco_frequency from
 NCO_INITIAL and clears the timing state.
+
+``make loops-test`` runs the timing loop through the register port on delay
+sums whose slope gives a delay that runs past N/(2x), rising and falling, in
+modes E and D with backoffs of 0, 12, 300 and 511. The testbench predicts
+window_step and TIMING_STATUS of every update from the formulas above, and a
+step against the drift fails the test.
 
 Phase lengths
 ^^^^^^^^^^^^^
@@ -544,14 +550,25 @@ Window drift test
 ^^^^^^^^^^^^^^^^^
 
 ``make estimator-drift`` (``tests/unit/estimator/window_drift.py``) runs the
-whole model for 160 output symbols of mode E on the flat channel with the
-sample clock 500 ppm slow and the timing loop on. The window steps back about
-once in four symbols, so D runs from -30 to -39 over the last 40 symbols, far
-past the 12-sample half width of delay class 0. Doppler class 3 is used
-because the drift since the restart turns the edge pilots by about 0.06
-cycles per symbol. The test measures the MER of the equalized data cells
-against the cells sent, over the first and the last 40 symbols, and fails
-when the late figure is below 12 dB or a frame index is wrong.
+whole model for 320 output symbols of mode E on the flat channel with the
+sample clock 500 ppm slow and the timing loop on, once with backoff 0 and once
+with backoff 12. The window steps back about once in four symbols, so D passes
+-54, where the slope across the grid wraps, about 230 symbols after the
+restart and ends near -78. Doppler class 3 is used because the drift since the
+restart turns the edge pilots by about 0.06 cycles per symbol.
+
+For every output symbol the test takes the end of its window against the end
+of the symbol sent. The timing loop is of first order, so it lags the drift by
+about 3.5 samples, and a window end up to 6 samples late is accepted. A run
+fails when the MER of the equalized data cells over the last 40 symbols is
+below 12 dB, when a frame index is wrong, or when a window end is more than 6
+samples late or earlier than the guard. The backoff run fails unless its
+window ends 12 samples earlier than the other's, within 2 samples, over the
+first and over the last 40 symbols. ``--model`` runs the test on a copy of the
+model in another folder. The two runs take about 60 s side by side.
+
+Runs window-drift-1 and window-drift-2 were of the earlier test, 160 symbols
+with backoff 0:
 
 ============== ======= ================================ ========= ========
 run            commit  model                            first 40  last 40
@@ -561,8 +578,24 @@ window-drift-2 c72a81c carriers unrotated, pilots and   17.0 dB   16.6 dB
                        grid estimates turned
 ============== ======= ================================ ========= ========
 
-Run window-drift-1 failed, and run window-drift-2 passed with 4.6 dB of
-margin. A run takes about 35 s.
+Runs window-drift-3 and window-drift-4 are of the test as it stands, on the
+model before (7714be0) and after (8f77b80) the timing error was wrapped and
+the backoff taken off it. The window end is the mean over the last 40
+symbols, in samples after the end of the symbol sent.
+
+============== ======= ======= ========= ========= ==========
+run            commit  backoff first 40  last 40   window end
+============== ======= ======= ========= ========= ==========
+window-drift-3 7714be0 0       17.0 dB   -9.6 dB   +104.9
+window-drift-3 7714be0 12      20.0 dB   -17.6 dB  +47.6
+window-drift-4 8f77b80 0       17.0 dB   16.9 dB   +3.5
+window-drift-4 8f77b80 12      22.2 dB   21.7 dB   -8.5
+============== ======= ======= ========= ========= ==========
+
+In run window-drift-3 the loop turned round once D reached the wrap (the
+window end passed 6 samples late at output 216 with backoff 0) and took back
+most of the backoff before that (2.8 samples kept over the first 40 symbols).
+Run window-drift-4 passed.
 
 Not covered by the test: a restart or reset in the middle of a phase, the
 history clear seen through the real clock gate, a lost lock after

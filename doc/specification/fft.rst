@@ -257,8 +257,8 @@ a peak, so the passes drop one bit in turn, starting with the first, and the
 values stay between about 2,700 and 4,000 rms. The sweeps then concentrate
 the energy into the C used bins, and their shifts bring the carriers to a few
 thousand rms. Over one frame of DRM symbols on the clean, fading and plus
-channels, ``python3 model/fft.py --peaks`` at commit 66a0ab5 (W = 16) found
-the largest value after any pass to be 20,322 (mode C, after the fourth
+channels, ``python3 model/fft.py --peaks`` at commit COMMIT-TBD (W = 16) found
+the largest value after any pass to be 23,812 (mode C, after the fourth
 radix-2 pass) and the largest after the last pass 18,658 (mode B), so boosted
 pilots keep headroom.
 
@@ -267,7 +267,7 @@ Accuracy
 
 Against numpy's DFT times the scale, over four DRM windows and four noise
 windows at 4,000 rms per mode. The table is the output of ``python3 fft.py``
-in ``model/`` (the first step of ``make fft-model``) at commit 5e225ce, at
+in ``model/`` (the first step of ``make fft-model``) at commit COMMIT-TBD, at
 the block's width of 16:
 
 ==== ============ ================= ================== =========
@@ -275,7 +275,7 @@ mode carrier rms  error rms (LSB)   error peak (LSB)   SNR (dB)
 ==== ============ ================= ================== =========
 A    3,729        3.69              15.38              60.1
 B    3,553        2.11              12.24              64.5
-C    2,895        2.15              9.43               62.6
+C    2,909        2.10              8.97               62.8
 D    2,319        1.70              6.08               62.7
 E    3,155        3.40              13.40              59.4
 ==== ============ ================= ================== =========

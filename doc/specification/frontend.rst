@@ -354,13 +354,17 @@ and a stand-in for ``fft_control`` reads every window with one request every
 two or three cycles, so that its reads delay sample writes and correlator
 reads. The script checks every written sample, every ``symbol_end`` (its
 cycle, 22 edges after the transfer, its window start and D), every window
-pair, the acquisition, every status period and the spacing error, and that
-the model finds the right mode and a symbol boundary within two samples of
-the true one in the OFDM segments. At commit 66a0ab5 it passed on 16,870
-samples, 14 symbol ends and 5,008 window pairs, with 110 sample writes and
-1,987 correlator read cycles held by window reads. The same run with the
-model's start frequency one angle step off fails at sample 3, as ``make
-frontend-test`` requires.
+pair, the acquisition, every status period and the spacing error. In the OFDM
+segments it also checks that the model finds the right mode and a symbol
+boundary that keeps the window inside the symbol, from Tg - backoff samples
+early to backoff samples late. The metric is flat near its peak, so the
+boundary found can be a few samples off the true one (5 samples early in the
+mode A segment). At commit COMMIT-TBD it passed on 17,350 samples, 14 symbol
+ends and 5,008 window pairs, with 91 sample writes and 2,687 correlator read
+cycles held by window reads. The same run with the model's start frequency
+one angle step off fails at sample 3, as ``make frontend-test`` requires, and
+copies of the script that place the true boundary of the mode A segment 64
+samples earlier or 100 samples later fail on the boundary.
 
 The wrap of D needs more than N/2 window steps in one direction, so a
 directed testbench (``tb_ring_shift``) drives ``input_ring`` alone in mode E

@@ -160,22 +160,20 @@ case          mode channel  loops     outputs samples     cycles
 ============= ==== ======== ========= ======= =========== ==========
 mode_a        A    echo     none      3       30,079      1,443,792
 mode_b        B    echo     frc       3       19,852      952,896
-mode_c        C    drift    all three 4       11,003      528,144
+mode_c        C    drift    all three 4       12,001      576,048
 mode_d        D    echo     frc       3       12,395      594,960
 mode_e        E    plus     none      3       28,080      1,347,840
 core_reset    E    flat     none      1 + 2   17,436      836,928
 reg_reset     E    flat     none      1       8,400       403,200
 host_order    E    flat     none      2       8,880       426,240
 backpressure  E    flat     none      3       9,360       449,280
-workload_c    C    lag      timing    5       11,887      570,576
+workload_c    C    lag      timing    5       12,965      622,320
 ============= ==== ======== ========= ======= =========== ==========
 
-In mode_c the sample clock runs 200 ppm fast, the Doppler class is 2 and, from
-the second output symbol on, the timing loop steps the window by one sample in
-every symbol, which the release indexes show (881 samples apart instead of
-880). Most of these steps take back the window backoff: on the flat channel
-without a clock offset the loop steps 25 times in a row, which is the backoff
-of 22 samples and about 3 more, and then holds. workload_c runs the drift
+In mode_c the sample clock runs 200 ppm fast and the Doppler class is 2. The
+clock gains about 0.2 samples a symbol, and the timing loop steps the window
+forward once between the third and the fourth output symbol, which the release
+indexes show (961 samples apart instead of 960). workload_c runs the drift
 channel with the sample clock 500 ppm slow (lag in the table) and the timing
 loop alone, without backoff, so the window steps back. mode_b starts in delay
 class 1 and changes to class 3 in the middle of the symbol after the first
@@ -190,7 +188,7 @@ output symbol has l = 3P - 1, and reaching l = 0 in the other modes takes 8 to
 The samples column is word 0 of each case's info.hex, and the cycles column is
 that count times the sample spacing of 48 cycles. The fill rule alone needs
 about 4P + 1.5 symbols before the first output of every case, so every case
-costs at least that start. The cases add up to 7.6 million cycles, of which
+costs at least that start. The cases add up to 7.7 million cycles, of which
 the late frame lock of mode_e takes 0.9 million. Each mode has one case of
 its own and mode C a second for the slow clock. The mode E cases that carry
 resets, register traffic or stalls keep one to three output symbols. The
@@ -204,18 +202,19 @@ two of them wherever the first output lies in the frame. The sample clock runs
 500 ppm slow with the timing loop on, so that the window steps between output
 symbols too. echo_lag and plus_lag are the echo and plus channels with that
 clock, as lag is the drift channel with it. Modes B to D start without the
-window backoff, as workload_c does, so most of their steps go back. In modes A
-and E the loop first steps forward to take back the backoff. The generator
-stops if a case has no frame start or no window step after its first output.
+window backoff, as workload_c does. The timing loop takes the backoff of
+modes A and E as ordered, so in every mode most of the steps go back. The
+generator stops if a case has no frame start or no window step after its first
+output.
 
 ============== ==== ======== =========== ======= =========== ==========
 run            mode channel  loops       outputs samples     cycles
 ============== ==== ======== =========== ======= =========== ==========
-latency/mode_a A    echo_lag frc, timing 16      46,725      2,242,800
+latency/mode_a A    echo_lag frc, timing 16      46,712      2,242,176
 latency/mode_b B    echo_lag frc, timing 16      36,475      1,750,800
-latency/mode_c C    lag      all three   21      25,953      1,245,744
+latency/mode_c C    lag      all three   21      28,312      1,358,976
 latency/mode_d D    echo_lag frc, timing 25      29,995      1,439,760
-latency/mode_e E    plus_lag timing      41      27,600      1,324,800
+latency/mode_e E    plus_lag timing      41      27,594      1,324,512
 ============== ==== ======== =========== ======= =========== ==========
 
 Signal quality
@@ -227,10 +226,8 @@ each mode and channel, with the settings of the cases, and compares Y conj(H)
 sent. The plain MER weighs every cell alike. The weighted MER scales each
 cell's error by car_csi, as a demapper does, so the few cells in deep fades
 count less. A cell with car_csi = 0 counts as a zero output. The table is
-the output of that command at commit c72a81c, with the model at the block's
-width of 16. It matches the output at commit 66a0ab5, before the carriers were
-stored unrotated, except for the weighted MER of the drift run, 26.9 dB
-instead of 26.8.
+the output of that command at commit COMMIT-TBD, with the model at the block's
+width of 16.
 
 ======= ======== ============= ============ ========= ==========
 mode    channel  MER (dB)      weighted     cells     car_csi 0
@@ -241,7 +238,7 @@ A       fading   8.5           16.0         1,677     1
 B       flat     28.9          28.9         1,331     0
 B       echo     27.2          29.3         1,331     0
 C       flat     29.0          29.0         808       0
-C       drift    25.9          26.9         808       0
+C       drift    25.5          26.7         808       0
 D       flat     27.4          27.5         455       0
 D       echo     26.1          28.0         455       0
 E       flat     28.6          28.6         1,596     0
@@ -252,14 +249,15 @@ With 30 dB of SNR per carrier the flat runs reach 27 to 29 dB, which puts the
 estimation and rounding loss near 1 to 2 dB. The static echo costs little. The
 window steps of the drift run cost nothing, because the time filter works on
 pilots turned by W_N^(kD) into the common reference of the restart. The
-sample-clock offset itself does cost about 3 dB:
+sample-clock offset itself does cost about 3.5 dB:
 between window steps, carrier k drifts in phase like a frequency offset of k
 times 200 ppm of the carrier spacing (0.9 Hz at the band edge of mode C), which
-the time filter follows from Doppler class 1 up. The table's 25.9 dB is with
-class 2, and an earlier run by hand, which is not recorded, gave 25.3 dB with
-class 1 and 20.2 dB with class 0. The fading channel of mode A (four paths up
-to 2.2 ms with up to 1 Hz Doppler) and the mode E channel (5 to 10 Hz Doppler)
-bring deep, moving fades. There the plain MER is set by the cells in the fades,
-and the weighted MER of 16 to 17 dB is the figure that matters for decoding.
+the time filter follows from Doppler class 1 up. The table's 25.5 dB is with
+class 2. The same run gives 24.7 dB with class 1 and 19.9 dB with class 0
+(``quality_run`` with the class changed, at commit COMMIT-TBD). The fading
+channel of mode A (four paths up to 2.2 ms with up to 1 Hz Doppler) and the
+mode E channel (5 to 10 Hz Doppler) bring deep, moving fades. There the plain
+MER is set by the cells in the fades, and the weighted MER of 16 to 17 dB is
+the figure that matters for decoding.
 Each frame index was recovered correctly in every run. Fading with more Doppler
 or a delay spread near the guard, other seeds and SNR sweeps were not run.

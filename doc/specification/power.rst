@@ -325,10 +325,11 @@ Steady reception
 The second figure is taken over a stretch of the same workload run in which
 the block only receives. It is the workload_c case from the first carrier of
 its first output symbol to the last carrier of its fifth, which the bench
-bounds with its ``steady_from_ns`` and ``steady_to_ns`` figures (28,319,063
-to 29,801,316 ns, |steady_workload_ms| ms or about 170,000 core_clk cycles;
-the specification, Verification). It is mode C with a sample every 48
-cycles, frame lock reached and the timing loop stepping the window back.
+bounds with its ``steady_from_ns`` and ``steady_to_ns`` figures (the
+specification, Verification). In the base's runs these were 28,319,063 to
+29,801,316 ns, |steady_workload_ms| ms or about 170,000 core_clk cycles. It
+is mode C with a sample every 48 cycles, frame lock reached and the timing
+loop stepping the window back.
 Every symbol in it runs the same fixed schedule, the five symbols leave back
 to back with car_ready high, and no register access is made, which the
 bench checks. So every cycle of the stretch belongs to the schedule of one

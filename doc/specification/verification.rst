@@ -240,8 +240,8 @@ is taken. In between, samples of mode C arrive every 48 cycles, every
 schedule is filled, and the five symbols leave back to back with car_ready
 high while the timing loop steps the window back. The bench makes no
 register access there and fails the run if host_req is high in the stretch.
-``make sim RUN=workload`` printed 28,319,063 and 29,801,316 ns, that is
-1.48 ms or about 170,000 core_clk cycles.
+At commit COMMIT-TBD ``make sim RUN=workload`` printed 28,634,588 and
+30,251,230 ns, that is 1.62 ms or about 186,000 core_clk cycles.
 
 Running the bench
 ^^^^^^^^^^^^^^^^^
@@ -303,12 +303,15 @@ status.hex removed                    mode_c       status.hex is missing, short 
                                                    register out of range
 ===================================== ============ ==========================================
 
-The backward window step was seen to matter the same way. In a copy of the
-RTL with bit 0 of the window shift held at 1 after a step of -1, workload
-passed with the earlier workload_c and failed with the present one::
+The backward window step was seen to matter the same way, on a copy of the
+RTL with bit 0 of the window shift held at 1 after a step of -1. In the cases
+of commit COMMIT-TBD, workload_c steps back only once, from D = 0 to -1, whose
+bit 0 is 1 anyway, so the workload passes on that copy. The latency case of
+mode C steps back eight times, and ``make check-latency-rtl
+CHECK_RTL_DIR=DIR LATENCY_RUNS=mode_c`` on the copy stops with::
 
-    BENCH FAIL workload: first mismatch in tests/cases/workload_c at symbol 3
-    carrier 0 (line 418 of expected.hex): car_i expected -721 seen -691
+    BENCH FAIL mode_c: first mismatch in tests/cases/latency/mode_c at symbol 7
+    carrier 0 (line 974 of expected.hex): car_i expected -585 seen -434
 
 The late frame lock of mode_e, the pacing run and the register port check
 were each seen to fail with the bench and cases of commit a4481d1, on a copy

@@ -8,7 +8,7 @@ module latency_probe_tb;
   // Carriers, symbol samples and frame symbols of each mode, from the
   // specification's mode table
   localparam int CARRIERS [5] = '{229, 207, 139, 89, 213};
-  localparam int SYMBOL_SAMPLES [5] = '{1280, 1280, 880, 800, 480};
+  localparam int SYMBOL_SAMPLES [5] = '{1280, 1280, 960, 800, 480};
   localparam int FRAME_SYMBOLS [5] = '{15, 15, 20, 24, 40};
 
   logic [31:0] info [8];

@@ -57,7 +57,8 @@ class Plan:
         model_frequency = frequency + (1 << 12) if self.fault else frequency
         model = Frontend(mode_code, model_frequency, backoff)
         segment = {"mode": mode_code, "written": [], "events": [], "windows": [], "detections": [],
-                   "acquired_after": 2 * mode.symbol_length - 2, "early": 0, "signal_end": signal_end}
+                   "acquired_after": 2 * mode.symbol_length - 2, "early": 0, "signal_end": signal_end,
+                   "backoff": backoff}
         last_event = None
         update_at = None
         for number, (sample_i, sample_q) in enumerate(samples):
@@ -221,11 +222,18 @@ def check(plan, records):
             if detection.detected_mode != segment["mode"]:
                 fail(f"{name}: the model detects mode {detection.detected_mode} in an OFDM signal of mode "
                      f"{segment['mode']}")
+            # The acquisition may miss the boundary by a few samples, as the
+            # metric is flat near its peak. It must still put the window,
+            # moved by the backoff, inside the guard and useful part.
+            mode = MODES[segment["mode"]]
             first = segment["events"][0].sample if segment["events"] else None
-            symbol_length = MODES[segment["mode"]].symbol_length
-            if first is None or abs((first - segment["signal_end"]) % symbol_length) > 2:
-                fail(f"{name}: first symbol end at sample {first}, the signal's symbols end at "
-                     f"{segment['signal_end']} modulo {symbol_length}")
+            late = None
+            if first is not None:
+                late = (first - segment["signal_end"] + mode.symbol_length // 2) % mode.symbol_length \
+                    - mode.symbol_length // 2
+            if late is None or not segment["backoff"] - mode.guard <= late <= segment["backoff"]:
+                fail(f"{name}: first symbol end at sample {first}, {late} samples after the signal's, "
+                     f"which puts the window with a backoff of {segment['backoff']} outside the symbol")
         errors = [int(f[2]) for f in status]
         if segment["early"] and 1 not in errors:
             fail(f"{name}: an early sample did not set spacing_error")
