@@ -229,7 +229,7 @@ module tracking_loops (
   logic [15:0]        timing_error;
   logic [15:0]        error_rounded;
   logic [23:0]        backoff_phase;
-  logic [31:0]        delay_left;
+  logic [23:0]        delay_left;
 
   assign step = signed'(32'(step_size(mode)));
   assign limit = (step + step + step) >>> 2;
@@ -251,7 +251,7 @@ module tracking_loops (
 
   // The slope gives the delay only modulo one turn, so the error keeps the
   // low 24 bits of the delay left and takes them as a signed half turn.
-  assign delay_left = -(32'(slope) <<< 8) - window_phase - 32'(backoff_phase);
+  assign delay_left = 24'(-(32'(slope) <<< 8) - window_phase) - backoff_phase;
 
   // slope and backoff_phase load in every cycle, because they are read only
   // in pilot cycle 39. filtered_next is read only in pilot cycle 41.
