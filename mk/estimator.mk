@@ -4,8 +4,9 @@
 #   make estimator-test    unit test of every mode against the model, then the
 #                          same test with one pilot-history bit flipped, which
 #                          must fail
-#   make estimator-drift   MER of the model late in a long mode E run whose
-#                          window has drifted far from the restart
+#   make estimator-drift   MER and window position of the model in a long
+#                          mode E run whose window drifts past the wrap of the
+#                          timing slope, with backoff 0 and 12
 
 ESTIMATOR_BUILD := build/estimator
 ESTIMATOR_TEST  := tests/unit/estimator

@@ -1,7 +1,8 @@
-# Tracking loops: unit test of the statistics event, and the faults of the
-# statistics interrupt that the tests must catch
+# Tracking loops: unit test of the statistics event and the timing loop, and
+# the faults of the statistics interrupt that the tests must catch
 #
-#   make loops-test     delay_loaded against the pilot schedule and the CORDIC
+#   make loops-test     delay_loaded against the pilot schedule and the CORDIC,
+#                       and the timing loop past the wrap of its slope
 #   make loops-fault    four faults of the statistics interrupt, each on a copy
 
 LOOPS_BUILD := build/loops

@@ -24,6 +24,7 @@ step() {
 
 # Cases and unit tests
 step "cases are current" make check-cases
+step "mode figures against the standard" make mode-test
 for area in frontend fft estimator equalizer control; do
   step "$area lint" make "$area-lint"
   step "$area unit test" make "$area-test"

@@ -1,9 +1,12 @@
-// Tracking loops test: the cycle of delay_loaded against the pilot schedule
+// Tracking loops test: the cycle of delay_loaded and the timing loop
 module loops_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
+  localparam logic [9:0] ADDRESS_LOOP_CONTROL = 10'h034;
+  localparam logic [9:0] ADDRESS_LOOP_GAINS = 10'h035;
+  localparam logic [9:0] ADDRESS_TIMING_STATUS = 10'h039;
   localparam logic [9:0] ADDRESS_DELAY_STAT = 10'h03B;
 
   // Cycles from stats_ready: delay request, its CORDIC result, time_done
@@ -29,6 +32,11 @@ module loops_tb;
   logic signed [39:0] doppler_sum_im = '0;
   logic signed [39:0] delay_sum_re = '0;
   logic signed [39:0] delay_sum_im = '0;
+  logic [8:0]         window_backoff = '0;
+  logic               register_request = 1'b1;
+  logic               register_write = 1'b0;
+  logic [9:0]         register_address = ADDRESS_DELAY_STAT;
+  logic [31:0]        register_write_data = '0;
 
   logic               cordic_loops_start;
   logic               cordic_loops_vectoring;
@@ -50,13 +58,14 @@ module loops_tb;
   logic        time_done;
   logic        delay_loaded;
 
-  // DELAY_STAT is read in every cycle, so read_data shows it one cycle late
+  // One register is read in every cycle, so read_data shows it one cycle
+  // late. It is DELAY_STAT first and TIMING_STATUS in the timing loop runs.
   tracking_loops u_loops (
     .clk                               (clk),
     .rst_n                             (rst_n),
     .mode                              (mode),
     .restart                           (restart),
-    .window_backoff                    (9'd0),
+    .window_backoff                    (window_backoff),
     .window_moved                      (1'b0),
     .frequency_ready                   (frequency_ready),
     .frequency_sum_re                  (frequency_sum_re),
@@ -75,10 +84,10 @@ module loops_tb;
     .cordic_magnitude                  (cordic_magnitude),
     .cordic_angle_out                  (cordic_angle_out),
     .cordic_shift_out                  (cordic_shift_out),
-    .register_request                  (1'b1),
-    .register_write                    (1'b0),
-    .register_address                  (ADDRESS_DELAY_STAT),
-    .register_write_data               (32'd0),
+    .register_request                  (register_request),
+    .register_write                    (register_write),
+    .register_address                  (register_address),
+    .register_write_data               (register_write_data),
     .tracking_loops_register_read_data (read_data),
     .loop_update                       (loop_update),
     .nco_frequency                     (nco_frequency),
@@ -152,7 +161,9 @@ module loops_tb;
       events += int'(delay_loaded && !restart);
 
       // DELAY_STAT takes the result with the event, and 0 at a restart
-      check(read_data === read_model, $sformatf("DELAY_STAT read 0x%08h, expected 0x%08h", read_data, read_model));
+      if (register_address == ADDRESS_DELAY_STAT) begin
+        check(read_data === read_model, $sformatf("DELAY_STAT read 0x%08h, expected 0x%08h", read_data, read_model));
+      end
       read_model <= {3'd0, delay_model[21:17], 7'd0, delay_model[16:0]};
       if (restart) begin
         delay_model <= '0;
@@ -171,6 +182,99 @@ module loops_tb;
       end
     end
     cycle++;
+  end
+
+  // Timing loop model from the loop update of the specification. A delay of
+  // tau samples turns neighbouring grid carriers by -2 pi x tau / N, and the
+  // slope wraps at tau = N/(2x).
+  localparam real PI = 3.14159265358979;
+  localparam int FFT_SIZE [5] = '{1152, 1024, 704, 448, 432};
+  localparam int GRID_SPACING [5] = '{4, 2, 2, 1, 4};
+  localparam string MODE_NAME [5] = '{"A", "B", "C", "D", "E"};
+
+  bit          timing_watch = 1'b0;
+  string       timing_run_name = "";
+  int          timing_update = 0;
+  real         timing_delay = 0.0;
+  int          timing_direction = 0;
+  int          filter_shift = 3;
+  int          ideal_angle = 0;
+  int          model_phase = 0;
+  int          model_filtered = 0;
+  int          model_shift = 0;
+  logic [1:0]  model_step = 2'b00;
+  logic [15:0] model_error = '0;
+  int          timing_steps = 0;
+  int          wrong_steps = 0;
+
+  function automatic int step_size(input int mode_code);
+    return int'($floor(2.0 ** 24 * GRID_SPACING[mode_code] / FFT_SIZE[mode_code] + 0.5));
+  endfunction
+
+  function automatic int wrap24(input longint value);
+    logic signed [23:0] low;
+    low = value[23:0];
+    return int'(low);
+  endfunction
+
+  function automatic logic [15:0] round_error(input int value);
+    longint rounded;
+    rounded = (longint'(value) + 128) >>> 8;
+    if (rounded > 32767) begin
+      rounded = 32767;
+    end else if (rounded < -32768) begin
+      rounded = -32768;
+    end
+    return 16'(rounded);
+  endfunction
+
+  function automatic int step_value(input logic [1:0] code);
+    return (code == 2'b01) ? 1 : (code == 2'b11) ? -1 : 0;
+  endfunction
+
+  always @(posedge clk) begin
+    int     step;
+    int     error;
+    longint delay_left;
+    if (rst_n && timing_watch) begin
+      if (restart) begin
+        model_phase = 0;
+        model_filtered = 0;
+        model_shift = 0;
+        model_error = '0;
+      end else if (delay_loaded) begin
+        check(16'(int'(cordic_angle_out) - ideal_angle + 4) <= 16'd8,
+              $sformatf("%s, update %0d: CORDIC angle %0d for a slope of %0d", timing_run_name, timing_update,
+                        signed'(cordic_angle_out), 16'(ideal_angle)));
+        step = step_size(int'(mode));
+        delay_left = -longint'(signed'(cordic_angle_out)) * 256 - longint'(model_phase) - longint'(window_backoff) * step;
+        error = wrap24(delay_left);
+        model_error = round_error(error);
+        model_filtered = model_filtered + ((error - model_filtered) >>> filter_shift);
+        if (model_filtered >= 3 * step / 4) begin
+          model_step = 2'b01;
+        end else if (model_filtered <= -(3 * step / 4)) begin
+          model_step = 2'b11;
+        end else begin
+          model_step = 2'b00;
+        end
+        model_filtered -= step_value(model_step) * step;
+        model_phase += step_value(model_step) * step;
+        model_shift += step_value(model_step);
+      end
+
+      if (time_done) begin
+        check(window_step === model_step,
+              $sformatf("%s, update %0d (delay %.2f samples): window_step %b, expected %b", timing_run_name,
+                        timing_update, timing_delay, window_step, model_step));
+        timing_steps += int'(window_step != 2'b00);
+        if (step_value(window_step) * timing_direction < 0) begin
+          wrong_steps++;
+          check(1'b0, $sformatf("%s, update %0d (delay %.2f samples): window stepped the wrong way",
+                                timing_run_name, timing_update, timing_delay));
+        end
+      end
+    end
   end
 
   function automatic logic signed [39:0] random_sum();
@@ -194,6 +298,68 @@ module loops_tb;
     end
     stats_ready = 1'b0;
     restart = 1'b0;
+  endtask
+
+  task automatic register_write_word(input logic [9:0] address, input logic [31:0] data);
+    register_write = 1'b1;
+    register_address = address;
+    register_write_data = data;
+    @(negedge clk);
+    register_write = 1'b0;
+    register_address = ADDRESS_TIMING_STATUS;
+    register_write_data = '0;
+  endtask
+
+  // A phase-3 run on a delay sum with the slope of a delay in samples
+  task automatic timing_run(input real delay);
+    real turn;
+    turn = -GRID_SPACING[mode] * delay / FFT_SIZE[mode];
+    ideal_angle = int'(turn * 65536.0);
+    timing_delay = delay;
+    doppler_sum_re = 40'sd1048576;
+    doppler_sum_im = '0;
+    delay_sum_re = 40'(longint'(2.0 ** 30 * $cos(2.0 * PI * turn)));
+    delay_sum_im = 40'(longint'(2.0 ** 30 * $sin(2.0 * PI * turn)));
+    for (int step = 0; step < TIME_DONE + 8; step++) begin
+      stats_ready = (step == 0);
+      @(negedge clk);
+    end
+    stats_ready = 1'b0;
+    check(read_data === {4'd0, 12'(model_shift), model_error},
+          $sformatf("%s, update %0d (delay %.2f samples): TIMING_STATUS 0x%08h, expected 0x%08h", timing_run_name,
+                    timing_update, delay, read_data, {4'd0, 12'(model_shift), model_error}));
+  endtask
+
+  // Runs from a restart whose delay after the backoff moves by rate samples an
+  // update. The slope also carries the backoff, as the window of the restart
+  // sees it.
+  task automatic timing_drift(input int mode_code, input int backoff, input int shift, input real rate,
+                              input int updates);
+    int  followed;
+    real drift;
+    mode = 3'(mode_code);
+    window_backoff = 9'(backoff);
+    filter_shift = shift;
+    timing_direction = (rate > 0.0) ? 1 : -1;
+    timing_run_name = $sformatf("mode %s, backoff %0d", MODE_NAME[mode_code], backoff);
+    register_write_word(ADDRESS_LOOP_GAINS, {12'd0, 4'(shift), 3'd0, 5'd16, 3'd0, 5'd12});
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    repeat (4) @(negedge clk);
+    check(read_data === 32'd0, $sformatf("%s: TIMING_STATUS 0x%08h after a restart", timing_run_name, read_data));
+
+    timing_steps = 0;
+    for (timing_update = 0; timing_update < updates; timing_update++) begin
+      drift = rate * timing_update;
+      timing_run(drift + backoff);
+    end
+
+    followed = int'(signed'(read_data[27:16]));
+    $display("loops_tb: %s, delay from 0 to %.1f samples past the wrap at %0d: %0d steps, window_shift %0d",
+             timing_run_name, drift, FFT_SIZE[mode_code] / (2 * GRID_SPACING[mode_code]), timing_steps, followed);
+    check((followed - drift) * timing_direction <= 1.0 && (drift - followed) * timing_direction <= 12.0,
+          $sformatf("%s: window_shift %0d after a drift of %.1f samples", timing_run_name, followed, drift));
   endtask
 
   // A phase-2 run, which must give no delay_loaded
@@ -234,6 +400,16 @@ module loops_tb;
     $display("loops_tb: %0d delay loads, %0d of them in a restart cycle, %0d statistics events",
              loads, restart_loads, events);
     check(restart_loads == 5, "one delay load in a restart cycle in each mode");
+
+    // Timing loop past the wrap of the slope, both ways, with and without backoff
+    register_address = ADDRESS_TIMING_STATUS;
+    timing_watch = 1'b1;
+    register_write_word(ADDRESS_LOOP_CONTROL, 32'h4);
+    timing_drift(4, 0, 3, 0.5, 260);
+    timing_drift(4, 12, 3, -0.4, 330);
+    timing_drift(3, 300, 2, -0.75, 360);
+    timing_drift(4, 511, 3, 0.5, 160);
+    $display("loops_tb: timing loop, %0d steps the wrong way", wrong_steps);
     $display("loops_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
       $fatal(1, "loops_tb FAILED");
