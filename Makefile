@@ -24,8 +24,8 @@ ci:
 # Whole sign-off: the layout to GDS and its hand-off views, every check of
 # the sign-off command with its figures recorded, under the main
 # configuration and under the one whose power is taken over steady
-# reception alone, then the project's own checks, the hand-off's port timing
-# and the capture-cycle hold. make release applies the release bars instead,
+# reception alone, then the project's own checks, the hand-off's port timing,
+# and the capture-cycle hold with its two faulty copies. make release applies the release bars instead,
 # which compare the figures with the record. The two sign-offs run one after
 # the other. Side by side (run signoff-19) the load left one mutant's
 # equivalence proof unsettled, which left the mutant score one above the bar.
@@ -38,6 +38,7 @@ signoff: gds handoff
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) handoff-compare || status=1; \
 	$(MAKE) capture-hold || status=1; \
+	$(MAKE) capture-hold-fault || status=1; \
 	exit $$status
 
 # Feed points of the IR-drop check where the assumed SoC TopMetal2 grid

@@ -13,12 +13,20 @@ read_constraints constraints/shift.sdc
 read_parasitics
 
 # Worst hold slack of one group of paths, and its path
+set faults {}
 proc worst_hold {name from to} {
+  global faults
   set paths [find_timing_paths -path_delay min -from $from -to $to -group_path_count 1]
   if {![llength $paths]} { error "capture hold: no path for $name" }
   set path [lindex $paths 0]
-  puts [format "capture hold: %-22s %+.3f ns, %s to %s" $name [get_property $path slack] \
+  set slack [get_property $path slack]
+  puts [format "capture hold: %-22s %+.3f ns, %s to %s" $name $slack \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  if {![string is double -strict $slack]} {
+    lappend faults "$name has no slack figure ($slack)"
+  } elseif {$slack < 0.0} {
+    lappend faults [format "%s misses hold by %.3f ns" $name [expr {-$slack}]]
+  }
 }
 
 set core_registers [all_registers -clock core_clk]
@@ -52,3 +60,21 @@ foreach pin [all_registers -clock_pins] {
 }
 puts [format "capture hold: scan_en insertion from its port buffer %.3f to %.3f ns at %d pins, latest register clock %.3f ns" \
   $shortest $longest [llength $enables] $latest]
+
+# The rule holds at the fast corner, where the tree is faster than the clock
+# trees. 0.05 ns is the hold uncertainty of the shift constraints.
+if {![llength $enables]} { lappend faults "no SCE pin found" }
+if {$scene eq "fast" && [llength $enables]} {
+  set needed [expr {$latest + $scan_enable_hold + 0.05 + $scan_enable_margin}]
+  puts [format "capture hold: scan_en needs %.3f ns (latest clock + %.2f SCE hold + 0.05 + %.2f margin), shortest %.3f ns" \
+    $needed $scan_enable_hold $scan_enable_margin $shortest]
+  if {$shortest <= $needed} {
+    lappend faults [format "scan_en's shortest insertion %.3f ns does not clear %.3f ns" $shortest $needed]
+  }
+}
+
+if {[llength $faults]} {
+  foreach fault $faults { puts "capture hold: FAIL $fault" }
+  exit 1
+}
+puts "capture hold: passed at the $scene corner"

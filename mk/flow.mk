@@ -162,6 +162,33 @@ capture-hold: $(HANDOFF)/demod.gds
 	  echo "corner $$corner"; grep '^capture hold:' $(FLOW)/logs/capture_hold_$$corner.log; \
 	done
 
+# The capture hold on two faulty copies of its script at the fast corner,
+# side by side: 1 ns more hold uncertainty, which every group must miss, and
+# both clocks 0.5 ns later at their source, which scan_en's shortest
+# insertion no longer clears. Each copy must stop with its own failure.
+CAPTURE_FAULT := $(FLOW)/capture_fault
+CAPTURE_FAULT_uncertainty := set_clock_uncertainty -hold 1.05 [all_clocks]
+CAPTURE_FAULT_latency := set_clock_latency -source 0.5 [all_clocks]
+.PHONY: capture-hold-fault
+capture-hold-fault: $(HANDOFF)/demod.gds
+	@mkdir -p $(CAPTURE_FAULT)
+	@for fault in uncertainty latency; do \
+	  if [ $$fault = uncertainty ]; then line='$(CAPTURE_FAULT_uncertainty)'; else line='$(CAPTURE_FAULT_latency)'; fi; \
+	  awk -v line="$$line" '{ print } /^read_constraints constraints\/shift.sdc$$/ { print line; added++ } END { exit added != 1 }' \
+	    flow/capture_hold.tcl > $(CAPTURE_FAULT)/$$fault.tcl || { echo "capture-hold-fault: FAIL, no read_constraints line"; exit 1; }; \
+	done
+	@for fault in uncertainty latency; do \
+	  ( $(FLOW_ENV) FLOW_THREADS=4 FLOW_CORNER=fast $(OPENROAD) $(CAPTURE_FAULT)/$$fault.tcl > $(CAPTURE_FAULT)/$$fault.log 2>&1; \
+	    echo $$? > $(CAPTURE_FAULT)/$$fault.status ) & \
+	done; wait
+	@for fault in uncertainty latency; do \
+	  if [ "$$(cat $(CAPTURE_FAULT)/$$fault.status)" = 0 ]; then echo "capture-hold-fault: FAIL, the $$fault copy passed"; exit 1; fi; \
+	  grep '^capture hold: FAIL' $(CAPTURE_FAULT)/$$fault.log || { tail -5 $(CAPTURE_FAULT)/$$fault.log; exit 1; }; \
+	done
+	@grep -q '^capture hold: FAIL core_clk to reg_clk misses hold' $(CAPTURE_FAULT)/uncertainty.log
+	@grep -q "^capture hold: FAIL scan_en's shortest insertion" $(CAPTURE_FAULT)/latency.log
+	@echo "capture-hold-fault: both faulty copies stopped"
+
 # Cases for the judge of handoff-compare: eased port files, models off by
 # more than the tolerance, and tables that are missing, empty or unparsed
 .PHONY: check-handoff-judge
