@@ -574,7 +574,11 @@ follows.
   test a mix of the old and the new bits, so it is written while the block is
   idle.
 * A write of FRONTEND_CONTROL.backoff is taken at the next symbol end, or at
-  the one after if the two meet in one cycle. The order is free.
+  the one after if the two meet in one cycle. The order is free. The timing
+  loop takes the new backoff off its error at its next update, while the
+  estimates show the moved window only P + 2 symbols later, so the loop can
+  step the window in that time. Firmware therefore changes the backoff while
+  LOOP_CONTROL.timing_enable is clear.
 * Clearing enable during a restart, or setting it during a flush, is taken in
   order: the restart is followed by a flush, and the flush runs to its end and
   is followed by a restart.

@@ -366,7 +366,7 @@ channel_stats' estimator_multiplier_stats_b_re and _b_im keep their value
 while the unit is idle, against the rule of Power, Operand registers on OR
 buses, and ``make sim RUN=mode_c`` then fails at the first carrier. The
 faults check, run alone, caught it and passed the clean copy. In a patched
-copy of commit COMMIT-TBD the run stopped after 8.7 s with::
+copy of commit 12c9fe3 the run stopped after 8.7 s with::
 
     BENCH FAIL mode_c: first mismatch in tests/cases/mode_c at symbol 0 carrier 0 (line 1 of expected.hex): car_i expected 10504 seen 10469 car_q expected 896 seen -567 car_csi expected 0x0142 seen 0x013e (at 4192542058)
 

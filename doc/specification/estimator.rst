@@ -110,7 +110,7 @@ whether to restart.
 three signals of each channel below, each a frame and two symbols long and
 starting at a different l. The table gives the smallest ratio in a frame start
 and the largest in any other symbol, and the threshold that the unit test
-uses. The ratios are those of its run at commit COMMIT-TBD, with the model at
+uses. The ratios are those of its run at commit 12c9fe3, with the model at
 W = 16.
 
 ==== ====================== ============= ============= =========

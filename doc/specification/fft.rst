@@ -257,7 +257,7 @@ a peak, so the passes drop one bit in turn, starting with the first, and the
 values stay between about 2,700 and 4,000 rms. The sweeps then concentrate
 the energy into the C used bins, and their shifts bring the carriers to a few
 thousand rms. Over one frame of DRM symbols on the clean, fading and plus
-channels, ``python3 model/fft.py --peaks`` at commit COMMIT-TBD (W = 16) found
+channels, ``python3 model/fft.py --peaks`` at commit 12c9fe3 (W = 16) found
 the largest value after any pass to be 23,812 (mode C, after the fourth
 radix-2 pass) and the largest after the last pass 18,658 (mode B), so boosted
 pilots keep headroom.
@@ -267,7 +267,7 @@ Accuracy
 
 Against numpy's DFT times the scale, over four DRM windows and four noise
 windows at 4,000 rms per mode. The table is the output of ``python3 fft.py``
-in ``model/`` (the first step of ``make fft-model``) at commit COMMIT-TBD, at
+in ``model/`` (the first step of ``make fft-model``) at commit 12c9fe3, at
 the block's width of 16:
 
 ==== ============ ================= ================== =========

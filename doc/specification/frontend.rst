@@ -359,7 +359,7 @@ segments it also checks that the model finds the right mode and a symbol
 boundary that keeps the window inside the symbol, from Tg - backoff samples
 early to backoff samples late. The metric is flat near its peak, so the
 boundary found can be a few samples off the true one (5 samples early in the
-mode A segment). At commit COMMIT-TBD it passed on 17,350 samples, 14 symbol
+mode A segment). At commit 12c9fe3 it passed on 17,350 samples, 14 symbol
 ends and 5,008 window pairs, with 91 sample writes and 2,687 correlator read
 cycles held by window reads. The same run with the model's start frequency
 one angle step off fails at sample 3, as ``make frontend-test`` requires, and

@@ -226,7 +226,7 @@ each mode and channel, with the settings of the cases, and compares Y conj(H)
 sent. The plain MER weighs every cell alike. The weighted MER scales each
 cell's error by car_csi, as a demapper does, so the few cells in deep fades
 count less. A cell with car_csi = 0 counts as a zero output. The table is
-the output of that command at commit COMMIT-TBD, with the model at the block's
+the output of that command at commit 12c9fe3, with the model at the block's
 width of 16.
 
 ======= ======== ============= ============ ========= ==========
@@ -254,7 +254,7 @@ between window steps, carrier k drifts in phase like a frequency offset of k
 times 200 ppm of the carrier spacing (0.9 Hz at the band edge of mode C), which
 the time filter follows from Doppler class 1 up. The table's 25.5 dB is with
 class 2. The same run gives 24.7 dB with class 1 and 19.9 dB with class 0
-(``quality_run`` with the class changed, at commit COMMIT-TBD). The fading
+(``quality_run`` with the class changed, at commit 12c9fe3). The fading
 channel of mode A (four paths up to 2.2 ms with up to 1 Hz Doppler) and the
 mode E channel (5 to 10 Hz Doppler) bring deep, moving fades. There the plain
 MER is set by the cells in the fades, and the weighted MER of 16 to 17 dB is

@@ -240,7 +240,7 @@ is taken. In between, samples of mode C arrive every 48 cycles, every
 schedule is filled, and the five symbols leave back to back with car_ready
 high while the timing loop steps the window back. The bench makes no
 register access there and fails the run if host_req is high in the stretch.
-At commit COMMIT-TBD ``make sim RUN=workload`` printed 28,634,588 and
+At commit 12c9fe3 ``make sim RUN=workload`` printed 28,634,588 and
 30,251,230 ns, that is 1.62 ms or about 186,000 core_clk cycles.
 
 Running the bench
@@ -305,7 +305,7 @@ status.hex removed                    mode_c       status.hex is missing, short 
 
 The backward window step was seen to matter the same way, on a copy of the
 RTL with bit 0 of the window shift held at 1 after a step of -1. In the cases
-of commit COMMIT-TBD, workload_c steps back only once, from D = 0 to -1, whose
+of commit 12c9fe3, workload_c steps back only once, from D = 0 to -1, whose
 bit 0 is 1 anyway, so the workload passes on that copy. The latency case of
 mode C steps back eight times, and ``make check-latency-rtl
 CHECK_RTL_DIR=DIR LATENCY_RUNS=mode_c`` on the copy stops with::
