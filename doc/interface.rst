@@ -62,6 +62,9 @@ smp_ready is low is dropped. smp_i and smp_q are sampled only with a transfer.
 Samples must be at least 48 core_clk cycles apart, and the fixed latency
 below holds while they are. A sample transferred fewer than 48 cycles after
 the last sample taken is dropped and sets ``FRONTEND_STATUS.spacing_error``.
+The count starts again at every restart, so the first sample after a restart
+is taken without an error however soon it follows the last sample taken
+before it.
 Input that is faster on average is outside the specification: when a symbol
 ends before the schedule of the previous one has reached its readout, that
 symbol is not processed, ``IRQ_STATUS.rate_error`` is set and the output is
@@ -101,11 +104,11 @@ cycles (mode A) against the specification's 20,000.
 mode L_mode  C     stall limit at 48 cycles  stall limit at the real
                    a sample                  sample rate
 ==== ======= ===== ========================= =========================
-A    13,800  229   44,900                    3,050,100
-B    8,500   207   50,400                    3,055,600
-C    12,600  139   27,900                    2,094,000
-D    6,900   89    30,400                    1,908,700
-E    6,800   213   13,600                    278,100
+A    13,800  229   44,800                    3,047,700
+B    8,500   207   50,400                    3,053,200
+C    12,600  139   27,900                    2,091,600
+D    6,900   89    30,300                    1,906,300
+E    6,800   213   13,600                    277,500
 ==== ======= ===== ========================= =========================
 
 L_mode is a constant in the sequencer. It covers the 22 cycles from the
@@ -125,7 +128,8 @@ and writes the table Measured latency with the commit it ran on.
 The last carrier of s must be transferred at most 21 cycles after the
 transfer of the last sample of symbol s + P + 1. The stall limit is the number of
 cycles for which car_ready may be low during one symbol's readout without an
-overrun. It is Ts times the sample spacing, less L_mode and less the readout
+overrun. It is Ts - 1 times the sample spacing, because a step of the timing
+loop can make a symbol one sample shorter, less L_mode and less the readout
 time with car_ready high, which is 12 (C - 1) + 1 cycles from the first
 car_valid to the end of the symbol, rounded down to 100 cycles. The real
 sample rate is 48 kS/s in modes A to D and 192 kS/s in mode E, about 2,396
@@ -144,15 +148,34 @@ transferred at edge 22, 23 or 24 still counts as an overrun. ``IRQ_STATUS.overru
 set and ``OVERRUN_COUNT`` counts up. The next symbol is processed as usual and
 leaves at its own L_mode.
 
+The rule applies once symbol s + P + 1 is taken. A CONTROL write that clears
+enable or writes restart stops the block from taking symbols if the core_clk
+cycle in which it is carried out (register_request in the specification,
+Control, Register bus) begins at edge 20 or earlier. Symbol s + P + 1 is then
+not taken, and s is read out to its end with no overrun. From edge 21 on, the
+schedule of s + P + 1 starts and the rule cuts s as above. The same edge
+decides whether s + P + 1 counts in ``SYMBOL_COUNT``.
+
 Start of output
 ^^^^^^^^^^^^^^^
 
 After a restart the block numbers the symbols from 0 and sends nothing until
 every pilot-grid carrier has four pilot estimates, that is, until four pilot
 periods of symbols have been estimated after the frame position was found.
-From then on every symbol s leaves L_mode after the last sample of s + P. The
-first symbol sent is the first one whose time filter has four pilots for every
-grid carrier, and car_valid stays low until then.
+From then on every symbol s leaves L_mode after the last sample of s + P, for
+as long as the frame lock is kept. The first symbol sent is the first one
+whose time filter has four pilots for every grid carrier, and car_valid stays
+low until then.
+
+A lock is confirmed by the frame test one frame after it was found, and a
+confirmed lock is kept until the next restart. A lock whose confirmation fails
+is dropped: ``STATUS.frame_locked`` and ``STATUS.output`` fall, and no
+interrupt marks it. The symbol s of the schedule whose test dropped the lock
+is not sent, nor is any later one until the output starts again, 4P symbols
+after the next lock. In mode B, for example, a lock found at symbol 1 starts
+the output at symbol 9, and a failed test at symbol 16 drops it. Where
+4P symbols are shorter than a frame (modes B to E), the output can therefore
+start and stop again before the lock is confirmed.
 
 Register port
 -------------
@@ -289,8 +312,11 @@ bits   field        reset meaning
 4      output       0     set by the first readout after a restart,
                           cleared by a restart or a lost frame lock
 10:8   mode         0     active mode
-13:12  doppler      0     Doppler class in use by the schedule in flight
-15:14  delay        0     delay-spread class in use by the schedule in flight
+13:12  doppler      0     Doppler class in use by the schedule in flight, or
+                          after a restart that of the last schedule before it,
+                          until the first FFT starts
+15:14  delay        0     delay-spread class in use by the schedule in flight,
+                          or after a restart as for doppler
 ====== ============ ===== ========================================================
 
 running and idle are both 0 during a flush and for the two cycles of a
@@ -395,8 +421,10 @@ address   register          bits  field            access reset meaning
 ========= ================= ===== ================ ====== ===== ================================================
 
 The correlator measures every mode over status periods of 1,280 samples from
-the restart on. A coefficient of 128 to 143 is a perfect guard correlation,
-and the detected mode is the one with the largest coefficient (the lowest mode
+the restart on. A perfect guard correlation gives a coefficient of about 128.
+It reads a few below where the metric peaks beside the symbol end (126 or 127
+for a clean mode A or B signal whose guard is an exact copy), and up to 143
+through the magnitude approximation. The detected mode is the one with the largest coefficient (the lowest mode
 code on a tie). The status fields are those of the last complete period and
 are cleared by a restart. spacing_error is cleared only by a core reset or by
 writing 1. The rules are given in the front-end section of the
@@ -439,9 +467,10 @@ address   register          bits  field                access reset meaning
 The status fields are updated at the end of the step that computes them, and
 a restart clears them and keeps the control fields. A magnitude field is the
 CORDIC output for its sum shifted right by the shift field, so the magnitude of
-the sum is magnitude 2^shift / 1.6468. Angles are 2^16 per turn. The frame
-lock is kept until the next restart, and firmware decides from the miss count
-whether to restart. Firmware chooses the Doppler class from DOPPLER_STAT and
+the sum is magnitude 2^shift / 1.6468. Angles are 2^16 per turn. A frame
+lock is dropped when the frame test one frame after it fails (see Start of
+output). Once confirmed, it is kept until the next restart, and firmware
+decides from the miss count whether to restart. Firmware chooses the Doppler class from DOPPLER_STAT and
 the delay class from DELAY_STAT against POWER_STAT. The meaning of each figure
 is given in the estimator section of the specification.
 
@@ -557,8 +586,13 @@ follows.
 
 * Register accesses never overlap, because the port carries one at a time.
 * An IRQ_STATUS event and a clearing write in the same cycle leave the bit
-  set, and so do a spacing error and a clearing write of
-  FRONTEND_STATUS.spacing_error.
+  set.
+* A spacing error is set at the end of the core_clk cycle that begins at the
+  edge that transfers the early sample. A write of 1 to
+  FRONTEND_STATUS.spacing_error clears it one core_clk cycle after other
+  writes land, at the end of the cycle after register_request. An error in
+  the register_request cycle is therefore cleared, and an error in the cycle
+  after it leaves the bit set.
 * A CLASS write that lands near the start of a schedule is committed at that
   schedule or the next. The host cannot tell which, and the order is free. One
   schedule never mixes two classes.

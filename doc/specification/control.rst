@@ -85,7 +85,9 @@ as 0.
 The front end has no decoder of its own, so its registers (0x020 to 0x026)
 are kept in ``reg_file``, which drives ``window_backoff`` and
 ``spacing_error_clear`` and reads the correlator's status straight from its
-outputs.
+outputs. ``spacing_error_clear`` is a register, so a write of 1 clears
+``spacing_error`` one cycle after other writes land, at the end of the cycle
+after register_request. A spacing error in that cycle leaves the bit set.
 
 Every unit clock gate is open while an access is in progress, so a unit's
 registers can be written and read whatever the schedule does.

@@ -74,8 +74,9 @@ Equalizer
 
 For each carrier the equalizer reads Y, element c mod 2 of word
 slot_base + c div 2 in bank slot_bank for slot_out, and uses H(c) from
-``freq_wiener``. Both products are exact on the equalizer's multiplier, with
-Y and H widened to W bits:
+``freq_wiener``. Both products are exact on the equalizer's multiplier,
+which widens only its first operand (Y, or H for \|H\|^2) to W bits and
+takes the second, H, at 16 bits, so both widths give the same carriers:
 
     car_i + j car_q = round_sat(Y conj(H) >> (11 + W - 16), 20)
     car_csi = round_sat(\|H\|^2 >> (15 + W - 16), 16), unsigned

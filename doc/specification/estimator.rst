@@ -210,7 +210,7 @@ words for its position
 
     d = (l - g - h) mod P,
 
-the number of symbols from its third-newest pilot to s, where l is the frame
+the number of symbols from its second-newest pilot (P_1) to s, where l is the frame
 index of symbol m. The four pilots P_3 (oldest) to P_0 (newest) are
 multiplied by the real taps w0 to w3 of the committed Doppler class and
 position d, and the products are summed in 40 bits:
@@ -283,7 +283,12 @@ own gain shift:
 A phase advance per symbol of one angle unit is a frequency word of 2^16 / Ts,
 so a shift of log2(Ts) (10.3 for Ts = 1280) is a loop gain of one. For the
 pilot frequency loop the angle spans P symbols, and the shift for a gain of
-one is log2(P Ts). The sign assumes that the rotator turns each sample by
+one is log2(P Ts). That loop corrects at every symbol from pilots P symbols
+apart, and a correction applies two symbols later, so a gain near one
+over-corrects. A shift of ceil(log2(P Ts)) + 3 or more keeps it stable (13 +
+3 = 16 in mode A and 14 to 15 in the others, so the reset value 16 serves
+every mode), while ceil(log2(P Ts)) + 1 can leave it far from the offset. The
+sign assumes that the rotator turns each sample by
 minus the NCO phase, so that a positive word removes a positive offset.
 
 The timing loop keeps the ordered shift in phase units with 8 fractional bits

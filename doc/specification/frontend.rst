@@ -36,7 +36,8 @@ high.
 Samples must be at least 48 cycles apart. A sample transferred fewer than 48
 cycles after the last sample that was taken is discarded: it is not rotated,
 not written and not counted, and the sticky bit
-``FRONTEND_STATUS.spacing_error`` is set. The sequencer keeps ``run`` low
+``FRONTEND_STATUS.spacing_error`` is set at the end of the cycle that begins
+at the edge that transfers the early sample. The sequencer keeps ``run`` low
 around a ``restart``, so no sample comes then. Should one come anyway, a
 sample transferred at the edge that starts or ends the cycle of the
 ``restart`` pulse is discarded without an error.
@@ -239,8 +240,9 @@ computes for each mode the correlation coefficient::
                     floor(256 A / E)       otherwise
 
 for the peak, with A = metric + floor(E / 4). A perfect guard correlation
-gives about 128 (1.0), up to 143 through the magnitude approximation, and
-noise gives a few tens. The detected mode is the mode with the largest
+gives about 128 (1.0), a few below where the metric peaks beside the symbol
+end and up to 143 through the magnitude approximation, and noise gives a few
+tens. The detected mode is the mode with the largest
 coefficient, the lowest mode code on a tie. A serial divider works out the
 coefficients one mode at a time, ten cycles each. Each coefficient is loaded
 into its status field as it is found, and the detected mode and
