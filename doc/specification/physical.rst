@@ -68,9 +68,12 @@ grows with the cell area.
 Size
 ^^^^
 
-The architecture's first estimate was about 32,000 placed cells (4,500 scan
-flops and 27,500 other cells). It was low by about half. The complete top
-synthesized to 65,652 cells at WORD_WIDTH 16, the smallest allowed width,
+The requirements give the block as about 32,000 standard cells and eight
+SRAM macros as placed, which is also the architecture's first estimate
+(4,500 scan flops and 27,500 other cells). The layout of run route-22
+places 64,229 standard cells (run signoff-19), twice that figure, so the
+target is missed and stands in the pending list as ``placed_cells``. The
+estimate was low by about half. The complete top synthesized to 65,652 cells at WORD_WIDTH 16, the smallest allowed width,
 and the rework of run area-1 took that to 57,134 without changing any
 result, phase or pipeline length. The causes found there were these:
 
@@ -85,8 +88,8 @@ result, phase or pipeline length. The causes found there were these:
 * every flop has a reset pin here, so a flop without a reset gets a tie cell,
   and scan makes each flop a scan flop of 49 to 64 um2.
 
-The plan is corrected to about 60,000 synthesized and 71,000 placed cells at
-WORD_WIDTH 16. Placement, the trees and repair add 11,000 to 13,000 cells to
+The project's own plan therefore counts on about 60,000 synthesized and
+71,000 placed cells at WORD_WIDTH 16, against the requirements' 32,000. Placement, the trees and repair add 11,000 to 13,000 cells to
 the synthesized count, mostly buffers, about 1,090 tie cells and the hold
 cells. The sign-off size check holds synthesized cells to 1.5 times the
 locked figure of 64,000.
