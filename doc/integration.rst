@@ -303,9 +303,14 @@ corner, against the flat block with the corner's SPEF under the same file:
 once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
-differ by more than 15 ps. On run route-22 the models meet that at every
-port and both corners, within 8.6 ps, and are nowhere easier than the block
-by more than 3.2 ps (within 5.8 ps and 3.5 ps on route-18):
+differ by more than 15 ps. On run route-22 the models met that at every
+port and both corners, within 8.6 ps. On run route-23 every port meets it
+but reg_rst_n, whose setup is 81.2 ps easier in the slow model: the flat
+block's worst path from it ends at the unselected scan-mode input of a reset
+synchronizer's multiplexer, an internal endpoint of the reset bound that a
+Liberty model cannot carry, after a delay cell that hold repair put on the
+port for shift. To the synchronizers' clear pins, the checks that exist in
+func, the two agree within 0.2 ps. The table is route-23's:
 
 .. include:: integration_timing_models.rst
 

@@ -52,3 +52,5 @@ route-21,3624d1c,route,,,,,,,,"changes 1 to 3 with the flow of b31c473, to measu
 route-22,b31c473,route,0.687,0.000,0.126,0,0,64229,1115312,"release 3.0: changes 1 to 4; final DEF md5 85144bda; floorplan check band widened below for the gated netlist (4c76ead); sign-off slack from signoff-19"
 signoff-19,4c76ead,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"make signoff from a clean clone, the two configurations side by side: route-22 rebuilt byte for byte; SIGNOFF PASS demod (18.97 mW) and demod_steady (23.99 mW) with 29 passed each, lock not applicable outside the folder of the locked files; mutants 26 of 30 and 18 of 20; every own check passes; hand-off compare PASS with models within 8.6 ps"
 signoff-20,966696b,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"release run of 3.0: make release from a clean clone rebuilt route-22 byte for byte; SIGNOFF PASS demod and demod_steady with 31 passed each under the release bars, lock and record included; mutants 27 of 30 and 18 of 20; own checks pass; hand-off compare PASS with models within 8.6 ps"
+route-23,5de2a24,route,0.629,0.000,0.111,0,0,64964,1122279,"mode C guard 256 and Ts 960, timing loop error within half a turn with the backoff kept; new run from synthesis; final DEF md5 af647dd5; sign-off slack from signoff-21"
+signoff-21,c4c8c5d,sign-off,0.629,0.000,0.111,0,0,64964,1122279,"make signoff from a clean clone beside the locked files: route-23 rebuilt byte for byte; SIGNOFF PASS demod (19.01 mW) and demod_steady (23.17 mW) with 30 passed each; mutants 26 of 30 and 18 of 20; own checks, capture hold and its faulty copies pass; hand-off compare FAIL on reg_rst_n (model 81.2 ps easier at an internal endpoint)"

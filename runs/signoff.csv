@@ -1,20 +1,20 @@
 name,figure,value
-demod,bench_steady_from_ns,2.83191e+07
-demod,bench_steady_to_ns,2.98013e+07
+demod,bench_steady_from_ns,2.86346e+07
+demod,bench_steady_to_ns,3.02512e+07
 demod,bench_symbol_cycles,16537
-demod,cell_area_um2,1.14051e+06
+demod,cell_area_um2,1.14748e+06
 demod,core_area_um2,2.95696e+06
 demod,die_area_um2,2.9839e+06
 demod,excepted_endpoints,184
 demod,exceptions,9
-demod,hold_slack_ns,0.125733
+demod,hold_slack_ns,0.110714
 demod,max_delays_ns,8.695
 demod,period_ns,8.695
-demod,power_mw,18.9705
-demod,setup_slack_ns,0.686812
-demod,synth_cells,51587
-demod,timed_endpoints,52365
-demod,wire_length_um,3.94744e+06
+demod,power_mw,19.0056
+demod,setup_slack_ns,0.628532
+demod,synth_cells,52227
+demod,timed_endpoints,52426
+demod,wire_length_um,3.95514e+06
 demod_eco2,bench_symbol_cycles,16537
 demod_eco2,cell_area_um2,1.15358e+06
 demod_eco2,core_area_um2,2.95696e+06
@@ -29,19 +29,19 @@ demod_eco2,setup_slack_ns,0.760184
 demod_eco2,synth_cells,59512
 demod_eco2,timed_endpoints,50155
 demod_eco2,wire_length_um,4.03239e+06
-demod_steady,bench_steady_from_ns,2.83191e+07
-demod_steady,bench_steady_to_ns,2.98013e+07
+demod_steady,bench_steady_from_ns,2.86346e+07
+demod_steady,bench_steady_to_ns,3.02512e+07
 demod_steady,bench_symbol_cycles,16537
-demod_steady,cell_area_um2,1.14051e+06
+demod_steady,cell_area_um2,1.14748e+06
 demod_steady,core_area_um2,2.95696e+06
 demod_steady,die_area_um2,2.9839e+06
 demod_steady,excepted_endpoints,184
 demod_steady,exceptions,9
-demod_steady,hold_slack_ns,0.125733
+demod_steady,hold_slack_ns,0.110714
 demod_steady,max_delays_ns,8.695
 demod_steady,period_ns,8.695
-demod_steady,power_mw,23.9856
-demod_steady,setup_slack_ns,0.686812
-demod_steady,synth_cells,51587
-demod_steady,timed_endpoints,52365
-demod_steady,wire_length_um,3.94744e+06
+demod_steady,power_mw,23.167
+demod_steady,setup_slack_ns,0.628532
+demod_steady,synth_cells,52227
+demod_steady,timed_endpoints,52426
+demod_steady,wire_length_um,3.95514e+06

@@ -281,13 +281,32 @@ the LEF of route-22 passes::
 
     lef compare: build/flow/handoff/demod.lef matches tests/cases/lef_reference/demod_2.0.1.txt: size 2180.64 1368.36, 205 pins with 461 shapes, obstructions on 6 layers
 
+Placement gate and capture hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The placement stage's gate stops on any unconstrained endpoint. The timer
+reports one endpoint and several in different words, so the gate reads both,
+and takes any other report as a fault. ``make placement-gate-fault``, part
+of CI's flow, runs the gate on the placed layout with smp_ready's two output
+delays taken out of a copy of func.sdc, which leaves exactly one
+unconstrained endpoint, and requires it to stop.
+
+``make capture-hold`` fails on a negative hold slack in any of its groups,
+and at the fast corner when scan_en's shortest insertion does not clear the
+latest register clock by the SCE hold, the hold uncertainty and the margin
+(Scan enable, Hold at the fast corner). ``make capture-hold-fault`` runs two
+faulty copies of its script side by side at the fast corner, one with 1.05
+ns of hold uncertainty and one with both clocks 0.5 ns later at their
+source, and requires each to stop on its own failure. ``make signoff`` runs
+it after the capture hold.
+
 Results
 ^^^^^^^
 
-The sign-off run of release 3.0, signoff-19, ran ``make -k checks``, the
-hand-off compare and the capture hold after the sign-off, on route-22,
-which it had just built from a clean clone of commit 4c76ead. Every target
-passed:
+The sign-off run signoff-21 ran ``make -k checks``, the hand-off compare,
+the capture hold and its faulty copies after the sign-off, on route-23,
+which it had just built from a clean clone of commit c4c8c5d. Every target
+passed but the hand-off compare:
 
 ========================== ====== ==============================================
 target                     result figures
@@ -300,34 +319,39 @@ check-latency              pass   every symbol at L_mode in all five modes on
                                   the RTL, and in mode C on the synthesized and
                                   routed netlists, at most 16,537 cycles a
                                   symbol
-check-scan                 pass   eight chains of 1,065 flops, the 124 spare
+check-scan                 pass   eight chains of 1,067 flops, the 124 spare
                                   flops among them, chains 3 and 4 with a
                                   lockup latch
 check-scan-routed          pass   the same chains, through the hold cells of
                                   the routed layout
-check-floorplan-layout     pass   51.0% at the floorplan, 54.6% placed, all 124
+check-floorplan-layout     pass   51.3% at the floorplan, 55.0% placed, all 124
                                   spare clusters whole, every register within
-                                  142.3 um of one
-check-floorplan-routed     pass   the same on the routed layout, 59.6%, every
-                                  register within 142.8 um of a whole cluster
-pipeline-slack             pass   +0.744 ns at worst, on the readout's first
+                                  141.4 um of one
+check-floorplan-routed     pass   the same on the routed layout, 60.0%, every
+                                  register within 141.4 um of a whole cluster
+pipeline-slack             pass   +0.680 ns at worst, on the readout's first
                                   multiplier stage
 loops-fault                pass   the four faults of the statistics interrupt
                                   caught (Verification, Statistics interrupt)
 check-lef                  pass   the hand-off LEF matches 2.0.1's summary, 205
                                   pins with 461 shapes
-handoff-compare            pass   port files at most 0.1 ps pessimistic, models
-                                  within 8.6 ps of the flat block (tolerance
-                                  15 ps)
+handoff-compare            FAIL   port files at most 0.1 ps pessimistic, models
+                                  within 8.6 ps of the flat block but reg_rst_n,
+                                  81.2 ps easier at the slow corner (run
+                                  signoff-21 gives the cause), listed as
+                                  handoff_models in the pending list
 capture-hold               pass   at the fast corner +0.135 ns within core_clk,
-                                  +0.159 ns within reg_clk, +0.240 ns from
-                                  core_clk to reg_clk, +0.126 ns from reg_clk
-                                  to core_clk and +1.256 ns on scan_en
+                                  +0.150 ns within reg_clk, +0.240 ns from
+                                  core_clk to reg_clk, +0.176 ns from reg_clk
+                                  to core_clk and +1.253 ns on scan_en, whose
+                                  shortest insertion (1.469 ns) clears the
+                                  1.424 ns that the rule asks
+capture-hold-fault         pass   both faulty copies stopped, on every group's
+                                  hold and on scan_en's insertion
 ========================== ====== ==============================================
 
-An earlier run of ``make -k checks`` on the same layout, before commit
-4c76ead, stopped at the floorplan, because the check's band there was still
-2 points either side of 54%.
+Release 3.0's run signoff-19 passed every target on route-22, with the
+models within 8.6 ps.
 
 The sign-off run of the base, signoff-18, ran ``make -k checks`` after the
 sign-off on route-18, which it had just built from a clean checkout of
