@@ -7,6 +7,7 @@ import importlib
 import os
 import sys
 from multiprocessing import Pool
+from statistics import mean
 
 MODEL = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
@@ -30,10 +31,6 @@ LATE_LIMIT = 6.0
 # The second run moves the window back by BACKOFF, which the loop must keep
 BACKOFF = 12
 BACKOFF_TOLERANCE = 2.0
-
-
-def mean(values):
-    return sum(values) / len(values)
 
 
 def load_model(folder):
