@@ -131,7 +131,6 @@ class Demodulator:
         loops.frc_shift = self.register_field(LOOP_GAINS, 0, 5)
         loops.frequency_shift = self.register_field(LOOP_GAINS, 8, 5)
         loops.timing_filter_shift = self.register_field(LOOP_GAINS, 16, 4)
-        loops.window_backoff = self.frontend.window_backoff
 
     # restart
     def enable(self):

@@ -542,7 +542,6 @@ class Loops:
         self.frc_shift = FRC_SHIFT
         self.frequency_shift = FREQUENCY_SHIFT
         self.timing_filter_shift = TIMING_FILTER_SHIFT
-        self.window_backoff = 0
 
     def _add(self, angle, shift):
         self.nco = (self.nco + (wrap(angle << 16, 32) >> shift)) & 0xFFFFFFFF
@@ -573,9 +572,9 @@ class Loops:
         if self.frequency_enable:
             self._add(self.pilot_error, self.frequency_shift)
         # The slope is known only modulo one turn, so the error is the delay
-        # left after the ordered shift and the backoff, taken within half a turn.
+        # left after the ordered shift, taken within half a turn.
         size = STEP[self.mode.name]
-        error = wrap(-(slope << 8) - self.window_phase - self.window_backoff * size, 24)
+        error = wrap(-(slope << 8) - self.window_phase, 24)
         self.timing_error = round_sat(error, 8, 16)
         step = 0
         if self.timing_enable:

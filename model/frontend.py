@@ -149,13 +149,15 @@ class Frontend:
             return None
 
         size = self.mode.fft_size
+        half = size // 2
+        # D counts the backoff as a move of the window back, as it counts the steps
+        timing_shift = (self.shift - self.window_backoff + half) % size - half
         event = SymbolEnd(number, (index - size + 1 - self.window_backoff) % RING_SIZE,
-                          self.shift, self.window_backoff)
+                          timing_shift, self.window_backoff)
         length = self.mode.symbol_length
         if self.pending is not None:
             frequency, step = self.pending
             length += step
-            half = size // 2
             self.shift = (self.shift + step + half) % size - half
             self.frequency = frequency
             self.pending = None

@@ -1105,7 +1105,6 @@ module demod #(
     .rst_n                             (core_reset_n),
     .mode                              (mode),
     .restart                           (restart),
-    .window_backoff                    (window_backoff),
     .window_moved                      (window_moved),
     .frequency_ready                   (frequency_ready),
     .frequency_sum_re                  (frequency_sum_re),

@@ -201,11 +201,20 @@ module input_ring (
   logic               last_sample;
   logic [10:0]        next_length;
   logic signed [11:0] next_shift;
+  logic [11:0]        backoff_reduced;
+  logic signed [11:0] backed_shift;
+  logic signed [11:0] window_shift;
 
   assign size = fft_size(mode);
   assign length = symbol_length(mode);
   assign half = 12'(size >> 1);
   assign last_sample = timing_active && remaining == 11'd1;
+
+  // D counts the backoff as a move of the window back, reduced into -N/2 to
+  // N/2 - 1. A 9-bit backoff is below 2N in every mode.
+  assign backoff_reduced = (12'(window_backoff) >= 12'(size)) ? 12'(window_backoff) - 12'(size) : 12'(window_backoff);
+  assign backed_shift = shift - signed'(backoff_reduced);
+  assign window_shift = (backed_shift < -half) ? backed_shift + signed'(12'(size)) : backed_shift;
 
   always_comb begin
     next_length = length;
@@ -260,7 +269,7 @@ module input_ring (
         remaining <= next_length;
         shift <= next_shift;
         window_start <= write_index - size + 11'd1 - 11'(window_backoff);
-        timing_shift <= shift;
+        timing_shift <= window_shift;
       end else if (commit && timing_active) begin
         remaining <= remaining - 11'd1;
       end

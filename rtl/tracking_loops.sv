@@ -3,14 +3,13 @@
 // the angle, shifted by the loop gain, is added to the NCO frequency. At the
 // end of phase 3 it vectors the Doppler sum (pilot frequency loop) and the
 // delay sum (timing loop). The timing loop filters the delay left after the
-// window shift it has already ordered and the backoff, and orders a step of
-// one sample when that reaches three quarters of a sample.
+// window shift it has already ordered, and orders a step of one sample when
+// that reaches three quarters of a sample.
 module tracking_loops (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [2:0]         mode,
   input  logic               restart,
-  input  logic [8:0]         window_backoff,
 
   input  logic               window_moved,
   input  logic               frequency_ready,
@@ -228,7 +227,6 @@ module tracking_loops (
   logic [1:0]         step_code;
   logic [15:0]        timing_error;
   logic [15:0]        error_rounded;
-  logic [23:0]        backoff_phase;
   logic [23:0]        delay_left;
 
   assign step = signed'(32'(step_size(mode)));
@@ -251,13 +249,12 @@ module tracking_loops (
 
   // The slope gives the delay only modulo one turn, so the error keeps the
   // low 24 bits of the delay left and takes them as a signed half turn.
-  assign delay_left = 24'(-(32'(slope) <<< 8) - window_phase) - backoff_phase;
+  assign delay_left = 24'(-(32'(slope) <<< 8) - window_phase);
 
-  // slope and backoff_phase load in every cycle, because they are read only
-  // in pilot cycle 39. filtered_next is read only in pilot cycle 41.
+  // slope loads in every cycle, because it is read only in pilot cycle 39.
+  // filtered_next is read only in pilot cycle 41.
   always_ff @(posedge clk) begin
     slope <= cordic_angle_out;
-    backoff_phase <= 24'(window_backoff) * 24'(step_size(mode));
     if (pilot_running && pilot_cycle == 6'd40) begin
       filtered_next <= timing_enable ? filtered + ((error - filtered) >>> timing_filter_shift) : filtered;
     end
