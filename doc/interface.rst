@@ -238,7 +238,7 @@ ID (0x000)
 bits   field    reset    meaning
 ====== ======== ======== ============================================
 31:16  block    0x4842   fixed
-15:0   revision 0x0004   fixed
+15:0   revision 0x0005   fixed
 ====== ======== ======== ============================================
 
 A revision changes only what its row in this table names.
@@ -250,6 +250,8 @@ revision releases     change
 0x0002   1.1, 2.0     frame_start interrupt, bit 6 of IRQ_STATUS and IRQ_ENABLE
 0x0003   2.0.1        statistics interrupt, bit 7, made in metal on 2.0
 0x0004   3.0          register map of revision 3 on new base layers
+0x0005   none yet     mode C guard of 256 samples, timing loop error taken
+                      within half a turn, backoff counted in D
 ======== ============ =========================================================
 
 Revision 0x0004 looks the same as 0x0003 to firmware. It is a new revision
@@ -257,6 +259,12 @@ because 3.0 is new silicon. Firmware must be able to tell a 3.0 part from a
 2.0.1 part in case a fault found only in 3.0 needs a workaround on those
 parts alone, and a later metal-only fix on either base then steps from its
 own revision.
+
+Revision 0x0005 keeps the register map of 0x0004 and mends three faults of
+function. A 0x0004 part does not demodulate a standard mode C signal, loses
+the symbol once the drift since the restart passes N/(2x) samples, and
+loses the estimates of about P + 4 symbols around a change of
+FRONTEND_CONTROL.backoff.
 
 From release 2.0 each revision bit is wired in metal to a tie-high or a
 tie-low cell of its own, and both cells of every bit are in the layout. A

@@ -94,7 +94,7 @@ module reg_file (
   localparam logic [5:0] ESTIMATOR_BLOCK = 6'h03;
 
   localparam logic [15:0] BLOCK_CODE = 16'h4842;
-  localparam logic [15:0] REVISION = 16'h0004;
+  localparam logic [15:0] REVISION = 16'h0005;
 
   localparam int IRQ_OVERRUN      = 0;
   localparam int IRQ_IDLE         = 1;

@@ -2,7 +2,7 @@
 // its own and is wired to one of them, so a metal-only change can set any
 // bit. Synthesis would fold a constant into the read mux instead.
 module revision_code #(
-  parameter logic [15:0] VALUE = 16'h0004
+  parameter logic [15:0] VALUE = 16'h0005
 ) (
   output logic [15:0] revision
 );

@@ -157,7 +157,7 @@ module demod_tb;
   localparam logic [9:0] POWER_STAT       = 10'h03C;
   localparam logic [9:0] STAT_COUNT       = 10'h03D;
 
-  localparam logic [31:0] ID_VALUE = 32'h4842_0004;
+  localparam logic [31:0] ID_VALUE = 32'h4842_0005;
 
   localparam logic [31:0] ENABLE  = 32'h1;
   localparam logic [31:0] RESTART = 32'h2;

@@ -182,3 +182,17 @@ as in release 2.0, so a metal-only fix on 3.0 can move its bits. The top
 testbench and the reset check read the ID as 0x4842_0004, and the register
 port unit test expects the same.
 
+
+Revision 5: mended mode C, timing loop and backoff
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Revision 5 keeps the register map of revision 4 and reads 0x0005 as the
+ID's revision. It mends three faults of function that firmware could meet
+on revision 4 parts. Mode C takes the standard's guard of 256 samples
+(Ts = 960), the timing loop takes its error within half a turn of the slope
+(Loop update), and D counts the backoff with the window steps, so the
+estimates stay in one common reference through a backoff change (Common
+reference). The block is built again from synthesis, and the ID's revision
+field is still built from tie cells, with bit 0 now on its tie-high cell.
+The top testbench, the reset check and the register port unit test read the
+ID as 0x4842_0005.

@@ -190,7 +190,7 @@ module reset_x_tb;
   localparam logic [9:0] IRQ_ENABLE = 10'h005;
 
   // Revision 4 unless +id= names another
-  logic [31:0] id_value = 32'h4842_0004;
+  logic [31:0] id_value = 32'h4842_0005;
 
   initial begin
     logic [31:0] unused;

@@ -18,7 +18,7 @@ module reg_port_tb;
   localparam logic [9:0] ADDRESS_UNUSED     = 10'h3A5;
 
   // Revision 3
-  localparam logic [31:0] ID_VALUE = 32'h4842_0004;
+  localparam logic [31:0] ID_VALUE = 32'h4842_0005;
 
   // Clocks with an odd ratio, so the crossing meets every phase
   logic core_clk = 1'b0;
