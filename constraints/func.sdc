@@ -59,7 +59,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # core_rst_n and reg_rst_n are asynchronous to both clocks and reach only the
 # clear pins of the reset synchronizers, which release them after two flops.
 # The path is bounded to one core_clk period and its hold check is dropped.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+# The bound ends at clocked checks, because without -to the timer also ends it
+# at the synchronizers' scan-mode mux inputs, which case analysis cuts and a
+# timing model cannot carry.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] -to [all_clocks]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # Crossings between core_clk and reg_clk
