@@ -430,9 +430,9 @@ address   register          bits  field            access reset meaning
 
 The correlator measures every mode over status periods of 1,280 samples from
 the restart on. A perfect guard correlation gives a coefficient of about 128.
-It reads a few below where the metric peaks beside the symbol end (126 or 127
-for a clean mode A or B signal whose guard is an exact copy), and up to 143
-through the magnitude approximation. The detected mode is the one with the largest coefficient (the lowest mode
+It reads lower where the metric peaks beside the symbol end, even for a clean
+signal whose guard is an exact copy, and up to 143 through the magnitude
+approximation. The detected mode is the one with the largest coefficient (the lowest mode
 code on a tie). The status fields are those of the last complete period and
 are cleared by a restart. spacing_error is cleared only by a core reset or by
 writing 1. The rules are given in the front-end section of the

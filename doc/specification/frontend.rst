@@ -240,8 +240,8 @@ computes for each mode the correlation coefficient::
                     floor(256 A / E)       otherwise
 
 for the peak, with A = metric + floor(E / 4). A perfect guard correlation
-gives about 128 (1.0), a few below where the metric peaks beside the symbol
-end and up to 143 through the magnitude approximation, and noise gives a few
+gives about 128 (1.0), less where the metric peaks beside the symbol end
+and up to 143 through the magnitude approximation, and noise gives a few
 tens. The detected mode is the mode with the largest
 coefficient, the lowest mode code on a tie. A serial divider works out the
 coefficients one mode at a time, ten cycles each. Each coefficient is loaded
