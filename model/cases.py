@@ -67,6 +67,7 @@ class Segment:
     settings: dict = field(default_factory=dict)
     class_change: int = None
     first_index: int = 0
+    backoff_change: tuple = None
 
 
 @dataclass(frozen=True)
@@ -188,6 +189,12 @@ def run_segment(segment, offset=0):
         # Mid-symbol, after the first output symbol's release
         index = outputs[0].release + mode.symbol_length // 2
         events.append((index, WRITE, demod.CLASS, segment.class_change))
+    if segment.backoff_change is not None:
+        # Mid-symbol, after the release of the output symbol given
+        after, backoff = segment.backoff_change
+        index = outputs[after].release + mode.symbol_length // 2
+        events.append((index, WRITE, demod.FRONTEND_CONTROL, backoff))
+    if events:
         outputs, status = run_model(signal.i, signal.q, writes, events)
     if len(outputs) < segment.outputs:
         raise RuntimeError(f"{segment}: {len(outputs)} output symbols, {segment.outputs} wanted")
@@ -274,8 +281,8 @@ CASES += [
                                         backoff=0), crossings=True),
     Case("latency/mode_d", mode_segment("D", "echo_lag", 44, outputs=25, loops=5, backoff=0),
          crossings=True),
-    Case("latency/mode_e", mode_segment("E", "plus_lag", 45, outputs=41, doppler_class=3,
-                                        delay_class=3, loops=4), crossings=True),
+    Case("latency/mode_e", Segment("E", "plus_lag", 45, 41, dict(doppler_class=3, delay_class=3, loops=4),
+                                   backoff_change=(20, 30)), crossings=True),
 ]
 
 

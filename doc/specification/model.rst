@@ -205,7 +205,10 @@ clock, as lag is the drift channel with it. Modes B to D start without the
 window backoff, as workload_c does. The timing loop takes the backoff of
 modes A and E as ordered, so in every mode most of the steps go back. The
 generator stops if a case has no frame start or no window step after its first
-output.
+output. latency/mode_e also writes FRONTEND_CONTROL with a backoff of 30 in
+the middle of the symbol after the release of its output 20, so that the
+window, D and the estimates follow a backoff change while the timing loop
+runs.
 
 ============== ==== ======== =========== ======= =========== ==========
 run            mode channel  loops       outputs samples     cycles
