@@ -616,11 +616,10 @@ follows.
   test a mix of the old and the new bits, so it is written while the block is
   idle.
 * A write of FRONTEND_CONTROL.backoff is taken at the next symbol end, or at
-  the one after if the two meet in one cycle. The order is free. The timing
-  loop takes the new backoff off its error at its next update, while the
-  estimates show the moved window only P + 2 symbols later, so the loop can
-  step the window in that time. Firmware therefore changes the backoff while
-  LOOP_CONTROL.timing_enable is clear.
+  the one after if the two meet in one cycle. The order is free. The symbols
+  cut before and after the change are estimated together, and the timing
+  loop does not see the change, so firmware can write the backoff while the
+  block receives, with the timing loop on or off.
 * Clearing enable during a restart, or setting it during a flush, is taken in
   order: the restart is followed by a flush, and the flush runs to its end and
   is followed by a restart.

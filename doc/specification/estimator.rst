@@ -48,10 +48,12 @@ Common reference
 ^^^^^^^^^^^^^^^^
 
 The FFT stores every carrier as its window gave it. Each step of the timing
-loop moves the window by one sample, which turns carrier k by W_N^k, so
-pilots of symbols cut at different places can't be filtered in time
-together. D (``timing_shift``) is the sum of the window steps since the
-restart, kept in -N/2 to N/2 - 1, and the sequencer keeps the D of each slot.
+loop moves the window by one sample, which turns carrier k by W_N^k, and a
+change of the backoff by b moves it by b samples, so pilots of symbols cut at
+different places can't be filtered in time together. D (``timing_shift``)
+is the sum of the window steps since the restart less the backoff, kept in
+-N/2 to N/2 - 1 (Front end, Symbol timing), and the sequencer keeps the D of
+each slot.
 We turn each pilot of symbol m by W_N^(k D_m) into the common reference of the
 restart, where its phase changes only with the channel and the drift of the
 sample clock. The time filter works in that reference, and its estimate for s
@@ -268,11 +270,12 @@ are DOPPLER_STAT and DELAY_STAT, and their angles drive the pilot frequency
 loop (the phase advance over P symbols) and the timing loop (the phase slope
 across one grid spacing, which a delay of one sample turns by -2^16 x / N).
 The estimates that ``channel_stats`` takes are in the common reference of the
-restart, so the slope gives the delay as the window of the restart sees it:
-the acquisition's timing error, the backoff and the drift since the restart.
-The loop takes off the shift it has already ordered and the backoff, which
-moves the window on purpose, and steers what is left to zero. It therefore
-removes the acquisition's error and follows the drift.
+restart, where neither the window steps nor the backoff show, so the slope
+gives the delay against the symbol end found at acquisition: the
+acquisition's timing error and the drift since the restart. The loop takes
+off the shift it has already ordered and steers what is left to zero. It
+therefore removes the acquisition's error and follows the drift, while the
+backoff keeps the window where firmware put it.
 
 Loop update
 ^^^^^^^^^^^
@@ -297,17 +300,16 @@ minus the NCO phase, so that a positive word removes a positive offset.
 The timing loop keeps the ordered shift in phase units with 8 fractional bits
 (window_phase, step = 2^24 x / N per sample, rounded) and a filtered error f.
 The slope gives a delay only modulo N/x samples, so the error is the delay
-left after the ordered shift and the backoff b (FRONTEND_CONTROL.backoff),
-wrapped into half a turn either way:
+left after the ordered shift, wrapped into half a turn either way:
 
-    e = wrap24(-angle 2^8 - window_phase - b step)
+    e = wrap24(-angle 2^8 - window_phase)
     f = f + ((e - f) >> timing_filter_shift)
 
 wrap24 keeps the low 24 bits as a signed value. While the loop follows, the
 delay left is a few samples, far inside the N/(2x) at which it would wrap (54
 samples in mode E and 144 to 256 in modes A to D), however far D has gone.
-The register file's backoff is taken as it stands at the update, so firmware
-changes it while the timing loop is off.
+A backoff change does not reach the error, so firmware can change the
+backoff while the timing loop runs.
 
 When f reaches 3/4 of a step, window_step is +1 (the window starts one sample
 later) and f and window_phase move by one step. At -3/4 of a step it is -1.

@@ -135,7 +135,7 @@ written, the ring pulses ``symbol_end`` and loads:
 output            value
 ================= ===================================================================
 ``window_start``  (w - N + 1 - backoff) mod 2048, for the last sample's index w
-``timing_shift``  D, the sum of the window steps applied since the restart, modulo N
+``timing_shift``  D, the window steps applied since the restart less the backoff, modulo N
 ================= ===================================================================
 
 The window is therefore the last N samples of the symbol, moved earlier by
@@ -145,11 +145,18 @@ until the next ``symbol_end``. The window stays in the ring for
 mode A with the largest backoff, while ``fft_control`` copies it within a few of
 them.
 
-D is kept in -N/2 to N/2 - 1 and wraps within that range, because the
-estimator uses it only in the turns W_N^(kD) of the pilots and grid
+D is where the window lies against the symbol end found at acquisition, in
+samples, later positive. It counts the backoff as a move of the window back
+in the same way as it counts the steps, so the pilots of symbols cut with
+different backoffs can still be filtered together (Estimator, Common
+reference). D is kept in -N/2 to N/2 - 1 and wraps within that range, because
+the estimator uses it only in the turns W_N^(kD) of the pilots and grid
 estimates, which have period N in D. A plain 12-bit sum would wrap at 2,048
 steps, which a 20 ppm sample-clock offset reaches in about ten minutes of
-mode E, and the turns would then jump.
+mode E, and the turns would then jump. The ring keeps the steps in that
+range and takes the backoff off at each ``symbol_end``. A 9-bit backoff is
+below 2N in every mode, so one subtraction of N reduces it below N, and one
+addition of N brings the difference back into the range.
 
 ``symbol_end`` rises at the 22nd rising edge after the edge that transfers
 the symbol's last sample on the west port, so F = 22 in the release count of
