@@ -41,7 +41,7 @@ link_design demod
 set constraints [open constraints/func.sdc]
 set text [read $constraints]
 close $constraints
-set bound {set_max_delay 8.695 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set bound {set_max_delay 8.695 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}] -to [all_clocks]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 }
 set at [string first $bound $text]
