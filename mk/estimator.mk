@@ -7,6 +7,9 @@
 #   make estimator-drift   MER and window position of the model in a long
 #                          mode E run whose window drifts past the wrap of the
 #                          timing slope, with backoff 0 and 12
+#   make estimator-backoff MER of every output symbol of the model around a
+#                          backoff change in mode E, with the clock exact and
+#                          with it slow under the timing loop
 
 ESTIMATOR_BUILD := build/estimator
 ESTIMATOR_TEST  := tests/unit/estimator
@@ -18,7 +21,7 @@ ESTIMATOR_MODEL := model/common.py model/carrier_map.py model/drm_tables.py mode
                    model/fft.py model/estimator.py $(ESTIMATOR_TEST)/gen_vectors.py
 ESTIMATOR_MODES := A B C D E
 
-.PHONY: estimator-lint estimator-test estimator-drift
+.PHONY: estimator-lint estimator-test estimator-drift estimator-backoff
 
 estimator-lint:
 	@for unit in $(ESTIMATOR_UNITS); do \
@@ -56,3 +59,6 @@ estimator-test: $(ESTIMATOR_BENCH) $(ESTIMATOR_BUILD)/vectors/E/expected.txt
 
 estimator-drift:
 	$(PYTHON) $(ESTIMATOR_TEST)/window_drift.py
+
+estimator-backoff:
+	$(PYTHON) $(ESTIMATOR_TEST)/backoff_change.py

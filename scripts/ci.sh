@@ -31,6 +31,7 @@ for area in frontend fft estimator equalizer control; do
 done
 step "fft unit test at word widths 16 and 20" make fft-test-widths
 step "estimator window drift" make estimator-drift
+step "estimator backoff change" make estimator-backoff
 step "tracking loops unit test" make loops-test
 step "hand-off compare judge" make check-handoff-judge
 step "mask compare judge" make check-mask-compare

@@ -186,7 +186,7 @@ module tb_estimator;
   );
 
   tracking_loops u_tracking_loops (
-    .clk, .rst_n, .mode, .restart, .window_backoff (9'd0),
+    .clk, .rst_n, .mode, .restart,
     .window_moved, .frequency_ready, .frequency_sum_re, .frequency_sum_im,
     .stats_ready, .doppler_sum_re, .doppler_sum_im, .delay_sum_re, .delay_sum_im,
     .cordic_loops_start, .cordic_loops_vectoring, .cordic_loops_x, .cordic_loops_y, .cordic_loops_angle,

@@ -1,12 +1,18 @@
-// Directed test of the ring's symbol timing: D wraps within -N/2 to N/2 - 1 and steps change symbol lengths
+// Directed test of the ring's symbol timing: D counts steps and backoff within -N/2 to N/2 - 1
 `timescale 1ns / 1ps
 
 module tb_ring_shift;
 
   import demod_pkg::*;
 
-  localparam logic [2:0] MODE = 3'd4;
   localparam int STEPS = 230;
+
+  // Runs: mode, backoff while the window steps forward, backoff while it
+  // steps back. A backoff of 511 is at least N in modes D and E, so its
+  // reduction takes off N and then adds N back where D falls below -N/2.
+  localparam int RUNS = 4;
+  localparam logic [2:0] RUN_MODE [RUNS] = '{3'd4, 3'd4, 3'd3, 3'd3};
+  localparam int RUN_BACKOFF [RUNS][2] = '{'{0, 0}, '{8, 511}, '{511, 40}, '{0, 300}};
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -14,6 +20,8 @@ module tb_ring_shift;
   always #5 clk = ~clk;
 
   logic        restart = 1'b0;
+  logic [2:0]  mode = 3'd4;
+  logic [8:0]  backoff = '0;
   logic        rotated_valid = 1'b0;
   logic        loop_update = 1'b0;
   logic [1:0]  window_step = '0;
@@ -44,8 +52,8 @@ module tb_ring_shift;
     .clk                   (clk),
     .rst_n                 (rst_n),
     .restart               (restart),
-    .mode                  (MODE),
-    .window_backoff        (9'd0),
+    .mode                  (mode),
+    .window_backoff        (backoff),
     .rotated_valid         (rotated_valid),
     .rotated_sample        (32'd0),
     .loop_update           (loop_update),
@@ -87,22 +95,32 @@ module tb_ring_shift;
   end
 
   // Expected D and symbol lengths: the step sent after symbol end k applies
-  // to symbol k + 2. With +fault the expected D wraps one step late, which
-  // must be caught.
+  // to symbol k + 2, and D is the sum of the steps less the backoff at the
+  // symbol end. With +fault the expected D wraps one step late, which must be
+  // caught.
   localparam int SYMBOLS = 2 * STEPS + 4;
 
   int steps [SYMBOLS];
+  int run;
   int size;
   int half;
-  int expected_shift = 0;
+  int expected_steps = 0;
   int samples_since = 0;
   int symbols = 0;
   int errors = 0;
   int wraps = 0;
   bit fault;
 
+  // Symbol ends of modes D and E by the corrections that the backoff needs:
+  // none, N off, N back on, both
+  int corrections [2][4] = '{default: 0};
+
   function automatic int sent_step(input int symbol);
     return (symbol >= 2) ? steps[symbol - 2] : 0;
+  endfunction
+
+  function automatic int reduced(input int value);
+    return ((value + half) % size + size) % size - half;
   endfunction
 
   always @(posedge clk) begin
@@ -112,23 +130,35 @@ module tb_ring_shift;
     end
     if (symbol_end) begin
       int previous;
-      previous = expected_shift;
-      expected_shift = expected_shift + sent_step(symbols);
-      if (expected_shift >= half + (fault ? 1 : 0)) begin
-        expected_shift = expected_shift - size;
+      int expected_shift;
+      bit first;
+      bit second;
+      previous = expected_steps;
+      expected_steps = expected_steps + sent_step(symbols);
+      if (expected_steps >= half) begin
+        expected_steps = expected_steps - size;
         wraps++;
-      end else if (expected_shift < -half) begin
-        expected_shift = expected_shift + size;
+      end else if (expected_steps < -half) begin
+        expected_steps = expected_steps + size;
         wraps++;
       end
-      if (symbols > 0 && samples_since != int'(symbol_length(MODE)) + sent_step(symbols)) begin
-        $display("FAIL symbol %0d has %0d samples, expected %0d", symbols, samples_since,
-                 int'(symbol_length(MODE)) + sent_step(symbols));
+      expected_shift = reduced(expected_steps - int'(backoff));
+      if (fault && expected_shift == -half) begin
+        expected_shift = half;
+      end
+
+      first = int'(backoff) >= size;
+      second = expected_steps - (first ? int'(backoff) - size : int'(backoff)) < -half;
+      corrections[mode == 3'd3 ? 0 : 1][2 * int'(second) + int'(first)]++;
+
+      if (symbols > 0 && samples_since != int'(symbol_length(mode)) + sent_step(symbols)) begin
+        $display("FAIL symbol %0d has %0d samples, expected %0d (run %0d)", symbols, samples_since,
+                 int'(symbol_length(mode)) + sent_step(symbols), run);
         errors++;
       end
       if (int'($signed(timing_shift)) != expected_shift) begin
-        $display("FAIL symbol %0d has D %0d, expected %0d (before it %0d)", symbols, $signed(timing_shift),
-                 expected_shift, previous);
+        $display("FAIL symbol %0d has D %0d, expected %0d (run %0d, steps %0d after %0d, backoff %0d)",
+                 symbols, $signed(timing_shift), expected_shift, run, expected_steps, previous, backoff);
         errors++;
       end
       samples_since = 0;
@@ -145,8 +175,6 @@ module tb_ring_shift;
 
   initial begin
     fault = $test$plusargs("fault");
-    size = int'(fft_size(MODE));
-    half = size / 2;
     for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
       steps[symbol] = (symbol < STEPS) ? 1 : (symbol < 2 * STEPS) ? -1 : 0;
     end
@@ -154,35 +182,69 @@ module tb_ring_shift;
     wait_cycles(3);
     rst_n = 1'b1;
     wait_cycles(3);
-    // start the timing in a cycle without a sample commit
-    while (!rotated_valid) begin
-      wait_cycles(1);
-    end
-    timing_start = 1'b1;
-    wait_cycles(1);
-    timing_start = 1'b0;
 
-    // +1 steps across N/2, then -1 steps back across -N/2
-    for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
-      while (!symbol_end) begin
+    for (run = 0; run < RUNS; run++) begin
+      // restart in the run's mode and first backoff
+      mode = RUN_MODE[run];
+      backoff = 9'(RUN_BACKOFF[run][0]);
+      size = int'(fft_size(mode));
+      half = size / 2;
+      restart = 1'b1;
+      wait_cycles(1);
+      restart = 1'b0;
+      expected_steps = 0;
+      samples_since = 0;
+      symbols = 0;
+      wraps = 0;
+      wait_cycles(3);
+
+      // start the timing in a cycle without a sample commit
+      while (!rotated_valid) begin
         wait_cycles(1);
       end
-      wait_cycles(5);
-      window_step = 2'(steps[symbol]);
-      loop_update = 1'b1;
+      timing_start = 1'b1;
       wait_cycles(1);
-      loop_update = 1'b0;
-    end
-    wait_cycles(4);
+      timing_start = 1'b0;
 
-    if (wraps < 2) begin
-      $display("FAIL D wrapped %0d times, the test needs both wraps", wraps);
-      errors++;
+      // +1 steps across N/2, then -1 steps back across -N/2 under the second backoff
+      for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+        while (!symbol_end) begin
+          wait_cycles(1);
+        end
+        wait_cycles(5);
+        window_step = 2'(steps[symbol]);
+        loop_update = 1'b1;
+        if (symbol == STEPS - 1) begin
+          backoff = 9'(RUN_BACKOFF[run][1]);
+        end
+        wait_cycles(1);
+        loop_update = 1'b0;
+      end
+      wait_cycles(4);
+
+      if (wraps < 2) begin
+        $display("FAIL the steps wrapped %0d times in run %0d, the test needs both wraps", wraps, run);
+        errors++;
+      end
+    end
+
+    for (int index = 0; index < 2; index++) begin
+      $display("mode %s symbol ends by correction of the backoff: none %0d, N off %0d, N back on %0d, both %0d",
+               index == 0 ? "D" : "E", corrections[index][0], corrections[index][1], corrections[index][2],
+               corrections[index][3]);
+      for (int kind = 0; kind < 4; kind++) begin
+        if (corrections[index][kind] == 0) begin
+          $display("FAIL no symbol end of mode %s needs correction %0d of the backoff", index == 0 ? "D" : "E",
+                   kind);
+          errors++;
+        end
+      end
     end
     if (errors != 0) begin
       $fatal(1, "FAIL %0d errors", errors);
     end
-    $display("PASS %0d symbol ends, D wrapped %0d times", symbols, wraps);
+    $display("PASS %0d runs of %0d symbol ends, the steps wrapped both ways in each, backoffs up to 511", RUNS,
+             SYMBOLS);
     $finish;
   end
 

@@ -32,7 +32,6 @@ module loops_tb;
   logic signed [39:0] doppler_sum_im = '0;
   logic signed [39:0] delay_sum_re = '0;
   logic signed [39:0] delay_sum_im = '0;
-  logic [8:0]         window_backoff = '0;
   logic               register_request = 1'b1;
   logic               register_write = 1'b0;
   logic [9:0]         register_address = ADDRESS_DELAY_STAT;
@@ -65,7 +64,6 @@ module loops_tb;
     .rst_n                             (rst_n),
     .mode                              (mode),
     .restart                           (restart),
-    .window_backoff                    (window_backoff),
     .window_moved                      (1'b0),
     .frequency_ready                   (frequency_ready),
     .frequency_sum_re                  (frequency_sum_re),
@@ -247,7 +245,7 @@ module loops_tb;
               $sformatf("%s, update %0d: CORDIC angle %0d for a slope of %0d", timing_run_name, timing_update,
                         signed'(cordic_angle_out), 16'(ideal_angle)));
         step = step_size(int'(mode));
-        delay_left = -longint'(signed'(cordic_angle_out)) * 256 - longint'(model_phase) - longint'(window_backoff) * step;
+        delay_left = -longint'(signed'(cordic_angle_out)) * 256 - longint'(model_phase);
         error = wrap24(delay_left);
         model_error = round_error(error);
         model_filtered = model_filtered + ((error - model_filtered) >>> filter_shift);
@@ -330,18 +328,14 @@ module loops_tb;
                     timing_update, delay, read_data, {4'd0, 12'(model_shift), model_error}));
   endtask
 
-  // Runs from a restart whose delay after the backoff moves by rate samples an
-  // update. The slope also carries the backoff, as the window of the restart
-  // sees it.
-  task automatic timing_drift(input int mode_code, input int backoff, input int shift, input real rate,
-                              input int updates);
+  // Runs from a restart whose delay moves by rate samples an update
+  task automatic timing_drift(input int mode_code, input int shift, input real rate, input int updates);
     int  followed;
     real drift;
     mode = 3'(mode_code);
-    window_backoff = 9'(backoff);
     filter_shift = shift;
     timing_direction = (rate > 0.0) ? 1 : -1;
-    timing_run_name = $sformatf("mode %s, backoff %0d", MODE_NAME[mode_code], backoff);
+    timing_run_name = $sformatf("mode %s, %.2f samples an update", MODE_NAME[mode_code], rate);
     register_write_word(ADDRESS_LOOP_GAINS, {12'd0, 4'(shift), 3'd0, 5'd16, 3'd0, 5'd12});
     restart = 1'b1;
     @(negedge clk);
@@ -352,7 +346,7 @@ module loops_tb;
     timing_steps = 0;
     for (timing_update = 0; timing_update < updates; timing_update++) begin
       drift = rate * timing_update;
-      timing_run(drift + backoff);
+      timing_run(drift);
     end
 
     followed = int'(signed'(read_data[27:16]));
@@ -401,14 +395,14 @@ module loops_tb;
              loads, restart_loads, events);
     check(restart_loads == 5, "one delay load in a restart cycle in each mode");
 
-    // Timing loop past the wrap of the slope, both ways, with and without backoff
+    // Timing loop past the wrap of the slope, both ways in modes D and E
     register_address = ADDRESS_TIMING_STATUS;
     timing_watch = 1'b1;
     register_write_word(ADDRESS_LOOP_CONTROL, 32'h4);
-    timing_drift(4, 0, 3, 0.5, 260);
-    timing_drift(4, 12, 3, -0.4, 330);
-    timing_drift(3, 300, 2, -0.75, 360);
-    timing_drift(4, 511, 3, 0.5, 160);
+    timing_drift(4, 3, 0.5, 260);
+    timing_drift(4, 3, -0.4, 330);
+    timing_drift(3, 2, -0.75, 360);
+    timing_drift(3, 2, 0.75, 330);
     $display("loops_tb: timing loop, %0d steps the wrong way", wrong_steps);
     $display("loops_tb: %0d checks, %0d errors", checks, errors);
     if (errors != 0) begin
