@@ -323,8 +323,8 @@ from the first sample of symbol m + 2. A restart loads nco_frequency from
 NCO_INITIAL and clears the timing state.
 
 ``make loops-test`` runs the timing loop through the register port on delay
-sums whose slope gives a delay that runs past N/(2x), rising and falling, in
-modes E and D with backoffs of 0, 12, 300 and 511. The testbench predicts
+sums whose slope gives a delay that runs past N/(2x), rising and falling in
+mode E and in mode D. The testbench predicts
 window_step and TIMING_STATUS of every update from the formulas above, and a
 step against the drift fails the test.
 
@@ -559,9 +559,9 @@ Window drift test
 ``make estimator-drift`` (``tests/unit/estimator/window_drift.py``) runs the
 whole model for 320 output symbols of mode E on the flat channel with the
 sample clock 500 ppm slow and the timing loop on, once with backoff 0 and once
-with backoff 12. The window steps back about once in four symbols, so D passes
--54, where the slope across the grid wraps, about 230 symbols after the
-restart and ends near -78. Doppler class 3 is used because the drift since the
+with backoff 12. The window steps back about once in four symbols, so the
+sum of the steps passes -54, where the slope across the grid wraps, about 230
+symbols after the restart and ends near -78. Doppler class 3 is used because the drift since the
 restart turns the edge pilots by about 0.06 cycles per symbol.
 
 For every output symbol the test takes the end of its window against the end
@@ -587,7 +587,8 @@ window-drift-2 c72a81c carriers unrotated, pilots and   17.0 dB   16.6 dB
 
 Runs window-drift-3 and window-drift-4 are of the test as it stands, on the
 model before (7714be0) and after (8f77b80) the timing error was wrapped and
-the backoff taken off it. The window end is the mean over the last 40
+the backoff taken off it, and window-drift-5 on the model whose D counts the
+backoff (commit cf340ca). The window end is the mean over the last 40
 symbols, in samples after the end of the symbol sent.
 
 ============== ======= ======= ========= ========= ==========
@@ -597,12 +598,45 @@ window-drift-3 7714be0 0       17.0 dB   -9.6 dB   +104.9
 window-drift-3 7714be0 12      20.0 dB   -17.6 dB  +47.6
 window-drift-4 8f77b80 0       17.0 dB   16.9 dB   +3.5
 window-drift-4 8f77b80 12      22.2 dB   21.7 dB   -8.5
+window-drift-5 cf340ca 0       17.0 dB   16.9 dB   +3.5
+window-drift-5 cf340ca 12      22.2 dB   21.7 dB   -8.5
 ============== ======= ======= ========= ========= ==========
 
 In run window-drift-3 the loop turned round once D reached the wrap (the
 window end passed 6 samples late at output 216 with backoff 0) and took back
 most of the backoff before that (2.8 samples kept over the first 40 symbols).
-Run window-drift-4 passed.
+Runs window-drift-4 and window-drift-5 passed.
+
+Backoff change test
+^^^^^^^^^^^^^^^^^^^
+
+``make estimator-backoff`` (``tests/unit/estimator/backoff_change.py``) runs
+the whole model for 60 output symbols of mode E on the flat channel, with
+Doppler class 3, delay class 3 and backoff 6. Half a symbol after the release
+of output 30 it writes a backoff of 30, which the front end takes at the next
+symbol end. One run has the sample clock exact and the loops off, the other
+the clock 500 ppm slow with the timing loop on through the change. A run
+fails when D does not move back by the 24 samples of the change, when a
+frame index is wrong, or when the MER of any output from 31 on is more than
+3 dB below the lower of the mean over outputs 21 to 30 and the mean over the
+last 10. The two runs take about 5 s side by side.
+
+============== ======= ============ ========= ========= ==============
+run            commit  clock        before    last 10   lowest after
+============== ======= ============ ========= ========= ==============
+backoff-1      4c29d8c exact        27.4 dB   25.4 dB   -5.5 dB (35)
+backoff-1      4c29d8c 500 ppm slow 21.3 dB   20.9 dB   -6.7 dB (35)
+backoff-2      cf340ca exact        27.4 dB   25.4 dB   24.8 dB (54)
+backoff-2      cf340ca 500 ppm slow 21.3 dB   21.1 dB   20.2 dB (40)
+============== ======= ============ ========= ========= ==============
+
+Run backoff-1 is the test on the model before D counted the backoff, which
+fails: D stays where it was, and the symbols whose time filter takes pilots
+from both sides of the change come back at 14.7, 4.6, -4.7, -5.5, -3.5 and
+10.1 dB (exact clock). Run backoff-2 passes. The later backoff lies deeper
+in the guard, so the MER after the change is about 2 dB lower in the run
+with the exact clock. The latency case of mode E (Model, Test cases) runs
+the RTL through the same kind of change.
 
 Not covered by the test: a restart or reset in the middle of a phase, the
 history clear seen through the real clock gate, a lost lock after

@@ -376,12 +376,18 @@ copies of the script that place the true boundary of the mode A segment 64
 samples earlier or 100 samples later fail on the boundary.
 
 The wrap of D needs more than N/2 window steps in one direction, so a
-directed testbench (``tb_ring_shift``) drives ``input_ring`` alone in mode E
-with a sample every other cycle and a step after every symbol end: 230 steps
-of +1, then 230 of -1. It checks D and the length of each of the 464 symbols
-and sees both wraps, and it fails at symbol 217 when told to expect the wrap
-one step late (both seen at commit 66a0ab5). Not covered: modes B and D, and a window read in the cycle of a
-symbol's last write, which the schedule excludes.
+directed testbench (``tb_ring_shift``) drives ``input_ring`` alone with a
+sample every other cycle and a step after every symbol end: 230 steps of +1,
+then 230 of -1. It makes four such runs, in mode E with backoffs 0 and then
+0, and 8 and then 511, and in mode D with 511 and then 40, and 0 and then 300,
+the backoff changing halfway. It checks D and the length of each symbol, sees
+both wraps in every run, and fails unless each mode has symbol ends that need
+neither correction of the backoff's reduction, only the first, only the
+second and both. It fails at symbol 217 when told to expect the wrap one step
+late, and on copies of ``input_ring`` without the first correction, without
+the second or without the backoff in D (all seen at commit cf340ca). Not
+covered: mode B, and a window read in the cycle of a symbol's last write,
+which the schedule excludes.
 
 Run area-1 (commit 19bb538, synthesis at W = 18 that keeps every module)
 counts 2,053 cells in ``sample_frontend`` with ``nco`` and ``rotator``, 840 in

@@ -12,9 +12,9 @@ from statistics import mean
 MODEL = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", "..", "model"))
 
 # Mode E on a flat channel with the sample clock 500 ppm slow. The window
-# steps back about once in four symbols, so D passes -54 (N/(2x), where the
-# slope across the grid wraps) about 230 symbols after the restart and ends
-# near -78. Doppler class 3 is needed because the drift since the restart
+# steps back about once in four symbols, so the sum of the steps passes -54
+# (N/(2x), where the slope across the grid wraps) about 230 symbols after the
+# restart and ends near -78. Doppler class 3 is needed because the drift since the restart
 # turns the edge pilots by about 0.06 cycles per symbol.
 CLOCK_OFFSET_PPM = -500.0
 SETTINGS = dict(loops=4, doppler_class=3, delay_class=0)
@@ -81,7 +81,7 @@ def report(result):
     shifts = result["shifts"]
     print(f"{name}: MER {result['early'][0]:.1f} dB over the first {MEASURED} symbols, "
           f"{result['final'][0]:.1f} dB over the last {MEASURED}")
-    print(f"{name}: D from {shifts[0]} to {shifts[-1]}, clock drift {result['drift']:.1f} samples, "
+    print(f"{name}: window steps from {shifts[0]} to {shifts[-1]}, clock drift {result['drift']:.1f} samples, "
           f"window end {min(late):+.1f} to {max(late):+.1f} samples from the symbol end "
           f"({mean(late[-MEASURED:]):+.1f} over the last {MEASURED})")
 
