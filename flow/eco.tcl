@@ -38,6 +38,59 @@ unset_dont_use $hold_cells
 repair_design -cap_margin $cap_margin -slew_margin $slew_margin
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# scan_en against the routed clocks
+# The root delay was set at the clock tree stage on estimated wires. Routing
+# can move the latest register clock later and the scan_en tree earlier, so
+# the rule is timed again here on the extracted layout, and delay cells are
+# added at the root for any shortfall.
+source flow/scan_enable.tcl
+proc scan_enable_rule {} {
+  global scan_enable_hold scan_enable_margin
+  set latest 0.0
+  dict for {pin clocks} [scan_enable_arrivals shift_fast [scan_enable_register_clocks]] {
+    dict for {clock times} $clocks { set latest [expr {max($latest, [lindex $times 1])}] }
+  }
+  # 0.05 ns is the hold uncertainty of both modes' constraints
+  set needed [expr {$latest + $scan_enable_hold + 0.05 + $scan_enable_margin}]
+  lassign [scan_enable_insertion shift_fast] shortest
+  list $shortest $needed $latest
+}
+lassign [scan_enable_rule] shortest needed latest
+set delay_cells [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match scan_enable_delay_* [$inst getName]]} continue
+  $inst getName
+}]]
+set chain [scan_enable_arrivals shift_fast [list [get_pins [lindex $delay_cells 0]/A] [get_pins [lindex $delay_cells end]/X]]]
+set chain_in [lindex [lindex [dict values [lindex [dict values $chain] 0]] 0] 0]
+set chain_out [lindex [lindex [dict values [lindex [dict values $chain] 1]] 0] 0]
+set cell_delay [expr {($chain_out - $chain_in) / [llength $delay_cells]}]
+set added 0
+if {$shortest <= $needed} {
+  set added [expr {int(ceil(($needed - $shortest) / $cell_delay + 1e-6))}]
+  set port_buffer [[[$block findBTerm scan_en] getNet] getITerms]
+  foreach iterm $port_buffer {
+    if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
+  }
+  set root [[$port_buffer findITerm X] getNet]
+  unset_dont_touch [get_nets [$root getName]]
+  unset_dont_touch [get_cells [$port_buffer getName]]
+  for {set index 0} {$index < $added} {incr index} {
+    set name scan_enable_delay_[expr {[llength $delay_cells] + $index}]
+    insert_buffer -buffer_cell $scan_enable_delay_cell -net [get_nets [$root getName]] \
+      -buffer_name $name -net_name $name
+  }
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_* [$inst getName]]} continue
+    if {[string match scan_enable_delay_* [$inst getName]] && [$inst getName] ni $delay_cells} {
+      $inst setLocation {*}[$port_buffer getLocation]
+    }
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+  }
+}
+puts [format "eco: scan_en shortest insertion at fast %.3f ns, %.3f ns needed (latest register clock %.3f ns), %d delay cells of %.3f ns added at the root" \
+  $shortest $needed $latest $added $cell_delay]
 detailed_placement
 
 # Rip up the wires of every net whose pins or cells changed
@@ -68,6 +121,12 @@ write_def $build/final.def
 
 extract_parasitics -for_timing
 source flow/timing_summary.tcl
+lassign [scan_enable_rule] shortest needed latest
+puts [format "eco: routed scan_en shortest insertion at fast %.3f ns, %.3f ns needed (latest register clock %.3f ns)" \
+  $shortest $needed $latest]
+if {$shortest <= $needed} {
+  error [format "eco: scan_en's shortest insertion %.3f ns at fast does not clear %.3f ns" $shortest $needed]
+}
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -76,7 +76,7 @@ $(FLOW)/6_route.odb: $(FLOW)/keys/route
 # Repair on the routed layout, fill, and the final database and DEF
 eco: $(FLOW)/final.def
 $(FLOW)/keys/eco: $(FLOW)/6_route.odb FORCE
-	$(call stage_key,$(FLOW)/6_route.odb $(FLOW_COMMON) flow/eco.tcl flow/timing_summary.tcl)
+	$(call stage_key,$(FLOW)/6_route.odb $(FLOW_COMMON) flow/eco.tcl flow/scan_enable.tcl flow/timing_summary.tcl)
 $(FLOW)/final.def: $(FLOW)/keys/eco
 	$(call run_logged,$(FLOW_ENV) $(PLACE_ROUTE) flow/eco.tcl,eco)
 $(FLOW)/6_final.odb: $(FLOW)/final.def ;
