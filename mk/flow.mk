@@ -136,7 +136,7 @@ $(HANDOFF)/demod.gds: $(FLOW)/final.gds $(FLOW)/final.def $(HANDOFF_SCRIPTS)
 # Fails where a port file is easier than the block's own constraints, or a
 # model differs from the flat block by more than the tolerance. Four sessions
 # run side by side.
-LAYOUT_RUN ?= route-24
+LAYOUT_RUN ?= route-25
 COMPARE_RST ?= doc/integration_timing
 COMPARE := $(FLOW)/compare
 COMPARE_JOBS := $(foreach corner,slow fast,\
