@@ -54,3 +54,7 @@ signoff-19,4c76ead,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"make signoff fr
 signoff-20,966696b,sign-off,0.687,0.000,0.126,0,0,64229,1115312,"release run of 3.0: make release from a clean clone rebuilt route-22 byte for byte; SIGNOFF PASS demod and demod_steady with 31 passed each under the release bars, lock and record included; mutants 27 of 30 and 18 of 20; own checks pass; hand-off compare PASS with models within 8.6 ps"
 route-23,5de2a24,route,0.629,0.000,0.111,0,0,64964,1122279,"mode C guard 256 and Ts 960, timing loop error within half a turn with the backoff kept; new run from synthesis; final DEF md5 af647dd5; sign-off slack from signoff-21"
 signoff-21,c4c8c5d,sign-off,0.629,0.000,0.111,0,0,64964,1122279,"make signoff from a clean clone beside the locked files: route-23 rebuilt byte for byte; SIGNOFF PASS demod (19.01 mW) and demod_steady (23.17 mW) with 30 passed each; mutants 26 of 30 and 18 of 20; own checks, capture hold and its faulty copies pass; hand-off compare FAIL on reg_rst_n (model 81.2 ps easier at an internal endpoint)"
+route-24,5cc51ad,route,0.939,0.000,0.121,0,0,64064,1106590,"D with the backoff, revision 5, reset bound to the clocked checks; new run from synthesis; final DEF md5 1044e2ca; sign-off slack from signoff-22; capture hold's scan_en rule missed (1.446 against 1.492 ns)"
+signoff-22,2e4d354,sign-off,0.939,0.000,0.121,0,0,64064,1106590,"make signoff from a clean clone beside the locked files: route-24 rebuilt byte for byte; SIGNOFF PASS demod (18.85 mW) and demod_steady (22.94 mW) with 30 passed each; mutants 27 of 30 and 18 of 20; hand-off compare PASS within 5.9 ps; capture hold FAIL on the scan_en rule"
+route-25,e288e40,route,0.939,0.000,0.121,0,0,64065,1106607,"route-24 with the ECO stage's scan_en root rule: one delay cell at the root; final DEF md5 2099231e; sign-off slack from signoff-23; capture hold's scan_en rule 1.687 against 1.485 ns"
+signoff-23,d6a5cf9,sign-off,0.939,0.000,0.121,0,0,64065,1106607,"make signoff from a clean clone beside the locked files: route-25 rebuilt byte for byte; SIGNOFF PASS demod (18.85 mW) and demod_steady (22.94 mW) with 30 passed each; mutants 27 of 30 and 18 of 20; every own check, hand-off compare (within 5.9 ps), capture hold and its faulty copies pass"
