@@ -265,8 +265,11 @@ The six exceptions of func are in the func files as in the block's own
 constraints:
 
 * core_rst_n and reg_rst_n reach only the clear pins of the reset
-  synchronizers. The path from them is bounded to one core_clk period
-  without clock latency, and their hold is not checked.
+  synchronizers. The path from them to the clocked checks is bounded to one
+  core_clk period without clock latency, and their hold is not checked. The
+  bound names the clocks as its end, so the synchronizers' scan-mode
+  multiplexer inputs, which scan_mode = 0 leaves unselected, are not
+  endpoints of it.
 * Paths between core_clk and reg_clk are bounded to one core_clk period
   without clock latency in either direction, and their hold is not checked.
   scan_in[3] and scan_in[4] are among them in func: their chains start on
@@ -304,13 +307,12 @@ once with the port constraints' driver and loads, and once with a 0.5 ns
 slew on every data input and a 0.1 pF load on every output, both inside the
 models' tables (slews to 2.5 ns, loads to 0.6 pF). It fails where the two
 differ by more than 15 ps. On run route-22 the models met that at every
-port and both corners, within 8.6 ps. On run route-23 every port meets it
-but reg_rst_n, whose setup is 81.2 ps easier in the slow model: the flat
-block's worst path from it ends at the unselected scan-mode input of a reset
-synchronizer's multiplexer, an internal endpoint of the reset bound that a
-Liberty model cannot carry, after a delay cell that hold repair put on the
-port for shift. To the synchronizers' clear pins, the checks that exist in
-func, the two agree within 0.2 ps. The table is route-23's:
+port and both corners, within 8.6 ps, and on run route-25 within 5.9 ps.
+The reset bound ends at the clocked checks (Port budgets), because without
+that the flat block also ended it at the unselected scan-mode inputs of the
+reset synchronizers' multiplexers, which a Liberty model cannot carry. On
+run route-23 that left reg_rst_n 81.2 ps easier in the slow model than in
+the block. The table is route-25's:
 
 .. include:: integration_timing_models.rst
 

@@ -303,52 +303,57 @@ it after the capture hold.
 Results
 ^^^^^^^
 
-The sign-off run signoff-21 ran ``make -k checks``, the hand-off compare,
-the capture hold and its faulty copies after the sign-off, on route-23,
-which it had just built from a clean clone of commit c4c8c5d. Every target
-passed but the hand-off compare:
+The sign-off run signoff-23 ran ``make -k checks``, the hand-off compare,
+the capture hold and its faulty copies after the sign-off, on route-25,
+which it had just built from a clean clone of commit d6a5cf9. Every target
+passed:
 
 ========================== ====== ==============================================
 target                     result figures
 ========================== ====== ==============================================
-check-reset                pass   no control output unknown, ID 0x4842_0004,
+check-reset                pass   no control output unknown, ID 0x4842_0005,
                                   1,996 core_clk and 866 reg_clk edges checked
 check-reset-netlist        pass   the same on the placed netlist, scan_out
                                   included
 check-latency              pass   every symbol at L_mode in all five modes on
-                                  the RTL, and in mode C on the synthesized and
-                                  routed netlists, at most 16,537 cycles a
-                                  symbol
-check-scan                 pass   eight chains of 1,067 flops, the 124 spare
+                                  the RTL, mode E through a backoff change, and
+                                  mode C on the synthesized and routed
+                                  netlists, at most 16,537 cycles a symbol
+check-scan                 pass   eight chains of 1,064 flops, the 124 spare
                                   flops among them, chains 3 and 4 with a
                                   lockup latch
 check-scan-routed          pass   the same chains, through the hold cells of
                                   the routed layout
-check-floorplan-layout     pass   51.3% at the floorplan, 55.0% placed, all 124
-                                  spare clusters whole, every register within
-                                  141.4 um of one
-check-floorplan-routed     pass   the same on the routed layout, 60.0%, every
-                                  register within 141.4 um of a whole cluster
-pipeline-slack             pass   +0.680 ns at worst, on the readout's first
+check-floorplan-layout     pass   50.9% at the floorplan, all 124 spare
+                                  clusters whole, every register within
+                                  144.2 um of one
+check-floorplan-routed     pass   the same on the routed layout, every
+                                  register within 144.2 um of a whole cluster
+pipeline-slack             pass   +0.924 ns at worst, on the readout's first
                                   multiplier stage
 loops-fault                pass   the four faults of the statistics interrupt
                                   caught (Verification, Statistics interrupt)
 check-lef                  pass   the hand-off LEF matches 2.0.1's summary, 205
                                   pins with 461 shapes
-handoff-compare            FAIL   port files at most 0.1 ps pessimistic, models
-                                  within 8.6 ps of the flat block but reg_rst_n,
-                                  81.2 ps easier at the slow corner (run
-                                  signoff-21 gives the cause), listed as
-                                  handoff_models in the pending list
+handoff-compare            pass   port files at most 0.1 ps pessimistic, models
+                                  within 5.9 ps of the flat block at every port
 capture-hold               pass   at the fast corner +0.135 ns within core_clk,
-                                  +0.150 ns within reg_clk, +0.240 ns from
-                                  core_clk to reg_clk, +0.176 ns from reg_clk
-                                  to core_clk and +1.253 ns on scan_en, whose
-                                  shortest insertion (1.469 ns) clears the
-                                  1.424 ns that the rule asks
+                                  +0.150 ns within reg_clk, +0.277 ns from
+                                  core_clk to reg_clk, +0.139 ns from reg_clk
+                                  to core_clk and +1.315 ns on scan_en, whose
+                                  shortest insertion (1.687 ns) clears the
+                                  1.485 ns that the rule asks
 capture-hold-fault         pass   both faulty copies stopped, on every group's
                                   hold and on scan_en's insertion
 ========================== ====== ==============================================
+
+The run before it, signoff-22 on route-24, passed the same targets but the
+capture hold, whose scan_en rule failed at the fast corner (1.446 ns against
+1.492 ns). The ECO stage now times that rule on the routed layout and adds
+delay at the root of the scan_en tree (Physical design and run route-25).
+signoff-21 on route-23 passed every target but the hand-off compare, whose
+reg_rst_n was 81.2 ps easier in the slow model before the reset bound ended
+at the clocked checks.
 
 Release 3.0's run signoff-19 passed every target on route-22, with the
 models within 8.6 ps.

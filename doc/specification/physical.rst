@@ -70,8 +70,8 @@ Size
 
 The requirements give the block as about 32,000 standard cells and eight
 SRAM macros as placed, which is also the architecture's first estimate
-(4,500 scan flops and 27,500 other cells). The layout of run route-23
-places 64,964 standard cells and 1,984 spare cells (run signoff-21), twice
+(4,500 scan flops and 27,500 other cells). The layout of run route-25
+places 64,065 standard cells and 1,984 spare cells (run signoff-23), twice
 that figure, so the target is missed and stands in the pending list as
 ``placed_cells``. The estimate was low by about half. The complete top
 synthesized to 65,652 cells at WORD_WIDTH 16, the smallest allowed width,

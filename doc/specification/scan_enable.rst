@@ -88,6 +88,17 @@ runs. Hold repair at some 1,300 leaf nets would do the same job with far
 more cells. Setup is not at risk, since the budget leaves about 30 ns of
 the 40 ns period for the tree.
 
+Routing can move the latest register clock later and the tree earlier than
+the placement parasitics showed, so the ECO stage times the rule again on
+the routed layout with extracted parasitics. For a shortfall it adds as
+many delay cells at the root as the measured delay of the existing ones
+says are needed, routes them with the rest of its changes, and stops if the
+extracted tree still misses the rule. On route-24, which was built before
+this step, routing moved the latest register clock at the fast corner from
+1.02 to 1.21 ns, and the sign-off's parasitics left the shortest insertion
+at 1.446 ns against 1.492 ns. The step added one cell on route-25, which
+gives 1.687 ns against 1.485 ns in ``make capture-hold`` (run signoff-23).
+
 Figures
 """""""
 
