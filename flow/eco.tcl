@@ -45,33 +45,21 @@ repair_timing -hold -hold_margin $hold_margin
 # the rule is timed again here on the extracted layout, and delay cells are
 # added at the root for any shortfall.
 source flow/scan_enable.tcl
-proc scan_enable_rule {} {
-  global scan_enable_hold scan_enable_margin
-  set latest 0.0
-  dict for {pin clocks} [scan_enable_arrivals shift_fast [scan_enable_register_clocks]] {
-    dict for {clock times} $clocks { set latest [expr {max($latest, [lindex $times 1])}] }
-  }
-  # 0.05 ns is the hold uncertainty of both modes' constraints
-  set needed [expr {$latest + $scan_enable_hold + 0.05 + $scan_enable_margin}]
-  lassign [scan_enable_insertion shift_fast] shortest
-  list $shortest $needed $latest
-}
-lassign [scan_enable_rule] shortest needed latest
+lassign [scan_enable_rule shift_fast] shortest needed latest
 set delay_cells [lsort -dictionary [lmap inst [$block getInsts] {
   if {![string match scan_enable_delay_* [$inst getName]]} continue
   $inst getName
 }]]
-set chain [scan_enable_arrivals shift_fast [list [get_pins [lindex $delay_cells 0]/A] [get_pins [lindex $delay_cells end]/X]]]
-set chain_in [lindex [lindex [dict values [lindex [dict values $chain] 0]] 0] 0]
-set chain_out [lindex [lindex [dict values [lindex [dict values $chain] 1]] 0] 0]
+set first [get_pins [lindex $delay_cells 0]/A]
+set last [get_pins [lindex $delay_cells end]/X]
+set chain [scan_enable_arrivals shift_fast [list $first $last]]
+set chain_in [lindex [dict values [dict get $chain $first]] 0 0]
+set chain_out [lindex [dict values [dict get $chain $last]] 0 0]
 set cell_delay [expr {($chain_out - $chain_in) / [llength $delay_cells]}]
 set added 0
 if {$shortest <= $needed} {
   set added [expr {int(ceil(($needed - $shortest) / $cell_delay + 1e-6))}]
-  set port_buffer [[[$block findBTerm scan_en] getNet] getITerms]
-  foreach iterm $port_buffer {
-    if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
-  }
+  set port_buffer [scan_enable_port_buffer]
   set root [[$port_buffer findITerm X] getNet]
   unset_dont_touch [get_nets [$root getName]]
   unset_dont_touch [get_cells [$port_buffer getName]]
@@ -81,13 +69,12 @@ if {$shortest <= $needed} {
       -buffer_name $name -net_name $name
   }
   foreach inst [$block getInsts] {
-    if {![string match scan_enable_* [$inst getName]]} continue
-    if {[string match scan_enable_delay_* [$inst getName]] && [$inst getName] ni $delay_cells} {
+    set name [$inst getName]
+    if {[string match scan_enable_delay_* $name] && $name ni $delay_cells} {
       $inst setLocation {*}[$port_buffer getLocation]
     }
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
   }
+  scan_enable_keep
 }
 puts [format "eco: scan_en shortest insertion at fast %.3f ns, %.3f ns needed (latest register clock %.3f ns), %d delay cells of %.3f ns added at the root" \
   $shortest $needed $latest $added $cell_delay]
@@ -121,7 +108,7 @@ write_def $build/final.def
 
 extract_parasitics -for_timing
 source flow/timing_summary.tcl
-lassign [scan_enable_rule] shortest needed latest
+lassign [scan_enable_rule shift_fast] shortest needed latest
 puts [format "eco: routed scan_en shortest insertion at fast %.3f ns, %.3f ns needed (latest register clock %.3f ns)" \
   $shortest $needed $latest]
 if {$shortest <= $needed} {

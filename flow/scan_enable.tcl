@@ -155,12 +155,25 @@ proc scan_enable_tree {} {
 
   # Repair leaves the tree as built
   set_dont_touch [get_nets scan_en]
-  foreach inst [$block getInsts] {
+  scan_enable_keep
+  global_connect
+}
+
+# Every cell of the tree and its output net kept from repair
+proc scan_enable_keep {} {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match scan_enable_* [$inst getName]]} continue
     set_dont_touch [get_cells [$inst getName]]
     set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
   }
-  global_connect
+}
+
+# The port buffer, which scan_en drives alone
+proc scan_enable_port_buffer {} {
+  foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getInst] }
+  }
+  error "scan enable: no port buffer on scan_en"
 }
 
 # Per-scene arrivals of pins, parsed from the timer's own report, as
@@ -223,30 +236,35 @@ proc scan_enable_insertion {scene} {
   list $shortest $longest $slew [llength $sinks]
 }
 
+# The rule in a scene, as {shortest insertion, insertion needed, latest
+# register clock}
+proc scan_enable_rule {scene} {
+  global scan_enable_hold scan_enable_margin
+  set latest 0.0
+  dict for {pin clocks} [scan_enable_arrivals $scene [scan_enable_register_clocks]] {
+    dict for {clock times} $clocks { set latest [expr {max($latest, [lindex $times 1])}] }
+  }
+  # 0.05 ns is the hold uncertainty of both modes' constraints
+  set needed [expr {$latest + $scan_enable_hold + 0.05 + $scan_enable_margin}]
+  lassign [scan_enable_insertion $scene] shortest
+  list $shortest $needed $latest
+}
+
 # Delay at the root, after the clock trees are balanced and before hold repair.
 # At the fast corner the earliest scan_en edge at a sink must come after the
 # latest register clock edge by the SCE hold time, the hold uncertainty and a
 # margin, even with the edge leaving the tester at the clock port's time.
 proc scan_enable_root_delay {} {
-  global scan_enable_delay_cell scan_enable_hold scan_enable_margin scan_enable_delay_limit
+  global scan_enable_delay_cell scan_enable_delay_limit
   set block [ord::get_db_block]
-
-  set latest 0.0
-  dict for {pin clocks} [scan_enable_arrivals shift_fast [scan_enable_register_clocks]] {
-    dict for {clock times} $clocks { set latest [expr {max($latest, [lindex $times 1])}] }
-  }
-  # 0.05 ns is the hold uncertainty of both modes' constraints
-  set needed [expr {$latest + $scan_enable_hold + 0.05 + $scan_enable_margin}]
+  lassign [scan_enable_rule shift_fast] shortest needed latest
 
   # Delay cells go in series between the port buffer and the tree
-  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    if {[$iterm isInputSignal]} { set port_buffer [$iterm getInst] }
-  }
+  set port_buffer [scan_enable_port_buffer]
   set root [[$port_buffer findITerm X] getNet]
   unset_dont_touch [get_nets [$root getName]]
   unset_dont_touch [get_cells [$port_buffer getName]]
   set added 0
-  lassign [scan_enable_insertion shift_fast] shortest
   set root_delay $shortest
   while {$shortest <= $needed} {
     if {$added >= $scan_enable_delay_limit} {
@@ -263,11 +281,7 @@ proc scan_enable_root_delay {} {
     lassign [scan_enable_insertion shift_fast] shortest
   }
   set root_delay [expr {$shortest - $root_delay}]
-  foreach inst [$block getInsts] {
-    if {![string match scan_enable_* [$inst getName]]} continue
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
-  }
+  scan_enable_keep
 
   # Levels and buffers, port buffer and delay cells included
   set levels 0
