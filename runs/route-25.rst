@@ -9,7 +9,10 @@ the rule (commit e288e40). The RTL, constraints and every earlier stage are
 route-24's, so ``make gds`` ran the ECO stage alone on route-24's
 ``6_route.odb``. The run was built in the working folder and again, byte
 for byte (final DEF md5 2099231e...), by the sign-off run signoff-23 in a
-clean clone of commit d6a5cf9.
+clean clone of commit d6a5cf9. After commit c3927cc, which moved the rule,
+the port buffer and the keep from repair into procs that the clock tree
+and ECO stages share, ``make gds`` rebuilt route-25 byte for byte from the
+clock tree stage on, with the same stage logs.
 
 The stage's own timing, on the router's extraction::
 
